@@ -10,7 +10,7 @@ package vce_pkg;
   localparam int SESSIONS = 1024;
   localparam int MAX_CHAIN = 8;
   localparam int MAX_BATCH = 32;
-  localparam int REQ_FIFO = 16;          // header credits
+  localparam int REQ_FIFO = 24;          // header credits and parsed-request FIFO depth
   localparam int TRACKERS = 64;          // outstanding read bursts
   localparam int HEADER_BYTES = 72;
   localparam int MACROS = 10;
