@@ -1,0 +1,288 @@
+Mbira-VCE specification
+=======================
+
+Mbira-VCE is the virtio-crypto request engine of one crypto-offload tile. It serves the 64 split virtqueues of one PCIe Gen5 x16 host port: it fetches each request's descriptor chain and 72-byte header over a 512-bit AXI4 read port, parses the header of the cipher, chained, hash, MAC and AEAD services, looks up the session, and sends 256-bit commands to the tile's shared cipher and digest engines. Completions return out of order. The block joins the halves of chained requests, retires requests in order per queue and writes status bytes, used elements and used indices over a 512-bit AXI4 write port. It is one flat level in ASAP7 at 1.0 GHz with ten SRAM macros, full scan, March C- memory BIST and a TAP.
+
+The control virtqueue (session create and destroy) is served by firmware, which fills the session and queue tables over the AXI4-Lite control port. What is seen at the ports and registers is given in the interface specification; this document gives the design behind it.
+
+Units and data flow
+-------------------
+
+Data moves west to east across the die. Notifications enter on the west edge, read data arrives on the west part of the north edge, commands leave from its middle, and completions and ring writes use its east part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - notification intake
+     - ``vce_ntf``
+     - clk
+     - keeps each queue's notified index and next position, schedules queues round robin, one batch of up to 32 entries per turn
+   * - queue context
+     - ``vce_qctx``
+     - clk
+     - 64x256 SRAM of ring addresses and size; enable, error and in-flight count per queue in flops
+   * - chain walker
+     - ``vce_walker``
+     - clk
+     - ring fetch per batch, descriptor lines in merged bursts, chain following with loop and length checks, header reads, 48 walk contexts, 128-entry descriptor pool
+   * - read master
+     - ``vce_rd``
+     - clk
+     - AR issue, 64 burst trackers, R routing by ID, never stalls R
+   * - byte aligner
+     - ``vce_align``
+     - clk
+     - three-beat window, 72 header bytes at the header's byte offset in two stages, a second window that gathers a header split over descriptors or pages
+   * - field extractors
+     - ``vce_extract``
+     - clk
+     - opcode and op_type decode, the five layouts in parallel, range checks
+   * - session table
+     - ``vce_session``
+     - clk
+     - four 256x128 banks, one read per request, firmware access in free cycles
+   * - dispatcher
+     - ``vce_dispatch``
+     - clk
+     - 24-entry request FIFO, slot allocation, descriptor-to-segment mapping, head and segment beats, in-flight context write
+   * - command buffers
+     - ``vce_cmdq`` (two)
+     - clk
+     - 64x256 SRAM FIFO per engine, counted in beats, empty bypass, output registers
+   * - merge unit
+     - ``vce_merge``
+     - clk
+     - completion intake and tag check, join bits per slot, status write by mask, in-order retire per queue, free list, flush acknowledgement
+   * - ring writer
+     - ``vce_wr``
+     - clk
+     - status and used-element writes, used index after the write responses, used-buffer events
+   * - control port
+     - ``vce_csr``
+     - ctrl_clk and clk
+     - AXI4-Lite slave, register map, table operations into the core domain
+   * - TAP
+     - ``vce_tap``
+     - tck
+     - IEEE 1149.1 controller, IDCODE, BYPASS, MBIST_CTRL, MBIST_STATUS
+   * - memory BIST
+     - ``vce_mbist``
+     - clk
+     - March C- controller; a collar in each SRAM wrapper
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``vce_sram_256x128``, ``vce_sram_64x256``, ``vce_sram_128x64``, ``vce_clock_gate``, ``vce_sync`` and ``vce_reset_sync``.
+
+A request passes the units in this order:
+
+1. A notification raises a queue's pending count. The scheduler gives the walker a batch: the queue, the first ring position and up to 32 entries.
+2. The walker reads the queue context, then the batch's available-ring entries, and turns each entry into a walk. It fetches the descriptor lines of the whole batch in merged bursts, keeps the descriptors that its walks need in the pool, and follows each chain. A descriptor not yet fetched costs a further line read.
+3. When a chain is complete and checked, the walker reads its header, the first 72 bytes of the readable stream. It issues the header reads of one queue in ring order and needs one credit per header.
+4. The aligner cuts the header out of its two or three beats, the extractors decode it, and the session bank is read. The parsed request enters the dispatcher's FIFO, or passes it when the FIFO is empty.
+5. The dispatcher takes a slot, writes the in-flight context, sends the head beats and then the segment beats that it derives from the walk's descriptors, and returns the header credit.
+6. The engines complete each half. The merge unit records each half's status, and when a queue's oldest slot has both halves done it retires that slot to the ring writer.
+7. The ring writer writes the status byte and the used element, and later the used index, then raises the used-buffer event.
+
+Ordering
+--------
+
+Retire order per queue must be available-ring order. We get it from the AXI rules instead of from a reorder buffer:
+
+- Every read of a queue (ring, descriptor lines, headers) uses the queue as its AXI ID, so the responder returns them in issue order.
+- The walker issues header reads of one queue in ring order. A walk whose chain needs another line holds back the later walks of its own queue only.
+- From the last header beat to dispatch the pipeline has a fixed latency and no stall, and the dispatcher's FIFO is in order, so dispatch order equals ring order for each queue.
+- The merge unit keeps a list of slots per queue (a next pointer per slot, head and tail per queue) in dispatch order and retires only a list head.
+
+A malformed chain still needs its place in that order, so the walker issues one dummy beat for it from its queue's available ring, and the request passes the pipeline with the walk's error status.
+
+The plan had IDs per walk and per batch. With that, the header of a later walk could return first and be dispatched first (design review DR-4), and the fix would have needed either a reorder stage or serialized header reads. One ID per queue costs nothing, because the 64 IDs match the 64 queues.
+
+Slots and tags
+--------------
+
+A slot is allocated at dispatch and freed when the retire stage has read its context. Its tag is the slot, a 7-bit generation that advances at each free, and the half. The join bits and the generation live in flops. Each completion writes its status byte through the status file's write mask, cipher status in byte 0 and digest status in byte 1 of the slot's row, with no read, so the two halves of one slot can complete in consecutive cycles (DR-2). A request with no engine command (an error found before dispatch) takes a slot too, so that it keeps its place in its queue's order, and is ready to retire at once.
+
+Engine flush and the quiet period
+---------------------------------
+
+The engines are shared with the other tile and are not reset with the block. After ``rst_n`` the dispatcher sends one flush beat on each engine port before anything else, and the merge unit stays quiet until both engines have acknowledged their flush. While quiet it drops every completion and the dispatcher sends no command. An engine acknowledges a flush only after every completion of earlier commands from that port, so no completion of a command sent before the reset can meet a new slot, however long the engine takes. The flush also makes the engine discard a command of which it had received only some beats and a chained half waiting for its partner, so a reset in the middle of a command cannot leave the port misframed.
+
+The plan ended the quiet period after a fixed 1,024 cycles. That assumed an engine answers within 1,000 cycles, which the requirements give only as the condition for full rate, and a partial command would still have misframed the port. The flush replaces the count.
+
+Chained requests
+----------------
+
+The chain order is the execution order. The cipher half of a chained request always reads the source, and the digest half takes its input from the cipher engine under the same tag: the cipher output when the cipher runs first, the cipher's source stream when the hash runs first. The source is therefore read from memory once, an in-place request cannot hash data that the cipher has already overwritten, and a decryption that runs the cipher first hashes the plaintext. Both commands are queued together, and the digest half of a cipher-first request never completes before its cipher half (DR-3).
+
+The request pipeline
+--------------------
+
+The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. We plan 10 and keep 2 in reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - R beat into the boundary register
+   * - 2
+     - burst lookup by ID, beat routed to the header window
+   * - 3, 4
+     - byte aligner, three mux levels each
+   * - 5
+     - field extractors; session address and bank select registered
+   * - 6
+     - session SRAM read through the BIST collar
+   * - 7
+     - bank mux and session checks, parsed request registered
+   * - 8
+     - head beat built, slot allocated, in-flight context write issued
+   * - 9
+     - command register (bypass of the empty buffer)
+   * - 10
+     - output register at the pins
+
+The walk's record (queue, head index, stream totals and status address) reaches the dispatcher in the same cycles, because the dispatcher asks the walker for it when the aligned header appears in cycle 5. The head beat needs no segment count, so segment mapping runs behind it and the segment beats follow in the next cycles. A header gathered in pieces takes a few more cycles in the second window.
+
+Rates and sizes
+---------------
+
+The rate target is one request every 4 cycles while the engines answer within 1,000 cycles and memory answers reads in 48. The sizes below follow from it.
+
+Read port. A request costs its descriptor lines, two header beats (a 72-byte header at an 8-byte aligned offset never needs a third) and its share of a ring beat. In the sustained workload a request has 5.25 descriptors on average, allocated in ring order, so a batch of 8 needs about 42 descriptors in 11 or 12 contiguous lines, fetched in merged bursts: about 1.45 line beats a request. With 16 bytes of ring entries for a batch, about 0.15 beats a request, the total is about 3.6 of the 4 beats available. A request fetched alone with five descriptors costs about 4.2 beats, and a single-entry notification adds a whole ring beat and a third dependent read, about 5 beats. The workload's batches of 8 keep the read port within 10% of its limit.
+
+Write port. A request needs a status byte write, a used element write (two beats for one element in eight, which crosses a line) and a share of one used-index write, at most 3 beats.
+
+Engine ports. A command is one to five beats, a head beat and two segments per segment beat. The workload's commands have two or three beats. The digest half of a chained request carries only its result segment.
+
+Slots. At one request every 4 cycles, 256 slots give each slot 1,024 cycles of life. With the engines at 1,000 cycles the slot may spend 24 cycles outside the engine: 2 from allocation to the pins, and about 8 from the completion to the free list (boundary register, tag check, status write, retire pick, context read, free). SLOTS stays 256 because the context and status SRAMs are indexed by slot. At 1,000 cycles of engine latency the slot bound alone gives about 3.95 cycles a request.
+
+Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 16 cycles and (3 x 48 + 16) / 4 = 40 walks are in flight. We build 48. With a read latency of ``L`` cycles the walk bound is ``(3L + 16) / 48`` cycles a request, so the full rate holds up to about ``L = 58``, and at ``L = 96`` the rate falls to one request every 6.3 cycles.
+
+Header credits. A credit lives from the header read to dispatch, about ``L + 15`` cycles plus the wait behind other bursts on R. At one request every 4 cycles and ``L = 48`` that is about 16 credits with no margin, so the FIFO and the credit count are 24.
+
+Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, from its lines' arrival to the last dispatch, so about three batches overlap and we build 128 entries. Eight are kept for the oldest walk, so that the oldest walk can always finish (DR-6). A line that finds no room for a younger walk is dropped and fetched again later, and R is never stalled.
+
+Header window. A header that is split over several descriptors or crosses a 4 KB boundary is read in pieces into the second window, one such header in the block at a time. Headers in one piece, the Linux driver's layout, use the main window.
+
+The sustained workload
+----------------------
+
+The workload run of the testbench measures the rate and gives the activity for power.
+
+- 64 queues of 256 entries, all enabled, and one session for each service kind.
+- Each queue's requests rotate over four layouts of the Linux driver: cipher encryption (header, 16-byte IV, 256-byte source, 256-byte destination, status: 5 descriptors), hash (header, 512-byte source, 32-byte result, status: 4), AEAD encryption (header, 12-byte IV, 16-byte AAD, 256-byte source, 272-byte destination, status: 6) and chained cipher-first encryption (header, 16-byte IV, 256-byte source, 256-byte destination, 32-byte result, status: 6).
+- Descriptors of a queue are allocated in ring order from a running index, each chain on consecutive indices.
+- Headers are 8-byte aligned at line offsets that step through 0 to 56.
+- The driver posts each queue's requests in groups of 8 and notifies once per group. It posts a queue's next group as soon as the block has read the ring entries of the previous one. Four groups per queue make 2,048 requests.
+- Memory answers reads after 48 cycles and writes after 48; the engines are always ready and answer 1,000 cycles after the head beat.
+- ``cycles_per_request`` is the number of clk cycles between the head beats of the 512th and the 1,536th request at the engine pins, divided by 1,024.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 1.0 GHz, so that one 512-bit beat per cycle matches the 32 GT/s x16 link. ``ctrl_clk`` is clk divided by two in the tile's clock controller, with rising edges aligned with every other clk edge at the pins, so transfers between them are synchronous single-cycle paths. We balance the ctrl_clk tree to the clk tree's insertion delay at the crossing registers. ``tck`` (50 MHz) is asynchronous, and its transfers use two-flop synchronizers and held data.
+
+Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains.
+
+Control-to-core table operations use toggle handshakes with held data. Both halves of every toggle pair are cleared when either domain is reset, and each reset is registered into the other domain for that purpose, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8).
+
+Minimum reset lengths:
+
+- ``rst_n``, 16 clk cycles: two edges for its synchronizer, one ctrl_clk edge (two clk cycles) for the control domain to register it, one more for the control side to clear its toggles, and margin for the AXI neighbours, which are reset with it.
+- ``ctrl_rst_n``, 8 ctrl_clk cycles, for the same steps seen from the other side.
+- ``trst_n``, 5 ns: the TAP resets at once, and the clk side needs three edges to see it.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+     - what it closes
+   * - ``func``
+     - clk, ctrl_clk, tck
+     - scan_en 0, test_mode 0, BIST select 0
+     - traffic, control port, TAP
+   * - ``mbist``
+     - clk, ctrl_clk, tck
+     - scan_en 0, test_mode 0, BIST select 1
+     - BIST engine and collars at core speed
+   * - ``jtag``
+     - tck, clk, ctrl_clk
+     - scan_en 0, test_mode 0
+     - TAP instructions, TDI, TMS and TDO, tck crossings
+   * - ``shift``
+     - all at 10 ns
+     - scan_en 1, test_mode 1
+     - chains and lockup latches
+   * - ``capture``
+     - clk, ctrl_clk, tck at their functional periods
+     - scan_en 0, test_mode 1
+     - launch-on-capture at speed
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode, with 5% OCV, at SS (0.63 V, 100 C) and FF. The macros have typical views only, so they are derated by 10% and their timing and power figures are estimates.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - count
+   * - ``u_session.bank0`` to ``bank3``
+     - fakeram_256x128
+     - session words, 1,024 x 128
+     - 4
+   * - ``u_cmdq_cipher.ram``, ``u_cmdq_digest.ram``
+     - fakeram7_64x256
+     - command FIFOs
+     - 2
+   * - ``u_merge.context``
+     - fakeram_256x128
+     - in-flight context: status address, used id and length, queue, early status
+     - 1
+   * - ``u_merge.status0``, ``status1``
+     - fakeregfile_128x64 (1R1W)
+     - completion status, even and odd slots
+     - 2
+   * - ``u_qctx.ram``
+     - fakeram7_64x256
+     - queue context
+     - 1
+
+The kit ships no model for fakeram7_64x256 and a register-file model with the wrong ports, so we write models for all three macro types with the LEF's pins. A command buffer's SRAM has one port, so a stored beat costs two accesses. Reads have priority, and while beats are stored the buffer takes a new beat only in a cycle that needs no read. After an engine stall the stored beats therefore leave at one a cycle, the dispatcher waits, and the bypass reopens once the buffer is empty.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 53% starting utilization (cells and macros over the core), sized from the first synthesis with every flop outside the TAP counted at the SDFHx1 area it has after the scan swap (DR-14). It is fixed at RTL freeze. The north edge carries the 1,888 signals of the two AXI4 ports and the engine ports in one fixed order, written once into the pin-order file, on M5 and M7. The west edge carries notifications, events, the control port, the TAP, scan, clocks and resets on M4 and M6. Signals use M1 to M7; M8 and M9 carry power.
+
+::
+
+   north:  rd_ar rd_r           | eng_cipher eng_digest eng_cpl | wr_aw wr_w wr_b
+   +-------------------------------------------------------------------------------+
+   |ctrl,TAP | read master, walker, pool, header window, | dispatcher,  | merge,   |
+   |BIST,ntf | aligner, extractors                       | cmd outputs  | writer   |
+   |         |  [S0][S1][S2][S3] session banks           |  [CB][CB]    | [IF][ST] |
+   | [QC]    |                                           |              |     [ST] |
+   +-------------------------------------------------------------------------------+
+   west: clocks, resets, ntf, irq, csr, TAP, scan
+
+Macros stand along the south edge, so that the north band of about 45 um stays free for pin escape and the 512-bit paths. Every macro has its pins on one side edge on M4, so each is oriented N or MY to face its logic, and pairs stand back to back. The session pairs bound a channel of at least 12 um that carries the bank mux and leaves room for about five hold buffers on each input. A halo of 2 um surrounds every macro, and channels between facing pin edges are at least 10 um wide. The flow finds macros and pins by query and places them from coordinates derived from the core size.
+
+The power grid has M1 and M2 rails, M5 and M6 straps at the platform's pitch, M7 straps, and M8 and M9 straps that carry power only. Bumps lie on a 50 um grid in alternating VDD and VSS columns, each a pad of about 16 um over several M9 straps, and sign-off feeds each rail at several points under each pad. The IR limit of 3% holds at 1.25 times the workload's power, so the static drop at the workload's own power must stay under 2.4%. We plan 0.2% in rails and vias, 0.5% in M5 to M7 and 1.7% in M8 and M9, which carry the current between bumps (DR-13).
+
+The clk tree starts at the west pin, runs a buffered trunk along the middle of the die and branches from there. SRAM clock pins join the register tree after it is built. Clock gates sit at unit level, with their test enable on ``scan_en``.
+
+Test
+----
+
+Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. A lockup latch (DLLx1) follows every point where a chain passes between clk and ctrl_clk. No chain ends on a synchronizer's first stage. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. The test description lists the chains, the TAP instructions and this bit map.
