@@ -1,0 +1,78 @@
+// Single-port 64 x 256 SRAM with its memory BIST collar.
+module vce_sram_64x256
+  import vce_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  bist_t        bist,
+  output logic         bist_fail,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  localparam int WIDTH = 256;
+
+  // COLLAR MUX
+  // BIST addresses at or above the depth give no access.
+  logic bist_access;
+  logic macro_ce;
+  logic macro_we;
+  logic [5:0] macro_addr;
+  logic [WIDTH-1:0] macro_wdata;
+  logic [WIDTH-1:0] macro_rdata;
+
+  assign bist_access = bist.enable && (bist.addr[7:6] == 2'b00);
+  assign macro_ce = bist.active ? bist_access : ce;
+  assign macro_we = bist.active ? bist.write : we;
+  assign macro_addr = bist.active ? bist.addr[5:0] : addr;
+  assign macro_wdata = bist.active ? {WIDTH{bist.data}} : wdata;
+
+  // MACRO
+  fakeram7_64x256 macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  assign rdata = macro_rdata;
+
+  // COMPARE
+  // Read data is reduced to two flags one cycle after the macro output, and the
+  // controller's compare, two cycles after the read, chooses between them.
+  logic read_issued;
+  logic ones_seen;                       // some bit read as 1
+  logic zeros_seen;                      // some bit read as 0
+  logic mismatch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_issued <= 1'b0;
+      ones_seen <= 1'b0;
+      zeros_seen <= 1'b0;
+    end else begin
+      read_issued <= bist.active && bist_access && !bist.write;
+      ones_seen <= read_issued && (|macro_rdata);
+      zeros_seen <= read_issued && !(&macro_rdata);
+    end
+  end
+
+  assign mismatch = bist.data ? zeros_seen : ones_seen;
+
+  // STICKY FAIL FLAG
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_fail <= 1'b0;
+    end else if (bist.clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist.compare && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
