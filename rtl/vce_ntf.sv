@@ -1,0 +1,241 @@
+// Notification intake and round-robin batch scheduler.
+module vce_ntf
+  import vce_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              ntf_valid,
+  output logic              ntf_ready,
+  input  logic [5:0]        ntf_queue,
+  input  logic [15:0]       ntf_avail_idx,
+  input  logic [QUEUES-1:0] q_enable,
+  input  logic [QUEUES-1:0] q_error,
+  input  logic              clear_valid,
+  input  logic [5:0]        clear_queue,
+  output logic              batch_valid,
+  input  logic              batch_ready,
+  output batch_t            batch,
+  input  logic              batch_done_valid,
+  input  logic [5:0]        batch_done_queue,
+  output logic              issue_valid,
+  output logic [5:0]        issue_queue,
+  output logic [5:0]        issue_count
+);
+
+  // BOUNDARY REGISTER
+  logic note_valid;
+  logic [5:0] note_queue;
+  logic [15:0] note_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ntf_ready <= 1'b0;
+      note_valid <= 1'b0;
+    end else begin
+      ntf_ready <= 1'b1;
+      note_valid <= ntf_valid && ntf_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ntf_valid && ntf_ready) begin
+      note_queue <= ntf_queue;
+      note_index <= ntf_avail_idx;
+    end
+  end
+
+  // PICK AND FORM STAGES
+  logic pick_fire;
+  logic form_valid;                      // a picked queue with its indices
+  logic [5:0] form_queue;
+  logic [15:0] form_avail;
+  logic [15:0] form_next;
+  logic form_fire;
+  logic form_keep;
+  logic [15:0] form_pending;
+  logic form_small;
+  logic [15:0] next_after;
+
+  // PER-QUEUE INDICES
+  // A and N sit behind one clock gate per queue and word, so their data inputs are shared.
+  logic [15:0] avail [QUEUES];
+  logic [15:0] next_pos [QUEUES];
+  logic [QUEUES-1:0] clear_hit;
+  logic [QUEUES-1:0] avail_load;
+  logic [QUEUES-1:0] next_load;
+  logic [QUEUES-1:0] pending;
+  logic [QUEUES-1:0] in_progress;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    logic avail_clk;
+    logic next_clk;
+    logic [15:0] avail_word;
+    logic [15:0] next_word;
+
+    assign clear_hit[q] = clear_valid && (clear_queue == 6'(q));
+    assign avail_load[q] = rst || clear_hit[q] || (note_valid && note_queue == 6'(q));
+    assign next_load[q] = rst || clear_hit[q] || (form_fire && form_keep && form_queue == 6'(q));
+
+    vce_clock_gate u_avail_gate (
+      .clk     (clk),
+      .enable  (avail_load[q]),
+      .test_en (scan_en),
+      .gclk    (avail_clk)
+    );
+
+    vce_clock_gate u_next_gate (
+      .clk     (clk),
+      .enable  (next_load[q]),
+      .test_en (scan_en),
+      .gclk    (next_clk)
+    );
+
+    always_ff @(posedge avail_clk) begin
+      if (rst || clear_hit[q]) begin
+        avail_word <= '0;
+      end else begin
+        avail_word <= note_index;
+      end
+    end
+
+    always_ff @(posedge next_clk) begin
+      if (rst || clear_hit[q]) begin
+        next_word <= '0;
+      end else begin
+        next_word <= next_after;
+      end
+    end
+
+    assign avail[q] = avail_word;
+    assign next_pos[q] = next_word;
+  end
+
+  // PENDING FLAGS
+  // Registered from the indices, one cycle behind them. A queue with a batch in
+  // progress is not eligible anyway, so the lag cannot start a second batch.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        pending[q] <= (avail[q] != next_pos[q]);
+      end
+    end
+  end
+
+  // ROUND-ROBIN PICK
+  logic [QUEUES-1:0] eligible;
+  logic [QUEUES-1:0] above_last;         // queues after the last pick
+  logic [QUEUES-1:0] masked_first;
+  logic [QUEUES-1:0] plain_first;
+  logic [QUEUES-1:0] pick_onehot;
+  logic [5:0] pick_queue;
+  logic [15:0] pick_avail;
+  logic [15:0] pick_next;
+
+  assign eligible = pending & q_enable & ~q_error & ~in_progress;
+
+  function automatic logic [QUEUES-1:0] lowest_set(input logic [QUEUES-1:0] bits);
+    return bits & (~bits + QUEUES'(1));
+  endfunction
+
+  assign masked_first = lowest_set(eligible & above_last);
+  assign plain_first = lowest_set(eligible);
+  assign pick_onehot = (|masked_first) ? masked_first : plain_first;
+
+  always_comb begin
+    pick_queue = '0;
+    pick_avail = '0;
+    pick_next = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (pick_onehot[q]) begin
+        pick_queue = pick_queue | 6'(q);
+      end
+      pick_avail = pick_avail | (avail[q] & {16{pick_onehot[q]}});
+      pick_next = pick_next | (next_pos[q] & {16{pick_onehot[q]}});
+    end
+  end
+
+  assign form_fire = form_valid && (!batch_valid || batch_ready) && !clear_hit[form_queue];
+  assign pick_fire = (|eligible) && (!form_valid || form_fire || clear_hit[form_queue]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      form_valid <= 1'b0;
+    end else if (pick_fire) begin
+      form_valid <= 1'b1;
+    end else if (form_fire || clear_hit[form_queue]) begin
+      form_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_fire) begin
+      form_queue <= pick_queue;
+      form_avail <= pick_avail;
+      form_next <= pick_next;
+    end
+  end
+
+  // The mask follows the form stage, one cycle after the pick. The picked queue is
+  // already in progress then, so the late mask only delays the rotation by a turn.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      above_last <= '0;
+    end else if (form_valid) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        above_last[q] <= (6'(q) > form_queue);
+      end
+    end
+  end
+
+  // BATCH FORMATION
+  // N + min(A - N, 32) is A when the pending count is at most 32, so no adder
+  // follows the subtraction.
+  assign form_pending = form_avail - form_next;
+  assign form_small = (form_pending[15:6] == 10'd0) && (form_pending[5:0] <= 6'd32);
+  assign next_after = form_small ? form_avail : (form_next + 16'd32);
+  assign form_keep = (form_pending != 16'd0) && q_enable[form_queue] && !q_error[form_queue];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      batch_valid <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      if (form_fire && form_keep) begin
+        batch_valid <= 1'b1;
+      end else if (batch_ready) begin
+        batch_valid <= 1'b0;
+      end
+      issue_valid <= form_fire && form_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (form_fire && form_keep) begin
+      batch.queue <= form_queue;
+      batch.start <= form_next;
+      batch.count <= form_small ? form_pending[5:0] : 6'd32;
+      issue_queue <= form_queue;
+      issue_count <= form_small ? form_pending[5:0] : 6'd32;
+    end
+  end
+
+  // BATCH IN PROGRESS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_progress <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (pick_fire && pick_onehot[q]) begin
+          in_progress[q] <= 1'b1;
+        end else if (clear_hit[q] || (batch_done_valid && batch_done_queue == 6'(q)) ||
+                     (form_fire && !form_keep && form_queue == 6'(q))) begin
+          in_progress[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
