@@ -1,0 +1,80 @@
+#!/bin/sh
+# Usage: tests/fourstate/run.sh [bad]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/fourstate
+stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
+liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
+mode=${1:-good}
+mkdir -p "$build"
+rm -rf "$build/rtl"
+mkdir -p "$build/rtl"
+cp "$root"/rtl/*.sv "$build/rtl/"
+
+# The bad case removes the reset of csr_bvalid, which the check must find.
+if [ "$mode" = bad ]; then
+  sed -i '0,/csr_bvalid <= 1.b0;/{/csr_bvalid <= 1.b0;/d}' "$build/rtl/vce_csr.sv"
+  if cmp -s "$root/rtl/vce_csr.sv" "$build/rtl/vce_csr.sv"; then
+    echo "fourstate: the bad case did not apply"
+    exit 1
+  fi
+elif [ "$mode" != good ]; then
+  echo "fourstate: unknown case $mode"
+  exit 1
+fi
+
+sources="$build/rtl/vce_pkg.sv $(ls "$build"/rtl/*.sv | grep -v '/vce_pkg.sv$' | tr '\n' ' ')"
+models="$root/model/macros/fakeram_256x128.v $root/model/macros/fakeram7_64x256.v $root/model/macros/fakeregfile_128x64.v"
+cells="$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+bench=$root/tests/fourstate/vce_fourstate_tb.sv
+
+# Icarus reads the RTL directly where it can. Otherwise the design is taken as
+# Yosys elaborates it with read_slang and proc, and the files Icarus rejected are named.
+if iverilog -g2012 -o "$build/sim" -s vce_fourstate_tb $sources $models $cells "$bench" > "$build/iverilog.log" 2>&1; then
+  echo "fourstate: Icarus reads the RTL directly"
+else
+  echo "fourstate: Icarus rejects these RTL files, so the Yosys elaboration is simulated:"
+  grep -E '^[^ :]+\.sv:[0-9]+: (syntax )?error' "$build/iverilog.log" | sed "s|$build/rtl/||" | sort -u | head -20
+  yosys -q -l "$build/yosys.log" -p "
+    read_liberty -lib $liberty/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $liberty/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+    read_verilog -lib $models
+    read_slang $sources
+    hierarchy -top vce
+    proc
+    chformal -remove
+    bmuxmap
+    demuxmap
+    bwmuxmap
+    opt_clean
+    write_verilog -noattr $build/vce_elaborated.v
+  " > /dev/null 2>&1
+  if [ ! -s "$build/vce_elaborated.v" ]; then
+    echo "fourstate: Yosys could not elaborate the design, see $build/yosys.log"
+    grep -E 'error|ERROR' "$build/yosys.log" | head -10
+    exit 1
+  fi
+  if ! iverilog -g2012 -o "$build/sim" -s vce_fourstate_tb "$build/vce_elaborated.v" $models $cells "$bench" > "$build/iverilog.log" 2>&1; then
+    echo "fourstate: Icarus could not compile the elaborated design, see $build/iverilog.log"
+    exit 1
+  fi
+fi
+
+status=0
+for case in reset trst_held; do
+  timeout 600 vvp -n "$build/sim" "+$case" > "$build/$case.log" 2>&1
+  grep -v '^VCD' "$build/$case.log" | grep -E '^(unknown|table|control|FOURSTATE)' | head -25
+  if ! grep -q "^FOURSTATE PASS $case" "$build/$case.log"; then
+    status=1
+  fi
+done
+
+if [ "$mode" = bad ]; then
+  if [ $status -ne 0 ]; then
+    echo "fourstate: the bad case fails, as it must"
+    exit 0
+  fi
+  echo "fourstate: the bad case passed, so the check is blind"
+  exit 1
+fi
+exit $status
