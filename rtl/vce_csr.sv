@@ -91,9 +91,7 @@ module vce_csr
   logic read_request;                    // ctrl_clk
   logic read_acknowledge;                // clk
 
-  // ------------------------------------------------------------------
   // CONTROL DOMAIN
-  // ------------------------------------------------------------------
 
   // WRITE CHANNEL
   typedef enum logic [2:0] {
@@ -330,9 +328,7 @@ module vce_csr
     end
   end
 
-  // ------------------------------------------------------------------
   // CORE DOMAIN
-  // ------------------------------------------------------------------
 
   // TABLE OPERATION
   typedef enum logic [1:0] {
@@ -343,7 +339,7 @@ module vce_csr
 
   core_state_t core_state;
   logic op_for_session;
-  logic op_discard;                      // control side was reset: drop the response
+  logic op_discard;                      // response unwanted after a control reset
   logic op_new;
   logic op_accepted;
   logic op_rsp_valid;
@@ -399,7 +395,7 @@ module vce_csr
     end
   end
 
-  // Request copy, so that a control reset cannot change an operation in progress
+  // The request is copied so that a control reset cannot change an operation in progress.
   always_ff @(posedge clk) begin
     if (op_new) begin
       tbl_req.op <= op_code;
