@@ -322,7 +322,7 @@ The responder must keep the AXI order of bursts with one ID and must not interle
 Engine commands
 ---------------
 
-Each request becomes at most one cipher command and one digest command. A command is a head beat followed by 0 to 4 segment beats, so it has 1 to 5 beats. Beats of one command are consecutive on their port, and the last has bit 255 set. Bits 254:253 give the beat kind: 0 head, 1 segment, 2 flush.
+Each request becomes at most one cipher command and one digest command. A command is a head beat followed by 0 to 4 segment beats, so it has 1 to 5 beats. No beat of another command comes between the beats of one command on its port, though idle cycles may, and the last beat has bit 255 set. The digest head beat carries 0 in ``iv_len``. Bits 254:253 give the beat kind: 0 head, 1 segment, 2 flush.
 
 .. list-table:: Head beat
    :header-rows: 1
@@ -493,7 +493,7 @@ AXI4-Lite, 32 bits, on ctrl_clk. Registers marked core are read from the core do
      - the context of queue ``index`` into TBL_DATA0 to 7
    * - 4, 5
      - queue enable, disable
-     - sets or clears the enable bit of queue ``index``
+     - sets or clears the enable bit of queue ``index``; queue operations use ``index`` bits 5:0
    * - 6
      - clear queue error
      - clears the error bit of queue ``index``
