@@ -64,12 +64,8 @@ module vce_extract
   // CIPHER LAYOUT
   // iv_len, src_data_len, dst_data_len
   logic cipher_error;
-  logic [25:0] cipher_read;
-  logic [25:0] cipher_write;
 
   assign cipher_error = long_iv[0] || over[1] || over[2];
-  assign cipher_read = 26'd72 + 26'(param[0][7:0]) + 26'(param[1][23:0]);
-  assign cipher_write = 26'(param[2][23:0]) + 26'd1;
 
   // CHAINED LAYOUT
   // iv_len, src, dst, cipher_start, len_to_cipher, hash_start, len_to_hash, aad_len, hash_result_len
@@ -78,37 +74,27 @@ module vce_extract
   logic [25:0] cipher_range;
   logic [25:0] hash_range;
   logic chain_error;
-  logic [25:0] chain_read;
-  logic [25:0] chain_write;
 
   assign cipher_range = 26'(param[3][23:0]) + 26'(param[4][23:0]) + ~26'(param[1][23:0]);
   assign hash_range = 26'(param[5][23:0]) + 26'(param[6][23:0]) + ~26'(param[1][23:0]);
   assign chain_error = long_iv[0] || (|over[7:1]) || bad_result[8] || !cipher_range[25] || !hash_range[25];
-  assign chain_read = 26'd72 + 26'(param[0][7:0]) + 26'(param[7][23:0]) + 26'(param[1][23:0]);
-  assign chain_write = 26'(param[2][23:0]) + 26'(param[8][7:0]) + 26'd1;
 
   // HASH AND MAC LAYOUT
   // src_data_len, hash_result_len
   logic digest_error;
-  logic [25:0] digest_read;
-  logic [25:0] digest_write;
 
   assign digest_error = over[0] || bad_result[1];
-  assign digest_read = 26'd72 + 26'(param[0][23:0]);
-  assign digest_write = 26'(param[1][7:0]) + 26'd1;
 
   // AEAD LAYOUT
   // iv_len, aad_len, src_data_len, dst_data_len, tag_len
   logic aead_error;
-  logic [25:0] aead_read;
-  logic [25:0] aead_write;
 
   assign aead_error = long_iv[0] || over[1] || over[2] || over[3] || long_tag[4];
-  assign aead_read = 26'd72 + 26'(param[0][7:0]) + 26'(param[1][23:0]) + 26'(param[2][23:0]);
-  assign aead_write = 26'(param[3][23:0]) + 26'd1;
 
   // SELECT BY SERVICE
-  // The decodes are exclusive, so each field is an AND-OR of its layouts.
+  // The decodes are exclusive, so each field is an AND-OR of its layouts. The
+  // stream totals need_read and need_write are left at zero here and summed in
+  // the session stage, whose first cycle only waits for the bank.
   logic is_digest;
   logic has_iv;
   preq_t parsed;
@@ -130,15 +116,6 @@ module vce_extract
                        || (is_chain && chain_error)
                        || (is_digest && digest_error)
                        || (is_aead && aead_error);
-    parsed.need_read = ({26{is_cipher}} & cipher_read)
-                     | ({26{is_chain}} & chain_read)
-                     | ({26{is_digest}} & digest_read)
-                     | ({26{is_aead}} & aead_read);
-    parsed.need_write = ({26{is_cipher}} & cipher_write)
-                      | ({26{is_chain}} & chain_write)
-                      | ({26{is_digest}} & digest_write)
-                      | ({26{is_aead}} & aead_write);
-
     parsed.iv_len = {8{has_iv}} & param[0][7:0];
     parsed.src_len = ({24{is_cipher || is_chain}} & param[1][23:0])
                    | ({24{is_digest}} & param[0][23:0])

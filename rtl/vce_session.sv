@@ -99,10 +99,29 @@ module vce_session
     .rdata     (bank_rdata[3])
   );
 
+  // STREAM TOTALS
+  // The extractors leave these sums to this cycle. Fields that a service lacks
+  // are zero, so one sum serves every layout, except that the AEAD tag lies
+  // inside the destination.
+  logic [25:0] need_read;
+  logic [25:0] need_write;
+  logic [7:0] write_result;
+  preq_t totaled;
+
+  assign write_result = (in_req.service == SVC_AEAD) ? 8'd0 : in_req.result_len;
+  assign need_read = 26'd72 + 26'(in_req.iv_len) + 26'(in_req.aad_len) + 26'(in_req.src_len);
+  assign need_write = 26'(in_req.dst_len) + 26'(write_result) + 26'd1;
+
+  always_comb begin
+    totaled = in_req;
+    totaled.need_read = need_read;
+    totaled.need_write = need_write;
+  end
+
   // READ STAGE REGISTERS
-  // The bank's output holds between accesses, so the bank number only moves
-  // with an access.
-  logic [1:0] word_bank;
+  // The bank's output holds between accesses, so the bank select only moves
+  // with an access. It is kept one-hot for an AND-OR bank mux.
+  logic [3:0] word_bank;
   logic read_valid;
   logic read_made;
   logic [53:0] read_id_high;
@@ -112,7 +131,7 @@ module vce_session
 
   always_ff @(posedge clk) begin
     if (access) begin
-      word_bank <= access_bank;
+      word_bank <= bank_ce;
     end
   end
 
@@ -132,7 +151,7 @@ module vce_session
 
   always_ff @(posedge clk) begin
     read_id_high <= rd_id_high;
-    read_req <= in_req;
+    read_req <= totaled;
     read_status_set <= |in_req.status;
     read_direction <= (in_req.service == SVC_CIPHER) || (in_req.service == SVC_CHAIN) || (in_req.service == SVC_AEAD);
   end
@@ -142,7 +161,10 @@ module vce_session
   logic session_fail;
   preq_t checked;
 
-  assign word = session_t'(bank_rdata[word_bank]);
+  assign word = session_t'(({128{word_bank[0]}} & bank_rdata[0])
+                         | ({128{word_bank[1]}} & bank_rdata[1])
+                         | ({128{word_bank[2]}} & bank_rdata[2])
+                         | ({128{word_bank[3]}} & bank_rdata[3]));
 
   assign session_fail = read_made
                      && (!word.valid
