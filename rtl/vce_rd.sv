@@ -1,0 +1,245 @@
+// AXI4 read master with per-ID burst tracking and an R path that never stalls.
+module vce_rd
+  import vce_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  rdreq_t       req,
+
+  output logic         beat_valid,
+  output rdbeat_t      beat,
+
+  output logic [5:0]   rd_arid,
+  output logic [63:0]  rd_araddr,
+  output logic [7:0]   rd_arlen,
+  output logic [2:0]   rd_arsize,
+  output logic [1:0]   rd_arburst,
+  output logic         rd_arlock,
+  output logic [3:0]   rd_arcache,
+  output logic [2:0]   rd_arprot,
+  output logic [3:0]   rd_arqos,
+  output logic         rd_arvalid,
+  input  logic         rd_arready,
+  input  logic [5:0]   rd_rid,
+  input  logic [511:0] rd_rdata,
+  input  logic [1:0]   rd_rresp,
+  input  logic         rd_rlast,
+  input  logic         rd_rvalid,
+  output logic         rd_rready
+);
+
+  localparam int TW = $clog2(TRACKERS);
+
+  // A burst as seen by the R path: its tracker and what returns with its beats.
+  typedef struct packed {
+    logic valid;
+    logic [TW-1:0] tracker;
+    logic [1:0] kind;
+    logic [31:0] user;
+  } burst_t;
+
+  // CONSTANT AR ATTRIBUTES
+  assign rd_arsize = 3'd6;
+  assign rd_arburst = 2'b01;
+  assign rd_arlock = 1'b0;
+  assign rd_arcache = 4'b0010;
+  assign rd_arprot = 3'b010;
+  assign rd_arqos = 4'd0;
+
+  // TRACKER ALLOCATION
+  // One free tracker is picked a cycle ahead, so that acceptance needs no search.
+  logic pick_valid;
+  logic [TW-1:0] pick;
+  logic [TRACKERS-1:0] free_candidates;
+  logic candidate_valid;
+  logic [TW-1:0] candidate;
+  logic hold_valid;
+  logic accept;
+  logic refill;
+
+  assign req_ready = pick_valid && !hold_valid;
+  assign accept = req_valid && req_ready;
+  assign refill = !pick_valid || accept;
+
+  always_comb begin
+    candidate_valid = 1'b0;
+    candidate = '0;
+    for (int t = TRACKERS - 1; t >= 0; t--) begin
+      if (free_candidates[t]) begin
+        candidate_valid = 1'b1;
+        candidate = TW'(t);
+      end
+    end
+  end
+
+  // AR BOUNDARY REGISTER AND SKID
+  rdreq_t hold;
+  logic ar_load;
+
+  assign ar_load = !rd_arvalid || rd_arready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_arvalid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      if (ar_load) begin
+        rd_arvalid <= hold_valid || accept;
+        hold_valid <= 1'b0;
+      end else if (accept) begin
+        hold_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load && hold_valid) begin
+      rd_arid <= hold.id;
+      rd_araddr <= hold.addr;
+      rd_arlen <= hold.len;
+    end else if (ar_load && accept) begin
+      rd_arid <= req.id;
+      rd_araddr <= req.addr;
+      rd_arlen <= req.len;
+    end
+    if (!ar_load && accept) begin
+      hold <= req;
+    end
+  end
+
+  // R BOUNDARY REGISTER
+  logic r1_valid;
+  logic [5:0] r1_id;
+  logic [511:0] r1_data;
+  logic r1_error;
+  logic r1_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_rready <= 1'b0;
+      r1_valid <= 1'b0;
+    end else begin
+      rd_rready <= 1'b1;
+      r1_valid <= rd_rvalid && rd_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_rvalid && rd_rready) begin
+      r1_id <= rd_rid;
+      r1_data <= rd_rdata;
+      r1_error <= rd_rresp != 2'b00;
+      r1_last <= rd_rlast;
+    end
+  end
+
+  // PER-ID BURST LISTS
+  // head[id] holds the oldest outstanding burst of each ID, and successor[t] the burst
+  // issued after tracker t on the same ID, so that both lookups are a single 64:1 mux.
+  burst_t head [QUEUES];
+  burst_t successor [TRACKERS];
+  logic [TW-1:0] tail [QUEUES];
+
+  logic retire_valid;
+  logic [5:0] retire_id;
+  logic [TW-1:0] retire_tracker;
+  burst_t retire_next;
+  logic retire_empties;
+  logic append_to_head;
+  burst_t fresh;
+
+  assign retire_next = successor[retire_tracker];
+  assign retire_empties = retire_valid && !retire_next.valid;
+
+  assign fresh.valid = 1'b1;
+  assign fresh.tracker = pick;
+  assign fresh.kind = req.kind;
+  assign fresh.user = req.user;
+
+  assign append_to_head = !head[req.id].valid || (retire_empties && retire_id == req.id);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        head[q].valid <= 1'b0;
+      end
+    end else begin
+      if (retire_valid) begin
+        head[retire_id] <= retire_next;
+      end
+      if (accept && append_to_head) begin
+        head[req.id] <= fresh;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      tail[req.id] <= pick;
+      successor[pick].valid <= 1'b0;
+      if (!append_to_head) begin
+        successor[tail[req.id]] <= fresh;
+      end
+    end
+  end
+
+  // FREE LIST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_candidates <= '1;
+      pick_valid <= 1'b0;
+      pick <= '0;
+    end else begin
+      if (refill) begin
+        pick_valid <= candidate_valid;
+        pick <= candidate;
+      end
+      for (int t = 0; t < TRACKERS; t++) begin
+        if (refill && candidate_valid && candidate == TW'(t)) begin
+          free_candidates[t] <= 1'b0;
+        end
+        if (retire_valid && retire_tracker == TW'(t)) begin
+          free_candidates[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // BEAT LOOKUP
+  // The retiring burst's successor is forwarded to a beat of the same ID in the next cycle.
+  burst_t current;
+  logic [7:0] beat_count;
+
+  assign current = (retire_valid && retire_id == r1_id) ? retire_next : head[r1_id];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+      retire_valid <= 1'b0;
+      beat_count <= '0;
+    end else begin
+      beat_valid <= r1_valid;
+      retire_valid <= r1_valid && r1_last;
+      if (r1_valid) begin
+        beat_count <= r1_last ? 8'd0 : beat_count + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_valid) begin
+      beat.user <= current.user;
+      beat.kind <= current.kind;
+      beat.beat <= beat_count;
+      beat.last <= r1_last;
+      beat.error <= r1_error;
+      beat.data <= r1_data;
+      retire_id <= r1_id;
+      retire_tracker <= current.tracker;
+    end
+  end
+
+endmodule
