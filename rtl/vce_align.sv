@@ -82,50 +82,70 @@ module vce_align
     end
   end
 
-  // DEFERRED BURST
-  // A piece lands at header byte dest, so its window is the burst moved up by
-  // whole beats (back) and then cut at shift = offset - dest + 64 * back.
+  // WINDOW SELECTS
+  // The selects of stage 1 are registered one beat ahead, so that the wide
+  // muxes hang off flops. A beat of a direct burst sets them as if the next
+  // beat were its last. The last beat of a dummy or a piece sets them for its
+  // own stage 1 in the next cycle. A piece lands at header byte dest, so its
+  // window is the burst moved up by whole beats (back) and then cut at
+  // shift = offset - dest + 64 * back.
   logic [7:0] difference;
   logic [7:0] piece_end;
-  logic [2:0] pick_upper;                // window bytes 64..127 from {hold0, hold1, beat}
-  logic [3:0] pick_top;                  // window bytes 128..134 from {hold0, hold1, hold2, beat}
+  logic [71:0] piece_mask;
+  logic [5:0] shift;
+  logic [2:0] upper_select;              // window bytes 64..127 from {hold0, hold1, beat}
+  logic [3:0] top_select;                // window bytes 128..134 from {hold0, hold1, hold2, beat}
+  logic [71:0] mask_select;              // header bytes that this burst writes
 
   assign difference = {2'b00, user.offset} - {1'b0, user.dest};
   assign piece_end = {1'b0, user.dest} + {1'b0, user.length};
 
   always_comb begin
-    if (user.dummy) begin
-      pick_upper = 3'b100;
-      pick_top = 4'b1000;
-    end else begin
-      case (difference[7:6])
-        2'b00: begin
-          pick_upper = 3'b010;
-          pick_top = 4'b0010;
-        end
-        2'b11: begin
-          pick_upper = 3'b100;
-          pick_top = 4'b0100;
-        end
-        default: begin
-          pick_upper = 3'b100;
-          pick_top = 4'b1000;
-        end
-      endcase
+    for (int index = 0; index < HEADER_BYTES; index++) begin
+      piece_mask[index] = (user.dest <= 7'(index)) && (8'(index) < piece_end);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (header_beat) begin
+      if (!deferred) begin
+        shift <= user.offset;
+        upper_select <= (beat.beat == 8'd0) ? 3'b001 : 3'b010;
+        top_select <= 4'b0001;
+        mask_select <= '1;
+      end else if (user.dummy) begin
+        shift <= '0;
+        upper_select <= 3'b100;
+        top_select <= 4'b1000;
+        mask_select <= '1;
+      end else begin
+        shift <= difference[5:0];
+        mask_select <= piece_mask;
+        case (difference[7:6])
+          2'b00: begin
+            upper_select <= 3'b010;
+            top_select <= 4'b0010;
+          end
+          2'b11: begin
+            upper_select <= 3'b100;
+            top_select <= 4'b0100;
+          end
+          default: begin
+            upper_select <= 3'b100;
+            top_select <= 4'b1000;
+          end
+        endcase
+      end
+    end
+  end
+
+  // DEFERRED BURST
   logic deferred_valid;
   logic deferred_piece;
   logic deferred_last;
   logic deferred_dummy;
   logic deferred_error;
   logic [5:0] deferred_walk;
-  logic [5:0] deferred_shift;
-  logic [2:0] deferred_upper;
-  logic [3:0] deferred_top;
-  logic [6:0] deferred_dest;
-  logic [7:0] deferred_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,35 +162,15 @@ module vce_align
       deferred_dummy <= user.dummy;
       deferred_error <= burst_error;
       deferred_walk <= user.walk;
-      deferred_shift <= difference[5:0];
-      deferred_upper <= pick_upper;
-      deferred_top <= pick_top;
-      deferred_dest <= user.dummy ? 7'd0 : user.dest;
-      deferred_end <= user.dummy ? 8'd72 : piece_end;
     end
   end
 
   // STAGE 1 WINDOW
   // A direct burst and a deferred one never meet here: a direct burst has at
   // least two beats, so its first beat would fall in the deferred burst's cycle.
-  logic [2:0] upper_select;
-  logic [3:0] top_select;
-  logic [5:0] shift;
   logic [511:0] window_upper;
   logic [55:0] window_top;
   logic [1079:0] window;
-
-  always_comb begin
-    if (deferred_valid) begin
-      upper_select = deferred_upper;
-      top_select = deferred_top;
-      shift = deferred_shift;
-    end else begin
-      upper_select = {1'b0, beat.beat[1], !beat.beat[1]};
-      top_select = 4'b0001;
-      shift = user.offset;
-    end
-  end
 
   assign window_upper = ({512{upper_select[0]}} & beat.data)
                       | ({512{upper_select[1]}} & hold1)
@@ -181,25 +181,15 @@ module vce_align
                     | ({56{top_select[3]}} & hold0[55:0]);
   assign window = {window_top, window_upper, hold0};
 
-  // STAGE 1 CONTROL AND MASK
+  // STAGE 1 CONTROL
   logic stage1_load;
   logic stage1_piece;
   logic stage1_last;
   logic stage1_dummy;
   logic stage1_error;
   logic [5:0] stage1_walk;
-  logic [71:0] piece_mask;
-  logic [71:0] stage1_mask;
 
   assign stage1_load = direct || deferred_valid;
-
-  always_comb begin
-    for (int index = 0; index < HEADER_BYTES; index++) begin
-      piece_mask[index] = (deferred_dest <= 7'(index)) && (8'(index) < deferred_end);
-    end
-  end
-
-  assign stage1_mask = deferred_valid ? piece_mask : '1;
 
   always_comb begin
     if (deferred_valid) begin
@@ -256,7 +246,7 @@ module vce_align
       coarse_error <= stage1_error;
       coarse_walk <= stage1_walk;
       coarse_fine <= shift[2:0];
-      coarse_mask <= stage1_mask;
+      coarse_mask <= mask_select;
     end
   end
 

@@ -205,13 +205,10 @@ module vce_session
     out_req <= checked;
   end
 
-  // A write answers with the word it wrote.
   logic [127:0] table_word;
 
   always_ff @(posedge clk) begin
-    if (table_write) begin
-      table_word <= tbl_req.wdata[127:0];
-    end else if (table_read_done) begin
+    if (table_read_done) begin
       table_word <= word;
     end
   end
