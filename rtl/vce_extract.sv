@@ -14,18 +14,20 @@ module vce_extract
 );
 
   // HEADER FIELDS
+  logic [575:0] bytes;
   logic [31:0] opcode;
   logic [63:0] session_id;
   logic [31:0] op_type;
   logic [31:0] param [9];                // le32 words at bytes 24, 28, ... 56
 
-  assign opcode = header.bytes[31:0];
-  assign session_id = header.bytes[127:64];
-  assign op_type = header.bytes[543:512];
+  assign bytes = header.bytes;
+  assign opcode = bytes[31:0];
+  assign session_id = bytes[127:64];
+  assign op_type = bytes[543:512];
 
   always_comb begin
     for (int index = 0; index < 9; index++) begin
-      param[index] = header.bytes[8 * (24 + 4 * index) +: 32];
+      param[index] = bytes[8 * (24 + 4 * index) +: 32];
     end
   end
 
