@@ -530,6 +530,11 @@ module vce_walker
   end
 
   logic [FETCHES-1:0] dt_reserved;
+  logic res_valid;
+  logic [WB-1:0] res_walk;
+  logic [BB-1:0] res_slot;
+  logic [13:0] res_line;
+  logic [14:0] res_want;
 
   // POOL CREDITS
   // A burst takes two credits per bank for each of its lines before it is issued, and
@@ -649,11 +654,6 @@ module vce_walker
   // RESERVE HOLDER
   // Only the walk chosen here may store into the last POOL_RESERVE entries of a bank. It
   // is the next walk of its batch to issue a header, so it never waits for a younger walk.
-  logic res_valid;
-  logic [WB-1:0] res_walk;
-  logic [BB-1:0] res_slot;
-  logic [13:0] res_line;
-  logic [14:0] res_want;
   logic res_candidate_valid;
   logic [WB-1:0] res_candidate;
   logic res_following;
