@@ -88,16 +88,20 @@ module vce_align
   // beat were its last. The last beat of a dummy or a piece sets them for its
   // own stage 1 in the next cycle. A piece lands at header byte dest, so its
   // window is the burst moved up by whole beats (back) and then cut at
-  // shift = offset - dest + 64 * back.
+  // shift = offset - dest + 64 * back. Both cuts take one-hot selects, which
+  // keep each select net at one load per output bit.
   logic [7:0] difference;
   logic [7:0] piece_end;
   logic [71:0] piece_mask;
-  logic [5:0] shift;
+  logic [7:0] shift;
+  logic [7:0] coarse_pick;               // one-hot shift[5:3]
+  logic [7:0] fine_pick;                 // one-hot shift[2:0]
   logic [2:0] upper_select;              // window bytes 64..127 from {hold0, hold1, beat}
   logic [3:0] top_select;                // window bytes 128..134 from {hold0, hold1, hold2, beat}
   logic [71:0] mask_select;              // header bytes that this burst writes
 
   assign difference = {2'b00, user.offset} - {1'b0, user.dest};
+  assign shift = (deferred && !user.dummy) ? difference : {2'b00, user.offset};
   assign piece_end = {1'b0, user.dest} + {1'b0, user.length};
 
   always_comb begin
@@ -108,18 +112,17 @@ module vce_align
 
   always_ff @(posedge clk) begin
     if (header_beat) begin
+      coarse_pick <= 8'b1 << shift[5:3];
+      fine_pick <= 8'b1 << shift[2:0];
       if (!deferred) begin
-        shift <= user.offset;
         upper_select <= (beat.beat == 8'd0) ? 3'b001 : 3'b010;
         top_select <= 4'b0001;
         mask_select <= '1;
       end else if (user.dummy) begin
-        shift <= '0;
         upper_select <= 3'b100;
         top_select <= 4'b1000;
         mask_select <= '1;
       end else begin
-        shift <= difference[5:0];
         mask_select <= piece_mask;
         case (difference[7:6])
           2'b00: begin
@@ -216,7 +219,7 @@ module vce_align
   logic coarse_dummy;
   logic coarse_error;
   logic [5:0] coarse_walk;
-  logic [2:0] coarse_fine;
+  logic [7:0] coarse_fine;
   logic [71:0] coarse_mask;
 
   vce_clock_gate u_gate_coarse (
@@ -226,8 +229,17 @@ module vce_align
     .gclk    (coarse_clk)
   );
 
+  logic [631:0] coarse_cut;
+
+  always_comb begin
+    coarse_cut = '0;
+    for (int step = 0; step < 8; step++) begin
+      coarse_cut = coarse_cut | ({632{coarse_pick[step]}} & window[64 * step +: 632]);
+    end
+  end
+
   always_ff @(posedge coarse_clk) begin
-    coarse <= window[64 * shift[5:3] +: 632];
+    coarse <= coarse_cut;
   end
 
   always_ff @(posedge clk) begin
@@ -245,7 +257,7 @@ module vce_align
       coarse_dummy <= stage1_dummy;
       coarse_error <= stage1_error;
       coarse_walk <= stage1_walk;
-      coarse_fine <= shift[2:0];
+      coarse_fine <= fine_pick;
       coarse_mask <= mask_select;
     end
   end
@@ -256,7 +268,12 @@ module vce_align
   logic assembly_error;
   logic [575:0] merged;
 
-  assign aligned = coarse[8 * coarse_fine +: 576];
+  always_comb begin
+    aligned = '0;
+    for (int step = 0; step < 8; step++) begin
+      aligned = aligned | ({576{coarse_fine[step]}} & coarse[8 * step +: 576]);
+    end
+  end
 
   always_comb begin
     for (int index = 0; index < HEADER_BYTES; index++) begin
