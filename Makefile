@@ -1,0 +1,80 @@
+# SETTINGS
+BUILD_DIR ?= build/vce
+THREADS ?= 8
+RTL_FILES ?= rtl/vce_pkg.sv $(filter-out rtl/vce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export BUILD_DIR THREADS RTL_FILES
+
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+STAGE = flow/stage.sh
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
+
+.PHONY: all flow synth floorplan pdn scan gpl place report flow-ci check-floorplan check-floorplan-bad early pin-order
+
+all: flow
+
+flow: place report
+
+# FLOW STAGES
+synth:
+	@$(STAGE) synth $(BUILD_DIR)/synth.v flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES) -- \
+	  yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) floorplan $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/synth.hash flow/floorplan.tcl \
+	  flow/pin_order.txt $(FLOW_COMMON) -- $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) pdn $(BUILD_DIR)/pdn.odb $(BUILD_DIR)/floorplan.hash flow/pdn.tcl flow/bumps.tcl \
+	  $(FLOW_COMMON) -- $(OPENROAD) flow/pdn.tcl
+
+scan: pdn
+	@$(STAGE) scan $(BUILD_DIR)/scan.odb $(BUILD_DIR)/pdn.hash flow/scan_swap.tcl $(FLOW_COMMON) -- \
+	  $(OPENROAD) flow/scan_swap.tcl
+
+gpl: scan
+	@$(STAGE) gpl $(BUILD_DIR)/gpl.odb $(BUILD_DIR)/scan.hash flow/global_place.tcl $(FLOW_COMMON) \
+	  $(SDC_FILES) -- $(OPENROAD) flow/global_place.tcl
+
+place: gpl
+	@$(STAGE) place $(BUILD_DIR)/place.odb $(BUILD_DIR)/gpl.hash flow/place.tcl $(FLOW_COMMON) \
+	  $(SDC_FILES) -- $(OPENROAD) flow/place.tcl
+
+MODES = func shift capture mbist jtag
+report: place
+	@for mode in $(MODES); do \
+	  MODE=$$mode $(STAGE) report_$$mode $(BUILD_DIR)/timing_$$mode.rpt $(BUILD_DIR)/place.hash \
+	    flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES) -- $(OPENROAD) flow/report_timing.tcl || exit 1; \
+	done
+	@cat $(BUILD_DIR)/timing_*.rpt
+
+# PIN ORDER
+# Written once from the top's port list and committed. Rerun only to check that it still matches.
+pin-order:
+	tclsh flow/make_pin_order.tcl rtl/vce.sv > flow/pin_order.txt
+
+# CHECKS
+flow-ci: gpl check-floorplan check-floorplan-bad
+
+check-floorplan: gpl
+	CHECK_DB=$(BUILD_DIR)/gpl.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl
+
+# The bad case must be rejected for its wrong pin order and its wrong orientation, not for
+# failing to load.
+check-floorplan-bad:
+	@mkdir -p $(BUILD_DIR)
+	@if CHECK_DEF=tests/cases/floorplan_bad/floorplan.def CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD_DIR)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/check_floorplan_bad.log; echo "floorplan check passed a bad floorplan"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(BUILD_DIR)/check_floorplan_bad.log
+	@grep -q "^FAIL north pin .* is west of" $(BUILD_DIR)/check_floorplan_bad.log
+	@grep -q "^FAIL macro .* planned" $(BUILD_DIR)/check_floorplan_bad.log
+	@echo "floorplan check rejected the bad case as expected"
+
+early: place
+	@if [ -f signoff/vce.toml ]; then \
+	  signoff run signoff/vce.toml --early $(BUILD_DIR)/place.odb --out build/signoff/early; \
+	else \
+	  echo "signoff/vce.toml does not exist yet"; exit 1; \
+	fi

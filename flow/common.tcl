@@ -1,0 +1,166 @@
+# Instance name as the timer spells it: odb keeps the netlist's hierarchy separators escaped.
+proc plain_name {inst} {
+  return [string map {"\\" ""} [$inst getName]]
+}
+
+# Flops that the scan swap turns into scan flops: every plain flop outside the TAP.
+proc is_scan_candidate {inst} {
+  if {![string match DFFHQNx* [[$inst getMaster] getName]]} { return 0 }
+  return [expr {![string match $::unscanned_prefix* [plain_name $inst]]}]
+}
+
+proc macro_instance {name master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [plain_name $inst] eq $name} { return $inst }
+  }
+  error "no $master instance named $name"
+}
+
+proc width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc height_of {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc place_on_south {inst x} {
+  set orient [dict get $::macro_orientations [plain_name $inst]]
+  place_macro -macro_name [$inst getName] -location [list $x $::core_y0] -orientation $orient
+}
+
+proc read_pin_order {file} {
+  set names {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend names $line
+  }
+  close $handle
+  return $names
+}
+
+# Nearest routing track of the layer, in um, along x for vertical layers and y for horizontal ones.
+proc snap_to_track {layer_name axis value} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set track [expr {round(($value * $dbu - $origin) / double($step))}]
+  set track [expr {max(0, min($count - 1, $track))}]
+  return [expr {($origin + $track * $step) / double($dbu)}]
+}
+
+proc pin_size {layer_name} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set width [expr {[$layer getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set length [expr {max(0.2, 8 * $width)}]
+  if {[$layer getDirection] eq "VERTICAL"} { return [list $width $length] }
+  return [list $length $width]
+}
+
+# Signal ports outside the north order, grouped by interface from north to south, buses LSB first.
+proc west_pins {north} {
+  set groups {ntf_* irq_* scan_en test_mode scan_in* clk ctrl_clk rst_n ctrl_rst_n scan_out* csr_* tck tms tdi tdo trst_n}
+  set taken [dict create]
+  foreach name $north { dict set taken $name 1 }
+  set pending {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![dict exists $taken [$bterm getName]]} { lappend pending [$bterm getName] }
+  }
+  set ordered {}
+  foreach pattern $groups {
+    set matched [lsearch -all -inline -glob $pending $pattern]
+    set matched [lsort -command compare_bits $matched]
+    lappend ordered {*}$matched
+    foreach name $matched { dict set taken $name 1 }
+    set pending [lsearch -all -inline -not -glob $pending $pattern]
+  }
+  if {[llength $pending]} { error "ports without an edge: $pending" }
+  return $ordered
+}
+
+proc compare_bits {a b} {
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> base_a bit_a
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> base_b bit_b
+  if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+  return [expr {($bit_a eq "" ? -1 : $bit_a) - ($bit_b eq "" ? -1 : $bit_b)}]
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+}
+
+proc read_timing_libs {corners} {
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [vt_libs $corner $::repair_vts] $::macro_libs] { read_liberty -corner $corner $lib }
+  }
+}
+
+# Every supply pin of every instance must sit on a net of its own kind.
+proc check_supply_pins {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$missing < 20} { puts "unconnected supply pin [plain_name $inst]/[[$iterm getMTerm] getName]" }
+        incr missing
+      }
+    }
+  }
+  if {$missing} { error "$missing supply pins are not on a supply net" }
+}
+
+# Reads a mode's constraints. A pattern that matches nothing stops the run, as does any
+# endpoint, input or output left without a constraint.
+proc read_constraints {mode} {
+  if {[info commands ::sta::sta_warn_plain] eq ""} {
+    rename ::sta::sta_warn ::sta::sta_warn_plain
+    proc ::sta::sta_warn {id msg} {
+      if {[string match "*not found*" $msg]} { ::sta::sta_error $id $msg }
+      ::sta::sta_warn_plain $id $msg
+    }
+  }
+  set ::SIGNOFF_MODE $mode
+  read_sdc sdc/vce.sdc
+  if {![check_setup -verbose]} { error "constraints of mode $mode leave timing checks open" }
+}
+
+# Macros lie inside the core, on the manufacturing grid, fixed, and clear of each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "[plain_name $inst] is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "[plain_name $inst] lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { error "[plain_name $inst] is off the manufacturing grid" }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "[plain_name $inst] overlaps [plain_name $other]"
+      }
+    }
+    lappend macros $inst
+  }
+  puts "macros: [llength $macros] placed legally"
+}

@@ -1,0 +1,84 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# DESIGN
+set design_top vce
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64}
+
+# LIBRARIES
+# Synthesis maps to RVT and LVT only. SLVT is left to timing repair, which swaps single cells.
+set synth_vts {R L}
+set repair_vts {R L SL}
+proc vt_libs {corner vts} {
+  set files {}
+  foreach vt $vts {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set macro_libs {}
+foreach master $macro_masters { lappend macro_libs $lib_dir/$master.lib }
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} { lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set macro_lefs {}
+foreach master $macro_masters { lappend macro_lefs $lef_dir/$master.lef }
+
+# SYNTHESIS
+set clock_period_ps 1000
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# FLOORPLAN
+# Flops outside the TAP are sized at SDFHx1, the area they take after the scan swap.
+set core_utilization 0.53
+set utilization_tolerance 0.005
+set core_aspect 0.5
+set core_margin 5.0
+set pin_edge_margin 10.0
+set scan_flop SDFHx1_ASAP7_75t_R
+set unscanned_prefix u_tap/
+set macro_halo 2.0
+set min_pin_channel 10.0
+set min_bank_channel 12.0
+set command_channel 16.0
+set merge_channel 14.0
+set north_pin_layers {M5 M7}
+set west_pin_layers {M4 M6}
+set pin_order_file flow/pin_order.txt
+
+# Macro orientations. N (R0) puts the pin edge west and MY puts it east, facing the macro's logic.
+set macro_orientations {
+  u_qctx/ram/macro          MY
+  u_session/bank0/macro     R0
+  u_session/bank1/macro     MY
+  u_session/bank2/macro     R0
+  u_session/bank3/macro     MY
+  u_cmdq_cipher/ram/macro   MY
+  u_cmdq_digest/ram/macro   R0
+  u_merge/context/macro     MY
+  u_merge/status0/macro     R0
+  u_merge/status1/macro     R0
+}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_pitch 0.54
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# ROUTING LAYERS
+# M8 and M9 carry power only.
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# PLACEMENT
+set place_density 0.62
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
