@@ -1,4 +1,4 @@
-// AXI4 read master with per-ID burst tracking and an R path that never stalls.
+// AXI4 read master with per-ID burst lists and an R path that never stalls.
 module vce_rd
   import vce_pkg::*;
 (
@@ -33,14 +33,6 @@ module vce_rd
 
   localparam int TW = $clog2(TRACKERS);
 
-  // A burst as seen by the R path: its tracker and what returns with its beats.
-  typedef struct packed {
-    logic valid;
-    logic [TW-1:0] tracker;
-    logic [1:0] kind;
-    logic [31:0] user;
-  } burst_t;
-
   // CONSTANT AR ATTRIBUTES
   assign rd_arsize = 3'd6;
   assign rd_arburst = 2'b01;
@@ -50,10 +42,10 @@ module vce_rd
   assign rd_arqos = 4'd0;
 
   // TRACKER ALLOCATION
-  // One free tracker is picked a cycle ahead, so that acceptance needs no search.
+  // A free tracker is picked one cycle ahead, so that acceptance needs no search.
+  logic [TRACKERS-1:0] free;
   logic pick_valid;
   logic [TW-1:0] pick;
-  logic [TRACKERS-1:0] free_candidates;
   logic candidate_valid;
   logic [TW-1:0] candidate;
   logic hold_valid;
@@ -68,7 +60,7 @@ module vce_rd
     candidate_valid = 1'b0;
     candidate = '0;
     for (int t = TRACKERS - 1; t >= 0; t--) begin
-      if (free_candidates[t]) begin
+      if (free[t]) begin
         candidate_valid = 1'b1;
         candidate = TW'(t);
       end
@@ -106,7 +98,9 @@ module vce_rd
       rd_arlen <= req.len;
     end
     if (!ar_load && accept) begin
-      hold <= req;
+      hold.id <= req.id;
+      hold.addr <= req.addr;
+      hold.len <= req.len;
     end
   end
 
@@ -136,52 +130,52 @@ module vce_rd
     end
   end
 
-  // PER-ID BURST LISTS
-  // head[id] holds the oldest outstanding burst of each ID, and successor[t] the burst
-  // issued after tracker t on the same ID, so that both lookups are a single 64:1 mux.
-  burst_t head [QUEUES];
-  burst_t successor [TRACKERS];
+  // TRACKERS AND PER-ID LISTS
+  logic [1:0] kind [TRACKERS];
+  logic [31:0] user [TRACKERS];
+  logic [TW-1:0] next [TRACKERS];
+  logic [TW-1:0] head [QUEUES];
   logic [TW-1:0] tail [QUEUES];
+  logic [QUEUES-1:0] busy;
 
   logic retire_valid;
   logic [5:0] retire_id;
   logic [TW-1:0] retire_tracker;
-  burst_t retire_next;
   logic retire_empties;
   logic append_to_head;
-  burst_t fresh;
 
-  assign retire_next = successor[retire_tracker];
-  assign retire_empties = retire_valid && !retire_next.valid;
-
-  assign fresh.valid = 1'b1;
-  assign fresh.tracker = pick;
-  assign fresh.kind = req.kind;
-  assign fresh.user = req.user;
-
-  assign append_to_head = !head[req.id].valid || (retire_empties && retire_id == req.id);
+  assign retire_empties = retire_valid && retire_tracker == tail[retire_id];
+  assign append_to_head = !busy[req.id] || (retire_empties && retire_id == req.id);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        head[q].valid <= 1'b0;
-      end
-    end else begin
-      if (retire_valid) begin
-        head[retire_id] <= retire_next;
-      end
-      if (accept && append_to_head) begin
-        head[req.id] <= fresh;
+    if (accept) begin
+      kind[pick] <= req.kind;
+      user[pick] <= req.user;
+      tail[req.id] <= pick;
+      if (!append_to_head) begin
+        next[tail[req.id]] <= pick;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      tail[req.id] <= pick;
-      successor[pick].valid <= 1'b0;
-      if (!append_to_head) begin
-        successor[tail[req.id]] <= fresh;
+    if (retire_valid && !retire_empties) begin
+      head[retire_id] <= next[retire_tracker];
+    end
+    if (accept && append_to_head) begin
+      head[req.id] <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      if (retire_empties) begin
+        busy[retire_id] <= 1'b0;
+      end
+      if (accept) begin
+        busy[req.id] <= 1'b1;
       end
     end
   end
@@ -189,7 +183,7 @@ module vce_rd
   // FREE LIST
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_candidates <= '1;
+      free <= '1;
       pick_valid <= 1'b0;
       pick <= '0;
     end else begin
@@ -199,21 +193,22 @@ module vce_rd
       end
       for (int t = 0; t < TRACKERS; t++) begin
         if (refill && candidate_valid && candidate == TW'(t)) begin
-          free_candidates[t] <= 1'b0;
+          free[t] <= 1'b0;
         end
         if (retire_valid && retire_tracker == TW'(t)) begin
-          free_candidates[t] <= 1'b1;
+          free[t] <= 1'b1;
         end
       end
     end
   end
 
   // BEAT LOOKUP
-  // The retiring burst's successor is forwarded to a beat of the same ID in the next cycle.
-  burst_t current;
+  // A beat that follows the last beat of a burst on its ID takes the retiring tracker's
+  // successor, because the head pointer is only updated in the next cycle.
+  logic [TW-1:0] current;
   logic [7:0] beat_count;
 
-  assign current = (retire_valid && retire_id == r1_id) ? retire_next : head[r1_id];
+  assign current = (retire_valid && retire_id == r1_id) ? next[retire_tracker] : head[r1_id];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,14 +226,14 @@ module vce_rd
 
   always_ff @(posedge clk) begin
     if (r1_valid) begin
-      beat.user <= current.user;
-      beat.kind <= current.kind;
+      beat.user <= user[current];
+      beat.kind <= kind[current];
       beat.beat <= beat_count;
       beat.last <= r1_last;
       beat.error <= r1_error;
       beat.data <= r1_data;
       retire_id <= r1_id;
-      retire_tracker <= current.tracker;
+      retire_tracker <= current;
     end
   end
 

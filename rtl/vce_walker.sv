@@ -1,4 +1,4 @@
-// Chain walker: ring fetch, merged descriptor fetch, chain following, header reads and descriptor streams.
+// Chain walker with a line-slot descriptor pool and one shared walk engine.
 module vce_walker
   import vce_pkg::*;
 (
@@ -40,54 +40,87 @@ module vce_walker
   // SIZES
   localparam int BATCHES = 8;            // batches in flight
   localparam int BB = $clog2(BATCHES);
-  localparam int FETCHES = 8;            // descriptor bursts in flight
-  localparam int FB = $clog2(FETCHES);
-  localparam int RING_DEPTH = 4;         // buffered ring beats
-  localparam int RB = $clog2(RING_DEPTH);
+  localparam int RING_DEPTH = 3;         // buffered ring beats
   localparam int WB = $clog2(WALKS);
-  localparam int ENTRY_BITS = 133;
+  localparam int LINES = 30;             // line slots, four descriptors each
+  localparam int BYPASS = 30;            // physical slot of the bypass line
+  localparam int SB = 5;
+  localparam int FIFO_DEPTH = 32;
+  localparam int FB = $clog2(FIFO_DEPTH);
+  localparam int RANGE_SPAN = 24;        // widest spread of head lines fetched as one range
 
   // walk states
   localparam logic [2:0] W_FREE = 3'd0;
-  localparam logic [2:0] W_WAIT = 3'd1;
-  localparam logic [2:0] W_READY = 3'd2;
-  localparam logic [2:0] W_STEP = 3'd3;
+  localparam logic [2:0] W_WAIT = 3'd1;   // its line will pass the engine
+  localparam logic [2:0] W_NEED = 3'd2;   // its line must be read for it
+  localparam logic [2:0] W_ENGINE = 3'd3;
   localparam logic [2:0] W_DONE = 3'd4;
-  localparam logic [2:0] W_HEADER = 3'd5;
+  localparam logic [2:0] W_NEW = 3'd5;    // waits for its batch's range decision
   localparam logic [2:0] W_ISSUED = 3'd6;
   localparam logic [2:0] W_STREAM = 3'd7;
+
+  // line slot states
+  localparam logic [1:0] S_FREE = 2'd0;
+  localparam logic [1:0] S_PICKED = 2'd1;
+  localparam logic [1:0] S_QUEUED = 2'd2;
+  localparam logic [1:0] S_HELD = 2'd3;
 
   // batch slot states
   localparam logic [1:0] B_FREE = 2'd0;
   localparam logic [1:0] B_ACTIVE = 2'd1;
   localparam logic [1:0] B_DRAIN = 2'd2;
 
-  // Pool entry as stored.
+  // Descriptor as kept in a line slot, with its next index already turned into a line position.
   typedef struct packed {
-    logic error;
-    logic [BB-1:0] slot;
-    logic [13:0] index_high;
-    logic indirect;
+    logic [63:0] addr;
+    logic [25:0] len;                    // saturated
     logic write;
     logic chain;
-    logic [15:0] next;
-    logic [31:0] len;
-    logic [63:0] addr;
+    logic indirect;
+    logic next_bad;                      // next is not below the ring size
+    logic next_inline;                   // next lies in the same line
+    logic [13:0] next_line;
+    logic [1:0] next_pos;
   } entry_t;
 
-  // Ring burst user field.
+  // Descriptor as streamed.
+  typedef struct packed {
+    logic [63:0] addr;
+    logic [25:0] len;
+    logic write;
+  } out_t;
+
+  // Reference to a streamed descriptor: line slot and position, or slots 30 and 31 for the reserve.
+  typedef struct packed {
+    logic [SB-1:0] slot;
+    logic [1:0] pos;
+  } ref_t;
+
+  typedef struct packed {
+    logic [13:0] reserved;
+    logic range;
+    logic [13:0] line;
+    logic [BB-1:0] batch;
+  } descuser_t;
+
   typedef struct packed {
     logic [11:0] reserved;
     logic [6:0] kbase;                   // entry number at halfword 0 of the first beat
     logic [4:0] klast;
     logic [4:0] kfirst;
-    logic [BB-1:0] slot;
+    logic [BB-1:0] batch;
   } ringuser_t;
 
-  function automatic logic [31:0] add_saturate(input logic [31:0] a, input logic [31:0] b);
-    logic [32:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  function automatic logic [25:0] saturate(input logic [28:0] value);
+    return (value[28:26] != 3'd0) ? 26'h3FF_FFFF : value[25:0];
+  endfunction
+
+  function automatic out_t to_out(input entry_t e);
+    out_t o;
+    o.addr = e.addr;
+    o.len = e.len;
+    o.write = e.write;
+    return o;
   endfunction
 
   // BATCH SLOTS
@@ -99,72 +132,94 @@ module vce_walker
   logic [3:0] bs_size_log2 [BATCHES];
   logic [5:0] bs_next_k [BATCHES];
   logic [BATCHES-1:0] bs_alloc_done;
-  logic [BATCHES-1:0] bs_list;           // walks of the batch wait for their header read
+  logic [5:0] bs_unissued [BATCHES];
   logic [WB-1:0] bs_tail [BATCHES];
   logic [BATCHES-1:0] bs_ring_error;
   logic [2:0] bs_ring_out [BATCHES];
-  logic [FB:0] bs_fetch_out [BATCHES];
-  logic [BATCHES-1:0] bs_fault;
+  logic [6:0] bs_reads [BATCHES];        // descriptor lines issued and not yet through the engine
+  logic [BATCHES-1:0] bs_fault_desc;
+  logic [BATCHES-1:0] bs_fault_ring;
   logic [5:0] bs_lost [BATCHES];
+  logic [BATCHES-1:0] bs_any;            // walks allocated since the last range decision
+  logic [13:0] bs_low [BATCHES];         // lowest head line of those walks
+  logic [13:0] bs_high [BATCHES];        // highest head line of those walks
+  logic [13:0] bs_next [BATCHES];        // next range line to issue
+  logic [13:0] bs_end [BATCHES];         // last range line
+  logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
+  logic [BATCHES-1:0] bs_issue;          // range bursts left to issue
+  logic [BATCHES-1:0] bs_range;          // range lines still to arrive
 
-  // WALK CONTEXTS
+  // WALK RECORDS
   logic [2:0] w_state [WALKS];
-  logic [WALKS-1:0] w_fetch;
-  logic [BB-1:0] w_slot [WALKS];
   logic [5:0] w_queue [WALKS];
   logic [15:0] w_head [WALKS];
-  logic [14:0] w_want [WALKS];
-  logic [13:0] w_want_line [WALKS];
+  logic [BB-1:0] w_batch [WALKS];
+  logic [13:0] w_line [WALKS];
+  logic [1:0] w_pos [WALKS];
   logic [3:0] w_count [WALKS];
-  logic [6:0] w_refs [WALKS][MAX_CHAIN];
-  logic [31:0] w_read_total [WALKS];
-  logic [31:0] w_write_total [WALKS];
+  logic w_bad [WALKS];
+  logic w_seen_write [WALKS];
+  logic [25:0] w_read_total [WALKS];
+  logic [25:0] w_write_total [WALKS];
   logic [63:0] w_status_addr [WALKS];
-  logic [WALKS-1:0] w_seen_write;
-  logic [WALKS-1:0] w_bad;
   logic [63:0] w_header_addr [WALKS];
-  logic [WALKS-1:0] w_header_single;
+  logic w_one_piece [WALKS];
+  logic w_readable_any [WALKS];
   logic [2:0] w_readable_last [WALKS];
-  logic [WALKS-1:0] w_readable_any;
+  ref_t w_refs [WALKS][MAX_CHAIN];
+  logic [WALKS-1:0] w_is_head;
   logic [WB-1:0] w_succ [WALKS];
   logic [WALKS-1:0] w_succ_valid;
-  logic [WALKS-1:0] w_is_head;
+
+  // LINE SLOTS
+  entry_t slot_entry [LINES+1][4];
+  logic [BB-1:0] slot_batch [LINES+1];
+  logic [13:0] slot_line [LINES+1];
+  logic slot_error [LINES+1];
+  logic [1:0] slot_state [LINES];
+  logic [5:0] slot_refs [LINES];
+  logic bypass_busy;
+  out_t reserve [MAX_CHAIN];
+
+  // STREAM READER STATE USED BY EARLIER SECTIONS
+  logic sm_end;
+  logic [WB-1:0] sm_walk;
 
   // READ REQUEST SOURCES
   logic header_req_valid;
   rdreq_t header_req;
   logic fetch_req_valid;
   rdreq_t fetch_req;
-  logic merge_req_valid;
-  rdreq_t merge_req;
+  logic range_req_valid;
+  rdreq_t range_req;
   logic ring_req_valid;
   rdreq_t ring_req;
   logic rdreq_take;
   logic grant_header;
   logic grant_fetch;
-  logic grant_merge;
+  logic grant_range;
   logic grant_ring;
   logic header_free;
   logic fetch_free;
-  logic merge_free;
+  logic range_free;
   logic ring_free;
 
   assign rdreq_take = !rdreq_valid || rdreq_ready;
   assign grant_header = rdreq_take && header_req_valid;
   assign grant_fetch = rdreq_take && !header_req_valid && fetch_req_valid;
-  assign grant_merge = rdreq_take && !header_req_valid && !fetch_req_valid && merge_req_valid;
-  assign grant_ring = rdreq_take && !header_req_valid && !fetch_req_valid && !merge_req_valid
+  assign grant_range = rdreq_take && !header_req_valid && !fetch_req_valid && range_req_valid;
+  assign grant_ring = rdreq_take && !header_req_valid && !fetch_req_valid && !range_req_valid
                       && ring_req_valid;
   assign header_free = !header_req_valid || grant_header;
   assign fetch_free = !fetch_req_valid || grant_fetch;
-  assign merge_free = !merge_req_valid || grant_merge;
+  assign range_free = !range_req_valid || grant_range;
   assign ring_free = !ring_req_valid || grant_ring;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rdreq_valid <= 1'b0;
     end else if (rdreq_take) begin
-      rdreq_valid <= header_req_valid || fetch_req_valid || merge_req_valid || ring_req_valid;
+      rdreq_valid <= header_req_valid || fetch_req_valid || range_req_valid || ring_req_valid;
     end
   end
 
@@ -173,8 +228,8 @@ module vce_walker
       rdreq <= header_req;
     end else if (grant_fetch) begin
       rdreq <= fetch_req;
-    end else if (grant_merge) begin
-      rdreq <= merge_req;
+    end else if (grant_range) begin
+      rdreq <= range_req;
     end else if (grant_ring) begin
       rdreq <= ring_req;
     end
@@ -183,7 +238,7 @@ module vce_walker
   // BATCH INTAKE AND RING READS
   typedef enum logic [2:0] {F_IDLE, F_QREQ, F_QWAIT, F_SPLIT, F_ISSUE} front_t;
   front_t f_state;
-  logic [BB-1:0] f_slot;
+  logic [BB-1:0] f_batch;
   logic [15:0] f_start;
   logic [5:0] f_count;
   logic [63:0] f_avail;
@@ -193,25 +248,25 @@ module vce_walker
   logic [5:0] seg_k0 [2];
   logic f_seg;
   logic f_part;
-  logic [BB-1:0] free_slot;
-  logic free_slot_any;
+  logic [BB-1:0] free_batch;
+  logic free_batch_any;
   logic batch_accept;
 
   always_comb begin
-    free_slot = '0;
-    free_slot_any = 1'b0;
+    free_batch = '0;
+    free_batch_any = 1'b0;
     for (int s = BATCHES - 1; s >= 0; s--) begin
       if (bs_state[s] == B_FREE) begin
-        free_slot = BB'(s);
-        free_slot_any = 1'b1;
+        free_batch = BB'(s);
+        free_batch_any = 1'b1;
       end
     end
   end
 
-  assign batch_ready = f_state == F_IDLE && free_slot_any;
+  assign batch_ready = f_state == F_IDLE && free_batch_any;
   assign batch_accept = batch_valid && batch_ready;
   assign qreq_valid = f_state == F_QREQ;
-  assign qreq_queue = bs_queue[f_slot];
+  assign qreq_queue = bs_queue[f_batch];
 
   // Segment split at the ring wrap.
   logic [16:0] ring_size;
@@ -251,7 +306,7 @@ module vce_walker
   assign ring_user.kbase = cur_kbase;
   assign ring_user.klast = 5'(cur_k0 + cur_n - 6'd1);
   assign ring_user.kfirst = cur_k0[4:0];
-  assign ring_user.slot = f_slot;
+  assign ring_user.batch = f_batch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,7 +354,7 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (batch_accept) begin
-      f_slot <= free_slot;
+      f_batch <= free_batch;
       f_start <= batch.start;
       f_count <= batch.count;
     end
@@ -318,7 +373,7 @@ module vce_walker
       f_part <= 1'b0;
     end
     if (ring_issue) begin
-      ring_req.id <= bs_queue[f_slot];
+      ring_req.id <= bs_queue[f_batch];
       ring_req.addr <= {cur_addr[63:6] + ((cur_cross && f_part) ? 58'd1 : 58'd0), 6'd0};
       ring_req.len <= 8'(ring_beats - 2'd1);
       ring_req.kind <= RD_RING;
@@ -328,14 +383,14 @@ module vce_walker
 
   // RING BEAT BUFFER
   logic [511:0] rf_data [RING_DEPTH];
-  logic [BB-1:0] rf_slot [RING_DEPTH];
+  logic [BB-1:0] rf_batch [RING_DEPTH];
   logic [4:0] rf_kfirst [RING_DEPTH];
   logic [4:0] rf_klast [RING_DEPTH];
   logic [6:0] rf_kbase [RING_DEPTH];
   logic [RING_DEPTH-1:0] rf_error;
-  logic [RB-1:0] rf_write;
-  logic [RB-1:0] rf_read;
-  logic [RB:0] rf_level;
+  logic [1:0] rf_write;
+  logic [1:0] rf_read;
+  logic [1:0] rf_level;
   logic rf_push;
   logic rf_pop;
   ringuser_t rbeat_ring;
@@ -346,7 +401,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (rf_push) begin
       rf_data[rf_write] <= rbeat.data;
-      rf_slot[rf_write] <= rbeat_ring.slot;
+      rf_batch[rf_write] <= rbeat_ring.batch;
       rf_kfirst[rf_write] <= rbeat_ring.kfirst;
       rf_klast[rf_write] <= rbeat_ring.klast;
       rf_kbase[rf_write] <= rbeat_ring.kbase + (rbeat.beat[0] ? 7'd32 : 7'd0);
@@ -362,12 +417,12 @@ module vce_walker
       ring_credit <= 3'(RING_DEPTH);
     end else begin
       if (rf_push) begin
-        rf_write <= rf_write + RB'(1);
+        rf_write <= (rf_write == 2'(RING_DEPTH - 1)) ? 2'd0 : rf_write + 2'd1;
       end
       if (rf_pop) begin
-        rf_read <= rf_read + RB'(1);
+        rf_read <= (rf_read == 2'(RING_DEPTH - 1)) ? 2'd0 : rf_read + 2'd1;
       end
-      rf_level <= rf_level + (RB+1)'(rf_push) - (RB+1)'(rf_pop);
+      rf_level <= rf_level + 2'(rf_push) - 2'(rf_pop);
       ring_credit <= ring_credit - (ring_issue ? 3'(ring_beats) : 3'd0) + 3'(rf_pop);
     end
   end
@@ -375,7 +430,7 @@ module vce_walker
   // WALK ALLOCATION FROM RING ENTRIES
   logic a0_started;
   logic [5:0] a0_k;
-  logic [BB-1:0] a0_slot;
+  logic [BB-1:0] a0_batch;
   logic signed [7:0] a0_kbase;
   logic signed [7:0] a0_kfirst;
   logic signed [7:0] a0_klast;
@@ -388,14 +443,17 @@ module vce_walker
   logic a0_take;
 
   logic a1_valid;
-  logic [BB-1:0] a1_slot;
+  logic [BB-1:0] a1_batch;
   logic [5:0] a1_k;
   logic [15:0] a1_head;
   logic a1_last;
   logic a1_commit;
+  logic walk_pick_valid;
+  logic [WB-1:0] walk_pick;
+  logic decide_valid;
 
   always_comb begin
-    a0_slot = rf_slot[rf_read];
+    a0_batch = rf_batch[rf_read];
     a0_kbase = {rf_kbase[rf_read][6], rf_kbase[rf_read]};
     a0_kfirst = {3'b000, rf_kfirst[rf_read]};
     a0_klast = {3'b000, rf_klast[rf_read]};
@@ -409,17 +467,13 @@ module vce_walker
     a0_half = 5'(a0_k_now - a0_kbase[5:0]);
   end
 
-  assign a0_discard = rf_level != '0 && bs_ring_error[a0_slot];
-  assign a0_error = rf_level != '0 && !bs_ring_error[a0_slot] && rf_error[rf_read] && !a1_valid;
-  // A ring beat starts only when its walks are free, so that its heads merge into one burst.
-  logic [6:0] walk_free_count;
-  logic a0_room;
-
-  assign a0_room = a0_started || walk_free_count > 7'(a0_klast - a0_kfirst) + 7'd1;
-  assign a0_offer = rf_level != '0 && !bs_ring_error[a0_slot] && !rf_error[rf_read] && a0_room;
+  assign a0_discard = rf_level != '0 && bs_ring_error[a0_batch];
+  assign a0_error = rf_level != '0 && !bs_ring_error[a0_batch] && rf_error[rf_read] && !a1_valid;
+  assign a0_offer = rf_level != '0 && !bs_ring_error[a0_batch] && !rf_error[rf_read];
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
   assign a0_k_signed = {2'b00, a0_k_now};
   assign rf_pop = a0_discard || a0_error || (a0_take && a0_k_signed >= a0_klast);
+  assign a1_commit = a1_valid && walk_pick_valid && !decide_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -442,26 +496,22 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (a0_take) begin
       a0_k <= a0_k_now + 6'd1;
-      a1_slot <= a0_slot;
+      a1_batch <= a0_batch;
       a1_k <= a0_k_now;
       a1_head <= rf_data[rf_read][{a0_half, 4'b0000} +: 16];
-      a1_last <= a0_k_now == bs_count[a0_slot] - 6'd1;
+      a1_last <= a0_k_now == bs_count[a0_batch] - 6'd1;
     end
   end
 
-  // Head check and the line of the head descriptor.
+  // Head check and the line position of the head descriptor.
   logic a1_ok;
-  logic [1:0] a1_offset;
-  logic [13:0] a1_line;
+  logic [15:0] a1_place;
 
-  assign a1_offset = bs_desc[a1_slot][5:4];
-  assign a1_ok = (a1_head >> bs_size_log2[a1_slot]) == 16'd0;
-  assign a1_line = 14'(({1'b0, a1_head[14:0]} + 16'(a1_offset)) >> 2);
+  assign a1_ok = (a1_head >> bs_size_log2[a1_batch]) == 16'd0;
+  assign a1_place = {1'b0, a1_head[14:0]} + {14'd0, bs_desc[a1_batch][5:4]};
 
   // FREE WALK PICK
   logic [WALKS-1:0] walk_candidates;
-  logic walk_pick_valid;
-  logic [WB-1:0] walk_pick;
   logic walk_candidate_valid;
   logic [WB-1:0] walk_candidate;
   logic walk_refill;
@@ -479,15 +529,6 @@ module vce_walker
   end
 
   assign walk_refill = !walk_pick_valid || a1_commit;
-
-  always_ff @(posedge clk) begin
-    logic [6:0] count;
-    count = 7'(walk_pick_valid);
-    for (int w = 0; w < WALKS; w++) begin
-      count = count + 7'(walk_candidates[w]);
-    end
-    walk_free_count <= count;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -510,534 +551,886 @@ module vce_walker
     end
   end
 
-  // DESCRIPTOR BURST TABLE
-  logic [FETCHES-1:0] dt_valid;
-  logic [BB-1:0] dt_slot [FETCHES];
-  logic [13:0] dt_next [FETCHES];
-  logic [13:0] dt_end [FETCHES];
-  logic dt_free_any;
-  logic [FB-1:0] dt_free;
+  // RANGE DECISION
+  // After a batch's last head, its new walks' head lines become one range read from the
+  // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
+  // When allocation runs out of walks the walks so far are decided at once, so that they
+  // can finish and free their contexts. They read alone if a range of the batch is active.
+  logic decide_stall;
+  logic [BB-1:0] decide_batch;
+  logic [14:0] decide_span;
+  logic decide_scatter;
+  logic [16:0] table_end;
+  logic [13:0] table_last;
+  logic [14:0] high_extra;
+  logic [13:0] decide_end;
 
-  always_comb begin
-    dt_free_any = 1'b0;
-    dt_free = '0;
-    for (int d = FETCHES - 1; d >= 0; d--) begin
-      if (!dt_valid[d]) begin
-        dt_free_any = 1'b1;
-        dt_free = FB'(d);
-      end
-    end
-  end
-
-  logic [FETCHES-1:0] dt_reserved;
-  logic res_valid;
-  logic [WB-1:0] res_walk;
-  logic [BB-1:0] res_slot;
-  logic [13:0] res_line;
-  logic [14:0] res_want;
-
-  // POOL CREDITS
-  // A burst takes two credits per bank for each of its lines before it is issued, and
-  // a line that is stored or dropped gives them back. The credits are overbooked because
-  // entries of a line are only taken at its arrival, so they throttle the fetches that the
-  // pool could not hold while the free count and the reserve still decide every store.
-  localparam int OVERBOOK = 8;
-  localparam logic signed [7:0] CREDIT_START = 8'(POOL / 2 - POOL_RESERVE + OVERBOOK);
-  logic signed [7:0] pool_credit [2];
-  logic credit_line;                     // room for one line in both banks
-
-  assign credit_line = pool_credit[0] >= 8'sd2 && pool_credit[1] >= 8'sd2;
-
-  // A line is pending while a burst of its batch that covers it has not delivered it yet.
-  function automatic logic line_pending(input logic [BB-1:0] slot, input logic [13:0] line,
-                                        input logic [FETCHES-1:0] valid,
-                                        input logic [BB-1:0] slots [FETCHES],
-                                        input logic [13:0] nexts [FETCHES],
-                                        input logic [13:0] ends [FETCHES]);
-    logic hit;
-    hit = 1'b0;
-    for (int d = 0; d < FETCHES; d++) begin
-      if (valid[d] && slots[d] == slot && nexts[d] <= line && line <= ends[d]) begin
-        hit = 1'b1;
-      end
-    end
-    return hit;
-  endfunction
-
-  // MERGED BURST BUILDER
-  logic ob_valid;
-  logic ob_flush;
-  logic [BB-1:0] ob_slot;
-  logic [13:0] ob_start;
-  logic [13:0] ob_end;
-  logic [5:0] ob_low;                    // line within its 4 KB page
-  logic [14:0] a1_distance;
-  logic a1_merge;
-  logic a1_replace;
-  logic emit_ready;
-  logic emit_now;
-  logic [13:0] emit_end;
-  logic [13:0] ob_extra;
-  logic a1_flush_batch;
-  logic ring_flush_batch;
-
-  assign a1_distance = {1'b0, a1_line} - {1'b0, ob_start};
-  assign a1_merge = ob_valid && !ob_flush && ob_slot == a1_slot && !a1_distance[14]
-                    && {1'b0, a1_line} <= {1'b0, ob_end} + 15'd2 && a1_distance <= 15'd15
-                    && {1'b0, ob_low} + 7'(a1_distance) <= 7'd63;
-  assign a1_replace = a1_ok && ob_valid && !a1_merge;
-  logic [4:0] emit_lines;
-  logic emit_credit;
-  logic emit_bypass;
-
-  assign emit_lines = 5'(emit_end - ob_start) + 5'd1;
-  assign emit_credit = pool_credit[0] >= 8'(signed'({2'b00, emit_lines, 1'b0}))
-                       && pool_credit[1] >= 8'(signed'({2'b00, emit_lines, 1'b0}));
-  assign emit_bypass = res_valid && res_slot == ob_slot;
-  assign emit_ready = merge_free && dt_free_any && (emit_credit || emit_bypass);
-  assign a1_commit = a1_valid && walk_pick_valid && (!a1_replace || emit_ready);
-  // An open burst also leaves when allocation pauses, because its walks would wait for it.
-  assign emit_now = ob_valid && emit_ready
-                    && (ob_flush || !a1_valid || !walk_pick_valid || a1_replace);
-
-  // Each burst takes one line beyond its last head, for the chain that starts there.
-  assign ob_extra = ob_end + 14'd1;
-  assign emit_end = (ob_extra - ob_start <= 14'd15 && {1'b0, ob_low} + 7'(ob_extra - ob_start) <= 7'd63)
-                    ? ob_extra : ob_end;
-  assign a1_flush_batch = a1_commit && !a1_ok && a1_last && ob_valid && ob_slot == a1_slot;
-  assign ring_flush_batch = a0_error && ob_valid && ob_slot == a0_slot;
+  assign decide_span = {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]};
+  assign decide_scatter = decide_span > 15'(RANGE_SPAN) || bs_issue[decide_batch] || bs_range[decide_batch];
+  assign table_end = (17'd1 << bs_size_log2[decide_batch]) + {15'd0, bs_desc[decide_batch][5:4]} - 17'd1;
+  assign table_last = table_end[15:2];
+  assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
+  assign decide_end = (high_extra > {1'b0, table_last}) ? table_last : high_extra[13:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ob_valid <= 1'b0;
-      ob_flush <= 1'b0;
-      merge_req_valid <= 1'b0;
+      decide_valid <= 1'b0;
     end else begin
-      if (grant_merge) begin
-        merge_req_valid <= 1'b0;
+      decide_valid <= (a1_commit && a1_last) || a0_error || decide_stall;
+    end
+  end
+
+  assign decide_stall = a1_valid && !walk_pick_valid && walk_candidates == '0 && bs_any[a1_batch]
+                        && !decide_valid;
+
+  always_ff @(posedge clk) begin
+    decide_batch <= (a1_commit || decide_stall) ? a1_batch : a0_batch;
+  end
+
+  // SLOT CREDITS
+  // A read is issued only when the free slots cover it and every line still in flight, so
+  // that lines are rarely dropped. The reserve holder's own reads need no credit.
+  logic [5:0] slot_free_count;
+  logic [6:0] lines_inflight;
+  logic signed [7:0] slot_credit;
+
+  assign slot_credit = $signed({2'b00, slot_free_count}) - $signed({1'b0, lines_inflight});
+
+  // RANGE BURSTS
+  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page.
+  logic rq_pick_valid;
+  logic [BB-1:0] rq_pick;
+  logic rq_valid;
+  logic [BB-1:0] rq_batch;
+  logic [57:0] rq_line_addr;
+  logic [14:0] rq_left;
+  logic [6:0] rq_page;
+  logic [4:0] rq_n;
+  logic rq_issue;
+  descuser_t rq_user;
+
+  always_comb begin
+    rq_pick_valid = 1'b0;
+    rq_pick = '0;
+    for (int b = BATCHES - 1; b >= 0; b--) begin
+      if (bs_issue[b]) begin
+        rq_pick_valid = 1'b1;
+        rq_pick = BB'(b);
       end
-      if (emit_now) begin
-        merge_req_valid <= 1'b1;
+    end
+  end
+
+  assign rq_page = 7'd64 - {1'b0, rq_line_addr[5:0]};
+  always_comb begin
+    rq_n = 5'd16;
+    if (rq_left < 15'd16) begin
+      rq_n = 5'(rq_left);
+    end
+    if (7'(rq_n) > rq_page) begin
+      rq_n = 5'(rq_page);
+    end
+  end
+  assign rq_issue = rq_valid && range_free && slot_credit >= 8'(rq_n);
+
+  always_comb begin
+    rq_user = '0;
+    rq_user.range = 1'b1;
+    rq_user.line = bs_next[rq_batch];
+    rq_user.batch = rq_batch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rq_valid <= 1'b0;
+      range_req_valid <= 1'b0;
+    end else begin
+      if (grant_range) begin
+        range_req_valid <= 1'b0;
       end
-      if (a1_commit && a1_ok && !a1_merge) begin
-        ob_valid <= 1'b1;
-        ob_flush <= a1_last;
-      end else if (a1_commit && a1_ok) begin
-        ob_flush <= a1_last;
-      end else if (emit_now) begin
-        ob_valid <= 1'b0;
-        ob_flush <= 1'b0;
-      end else if (a1_flush_batch || ring_flush_batch) begin
-        ob_flush <= 1'b1;
+      if (rq_issue) begin
+        range_req_valid <= 1'b1;
+        rq_valid <= 1'b0;
+      end else if (!rq_valid && rq_pick_valid && !decide_valid) begin
+        rq_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (a1_commit && a1_ok && !a1_merge) begin
-      ob_slot <= a1_slot;
-      ob_start <= a1_line;
-      ob_end <= a1_line;
-      ob_low <= 6'(bs_desc[a1_slot][11:6] + a1_line[5:0]);
-    end else if (a1_commit && a1_ok && a1_line > ob_end) begin
-      ob_end <= a1_line;
+    if (!rq_valid) begin
+      rq_batch <= rq_pick;
+      rq_line_addr <= bs_desc[rq_pick][63:6] + {44'd0, bs_next[rq_pick]};
+      rq_left <= {1'b0, bs_end[rq_pick]} - {1'b0, bs_next[rq_pick]} + 15'd1;
     end
-    if (emit_now) begin
-      merge_req.id <= bs_queue[ob_slot];
-      merge_req.addr <= {bs_desc[ob_slot][63:6] + 58'(ob_start), 6'd0};
-      merge_req.len <= 8'(emit_end - ob_start);
-      merge_req.kind <= RD_DESC;
-      merge_req.user <= 32'(dt_free);
+    if (rq_issue) begin
+      range_req.id <= bs_queue[rq_batch];
+      range_req.addr <= {rq_line_addr, 6'd0};
+      range_req.len <= 8'(rq_n - 5'd1);
+      range_req.kind <= RD_DESC;
+      range_req.user <= rq_user;
+    end
+  end
+
+  // DESCRIPTOR LINE ARRIVAL
+  // Every arriving line takes the free slot picked a cycle ahead. Without one, the line
+  // that the reserve holder wants goes to the bypass slot, and any other line is dropped.
+  descuser_t d_user;
+  logic d_beat;
+  logic [BB-1:0] d_batch;
+  logic [13:0] d_line;
+  logic [1:0] d_offset;
+  logic [3:0] d_size_log2;
+  entry_t d_entry [4];
+  logic slot_pick_valid;
+  logic [SB-1:0] slot_pick;
+  logic d_store;
+  logic d_bypass;
+  logic d_drop;
+  logic [SB-1:0] d_slot;
+  logic holder_valid;
+  logic [WB-1:0] holder;
+  logic [BB-1:0] holder_batch;
+  logic [13:0] holder_line;
+  logic holder_open;                     // holder waits for a line
+  logic reserve_owned;
+  logic [WB-1:0] reserve_owner;
+  logic reserve_usable;
+
+  assign d_user = rbeat.user;
+  assign d_beat = rbeat_valid && rbeat.kind == RD_DESC;
+  assign d_batch = d_user.batch;
+  assign d_line = d_user.line + {6'd0, rbeat.beat};
+  assign d_offset = bs_desc[d_batch][5:4];
+  assign d_size_log2 = bs_size_log2[d_batch];
+  assign reserve_usable = !reserve_owned || reserve_owner == holder;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [15:0] next;
+      logic [15:0] place;
+      logic [31:0] len;
+      next = rbeat.data[128*j + 112 +: 16];
+      len = rbeat.data[128*j + 64 +: 32];
+      place = {1'b0, next[14:0]} + {14'd0, d_offset};
+      d_entry[j].addr = rbeat.data[128*j +: 64];
+      d_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
+      d_entry[j].chain = rbeat.data[128*j + 96];
+      d_entry[j].write = rbeat.data[128*j + 97];
+      d_entry[j].indirect = rbeat.data[128*j + 98];
+      d_entry[j].next_bad = (next >> d_size_log2) != 16'd0;
+      d_entry[j].next_line = place[15:2];
+      d_entry[j].next_pos = place[1:0];
+      d_entry[j].next_inline = place[15:2] == d_line;
+    end
+  end
+
+  assign d_store = d_beat && slot_pick_valid;
+  assign d_bypass = d_beat && !slot_pick_valid && holder_valid && holder_open && reserve_usable
+                    && !bypass_busy && holder_batch == d_batch && holder_line == d_line;
+  assign d_drop = d_beat && !d_store && !d_bypass;
+  assign d_slot = d_store ? slot_pick : SB'(BYPASS);
+
+  for (genvar s = 0; s <= LINES; s++) begin : g_slot
+    logic gclk;
+
+    vce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  ((d_store || d_bypass) && d_slot == SB'(s)),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    entry_t entry [4];
+    logic [BB-1:0] tag_batch;
+    logic [13:0] tag_line;
+    logic error;
+
+    always_ff @(posedge gclk) begin
+      entry <= d_entry;
+      tag_batch <= d_batch;
+      tag_line <= d_line;
+      error <= rbeat.error;
+    end
+
+    assign slot_entry[s] = entry;
+    assign slot_batch[s] = tag_batch;
+    assign slot_line[s] = tag_line;
+    assign slot_error[s] = error;
+  end
+
+  // FREE SLOT PICK
+  logic [LINES-1:0] slot_free;
+  logic slot_candidate_valid;
+  logic [SB-1:0] slot_candidate;
+  logic slot_refill;
+
+  always_comb begin
+    slot_candidate_valid = 1'b0;
+    slot_candidate = '0;
+    for (int s = LINES - 1; s >= 0; s--) begin
+      slot_free[s] = slot_state[s] == S_FREE;
+      if (slot_free[s]) begin
+        slot_candidate_valid = 1'b1;
+        slot_candidate = SB'(s);
+      end
+    end
+  end
+
+  assign slot_refill = !slot_pick_valid || d_store;
+
+  always_ff @(posedge clk) begin
+    logic [5:0] count;
+    count = 6'(slot_pick_valid);
+    for (int s = 0; s < LINES; s++) begin
+      count = count + 6'(slot_free[s]);
+    end
+    slot_free_count <= count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_pick_valid <= 1'b0;
+      slot_pick <= '0;
+    end else if (slot_refill) begin
+      slot_pick_valid <= slot_candidate_valid;
+      slot_pick <= slot_candidate;
+    end
+  end
+
+  // LINE FIFO
+  // The entry at the output register (next) is the line that the engine takes after the
+  // current one. Its match vector is ready one cycle after it is loaded.
+  logic [SB-1:0] fifo [FIFO_DEPTH];
+  logic [FB-1:0] fifo_write;
+  logic [FB-1:0] fifo_read;
+  logic [FB:0] fifo_level;
+  logic fifo_push;
+  logic fifo_pop;
+  logic next_valid;
+  logic next_ready;
+  logic [SB-1:0] next_slot;
+  logic [BB-1:0] next_batch;
+  logic [13:0] next_line;
+  logic next_bypass;
+  logic next_take;
+  logic next_load;
+  logic next_direct;
+  logic [SB-1:0] fifo_head;
+
+  assign fifo_head = fifo[fifo_read];
+  assign next_load = !next_valid || next_take;
+  assign next_direct = next_load && fifo_level == '0 && (d_store || d_bypass);
+  assign fifo_push = (d_store || d_bypass) && !next_direct;
+  assign fifo_pop = next_load && fifo_level != '0;
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo[fifo_write] <= d_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_level <= '0;
+      next_valid <= 1'b0;
+      next_ready <= 1'b0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + FB'(1);
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + FB'(1);
+      end
+      fifo_level <= fifo_level + (FB+1)'(fifo_push) - (FB+1)'(fifo_pop);
+      if (next_load) begin
+        next_valid <= fifo_pop || next_direct;
+        next_ready <= 1'b0;
+      end else begin
+        next_ready <= next_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      next_slot <= fifo_head;
+      next_batch <= slot_batch[fifo_head];
+      next_line <= slot_line[fifo_head];
+      next_bypass <= fifo_head == SB'(BYPASS);
+    end else if (next_direct) begin
+      next_slot <= d_slot;
+      next_batch <= d_batch;
+      next_line <= d_line;
+      next_bypass <= d_bypass;
+    end
+  end
+
+  // CURRENT LINE
+  logic line_valid;
+  logic [SB-1:0] line_slot;
+  logic [BB-1:0] line_batch;
+  logic [13:0] line_number;
+  logic line_bypass;
+  logic line_error;
+  entry_t line_entry [4];
+  logic line_pop;
+  logic line_load;
+
+  // ENGINE PIPELINE REGISTERS
+  logic b1_valid;
+  logic [WB-1:0] b1_walk;
+  logic [1:0] b1_pos;
+  logic [3:0] b1_count;
+  logic b1_seen_write;
+  logic b1_write_any;
+  logic [25:0] b1_read_total;
+  logic [25:0] b1_write_total;
+  logic b1_readable_any;
+  logic [2:0] b1_readable_last;
+
+  logic b2_valid;
+  logic [WB-1:0] b2_walk;
+  logic [BB-1:0] b2_batch;
+  logic [SB-1:0] b2_slot;
+  logic b2_bypass;
+  logic [3:0] b2_count;
+  logic b2_bad;
+  logic b2_done;
+  logic [13:0] b2_line;
+  logic [1:0] b2_pos;
+  logic b2_seen_write;
+  logic [3:0] b2_lane_read;
+  logic [3:0] b2_lane_write;
+  logic [25:0] b2_lane_len [4];
+  logic [25:0] b2_read_total;
+  logic [25:0] b2_write_total;
+  logic b2_status_valid;
+  logic [63:0] b2_status_base;
+  logic [25:0] b2_status_len;
+  logic b2_readable_any;
+  logic [2:0] b2_readable_last;
+
+  // MATCH VECTORS
+  // A walk matches a line when it waits for that line of its batch; only the reserve holder
+  // matches the bypass line. The walk leaving the engine this cycle is forwarded.
+  logic [WALKS-1:0] match_line;
+  logic [WALKS-1:0] match_next;
+  logic [WALKS-1:0] match_line_comb;
+  logic [WALKS-1:0] match_next_comb;
+  logic [WALKS-1:0] last_pick;
+  logic [WALKS-1:0] pick_onehot;
+  logic [WALKS-1:0] pick_source;
+  logic pick_valid;
+  logic [WB-1:0] pick_walk;
+  logic b2_continues;
+  logic b2_hits_line;
+  logic b2_hits_next;
+  logic copy_busy;
+
+  assign b2_continues = b2_valid && !b2_done;
+  assign b2_hits_line = b2_continues && line_valid && b2_batch == line_batch && b2_line == line_number
+                        && (!line_bypass || b2_walk == holder);
+  assign b2_hits_next = b2_continues && next_valid && b2_batch == next_batch && b2_line == next_line
+                        && (!next_bypass || b2_walk == holder);
+
+  logic [WALKS-1:0] wants_line;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      logic open;
+      open = w_state[w] == W_WAIT || w_state[w] == W_NEED;
+      wants_line[w] = open && line_valid && w_batch[w] == line_batch && w_line[w] == line_number;
+      match_line_comb[w] = (wants_line[w] && (!line_bypass || (holder_valid && holder == WB'(w))))
+                           || (b2_hits_line && b2_walk == WB'(w));
+      match_next_comb[w] = (open && next_valid && w_batch[w] == next_batch && w_line[w] == next_line
+                            && (!next_bypass || (holder_valid && holder == WB'(w))))
+                           || (b2_hits_next && b2_walk == WB'(w));
+    end
+  end
+
+  // The current line is done when no walk waits for it, and none is about to.
+  assign line_pop = line_valid && (match_line & ~last_pick) == '0 && !b2_hits_line
+                    && !(line_bypass && (b1_valid || b2_valid || copy_busy));
+  assign line_load = next_valid && next_ready && (!line_valid || line_pop);
+  assign next_take = line_load;
+
+  assign pick_source = (line_load ? match_next : match_line) & ~last_pick;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_walk = '0;
+    for (int w = WALKS - 1; w >= 0; w--) begin
+      if (pick_source[w]) begin
+        pick_valid = 1'b1;
+        pick_walk = WB'(w);
+      end
+    end
+    if (copy_busy || !(line_load || (line_valid && !line_pop))) begin
+      pick_valid = 1'b0;
+    end
+    pick_onehot = '0;
+    pick_onehot[pick_walk] = pick_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_line <= '0;
+      match_next <= '0;
+      last_pick <= '0;
+    end else begin
+      last_pick <= pick_onehot;
+      match_next <= match_next_comb & ~pick_onehot;
+      if (line_load) begin
+        match_line <= match_next_comb & ~pick_onehot;
+      end else if (line_pop) begin
+        match_line <= '0;
+      end else begin
+        match_line <= match_line_comb & ~pick_onehot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid <= 1'b0;
+    end else if (line_load) begin
+      line_valid <= 1'b1;
+    end else if (line_pop) begin
+      line_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_load) begin
+      line_slot <= next_slot;
+      line_batch <= next_batch;
+      line_number <= next_line;
+      line_bypass <= next_bypass;
+      line_error <= slot_error[next_slot];
+      line_entry <= slot_entry[next_slot];
+    end
+  end
+
+  // STAGE A: RECORD READ
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b1_valid <= 1'b0;
+    end else begin
+      b1_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      b1_walk <= pick_walk;
+      b1_pos <= w_pos[pick_walk];
+      b1_count <= w_count[pick_walk];
+      b1_seen_write <= w_seen_write[pick_walk];
+      b1_write_any <= w_write_total[pick_walk] != 26'd0;
+      b1_read_total <= w_read_total[pick_walk];
+      b1_write_total <= w_write_total[pick_walk];
+      b1_readable_any <= w_readable_any[pick_walk];
+      b1_readable_last <= w_readable_last[pick_walk];
+    end
+  end
+
+  // STAGE B1: CAPTURE FROM THE LINE
+  // The walk takes every descriptor of its chain that lies in this line, up to four. A
+  // fifth step inside one line must repeat an index, so it is a loop.
+  logic [1:0] lane_pos [4];
+  entry_t lane [4];
+  logic [3:0] lane_valid;
+  logic [3:0] lane_bad;
+  logic [3:0] lane_read;
+  logic [3:0] lane_write;
+  logic [3:0] lane_chain_pos [4];
+  logic b1_first;
+  logic b1_seen;
+  logic b1_loop;
+  logic b1_bad;
+  logic b1_end;
+  logic [2:0] b1_lanes_last;
+  entry_t b1_last_lane;
+  logic [3:0] b1_new_count;
+  logic b1_write_byte;
+  logic b1_status_valid;
+  entry_t b1_status_lane;
+  logic b1_rlast_valid;
+  logic [2:0] b1_rlast;
+  ref_t lane_ref [4];
+
+  assign b1_first = b1_count == 4'd0;
+
+  always_comb begin
+    logic seen;
+    logic run;
+    lane_pos[0] = b1_pos;
+    lane[0] = line_entry[b1_pos];
+    lane_valid = 4'b0001;
+    run = 1'b1;
+    for (int i = 1; i < 4; i++) begin
+      lane_pos[i] = lane[i-1].next_pos;
+      lane[i] = line_entry[lane_pos[i]];
+      run = run && lane[i-1].chain && lane[i-1].next_inline && !lane[i-1].next_bad;
+      lane_valid[i] = run;
+    end
+    b1_loop = lane_valid[3] && lane[3].chain && lane[3].next_inline && !lane[3].next_bad;
+
+    seen = b1_seen_write && !b1_first;
+    for (int i = 0; i < 4; i++) begin
+      lane_chain_pos[i] = b1_count + 4'(i);
+      lane_bad[i] = lane_valid[i] && (lane[i].indirect || (!lane[i].write && seen)
+                                      || (lane[i].chain && (lane[i].next_bad || lane_chain_pos[i] >= 4'd7)));
+      lane_read[i] = lane_valid[i] && !lane[i].write;
+      lane_write[i] = lane_valid[i] && lane[i].write;
+      if (lane_valid[i] && lane[i].write) begin
+        seen = 1'b1;
+      end
+    end
+    b1_seen = seen;
+
+    b1_lanes_last = 3'd0;
+    b1_last_lane = lane[0];
+    b1_status_valid = 1'b0;
+    b1_status_lane = lane[0];
+    b1_rlast_valid = 1'b0;
+    b1_rlast = b1_readable_last;
+    b1_write_byte = b1_write_any && !b1_first;
+    for (int i = 0; i < 4; i++) begin
+      if (lane_valid[i]) begin
+        b1_lanes_last = 3'(i);
+        b1_last_lane = lane[i];
+      end
+      if (lane_write[i] && lane[i].len != 26'd0) begin
+        b1_status_valid = 1'b1;
+        b1_status_lane = lane[i];
+        b1_write_byte = 1'b1;
+      end
+      if (lane_read[i] && lane[i].len != 26'd0) begin
+        b1_rlast_valid = 1'b1;
+        b1_rlast = lane_chain_pos[i][2:0];
+      end
+    end
+    b1_end = !b1_last_lane.chain;
+    b1_bad = (|lane_bad) || b1_loop || line_error || (b1_end && !b1_write_byte);
+    b1_new_count = b1_count + {1'b0, b1_lanes_last} + 4'd1;
+    if (b1_new_count > 4'(MAX_CHAIN)) begin
+      b1_new_count = 4'(MAX_CHAIN);
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      if (line_bypass) begin
+        lane_ref[i].slot = SB'(BYPASS) + SB'(lane_chain_pos[i][2]);
+        lane_ref[i].pos = lane_chain_pos[i][1:0];
+      end else begin
+        lane_ref[i].slot = line_slot;
+        lane_ref[i].pos = lane_pos[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b2_valid <= 1'b0;
+    end else begin
+      b2_valid <= b1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b1_valid) begin
+      b2_walk <= b1_walk;
+      b2_batch <= line_batch;
+      b2_slot <= line_slot;
+      b2_bypass <= line_bypass;
+      b2_count <= b1_new_count;
+      b2_bad <= b1_bad;
+      b2_done <= b1_bad || b1_end;
+      b2_line <= b1_last_lane.next_line;
+      b2_pos <= b1_last_lane.next_pos;
+      b2_seen_write <= b1_seen;
+      b2_lane_read <= lane_read;
+      b2_lane_write <= lane_write;
+      for (int i = 0; i < 4; i++) begin
+        b2_lane_len[i] <= lane[i].len;
+      end
+      b2_read_total <= b1_first ? 26'd0 : b1_read_total;
+      b2_write_total <= b1_first ? 26'd0 : b1_write_total;
+      b2_status_valid <= b1_status_valid;
+      b2_status_base <= b1_status_lane.addr;
+      b2_status_len <= b1_status_lane.len;
+      b2_readable_any <= b1_rlast_valid || (b1_readable_any && !b1_first);
+      b2_readable_last <= b1_rlast;
+    end
+  end
+
+  // RESERVE COPY
+  // The reserve holder's descriptors in the bypass line are copied one per cycle into the
+  // reserve entries at their chain positions, while the bypass line stays current.
+  logic [1:0] copy_pos [4];
+  logic [2:0] copy_entry;
+  logic [1:0] copy_index;
+  logic [1:0] copy_last;
+  logic [2:0] copy_target;
+
+  assign copy_target = copy_entry + 3'(copy_index);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_busy <= 1'b0;
+      reserve_owned <= 1'b0;
+    end else begin
+      if (sm_end && reserve_owned && sm_walk == reserve_owner) begin
+        reserve_owned <= 1'b0;
+      end
+      if (b1_valid && line_bypass) begin
+        copy_busy <= 1'b1;
+        reserve_owned <= 1'b1;
+      end else if (copy_busy && copy_index == copy_last) begin
+        copy_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b1_valid && line_bypass) begin
+      reserve_owner <= b1_walk;
+      copy_pos <= lane_pos;
+      copy_entry <= b1_count[2:0];
+      copy_index <= '0;
+      copy_last <= (b1_count + {1'b0, b1_lanes_last} >= 4'd7) ? 2'(3'd7 - b1_count[2:0])
+                   : b1_lanes_last[1:0];
+    end else if (copy_busy) begin
+      copy_index <= copy_index + 2'd1;
+    end
+  end
+
+  for (genvar e = 0; e < MAX_CHAIN; e++) begin : g_reserve
+    logic gclk;
+
+    vce_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (copy_busy && copy_target == 3'(e)),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    out_t value;
+
+    always_ff @(posedge gclk) begin
+      value <= to_out(line_entry[copy_pos[copy_index]]);
+    end
+
+    assign reserve[e] = value;
+  end
+
+  // STAGE B2: TOTALS, STATUS ADDRESS AND NEXT STATE
+  logic [28:0] b2_read_sum;
+  logic [28:0] b2_write_sum;
+  logic [63:0] b2_status_addr;
+  logic b2_pend_range;
+  logic b2_pend_queued;
+  logic b2_arriving;
+  logic [2:0] b2_state;
+
+  always_comb begin
+    b2_read_sum = {3'd0, b2_read_total};
+    b2_write_sum = {3'd0, b2_write_total};
+    for (int i = 0; i < 4; i++) begin
+      if (b2_lane_read[i]) begin
+        b2_read_sum = b2_read_sum + {3'd0, b2_lane_len[i]};
+      end
+      if (b2_lane_write[i]) begin
+        b2_write_sum = b2_write_sum + {3'd0, b2_lane_len[i]};
+      end
+    end
+  end
+
+  assign b2_status_addr = b2_status_base + {38'd0, b2_status_len} - 64'd1;
+
+  // The next line is still to come if it is ahead in the batch's range or waits in a slot.
+  assign b2_pend_range = bs_range[b2_batch] && b2_line >= bs_arrive[b2_batch] && b2_line <= bs_end[b2_batch];
+  always_comb begin
+    b2_pend_queued = 1'b0;
+    for (int s = 0; s < LINES; s++) begin
+      if (slot_state[s] == S_QUEUED && slot_batch[s] == b2_batch && slot_line[s] == b2_line) begin
+        b2_pend_queued = 1'b1;
+      end
+    end
+  end
+  assign b2_arriving = d_beat && d_batch == b2_batch && d_line == b2_line;
+
+  always_comb begin
+    if (b2_done) begin
+      b2_state = W_DONE;
+    end else if (b2_arriving) begin
+      b2_state = d_drop ? W_NEED : W_WAIT;
+    end else if (b2_pend_range || b2_pend_queued) begin
+      b2_state = W_WAIT;
+    end else begin
+      b2_state = W_NEED;
+    end
+  end
+
+  // SLOT STATE AND REFERENCE COUNTS
+  logic [LINES-1:0] release_mask;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < LINES; s++) begin
+        slot_state[s] <= S_FREE;
+        slot_refs[s] <= '0;
+      end
+      bypass_busy <= 1'b0;
+    end else begin
+      for (int s = 0; s < LINES; s++) begin
+        slot_refs[s] <= slot_refs[s] + 6'(b2_valid && !b2_bypass && b2_slot == SB'(s))
+                        - 6'(release_mask[s]);
+        if (slot_state[s] == S_HELD && slot_refs[s] == 6'd0
+            && !(b1_valid && !line_bypass && line_slot == SB'(s))
+            && !(b2_valid && !b2_bypass && b2_slot == SB'(s))) begin
+          slot_state[s] <= S_FREE;
+        end
+        if (slot_refill && slot_candidate_valid && slot_candidate == SB'(s)) begin
+          slot_state[s] <= S_PICKED;
+        end
+        if (d_store && slot_pick == SB'(s)) begin
+          slot_state[s] <= S_QUEUED;
+        end
+        if (line_pop && !line_bypass && line_slot == SB'(s)) begin
+          slot_state[s] <= S_HELD;
+        end
+      end
+      if (d_bypass) begin
+        bypass_busy <= 1'b1;
+      end else if (line_pop && line_bypass) begin
+        bypass_busy <= 1'b0;
+      end
     end
   end
 
   // RESERVE HOLDER
-  // Only the walk chosen here may store into the last POOL_RESERVE entries of a bank. It
-  // is the next walk of its batch to issue a header, so it never waits for a younger walk.
-  logic res_candidate_valid;
-  logic [WB-1:0] res_candidate;
-  logic res_following;
+  // The holder is a walk that is next in its batch to issue a header and still follows its
+  // chain, so it never waits for a younger walk.
+  logic holder_candidate_valid;
+  logic [WB-1:0] holder_candidate;
+  logic holder_following;
 
   always_comb begin
-    res_candidate_valid = 1'b0;
-    res_candidate = '0;
+    holder_candidate_valid = 1'b0;
+    holder_candidate = '0;
     for (int w = WALKS - 1; w >= 0; w--) begin
-      if (w_is_head[w] && (w_state[w] == W_WAIT || w_state[w] == W_READY || w_state[w] == W_STEP)) begin
-        res_candidate_valid = 1'b1;
-        res_candidate = WB'(w);
+      if (w_is_head[w] && (w_state[w] == W_WAIT || w_state[w] == W_NEED || w_state[w] == W_ENGINE)) begin
+        holder_candidate_valid = 1'b1;
+        holder_candidate = WB'(w);
       end
     end
   end
 
-  assign res_following = w_state[res_walk] == W_WAIT || w_state[res_walk] == W_READY
-                         || w_state[res_walk] == W_STEP;
+  assign holder_following = w_state[holder] == W_WAIT || w_state[holder] == W_NEED
+                            || w_state[holder] == W_ENGINE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
-      res_walk <= '0;
-    end else if (!res_valid || !res_following) begin
-      res_valid <= res_candidate_valid;
-      res_walk <= res_candidate;
+      holder_valid <= 1'b0;
+      holder <= '0;
+    end else if (!holder_valid || !holder_following) begin
+      holder_valid <= holder_candidate_valid;
+      holder <= holder_candidate;
     end
   end
+
+  // A holder whose range line is not issued yet reads it alone, because the range may wait
+  // for credits that only the holder's progress can return.
+  logic holder_blocked;
+
+  assign holder_blocked = holder_open && bs_issue[holder_batch] && holder_line >= bs_next[holder_batch]
+                          && w_batch[holder] == holder_batch && w_line[holder] == holder_line;
 
   always_ff @(posedge clk) begin
-    res_slot <= w_slot[res_walk];
-    res_line <= w_want_line[res_walk];
-    res_want <= w_want[res_walk];
+    holder_batch <= w_batch[holder];
+    holder_line <= w_line[holder];
+    holder_open <= holder_following && w_state[holder] != W_ENGINE;
   end
 
-  // DESCRIPTOR BEAT STORE
-  logic d_beat;
-  logic [FB-1:0] d_fetch;
-  logic [BB-1:0] d_slot;
-  logic [13:0] d_line;
-  logic [1:0] d_offset;
-  logic d_active;
-  logic [1:0] room_line;
-  logic [1:0] room_one;
-  logic [6:0] freed_count [2];
-  logic d_all;
-  logic d_single;
-  logic [1:0] d_single_pos;
-  logic d_single_bank;
-  entry_t d_entry [4];
-  logic [3:0] d_exists;
-  logic [1:0] store_low;
-  logic [1:0] store_high;
-  logic [ENTRY_BITS-1:0] store_low_data [2];
-  logic [ENTRY_BITS-1:0] store_high_data [2];
-
-  assign d_beat = rbeat_valid && rbeat.kind == RD_DESC;
-  assign d_fetch = rbeat.user[FB-1:0];
-  assign d_slot = dt_slot[d_fetch];
-  assign d_line = dt_next[d_fetch];
-  assign d_offset = bs_desc[d_slot][5:4];
-  assign d_active = d_beat && bs_state[d_slot] == B_ACTIVE;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic [15:0] index;
-      index = {d_line, 2'b00} + 16'(j) - 16'(d_offset);
-      d_exists[j] = !(d_line == 14'd0 && 2'(j) < d_offset);
-      d_entry[j].error = rbeat.error;
-      d_entry[j].slot = d_slot;
-      d_entry[j].index_high = index[14:1];
-      d_entry[j].indirect = rbeat.data[128*j + 98];
-      d_entry[j].write = rbeat.data[128*j + 97];
-      d_entry[j].chain = rbeat.data[128*j + 96];
-      d_entry[j].next = rbeat.data[128*j + 112 +: 16];
-      d_entry[j].len = rbeat.data[128*j + 64 +: 32];
-      d_entry[j].addr = rbeat.data[128*j +: 64];
-    end
-  end
-
-  assign d_all = d_active && room_line == 2'b11;
-  assign d_single = d_active && !d_all && res_valid && res_slot == d_slot && res_line == d_line
-                    && room_one[res_want[0]];
-  assign d_single_pos = 2'(res_want[1:0] + d_offset);
-  assign d_single_bank = res_want[0];
-
-  // Bank b takes the two positions whose index has parity b.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      logic [1:0] low_pos;
-      logic [1:0] high_pos;
-      low_pos = {1'b0, 1'(b) ^ d_offset[0]};
-      high_pos = {1'b1, 1'(b) ^ d_offset[0]};
-      store_low[b] = (d_all && d_exists[low_pos]) || (d_single && d_single_bank == 1'(b));
-      store_high[b] = d_all && d_exists[high_pos];
-      store_low_data[b] = d_single ? d_entry[d_single_pos] : d_entry[low_pos];
-      store_high_data[b] = d_entry[high_pos];
-    end
-  end
-
-  // Arrival of a line wakes its waiting walks in the next cycle.
-  logic arr_valid;
-  logic [BB-1:0] arr_slot;
-  logic [13:0] arr_line;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      arr_valid <= 1'b0;
-    end else begin
-      arr_valid <= d_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    arr_slot <= d_slot;
-    arr_line <= d_line;
-  end
-
-  // STEP LANES
-  // Lane n follows the walks whose next descriptor has an index of parity n, in bank n.
-  logic [1:0] p1_valid;
-  logic [WB-1:0] p1_walk [2];
-  logic [1:0] p2_valid;
-  logic [WB-1:0] p2_walk [2];
-  logic [BB-1:0] p2_slot [2];
-  logic [14:0] p2_want [2];
-  logic [13:0] p2_line [2];
-  logic [1:0] p3_valid;
-  logic [WB-1:0] p3_walk [2];
-  logic [BB-1:0] p3_slot [2];
-  logic [13:0] p3_line [2];
-  logic [1:0] p3_pending;
-  logic [1:0] p4_valid;
-  logic [WB-1:0] p4_walk [2];
-  logic [BB-1:0] p4_slot [2];
-  logic [13:0] p4_line [2];
-  logic [1:0] p4_pending;
-  logic [1:0] p4_seen;
-  logic [1:0] p5_valid;
-  logic [WB-1:0] p5_walk [2];
-  logic [63:0] p5_addr [2];
-  logic [31:0] p5_len [2];
-
-  entry_t step_entry [2];
-  logic [1:0] step_bad;
-  logic [1:0] step_done;
-  logic [1:0] step_wake;
-  logic [1:0] step_fetch;
-  logic [3:0] step_count [2];
-  logic [3:0] step_size_log2 [2];
-  logic [1:0] step_offset [2];
-  logic [14:0] step_next [2];
-  logic [13:0] step_line [2];
-  logic [31:0] step_read_total [2];
-  logic [31:0] step_write_total [2];
-  logic [63:0] step_status_addr [2];
-
-  logic [1:0] lane_pick_valid;
-  logic [WB-1:0] lane_pick [2];
-  logic [1:0] look_valid;
-  logic [BB-1:0] look_slot [2];
-  logic [13:0] look_index [2];
-  logic [1:0] found;
-  logic [5:0] found_entry [2];
-  logic [ENTRY_BITS-1:0] found_data [2];
-  logic [1:0] mark_valid;
-  logic [5:0] mark_entry [2];
-
-  always_comb begin
-    for (int n = 0; n < 2; n++) begin
-      lane_pick_valid[n] = 1'b0;
-      lane_pick[n] = '0;
-      for (int w = WALKS - 1; w >= 0; w--) begin
-        if (w_state[w] == W_READY && w_want[w][0] == 1'(n)) begin
-          lane_pick_valid[n] = 1'b1;
-          lane_pick[n] = WB'(w);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      p1_valid <= '0;
-      p2_valid <= '0;
-      p3_valid <= '0;
-      p4_valid <= '0;
-      p5_valid <= '0;
-    end else begin
-      p1_valid <= lane_pick_valid;
-      p2_valid <= p1_valid;
-      p3_valid <= p2_valid;
-      p4_valid <= p3_valid;
-      for (int n = 0; n < 2; n++) begin
-        p5_valid[n] <= p4_valid[n] && found[n] && step_entry[n].write && step_entry[n].len != 32'd0;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 2; n++) begin
-      logic [WB-1:0] w;
-      w = p4_walk[n];
-      step_entry[n] = found_data[n];
-      step_count[n] = w_count[w];
-      step_size_log2[n] = bs_size_log2[p4_slot[n]];
-      step_offset[n] = bs_desc[p4_slot[n]][5:4];
-      step_next[n] = step_entry[n].next[14:0];
-      step_line[n] = 14'(({1'b0, step_next[n]} + 16'(step_offset[n])) >> 2);
-      step_read_total[n] = add_saturate(w_read_total[w], step_entry[n].len);
-      step_write_total[n] = add_saturate(w_write_total[w], step_entry[n].len);
-      step_status_addr[n] = p5_addr[n] + {32'd0, p5_len[n]} - 64'd1;
-      step_bad[n] = step_entry[n].error || step_entry[n].indirect
-                    || (!step_entry[n].write && w_seen_write[w])
-                    || (step_entry[n].chain && (step_count[n] == 4'd7
-                        || (step_entry[n].next >> step_size_log2[n]) != 16'd0))
-                    || (!step_entry[n].chain && w_write_total[w] == 32'd0
-                        && !(step_entry[n].write && step_entry[n].len != 32'd0));
-      step_done[n] = step_bad[n] || !step_entry[n].chain;
-      step_wake[n] = p4_seen[n] || (arr_valid && arr_slot == p4_slot[n] && arr_line == p4_line[n]);
-      step_fetch[n] = !p4_pending[n] && !step_wake[n];
-      mark_valid[n] = p4_valid[n] && found[n];
-      mark_entry[n] = found_entry[n];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 2; n++) begin
-      p1_walk[n] <= lane_pick[n];
-      p2_walk[n] <= p1_walk[n];
-      p2_slot[n] <= w_slot[p1_walk[n]];
-      p2_want[n] <= w_want[p1_walk[n]];
-      p2_line[n] <= w_want_line[p1_walk[n]];
-      p3_walk[n] <= p2_walk[n];
-      p3_slot[n] <= p2_slot[n];
-      p3_line[n] <= p2_line[n];
-      p3_pending[n] <= line_pending(p2_slot[n], p2_line[n], dt_valid, dt_slot, dt_next, dt_end);
-      p4_walk[n] <= p3_walk[n];
-      p4_slot[n] <= p3_slot[n];
-      p4_line[n] <= p3_line[n];
-      p4_pending[n] <= p3_pending[n];
-      p4_seen[n] <= arr_valid && arr_slot == p3_slot[n] && arr_line == p3_line[n];
-      p5_walk[n] <= p4_walk[n];
-      p5_addr[n] <= step_entry[n].addr;
-      p5_len[n] <= step_entry[n].len;
-    end
-  end
-
-  always_comb begin
-    for (int n = 0; n < 2; n++) begin
-      look_valid[n] = p2_valid[n];
-      look_slot[n] = p2_slot[n];
-      look_index[n] = p2_want[n][14:1];
-    end
-  end
-
-
-  // REFETCH OF A MISSING LINE
-  logic r1_valid;
-  logic [WB-1:0] r1_walk;
-  logic [BB-1:0] r1_slot;
-  logic [13:0] r1_line;
-  logic r1_pending;
-  logic r1_issue;
-  logic r1_done;
-  logic r1_return;
-  logic [WALKS-1:0] refetch_allowed;
-  logic refetch_pick_valid;
-  logic [WB-1:0] refetch_pick;
-  logic refetch_take;
+  // OWN LINE READS
+  // A walk whose line is not coming reads it alone. With fewer than two free slots only the
+  // holder may read, since a younger walk's line would be dropped.
+  logic [WALKS-1:0] need;
+  logic fetch_pick_valid;
+  logic [WB-1:0] fetch_pick;
+  logic f1_valid;
+  logic [BB-1:0] f1_batch;
+  logic [13:0] f1_line;
+  logic f1_issue;
+  descuser_t f1_user;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
-      refetch_allowed[w] = w_fetch[w] && credit_line && room_line == 2'b11;
+      need[w] = w_state[w] == W_NEED && !last_pick[w]
+                && (slot_credit >= 8'sd2 || (holder_valid && holder == WB'(w) && reserve_usable));
     end
-    refetch_pick_valid = 1'b0;
-    refetch_pick = '0;
+    fetch_pick_valid = 1'b0;
+    fetch_pick = '0;
     for (int w = WALKS - 1; w >= 0; w--) begin
-      if (refetch_allowed[w]) begin
-        refetch_pick_valid = 1'b1;
-        refetch_pick = WB'(w);
+      if (need[w]) begin
+        fetch_pick_valid = 1'b1;
+        fetch_pick = WB'(w);
       end
     end
-    if (res_valid && w_fetch[res_walk]) begin
-      refetch_pick_valid = 1'b1;
-      refetch_pick = res_walk;
+    if (f1_valid && !f1_issue) begin
+      fetch_pick_valid = 1'b0;
     end
   end
 
-  assign r1_pending = line_pending(r1_slot, r1_line, dt_valid, dt_slot, dt_next, dt_end);
-  assign r1_issue = r1_valid && !r1_pending && !emit_now && dt_free_any && fetch_free
-                    && ((credit_line && room_line == 2'b11) || (res_valid && res_walk == r1_walk));
-  // A refetch that lost its credit goes back to its walk, so that the reserve holder is
-  // never stuck behind it.
-  assign r1_return = r1_valid && !r1_pending && !(credit_line && room_line == 2'b11)
-                     && !(res_valid && res_walk == r1_walk);
-  assign r1_done = r1_valid && (r1_pending || r1_issue || r1_return);
-  assign refetch_take = refetch_pick_valid && (!r1_valid || r1_done);
+  assign f1_issue = f1_valid && fetch_free;
+
+  always_comb begin
+    f1_user = '0;
+    f1_user.line = f1_line;
+    f1_user.batch = f1_batch;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r1_valid <= 1'b0;
+      f1_valid <= 1'b0;
       fetch_req_valid <= 1'b0;
     end else begin
-      if (refetch_take) begin
-        r1_valid <= 1'b1;
-      end else if (r1_done) begin
-        r1_valid <= 1'b0;
-      end
       if (grant_fetch) begin
         fetch_req_valid <= 1'b0;
       end
-      if (r1_issue) begin
+      if (f1_issue) begin
         fetch_req_valid <= 1'b1;
       end
+      if (fetch_pick_valid) begin
+        f1_valid <= 1'b1;
+      end else if (f1_issue) begin
+        f1_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refetch_take) begin
-      r1_walk <= refetch_pick;
-      r1_slot <= w_slot[refetch_pick];
-      r1_line <= w_want_line[refetch_pick];
+    if (fetch_pick_valid) begin
+      f1_batch <= w_batch[fetch_pick];
+      f1_line <= w_line[fetch_pick];
     end
-    if (r1_issue) begin
-      fetch_req.id <= bs_queue[r1_slot];
-      fetch_req.addr <= {bs_desc[r1_slot][63:6] + 58'(r1_line), 6'd0};
+    if (f1_issue) begin
+      fetch_req.id <= bs_queue[f1_batch];
+      fetch_req.addr <= {bs_desc[f1_batch][63:6] + {44'd0, f1_line}, 6'd0};
       fetch_req.len <= 8'd0;
       fetch_req.kind <= RD_DESC;
-      fetch_req.user <= 32'(dt_free);
+      fetch_req.user <= f1_user;
     end
   end
-
-  // DESCRIPTOR BURST TABLE UPDATES
-  logic dt_alloc;
-  logic [BB-1:0] dt_alloc_slot;
-  logic [13:0] dt_alloc_start;
-  logic [13:0] dt_alloc_end;
-
-  logic dt_alloc_reserved;
-  logic [5:0] reserve_amount;
-
-  assign dt_alloc = emit_now || r1_issue;
-  assign dt_alloc_reserved = emit_now ? emit_credit : credit_line;
-  assign reserve_amount = !dt_alloc || !dt_alloc_reserved ? 6'd0
-                          : emit_now ? {emit_lines, 1'b0} : 6'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pool_credit[0] <= CREDIT_START;
-      pool_credit[1] <= CREDIT_START;
+      lines_inflight <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        pool_credit[b] <= pool_credit[b] + 8'(freed_count[b]) - 8'(reserve_amount)
-                          + ((d_beat && dt_reserved[d_fetch]) ? 8'sd2 : 8'sd0)
-                          - 8'(store_low[b]) - 8'(store_high[b]);
-      end
-    end
-  end
-  assign dt_alloc_slot = emit_now ? ob_slot : r1_slot;
-  assign dt_alloc_start = emit_now ? ob_start : r1_line;
-  assign dt_alloc_end = emit_now ? emit_end : r1_line;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dt_valid <= '0;
-    end else begin
-      if (d_beat && rbeat.last) begin
-        dt_valid[d_fetch] <= 1'b0;
-      end
-      if (dt_alloc) begin
-        dt_valid[dt_free] <= 1'b1;
-        dt_reserved[dt_free] <= dt_alloc_reserved;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (d_beat) begin
-      dt_next[d_fetch] <= dt_next[d_fetch] + 14'd1;
-    end
-    if (dt_alloc) begin
-      dt_slot[dt_free] <= dt_alloc_slot;
-      dt_next[dt_free] <= dt_alloc_start;
-      dt_end[dt_free] <= dt_alloc_end;
+      lines_inflight <= lines_inflight + (rq_issue ? 7'(rq_n) : 7'd0) + 7'(f1_issue) - 7'(d_beat);
     end
   end
 
@@ -1057,7 +1450,7 @@ module vce_walker
   logic h1_empty;
   logic h1_multi;
   logic [63:0] h1_addr;
-  logic [BB-1:0] h1_slot;
+  logic [BB-1:0] h1_batch;
   logic [5:0] h1_queue;
   logic h1_ready;
   logic h1_commit;
@@ -1065,10 +1458,11 @@ module vce_walker
   logic sm_loading;
   hdruser_t h1_user;
   logic [57:0] h1_head_line;
+  logic [15:0] h1_head_place;
 
   // An empty readable stream reads its head descriptor's line, which is known to be good.
-  assign h1_head_line = bs_desc[h1_slot][63:6]
-                        + {44'd0, 14'(({1'b0, w_head[h1_walk][14:0]} + 16'(bs_desc[h1_slot][5:4])) >> 2)};
+  assign h1_head_place = {1'b0, w_head[h1_walk][14:0]} + {14'd0, bs_desc[h1_batch][5:4]};
+  assign h1_head_line = bs_desc[h1_batch][63:6] + {44'd0, h1_head_place[15:2]};
 
   always_comb begin
     h0_pick_valid = 1'b0;
@@ -1084,11 +1478,11 @@ module vce_walker
   assign h0_take = h0_pick_valid && !h1_valid && !multi_active;
 
   assign h1_bad = w_bad[h1_walk];
-  assign h1_single = !h1_bad && w_header_single[h1_walk];
-  assign h1_empty = !h1_bad && !w_header_single[h1_walk] && !w_readable_any[h1_walk];
-  assign h1_multi = !h1_bad && !w_header_single[h1_walk] && w_readable_any[h1_walk];
+  assign h1_single = !h1_bad && w_one_piece[h1_walk];
+  assign h1_empty = !h1_bad && !w_one_piece[h1_walk] && !w_readable_any[h1_walk];
+  assign h1_multi = !h1_bad && !w_one_piece[h1_walk] && w_readable_any[h1_walk];
   assign h1_addr = w_header_addr[h1_walk];
-  assign h1_slot = w_slot[h1_walk];
+  assign h1_batch = w_batch[h1_walk];
   assign h1_queue = w_queue[h1_walk];
   assign h1_ready = credits != '0 && header_free && ((!h1_empty && !h1_multi) || !multi_busy)
                     && (!h1_multi || (claim && !sm_busy));
@@ -1128,7 +1522,7 @@ module vce_walker
     end
   end
 
-  // Header-mode piece requests come from the stream reader below.
+  // Multi-piece header requests come from the stream reader below.
   logic piece_valid;
   rdreq_t piece_req;
 
@@ -1156,7 +1550,7 @@ module vce_walker
         header_req.addr <= {h1_addr[63:6], 6'd0};
         header_req.len <= 8'(({1'b0, h1_addr[5:0]} + 7'd71) >> 6);
       end else if (h1_bad) begin
-        header_req.addr <= {bs_avail[h1_slot][63:6], 6'd0};
+        header_req.addr <= {bs_avail[h1_batch][63:6], 6'd0};
         header_req.len <= 8'd0;
       end else begin
         header_req.addr <= {h1_head_line, 6'd0};
@@ -1166,32 +1560,29 @@ module vce_walker
   end
 
   // STREAM READER
-  // It streams a walk's descriptors to the dispatcher, or walks a header's readable
-  // descriptors and turns them into piece requests.
+  // It streams a walk's descriptors to the dispatcher, two per beat when they share a line,
+  // or walks a header's readable descriptors one per step and turns them into piece reads.
   logic sm_header;
   logic sm_first;
   logic [3:0] sm_pos;
   logic [3:0] sm_count;
-  logic [6:0] sm_refs [MAX_CHAIN];
+  ref_t sm_refs [MAX_CHAIN];
   walk_t sm_info;
   logic [2:0] sm_readable_last;
-  logic [WB-1:0] sm_walk;
-  logic [6:0] sm_ref_a;
-  logic [6:0] sm_ref_b;
+  ref_t sm_ref_a;
+  ref_t sm_ref_b;
   logic sm_pair;
   logic [3:0] sm_step;
   logic sm_last;
-  logic sm_end;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
-  logic [5:0] read_entry [2];
-  logic [ENTRY_BITS-1:0] read_data [2];
-  entry_t read_a;
-  entry_t read_b;
+  out_t read_line [4];
+  out_t read_a;
+  out_t read_b;
 
   assign sm_ref_a = sm_refs[sm_pos[2:0]];
   assign sm_ref_b = sm_refs[3'(sm_pos[2:0] + 3'd1)];
-  assign sm_pair = sm_pos + 4'd1 < sm_count && sm_ref_a[6] != sm_ref_b[6];
+  assign sm_pair = sm_pos + 4'd1 < sm_count && sm_ref_a.slot == sm_ref_b.slot;
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
   assign sm_last = sm_pos + sm_step >= sm_count;
   assign sm_end = sm_busy && !sm_header && sm_last;
@@ -1200,18 +1591,19 @@ module vce_walker
   assign sm_loading = dsc_accept || (h1_commit && h1_multi);
   assign load_walk = dsc_accept ? dsc_req_walk : h1_walk;
 
+  // POOL READ PORT
   always_comb begin
-    if (sm_ref_a[6]) begin
-      read_entry[0] = sm_ref_b[5:0];
-      read_entry[1] = sm_ref_a[5:0];
-      read_a = read_data[1];
-      read_b = read_data[0];
-    end else begin
-      read_entry[0] = sm_ref_a[5:0];
-      read_entry[1] = sm_ref_b[5:0];
-      read_a = read_data[0];
-      read_b = read_data[1];
+    for (int j = 0; j < 4; j++) begin
+      if (sm_ref_a.slot == SB'(BYPASS)) begin
+        read_line[j] = reserve[j];
+      end else if (sm_ref_a.slot == SB'(BYPASS + 1)) begin
+        read_line[j] = reserve[4 + j];
+      end else begin
+        read_line[j] = to_out(slot_entry[sm_ref_a.slot][j]);
+      end
     end
+    read_a = read_line[sm_ref_a.pos];
+    read_b = read_line[sm_ref_b.pos];
   end
 
   // Header pieces: the part of each readable descriptor within bytes 0 to 71 of the
@@ -1220,7 +1612,7 @@ module vce_walker
   piece_t hm_state;
   logic [6:0] hm_pos;
   logic [63:0] hm_addr;
-  logic [31:0] hm_len;
+  logic [25:0] hm_len;
   logic [6:0] hm_rest;
   logic [6:0] hm_take;
   logic [12:0] hm_room;
@@ -1237,7 +1629,7 @@ module vce_walker
   assign beat_user = rbeat.user;
 
   assign hm_rest = 7'd72 - hm_pos;
-  assign hm_take = (hm_len < 32'(hm_rest)) ? hm_len[6:0] : hm_rest;
+  assign hm_take = (hm_len < 26'(hm_rest)) ? hm_len[6:0] : hm_rest;
   assign hm_room = 13'd4096 - {1'b0, hm_addr[11:0]};
   assign hm_cross = 13'(hm_take) > hm_room;
   assign hm_first_len = hm_cross ? hm_room[6:0] : hm_take;
@@ -1335,14 +1727,12 @@ module vce_walker
       sm_first <= 1'b1;
       sm_pos <= '0;
       sm_count <= w_count[load_walk];
-      for (int i = 0; i < MAX_CHAIN; i++) begin
-        sm_refs[i] <= w_refs[load_walk][i];
-      end
+      sm_refs <= w_refs[load_walk];
       sm_info.queue <= w_queue[load_walk];
       sm_info.head <= w_head[load_walk];
       sm_info.status <= w_bad[load_walk] ? ST_ERR : ST_OK;
-      sm_info.read_total <= w_read_total[load_walk];
-      sm_info.write_total <= w_write_total[load_walk];
+      sm_info.read_total <= {6'd0, w_read_total[load_walk]};
+      sm_info.write_total <= {6'd0, w_write_total[load_walk]};
       sm_info.status_addr <= w_status_addr[load_walk];
       sm_info.count <= w_count[load_walk];
       sm_readable_last <= w_readable_last[load_walk];
@@ -1353,7 +1743,7 @@ module vce_walker
     end else if (sm_busy && sm_header) begin
       if (hm_state == H_READ) begin
         hm_addr <= read_a.addr;
-        hm_len <= read_a.len;
+        hm_len <= read_a.write ? 26'd0 : read_a.len;
       end
       if (hm_state == H_PIECE && hm_take == 7'd0) begin
         sm_pos <= sm_pos + 4'd1;
@@ -1376,43 +1766,45 @@ module vce_walker
       dsc.last <= sm_last;
       dsc.valid1 <= sm_pair;
       dsc.desc0.write <= sm_count != 4'd0 && read_a.write;
-      dsc.desc0.len <= sm_count != 4'd0 ? read_a.len : 32'd0;
+      dsc.desc0.len <= sm_count != 4'd0 ? {6'd0, read_a.len} : 32'd0;
       dsc.desc0.addr <= sm_count != 4'd0 ? read_a.addr : 64'd0;
       dsc.desc1.write <= sm_pair && read_b.write;
-      dsc.desc1.len <= sm_pair ? read_b.len : 32'd0;
+      dsc.desc1.len <= sm_pair ? {6'd0, read_b.len} : 32'd0;
       dsc.desc1.addr <= sm_pair ? read_b.addr : 64'd0;
     end
   end
 
-  // Release of a streamed walk's pool entries, one cycle after its last beat.
-  logic [63:0] release_mask [2];
-
+  // Release of a streamed walk's line slots, one cycle after its last beat.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      release_mask[b] <= '0;
-      if (sm_end) begin
-        for (int i = 0; i < MAX_CHAIN; i++) begin
-          if (4'(i) < sm_count && sm_refs[i][6] == 1'(b)) begin
-            release_mask[b][sm_refs[i][5:0]] <= 1'b1;
-          end
+    release_mask <= '0;
+    if (sm_end) begin
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        if (4'(i) < sm_count && sm_refs[i].slot < SB'(LINES)) begin
+          release_mask[sm_refs[i].slot] <= 1'b1;
         end
       end
     end
   end
 
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      walk_release[w] = sm_end && sm_walk == WB'(w);
+    end
+  end
+
   // BATCH RESOLUTION
   logic resolve_valid;
-  logic [BB-1:0] resolve_slot;
-  logic drop_valid;
-  logic [BB-1:0] drop_slot;
+  logic [BB-1:0] resolve_batch;
+  logic resolved;
+  logic [BB-1:0] resolved_batch;
 
   always_comb begin
     resolve_valid = 1'b0;
-    resolve_slot = '0;
+    resolve_batch = '0;
     for (int s = BATCHES - 1; s >= 0; s--) begin
-      if (bs_state[s] == B_ACTIVE && bs_alloc_done[s] && !bs_list[s]) begin
+      if (bs_state[s] == B_ACTIVE && bs_alloc_done[s] && bs_unissued[s] == '0) begin
         resolve_valid = 1'b1;
-        resolve_slot = BB'(s);
+        resolve_batch = BB'(s);
       end
     end
   end
@@ -1420,40 +1812,32 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       batch_done_valid <= 1'b0;
-      drop_valid <= 1'b0;
+      resolved <= 1'b0;
     end else begin
       batch_done_valid <= resolve_valid;
-      drop_valid <= resolve_valid;
+      resolved <= resolve_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    batch_done_queue <= bs_queue[resolve_slot];
-    drop_slot <= resolve_slot;
+    batch_done_queue <= bs_queue[resolve_batch];
+    resolved_batch <= resolve_batch;
   end
 
   // FAULTS
-  logic [QUEUES-1:0] queue_fault;
-  logic slot_fault_any;
-  logic [BB-1:0] slot_fault;
-  logic queue_fault_any;
-  logic [5:0] queue_fault_first;
+  logic fault_any;
+  logic [BB-1:0] fault_batch;
+  logic fault_ring;
 
   always_comb begin
-    slot_fault_any = 1'b0;
-    slot_fault = '0;
+    fault_any = 1'b0;
+    fault_batch = '0;
+    fault_ring = 1'b0;
     for (int s = BATCHES - 1; s >= 0; s--) begin
-      if (bs_fault[s]) begin
-        slot_fault_any = 1'b1;
-        slot_fault = BB'(s);
-      end
-    end
-    queue_fault_any = 1'b0;
-    queue_fault_first = '0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (queue_fault[q]) begin
-        queue_fault_any = 1'b1;
-        queue_fault_first = 6'(q);
+      if (bs_fault_ring[s] || bs_fault_desc[s]) begin
+        fault_any = 1'b1;
+        fault_batch = BB'(s);
+        fault_ring = bs_fault_ring[s];
       end
     end
   end
@@ -1461,78 +1845,97 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_valid <= 1'b0;
-      queue_fault <= '0;
     end else begin
-      fault_valid <= slot_fault_any || queue_fault_any;
-      if (!slot_fault_any && queue_fault_any) begin
-        queue_fault[queue_fault_first] <= 1'b0;
-      end
-      for (int n = 0; n < 2; n++) begin
-        if (p4_valid[n] && found[n] && step_entry[n].error) begin
-          queue_fault[w_queue[p4_walk[n]]] <= 1'b1;
-        end
-      end
+      fault_valid <= fault_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    fault_queue <= slot_fault_any ? bs_queue[slot_fault] : queue_fault_first;
-    fault_lost <= slot_fault_any ? bs_lost[slot_fault] : 6'd0;
+    fault_queue <= bs_queue[fault_batch];
+    fault_lost <= fault_ring ? bs_lost[fault_batch] : 6'd0;
   end
 
   // BATCH SLOT STATE
   logic append_direct;
+  logic h1_last_of_batch;
 
-  assign append_direct = !bs_list[a1_slot]
-                         || (h1_commit && h1_slot == a1_slot && !w_succ_valid[h1_walk]);
+  assign h1_last_of_batch = h1_commit && !w_succ_valid[h1_walk];
+  assign append_direct = bs_unissued[a1_batch] == '0 || (h1_last_of_batch && h1_batch == a1_batch);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < BATCHES; s++) begin
         bs_state[s] <= B_FREE;
         bs_ring_out[s] <= '0;
-        bs_fetch_out[s] <= '0;
+        bs_reads[s] <= '0;
+        bs_unissued[s] <= '0;
       end
       bs_alloc_done <= '0;
-      bs_list <= '0;
       bs_ring_error <= '0;
-      bs_fault <= '0;
+      bs_fault_desc <= '0;
+      bs_fault_ring <= '0;
+      bs_issue <= '0;
+      bs_range <= '0;
+      bs_any <= '0;
     end else begin
       for (int s = 0; s < BATCHES; s++) begin
         bs_ring_out[s] <= bs_ring_out[s]
-                          + ((ring_issue && f_slot == BB'(s)) ? 3'(ring_beats) : 3'd0)
-                          - 3'(rf_pop && a0_slot == BB'(s));
-        bs_fetch_out[s] <= bs_fetch_out[s] + (FB+1)'(dt_alloc && dt_alloc_slot == BB'(s))
-                           - (FB+1)'(d_beat && rbeat.last && d_slot == BB'(s));
-        if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_fetch_out[s] == '0 && !bs_fault[s]
-            && !(drop_valid && drop_slot == BB'(s))) begin
+                          + ((ring_issue && f_batch == BB'(s)) ? 3'(ring_beats) : 3'd0)
+                          - 3'(rf_pop && a0_batch == BB'(s));
+        bs_reads[s] <= bs_reads[s]
+                       + ((rq_issue && rq_batch == BB'(s)) ? 7'(rq_n) : 7'd0)
+                       + 7'(f1_issue && f1_batch == BB'(s))
+                       - 7'(d_drop && d_batch == BB'(s))
+                       - 7'(line_pop && line_batch == BB'(s));
+        bs_unissued[s] <= bs_unissued[s] + 6'(a1_commit && a1_batch == BB'(s))
+                          - 6'(h1_commit && h1_batch == BB'(s));
+        if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
+            && !bs_fault_desc[s] && !bs_fault_ring[s] && !(resolved && resolved_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
+        end
+        if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
+          bs_range[s] <= 1'b0;
         end
       end
       if (batch_accept) begin
-        bs_state[free_slot] <= B_ACTIVE;
-        bs_alloc_done[free_slot] <= 1'b0;
-        bs_list[free_slot] <= 1'b0;
-        bs_ring_error[free_slot] <= 1'b0;
+        bs_state[free_batch] <= B_ACTIVE;
+        bs_alloc_done[free_batch] <= 1'b0;
+        bs_ring_error[free_batch] <= 1'b0;
+        bs_any[free_batch] <= 1'b0;
       end
       if (resolve_valid) begin
-        bs_state[resolve_slot] <= B_DRAIN;
+        bs_state[resolve_batch] <= B_DRAIN;
       end
-      if (slot_fault_any) begin
-        bs_fault[slot_fault] <= 1'b0;
+      if (fault_any) begin
+        bs_fault_ring[fault_batch] <= 1'b0;
+        if (!fault_ring) begin
+          bs_fault_desc[fault_batch] <= 1'b0;
+        end
+      end
+      if (b1_valid && line_error) begin
+        bs_fault_desc[line_batch] <= 1'b1;
       end
       if (a0_error) begin
-        bs_ring_error[a0_slot] <= 1'b1;
-        bs_alloc_done[a0_slot] <= 1'b1;
-        bs_fault[a0_slot] <= 1'b1;
-      end
-      if (h1_commit && !w_succ_valid[h1_walk]) begin
-        bs_list[h1_slot] <= 1'b0;
+        bs_ring_error[a0_batch] <= 1'b1;
+        bs_alloc_done[a0_batch] <= 1'b1;
+        bs_fault_ring[a0_batch] <= 1'b1;
       end
       if (a1_commit) begin
-        bs_list[a1_slot] <= 1'b1;
         if (a1_last) begin
-          bs_alloc_done[a1_slot] <= 1'b1;
+          bs_alloc_done[a1_batch] <= 1'b1;
+        end
+        if (a1_ok) begin
+          bs_any[a1_batch] <= 1'b1;
+        end
+      end
+      if (rq_issue && {1'b0, bs_next[rq_batch]} + 15'(rq_n) > {1'b0, bs_end[rq_batch]}) begin
+        bs_issue[rq_batch] <= 1'b0;
+      end
+      if (decide_valid) begin
+        bs_any[decide_batch] <= 1'b0;
+        if (bs_any[decide_batch] && !decide_scatter) begin
+          bs_issue[decide_batch] <= 1'b1;
+          bs_range[decide_batch] <= 1'b1;
         end
       end
     end
@@ -1540,60 +1943,84 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (batch_accept) begin
-      bs_queue[free_slot] <= batch.queue;
-      bs_count[free_slot] <= batch.count;
-      bs_next_k[free_slot] <= '0;
+      bs_queue[free_batch] <= batch.queue;
+      bs_count[free_batch] <= batch.count;
+      bs_next_k[free_batch] <= '0;
     end
     if (f_state == F_QWAIT && qrsp_valid) begin
-      bs_desc[f_slot] <= qrsp.desc_addr;
-      bs_avail[f_slot] <= qrsp.avail_addr;
-      bs_size_log2[f_slot] <= qrsp.size_log2;
+      bs_desc[f_batch] <= qrsp.desc_addr;
+      bs_avail[f_batch] <= qrsp.avail_addr;
+      bs_size_log2[f_batch] <= qrsp.size_log2;
     end
     if (a0_error) begin
-      bs_lost[a0_slot] <= bs_count[a0_slot] - bs_next_k[a0_slot];
+      bs_lost[a0_batch] <= bs_count[a0_batch] - bs_next_k[a0_batch];
     end
     if (a1_commit) begin
-      bs_next_k[a1_slot] <= a1_k + 6'd1;
-      bs_tail[a1_slot] <= walk_pick;
+      bs_next_k[a1_batch] <= a1_k + 6'd1;
+      bs_tail[a1_batch] <= walk_pick;
+    end
+    if (a1_commit && a1_ok) begin
+      if (!bs_any[a1_batch] || a1_place[15:2] < bs_low[a1_batch]) begin
+        bs_low[a1_batch] <= a1_place[15:2];
+      end
+      if (!bs_any[a1_batch] || a1_place[15:2] > bs_high[a1_batch]) begin
+        bs_high[a1_batch] <= a1_place[15:2];
+      end
+    end
+    if (decide_valid && !decide_scatter) begin
+      bs_next[decide_batch] <= bs_low[decide_batch];
+      bs_end[decide_batch] <= decide_end;
+      bs_arrive[decide_batch] <= bs_low[decide_batch];
+    end
+    if (rq_issue) begin
+      bs_next[rq_batch] <= bs_next[rq_batch] + 14'(rq_n);
+    end
+    if (d_beat && d_user.range) begin
+      bs_arrive[d_batch] <= d_line + 14'd1;
     end
   end
 
-  // WALK CONTEXT UPDATES
+  // WALK STATE
+  logic [WALKS-1:0] walk_alloc;
+  logic [WALKS-1:0] walk_write;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      walk_alloc[w] = a1_commit && walk_pick == WB'(w);
+      walk_write[w] = b2_valid && b2_walk == WB'(w);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int w = 0; w < WALKS; w++) begin
         w_state[w] <= W_FREE;
       end
-      w_fetch <= '0;
       w_is_head <= '0;
       w_succ_valid <= '0;
     end else begin
       for (int w = 0; w < WALKS; w++) begin
-        if (w_state[w] == W_WAIT && arr_valid && w_slot[w] == arr_slot && w_want_line[w] == arr_line) begin
-          w_state[w] <= W_READY;
-          w_fetch[w] <= 1'b0;
+        if (w_state[w] == W_WAIT && d_drop && w_batch[w] == d_batch && w_line[w] == d_line) begin
+          w_state[w] <= W_NEED;
         end
-        if (r1_return && r1_walk == WB'(w) && w_state[w] == W_WAIT) begin
-          w_fetch[w] <= 1'b1;
+        // A bypass line leaves behind any other walk that waited for it.
+        if (w_state[w] == W_WAIT && line_pop && wants_line[w]) begin
+          w_state[w] <= W_NEED;
         end
-        if (refetch_take && refetch_pick == WB'(w)) begin
-          w_fetch[w] <= 1'b0;
+        if (w_state[w] == W_WAIT && holder_valid && holder == WB'(w) && holder_blocked) begin
+          w_state[w] <= W_NEED;
         end
-        for (int n = 0; n < 2; n++) begin
-          if (lane_pick_valid[n] && lane_pick[n] == WB'(w)) begin
-            w_state[w] <= W_STEP;
-          end
-          if (p4_valid[n] && p4_walk[n] == WB'(w)) begin
-            if (found[n]) begin
-              w_state[w] <= step_done[n] ? W_DONE : W_READY;
-            end else begin
-              w_state[w] <= step_wake[n] ? W_READY : W_WAIT;
-              w_fetch[w] <= step_fetch[n];
-            end
-          end
+        if (w_state[w] == W_NEW && decide_valid && w_batch[w] == decide_batch) begin
+          w_state[w] <= decide_scatter ? W_NEED : W_WAIT;
         end
-        if (h0_take && h0_pick == WB'(w)) begin
-          w_state[w] <= W_HEADER;
+        if (fetch_pick_valid && fetch_pick == WB'(w)) begin
+          w_state[w] <= W_WAIT;
+        end
+        if (pick_onehot[w]) begin
+          w_state[w] <= W_ENGINE;
+        end
+        if (walk_write[w]) begin
+          w_state[w] <= b2_state;
         end
         if (h1_commit && h1_walk == WB'(w)) begin
           w_state[w] <= W_ISSUED;
@@ -1609,12 +2036,11 @@ module vce_walker
         if (walk_release[w]) begin
           w_state[w] <= W_FREE;
         end
-        if (a1_commit && !append_direct && bs_tail[a1_slot] == WB'(w)) begin
+        if (a1_commit && !append_direct && bs_tail[a1_batch] == WB'(w)) begin
           w_succ_valid[w] <= 1'b1;
         end
-        if (a1_commit && walk_pick == WB'(w)) begin
-          w_state[w] <= a1_ok ? W_WAIT : W_DONE;
-          w_fetch[w] <= 1'b0;
+        if (walk_alloc[w]) begin
+          w_state[w] <= a1_ok ? W_NEW : W_DONE;
           w_is_head[w] <= append_direct;
           w_succ_valid[w] <= 1'b0;
         end
@@ -1622,91 +2048,140 @@ module vce_walker
     end
   end
 
-  always_comb begin
-    for (int w = 0; w < WALKS; w++) begin
-      walk_release[w] = sm_end && sm_walk == WB'(w);
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int w = 0; w < WALKS; w++) begin
-      if (a1_commit && walk_pick == WB'(w)) begin
-        w_slot[w] <= a1_slot;
-        w_queue[w] <= bs_queue[a1_slot];
-        w_head[w] <= a1_head;
-        w_want[w] <= a1_head[14:0];
-        w_want_line[w] <= a1_line;
-        w_count[w] <= '0;
-        w_read_total[w] <= '0;
-        w_write_total[w] <= '0;
-        w_status_addr[w] <= '0;
-        w_seen_write[w] <= 1'b0;
-        w_bad[w] <= !a1_ok;
-        w_header_single[w] <= 1'b0;
-        w_readable_any[w] <= 1'b0;
-        w_readable_last[w] <= '0;
-      end
-      if (a1_commit && !append_direct && bs_tail[a1_slot] == WB'(w)) begin
+      if (a1_commit && !append_direct && bs_tail[a1_batch] == WB'(w)) begin
         w_succ[w] <= walk_pick;
-      end
-      for (int n = 0; n < 2; n++) begin
-        if (p4_valid[n] && found[n] && p4_walk[n] == WB'(w)) begin
-          w_refs[w][step_count[n][2:0]] <= {1'(n), found_entry[n]};
-          w_count[w] <= step_count[n] + 4'd1;
-          w_bad[w] <= step_bad[n];
-          w_want[w] <= step_next[n];
-          w_want_line[w] <= step_line[n];
-          if (step_entry[n].write) begin
-            w_seen_write[w] <= 1'b1;
-            w_write_total[w] <= step_write_total[n];
-          end else begin
-            w_read_total[w] <= step_read_total[n];
-            if (step_entry[n].len != 32'd0) begin
-              w_readable_any[w] <= 1'b1;
-              w_readable_last[w] <= step_count[n][2:0];
-            end
-            if (step_count[n] == 4'd0) begin
-              w_header_addr[w] <= step_entry[n].addr;
-              w_header_single[w] <= step_entry[n].len >= 32'd72
-                                    && step_entry[n].addr[11:0] <= 12'd4024;
-            end
-          end
-        end
-        if (p5_valid[n] && p5_walk[n] == WB'(w)) begin
-          w_status_addr[w] <= step_status_addr[n];
-        end
       end
     end
   end
 
-  // DESCRIPTOR POOL
-  vce_walker_pool #(
-    .SLOT_BITS   (BB),
-    .ENTRY_BITS  (ENTRY_BITS)
-  ) u_pool (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .store_low       (store_low),
-    .store_high      (store_high),
-    .store_low_data  (store_low_data),
-    .store_high_data (store_high_data),
-    .room_line       (room_line),
-    .room_one        (room_one),
-    .freed_count     (freed_count),
-    .look_valid      (look_valid),
-    .look_slot       (look_slot),
-    .look_index      (look_index),
-    .found           (found),
-    .found_entry     (found_entry),
-    .found_data      (found_data),
-    .mark_valid      (mark_valid),
-    .mark_entry      (mark_entry),
-    .read_entry      (read_entry),
-    .read_data       (read_data),
-    .release_mask    (release_mask),
-    .drop_valid      (drop_valid),
-    .drop_slot       (drop_slot)
-  );
+  // WALK RECORD FIELDS
+  // Each group of fields has its own clock gate: allocation, the engine's write-back, the
+  // header start, the status address, and one per chain position for the references.
+  for (genvar w = 0; w < WALKS; w++) begin : g_walk
+    logic gclk_alloc;
+    logic gclk_step;
+    logic gclk_header;
+    logic gclk_status;
+    logic [5:0] queue;
+    logic [15:0] head;
+    logic [BB-1:0] batch_slot;
+    logic [13:0] line;
+    logic [1:0] pos;
+    logic [3:0] count;
+    logic bad;
+    logic seen_write;
+    logic [25:0] read_total;
+    logic [25:0] write_total;
+    logic readable_any;
+    logic [2:0] readable_last;
+    logic [63:0] header_addr;
+    logic one_piece;
+    logic [63:0] status_addr;
+
+    vce_clock_gate u_gate_alloc (
+      .clk     (clk),
+      .enable  (walk_alloc[w]),
+      .test_en (scan_en),
+      .gclk    (gclk_alloc)
+    );
+
+    vce_clock_gate u_gate_step (
+      .clk     (clk),
+      .enable  (walk_alloc[w] || walk_write[w]),
+      .test_en (scan_en),
+      .gclk    (gclk_step)
+    );
+
+    vce_clock_gate u_gate_header (
+      .clk     (clk),
+      .enable  (b1_valid && b1_walk == WB'(w) && b1_first),
+      .test_en (scan_en),
+      .gclk    (gclk_header)
+    );
+
+    vce_clock_gate u_gate_status (
+      .clk     (clk),
+      .enable  (walk_write[w] && b2_status_valid),
+      .test_en (scan_en),
+      .gclk    (gclk_status)
+    );
+
+    always_ff @(posedge gclk_alloc) begin
+      queue <= bs_queue[a1_batch];
+      head <= a1_head;
+      batch_slot <= a1_batch;
+    end
+
+    always_ff @(posedge gclk_step) begin
+      if (walk_alloc[w]) begin
+        line <= a1_place[15:2];
+        pos <= a1_place[1:0];
+        count <= '0;
+        bad <= !a1_ok;
+      end else begin
+        line <= b2_line;
+        pos <= b2_pos;
+        count <= b2_count;
+        bad <= b2_bad;
+      end
+      seen_write <= b2_seen_write;
+      read_total <= saturate(b2_read_sum);
+      write_total <= saturate(b2_write_sum);
+      readable_any <= b2_readable_any;
+      readable_last <= b2_readable_last;
+    end
+
+    always_ff @(posedge gclk_header) begin
+      header_addr <= lane[0].addr;
+      one_piece <= !lane[0].write && lane[0].len >= 26'd72 && lane[0].addr[11:0] <= 12'd4024;
+    end
+
+    always_ff @(posedge gclk_status) begin
+      status_addr <= b2_status_addr;
+    end
+
+    for (genvar i = 0; i < MAX_CHAIN; i++) begin : g_ref
+      logic gclk_ref;
+      logic [2:0] lane_index;
+      logic taken;
+
+      assign lane_index = 3'(i) - b1_count[2:0];
+      assign taken = b1_valid && b1_walk == WB'(w) && 4'(i) >= b1_count
+                     && lane_index <= b1_lanes_last;
+
+      vce_clock_gate u_gate_ref (
+        .clk     (clk),
+        .enable  (taken),
+        .test_en (scan_en),
+        .gclk    (gclk_ref)
+      );
+
+      ref_t value;
+
+      always_ff @(posedge gclk_ref) begin
+        value <= lane_ref[lane_index[1:0]];
+      end
+
+      assign w_refs[w][i] = value;
+    end
+
+    assign w_queue[w] = queue;
+    assign w_head[w] = head;
+    assign w_batch[w] = batch_slot;
+    assign w_line[w] = line;
+    assign w_pos[w] = pos;
+    assign w_count[w] = count;
+    assign w_bad[w] = bad;
+    assign w_seen_write[w] = seen_write;
+    assign w_read_total[w] = read_total;
+    assign w_write_total[w] = write_total;
+    assign w_readable_any[w] = readable_any;
+    assign w_readable_last[w] = readable_last;
+    assign w_header_addr[w] = header_addr;
+    assign w_one_piece[w] = one_piece;
+    assign w_status_addr[w] = status_addr;
+  end
 
 endmodule
