@@ -1,0 +1,566 @@
+// Merge unit: completion tag check, join bits, in-order retire per queue and the slot free list.
+module vce_merge
+  import vce_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  bist_t        bist,
+  output logic [2:0]   bist_fail,
+
+  // SLOT OFFER AND LAUNCH
+  output logic         slot_valid,
+  output logic [7:0]   slot_id,
+  output logic [6:0]   slot_gen,
+  input  logic         slot_take,
+  input  logic         launch_valid,
+  input  launch_t      launch,
+  output logic         quiet,
+
+  // COMPLETIONS
+  input  logic [63:0]  eng_cpl_data,
+  input  logic         eng_cpl_valid,
+  output logic         eng_cpl_ready,
+
+  // RETIRE TO THE RING WRITER
+  output logic         retire_valid,
+  input  logic         retire_ready,
+  output retire_t      retire,
+
+  // COUNTERS
+  output logic [15:0]  cpl_dropped,
+  output logic [31:0]  retired_count
+);
+
+  // SLOT TABLES
+  logic [6:0] gen_table [SLOTS];
+  logic [SLOTS-1:0] pend_cipher;
+  logic [SLOTS-1:0] pend_digest;
+  logic [SLOTS-1:0] is_head;             // oldest unretired slot of its queue
+  logic [SLOTS-1:0] has_next;
+  logic [7:0] next_slot [SLOTS];         // queue list or free list successor
+
+  // QUEUE LISTS
+  logic [7:0] tail [QUEUES];
+  logic [QUEUES-1:0] tail_valid;
+
+  // COMPLETION BOUNDARY REGISTER
+  logic cpl_valid_q;
+  logic [24:0] cpl_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eng_cpl_ready <= 1'b0;
+      cpl_valid_q <= 1'b0;
+    end else begin
+      eng_cpl_ready <= 1'b1;
+      cpl_valid_q <= eng_cpl_valid && eng_cpl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cpl_data_q <= eng_cpl_data[24:0];
+  end
+
+  // TAG LOOKUP
+  logic [7:0] tag_slot;
+  logic [6:0] tag_gen;
+  logic tag_half;
+  logic tag_flush;
+  logic gen_match;
+  logic pend_selected;
+  logic commit_same;
+  logic lookup_ok;
+  logic ack_cipher;
+  logic ack_digest;
+  logic ack_cipher_next;
+  logic ack_digest_next;
+
+  logic c1_valid;                        // stage 2 holds a completion to judge
+  logic c1_ok;
+  logic [7:0] c1_slot;
+  logic c1_half;
+  logic [7:0] c1_status;
+  logic accept;
+
+  assign tag_slot = cpl_data_q[7:0];
+  assign tag_gen = cpl_data_q[14:8];
+  assign tag_half = cpl_data_q[15];
+  assign tag_flush = cpl_data_q[24];
+
+  assign gen_match = (gen_table[tag_slot] == tag_gen);
+  assign pend_selected = tag_half ? pend_digest[tag_slot] : pend_cipher[tag_slot];
+
+  // The join bit read here misses a clear that stage 2 commits in this cycle, so
+  // a repeat of that half right behind it is caught by comparing the tags.
+  assign commit_same = accept && (c1_slot == tag_slot) && (c1_half == tag_half);
+  assign lookup_ok = !tag_flush && !quiet && gen_match && pend_selected && !commit_same;
+
+  // FLUSH ACKNOWLEDGEMENTS
+  assign ack_cipher_next = ack_cipher || (cpl_valid_q && tag_flush && quiet && !tag_half);
+  assign ack_digest_next = ack_digest || (cpl_valid_q && tag_flush && quiet && tag_half);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_cipher <= 1'b0;
+      ack_digest <= 1'b0;
+      quiet <= 1'b1;
+    end else begin
+      ack_cipher <= ack_cipher_next;
+      ack_digest <= ack_digest_next;
+      quiet <= !(ack_cipher_next && ack_digest_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c1_valid <= 1'b0;
+    end else begin
+      c1_valid <= cpl_valid_q && !(tag_flush && quiet);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c1_ok <= lookup_ok;
+    c1_slot <= tag_slot;
+    c1_half <= tag_half;
+    c1_status <= cpl_data_q[23:16];
+  end
+
+  // COMMIT
+  logic sw_valid;
+  logic [7:0] sw_slot;
+  logic sw_half;
+  logic [7:0] sw_status;
+
+  assign accept = c1_valid && c1_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sw_valid <= 1'b0;
+    end else begin
+      sw_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sw_slot <= c1_slot;
+    sw_half <= c1_half;
+    sw_status <= c1_status;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_dropped <= '0;
+    end else if (c1_valid && !c1_ok && (cpl_dropped != 16'hFFFF)) begin
+      cpl_dropped <= cpl_dropped + 16'd1;
+    end
+  end
+
+  // STATUS FILES
+  // Each half writes its own byte through the mask, so the two halves of a slot
+  // never read and merge the row.
+  logic [63:0] status_wdata;
+  logic [63:0] status_wmask;
+  logic [63:0] status_rdata0;
+  logic [63:0] status_rdata1;
+
+  assign status_wdata = {48'd0, sw_status, sw_status};
+  assign status_wmask = sw_half ? 64'h0000_0000_0000_FF00 : 64'h0000_0000_0000_00FF;
+
+  // LAUNCH REGISTER
+  logic l1_valid;
+  logic [7:0] l1_slot;
+  logic [5:0] l1_queue;
+  logic l1_pend_cipher;
+  logic l1_pend_digest;
+  logic [127:0] l1_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_valid <= 1'b0;
+    end else begin
+      l1_valid <= launch_valid;
+    end
+  end
+
+  // The two reserved bits below the top of the row carry the halves, which the
+  // retire stage needs to ignore a stale byte of a half that never ran.
+  always_ff @(posedge clk) begin
+    l1_slot <= launch.slot;
+    l1_queue <= launch.ctx.queue;
+    l1_pend_cipher <= launch.pend_cipher;
+    l1_pend_digest <= launch.pend_digest;
+    l1_row <= {4'd0, launch.pend_cipher, launch.pend_digest, launch.ctx[121:0]};
+  end
+
+  // RETIRE PICK
+  logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] above_last;
+  logic [SLOTS-1:0] ready_above;
+  logic [7:0] last_pick;
+  logic any_ready;
+  logic any_above;
+  logic [7:0] first_ready;
+  logic [7:0] first_above;
+  logic [7:0] pick_next;
+  logic pick_now;
+  logic p_valid;
+  logic [7:0] p_slot;
+  logic issue;
+  logic d_valid;
+  logic [1:0] out_count;
+
+  assign ready = is_head & ~pend_cipher & ~pend_digest;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      above_last[i] = (i[7:4] > last_pick[7:4]) || ((i[7:4] == last_pick[7:4]) && (i[3:0] > last_pick[3:0]));
+    end
+  end
+
+  assign ready_above = ready & above_last;
+
+  vce_merge_first u_first_ready (
+    .request (ready),
+    .any     (any_ready),
+    .index   (first_ready)
+  );
+
+  vce_merge_first u_first_above (
+    .request (ready_above),
+    .any     (any_above),
+    .index   (first_above)
+  );
+
+  assign pick_next = any_above ? first_above : first_ready;
+  assign issue = p_valid && !l1_valid && ({1'b0, out_count} + {2'd0, d_valid} < 3'd2);
+  assign pick_now = (!p_valid || issue) && any_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid <= 1'b0;
+      last_pick <= 8'hFF;
+    end else if (pick_now) begin
+      p_valid <= 1'b1;
+      last_pick <= pick_next;
+    end else if (issue) begin
+      p_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_now) begin
+      p_slot <= pick_next;
+    end
+  end
+
+  // CONTEXT AND STATUS READ
+  // The launch write has no ready, so it owns the context port, and the slot
+  // offer is withheld for a cycle whenever it blocks a waiting read.
+  logic context_ce;
+  logic [7:0] context_addr;
+  logic [127:0] context_rdata;
+  logic issue_promote;
+  logic [7:0] issue_next;
+  logic d_promoted;
+  logic [7:0] d_slot;
+
+  assign context_ce = l1_valid || issue;
+  assign context_addr = l1_valid ? l1_slot : p_slot;
+  assign issue_promote = issue && has_next[p_slot];
+  assign issue_next = next_slot[p_slot];
+
+  vce_sram_256x128 \context  (
+    .clk       (clk),
+    .rst       (rst),
+    .bist      (bist),
+    .bist_fail (bist_fail[0]),
+    .ce        (context_ce),
+    .we        (l1_valid),
+    .addr      (context_addr),
+    .wdata     (l1_row),
+    .rdata     (context_rdata)
+  );
+
+  vce_sram_128x64 status0 (
+    .clk       (clk),
+    .rst       (rst),
+    .bist      (bist),
+    .bist_fail (bist_fail[1]),
+    .we        (sw_valid && !sw_slot[0]),
+    .waddr     (sw_slot[7:1]),
+    .wdata     (status_wdata),
+    .wmask     (status_wmask),
+    .re        (issue && !p_slot[0]),
+    .raddr     (p_slot[7:1]),
+    .rdata     (status_rdata0)
+  );
+
+  vce_sram_128x64 status1 (
+    .clk       (clk),
+    .rst       (rst),
+    .bist      (bist),
+    .bist_fail (bist_fail[2]),
+    .we        (sw_valid && sw_slot[0]),
+    .waddr     (sw_slot[7:1]),
+    .wdata     (status_wdata),
+    .wmask     (status_wmask),
+    .re        (issue && p_slot[0]),
+    .raddr     (p_slot[7:1]),
+    .rdata     (status_rdata1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      d_slot <= p_slot;
+      d_promoted <= issue_promote;
+    end
+  end
+
+  // RETIRE RECORD
+  slotctx_t d_ctx;
+  logic [63:0] d_status_row;
+  logic [7:0] d_cipher_status;
+  logic [7:0] d_digest_status;
+  logic d_has_cipher;
+  logic d_has_digest;
+  retire_t d_record;
+  logic d_last;
+  logic [5:0] d_queue;
+
+  assign d_ctx = slotctx_t'(context_rdata);
+  assign d_status_row = d_slot[0] ? status_rdata1 : status_rdata0;
+  assign d_cipher_status = d_status_row[7:0];
+  assign d_digest_status = d_status_row[15:8];
+  assign d_has_cipher = d_ctx.reserved[1];
+  assign d_has_digest = d_ctx.reserved[0];
+  assign d_queue = d_ctx.queue;
+
+  always_comb begin
+    d_record.queue = d_ctx.queue;
+    d_record.has_status = d_ctx.has_status;
+    d_record.status_addr = d_ctx.status_addr;
+    d_record.used_id = d_ctx.used_id;
+    d_record.used_len = d_ctx.used_len;
+    if (d_ctx.pre_status != 3'd0) begin
+      d_record.status = {5'd0, d_ctx.pre_status};
+    end else if (d_has_cipher && (d_cipher_status != 8'd0)) begin
+      d_record.status = d_cipher_status;
+    end else if (d_has_digest) begin
+      d_record.status = d_digest_status;
+    end else begin
+      d_record.status = 8'd0;
+    end
+  end
+
+  // The read never shares a cycle with a launch commit, so a slot without a
+  // successor at the read is the last of its queue at the free.
+  assign d_last = d_valid && !d_promoted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retired_count <= '0;
+    end else if (d_valid) begin
+      retired_count <= retired_count + 32'd1;
+    end
+  end
+
+  // RETIRE OUTPUT BUFFER
+  retire_t out_entry [2];
+  logic out_read;
+  logic out_write;
+  logic out_pop;
+
+  assign out_pop = retire_valid && retire_ready;
+  assign retire_valid = (out_count != 2'd0);
+  assign retire = out_entry[out_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_count <= 2'd0;
+      out_read <= 1'b0;
+      out_write <= 1'b0;
+    end else begin
+      out_count <= out_count + {1'b0, d_valid} - {1'b0, out_pop};
+      if (d_valid) begin
+        out_write <= !out_write;
+      end
+      if (out_pop) begin
+        out_read <= !out_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      out_entry[out_write] <= d_record;
+    end
+  end
+
+  // LIST APPEND
+  logic append_empty;
+  logic [7:0] append_tail;
+
+  assign append_tail = tail[l1_queue];
+  assign append_empty = !tail_valid[l1_queue] || (d_last && (d_queue == l1_queue));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_valid <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (l1_valid && (l1_queue == q[5:0])) begin
+          tail_valid[q] <= 1'b1;
+        end else if (d_last && (d_queue == q[5:0])) begin
+          tail_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (l1_valid && (l1_queue == q[5:0])) begin
+        tail[q] <= l1_slot;
+      end
+    end
+  end
+
+  // FREE LIST AND SLOT OFFER
+  // Slots are first handed out in order from a counter, so the free list and
+  // the next pointers need no reset.
+  logic [8:0] fresh;
+  logic [7:0] free_head;
+  logic [7:0] free_tail;
+  logic [8:0] free_count;
+  logic offer_valid;
+  logic refill;
+  logic pop;
+  logic push_link;
+
+  assign slot_valid = offer_valid && !(p_valid && l1_valid);
+  assign refill = !offer_valid || slot_take;
+  assign pop = refill && fresh[8] && (free_count != 9'd0);
+  assign push_link = d_valid && (free_count != 9'd0) && !((free_count == 9'd1) && pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_valid <= 1'b0;
+      fresh <= 9'd0;
+    end else if (refill) begin
+      offer_valid <= !fresh[8] || (free_count != 9'd0);
+      if (!fresh[8]) begin
+        fresh <= fresh + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      if (!fresh[8]) begin
+        slot_id <= fresh[7:0];
+        slot_gen <= 7'd0;
+      end else begin
+        slot_id <= free_head;
+        slot_gen <= gen_table[free_head];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= 9'd0;
+    end else begin
+      free_count <= free_count + {8'd0, d_valid} - {8'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid && !push_link) begin
+      free_head <= d_slot;
+    end else if (pop) begin
+      free_head <= next_slot[free_head];
+    end
+    if (d_valid) begin
+      free_tail <= d_slot;
+    end
+  end
+
+  // SLOT TABLE WRITES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_cipher <= '0;
+      pend_digest <= '0;
+      is_head <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (l1_valid && (l1_slot == i[7:0])) begin
+          pend_cipher[i] <= l1_pend_cipher;
+          pend_digest[i] <= l1_pend_digest;
+        end else if (accept && (c1_slot == i[7:0])) begin
+          if (c1_half) begin
+            pend_digest[i] <= 1'b0;
+          end else begin
+            pend_cipher[i] <= 1'b0;
+          end
+        end
+        if (pick_now && (pick_next == i[7:0])) begin
+          is_head[i] <= 1'b0;
+        end else if ((l1_valid && append_empty && (l1_slot == i[7:0])) ||
+                     (issue_promote && (issue_next == i[7:0]))) begin
+          is_head[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      has_next <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (l1_valid && (l1_slot == i[7:0])) begin
+          has_next[i] <= 1'b0;
+        end else if (l1_valid && !append_empty && (append_tail == i[7:0])) begin
+          has_next[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The append and the free-list push never name the same slot, since one
+  // is in flight and the other is free.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (l1_valid && !append_empty && (append_tail == i[7:0])) begin
+        next_slot[i] <= l1_slot;
+      end else if (push_link && (free_tail == i[7:0])) begin
+        next_slot[i] <= d_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        gen_table[i] <= 7'd0;
+      end
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (d_valid && (d_slot == i[7:0])) begin
+          gen_table[i] <= gen_table[i] + 7'd1;
+        end
+      end
+    end
+  end
+
+endmodule
