@@ -2,7 +2,8 @@
 BUILD_DIR ?= build/vce
 THREADS ?= 8
 RTL_FILES ?= rtl/vce_pkg.sv $(filter-out rtl/vce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export BUILD_DIR THREADS RTL_FILES
+GPL_TIMING_DRIVEN ?= 1
+export BUILD_DIR THREADS RTL_FILES GPL_TIMING_DRIVEN
 
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 STAGE = flow/stage.sh

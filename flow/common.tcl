@@ -164,3 +164,29 @@ proc check_macros {} {
   }
   puts "macros: [llength $macros] placed legally"
 }
+
+# Placed utilization and the Vt mix of the standard cells, taps left out.
+proc report_placement {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create R 0 L 0 SL 0]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}]; continue }
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { dict incr counts $vt }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set handle [open $file w]
+  puts $handle [format "utilization %.2f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+  puts $handle [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f %%)" $cells [dict get $counts R] \
+    [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+  close $handle
+}

@@ -23,7 +23,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+set timing_args [expr {$gpl_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$timing_args -routability_driven -density $place_density
 
 global_connect
 check_supply_pins

@@ -80,5 +80,8 @@ set min_clock_layer M4
 set max_clock_layer M7
 
 # PLACEMENT
+# Timing-driven placement runs the resizer at each reweighting step, which takes hours at this
+# size, so a quick run can turn it off with GPL_TIMING_DRIVEN=0.
 set place_density 0.62
+set gpl_timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
