@@ -121,13 +121,13 @@ module vce_rd
     end
   end
 
+  // The data registers load every cycle, since valid qualifies them, to spare 1,024 enables.
   always_ff @(posedge clk) begin
-    if (rd_rvalid && rd_rready) begin
-      r1_id <= rd_rid;
-      r1_data <= rd_rdata;
-      r1_error <= rd_rresp != 2'b00;
-      r1_last <= rd_rlast;
-    end
+    r1_id <= rd_rid;
+    r1_data <= rd_rdata;
+    r1_error <= rd_rresp != 2'b00;
+    r1_last <= rd_rlast;
+    beat.data <= r1_data;
   end
 
   // TRACKERS AND PER-ID LISTS
@@ -231,7 +231,6 @@ module vce_rd
       beat.beat <= beat_count;
       beat.last <= r1_last;
       beat.error <= r1_error;
-      beat.data <= r1_data;
       retire_id <= r1_id;
       retire_tracker <= current;
     end

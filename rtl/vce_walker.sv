@@ -588,13 +588,15 @@ module vce_walker
   end
 
   // SLOT CREDITS
-  // A read is issued only when the free slots cover it and every line still in flight, so
-  // that lines are rarely dropped. The reserve holder's own reads need no credit.
+  // A read is issued only when the free slots cover it and the lines still in flight, so
+  // that few lines are dropped. The count is overbooked because held slots are freed while
+  // the lines fly. The reserve holder's own reads need no credit.
+  localparam int OVERBOOK = 0;
   logic [5:0] slot_free_count;
   logic [6:0] lines_inflight;
   logic signed [7:0] slot_credit;
 
-  assign slot_credit = $signed({2'b00, slot_free_count}) - $signed({1'b0, lines_inflight});
+  assign slot_credit = $signed({2'b00, slot_free_count}) + 8'(OVERBOOK) - $signed({1'b0, lines_inflight});
 
   // RANGE BURSTS
   // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page.
@@ -620,6 +622,7 @@ module vce_walker
     end
   end
 
+  // A burst is cut to the credits left, but not below four lines.
   assign rq_page = 7'd64 - {1'b0, rq_line_addr[5:0]};
   always_comb begin
     rq_n = 5'd16;
@@ -629,8 +632,11 @@ module vce_walker
     if (7'(rq_n) > rq_page) begin
       rq_n = 5'(rq_page);
     end
+    if ($signed({3'b000, rq_n}) > slot_credit && slot_credit >= 8'sd4) begin
+      rq_n = 5'(slot_credit);
+    end
   end
-  assign rq_issue = rq_valid && range_free && slot_credit >= 8'(rq_n);
+  assign rq_issue = rq_valid && range_free && slot_credit >= $signed({3'b000, rq_n});
 
   always_comb begin
     rq_user = '0;
@@ -1345,9 +1351,21 @@ module vce_walker
   // A holder whose range line is not issued yet reads it alone, because the range may wait
   // for credits that only the holder's progress can return.
   logic holder_blocked;
+  logic holder_fetched;                  // the holder's line was read for it alone
 
-  assign holder_blocked = holder_open && bs_issue[holder_batch] && holder_line >= bs_next[holder_batch]
+  assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
+                          && holder_line >= bs_next[holder_batch]
                           && w_batch[holder] == holder_batch && w_line[holder] == holder_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holder_fetched <= 1'b0;
+    end else if (fetch_pick_valid && fetch_pick == holder) begin
+      holder_fetched <= 1'b1;
+    end else if (!holder_open || w_line[holder] != holder_line) begin
+      holder_fetched <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     holder_batch <= w_batch[holder];
@@ -1890,7 +1908,8 @@ module vce_walker
         bs_unissued[s] <= bs_unissued[s] + 6'(a1_commit && a1_batch == BB'(s))
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
-            && !bs_fault_desc[s] && !bs_fault_ring[s] && !(resolved && resolved_batch == BB'(s))) begin
+            && !bs_fault_desc[s] && !bs_fault_ring[s] && !(resolved && resolved_batch == BB'(s))
+            && !(rq_valid && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
         if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
@@ -1902,9 +1921,12 @@ module vce_walker
         bs_alloc_done[free_batch] <= 1'b0;
         bs_ring_error[free_batch] <= 1'b0;
         bs_any[free_batch] <= 1'b0;
+        bs_range[free_batch] <= 1'b0;
       end
+      // A finished batch has no walk left for the rest of its range.
       if (resolve_valid) begin
         bs_state[resolve_batch] <= B_DRAIN;
+        bs_issue[resolve_batch] <= 1'b0;
       end
       if (fault_any) begin
         bs_fault_ring[fault_batch] <= 1'b0;
