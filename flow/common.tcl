@@ -124,9 +124,9 @@ proc check_supply_pins {} {
   if {$missing} { error "$missing supply pins are not on a supply net" }
 }
 
-# Reads a mode's constraints. A pattern that matches nothing stops the run, as does any
-# endpoint, input or output left without a constraint.
-proc read_constraints {mode} {
+# Reads a mode's constraints. A pattern that matches nothing stops the run, and so does any
+# endpoint, input or output left without a constraint unless the caller only reports.
+proc read_constraints {mode {open_checks fatal}} {
   if {[info commands ::sta::sta_warn_plain] eq ""} {
     rename ::sta::sta_warn ::sta::sta_warn_plain
     proc ::sta::sta_warn {id msg} {
@@ -136,7 +136,9 @@ proc read_constraints {mode} {
   }
   set ::SIGNOFF_MODE $mode
   read_sdc sdc/vce.sdc
-  if {![check_setup -verbose]} { error "constraints of mode $mode leave timing checks open" }
+  if {![check_setup -verbose] && $open_checks eq "fatal"} {
+    error "constraints of mode $mode leave timing checks open"
+  }
 }
 
 # Macros lie inside the core, on the manufacturing grid, fixed, and clear of each other.
