@@ -1,0 +1,1787 @@
+`timescale 1ns / 1ps
+
+module vce_tb;
+
+  import vce_ref::*;
+  import vce_tb_pkg::*;
+
+  // CLOCKS
+  real period_ns = 1.0;
+  logic clk = 0;
+  logic ctrl_clk = 0;
+  logic tck = 0;
+  bit tck_run = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      ctrl_clk = ~ctrl_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    #3.37;
+    forever begin
+      #10.0;
+      if (tck_run || tck)
+        tck = ~tck;
+    end
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  // DUT PORTS
+  logic rst_n = 0;
+  logic ctrl_rst_n = 0;
+  logic trst_n = 0;
+  logic ntf_valid = 0;
+  logic ntf_ready;
+  logic [5:0] ntf_queue = 0;
+  logic [15:0] ntf_avail_idx = 0;
+  logic irq_valid;
+  logic irq_ready = 0;
+  logic [5:0] irq_queue;
+  logic [5:0] rd_arid;
+  logic [63:0] rd_araddr;
+  logic [7:0] rd_arlen;
+  logic [2:0] rd_arsize;
+  logic [1:0] rd_arburst;
+  logic rd_arlock;
+  logic [3:0] rd_arcache;
+  logic [2:0] rd_arprot;
+  logic [3:0] rd_arqos;
+  logic rd_arvalid;
+  logic rd_arready;
+  logic [5:0] rd_rid;
+  logic [511:0] rd_rdata;
+  logic [1:0] rd_rresp;
+  logic rd_rlast;
+  logic rd_rvalid;
+  logic rd_rready;
+  logic [255:0] eng_cipher_data;
+  logic eng_cipher_valid;
+  logic eng_cipher_ready;
+  logic [255:0] eng_digest_data;
+  logic eng_digest_valid;
+  logic eng_digest_ready;
+  logic [63:0] eng_cpl_data;
+  logic eng_cpl_valid;
+  logic eng_cpl_ready;
+  logic [5:0] wr_awid;
+  logic [63:0] wr_awaddr;
+  logic [7:0] wr_awlen;
+  logic [2:0] wr_awsize;
+  logic [1:0] wr_awburst;
+  logic wr_awlock;
+  logic [3:0] wr_awcache;
+  logic [2:0] wr_awprot;
+  logic [3:0] wr_awqos;
+  logic wr_awvalid;
+  logic wr_awready;
+  logic [511:0] wr_wdata;
+  logic [63:0] wr_wstrb;
+  logic wr_wlast;
+  logic wr_wvalid;
+  logic wr_wready;
+  logic [5:0] wr_bid;
+  logic [1:0] wr_bresp;
+  logic wr_bvalid;
+  logic wr_bready;
+  logic [15:0] csr_awaddr = 0;
+  logic csr_awvalid = 0;
+  logic csr_awready;
+  logic [31:0] csr_wdata = 0;
+  logic [3:0] csr_wstrb = 0;
+  logic csr_wvalid = 0;
+  logic csr_wready;
+  logic [1:0] csr_bresp;
+  logic csr_bvalid;
+  logic csr_bready = 0;
+  logic [15:0] csr_araddr = 0;
+  logic csr_arvalid = 0;
+  logic csr_arready;
+  logic [31:0] csr_rdata;
+  logic [1:0] csr_rresp;
+  logic csr_rvalid;
+  logic csr_rready = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [23:0] scan_in = 0;
+  logic [23:0] scan_out;
+
+  vce dut (.*);
+
+  // MODELS
+  bit model_active = 1;                  // models out of the random start phase
+  bit port_checks = 1;
+  wire model_rst_n = rst_n && model_active;
+
+  vce_tb_axi_read u_read (.*, .rst_n(model_rst_n));
+  vce_tb_axi_write u_write (.*, .rst_n(model_rst_n));
+  vce_tb_engine u_engine (.*, .active(model_active));
+
+  // HANDSHAKE RULES
+  int core_up;                           // clk edges since rst_n rose, 0 in reset
+  int core_down;                         // clk edges since rst_n fell
+  int ctrl_up;
+  int ctrl_down;
+
+  always @(posedge clk) begin
+    core_up <= rst_n ? core_up + 1 : 0;
+    core_down <= rst_n ? 0 : core_down + 1;
+  end
+
+  always @(posedge ctrl_clk) begin
+    ctrl_up <= ctrl_rst_n ? ctrl_up + 1 : 0;
+    ctrl_down <= ctrl_rst_n ? 0 : ctrl_down + 1;
+  end
+
+  wire core_active = core_up > 3 && port_checks;
+  wire ctrl_active = ctrl_up > 3 && port_checks;
+
+  vce_tb_hold #(.WIDTH(97), .NAME("rd AR")) u_hold_ar (
+    .clk(clk), .active(core_active), .valid(rd_arvalid), .ready(rd_arready),
+    .data({rd_arid, rd_araddr, rd_arlen, rd_arsize, rd_arburst, rd_arlock, rd_arcache, rd_arprot, rd_arqos}));
+  vce_tb_hold #(.WIDTH(97), .NAME("wr AW")) u_hold_aw (
+    .clk(clk), .active(core_active), .valid(wr_awvalid), .ready(wr_awready),
+    .data({wr_awid, wr_awaddr, wr_awlen, wr_awsize, wr_awburst, wr_awlock, wr_awcache, wr_awprot, wr_awqos}));
+  vce_tb_hold #(.WIDTH(577), .NAME("wr W")) u_hold_w (
+    .clk(clk), .active(core_active), .valid(wr_wvalid), .ready(wr_wready), .data({wr_wdata, wr_wstrb, wr_wlast}));
+  vce_tb_hold #(.WIDTH(256), .NAME("cipher command")) u_hold_cipher (
+    .clk(clk), .active(core_active), .valid(eng_cipher_valid), .ready(eng_cipher_ready), .data(eng_cipher_data));
+  vce_tb_hold #(.WIDTH(256), .NAME("digest command")) u_hold_digest (
+    .clk(clk), .active(core_active), .valid(eng_digest_valid), .ready(eng_digest_ready), .data(eng_digest_data));
+  vce_tb_hold #(.WIDTH(6), .NAME("irq")) u_hold_irq (
+    .clk(clk), .active(core_active), .valid(irq_valid), .ready(irq_ready), .data(irq_queue));
+  vce_tb_hold #(.WIDTH(2), .NAME("csr B")) u_hold_csr_b (
+    .clk(ctrl_clk), .active(ctrl_active), .valid(csr_bvalid), .ready(csr_bready), .data(csr_bresp));
+  vce_tb_hold #(.WIDTH(34), .NAME("csr R")) u_hold_csr_r (
+    .clk(ctrl_clk), .active(ctrl_active), .valid(csr_rvalid), .ready(csr_rready), .data({csr_rdata, csr_rresp}));
+
+  // Ports behind a reset stay silent, and the always-ready inputs are ready once it ends.
+  always @(posedge clk) begin
+    if (!port_checks) begin
+    end else if (core_down > 4) begin
+      if (ntf_ready || irq_valid || rd_arvalid || rd_rready || eng_cipher_valid || eng_digest_valid ||
+          eng_cpl_ready || wr_awvalid || wr_wvalid || wr_bready)
+        fail($sformatf("core port active in reset: ntf_ready %0d irq %0d ar %0d rready %0d cipher %0d digest %0d cpl_ready %0d aw %0d w %0d bready %0d",
+                       ntf_ready, irq_valid, rd_arvalid, rd_rready, eng_cipher_valid, eng_digest_valid,
+                       eng_cpl_ready, wr_awvalid, wr_wvalid, wr_bready));
+    end
+    if (port_checks && core_up > 3 && !(ntf_ready && rd_rready && eng_cpl_ready && wr_bready))
+      fail($sformatf("always-ready output low out of reset: ntf_ready %0d rready %0d cpl_ready %0d bready %0d",
+                     ntf_ready, rd_rready, eng_cpl_ready, wr_bready));
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (port_checks && ctrl_down > 4 && (csr_awready || csr_wready || csr_bvalid || csr_arready || csr_rvalid))
+      fail("control port active in reset");
+  end
+
+  // USED-BUFFER EVENTS
+  int irq_stall;
+  int irq_count;
+
+  always @(posedge clk) begin
+    if (core_active && irq_valid && irq_ready) begin
+      irq_count++;
+      checks++;
+      if (!irq_allowed[irq_queue])
+        fail($sformatf("used-buffer event for queue %0d without a used-index write", irq_queue));
+      irq_allowed[irq_queue] = 0;
+      irq_owed[irq_queue] = 0;
+    end
+    irq_ready <= ready_pattern(irq_ready_mode, irq_stall);
+  end
+
+  // NOTIFICATIONS
+  typedef struct {
+    int queue;
+    int index;
+  } notice_t;
+
+  notice_t notices[$];
+
+  always @(posedge clk) begin
+    if (ntf_valid && ntf_ready)
+      ntf_valid <= 0;
+    if (!(ntf_valid && !ntf_ready) && notices.size() != 0 && (rst_n || !ntf_valid)) begin
+      notice_t n = notices.pop_front();
+      ntf_valid <= 1;
+      ntf_queue <= 6'(n.queue);
+      ntf_avail_idx <= 16'(n.index);
+    end
+  end
+
+  task automatic notify(int queue);
+    notice_t n;
+    n.queue = queue;
+    n.index = avail_position[queue];
+    notices.push_back(n);
+  endtask
+
+  // CONTROL PORT
+  localparam bit [15:0] ID = 16'h0000;
+  localparam bit [15:0] STATUS = 16'h0004;
+  localparam bit [15:0] BIST_RESULT = 16'h0008;
+  localparam bit [15:0] CPL_DROPPED = 16'h000C;
+  localparam bit [15:0] RETIRED = 16'h0010;
+  localparam bit [15:0] TBL_DATA = 16'h0020;
+  localparam bit [15:0] TBL_CMD = 16'h0040;
+  localparam bit [15:0] Q_ENABLE = 16'h0050;
+  localparam bit [15:0] Q_BUSY = 16'h0058;
+  localparam bit [15:0] Q_ERROR = 16'h0060;
+
+  int csr_stall;
+
+  function automatic bit csr_ready_now();
+    return ready_pattern(csr_ready_mode, csr_stall);
+  endfunction
+
+  // One process owns the control port; tasks hand it a request and wait.
+  bit csr_request;
+  bit csr_is_write;
+  bit [15:0] csr_address;
+  bit [31:0] csr_write_data;
+  bit [3:0] csr_write_strobe;
+  bit [31:0] csr_read_data;
+  bit [1:0] csr_response;
+
+  initial forever begin
+    bit address_done;
+    bit data_done;
+    int wait_cycles;
+    int data_delay;
+    wait (csr_request);
+    address_done = 0;
+    data_done = !csr_is_write;
+    wait_cycles = 0;
+    data_delay = (csr_ready_mode != 0) ? int'($urandom % 3) : 0;
+    @(posedge ctrl_clk);
+    if (csr_is_write) begin
+      csr_awaddr <= csr_address;
+      csr_awvalid <= 1;
+      csr_wdata <= csr_write_data;
+      csr_wstrb <= csr_write_strobe;
+      csr_wvalid <= data_delay == 0;
+      csr_bready <= csr_ready_now();
+    end else begin
+      csr_araddr <= csr_address;
+      csr_arvalid <= 1;
+      csr_rready <= csr_ready_now();
+    end
+    forever begin
+      @(posedge ctrl_clk);
+      wait_cycles++;
+      if (!ctrl_rst_n) begin
+        csr_response = 2'b11;
+        csr_read_data = 0;
+        break;
+      end
+      if (csr_awvalid && csr_awready)
+        address_done = 1;
+      if (csr_arvalid && csr_arready)
+        address_done = 1;
+      if (csr_wvalid && csr_wready)
+        data_done = 1;
+      if (csr_is_write && csr_bvalid && csr_bready) begin
+        check(address_done && data_done, "csr B before AW and W were taken");
+        csr_response = csr_bresp;
+        break;
+      end
+      if (!csr_is_write && csr_rvalid && csr_rready) begin
+        check(address_done, "csr R before AR was taken");
+        csr_read_data = csr_rdata;
+        csr_response = csr_rresp;
+        break;
+      end
+      if (wait_cycles > 20000) begin
+        fail($sformatf("control port %s of %0h gets no response", csr_is_write ? "write" : "read", csr_address));
+        csr_response = 2'b11;
+        break;
+      end
+      if (csr_is_write) begin
+        csr_awvalid <= !address_done;
+        csr_wvalid <= !data_done && wait_cycles >= data_delay;
+        csr_bready <= csr_ready_now();
+      end else begin
+        csr_arvalid <= !address_done;
+        csr_rready <= csr_ready_now();
+      end
+    end
+    csr_awvalid <= 0;
+    csr_wvalid <= 0;
+    csr_bready <= 0;
+    csr_arvalid <= 0;
+    csr_rready <= 0;
+    csr_request = 0;
+  end
+
+  task automatic csr_write(bit [15:0] address, bit [31:0] data, output bit [1:0] response,
+                           input bit [3:0] strobe = 4'hF);
+    csr_address = address;
+    csr_write_data = data;
+    csr_write_strobe = strobe;
+    csr_is_write = 1;
+    csr_request = 1;
+    wait (!csr_request);
+    response = csr_response;
+  endtask
+
+  task automatic csr_read(bit [15:0] address, output bit [31:0] data, output bit [1:0] response);
+    csr_address = address;
+    csr_is_write = 0;
+    csr_request = 1;
+    wait (!csr_request);
+    data = csr_read_data;
+    response = csr_response;
+  endtask
+
+  task automatic csr_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    bit [1:0] response;
+    csr_read(address, data, response);
+    check(response == 0 && data == expected,
+          $sformatf("%s: read %0h gives %0h response %0d, expected %0h", what, address, data, response, expected));
+  endtask
+
+  task automatic csr_write_ok(bit [15:0] address, bit [31:0] data, string what);
+    bit [1:0] response;
+    csr_write(address, data, response);
+    check(response == 0, $sformatf("%s: write %0h to %0h gives response %0d", what, data, address, response));
+  endtask
+
+  task automatic table_command(int operation, int index, output bit [1:0] response);
+    csr_write(TBL_CMD, {6'd0, 10'(index), 13'd0, 3'(operation)}, response);
+  endtask
+
+  task automatic table_data(bit [255:0] word, int words);
+    for (int i = 0; i < words; i++)
+      csr_write_ok(TBL_DATA + 16'(4 * i), word[32 * i +: 32], "table data");
+  endtask
+
+  task automatic write_session(int index, bit [127:0] word);
+    bit [1:0] response;
+    table_data({128'd0, word}, 4);
+    table_command(0, index, response);
+    check(response == 0, $sformatf("session write %0d: response %0d", index, response));
+    sessions[index] = word;
+  endtask
+
+  task automatic write_queue(int queue, bit expect_ok = 1);
+    bit [1:0] response;
+    table_data(queue_contexts[queue], 7);
+    table_command(2, queue, response);
+    if (expect_ok)
+      check(response == 0, $sformatf("queue %0d context write: response %0d", queue, response));
+  endtask
+
+  task automatic queue_operation(int operation, int queue);
+    bit [1:0] response;
+    table_command(operation, queue, response);
+    check(response == 0, $sformatf("table operation %0d on queue %0d: response %0d", operation, queue, response));
+    if (operation == 4)
+      queue_enabled[queue] = 1;
+    if (operation == 5)
+      queue_enabled[queue] = 0;
+  endtask
+
+  task automatic read_table(int operation, int index, output bit [255:0] word);
+    bit [1:0] response;
+    bit [31:0] data;
+    table_command(operation, index, response);
+    check(response == 0, $sformatf("table read %0d of %0d: response %0d", operation, index, response));
+    for (int i = 0; i < 8; i++) begin
+      csr_read(TBL_DATA + 16'(4 * i), data, response);
+      word[32 * i +: 32] = data;
+    end
+  endtask
+
+  task automatic read_pair(bit [15:0] address, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [1:0] response;
+    csr_read(address, low, response);
+    csr_read(address + 4, high, response);
+    value = {high, low};
+  endtask
+
+  // TAP
+  // One process drives the TAP: kind 0 resets it, 1 scans the IR, 2 scans a DR, all from Run-Test/Idle.
+  bit tap_request;
+  int tap_kind;
+  int tap_length;
+  bit [63:0] tap_in;
+  bit [63:0] tap_out;
+
+  task automatic tap_step(bit mode, bit data, output bit out);
+    @(negedge tck);
+    tms <= mode;
+    tdi <= data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  initial forever begin
+    bit out;
+    wait (tap_request);
+    tap_out = 0;
+    if (tap_kind == 0) begin
+      for (int i = 0; i < 6; i++)
+        tap_step(1, 0, out);
+      tap_step(0, 0, out);
+    end else begin
+      tap_step(1, 0, out);
+      if (tap_kind == 1)
+        tap_step(1, 0, out);
+      tap_step(0, 0, out);
+      tap_step(0, 0, out);
+      for (int i = 0; i < tap_length; i++) begin
+        tap_step(i == tap_length - 1, tap_in[i], out);
+        tap_out[i] = out;
+      end
+      tap_step(1, 0, out);
+      tap_step(0, 0, out);
+    end
+    tap_request = 0;
+  end
+
+  task automatic tap_run(int kind, int length, bit [63:0] data_in, output bit [63:0] data_out);
+    tap_kind = kind;
+    tap_length = length;
+    tap_in = data_in;
+    tap_request = 1;
+    wait (!tap_request);
+    data_out = tap_out;
+  endtask
+
+  task automatic tap_reset();
+    bit [63:0] out;
+    tap_run(0, 0, 0, out);
+  endtask
+
+  task automatic tap_ir(bit [3:0] instruction, output bit [3:0] captured);
+    bit [63:0] out;
+    tap_run(1, 4, 64'(instruction), out);
+    captured = out[3:0];
+  endtask
+
+  task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
+    tap_run(2, length, data_in, data_out);
+  endtask
+
+
+  task automatic setup_sessions();
+    for (int kind = 0; kind < KINDS; kind++) begin
+      kind_session[kind] = 3 + 101 * kind;
+      kind_id_high[kind] = {22'($urandom), 32'($urandom)};
+      write_session(kind_session[kind], kind_session_word(kind));
+    end
+  endtask
+
+  task automatic setup_queues(int count, int size_log2, int used_offset = 0);
+    for (int q = 0; q < count; q++) begin
+      queue_layout(q, size_log2, (q % 2 == 0) ? used_offset : used_offset + 4);
+      write_queue(q);
+      queue_operation(4, q);
+    end
+  endtask
+
+  // WAITING
+  function automatic bit all_retired();
+    for (int q = 0; q < 64; q++)
+      if (elements_written[q] != order[q].size() || used_index[q] != elements_written[q])
+        return 0;
+    return notices.size() == 0;
+  endfunction
+
+  task automatic wait_retired(int limit, string what);
+    int waited = 0;
+    while (!all_retired() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_retired()) begin
+      for (int q = 0; q < 64; q++)
+        if (elements_written[q] != order[q].size() || used_index[q] != elements_written[q])
+          fail($sformatf("%s: queue %0d has %0d used elements and used index %0d of %0d requests after %0d cycles",
+                         what, q, elements_written[q], used_index[q], order[q].size(), limit));
+    end
+    repeat (60) @(posedge clk);
+    for (int q = 0; q < 64; q++)
+      if (irq_owed[q])
+        fail($sformatf("%s: queue %0d has no used-buffer event after its last used-index write", what, q));
+  endtask
+
+  task automatic wait_clk(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int length);
+    @(posedge clk);
+    rst_n <= 0;
+    u_engine.quiet = 1;
+    u_engine.ack_taken[0] = 0;
+    u_engine.ack_taken[1] = 0;
+    u_engine.expect_flush[0] = 1;
+    u_engine.expect_flush[1] = 1;
+    repeat (length) @(posedge clk);
+    reset_scoreboard();
+    for (int q = 0; q < 64; q++)
+      queue_enabled[q] = 0;
+    rst_n <= 1;
+    @(posedge clk);
+    dropped_expected = 0;
+  endtask
+
+  task automatic wait_flushed(int limit = 5000);
+    int waited = 0;
+    while ((u_engine.quiet || u_engine.expect_flush[0] || u_engine.expect_flush[1]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(!u_engine.quiet, "engines never flushed and acknowledged after a core reset");
+  endtask
+
+  task automatic start_block();
+    bit [31:0] data;
+    bit [1:0] response;
+    rst_n <= 0;
+    ctrl_rst_n <= 0;
+    trst_n <= 0;
+    u_engine.quiet = 1;
+    u_engine.expect_flush[0] = 1;
+    u_engine.expect_flush[1] = 1;
+    reset_scoreboard();
+    #7.0;
+    trst_n <= 1;
+    repeat (20) @(posedge clk);
+    rst_n <= 1;
+    ctrl_rst_n <= 1;
+    @(posedge clk);
+    dropped_expected = 0;
+    wait_flushed();
+    csr_expect(ID, 32'h5643_0100, "ID register");
+  endtask
+
+  task automatic final_checks();
+    bit [31:0] data;
+    bit [1:0] response;
+    int retired = 0;
+    foreach (requests[i])
+      if (requests[i].epoch == epoch && requests[i].element_written)
+        retired++;
+    csr_expect(RETIRED, 32'(retired), "RETIRED count");
+    csr_expect(CPL_DROPPED, 32'(dropped_expected > 16'hFFFF ? 16'hFFFF : dropped_expected), "CPL_DROPPED count");
+    check(u_engine.beat_count[0] == 0 && u_engine.beat_count[1] == 0, "engine port left inside a command");
+    for (int q = 0; q < 64; q++)
+      for (int p = 0; p < 2; p++)
+        for (int i = command_pointer[q][p]; i < order[q].size(); i++)
+          if (expects_command(order[q][i], p[0]) &&
+              !(p == 0 ? requests[order[q][i]].cipher_taken : requests[order[q][i]].digest_taken))
+            fail($sformatf("%s: %s command never sent", request_name(order[q][i]), p ? "digest" : "cipher"));
+    check(u_read.rready_low == 0, "R stalled by rd_rready");
+    check(u_write.bready_low == 0, "B stalled by wr_bready");
+  endtask
+
+  task automatic finish();
+    if (errors == 0) begin
+      $display("checks %0d, requests %0d, commands %0d cipher %0d digest, read bursts %0d, writes %0d, events %0d",
+               checks, requests.size(), u_engine.commands[0], u_engine.commands[1], u_read.bursts_issued,
+               u_write.writes_done, irq_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+  localparam int WORKLOAD_KINDS[4] = '{KIND_CIPHER_ENCRYPT, KIND_HASH, KIND_AEAD_ENCRYPT,
+                                       KIND_CHAIN_CIPHER_FIRST_ENCRYPT};
+
+  int groups_posted[64];
+  int queue_requests[64];
+
+  task automatic post_group(int queue, int group_size);
+    for (int j = 0; j < group_size; j++) begin
+      int k = queue_requests[queue]++;
+      void'(post_linux(queue, linux_header(WORKLOAD_KINDS[(k + queue) % 4]), 8 * (k % 8)));
+    end
+    ring_watch[queue] = longint'(avail_base[queue] + 4 + 64'(2 * ((avail_position[queue] - 1) % queue_size[queue])));
+    ring_watch_hit[queue] = 0;
+    groups_posted[queue]++;
+    notify(queue);
+  endtask
+
+  // Posts `groups` groups of 8 on `queues` queues, each group once the ring entries of the previous one are read.
+  task automatic run_groups(int queues, int groups, int group_size = 8);
+    bit more = 1;
+    for (int q = 0; q < queues; q++) begin
+      groups_posted[q] = 0;
+      post_group(q, group_size);
+    end
+    while (more) begin
+      @(posedge clk);
+      more = 0;
+      for (int q = 0; q < queues; q++)
+        if (groups_posted[q] < groups) begin
+          more = 1;
+          if (ring_watch_hit[q])
+            post_group(q, group_size);
+        end
+    end
+    for (int q = 0; q < queues; q++)
+      ring_watch[q] = -1;
+  endtask
+
+
+  task automatic test_workload();
+    start_block();
+    setup_sessions();
+    setup_queues(64, 8);
+    command_requests = 0;
+    run_groups(64, 4);
+    wait_retired(40000, "workload");
+    $display("FIGURE cycles_per_request %0.3f", rate(512, 1536));
+    check(command_requests == 2048, $sformatf("workload: %0d requests reached the engines", command_requests));
+    final_checks();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int largest = 0;
+    start_block();
+    setup_sessions();
+    setup_queues(2, 8);
+    engine_latency = 40;
+    for (int kind = 0; kind < KINDS; kind++)
+      for (int offset = 0; offset < 64; offset += 24) begin
+        int id = post_linux(kind % 2, linux_header(kind), offset);
+        int latency;
+        notify(kind % 2);
+        wait_retired(3000, "latency");
+        if (!burst_end_cycle.exists(requests[id].header_end_line)) begin
+          fail($sformatf("latency: header line of kind %0d never read", kind));
+          continue;
+        end
+        latency = int'(requests[id].head_valid_cycle - burst_end_cycle[requests[id].header_end_line]);
+        $display("kind %0d header offset %0d: %0d cycles from the last header beat to the head beat", kind, offset,
+                 latency);
+        check(latency > 0, "latency: head beat before the header was read");
+        if (latency > largest)
+          largest = latency;
+      end
+    $display("FIGURE header_to_command_cycles %0d", largest);
+    final_checks();
+  endtask
+
+  // SERVICES
+  task automatic test_services();
+    layout_t l;
+    start_block();
+    setup_sessions();
+    setup_queues(8, 8);
+    queue_layout(8, 8, 12'hC00);
+    write_queue(8);
+    queue_operation(4, 8);
+    engine_latency = 150;
+
+    // every kind at every line offset of the header
+    for (int offset = 0; offset < 64; offset++) begin
+      for (int kind = 0; kind < KINDS; kind++)
+        void'(post_linux((offset + kind) % 8, linux_header(kind), offset));
+      if (offset % 4 == 3) begin
+        for (int q = 0; q < 8; q++)
+          notify(q);
+        wait_retired(8000, "services offsets");
+      end
+    end
+
+    // headers across a 4 KB boundary, in one piece and split
+    for (int kind = 0; kind < KINDS; kind++)
+      for (int trial = 0; trial < 4; trial++) begin
+        l = plain_layout(1 + trial % 3, 1 + $urandom % 3, 0);
+        l.header_cross = (trial == 0) ? 1 : (trial == 1) ? 71 : 1 + $urandom % 71;
+        void'(post_layout(kind % 8, linux_header(kind), l));
+      end
+    for (int q = 0; q < 8; q++)
+      notify(q);
+    wait_retired(8000, "services 4 KB");
+
+    // headers split over two and three descriptors
+    for (int kind = 0; kind < KINDS; kind++)
+      for (int split = 0; split < 6; split++) begin
+        l = plain_layout(2 + split % 3, 2, $urandom % 64);
+        l.header_first = (split == 0) ? 1 : (split == 1) ? 24 : (split == 2) ? 64 : (split == 3) ? 71 : 1 + $urandom % 71;
+        if (split % 3 == 1)
+          l.header_second = 1 + $urandom % (72 - l.header_first);
+        void'(post_layout((kind + split) % 8, linux_header(kind), l));
+      end
+    for (int q = 0; q < 8; q++)
+      notify(q);
+    wait_retired(8000, "services split headers");
+
+    // 1 to 8 descriptors, 1 to 5 segments each way
+    for (int round = 0; round < 3; round++) begin
+      for (int trial = 0; trial < 80; trial++) begin
+        int kind = trial % KINDS;
+        int reads = 1 + $urandom % 6;
+        int writes = 1 + $urandom % (8 - reads);
+        header_t h = kind_header(kind, 16 * ($urandom % 3), (kind_service(kind) == SERVICE_AEAD ||
+                                 kind_service(kind) == SERVICE_CHAINED) ? $urandom % 40 : 0,
+                                 $urandom % 3000, $urandom % 3000, 1 + $urandom % 64);
+        if (kind_service(kind) == SERVICE_AEAD)
+          h.tag_len = $urandom % 17;
+        l = plain_layout(reads, writes, $urandom % 64);
+        l.read_slack = $urandom % 2 == 0 ? 0 : $urandom % 100;
+        l.write_slack = $urandom % 2 == 0 ? 0 : $urandom % 100;
+        l.allow_empty = $urandom % 4 == 0;
+        void'(post_layout(trial % 8, h, l));
+      end
+      for (int q = 0; q < 8; q++)
+        notify(q);
+      wait_retired(10000, "services segments");
+    end
+
+    // zero-length fields
+    for (int kind = 0; kind < KINDS; kind++) begin
+      header_t h = kind_header(kind, 0, 0, 0, 0, 1);
+      void'(post_layout(kind % 8, h, plain_layout(1, 1, 8)));
+    end
+    for (int q = 0; q < 8; q++)
+      notify(q);
+    wait_retired(8000, "services empty fields");
+
+    // in place, with a slow digest engine
+    digest_extra_latency = 1500;
+    for (int trial = 0; trial < 16; trial++) begin
+      l = plain_layout(2, 2, 0);
+      l.in_place = 1;
+      void'(post_layout(trial % 8, linux_header(KIND_CHAIN_CIPHER_FIRST_ENCRYPT + trial % 4), l));
+    end
+    for (int q = 0; q < 8; q++)
+      notify(q);
+    wait_retired(8000, "services in place");
+    digest_extra_latency = 0;
+
+    // used elements across lines and a 4 KB boundary
+    for (int round = 0; round < 5; round++) begin
+      for (int i = 0; i < 30; i++)
+        void'(post_layout(8, linux_header(KIND_HASH), plain_layout(1, 1, 0)));
+      notify(8);
+      wait_retired(8000, "services used ring");
+    end
+    final_checks();
+  endtask
+
+  // ERRORS
+  task automatic align_descriptors(int queue);
+    desc_next[queue] = ((desc_next[queue] + 3) / 4 * 4) % queue_size[queue];
+  endtask
+
+
+  task automatic expect_error_bit(int queue, bit value, string what);
+    bit [63:0] bits;
+    read_pair(Q_ERROR, bits);
+    check(bits[queue] == value, $sformatf("%s: queue %0d error bit %0d, expected %0d", what, queue, bits[queue], value));
+  endtask
+
+  task automatic expect_outcome(int id, bit malformed, bit [7:0] status, string what);
+    check(requests[id].expected.malformed == malformed && (malformed || final_status(id) == status),
+          $sformatf("reference model: %s gives malformed %0d status %0d (%s)", what,
+                    requests[id].expected.malformed, final_status(id), requests[id].expected.reason));
+  endtask
+
+  task automatic test_errors();
+    header_t h;
+    layout_t l;
+    int id;
+    int lengths[$];
+    int flags[$];
+    int nexts[$];
+    bit [53:0] other_high;
+    start_block();
+    setup_sessions();
+    setup_queues(4, 8);
+    engine_latency = 120;
+
+    // header checks, in priority order
+    h = linux_header(KIND_CIPHER_ENCRYPT);
+    h.opcode = 32'h0400;
+    id = post_linux(0, h, 0);
+    expect_outcome(id, 0, STATUS_NOTSUPP, "bad opcode");
+    h.opcode = 32'h0002;
+    id = post_linux(0, h, 8);
+    expect_outcome(id, 0, STATUS_NOTSUPP, "opcode 2");
+    for (int op_type = 0; op_type < 4; op_type += 3) begin
+      h = linux_header(KIND_CIPHER_DECRYPT);
+      h.op_type = op_type;
+      id = post_linux(0, h, 16);
+      expect_outcome(id, 0, STATUS_NOTSUPP, "bad op_type");
+    end
+    write_session(900, session_word(0, SERVICE_CIPHER, 0, 0, 1, 2, 3, 4, 5, 54'h12345));
+    h = linux_header(KIND_CIPHER_ENCRYPT);
+    h.session_id = {54'h12345, 10'd900};
+    id = post_linux(0, h, 24);
+    expect_outcome(id, 0, STATUS_INVSESS, "invalid session");
+    for (int kind = 0; kind < KINDS; kind++) begin
+      h = linux_header(kind);
+      h.session_id[63:10] = ~h.session_id[63:10];
+      id = post_linux(1, h, 8 * kind % 64);
+      expect_outcome(id, 0, STATUS_INVSESS, "id_high mismatch");
+      h = linux_header(kind);
+      h.session_id = {kind_id_high[(kind + 2) % KINDS], 10'(kind_session[(kind + 2) % KINDS])};
+      id = post_linux(1, h, 0);
+      expect_outcome(id, 0, STATUS_INVSESS, "wrong service or direction");
+      h = linux_header(kind);
+      h.session_id[9:0] = h.session_id[9:0] ^ 10'h200;
+      void'(post_linux(1, h, 0));
+    end
+    h = linux_header(KIND_CIPHER_ENCRYPT);
+    h.session_id = {kind_id_high[KIND_CIPHER_DECRYPT], 10'(kind_session[KIND_CIPHER_DECRYPT])};
+    id = post_linux(2, h, 0);
+    expect_outcome(id, 0, STATUS_INVSESS, "cipher direction");
+    h = linux_header(KIND_AEAD_DECRYPT);
+    h.session_id = {kind_id_high[KIND_AEAD_ENCRYPT], 10'(kind_session[KIND_AEAD_ENCRYPT])};
+    id = post_linux(2, h, 0);
+    expect_outcome(id, 0, STATUS_INVSESS, "AEAD direction");
+    h = linux_header(KIND_CHAIN_CIPHER_FIRST_DECRYPT);
+    h.session_id = {kind_id_high[KIND_CHAIN_CIPHER_FIRST_ENCRYPT], 10'(kind_session[KIND_CHAIN_CIPHER_FIRST_ENCRYPT])};
+    id = post_linux(2, h, 0);
+    expect_outcome(id, 0, STATUS_INVSESS, "chained direction");
+    h = linux_header(KIND_HASH);
+    h.opcode = 32'h0201;
+    h.session_id[63:10] = 0;
+    id = post_linux(2, h, 0);
+    expect_outcome(id, 0, STATUS_NOTSUPP, "bad opcode before bad session");
+    for (int q = 0; q < 3; q++)
+      notify(q);
+    wait_retired(6000, "errors opcode and session");
+
+    // length checks
+    h = linux_header(KIND_CIPHER_ENCRYPT);
+    h.iv_len = 33;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "iv_len 33");
+    h.iv_len = 32;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_OK, "iv_len 32");
+    h = linux_header(KIND_HASH);
+    h.result_len = 0;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "hash_result_len 0");
+    h.result_len = 65;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "hash_result_len 65");
+    h.result_len = 64;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_OK, "hash_result_len 64");
+    h = linux_header(KIND_AEAD_ENCRYPT);
+    h.tag_len = 17;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "tag_len 17");
+    h = linux_header(KIND_CHAIN_HASH_FIRST_ENCRYPT);
+    h.cipher_start = 100;
+    h.cipher_len = h.src_len - 99;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "cipher range");
+    h = linux_header(KIND_CHAIN_CIPHER_FIRST_ENCRYPT);
+    h.hash_start = 1;
+    h.hash_len = h.src_len;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "hash range");
+    h = linux_header(KIND_CHAIN_CIPHER_FIRST_ENCRYPT);
+    h.hash_start = 32'hFFFF_FFF0;
+    h.hash_len = 32'h20;
+    id = post_layout(0, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_ERR, "hash range wrapping 32 bits");
+    for (int field = 0; field < 9; field++) begin
+      h = linux_header(KIND_CHAIN_HASH_FIRST_DECRYPT);
+      case (field)
+        0: h.src_len = 1 << 24;
+        1: h.dst_len = 1 << 24;
+        2: h.aad_len = 1 << 24;
+        3: h.cipher_len = 1 << 24;
+        4: h.hash_len = 1 << 24;
+        5: h.cipher_start = 1 << 24;
+        6: h.hash_start = 1 << 24;
+        7: h.result_len = 1 << 24;
+        default: h.iv_len = 1 << 24;
+      endcase
+      id = post_chain(1, h, '{72, 16, 2, 2}, '{0, 0, FLAG_WRITE, FLAG_WRITE}, '{-1, -1, -1, -1});
+      expect_outcome(id, 0, STATUS_ERR, "length of 2^24");
+    end
+    for (int kind = 0; kind < KINDS; kind++) begin
+      l = plain_layout(1 + kind % 3, 1 + kind % 2, 0);
+      l.read_slack = -1;
+      id = post_layout(2, linux_header(kind), l);
+      expect_outcome(id, 0, STATUS_ERR, "readable stream short");
+      l = plain_layout(2, 1 + kind % 3, 0);
+      l.write_slack = -1;
+      id = post_layout(2, linux_header(kind), l);
+      expect_outcome(id, 0, STATUS_ERR, "writable stream short");
+    end
+    h = linux_header(KIND_HASH);
+    h.session_id[63:10] = ~h.session_id[63:10];
+    h.result_len = 0;
+    id = post_layout(2, h, plain_layout(2, 2, 0));
+    expect_outcome(id, 0, STATUS_INVSESS, "bad session before bad length");
+    for (int q = 0; q < 3; q++)
+      notify(q);
+    wait_retired(6000, "errors lengths");
+
+    // malformed chains
+    h = linux_header(KIND_CIPHER_ENCRYPT);
+    id = post_chain(0, h, '{72, 16, 256, 50, 50, 50, 50, 50, 1}, '{0, 0, 0, 2, 2, 2, 2, 2, 2},
+                    '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
+    expect_outcome(id, 1, 0, "nine descriptors");
+    id = post_chain(0, linux_header(KIND_HASH), '{72, 512, 32, 1, 1, 1, 1, 1}, '{0, 0, 2, 2, 2, 2, 2, 2},
+                    '{-1, -1, -1, -1, -1, -1, -1, -1});
+    expect_outcome(id, 0, STATUS_OK, "eight descriptors");
+    id = post_chain(0, h, '{72, 16, 256, 256, 1}, '{0, 0, 0, 2, 2}, '{-1, -1, -1, -1, desc_next[0]});
+    expect_outcome(id, 1, 0, "loop");
+    id = post_chain(0, h, '{72, 16, 256, 256, 1}, '{0, 0, 0, 2, 2}, '{-1, -1, desc_next[0] + 1, -1, -1});
+    expect_outcome(id, 1, 0, "index twice");
+    id = post_chain(0, h, '{72, 16, 256, 256, 1}, '{0, FLAG_INDIRECT, 0, 2, 2}, '{-1, -1, -1, -1, -1});
+    expect_outcome(id, 1, 0, "INDIRECT");
+    id = post_chain(0, h, '{72, 16, 256, 1, 256}, '{0, 0, 0, 2, 0}, '{-1, -1, -1, -1, -1});
+    expect_outcome(id, 1, 0, "readable after writable");
+    id = post_chain(0, h, '{72, 16, 256, 0}, '{0, 0, 0, 2}, '{-1, -1, -1, -1});
+    expect_outcome(id, 1, 0, "writable descriptor of length 0");
+    id = post_chain(0, h, '{72, 16, 256}, '{0, 0, 0}, '{-1, -1, -1});
+    expect_outcome(id, 1, 0, "no writable descriptor");
+    id = post_chain(0, h, '{72, 16, 256, 1}, '{0, 0, 0, 2}, '{-1, 300, -1, -1});
+    expect_outcome(id, 1, 0, "next beyond the ring");
+    id = add_request(0, 256 + 17, 0, 0);
+    expect_outcome(id, 1, 0, "head beyond the ring");
+    id = post_chain(0, h, '{72, 16, 256, 0, 256, 1, 0}, '{0, 0, 0, 2, 2, 2, 2}, '{-1, -1, -1, -1, -1, -1, -1});
+    expect_outcome(id, 0, STATUS_OK, "zero-length descriptors");
+    notify(0);
+    wait_retired(6000, "errors chains");
+    expect_error_bit(0, 0, "malformed chains");
+
+    // descriptor line read error
+    align_descriptors(1);
+    id = post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0);
+    read_error[(desc_base[1] + 64'(16 * requests[id].head)) >> 6] = 2'b10;
+    requests[id].expected = evaluate(1, requests[id].head);
+    expect_outcome(id, 1, 0, "descriptor read error");
+    align_descriptors(1);
+    notify(1);
+    wait_retired(6000, "errors descriptor read");
+    read_error.delete();
+    expect_error_bit(1, 1, "descriptor read error");
+    void'(post_linux(1, linux_header(KIND_HASH), 0));
+    notify(1);
+    wait_clk(400);
+    check(elements_written[1] == order[1].size() - 1, "a queue with its error bit set was served");
+    queue_operation(6, 1);
+    expect_error_bit(1, 0, "error bit cleared");
+    wait_retired(6000, "errors after clearing");
+
+    // header read error
+    id = post_linux(2, linux_header(KIND_AEAD_ENCRYPT), 40);
+    read_error[requests[id].header_end_line] = 2'b11;
+    requests[id].expected = evaluate(2, requests[id].head);
+    expect_outcome(id, 0, STATUS_ERR, "header read error");
+    void'(post_linux(2, linux_header(KIND_AEAD_ENCRYPT), 0));
+    notify(2);
+    wait_retired(6000, "errors header read");
+    read_error.delete();
+    expect_error_bit(2, 0, "header read error");
+
+    // ring read error
+    wait_clk(100);
+    for (int i = 0; i < 3; i++) begin
+      id = post_linux(3, linux_header(KIND_HASH), 0);
+      requests[id].expected.malformed = 1;
+      requests[id].expected.reason = "ring read error";
+    end
+    read_error_once[(avail_base[3] + 4 + 64'(2 * (requests[id].position % queue_size[3]))) >> 6] = 2'b10;
+    notify(3);
+    wait_retired(6000, "errors ring read");
+    expect_error_bit(3, 1, "ring read error");
+    queue_operation(6, 3);
+    void'(post_linux(3, linux_header(KIND_HASH), 0));
+    notify(3);
+    wait_retired(6000, "errors after ring error");
+
+    // write errors
+    id = post_linux(0, linux_header(KIND_CIPHER_ENCRYPT), 0);
+    write_error[requests[id].expected.status_addr >> 6] = 2'b10;
+    notify(0);
+    wait_retired(6000, "errors status write");
+    write_error.delete();
+    expect_error_bit(0, 1, "status write error");
+    queue_operation(6, 0);
+    write_error[(used_base[0] + 2) >> 6] = 2'b11;
+    void'(post_linux(0, linux_header(KIND_MAC), 8));
+    void'(post_linux(0, linux_header(KIND_MAC), 16));
+    notify(0);
+    wait_retired(6000, "errors used ring write");
+    write_error.delete();
+    expect_error_bit(0, 1, "used ring write error");
+    queue_operation(6, 0);
+    expect_error_bit(0, 0, "error bit cleared");
+
+    // unknown, stale and repeated completion tags
+    id = post_linux(1, linux_header(KIND_CHAIN_HASH_FIRST_ENCRYPT), 0, 8'h00, 8'h00);
+    requests[id].digest_latency = 800;
+    requests[id].cipher_latency = 100;
+    notify(1);
+    while (!requests[id].cipher_done)
+      @(posedge clk);
+    begin
+      int slot = requests[id].slot;
+      int generation = requests[id].generation;
+      u_engine.inject({40'd0, 8'h77, 1'b1, 7'(generation), 8'(slot + 1)}, cycle + 5);
+      u_engine.inject({40'd0, 8'h66, 1'b0, 7'(generation + 1), 8'(slot)}, cycle + 7);
+      u_engine.inject({40'd0, 8'h55, 1'b1, 7'(generation + 3), 8'(slot)}, cycle + 8);
+      u_engine.inject({40'd0, 8'h44, 1'b0, 7'(generation), 8'(slot)}, cycle + 9);
+      u_engine.inject({40'd0, 8'h33, 1'b0, 7'(generation), 8'(slot)}, cycle + 10);
+    end
+    wait_retired(6000, "errors completion tags");
+    for (int i = 0; i < 8; i++)
+      void'(post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0, 8'(i)));
+    notify(1);
+    wait_retired(6000, "errors after bad tags");
+    final_checks();
+  endtask
+
+  // CONTROL
+  localparam bit [15:0] UNMAPPED[9] = '{16'h0014, 16'h001C, 16'h0044, 16'h0048, 16'h004C, 16'h0068, 16'h0100,
+                                        16'h8000, 16'hFFFC};
+
+  task automatic test_control();
+    bit [15:0] unmapped[9] = UNMAPPED;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [255:0] word;
+    bit [127:0] session;
+    bit [63:0] bits;
+    int id;
+    start_block();
+    csr_ready_mode = 1;
+
+    // registers
+    csr_expect(ID, 32'h5643_0100, "ID");
+    csr_read(STATUS, data, response);
+    check(response == 0 && data[2:0] == 3'b000, $sformatf("STATUS %0h after start", data));
+    csr_expect(CPL_DROPPED, 0, "CPL_DROPPED after reset");
+    csr_expect(RETIRED, 0, "RETIRED after reset");
+    csr_read(BIST_RESULT, data, response);
+    check(response == 0 && data[17] == 0 && data[9:0] == 0, $sformatf("BIST_RESULT %0h after reset", data));
+    for (int a = 0; a < 6; a++) begin
+      csr_read(Q_ENABLE + 16'(4 * a), data, response);
+      check(response == 0 && data == 0, $sformatf("queue bits at %0h read %0h after reset", Q_ENABLE + 4 * a, data));
+    end
+    foreach (unmapped[i]) begin
+      bit [15:0] address = unmapped[i];
+      csr_read(address, data, response);
+      check(response == 2'b10 && data == 0, $sformatf("unmapped read of %0h gives %0h response %0d", address, data,
+                                                      response));
+      csr_write(address, 32'hFFFF_FFFF, response);
+      check(response == 2'b10, $sformatf("unmapped write to %0h gives response %0d", address, response));
+    end
+    csr_write(ID, 32'h1234_5678, response);
+    check(response == 2'b10, $sformatf("write to ID gives response %0d", response));
+    csr_expect(ID, 32'h5643_0100, "ID after a write");
+
+    // data registers and strobes
+    for (int i = 0; i < 8; i++)
+      csr_write_ok(TBL_DATA + 16'(4 * i), 32'h1111_1111 * (i + 1), "table data");
+    for (int i = 0; i < 8; i++)
+      csr_expect(TBL_DATA + 16'(4 * i), 32'h1111_1111 * (i + 1), "table data");
+    csr_write(TBL_DATA + 8, 32'hAABB_CCDD, response, 4'b0101);
+    csr_expect(TBL_DATA + 8, 32'h33BB_33DD, "strobes");
+    csr_write(TBL_DATA + 28, 32'hAABB_CCDD, response, 4'b1000);
+    csr_expect(TBL_DATA + 28, 32'hAA88_8888, "strobes");
+
+    // session write and read in every bank
+    for (int i = 0; i < 8; i++) begin
+      int index = (i * 131 + 7) % 1024;
+      session = {$urandom, $urandom, $urandom, $urandom};
+      write_session(index, session);
+    end
+    for (int i = 0; i < 8; i++) begin
+      int index = (i * 131 + 7) % 1024;
+      read_table(1, index, word);
+      check(word == {128'd0, sessions[index]}, $sformatf("session %0d reads %h, expected %h", index, word,
+                                                          sessions[index]));
+    end
+
+    // queue context write, read, enable and disable
+    for (int q = 0; q < 64; q += 9) begin
+      queue_layout(q, q % 16, 4 * (q % 3));
+      write_queue(q);
+      read_table(3, q, word);
+      check(word == queue_contexts[q], $sformatf("queue %0d context reads %h", q, word));
+    end
+    for (int q = 0; q < 64; q += 7)
+      queue_operation(4, q);
+    read_pair(Q_ENABLE, bits);
+    for (int q = 0; q < 64; q++)
+      check(bits[q] == (q % 7 == 0), $sformatf("enable bit of queue %0d is %0d", q, bits[q]));
+    table_command(2, 14, response);
+    check(response == 2'b10, $sformatf("context write of an enabled queue gives response %0d", response));
+    read_table(3, 14, word);
+    check(word == queue_contexts[14], "context of an enabled queue changed by a refused write");
+    for (int q = 0; q < 64; q += 7)
+      queue_operation(5, q);
+    read_pair(Q_ENABLE, bits);
+    check(bits == 0, $sformatf("enable bits %h after disabling", bits));
+    table_command(7, 3, response);
+    check(response == 2'b10, $sformatf("reserved table operation gives response %0d", response));
+    queue_operation(6, 3);
+
+    // traffic, then disable a busy queue, poll busy and rewrite it
+    setup_sessions();
+    setup_queues(4, 8);
+    engine_latency = 600;
+    for (int i = 0; i < 12; i++)
+      void'(post_linux(2, linux_header(WORKLOAD_KINDS[i % 4]), 8 * i % 64));
+    notify(2);
+    wait_clk(300);
+    read_pair(Q_BUSY, bits);
+    check(bits[2] == 1 && bits[1] == 0, $sformatf("busy bits %h with queue 2 in flight", bits));
+    queue_operation(5, 2);
+    write_queue(2, 0);
+    table_command(2, 2, response);
+    check(response == 2'b10, $sformatf("context write of a busy queue gives response %0d", response));
+    do begin
+      wait_clk(50);
+      read_pair(Q_BUSY, bits);
+    end while (bits[2] && cycle < 200000);
+    check(elements_written[2] == 12, $sformatf("busy cleared with %0d of 12 requests written", elements_written[2]));
+    check(used_index[2] == 12, "busy cleared before the used index was written");
+    // a notification while disabled is recorded and served after enable
+    order[2].delete();
+    command_pointer[2][0] = 0;
+    command_pointer[2][1] = 0;
+    elements_written[2] = 0;
+    used_index[2] = 0;
+    queue_layout(2, 5, 8);
+    write_queue(2);
+    void'(post_linux(2, linux_header(KIND_HASH), 0));
+    void'(post_linux(2, linux_header(KIND_AEAD_ENCRYPT), 0));
+    notify(2);
+    wait_clk(200);
+    check(elements_written[2] == 0, "a disabled queue was served");
+    queue_operation(4, 2);
+    wait_retired(6000, "control rewritten queue");
+
+    // session rewrite between requests
+    id = post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0);
+    notify(1);
+    wait_retired(4000, "control session before rewrite");
+    write_session(kind_session[KIND_CIPHER_ENCRYPT], kind_session_word(KIND_CIPHER_ENCRYPT));
+    id = post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0);
+    notify(1);
+    wait_retired(4000, "control session after rewrite");
+    sessions[kind_session[KIND_HASH]][0] = 0;
+    write_session(kind_session[KIND_HASH], sessions[kind_session[KIND_HASH]]);
+    id = post_linux(1, linux_header(KIND_HASH), 0);
+    expect_outcome(id, 0, STATUS_INVSESS, "session invalidated");
+    notify(1);
+    wait_retired(4000, "control session invalidated");
+
+    // counters
+    read_pair(Q_ERROR, bits);
+    check(bits == 0, $sformatf("error bits %h", bits));
+    csr_read(STATUS, data, response);
+    check(data[2:0] == 0, $sformatf("STATUS %0h when idle", data));
+    final_checks();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    real rate_old;
+    real rate_new;
+    int stall_at;
+    start_block();
+    setup_sessions();
+    setup_queues(64, 8);
+
+    // a 20-cycle stall of both engines in steady traffic
+    command_requests = 0;
+    fork
+      run_groups(64, 2);
+      begin
+        while (command_requests < 400)
+          @(posedge clk);
+        engine_hold[0] = 1;
+        engine_hold[1] = 1;
+        wait_clk(20);
+        engine_hold[0] = 0;
+        engine_hold[1] = 0;
+        stall_at = command_requests;
+      end
+    join
+    wait_retired(30000, "backpressure stall");
+    rate_old = rate(100, 380);
+    rate_new = rate(stall_at + 100, stall_at + 380);
+    $display("cycles per request %0.2f before and %0.2f after a 20-cycle engine stall", rate_old, rate_new);
+    check(rate_new > 0 && rate_new <= rate_old * 1.1 + 0.2,
+          $sformatf("rate after the engine stall %0.2f does not recover to %0.2f", rate_new, rate_old));
+
+    // random and long stalls everywhere
+    engine_latency = 300;
+    ar_ready_mode = 2;
+    aw_ready_mode = 1;
+    w_ready_mode = 2;
+    engine_ready_mode[0] = 1;
+    engine_ready_mode[1] = 2;
+    irq_ready_mode = 2;
+    csr_ready_mode = 2;
+    r_gap_percent = 30;
+    b_jitter = 200;
+    for (int q = 0; q < 64; q++)
+      queue_requests[q] = 0;
+    run_groups(24, 2);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 40; i++) begin
+        layout_t l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
+        void'(post_layout(i % 6, linux_header(i % KINDS), l));
+      end
+      for (int q = 0; q < 6; q++)
+        notify(q);
+      wait_retired(30000, "backpressure random");
+    end
+    final_checks();
+  endtask
+
+  // SINGLE ENTRIES
+  task automatic test_single();
+    int first;
+    start_block();
+    setup_sessions();
+    setup_queues(64, 8);
+    command_requests = 0;
+    run_groups(64, 8, 1);
+    wait_retired(30000, "single entries");
+    $display("FIGURE single_entry_cycles_per_request %0.3f", rate(64, 448));
+    first = command_requests;
+    for (int round = 0; round < 6; round++)
+      for (int q = 0; q < 64; q++) begin
+        desc_next[q] = (desc_next[q] + 5 + $urandom % 4) % queue_size[q];
+        void'(post_linux(q, linux_header(KIND_CIPHER_ENCRYPT), 8 * ($urandom % 8)));
+        notify(q);
+      end
+    wait_retired(30000, "isolated requests");
+    $display("FIGURE isolated_cycles_per_request %0.3f", rate(first + 64, first + 320));
+    final_checks();
+  endtask
+
+  // RANDOM
+  int outstanding_descriptors[64];
+
+  task automatic random_traffic(int queues, int total, bit with_errors);
+    int posted = 0;
+    int sizes[64];
+    for (int q = 0; q < queues; q++)
+      sizes[q] = 3 + $urandom % 6;
+    for (int q = 0; q < queues; q++) begin
+      queue_layout(q, sizes[q], 4 * ($urandom % 2));
+      write_queue(q);
+      queue_operation(4, q);
+    end
+    while (posted < total) begin
+      int q = $urandom % queues;
+      int batch = 1 + $urandom % 12;
+      int limit = queue_size[q] / 8;
+      for (int i = 0; i < batch && posted < total; i++) begin
+        int kind = $urandom % KINDS;
+        int reads = 1 + $urandom % 5;
+        int writes = 1 + $urandom % (8 - reads);
+        header_t h;
+        layout_t l;
+        int id;
+        if (avail_position[q] - elements_written[q] >= limit)
+          break;
+        h = (($urandom % 3) == 0) ? linux_header(kind) :
+            kind_header(kind, $urandom % 33, $urandom % 64, $urandom % 2000, $urandom % 2000, 1 + $urandom % 64);
+        if (kind_service(kind) == SERVICE_AEAD)
+          h.tag_len = $urandom % 17;
+        if (with_errors && ($urandom % 12) == 0) begin
+          case ($urandom % 6)
+            0: h.opcode = 32'h0500;
+            1: h.session_id[63:10] = ~h.session_id[63:10];
+            2: h.iv_len = 40;
+            3: h.result_len = 0;
+            4: h.session_id[9:0] = 10'(kind_session[(kind + 1) % KINDS]);
+            default: h.op_type = 7;
+          endcase
+        end
+        l = plain_layout(reads, writes, $urandom % 64);
+        if (($urandom % 8) == 0)
+          l.header_cross = 1 + $urandom % 71;
+        if (($urandom % 6) == 0)
+          l.header_first = 1 + $urandom % 71;
+        l.read_slack = ($urandom % 3 == 0) ? $urandom % 80 : 0;
+        l.write_slack = ($urandom % 3 == 0) ? $urandom % 80 : 0;
+        l.allow_empty = ($urandom % 5) == 0;
+        l.in_place = ($urandom % 6) == 0;
+        id = post_layout(q, h, l, ($urandom % 6 == 0) ? 8'($urandom) : 0, ($urandom % 6 == 0) ? 8'($urandom) : 0);
+        if (($urandom % 4) == 0)
+          requests[id].cipher_latency = 20 + $urandom % 1500;
+        if (($urandom % 4) == 0)
+          requests[id].digest_latency = 20 + $urandom % 1500;
+        posted++;
+      end
+      notify(q);
+      wait_clk($urandom % 40);
+      if (($urandom % 50) == 0) begin
+        ar_ready_mode = $urandom % 3;
+        engine_ready_mode[0] = $urandom % 3;
+        engine_ready_mode[1] = $urandom % 3;
+        w_ready_mode = $urandom % 3;
+        irq_ready_mode = $urandom % 3;
+        r_gap_percent = ($urandom % 2) * 20;
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    start_block();
+    setup_sessions();
+    read_latency_per_id = $urandom % 2;
+    read_order_random = read_latency_per_id;
+    for (int q = 0; q < 64; q++)
+      id_latency[q] = 20 + $urandom % 100;
+    read_latency = 30 + $urandom % 60;
+    write_latency = 10 + $urandom % 80;
+    engine_latency = 50 + $urandom % 900;
+    b_jitter = $urandom % 50;
+    random_traffic(4 + $urandom % 12, 500, 1);
+    wait_retired(40000, "random");
+    final_checks();
+  endtask
+
+  // REVIEW CASES
+  task automatic test_review();
+    int id;
+    layout_t l;
+    start_block();
+    setup_sessions();
+    setup_queues(16, 8);
+    engine_latency = 200;
+
+    // DR-2: both halves of one slot in consecutive cycles, in both orders
+    for (int i = 0; i < 48; i++) begin
+      int kind = (i % 2 == 0) ? KIND_CHAIN_CIPHER_FIRST_ENCRYPT + (i / 2) % 4 : KIND_CHAIN_HASH_FIRST_ENCRYPT;
+      id = post_linux(i % 4, linux_header(kind), 8 * (i % 8), 8'(i % 3 == 0 ? 5 : 0), 8'(i % 4 == 0 ? 9 : 0));
+      requests[id].cipher_latency = 300;
+      requests[id].digest_latency = 300;
+      u_engine.pair_order[id] = (kind == KIND_CHAIN_HASH_FIRST_ENCRYPT && i % 4 == 1) ? 2 : 1;
+    end
+    for (int q = 0; q < 4; q++)
+      notify(q);
+    wait_retired(10000, "review DR-2");
+    check(u_engine.pairs_back_to_back >= 40, $sformatf("only %0d chained pairs completed back to back",
+                                                       u_engine.pairs_back_to_back));
+
+    // DR-4: read latency drawn per ID, bursts of different IDs in random order
+    read_latency_per_id = 1;
+    read_order_random = 1;
+    for (int q = 0; q < 64; q++)
+      id_latency[q] = 10 + $urandom % 150;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 96; i++) begin
+        l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
+        void'(post_layout(i % 16, linux_header($urandom % KINDS), l));
+      end
+      for (int q = 0; q < 16; q++) begin
+        notify(q);
+        id_latency[q] = 10 + $urandom % 150;
+      end
+      wait_retired(20000, "review DR-4");
+    end
+    read_latency_per_id = 0;
+    read_order_random = 0;
+
+    // DR-6: eight-descriptor chains across lines at full rate
+    engine_latency = 400;
+    for (int round = 0; round < 2; round++) begin
+      for (int q = 0; q < 16; q++) begin
+        desc_next[q] = (desc_next[q] + 1 + $urandom % 3) % queue_size[q];
+        for (int i = 0; i < 24; i++) begin
+          l = plain_layout(4, 4, 8 * (i % 8));
+          void'(post_layout(q, linux_header(WORKLOAD_KINDS[i % 4]), l));
+        end
+        notify(q);
+      end
+      wait_retired(30000, "review DR-6");
+    end
+
+    // DR-10 and DR-11 are covered by the control, workload and single runs; DR-7 and DR-8 by the reset run.
+    final_checks();
+  endtask
+
+  // TAP AND MEMORY BIST
+  task automatic bist_status(output bit [11:0] status);
+    bit [3:0] captured;
+    bit [63:0] out;
+    tap_ir(4'b1001, captured);
+    tap_dr(12, 0, out);
+    status = out[11:0];
+  endtask
+
+  task automatic test_tap_mbist();
+    bit [3:0] captured;
+    bit [63:0] out;
+    bit [11:0] status;
+    bit [31:0] data;
+    bit [1:0] response;
+    int waited;
+    start_block();
+    setup_sessions();
+    setup_queues(4, 8);
+    engine_latency = 100;
+    for (int i = 0; i < 16; i++)
+      void'(post_linux(i % 4, linux_header(i % KINDS), 8 * (i % 8)));
+    for (int q = 0; q < 4; q++)
+      notify(q);
+    wait_retired(5000, "tap traffic before BIST");
+
+    // reset, IDCODE, IR capture, BYPASS
+    tap_reset();
+    check(tdo == 0, "TDO not 0 in Run-Test/Idle");
+    tap_dr(32, 64'hFFFF_FFFF, out);
+    check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE after reset %08h", out[31:0]));
+    tap_ir(4'b1111, captured);
+    check(captured == 4'b0101, $sformatf("IR captures %04b", captured));
+    tap_dr(16, 64'hA5C3, out);
+    check(out[15:0] == 16'h4B86, $sformatf("BYPASS returns %04h for A5C3", out[15:0]));
+    tap_ir(4'b0011, captured);
+    tap_dr(8, 64'hFF, out);
+    check(out[7:0] == 8'hFE, $sformatf("unused instruction is not BYPASS: %02h", out[7:0]));
+    tap_ir(4'b0001, captured);
+    tap_dr(32, 0, out);
+    check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE instruction %08h", out[31:0]));
+    bist_status(status);
+    check(status == 0, $sformatf("MBIST_STATUS %03h before a run", status));
+
+    // a full run on good memories
+    tap_ir(4'b1000, captured);
+    tap_dr(2, 2'b10, out);
+    tap_dr(2, 2'b11, out);
+    bist_status(status);
+    check(status[11] == 1 && status[10] == 0, $sformatf("MBIST_STATUS %03h just after start", status));
+    csr_read(BIST_RESULT, data, response);
+    check(data[17] == 1, $sformatf("BIST_RESULT %0h during the run", data));
+    waited = 0;
+    do begin
+      bist_status(status);
+      waited++;
+    end while (status[10] == 0 && waited < 40);
+    check(status == 12'h400, $sformatf("MBIST_STATUS %03h after the run", status));
+    csr_read(BIST_RESULT, data, response);
+    check(response == 0 && data == 32'h0001_0000, $sformatf("BIST_RESULT %0h after the run", data));
+
+    // a second run stopped by trst_n with tck still
+    tap_ir(4'b1000, captured);
+    tap_dr(2, 2'b10, out);
+    tap_dr(2, 2'b11, out);
+    wait_clk(400);
+    tck_run = 0;
+    wait_clk(30);
+    trst_n <= 0;
+    #5.0;
+    trst_n <= 1;
+    wait_clk(20);
+    csr_read(BIST_RESULT, data, response);
+    check(data[17] == 0, $sformatf("BIST still busy after trst_n: BIST_RESULT %0h", data));
+    tck_run = 1;
+    tap_reset();
+    tap_dr(32, 0, out);
+    check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE after trst_n %08h", out[31:0]));
+
+    // tables rewritten, then traffic
+    setup_sessions();
+    for (int q = 0; q < 4; q++) begin
+      queue_operation(5, q);
+      write_queue(q);
+      queue_operation(4, q);
+    end
+    for (int i = 0; i < 24; i++)
+      void'(post_linux(i % 4, linux_header(i % KINDS), 8 * (i % 8)));
+    for (int q = 0; q < 4; q++)
+      notify(q);
+    wait_retired(5000, "tap traffic after BIST");
+    final_checks();
+  endtask
+
+  // RESETS
+
+  task automatic traffic(int queues, int count);
+    for (int i = 0; i < count; i++)
+      void'(post_linux(i % queues, linux_header(WORKLOAD_KINDS[i % 4]), 8 * (i % 8)));
+    for (int q = 0; q < queues; q++)
+      notify(q);
+  endtask
+
+  task automatic enable_queues(int queues);
+    for (int q = 0; q < queues; q++)
+      queue_operation(4, q);
+  endtask
+
+  task automatic rewind_queues(int queues);
+    for (int q = 0; q < queues; q++)
+      for (int a = 0; a < 4; a++)
+        write_byte(used_base[q] + 64'(a), 0);
+  endtask
+
+  task automatic table_transfer_resets(bit core);
+    bit [127:0] old_word;
+    bit [127:0] new_word;
+    bit [255:0] word;
+    bit [1:0] response;
+    int index = 517;
+    for (int k = 0; k < 40; k += 1) begin
+      old_word = {$urandom, $urandom, $urandom, $urandom};
+      write_session(index, old_word);
+      new_word = {$urandom, $urandom, $urandom, $urandom};
+      table_data({128'd0, new_word}, 4);
+      fork
+        begin
+          table_command(0, index, response);
+        end
+        begin
+          wait_clk(k);
+          if (core)
+            core_reset(16);
+          else begin
+            @(posedge ctrl_clk);
+            ctrl_rst_n <= 0;
+            repeat (8) @(posedge ctrl_clk);
+            ctrl_rst_n <= 1;
+          end
+        end
+      join
+      if (core)
+        wait_flushed();
+      wait_clk(4);
+      read_table(1, index, word);
+      check(word[127:0] == old_word || word[127:0] == new_word,
+            $sformatf("%s reset %0d cycles into a session write leaves %h", core ? "core" : "control", k, word));
+      if (!core && word[127:0] == old_word)
+        check(response != 0, "control reset: a session write answered OKAY did not happen");
+      if (core && response == 0)
+        check(word[127:0] == new_word, $sformatf("core reset %0d cycles in: OKAY but the old word stays", k));
+      sessions[index] = word[127:0];
+      write_session(index, new_word);
+      read_table(1, index, word);
+      check(word[127:0] == new_word, $sformatf("%s reset %0d cycles in: next session write reads %h",
+                                               core ? "core" : "control", k, word));
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [63:0] out;
+    bit [3:0] captured;
+    int id;
+    int long_id;
+
+    // random start state
+    model_active = 0;
+    port_checks = 0;
+    rst_n <= 1;
+    ctrl_rst_n <= 1;
+    trst_n <= 1;
+    for (int i = 0; i < 60; i++) begin
+      @(negedge clk);
+      ntf_valid <= $urandom;
+      ntf_queue <= $urandom;
+      ntf_avail_idx <= $urandom;
+      csr_awvalid <= $urandom;
+      csr_awaddr <= $urandom;
+      csr_wvalid <= $urandom;
+      csr_wdata <= $urandom;
+      csr_arvalid <= $urandom;
+      csr_araddr <= $urandom;
+      csr_bready <= $urandom;
+      csr_rready <= $urandom;
+      tms <= $urandom;
+      tdi <= $urandom;
+      force rd_rvalid = $urandom;
+      force rd_rdata = {16{$urandom}};
+      force eng_cpl_valid = $urandom;
+      force eng_cpl_data = {$urandom, $urandom};
+      force wr_bvalid = $urandom;
+      force wr_bid = $urandom;
+    end
+    release rd_rvalid;
+    release rd_rdata;
+    release eng_cpl_valid;
+    release eng_cpl_data;
+    release wr_bvalid;
+    release wr_bid;
+    ntf_valid <= 0;
+    csr_awvalid <= 0;
+    csr_wvalid <= 0;
+    csr_arvalid <= 0;
+    csr_bready <= 0;
+    csr_rready <= 0;
+    tms <= 1;
+
+    // every reset together at its minimum length
+    @(posedge clk);
+    rst_n <= 0;
+    ctrl_rst_n <= 0;
+    trst_n <= 0;
+    model_active = 1;
+    u_engine.quiet = 1;
+    u_engine.expect_flush[0] = 1;
+    u_engine.expect_flush[1] = 1;
+    reset_scoreboard();
+    #5.0;
+    trst_n <= 1;
+    repeat (16) @(posedge clk);
+    rst_n <= 1;
+    ctrl_rst_n <= 1;
+    port_checks = 1;
+    @(posedge clk);
+    dropped_expected = 0;
+    wait_flushed();
+    csr_expect(ID, 32'h5643_0100, "ID after the first reset");
+    setup_sessions();
+    setup_queues(8, 8);
+    engine_latency = 400;
+
+    // core reset alone in mid-traffic, beat 1 of 3 taken, a completion 1,500 cycles after the reset
+    traffic(8, 64);
+    while (u_engine.commands[0] < 20)
+      @(posedge clk);
+    long_id = requests.size() - 1;
+    u_engine.hold_after_head[0] = 1;
+    while (!engine_hold[0])
+      @(posedge clk);
+    wait_clk(3);
+    u_engine.stretch_latest(1500 + 20);
+    fork
+      core_reset(16);
+      begin
+        wait_clk(5);
+        csr_read(RETIRED, data, response);
+        check(response == 0 && data == 0, $sformatf("RETIRED read during a core reset gives %0h, %0d", data,
+                                                      response));
+      end
+    join
+    engine_hold[0] = 0;
+    u_engine.hold_after_head[0] = 0;
+    rewind_queues(8);
+    void'(post_linux(0, linux_header(KIND_HASH), 0));
+    notify(0);
+    wait_clk(1000);
+    csr_read(STATUS, data, response);
+    check(data[1] == 1, $sformatf("STATUS %0h: not quiet with a pre-reset completion outstanding", data));
+    wait_flushed(4000);
+    csr_expect(CPL_DROPPED, 32'(dropped_expected), "completions dropped after a core reset");
+    check(dropped_expected > 0, "no pre-reset completion arrived after the core reset");
+    enable_queues(8);
+    traffic(8, 40);
+    wait_retired(8000, "resets after core reset");
+    final_checks();
+
+    // control reset alone in mid-traffic, then a read in its first cycle
+    traffic(8, 64);
+    wait_clk(200);
+    @(posedge ctrl_clk);
+    ctrl_rst_n <= 0;
+    repeat (8) @(posedge ctrl_clk);
+    ctrl_rst_n <= 1;
+    csr_expect(ID, 32'h5643_0100, "ID read in the first cycle after a control reset");
+    wait_retired(8000, "resets control reset");
+
+    // TAP reset alone in mid-traffic, then a scan
+    traffic(8, 64);
+    wait_clk(200);
+    trst_n <= 0;
+    #5.0;
+    trst_n <= 1;
+    tap_dr(32, 0, out);
+    check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE right after trst_n %08h", out[31:0]));
+    wait_retired(8000, "resets TAP reset");
+    final_checks();
+
+    // all three together in mid-traffic
+    traffic(8, 64);
+    wait_clk(300);
+    fork
+      core_reset(16);
+      begin
+        @(posedge ctrl_clk);
+        ctrl_rst_n <= 0;
+        repeat (8) @(posedge ctrl_clk);
+        ctrl_rst_n <= 1;
+      end
+      begin
+        trst_n <= 0;
+        #5.0;
+        trst_n <= 1;
+      end
+    join
+    rewind_queues(8);
+    wait_flushed(4000);
+    enable_queues(8);
+    traffic(8, 32);
+    wait_retired(8000, "resets all together");
+
+    // each reset in each cycle of a table transfer
+    table_transfer_resets(1);
+    table_transfer_resets(0);
+    enable_queues(8);
+    rewind_queues(8);
+    traffic(8, 16);
+    wait_retired(8000, "resets after table transfers");
+    final_checks();
+  endtask
+
+  // RUN
+  int watchdog_cycles = 400000;
+
+  initial begin
+    int seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int q = 0; q < 64; q++)
+      ring_watch[q] = -1;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "services": test_services();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "control": test_control();
+      "tap_mbist": test_tap_mbist();
+      "resets": test_resets();
+      "review": test_review();
+      "single": test_single();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  initial begin
+    wait (cycle > watchdog_cycles);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish();
+  end
+
+
+endmodule
