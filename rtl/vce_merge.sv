@@ -496,6 +496,56 @@ module vce_merge
   end
 
   // SLOT TABLE WRITES
+  logic [SLOTS-1:0] launch_select;
+  logic [SLOTS-1:0] accept_select;
+  logic [SLOTS-1:0] pick_select;
+  logic [SLOTS-1:0] promote_select;
+  logic [SLOTS-1:0] link_select;
+  logic [SLOTS-1:0] push_select;
+  logic [SLOTS-1:0] free_select;
+
+  vce_merge_decode u_launch_decode (
+    .enable (l1_valid),
+    .slot   (l1_slot),
+    .select (launch_select)
+  );
+
+  vce_merge_decode u_accept_decode (
+    .enable (accept),
+    .slot   (c1_slot),
+    .select (accept_select)
+  );
+
+  vce_merge_decode u_pick_decode (
+    .enable (pick_now),
+    .slot   (pick_next),
+    .select (pick_select)
+  );
+
+  vce_merge_decode u_promote_decode (
+    .enable (issue_promote),
+    .slot   (issue_next),
+    .select (promote_select)
+  );
+
+  vce_merge_decode u_link_decode (
+    .enable (l1_valid && !append_empty),
+    .slot   (append_tail),
+    .select (link_select)
+  );
+
+  vce_merge_decode u_push_decode (
+    .enable (push_link),
+    .slot   (free_tail),
+    .select (push_select)
+  );
+
+  vce_merge_decode u_free_decode (
+    .enable (d_valid),
+    .slot   (d_slot),
+    .select (free_select)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_cipher <= '0;
@@ -503,20 +553,19 @@ module vce_merge
       is_head <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (l1_valid && (l1_slot == i[7:0])) begin
+        if (launch_select[i]) begin
           pend_cipher[i] <= l1_pend_cipher;
           pend_digest[i] <= l1_pend_digest;
-        end else if (accept && (c1_slot == i[7:0])) begin
+        end else if (accept_select[i]) begin
           if (c1_half) begin
             pend_digest[i] <= 1'b0;
           end else begin
             pend_cipher[i] <= 1'b0;
           end
         end
-        if (pick_now && (pick_next == i[7:0])) begin
+        if (pick_select[i]) begin
           is_head[i] <= 1'b0;
-        end else if ((l1_valid && append_empty && (l1_slot == i[7:0])) ||
-                     (issue_promote && (issue_next == i[7:0]))) begin
+        end else if ((launch_select[i] && append_empty) || promote_select[i]) begin
           is_head[i] <= 1'b1;
         end
       end
@@ -528,9 +577,9 @@ module vce_merge
       has_next <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (l1_valid && (l1_slot == i[7:0])) begin
+        if (launch_select[i]) begin
           has_next[i] <= 1'b0;
-        end else if (l1_valid && !append_empty && (append_tail == i[7:0])) begin
+        end else if (link_select[i]) begin
           has_next[i] <= 1'b1;
         end
       end
@@ -541,9 +590,9 @@ module vce_merge
   // is in flight and the other is free.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (l1_valid && !append_empty && (append_tail == i[7:0])) begin
+      if (link_select[i]) begin
         next_slot[i] <= l1_slot;
-      end else if (push_link && (free_tail == i[7:0])) begin
+      end else if (push_select[i]) begin
         next_slot[i] <= d_slot;
       end
     end
@@ -556,7 +605,7 @@ module vce_merge
       end
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (d_valid && (d_slot == i[7:0])) begin
+        if (free_select[i]) begin
           gen_table[i] <= gen_table[i] + 7'd1;
         end
       end

@@ -9,7 +9,8 @@ mkdir -p "$build"
 run() {
   name=$1
   source=$2
-  rumur --deadlock-detection stuck "$source" --output "$build/$name.c"
+  deadlock=$3
+  rumur --deadlock-detection "$deadlock" "$source" --output "$build/$name.c"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
   start=$(date +%s)
   if ! timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1; then
@@ -24,6 +25,8 @@ run() {
 
 for case in 1 2 3; do
   sed "s/^  FAULT_CASE: 1;/  FAULT_CASE: $case;/" "$here/messages.m" > "$build/messages_$case.m"
-  run "messages_$case" "$build/messages_$case.m"
+  run "messages_$case" "$build/messages_$case.m" stuck
 done
-[ -f "$here/pipeline.m" ] && run pipeline "$here/pipeline.m"
+# One firing is one clock cycle, so a state whose every cycle leads back to
+# itself is the deadlock.
+run pipeline "$here/pipeline.m" stuttering
