@@ -12,6 +12,7 @@
     "rtl/vce_extract.sv",
     "rtl/vce_mbist.sv",
     "rtl/vce_merge.sv",
+    "rtl/vce_merge_decode.sv",
     "rtl/vce_merge_first.sv",
     "rtl/vce_ntf.sv",
     "rtl/vce_qctx.sv",
