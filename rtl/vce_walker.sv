@@ -1352,6 +1352,8 @@ module vce_walker
   // for credits that only the holder's progress can return.
   logic holder_blocked;
   logic holder_fetched;                  // the holder's line was read for it alone
+  logic fetch_pick_valid;
+  logic [WB-1:0] fetch_pick;
 
   assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
                           && holder_line >= bs_next[holder_batch]
@@ -1377,8 +1379,6 @@ module vce_walker
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
   // holder may read, since a younger walk's line would be dropped.
   logic [WALKS-1:0] need;
-  logic fetch_pick_valid;
-  logic [WB-1:0] fetch_pick;
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
