@@ -214,7 +214,7 @@ module vce_tb;
     if (ntf_valid && ntf_ready)
       ntf_valid <= 0;
     if (!(ntf_valid && !ntf_ready) && notices.size() != 0 && (rst_n || !ntf_valid)) begin
-      notice_t n = notices.pop_front();
+      automatic notice_t n = notices.pop_front();
       ntf_valid <= 1;
       ntf_queue <= 6'(n.queue);
       ntf_avail_idx <= 16'(n.index);
@@ -255,74 +255,78 @@ module vce_tb;
   bit [31:0] csr_read_data;
   bit [1:0] csr_response;
 
-  initial forever begin
-    bit address_done;
-    bit data_done;
-    int wait_cycles;
-    int data_delay;
-    wait (csr_request);
-    address_done = 0;
-    data_done = !csr_is_write;
-    wait_cycles = 0;
-    data_delay = (csr_ready_mode != 0) ? int'($urandom % 3) : 0;
-    @(posedge ctrl_clk);
-    if (csr_is_write) begin
-      csr_awaddr <= csr_address;
-      csr_awvalid <= 1;
-      csr_wdata <= csr_write_data;
-      csr_wstrb <= csr_write_strobe;
-      csr_wvalid <= data_delay == 0;
-      csr_bready <= csr_ready_now();
+  bit csr_busy;
+  bit csr_address_done;
+  bit csr_data_done;
+  int csr_wait_cycles;
+  int csr_data_delay;
+
+  // Handshakes are sampled here, at the clock edge, and never in a task.
+  always @(posedge ctrl_clk) begin
+    if (!csr_busy) begin
+      if (csr_request) begin
+        csr_busy = 1;
+        csr_address_done = 0;
+        csr_data_done = !csr_is_write;
+        csr_wait_cycles = 0;
+        csr_data_delay = (csr_ready_mode != 0) ? int'($urandom % 3) : 0;
+        if (csr_is_write) begin
+          csr_awaddr <= csr_address;
+          csr_awvalid <= 1;
+          csr_wdata <= csr_write_data;
+          csr_wstrb <= csr_write_strobe;
+          csr_wvalid <= csr_data_delay == 0;
+          csr_bready <= csr_ready_now();
+        end else begin
+          csr_araddr <= csr_address;
+          csr_arvalid <= 1;
+          csr_rready <= csr_ready_now();
+        end
+      end
     end else begin
-      csr_araddr <= csr_address;
-      csr_arvalid <= 1;
-      csr_rready <= csr_ready_now();
-    end
-    forever begin
-      @(posedge ctrl_clk);
-      wait_cycles++;
+      automatic bit finished = 0;
+      csr_wait_cycles++;
+      if (csr_awvalid && csr_awready)
+        csr_address_done = 1;
+      if (csr_arvalid && csr_arready)
+        csr_address_done = 1;
+      if (csr_wvalid && csr_wready)
+        csr_data_done = 1;
       if (!ctrl_rst_n) begin
         csr_response = 2'b11;
         csr_read_data = 0;
-        break;
-      end
-      if (csr_awvalid && csr_awready)
-        address_done = 1;
-      if (csr_arvalid && csr_arready)
-        address_done = 1;
-      if (csr_wvalid && csr_wready)
-        data_done = 1;
-      if (csr_is_write && csr_bvalid && csr_bready) begin
-        check(address_done && data_done, "csr B before AW and W were taken");
+        finished = 1;
+      end else if (csr_is_write && csr_bvalid && csr_bready) begin
+        check(csr_address_done && csr_data_done, "csr B before AW and W were taken");
         csr_response = csr_bresp;
-        break;
-      end
-      if (!csr_is_write && csr_rvalid && csr_rready) begin
-        check(address_done, "csr R before AR was taken");
+        finished = 1;
+      end else if (!csr_is_write && csr_rvalid && csr_rready) begin
+        check(csr_address_done, "csr R before AR was taken");
         csr_read_data = csr_rdata;
         csr_response = csr_rresp;
-        break;
-      end
-      if (wait_cycles > 20000) begin
+        finished = 1;
+      end else if (csr_wait_cycles > 20000) begin
         fail($sformatf("control port %s of %0h gets no response", csr_is_write ? "write" : "read", csr_address));
         csr_response = 2'b11;
-        break;
+        finished = 1;
       end
-      if (csr_is_write) begin
-        csr_awvalid <= !address_done;
-        csr_wvalid <= !data_done && wait_cycles >= data_delay;
+      if (finished) begin
+        csr_awvalid <= 0;
+        csr_wvalid <= 0;
+        csr_bready <= 0;
+        csr_arvalid <= 0;
+        csr_rready <= 0;
+        csr_busy = 0;
+        csr_request = 0;
+      end else if (csr_is_write) begin
+        csr_awvalid <= !csr_address_done;
+        csr_wvalid <= !csr_data_done && csr_wait_cycles >= csr_data_delay;
         csr_bready <= csr_ready_now();
       end else begin
-        csr_arvalid <= !address_done;
+        csr_arvalid <= !csr_address_done;
         csr_rready <= csr_ready_now();
       end
     end
-    csr_awvalid <= 0;
-    csr_wvalid <= 0;
-    csr_bready <= 0;
-    csr_arvalid <= 0;
-    csr_rready <= 0;
-    csr_request = 0;
   end
 
   task automatic csr_write(bit [15:0] address, bit [31:0] data, output bit [1:0] response,
@@ -382,6 +386,8 @@ module vce_tb;
     table_command(2, queue, response);
     if (expect_ok)
       check(response == 0, $sformatf("queue %0d context write: response %0d", queue, response));
+    if (response == 0)
+      restart_queue(queue);
   endtask
 
   task automatic queue_operation(int operation, int queue);
@@ -511,9 +517,15 @@ module vce_tb;
     end
     if (!all_retired()) begin
       for (int q = 0; q < 64; q++)
-        if (elements_written[q] != order[q].size() || used_index[q] != elements_written[q])
-          fail($sformatf("%s: queue %0d has %0d used elements and used index %0d of %0d requests after %0d cycles",
-                         what, q, elements_written[q], used_index[q], order[q].size(), limit));
+        if (elements_written[q] != order[q].size() || used_index[q] != elements_written[q]) begin
+          automatic int stuck = (elements_written[q] < order[q].size()) ? order[q][elements_written[q]] : -1;
+          fail($sformatf("%s: queue %0d has %0d used elements and used index %0d of %0d requests after %0d cycles%s",
+                         what, q, elements_written[q], used_index[q], order[q].size(), limit,
+                         stuck < 0 ? "" : $sformatf("; next is %s, header ending at %0h, %0d descriptors, commands %0d/%0d",
+                                                    request_name(stuck), header_end_of(stuck),
+                                                    requests[stuck].expected.descriptors,
+                                                    requests[stuck].cipher_taken, requests[stuck].digest_taken)));
+        end
     end
     repeat (60) @(posedge clk);
     for (int q = 0; q < 64; q++)
@@ -1165,11 +1177,6 @@ module vce_tb;
     check(elements_written[2] == 12, $sformatf("busy cleared with %0d of 12 requests written", elements_written[2]));
     check(used_index[2] == 12, "busy cleared before the used index was written");
     // a notification while disabled is recorded and served after enable
-    order[2].delete();
-    command_pointer[2][0] = 0;
-    command_pointer[2][1] = 0;
-    elements_written[2] = 0;
-    used_index[2] = 0;
     queue_layout(2, 5, 8);
     write_queue(2);
     void'(post_linux(2, linux_header(KIND_HASH), 0));
@@ -1711,6 +1718,7 @@ module vce_tb;
     trst_n <= 0;
     #5.0;
     trst_n <= 1;
+    tap_reset();
     tap_dr(32, 0, out);
     check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE right after trst_n %08h", out[31:0]));
     wait_retired(8000, "resets TAP reset");
@@ -1750,7 +1758,7 @@ module vce_tb;
   endtask
 
   // RUN
-  int watchdog_cycles = 400000;
+  int watchdog_cycles = 150000;
 
   initial begin
     int seed = 1;

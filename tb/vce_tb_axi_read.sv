@@ -89,8 +89,8 @@ module vce_tb_axi_read
       // address channel
       if (rd_arvalid && rd_arready) begin
         burst_t b;
-        longint unsigned address = rd_araddr;
-        int latency = read_latency_per_id ? id_latency[rd_arid] : read_latency;
+        automatic longint unsigned address = rd_araddr;
+        automatic int latency = read_latency_per_id ? id_latency[rd_arid] : read_latency;
         checks++;
         if (rd_arsize != 3'd6 || rd_arburst != 2'd1 || rd_arlock != 0 || rd_arcache != 4'b0010 ||
             rd_arprot != 3'b010 || rd_arqos != 0)
@@ -103,7 +103,7 @@ module vce_tb_axi_read
         if ((address >> 12) != ((address + 64 * longint'(rd_arlen)) >> 12))
           fail($sformatf("AR burst at %0h of %0d beats crosses 4 KB", address, rd_arlen + 1));
         for (int i = 0; i <= int'(rd_arlen); i++) begin
-          longint unsigned line = (address >> 6) + longint'(i);
+          automatic longint unsigned line = (address >> 6) + longint'(i);
           if (!allowed_read_line(line))
             fail($sformatf("AR reads line %0h, which holds no ring, descriptor or header", line << 6));
           else if ((line << 6) >= REGION && (line << 6) < REGION + 64'h4000_0000 &&
@@ -138,7 +138,7 @@ module vce_tb_axi_read
         end
       end
       if (!active) begin
-        int id = pick_burst();
+        automatic int id = pick_burst();
         if (id >= 0) begin
           current = bursts[id].pop_front();
           for (int i = 0; i < issue_order.size(); i++)
@@ -152,7 +152,7 @@ module vce_tb_axi_read
       end
       if (active && !(rd_rvalid && !rd_rready) &&
           (beat == 0 || r_gap_percent == 0 || ($urandom % 100) >= r_gap_percent)) begin
-        longint unsigned line = (current.addr >> 6) + longint'(beat);
+        automatic longint unsigned line = (current.addr >> 6) + longint'(beat);
         rd_rvalid <= 1;
         rd_rid <= 6'(current.id);
         rd_rdata <= read_line(line);

@@ -78,7 +78,7 @@ module vce_tb_axi_write
       // address channel
       if (wr_awvalid && wr_awready) begin
         write_t w;
-        longint unsigned address = wr_awaddr;
+        automatic longint unsigned address = wr_awaddr;
         checks++;
         if (wr_awsize != 3'd6 || wr_awburst != 2'd1 || wr_awlock != 0 || wr_awcache != 4'b0010 ||
             wr_awprot != 3'b010 || wr_awqos != 0)
@@ -107,9 +107,9 @@ module vce_tb_axi_write
         if (writes.size() == 0) begin
           fail("W beat with no accepted AW");
         end else begin
-          int id = writes[0].id;
-          bit older = unanswered[id].size() != 0 && unanswered[id][0] != writes[0].seq;
-          longint unsigned line = writes[0].addr + 64 * longint'(writes[0].done);
+          automatic int id = writes[0].id;
+          automatic bit older = unanswered[id].size() != 0 && unanswered[id][0] != writes[0].seq;
+          automatic longint unsigned line = writes[0].addr + 64 * longint'(writes[0].done);
           check(wr_wlast == (writes[0].done == writes[0].beats - 1),
                 $sformatf("W last %0d on beat %0d of %0d", wr_wlast, writes[0].done, writes[0].beats));
           for (int i = 0; i < 64; i++)
@@ -119,8 +119,8 @@ module vce_tb_axi_write
             writes[0].index_write = 1;
           writes[0].done++;
           if (writes[0].done == writes[0].beats) begin
-            write_t w = writes.pop_front();
-            longint earliest = cycle + longint'(write_latency) + (b_jitter > 0 ? longint'($urandom % b_jitter) : 0);
+            automatic write_t w = writes.pop_front();
+            automatic longint earliest = cycle + longint'(write_latency) + (b_jitter > 0 ? longint'($urandom % b_jitter) : 0);
             if (answers[id].size() != 0 && answers[id][$].due > earliest)
               earliest = answers[id][$].due;
             w.due = earliest;
@@ -135,7 +135,7 @@ module vce_tb_axi_write
       if (wr_bvalid && !wr_bready)
         bready_low++;
       if (wr_bvalid && wr_bready) begin
-        int id = b_current.id;
+        automatic int id = b_current.id;
         void'(unanswered[id].pop_front());
         if (b_current.index_write) begin
           irq_owed[id] = 1;
@@ -145,7 +145,7 @@ module vce_tb_axi_write
         wr_bvalid <= 0;
       end
       if (!b_busy) begin
-        int chosen = -1;
+        automatic int chosen = -1;
         for (int id = 0; id < 64; id++)
           if (answers[id].size() != 0 && answers[id][0].due <= cycle &&
               (chosen < 0 || answers[id][0].due < answers[chosen][0].due))

@@ -50,11 +50,13 @@ module vce_tb_engine
   int pair_next;                         // request whose second half goes next, or -1
   int pairs_back_to_back;
 
-  // Delays the most recent engine completion to `delay` cycles from now.
+  // Delays the most recent completion that waits for no partner to `delay` cycles from now.
   function automatic void stretch_latest(int delay);
     for (int i = pending.size() - 1; i >= 0; i--)
-      if (!pending[i].ack && !pending[i].injected) begin
+      if (!pending[i].ack && !pending[i].injected && pending[i].wait_for < 0) begin
         pending[i].due = cycle + longint'(delay);
+        $display("cycle %0d: %s completion of tag %04h delayed to cycle %0d", cycle,
+                 pending[i].port ? "digest" : "cipher", pending[i].data[15:0], pending[i].due);
         return;
       end
   endfunction
@@ -225,19 +227,22 @@ module vce_tb_engine
     if (eng_cpl_valid && eng_cpl_ready) begin
       completions++;
       if (current.ack) begin
+        $display("cycle %0d: %s flush acknowledged", cycle, current.port ? "digest" : "cipher");
         ack_taken[current.port] = 1;
         acks[current.port]++;
         if (ack_taken[0] && ack_taken[1])
           quiet = 0;
       end else if (current.injected || quiet) begin
         dropped_expected++;
-      end else if (current.id >= 0 && requests[current.id].epoch == epoch) begin
+        if (current.id >= 0)
+          completion_accepted(current.id, current.port[0]);
+      end else if (current.id >= 0) begin
         completion_accepted(current.id, current.port[0]);
       end
       busy = 0;
     end
     if (!busy) begin
-      int chosen = -1;
+      automatic int chosen = -1;
       if (pair_next >= 0) begin
         chosen = partner_index();
         if (chosen >= 0 && pending[chosen].wait_for >= 0 && !requests[pending[chosen].wait_for].cipher_done)

@@ -74,6 +74,7 @@ package vce_tb_pkg;
     bit head_seen;
     longint head_valid_cycle;
     longint header_end_line;
+    longint unsigned header_end;
     bit cipher_done;
     bit digest_done;
     bit status_written;
@@ -348,6 +349,7 @@ package vce_tb_pkg;
       r.digest_status = digest_status;
       r.slot = -1;
       r.header_end_line = header_end >> 6;
+    r.header_end = header_end;
       requests.push_back(r);
       order[queue].push_back(requests.size() - 1);
       if (r.expected.has_status && !r.expected.malformed)
@@ -1000,6 +1002,22 @@ package vce_tb_pkg;
 
   function automatic real rate(int first, int last);
     return scoreboard::rate(first, last);
+  endfunction
+
+  // A context write restarts the queue's ring positions and used index.
+  function automatic void restart_queue(int queue);
+    order[queue].delete();
+    command_pointer[queue][0] = 0;
+    command_pointer[queue][1] = 0;
+    elements_written[queue] = 0;
+    element_mask[queue] = 0;
+    used_index[queue] = 0;
+    irq_owed[queue] = 0;
+    avail_position[queue] = 0;
+  endfunction
+
+  function automatic longint unsigned header_end_of(int id);
+    return requests[id].header_end;
   endfunction
 
 endpackage
