@@ -423,7 +423,7 @@ Used-buffer events
 Control port
 ------------
 
-AXI4-Lite, 32 bits, on ctrl_clk. Registers marked core are read from the core domain, so their read waits a few cycles, and waits until a core reset ends. Table operations also wait for the core. An unmapped address reads 0 with SLVERR, and a write to it is ignored with SLVERR. Write strobes apply to the data registers; a write to TBL_CMD takes the whole word.
+AXI4-Lite, 32 bits, on ctrl_clk. Registers marked core are read from the core domain, so their read waits a few cycles, and waits until a core reset ends. Table operations also wait for the core. An unmapped address reads 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register and a read of TBL_CMD also get SLVERR. A core register read that a core reset interrupts is sent again after the reset. Operation 7 is answered at once, even while the core is in reset. Write strobes apply to the data registers; a write to TBL_CMD takes the whole word.
 
 .. list-table::
    :header-rows: 1

@@ -93,7 +93,7 @@ Retire order per queue must be available-ring order. We get it from the AXI rule
 
 - Every read of a queue (ring, descriptor lines, headers) uses the queue as its AXI ID, so the responder returns them in issue order.
 - The walker issues header reads of one queue in ring order. A walk whose chain needs another line holds back the later walks of its own queue only.
-- From the last header beat to dispatch the pipeline has a fixed latency and no stall, and the dispatcher's FIFO is in order, so dispatch order equals ring order for each queue.
+- From the last header beat to the dispatcher's FIFO the pipeline has no stall, and the FIFO is in order. A header in one piece leaves the aligner two cycles after its last beat, and a dummy beat or a gathered header three, so no two headers ever leave in one cycle and a later header of a queue can never overtake an earlier one. Dispatch order therefore equals ring order for each queue.
 - The merge unit keeps a list of slots per queue (a next pointer per slot, head and tail per queue) in dispatch order and retires only a list head.
 
 A malformed chain still needs its place in that order, so the walker issues one dummy beat for it from its queue's available ring, and the request passes the pipeline with the walk's error status.
@@ -281,6 +281,30 @@ Macros stand along the south edge, so that the north band of about 45 um stays f
 The power grid has M1 and M2 rails, M5 and M6 straps at the platform's pitch, M7 straps, and M8 and M9 straps that carry power only. Bumps lie on a 50 um grid in alternating VDD and VSS columns, each a pad of about 16 um over several M9 straps, and sign-off feeds each rail at several points under each pad. The IR limit of 3% holds at 1.25 times the workload's power, so the static drop at the workload's own power must stay under 2.4%. We plan 0.2% in rails and vias, 0.5% in M5 to M7 and 1.7% in M8 and M9, which carry the current between bumps (DR-13).
 
 The clk tree starts at the west pin, runs a buffered trunk along the middle of the die and branches from there. SRAM clock pins join the register tree after it is built. Clock gates sit at unit level, with their test enable on ``scan_en``.
+
+Model checking
+--------------
+
+The retire and ring-write ordering was checked in Murphi before the merge unit and the ring writer were written. ``make model`` runs both models (outside CI), each at two queues, two slots and three requests, the smallest size at which requests share a slot and a queue list holds two entries.
+
+The message model has the dispatcher, both engines, the merge unit, the ring writer, an AXI slave and the driver, one message a step, and any message that a state does not expect is an error. It covers every request kind, completions in any order and back to back, one core reset at any point with the engines' stale commands and the flush acknowledgement, and one fault a run: a repeated completion delivered at any later time, an unknown tag, or one error response on a write. The pipeline model is the merge unit cycle by cycle with its tables, its two stated stalls (the context port owned by a launch write, room in the two-entry output buffer) and its two stated bypasses (the tag compare against the commit stage, the list append that sees its queue's last slot freed in the same cycle). Both check slot ownership, the status that the driver reads, ring order per queue and deadlock. Each check was seen to fail on a copy with the named logic removed.
+
+What the models found, each now a testbench case:
+
+- A repeated completion of a slot that has been freed and taken again must fail the generation compare, or it completes the new request.
+- The same tag in two consecutive cycles is accepted twice unless the lookup compares against the commit stage.
+- A launch into a queue whose last slot is freed in the same cycle must see the free, or the queue loses its head and stops. In the RTL this is a launch 3 cycles after the previous one of an idle queue.
+- A join bit must clear at the edge at which the status write register loads. Cleared one stage earlier, the retire reads the status row in the cycle of its write.
+
+What had to be decided:
+
+- The tag check is: not quiet, generation equal and the half's join bit set. A free slot has both join bits clear and needs no bit of its own.
+- A flush acknowledgement while quiet records its engine; one after the quiet period is dropped and counted. Quiet ends in the cycle after the second acknowledgement. What protects new slots from stale completions is that the dispatcher takes no slot while quiet.
+- The in-flight context records which halves a request used, because a status byte of a half that never ran still holds the previous owner's value.
+- A used-index write is issued only when its queue has no write awaiting a response, and it covers every element written until then. So that a busy queue cannot put it off without bound, a queue's retires wait once 256 of its elements are uncovered.
+- One used-index write per queue is in flight at a time, and an error response on it still raises the event and the done count, so the queue's busy count returns to zero.
+
+The models leave out timing, the writer's internal pipeline, resets in the pipeline model, generation wrap (generations have 2 or 3 values, not 128), the 256-element hold and fairness between queues. The unit testbench of the merge unit and the ring writer covers the writer's pipeline.
 
 Test
 ----
