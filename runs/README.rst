@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run that decided something. Times are wall clock on this machine at the stated thread count. Cells are mapped ASAP7 cells of the synthesis, or placed instances where the stage is placement. Slack is in ps at SS unless a row says otherwise; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area um2
+     - record
+   * - 001
+     - synthesis, per-unit map, merge unit and writer stubbed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 351,542
+     - 57,730
+     - 001_first_synthesis.rst
+   * - 002
+     - synthesis, per-unit map, full RTL with the rebuilt walker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 310,882
+     - 56,940
+     - 002_full_synthesis.rst
