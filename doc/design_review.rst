@@ -156,3 +156,41 @@ Found during design
      - low
      - Commands of 1 to 5 beats; the buffers count beats.
      - test=services (8-descriptor chains)
+   * - D-4
+     - The plan estimates about 50,000 instances and 13,700 flops, but its pool, walk records, request FIFO, slot tables and per-queue state come to about 74,000 flops in the first full synthesis, and the design maps to about 311,000 cells.
+     - high
+     - None yet: the count and its breakdown are recorded, and the size check stands as a listed miss.
+     - run 002 (synthesis by unit)
+
+Found by model checking
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - Slot s finishes a chained request while the engine keeps a copy of its cipher completion; s is taken again, and the repeat clears the new request's cipher join bit.
+     - high
+     - Generation compare in the tag check.
+     - message model; test=review
+   * - M-2
+     - The same tag arrives in two consecutive cycles; the second lookup reads the join bit before the first commit clears it and is accepted too.
+     - high
+     - The lookup compares against the commit stage.
+     - pipeline model; test=review
+   * - M-3
+     - A launch into a queue whose last slot is freed in the same cycle links behind the freed slot, and the queue never has a head again.
+     - high
+     - The append sees the free of its queue's last slot in the same cycle.
+     - pipeline model; test=review (second launch 1 to 8 cycles after the first)
+   * - M-4
+     - A join bit cleared at the lookup lets the retire read the status row in the cycle of its write and retire an unknown status.
+     - high
+     - The join bit clears at the edge at which the status write register loads.
+     - pipeline model; test=review (halves back to back, retire idle)
