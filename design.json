@@ -80,7 +80,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=services",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=control",
+      "+test=tap_mbist",
+      "+test=resets",
+      "+test=review",
+      "+test=single",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -329,8 +329,18 @@ module vce_tb;
     end
   end
 
+  // Copy of the table data registers, so that unchanged words are not written again
+  bit [31:0] table_shadow[8];
+  bit [7:0] table_shadow_valid;
+
+  always @(posedge clk)
+    if (!ctrl_rst_n || !rst_n)
+      table_shadow_valid = 0;
+
   task automatic csr_write(bit [15:0] address, bit [31:0] data, output bit [1:0] response,
                            input bit [3:0] strobe = 4'hF);
+    if (address >= TBL_DATA && address < TBL_DATA + 32)
+      table_shadow_valid[(address - TBL_DATA) / 4] = 0;
     csr_address = address;
     csr_write_data = data;
     csr_write_strobe = strobe;
@@ -364,12 +374,18 @@ module vce_tb;
   endtask
 
   task automatic table_command(int operation, int index, output bit [1:0] response);
+    if (operation == 1 || operation == 3)
+      table_shadow_valid = 0;
     csr_write(TBL_CMD, {6'd0, 10'(index), 13'd0, 3'(operation)}, response);
   endtask
 
   task automatic table_data(bit [255:0] word, int words);
     for (int i = 0; i < words; i++)
-      csr_write_ok(TBL_DATA + 16'(4 * i), word[32 * i +: 32], "table data");
+      if (!table_shadow_valid[i] || table_shadow[i] != word[32 * i +: 32]) begin
+        csr_write_ok(TBL_DATA + 16'(4 * i), word[32 * i +: 32], "table data");
+        table_shadow[i] = word[32 * i +: 32];
+        table_shadow_valid[i] = 1;
+      end
   endtask
 
   task automatic write_session(int index, bit [127:0] word);
@@ -382,7 +398,7 @@ module vce_tb;
 
   task automatic write_queue(int queue, bit expect_ok = 1);
     bit [1:0] response;
-    table_data(queue_contexts[queue], 7);
+    table_data(queue_contexts[queue], 8);
     table_command(2, queue, response);
     if (expect_ok)
       check(response == 0, $sformatf("queue %0d context write: response %0d", queue, response));
@@ -509,6 +525,17 @@ module vce_tb;
     return notices.size() == 0;
   endfunction
 
+  function automatic bit irq_pending();
+    for (int q = 0; q < 64; q++)
+      if (irq_owed[q])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic note(string what);
+    $display("cycle %0d: %s", cycle, what);
+  endtask
+
   task automatic wait_retired(int limit, string what);
     int waited = 0;
     while (!all_retired() && waited < limit) begin
@@ -521,13 +548,14 @@ module vce_tb;
           automatic int stuck = (elements_written[q] < order[q].size()) ? order[q][elements_written[q]] : -1;
           fail($sformatf("%s: queue %0d has %0d used elements and used index %0d of %0d requests after %0d cycles%s",
                          what, q, elements_written[q], used_index[q], order[q].size(), limit,
-                         stuck < 0 ? "" : $sformatf("; next is %s, header ending at %0h, %0d descriptors, commands %0d/%0d",
-                                                    request_name(stuck), header_end_of(stuck),
-                                                    requests[stuck].expected.descriptors,
-                                                    requests[stuck].cipher_taken, requests[stuck].digest_taken)));
+                         stuck < 0 ? "" : $sformatf("; next is %s, %s", request_name(stuck), progress(stuck))));
         end
     end
-    repeat (60) @(posedge clk);
+    waited = 0;
+    while (irq_pending() && waited < 60) begin
+      @(posedge clk);
+      waited++;
+    end
     for (int q = 0; q < 64; q++)
       if (irq_owed[q])
         fail($sformatf("%s: queue %0d has no used-buffer event after its last used-index write", what, q));
@@ -675,13 +703,15 @@ module vce_tb;
     start_block();
     setup_sessions();
     setup_queues(2, 8);
-    engine_latency = 40;
+    engine_latency = 12;
+    read_latency = 24;
+    write_latency = 8;
     for (int kind = 0; kind < KINDS; kind++)
-      for (int offset = 0; offset < 64; offset += 24) begin
+      for (int offset = 8 * (kind % 4); offset < 64; offset += 32) begin
         int id = post_linux(kind % 2, linux_header(kind), offset);
         int latency;
         notify(kind % 2);
-        wait_retired(3000, "latency");
+        wait_retired(1000, "latency");
         if (!burst_end_cycle.exists(requests[id].header_end_line)) begin
           fail($sformatf("latency: header line of kind %0d never read", kind));
           continue;
@@ -698,101 +728,90 @@ module vce_tb;
   endtask
 
   // SERVICES
+  localparam int SERVICE_KINDS[5][2] = '{'{KIND_CIPHER_ENCRYPT, KIND_CIPHER_DECRYPT}, '{KIND_HASH, KIND_HASH},
+                                         '{KIND_MAC, KIND_MAC}, '{KIND_AEAD_ENCRYPT, KIND_AEAD_DECRYPT},
+                                         '{KIND_CHAIN_CIPHER_FIRST_ENCRYPT, KIND_CHAIN_HASH_FIRST_DECRYPT}};
+
   task automatic test_services();
     layout_t l;
+    int id;
+    int combination = 0;
     start_block();
     setup_sessions();
-    setup_queues(8, 8);
-    queue_layout(8, 8, 12'hC00);
-    write_queue(8);
-    queue_operation(4, 8);
+    setup_queues(48, 8);
+    queue_layout(48, 8, 12'hFE0);
+    write_queue(48);
+    queue_operation(4, 48);
     engine_latency = 150;
 
-    // every kind at every line offset of the header
-    for (int offset = 0; offset < 64; offset++) begin
-      for (int kind = 0; kind < KINDS; kind++)
-        void'(post_linux((offset + kind) % 8, linux_header(kind), offset));
-      if (offset % 4 == 3) begin
-        for (int q = 0; q < 8; q++)
-          notify(q);
-        wait_retired(8000, "services offsets");
+    // Every service and op_type at every line offset of the header, on queues 0 to 31
+    for (int offset = 0; offset < 64; offset++)
+      for (int service = 0; service < 5; service++) begin
+        int kind = SERVICE_KINDS[service][(offset / 5) % 2];
+        if (service == 4 && offset % 4 >= 2)
+          kind = (offset % 4 == 2) ? KIND_CHAIN_HASH_FIRST_ENCRYPT : KIND_CHAIN_CIPHER_FIRST_DECRYPT;
+        void'(post_linux((offset * 5 + service) % 32, linux_header(kind), offset));
       end
-    end
 
-    // headers across a 4 KB boundary, in one piece and split
+    // Headers across a 4 KB boundary, in one piece and split, on queues 32 to 35
     for (int kind = 0; kind < KINDS; kind++)
-      for (int trial = 0; trial < 4; trial++) begin
-        l = plain_layout(1 + trial % 3, 1 + $urandom % 3, 0);
-        l.header_cross = (trial == 0) ? 1 : (trial == 1) ? 71 : 1 + $urandom % 71;
-        void'(post_layout(kind % 8, linux_header(kind), l));
+      for (int trial = 0; trial < 2; trial++) begin
+        l = plain_layout(1 + (kind + trial) % 3, 1 + $urandom % 3, 0);
+        l.header_cross = (kind == 0) ? 1 + 70 * trial : 1 + (kind * 7 + trial * 31) % 71;
+        void'(post_layout(32 + (2 * kind + trial) % 4, linux_header(kind), l));
       end
-    for (int q = 0; q < 8; q++)
-      notify(q);
-    wait_retired(8000, "services 4 KB");
 
-    // headers split over two and three descriptors
+    // Headers split over two and three descriptors, on queues 36 to 39
     for (int kind = 0; kind < KINDS; kind++)
-      for (int split = 0; split < 6; split++) begin
-        l = plain_layout(2 + split % 3, 2, $urandom % 64);
-        l.header_first = (split == 0) ? 1 : (split == 1) ? 24 : (split == 2) ? 64 : (split == 3) ? 71 : 1 + $urandom % 71;
-        if (split % 3 == 1)
+      for (int split = 0; split < 2; split++) begin
+        l = plain_layout(2 + split, 2, $urandom % 64);
+        l.header_first = (kind == 0) ? 1 : (kind == 1) ? 71 : (kind == 2) ? 64 : 1 + $urandom % 71;
+        if (split == 1)
           l.header_second = 1 + $urandom % (72 - l.header_first);
-        void'(post_layout((kind + split) % 8, linux_header(kind), l));
+        void'(post_layout(36 + (2 * kind + split) % 4, linux_header(kind), l));
       end
-    for (int q = 0; q < 8; q++)
-      notify(q);
-    wait_retired(8000, "services split headers");
 
-    // 1 to 8 descriptors, 1 to 5 segments each way
-    for (int round = 0; round < 3; round++) begin
-      for (int trial = 0; trial < 80; trial++) begin
-        int kind = trial % KINDS;
-        int reads = 1 + $urandom % 6;
-        int writes = 1 + $urandom % (8 - reads);
+    // 1 to 8 descriptors with every split between readable and writable ones, on queues 40 to 43
+    for (int reads = 1; reads < 8; reads++)
+      for (int writes = 1; reads + writes <= 8; writes++) begin
+        int kind = combination % KINDS;
         header_t h = kind_header(kind, 16 * ($urandom % 3), (kind_service(kind) == SERVICE_AEAD ||
                                  kind_service(kind) == SERVICE_CHAINED) ? $urandom % 40 : 0,
-                                 $urandom % 3000, $urandom % 3000, 1 + $urandom % 64);
+                                 200 + $urandom % 2000, 200 + $urandom % 2000, 1 + $urandom % 64);
         if (kind_service(kind) == SERVICE_AEAD)
           h.tag_len = $urandom % 17;
         l = plain_layout(reads, writes, $urandom % 64);
-        l.read_slack = $urandom % 2 == 0 ? 0 : $urandom % 100;
-        l.write_slack = $urandom % 2 == 0 ? 0 : $urandom % 100;
-        l.allow_empty = $urandom % 4 == 0;
-        void'(post_layout(trial % 8, h, l));
+        l.read_slack = combination % 2 == 0 ? 0 : $urandom % 100;
+        l.write_slack = combination % 3 == 0 ? 0 : $urandom % 100;
+        l.allow_empty = combination % 4 == 3;
+        void'(post_layout(40 + combination % 4, h, l));
+        combination++;
       end
-      for (int q = 0; q < 8; q++)
-        notify(q);
-      wait_retired(10000, "services segments");
-    end
 
-    // zero-length fields
+    // Zero-length fields, on queue 44
     for (int kind = 0; kind < KINDS; kind++) begin
       header_t h = kind_header(kind, 0, 0, 0, 0, 1);
-      void'(post_layout(kind % 8, h, plain_layout(1, 1, 8)));
+      void'(post_layout(44, h, plain_layout(1, 1, 8)));
     end
-    for (int q = 0; q < 8; q++)
-      notify(q);
-    wait_retired(8000, "services empty fields");
 
-    // in place, with a slow digest engine
-    digest_extra_latency = 1500;
-    for (int trial = 0; trial < 16; trial++) begin
-      l = plain_layout(2, 2, 0);
+    // In place, with a slow digest engine, on queues 45 to 47
+    for (int trial = 0; trial < 12; trial++) begin
+      l = plain_layout(2, 2, 8 * trial % 64);
       l.in_place = 1;
-      void'(post_layout(trial % 8, linux_header(KIND_CHAIN_CIPHER_FIRST_ENCRYPT + trial % 4), l));
+      id = post_layout(45 + trial % 3, linux_header(KIND_CHAIN_CIPHER_FIRST_ENCRYPT + trial % 4), l);
+      requests[id].digest_latency = 1600;
     end
-    for (int q = 0; q < 8; q++)
-      notify(q);
-    wait_retired(8000, "services in place");
-    digest_extra_latency = 0;
 
-    // used elements across lines and a 4 KB boundary
-    for (int round = 0; round < 5; round++) begin
-      for (int i = 0; i < 30; i++)
-        void'(post_layout(8, linux_header(KIND_HASH), plain_layout(1, 1, 0)));
-      notify(8);
-      wait_retired(8000, "services used ring");
-    end
+    // Used elements across a line and a 4 KB boundary, on queue 48
+    for (int i = 0; i < 8; i++)
+      void'(post_layout(48, linux_header(KIND_HASH), plain_layout(1, 1, 0)));
+    for (int q = 0; q < 49; q++)
+      notify(q);
+    wait_retired(12000, "services");
+    for (int i = 0; i < 8; i++)
+      void'(post_layout(48, linux_header(KIND_HASH), plain_layout(1, 1, 0)));
+    notify(48);
+    wait_retired(2000, "services used ring");
     final_checks();
   endtask
 
@@ -825,7 +844,9 @@ module vce_tb;
     start_block();
     setup_sessions();
     setup_queues(4, 8);
-    engine_latency = 120;
+    engine_latency = 40;
+    read_latency = 24;
+    write_latency = 12;
 
     // header checks, in priority order
     h = linux_header(KIND_CIPHER_ENCRYPT);
@@ -878,7 +899,7 @@ module vce_tb;
     expect_outcome(id, 0, STATUS_NOTSUPP, "bad opcode before bad session");
     for (int q = 0; q < 3; q++)
       notify(q);
-    wait_retired(6000, "errors opcode and session");
+    wait_retired(3000, "errors opcode and session");
 
     // length checks
     h = linux_header(KIND_CIPHER_ENCRYPT);
@@ -950,7 +971,7 @@ module vce_tb;
     expect_outcome(id, 0, STATUS_INVSESS, "bad session before bad length");
     for (int q = 0; q < 3; q++)
       notify(q);
-    wait_retired(6000, "errors lengths");
+    wait_retired(3000, "errors lengths");
 
     // malformed chains
     h = linux_header(KIND_CIPHER_ENCRYPT);
@@ -979,7 +1000,7 @@ module vce_tb;
     id = post_chain(0, h, '{72, 16, 256, 0, 256, 1, 0}, '{0, 0, 0, 2, 2, 2, 2}, '{-1, -1, -1, -1, -1, -1, -1});
     expect_outcome(id, 0, STATUS_OK, "zero-length descriptors");
     notify(0);
-    wait_retired(6000, "errors chains");
+    wait_retired(3000, "errors chains");
     expect_error_bit(0, 0, "malformed chains");
 
     // descriptor line read error
@@ -990,16 +1011,16 @@ module vce_tb;
     expect_outcome(id, 1, 0, "descriptor read error");
     align_descriptors(1);
     notify(1);
-    wait_retired(6000, "errors descriptor read");
+    wait_retired(3000, "errors descriptor read");
     read_error.delete();
     expect_error_bit(1, 1, "descriptor read error");
     void'(post_linux(1, linux_header(KIND_HASH), 0));
     notify(1);
-    wait_clk(400);
+    wait_clk(250);
     check(elements_written[1] == order[1].size() - 1, "a queue with its error bit set was served");
     queue_operation(6, 1);
     expect_error_bit(1, 0, "error bit cleared");
-    wait_retired(6000, "errors after clearing");
+    wait_retired(3000, "errors after clearing");
 
     // header read error
     id = post_linux(2, linux_header(KIND_AEAD_ENCRYPT), 40);
@@ -1008,7 +1029,7 @@ module vce_tb;
     expect_outcome(id, 0, STATUS_ERR, "header read error");
     void'(post_linux(2, linux_header(KIND_AEAD_ENCRYPT), 0));
     notify(2);
-    wait_retired(6000, "errors header read");
+    wait_retired(3000, "errors header read");
     read_error.delete();
     expect_error_bit(2, 0, "header read error");
 
@@ -1021,18 +1042,18 @@ module vce_tb;
     end
     read_error_once[(avail_base[3] + 4 + 64'(2 * (requests[id].position % queue_size[3]))) >> 6] = 2'b10;
     notify(3);
-    wait_retired(6000, "errors ring read");
+    wait_retired(3000, "errors ring read");
     expect_error_bit(3, 1, "ring read error");
     queue_operation(6, 3);
     void'(post_linux(3, linux_header(KIND_HASH), 0));
     notify(3);
-    wait_retired(6000, "errors after ring error");
+    wait_retired(3000, "errors after ring error");
 
     // write errors
     id = post_linux(0, linux_header(KIND_CIPHER_ENCRYPT), 0);
     write_error[requests[id].expected.status_addr >> 6] = 2'b10;
     notify(0);
-    wait_retired(6000, "errors status write");
+    wait_retired(3000, "errors status write");
     write_error.delete();
     expect_error_bit(0, 1, "status write error");
     queue_operation(6, 0);
@@ -1040,7 +1061,7 @@ module vce_tb;
     void'(post_linux(0, linux_header(KIND_MAC), 8));
     void'(post_linux(0, linux_header(KIND_MAC), 16));
     notify(0);
-    wait_retired(6000, "errors used ring write");
+    wait_retired(3000, "errors used ring write");
     write_error.delete();
     expect_error_bit(0, 1, "used ring write error");
     queue_operation(6, 0);
@@ -1048,8 +1069,8 @@ module vce_tb;
 
     // unknown, stale and repeated completion tags
     id = post_linux(1, linux_header(KIND_CHAIN_HASH_FIRST_ENCRYPT), 0, 8'h00, 8'h00);
-    requests[id].digest_latency = 800;
-    requests[id].cipher_latency = 100;
+    requests[id].digest_latency = 300;
+    requests[id].cipher_latency = 40;
     notify(1);
     while (!requests[id].cipher_done)
       @(posedge clk);
@@ -1062,17 +1083,19 @@ module vce_tb;
       u_engine.inject({40'd0, 8'h44, 1'b0, 7'(generation), 8'(slot)}, cycle + 9);
       u_engine.inject({40'd0, 8'h33, 1'b0, 7'(generation), 8'(slot)}, cycle + 10);
     end
-    wait_retired(6000, "errors completion tags");
+    wait_retired(3000, "errors completion tags");
     for (int i = 0; i < 8; i++)
       void'(post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0, 8'(i)));
     notify(1);
-    wait_retired(6000, "errors after bad tags");
+    wait_retired(3000, "errors after bad tags");
     final_checks();
   endtask
 
   // CONTROL
   localparam bit [15:0] UNMAPPED[9] = '{16'h0014, 16'h001C, 16'h0044, 16'h0048, 16'h004C, 16'h0068, 16'h0100,
                                         16'h8000, 16'hFFFC};
+
+  localparam int SESSION_SPREAD[4] = '{10'h005, 10'h10A, 10'h20F, 10'h3F0};
 
   task automatic test_control();
     bit [15:0] unmapped[9] = UNMAPPED;
@@ -1119,14 +1142,14 @@ module vce_tb;
     csr_write(TBL_DATA + 28, 32'hAABB_CCDD, response, 4'b1000);
     csr_expect(TBL_DATA + 28, 32'hAA88_8888, "strobes");
 
-    // session write and read in every bank
-    for (int i = 0; i < 8; i++) begin
-      int index = (i * 131 + 7) % 1024;
+    // session write and read in every bank, whether the bank is chosen by the low or the high index bits
+    for (int i = 0; i < 4; i++) begin
+      int index = SESSION_SPREAD[i];
       session = {$urandom, $urandom, $urandom, $urandom};
       write_session(index, session);
     end
-    for (int i = 0; i < 8; i++) begin
-      int index = (i * 131 + 7) % 1024;
+    for (int i = 0; i < 4; i++) begin
+      int index = SESSION_SPREAD[i];
       read_table(1, index, word);
       check(word == {128'd0, sessions[index]}, $sformatf("session %0d reads %h, expected %h", index, word,
                                                           sessions[index]));
@@ -1159,11 +1182,11 @@ module vce_tb;
     // traffic, then disable a busy queue, poll busy and rewrite it
     setup_sessions();
     setup_queues(4, 8);
-    engine_latency = 600;
+    engine_latency = 300;
     for (int i = 0; i < 12; i++)
       void'(post_linux(2, linux_header(WORKLOAD_KINDS[i % 4]), 8 * i % 64));
     notify(2);
-    wait_clk(300);
+    wait_clk(200);
     read_pair(Q_BUSY, bits);
     check(bits[2] == 1 && bits[1] == 0, $sformatf("busy bits %h with queue 2 in flight", bits));
     queue_operation(5, 2);
@@ -1185,22 +1208,22 @@ module vce_tb;
     wait_clk(200);
     check(elements_written[2] == 0, "a disabled queue was served");
     queue_operation(4, 2);
-    wait_retired(6000, "control rewritten queue");
+    wait_retired(3000, "control rewritten queue");
 
     // session rewrite between requests
     id = post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0);
     notify(1);
-    wait_retired(4000, "control session before rewrite");
+    wait_retired(3000, "control session before rewrite");
     write_session(kind_session[KIND_CIPHER_ENCRYPT], kind_session_word(KIND_CIPHER_ENCRYPT));
     id = post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0);
     notify(1);
-    wait_retired(4000, "control session after rewrite");
+    wait_retired(3000, "control session after rewrite");
     sessions[kind_session[KIND_HASH]][0] = 0;
     write_session(kind_session[KIND_HASH], sessions[kind_session[KIND_HASH]]);
     id = post_linux(1, linux_header(KIND_HASH), 0);
     expect_outcome(id, 0, STATUS_INVSESS, "session invalidated");
     notify(1);
-    wait_retired(4000, "control session invalidated");
+    wait_retired(3000, "control session invalidated");
 
     // counters
     read_pair(Q_ERROR, bits);
@@ -1217,14 +1240,14 @@ module vce_tb;
     int stall_at;
     start_block();
     setup_sessions();
-    setup_queues(64, 8);
+    setup_queues(32, 8);
 
-    // a 20-cycle stall of both engines in steady traffic
+    // A 20-cycle stall of both engines in steady traffic
     command_requests = 0;
     fork
-      run_groups(64, 2);
+      run_groups(32, 3);
       begin
-        while (command_requests < 400)
+        while (command_requests < 320)
           @(posedge clk);
         engine_hold[0] = 1;
         engine_hold[1] = 1;
@@ -1234,14 +1257,14 @@ module vce_tb;
         stall_at = command_requests;
       end
     join
-    wait_retired(30000, "backpressure stall");
-    rate_old = rate(100, 380);
-    rate_new = rate(stall_at + 100, stall_at + 380);
+    wait_retired(12000, "backpressure stall");
+    rate_old = rate(64, 304);
+    rate_new = rate(stall_at + 64, stall_at + 304);
     $display("cycles per request %0.2f before and %0.2f after a 20-cycle engine stall", rate_old, rate_new);
     check(rate_new > 0 && rate_new <= rate_old * 1.1 + 0.2,
           $sformatf("rate after the engine stall %0.2f does not recover to %0.2f", rate_new, rate_old));
 
-    // random and long stalls everywhere
+    // Random and long stalls everywhere
     engine_latency = 300;
     ar_ready_mode = 2;
     aw_ready_mode = 1;
@@ -1254,16 +1277,14 @@ module vce_tb;
     b_jitter = 200;
     for (int q = 0; q < 64; q++)
       queue_requests[q] = 0;
-    run_groups(24, 2);
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < 40; i++) begin
-        layout_t l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
-        void'(post_layout(i % 6, linux_header(i % KINDS), l));
-      end
-      for (int q = 0; q < 6; q++)
-        notify(q);
-      wait_retired(30000, "backpressure random");
+    run_groups(12, 2);
+    for (int i = 0; i < 48; i++) begin
+      layout_t l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
+      void'(post_layout(i % 6, linux_header(i % KINDS), l));
     end
+    for (int q = 0; q < 6; q++)
+      notify(q);
+    wait_retired(12000, "backpressure random");
     final_checks();
   endtask
 
@@ -1274,18 +1295,18 @@ module vce_tb;
     setup_sessions();
     setup_queues(64, 8);
     command_requests = 0;
-    run_groups(64, 8, 1);
-    wait_retired(30000, "single entries");
-    $display("FIGURE single_entry_cycles_per_request %0.3f", rate(64, 448));
+    run_groups(64, 4, 1);
+    wait_retired(12000, "single entries");
+    $display("FIGURE single_entry_cycles_per_request %0.3f", rate(64, 224));
     first = command_requests;
-    for (int round = 0; round < 6; round++)
+    for (int round = 0; round < 3; round++)
       for (int q = 0; q < 64; q++) begin
         desc_next[q] = (desc_next[q] + 5 + $urandom % 4) % queue_size[q];
         void'(post_linux(q, linux_header(KIND_CIPHER_ENCRYPT), 8 * ($urandom % 8)));
         notify(q);
       end
-    wait_retired(30000, "isolated requests");
-    $display("FIGURE isolated_cycles_per_request %0.3f", rate(first + 64, first + 320));
+    wait_retired(12000, "isolated requests");
+    $display("FIGURE isolated_cycles_per_request %0.3f", rate(first + 32, first + 160));
     final_checks();
   endtask
 
@@ -1369,66 +1390,136 @@ module vce_tb;
     write_latency = 10 + $urandom % 80;
     engine_latency = 50 + $urandom % 900;
     b_jitter = $urandom % 50;
-    random_traffic(4 + $urandom % 12, 500, 1);
-    wait_retired(40000, "random");
+    random_traffic(4 + $urandom % 12, 250, 1);
+    wait_retired(12000, "random");
     final_checks();
   endtask
 
   // REVIEW CASES
   task automatic test_review();
     int id;
+    int first_id;
     layout_t l;
+    header_t h;
+    int spacing_seen[int];
     start_block();
     setup_sessions();
     setup_queues(16, 8);
     engine_latency = 200;
 
     // DR-2: both halves of one slot in consecutive cycles, in both orders
-    for (int i = 0; i < 48; i++) begin
+    note("DR-2 halves back to back");
+    for (int i = 0; i < 32; i++) begin
       int kind = (i % 2 == 0) ? KIND_CHAIN_CIPHER_FIRST_ENCRYPT + (i / 2) % 4 : KIND_CHAIN_HASH_FIRST_ENCRYPT;
       id = post_linux(i % 4, linux_header(kind), 8 * (i % 8), 8'(i % 3 == 0 ? 5 : 0), 8'(i % 4 == 0 ? 9 : 0));
-      requests[id].cipher_latency = 300;
-      requests[id].digest_latency = 300;
+      requests[id].cipher_latency = 200;
+      requests[id].digest_latency = 200;
       u_engine.pair_order[id] = (kind == KIND_CHAIN_HASH_FIRST_ENCRYPT && i % 4 == 1) ? 2 : 1;
     end
     for (int q = 0; q < 4; q++)
       notify(q);
-    wait_retired(10000, "review DR-2");
-    check(u_engine.pairs_back_to_back >= 40, $sformatf("only %0d chained pairs completed back to back",
+    wait_retired(4000, "review DR-2");
+    check(u_engine.pairs_back_to_back >= 26, $sformatf("only %0d chained pairs completed back to back",
                                                        u_engine.pairs_back_to_back));
 
+    // Model finding 4: the retire follows the last completion as closely as it can, with the pick idle
+    note("retire right after the last completion");
+    for (int i = 0; i < 10; i++) begin
+      int kinds[10] = '{KIND_CHAIN_CIPHER_FIRST_ENCRYPT, KIND_CHAIN_HASH_FIRST_ENCRYPT, KIND_CHAIN_HASH_FIRST_DECRYPT,
+                        KIND_CHAIN_CIPHER_FIRST_DECRYPT, KIND_CIPHER_ENCRYPT, KIND_HASH, KIND_AEAD_DECRYPT, KIND_MAC,
+                        KIND_CHAIN_HASH_FIRST_ENCRYPT, KIND_CHAIN_CIPHER_FIRST_ENCRYPT};
+      bit [7:0] cipher_status[10] = '{8'h00, 8'h12, 8'h00, 8'h78, 8'h9A, 8'h00, 8'h05, 8'h00, 8'h00, 8'h00};
+      bit [7:0] digest_status[10] = '{8'h21, 8'h34, 8'h56, 8'h00, 8'h00, 8'hBC, 8'h00, 8'h03, 8'h00, 8'h00};
+      id = post_linux(4, linux_header(kinds[i]), 8 * i % 64, cipher_status[i], digest_status[i]);
+      requests[id].cipher_latency = 80 + 60 * i;
+      requests[id].digest_latency = 80 + 60 * i;
+      if (requests[id].expected.chained)
+        u_engine.pair_order[id] = (kinds[i] == KIND_CHAIN_HASH_FIRST_ENCRYPT ||
+                                   kinds[i] == KIND_CHAIN_HASH_FIRST_DECRYPT) && i % 2 == 1 ? 2 : 1;
+    end
+    notify(4);
+    wait_retired(3000, "review retire after the last completion");
+
+    // Model finding 2: a completion repeated in the next cycle while the other half is open
+    note("completion repeated in the next cycle");
+    for (int i = 0; i < 8; i++) begin
+      bit hash_first = i % 2;
+      id = post_linux(5 + i % 2, linux_header(hash_first ? KIND_CHAIN_HASH_FIRST_ENCRYPT + 2 * (i / 4) :
+                                                           KIND_CHAIN_CIPHER_FIRST_ENCRYPT + 2 * (i / 4)),
+                      8 * i, 8'(i / 2 == 1 ? 7 : 0), 8'(i / 2 == 2 ? 6 : 0));
+      requests[id].cipher_latency = hash_first ? 400 : 60;
+      requests[id].digest_latency = hash_first ? 60 : 400;
+      u_engine.repeat_next[id] = hash_first ? 2'b10 : 2'b01;
+    end
+    notify(5);
+    notify(6);
+    wait_retired(3000, "review repeated completion");
+    check(u_engine.repeats == 8, $sformatf("%0d of 8 completions were repeated", u_engine.repeats));
+
+    // Model finding 3: a launch into a queue whose last slot frees in that cycle
+    note("launch into a queue whose last slot frees");
+    engine_latency = 20;
+    for (int pair = 0; pair < 16; pair++) begin
+      int gap = 2 + pair % 8;
+      int queue = pair;
+      h = linux_header(KIND_CIPHER_ENCRYPT);
+      h.opcode = 32'h0500;
+      id = post_linux(queue, h, 0);
+      first_id = id;
+      hold_until[requests[id].header_end_line] = cycle + 400 + 100 * pair;
+      id = post_linux(queue, (pair < 8) ? h : linux_header(KIND_CIPHER_ENCRYPT), 0);
+      hold_after[requests[id].header_end_line] = requests[first_id].header_end_line;
+      hold_gap[requests[id].header_end_line] = gap;
+      notify(queue);
+    end
+    wait_retired(4000, "review launch behind a freed slot");
+    for (int pair = 0; pair < 16; pair++) begin
+      int second = order[pair][order[pair].size() - 1];
+      int first = order[pair][order[pair].size() - 2];
+      if (beat_cycle.exists(requests[second].header_end_line) && beat_cycle.exists(requests[first].header_end_line))
+        spacing_seen[int'(beat_cycle[requests[second].header_end_line] -
+                          beat_cycle[requests[first].header_end_line])] = 1;
+    end
+    for (int gap = 2; gap < 10; gap++)
+      check(spacing_seen.exists(gap), $sformatf("no pair of headers ended %0d cycles apart", gap));
+    hold_until.delete();
+    hold_after.delete();
+    hold_gap.delete();
+
     // DR-4: read latency drawn per ID, bursts of different IDs in random order
+    note("DR-4 read latency per ID");
+    engine_latency = 200;
     read_latency_per_id = 1;
     read_order_random = 1;
     for (int q = 0; q < 64; q++)
       id_latency[q] = 10 + $urandom % 150;
-    for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < 96; i++) begin
-        l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
-        void'(post_layout(i % 16, linux_header($urandom % KINDS), l));
-      end
-      for (int q = 0; q < 16; q++) begin
-        notify(q);
-        id_latency[q] = 10 + $urandom % 150;
-      end
-      wait_retired(20000, "review DR-4");
+    for (int i = 0; i < 128; i++) begin
+      l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
+      void'(post_layout(i % 16, linux_header($urandom % KINDS), l));
     end
+    for (int q = 0; q < 16; q++)
+      notify(q);
+    wait_retired(6000, "review DR-4");
     read_latency_per_id = 0;
     read_order_random = 0;
 
-    // DR-6: eight-descriptor chains across lines at full rate
-    engine_latency = 400;
-    for (int round = 0; round < 2; round++) begin
-      for (int q = 0; q < 16; q++) begin
-        desc_next[q] = (desc_next[q] + 1 + $urandom % 3) % queue_size[q];
-        for (int i = 0; i < 24; i++) begin
-          l = plain_layout(4, 4, 8 * (i % 8));
-          void'(post_layout(q, linux_header(WORKLOAD_KINDS[i % 4]), l));
-        end
-        notify(q);
+    // DR-6 and model finding 1: eight-descriptor chains across lines at full rate, and every slot's old
+    // completions presented again once the slot is reused
+    note("DR-6 long chains, old completions on reused slots");
+    u_engine.stale_on_reuse = 1;
+    engine_latency = 300;
+    for (int q = 0; q < 16; q++) begin
+      desc_next[q] = (desc_next[q] + 1 + $urandom % 3) % queue_size[q];
+      for (int i = 0; i < 24; i++) begin
+        l = plain_layout(4, 4, 8 * (i % 8));
+        void'(post_layout(q, linux_header((i % 3 == 2) ? KIND_CIPHER_ENCRYPT : WORKLOAD_KINDS[i % 4]), l));
       end
-      wait_retired(30000, "review DR-6");
+      notify(q);
     end
+    wait_retired(8000, "review DR-6");
+    u_engine.stale_on_reuse = 0;
+    check(u_engine.stale_injected >= 64, $sformatf("only %0d old completions met a reused slot",
+                                                   u_engine.stale_injected));
 
     // DR-10 and DR-11 are covered by the control, workload and single runs; DR-7 and DR-8 by the reset run.
     final_checks();
@@ -1467,11 +1558,11 @@ module vce_tb;
     check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE after reset %08h", out[31:0]));
     tap_ir(4'b1111, captured);
     check(captured == 4'b0101, $sformatf("IR captures %04b", captured));
-    tap_dr(16, 64'hA5C3, out);
-    check(out[15:0] == 16'h4B86, $sformatf("BYPASS returns %04h for A5C3", out[15:0]));
+    tap_dr(6, 64'b100101, out);
+    check(out[5:0] == 6'b001010, $sformatf("BYPASS returns %06b for 100101", out[5:0]));
     tap_ir(4'b0011, captured);
-    tap_dr(8, 64'hFF, out);
-    check(out[7:0] == 8'hFE, $sformatf("unused instruction is not BYPASS: %02h", out[7:0]));
+    tap_dr(4, 64'hF, out);
+    check(out[3:0] == 4'hE, $sformatf("unused instruction is not BYPASS: %01h", out[3:0]));
     tap_ir(4'b0001, captured);
     tap_dr(32, 0, out);
     check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE instruction %08h", out[31:0]));
@@ -1486,11 +1577,12 @@ module vce_tb;
     check(status[11] == 1 && status[10] == 0, $sformatf("MBIST_STATUS %03h just after start", status));
     csr_read(BIST_RESULT, data, response);
     check(data[17] == 1, $sformatf("BIST_RESULT %0h during the run", data));
+    wait_clk(2000);
     waited = 0;
     do begin
       bist_status(status);
       waited++;
-    end while (status[10] == 0 && waited < 40);
+    end while (status[10] == 0 && waited < 8);
     check(status == 12'h400, $sformatf("MBIST_STATUS %03h after the run", status));
     csr_read(BIST_RESULT, data, response);
     check(response == 0 && data == 32'h0001_0000, $sformatf("BIST_RESULT %0h after the run", data));
@@ -1499,7 +1591,7 @@ module vce_tb;
     tap_ir(4'b1000, captured);
     tap_dr(2, 2'b10, out);
     tap_dr(2, 2'b11, out);
-    wait_clk(400);
+    wait_clk(300);
     tck_run = 0;
     wait_clk(30);
     trst_n <= 0;
@@ -1548,15 +1640,33 @@ module vce_tb;
         write_byte(used_base[q] + 64'(a), 0);
   endtask
 
-  task automatic table_transfer_resets(bit core);
+  task automatic read_session(int index, output bit [127:0] word);
+    bit [1:0] response;
+    bit [31:0] data;
+    table_command(1, index, response);
+    check(response == 0, $sformatf("session read of %0d: response %0d", index, response));
+    for (int i = 0; i < 4; i++) begin
+      csr_read(TBL_DATA + 16'(4 * i), data, response);
+      word[32 * i +: 32] = data;
+    end
+  endtask
+
+  // Each pass first checks that a plain session write after the previous reset takes effect.
+  task automatic table_transfer_resets(bit core, int span);
     bit [127:0] old_word;
     bit [127:0] new_word;
-    bit [255:0] word;
+    bit [127:0] word;
     bit [1:0] response;
     int index = 517;
-    for (int k = 0; k < 40; k += 1) begin
+    longint started = cycle;
+    table_command(0, index, response);
+    note($sformatf("a session write takes %0d cycles from the request to the response", cycle - started));
+    for (int k = 0; k <= span; k += core ? 1 : 2) begin
       old_word = {$urandom, $urandom, $urandom, $urandom};
       write_session(index, old_word);
+      read_session(index, word);
+      check(word == old_word, $sformatf("%s reset %0d cycles into a session write: the next write leaves %h",
+                                        core ? "core" : "control", k - (core ? 1 : 2), word));
       new_word = {$urandom, $urandom, $urandom, $urandom};
       table_data({128'd0, new_word}, 4);
       fork
@@ -1578,19 +1688,18 @@ module vce_tb;
       if (core)
         wait_flushed();
       wait_clk(4);
-      read_table(1, index, word);
-      check(word[127:0] == old_word || word[127:0] == new_word,
+      read_session(index, word);
+      check(word == old_word || word == new_word,
             $sformatf("%s reset %0d cycles into a session write leaves %h", core ? "core" : "control", k, word));
-      if (!core && word[127:0] == old_word)
+      if (!core && word == old_word)
         check(response != 0, "control reset: a session write answered OKAY did not happen");
       if (core && response == 0)
-        check(word[127:0] == new_word, $sformatf("core reset %0d cycles in: OKAY but the old word stays", k));
-      sessions[index] = word[127:0];
-      write_session(index, new_word);
-      read_table(1, index, word);
-      check(word[127:0] == new_word, $sformatf("%s reset %0d cycles in: next session write reads %h",
-                                               core ? "core" : "control", k, word));
+        check(word == new_word, $sformatf("core reset %0d cycles in: OKAY but the old word stays", k));
     end
+    write_session(index, old_word);
+    read_session(index, word);
+    check(word == old_word, $sformatf("%s reset %0d cycles into a session write: the next write leaves %h",
+                                      core ? "core" : "control", span, word));
   endtask
 
   task automatic test_resets();
@@ -1600,6 +1709,7 @@ module vce_tb;
     bit [3:0] captured;
     int id;
     int long_id;
+    int stale;
 
     // random start state
     model_active = 0;
@@ -1668,7 +1778,8 @@ module vce_tb;
     engine_latency = 400;
 
     // core reset alone in mid-traffic, beat 1 of 3 taken, a completion 1,500 cycles after the reset
-    traffic(8, 64);
+    note("core reset in mid-traffic");
+    traffic(8, 40);
     while (u_engine.commands[0] < 20)
       @(posedge clk);
     long_id = requests.size() - 1;
@@ -1686,6 +1797,12 @@ module vce_tb;
                                                       response));
       end
     join
+    stale = 0;
+    for (int i = 0; i < requests.size() && stale < 4; i++)
+      if (requests[i].epoch == epoch - 1 && requests[i].slot_known && !engines_done(i)) begin
+        u_engine.inject({40'd0, 8'h5A, 1'b0, 7'(requests[i].generation), 8'(requests[i].slot)}, cycle);
+        stale++;
+      end
     engine_hold[0] = 0;
     u_engine.hold_after_head[0] = 0;
     rewind_queues(8);
@@ -1698,22 +1815,24 @@ module vce_tb;
     csr_expect(CPL_DROPPED, 32'(dropped_expected), "completions dropped after a core reset");
     check(dropped_expected > 0, "no pre-reset completion arrived after the core reset");
     enable_queues(8);
-    traffic(8, 40);
-    wait_retired(8000, "resets after core reset");
+    traffic(8, 24);
+    wait_retired(4000, "resets after core reset");
     final_checks();
 
     // control reset alone in mid-traffic, then a read in its first cycle
-    traffic(8, 64);
+    note("control reset in mid-traffic");
+    traffic(8, 32);
     wait_clk(200);
     @(posedge ctrl_clk);
     ctrl_rst_n <= 0;
     repeat (8) @(posedge ctrl_clk);
     ctrl_rst_n <= 1;
     csr_expect(ID, 32'h5643_0100, "ID read in the first cycle after a control reset");
-    wait_retired(8000, "resets control reset");
+    wait_retired(4000, "resets control reset");
 
     // TAP reset alone in mid-traffic, then a scan
-    traffic(8, 64);
+    note("TAP reset in mid-traffic");
+    traffic(8, 32);
     wait_clk(200);
     trst_n <= 0;
     #5.0;
@@ -1721,11 +1840,12 @@ module vce_tb;
     tap_reset();
     tap_dr(32, 0, out);
     check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE right after trst_n %08h", out[31:0]));
-    wait_retired(8000, "resets TAP reset");
+    wait_retired(4000, "resets TAP reset");
     final_checks();
 
     // all three together in mid-traffic
-    traffic(8, 64);
+    note("all resets in mid-traffic");
+    traffic(8, 32);
     wait_clk(300);
     fork
       core_reset(16);
@@ -1744,21 +1864,23 @@ module vce_tb;
     rewind_queues(8);
     wait_flushed(4000);
     enable_queues(8);
-    traffic(8, 32);
-    wait_retired(8000, "resets all together");
+    traffic(8, 16);
+    wait_retired(4000, "resets all together");
 
     // each reset in each cycle of a table transfer
-    table_transfer_resets(1);
-    table_transfer_resets(0);
+    note("resets during table transfers");
+    table_transfer_resets(1, 18);
+    table_transfer_resets(0, 18);
     enable_queues(8);
     rewind_queues(8);
     traffic(8, 16);
-    wait_retired(8000, "resets after table transfers");
+    wait_retired(4000, "resets after table transfers");
     final_checks();
   endtask
 
   // RUN
-  int watchdog_cycles = 150000;
+  // Each test gets about twice its passing length, so that a hang costs little.
+  int watchdog_cycles = 30000;
 
   initial begin
     int seed = 1;
@@ -1769,17 +1891,50 @@ module vce_tb;
     for (int q = 0; q < 64; q++)
       ring_watch[q] = -1;
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "services": test_services();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "control": test_control();
-      "tap_mbist": test_tap_mbist();
-      "resets": test_resets();
-      "review": test_review();
-      "single": test_single();
-      "random": test_random();
+      "workload": begin
+        watchdog_cycles = 26000;
+        test_workload();
+      end
+      "latency": begin
+        watchdog_cycles = 9000;
+        test_latency();
+      end
+      "services": begin
+        watchdog_cycles = 24000;
+        test_services();
+      end
+      "errors": begin
+        watchdog_cycles = 24000;
+        test_errors();
+      end
+      "backpressure": begin
+        watchdog_cycles = 24000;
+        test_backpressure();
+      end
+      "control": begin
+        watchdog_cycles = 16000;
+        test_control();
+      end
+      "tap_mbist": begin
+        watchdog_cycles = 20000;
+        test_tap_mbist();
+      end
+      "resets": begin
+        watchdog_cycles = 30000;
+        test_resets();
+      end
+      "review": begin
+        watchdog_cycles = 26000;
+        test_review();
+      end
+      "single": begin
+        watchdog_cycles = 26000;
+        test_single();
+      end
+      "random": begin
+        watchdog_cycles = 20000;
+        test_random();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -59,17 +59,42 @@ module vce_tb_axi_read
     return 2'b00;
   endfunction
 
+  // A held line keeps its burst back until a cycle, or until a set distance after another line's beat.
+  function automatic bit burst_held(burst_t b);
+    for (int i = 0; i < b.beats; i++) begin
+      automatic longint unsigned line = (b.addr >> 6) + longint'(i);
+      if (hold_until.exists(line) && hold_until[line] > cycle)
+        return 1;
+      if (hold_after.exists(line)) begin
+        if (!beat_cycle.exists(hold_after[line]))
+          return 1;
+        if (beat_cycle[hold_after[line]] + longint'(hold_gap[line] - 1 - i) > cycle)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int pick_burst();
     int candidates[$];
+    bit blocked[64];
     if (!read_order_random) begin
-      if (issue_order.size() == 0)
-        return -1;
-      if (bursts[issue_order[0]][0].due > cycle)
-        return -1;
-      return issue_order[0];
+      foreach (issue_order[i]) begin
+        automatic int id = issue_order[i];
+        if (blocked[id])
+          continue;
+        if (burst_held(bursts[id][0])) begin
+          blocked[id] = 1;
+          continue;
+        end
+        if (bursts[id][0].due > cycle)
+          return -1;
+        return id;
+      end
+      return -1;
     end
     for (int id = 0; id < 64; id++)
-      if (bursts[id].size() != 0 && bursts[id][0].due <= cycle)
+      if (bursts[id].size() != 0 && bursts[id][0].due <= cycle && !burst_held(bursts[id][0]))
         candidates.push_back(id);
     if (candidates.size() == 0)
       return -1;
@@ -129,6 +154,7 @@ module vce_tb_axi_read
       if (rd_rvalid && !rd_rready)
         rready_low++;
       if (rd_rvalid && rd_rready) begin
+        beat_cycle[(current.addr >> 6) + longint'(beat)] = cycle;
         if (rd_rlast) begin
           for (int i = 0; i < current.beats; i++)
             burst_end_cycle[(current.addr >> 6) + longint'(i)] = cycle;

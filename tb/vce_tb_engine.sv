@@ -49,6 +49,13 @@ module vce_tb_engine
   int pair_order[int];                   // 1 cipher then digest, 2 digest then cipher, in consecutive cycles
   int pair_next;                         // request whose second half goes next, or -1
   int pairs_back_to_back;
+  bit [1:0] repeat_next[int];            // halves of a request presented again in the next cycle
+  completion_t repeat_copy;
+  bit repeat_armed;
+  int repeats;
+  bit stale_on_reuse;                    // a slot's new head beat brings back its last owner's completions
+  bit [63:0] slot_history[256][$];
+  int stale_injected;
 
   // Delays the most recent completion that waits for no partner to `delay` cycles from now.
   function automatic void stretch_latest(int delay);
@@ -68,7 +75,7 @@ module vce_tb_engine
     eng_cpl_data = 0;
   end
 
-  task automatic inject(bit [63:0] data, longint due);
+  function automatic void inject(bit [63:0] data, longint due);
     completion_t c;
     c.data = data;
     c.due = due;
@@ -78,7 +85,7 @@ module vce_tb_engine
     c.ack = 0;
     c.injected = 1;
     pending.push_back(c);
-  endtask
+  endfunction
 
   function automatic void command(int port);
     bit [4:0][255:0] command_beats = beats[port];
@@ -118,6 +125,14 @@ module vce_tb_engine
     id = match_command(port[0], command_beats, count, head_valid[port]);
     if (id < 0)
       return;
+    if (stale_on_reuse && slot_history[command_beats[0][7:0]].size() != 0 &&
+        slot_history[command_beats[0][7:0]][0][14:8] != command_beats[0][14:8]) begin
+      foreach (slot_history[command_beats[0][7:0]][i]) begin
+        inject(slot_history[command_beats[0][7:0]][i], cycle + 3 + i);
+        stale_injected++;
+      end
+      slot_history[command_beats[0][7:0]].delete();
+    end
     if (port == 1 && requests[id].expected.chained)
       check(command_beats[0][21] ^ command_beats[0][22] && count == requests[id].expected.digest_count,
             "chained digest half without its input flag or with source segments");
@@ -238,8 +253,26 @@ module vce_tb_engine
           completion_accepted(current.id, current.port[0]);
       end else if (current.id >= 0) begin
         completion_accepted(current.id, current.port[0]);
+        if (slot_history[current.data[7:0]].size() != 0 &&
+            slot_history[current.data[7:0]][0][14:8] != current.data[14:8])
+          slot_history[current.data[7:0]].delete();
+        slot_history[current.data[7:0]].push_back(current.data);
+        if (repeat_next.exists(current.id) && repeat_next[current.id][current.port]) begin
+          repeat_copy = current;
+          repeat_copy.id = -1;
+          repeat_copy.injected = 1;
+          repeat_armed = 1;
+          repeats++;
+        end
       end
       busy = 0;
+    end
+    if (!busy && repeat_armed) begin
+      current = repeat_copy;
+      repeat_armed = 0;
+      busy = 1;
+      eng_cpl_valid <= 1;
+      eng_cpl_data <= current.data;
     end
     if (!busy) begin
       automatic int chosen = -1;

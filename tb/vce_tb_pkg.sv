@@ -31,7 +31,11 @@ package vce_tb_pkg;
 
 
   // READ PORT OBSERVATIONS
-  longint burst_end_cycle[longint unsigned]; // last beat accepted, per line
+  longint burst_end_cycle[longint unsigned]; // last beat of the burst accepted, per line
+  longint beat_cycle[longint unsigned];   // beat of the line accepted
+  longint hold_until[longint unsigned];   // read of the line not before this cycle
+  longint unsigned hold_after[longint unsigned]; // beat of the line exactly hold_gap cycles after that line's
+  int hold_gap[longint unsigned];
   longint ring_watch[64];                 // avail entry address the driver waits for, -1 for none
   bit ring_watch_hit[64];
 
@@ -74,6 +78,7 @@ package vce_tb_pkg;
     bit head_seen;
     longint head_valid_cycle;
     longint header_end_line;
+    longint unsigned header_start;
     longint unsigned header_end;
     bit cipher_done;
     bit digest_done;
@@ -151,7 +156,8 @@ package vce_tb_pkg;
   } piece_spec_t;
 
   piece_spec_t build[$];
-  longint unsigned header_end;            // address of the last header byte of the last build
+  longint unsigned header_start;          // first and last header byte of the last build
+  longint unsigned header_end;
 
 
 
@@ -350,6 +356,7 @@ package vce_tb_pkg;
       r.slot = -1;
       r.header_end_line = header_end >> 6;
     r.header_end = header_end;
+    r.header_start = header_start;
       requests.push_back(r);
       order[queue].push_back(requests.size() - 1);
       if (r.expected.has_status && !r.expected.malformed)
@@ -603,6 +610,7 @@ package vce_tb_pkg;
       int indices[$];
       int header_offset = 0;
       header_end = '1;
+      header_start = '1;
       for (int i = 0; i < build.size(); i++) begin
         if (build[i].index < 0) begin
           build[i].index = desc_next[queue];
@@ -630,6 +638,8 @@ package vce_tb_pkg;
           for (int b = 0; b < build[i].len && header_offset < 72; b++) begin
             write_byte(build[i].addr + 64'(b), header[header_offset]);
             header_lines[(build[i].addr + 64'(b)) >> 6] = 1;
+            if (header_offset == 0)
+              header_start = build[i].addr + 64'(b);
             if (header_offset == 71)
               header_end = build[i].addr + 64'(b);
             header_offset++;
@@ -1016,8 +1026,22 @@ package vce_tb_pkg;
     avail_position[queue] = 0;
   endfunction
 
-  function automatic longint unsigned header_end_of(int id);
-    return requests[id].header_end;
+  // Where a request that never finished got to, as seen at the pins.
+  function automatic string progress(int id);
+    request_t r = requests[id];
+    string text = $sformatf("header %0h to %0h", r.header_start, r.header_end);
+    if ((r.header_start >> 12) != (r.header_end >> 12))
+      text = {text, " across 4 KB"};
+    if (r.header_end - r.header_start != 71)
+      text = {text, " in pieces"};
+    if (r.header_end == '1)
+      text = "no header";
+    else if (burst_end_cycle.exists(r.header_end_line))
+      text = $sformatf("%s, last header line read at cycle %0d", text, burst_end_cycle[r.header_end_line]);
+    else
+      text = {text, ", last header line never read"};
+    return $sformatf("%s, %0d descriptors, commands sent %0d/%0d of %0d/%0d", text, r.expected.descriptors,
+                     r.cipher_taken, r.digest_taken, expects_command(id, 0), expects_command(id, 1));
   endfunction
 
 endpackage
