@@ -509,15 +509,24 @@ module vce_wr
     end
   end
 
+  // WLAST is a control pin of the W channel, so it is reset although it only counts with WVALID.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_wlast <= 1'b0;
+    end else if (w_load_first) begin
+      wr_wlast <= !wq_head.two_beats;
+    end else if (w_load_second) begin
+      wr_wlast <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (w_load_first) begin
       wr_wdata <= {8{wq_head.pattern}};
       wr_wstrb <= w_mask[63:0];
-      wr_wlast <= !wq_head.two_beats;
       w_second_strb <= w_mask[127:64];
     end else if (w_load_second) begin
       wr_wstrb <= w_second_strb;
-      wr_wlast <= 1'b1;
     end
   end
 
