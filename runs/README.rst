@@ -36,3 +36,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 310,882
      - 56,940
      - 002_full_synthesis.rst
+   * - 003
+     - four-state reset simulation, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 003_fourstate.rst
