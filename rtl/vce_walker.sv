@@ -1592,6 +1592,9 @@ module vce_walker
   logic sm_pair;
   logic [3:0] sm_step;
   logic sm_last;
+  logic sm_park;                         // keep a lone descriptor for the next beat
+  logic sm_held_valid;
+  out_t sm_held;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
   out_t read_line [4];
@@ -1600,9 +1603,12 @@ module vce_walker
 
   assign sm_ref_a = sm_refs[sm_pos[2:0]];
   assign sm_ref_b = sm_refs[3'(sm_pos[2:0] + 3'd1)];
-  assign sm_pair = sm_pos + 4'd1 < sm_count && sm_ref_a.slot == sm_ref_b.slot;
+  // Every beat but the last carries two descriptors, because the dispatcher counts a
+  // stream in pairs. A descriptor whose successor lies in another slot waits one cycle.
+  assign sm_pair = !sm_held_valid && sm_pos + 4'd1 < sm_count && sm_ref_a.slot == sm_ref_b.slot;
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
   assign sm_last = sm_pos + sm_step >= sm_count;
+  assign sm_park = !sm_held_valid && !sm_pair && !sm_last;
   assign sm_end = sm_busy && !sm_header && sm_last;
   assign dsc_req_ready = (!sm_busy || sm_end) && !claim;
   assign dsc_accept = dsc_req_valid && dsc_req_ready;
@@ -1691,7 +1697,7 @@ module vce_walker
       multi_busy <= 1'b0;
       hm_state <= H_READ;
     end else begin
-      dsc_valid <= sm_busy && !sm_header;
+      dsc_valid <= sm_busy && !sm_header && !sm_park;
       if (h1_commit && (h1_multi || h1_empty)) begin
         multi_busy <= 1'b1;
       end else if (rbeat_valid && rbeat.kind == RD_HEADER && rbeat.last
@@ -1756,7 +1762,7 @@ module vce_walker
       sm_readable_last <= w_readable_last[load_walk];
       hm_pos <= '0;
     end else if (sm_busy && !sm_header) begin
-      sm_first <= 1'b0;
+      sm_first <= sm_first && sm_park;
       sm_pos <= sm_pos + sm_step;
     end else if (sm_busy && sm_header) begin
       if (hm_state == H_READ) begin
@@ -1782,13 +1788,36 @@ module vce_walker
       dsc.info <= sm_info;
       dsc.first <= sm_first;
       dsc.last <= sm_last;
-      dsc.valid1 <= sm_pair;
-      dsc.desc0.write <= sm_count != 4'd0 && read_a.write;
-      dsc.desc0.len <= sm_count != 4'd0 ? {6'd0, read_a.len} : 32'd0;
-      dsc.desc0.addr <= sm_count != 4'd0 ? read_a.addr : 64'd0;
-      dsc.desc1.write <= sm_pair && read_b.write;
-      dsc.desc1.len <= sm_pair ? {6'd0, read_b.len} : 32'd0;
-      dsc.desc1.addr <= sm_pair ? read_b.addr : 64'd0;
+      dsc.valid1 <= sm_pair || sm_held_valid;
+      if (sm_held_valid) begin
+        dsc.desc0.write <= sm_held.write;
+        dsc.desc0.len <= {6'd0, sm_held.len};
+        dsc.desc0.addr <= sm_held.addr;
+        dsc.desc1.write <= read_a.write;
+        dsc.desc1.len <= {6'd0, read_a.len};
+        dsc.desc1.addr <= read_a.addr;
+      end else begin
+        dsc.desc0.write <= sm_count != 4'd0 && read_a.write;
+        dsc.desc0.len <= sm_count != 4'd0 ? {6'd0, read_a.len} : 32'd0;
+        dsc.desc0.addr <= sm_count != 4'd0 ? read_a.addr : 64'd0;
+        dsc.desc1.write <= sm_pair && read_b.write;
+        dsc.desc1.len <= sm_pair ? {6'd0, read_b.len} : 32'd0;
+        dsc.desc1.addr <= sm_pair ? read_b.addr : 64'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sm_loading) begin
+      sm_held_valid <= 1'b0;
+    end else if (sm_busy && !sm_header) begin
+      sm_held_valid <= sm_park;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sm_busy && !sm_header && sm_park) begin
+      sm_held <= read_a;
     end
   end
 
