@@ -148,6 +148,7 @@ module vce_walker
   logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
   logic [BATCHES-1:0] bs_issue;          // range bursts left to issue
   logic [BATCHES-1:0] bs_range;          // range lines still to arrive
+  logic [BATCHES-1:0] bs_before [BATCHES]; // bit t: batch t was accepted before this one
 
   // WALK RECORDS
   logic [2:0] w_state [WALKS];
@@ -615,7 +616,7 @@ module vce_walker
     rq_pick_valid = 1'b0;
     rq_pick = '0;
     for (int b = BATCHES - 1; b >= 0; b--) begin
-      if (bs_issue[b]) begin
+      if (bs_issue[b] && (bs_issue & bs_before[b]) == '0) begin
         rq_pick_valid = 1'b1;
         rq_pick = BB'(b);
       end
@@ -1322,13 +1323,23 @@ module vce_walker
   // chain, so it never waits for a younger walk.
   logic holder_candidate_valid;
   logic [WB-1:0] holder_candidate;
+  logic [WALKS-1:0] holder_open_walk;
+  logic [BATCHES-1:0] holder_batches;    // batches whose next walk still follows its chain
   logic holder_following;
 
   always_comb begin
     holder_candidate_valid = 1'b0;
     holder_candidate = '0;
+    holder_batches = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      holder_open_walk[w] = w_is_head[w]
+                            && (w_state[w] == W_WAIT || w_state[w] == W_NEED || w_state[w] == W_ENGINE);
+      if (holder_open_walk[w]) begin
+        holder_batches[w_batch[w]] = 1'b1;
+      end
+    end
     for (int w = WALKS - 1; w >= 0; w--) begin
-      if (w_is_head[w] && (w_state[w] == W_WAIT || w_state[w] == W_NEED || w_state[w] == W_ENGINE)) begin
+      if (holder_open_walk[w] && (holder_batches & bs_before[w_batch[w]]) == '0) begin
         holder_candidate_valid = 1'b1;
         holder_candidate = WB'(w);
       end
@@ -1379,6 +1390,7 @@ module vce_walker
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
   // holder may read, since a younger walk's line would be dropped.
   logic [WALKS-1:0] need;
+  logic [BATCHES-1:0] need_batches;
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
@@ -1392,11 +1404,21 @@ module vce_walker
     end
     fetch_pick_valid = 1'b0;
     fetch_pick = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
+    need_batches = '0;
+    for (int w = 0; w < WALKS; w++) begin
       if (need[w]) begin
+        need_batches[w_batch[w]] = 1'b1;
+      end
+    end
+    for (int w = WALKS - 1; w >= 0; w--) begin
+      if (need[w] && (need_batches & bs_before[w_batch[w]]) == '0) begin
         fetch_pick_valid = 1'b1;
         fetch_pick = WB'(w);
       end
+    end
+    if (holder_valid && need[holder]) begin
+      fetch_pick_valid = 1'b1;
+      fetch_pick = holder;
     end
     if (f1_valid && !f1_issue) begin
       fetch_pick_valid = 1'b0;
@@ -1988,6 +2010,15 @@ module vce_walker
           bs_issue[decide_batch] <= 1'b1;
           bs_range[decide_batch] <= 1'b1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (batch_accept) begin
+      for (int s = 0; s < BATCHES; s++) begin
+        bs_before[s][free_batch] <= 1'b0;
+        bs_before[free_batch][s] <= (bs_state[s] != B_FREE) && s != int'(free_batch);
       end
     end
   end
