@@ -42,7 +42,7 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $synth_flop_lib {*}$dont_use_args
 opt
 
-abc -D $clock_period_ps {*}$liberty_args {*}$dont_use_args
+abc -D $abc_delay_target_ps {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
