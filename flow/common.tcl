@@ -124,9 +124,9 @@ proc check_supply_pins {} {
   if {$missing} { error "$missing supply pins are not on a supply net" }
 }
 
-# Reads a mode's constraints. A pattern that matches nothing stops the run, and so does any
-# endpoint, input or output left without a constraint unless the caller only reports.
-proc read_constraints {mode {open_checks fatal}} {
+# Reads a mode's constraints. A pattern that matches nothing stops the run, and so does any open
+# timing check that is not one of the held clock gates of shift mode.
+proc read_constraints {mode} {
   if {[info commands ::sta::sta_warn_plain] eq ""} {
     rename ::sta::sta_warn ::sta::sta_warn_plain
     proc ::sta::sta_warn {id msg} {
@@ -136,9 +136,110 @@ proc read_constraints {mode {open_checks fatal}} {
   }
   set ::SIGNOFF_MODE $mode
   read_sdc sdc/vce.sdc
-  if {![check_setup -verbose] && $open_checks eq "fatal"} {
-    error "constraints of mode $mode leave timing checks open"
+  check_open_timing $mode
+}
+
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode
+# the registers behind every clock gate launch nothing, and inputs that they alone feed read as
+# unconstrained. signoff times them. Those are counted and listed, and every other open check
+# is fatal.
+proc check_open_timing {mode} {
+  with_output_to_variable text { check_setup -verbose }
+  set kind ""
+  set gated 0
+  set open {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} continue
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      if {[string trim $line] ne ""} { lappend open $line }
+      continue
+    }
+    if {$mode eq "shift" && [regexp {unconstrained endpoint|no clock} $kind] && [fed_by_clock_gates $name]} {
+      incr gated
+    } else {
+      lappend open "$kind: $name"
+    }
   }
+  puts "open timing checks in $mode: [llength $open], inputs fed only behind held clock gates: $gated"
+  foreach line [lrange $open 0 49] { puts "  $line" }
+  set ::open_checks [list [llength $open] $gated]
+  if {[llength $open]} { error "constraints of mode $mode leave [llength $open] timing checks open" }
+}
+
+# Every register, macro and port in the fan-in of the pin is clocked from a clock gate output,
+# or held by case analysis.
+proc fed_by_clock_gates {pin_name} {
+  set start [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$start eq ""} { return 0 }
+  set pending [list $start]
+  set seen [dict create]
+  set sources 0
+  while {[llength $pending]} {
+    set pin [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver [net_driver [$pin net]]
+    if {$driver eq ""} continue
+    if {[$driver is_top_level_port]} {
+      if {[sta::get_full_name $driver] ni {scan_en test_mode}} { return 0 }
+      continue
+    }
+    set inst [$driver instance]
+    set name [sta::get_full_name $inst]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set cell [[$inst liberty_cell] name]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fake)} $cell]} {
+      if {![behind_clock_gate $inst]} { return 0 }
+      incr sources
+      continue
+    }
+    if {[string match TIE* $cell]} continue
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set input [$pins next]
+      if {[$input is_load]} { lappend pending $input }
+    }
+    $pins finish
+    if {[dict size $seen] > 200000} { return 0 }
+  }
+  return [expr {$sources > 0}]
+}
+
+# The instance's clock comes from a clock gate output, through buffers only.
+proc behind_clock_gate {inst} {
+  set clock_pin [instance_pin $inst {CLK clk}]
+  for {set depth 0} {$clock_pin ne "" && $depth < 32} {incr depth} {
+    set driver [net_driver [$clock_pin net]]
+    if {$driver eq "" || [$driver is_top_level_port]} { return 0 }
+    set cell [[[$driver instance] liberty_cell] name]
+    if {[string match ICG* $cell]} { return 1 }
+    if {![regexp {^(BUF|HB)} $cell]} { return 0 }
+    set clock_pin [instance_pin [$driver instance] A]
+  }
+  return 0
+}
+
+proc instance_pin {inst ports} {
+  set found ""
+  set pins [$inst pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin port_name] in $ports} { set found $pin; break }
+  }
+  $pins finish
+  return $found
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} { return "" }
+  set driver ""
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} { set driver $pin; break }
+  }
+  $pins finish
+  return $driver
 }
 
 # Macros lie inside the core, on the manufacturing grid, fixed, and clear of each other.

@@ -30,6 +30,9 @@ foreach master $macro_masters { lappend macro_lefs $lef_dir/$master.lef }
 
 # SYNTHESIS
 set clock_period_ps 1000
+# ABC's delay target leaves out clock-to-output, setup, uncertainty, derates and wires, which
+# take about 300 ps of the cycle at SS.
+set abc_delay_target_ps 700
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
@@ -80,8 +83,16 @@ set min_clock_layer M4
 set max_clock_layer M7
 
 # PLACEMENT
-# Timing-driven placement runs the resizer at each reweighting step, which takes hours at this
-# size, so a quick run can turn it off with GPL_TIMING_DRIVEN=0.
+# Each timing-driven round of the placer runs repair_design and rebuffers the whole design, about
+# 9 minutes at 280,000 cells, so nets are reweighted at two overflow points (percent) instead of
+# the default six. GPL_TIMING_DRIVEN=0 gives routability-driven placement alone.
 set place_density 0.62
 set gpl_timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+set gpl_reweight_overflow {64 29}
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# REPAIR
+# Setup repair works on the worst fifth of the failing endpoints, which is where WNS sits, and
+# stays below the utilization at which legalization starts to move cells far.
+set repair_tns_percent 20
+set repair_max_utilization 70
