@@ -130,16 +130,12 @@ module vce_walker
   logic [63:0] bs_desc [BATCHES];
   logic [63:0] bs_avail [BATCHES];
   logic [3:0] bs_size_log2 [BATCHES];
-  logic [5:0] bs_next_k [BATCHES];
   logic [BATCHES-1:0] bs_alloc_done;
   logic [5:0] bs_unissued [BATCHES];
   logic [WB-1:0] bs_tail [BATCHES];
-  logic [BATCHES-1:0] bs_ring_error;
   logic [2:0] bs_ring_out [BATCHES];
   logic [6:0] bs_reads [BATCHES];        // descriptor lines issued and not yet through the engine
   logic [BATCHES-1:0] bs_fault_desc;
-  logic [BATCHES-1:0] bs_fault_ring;
-  logic [5:0] bs_lost [BATCHES];
   logic [BATCHES-1:0] bs_any;            // walks allocated since the last range decision
   logic [13:0] bs_low [BATCHES];         // lowest head line of those walks
   logic [13:0] bs_high [BATCHES];        // highest head line of those walks
@@ -438,8 +434,6 @@ module vce_walker
   logic [5:0] a0_k_now;
   logic signed [7:0] a0_k_signed;
   logic [4:0] a0_half;
-  logic a0_discard;
-  logic a0_error;
   logic a0_offer;
   logic a0_take;
 
@@ -468,12 +462,10 @@ module vce_walker
     a0_half = 5'(a0_k_now - a0_kbase[5:0]);
   end
 
-  assign a0_discard = rf_level != '0 && bs_ring_error[a0_batch];
-  assign a0_error = rf_level != '0 && !bs_ring_error[a0_batch] && rf_error[rf_read] && !a1_valid;
-  assign a0_offer = rf_level != '0 && !bs_ring_error[a0_batch] && !rf_error[rf_read];
+  assign a0_offer = rf_level != '0;
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
   assign a0_k_signed = {2'b00, a0_k_now};
-  assign rf_pop = a0_discard || a0_error || (a0_take && a0_k_signed >= a0_klast);
+  assign rf_pop = a0_take && a0_k_signed >= a0_klast;
   assign a1_commit = a1_valid && walk_pick_valid && !decide_valid;
 
   always_ff @(posedge clk) begin
@@ -501,14 +493,18 @@ module vce_walker
       a1_k <= a0_k_now;
       a1_head <= rf_data[rf_read][{a0_half, 4'b0000} +: 16];
       a1_last <= a0_k_now == bs_count[a0_batch] - 6'd1;
+      a1_ring_error <= rf_error[rf_read];
     end
   end
 
   // Head check and the line position of the head descriptor.
   logic a1_ok;
+  logic a1_ring_error;                   // entry from a ring beat read with an error
   logic [15:0] a1_place;
 
-  assign a1_ok = (a1_head >> bs_size_log2[a1_batch]) == 16'd0;
+  // An entry of a ring beat read with an error becomes a malformed walk, so that it still
+  // returns a used element in ring order.
+  assign a1_ok = (a1_head >> bs_size_log2[a1_batch]) == 16'd0 && !a1_ring_error;
   assign a1_place = {1'b0, a1_head[14:0]} + {14'd0, bs_desc[a1_batch][5:4]};
 
   // FREE WALK PICK
@@ -577,7 +573,7 @@ module vce_walker
     if (rst) begin
       decide_valid <= 1'b0;
     end else begin
-      decide_valid <= (a1_commit && a1_last) || a0_error || decide_stall;
+      decide_valid <= (a1_commit && a1_last) || decide_stall;
     end
   end
 
@@ -1896,17 +1892,14 @@ module vce_walker
   // FAULTS
   logic fault_any;
   logic [BB-1:0] fault_batch;
-  logic fault_ring;
 
   always_comb begin
     fault_any = 1'b0;
     fault_batch = '0;
-    fault_ring = 1'b0;
     for (int s = BATCHES - 1; s >= 0; s--) begin
-      if (bs_fault_ring[s] || bs_fault_desc[s]) begin
+      if (bs_fault_desc[s]) begin
         fault_any = 1'b1;
         fault_batch = BB'(s);
-        fault_ring = bs_fault_ring[s];
       end
     end
   end
@@ -1921,8 +1914,9 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     fault_queue <= bs_queue[fault_batch];
-    fault_lost <= fault_ring ? bs_lost[fault_batch] : 6'd0;
   end
+
+  assign fault_lost = '0;
 
   // BATCH SLOT STATE
   logic append_direct;
@@ -1940,9 +1934,7 @@ module vce_walker
         bs_unissued[s] <= '0;
       end
       bs_alloc_done <= '0;
-      bs_ring_error <= '0;
       bs_fault_desc <= '0;
-      bs_fault_ring <= '0;
       bs_issue <= '0;
       bs_range <= '0;
       bs_any <= '0;
@@ -1959,7 +1951,7 @@ module vce_walker
         bs_unissued[s] <= bs_unissued[s] + 6'(a1_commit && a1_batch == BB'(s))
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
-            && !bs_fault_desc[s] && !bs_fault_ring[s] && !(resolved && resolved_batch == BB'(s))
+            && !bs_fault_desc[s] && !(resolved && resolved_batch == BB'(s))
             && !(rq_valid && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
@@ -1970,7 +1962,6 @@ module vce_walker
       if (batch_accept) begin
         bs_state[free_batch] <= B_ACTIVE;
         bs_alloc_done[free_batch] <= 1'b0;
-        bs_ring_error[free_batch] <= 1'b0;
         bs_any[free_batch] <= 1'b0;
         bs_range[free_batch] <= 1'b0;
       end
@@ -1980,18 +1971,13 @@ module vce_walker
         bs_issue[resolve_batch] <= 1'b0;
       end
       if (fault_any) begin
-        bs_fault_ring[fault_batch] <= 1'b0;
-        if (!fault_ring) begin
-          bs_fault_desc[fault_batch] <= 1'b0;
-        end
+        bs_fault_desc[fault_batch] <= 1'b0;
       end
       if (b1_valid && line_error) begin
         bs_fault_desc[line_batch] <= 1'b1;
       end
-      if (a0_error) begin
-        bs_ring_error[a0_batch] <= 1'b1;
-        bs_alloc_done[a0_batch] <= 1'b1;
-        bs_fault_ring[a0_batch] <= 1'b1;
+      if (a1_commit && a1_ring_error) begin
+        bs_fault_desc[a1_batch] <= 1'b1;
       end
       if (a1_commit) begin
         if (a1_last) begin
@@ -2027,18 +2013,13 @@ module vce_walker
     if (batch_accept) begin
       bs_queue[free_batch] <= batch.queue;
       bs_count[free_batch] <= batch.count;
-      bs_next_k[free_batch] <= '0;
     end
     if (f_state == F_QWAIT && qrsp_valid) begin
       bs_desc[f_batch] <= qrsp.desc_addr;
       bs_avail[f_batch] <= qrsp.avail_addr;
       bs_size_log2[f_batch] <= qrsp.size_log2;
     end
-    if (a0_error) begin
-      bs_lost[a0_batch] <= bs_count[a0_batch] - bs_next_k[a0_batch];
-    end
     if (a1_commit) begin
-      bs_next_k[a1_batch] <= a1_k + 6'd1;
       bs_tail[a1_batch] <= walk_pick;
     end
     if (a1_commit && a1_ok) begin
