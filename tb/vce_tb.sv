@@ -689,8 +689,10 @@ module vce_tb;
     start_block();
     setup_sessions();
     setup_queues(64, 8);
+    note("workload starts");
     command_requests = 0;
     run_groups(64, 4);
+    note("workload posted");
     wait_retired(40000, "workload");
     $display("FIGURE cycles_per_request %0.3f", rate(512, 1536));
     check(command_requests == 2048, $sformatf("workload: %0d requests reached the engines", command_requests));
@@ -758,6 +760,7 @@ module vce_tb;
       for (int trial = 0; trial < 2; trial++) begin
         l = plain_layout(1 + (kind + trial) % 3, 1 + $urandom % 3, 0);
         l.header_cross = (kind == 0) ? 1 + 70 * trial : 1 + (kind * 7 + trial * 31) % 71;
+        l.split_anywhere = trial == 1;
         void'(post_layout(32 + (2 * kind + trial) % 4, linux_header(kind), l));
       end
 
@@ -784,6 +787,7 @@ module vce_tb;
         l.read_slack = combination % 2 == 0 ? 0 : $urandom % 100;
         l.write_slack = combination % 3 == 0 ? 0 : $urandom % 100;
         l.allow_empty = combination % 4 == 3;
+        l.split_anywhere = combination % 4 == 1;
         void'(post_layout(40 + combination % 4, h, l));
         combination++;
       end
@@ -1351,10 +1355,12 @@ module vce_tb;
           endcase
         end
         l = plain_layout(reads, writes, $urandom % 64);
-        if (($urandom % 8) == 0)
+        // Headers in pieces pass the second window one at a time, so they are kept to about one in ten.
+        if (($urandom % 32) == 0)
           l.header_cross = 1 + $urandom % 71;
-        if (($urandom % 6) == 0)
+        if (($urandom % 32) == 0)
           l.header_first = 1 + $urandom % 71;
+        l.split_anywhere = ($urandom % 24) == 0;
         l.read_slack = ($urandom % 3 == 0) ? $urandom % 80 : 0;
         l.write_slack = ($urandom % 3 == 0) ? $urandom % 80 : 0;
         l.allow_empty = ($urandom % 5) == 0;
@@ -1495,6 +1501,7 @@ module vce_tb;
       id_latency[q] = 10 + $urandom % 150;
     for (int i = 0; i < 128; i++) begin
       l = plain_layout(1 + $urandom % 4, 1 + $urandom % 3, $urandom % 64);
+      l.split_anywhere = i % 16 == 0;
       void'(post_layout(i % 16, linux_header($urandom % KINDS), l));
     end
     for (int q = 0; q < 16; q++)
@@ -1882,59 +1889,39 @@ module vce_tb;
   // Each test gets about twice its passing length, so that a hang costs little.
   int watchdog_cycles = 30000;
 
+  function automatic int test_length(string name);
+    case (name)
+      "latency": return 9000;
+      "control": return 16000;
+      "tap_mbist", "random": return 20000;
+      "services", "errors", "backpressure": return 24000;
+      "workload", "review", "single": return 26000;
+      default: return 30000;
+    endcase
+  endfunction
+
   initial begin
     int seed = 1;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    watchdog_cycles = test_length(test_name);
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     for (int q = 0; q < 64; q++)
       ring_watch[q] = -1;
     case (test_name)
-      "workload": begin
-        watchdog_cycles = 26000;
-        test_workload();
-      end
-      "latency": begin
-        watchdog_cycles = 9000;
-        test_latency();
-      end
-      "services": begin
-        watchdog_cycles = 24000;
-        test_services();
-      end
-      "errors": begin
-        watchdog_cycles = 24000;
-        test_errors();
-      end
-      "backpressure": begin
-        watchdog_cycles = 24000;
-        test_backpressure();
-      end
-      "control": begin
-        watchdog_cycles = 16000;
-        test_control();
-      end
-      "tap_mbist": begin
-        watchdog_cycles = 20000;
-        test_tap_mbist();
-      end
-      "resets": begin
-        watchdog_cycles = 30000;
-        test_resets();
-      end
-      "review": begin
-        watchdog_cycles = 26000;
-        test_review();
-      end
-      "single": begin
-        watchdog_cycles = 26000;
-        test_single();
-      end
-      "random": begin
-        watchdog_cycles = 20000;
-        test_random();
-      end
+      "workload": test_workload();
+      "latency": test_latency();
+      "services": test_services();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "control": test_control();
+      "tap_mbist": test_tap_mbist();
+      "resets": test_resets();
+      "review": test_review();
+      "single": test_single();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -1942,7 +1929,10 @@ module vce_tb;
 
   initial begin
     wait (cycle > watchdog_cycles);
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    fail($sformatf("watchdog: test %s still running after %0d cycles%s", test_name, watchdog_cycles,
+                   command_requests < 2 ? "" :
+                   $sformatf("; %0d requests had reached the engines, at %0.2f cycles per request after the first",
+                             command_requests, rate(1, command_requests))));
     finish();
   end
 

@@ -207,6 +207,7 @@ package vce_tb_pkg;
     int write_slack;
     bit in_place;                        // destination on the source buffer
     bit allow_empty;
+    bit split_anywhere;                  // readable stream cut at random points, else the header comes whole
   } layout_t;
 
 
@@ -798,6 +799,12 @@ package vce_tb_pkg;
         int rest[$];
         cut(read_total - l.header_first, l.reads - 1, l.allow_empty, rest);
         read_lengths.push_back(l.header_first);
+        foreach (rest[i])
+          read_lengths.push_back(rest[i]);
+      end else if (l.reads > 1 && !l.split_anywhere) begin
+        int rest[$];
+        cut(read_total - 72, l.reads - 1, l.allow_empty, rest);
+        read_lengths.push_back(72);
         foreach (rest[i])
           read_lengths.push_back(rest[i]);
       end else begin
