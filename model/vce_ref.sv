@@ -1,4 +1,3 @@
-// Reference model of the request engine: host memory, tables and the expected outcome of a request.
 package vce_ref;
 
   // HOST MEMORY
@@ -6,17 +5,9 @@ package vce_ref;
   bit [1:0] read_error[longint unsigned];      // response for every read of a line
   bit [1:0] read_error_once[longint unsigned]; // response for the next read of a line only
 
-
-
-
-
-
-
   // TABLES
   bit [127:0] sessions[1024];
   bit [255:0] queue_contexts[64];
-
-
 
   // CODES
   localparam int SERVICE_CIPHER = 0;
@@ -70,10 +61,6 @@ package vce_ref;
   longint unsigned chain_address[8];
   int chain_length;
 
-
-
-  // Address of byte `offset` of a stream, or all ones when the stream is shorter.
-
   typedef struct {
     longint unsigned addr;
     int len;
@@ -82,15 +69,6 @@ package vce_ref;
 
   piece_t pieces[16];
   int piece_count;
-
-
-  // Head beat in beats[0], segment beats after it; returns the beat count.
-
-
-  // EVALUATION
-
-  // COMMAND COMPARISON
-  // Returns the mismatching fields of a received command, empty when it matches.
 
   // Methods live in a class, so that the simulator compiles each once instead of at every call.
   class reference;
@@ -177,6 +155,7 @@ package vce_ref;
       return total;
     endfunction
 
+    // Address of byte `offset` of a stream, or all ones when the stream is shorter.
     static function automatic longint unsigned stream_address(bit write, longint unsigned offset);
       longint unsigned base = 0;
       for (int i = 0; i < chain_length; i++) begin
@@ -208,6 +187,7 @@ package vce_ref;
       end
     endfunction
 
+    // Head beat in beats[0], segment beats after it; returns the beat count.
     static function automatic int build_segments(inout bit [4:0][255:0] beats);
       int count = 1;
       for (int i = 0; i < piece_count; i += 2) begin
@@ -238,6 +218,7 @@ package vce_ref;
       return value;
     endfunction
 
+    // EVALUATION
     static function automatic expect_t evaluate(int queue, int head);
       expect_t result;
       bit [255:0] context_word = queue_contexts[queue];
@@ -490,6 +471,8 @@ package vce_ref;
       return result;
     endfunction
 
+    // COMMAND COMPARISON
+    // Returns the mismatching fields of a received command, empty when it matches.
     static function automatic string compare(expect_t expected, bit digest_port, bit [4:0][255:0] beats, int count,
                                       bit quick = 0);
       string errors = "";

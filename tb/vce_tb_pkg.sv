@@ -8,8 +8,6 @@ package vce_tb_pkg;
   int checks;
   string test_name;
 
-
-
   // KNOBS
   int read_latency = 48;
   bit read_latency_per_id;                // latency drawn per ID
@@ -28,7 +26,6 @@ package vce_tb_pkg;
   int irq_ready_mode;
   int csr_ready_mode;
   bit [1:0] write_error[longint unsigned]; // B response for writes touching a line
-
 
   // READ PORT OBSERVATIONS
   longint burst_end_cycle[longint unsigned]; // last beat of the burst accepted, per line
@@ -51,13 +48,7 @@ package vce_tb_pkg;
   int avail_position[64];                 // next position the driver posts
   bit queue_enabled[64];
 
-
-
   bit header_lines[longint unsigned];
-
-
-
-  // An address `ahead` bytes short of the next 4 KB boundary.
 
   // REQUESTS
   typedef struct {
@@ -111,22 +102,6 @@ package vce_tb_pkg;
   int dropped_expected;
   longint quiet_until_ack;
 
-
-
-
-
-
-  // Registers a request that the driver has placed in memory and on the available ring.
-
-  // COMMAND MATCHING
-
-
-
-  // RING WRITES
-
-
-  // Checks one W beat of a write of `queue`; returns 1 when it wrote the used index.
-
   // MEMORY BUILDERS
   typedef struct {
     bit [31:0] opcode;
@@ -144,8 +119,6 @@ package vce_tb_pkg;
     int hash_len;
   } header_t;
 
-
-
   // One descriptor of a request being built.
   typedef struct {
     longint unsigned addr;
@@ -158,10 +131,6 @@ package vce_tb_pkg;
   piece_spec_t build[$];
   longint unsigned header_start;          // first and last header byte of the last build
   longint unsigned header_end;
-
-
-
-  // Writes the descriptors of `build` and the header bytes into the readable stream; returns the head index.
 
   // SESSIONS
   localparam int KIND_CIPHER_ENCRYPT = 0;
@@ -179,22 +148,7 @@ package vce_tb_pkg;
   int kind_session[KINDS];
   bit [53:0] kind_id_high[KINDS];
 
-
-
-
-  // REQUEST LAYOUTS
-
-  // Field lengths of the Linux driver's layouts.
-
-
-
-
-
   int last_request;
-
-  // One descriptor for each field, as the Linux driver builds them.
-
-  // Cuts a stream of `total` bytes into `count` pieces at random points; zero-length pieces when allowed.
 
   typedef struct {
     int reads;                           // readable descriptors
@@ -209,10 +163,6 @@ package vce_tb_pkg;
     bit allow_empty;
     bit split_anywhere;                  // readable stream cut at random points, else the header comes whole
   } layout_t;
-
-
-
-
 
   // Methods live in a class, so that the simulator compiles each once instead of at every call.
   class scoreboard;
@@ -282,6 +232,7 @@ package vce_tb_pkg;
       return address;
     endfunction
 
+    // An address `ahead` bytes short of the next 4 KB boundary.
     static function automatic longint unsigned allocate_across_page(int queue, int size, int ahead);
       longint unsigned boundary = ((buffer_next[queue] + 4095) & ~64'd4095) + 4096;
       longint unsigned address = boundary - 64'(ahead);
@@ -344,6 +295,7 @@ package vce_tb_pkg;
       return 1;
     endfunction
 
+    // Registers a request that the driver has placed in memory and on the available ring.
     static function automatic int add_request(int queue, int head, bit [7:0] cipher_status, bit [7:0] digest_status);
       request_t r;
       r = '{default: 0};
@@ -375,6 +327,7 @@ package vce_tb_pkg;
       return count;
     endfunction
 
+    // COMMAND MATCHING
     static function automatic int match_command(bit digest_port, bit [4:0][255:0] beats, int count, longint valid_cycle);
       int chosen = -1;
       int closest = -1;
@@ -468,6 +421,7 @@ package vce_tb_pkg;
                        requests[id].head, requests[id].expected.reason == "" ? "ok" : requests[id].expected.reason);
     endfunction
 
+    // RING WRITES
     static function automatic void element_complete(int queue);
       int position = elements_written[queue];
       int id;
@@ -500,6 +454,7 @@ package vce_tb_pkg;
       elements_written[queue]++;
     endfunction
 
+    // Checks one W beat of a write of `queue`; returns 1 when it wrote the used index.
     static function automatic bit ring_write(int queue, longint unsigned line_address, bit [63:0] strobe,
                                        bit [511:0] data, bit older_unanswered);
       longint unsigned used = used_base[queue];
@@ -607,6 +562,7 @@ package vce_tb_pkg;
       build.push_back(p);
     endfunction
 
+    // Writes the descriptors of `build` and the header bytes into the readable stream; returns the head index.
     static function automatic int build_finish(int queue, bit [7:0] header[72]);
       int indices[$];
       int header_offset = 0;
@@ -650,6 +606,7 @@ package vce_tb_pkg;
       return indices[0];
     endfunction
 
+    // REQUEST LAYOUTS
     static function automatic int kind_service(int kind);
       case (kind)
         KIND_CIPHER_ENCRYPT, KIND_CIPHER_DECRYPT: return SERVICE_CIPHER;
@@ -703,6 +660,7 @@ package vce_tb_pkg;
       return h;
     endfunction
 
+    // Field lengths of the Linux driver's layouts.
     static function automatic header_t linux_header(int kind);
       case (kind_service(kind))
         SERVICE_CIPHER: return kind_header(kind, 16, 0, 256, 256, 0);
@@ -728,6 +686,7 @@ package vce_tb_pkg;
       return (h.opcode == 32'h100 || h.opcode == 32'h200) ? 0 : h.iv_len;
     endfunction
 
+    // One descriptor for each field, as the Linux driver builds them.
     static function automatic int post_linux(int queue, header_t h, int header_offset, bit [7:0] cipher_status = 0,
                                       bit [7:0] digest_status = 0);
       bit [7:0] bytes[72];
@@ -751,6 +710,7 @@ package vce_tb_pkg;
       return last_request;
     endfunction
 
+    // Cuts a stream of `total` bytes into `count` pieces at random points; zero-length pieces when allowed.
     static function automatic void cut(input int total, input int count, input bit allow_empty, ref int lengths[$]);
       int points[$];
       lengths.delete();
