@@ -260,7 +260,11 @@ module vce_walker
     end
   end
 
-  assign batch_ready = f_state == F_IDLE && free_batch_any;
+  // A batch is taken only when walks are free for all its entries, so that its heads are
+  // allocated together and fetched as one range.
+  logic [WB:0] walk_credit;
+
+  assign batch_ready = f_state == F_IDLE && free_batch_any && walk_credit >= (WB+1)'(batch.count);
   assign batch_accept = batch_valid && batch_ready;
   assign qreq_valid = f_state == F_QREQ;
   assign qreq_queue = bs_queue[f_batch];
@@ -526,6 +530,14 @@ module vce_walker
   end
 
   assign walk_refill = !walk_pick_valid || a1_commit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_credit <= (WB+1)'(WALKS);
+    end else begin
+      walk_credit <= walk_credit - (batch_accept ? (WB+1)'(batch.count) : '0) + (WB+1)'(sm_end);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
