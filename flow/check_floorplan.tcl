@@ -19,13 +19,14 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # UTILIZATION
 # Cells and macros over the core, with every flop outside the TAP at the scan flop area and no taps.
+# Buffers that timing repair inserted are left out, since this is the starting utilization.
 set scan_master [[ord::get_db] findMaster $scan_flop]
 set scan_area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} continue
-  if {[is_scan_candidate $inst]} {
+  if {[$master getType] eq "CORE_WELLTAP" || [$inst getSourceType] eq "TIMING"} continue
+  if {[is_scan_candidate $inst] || [string match SDFH* [$master getName]]} {
     set used [expr {$used + $scan_area}]
   } else {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
