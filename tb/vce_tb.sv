@@ -536,12 +536,29 @@ module vce_tb;
     $display("cycle %0d: %s", cycle, what);
   endtask
 
-  task automatic wait_retired(int limit, string what);
+  function automatic int elements_total();
+    int total = 0;
+    for (int q = 0; q < 64; q++)
+      total += elements_written[q];
+    return total;
+  endfunction
+
+  // With a stall limit the wait also ends, and fails, once no used element has been written for that long.
+  task automatic wait_retired(int limit, string what, input int stall_limit = 0);
     int waited = 0;
-    while (!all_retired() && waited < limit) begin
+    int quiet = 0;
+    int seen = elements_total();
+    while (!all_retired() && waited < limit && (stall_limit == 0 || quiet < stall_limit)) begin
       @(posedge clk);
       waited++;
+      quiet++;
+      if (elements_total() != seen) begin
+        seen = elements_total();
+        quiet = 0;
+      end
     end
+    if (stall_limit != 0 && quiet >= stall_limit)
+      fail($sformatf("%s: no used element written for %0d cycles", what, stall_limit));
     if (!all_retired()) begin
       for (int q = 0; q < 64; q++)
         if (elements_written[q] != order[q].size() || used_index[q] != elements_written[q]) begin
@@ -566,15 +583,17 @@ module vce_tb;
   endtask
 
   // RESETS
+  // The engine model expects the flush only from the release, because beats and completions still pass
+  // while the assertion crosses the block's reset synchronizer.
   task automatic core_reset(int length);
     @(posedge clk);
     rst_n <= 0;
+    repeat (length) @(posedge clk);
     u_engine.quiet = 1;
     u_engine.ack_taken[0] = 0;
     u_engine.ack_taken[1] = 0;
     u_engine.expect_flush[0] = 1;
     u_engine.expect_flush[1] = 1;
-    repeat (length) @(posedge clk);
     reset_scoreboard();
     for (int q = 0; q < 64; q++)
       queue_enabled[q] = 0;
@@ -1523,7 +1542,16 @@ module vce_tb;
       end
       notify(q);
     end
-    wait_retired(8000, "review DR-6");
+    first_id = requests.size() - 384;
+    wait_retired(24000, "review DR-6", 2000);
+    begin
+      longint earliest = cycle;
+      for (int i = first_id; i < requests.size(); i++)
+        if (requests[i].head_seen && requests[i].head_valid_cycle < earliest)
+          earliest = requests[i].head_valid_cycle;
+      $display("DR-6: 384 requests of 8 descriptors took %0d cycles from the first head beat to the last used element",
+               cycle - earliest);
+    end
     u_engine.stale_on_reuse = 0;
     check(u_engine.stale_injected >= 64, $sformatf("only %0d old completions met a reused slot",
                                                    u_engine.stale_injected));
@@ -1895,7 +1923,8 @@ module vce_tb;
       "control": return 16000;
       "tap_mbist", "random": return 20000;
       "services", "errors", "backpressure": return 24000;
-      "workload", "review", "single": return 26000;
+      "workload", "single": return 26000;
+      "review": return 36000;
       default: return 30000;
     endcase
   endfunction
