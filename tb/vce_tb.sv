@@ -1248,6 +1248,19 @@ module vce_tb;
     notify(1);
     wait_retired(3000, "control session invalidated");
 
+    // two notifications of one queue in consecutive cycles, the later one naming more entries
+    for (int i = 0; i < 3; i++)
+      void'(post_linux(1, linux_header(KIND_MAC), 8 * i));
+    begin
+      notice_t n;
+      n.queue = 1;
+      n.index = avail_position[1] - 2;
+      notices.push_back(n);
+      n.index = avail_position[1];
+      notices.push_back(n);
+    end
+    wait_retired(3000, "control consecutive notifications");
+
     // counters
     read_pair(Q_ERROR, bits);
     check(bits == 0, $sformatf("error bits %h", bits));
