@@ -261,7 +261,9 @@ module vce_walker
   end
 
   // A batch is taken only when walks are free for all its entries, so that its heads are
-  // allocated together and fetched as one range.
+  // allocated together and fetched as one range. The credit is overbooked by the walks that
+  // older batches free while the ring read flies; allocation then waits for them.
+  localparam int WALK_OVERBOOK = 4;
   logic [WB:0] walk_credit;
 
   assign batch_ready = f_state == F_IDLE && free_batch_any && walk_credit >= (WB+1)'(batch.count);
@@ -533,7 +535,7 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_credit <= (WB+1)'(WALKS);
+      walk_credit <= (WB+1)'(WALKS + WALK_OVERBOOK);
     end else begin
       walk_credit <= walk_credit - (batch_accept ? (WB+1)'(batch.count) : '0) + (WB+1)'(sm_end);
     end
@@ -600,7 +602,7 @@ module vce_walker
   // A read is issued only when the free slots cover it and the lines still in flight, so
   // that few lines are dropped. The count is overbooked because held slots are freed while
   // the lines fly. The reserve holder's own reads need no credit.
-  localparam int OVERBOOK = 0;
+  localparam int OVERBOOK = 13;
   logic [5:0] slot_free_count;
   logic [6:0] lines_inflight;
   logic signed [7:0] slot_credit;
