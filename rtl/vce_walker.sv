@@ -448,6 +448,7 @@ module vce_walker
   logic [5:0] a1_k;
   logic [15:0] a1_head;
   logic a1_last;
+  logic a1_ring_error;                   // entry from a ring beat read with an error
   logic a1_commit;
   logic walk_pick_valid;
   logic [WB-1:0] walk_pick;
@@ -505,7 +506,6 @@ module vce_walker
 
   // Head check and the line position of the head descriptor.
   logic a1_ok;
-  logic a1_ring_error;                   // entry from a ring beat read with an error
   logic [15:0] a1_place;
 
   // An entry of a ring beat read with an error becomes a malformed walk, so that it still
