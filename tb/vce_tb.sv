@@ -176,6 +176,8 @@ module vce_tb;
                        ntf_ready, irq_valid, rd_arvalid, rd_rready, eng_cipher_valid, eng_digest_valid,
                        eng_cpl_ready, wr_awvalid, wr_wvalid, wr_bready));
     end
+    if (scan_out != 0)
+      fail($sformatf("scan_out reads %06h in function", scan_out));
     if (port_checks && core_up > 3 && !(ntf_ready && rd_rready && eng_cpl_ready && wr_bready))
       fail($sformatf("always-ready output low out of reset: ntf_ready %0d rready %0d cpl_ready %0d bready %0d",
                      ntf_ready, rd_rready, eng_cpl_ready, wr_bready));
