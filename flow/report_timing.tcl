@@ -2,26 +2,34 @@ source flow/settings.tcl
 source flow/common.tcl
 set out $::env(BUILD_DIR)
 set mode $::env(MODE)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set_thread_count $thread_count
 
 read_physical
 read_timing_libs {SS FF}
-read_db $out/place.odb
+read_db $out/$stage.odb
 source $platform_dir/setRC.tcl
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift the
-# registers behind clock gates show as unconstrained here. signoff times them, so this report
-# lists them without stopping.
-read_constraints $mode report
+read_constraints $mode
 estimate_parasitics -placement
 
 # SETUP AT SS, HOLD AT FF
-set report $out/timing_$mode.rpt
-set setup_wns [sta::worst_slack_corner [sta::find_corner SS] max]
-set setup_tns [sta::total_negative_slack_corner_cmd [sta::find_corner SS] max]
-set hold_wns [sta::worst_slack_corner [sta::find_corner FF] min]
+set slow [sta::find_scene SS]
+set fast [sta::find_scene FF]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing [sta::endpoint_violation_count min]
+lassign $::open_checks open gated
+
+set report $out/timing_${stage}_$mode.rpt
 set handle [open $report w]
-puts $handle [format "%-8s setup WNS %8.1f ps  TNS %10.1f ps (SS)   hold WNS %8.1f ps (FF)" \
-  $mode $setup_wns $setup_tns $hold_wns]
+puts $handle [format "%-8s setup WNS %8.1f ps TNS %11.1f ps %6d endpoints (SS)  hold WNS %7.1f ps TNS %9.1f ps %6d endpoints (FF)  held gates %d" \
+  $mode $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing $gated]
 close $handle
-report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report
-report_checks -path_delay min -corner FF -group_path_count 3 >> $report
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+  -format json > $out/timing_${stage}_$mode.json
