@@ -10,15 +10,15 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: all flow synth floorplan pdn scan gpl place report flow-ci check-floorplan check-floorplan-bad early pin-order
+.PHONY: all flow synth floorplan pdn scan gpl place report layout-image ci-flow check-floorplan check-floorplan-bad early early-gpl pin-order
 
 all: flow
 
-flow: place report
+flow: place report layout-image
 
 # FLOW STAGES
 synth:
-	@$(STAGE) synth $(BUILD_DIR)/synth.v flow/synth.tcl $(FLOW_COMMON) $(RTL_FILES) -- \
+	@$(STAGE) synth $(BUILD_DIR)/synth.v flow/synth.tcl flow/settings.tcl $(RTL_FILES) -- \
 	  yosys -c flow/synth.tcl
 
 floorplan: synth
@@ -41,13 +41,18 @@ place: gpl
 	@$(STAGE) place $(BUILD_DIR)/place.odb $(BUILD_DIR)/gpl.hash flow/place.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) -- $(OPENROAD) flow/place.tcl
 
+# Each mode is timed in a session of its own, with only its own SDC read.
 MODES = func shift capture mbist jtag
 report: place
 	@for mode in $(MODES); do \
-	  MODE=$$mode $(STAGE) report_$$mode $(BUILD_DIR)/timing_$$mode.rpt $(BUILD_DIR)/place.hash \
+	  MODE=$$mode $(STAGE) report_$$mode $(BUILD_DIR)/timing_place_$$mode.rpt $(BUILD_DIR)/place.hash \
 	    flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES) -- $(OPENROAD) flow/report_timing.tcl || exit 1; \
 	done
-	@cat $(BUILD_DIR)/timing_*.rpt
+	@head -qn 1 $(BUILD_DIR)/timing_place_*.rpt
+
+layout-image: place
+	@$(STAGE) layout_image $(BUILD_DIR)/place.png $(BUILD_DIR)/place.hash flow/layout_image.py -- \
+	  $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
 
 # PIN ORDER
 # Written once from the top's port list and committed. Rerun only to check that it still matches.
@@ -55,7 +60,9 @@ pin-order:
 	tclsh flow/make_pin_order.tcl rtl/vce.sv > flow/pin_order.txt
 
 # CHECKS
-flow-ci: gpl check-floorplan check-floorplan-bad
+# What CI runs on every landing: the flow through global placement, the floorplan check and its
+# bad case, and the early sign-off of the globally placed database.
+ci-flow: gpl check-floorplan check-floorplan-bad early-gpl
 
 check-floorplan: gpl
 	CHECK_DB=$(BUILD_DIR)/gpl.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl
@@ -74,8 +81,7 @@ check-floorplan-bad:
 	@echo "floorplan check rejected the bad case as expected"
 
 early: place
-	@if [ -f signoff/vce.toml ]; then \
-	  signoff run signoff/vce.toml --early $(BUILD_DIR)/place.odb --out build/signoff/early; \
-	else \
-	  echo "signoff/vce.toml does not exist yet"; exit 1; \
-	fi
+	signoff run signoff/vce.toml --early $(BUILD_DIR)/place.odb --out build/signoff/early
+
+early-gpl: gpl
+	signoff run signoff/vce.toml --early $(BUILD_DIR)/gpl.odb --out build/signoff/early_gpl
