@@ -1235,6 +1235,31 @@ module vce_tb;
     queue_operation(4, 2);
     wait_retired(3000, "control rewritten queue");
 
+    // a session rewritten while requests read it: each sees the whole old or the whole new word
+    begin
+      int index = kind_session[KIND_CIPHER_ENCRYPT];
+      bit [127:0] old_word = sessions[index];
+      bit [127:0] new_word = kind_session_word(KIND_CIPHER_ENCRYPT);
+      int ids[$];
+      for (int i = 0; i < 24; i++)
+        ids.push_back(post_linux(3, linux_header(KIND_CIPHER_ENCRYPT), 8 * i % 64));
+      sessions[index] = new_word;
+      foreach (ids[i]) begin
+        expect_t other = evaluate(3, requests[ids[i]].head);
+        requests[ids[i]].expected.cipher_alternate[47:24] = other.cipher_beats[0][47:24];
+        requests[ids[i]].expected.cipher_alternate_mask[47:24] = '1;
+      end
+      sessions[index] = old_word;
+      table_data({128'd0, new_word}, 4);
+      notify(3);
+      while (!requests[ids[0]].head_seen && cycle < 200000)
+        @(posedge clk);
+      table_command(0, index, response);
+      check(response == 0, $sformatf("session write %0d in flight: response %0d", index, response));
+      sessions[index] = new_word;
+      wait_retired(3000, "control session rewritten in flight");
+    end
+
     // session rewrite between requests
     id = post_linux(1, linux_header(KIND_CIPHER_ENCRYPT), 0);
     notify(1);
