@@ -602,12 +602,18 @@ module vce_walker
   // A read is issued only when the free slots cover it and the lines still in flight, so
   // that few lines are dropped. The count is overbooked because held slots are freed while
   // the lines fly. The reserve holder's own reads need no credit.
+  // The overbook backs off by one for every dropped line and recovers by one after 32
+  // cycles without a drop, so that long chains spread over many lines do not turn into a
+  // storm of reads dropped and issued again.
   localparam int OVERBOOK = 13;
   logic [5:0] slot_free_count;
   logic [6:0] lines_inflight;
   logic signed [7:0] slot_credit;
+  logic [3:0] overbook;
+  logic [4:0] overbook_quiet;
 
-  assign slot_credit = $signed({2'b00, slot_free_count}) + 8'(OVERBOOK) - $signed({1'b0, lines_inflight});
+  assign slot_credit = $signed({2'b00, slot_free_count}) + $signed({4'd0, overbook})
+                       - $signed({1'b0, lines_inflight});
 
   // RANGE BURSTS
   // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page.
@@ -1335,6 +1341,7 @@ module vce_walker
   logic [WB-1:0] holder_candidate;
   logic [WALKS-1:0] holder_open_walk;
   logic [BATCHES-1:0] holder_batches;    // batches whose next walk still follows its chain
+  logic [BATCHES-1:0] holder_oldest;
   logic holder_following;
 
   always_comb begin
@@ -1348,8 +1355,11 @@ module vce_walker
         holder_batches[w_batch[w]] = 1'b1;
       end
     end
+    for (int b = 0; b < BATCHES; b++) begin
+      holder_oldest[b] = holder_batches[b] && (holder_batches & bs_before[b]) == '0;
+    end
     for (int w = WALKS - 1; w >= 0; w--) begin
-      if (holder_open_walk[w] && (holder_batches & bs_before[w_batch[w]]) == '0) begin
+      if (holder_open_walk[w] && holder_oldest[w_batch[w]]) begin
         holder_candidate_valid = 1'b1;
         holder_candidate = WB'(w);
       end
@@ -1401,6 +1411,7 @@ module vce_walker
   // holder may read, since a younger walk's line would be dropped.
   logic [WALKS-1:0] need;
   logic [BATCHES-1:0] need_batches;
+  logic [BATCHES-1:0] need_oldest;
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
@@ -1420,8 +1431,11 @@ module vce_walker
         need_batches[w_batch[w]] = 1'b1;
       end
     end
+    for (int b = 0; b < BATCHES; b++) begin
+      need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
+    end
     for (int w = WALKS - 1; w >= 0; w--) begin
-      if (need[w] && (need_batches & bs_before[w_batch[w]]) == '0) begin
+      if (need[w] && need_oldest[w_batch[w]]) begin
         fetch_pick_valid = 1'b1;
         fetch_pick = WB'(w);
       end
@@ -1481,6 +1495,21 @@ module vce_walker
       lines_inflight <= '0;
     end else begin
       lines_inflight <= lines_inflight + (rq_issue ? 7'(rq_n) : 7'd0) + 7'(f1_issue) - 7'(d_beat);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overbook <= 4'(OVERBOOK);
+      overbook_quiet <= '0;
+    end else if (d_drop) begin
+      overbook <= (overbook == 4'd0) ? 4'd0 : overbook - 4'd1;
+      overbook_quiet <= '0;
+    end else begin
+      overbook_quiet <= overbook_quiet + 5'd1;
+      if (overbook_quiet == 5'd31 && overbook != 4'(OVERBOOK)) begin
+        overbook <= overbook + 4'd1;
+      end
     end
   end
 
