@@ -981,10 +981,12 @@ module vce_tb;
     end
     for (int kind = 0; kind < KINDS; kind++) begin
       l = plain_layout(1 + kind % 3, 1 + kind % 2, 0);
+      l.allow_empty = 1;
       l.read_slack = -1;
       id = post_layout(2, linux_header(kind), l);
       expect_outcome(id, 0, STATUS_ERR, "readable stream short");
       l = plain_layout(2, 1 + kind % 3, 0);
+      l.allow_empty = 1;
       l.write_slack = -1;
       id = post_layout(2, linux_header(kind), l);
       expect_outcome(id, 0, STATUS_ERR, "writable stream short");
@@ -1523,6 +1525,8 @@ module vce_tb;
 
     // Model finding 3: a launch into a queue whose last slot frees in that cycle
     note("launch into a queue whose last slot frees");
+    // The first header of a pair is held until the second one's read has been issued, so that the R
+    // beats, not the walker, set the distance between them.
     engine_latency = 20;
     for (int pair = 0; pair < 16; pair++) begin
       int gap = 2 + pair % 8;
@@ -1531,13 +1535,25 @@ module vce_tb;
       h.opcode = 32'h0500;
       id = post_linux(queue, h, 0);
       first_id = id;
-      hold_until[requests[id].header_end_line] = cycle + 400 + 100 * pair;
+      hold_until[requests[id].header_end_line] = cycle + 1000000;
       id = post_linux(queue, (pair < 8) ? h : linux_header(KIND_CIPHER_ENCRYPT), 0);
       hold_after[requests[id].header_end_line] = requests[first_id].header_end_line;
       hold_gap[requests[id].header_end_line] = gap;
       notify(queue);
     end
-    wait_retired(4000, "review launch behind a freed slot");
+    for (int pair = 0; pair < 16; pair++) begin
+      int second = order[pair][order[pair].size() - 1];
+      int first = order[pair][order[pair].size() - 2];
+      int waited = 0;
+      while (!ar_cycle.exists(requests[second].header_end_line) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_clk(4);
+      hold_until[requests[first].header_end_line] = cycle;
+      wait_clk(80);
+    end
+    wait_retired(3000, "review launch behind a freed slot");
     for (int pair = 0; pair < 16; pair++) begin
       int second = order[pair][order[pair].size() - 1];
       int first = order[pair][order[pair].size() - 2];
@@ -1546,7 +1562,12 @@ module vce_tb;
                           beat_cycle[requests[first].header_end_line])] = 1;
     end
     for (int gap = 2; gap < 10; gap++)
-      check(spacing_seen.exists(gap), $sformatf("no pair of headers ended %0d cycles apart", gap));
+      if (!spacing_seen.exists(gap)) begin
+        string seen = "";
+        foreach (spacing_seen[g])
+          seen = $sformatf("%s %0d", seen, g);
+        fail($sformatf("no pair of headers ended %0d cycles apart; seen:%s", gap, seen));
+      end
     hold_until.delete();
     hold_after.delete();
     hold_gap.delete();

@@ -129,6 +129,7 @@ module vce_tb_axi_read
           fail($sformatf("AR burst at %0h of %0d beats crosses 4 KB", address, rd_arlen + 1));
         for (int i = 0; i <= int'(rd_arlen); i++) begin
           automatic longint unsigned line = (address >> 6) + longint'(i);
+          ar_cycle[line] = cycle;
           if (!allowed_read_line(line))
             fail($sformatf("AR reads line %0h, which holds no ring, descriptor or header", line << 6));
           else if ((line << 6) >= REGION && (line << 6) < REGION + 64'h4000_0000 &&

@@ -30,6 +30,7 @@ package vce_tb_pkg;
   // READ PORT OBSERVATIONS
   longint burst_end_cycle[longint unsigned]; // last beat of the burst accepted, per line
   longint beat_cycle[longint unsigned];   // beat of the line accepted
+  longint ar_cycle[longint unsigned];     // read of the line issued
   longint hold_until[longint unsigned];   // read of the line not before this cycle
   longint unsigned hold_after[longint unsigned]; // beat of the line exactly hold_gap cycles after that line's
   int hold_gap[longint unsigned];
