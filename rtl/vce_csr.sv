@@ -109,6 +109,7 @@ module vce_csr
   logic aw_held;
   logic w_held;
   logic [255:0] table_data;
+  logic [31:0] table_word [8];
   logic [2:0] op_code;
   logic [9:0] op_index;
   logic op_is_read;                      // session or queue context read
@@ -164,9 +165,13 @@ module vce_csr
           aw_held <= 1'b0;
           w_held <= 1'b0;
           if (write_word[13:3] == 11'd1) begin
-            for (int lane = 0; lane < 4; lane++) begin
-              if (write_strobe[lane]) begin
-                table_data[write_word[2:0] * 32 + lane * 8 +: 8] <= write_data[lane * 8 +: 8];
+            // Constant slices only: a computed part-select base was read as a narrow product
+            // by Yosys's own front end, which the mutant check uses.
+            for (int word = 0; word < 8; word++) begin
+              for (int lane = 0; lane < 4; lane++) begin
+                if (write_word[2:0] == 3'(word) && write_strobe[lane]) begin
+                  table_data[word * 32 + lane * 8 +: 8] <= write_data[lane * 8 +: 8];
+                end
               end
             end
             csr_bresp <= RESP_OKAY;
@@ -237,6 +242,12 @@ module vce_csr
   } read_state_t;
 
   read_state_t read_state;
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      table_word[word] = table_data[word * 32 +: 32];
+    end
+  end
+
   logic [13:0] read_word;
   logic read_sent;
   logic read_done;
@@ -282,7 +293,7 @@ module vce_csr
             csr_rvalid <= 1'b1;
             read_state <= READ_RESPOND;
           end else if (read_word[13:3] == 11'd1) begin
-            csr_rdata <= table_data[read_word[2:0] * 32 +: 32];
+            csr_rdata <= table_word[read_word[2:0]];
             csr_rresp <= RESP_OKAY;
             csr_rvalid <= 1'b1;
             read_state <= READ_RESPOND;
