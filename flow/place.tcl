@@ -3,8 +3,9 @@ source flow/common.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $thread_count
 
+# Setup is repaired at SS alone. Hold waits for the clock tree, and the per-mode reports add FF.
 read_physical
-read_timing_libs {SS FF}
+read_timing_libs SS
 read_db $out/gpl.odb
 source $platform_dir/setRC.tcl
 read_constraints func
@@ -16,18 +17,28 @@ set_dont_touch [get_nets scan_tie_low]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
 
 # ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+# The electrically repaired placement is kept, so that timing repair can be judged against it.
+write_db $out/place_electrical.odb
 
 # TIMING REPAIR
-# Setup is repaired at SS. Hold waits for the clock tree and is only reported here.
-estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
+  -max_iterations $repair_max_iterations
 detailed_placement
 check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
 
 global_connect
 check_supply_pins

@@ -92,7 +92,9 @@ set gpl_reweight_overflow {64 29}
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # REPAIR
-# Setup repair works on the worst fifth of the failing endpoints, which is where WNS sits, and
-# stays below the utilization at which legalization starts to move cells far.
+# Setup repair works on the worst fifth of the failing endpoints and stays below the utilization
+# at which legalization starts to move cells far. Each of its moves retimes a large part of a
+# 300,000-cell design, so the number of iterations is capped to keep the stage near 15 minutes.
 set repair_tns_percent 20
 set repair_max_utilization 70
+set repair_max_iterations 50
