@@ -91,3 +91,37 @@ early-gpl: gpl
 # flow/bumps.tcl with the power grid. Rerun whenever the outline or the grid changes.
 power-sources: pdn
 	cp $(BUILD_DIR)/power_sources.toml signoff/power_sources.toml
+
+# VERIFICATION AND SIGN-OFF
+SIGNOFF = signoff run signoff/vce.toml
+
+.PHONY: ci model bench mutants fourstate fourstate-bad signoff
+
+# The test command of the README: every CI step, ending with the count of steps that passed.
+ci:
+	bash tests/ci.sh
+
+# Murphi models of the retire and ring-write ordering; run outside CI, each under five minutes.
+model:
+	MODEL_BUILD=build/model bash model/murphi/run.sh
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# The four-state check must reject a copy of the RTL in which csr_bvalid has lost its reset.
+fourstate-bad:
+	@if bash tests/fourstate/run.sh bad > build/fourstate_bad.log 2>&1; then \
+	  cat build/fourstate_bad.log; echo "four-state check passed a bad design"; exit 1; \
+	fi
+	@grep -q "csr_bvalid" build/fourstate_bad.log
+	@echo "four-state check rejected the bad case as expected"
+
+# The whole sign-off on the routed layout, and the project's own scripts.
+signoff:
+	$(SIGNOFF) --out build/signoff/vce
