@@ -413,7 +413,7 @@ AXI4 write master
 
 Every write is one beat or, for a used element that crosses a 64-byte line within a 4 KB page, two beats; an element that crosses a 4 KB boundary is written as two single-beat writes. ``wr_awid`` is the queue, ``wr_awsize`` 6, ``wr_awburst`` INCR, the other AW attributes as on the read master, and ``wr_wstrb`` selects the bytes. W follows its AW in the same or a later cycle. ``wr_bready`` is 1 whenever the core is out of reset.
 
-For each finished request, in retire order per queue, the block writes the status byte (if the request has one) and then the used element. The used index of a queue is written only after every status and element write of that queue issued before it has been answered, and it covers every element written until then, so one used-index write can cover several requests. After the used-index write is answered the block raises a used-buffer event for the queue. Writes of different queues are not ordered. An SLVERR or DECERR response sets the queue's error bit, and the queue's remaining writes still go out.
+For each finished request, in retire order per queue, the block writes the status byte (if the request has one) and then the used element. The used index of a queue is written only after every status and element write of that queue issued before it has been answered, and it covers every element written until then, so one used-index write can cover several requests. After the used-index write is answered the block raises a used-buffer event for the queue. Writes of different queues are not ordered. An SLVERR or DECERR response sets the queue's error bit within 4 clk cycles, which may be after the event that the same response raises, and the queue's remaining writes still go out.
 
 Used-buffer events
 ------------------

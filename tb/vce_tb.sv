@@ -848,7 +848,16 @@ module vce_tb;
 
   task automatic expect_error_bit(int queue, bit value, string what);
     bit [63:0] bits;
+    int tries = 0;
+    // The bit follows the error response by up to 4 cycles, and the response trails the write
+    // that the driver sees, so a set bit is polled for a bounded time.
+    wait_clk(4);
     read_pair(Q_ERROR, bits);
+    while (value && !bits[queue] && tries < 8) begin
+      wait_clk(20);
+      read_pair(Q_ERROR, bits);
+      tries++;
+    end
     check(bits[queue] == value, $sformatf("%s: queue %0d error bit %0d, expected %0d", what, queue, bits[queue], value));
   endtask
 
