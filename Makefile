@@ -114,12 +114,12 @@ mutants:
 fourstate:
 	bash tests/fourstate/run.sh
 
-# The four-state check must reject a copy of the RTL in which csr_bvalid has lost its reset.
+# The four-state check must reject a copy of the RTL in which csr_bvalid has lost its reset:
+# run.sh bad exits 0 only when the check fails on that copy, and it must fail on csr_bvalid.
 fourstate-bad:
-	@if bash tests/fourstate/run.sh bad > build/fourstate_bad.log 2>&1; then \
-	  cat build/fourstate_bad.log; echo "four-state check passed a bad design"; exit 1; \
-	fi
-	@grep -q "csr_bvalid" build/fourstate_bad.log
+	@mkdir -p build
+	bash tests/fourstate/run.sh bad > build/fourstate_bad.log 2>&1 || { cat build/fourstate_bad.log; exit 1; }
+	@grep -q "^unknown csr_bvalid" build/fourstate_bad.log
 	@echo "four-state check rejected the bad case as expected"
 
 # The whole sign-off on the routed layout, and the project's own scripts.
