@@ -1655,7 +1655,6 @@ module vce_walker
   logic sm_last;
   logic sm_park;                         // keep a lone descriptor for the next beat
   logic sm_held_valid;
-  out_t sm_held;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
   out_t read_line [4];
@@ -1850,35 +1849,25 @@ module vce_walker
       dsc.first <= sm_first;
       dsc.last <= sm_last;
       dsc.valid1 <= sm_pair || sm_held_valid;
-      if (sm_held_valid) begin
-        dsc.desc0.write <= sm_held.write;
-        dsc.desc0.len <= {6'd0, sm_held.len};
-        dsc.desc0.addr <= sm_held.addr;
-        dsc.desc1.write <= read_a.write;
-        dsc.desc1.len <= {6'd0, read_a.len};
-        dsc.desc1.addr <= read_a.addr;
-      end else begin
-        dsc.desc0.write <= sm_count != 4'd0 && read_a.write;
-        dsc.desc0.len <= sm_count != 4'd0 ? {6'd0, read_a.len} : 32'd0;
-        dsc.desc0.addr <= sm_count != 4'd0 ? read_a.addr : 64'd0;
-        dsc.desc1.write <= sm_pair && read_b.write;
-        dsc.desc1.len <= sm_pair ? {6'd0, read_b.len} : 32'd0;
-        dsc.desc1.addr <= sm_pair ? read_b.addr : 64'd0;
+      if (!sm_held_valid) begin
+        dsc.desc0.write <= read_a.write;
+        dsc.desc0.len <= {6'd0, read_a.len};
+        dsc.desc0.addr <= read_a.addr;
+      end
+      if (!sm_park) begin
+        dsc.desc1.write <= sm_held_valid ? read_a.write : read_b.write;
+        dsc.desc1.len <= {6'd0, sm_held_valid ? read_a.len : read_b.len};
+        dsc.desc1.addr <= sm_held_valid ? read_a.addr : read_b.addr;
       end
     end
   end
 
+  // A parked descriptor waits in the beat register's first half.
   always_ff @(posedge clk) begin
     if (rst || sm_loading) begin
       sm_held_valid <= 1'b0;
     end else if (sm_busy && !sm_header) begin
       sm_held_valid <= sm_park;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sm_busy && !sm_header && sm_park) begin
-      sm_held <= read_a;
     end
   end
 
