@@ -21,8 +21,13 @@ report_worst_slack -max
 report_tns -max
 
 # ELECTRICAL REPAIR
+# Case analysis of func mode holds the BIST collar inputs and the test-mode reset bypass constant,
+# and the timer computes no slew on those nets, so it is lifted while slew and load are repaired.
 buffer_ports -inputs -outputs
+set held [list [get_ports {scan_en test_mode}] [get_pins u_mbist/u_select_hold/Y]]
+foreach objects $held { unset_case_analysis $objects }
 repair_design
+read_constraints func
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -32,9 +37,12 @@ report_tns -max
 write_db $out/place_electrical.odb
 
 # TIMING REPAIR
-repair_timing -setup -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
-  -max_iterations $repair_max_iterations
-detailed_placement
+# REPAIR_TIMING=0 stops after electrical repair, for a quick look at the placed paths.
+if {$repair_timing} {
+  repair_timing -setup -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
+    -max_iterations $repair_max_iterations
+  detailed_placement
+}
 check_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -98,3 +98,4 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set repair_tns_percent 20
 set repair_max_utilization 70
 set repair_max_iterations 50
+set repair_timing [expr {[info exists ::env(REPAIR_TIMING)] ? $::env(REPAIR_TIMING) : 1}]
