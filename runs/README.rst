@@ -46,3 +46,23 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - -
      - -
      - 003_fourstate.rst
+   * - 004
+     - bench, 12 runs, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 004_bench.rst
+   * - 005
+     - mutants, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 005_mutants.rst
