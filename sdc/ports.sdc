@@ -45,9 +45,12 @@ set_output_delay {*}$ctrl_edge -max 900 [get_ports -filter "direction == output"
 set_output_delay {*}$ctrl_edge -min 0 [get_ports -filter "direction == output" csr_*]
 
 # TEST ACCESS PORT
-set_input_delay {*}$tck_edge -max 8000 [get_ports {tms tdi}]
+# The budget is 40 percent of the tck period, 8 ns at 20 ns. In shift the period is 10 ns and tdo
+# leaves on the falling edge, so the budget shrinks to 4 ns there.
+set tap_budget [expr {0.4 * $tck_period}]
+set_input_delay {*}$tck_edge -max $tap_budget [get_ports {tms tdi}]
 set_input_delay {*}$tck_edge -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tck_edge -max 8000 [get_ports tdo]
+set_output_delay {*}$tck_edge -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # RESETS
