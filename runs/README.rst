@@ -66,3 +66,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - -
      - -
      - 005_mutants.rst
+   * - 006
+     - detailed placement, electrical repair only
+     - -1594.4
+     - -9,598,000
+     - -9.1 (FF, before tree)
+     - -
+     - -
+     - 354,856
+     - 55,312 (cells)
+     - 006_placement.rst
