@@ -587,10 +587,20 @@ module vce_tb;
   // RESETS
   // The engine model expects the flush only from the release, because beats and completions still pass
   // while the assertion crosses the block's reset synchronizer.
-  task automatic core_reset(int length);
+  task automatic core_reset(int length, bit at_once = 0);
     @(posedge clk);
     rst_n <= 0;
-    repeat (length) @(posedge clk);
+    repeat (length) begin
+      @(posedge clk);
+      // In test mode the pin resets the core at the first edge that sees it low.
+      if (at_once) begin
+        #(period_ns / 4.0);
+        at_once = 0;
+        check(!ntf_ready && !rd_rready && !eng_cpl_ready && !wr_bready,
+              $sformatf("test mode: ntf_ready %0d rready %0d cpl_ready %0d bready %0d after the first edge of rst_n low",
+                        ntf_ready, rd_rready, eng_cpl_ready, wr_bready));
+      end
+    end
     u_engine.quiet = 1;
     u_engine.ack_taken[0] = 0;
     u_engine.ack_taken[1] = 0;
@@ -1035,6 +1045,10 @@ module vce_tb;
     expect_outcome(id, 1, 0, "head beyond the ring");
     id = post_chain(0, h, '{72, 16, 256, 0, 256, 1, 0}, '{0, 0, 0, 2, 2, 2, 2}, '{-1, -1, -1, -1, -1, -1, -1});
     expect_outcome(id, 0, STATUS_OK, "zero-length descriptors");
+    id = post_chain(0, h, '{72, 16, 256, 1}, '{2, 2, 2, 2}, '{-1, -1, -1, -1});
+    expect_outcome(id, 0, STATUS_NOTSUPP, "no readable descriptor");
+    id = post_chain(0, h, '{0, 0, 256, 1}, '{0, 0, 2, 2}, '{-1, -1, -1, -1});
+    expect_outcome(id, 0, STATUS_NOTSUPP, "readable descriptors of length 0");
     notify(0);
     wait_retired(3000, "errors chains");
     expect_error_bit(0, 0, "malformed chains");
@@ -1381,6 +1395,13 @@ module vce_tb;
       end
     wait_retired(12000, "isolated requests");
     $display("FIGURE isolated_cycles_per_request %0.3f", rate(first + 32, first + 160));
+
+    // used-index picks that wrap past the last queue served, from the upper groups of eight
+    for (int i = 0; i < 4; i++) begin
+      void'(post_linux(i < 2 ? 33 : 41, linux_header(KIND_HASH), 0));
+      notify(i < 2 ? 33 : 41);
+      wait_retired(3000, "used-index picks after a wrap");
+    end
     final_checks();
   endtask
 
@@ -1981,6 +2002,20 @@ module vce_tb;
     traffic(8, 16);
     wait_retired(4000, "resets after table transfers");
     final_checks();
+
+    // core reset in test mode, then traffic in test mode
+    note("core reset in test mode");
+    test_mode <= 1;
+    traffic(8, 16);
+    wait_clk(300);
+    core_reset(4, 1);
+    rewind_queues(8);
+    wait_flushed(4000);
+    enable_queues(8);
+    traffic(8, 16);
+    wait_retired(4000, "resets in test mode");
+    final_checks();
+    test_mode <= 0;
   endtask
 
   // RUN

@@ -508,6 +508,8 @@ package vce_tb_pkg;
         else if (index_value != 16'(elements_written[queue]))
           fail($sformatf("queue %0d: used index %0d, but %0d used elements are written", queue, index_value,
                          elements_written[queue]));
+        else if (index_value == 16'(used_index[queue]))
+          fail($sformatf("queue %0d: used index %0d written again with no new element", queue, index_value));
         used_index[queue] = int'(index_value);
         return 1;
       end
