@@ -210,37 +210,34 @@ module vce_qctx
   end
 
   // IN-FLIGHT COUNTERS
-  // Events are registered once so that each queue's three-way sum has a whole cycle.
-  // A registered issue already counts as busy, to close the window before the sum lands.
-  logic issue_hold;
-  logic [5:0] issue_queue_hold;
+  // Events are registered once, with their queue decoded, so that each queue's three-way sum
+  // has a whole cycle. A registered issue already counts as busy, to close the window before
+  // the sum lands.
+  logic [QUEUES-1:0] issue_select;
+  logic [QUEUES-1:0] done_select;
+  logic [QUEUES-1:0] fault_select;
   logic [5:0] issue_count_hold;
-  logic done_hold;
-  logic [5:0] done_queue_hold;
   logic [8:0] done_count_hold;
-  logic fault_hold;
-  logic [5:0] fault_queue_hold;
   logic [5:0] fault_lost_hold;
   logic [9:0] in_flight [QUEUES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_hold <= 1'b0;
-      done_hold <= 1'b0;
-      fault_hold <= 1'b0;
+      issue_select <= '0;
+      done_select <= '0;
+      fault_select <= '0;
     end else begin
-      issue_hold <= issue_valid;
-      done_hold <= done_valid;
-      fault_hold <= walk_fault_valid && (walk_fault_lost != 6'd0);
+      for (int q = 0; q < QUEUES; q++) begin
+        issue_select[q] <= issue_valid && (issue_queue == 6'(q));
+        done_select[q] <= done_valid && (done_queue == 6'(q));
+        fault_select[q] <= walk_fault_valid && (walk_fault_lost != 6'd0) && (walk_fault_queue == 6'(q));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_queue_hold <= issue_queue;
     issue_count_hold <= issue_count;
-    done_queue_hold <= done_queue;
     done_count_hold <= done_count;
-    fault_queue_hold <= walk_fault_queue;
     fault_lost_hold <= walk_fault_lost;
   end
 
@@ -250,16 +247,16 @@ module vce_qctx
         in_flight[q] <= '0;
       end else begin
         in_flight[q] <= in_flight[q]
-                      + ((issue_hold && issue_queue_hold == 6'(q)) ? 10'(issue_count_hold) : 10'd0)
-                      - ((done_hold && done_queue_hold == 6'(q)) ? 10'(done_count_hold) : 10'd0)
-                      - ((fault_hold && fault_queue_hold == 6'(q)) ? 10'(fault_lost_hold) : 10'd0);
+                      + (issue_select[q] ? 10'(issue_count_hold) : 10'd0)
+                      - (done_select[q] ? 10'(done_count_hold) : 10'd0)
+                      - (fault_select[q] ? 10'(fault_lost_hold) : 10'd0);
       end
     end
   end
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      q_busy[q] = (in_flight[q] != 10'd0) || (issue_hold && issue_queue_hold == 6'(q));
+      q_busy[q] = (in_flight[q] != 10'd0) || issue_select[q];
     end
   end
 
