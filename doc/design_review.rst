@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by reading the plan against the requirements. Each row gives the failing case, its severity, the fix and the test or run that covers it. Rows DR-1 to DR-14 come from the first review, R-1 to R-6 from the second, and D-1 onwards were found while the design was written. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by reading the plan against the requirements. Each row gives the failing case, its severity, the fix and the test or run that covers it. Rows DR-1 to DR-14 come from the first review, R-1 to R-6 from the second, and D-1 onwards were found while the design was written. Bench runs are named by their plusargs. Every bench case named below passes in run 004 and every model case in ``make model``. Two coverage entries are still open: the IR-drop run of DR-13 needs the routed layout, and the floorplan check of DR-14 runs on the globally placed database in CI but has not yet seen a routed one.
 
 First review
 ------------
