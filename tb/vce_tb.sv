@@ -727,6 +727,7 @@ module vce_tb;
     wait_retired(40000, "workload");
     $display("FIGURE cycles_per_request %0.3f", rate(512, 1536));
     check(command_requests == 2048, $sformatf("workload: %0d requests reached the engines", command_requests));
+    expect_quiet("workload");
     final_checks();
   endtask
 
@@ -869,6 +870,19 @@ module vce_tb;
       tries++;
     end
     check(bits[queue] == value, $sformatf("%s: queue %0d error bit %0d, expected %0d", what, queue, bits[queue], value));
+  endtask
+
+  // Busy follows the last used-index response by a few cycles, so it is polled for a bounded time.
+  task automatic expect_quiet(string what);
+    bit [63:0] bits;
+    int tries = 0;
+    read_pair(Q_BUSY, bits);
+    while (bits != 0 && tries < 8) begin
+      wait_clk(20);
+      read_pair(Q_BUSY, bits);
+      tries++;
+    end
+    check(bits == 0, $sformatf("%s: Q_BUSY %016h with every request retired", what, bits));
   endtask
 
   task automatic expect_outcome(int id, bit malformed, bit [7:0] status, string what);
@@ -1402,6 +1416,7 @@ module vce_tb;
       notify(i < 2 ? 33 : 41);
       wait_retired(3000, "used-index picks after a wrap");
     end
+    expect_quiet("single");
     final_checks();
   endtask
 
