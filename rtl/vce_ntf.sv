@@ -49,6 +49,7 @@ module vce_ntf
   logic pick_fire;
   logic form_valid;                      // a picked queue with its indices
   logic [5:0] form_queue;
+  logic [QUEUES-1:0] form_hot;
   logic [15:0] form_avail;
   logic [15:0] form_next;
   logic form_fire;
@@ -75,7 +76,7 @@ module vce_ntf
 
     assign clear_hit[q] = clear_valid && (clear_queue == 6'(q));
     assign avail_load[q] = rst || clear_hit[q] || (note_valid && note_queue == 6'(q));
-    assign next_load[q] = rst || clear_hit[q] || (form_fire && form_keep && form_queue == 6'(q));
+    assign next_load[q] = rst || clear_hit[q] || (form_fire && form_keep && form_hot[q]);
 
     vce_clock_gate u_avail_gate (
       .clk     (clk),
@@ -125,67 +126,115 @@ module vce_ntf
   end
 
   // ROUND-ROBIN PICK
+  // The pick is registered as a one-hot word, and the index mux reads that register in the
+  // next cycle. The picked queue is marked in progress at once, so it can't be picked again.
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0] above_last;         // queues after the last pick
   logic [QUEUES-1:0] masked_first;
   logic [QUEUES-1:0] plain_first;
   logic [QUEUES-1:0] pick_onehot;
+  logic pick_valid;                      // a picked queue waiting for its indices
+  logic [QUEUES-1:0] pick_hot;
   logic [5:0] pick_queue;
   logic [15:0] pick_avail;
   logic [15:0] pick_next;
+  logic pick_kill;
+  logic pick_move;
+  logic form_kill;
 
   assign eligible = pending & q_enable & ~q_error & ~in_progress;
 
+  // Lowest set bit in eight groups of eight. Each bit is masked by an OR of the bits below
+  // it, because the mapper builds an adder-based form as a ripple chain.
+  function automatic logic [7:0] lowest_of_eight(input logic [7:0] bits);
+    logic [7:0] result;
+    for (int b = 0; b < 8; b++) begin
+      result[b] = bits[b] && !(|(bits & ((8'd1 << b) - 8'd1)));
+    end
+    return result;
+  endfunction
+
   function automatic logic [QUEUES-1:0] lowest_set(input logic [QUEUES-1:0] bits);
-    return bits & (~bits + QUEUES'(1));
+    logic [7:0] group_any;
+    logic [7:0] group_hot;
+    logic [QUEUES-1:0] result;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[g*8 +: 8];
+    end
+    group_hot = lowest_of_eight(group_any);
+    for (int g = 0; g < 8; g++) begin
+      result[g*8 +: 8] = lowest_of_eight(bits[g*8 +: 8]) & {8{group_hot[g]}};
+    end
+    return result;
   endfunction
 
   assign masked_first = lowest_set(eligible & above_last);
   assign plain_first = lowest_set(eligible);
-  assign pick_onehot = (|masked_first) ? masked_first : plain_first;
+  assign pick_onehot = (|(eligible & above_last)) ? masked_first : plain_first;
 
-  always_comb begin
-    pick_queue = '0;
-    pick_avail = '0;
-    pick_next = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      if (pick_onehot[q]) begin
-        pick_queue = pick_queue | 6'(q);
-      end
-      pick_avail = pick_avail | (avail[q] & {16{pick_onehot[q]}});
-      pick_next = pick_next | (next_pos[q] & {16{pick_onehot[q]}});
-    end
-  end
-
-  assign form_fire = form_valid && (!batch_valid || batch_ready) && !clear_hit[form_queue];
-  assign pick_fire = (|eligible) && (!form_valid || form_fire || clear_hit[form_queue]);
+  assign form_kill = form_valid && |(clear_hit & form_hot);
+  assign form_fire = form_valid && (!batch_valid || batch_ready) && !form_kill;
+  assign pick_kill = pick_valid && |(clear_hit & pick_hot);
+  assign pick_move = pick_valid && !pick_kill && (!form_valid || form_fire || form_kill);
+  assign pick_fire = (|eligible) && (!pick_valid || pick_move || pick_kill);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      form_valid <= 1'b0;
+      pick_valid <= 1'b0;
     end else if (pick_fire) begin
-      form_valid <= 1'b1;
-    end else if (form_fire || clear_hit[form_queue]) begin
-      form_valid <= 1'b0;
+      pick_valid <= 1'b1;
+    end else if (pick_move || pick_kill) begin
+      pick_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_fire) begin
+      pick_hot <= pick_onehot;
+    end
+  end
+
+  // INDEX MUX
+  always_comb begin
+    pick_queue = '0;
+    pick_avail = '0;
+    pick_next = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (pick_hot[q]) begin
+        pick_queue = pick_queue | 6'(q);
+      end
+      pick_avail = pick_avail | (avail[q] & {16{pick_hot[q]}});
+      pick_next = pick_next | (next_pos[q] & {16{pick_hot[q]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      form_valid <= 1'b0;
+    end else if (pick_move) begin
+      form_valid <= 1'b1;
+    end else if (form_fire || form_kill) begin
+      form_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_move) begin
       form_queue <= pick_queue;
+      form_hot <= pick_hot;
       form_avail <= pick_avail;
       form_next <= pick_next;
     end
   end
 
-  // The mask follows the form stage, one cycle after the pick. The picked queue is
+  // The mask follows the pick register, one cycle after the pick. The picked queue is
   // already in progress then, so the late mask only delays the rotation by a turn.
   always_ff @(posedge clk) begin
     if (rst) begin
       above_last <= '0;
-    end else if (form_valid) begin
+    end else if (pick_valid) begin
       for (int q = 0; q < QUEUES; q++) begin
-        above_last[q] <= (6'(q) > form_queue);
+        above_last[q] <= (6'(q) > pick_queue);
       end
     end
   end
@@ -196,7 +245,7 @@ module vce_ntf
   assign form_pending = form_avail - form_next;
   assign form_small = (form_pending[15:6] == 10'd0) && (form_pending[5:0] <= 6'd32);
   assign next_after = form_small ? form_avail : (form_next + 16'd32);
-  assign form_keep = (form_pending != 16'd0) && q_enable[form_queue] && !q_error[form_queue];
+  assign form_keep = (form_pending != 16'd0) && |(form_hot & q_enable & ~q_error);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,7 +280,7 @@ module vce_ntf
         if (pick_fire && pick_onehot[q]) begin
           in_progress[q] <= 1'b1;
         end else if (clear_hit[q] || (batch_done_valid && batch_done_queue == 6'(q)) ||
-                     (form_fire && !form_keep && form_queue == 6'(q))) begin
+                     (form_fire && !form_keep && form_hot[q])) begin
           in_progress[q] <= 1'b0;
         end
       end
