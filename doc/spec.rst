@@ -310,3 +310,22 @@ Test
 ----
 
 Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. A lockup latch (DLLx1) follows every point where a chain passes between clk and ctrl_clk. No chain ends on a synchronizer's first stage. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. The test description lists the chains, the TAP instructions and this bit map.
+
+Known weaknesses
+----------------
+
+These are known from the unit testbenches, the top-level testbench, the model checking and the runs, and are not yet fixed:
+
+- Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
+- Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
+- Rate: the workload reaches 4.657 cycles a request, not 4.0 (run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
+- The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
+- A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.
+- The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
+- March C- with solid backgrounds finds no coupling faults between bits of one word. The BIST broadcast reaches all ten macros in one cycle across the die. A table operation during BIST is not refused.
+- The register file's read and write enables are taken as active high, which neither its LEF nor its Liberty states.
+- A table operation that finishes in the core within about one ctrl_clk cycle before a core reset is answered with SLVERR although it took effect.
+- Icarus does not read two assignment patterns of the RTL, so the four-state check simulates the design as Yosys elaborates it, which is more pessimistic about unknowns than the RTL.
+- Data outputs (``eng_*_data``, ``wr_wdata``, ``rd_araddr``) have no reset and read unknown until their first load; they count only with their valid.
+- Queue operations of the control port use index bits 5:0, so indices of 64 and above alias.
