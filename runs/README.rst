@@ -76,3 +76,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 354,856
      - 55,312 (cells)
      - 006_placement.rst
+   * - 007
+     - synthesis and logic-depth timing, no wires
+     - -903 to -264 (ntf)
+     - -
+     - -
+     - -
+     - -
+     - about 305,000
+     - 56,405
+     - 007_logic_depth.rst
