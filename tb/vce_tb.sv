@@ -1416,6 +1416,16 @@ module vce_tb;
       notify(i < 2 ? 33 : 41);
       wait_retired(3000, "used-index picks after a wrap");
     end
+
+    // notification picks that wrap to queues 40 and 43 together, behind sixteen higher queues
+    read_latency = 200;
+    for (int q = 48; q < 66; q++) begin
+      int queue = q < 64 ? q : 40 + 3 * (q - 64);
+      void'(post_linux(queue, linux_header(KIND_HASH), 0));
+      notify(queue);
+    end
+    wait_retired(6000, "notification picks after a wrap");
+    read_latency = 48;
     expect_quiet("single");
     final_checks();
   endtask
