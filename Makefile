@@ -103,6 +103,7 @@ ci:
 
 # Murphi models of the retire and ring-write ordering; run outside CI, each under five minutes.
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	MODEL_BUILD=build/model bash model/murphi/run.sh
 
 bench:
