@@ -86,3 +86,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - about 305,000
      - 56,405
      - 007_logic_depth.rst
+   * - 008
+     - CI through global placement and early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 350,000
+     - 60,555 (placed)
+     - 008_ci.rst
