@@ -136,7 +136,7 @@ var
 
   mem: array [queue_t] of memq_t;
 
--- HELPERS
+-- PROCEDURES
 function limit(q: queue_t): count_t;
 begin
   if after_reset then
