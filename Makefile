@@ -10,7 +10,7 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: all flow synth floorplan pdn scan gpl place report layout-image ci-flow check-floorplan check-floorplan-bad early early-gpl pin-order power-sources
+.PHONY: unit-timing all flow synth floorplan pdn scan gpl place report layout-image ci-flow check-floorplan check-floorplan-bad early early-gpl pin-order power-sources
 
 all: flow
 
@@ -126,3 +126,13 @@ fourstate-bad:
 # The whole sign-off on the routed layout, and the project's own scripts.
 signoff:
 	$(SIGNOFF) --out build/signoff/vce
+
+# UNIT DEPTH
+# make unit-timing UNIT=vce_walker: one unit mapped alone and timed at SS with no wires.
+UNIT ?= vce_walker
+unit-timing:
+	mkdir -p $(BUILD_DIR)/units
+	BUILD_DIR=$(BUILD_DIR)/units UNIT=$(UNIT) yosys -c flow/unit_synth.tcl > $(BUILD_DIR)/units/$(UNIT)_synth.log 2>&1
+	BUILD_DIR=$(BUILD_DIR)/units UNIT=$(UNIT) $(OPENROAD) flow/unit_timing.tcl > $(BUILD_DIR)/units/$(UNIT)_timing.log 2>&1
+	head -1 $(BUILD_DIR)/units/$(UNIT)_timing.rpt
+	grep -m1 "cells" $(BUILD_DIR)/units/$(UNIT)_cells.rpt

@@ -35,6 +35,9 @@ set clock_period_ps 1000
 set abc_delay_target_ps 700
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+# Registers that share a load enable get one clock gate in place of a hold multiplexer per flop.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_flops 4
 
 # FLOORPLAN
 # Flops outside the TAP are sized at SDFHx1, the area they take after the scan swap.
