@@ -10,7 +10,7 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: unit-timing all flow synth floorplan pdn scan gpl place report layout-image ci-flow check-floorplan check-floorplan-bad early early-gpl pin-order power-sources
+.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts grt drt final gds report layout-image ci-flow check-floorplan check-floorplan-bad early early-gpl pin-order power-sources
 
 all: flow
 
@@ -37,9 +37,37 @@ gpl: scan
 	@$(STAGE) gpl $(BUILD_DIR)/gpl.odb $(BUILD_DIR)/scan.hash flow/global_place.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) -- $(OPENROAD) flow/global_place.tcl
 
-place: gpl
-	@$(STAGE) place $(BUILD_DIR)/place.odb $(BUILD_DIR)/gpl.hash flow/place.tcl $(FLOW_COMMON) \
+stitch: gpl
+	@$(STAGE) stitch $(BUILD_DIR)/stitch.odb $(BUILD_DIR)/gpl.hash flow/scan_stitch.tcl $(FLOW_COMMON) -- \
+	  $(OPENROAD) flow/scan_stitch.tcl
+
+place: stitch
+	@$(STAGE) place $(BUILD_DIR)/place.odb $(BUILD_DIR)/stitch.hash flow/place.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) -- $(OPENROAD) flow/place.tcl
+
+cts: place
+	@$(STAGE) cts $(BUILD_DIR)/cts.odb $(BUILD_DIR)/place.hash flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+grt: cts
+	@$(STAGE) grt $(BUILD_DIR)/grt.odb $(BUILD_DIR)/cts.hash flow/global_route.tcl $(FLOW_COMMON) \
+	  $(SDC_FILES) -- $(OPENROAD) flow/global_route.tcl
+
+drt: grt
+	@$(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl $(FLOW_COMMON) -- \
+	  $(OPENROAD) flow/detail_route.tcl
+
+final: drt
+	@$(STAGE) final $(BUILD_DIR)/final.odb $(BUILD_DIR)/drt.hash flow/final.tcl $(FLOW_COMMON) -- \
+	  $(OPENROAD) flow/final.tcl
+
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/fakeram_256x128.lef,$(PLATFORM)/lef/fakeram7_64x256.lef,$(PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: final
+	@$(STAGE) gds $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.hash flow/stream_gds.py -- \
+	  $(PYTHON_EXE) flow/stream_gds.py lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  def=$(BUILD_DIR)/final.def lefs=$(GDS_LEFS) gds=$(GDS_CELLS) allow_empty=fakeram,fakeregfile out=$(BUILD_DIR)/final.gds
 
 # Each mode is timed in a session of its own, with only its own SDC read.
 MODES = func shift capture mbist jtag

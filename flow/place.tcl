@@ -6,14 +6,13 @@ set_thread_count $thread_count
 # Setup is repaired at SS alone. Hold waits for the clock tree, and the per-mode reports add FF.
 read_physical
 read_timing_libs SS
-read_db $out/gpl.odb
+read_db $out/stitch.odb
 source $platform_dir/setRC.tcl
 read_constraints func
 
 # REPAIR SETTINGS
 # Repair draws on every Vt, with the platform's excluded cells and no flop without a scan twin.
 set_dont_use $dont_use_cells
-set_dont_touch [get_nets scan_tie_low]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 estimate_parasitics -placement

@@ -94,6 +94,37 @@ set gpl_timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL
 set gpl_reweight_overflow {64 29}
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
+# SCAN CHAINS
+# ctrl_clk's flops lead, so that the one chain that changes clock passes from ctrl_clk to clk
+# through a lockup latch that ctrl_clk holds while it is high.
+set scan_chains 24
+set scan_clock_order {ctrl_clk clk}
+set scan_band_height 1.08
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# CLOCK TREE
+set macro_clock_pins {clk wclk rclk}
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set ctrl_balance_buffer BUFx4_ASAP7_75t_R
+set ctrl_balance_buffer_ps 20
+set ctrl_balance_max_buffers 16
+
+# HOLD
+# Hold is repaired in func and in shift, whose scan paths func holds off.
+set hold_repair_modes {func shift}
+set hold_margin_ps 10
+set hold_max_buffer_percent 20
+
+# ROUTING
+set route_layer_adjustment 0.25
+set antenna_ratio_margin 10
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
 # REPAIR
 # Setup repair works on the worst fifth of the failing endpoints and stays below the utilization
 # at which legalization starts to move cells far. Each of its moves retimes a large part of a

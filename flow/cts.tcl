@@ -1,0 +1,153 @@
+source flow/settings.tcl
+source flow/common.tcl
+set out $::env(BUILD_DIR)
+set_thread_count $thread_count
+
+read_physical
+read_timing_libs {SS FF}
+read_db $out/place.odb
+source $platform_dir/setRC.tcl
+read_constraints func
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked well before the flops, so
+# their clock pins leave the net now and join the register tree once it is built.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins held off the tree"
+
+# TREE
+# Clock wires are estimated on M5, which the tree's long branches use, instead of the platform's
+# average of all layers.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Each macro clock pin joins the leaf net of the nearest tree buffer of its own clock, whose
+# arrival then matches the flops around it.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } else {
+        incr fanout
+      }
+    }
+    if {$fanout} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+  }
+  error "leaf net [$net getName] has no driver"
+}
+
+set leaf_cache [dict create]
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  if {![dict exists $leaf_cache $root_name]} {
+    set leaves {}
+    foreach net [leaf_nets [$block findNet $root_name]] {
+      if {[llength [$net getBTerms]]} continue
+      lappend leaves $net
+    }
+    dict set leaf_cache $root_name $leaves
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach net [dict get $leaf_cache $root_name] {
+    lassign [driver_location $net] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { error "no leaf of $root_name for [plain_name [$iterm getInst]]" }
+  $iterm connect $best
+}
+
+# CTRL_CLK BALANCE
+# ctrl_clk's tree is far smaller than clk's, so delay buffers at its root bring its mean insertion
+# delay at SS up to clk's, and the single-cycle transfers between them see little skew.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+set root [[$block findBTerm ctrl_clk] getNet]
+set dbu [$block getDbUnitsPerMicron]
+lassign [[[lindex [$root getITerms] 0] getInst] getLocation] root_x root_y
+for {set added 0} {$added < $ctrl_balance_max_buffers} {incr added} {
+  set gap [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival ctrl_clk SS]}]
+  puts [format "ctrl_clk balance: clk leads by %.1f ps after %d buffers" $gap $added]
+  if {$gap < $ctrl_balance_buffer_ps} break
+  insert_buffer -net [$root getName] -buffer_cell $ctrl_balance_buffer -buffer_name ctrl_clk_balance_$added \
+    -net_name ctrl_clk_balance_net_$added -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+  read_constraints func
+  estimate_parasitics -placement
+}
+
+# TIMING WITH THE TREE
+report_clock_min_period
+foreach scene {SS FF} {
+  puts "clock skew at $scene"
+  report_clock_skew -scenes $scene
+}
+
+# HOLD
+# Each mode's hold paths are repaired against its own constraints at both corners: func for the
+# functional paths, shift for the scan paths that func holds off by case analysis.
+set_dont_use $dont_use_cells
+detailed_placement
+foreach mode $hold_repair_modes {
+  read_constraints $mode
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization \
+    -max_buffer_percent $hold_max_buffer_percent
+  detailed_placement
+}
+
+# SETUP
+read_constraints func
+estimate_parasitics -placement
+if {$repair_timing} {
+  repair_timing -setup -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
+    -max_iterations $repair_max_iterations
+  detailed_placement
+}
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+global_connect
+check_supply_pins
+write_db $out/cts.odb
