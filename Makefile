@@ -10,7 +10,7 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts grt drt final gds report layout-image ci-flow check-floorplan check-floorplan-bad early early-gpl pin-order power-sources
+.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts grt drt final gds handoff report layout-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
 
 all: flow
 
@@ -69,6 +69,19 @@ gds: final
 	  $(PYTHON_EXE) flow/stream_gds.py lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	  def=$(BUILD_DIR)/final.def lefs=$(GDS_LEFS) gds=$(GDS_CELLS) allow_empty=fakeram,fakeregfile out=$(BUILD_DIR)/final.gds
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF and the SDC come from the final stage; the timing models are
+# written one corner a session.
+handoff: gds
+	@for corner in SS FF; do \
+	  CORNER=$$corner $(STAGE) model_$$corner $(BUILD_DIR)/vce_$$corner.lib $(BUILD_DIR)/final.hash \
+	    flow/timing_model.tcl $(FLOW_COMMON) $(SDC_FILES) -- $(OPENROAD) flow/timing_model.tcl || exit 1; \
+	done
+	mkdir -p $(BUILD_DIR)/handoff
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/vce.lef $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
+	  $(BUILD_DIR)/vce_SS.lib $(BUILD_DIR)/vce_FF.lib flow/pin_order.txt $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/handoff/
+	cp sdc/*.sdc sdc/clocks.tcl $(BUILD_DIR)/handoff/
+
 # Each mode is timed in a session of its own, with only its own SDC read.
 MODES = func shift capture mbist jtag
 report: place
@@ -107,6 +120,20 @@ check-floorplan-bad:
 	@grep -q "^FAIL north pin .* is west of" $(BUILD_DIR)/check_floorplan_bad.log
 	@grep -q "^FAIL macro .* planned" $(BUILD_DIR)/check_floorplan_bad.log
 	@echo "floorplan check rejected the bad case as expected"
+
+# SLVT share and hold-buffer area of the final layout.
+check-cells: final
+	CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) flow/check_cells.tcl
+
+# The bad case has too many SLVT cells and too much hold-buffer area, and must fail on both.
+check-cells-bad:
+	@mkdir -p $(BUILD_DIR)
+	@if CHECK_DEF=tests/cases/cells_bad/cells.def $(OPENROAD) flow/check_cells.tcl > $(BUILD_DIR)/check_cells_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/check_cells_bad.log; echo "cell check passed a bad layout"; exit 1; \
+	fi
+	@grep -q "FAIL SLVT share" $(BUILD_DIR)/check_cells_bad.log
+	@grep -q "FAIL hold-buffer area" $(BUILD_DIR)/check_cells_bad.log
+	@echo "cell check rejected the bad case as expected"
 
 early: place
 	signoff run signoff/vce.toml --early $(BUILD_DIR)/place.odb --out build/signoff/early

@@ -97,47 +97,74 @@ foreach entry $macro_clocks {
 
 # CTRL_CLK BALANCE
 # ctrl_clk's tree is far smaller than clk's, so delay buffers at its root bring its mean insertion
-# delay at SS up to clk's, and the single-cycle transfers between them see little skew.
-set ::clock_tree_built 1
-read_constraints func
+# delay at SS up to clk's, and the single-cycle transfers between them see little skew. Each
+# measurement walks every register, so there are two: one to size the chain, one to finish it.
+proc mean_latencies {clocks corner} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach clock $clocks {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} [dict get $all $clock] {
+      if {![dict exists $corners $corner]} { error "no $corner latency at [sta::get_full_name $pin]" }
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+    lappend means [sta::time_sta_ui [expr {$sum / $count}]]
+  }
+  return $means
+}
+
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root [[$block findBTerm ctrl_clk] getNet]
 set dbu [$block getDbUnitsPerMicron]
 lassign [[[lindex [$root getITerms] 0] getInst] getLocation] root_x root_y
-for {set added 0} {$added < $ctrl_balance_max_buffers} {incr added} {
-  set gap [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival ctrl_clk SS]}]
-  puts [format "ctrl_clk balance: clk leads by %.1f ps after %d buffers" $gap $added]
-  if {$gap < $ctrl_balance_buffer_ps} break
-  insert_buffer -net [$root getName] -buffer_cell $ctrl_balance_buffer -buffer_name ctrl_clk_balance_$added \
-    -net_name ctrl_clk_balance_net_$added -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
-  read_constraints func
+set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set added 0
+foreach round {1 2} {
+  lassign [mean_latencies {clk ctrl_clk} SS] clk_mean ctrl_mean
+  set gap [expr {$clk_mean - $ctrl_mean}]
+  puts [format "ctrl_clk balance: clk %.1f ps, ctrl_clk %.1f ps, gap %.1f ps after %d buffers" \
+    $clk_mean $ctrl_mean $gap $added]
+  set count [expr {int(round($gap / $ctrl_balance_buffer_ps))}]
+  for {set index 0} {$index < $count && $added < $ctrl_balance_max_buffers} {incr index} {
+    insert_buffer -net [$root getName] -buffer_cell $ctrl_balance_buffer -buffer_name ctrl_clk_balance_$added \
+      -net_name ctrl_clk_balance_net_$added -location $location
+    incr added
+  }
+
+  # An overshoot takes back the last buffers added. remove_buffers strips every buffer when it
+  # matches nothing, so each name is found first.
+  for {set index 0} {$index > $count && $added > 0} {incr index -1} {
+    incr added -1
+    set buffer [get_cells ctrl_clk_balance_$added]
+    remove_buffers $buffer
+  }
   estimate_parasitics -placement
 }
-
-# TIMING WITH THE TREE
-report_clock_min_period
-foreach scene {SS FF} {
-  puts "clock skew at $scene"
-  report_clock_skew -scenes $scene
-}
+detailed_placement
 
 # HOLD
 # Each mode's hold paths are repaired against its own constraints at both corners: func for the
 # functional paths, shift for the scan paths that func holds off by case analysis.
-set_dont_use $dont_use_cells
-detailed_placement
+set ::clock_tree_built 1
 foreach mode $hold_repair_modes {
   read_constraints $mode
   estimate_parasitics -placement
+  foreach scene {SS FF} {
+    puts "clock skew in $mode at $scene"
+    report_clock_skew -scenes $scene
+  }
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization \
     -max_buffer_percent $hold_max_buffer_percent
   detailed_placement
 }
 
 # SETUP
-read_constraints func
-estimate_parasitics -placement
 if {$repair_timing} {
+  read_constraints func
+  estimate_parasitics -placement
   repair_timing -setup -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
     -max_iterations $repair_max_iterations
   detailed_placement

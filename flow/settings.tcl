@@ -110,12 +110,18 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set ctrl_balance_buffer BUFx4_ASAP7_75t_R
-set ctrl_balance_buffer_ps 20
-set ctrl_balance_max_buffers 16
+set ctrl_balance_buffer_ps 32
+set ctrl_balance_max_buffers 40
+
+# CELL LIMITS
+# Hold buffers carry the resizer's own name prefix.
+set max_slvt_pct 28.0
+set max_hold_area_pct 8.0
+set hold_buffer_pattern hold*
 
 # HOLD
 # Hold is repaired in func and in shift, whose scan paths func holds off.
-set hold_repair_modes {func shift}
+set hold_repair_modes [expr {[info exists ::env(HOLD_REPAIR_MODES)] ? $::env(HOLD_REPAIR_MODES) : {func shift}}]
 set hold_margin_ps 10
 set hold_max_buffer_percent 20
 
