@@ -76,39 +76,60 @@ module vce_wr
   // USED-INDEX CANDIDATES
   logic [QUEUES-1:0] idx_candidate;
   logic [QUEUES-1:0] idx_above;
-  logic [5:0] idx_last;
+  logic idx_fresh;                       // j0 took a used-index job in the last cycle
+  logic [5:0] j0_queue;
   logic idx_any;
   logic idx_any_above;
   logic [5:0] idx_first;
   logic [5:0] idx_first_above;
+  logic [QUEUES-1:0] idx_first_hot;
+  logic [QUEUES-1:0] idx_above_hot;
   logic [5:0] idx_pick;
+  logic [QUEUES-1:0] idx_pick_hot;
+
+  logic [QUEUES-1:0] idx_ready;          // elements uncovered and no write open
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      idx_candidate[q] = (pend_count[q] != 9'd0) && (data_out[q] == 10'd0) && !idx_out[q] && !idx_in_pipe[q];
-      idx_above[q] = (q[5:0] > idx_last);
+      idx_ready[q] = (pend_count[q] != 9'd0) && (data_out[q] == 10'd0) && !idx_out[q];
+      idx_candidate[q] = idx_ready[q] && !idx_in_pipe[q];
+    end
+  end
+
+  // The mask of queues after the last pick is registered from j0_queue, a cycle behind the
+  // pick, so that the search does not wait on the compares. The queue picked last is in the
+  // pipe by then, so the late mask only delays the rotation.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idx_above <= '0;
+    end else if (idx_fresh) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        idx_above[q] <= (q[5:0] > j0_queue);
+      end
     end
   end
 
   vce_wr_first u_idx_first (
     .request (idx_candidate),
     .any     (idx_any),
+    .hot     (idx_first_hot),
     .index   (idx_first)
   );
 
   vce_wr_first u_idx_first_above (
     .request (idx_candidate & idx_above),
     .any     (idx_any_above),
+    .hot     (idx_above_hot),
     .index   (idx_first_above)
   );
 
   assign idx_pick = idx_any_above ? idx_first_above : idx_first;
+  assign idx_pick_hot = idx_any_above ? idx_above_hot : idx_first_hot;
 
   // JOB REGISTER AND CONTEXT READ
   logic j0_valid;
   logic j0_idx;                          // used-index job, else a retire
   retire_t j0_retire;
-  logic [5:0] j0_queue;
   logic [2:0] jobs_ahead;
   logic credit;
   logic j0_sent;
@@ -130,13 +151,17 @@ module vce_wr
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      idx_fresh <= 1'b0;
+    end else begin
+      idx_fresh <= take_idx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       j0_valid <= 1'b0;
-      idx_last <= 6'd63;
     end else if (j0_load) begin
       j0_valid <= take_idx || take_retire;
-      if (take_idx) begin
-        idx_last <= idx_pick;
-      end
     end
   end
 
@@ -164,7 +189,7 @@ module vce_wr
       idx_in_pipe <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        if (take_idx && (idx_pick == q[5:0])) begin
+        if (take_idx && idx_pick_hot[q]) begin
           idx_in_pipe[q] <= 1'b1;
         end else if (fifo_pop && s_idx && (s_queue == q[5:0])) begin
           idx_in_pipe[q] <= 1'b0;
@@ -209,9 +234,13 @@ module vce_wr
   logic [5:0] x_queue;
   retire_t x_retire;
   logic [63:0] x_used_addr;
+  logic [21:0] x_middle_next;            // used_addr[40:19] + 1
+  logic x_middle_full;
+  logic [22:0] x_top_next;               // used_addr[63:41] + 1
   logic [3:0] x_size_log2;
   logic [15:0] x_used;
   logic [15:0] x_size_mask;
+  logic [14:0] x_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,6 +255,9 @@ module vce_wr
     x_queue <= j2_queue;
     x_retire <= j2_retire;
     x_used_addr <= qrsp.used_addr;
+    x_middle_next <= qrsp.used_addr[40:19] + 22'd1;
+    x_middle_full <= &qrsp.used_addr[40:19];
+    x_top_next <= qrsp.used_addr[63:41] + 23'd1;
     x_size_log2 <= qrsp.size_log2;
   end
 
@@ -248,9 +280,14 @@ module vce_wr
   logic [5:0] y_queue;
   retire_t y_retire;
   logic [63:0] y_used_addr;
+  logic [44:0] y_used_high_next;         // used_addr[63:19] + 1
+  logic [19:0] y_used_low_after;         // used_addr[18:0] + 8, with its carry
   logic [14:0] y_position;
+  logic [19:0] y_elem_low;
+  logic [19:0] y_end_low;
   logic [15:0] y_value;                  // used index that a used-index job writes
   logic [63:0] y_elem_addr;
+  logic [63:0] y_elem_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,11 +302,23 @@ module vce_wr
     y_queue <= x_queue;
     y_retire <= x_retire;
     y_used_addr <= x_used_addr;
-    y_position <= x_used[14:0] & x_size_mask[14:0];
+    y_used_high_next <= {x_middle_full ? x_top_next : x_used_addr[63:41], x_middle_next};
+    y_used_low_after <= {1'b0, x_used_addr[18:0]} + 20'd8;
+    y_position <= x_position;
     y_value <= x_used;
   end
 
-  assign y_elem_addr = y_used_addr + {46'd0, y_position, 3'b100};
+  assign x_position = x_used[14:0] & x_size_mask[14:0];
+
+  // Both sums are split at bit 19, with the upper part incremented a stage earlier. The
+  // byte after the element is summed too, so that a write split at a 4 KB page finds its
+  // second page without an increment behind the job FIFO. Used_addr + 8 and the element
+  // offset never both carry out of bit 18.
+  assign y_elem_low = {1'b0, y_used_addr[18:0]} + {2'd0, y_position, 3'b100};
+  assign y_end_low = {1'b0, y_used_low_after[18:0]} + {2'd0, y_position, 3'b000};
+  assign y_elem_addr = {y_elem_low[19] ? y_used_high_next : y_used_addr[63:19], y_elem_low[18:0]};
+  assign y_elem_end = {(y_end_low[19] || y_used_low_after[19]) ? y_used_high_next : y_used_addr[63:19],
+                       y_end_low[18:0]};
 
   // JOB FIFO
   typedef struct packed {
@@ -279,17 +328,25 @@ module vce_wr
     logic [7:0] status;
     logic [63:0] status_addr;
     logic [63:0] addr;                   // element, or the used index for a used-index job
+    logic [51:0] next_page;              // page after a page-crossing element
     logic [15:0] used_id;                // or the used index value
     logic [31:0] used_len;
   } job_t;
 
-  job_t job_entry [JOBS];
+  // The job at the head of the FIFO is held in a register of its own, so that the
+  // sequencer's queue lookups start from a flop. Head and entries hold JOBS jobs in all.
+  localparam int ENTRIES = JOBS - 1;
+
+  job_t job_entry [ENTRIES];
   job_t y_job;
   job_t s_job;
   logic [1:0] fifo_write;
   logic [1:0] fifo_read;
-  logic [2:0] fifo_count;
+  logic [1:0] fifo_count;
   logic s_valid;
+  logic head_load;
+  logic head_from_fifo;
+  logic fifo_push;
 
   always_comb begin
     y_job.idx = y_idx;
@@ -298,34 +355,47 @@ module vce_wr
     y_job.status = y_retire.status;
     y_job.status_addr = y_retire.status_addr;
     y_job.addr = y_idx ? {y_used_addr[63:6], y_used_addr[5:0] + 6'd2} : y_elem_addr;
+    y_job.next_page = y_elem_end[63:12];
     y_job.used_id = y_idx ? y_value : y_retire.used_id;
     y_job.used_len = y_retire.used_len;
   end
+
+  assign head_load = !s_valid || fifo_pop;
+  assign head_from_fifo = (fifo_count != 2'd0);
+  assign fifo_push = y_valid && !(head_load && !head_from_fifo);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_write <= 2'd0;
       fifo_read <= 2'd0;
-      fifo_count <= 3'd0;
+      fifo_count <= 2'd0;
+      s_valid <= 1'b0;
     end else begin
-      fifo_count <= fifo_count + {2'd0, y_valid} - {2'd0, fifo_pop};
-      if (y_valid) begin
-        fifo_write <= fifo_write + 2'd1;
+      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, head_load && head_from_fifo};
+      if (fifo_push) begin
+        fifo_write <= (fifo_write == 2'(ENTRIES - 1)) ? 2'd0 : fifo_write + 2'd1;
       end
-      if (fifo_pop) begin
-        fifo_read <= fifo_read + 2'd1;
+      if (head_load && head_from_fifo) begin
+        fifo_read <= (fifo_read == 2'(ENTRIES - 1)) ? 2'd0 : fifo_read + 2'd1;
+      end
+      if (head_load) begin
+        s_valid <= head_from_fifo || y_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (y_valid) begin
+    if (fifo_push) begin
       job_entry[fifo_write] <= y_job;
     end
   end
 
-  assign s_valid = (fifo_count != 3'd0);
-  assign s_job = job_entry[fifo_read];
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      s_job <= head_from_fifo ? job_entry[fifo_read] : y_job;
+    end
+  end
+
   assign s_idx = s_job.idx;
   assign s_queue = s_job.queue;
 
@@ -357,12 +427,12 @@ module vce_wr
   assign s_step = (step == STEP_STATUS && !s_job.has_status) ? STEP_ELEMENT : step;
   assign s_line_cross = (s_job.addr[5:0] == 6'd60);
   assign s_page_cross = s_line_cross && (s_job.addr[11:6] == 6'h3F);
-  assign s_idx_allowed = (data_out[s_queue] == 10'd0) && !idx_out[s_queue] && (pend_count[s_queue] != 9'd0);
+  assign s_idx_allowed = idx_ready[s_queue];
   assign s_drop = s_valid && s_idx && !s_idx_allowed;
   assign s_emit = s_valid && aw_free && wq_free && !s_drop;
   assign s_last_step = s_idx || (s_step == STEP_SECOND) || (s_step == STEP_ELEMENT && !s_page_cross);
   assign fifo_pop = s_drop || (s_emit && s_last_step);
-  assign s_data_write = s_emit && !s_idx;
+  assign s_data_write = s_valid && aw_free && wq_free && !s_idx;
   assign s_element_done = s_emit && !s_idx && s_last_step;
 
   always_ff @(posedge clk) begin
@@ -390,7 +460,7 @@ module vce_wr
       s_width = 2'd0;
       s_pattern = {8{s_job.status}};
     end else if (s_step == STEP_SECOND) begin
-      s_line = s_job.addr[63:6] + 58'd1;
+      s_line = {s_job.next_page, 6'd0};
       s_lane = 6'd0;
       s_width = 2'd2;
     end else if (s_page_cross) begin
@@ -551,9 +621,18 @@ module vce_wr
     b_error <= wr_bresp[1];
   end
 
-  // Responses of one ID return in order and a used-index write is sent only
-  // when its queue has no other write open, so the first B after it is its own.
+  // Responses of one ID return in order and a used-index write is sent only when its
+  // queue has no other write open, so the first B after it is its own. The counts of
+  // each queue read that queue's own idx_out bit rather than the lookup by b_id.
+  logic [QUEUES-1:0] b_select;
+
   assign b_is_idx = idx_out[b_id];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      b_select[q] = b_valid && (b_id == q[5:0]);
+    end
+  end
 
   // COUNTS PER QUEUE
   logic s_idx_emit;
@@ -566,7 +645,7 @@ module vce_wr
         data_out[q] <= 10'd0;
       end else begin
         data_out[q] <= data_out[q] + {9'd0, s_data_write && (s_queue == q[5:0])}
-                                   - {9'd0, b_valid && !b_is_idx && (b_id == q[5:0])};
+                                   - {9'd0, b_select[q] && !idx_out[q]};
       end
     end
   end
@@ -592,7 +671,7 @@ module vce_wr
       for (int q = 0; q < QUEUES; q++) begin
         if (s_idx_emit && (s_queue == q[5:0])) begin
           idx_out[q] <= 1'b1;
-        end else if (b_valid && b_is_idx && (b_id == q[5:0])) begin
+        end else if (b_select[q] && idx_out[q]) begin
           idx_out[q] <= 1'b0;
         end
       end
@@ -623,31 +702,43 @@ module vce_wr
   logic irq_any_above;
   logic [5:0] irq_first;
   logic [5:0] irq_first_above;
+  logic [QUEUES-1:0] irq_first_hot;
+  logic [QUEUES-1:0] irq_above_hot;
   logic [5:0] irq_pick;
+  logic [QUEUES-1:0] irq_pick_hot;
   logic irq_free;
 
   assign event_now = b_valid && b_is_idx;
   assign irq_free = !irq_valid || irq_ready;
 
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      irq_above[q] = (q[5:0] > irq_queue);
+  // The mask follows irq_queue a cycle behind, which only delays the rotation, since the
+  // queue sent last has already left irq_pending.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq_above <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        irq_above[q] <= (q[5:0] > irq_queue);
+      end
     end
   end
 
   vce_wr_first u_irq_first (
     .request (irq_pending),
     .any     (irq_any),
+    .hot     (irq_first_hot),
     .index   (irq_first)
   );
 
   vce_wr_first u_irq_first_above (
     .request (irq_pending & irq_above),
     .any     (irq_any_above),
+    .hot     (irq_above_hot),
     .index   (irq_first_above)
   );
 
   assign irq_pick = irq_any_above ? irq_first_above : irq_first;
+  assign irq_pick_hot = irq_any_above ? irq_above_hot : irq_first_hot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -669,7 +760,7 @@ module vce_wr
       for (int q = 0; q < QUEUES; q++) begin
         if (event_now && (b_id == q[5:0]) && !(irq_valid && !irq_ready && (irq_queue == q[5:0]))) begin
           irq_pending[q] <= 1'b1;
-        end else if (irq_free && irq_any && (irq_pick == q[5:0])) begin
+        end else if (irq_free && irq_pick_hot[q]) begin
           irq_pending[q] <= 1'b0;
         end
       end
