@@ -287,7 +287,9 @@ Model checking
 
 The retire and ring-write ordering was checked in Murphi before the merge unit and the ring writer were written. ``make model`` runs both models (outside CI), each at two queues, two slots and three requests, the smallest size at which requests share a slot and a queue list holds two entries.
 
-The message model has the dispatcher, both engines, the merge unit, the ring writer, an AXI slave and the driver, one message a step, and any message that a state does not expect is an error. It covers every request kind, completions in any order and back to back, one core reset at any point with the engines' stale commands and the flush acknowledgement, and one fault a run: a repeated completion delivered at any later time, an unknown tag, or one error response on a write. The pipeline model is the merge unit cycle by cycle with its tables, its two stated stalls (the context port owned by a launch write, room in the two-entry output buffer) and its two stated bypasses (the tag compare against the commit stage, the list append that sees its queue's last slot freed in the same cycle). Both check slot ownership, the status that the driver reads, ring order per queue and deadlock. Each check was seen to fail on a copy with the named logic removed.
+The message model has the dispatcher, both engines, the merge unit, the ring writer, an AXI slave and the driver, one message a step, and any message that a state does not expect is an error. It covers every request kind, completions in any order and back to back, one core reset at any point with the engines' stale commands and the flush acknowledgement, and one fault a run: a repeated completion delivered at any later time, an unknown tag, or one error response on a write. The pipeline model is the merge unit cycle by cycle with its tables, its three stated stalls (the context port owned by a launch write, room in the two-entry output buffer, a retire pick that waits a cycle while its round-robin mask wraps) and its two stated bypasses (the tag compare against the commit stage, the list append that sees its queue's last slot freed in the same cycle). Both check slot ownership, the status that the driver reads, ring order per queue and deadlock. Each check was seen to fail on a copy with the named logic removed.
+
+The retire pick searches only the ready slots after the last pick. When none is left, its mask wraps to all slots and the pick waits one cycle, which costs a cycle per turn of the 256 slots and spares a second search of every slot. The pipeline model lets the pick wait in any cycle in which a slot is ready, which covers the wrap.
 
 What the models found, each now a testbench case:
 
@@ -320,7 +322,7 @@ These are known from the unit testbenches, the top-level testbench, the model ch
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
 - Rate: the workload reaches 4.657 cycles a request, not 4.0 (run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
-- The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
+- The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.
 - The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
 - March C- with solid backgrounds finds no coupling faults between bits of one word. The BIST broadcast reaches all ten macros in one cycle across the die. A table operation during BIST is not refused.

@@ -196,14 +196,11 @@ module vce_merge
 
   // RETIRE PICK
   logic [SLOTS-1:0] ready;
-  logic [SLOTS-1:0] above_last;
-  logic [SLOTS-1:0] ready_above;
-  logic [7:0] last_pick;
-  logic any_ready;
+  logic [SLOTS-1:0] above_last;          // slots after the last pick, or all after a wrap
   logic any_above;
-  logic [7:0] first_ready;
-  logic [7:0] first_above;
   logic [7:0] pick_next;
+  logic [SLOTS-1:0] pick_hot;
+  logic p_fresh;                         // p_slot was loaded by a pick in the last cycle
   logic pick_now;
   logic p_valid;
   logic [7:0] p_slot;
@@ -213,45 +210,53 @@ module vce_merge
 
   assign ready = is_head & ~pend_cipher & ~pend_digest;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      above_last[i] = (i[7:4] > last_pick[7:4]) || ((i[7:4] == last_pick[7:4]) && (i[3:0] > last_pick[3:0]));
-    end
-  end
-
-  assign ready_above = ready & above_last;
-
-  vce_merge_first u_first_ready (
-    .request (ready),
-    .any     (any_ready),
-    .index   (first_ready)
-  );
-
-  vce_merge_first u_first_above (
-    .request (ready_above),
+  vce_merge_first u_first (
+    .request (ready & above_last),
     .any     (any_above),
-    .index   (first_above)
+    .hot     (pick_hot),
+    .index   (pick_next)
   );
 
-  assign pick_next = any_above ? first_above : first_ready;
   assign issue = p_valid && !l1_valid && ({1'b0, out_count} + {2'd0, d_valid} < 3'd2);
-  assign pick_now = (!p_valid || issue) && any_ready;
+  assign pick_now = (!p_valid || issue) && any_above;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       p_valid <= 1'b0;
-      last_pick <= 8'hFF;
     end else if (pick_now) begin
       p_valid <= 1'b1;
-      last_pick <= pick_next;
     end else if (issue) begin
       p_valid <= 1'b0;
     end
   end
 
+  // The pick register loads whenever the stage is free, since it counts only with p_valid.
   always_ff @(posedge clk) begin
-    if (pick_now) begin
+    if (!p_valid || issue) begin
       p_slot <= pick_next;
+    end
+  end
+
+  // Round robin with one search. The mask of slots after the last pick is registered
+  // from the pick register a cycle behind the pick, so that the search does not wait on
+  // 256 compares. When no ready slot is left after the mask, it wraps to all slots and the
+  // pick waits a cycle. The slot picked last has left the ready set already, so the late
+  // mask only delays the rotation.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_fresh <= 1'b0;
+    end else begin
+      p_fresh <= pick_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !any_above) begin
+      above_last <= '1;
+    end else if (p_fresh) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        above_last[i] <= (8'(i) > p_slot);
+      end
     end
   end
 
@@ -366,11 +371,26 @@ module vce_merge
   // successor at the read is the last of its queue at the free.
   assign d_last = d_valid && !d_promoted;
 
+  // The count steps in three parts on registered flags that the parts below are all ones,
+  // so that no 32-bit carry follows d_valid.
+  logic retired_low_full;
+  logic retired_middle_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       retired_count <= '0;
+      retired_low_full <= 1'b0;
+      retired_middle_full <= 1'b0;
     end else if (d_valid) begin
-      retired_count <= retired_count + 32'd1;
+      retired_count[7:0] <= retired_count[7:0] + 8'd1;
+      retired_low_full <= (retired_count[7:0] == 8'hFE);
+      if (retired_low_full) begin
+        retired_count[15:8] <= retired_count[15:8] + 8'd1;
+        retired_middle_full <= (retired_count[15:8] == 8'hFE);
+      end
+      if (retired_low_full && retired_middle_full) begin
+        retired_count[31:16] <= retired_count[31:16] + 16'd1;
+      end
     end
   end
 
@@ -516,11 +536,7 @@ module vce_merge
     .select (accept_select)
   );
 
-  vce_merge_decode u_pick_decode (
-    .enable (pick_now),
-    .slot   (pick_next),
-    .select (pick_select)
-  );
+  assign pick_select = pick_hot & {SLOTS{pick_now}};
 
   vce_merge_decode u_promote_decode (
     .enable (issue_promote),

@@ -1,39 +1,76 @@
-// Lowest set bit of a 256-bit request vector, found in sixteen groups of sixteen.
+// Lowest set bit of a 256-bit request vector, as a one-hot word and as an index.
 module vce_merge_first (
   input  logic [255:0] request,
   output logic         any,
+  output logic [255:0] hot,
   output logic [7:0]   index
 );
 
-  // GROUPS
-  logic [15:0] group_any;
-  logic [3:0] group_first [16];
+  // The search runs on a tree of four-way nodes. A wider node maps to a ripple of ORs over
+  // the bits below each bit.
+  function automatic logic [3:0] lowest_of_four(input logic [3:0] bits);
+    return {bits[3] && !bits[2] && !bits[1] && !bits[0], bits[2] && !bits[1] && !bits[0],
+            bits[1] && !bits[0], bits[0]};
+  endfunction
+
+  // ANY BITS PER NODE
+  logic [63:0] any_4;
+  logic [15:0] any_16;
+  logic [3:0] any_64;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |request[g*16 +: 16];
-      group_first[g] = 4'd0;
-      for (int b = 15; b >= 0; b--) begin
-        if (request[g*16 + b]) begin
-          group_first[g] = b[3:0];
-        end
-      end
+    for (int n = 0; n < 64; n++) begin
+      any_4[n] = |request[n*4 +: 4];
+    end
+    for (int n = 0; n < 16; n++) begin
+      any_16[n] = |any_4[n*4 +: 4];
+    end
+    for (int n = 0; n < 4; n++) begin
+      any_64[n] = |any_16[n*4 +: 4];
     end
   end
 
-  // GROUP SELECT
-  logic [3:0] group;
+  // FIRST NODE AT EACH LEVEL
+  logic [3:0] hot_64;
+  logic [15:0] hot_16;
+  logic [63:0] hot_4;
 
   always_comb begin
-    group = 4'd0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = g[3:0];
-      end
+    hot_64 = lowest_of_four(any_64);
+    for (int n = 0; n < 4; n++) begin
+      hot_16[n*4 +: 4] = lowest_of_four(any_16[n*4 +: 4]) & {4{hot_64[n]}};
+    end
+    for (int n = 0; n < 16; n++) begin
+      hot_4[n*4 +: 4] = lowest_of_four(any_4[n*4 +: 4]) & {4{hot_16[n]}};
+    end
+    for (int n = 0; n < 64; n++) begin
+      hot[n*4 +: 4] = lowest_of_four(request[n*4 +: 4]) & {4{hot_4[n]}};
     end
   end
 
-  assign any = |group_any;
-  assign index = {group, group_first[group]};
+  // INDEX
+  // Each digit is the code of its node's lowest child, selected by the one-hot of the level
+  // above, so that no wide OR waits on the last level.
+  function automatic logic [1:0] code_of_four(input logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  always_comb begin
+    index[7:6] = code_of_four(any_64);
+    index[5:4] = 2'd0;
+    index[3:2] = 2'd0;
+    index[1:0] = 2'd0;
+    for (int n = 0; n < 4; n++) begin
+      index[5:4] = index[5:4] | (code_of_four(any_16[n*4 +: 4]) & {2{hot_64[n]}});
+    end
+    for (int n = 0; n < 16; n++) begin
+      index[3:2] = index[3:2] | (code_of_four(any_4[n*4 +: 4]) & {2{hot_16[n]}});
+    end
+    for (int n = 0; n < 64; n++) begin
+      index[1:0] = index[1:0] | (code_of_four(request[n*4 +: 4]) & {2{hot_4[n]}});
+    end
+  end
+
+  assign any = |any_64;
 
 endmodule

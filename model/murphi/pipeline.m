@@ -237,8 +237,9 @@ end;
 -- ONE CLOCK CYCLE
 -- cin: completion input (0 none, 1 to 4 slot and half, 5 to 8 the same with a
 -- copy kept for a repeat, 9 the repeat); lin: launch (0 none, else queue and
--- kind); pk: slot that the round-robin pick chooses; rr: retire_ready.
-ruleset cin: 0..9; lin: 0..8; pk: slot_t; rr: boolean do
+-- kind); pk: slot that the round-robin pick chooses; ps: the pick waits this
+-- cycle while its mask wraps; rr: retire_ready.
+ruleset cin: 0..9; lin: 0..8; pk: slot_t; ps: boolean; rr: boolean do
   alias cv: cin != 0;
         cr: cin = 9;
         keep: cin >= 5 & cin <= 8;
@@ -258,9 +259,15 @@ ruleset cin: 0..9; lin: 0..8; pk: slot_t; rr: boolean do
     (keep -> copy_left > 0) &
     -- a launch needs the offered slot and a request left in its queue
     (lv -> (offer_valid & !(pick_valid & launch_reg.valid) & next_pos[lq] < limit(lq))) &
-    -- the pick chooses a ready slot whenever one is ready and the stage is free
+    -- the pick chooses a ready slot, or waits a cycle, whenever one is ready and
+    -- the stage is free
     ((exists s: slot_t do ready(s) endexists) -> ready(pk)) &
     ((!exists s: slot_t do ready(s) endexists) -> pk = 0) &
+    -- a wait is only a choice while some slot is ready and the stage is free, and
+    -- names the lowest
+    (ps -> (exists s: slot_t do ready(s) endexists)) &
+    (ps -> (!pick_valid | (!launch_reg.valid & out_count + (rd.valid ? 1 : 0) < OUT_DEPTH))) &
+    (ps -> forall s: slot_t do ready(s) -> pk <= s endforall) &
     (out_count = 0 -> !rr)
   ==>
   var accept: boolean;
@@ -385,7 +392,7 @@ ruleset cin: 0..9; lin: 0..8; pk: slot_t; rr: boolean do
     endif;
 
     -- RETIRE STAGE 1: pick
-    pick_ok := (!pick_valid | issue) & ready(pk);
+    pick_ok := (!pick_valid | issue) & ready(pk) & !ps;
     if pick_ok then
       head_clear[pk] := true;
     endif;
