@@ -224,6 +224,7 @@ module vce_ntf
       form_hot <= pick_hot;
       form_avail <= pick_avail;
       form_next <= pick_next;
+      form_pending <= pick_avail - pick_next;
     end
   end
 
@@ -240,9 +241,8 @@ module vce_ntf
   end
 
   // BATCH FORMATION
-  // N + min(A - N, 32) is A when the pending count is at most 32, so no adder
-  // follows the subtraction.
-  assign form_pending = form_avail - form_next;
+  // The pending count is subtracted on the way into the form stage. N + min(A - N, 32)
+  // is A when the count is at most 32, so no adder follows the subtraction.
   assign form_small = (form_pending[15:6] == 10'd0) && (form_pending[5:0] <= 6'd32);
   assign next_after = form_small ? form_avail : (form_next + 16'd32);
   assign form_keep = (form_pending != 16'd0) && |(form_hot & q_enable & ~q_error);

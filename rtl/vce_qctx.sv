@@ -60,7 +60,10 @@ module vce_qctx
   assign tbl_mine = tbl_is_write || tbl_is_read || (tbl_req.op == TBL_QUEUE_ENABLE) ||
                     (tbl_req.op == TBL_QUEUE_DISABLE) || (tbl_req.op == TBL_QUEUE_CLEAR_ERROR);
   assign tbl_refused = tbl_is_write && (q_enable[tbl_queue] || q_busy[tbl_queue]);
-  assign tbl_needs_ram = tbl_is_read || (tbl_is_write && !tbl_refused);
+
+  // A refused write still takes its SRAM cycle and only loses the write enable, so that the
+  // refusal does not reach the grants and the SRAM address.
+  assign tbl_needs_ram = tbl_is_read || tbl_is_write;
 
   // SRAM ARBITRATION
   // The table operation takes the SRAM when no client asks, and after one lost
@@ -121,7 +124,7 @@ module vce_qctx
     .bist      (bist),
     .bist_fail (bist_fail),
     .ce        (walk_grant || wr_grant || tbl_ram_grant),
-    .we        (tbl_ram_grant && tbl_is_write),
+    .we        (tbl_ram_grant && tbl_is_write && !tbl_refused),
     .addr      (ram_addr),
     .wdata     (tbl_req.wdata),
     .rdata     (ram_rdata)

@@ -56,16 +56,45 @@ module vce_rd
   assign accept = req_valid && req_ready;
   assign refill = !pick_valid || accept;
 
+  // Lowest free tracker as a one-hot word, searched on a tree of four-way nodes, because a
+  // priority loop maps to a ripple chain.
+  function automatic logic [3:0] lowest_of_four(input logic [3:0] bits);
+    return {bits[3] && !bits[2] && !bits[1] && !bits[0], bits[2] && !bits[1] && !bits[0],
+            bits[1] && !bits[0], bits[0]};
+  endfunction
+
+  logic [15:0] free_4;
+  logic [3:0] free_16;
+  logic [3:0] hot_16;
+  logic [15:0] hot_4;
+  logic [TRACKERS-1:0] candidate_hot;
+
   always_comb begin
-    candidate_valid = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      free_4[n] = |free[n*4 +: 4];
+    end
+    for (int n = 0; n < 4; n++) begin
+      free_16[n] = |free_4[n*4 +: 4];
+    end
+    hot_16 = lowest_of_four(free_16);
+    for (int n = 0; n < 4; n++) begin
+      hot_4[n*4 +: 4] = lowest_of_four(free_4[n*4 +: 4]) & {4{hot_16[n]}};
+    end
+    for (int n = 0; n < 16; n++) begin
+      candidate_hot[n*4 +: 4] = lowest_of_four(free[n*4 +: 4]) & {4{hot_4[n]}};
+    end
+  end
+
+  always_comb begin
     candidate = '0;
-    for (int t = TRACKERS - 1; t >= 0; t--) begin
-      if (free[t]) begin
-        candidate_valid = 1'b1;
-        candidate = TW'(t);
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (candidate_hot[t]) begin
+        candidate = candidate | TW'(t);
       end
     end
   end
+
+  assign candidate_valid = |free_16;
 
   // AR BOUNDARY REGISTER AND SKID
   rdreq_t hold;
@@ -192,7 +221,7 @@ module vce_rd
         pick <= candidate;
       end
       for (int t = 0; t < TRACKERS; t++) begin
-        if (refill && candidate_valid && candidate == TW'(t)) begin
+        if (refill && candidate_hot[t]) begin
           free[t] <= 1'b0;
         end
         if (retire_valid && retire_tracker == TW'(t)) begin
@@ -204,11 +233,21 @@ module vce_rd
 
   // BEAT LOOKUP
   // A beat that follows the last beat of a burst on its ID takes the retiring tracker's
-  // successor, because the head pointer is only updated in the next cycle.
+  // successor, because the head pointer is only updated in the next cycle. The head is read
+  // through a decoded ID and an AND-OR, so that the tracker lookup behind it starts sooner
+  // than behind a mux tree.
   logic [TW-1:0] current;
+  logic [TW-1:0] head_of_id;
   logic [7:0] beat_count;
 
-  assign current = (retire_valid && retire_id == r1_id) ? next[retire_tracker] : head[r1_id];
+  always_comb begin
+    head_of_id = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      head_of_id = head_of_id | (head[q] & {TW{r1_id == 6'(q)}});
+    end
+  end
+
+  assign current = (retire_valid && retire_id == r1_id) ? next[retire_tracker] : head_of_id;
 
   always_ff @(posedge clk) begin
     if (rst) begin
