@@ -261,18 +261,7 @@ module vce_wr
     x_size_log2 <= qrsp.size_log2;
   end
 
-  assign x_used = used_index[x_queue];
   assign x_size_mask = 16'((17'd1 << x_size_log2) - 17'd1);
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
-        used_index[q] <= 16'd0;
-      end else if (x_valid && !x_idx && (x_queue == q[5:0])) begin
-        used_index[q] <= used_index[q] + 16'd1;
-      end
-    end
-  end
 
   // ADDRESSES
   logic y_valid;
@@ -309,6 +298,27 @@ module vce_wr
   end
 
   assign x_position = x_used[14:0] & x_size_mask[14:0];
+
+  // USED INDEX
+  // Every queue's used index loads from one incremented bus, so that each word needs only
+  // its load enable and no incrementer of its own. The increment lands from stage y, and
+  // a job of the same queue right behind it takes the new value through the bypass.
+  logic [15:0] used_after;
+  logic used_bypass;
+
+  assign used_after = y_value + 16'd1;
+  assign used_bypass = y_valid && !y_idx && (y_queue == x_queue);
+  assign x_used = used_bypass ? used_after : used_index[x_queue];
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
+        used_index[q] <= 16'd0;
+      end else if (y_valid && !y_idx && (y_queue == q[5:0])) begin
+        used_index[q] <= used_after;
+      end
+    end
+  end
 
   // Both sums are split at bit 19, with the upper part incremented a stage earlier. The
   // byte after the element is summed too, so that a write split at a 4 KB page finds its
