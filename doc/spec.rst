@@ -318,7 +318,7 @@ Known weaknesses
 
 These are known from the unit testbenches, the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
+- Timing: the walker and dispatcher have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006, placed before the back-end units were pipelined). Mapped alone, the ring writer, merge unit, notification intake, queue context and control port keep at least 100 ps of margin, and the read master keeps 36 ps on its beat lookup (run 009). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
 - Rate: the workload reaches 4.657 cycles a request, not 4.0 (run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.

@@ -96,3 +96,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - about 350,000
      - 60,555 (placed)
      - 008_ci.rst
+   * - 009
+     - back-end units mapped alone and timed at SS, no wires
+     - +36 (rd) to +553 (csr)
+     - 0
+     - -
+     - -
+     - -
+     - 99,356 (six units)
+     - 17,410 (six units)
+     - 009_backend_depth.rst
