@@ -61,3 +61,16 @@ Testbench and model
 ``signoff run signoff/vce.toml --only design,bench`` passes all twelve runs with ``cycles_per_request`` 4.657, ``header_to_command_cycles`` 9, isolated requests 7.734 and single-entry notifications 18.631 cycles a request, the same figures as before.
 
 ``make model`` was run with its processes held to two cores (``taskset``). The three message runs pass with the same state counts as before (6,362,248, 2,209,616 and 3,644,089 states, 203, 76 and 114 s). The pipeline model with the pick's wait hit the five-minute limit of ``make model`` on two cores, at 830,000 states. Run alone with the same rumur and compiler commands and a 20-minute limit, it passes: 1,584,815 states (1,216,955 before), no error, 525 s on two cores. The new wait was not checked against a copy with it removed.
+
+Mutants
+-------
+
+``signoff run signoff/vce.toml --only mutants -j 2`` on the committed RTL catches 27 of 30 mutants over all modules (90%, at least 85%) and 16 of 20 in control logic (80%, at least 70%), in 762 s. The check itself failed only because the open row for the first draw no longer had anything under it, so that row was removed from the open items. The draw follows each expression's text, so the RTL changes above drew a different set than run 005.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 762 s
+           fail pending/all: nothing fails under the pending row vce:mutants:all: remove the row
+
+The survivors are 17 (the context collar's ``read_issued`` stuck at 0), 24 and 29 (walker), and in control logic 96 and 98 (walker), 97 (the intake's ``form_fire`` inverted in the ``next_pos`` load enable, which by inspection reloads the same value a cycle late and so shows only as delay) and 100 (the control port's ``ctrl_rst`` as the reset of ``csr_rresp``). The equivalence proofs of the survivors did not run, because yosys-abc stopped on an assertion.
+
