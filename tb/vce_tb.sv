@@ -439,12 +439,16 @@ module vce_tb;
   endtask
 
   // TAP
-  // One process drives the TAP: kind 0 resets it, 1 scans the IR, 2 scans a DR, all from Run-Test/Idle.
+  // One process drives the TAP: kind 0 resets it, 1 scans the IR, 2 scans a DR, all from Run-Test/Idle,
+  // and kind 3 plays the TMS and TDI lists of tap_walk, sampling TDO at every step.
   bit tap_request;
   int tap_kind;
   int tap_length;
   bit [63:0] tap_in;
   bit [63:0] tap_out;
+  bit tap_walk_tms[$];
+  bit tap_walk_tdi[$];
+  bit tap_walk_tdo[$];
 
   task automatic tap_step(bit mode, bit data, output bit out);
     @(negedge tck);
@@ -462,6 +466,12 @@ module vce_tb;
       for (int i = 0; i < 6; i++)
         tap_step(1, 0, out);
       tap_step(0, 0, out);
+    end else if (tap_kind == 3) begin
+      tap_walk_tdo.delete();
+      foreach (tap_walk_tms[i]) begin
+        tap_step(tap_walk_tms[i], tap_walk_tdi[i], out);
+        tap_walk_tdo.push_back(out);
+      end
     end else begin
       tap_step(1, 0, out);
       if (tap_kind == 1)
@@ -500,6 +510,29 @@ module vce_tb;
 
   task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
     tap_run(2, length, data_in, data_out);
+  endtask
+
+  // A walk through the TAP states from Run-Test/Idle back to it. Each step is a TMS value, or S for a
+  // step in Shift that moves the next bit of data_in and leaves TMS low, or L for the last such step.
+  task automatic tap_path(string steps, bit [63:0] data_in, output bit [63:0] data_out);
+    bit [63:0] out;
+    int shifted = 0;
+    tap_walk_tms.delete();
+    tap_walk_tdi.delete();
+    for (int i = 0; i < steps.len(); i++) begin
+      tap_walk_tms.push_back(steps[i] == "1" || steps[i] == "L");
+      tap_walk_tdi.push_back((steps[i] == "S" || steps[i] == "L") ? data_in[shifted] : 1'b0);
+      if (steps[i] == "S" || steps[i] == "L")
+        shifted++;
+    end
+    tap_run(3, 0, 0, out);
+    data_out = 0;
+    shifted = 0;
+    for (int i = 0; i < steps.len(); i++)
+      if (steps[i] == "S" || steps[i] == "L") begin
+        data_out[shifted] = tap_walk_tdo[i];
+        shifted++;
+      end
   endtask
 
 
@@ -758,6 +791,31 @@ module vce_tb;
           largest = latency;
       end
     $display("FIGURE header_to_command_cycles %0d", largest);
+
+    // Heads spread over more than 24 lines make every walk read its own lines, so at a read latency
+    // of 400 cycles the walks and their reads pile up to the limits of the walker.
+    note("scattered batches at a read latency of 400");
+    read_latency = 400;
+    engine_latency = 100;
+    for (int q = 2; q < 16; q++) begin
+      queue_layout(q, 8, (q % 2 == 0) ? 0 : 4);
+      write_queue(q);
+      queue_operation(4, q);
+    end
+    u_read.outstanding_peak = 0;
+    for (int q = 0; q < 16; q++) begin
+      for (int j = 0; j < 8; j++) begin
+        desc_next[q] = 32 * j + 8 + 4 * (q % 2);
+        void'(post_linux(q, linux_header(WORKLOAD_KINDS[(j + q) % 4]), 8 * j));
+      end
+      notify(q);
+    end
+    wait_retired(12000, "scattered batches", 3000);
+    $display("scattered batches: %0d read bursts in flight at the peak, %0d reads of one descriptor line",
+             u_read.outstanding_peak, u_read.line_flight_peak);
+    check(u_read.outstanding_peak <= 64,
+          $sformatf("scattered batches: %0d read bursts in flight, over the 64 of the read master",
+                    u_read.outstanding_peak));
     final_checks();
   endtask
 
@@ -1327,6 +1385,12 @@ module vce_tb;
     end
     wait_retired(3000, "control consecutive notifications");
 
+    // one notification of 40 entries, served as a batch of 32 and one of 8
+    for (int i = 0; i < 40; i++)
+      void'(post_linux(1, linux_header(i % 2 == 0 ? KIND_MAC : KIND_CIPHER_DECRYPT), 8 * (i % 8)));
+    notify(1);
+    wait_retired(4000, "control batch over 32 entries");
+
     // counters
     read_pair(Q_ERROR, bits);
     check(bits == 0, $sformatf("error bits %h", bits));
@@ -1720,6 +1784,22 @@ module vce_tb;
     bist_status(status);
     check(status == 0, $sformatf("MBIST_STATUS %03h before a run", status));
 
+    // scans broken by Pause-DR and Pause-IR, and captures that skip Shift
+    tap_ir(4'b0001, captured);
+    tap_path({"100", {15{"S"}}, "L", "00010", {15{"S"}}, "L", "10"}, 0, out);
+    check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE read with a pause after bit 15: %08h", out[31:0]));
+    tap_path({"1100", "SL", "0010", "SL", "0110"}, 64'hF, out);
+    check(out[3:0] == 4'b0101, $sformatf("IR scan with two pauses captures %04b", out[3:0]));
+    tap_dr(3, 64'b101, out);
+    check(out[2:0] == 3'b010, $sformatf("BYPASS after a paused IR scan returns %03b for 101", out[2:0]));
+    tap_path("110110", 0, out);
+    tap_dr(3, 64'b011, out);
+    check(out[2:0] == 3'b110, $sformatf("IR capture without shift: the captured 0101 is BYPASS, returns %03b", out[2:0]));
+    tap_ir(4'b0001, captured);
+    tap_path("1010110", 0, out);
+    tap_dr(32, 0, out);
+    check(out[31:0] == 32'h15CE_0001, $sformatf("IDCODE after a DR capture without shift %08h", out[31:0]));
+
     // a full run on good memories
     tap_ir(4'b1000, captured);
     tap_dr(2, 2'b10, out);
@@ -2049,9 +2129,10 @@ module vce_tb;
 
   function automatic int test_length(string name);
     case (name)
-      "latency": return 9000;
-      "control": return 16000;
-      "tap_mbist", "random": return 20000;
+      "latency": return 30000;
+      "control": return 20000;
+      "tap_mbist": return 28000;
+      "random": return 20000;
       "services", "errors", "backpressure": return 24000;
       "workload", "single": return 26000;
       "review": return 36000;

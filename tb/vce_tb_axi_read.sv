@@ -38,6 +38,10 @@ module vce_tb_axi_read
   int ar_stall;
   int bursts_issued;
   int rready_low;
+  int outstanding;                       // bursts accepted on AR whose last beat is not yet taken
+  int outstanding_peak;
+  int line_flight[longint unsigned];     // reads in flight per descriptor-table line
+  int line_flight_peak;
 
   initial begin
     rd_arready = 0;
@@ -47,6 +51,16 @@ module vce_tb_axi_read
     rd_rresp = 0;
     rd_rlast = 0;
   end
+
+  // A descriptor not yet fetched costs one line read, and a line holds four descriptors, so at most
+  // four walks read one line alone while it also flies in the range bursts of two batches.
+  localparam int LINE_FLIGHT_LIMIT = 6;
+
+  function automatic bit descriptor_line(longint unsigned line);
+    longint unsigned address = line << 6;
+    return address >= REGION && address < REGION + 64'h4000_0000 &&
+           ((address - REGION) & 64'hFF_FFFF) < 64'h8_0000;
+  endfunction
 
   function automatic bit [1:0] line_response(longint unsigned line);
     if (read_error_once.exists(line)) begin
@@ -107,6 +121,8 @@ module vce_tb_axi_read
         bursts[id].delete();
       issue_order.delete();
       active = 0;
+      outstanding = 0;
+      line_flight.delete();
       rd_arready <= 0;
       rd_rvalid <= 0;
       rd_rlast <= 0;
@@ -136,6 +152,14 @@ module vce_tb_axi_read
                    int'(((line << 6) - REGION) >> 24) != int'(rd_arid))
             fail($sformatf("AR with ID %0d reads line %0h of queue %0d", rd_arid, line << 6,
                            int'(((line << 6) - REGION) >> 24)));
+          if (descriptor_line(line)) begin
+            line_flight[line]++;
+            if (line_flight[line] > line_flight_peak)
+              line_flight_peak = line_flight[line];
+            if (line_flight[line] > LINE_FLIGHT_LIMIT)
+              fail($sformatf("AR reads descriptor line %0h with %0d reads of it already in flight", line << 6,
+                             line_flight[line] - 1));
+          end
         end
         for (int q = 0; q < 64; q++)
           if (ring_watch[q] >= 0 && longint'(address) <= ring_watch[q] &&
@@ -148,6 +172,20 @@ module vce_tb_axi_read
         bursts[rd_arid].push_back(b);
         issue_order.push_back(rd_arid);
         bursts_issued++;
+        outstanding++;
+        if (outstanding > outstanding_peak)
+          outstanding_peak = outstanding;
+      end
+      if (rd_rvalid && rd_rready && rd_rlast) begin
+        outstanding--;
+        for (int i = 0; i < current.beats; i++) begin
+          automatic longint unsigned line = (current.addr >> 6) + longint'(i);
+          if (line_flight.exists(line)) begin
+            line_flight[line]--;
+            if (line_flight[line] == 0)
+              line_flight.delete(line);
+          end
+        end
       end
       rd_arready <= ready_pattern(ar_ready_mode, ar_stall);
 
