@@ -96,3 +96,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - about 350,000
      - 60,555 (placed)
      - 008_ci.rst
+   * - 009
+     - bench, coverage and mutants, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 009_bench_strength.rst

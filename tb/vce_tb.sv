@@ -1794,7 +1794,8 @@ module vce_tb;
     check(out[2:0] == 3'b010, $sformatf("BYPASS after a paused IR scan returns %03b for 101", out[2:0]));
     tap_path("110110", 0, out);
     tap_dr(3, 64'b011, out);
-    check(out[2:0] == 3'b110, $sformatf("IR capture without shift: the captured 0101 is BYPASS, returns %03b", out[2:0]));
+    check(out[2:0] == 3'b110, $sformatf("IR captured and updated without a shift: BYPASS returns %03b for 011",
+                                        out[2:0]));
     tap_ir(4'b0001, captured);
     tap_path("1010110", 0, out);
     tap_dr(32, 0, out);
