@@ -106,3 +106,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 99,356 (six units)
      - 17,410 (six units)
      - 009_backend_depth.rst
+   * - 010
+     - bench, coverage and mutants, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 010_bench_strength.rst
