@@ -9,6 +9,9 @@ read_physical
 read_timing_libs {SS FF}
 read_db $out/$stage.odb
 source $platform_dir/setRC.tcl
+if {$stage ni {place stitch gpl}} {
+  set ::clock_tree_built 1
+}
 read_constraints $mode
 estimate_parasitics -placement
 
