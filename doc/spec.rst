@@ -120,7 +120,7 @@ The chain order is the execution order. The cipher half of a chained request alw
 The request pipeline
 --------------------
 
-The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. We plan 10 and keep 2 in reserve.
+The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. We plan 11 and keep 1 in reserve. The bench counts edges between the two events, so it reports one less than the last row of the table (10 against the bound of 12).
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,40 @@ The bound of 12 cycles runs from the clk edge at which the last header beat is a
    * - 7
      - bank mux and session checks, parsed request registered
    * - 8
-     - head beat built, slot allocated, in-flight context write issued
+     - dispatch: walk and offered slot checked, length check and request registered, mapping job started
    * - 9
-     - command register (bypass of the empty buffer)
+     - launch: head beat built, slot taken, in-flight context write issued
    * - 10
+     - command register (bypass of the empty buffer)
+   * - 11
      - output register at the pins
 
 The walk's record (queue, head index, stream totals and status address) reaches the dispatcher in the same cycles, because the dispatcher asks the walker for it when the aligned header appears in cycle 5. The head beat needs no segment count, so segment mapping runs behind it and the segment beats follow in the next cycles. A header gathered in pieces takes a few more cycles in the second window.
+
+The launch cycle exists so that the length check (stream totals against the request's needs, two 26-bit compares) ends in a register and not in the port sequencers. No request is dispatched in a launch cycle, so the dispatcher takes at most one request every 2 cycles, half the rate target. The mapping job starts at dispatch, before the length check is known. A request that fails the check keeps its job, which then gives no pieces, so that the stream buffer is released by its last pair read in either case.
+
+Segment mapping
+---------------
+
+Segment mapping takes one descriptor pair a cycle through five registered stages. Each stage has at most one 26-bit sum or compare in series, because the mapping leaves such sums as ripple chains of about 30 ps a bit at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - pair read from the stream buffer with a one-hot pick, lengths clamped to 27 bits
+   * - 2
+     - sum of both lengths, which gives the readable and writable sums of the pair and the second descriptor's end
+   * - 3
+     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction
+   * - 4
+     - overlap with the source, destination and result regions, candidate lengths, low address bits plus skip
+   * - 5
+     - piece lengths chosen, address increment, pieces sorted to the two ports
+
+A stream position uses bit 26 to mark a value at or beyond 2^26. Every region ends below 2^26, so such a position lies past every region and its low bits are never used. The offsets return to zero behind the last pair of a job. A piece address is the descriptor address plus a skip of up to 7 bits (source) or 26 bits (result). Stage 4 adds the low bits and registers the carry with an AND of the address bits above each 8-bit chunk, and stage 5 finishes the increment within one chunk.
 
 Rates and sizes
 ---------------
@@ -318,7 +345,7 @@ These are known from the unit testbenches, the top-level testbench, the model ch
 
 - Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
-- Rate: the workload reaches 4.657 cycles a request, not 4.0 (run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- Rate: the workload reaches 4.681 cycles a request, not 4.0. It was 4.657 (run 004) before the dispatcher gained its launch cycle, and the loss follows the head beat leaving one cycle after dispatch, not the dispatch spacing, the credit return or the added mapping stage. Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.

@@ -91,12 +91,14 @@ module vce_dispatch
     logic dst_any;
     logic result_any;
     logic [25:0] read_end;               // 72 + IV + AAD + source
+    logic [25:0] read_span;              // IV + AAD + source, from stage 2 on
     logic [25:0] dst_end;                // destination bytes
-    logic [25:0] result_end;             // destination plus result bytes
+    logic [25:0] write_end;              // destination, result and status bytes
+    logic [25:0] result_end;             // destination plus result bytes, from stage 2 on
+    logic [6:0] result_bytes;
   } job_t;
 
   localparam int STORE = REQ_FIFO - 1;   // the head register is the last entry
-  localparam logic [26:0] OFFSET_CAP = 27'h400_0000;
 
   function automatic request_t keep_fields(input preq_t p);
     request_t r;
@@ -123,12 +125,42 @@ module vce_dispatch
     return r;
   endfunction
 
-  function automatic logic [26:0] saturate(input logic [31:0] value);
-    return (value[31:26] != 6'd0) ? OFFSET_CAP : {1'b0, value[25:0]};
+  // Stream positions are 27 bits. Bit 26 marks a position at or beyond 2^26, past
+  // every region, and the bits below it are then meaningless. This replaces a
+  // saturating add, so that no position sum needs a multiplexer after its carry.
+  function automatic logic [26:0] clamp(input logic [31:0] value);
+    return {|value[31:26], value[25:0]};
   endfunction
 
-  function automatic logic [26:0] cap_sum(input logic [27:0] value);
-    return (value[27:26] != 2'd0) ? OFFSET_CAP : {1'b0, value[25:0]};
+  function automatic logic [26:0] stream_add(input logic [26:0] a, input logic [26:0] b);
+    logic [26:0] sum;
+    sum = {1'b0, a[25:0]} + {1'b0, b[25:0]};
+    return {a[26] | b[26] | sum[26], sum[25:0]};
+  endfunction
+
+  // AND of every 8-bit chunk below each chunk, for an increment without a long carry.
+  function automatic logic [7:0] chunk_prefix(input logic [63:0] value);
+    logic [7:0] prefix;
+    prefix[0] = 1'b1;
+    for (int j = 1; j < 8; j++) begin
+      prefix[j] = prefix[j - 1] & (&value[8 * (j - 1) +: 8]);
+    end
+    return prefix;
+  endfunction
+
+  function automatic logic [63:0] bump(input logic [63:0] value, input logic carry,
+                                       input logic [7:0] prefix);
+    logic [63:0] result;
+    logic run;
+    run = 1'b0;
+    for (int k = 0; k < 64; k++) begin
+      if (k % 8 == 0) begin
+        run = carry & prefix[k / 8];
+      end
+      result[k] = value[k] ^ run;
+      run = run & value[k];
+    end
+    return result;
   endfunction
 
   // ======================================================================
@@ -381,48 +413,99 @@ module vce_dispatch
   // ======================================================================
   // DISPATCH DECISION
   // ======================================================================
-  walk_t walk;
+  // A request is dispatched in one cycle and launched in the next. The dispatch
+  // takes the slot and the walk, starts the mapping job and registers the request
+  // with its length check, and the launch sends the context and the head beats. A job whose request fails the length check is started all the same
+  // and gives no pieces, so that the stream buffer is never held for the check.
+  walk_t walk_totals;
   logic walk_ready;
-  logic walk_malformed;
-  logic length_short;
-  logic request_ok;
   logic service_cipher;
   logic service_digest;
-  logic use_cipher;
-  logic use_digest;
   logic job_next_valid;
   logic [1:0] head_count_cipher;
   logic [1:0] head_count_digest;
   logic flush_cipher;
   logic flush_digest;
-  logic job_buffer;
-  logic pair_release;
+  logic short_head;
+  logic short_arriving;
+  logic job_start;
 
-  assign walk = info[dispatch_select];
+  assign walk_totals = info[dispatch_select];
   assign walk_ready = buffer_open[dispatch_select] && info_seen[dispatch_select] && !dispatched[dispatch_select];
-  assign walk_malformed = malformed[dispatch_select];
-  assign length_short = (walk.read_total < {6'd0, current.need_read}) ||
-                        (walk.write_total < {6'd0, current.need_write});
-  assign request_ok = !walk_malformed && !current.bad && !length_short;
   assign service_cipher = (current.service == SVC_CIPHER) || (current.service == SVC_AEAD) ||
                           (current.service == SVC_CHAIN);
   assign service_digest = (current.service == SVC_HASH) || (current.service == SVC_MAC) ||
                           (current.service == SVC_CHAIN);
-  assign use_cipher = request_ok && service_cipher;
-  assign use_digest = request_ok && service_digest;
 
-  // The conditions below leave out the outcome of the length check, which is the
-  // late signal of this cycle. An error request may wait for head room it does not use.
-  assign dispatch = current_valid && walk_ready && slot_valid && !quiet &&
+  // The length check is made for both candidates so that the head select does
+  // not sit in front of the compare.
+  assign short_head = (walk_totals.read_total < {6'd0, head.need_read}) ||
+                      (walk_totals.write_total < {6'd0, head.need_write});
+  assign short_arriving = (walk_totals.read_total < {6'd0, arriving.need_read}) ||
+                          (walk_totals.write_total < {6'd0, arriving.need_write});
+
+  // No request is dispatched in a launch cycle, so the head counts and the
+  // offered slot seen at dispatch still hold at launch. The slot is taken at
+  // launch, together with the context write, as the merge unit expects. An error
+  // request may wait for head room it does not use.
+  logic launching;
+  logic launch_cipher;
+  logic launch_digest;
+
+  assign dispatch = current_valid && !launching && walk_ready && slot_valid && !quiet &&
                     !flush_cipher && !flush_digest && !job_next_valid &&
                     !(service_cipher && head_count_cipher == 2'd2) &&
                     !(service_digest && head_count_digest == 2'd2);
 
-  assign slot_take = dispatch;
-  assign launch_valid = dispatch;
-  assign release_now[0] = (dispatch && dispatch_select == 1'b0 && !(use_cipher || use_digest)) ||
+  assign slot_take = launching;
+
+  // LAUNCH REGISTERS
+  request_t launched;
+  logic launch_buffer;
+  logic launch_job;                      // a mapping job was started
+  logic launch_short;
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      launched <= current;
+      launch_buffer <= dispatch_select;
+      launch_job <= job_start;
+      launch_short <= head_valid ? short_head : short_arriving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launching <= 1'b0;
+    end else begin
+      launching <= dispatch;
+    end
+  end
+
+  assign launch_cipher = launching && ((launched.service == SVC_CIPHER) || (launched.service == SVC_AEAD) ||
+                                       (launched.service == SVC_CHAIN));
+  assign launch_digest = launching && ((launched.service == SVC_HASH) || (launched.service == SVC_MAC) ||
+                                       (launched.service == SVC_CHAIN));
+
+  // LAUNCH
+  walk_t walk;
+  logic walk_malformed;
+  logic request_ok;
+  logic use_cipher;
+  logic use_digest;
+  logic job_buffer;
+  logic pair_release;
+
+  assign walk = info[launch_buffer];
+  assign walk_malformed = malformed[launch_buffer];
+  assign request_ok = !walk_malformed && !launched.bad && !launch_short;
+  assign use_cipher = launch_cipher && request_ok;
+  assign use_digest = launch_digest && request_ok;
+
+  assign launch_valid = launching;
+  assign release_now[0] = (launching && launch_buffer == 1'b0 && !launch_job) ||
                           (pair_release && job_buffer == 1'b0);
-  assign release_now[1] = (dispatch && dispatch_select == 1'b1 && !(use_cipher || use_digest)) ||
+  assign release_now[1] = (launching && launch_buffer == 1'b1 && !launch_job) ||
                           (pair_release && job_buffer == 1'b1);
 
   always_comb begin
@@ -435,66 +518,73 @@ module vce_dispatch
     launch.ctx.status_addr = walk.status_addr;
     if (walk_malformed) begin
       launch.ctx.has_status = 1'b0;
-    end else if (current.bad) begin
+    end else if (launched.bad) begin
       launch.ctx.has_status = 1'b1;
-      launch.ctx.pre_status = current.status;
+      launch.ctx.pre_status = launched.status;
       launch.ctx.used_len = 32'd1;
-    end else if (length_short) begin
+    end else if (launch_short) begin
       launch.ctx.has_status = 1'b1;
       launch.ctx.pre_status = ST_ERR[2:0];
       launch.ctx.used_len = 32'd1;
     end else begin
       launch.ctx.has_status = 1'b1;
-      launch.ctx.used_len = {6'd0, current.need_write};
+      launch.ctx.used_len = {6'd0, launched.need_write};
     end
   end
 
   // HEAD BEATS
+  // The stream totals never overflow, so an empty readable region and an empty
+  // result region are seen on the fields themselves.
   head_t head_cipher;
   head_t head_digest;
   logic chained;
   logic digest_source;
+  logic read_any;
+  logic [6:0] result_bytes;
+  logic result_any;
 
-  assign chained = (current.service == SVC_CHAIN);
-  assign digest_source = (current.service == SVC_HASH) || (current.service == SVC_MAC);
+  assign chained = (launched.service == SVC_CHAIN);
+  assign digest_source = (launched.service == SVC_HASH) || (launched.service == SVC_MAC);
+  assign read_any = (launched.iv_len != 8'd0) || (launched.aad_len != 24'd0) || (launched.src_len != 24'd0);
+  assign result_bytes = (launched.service == SVC_AEAD) ? 7'd0 : launched.result_len[6:0];
+  assign result_any = (launched.service != SVC_AEAD) && (launched.result_len != 8'd0);
 
   always_comb begin
     head_cipher = '0;
     head_cipher.fields[7:0] = slot_id;
     head_cipher.fields[14:8] = slot_gen;
     head_cipher.fields[15] = 1'b0;
-    head_cipher.fields[18:16] = current.service;
-    head_cipher.fields[19] = current.decrypt;
+    head_cipher.fields[18:16] = launched.service;
+    head_cipher.fields[19] = launched.decrypt;
     head_cipher.fields[20] = chained;
-    head_cipher.fields[31:24] = current.cipher_algo;
-    head_cipher.fields[47:32] = current.cipher_key;
-    head_cipher.fields[55:48] = current.iv_len;
-    head_cipher.fields[63:56] = current.result_len;
-    head_cipher.fields[87:64] = current.src_len;
-    head_cipher.fields[111:88] = current.dst_len;
-    head_cipher.fields[135:112] = current.aad_len;
-    head_cipher.fields[159:136] = current.cipher_start;
-    head_cipher.fields[183:160] = current.cipher_len;
-    head_cipher.last = (current.need_read == 26'(HEADER_BYTES)) && (current.dst_len == 24'd0);
+    head_cipher.fields[31:24] = launched.cipher_algo;
+    head_cipher.fields[47:32] = launched.cipher_key;
+    head_cipher.fields[55:48] = launched.iv_len;
+    head_cipher.fields[63:56] = launched.result_len;
+    head_cipher.fields[87:64] = launched.src_len;
+    head_cipher.fields[111:88] = launched.dst_len;
+    head_cipher.fields[135:112] = launched.aad_len;
+    head_cipher.fields[159:136] = launched.cipher_start;
+    head_cipher.fields[183:160] = launched.cipher_len;
+    head_cipher.last = !read_any && (launched.dst_len == 24'd0);
 
     head_digest = '0;
     head_digest.fields[7:0] = slot_id;
     head_digest.fields[14:8] = slot_gen;
     head_digest.fields[15] = 1'b1;
-    head_digest.fields[18:16] = current.service;
-    head_digest.fields[19] = current.decrypt;
-    head_digest.fields[21] = chained && current.cipher_first;
-    head_digest.fields[22] = chained && !current.cipher_first;
-    head_digest.fields[31:24] = current.hash_algo;
-    head_digest.fields[47:32] = current.mac_key;
-    head_digest.fields[63:56] = current.result_len;
-    head_digest.fields[87:64] = current.src_len;
-    head_digest.fields[111:88] = current.dst_len;
-    head_digest.fields[135:112] = current.aad_len;
-    head_digest.fields[159:136] = current.hash_start;
-    head_digest.fields[183:160] = current.hash_len;
-    head_digest.last = (current.need_write == {2'd0, current.dst_len} + 26'd1) &&
-                       (!digest_source || current.need_read == 26'(HEADER_BYTES));
+    head_digest.fields[18:16] = launched.service;
+    head_digest.fields[19] = launched.decrypt;
+    head_digest.fields[21] = chained && launched.cipher_first;
+    head_digest.fields[22] = chained && !launched.cipher_first;
+    head_digest.fields[31:24] = launched.hash_algo;
+    head_digest.fields[47:32] = launched.mac_key;
+    head_digest.fields[63:56] = launched.result_len;
+    head_digest.fields[87:64] = launched.src_len;
+    head_digest.fields[111:88] = launched.dst_len;
+    head_digest.fields[135:112] = launched.aad_len;
+    head_digest.fields[159:136] = launched.hash_start;
+    head_digest.fields[183:160] = launched.hash_len;
+    head_digest.last = !result_any && (!digest_source || !read_any);
   end
 
   // ======================================================================
@@ -505,52 +595,94 @@ module vce_dispatch
   job_t job;
   logic job_valid;
   logic [1:0] job_pair;
+  logic [7:0] pick;                      // one-hot buffer and pair of the next pair read
   logic pair_issue;
   logic advance;
   pair_t pair_read;
 
+  logic current_read_any;
+  logic current_result_any;
+  logic job_fresh;                       // job and job_next: loaded from the dispatch last cycle
+  logic job_next_fresh;
+  logic job_kill;
+  job_t job_view;
+
+  assign current_read_any = (current.iv_len != 8'd0) || (current.aad_len != 24'd0) ||
+                            (current.src_len != 24'd0);
+  assign current_result_any = (current.service != SVC_AEAD) && (current.result_len != 8'd0);
+  assign job_start = dispatch && !malformed[dispatch_select] && !current.bad &&
+                     (service_cipher || service_digest);
+
   always_comb begin
+    job_new = '0;
     job_new.buffer = dispatch_select;
-    job_new.pairs = 3'((walk.count + 4'd1) >> 1);
-    job_new.cipher = use_cipher;
-    job_new.digest = use_digest;
-    job_new.digest_source = digest_source;
+    job_new.pairs = 3'((walk_totals.count + 4'd1) >> 1);
+    job_new.cipher = service_cipher;
+    job_new.digest = service_digest;
+    job_new.digest_source = (current.service == SVC_HASH) || (current.service == SVC_MAC);
     job_new.cipher_ends_in_source = (current.dst_len == 24'd0);
-    job_new.digest_ends_in_source = (current.need_write == {2'd0, current.dst_len} + 26'd1);
-    job_new.read_any = (current.need_read != 26'(HEADER_BYTES));
+    job_new.digest_ends_in_source = !current_result_any;
+    job_new.read_any = current_read_any;
     job_new.dst_any = (current.dst_len != 24'd0);
-    job_new.result_any = !job_new.digest_ends_in_source;
+    job_new.result_any = current_result_any;
     job_new.read_end = current.need_read;
     job_new.dst_end = {2'd0, current.dst_len};
-    job_new.result_end = current.need_write - 26'd1;
+    job_new.write_end = current.need_write;
+    job_new.result_bytes = (current.service == SVC_AEAD) ? 7'd0 : current.result_len[6:0];
+  end
+
+  // A job of a request that fails the length check loses its ports at launch.
+  assign job_kill = launching && launch_job && launch_short;
+
+  always_comb begin
+    job_view = job;
+    if (job_kill && job_fresh) begin
+      job_view.cipher = 1'b0;
+      job_view.digest = 1'b0;
+    end
   end
 
   assign job_buffer = job.buffer;
-  assign pair_read = pairs[job.buffer][job_pair];
   assign pair_issue = job_valid && advance && (arrived[job.buffer] > {1'b0, job_pair});
   assign pair_release = pair_issue && ({1'b0, job_pair} == job.pairs - 3'd1);
 
+  always_comb begin
+    pair_read = '0;
+    for (int k = 0; k < 8; k++) begin
+      pair_read = pair_read | ({$bits(pair_t){pick[k]}} & pairs[k / 4][k % 4]);
+    end
+  end
+
   logic job_free;
-  logic job_start;
+  logic next_buffer;
 
   assign job_free = !job_valid || pair_release;
-  assign job_start = dispatch && (use_cipher || use_digest);
+  assign next_buffer = job_next_valid ? job_next.buffer : job_new.buffer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       job_valid <= 1'b0;
       job_next_valid <= 1'b0;
+      job_fresh <= 1'b0;
+      job_next_fresh <= 1'b0;
       job_pair <= '0;
+      pick <= 8'd1;
     end else if (job_free) begin
+      job_fresh <= job_start;
+      job_next_fresh <= 1'b0;
       job_valid <= job_next_valid || job_start;
       job_next_valid <= 1'b0;
       job_pair <= '0;
+      pick <= next_buffer ? 8'b0001_0000 : 8'b0000_0001;
     end else begin
+      job_fresh <= 1'b0;
+      job_next_fresh <= job_start;
       if (job_start) begin
         job_next_valid <= 1'b1;
       end
       if (pair_issue) begin
         job_pair <= job_pair + 2'd1;
+        pick <= pick << 1;
       end
     end
   end
@@ -558,34 +690,32 @@ module vce_dispatch
   always_ff @(posedge clk) begin
     if (job_free) begin
       job <= job_next_valid ? job_next : job_new;
+      if (job_next_valid && job_kill && job_next_fresh) begin
+        job.cipher <= 1'b0;
+        job.digest <= 1'b0;
+      end
+    end else if (job_kill && job_fresh) begin
+      job.cipher <= 1'b0;
+      job.digest <= 1'b0;
     end
     if (!job_free && job_start) begin
       job_next <= job_new;
+    end else if (job_kill && job_next_fresh) begin
+      job_next.cipher <= 1'b0;
+      job_next.digest <= 1'b0;
     end
   end
 
   // ======================================================================
-  // STAGE 1: PAIR READ AND PARTIAL SUMS
+  // STAGE 1: PAIR READ
   // ======================================================================
   logic s1_valid;
-  logic s1_first;
+  logic s1_last;                         // last pair of its job
   job_t s1_job;
   logic [63:0] s1_addr [2];
   logic [26:0] s1_len [2];
   logic [1:0] s1_write;
   logic s1_two;
-  logic [26:0] s1_before_second;         // bytes of the first descriptor in the second's stream
-  logic [27:0] s1_through_second;
-  logic [27:0] s1_read_sum;
-  logic [27:0] s1_write_sum;
-
-  logic [26:0] len0;
-  logic [26:0] len1;
-  logic [26:0] before_second;
-
-  assign len0 = saturate(pair_read.desc0.len);
-  assign len1 = pair_read.valid1 ? saturate(pair_read.desc1.len) : 27'd0;
-  assign before_second = (pair_read.desc0.write == pair_read.desc1.write) ? len0 : 27'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -597,206 +727,180 @@ module vce_dispatch
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s1_first <= (job_pair == 2'd0);
-      s1_job <= job;
+      s1_last <= ({1'b0, job_pair} == job.pairs - 3'd1);
+      s1_job <= job_view;
       s1_addr[0] <= pair_read.desc0.addr;
       s1_addr[1] <= pair_read.desc1.addr;
-      s1_len[0] <= len0;
-      s1_len[1] <= len1;
+      s1_len[0] <= clamp(pair_read.desc0.len);
+      s1_len[1] <= pair_read.valid1 ? clamp(pair_read.desc1.len) : 27'd0;
       s1_write <= {pair_read.desc1.write, pair_read.desc0.write};
       s1_two <= pair_read.valid1;
-      s1_before_second <= before_second;
-      s1_through_second <= {1'b0, before_second} + {1'b0, len1};
-      s1_read_sum <= (pair_read.desc0.write ? 28'd0 : {1'b0, len0}) +
-                     ((pair_read.desc1.write || !pair_read.valid1) ? 28'd0 : {1'b0, len1});
-      s1_write_sum <= (pair_read.desc0.write ? {1'b0, len0} : 28'd0) +
-                      ((pair_read.desc1.write && pair_read.valid1) ? {1'b0, len1} : 28'd0);
     end
   end
 
   // ======================================================================
-  // STAGE 2: STREAM OFFSETS
+  // STAGE 2: PAIR SUMS
   // ======================================================================
-  logic [26:0] read_offset;
-  logic [26:0] write_offset;
-  logic [26:0] read_base;
-  logic [26:0] write_base;
-  logic [26:0] base0;
-  logic [26:0] base1;
-
   logic s2_valid;
+  logic s2_last;
   job_t s2_job;
   logic [63:0] s2_addr [2];
   logic [26:0] s2_len [2];
-  logic [26:0] s2_start [2];
-  logic [26:0] s2_end [2];
   logic [1:0] s2_write;
   logic s2_two;
+  logic [26:0] s2_read_sum;
+  logic [26:0] s2_write_sum;
+  logic [26:0] s2_before;                // bytes of the first descriptor in the second's stream
+  logic [26:0] s2_through;
 
-  assign read_base = s1_first ? 27'd0 : read_offset;
-  assign write_base = s1_first ? 27'd0 : write_offset;
-  assign base0 = s1_write[0] ? write_base : read_base;
-  assign base1 = s1_write[1] ? write_base : read_base;
+  // One sum of both lengths serves every case. The second length is zero when
+  // the second descriptor is absent.
+  logic [26:0] pair_total;
+  logic [26:0] before_second;
+  logic [26:0] read_sum;
+  logic [26:0] write_sum;
+
+  assign pair_total = stream_add(s1_len[0], s1_len[1]);
+  assign before_second = (s1_write[0] == s1_write[1]) ? s1_len[0] : 27'd0;
+
+  always_comb begin
+    case (s1_write)
+      2'b00: begin
+        read_sum = pair_total;
+        write_sum = 27'd0;
+      end
+      2'b01: begin
+        read_sum = s1_len[1];
+        write_sum = s1_len[0];
+      end
+      2'b10: begin
+        read_sum = s1_len[0];
+        write_sum = s1_len[1];
+      end
+      default: begin
+        read_sum = 27'd0;
+        write_sum = pair_total;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-      read_offset <= '0;
-      write_offset <= '0;
     end else if (advance) begin
       s2_valid <= s1_valid;
-      if (s1_valid) begin
-        read_offset <= cap_sum({1'b0, read_base} + s1_read_sum);
-        write_offset <= cap_sum({1'b0, write_base} + s1_write_sum);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      s2_last <= s1_last;
       s2_job <= s1_job;
+      s2_job.read_span <= s1_job.read_end - 26'(HEADER_BYTES);
+      s2_job.result_end <= s1_job.write_end - 26'd1;
       s2_addr <= s1_addr;
       s2_len <= s1_len;
       s2_write <= s1_write;
       s2_two <= s1_two;
-      s2_start[0] <= base0;
-      s2_end[0] <= cap_sum({1'b0, base0} + {1'b0, s1_len[0]});
-      s2_start[1] <= cap_sum({1'b0, base1} + {1'b0, s1_before_second});
-      s2_end[1] <= cap_sum({1'b0, base1} + s1_through_second);
+      s2_before <= before_second;
+      s2_through <= (s1_write[0] == s1_write[1]) ? pair_total : s1_len[1];
+      s2_read_sum <= read_sum;
+      s2_write_sum <= write_sum;
     end
   end
 
   // ======================================================================
-  // STAGE 3: OVERLAP WITH THE REGIONS
+  // STAGE 3: STREAM POSITIONS
   // ======================================================================
-  // Readable descriptors meet [72, read_end), writable ones [0, dst_end) for the
-  // destination and [dst_end, result_end) for the result.
+  // The offsets hold the stream position at the current pair. They return to zero
+  // behind the last pair of a job rather than being selected at the first pair.
+  logic [26:0] read_offset;
+  logic [26:0] write_offset;
+
   logic s3_valid;
   job_t s3_job;
   logic [63:0] s3_addr [2];
+  logic [26:0] s3_len [2];
+  logic [26:0] s3_start [2];
+  logic [26:0] s3_end [2];
+  logic [26:0] s3_result_base [2];       // address bits 25:0 plus the destination bytes
   logic [1:0] s3_write;
-  logic [1:0] s3_a_has;
-  logic [26:0] s3_a_len [2];
-  logic [6:0] s3_a_skip [2];
-  logic [1:0] s3_a_final;
-  logic [1:0] s3_b_has;
-  logic [6:0] s3_b_len [2];
-  logic [25:0] s3_b_skip [2];
-  logic [1:0] s3_b_final;
+  logic s3_two;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+      read_offset <= '0;
+      write_offset <= '0;
     end else if (advance) begin
       s3_valid <= s2_valid;
-    end
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_overlap
-    logic present;
-    logic a_any;
-    logic [26:0] start;
-    logic [26:0] stop;
-    logic [26:0] a_low;
-    logic [26:0] a_high;
-    logic a_starts_before;
-    logic a_ends_after;
-    logic [26:0] a_len;
-    logic [26:0] b_low;
-    logic [26:0] b_high;
-    logic b_starts_before;
-    logic b_ends_after;
-    logic [26:0] b_len;
-
-    assign present = (i == 0) || s2_two;
-    assign a_any = s2_write[i] ? s2_job.dst_any : s2_job.read_any;
-    assign start = s2_start[i];
-    assign stop = s2_end[i];
-    assign a_low = s2_write[i] ? 27'd0 : 27'(HEADER_BYTES);
-    assign a_high = s2_write[i] ? {1'b0, s2_job.dst_end} : {1'b0, s2_job.read_end};
-    assign a_starts_before = (start < a_low);
-    assign a_ends_after = (stop > a_high);
-    assign b_low = {1'b0, s2_job.dst_end};
-    assign b_high = {1'b0, s2_job.result_end};
-    assign b_starts_before = (start < b_low);
-    assign b_ends_after = (stop > b_high);
-
-    always_comb begin
-      case ({a_starts_before, a_ends_after})
-        2'b00: a_len = s2_len[i];
-        2'b01: a_len = a_high - start;
-        2'b10: a_len = stop - a_low;
-        default: a_len = a_high - a_low;
-      endcase
-      case ({b_starts_before, b_ends_after})
-        2'b00: b_len = s2_len[i];
-        2'b01: b_len = b_high - start;
-        2'b10: b_len = stop - b_low;
-        default: b_len = b_high - b_low;
-      endcase
-    end
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        s3_a_has[i] <= present && a_any && (s2_len[i] != 27'd0) && (stop > a_low) && (start < a_high);
-        s3_a_len[i] <= a_len;
-        s3_a_skip[i] <= a_starts_before ? 7'(a_low - start) : 7'd0;
-        s3_a_final[i] <= (stop >= a_high);
-        s3_b_has[i] <= present && s2_write[i] && s2_job.result_any && (s2_len[i] != 27'd0) &&
-                       (stop > b_low) && (start < b_high);
-        s3_b_len[i] <= 7'(b_len);
-        s3_b_skip[i] <= b_starts_before ? 26'(b_low - start) : 26'd0;
-        s3_b_final[i] <= (stop >= b_high);
+      if (s2_valid) begin
+        read_offset <= s2_last ? 27'd0 : stream_add(read_offset, s2_read_sum);
+        write_offset <= s2_last ? 27'd0 : stream_add(write_offset, s2_write_sum);
       end
     end
   end
+
+  // Each position is summed on both offsets and chosen after the carry, so that
+  // the direction select does not lengthen the sums.
+  logic [26:0] read_end0;
+  logic [26:0] write_end0;
+  logic [26:0] read_start1;
+  logic [26:0] write_start1;
+  logic [26:0] read_end1;
+  logic [26:0] write_end1;
+
+  assign read_end0 = stream_add(read_offset, s2_len[0]);
+  assign write_end0 = stream_add(write_offset, s2_len[0]);
+  assign read_start1 = stream_add(read_offset, s2_before);
+  assign write_start1 = stream_add(write_offset, s2_before);
+  assign read_end1 = stream_add(read_offset, s2_through);
+  assign write_end1 = stream_add(write_offset, s2_through);
 
   always_ff @(posedge clk) begin
     if (advance) begin
       s3_job <= s2_job;
       s3_addr <= s2_addr;
+      s3_len <= s2_len;
       s3_write <= s2_write;
+      s3_two <= s2_two;
+      s3_start[0] <= s2_write[0] ? write_offset : read_offset;
+      s3_end[0] <= s2_write[0] ? write_end0 : read_end0;
+      s3_start[1] <= s2_write[1] ? write_start1 : read_start1;
+      s3_end[1] <= s2_write[1] ? write_end1 : read_end1;
+      s3_result_base[0] <= {1'b0, s2_addr[0][25:0]} + {1'b0, s2_job.dst_end};
+      s3_result_base[1] <= {1'b0, s2_addr[1][25:0]} + {1'b0, s2_job.dst_end};
     end
   end
 
   // ======================================================================
-  // STAGE 4: PIECES PER PORT
+  // STAGE 4: OVERLAP WITH THE REGIONS
   // ======================================================================
+  // Readable descriptors meet [72, read_end), writable ones [0, dst_end) for the
+  // destination and [dst_end, result_end) for the result. The piece lengths are
+  // chosen in stage 5 from the differences registered here, and the piece
+  // addresses are summed here below the increment that stage 5 finishes.
   logic s4_valid;
-  logic [1:0] s4_count_cipher;
-  logic [1:0] s4_count_digest;
-  piece_t s4_cipher [2];
-  piece_t s4_digest [2];
-
-  piece_t a_piece [2];
-  piece_t b_piece [2];
-  logic [1:0] to_cipher;
-  logic [1:0] to_digest;
-  piece_t digest_choice [2];
-
-  for (genvar i = 0; i < 2; i++) begin : g_piece
-    assign a_piece[i].addr = s3_addr[i] + {57'd0, s3_a_skip[i]};
-    assign a_piece[i].len = {5'd0, s3_a_len[i]};
-    assign a_piece[i].dst = s3_write[i];
-    assign a_piece[i].last = s3_a_final[i] &&
-                             (s3_write[i] ? !s3_job.digest_source : s3_job.cipher_ends_in_source);
-    assign b_piece[i].addr = s3_addr[i] + {38'd0, s3_b_skip[i]};
-    assign b_piece[i].len = {25'd0, s3_b_len[i]};
-    assign b_piece[i].dst = 1'b1;
-    assign b_piece[i].last = s3_b_final[i];
-
-    assign to_cipher[i] = s3_job.cipher && s3_a_has[i];
-    assign to_digest[i] = s3_job.digest &&
-                          (s3_write[i] ? s3_b_has[i] : (s3_job.digest_source && s3_a_has[i]));
-
-    // A readable piece of a digest command is last only when the command has no result bytes.
-    always_comb begin
-      digest_choice[i] = s3_write[i] ? b_piece[i] : a_piece[i];
-      if (!s3_write[i]) begin
-        digest_choice[i].last = s3_a_final[i] && s3_job.digest_ends_in_source;
-      end
-    end
-  end
+  job_t s4_job;
+  logic [63:0] s4_addr [2];
+  logic [1:0] s4_write;
+  logic [26:0] s4_len [2];
+  logic [1:0] s4_a_has;
+  logic [1:0] s4_a_final;
+  logic [1:0] s4_a_case [2];             // {starts before, ends after}
+  logic [26:0] s4_a_to_high [2];
+  logic [26:0] s4_a_from_low [2];
+  logic [6:0] s4_a_low [2];
+  logic [1:0] s4_a_carry;
+  logic [7:0] s4_a_prefix [2];
+  logic [1:0] s4_b_has;
+  logic [1:0] s4_b_final;
+  logic [1:0] s4_b_case [2];
+  logic [6:0] s4_b_to_high [2];
+  logic [6:0] s4_b_from_low [2];
+  logic [25:0] s4_b_low [2];
+  logic [1:0] s4_b_carry;
+  logic [7:0] s4_b_prefix [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -806,36 +910,162 @@ module vce_dispatch
     end
   end
 
+  for (genvar i = 0; i < 2; i++) begin : g_overlap
+    logic present;
+    logic written;
+    logic [26:0] start;
+    logic [26:0] stop;
+    logic [26:0] a_high;
+    logic a_starts_before;
+    logic [7:0] a_sum;
+    logic [26:0] b_low;
+    logic [26:0] b_high;
+    logic [26:0] b_sum;
+
+    assign present = (i == 0) || s3_two;
+    assign written = s3_write[i];
+    assign start = s3_start[i];
+    assign stop = s3_end[i];
+    assign a_high = written ? {1'b0, s3_job.dst_end} : {1'b0, s3_job.read_end};
+    assign a_starts_before = !written && (start < 27'(HEADER_BYTES));
+    assign a_sum = {1'b0, s3_addr[i][6:0]} + {1'b0, 7'(HEADER_BYTES) - start[6:0]};
+    assign b_low = {1'b0, s3_job.dst_end};
+    assign b_high = {1'b0, s3_job.result_end};
+    assign b_sum = s3_result_base[i] - start;
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        s4_a_has[i] <= present && (written ? s3_job.dst_any : s3_job.read_any) && (s3_len[i] != 27'd0) &&
+                       (stop > (written ? 27'd0 : 27'(HEADER_BYTES))) && (start < a_high);
+        s4_a_final[i] <= (stop >= a_high);
+        s4_a_case[i] <= {a_starts_before, stop > a_high};
+        s4_a_to_high[i] <= a_high - start;
+        s4_a_from_low[i] <= written ? stop : stop - 27'(HEADER_BYTES);
+        s4_a_low[i] <= a_starts_before ? a_sum[6:0] : s3_addr[i][6:0];
+        s4_a_carry[i] <= a_starts_before && a_sum[7];
+        s4_a_prefix[i] <= chunk_prefix({7'd0, s3_addr[i][63:7]});
+        s4_b_has[i] <= present && written && s3_job.result_any && (s3_len[i] != 27'd0) &&
+                       (stop > b_low) && (start < b_high);
+        s4_b_final[i] <= (stop >= b_high);
+        s4_b_case[i] <= {start < b_low, stop > b_high};
+        s4_b_to_high[i] <= 7'(b_high - start);
+        s4_b_from_low[i] <= 7'(stop - b_low);
+        s4_b_low[i] <= b_sum[25:0];
+        s4_b_carry[i] <= b_sum[26];
+        s4_b_prefix[i] <= chunk_prefix({26'd0, s3_addr[i][63:26]});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      s4_count_cipher <= s3_valid ? (2'(to_cipher[0]) + 2'(to_cipher[1])) : 2'd0;
-      s4_count_digest <= s3_valid ? (2'(to_digest[0]) + 2'(to_digest[1])) : 2'd0;
-      s4_cipher[0] <= to_cipher[0] ? a_piece[0] : a_piece[1];
-      s4_cipher[1] <= a_piece[1];
-      s4_digest[0] <= to_digest[0] ? digest_choice[0] : digest_choice[1];
-      s4_digest[1] <= digest_choice[1];
+      s4_job <= s3_job;
+      s4_addr <= s3_addr;
+      s4_write <= s3_write;
+      s4_len <= s3_len;
+    end
+  end
+
+  // ======================================================================
+  // STAGE 5: PIECES PER PORT
+  // ======================================================================
+  logic s5_valid;
+  logic [1:0] s5_count_cipher;
+  logic [1:0] s5_count_digest;
+  piece_t s5_cipher [2];
+  piece_t s5_digest [2];
+
+  piece_t a_piece [2];
+  piece_t b_piece [2];
+  logic [1:0] to_cipher;
+  logic [1:0] to_digest;
+  piece_t digest_choice [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_piece
+    logic [26:0] a_len;
+    logic [6:0] b_len;
+    logic [63:0] a_high_bits;
+    logic [63:0] b_high_bits;
+
+    assign a_high_bits = bump({7'd0, s4_addr[i][63:7]}, s4_a_carry[i], s4_a_prefix[i]);
+    assign b_high_bits = bump({26'd0, s4_addr[i][63:26]}, s4_b_carry[i], s4_b_prefix[i]);
+
+    always_comb begin
+      case (s4_a_case[i])
+        2'b00: a_len = s4_len[i];
+        2'b01: a_len = s4_a_to_high[i];
+        2'b10: a_len = s4_a_from_low[i];
+        default: a_len = s4_write[i] ? {1'b0, s4_job.dst_end} : {1'b0, s4_job.read_span};
+      endcase
+      case (s4_b_case[i])
+        2'b00: b_len = s4_len[i][6:0];
+        2'b01: b_len = s4_b_to_high[i];
+        2'b10: b_len = s4_b_from_low[i];
+        default: b_len = s4_job.result_bytes;
+      endcase
+    end
+
+    assign a_piece[i].addr = {a_high_bits[56:0], s4_a_low[i]};
+    assign a_piece[i].len = {5'd0, a_len};
+    assign a_piece[i].dst = s4_write[i];
+    assign a_piece[i].last = s4_a_final[i] &&
+                             (s4_write[i] ? !s4_job.digest_source : s4_job.cipher_ends_in_source);
+    assign b_piece[i].addr = s4_b_case[i][1] ? {b_high_bits[37:0], s4_b_low[i]} : s4_addr[i];
+    assign b_piece[i].len = {25'd0, b_len};
+    assign b_piece[i].dst = 1'b1;
+    assign b_piece[i].last = s4_b_final[i];
+
+    assign to_cipher[i] = s4_job.cipher && s4_a_has[i];
+    assign to_digest[i] = s4_job.digest &&
+                          (s4_write[i] ? s4_b_has[i] : (s4_job.digest_source && s4_a_has[i]));
+
+    // A readable piece of a digest command is last only when the command has no result bytes.
+    always_comb begin
+      digest_choice[i] = s4_write[i] ? b_piece[i] : a_piece[i];
+      if (!s4_write[i]) begin
+        digest_choice[i].last = s4_a_final[i] && s4_job.digest_ends_in_source;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else if (advance) begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s5_count_cipher <= s4_valid ? (2'(to_cipher[0]) + 2'(to_cipher[1])) : 2'd0;
+      s5_count_digest <= s4_valid ? (2'(to_digest[0]) + 2'(to_digest[1])) : 2'd0;
+      s5_cipher[0] <= to_cipher[0] ? a_piece[0] : a_piece[1];
+      s5_cipher[1] <= a_piece[1];
+      s5_digest[0] <= to_digest[0] ? digest_choice[0] : digest_choice[1];
+      s5_digest[1] <= digest_choice[1];
     end
   end
 
   // ======================================================================
   // PORT SEQUENCERS
   // ======================================================================
-  logic take_cipher;                     // stage 4 can give its cipher pieces
+  logic take_cipher;                     // stage 5 can give its cipher pieces
   logic take_digest;
 
-  assign advance = !s4_valid || (take_cipher && take_digest);
+  assign advance = !s5_valid || (take_cipher && take_digest);
 
   vce_dispatch_port u_cipher_port (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .direct       (dispatch && use_cipher),
+    .direct       (use_cipher),
     .direct_head  (head_cipher),
     .flush        (flush_cipher),
     .head_count   (head_count_cipher),
-    .piece_count  (s4_valid ? s4_count_cipher : 2'd0),
-    .piece0       (s4_cipher[0]),
-    .piece1       (s4_cipher[1]),
+    .piece_count  (s5_valid ? s5_count_cipher : 2'd0),
+    .piece0       (s5_cipher[0]),
+    .piece1       (s5_cipher[1]),
     .other_take   (take_digest),
     .take         (take_cipher),
     .out_valid    (cipher_valid),
@@ -847,13 +1077,13 @@ module vce_dispatch
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .direct       (dispatch && use_digest),
+    .direct       (use_digest),
     .direct_head  (head_digest),
     .flush        (flush_digest),
     .head_count   (head_count_digest),
-    .piece_count  (s4_valid ? s4_count_digest : 2'd0),
-    .piece0       (s4_digest[0]),
-    .piece1       (s4_digest[1]),
+    .piece_count  (s5_valid ? s5_count_digest : 2'd0),
+    .piece0       (s5_digest[0]),
+    .piece1       (s5_digest[1]),
     .other_take   (take_cipher),
     .take         (take_digest),
     .out_valid    (digest_valid),
