@@ -95,8 +95,9 @@ module vce_extract
 
   // SELECT BY SERVICE
   // The decodes are exclusive, so each field is an AND-OR of its layouts. The
-  // stream totals need_read and need_write are left at zero here and summed in
-  // the session stage, whose first cycle only waits for the bank.
+  // stream totals need_read and need_write carry only their short terms here,
+  // and the session stage adds the long fields while it waits for the bank. The
+  // AEAD tag lies inside the destination, so it adds no write bytes.
   logic is_digest;
   logic has_iv;
   preq_t parsed;
@@ -129,6 +130,8 @@ module vce_extract
     parsed.result_len = ({8{is_chain}} & param[8][7:0])
                       | ({8{is_digest}} & param[1][7:0])
                       | ({8{is_aead}} & param[4][7:0]);
+    parsed.need_read = 26'(HEADER_BYTES) + 26'(parsed.iv_len);
+    parsed.need_write = 26'(({8{is_chain}} & param[8][7:0]) | ({8{is_digest}} & param[1][7:0])) + 26'd1;
     parsed.cipher_start = {24{is_chain}} & param[3][23:0];
     parsed.cipher_len = {24{is_chain}} & param[4][23:0];
     parsed.hash_start = {24{is_chain}} & param[5][23:0];

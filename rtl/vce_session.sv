@@ -100,22 +100,15 @@ module vce_session
   );
 
   // STREAM TOTALS
-  // The extractors leave these sums to this cycle. Fields that a service lacks
-  // are zero, so one sum serves every layout, except that the AEAD tag lies
-  // inside the destination.
-  logic [25:0] need_read;
-  logic [25:0] need_write;
-  logic [7:0] write_result;
+  // The extractors leave the short terms in the total fields (72 plus the IV,
+  // and the result plus the status byte), and this stage adds the long fields.
+  // Fields that a service lacks are zero, so one sum serves every layout.
   preq_t totaled;
-
-  assign write_result = (in_req.service == SVC_AEAD) ? 8'd0 : in_req.result_len;
-  assign need_read = 26'd72 + 26'(in_req.iv_len) + 26'(in_req.aad_len) + 26'(in_req.src_len);
-  assign need_write = 26'(in_req.dst_len) + 26'(write_result) + 26'd1;
 
   always_comb begin
     totaled = in_req;
-    totaled.need_read = need_read;
-    totaled.need_write = need_write;
+    totaled.need_read = in_req.need_read + 26'(in_req.aad_len) + 26'(in_req.src_len);
+    totaled.need_write = in_req.need_write + 26'(in_req.dst_len);
   end
 
   // READ STAGE REGISTERS
