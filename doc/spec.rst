@@ -140,7 +140,7 @@ The bound of 12 cycles runs from the clk edge at which the last header beat is a
    * - 7
      - bank mux and session checks, parsed request registered
    * - 8
-     - dispatch: walk and offered slot checked, length check and request registered, mapping job started
+     - dispatch: walk and offered slot checked, length check registered, mapping job started
    * - 9
      - launch: head beat built, slot taken, in-flight context write issued
    * - 10
@@ -150,7 +150,11 @@ The bound of 12 cycles runs from the clk edge at which the last header beat is a
 
 The walk's record (queue, head index, stream totals and status address) reaches the dispatcher in the same cycles, because the dispatcher asks the walker for it when the aligned header appears in cycle 5. The head beat needs no segment count, so segment mapping runs behind it and the segment beats follow in the next cycles. A header gathered in pieces takes a few more cycles in the second window.
 
-The launch cycle exists so that the length check (stream totals against the request's needs, two 26-bit compares) ends in a register and not in the port sequencers. No request is dispatched in a launch cycle, so the dispatcher takes at most one request every 2 cycles, half the rate target. The mapping job starts at dispatch, before the length check is known. A request that fails the check keeps its job, which then gives no pieces, so that the stream buffer is released by its last pair read in either case.
+The launch cycle exists so that the length check (stream totals against the request's needs, two 26-bit compares) ends in a register and not in the port sequencers. The slot is taken at launch together with the in-flight context write. No request is dispatched in a launch cycle, so the head counts and the offered slot seen at dispatch still hold at launch.
+
+A request that waits in the head register needs no launch cycle. When the head did not change in the last cycle and its walk record was there or arrived in that cycle, the length check made then still holds, and the request is dispatched and launched in one cycle. Under load requests wait for their walks, so the workload rate is that of a one-cycle dispatch, and only an uncontended request pays the launch cycle.
+
+The mapping job starts at dispatch, before a late length check is known. A request that fails the check keeps its job, which then gives no pieces, so that the stream buffer is released by its last pair read in either case.
 
 Segment mapping
 ---------------
@@ -345,7 +349,7 @@ These are known from the unit testbenches, the top-level testbench, the model ch
 
 - Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
-- Rate: the workload reaches 4.681 cycles a request, not 4.0. It was 4.657 (run 004) before the dispatcher gained its launch cycle, and the loss follows the head beat leaving one cycle after dispatch, not the dispatch spacing, the credit return or the added mapping stage. Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- Rate: the workload reaches 4.655 cycles a request, not 4.0 (4.657 in run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.

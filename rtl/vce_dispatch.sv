@@ -166,10 +166,15 @@ module vce_dispatch
   // ======================================================================
   // REQUEST STORE
   // ======================================================================
+  // The head register holds the oldest request. A dispatched request stays in it
+  // for the launch cycle that follows, and the next request moves up at that edge.
   request_t store [STORE];
   request_t head;
   request_t arriving;
   logic head_valid;
+  logic launching;                       // the head request was dispatched last cycle
+  logic fast;                            // the head request is dispatched and launched now
+  logic head_leaves;
   logic [4:0] store_count;
   logic [4:0] store_write;
   logic [4:0] store_read;
@@ -187,7 +192,7 @@ module vce_dispatch
     head_load = 1'b0;
     head_from_store = 1'b0;
     if (head_valid) begin
-      if (dispatch) begin
+      if (head_leaves) begin
         head_load = 1'b1;
         if (store_count != 5'd0) begin
           store_pop = 1'b1;
@@ -197,7 +202,7 @@ module vce_dispatch
       end else begin
         store_push = req_valid;
       end
-    end else if (!dispatch) begin
+    end else begin
       head_load = req_valid;
     end
   end
@@ -233,15 +238,15 @@ module vce_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
+      launching <= 1'b0;
       store_count <= '0;
       store_write <= '0;
       store_read <= '0;
     end else begin
       if (head_load) begin
         head_valid <= head_from_store || req_valid;
-      end else if (dispatch) begin
-        head_valid <= 1'b0;
       end
+      launching <= dispatch && !fast;
       store_count <= store_count + 5'(store_push) - 5'(store_pop);
       if (store_push) begin
         store_write <= (store_write == 5'(STORE - 1)) ? 5'd0 : store_write + 5'd1;
@@ -256,8 +261,9 @@ module vce_dispatch
   logic current_valid;
 
   assign current = head_valid ? head : arriving;
-  assign current_valid = head_valid || req_valid;
-  assign credit_return = dispatch;
+  assign current_valid = (head_valid && !launching) || (!head_valid && req_valid);
+  assign head_leaves = launching || fast;
+  assign credit_return = head_leaves;
 
   // ======================================================================
   // WALK ORDER AND STREAM REQUESTS
@@ -414,9 +420,12 @@ module vce_dispatch
   // DISPATCH DECISION
   // ======================================================================
   // A request is dispatched in one cycle and launched in the next. The dispatch
-  // takes the slot and the walk, starts the mapping job and registers the request
-  // with its length check, and the launch sends the context and the head beats. A job whose request fails the length check is started all the same
-  // and gives no pieces, so that the stream buffer is never held for the check.
+  // takes the walk, starts the mapping job and registers the length check, and
+  // the launch takes the slot and sends the context and the head beats from the
+  // head register. A head request that has waited a cycle with its walk has the
+  // length check registered already, and it is launched in its dispatch cycle. A
+  // job whose request fails the length check is started all the same and gives
+  // no pieces, so that the stream buffer is never held for the check.
   walk_t walk_totals;
   logic walk_ready;
   logic service_cipher;
@@ -448,44 +457,79 @@ module vce_dispatch
   // offered slot seen at dispatch still hold at launch. The slot is taken at
   // launch, together with the context write, as the merge unit expects. An error
   // request may wait for head room it does not use.
-  logic launching;
   logic launch_cipher;
   logic launch_digest;
 
-  assign dispatch = current_valid && !launching && walk_ready && slot_valid && !quiet &&
+  assign dispatch = current_valid && walk_ready && slot_valid && !quiet &&
                     !flush_cipher && !flush_digest && !job_next_valid &&
                     !(service_cipher && head_count_cipher == 2'd2) &&
                     !(service_digest && head_count_digest == 2'd2);
 
-  assign slot_take = launching;
+  // EARLY LENGTH CHECK
+  // The head did not change in the last cycle and its walk was there or arrived
+  // then, so the check made in that cycle still holds. A launch cycle reloads the
+  // head and never leaves it set.
+  logic checked_early;
+  logic short_early;
+  logic walk_arrives;
+  logic short_arriving_walk;
+
+  assign walk_arrives = dsc_valid && dsc.first && (fill_select == dispatch_select);
+  assign short_arriving_walk = (dsc.info.read_total < {6'd0, head.need_read}) ||
+                               (dsc.info.write_total < {6'd0, head.need_write});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked_early <= 1'b0;
+    end else begin
+      checked_early <= head_valid && !head_load && !dispatch && (walk_ready || walk_arrives);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    short_early <= walk_arrives ? short_arriving_walk : short_head;
+  end
+
+  // This is dispatch while checked_early is set, written on the head register
+  // so that the head select is not on the path to the ports.
+  logic head_cipher_service;
+  logic head_digest_service;
+
+  assign head_cipher_service = (head.service == SVC_CIPHER) || (head.service == SVC_AEAD) ||
+                               (head.service == SVC_CHAIN);
+  assign head_digest_service = (head.service == SVC_HASH) || (head.service == SVC_MAC) ||
+                               (head.service == SVC_CHAIN);
+  assign fast = checked_early && walk_ready && slot_valid && !quiet &&
+                !flush_cipher && !flush_digest && !job_next_valid &&
+                !(head_cipher_service && head_count_cipher == 2'd2) &&
+                !(head_digest_service && head_count_digest == 2'd2);
+  assign slot_take = launching || fast;
 
   // LAUNCH REGISTERS
-  request_t launched;
   logic launch_buffer;
   logic launch_job;                      // a mapping job was started
   logic launch_short;
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      launched <= current;
       launch_buffer <= dispatch_select;
       launch_job <= job_start;
       launch_short <= head_valid ? short_head : short_arriving;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      launching <= 1'b0;
-    end else begin
-      launching <= dispatch;
-    end
-  end
+  // The launch selects follow checked_early, which is low in every launch cycle.
+  logic launch_now;
+  logic launch_from;
+  logic launch_fails;
+  logic launch_has_job;
 
-  assign launch_cipher = launching && ((launched.service == SVC_CIPHER) || (launched.service == SVC_AEAD) ||
-                                       (launched.service == SVC_CHAIN));
-  assign launch_digest = launching && ((launched.service == SVC_HASH) || (launched.service == SVC_MAC) ||
-                                       (launched.service == SVC_CHAIN));
+  assign launch_now = launching || fast;
+  assign launch_from = checked_early ? dispatch_select : launch_buffer;
+  assign launch_fails = checked_early ? short_early : launch_short;
+  assign launch_has_job = checked_early ? job_start : launch_job;
+  assign launch_cipher = launch_now && head_cipher_service;
+  assign launch_digest = launch_now && head_digest_service;
 
   // LAUNCH
   walk_t walk;
@@ -496,16 +540,16 @@ module vce_dispatch
   logic job_buffer;
   logic pair_release;
 
-  assign walk = info[launch_buffer];
-  assign walk_malformed = malformed[launch_buffer];
-  assign request_ok = !walk_malformed && !launched.bad && !launch_short;
+  assign walk = info[launch_from];
+  assign walk_malformed = malformed[launch_from];
+  assign request_ok = !walk_malformed && !head.bad && !launch_fails;
   assign use_cipher = launch_cipher && request_ok;
   assign use_digest = launch_digest && request_ok;
 
-  assign launch_valid = launching;
-  assign release_now[0] = (launching && launch_buffer == 1'b0 && !launch_job) ||
+  assign launch_valid = launch_now;
+  assign release_now[0] = (launch_now && launch_from == 1'b0 && !launch_has_job) ||
                           (pair_release && job_buffer == 1'b0);
-  assign release_now[1] = (launching && launch_buffer == 1'b1 && !launch_job) ||
+  assign release_now[1] = (launch_now && launch_from == 1'b1 && !launch_has_job) ||
                           (pair_release && job_buffer == 1'b1);
 
   always_comb begin
@@ -518,17 +562,17 @@ module vce_dispatch
     launch.ctx.status_addr = walk.status_addr;
     if (walk_malformed) begin
       launch.ctx.has_status = 1'b0;
-    end else if (launched.bad) begin
+    end else if (head.bad) begin
       launch.ctx.has_status = 1'b1;
-      launch.ctx.pre_status = launched.status;
+      launch.ctx.pre_status = head.status;
       launch.ctx.used_len = 32'd1;
-    end else if (launch_short) begin
+    end else if (launch_fails) begin
       launch.ctx.has_status = 1'b1;
       launch.ctx.pre_status = ST_ERR[2:0];
       launch.ctx.used_len = 32'd1;
     end else begin
       launch.ctx.has_status = 1'b1;
-      launch.ctx.used_len = {6'd0, launched.need_write};
+      launch.ctx.used_len = {6'd0, head.need_write};
     end
   end
 
@@ -543,47 +587,47 @@ module vce_dispatch
   logic [6:0] result_bytes;
   logic result_any;
 
-  assign chained = (launched.service == SVC_CHAIN);
-  assign digest_source = (launched.service == SVC_HASH) || (launched.service == SVC_MAC);
-  assign read_any = (launched.iv_len != 8'd0) || (launched.aad_len != 24'd0) || (launched.src_len != 24'd0);
-  assign result_bytes = (launched.service == SVC_AEAD) ? 7'd0 : launched.result_len[6:0];
-  assign result_any = (launched.service != SVC_AEAD) && (launched.result_len != 8'd0);
+  assign chained = (head.service == SVC_CHAIN);
+  assign digest_source = (head.service == SVC_HASH) || (head.service == SVC_MAC);
+  assign read_any = (head.iv_len != 8'd0) || (head.aad_len != 24'd0) || (head.src_len != 24'd0);
+  assign result_bytes = (head.service == SVC_AEAD) ? 7'd0 : head.result_len[6:0];
+  assign result_any = (head.service != SVC_AEAD) && (head.result_len != 8'd0);
 
   always_comb begin
     head_cipher = '0;
     head_cipher.fields[7:0] = slot_id;
     head_cipher.fields[14:8] = slot_gen;
     head_cipher.fields[15] = 1'b0;
-    head_cipher.fields[18:16] = launched.service;
-    head_cipher.fields[19] = launched.decrypt;
+    head_cipher.fields[18:16] = head.service;
+    head_cipher.fields[19] = head.decrypt;
     head_cipher.fields[20] = chained;
-    head_cipher.fields[31:24] = launched.cipher_algo;
-    head_cipher.fields[47:32] = launched.cipher_key;
-    head_cipher.fields[55:48] = launched.iv_len;
-    head_cipher.fields[63:56] = launched.result_len;
-    head_cipher.fields[87:64] = launched.src_len;
-    head_cipher.fields[111:88] = launched.dst_len;
-    head_cipher.fields[135:112] = launched.aad_len;
-    head_cipher.fields[159:136] = launched.cipher_start;
-    head_cipher.fields[183:160] = launched.cipher_len;
-    head_cipher.last = !read_any && (launched.dst_len == 24'd0);
+    head_cipher.fields[31:24] = head.cipher_algo;
+    head_cipher.fields[47:32] = head.cipher_key;
+    head_cipher.fields[55:48] = head.iv_len;
+    head_cipher.fields[63:56] = head.result_len;
+    head_cipher.fields[87:64] = head.src_len;
+    head_cipher.fields[111:88] = head.dst_len;
+    head_cipher.fields[135:112] = head.aad_len;
+    head_cipher.fields[159:136] = head.cipher_start;
+    head_cipher.fields[183:160] = head.cipher_len;
+    head_cipher.last = !read_any && (head.dst_len == 24'd0);
 
     head_digest = '0;
     head_digest.fields[7:0] = slot_id;
     head_digest.fields[14:8] = slot_gen;
     head_digest.fields[15] = 1'b1;
-    head_digest.fields[18:16] = launched.service;
-    head_digest.fields[19] = launched.decrypt;
-    head_digest.fields[21] = chained && launched.cipher_first;
-    head_digest.fields[22] = chained && !launched.cipher_first;
-    head_digest.fields[31:24] = launched.hash_algo;
-    head_digest.fields[47:32] = launched.mac_key;
-    head_digest.fields[63:56] = launched.result_len;
-    head_digest.fields[87:64] = launched.src_len;
-    head_digest.fields[111:88] = launched.dst_len;
-    head_digest.fields[135:112] = launched.aad_len;
-    head_digest.fields[159:136] = launched.hash_start;
-    head_digest.fields[183:160] = launched.hash_len;
+    head_digest.fields[18:16] = head.service;
+    head_digest.fields[19] = head.decrypt;
+    head_digest.fields[21] = chained && head.cipher_first;
+    head_digest.fields[22] = chained && !head.cipher_first;
+    head_digest.fields[31:24] = head.hash_algo;
+    head_digest.fields[47:32] = head.mac_key;
+    head_digest.fields[63:56] = head.result_len;
+    head_digest.fields[87:64] = head.src_len;
+    head_digest.fields[111:88] = head.dst_len;
+    head_digest.fields[135:112] = head.aad_len;
+    head_digest.fields[159:136] = head.hash_start;
+    head_digest.fields[183:160] = head.hash_len;
     head_digest.last = !result_any && (!digest_source || !read_any);
   end
 
@@ -617,8 +661,8 @@ module vce_dispatch
     job_new = '0;
     job_new.buffer = dispatch_select;
     job_new.pairs = 3'((walk_totals.count + 4'd1) >> 1);
-    job_new.cipher = service_cipher;
-    job_new.digest = service_digest;
+    job_new.cipher = service_cipher && !(checked_early && short_early);
+    job_new.digest = service_digest && !(checked_early && short_early);
     job_new.digest_source = (current.service == SVC_HASH) || (current.service == SVC_MAC);
     job_new.cipher_ends_in_source = (current.dst_len == 24'd0);
     job_new.digest_ends_in_source = !current_result_any;
