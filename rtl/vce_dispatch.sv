@@ -177,7 +177,8 @@ module vce_dispatch
   logic head_leaves;
   logic [4:0] store_count;
   logic [4:0] store_write;
-  logic [4:0] store_read;
+  logic [STORE-1:0] read_pick;           // one-hot read pointer
+  request_t store_front;
   logic dispatch;
   logic store_push;
   logic store_pop;
@@ -231,8 +232,17 @@ module vce_dispatch
     .gclk    (head_clk)
   );
 
+  // The read pointer is one-hot, so the read is one AND-OR per bit, which maps to
+  // far fewer cells than a multiplexer tree on a binary pointer.
+  always_comb begin
+    store_front = '0;
+    for (int i = 0; i < STORE; i++) begin
+      store_front = store_front | ({$bits(request_t){read_pick[i]}} & store[i]);
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    head <= head_from_store ? store[store_read] : arriving;
+    head <= head_from_store ? store_front : arriving;
   end
 
   always_ff @(posedge clk) begin
@@ -241,7 +251,7 @@ module vce_dispatch
       launching <= 1'b0;
       store_count <= '0;
       store_write <= '0;
-      store_read <= '0;
+      read_pick <= STORE'(1);
     end else begin
       if (head_load) begin
         head_valid <= head_from_store || req_valid;
@@ -252,7 +262,7 @@ module vce_dispatch
         store_write <= (store_write == 5'(STORE - 1)) ? 5'd0 : store_write + 5'd1;
       end
       if (store_pop) begin
-        store_read <= (store_read == 5'(STORE - 1)) ? 5'd0 : store_read + 5'd1;
+        read_pick <= {read_pick[STORE-2:0], read_pick[STORE-1]};
       end
     end
   end
