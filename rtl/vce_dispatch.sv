@@ -208,6 +208,13 @@ module vce_dispatch
     end
   end
 
+  // The count for both outcomes of the late head_leaves is formed ahead of it.
+  logic [4:0] count_stay;
+  logic [4:0] count_leave;
+
+  assign count_stay = store_count + 5'(head_valid && req_valid);
+  assign count_leave = (store_count == 5'd0) ? store_count : store_count - 5'd1 + 5'(req_valid);
+
   for (genvar i = 0; i < STORE; i++) begin : g_store
     logic entry_clk;
     request_t entry;
@@ -257,7 +264,7 @@ module vce_dispatch
         head_valid <= head_from_store || req_valid;
       end
       launching <= dispatch && !fast;
-      store_count <= store_count + 5'(store_push) - 5'(store_pop);
+      store_count <= head_leaves ? count_leave : count_stay;
       if (store_push) begin
         store_write <= (store_write == 5'(STORE - 1)) ? 5'd0 : store_write + 5'd1;
       end
