@@ -171,9 +171,9 @@ Segment mapping takes one descriptor pair a cycle through five registered stages
    * - 2
      - sum of both lengths, which gives the readable and writable sums of the pair and the second descriptor's end
    * - 3
-     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction
+     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction, low address bits plus destination bytes
    * - 4
-     - overlap with the source, destination and result regions, candidate lengths, low address bits plus skip
+     - overlap with the source, destination and result regions, candidate lengths, low address bits plus skip (the result skip as the stage 3 sum less the start)
    * - 5
      - piece lengths chosen, address increment, pieces sorted to the two ports
 
@@ -347,7 +347,7 @@ Known weaknesses
 
 These are known from the unit testbenches, the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
+- Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The dispatcher has since been pipelined and has about +40 ps at unit level with no wires, short of the +100 ps that placement needs. Its worst paths are the 26-bit stream sums, which the mapping leaves as ripple chains up to its delay target, so that the figure moves by about 40 ps between nearly equal netlists. The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
 - Rate: the workload reaches 4.655 cycles a request, not 4.0 (4.657 in run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
