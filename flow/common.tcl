@@ -169,15 +169,20 @@ proc check_open_timing {mode} {
 # Every register, macro and port in the fan-in of the pin is clocked from a clock gate output,
 # or held by case analysis.
 proc fed_by_clock_gates {pin_name} {
-  set start [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-  if {$start eq ""} { return 0 }
-  set pending [list $start]
+  set escaped [string map {[ \\[ ] \\]} $pin_name]
+  set start [get_pins -quiet $escaped]
+  if {$start ne ""} {
+    set pending [list [$start net]]
+  } else {
+    set pending [get_nets -quiet -of_objects [get_ports -quiet $escaped]]
+  }
+  if {![llength $pending]} { return 0 }
   set seen [dict create]
   set sources 0
   while {[llength $pending]} {
-    set pin [lindex $pending end]
+    set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    set driver [net_driver [$pin net]]
+    set driver [net_driver $net]
     if {$driver eq ""} continue
     if {[$driver is_top_level_port]} {
       if {[sta::get_full_name $driver] ni {scan_en test_mode}} { return 0 }
@@ -197,7 +202,7 @@ proc fed_by_clock_gates {pin_name} {
     set pins [$inst pin_iterator]
     while {[$pins has_next]} {
       set input [$pins next]
-      if {[$input is_load]} { lappend pending $input }
+      if {[$input is_load]} { lappend pending [$input net] }
     }
     $pins finish
     if {[dict size $seen] > 200000} { return 0 }

@@ -146,8 +146,8 @@ foreach round {1 2} {
 detailed_placement
 
 # HOLD
-# Each mode's hold paths are repaired against its own constraints at both corners: func for the
-# functional paths, shift for the scan paths that func holds off by case analysis.
+# Hold is repaired at both corners against the flow's repair mode, which times the functional and
+# the scan paths together.
 set ::clock_tree_built 1
 foreach mode $hold_repair_modes {
   read_constraints $mode

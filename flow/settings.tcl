@@ -120,8 +120,8 @@ set max_hold_area_pct 8.0
 set hold_buffer_pattern hold*
 
 # HOLD
-# Hold is repaired in func and in shift, whose scan paths func holds off.
-set hold_repair_modes [expr {[info exists ::env(HOLD_REPAIR_MODES)] ? $::env(HOLD_REPAIR_MODES) : {func shift}}]
+# Hold is repaired in the flow's own mode, with scan enable and test mode free.
+set hold_repair_modes [expr {[info exists ::env(HOLD_REPAIR_MODES)] ? $::env(HOLD_REPAIR_MODES) : {repair}}]
 set hold_margin_ps 10
 set hold_max_buffer_percent 20
 

@@ -1,5 +1,5 @@
-if {![info exists ::vce_mode] || $::vce_mode ni {func shift capture mbist jtag}} {
-  error "clocks.tcl: set ::vce_mode to func, shift, capture, mbist or jtag first"
+if {![info exists ::vce_mode] || $::vce_mode ni {func shift capture mbist jtag repair}} {
+  error "clocks.tcl: set ::vce_mode to func, shift, capture, mbist, jtag or repair first"
 }
 set_units -time ps -capacitance fF
 
