@@ -116,3 +116,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - -
      - -
      - 010_bench_strength.rst
+   * - 011
+     - scan stitch, clock tree and global route, RTL of run 002 to 008
+     - -1,787 (tree), -1,969 (global route)
+     - -12,686,946
+     - -250 at FF, before hold repair
+     - 0
+     - -
+     - 365,541
+     - 57,797 (standard cells)
+     - 011_scan_tree_route.rst
