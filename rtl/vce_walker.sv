@@ -123,6 +123,26 @@ module vce_walker
     return o;
   endfunction
 
+  // Lowest set bit as a one-hot word, from an OR of the lower bits in log steps, so that no
+  // priority chain runs through the 48 walks.
+  function automatic logic [WALKS-1:0] first_walk(input logic [WALKS-1:0] bits);
+    logic [WALKS-1:0] below;
+    below = bits << 1;
+    for (int k = 1; k < WALKS; k = k * 2) begin
+      below = below | (below << k);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [WB-1:0] walk_index(input logic [WALKS-1:0] onehot);
+    logic [WB-1:0] index;
+    index = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      index = index | ({WB{onehot[w]}} & WB'(w));
+    end
+    return index;
+  endfunction
+
   // BATCH SLOTS
   logic [1:0] bs_state [BATCHES];
   logic [5:0] bs_queue [BATCHES];
@@ -158,6 +178,7 @@ module vce_walker
   logic w_seen_write [WALKS];
   logic [25:0] w_read_total [WALKS];
   logic [25:0] w_write_total [WALKS];
+  logic w_write_any [WALKS];             // write total above zero
   logic [63:0] w_status_addr [WALKS];
   logic [63:0] w_header_addr [WALKS];
   logic w_one_piece [WALKS];
@@ -233,13 +254,15 @@ module vce_walker
   end
 
   // BATCH INTAKE AND RING READS
-  typedef enum logic [2:0] {F_IDLE, F_QREQ, F_QWAIT, F_SPLIT, F_ISSUE} front_t;
+  typedef enum logic [2:0] {F_IDLE, F_QREQ, F_QWAIT, F_POSITION, F_SPLIT, F_ISSUE} front_t;
   front_t f_state;
   logic [BB-1:0] f_batch;
   logic [15:0] f_start;
   logic [5:0] f_count;
   logic [63:0] f_avail;
   logic [3:0] f_size_log2;
+  logic [63:0] f_ring_base;              // first ring entry
+  logic [15:0] f_position;
   logic [63:0] seg_addr [2];
   logic [5:0] seg_n [2];
   logic [5:0] seg_k0 [2];
@@ -273,13 +296,11 @@ module vce_walker
 
   // Segment split at the ring wrap.
   logic [16:0] ring_size;
-  logic [15:0] ring_position;
   logic [16:0] ring_room;
   logic [5:0] count_a;
 
   assign ring_size = 17'd1 << f_size_log2;
-  assign ring_position = f_start & (ring_size[15:0] - 16'd1);
-  assign ring_room = ring_size - {1'b0, ring_position};
+  assign ring_room = ring_size - {1'b0, f_position};
   assign count_a = (ring_room < 17'(f_count)) ? ring_room[5:0] : f_count;
 
   // Bursts of the current segment: one, or two at a 4 KB boundary.
@@ -332,8 +353,11 @@ module vce_walker
         end
         F_QWAIT: begin
           if (qrsp_valid) begin
-            f_state <= F_SPLIT;
+            f_state <= F_POSITION;
           end
+        end
+        F_POSITION: begin
+          f_state <= F_SPLIT;
         end
         F_SPLIT: begin
           f_state <= F_ISSUE;
@@ -365,11 +389,15 @@ module vce_walker
       f_avail <= qrsp.avail_addr;
       f_size_log2 <= qrsp.size_log2;
     end
+    if (f_state == F_POSITION) begin
+      f_ring_base <= f_avail + 64'd4;
+      f_position <= f_start & (ring_size[15:0] - 16'd1);
+    end
     if (f_state == F_SPLIT) begin
-      seg_addr[0] <= f_avail + 64'd4 + {47'd0, ring_position, 1'b0};
+      seg_addr[0] <= f_ring_base + {47'd0, f_position, 1'b0};
       seg_n[0] <= count_a;
       seg_k0[0] <= '0;
-      seg_addr[1] <= f_avail + 64'd4;
+      seg_addr[1] <= f_ring_base;
       seg_n[1] <= f_count - count_a;
       seg_k0[1] <= count_a;
       f_seg <= 1'b0;
@@ -453,6 +481,7 @@ module vce_walker
   logic walk_pick_valid;
   logic [WB-1:0] walk_pick;
   logic decide_valid;
+  logic decide_busy;
 
   always_comb begin
     a0_batch = rf_batch[rf_read];
@@ -473,7 +502,7 @@ module vce_walker
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
   assign a0_k_signed = {2'b00, a0_k_now};
   assign rf_pop = a0_take && a0_k_signed >= a0_klast;
-  assign a1_commit = a1_valid && walk_pick_valid && !decide_valid;
+  assign a1_commit = a1_valid && walk_pick_valid && !decide_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -567,32 +596,44 @@ module vce_walker
   // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
   // When allocation runs out of walks the walks so far are decided at once, so that they
   // can finish and free their contexts. They read alone if a range of the batch is active.
+  // The decision takes two cycles, span and end first, and allocation waits for both.
   logic decide_stall;
   logic [BB-1:0] decide_batch;
-  logic [14:0] decide_span;
+  logic decide_second;
+  logic [BB-1:0] decide_target;
+  logic decide_wide;
   logic decide_scatter;
   logic [16:0] table_end;
   logic [13:0] table_last;
   logic [14:0] high_extra;
   logic [13:0] decide_end;
 
-  assign decide_span = {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]};
-  assign decide_scatter = decide_span > 15'(RANGE_SPAN) || bs_issue[decide_batch] || bs_range[decide_batch];
   assign table_end = (17'd1 << bs_size_log2[decide_batch]) + {15'd0, bs_desc[decide_batch][5:4]} - 17'd1;
   assign table_last = table_end[15:2];
   assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
-  assign decide_end = (high_extra > {1'b0, table_last}) ? table_last : high_extra[13:0];
+  assign decide_scatter = decide_wide || bs_issue[decide_target] || bs_range[decide_target];
+  assign decide_busy = decide_valid || decide_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_valid <= 1'b0;
+      decide_second <= 1'b0;
     end else begin
       decide_valid <= (a1_commit && a1_last) || decide_stall;
+      decide_second <= decide_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_valid) begin
+      decide_target <= decide_batch;
+      decide_wide <= {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]} > 15'(RANGE_SPAN);
+      decide_end <= (high_extra > {1'b0, table_last}) ? table_last : high_extra[13:0];
     end
   end
 
   assign decide_stall = a1_valid && !walk_pick_valid && walk_candidates == '0 && bs_any[a1_batch]
-                        && !decide_valid;
+                        && !decide_busy;
 
   always_ff @(posedge clk) begin
     decide_batch <= (a1_commit || decide_stall) ? a1_batch : a0_batch;
@@ -612,19 +653,28 @@ module vce_walker
   logic [3:0] overbook;
   logic [4:0] overbook_quiet;
 
-  assign slot_credit = $signed({2'b00, slot_free_count}) + $signed({4'd0, overbook})
-                       - $signed({1'b0, lines_inflight});
+  // The credit is registered and so lags the issues by a cycle. A burst issues at most every
+  // third cycle and a lone line read every second, so no read is counted twice.
+  always_ff @(posedge clk) begin
+    slot_credit <= $signed({2'b00, slot_free_count}) + $signed({4'd0, overbook})
+                   - $signed({1'b0, lines_inflight});
+  end
 
   // RANGE BURSTS
-  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page.
+  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page. A burst takes
+  // three steps: batch picked, address and length read, size fixed.
   logic rq_pick_valid;
   logic [BB-1:0] rq_pick;
+  logic rq_prepare;
   logic rq_valid;
+  logic rq_sized;
   logic [BB-1:0] rq_batch;
   logic [57:0] rq_line_addr;
   logic [14:0] rq_left;
   logic [6:0] rq_page;
+  logic [4:0] rq_size;
   logic [4:0] rq_n;
+  logic rq_final;                        // the burst ends the range
   logic rq_issue;
   descuser_t rq_user;
 
@@ -639,21 +689,22 @@ module vce_walker
     end
   end
 
-  // A burst is cut to the credits left, but not below four lines.
+  // A burst is cut to the credits left, but not below four lines. A sized burst that the
+  // credits no longer cover is sized again.
   assign rq_page = 7'd64 - {1'b0, rq_line_addr[5:0]};
   always_comb begin
-    rq_n = 5'd16;
+    rq_size = 5'd16;
     if (rq_left < 15'd16) begin
-      rq_n = 5'(rq_left);
+      rq_size = 5'(rq_left);
     end
-    if (7'(rq_n) > rq_page) begin
-      rq_n = 5'(rq_page);
+    if (7'(rq_size) > rq_page) begin
+      rq_size = 5'(rq_page);
     end
-    if ($signed({3'b000, rq_n}) > slot_credit && slot_credit >= 8'sd4) begin
-      rq_n = 5'(slot_credit);
+    if ($signed({3'b000, rq_size}) > slot_credit && slot_credit >= 8'sd4) begin
+      rq_size = 5'(slot_credit);
     end
   end
-  assign rq_issue = rq_valid && range_free && slot_credit >= $signed({3'b000, rq_n});
+  assign rq_issue = rq_valid && rq_sized && range_free && slot_credit >= $signed({3'b000, rq_n});
 
   always_comb begin
     rq_user = '0;
@@ -664,7 +715,9 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      rq_prepare <= 1'b0;
       rq_valid <= 1'b0;
+      rq_sized <= 1'b0;
       range_req_valid <= 1'b0;
     end else begin
       if (grant_range) begin
@@ -673,17 +726,29 @@ module vce_walker
       if (rq_issue) begin
         range_req_valid <= 1'b1;
         rq_valid <= 1'b0;
-      end else if (!rq_valid && rq_pick_valid && !decide_valid) begin
+        rq_sized <= 1'b0;
+      end else if (rq_valid) begin
+        rq_sized <= !rq_sized || slot_credit >= $signed({3'b000, rq_n});
+      end else if (rq_prepare && !decide_busy) begin
+        rq_prepare <= 1'b0;
         rq_valid <= 1'b1;
+      end else if (!rq_prepare && rq_pick_valid && !decide_busy) begin
+        rq_prepare <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rq_valid) begin
+    if (!rq_prepare && !rq_valid) begin
       rq_batch <= rq_pick;
-      rq_line_addr <= bs_desc[rq_pick][63:6] + {44'd0, bs_next[rq_pick]};
-      rq_left <= {1'b0, bs_end[rq_pick]} - {1'b0, bs_next[rq_pick]} + 15'd1;
+    end
+    if (rq_prepare) begin
+      rq_line_addr <= bs_desc[rq_batch][63:6] + {44'd0, bs_next[rq_batch]};
+      rq_left <= {1'b0, bs_end[rq_batch]} - {1'b0, bs_next[rq_batch]} + 15'd1;
+    end
+    if (rq_valid && !rq_sized) begin
+      rq_n <= rq_size;
+      rq_final <= 15'(rq_size) == rq_left;
     end
     if (rq_issue) begin
       range_req.id <= bs_queue[rq_batch];
@@ -914,6 +979,7 @@ module vce_walker
   logic [2:0] b1_readable_last;
 
   logic b2_valid;
+  logic [WALKS-1:0] b2_onehot;
   logic [WB-1:0] b2_walk;
   logic [BB-1:0] b2_batch;
   logic [SB-1:0] b2_slot;
@@ -934,6 +1000,19 @@ module vce_walker
   logic [25:0] b2_status_len;
   logic b2_readable_any;
   logic [2:0] b2_readable_last;
+  logic b2_write_any;
+  ref_t b2_ref_value [MAX_CHAIN];
+  logic [MAX_CHAIN-1:0] b2_ref_taken;
+
+  logic b3_valid;
+  logic [WALKS-1:0] b3_onehot;
+  logic [25:0] b3_read_total;
+  logic [25:0] b3_write_total;
+  logic [26:0] b3_read_pair [2];
+  logic [26:0] b3_write_pair [2];
+  logic b3_status_valid;
+  logic [63:0] b3_status_base;
+  logic [25:0] b3_status_offset;
 
   // MATCH VECTORS
   // A walk matches a line when it waits for that line of its batch; only the reserve holder
@@ -944,9 +1023,11 @@ module vce_walker
   logic [WALKS-1:0] match_next_comb;
   logic [WALKS-1:0] last_pick;
   logic [WALKS-1:0] pick_onehot;
-  logic [WALKS-1:0] pick_source;
+  logic [WALKS-1:0] line_source;
+  logic [WALKS-1:0] next_source;
+  logic [WALKS-1:0] line_first;
+  logic [WALKS-1:0] next_first;
   logic pick_valid;
-  logic [WB-1:0] pick_walk;
   logic b2_continues;
   logic b2_hits_line;
   logic b2_hits_next;
@@ -966,10 +1047,10 @@ module vce_walker
       open = w_state[w] == W_WAIT || w_state[w] == W_NEED;
       wants_line[w] = open && line_valid && w_batch[w] == line_batch && w_line[w] == line_number;
       match_line_comb[w] = (wants_line[w] && (!line_bypass || (holder_valid && holder == WB'(w))))
-                           || (b2_hits_line && b2_walk == WB'(w));
+                           || (b2_hits_line && b2_onehot[w]);
       match_next_comb[w] = (open && next_valid && w_batch[w] == next_batch && w_line[w] == next_line
                             && (!next_bypass || (holder_valid && holder == WB'(w))))
-                           || (b2_hits_next && b2_walk == WB'(w));
+                           || (b2_hits_next && b2_onehot[w]);
     end
   end
 
@@ -979,23 +1060,14 @@ module vce_walker
   assign line_load = next_valid && next_ready && (!line_valid || line_pop);
   assign next_take = line_load;
 
-  assign pick_source = (line_load ? match_next : match_line) & ~last_pick;
-
-  always_comb begin
-    pick_valid = 1'b0;
-    pick_walk = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (pick_source[w]) begin
-        pick_valid = 1'b1;
-        pick_walk = WB'(w);
-      end
-    end
-    if (copy_busy || !(line_load || (line_valid && !line_pop))) begin
-      pick_valid = 1'b0;
-    end
-    pick_onehot = '0;
-    pick_onehot[pick_walk] = pick_valid;
-  end
+  // Both candidates are found from registers, and the late line_load only selects one.
+  assign line_source = match_line & ~last_pick;
+  assign next_source = match_next & ~last_pick;
+  assign line_first = first_walk(line_source);
+  assign next_first = first_walk(next_source);
+  assign pick_valid = (line_load ? next_source != '0 : line_source != '0) && !copy_busy
+                      && (line_load || (line_valid && !line_pop));
+  assign pick_onehot = (line_load ? next_first : line_first) & {WALKS{pick_valid}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1037,6 +1109,22 @@ module vce_walker
   end
 
   // STAGE A: RECORD READ
+  // The fields that stage B1 starts from are read at the pick. The rest are read in B1 from
+  // the registered pick (last_pick).
+  logic [7:0] line_fields;
+  logic [7:0] next_fields;
+
+  always_comb begin
+    line_fields = '0;
+    next_fields = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      line_fields = line_fields | ({8{line_first[w]}}
+                                   & {w_pos[w], w_count[w], w_seen_write[w], w_write_any[w]});
+      next_fields = next_fields | ({8{next_first[w]}}
+                                   & {w_pos[w], w_count[w], w_seen_write[w], w_write_any[w]});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       b1_valid <= 1'b0;
@@ -1047,15 +1135,21 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      b1_walk <= pick_walk;
-      b1_pos <= w_pos[pick_walk];
-      b1_count <= w_count[pick_walk];
-      b1_seen_write <= w_seen_write[pick_walk];
-      b1_write_any <= w_write_total[pick_walk] != 26'd0;
-      b1_read_total <= w_read_total[pick_walk];
-      b1_write_total <= w_write_total[pick_walk];
-      b1_readable_any <= w_readable_any[pick_walk];
-      b1_readable_last <= w_readable_last[pick_walk];
+      b1_walk <= line_load ? walk_index(next_first) : walk_index(line_first);
+      {b1_pos, b1_count, b1_seen_write, b1_write_any} <= line_load ? next_fields : line_fields;
+    end
+  end
+
+  always_comb begin
+    b1_read_total = '0;
+    b1_write_total = '0;
+    b1_readable_any = 1'b0;
+    b1_readable_last = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      b1_read_total = b1_read_total | ({26{last_pick[w]}} & w_read_total[w]);
+      b1_write_total = b1_write_total | ({26{last_pick[w]}} & w_write_total[w]);
+      b1_readable_any = b1_readable_any | (last_pick[w] & w_readable_any[w]);
+      b1_readable_last = b1_readable_last | ({3{last_pick[w]}} & w_readable_last[w]);
     end
   end
 
@@ -1164,6 +1258,7 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (b1_valid) begin
+      b2_onehot <= last_pick;
       b2_walk <= b1_walk;
       b2_batch <= line_batch;
       b2_slot <= line_slot;
@@ -1186,6 +1281,13 @@ module vce_walker
       b2_status_len <= b1_status_lane.len;
       b2_readable_any <= b1_rlast_valid || (b1_readable_any && !b1_first);
       b2_readable_last <= b1_rlast;
+      b2_write_any <= b1_write_byte;
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        logic [2:0] lane_index;
+        lane_index = 3'(i) - b1_count[2:0];
+        b2_ref_taken[i] <= 4'(i) >= b1_count && lane_index <= b1_lanes_last;
+        b2_ref_value[i] <= lane_ref[lane_index[1:0]];
+      end
     end
   end
 
@@ -1249,29 +1351,54 @@ module vce_walker
     assign reserve[e] = value;
   end
 
-  // STAGE B2: TOTALS, STATUS ADDRESS AND NEXT STATE
-  logic [28:0] b2_read_sum;
-  logic [28:0] b2_write_sum;
-  logic [63:0] b2_status_addr;
+  // STAGE B2: LANE SUMS AND NEXT STATE
   logic b2_pend_range;
   logic b2_pend_queued;
   logic b2_arriving;
   logic [2:0] b2_state;
+  logic [25:0] b2_read_len [4];
+  logic [25:0] b2_write_len [4];
 
   always_comb begin
-    b2_read_sum = {3'd0, b2_read_total};
-    b2_write_sum = {3'd0, b2_write_total};
     for (int i = 0; i < 4; i++) begin
-      if (b2_lane_read[i]) begin
-        b2_read_sum = b2_read_sum + {3'd0, b2_lane_len[i]};
-      end
-      if (b2_lane_write[i]) begin
-        b2_write_sum = b2_write_sum + {3'd0, b2_lane_len[i]};
-      end
+      b2_read_len[i] = {26{b2_lane_read[i]}} & b2_lane_len[i];
+      b2_write_len[i] = {26{b2_lane_write[i]}} & b2_lane_len[i];
     end
   end
 
-  assign b2_status_addr = b2_status_base + {38'd0, b2_status_len} - 64'd1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b3_valid <= 1'b0;
+    end else begin
+      b3_valid <= b2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b2_valid) begin
+      b3_onehot <= b2_onehot;
+      b3_read_total <= b2_read_total;
+      b3_write_total <= b2_write_total;
+      b3_read_pair[0] <= {1'b0, b2_read_len[0]} + {1'b0, b2_read_len[1]};
+      b3_read_pair[1] <= {1'b0, b2_read_len[2]} + {1'b0, b2_read_len[3]};
+      b3_write_pair[0] <= {1'b0, b2_write_len[0]} + {1'b0, b2_write_len[1]};
+      b3_write_pair[1] <= {1'b0, b2_write_len[2]} + {1'b0, b2_write_len[3]};
+      b3_status_valid <= b2_status_valid;
+      b3_status_base <= b2_status_base;
+      b3_status_offset <= b2_status_len - 26'd1;
+    end
+  end
+
+  // STAGE B3: TOTALS AND STATUS ADDRESS
+  // The totals and the status address are written a cycle after the walk's state. A walk is
+  // picked again at the earliest three cycles after its last pick, so it reads them written.
+  logic [28:0] b3_read_sum;
+  logic [28:0] b3_write_sum;
+  logic [63:0] b3_status_addr;
+
+  assign b3_read_sum = {3'd0, b3_read_total} + {2'd0, b3_read_pair[0]} + {2'd0, b3_read_pair[1]};
+  assign b3_write_sum = {3'd0, b3_write_total} + {2'd0, b3_write_pair[0]} + {2'd0, b3_write_pair[1]};
+  assign b3_status_addr = b3_status_base + {38'd0, b3_status_offset};
 
   // The next line is still to come if it is ahead in the batch's range or waits in a slot.
   assign b2_pend_range = bs_range[b2_batch] && b2_line >= bs_arrive[b2_batch] && b2_line <= bs_end[b2_batch];
@@ -1337,16 +1464,19 @@ module vce_walker
   // RESERVE HOLDER
   // The holder is a walk that is next in its batch to issue a header and still follows its
   // chain, so it never waits for a younger walk.
-  logic holder_candidate_valid;
-  logic [WB-1:0] holder_candidate;
+  // The candidate is registered, so a new holder may already have left its chain; it is
+  // then replaced a cycle later.
   logic [WALKS-1:0] holder_open_walk;
+  logic [WALKS-1:0] holder_eligible;
   logic [BATCHES-1:0] holder_batches;    // batches whose next walk still follows its chain
   logic [BATCHES-1:0] holder_oldest;
+  logic holder_candidate_valid;
+  logic [WB-1:0] holder_candidate;
+  logic [WALKS-1:0] holder_candidate_onehot;
+  logic [WALKS-1:0] holder_onehot;
   logic holder_following;
 
   always_comb begin
-    holder_candidate_valid = 1'b0;
-    holder_candidate = '0;
     holder_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
       holder_open_walk[w] = w_is_head[w]
@@ -1358,12 +1488,15 @@ module vce_walker
     for (int b = 0; b < BATCHES; b++) begin
       holder_oldest[b] = holder_batches[b] && (holder_batches & bs_before[b]) == '0;
     end
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (holder_open_walk[w] && holder_oldest[w_batch[w]]) begin
-        holder_candidate_valid = 1'b1;
-        holder_candidate = WB'(w);
-      end
+    for (int w = 0; w < WALKS; w++) begin
+      holder_eligible[w] = holder_open_walk[w] && holder_oldest[w_batch[w]];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    holder_candidate_valid <= holder_eligible != '0;
+    holder_candidate <= walk_index(first_walk(holder_eligible));
+    holder_candidate_onehot <= first_walk(holder_eligible);
   end
 
   assign holder_following = w_state[holder] == W_WAIT || w_state[holder] == W_NEED
@@ -1373,9 +1506,11 @@ module vce_walker
     if (rst) begin
       holder_valid <= 1'b0;
       holder <= '0;
+      holder_onehot <= '0;
     end else if (!holder_valid || !holder_following) begin
       holder_valid <= holder_candidate_valid;
       holder <= holder_candidate;
+      holder_onehot <= holder_candidate_valid ? holder_candidate_onehot : '0;
     end
   end
 
@@ -1383,8 +1518,11 @@ module vce_walker
   // for credits that only the holder's progress can return.
   logic holder_blocked;
   logic holder_fetched;                  // the holder's line was read for it alone
-  logic fetch_pick_valid;
-  logic [WB-1:0] fetch_pick;
+  logic f0_valid;
+  logic [WALKS-1:0] f0_onehot;
+  logic f0_advance;
+  logic f0_move;
+  logic [WALKS-1:0] fetch_move;
 
   assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
                           && holder_line >= bs_next[holder_batch]
@@ -1393,7 +1531,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       holder_fetched <= 1'b0;
-    end else if (fetch_pick_valid && fetch_pick == holder) begin
+    end else if (f0_move && (f0_onehot & holder_onehot) != '0) begin
       holder_fetched <= 1'b1;
     end else if (!holder_open || w_line[holder] != holder_line) begin
       holder_fetched <= 1'b0;
@@ -1408,23 +1546,28 @@ module vce_walker
 
   // OWN LINE READS
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
-  // holder may read, since a younger walk's line would be dropped.
+  // holder may read, since a younger walk's line would be dropped. The pick is registered
+  // one-hot (f0) and dropped if the walk has meanwhile gone to the engine.
+  logic [WALKS-1:0] need_state;
   logic [WALKS-1:0] need;
+  logic [WALKS-1:0] need_eligible;
+  logic [WALKS-1:0] need_holder;
   logic [BATCHES-1:0] need_batches;
   logic [BATCHES-1:0] need_oldest;
+  logic [WALKS-1:0] fetch_choice;
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
+  logic [57:0] f1_table_line;
   logic f1_issue;
   descuser_t f1_user;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
-      need[w] = w_state[w] == W_NEED && !last_pick[w]
-                && (slot_credit >= 8'sd2 || (holder_valid && holder == WB'(w) && reserve_usable));
+      need_state[w] = w_state[w] == W_NEED;
+      need[w] = need_state[w] && !last_pick[w] && !(f0_valid && f0_onehot[w])
+                && (slot_credit >= 8'sd2 || (holder_onehot[w] && reserve_usable));
     end
-    fetch_pick_valid = 1'b0;
-    fetch_pick = '0;
     need_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
       if (need[w]) begin
@@ -1434,22 +1577,27 @@ module vce_walker
     for (int b = 0; b < BATCHES; b++) begin
       need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
     end
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (need[w] && need_oldest[w_batch[w]]) begin
-        fetch_pick_valid = 1'b1;
-        fetch_pick = WB'(w);
-      end
+    for (int w = 0; w < WALKS; w++) begin
+      need_eligible[w] = need[w] && need_oldest[w_batch[w]];
     end
-    if (holder_valid && need[holder]) begin
-      fetch_pick_valid = 1'b1;
-      fetch_pick = holder;
-    end
-    if (f1_valid && !f1_issue) begin
-      fetch_pick_valid = 1'b0;
-    end
+    need_holder = need & holder_onehot;
+    fetch_choice = (need_holder != '0) ? need_holder : first_walk(need_eligible);
   end
 
+  assign f0_advance = f0_valid && (!f1_valid || f1_issue);
+  assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
+  assign fetch_move = f0_onehot & {WALKS{f0_move}};
   assign f1_issue = f1_valid && fetch_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f0_valid <= 1'b0;
+      f0_onehot <= '0;
+    end else if (!f0_valid || f0_advance) begin
+      f0_valid <= fetch_choice != '0;
+      f0_onehot <= fetch_choice;
+    end
+  end
 
   always_comb begin
     f1_user = '0;
@@ -1468,7 +1616,7 @@ module vce_walker
       if (f1_issue) begin
         fetch_req_valid <= 1'b1;
       end
-      if (fetch_pick_valid) begin
+      if (f0_move) begin
         f1_valid <= 1'b1;
       end else if (f1_issue) begin
         f1_valid <= 1'b0;
@@ -1476,14 +1624,27 @@ module vce_walker
     end
   end
 
+  logic [BB-1:0] f0_batch;
+  logic [13:0] f0_line;
+
+  always_comb begin
+    f0_batch = '0;
+    f0_line = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      f0_batch = f0_batch | ({BB{f0_onehot[w]}} & w_batch[w]);
+      f0_line = f0_line | ({14{f0_onehot[w]}} & w_line[w]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (fetch_pick_valid) begin
-      f1_batch <= w_batch[fetch_pick];
-      f1_line <= w_line[fetch_pick];
+    if (f0_move) begin
+      f1_batch <= f0_batch;
+      f1_line <= f0_line;
+      f1_table_line <= bs_desc[f0_batch][63:6];
     end
     if (f1_issue) begin
       fetch_req.id <= bs_queue[f1_batch];
-      fetch_req.addr <= {bs_desc[f1_batch][63:6] + {44'd0, f1_line}, 6'd0};
+      fetch_req.addr <= {f1_table_line + {44'd0, f1_line}, 6'd0};
       fetch_req.len <= 8'd0;
       fetch_req.kind <= RD_DESC;
       fetch_req.user <= f1_user;
@@ -1514,10 +1675,14 @@ module vce_walker
   end
 
   // HEADER READ ISSUE
+  // The next walk to issue is picked one-hot into hp, and its record is read into h1 a
+  // cycle later, so that the request is built from registers.
   logic h1_valid;
   logic [WB-1:0] h1_walk;
-  logic h0_pick_valid;
-  logic [WB-1:0] h0_pick;
+  logic [WALKS-1:0] h1_onehot;
+  logic hp_valid;
+  logic [WALKS-1:0] hp_onehot;
+  logic [WALKS-1:0] hp_choice;
   logic h0_take;
   localparam int CW = $clog2(REQ_FIFO + 1);
   logic [CW-1:0] credits;
@@ -1536,33 +1701,88 @@ module vce_walker
   logic sm_busy;
   logic sm_loading;
   hdruser_t h1_user;
-  logic [57:0] h1_head_line;
+  logic [57:0] h1_base_line;             // avail ring for a dummy beat, else the table
   logic [15:0] h1_head_place;
+  logic h1_succ_valid;
+  logic [WB-1:0] h1_succ;
 
-  // An empty readable stream reads its head descriptor's line, which is known to be good.
-  assign h1_head_place = {1'b0, w_head[h1_walk][14:0]} + {14'd0, bs_desc[h1_batch][5:4]};
-  assign h1_head_line = bs_desc[h1_batch][63:6] + {44'd0, h1_head_place[15:2]};
+  logic [WALKS-1:0] hp_eligible;
 
   always_comb begin
-    h0_pick_valid = 1'b0;
-    h0_pick = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (w_is_head[w] && w_state[w] == W_DONE) begin
-        h0_pick_valid = 1'b1;
-        h0_pick = WB'(w);
-      end
+    for (int w = 0; w < WALKS; w++) begin
+      hp_eligible[w] = w_is_head[w] && w_state[w] == W_DONE && !(hp_valid && hp_onehot[w])
+                       && !(h1_valid && h1_onehot[w]);
     end
   end
 
-  assign h0_take = h0_pick_valid && !h1_valid && !multi_active;
+  assign hp_choice = first_walk(hp_eligible);
 
-  assign h1_bad = w_bad[h1_walk];
-  assign h1_single = !h1_bad && w_one_piece[h1_walk];
-  assign h1_empty = !h1_bad && !w_one_piece[h1_walk] && !w_readable_any[h1_walk];
-  assign h1_multi = !h1_bad && !w_one_piece[h1_walk] && w_readable_any[h1_walk];
-  assign h1_addr = w_header_addr[h1_walk];
-  assign h1_batch = w_batch[h1_walk];
-  assign h1_queue = w_queue[h1_walk];
+  assign h0_take = hp_valid && !h1_valid && !multi_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hp_valid <= 1'b0;
+      hp_onehot <= '0;
+    end else if (!hp_valid || h0_take) begin
+      hp_valid <= hp_choice != '0;
+      hp_onehot <= hp_choice;
+    end
+  end
+
+  // Record of the picked walk
+  logic hp_bad;
+  logic hp_one_piece;
+  logic hp_readable_any;
+  logic [63:0] hp_addr;
+  logic [BB-1:0] hp_batch;
+  logic [5:0] hp_queue;
+  logic [15:0] hp_head;
+
+  always_comb begin
+    hp_bad = 1'b0;
+    hp_one_piece = 1'b0;
+    hp_readable_any = 1'b0;
+    hp_addr = '0;
+    hp_batch = '0;
+    hp_queue = '0;
+    hp_head = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      hp_bad = hp_bad | (hp_onehot[w] & w_bad[w]);
+      hp_one_piece = hp_one_piece | (hp_onehot[w] & w_one_piece[w]);
+      hp_readable_any = hp_readable_any | (hp_onehot[w] & w_readable_any[w]);
+      hp_addr = hp_addr | ({64{hp_onehot[w]}} & w_header_addr[w]);
+      hp_batch = hp_batch | ({BB{hp_onehot[w]}} & w_batch[w]);
+      hp_queue = hp_queue | ({6{hp_onehot[w]}} & w_queue[w]);
+      hp_head = hp_head | ({16{hp_onehot[w]}} & w_head[w]);
+    end
+  end
+
+  // An empty readable stream reads its head descriptor's line, which is known to be good.
+  always_ff @(posedge clk) begin
+    if (h0_take) begin
+      h1_walk <= walk_index(hp_onehot);
+      h1_onehot <= hp_onehot;
+      h1_bad <= hp_bad;
+      h1_single <= !hp_bad && hp_one_piece;
+      h1_empty <= !hp_bad && !hp_one_piece && !hp_readable_any;
+      h1_multi <= !hp_bad && !hp_one_piece && hp_readable_any;
+      h1_addr <= hp_addr;
+      h1_batch <= hp_batch;
+      h1_queue <= hp_queue;
+      h1_head_place <= {1'b0, hp_head[14:0]} + {14'd0, bs_desc[hp_batch][5:4]};
+      h1_base_line <= hp_bad ? bs_avail[hp_batch][63:6] : bs_desc[hp_batch][63:6];
+    end
+  end
+
+  always_comb begin
+    h1_succ_valid = 1'b0;
+    h1_succ = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      h1_succ_valid = h1_succ_valid | (h1_onehot[w] & w_succ_valid[w]);
+      h1_succ = h1_succ | ({WB{h1_onehot[w]}} & w_succ[w]);
+    end
+  end
+
   assign h1_ready = credits != '0 && header_free && ((!h1_empty && !h1_multi) || !multi_busy)
                     && (!h1_multi || (claim && !sm_busy));
   assign h1_commit = h1_valid && h1_ready;
@@ -1595,11 +1815,6 @@ module vce_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (h0_take) begin
-      h1_walk <= h0_pick;
-    end
-  end
 
   // Multi-piece header requests come from the stream reader below.
   logic piece_valid;
@@ -1628,11 +1843,8 @@ module vce_walker
       if (h1_single) begin
         header_req.addr <= {h1_addr[63:6], 6'd0};
         header_req.len <= 8'(({1'b0, h1_addr[5:0]} + 7'd71) >> 6);
-      end else if (h1_bad) begin
-        header_req.addr <= {bs_avail[h1_batch][63:6], 6'd0};
-        header_req.len <= 8'd0;
       end else begin
-        header_req.addr <= {h1_head_line, 6'd0};
+        header_req.addr <= {h1_base_line + {44'd0, h1_bad ? 14'd0 : h1_head_place[15:2]}, 6'd0};
         header_req.len <= 8'd0;
       end
     end
@@ -1646,7 +1858,8 @@ module vce_walker
   logic [3:0] sm_pos;
   logic [3:0] sm_count;
   ref_t sm_refs [MAX_CHAIN];
-  walk_t sm_info;
+  logic [WALKS-1:0] sm_onehot;
+  walk_t sm_info;                        // read from the record through sm_onehot
   logic [2:0] sm_readable_last;
   ref_t sm_ref_a;
   ref_t sm_ref_b;
@@ -1657,6 +1870,7 @@ module vce_walker
   logic sm_held_valid;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
+  logic [WALKS-1:0] load_onehot;
   out_t read_line [4];
   out_t read_a;
   out_t read_b;
@@ -1674,6 +1888,48 @@ module vce_walker
   assign dsc_accept = dsc_req_valid && dsc_req_ready;
   assign sm_loading = dsc_accept || (h1_commit && h1_multi);
   assign load_walk = dsc_accept ? dsc_req_walk : h1_walk;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      load_onehot[w] = dsc_accept ? dsc_req_walk == WB'(w) : h1_onehot[w];
+    end
+  end
+
+  logic [3:0] load_count;
+  logic [2:0] load_readable_last;
+  ref_t load_refs [MAX_CHAIN];
+
+  always_comb begin
+    load_count = '0;
+    load_readable_last = '0;
+    for (int i = 0; i < MAX_CHAIN; i++) begin
+      load_refs[i] = '0;
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      load_count = load_count | ({4{load_onehot[w]}} & w_count[w]);
+      load_readable_last = load_readable_last | ({3{load_onehot[w]}} & w_readable_last[w]);
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        load_refs[i] = load_refs[i] | ({$bits(ref_t){load_onehot[w]}} & w_refs[w][i]);
+      end
+    end
+  end
+
+  // The streamed walk's record stays as it is until the walk is freed.
+  always_comb begin
+    logic bad;
+    bad = 1'b0;
+    sm_info = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      bad = bad | (sm_onehot[w] & w_bad[w]);
+      sm_info.queue = sm_info.queue | ({6{sm_onehot[w]}} & w_queue[w]);
+      sm_info.head = sm_info.head | ({16{sm_onehot[w]}} & w_head[w]);
+      sm_info.read_total[25:0] = sm_info.read_total[25:0] | ({26{sm_onehot[w]}} & w_read_total[w]);
+      sm_info.write_total[25:0] = sm_info.write_total[25:0] | ({26{sm_onehot[w]}} & w_write_total[w]);
+      sm_info.status_addr = sm_info.status_addr | ({64{sm_onehot[w]}} & w_status_addr[w]);
+      sm_info.count = sm_info.count | ({4{sm_onehot[w]}} & w_count[w]);
+    end
+    sm_info.status = bad ? ST_ERR : ST_OK;
+  end
 
   // POOL READ PORT
   always_comb begin
@@ -1808,18 +2064,12 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (sm_loading) begin
       sm_walk <= load_walk;
+      sm_onehot <= load_onehot;
       sm_first <= 1'b1;
       sm_pos <= '0;
-      sm_count <= w_count[load_walk];
-      sm_refs <= w_refs[load_walk];
-      sm_info.queue <= w_queue[load_walk];
-      sm_info.head <= w_head[load_walk];
-      sm_info.status <= w_bad[load_walk] ? ST_ERR : ST_OK;
-      sm_info.read_total <= {6'd0, w_read_total[load_walk]};
-      sm_info.write_total <= {6'd0, w_write_total[load_walk]};
-      sm_info.status_addr <= w_status_addr[load_walk];
-      sm_info.count <= w_count[load_walk];
-      sm_readable_last <= w_readable_last[load_walk];
+      sm_count <= load_count;
+      sm_readable_last <= load_readable_last;
+      sm_refs <= load_refs;
       hm_pos <= '0;
     end else if (sm_busy && !sm_header) begin
       sm_first <= sm_first && sm_park;
@@ -1954,7 +2204,7 @@ module vce_walker
   logic append_direct;
   logic h1_last_of_batch;
 
-  assign h1_last_of_batch = h1_commit && !w_succ_valid[h1_walk];
+  assign h1_last_of_batch = h1_commit && !h1_succ_valid;
   assign append_direct = bs_unissued[a1_batch] == '0 || (h1_last_of_batch && h1_batch == a1_batch);
 
   always_ff @(posedge clk) begin
@@ -1984,7 +2234,7 @@ module vce_walker
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
             && !bs_fault_desc[s] && !(resolved && resolved_batch == BB'(s))
-            && !(rq_valid && rq_batch == BB'(s))) begin
+            && !((rq_valid || rq_prepare) && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
         if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
@@ -2019,14 +2269,14 @@ module vce_walker
           bs_any[a1_batch] <= 1'b1;
         end
       end
-      if (rq_issue && {1'b0, bs_next[rq_batch]} + 15'(rq_n) > {1'b0, bs_end[rq_batch]}) begin
+      if (rq_issue && rq_final) begin
         bs_issue[rq_batch] <= 1'b0;
       end
-      if (decide_valid) begin
-        bs_any[decide_batch] <= 1'b0;
-        if (bs_any[decide_batch] && !decide_scatter) begin
-          bs_issue[decide_batch] <= 1'b1;
-          bs_range[decide_batch] <= 1'b1;
+      if (decide_second) begin
+        bs_any[decide_target] <= 1'b0;
+        if (bs_any[decide_target] && !decide_scatter) begin
+          bs_issue[decide_target] <= 1'b1;
+          bs_range[decide_target] <= 1'b1;
         end
       end
     end
@@ -2062,10 +2312,10 @@ module vce_walker
         bs_high[a1_batch] <= a1_place[15:2];
       end
     end
-    if (decide_valid && !decide_scatter) begin
-      bs_next[decide_batch] <= bs_low[decide_batch];
-      bs_end[decide_batch] <= decide_end;
-      bs_arrive[decide_batch] <= bs_low[decide_batch];
+    if (decide_second && !decide_scatter) begin
+      bs_next[decide_target] <= bs_low[decide_target];
+      bs_end[decide_target] <= decide_end;
+      bs_arrive[decide_target] <= bs_low[decide_target];
     end
     if (rq_issue) begin
       bs_next[rq_batch] <= bs_next[rq_batch] + 14'(rq_n);
@@ -2082,7 +2332,7 @@ module vce_walker
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       walk_alloc[w] = a1_commit && walk_pick == WB'(w);
-      walk_write[w] = b2_valid && b2_walk == WB'(w);
+      walk_write[w] = b2_valid && b2_onehot[w];
     end
   end
 
@@ -2105,10 +2355,10 @@ module vce_walker
         if (w_state[w] == W_WAIT && holder_valid && holder == WB'(w) && holder_blocked) begin
           w_state[w] <= W_NEED;
         end
-        if (w_state[w] == W_NEW && decide_valid && w_batch[w] == decide_batch) begin
+        if (w_state[w] == W_NEW && decide_second && w_batch[w] == decide_target) begin
           w_state[w] <= decide_scatter ? W_NEED : W_WAIT;
         end
-        if (fetch_pick_valid && fetch_pick == WB'(w)) begin
+        if (fetch_move[w]) begin
           w_state[w] <= W_WAIT;
         end
         if (pick_onehot[w]) begin
@@ -2117,12 +2367,12 @@ module vce_walker
         if (walk_write[w]) begin
           w_state[w] <= b2_state;
         end
-        if (h1_commit && h1_walk == WB'(w)) begin
+        if (h1_commit && h1_onehot[w]) begin
           w_state[w] <= W_ISSUED;
           w_is_head[w] <= 1'b0;
           w_succ_valid[w] <= 1'b0;
         end
-        if (h1_commit && w_succ_valid[h1_walk] && w_succ[h1_walk] == WB'(w)) begin
+        if (h1_commit && h1_succ_valid && h1_succ == WB'(w)) begin
           w_is_head[w] <= 1'b1;
         end
         if (dsc_accept && dsc_req_walk == WB'(w)) begin
@@ -2153,10 +2403,12 @@ module vce_walker
 
   // WALK RECORD FIELDS
   // Each group of fields has its own clock gate: allocation, the engine's write-back, the
-  // header start, the status address, and one per chain position for the references.
+  // totals, the header start, the status address, and one per chain position for the
+  // references.
   for (genvar w = 0; w < WALKS; w++) begin : g_walk
     logic gclk_alloc;
     logic gclk_step;
+    logic gclk_total;
     logic gclk_header;
     logic gclk_status;
     logic [5:0] queue;
@@ -2169,6 +2421,7 @@ module vce_walker
     logic seen_write;
     logic [25:0] read_total;
     logic [25:0] write_total;
+    logic write_any;
     logic readable_any;
     logic [2:0] readable_last;
     logic [63:0] header_addr;
@@ -2189,16 +2442,23 @@ module vce_walker
       .gclk    (gclk_step)
     );
 
+    vce_clock_gate u_gate_total (
+      .clk     (clk),
+      .enable  (b3_valid && b3_onehot[w]),
+      .test_en (scan_en),
+      .gclk    (gclk_total)
+    );
+
     vce_clock_gate u_gate_header (
       .clk     (clk),
-      .enable  (b1_valid && b1_walk == WB'(w) && b1_first),
+      .enable  (b1_valid && last_pick[w] && b1_first),
       .test_en (scan_en),
       .gclk    (gclk_header)
     );
 
     vce_clock_gate u_gate_status (
       .clk     (clk),
-      .enable  (walk_write[w] && b2_status_valid),
+      .enable  (b3_valid && b3_onehot[w] && b3_status_valid),
       .test_en (scan_en),
       .gclk    (gclk_status)
     );
@@ -2215,17 +2475,22 @@ module vce_walker
         pos <= a1_place[1:0];
         count <= '0;
         bad <= !a1_ok;
+        write_any <= 1'b0;
       end else begin
         line <= b2_line;
         pos <= b2_pos;
         count <= b2_count;
         bad <= b2_bad;
+        write_any <= b2_write_any;
       end
       seen_write <= b2_seen_write;
-      read_total <= saturate(b2_read_sum);
-      write_total <= saturate(b2_write_sum);
       readable_any <= b2_readable_any;
       readable_last <= b2_readable_last;
+    end
+
+    always_ff @(posedge gclk_total) begin
+      read_total <= saturate(b3_read_sum);
+      write_total <= saturate(b3_write_sum);
     end
 
     always_ff @(posedge gclk_header) begin
@@ -2234,21 +2499,15 @@ module vce_walker
     end
 
     always_ff @(posedge gclk_status) begin
-      status_addr <= b2_status_addr;
+      status_addr <= b3_status_addr;
     end
 
     for (genvar i = 0; i < MAX_CHAIN; i++) begin : g_ref
       logic gclk_ref;
-      logic [2:0] lane_index;
-      logic taken;
-
-      assign lane_index = 3'(i) - b1_count[2:0];
-      assign taken = b1_valid && b1_walk == WB'(w) && 4'(i) >= b1_count
-                     && lane_index <= b1_lanes_last;
 
       vce_clock_gate u_gate_ref (
         .clk     (clk),
-        .enable  (taken),
+        .enable  (b2_valid && b2_onehot[w] && b2_ref_taken[i]),
         .test_en (scan_en),
         .gclk    (gclk_ref)
       );
@@ -2256,7 +2515,7 @@ module vce_walker
       ref_t value;
 
       always_ff @(posedge gclk_ref) begin
-        value <= lane_ref[lane_index[1:0]];
+        value <= b2_ref_value[i];
       end
 
       assign w_refs[w][i] = value;
@@ -2272,6 +2531,7 @@ module vce_walker
     assign w_seen_write[w] = seen_write;
     assign w_read_total[w] = read_total;
     assign w_write_total[w] = write_total;
+    assign w_write_any[w] = write_any;
     assign w_readable_any[w] = readable_any;
     assign w_readable_last[w] = readable_last;
     assign w_header_addr[w] = header_addr;
