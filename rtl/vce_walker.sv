@@ -545,20 +545,14 @@ module vce_walker
   // FREE WALK PICK
   logic [WALKS-1:0] walk_candidates;
   logic walk_candidate_valid;
+  logic [WALKS-1:0] walk_candidate_onehot;
   logic [WB-1:0] walk_candidate;
   logic walk_refill;
   logic [WALKS-1:0] walk_release;
 
-  always_comb begin
-    walk_candidate_valid = 1'b0;
-    walk_candidate = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (walk_candidates[w]) begin
-        walk_candidate_valid = 1'b1;
-        walk_candidate = WB'(w);
-      end
-    end
-  end
+  assign walk_candidate_valid = walk_candidates != '0;
+  assign walk_candidate_onehot = first_walk(walk_candidates);
+  assign walk_candidate = walk_index(walk_candidate_onehot);
 
   assign walk_refill = !walk_pick_valid || a1_commit;
 
@@ -581,7 +575,7 @@ module vce_walker
         walk_pick <= walk_candidate;
       end
       for (int w = 0; w < WALKS; w++) begin
-        if (walk_refill && walk_candidate_valid && walk_candidate == WB'(w)) begin
+        if (walk_refill && walk_candidate_onehot[w]) begin
           walk_candidates[w] <= 1'b0;
         end
         if (walk_release[w]) begin
@@ -955,6 +949,41 @@ module vce_walker
     end
   end
 
+  // STEPS INSIDE A LINE
+  // For each start position, the positions that a chain visits inside the line and how far
+  // it stays there. The table is built from the next line's slot in the cycle after it is
+  // loaded, while its match vector is formed, so that stage B1 only selects from it.
+  typedef struct packed {
+    logic [3:0][1:0] pos;
+    logic [3:0] run;
+    logic loop;
+  } steps_t;
+
+  steps_t next_steps [4];
+  steps_t line_steps [4];
+
+  always_ff @(posedge clk) begin
+    entry_t entry [4];
+    logic [3:0] stays;
+    entry = slot_entry[next_slot];
+    for (int e = 0; e < 4; e++) begin
+      stays[e] = entry[e].chain && entry[e].next_inline && !entry[e].next_bad;
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0][1:0] pos;
+      logic [3:0] run;
+      pos[0] = 2'(p);
+      run[0] = 1'b1;
+      for (int i = 1; i < 4; i++) begin
+        pos[i] = entry[pos[i-1]].next_pos;
+        run[i] = run[i-1] && stays[pos[i-1]];
+      end
+      next_steps[p].pos <= pos;
+      next_steps[p].run <= run;
+      next_steps[p].loop <= run[3] && stays[pos[3]];
+    end
+  end
+
   // CURRENT LINE
   logic line_valid;
   logic [SB-1:0] line_slot;
@@ -1105,6 +1134,7 @@ module vce_walker
       line_bypass <= next_bypass;
       line_error <= slot_error[next_slot];
       line_entry <= slot_entry[next_slot];
+      line_steps <= next_steps;
     end
   end
 
@@ -1182,18 +1212,12 @@ module vce_walker
 
   always_comb begin
     logic seen;
-    logic run;
-    lane_pos[0] = b1_pos;
-    lane[0] = line_entry[b1_pos];
-    lane_valid = 4'b0001;
-    run = 1'b1;
-    for (int i = 1; i < 4; i++) begin
-      lane_pos[i] = lane[i-1].next_pos;
+    for (int i = 0; i < 4; i++) begin
+      lane_pos[i] = line_steps[b1_pos].pos[i];
       lane[i] = line_entry[lane_pos[i]];
-      run = run && lane[i-1].chain && lane[i-1].next_inline && !lane[i-1].next_bad;
-      lane_valid[i] = run;
     end
-    b1_loop = lane_valid[3] && lane[3].chain && lane[3].next_inline && !lane[3].next_bad;
+    lane_valid = line_steps[b1_pos].run;
+    b1_loop = line_steps[b1_pos].loop;
 
     seen = b1_seen_write && !b1_first;
     for (int i = 0; i < 4; i++) begin
@@ -1947,8 +1971,9 @@ module vce_walker
   end
 
   // Header pieces: the part of each readable descriptor within bytes 0 to 71 of the
-  // readable stream, split again at a 4 KB boundary.
-  typedef enum logic [1:0] {H_READ, H_PIECE, H_SPLIT} piece_t;
+  // readable stream, split again at a 4 KB boundary. Each piece is sized in a cycle of its
+  // own (H_SIZE).
+  typedef enum logic [1:0] {H_READ, H_SIZE, H_PIECE, H_SPLIT} piece_t;
   piece_t hm_state;
   logic [6:0] hm_pos;
   logic [63:0] hm_addr;
@@ -1968,12 +1993,22 @@ module vce_walker
 
   assign beat_user = rbeat.user;
 
+  logic [6:0] size_take;
+  logic size_cross;
+
   assign hm_rest = 7'd72 - hm_pos;
-  assign hm_take = (hm_len < 26'(hm_rest)) ? hm_len[6:0] : hm_rest;
   assign hm_room = 13'd4096 - {1'b0, hm_addr[11:0]};
-  assign hm_cross = 13'(hm_take) > hm_room;
-  assign hm_first_len = hm_cross ? hm_room[6:0] : hm_take;
-  assign hm_final = hm_pos + hm_take == 7'd72 || sm_pos[2:0] == sm_readable_last;
+  assign size_take = (hm_len < 26'(hm_rest)) ? hm_len[6:0] : hm_rest;
+  assign size_cross = 13'(size_take) > hm_room;
+
+  always_ff @(posedge clk) begin
+    if (hm_state == H_SIZE) begin
+      hm_take <= size_take;
+      hm_cross <= size_cross;
+      hm_first_len <= size_cross ? hm_room[6:0] : size_take;
+      hm_final <= hm_pos + size_take == 7'd72 || sm_pos[2:0] == sm_readable_last;
+    end
+  end
 
   always_comb begin
     if (hm_state == H_SPLIT) begin
@@ -2030,6 +2065,9 @@ module vce_walker
       end else if (sm_busy && sm_header) begin
         case (hm_state)
           H_READ: begin
+            hm_state <= H_SIZE;
+          end
+          H_SIZE: begin
             hm_state <= H_PIECE;
           end
           H_PIECE: begin
