@@ -134,6 +134,42 @@ module vce_walker
     return bits & ~below;
   endfunction
 
+  // Wide adds take two cycles: byte sums for a carry in of zero and of one, registered, then
+  // the carry select. The mapper turns a wide add done in one cycle into a ripple chain of
+  // about 40 ps a bit at SS.
+  typedef struct packed {
+    logic [7:0] carry0;
+    logic [7:0] carry1;
+    logic [63:0] sum0;
+    logic [63:0] sum1;
+  } split_t;
+
+  function automatic split_t split_add(input logic [63:0] a, input logic [63:0] b);
+    split_t s;
+    for (int g = 0; g < 8; g++) begin
+      logic [8:0] zero;
+      logic [9:0] one;
+      zero = {1'b0, a[8*g +: 8]} + {1'b0, b[8*g +: 8]};
+      one = {1'b0, a[8*g +: 8], 1'b1} + {1'b0, b[8*g +: 8], 1'b1};
+      s.sum0[8*g +: 8] = zero[7:0];
+      s.carry0[g] = zero[8];
+      s.sum1[8*g +: 8] = one[8:1];
+      s.carry1[g] = one[9];
+    end
+    return s;
+  endfunction
+
+  function automatic logic [63:0] carry_select(input split_t s, input logic carry_in);
+    logic [63:0] sum;
+    logic carry;
+    carry = carry_in;
+    for (int g = 0; g < 8; g++) begin
+      sum[8*g +: 8] = carry ? s.sum1[8*g +: 8] : s.sum0[8*g +: 8];
+      carry = carry ? s.carry1[g] : s.carry0[g];
+    end
+    return sum;
+  endfunction
+
   function automatic logic [WB-1:0] walk_index(input logic [WALKS-1:0] onehot);
     logic [WB-1:0] index;
     index = '0;
@@ -254,7 +290,9 @@ module vce_walker
   end
 
   // BATCH INTAKE AND RING READS
-  typedef enum logic [2:0] {F_IDLE, F_QREQ, F_QWAIT, F_POSITION, F_SPLIT, F_ISSUE} front_t;
+  typedef enum logic [3:0] {
+    F_IDLE, F_QREQ, F_QWAIT, F_POSITION, F_BASE, F_SPLIT, F_ENTRY, F_ISSUE, F_CROSS
+  } front_t;
   front_t f_state;
   logic [BB-1:0] f_batch;
   logic [15:0] f_start;
@@ -263,6 +301,9 @@ module vce_walker
   logic [3:0] f_size_log2;
   logic [63:0] f_ring_base;              // first ring entry
   logic [15:0] f_position;
+  logic [16:0] f_room;                   // entries from the position to the wrap
+  split_t f_split;
+  logic [57:0] f_cross_line;             // line after a 4 KB boundary
   logic [63:0] seg_addr [2];
   logic [5:0] seg_n [2];
   logic [5:0] seg_k0 [2];
@@ -301,7 +342,7 @@ module vce_walker
 
   assign ring_size = 17'd1 << f_size_log2;
   assign ring_room = ring_size - {1'b0, f_position};
-  assign count_a = (ring_room < 17'(f_count)) ? ring_room[5:0] : f_count;
+  assign count_a = (f_room < 17'(f_count)) ? f_room[5:0] : f_count;
 
   // Bursts of the current segment: one, or two at a 4 KB boundary.
   logic [63:0] cur_addr;
@@ -357,9 +398,18 @@ module vce_walker
           end
         end
         F_POSITION: begin
+          f_state <= F_BASE;
+        end
+        F_BASE: begin
           f_state <= F_SPLIT;
         end
         F_SPLIT: begin
+          f_state <= F_ENTRY;
+        end
+        F_ENTRY: begin
+          f_state <= F_ISSUE;
+        end
+        F_CROSS: begin
           f_state <= F_ISSUE;
         end
         default: begin
@@ -367,6 +417,7 @@ module vce_walker
             ring_req_valid <= 1'b1;
             if (cur_cross && !f_part) begin
               f_part <= 1'b1;
+              f_state <= F_CROSS;
             end else if (!f_seg && seg_n[1] != 6'd0) begin
               f_seg <= 1'b1;
               f_part <= 1'b0;
@@ -389,12 +440,26 @@ module vce_walker
       f_avail <= qrsp.avail_addr;
       f_size_log2 <= qrsp.size_log2;
     end
+    // One split sum serves the ring base, the first entry and the line after a boundary.
     if (f_state == F_POSITION) begin
-      f_ring_base <= f_avail + 64'd4;
+      f_split <= split_add(f_avail, 64'd4);
       f_position <= f_start & (ring_size[15:0] - 16'd1);
     end
+    if (f_state == F_BASE) begin
+      f_ring_base <= carry_select(f_split, 1'b0);
+      f_room <= ring_room;
+    end
+    if (f_state == F_ENTRY) begin
+      seg_addr[0] <= carry_select(f_split, 1'b0);
+    end
+    if (f_state == F_ISSUE) begin
+      f_split <= split_add({6'd0, cur_addr[63:6]}, 64'd1);
+    end
+    if (f_state == F_CROSS) begin
+      f_cross_line <= carry_select(f_split, 1'b0)[57:0];
+    end
     if (f_state == F_SPLIT) begin
-      seg_addr[0] <= f_ring_base + {47'd0, f_position, 1'b0};
+      f_split <= split_add(f_ring_base, {47'd0, f_position, 1'b0});
       seg_n[0] <= count_a;
       seg_k0[0] <= '0;
       seg_addr[1] <= f_ring_base;
@@ -405,7 +470,7 @@ module vce_walker
     end
     if (ring_issue) begin
       ring_req.id <= bs_queue[f_batch];
-      ring_req.addr <= {cur_addr[63:6] + ((cur_cross && f_part) ? 58'd1 : 58'd0), 6'd0};
+      ring_req.addr <= {f_part ? f_cross_line : cur_addr[63:6], 6'd0};
       ring_req.len <= 8'(ring_beats - 2'd1);
       ring_req.kind <= RD_RING;
       ring_req.user <= ring_user;
@@ -656,10 +721,13 @@ module vce_walker
 
   // RANGE BURSTS
   // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page. A burst takes
-  // three steps: batch picked, address and length read, size fixed.
+  // four steps: batch picked, address and length summed, carries selected, size fixed.
   logic rq_pick_valid;
   logic [BB-1:0] rq_pick;
   logic rq_prepare;
+  logic rq_select;
+  split_t rq_line_split;
+  split_t rq_rest_split;
   logic rq_valid;
   logic rq_sized;
   logic [BB-1:0] rq_batch;
@@ -710,6 +778,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       rq_prepare <= 1'b0;
+      rq_select <= 1'b0;
       rq_valid <= 1'b0;
       rq_sized <= 1'b0;
       range_req_valid <= 1'b0;
@@ -723,9 +792,12 @@ module vce_walker
         rq_sized <= 1'b0;
       end else if (rq_valid) begin
         rq_sized <= !rq_sized || slot_credit >= $signed({3'b000, rq_n});
+      end else if (rq_select) begin
+        rq_select <= 1'b0;
+        rq_valid <= 1'b1;
       end else if (rq_prepare && !decide_busy) begin
         rq_prepare <= 1'b0;
-        rq_valid <= 1'b1;
+        rq_select <= 1'b1;
       end else if (!rq_prepare && rq_pick_valid && !decide_busy) begin
         rq_prepare <= 1'b1;
       end
@@ -733,12 +805,16 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
-    if (!rq_prepare && !rq_valid) begin
+    if (!rq_prepare && !rq_select && !rq_valid) begin
       rq_batch <= rq_pick;
     end
     if (rq_prepare) begin
-      rq_line_addr <= bs_desc[rq_batch][63:6] + {44'd0, bs_next[rq_batch]};
-      rq_left <= {1'b0, bs_end[rq_batch]} - {1'b0, bs_next[rq_batch]} + 15'd1;
+      rq_line_split <= split_add({6'd0, bs_desc[rq_batch][63:6]}, {50'd0, bs_next[rq_batch]});
+      rq_rest_split <= split_add({49'd0, 1'b0, bs_end[rq_batch]}, {49'd0, 1'b1, ~bs_next[rq_batch]});
+    end
+    if (rq_select) begin
+      rq_line_addr <= carry_select(rq_line_split, 1'b0)[57:0];
+      rq_left <= carry_select(rq_rest_split, 1'b1)[14:0] + 15'd1;
     end
     if (rq_valid && !rq_sized) begin
       rq_n <= rq_size;
@@ -1035,13 +1111,10 @@ module vce_walker
 
   logic b3_valid;
   logic [WALKS-1:0] b3_onehot;
-  logic [25:0] b3_read_total;
-  logic [25:0] b3_write_total;
-  logic [26:0] b3_read_pair [2];
-  logic [26:0] b3_write_pair [2];
+  split_t b3_read_split;
+  split_t b3_write_split;
   logic b3_status_valid;
-  logic [63:0] b3_status_base;
-  logic [25:0] b3_status_offset;
+  split_t b3_status_split;
 
   // MATCH VECTORS
   // A walk matches a line when it waits for that line of its batch; only the reserve holder
@@ -1375,19 +1448,40 @@ module vce_walker
     assign reserve[e] = value;
   end
 
-  // STAGE B2: LANE SUMS AND NEXT STATE
+  // STAGE B2: TOTALS IN CARRY-SAVE FORM AND NEXT STATE
+  // The total and the four lane lengths are reduced to two words by three rows of full
+  // adders. The status address base + len - 1 is one full-adder row with an all-ones word.
   logic b2_pend_range;
   logic b2_pend_queued;
   logic b2_arriving;
   logic [2:0] b2_state;
-  logic [25:0] b2_read_len [4];
-  logic [25:0] b2_write_len [4];
+  logic [63:0] b2_read_pair [2];
+  logic [63:0] b2_write_pair [2];
+  logic [63:0] b2_status_pair [2];
+
+  function automatic void reduce_total(input logic [25:0] total, input logic [25:0] len [4],
+                                       input logic [3:0] mask, output logic [63:0] pair [2]);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    logic [28:0] next;
+    sum = {3'd0, total};
+    carry = {3'd0, {26{mask[0]}} & len[0]};
+    for (int i = 1; i < 4; i++) begin
+      logic [28:0] third;
+      third = {3'd0, {26{mask[i]}} & len[i]};
+      next = sum ^ carry ^ third;
+      carry = ((sum & carry) | (sum & third) | (carry & third)) << 1;
+      sum = next;
+    end
+    pair[0] = {35'd0, sum};
+    pair[1] = {35'd0, carry};
+  endfunction
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      b2_read_len[i] = {26{b2_lane_read[i]}} & b2_lane_len[i];
-      b2_write_len[i] = {26{b2_lane_write[i]}} & b2_lane_len[i];
-    end
+    reduce_total(b2_read_total, b2_lane_len, b2_lane_read, b2_read_pair);
+    reduce_total(b2_write_total, b2_lane_len, b2_lane_write, b2_write_pair);
+    b2_status_pair[0] = ~(b2_status_base ^ {38'd0, b2_status_len});
+    b2_status_pair[1] = {b2_status_base[62:0] | {37'd0, b2_status_len}, 1'b0};
   end
 
   always_ff @(posedge clk) begin
@@ -1401,28 +1495,23 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (b2_valid) begin
       b3_onehot <= b2_onehot;
-      b3_read_total <= b2_read_total;
-      b3_write_total <= b2_write_total;
-      b3_read_pair[0] <= {1'b0, b2_read_len[0]} + {1'b0, b2_read_len[1]};
-      b3_read_pair[1] <= {1'b0, b2_read_len[2]} + {1'b0, b2_read_len[3]};
-      b3_write_pair[0] <= {1'b0, b2_write_len[0]} + {1'b0, b2_write_len[1]};
-      b3_write_pair[1] <= {1'b0, b2_write_len[2]} + {1'b0, b2_write_len[3]};
+      b3_read_split <= split_add(b2_read_pair[0], b2_read_pair[1]);
+      b3_write_split <= split_add(b2_write_pair[0], b2_write_pair[1]);
       b3_status_valid <= b2_status_valid;
-      b3_status_base <= b2_status_base;
-      b3_status_offset <= b2_status_len - 26'd1;
+      b3_status_split <= split_add(b2_status_pair[0], b2_status_pair[1]);
     end
   end
 
   // STAGE B3: TOTALS AND STATUS ADDRESS
   // The totals and the status address are written a cycle after the walk's state. A walk is
   // picked again at the earliest three cycles after its last pick, so it reads them written.
-  logic [28:0] b3_read_sum;
-  logic [28:0] b3_write_sum;
+  logic [63:0] b3_read_sum;
+  logic [63:0] b3_write_sum;
   logic [63:0] b3_status_addr;
 
-  assign b3_read_sum = {3'd0, b3_read_total} + {2'd0, b3_read_pair[0]} + {2'd0, b3_read_pair[1]};
-  assign b3_write_sum = {3'd0, b3_write_total} + {2'd0, b3_write_pair[0]} + {2'd0, b3_write_pair[1]};
-  assign b3_status_addr = b3_status_base + {38'd0, b3_status_offset};
+  assign b3_read_sum = carry_select(b3_read_split, 1'b0);
+  assign b3_write_sum = carry_select(b3_write_split, 1'b0);
+  assign b3_status_addr = carry_select(b3_status_split, 1'b0);
 
   // The next line is still to come if it is ahead in the batch's range or waits in a slot.
   assign b2_pend_range = bs_range[b2_batch] && b2_line >= bs_arrive[b2_batch] && b2_line <= bs_end[b2_batch];
@@ -1583,6 +1672,8 @@ module vce_walker
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
   logic [57:0] f1_table_line;
+  logic f1_settled;                      // the address sums are registered
+  split_t f1_split;
   logic f1_issue;
   descuser_t f1_user;
 
@@ -1611,7 +1702,7 @@ module vce_walker
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
   assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
   assign fetch_move = f0_onehot & {WALKS{f0_move}};
-  assign f1_issue = f1_valid && fetch_free;
+  assign f1_issue = f1_valid && f1_settled && fetch_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1661,6 +1752,8 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
+    f1_settled <= f1_valid && !f0_move;
+    f1_split <= split_add({6'd0, f1_table_line}, {50'd0, f1_line});
     if (f0_move) begin
       f1_batch <= f0_batch;
       f1_line <= f0_line;
@@ -1668,7 +1761,7 @@ module vce_walker
     end
     if (f1_issue) begin
       fetch_req.id <= bs_queue[f1_batch];
-      fetch_req.addr <= {f1_table_line + {44'd0, f1_line}, 6'd0};
+      fetch_req.addr <= {carry_select(f1_split, 1'b0)[57:0], 6'd0};
       fetch_req.len <= 8'd0;
       fetch_req.kind <= RD_DESC;
       fetch_req.user <= f1_user;
@@ -1729,6 +1822,8 @@ module vce_walker
   logic [15:0] h1_head_place;
   logic h1_succ_valid;
   logic [WB-1:0] h1_succ;
+  logic h1_settled;                      // the head line sum is registered
+  split_t h1_split;
 
   logic [WALKS-1:0] hp_eligible;
 
@@ -1798,6 +1893,11 @@ module vce_walker
     end
   end
 
+  always_ff @(posedge clk) begin
+    h1_settled <= h1_valid && !h0_take;
+    h1_split <= split_add({6'd0, h1_base_line}, {50'd0, h1_head_place[15:2]});
+  end
+
   always_comb begin
     h1_succ_valid = 1'b0;
     h1_succ = '0;
@@ -1807,7 +1907,7 @@ module vce_walker
     end
   end
 
-  assign h1_ready = credits != '0 && header_free && ((!h1_empty && !h1_multi) || !multi_busy)
+  assign h1_ready = credits != '0 && header_free && (!h1_empty || h1_settled) && ((!h1_empty && !h1_multi) || !multi_busy)
                     && (!h1_multi || (claim && !sm_busy));
   assign h1_commit = h1_valid && h1_ready;
 
@@ -1867,8 +1967,11 @@ module vce_walker
       if (h1_single) begin
         header_req.addr <= {h1_addr[63:6], 6'd0};
         header_req.len <= 8'(({1'b0, h1_addr[5:0]} + 7'd71) >> 6);
+      end else if (h1_bad) begin
+        header_req.addr <= {h1_base_line, 6'd0};
+        header_req.len <= 8'd0;
       end else begin
-        header_req.addr <= {h1_base_line + {44'd0, h1_bad ? 14'd0 : h1_head_place[15:2]}, 6'd0};
+        header_req.addr <= {carry_select(h1_split, 1'b0)[57:0], 6'd0};
         header_req.len <= 8'd0;
       end
     end
@@ -1995,6 +2098,8 @@ module vce_walker
 
   logic [6:0] size_take;
   logic size_cross;
+  split_t hm_split;
+  logic [51:0] hm_next_page;
 
   assign hm_rest = 7'd72 - hm_pos;
   assign hm_room = 13'd4096 - {1'b0, hm_addr[11:0]};
@@ -2002,6 +2107,10 @@ module vce_walker
   assign size_cross = 13'(size_take) > hm_room;
 
   always_ff @(posedge clk) begin
+    hm_split <= split_add({12'd0, hm_addr[63:12]}, 64'd1);
+    if (hm_state == H_PIECE) begin
+      hm_next_page <= carry_select(hm_split, 1'b0)[51:0];
+    end
     if (hm_state == H_SIZE) begin
       hm_take <= size_take;
       hm_cross <= size_cross;
@@ -2012,7 +2121,7 @@ module vce_walker
 
   always_comb begin
     if (hm_state == H_SPLIT) begin
-      piece_addr = {hm_addr[63:12] + 52'd1, 12'd0};
+      piece_addr = {hm_next_page, 12'd0};
       piece_dest = hm_pos + hm_first_len;
       piece_length = hm_take - hm_first_len;
       piece_last = hm_final;
@@ -2272,7 +2381,7 @@ module vce_walker
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
             && !bs_fault_desc[s] && !(resolved && resolved_batch == BB'(s))
-            && !((rq_valid || rq_prepare) && rq_batch == BB'(s))) begin
+            && !((rq_valid || rq_prepare || rq_select) && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
         if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
@@ -2527,8 +2636,8 @@ module vce_walker
     end
 
     always_ff @(posedge gclk_total) begin
-      read_total <= saturate(b3_read_sum);
-      write_total <= saturate(b3_write_sum);
+      read_total <= saturate(b3_read_sum[28:0]);
+      write_total <= saturate(b3_write_sum[28:0]);
     end
 
     always_ff @(posedge gclk_header) begin
