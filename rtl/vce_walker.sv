@@ -123,15 +123,34 @@ module vce_walker
     return o;
   endfunction
 
-  // Lowest set bit as a one-hot word, from an OR of the lower bits in log steps, so that no
-  // priority chain runs through the 48 walks.
-  function automatic logic [WALKS-1:0] first_walk(input logic [WALKS-1:0] bits);
-    logic [WALKS-1:0] below;
-    below = bits << 1;
-    for (int k = 1; k < WALKS; k = k * 2) begin
-      below = below | (below << k);
+  // Lowest set walk in two levels, groups of eight and the lowest busy group. The group
+  // flags come from registers, because the mapper otherwise shares one OR chain across all
+  // 48 walks.
+  localparam int GROUPS = WALKS / 8;
+
+  function automatic logic [GROUPS-1:0] walk_groups(input logic [WALKS-1:0] bits);
+    logic [GROUPS-1:0] busy;
+    for (int g = 0; g < GROUPS; g++) begin
+      busy[g] = bits[8*g +: 8] != 8'd0;
     end
-    return bits & ~below;
+    return busy;
+  endfunction
+
+  function automatic logic [WALKS-1:0] first_walk(input logic [WALKS-1:0] bits,
+                                                  input logic [GROUPS-1:0] busy);
+    logic [WALKS-1:0] pick;
+    logic lower;
+    lower = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      logic seen;
+      seen = lower;
+      for (int i = 0; i < 8; i++) begin
+        pick[8*g + i] = bits[8*g + i] && !seen;
+        seen = seen || bits[8*g + i];
+      end
+      lower = lower || busy[g];
+    end
+    return pick;
   endfunction
 
   // Wide adds take two cycles: byte sums for a carry in of zero and of one, registered, then
@@ -480,8 +499,8 @@ module vce_walker
   // RING BEAT BUFFER
   logic [511:0] rf_data [RING_DEPTH];
   logic [BB-1:0] rf_batch [RING_DEPTH];
-  logic [4:0] rf_kfirst [RING_DEPTH];
-  logic [4:0] rf_klast [RING_DEPTH];
+  logic [5:0] rf_kfirst [RING_DEPTH];    // first and last entry in this beat
+  logic [5:0] rf_klast [RING_DEPTH];
   logic [6:0] rf_kbase [RING_DEPTH];
   logic [RING_DEPTH-1:0] rf_error;
   logic [1:0] rf_write;
@@ -492,15 +511,34 @@ module vce_walker
   ringuser_t rbeat_ring;
 
   assign rbeat_ring = rbeat.user;
+
+  // The burst's entry range is clipped to the beat as the beat is stored.
+  logic signed [7:0] push_kbase;
+  logic signed [7:0] push_kfirst;
+  logic signed [7:0] push_klast;
+
+  always_comb begin
+    logic [6:0] kbase;
+    kbase = rbeat_ring.kbase + (rbeat.beat[0] ? 7'd32 : 7'd0);
+    push_kbase = {kbase[6], kbase};
+    push_kfirst = {3'b000, rbeat_ring.kfirst};
+    push_klast = {3'b000, rbeat_ring.klast};
+    if (push_kbase > push_kfirst) begin
+      push_kfirst = push_kbase;
+    end
+    if (push_kbase + 8'sd31 < push_klast) begin
+      push_klast = push_kbase + 8'sd31;
+    end
+  end
   assign rf_push = rbeat_valid && rbeat.kind == RD_RING;
 
   always_ff @(posedge clk) begin
     if (rf_push) begin
       rf_data[rf_write] <= rbeat.data;
       rf_batch[rf_write] <= rbeat_ring.batch;
-      rf_kfirst[rf_write] <= rbeat_ring.kfirst;
-      rf_klast[rf_write] <= rbeat_ring.klast;
-      rf_kbase[rf_write] <= rbeat_ring.kbase + (rbeat.beat[0] ? 7'd32 : 7'd0);
+      rf_kfirst[rf_write] <= push_kfirst[5:0];
+      rf_klast[rf_write] <= push_klast[5:0];
+      rf_kbase[rf_write] <= push_kbase[6:0];
       rf_error[rf_write] <= rbeat.error;
     end
   end
@@ -527,11 +565,9 @@ module vce_walker
   logic a0_started;
   logic [5:0] a0_k;
   logic [BB-1:0] a0_batch;
-  logic signed [7:0] a0_kbase;
-  logic signed [7:0] a0_kfirst;
-  logic signed [7:0] a0_klast;
+  logic [6:0] a0_kbase;
+  logic [5:0] a0_klast;
   logic [5:0] a0_k_now;
-  logic signed [7:0] a0_k_signed;
   logic [4:0] a0_half;
   logic a0_offer;
   logic a0_take;
@@ -550,23 +586,15 @@ module vce_walker
 
   always_comb begin
     a0_batch = rf_batch[rf_read];
-    a0_kbase = {rf_kbase[rf_read][6], rf_kbase[rf_read]};
-    a0_kfirst = {3'b000, rf_kfirst[rf_read]};
-    a0_klast = {3'b000, rf_klast[rf_read]};
-    if (a0_kbase > a0_kfirst) begin
-      a0_kfirst = a0_kbase;
-    end
-    if (a0_kbase + 8'sd31 < a0_klast) begin
-      a0_klast = a0_kbase + 8'sd31;
-    end
-    a0_k_now = a0_started ? a0_k : a0_kfirst[5:0];
+    a0_kbase = rf_kbase[rf_read];
+    a0_klast = rf_klast[rf_read];
+    a0_k_now = a0_started ? a0_k : rf_kfirst[rf_read];
     a0_half = 5'(a0_k_now - a0_kbase[5:0]);
   end
 
   assign a0_offer = rf_level != '0;
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
-  assign a0_k_signed = {2'b00, a0_k_now};
-  assign rf_pop = a0_take && a0_k_signed >= a0_klast;
+  assign rf_pop = a0_take && a0_k_now >= a0_klast;
   assign a1_commit = a1_valid && walk_pick_valid && !decide_busy;
 
   always_ff @(posedge clk) begin
@@ -609,14 +637,16 @@ module vce_walker
 
   // FREE WALK PICK
   logic [WALKS-1:0] walk_candidates;
+  logic [WALKS-1:0] walk_candidates_new;
+  logic [GROUPS-1:0] walk_candidate_groups;
   logic walk_candidate_valid;
   logic [WALKS-1:0] walk_candidate_onehot;
   logic [WB-1:0] walk_candidate;
   logic walk_refill;
   logic [WALKS-1:0] walk_release;
 
-  assign walk_candidate_valid = walk_candidates != '0;
-  assign walk_candidate_onehot = first_walk(walk_candidates);
+  assign walk_candidate_valid = walk_candidate_groups != '0;
+  assign walk_candidate_onehot = first_walk(walk_candidates, walk_candidate_groups);
   assign walk_candidate = walk_index(walk_candidate_onehot);
 
   assign walk_refill = !walk_pick_valid || a1_commit;
@@ -629,9 +659,13 @@ module vce_walker
     end
   end
 
+  assign walk_candidates_new = (walk_candidates & ~(walk_candidate_onehot & {WALKS{walk_refill}}))
+                               | walk_release;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_candidates <= '1;
+      walk_candidate_groups <= '1;
       walk_pick_valid <= 1'b0;
       walk_pick <= '0;
     end else begin
@@ -639,14 +673,8 @@ module vce_walker
         walk_pick_valid <= walk_candidate_valid;
         walk_pick <= walk_candidate;
       end
-      for (int w = 0; w < WALKS; w++) begin
-        if (walk_refill && walk_candidate_onehot[w]) begin
-          walk_candidates[w] <= 1'b0;
-        end
-        if (walk_release[w]) begin
-          walk_candidates[w] <= 1'b1;
-        end
-      end
+      walk_candidates <= walk_candidates_new;
+      walk_candidate_groups <= walk_groups(walk_candidates_new);
     end
   end
 
@@ -846,6 +874,7 @@ module vce_walker
   logic d_drop;
   logic [SB-1:0] d_slot;
   logic holder_valid;
+  logic [WALKS-1:0] holder_onehot;
   logic [WB-1:0] holder;
   logic [BB-1:0] holder_batch;
   logic [13:0] holder_line;
@@ -1121,12 +1150,14 @@ module vce_walker
   // matches the bypass line. The walk leaving the engine this cycle is forwarded.
   logic [WALKS-1:0] match_line;
   logic [WALKS-1:0] match_next;
+  logic [GROUPS-1:0] match_line_groups;
+  logic [GROUPS-1:0] match_next_groups;
   logic [WALKS-1:0] match_line_comb;
   logic [WALKS-1:0] match_next_comb;
+  logic [WALKS-1:0] match_line_new;
+  logic [WALKS-1:0] match_next_new;
   logic [WALKS-1:0] last_pick;
   logic [WALKS-1:0] pick_onehot;
-  logic [WALKS-1:0] line_source;
-  logic [WALKS-1:0] next_source;
   logic [WALKS-1:0] line_first;
   logic [WALKS-1:0] next_first;
   logic pick_valid;
@@ -1148,44 +1179,52 @@ module vce_walker
       logic open;
       open = w_state[w] == W_WAIT || w_state[w] == W_NEED;
       wants_line[w] = open && line_valid && w_batch[w] == line_batch && w_line[w] == line_number;
-      match_line_comb[w] = (wants_line[w] && (!line_bypass || (holder_valid && holder == WB'(w))))
+      match_line_comb[w] = (wants_line[w] && (!line_bypass || holder_onehot[w]))
                            || (b2_hits_line && b2_onehot[w]);
       match_next_comb[w] = (open && next_valid && w_batch[w] == next_batch && w_line[w] == next_line
-                            && (!next_bypass || (holder_valid && holder == WB'(w))))
+                            && (!next_bypass || holder_onehot[w]))
                            || (b2_hits_next && b2_onehot[w]);
     end
   end
 
-  // The current line is done when no walk waits for it, and none is about to.
-  assign line_pop = line_valid && (match_line & ~last_pick) == '0 && !b2_hits_line
+  // The current line is done when no walk waits for it, and none is about to. The match
+  // vectors never hold the walk picked in the cycle before.
+  assign line_pop = line_valid && match_line_groups == '0 && !b2_hits_line
                     && !(line_bypass && (b1_valid || b2_valid || copy_busy));
   assign line_load = next_valid && next_ready && (!line_valid || line_pop);
   assign next_take = line_load;
 
   // Both candidates are found from registers, and the late line_load only selects one.
-  assign line_source = match_line & ~last_pick;
-  assign next_source = match_next & ~last_pick;
-  assign line_first = first_walk(line_source);
-  assign next_first = first_walk(next_source);
-  assign pick_valid = (line_load ? next_source != '0 : line_source != '0) && !copy_busy
+  assign line_first = first_walk(match_line, match_line_groups);
+  assign next_first = first_walk(match_next, match_next_groups);
+  assign pick_valid = (line_load ? match_next_groups != '0 : match_line_groups != '0) && !copy_busy
                       && (line_load || (line_valid && !line_pop));
   assign pick_onehot = (line_load ? next_first : line_first) & {WALKS{pick_valid}};
+
+  always_comb begin
+    match_next_new = match_next_comb & ~pick_onehot;
+    if (line_load) begin
+      match_line_new = match_next_comb & ~pick_onehot;
+    end else if (line_pop) begin
+      match_line_new = '0;
+    end else begin
+      match_line_new = match_line_comb & ~pick_onehot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       match_line <= '0;
       match_next <= '0;
+      match_line_groups <= '0;
+      match_next_groups <= '0;
       last_pick <= '0;
     end else begin
       last_pick <= pick_onehot;
-      match_next <= match_next_comb & ~pick_onehot;
-      if (line_load) begin
-        match_line <= match_next_comb & ~pick_onehot;
-      end else if (line_pop) begin
-        match_line <= '0;
-      end else begin
-        match_line <= match_line_comb & ~pick_onehot;
-      end
+      match_line <= match_line_new;
+      match_next <= match_next_new;
+      match_line_groups <= walk_groups(match_line_new);
+      match_next_groups <= walk_groups(match_next_new);
     end
   end
 
@@ -1577,16 +1616,17 @@ module vce_walker
   // RESERVE HOLDER
   // The holder is a walk that is next in its batch to issue a header and still follows its
   // chain, so it never waits for a younger walk.
-  // The candidate is registered, so a new holder may already have left its chain; it is
-  // then replaced a cycle later.
+  // The eligible walks and then the candidate are registered, so a new holder may already
+  // have left its chain. It is then replaced two cycles later.
   logic [WALKS-1:0] holder_open_walk;
   logic [WALKS-1:0] holder_eligible;
+  logic [WALKS-1:0] holder_seen;
+  logic [GROUPS-1:0] holder_seen_groups;
   logic [BATCHES-1:0] holder_batches;    // batches whose next walk still follows its chain
   logic [BATCHES-1:0] holder_oldest;
   logic holder_candidate_valid;
   logic [WB-1:0] holder_candidate;
   logic [WALKS-1:0] holder_candidate_onehot;
-  logic [WALKS-1:0] holder_onehot;
   logic holder_following;
 
   always_comb begin
@@ -1607,9 +1647,11 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
-    holder_candidate_valid <= holder_eligible != '0;
-    holder_candidate <= walk_index(first_walk(holder_eligible));
-    holder_candidate_onehot <= first_walk(holder_eligible);
+    holder_seen <= holder_eligible;
+    holder_seen_groups <= walk_groups(holder_eligible);
+    holder_candidate_valid <= holder_seen_groups != '0;
+    holder_candidate <= walk_index(first_walk(holder_seen, holder_seen_groups));
+    holder_candidate_onehot <= first_walk(holder_seen, holder_seen_groups);
   end
 
   assign holder_following = w_state[holder] == W_WAIT || w_state[holder] == W_NEED
@@ -1659,8 +1701,9 @@ module vce_walker
 
   // OWN LINE READS
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
-  // holder may read, since a younger walk's line would be dropped. The pick is registered
-  // one-hot (f0) and dropped if the walk has meanwhile gone to the engine.
+  // holder may read, since a younger walk's line would be dropped. The walks that may read
+  // are registered while f0 is free, the lowest of them is registered one-hot into f0 a
+  // cycle later, and it is dropped if the walk has meanwhile gone to the engine.
   logic [WALKS-1:0] need_state;
   logic [WALKS-1:0] need;
   logic [WALKS-1:0] need_eligible;
@@ -1668,6 +1711,9 @@ module vce_walker
   logic [BATCHES-1:0] need_batches;
   logic [BATCHES-1:0] need_oldest;
   logic [WALKS-1:0] fetch_choice;
+  logic f0_scanned;
+  logic [WALKS-1:0] fetch_seen;
+  logic [GROUPS-1:0] fetch_seen_groups;
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
@@ -1696,7 +1742,7 @@ module vce_walker
       need_eligible[w] = need[w] && need_oldest[w_batch[w]];
     end
     need_holder = need & holder_onehot;
-    fetch_choice = (need_holder != '0) ? need_holder : first_walk(need_eligible);
+    fetch_choice = (need_holder != '0) ? need_holder : need_eligible;
   end
 
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
@@ -1705,12 +1751,23 @@ module vce_walker
   assign f1_issue = f1_valid && f1_settled && fetch_free;
 
   always_ff @(posedge clk) begin
+    fetch_seen <= fetch_choice;
+    fetch_seen_groups <= walk_groups(fetch_choice);
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      f0_scanned <= 1'b0;
       f0_valid <= 1'b0;
       f0_onehot <= '0;
-    end else if (!f0_valid || f0_advance) begin
-      f0_valid <= fetch_choice != '0;
-      f0_onehot <= fetch_choice;
+    end else begin
+      f0_scanned <= !f0_scanned && (!f0_valid || f0_advance);
+      if (f0_scanned) begin
+        f0_valid <= fetch_seen_groups != '0;
+        f0_onehot <= first_walk(fetch_seen, fetch_seen_groups);
+      end else if (f0_advance) begin
+        f0_valid <= 1'b0;
+      end
     end
   end
 
@@ -1799,7 +1856,6 @@ module vce_walker
   logic [WALKS-1:0] h1_onehot;
   logic hp_valid;
   logic [WALKS-1:0] hp_onehot;
-  logic [WALKS-1:0] hp_choice;
   logic h0_take;
   localparam int CW = $clog2(REQ_FIFO + 1);
   logic [CW-1:0] credits;
@@ -1834,17 +1890,32 @@ module vce_walker
     end
   end
 
-  assign hp_choice = first_walk(hp_eligible);
+  // The walks ready to issue are registered while hp is free, and the lowest of them is
+  // registered into hp a cycle later.
+  logic hp_scanned;
+  logic [WALKS-1:0] hp_seen;
+  logic [GROUPS-1:0] hp_seen_groups;
 
   assign h0_take = hp_valid && !h1_valid && !multi_active;
 
   always_ff @(posedge clk) begin
+    hp_seen <= hp_eligible;
+    hp_seen_groups <= walk_groups(hp_eligible);
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      hp_scanned <= 1'b0;
       hp_valid <= 1'b0;
       hp_onehot <= '0;
-    end else if (!hp_valid || h0_take) begin
-      hp_valid <= hp_choice != '0;
-      hp_onehot <= hp_choice;
+    end else begin
+      hp_scanned <= !hp_scanned && (!hp_valid || h0_take);
+      if (hp_scanned) begin
+        hp_valid <= hp_seen_groups != '0;
+        hp_onehot <= first_walk(hp_seen, hp_seen_groups);
+      end else if (h0_take) begin
+        hp_valid <= 1'b0;
+      end
     end
   end
 
@@ -2348,6 +2419,20 @@ module vce_walker
   assign fault_lost = '0;
 
   // BATCH SLOT STATE
+  // The batch counters take their decrements a cycle late, which can only hold a batch a
+  // cycle longer.
+  logic [BATCHES-1:0] ring_done;
+  logic [BATCHES-1:0] read_dropped;
+  logic [BATCHES-1:0] read_done;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BATCHES; b++) begin
+      ring_done[b] <= !rst && rf_pop && a0_batch == BB'(b);
+      read_dropped[b] <= !rst && d_drop && d_batch == BB'(b);
+      read_done[b] <= !rst && line_pop && line_batch == BB'(b);
+    end
+  end
+
   logic append_direct;
   logic h1_last_of_batch;
 
@@ -2371,12 +2456,12 @@ module vce_walker
       for (int s = 0; s < BATCHES; s++) begin
         bs_ring_out[s] <= bs_ring_out[s]
                           + ((ring_issue && f_batch == BB'(s)) ? 3'(ring_beats) : 3'd0)
-                          - 3'(rf_pop && a0_batch == BB'(s));
+                          - 3'(ring_done[s]);
         bs_reads[s] <= bs_reads[s]
                        + ((rq_issue && rq_batch == BB'(s)) ? 7'(rq_n) : 7'd0)
                        + 7'(f1_issue && f1_batch == BB'(s))
-                       - 7'(d_drop && d_batch == BB'(s))
-                       - 7'(line_pop && line_batch == BB'(s));
+                       - 7'(read_dropped[s])
+                       - 7'(read_done[s]);
         bs_unissued[s] <= bs_unissued[s] + 6'(a1_commit && a1_batch == BB'(s))
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
@@ -2475,6 +2560,14 @@ module vce_walker
   // WALK STATE
   logic [WALKS-1:0] walk_alloc;
   logic [WALKS-1:0] walk_write;
+  logic [WALKS-1:0] left_behind;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WALKS; w++) begin
+      left_behind[w] <= (d_drop && w_batch[w] == d_batch && w_line[w] == d_line)
+                        || (line_pop && wants_line[w]);
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -2492,11 +2585,9 @@ module vce_walker
       w_succ_valid <= '0;
     end else begin
       for (int w = 0; w < WALKS; w++) begin
-        if (w_state[w] == W_WAIT && d_drop && w_batch[w] == d_batch && w_line[w] == d_line) begin
-          w_state[w] <= W_NEED;
-        end
-        // A bypass line leaves behind any other walk that waited for it.
-        if (w_state[w] == W_WAIT && line_pop && wants_line[w]) begin
+        // A dropped line, or a bypass line that leaves, sends the walks that waited for it to
+        // read it themselves, a cycle later.
+        if (w_state[w] == W_WAIT && left_behind[w]) begin
           w_state[w] <= W_NEED;
         end
         if (w_state[w] == W_WAIT && holder_valid && holder == WB'(w) && holder_blocked) begin
