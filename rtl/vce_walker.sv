@@ -220,6 +220,7 @@ module vce_walker
   logic [BATCHES-1:0] bs_issue;          // range bursts left to issue
   logic [BATCHES-1:0] bs_range;          // range lines still to arrive
   logic [BATCHES-1:0] bs_before [BATCHES]; // bit t: batch t was accepted before this one
+  logic [13:0] bs_table_last [BATCHES];  // last line of the descriptor table
 
   // WALK RECORDS
   logic [2:0] w_state [WALKS];
@@ -695,8 +696,8 @@ module vce_walker
   logic [14:0] high_extra;
   logic [13:0] decide_end;
 
-  assign table_end = (17'd1 << bs_size_log2[decide_batch]) + {15'd0, bs_desc[decide_batch][5:4]} - 17'd1;
-  assign table_last = table_end[15:2];
+  assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
+  assign table_last = bs_table_last[decide_batch];
   assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
   assign decide_scatter = decide_wide || bs_issue[decide_target] || bs_range[decide_target];
   assign decide_busy = decide_valid || decide_second;
@@ -2085,11 +2086,13 @@ module vce_walker
   assign dsc_req_ready = (!sm_busy || sm_end) && !claim;
   assign dsc_accept = dsc_req_valid && dsc_req_ready;
   assign sm_loading = dsc_accept || (h1_commit && h1_multi);
-  assign load_walk = dsc_accept ? dsc_req_walk : h1_walk;
+  // A multi-piece header claims the reader a cycle ahead, and no request is accepted while
+  // it is claimed, so the claim alone selects the walk to load.
+  assign load_walk = claim ? h1_walk : dsc_req_walk;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
-      load_onehot[w] = dsc_accept ? dsc_req_walk == WB'(w) : h1_onehot[w];
+      load_onehot[w] = claim ? h1_onehot[w] : dsc_req_walk == WB'(w);
     end
   end
 
@@ -2527,6 +2530,9 @@ module vce_walker
     if (batch_accept) begin
       bs_queue[free_batch] <= batch.queue;
       bs_count[free_batch] <= batch.count;
+    end
+    if (f_state == F_POSITION) begin
+      bs_table_last[f_batch] <= table_end[15:2];
     end
     if (f_state == F_QWAIT && qrsp_valid) begin
       bs_desc[f_batch] <= qrsp.desc_addr;
