@@ -890,7 +890,6 @@ module vce_walker
   assign d_line = d_user.line + {6'd0, rbeat.beat};
   assign d_offset = bs_desc[d_batch][5:4];
   assign d_size_log2 = bs_size_log2[d_batch];
-  assign reserve_usable = !reserve_owned || reserve_owner == holder;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -1700,11 +1699,39 @@ module vce_walker
     holder_open <= holder_following && w_state[holder] != W_ENGINE;
   end
 
+  // The reserve is usable when it is free or owned by the holder. The flag is registered,
+  // from the values that the owner and the holder take at the same edge.
+  logic [WB-1:0] holder_new;
+  logic reserve_owned_new;
+  logic [WB-1:0] reserve_owner_new;
+
+  always_comb begin
+    holder_new = (!holder_valid || !holder_following) ? holder_candidate : holder;
+    reserve_owned_new = reserve_owned;
+    if (sm_end && reserve_owned && sm_walk == reserve_owner) begin
+      reserve_owned_new = 1'b0;
+    end
+    reserve_owner_new = reserve_owner;
+    if (b1_valid && line_bypass) begin
+      reserve_owned_new = 1'b1;
+      reserve_owner_new = b1_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_usable <= 1'b1;
+    end else begin
+      reserve_usable <= !reserve_owned_new || reserve_owner_new == holder_new;
+    end
+  end
+
   // OWN LINE READS
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
   // holder may read, since a younger walk's line would be dropped. The walks that may read
-  // are registered while f0 is free, the lowest of them is registered one-hot into f0 a
-  // cycle later, and it is dropped if the walk has meanwhile gone to the engine.
+  // are registered, those of the oldest batch among them are registered while f0 is free,
+  // and the lowest of these is registered one-hot into f0 a cycle later. The pick is dropped
+  // if the walk has meanwhile gone to the engine.
   logic [WALKS-1:0] need_state;
   logic [WALKS-1:0] need;
   logic [WALKS-1:0] need_eligible;
@@ -1724,15 +1751,26 @@ module vce_walker
   logic f1_issue;
   descuser_t f1_user;
 
+  logic [WALKS-1:0] need_seen;
+  logic [WALKS-1:0] need_holder_seen;
+
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       need_state[w] = w_state[w] == W_NEED;
       need[w] = need_state[w] && !last_pick[w] && !(f0_valid && f0_onehot[w])
                 && (slot_credit >= 8'sd2 || (holder_onehot[w] && reserve_usable));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    need_seen <= need;
+    need_holder_seen <= need & holder_onehot;
+  end
+
+  always_comb begin
     need_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
-      if (need[w]) begin
+      if (need_seen[w]) begin
         need_batches[w_batch[w]] = 1'b1;
       end
     end
@@ -1740,9 +1778,9 @@ module vce_walker
       need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
     end
     for (int w = 0; w < WALKS; w++) begin
-      need_eligible[w] = need[w] && need_oldest[w_batch[w]];
+      need_eligible[w] = need_seen[w] && need_oldest[w_batch[w]];
     end
-    need_holder = need & holder_onehot;
+    need_holder = need_holder_seen;
     fetch_choice = (need_holder != '0) ? need_holder : need_eligible;
   end
 
@@ -2055,6 +2093,8 @@ module vce_walker
   logic sm_header;
   logic sm_first;
   logic [3:0] sm_pos;
+  logic [3:0] sm_left;                   // descriptors still to stream
+  logic [MAX_CHAIN-1:0] sm_same;         // bit i: descriptors i and i + 1 share a slot
   logic [3:0] sm_count;
   ref_t sm_refs [MAX_CHAIN];
   logic [WALKS-1:0] sm_onehot;
@@ -2078,9 +2118,9 @@ module vce_walker
   assign sm_ref_b = sm_refs[3'(sm_pos[2:0] + 3'd1)];
   // Every beat but the last carries two descriptors, because the dispatcher counts a
   // stream in pairs. A descriptor whose successor lies in another slot waits one cycle.
-  assign sm_pair = !sm_held_valid && sm_pos + 4'd1 < sm_count && sm_ref_a.slot == sm_ref_b.slot;
+  assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same[sm_pos[2:0]];
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
-  assign sm_last = sm_pos + sm_step >= sm_count;
+  assign sm_last = sm_pair ? sm_left <= 4'd2 : sm_left <= 4'd1;
   assign sm_park = !sm_held_valid && !sm_pair && !sm_last;
   assign sm_end = sm_busy && !sm_header && sm_last;
   assign dsc_req_ready = (!sm_busy || sm_end) && !claim;
@@ -2288,13 +2328,18 @@ module vce_walker
       sm_onehot <= load_onehot;
       sm_first <= 1'b1;
       sm_pos <= '0;
+      sm_left <= load_count;
       sm_count <= load_count;
       sm_readable_last <= load_readable_last;
       sm_refs <= load_refs;
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        sm_same[i] <= i < MAX_CHAIN - 1 && load_refs[i].slot == load_refs[(i + 1) % MAX_CHAIN].slot;
+      end
       hm_pos <= '0;
     end else if (sm_busy && !sm_header) begin
       sm_first <= sm_first && sm_park;
       sm_pos <= sm_pos + sm_step;
+      sm_left <= sm_left - sm_step;
     end else if (sm_busy && sm_header) begin
       if (hm_state == H_READ) begin
         hm_addr <= read_a.addr;
