@@ -577,6 +577,7 @@ module vce_walker
   logic [BB-1:0] a1_batch;
   logic [5:0] a1_k;
   logic [15:0] a1_head;
+  logic [1:0] a1_offset;                 // the table's descriptor offset in its first line
   logic a1_last;
   logic a1_ring_error;                   // entry from a ring beat read with an error
   logic a1_commit;
@@ -622,6 +623,7 @@ module vce_walker
       a1_batch <= a0_batch;
       a1_k <= a0_k_now;
       a1_head <= rf_data[rf_read][{a0_half, 4'b0000} +: 16];
+      a1_offset <= bs_desc[a0_batch][5:4];
       a1_last <= a0_k_now == bs_count[a0_batch] - 6'd1;
       a1_ring_error <= rf_error[rf_read];
     end
@@ -634,7 +636,7 @@ module vce_walker
   // An entry of a ring beat read with an error becomes a malformed walk, so that it still
   // returns a used element in ring order.
   assign a1_ok = (a1_head >> bs_size_log2[a1_batch]) == 16'd0 && !a1_ring_error;
-  assign a1_place = {1'b0, a1_head[14:0]} + {14'd0, bs_desc[a1_batch][5:4]};
+  assign a1_place = {1'b0, a1_head[14:0]} + {14'd0, a1_offset};
 
   // FREE WALK PICK
   logic [WALKS-1:0] walk_candidates;
@@ -695,12 +697,16 @@ module vce_walker
   logic [13:0] table_last;
   logic [14:0] high_extra;
   logic [13:0] decide_end;
+  logic [14:0] decide_high_extra;
+  logic [13:0] decide_table_last;
 
   assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
   assign table_last = bs_table_last[decide_batch];
   assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
   assign decide_scatter = decide_wide || bs_issue[decide_target] || bs_range[decide_target];
   assign decide_busy = decide_valid || decide_second;
+  assign decide_end = (decide_high_extra > {1'b0, decide_table_last}) ? decide_table_last
+                      : decide_high_extra[13:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -716,7 +722,8 @@ module vce_walker
     if (decide_valid) begin
       decide_target <= decide_batch;
       decide_wide <= {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]} > 15'(RANGE_SPAN);
-      decide_end <= (high_extra > {1'b0, table_last}) ? table_last : high_extra[13:0];
+      decide_high_extra <= high_extra;
+      decide_table_last <= table_last;
     end
   end
 
@@ -750,10 +757,17 @@ module vce_walker
 
   // RANGE BURSTS
   // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page. A burst takes
-  // four steps: batch picked, address and length summed, carries selected, size fixed.
+  // three steps: batch picked with its address and length summed, carries selected, size
+  // fixed. The oldest batch with a range to issue is unique, so its flags form a one-hot
+  // pick.
   logic rq_pick_valid;
   logic [BB-1:0] rq_pick;
-  logic rq_prepare;
+  logic [BATCHES-1:0] rq_pick_onehot;
+  logic [57:0] rq_pick_table;
+  logic [13:0] rq_pick_next;
+  logic [13:0] rq_pick_end;
+  logic [13:0] rq_start;                 // first line of the burst
+  split_t rq_after_split;
   logic rq_select;
   split_t rq_line_split;
   split_t rq_rest_split;
@@ -770,14 +784,18 @@ module vce_walker
   descuser_t rq_user;
 
   always_comb begin
-    rq_pick_valid = 1'b0;
     rq_pick = '0;
-    for (int b = BATCHES - 1; b >= 0; b--) begin
-      if (bs_issue[b] && (bs_issue & bs_before[b]) == '0) begin
-        rq_pick_valid = 1'b1;
-        rq_pick = BB'(b);
-      end
+    rq_pick_table = '0;
+    rq_pick_next = '0;
+    rq_pick_end = '0;
+    for (int b = 0; b < BATCHES; b++) begin
+      rq_pick_onehot[b] = bs_issue[b] && (bs_issue & bs_before[b]) == '0;
+      rq_pick = rq_pick | ({BB{rq_pick_onehot[b]}} & BB'(b));
+      rq_pick_table = rq_pick_table | ({58{rq_pick_onehot[b]}} & bs_desc[b][63:6]);
+      rq_pick_next = rq_pick_next | ({14{rq_pick_onehot[b]}} & bs_next[b]);
+      rq_pick_end = rq_pick_end | ({14{rq_pick_onehot[b]}} & bs_end[b]);
     end
+    rq_pick_valid = rq_pick_onehot != '0;
   end
 
   // A burst is cut to the credits left, but not below four lines. A sized burst that the
@@ -800,13 +818,12 @@ module vce_walker
   always_comb begin
     rq_user = '0;
     rq_user.range = 1'b1;
-    rq_user.line = bs_next[rq_batch];
+    rq_user.line = rq_start;
     rq_user.batch = rq_batch;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rq_prepare <= 1'b0;
       rq_select <= 1'b0;
       rq_valid <= 1'b0;
       rq_sized <= 1'b0;
@@ -824,22 +841,18 @@ module vce_walker
       end else if (rq_select) begin
         rq_select <= 1'b0;
         rq_valid <= 1'b1;
-      end else if (rq_prepare && !decide_busy) begin
-        rq_prepare <= 1'b0;
+      end else if (rq_pick_valid && !decide_busy) begin
         rq_select <= 1'b1;
-      end else if (!rq_prepare && rq_pick_valid && !decide_busy) begin
-        rq_prepare <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rq_prepare && !rq_select && !rq_valid) begin
+    if (!rq_select && !rq_valid) begin
       rq_batch <= rq_pick;
-    end
-    if (rq_prepare) begin
-      rq_line_split <= split_add({6'd0, bs_desc[rq_batch][63:6]}, {50'd0, bs_next[rq_batch]});
-      rq_rest_split <= split_add({49'd0, 1'b0, bs_end[rq_batch]}, {49'd0, 1'b1, ~bs_next[rq_batch]});
+      rq_start <= rq_pick_next;
+      rq_line_split <= split_add({6'd0, rq_pick_table}, {50'd0, rq_pick_next});
+      rq_rest_split <= split_add({49'd0, 1'b0, rq_pick_end}, {49'd0, 1'b1, ~rq_pick_next});
     end
     if (rq_select) begin
       rq_line_addr <= carry_select(rq_line_split, 1'b0)[57:0];
@@ -847,6 +860,7 @@ module vce_walker
     end
     if (rq_valid && !rq_sized) begin
       rq_n <= rq_size;
+      rq_after_split <= split_add({50'd0, rq_start}, {59'd0, rq_size});
       rq_final <= 15'(rq_size) == rq_left;
     end
     if (rq_issue) begin
@@ -1672,12 +1686,17 @@ module vce_walker
   // A holder whose range line is not issued yet reads it alone, because the range may wait
   // for credits that only the holder's progress can return.
   logic holder_blocked;
+  logic [WALKS-1:0] holder_stuck;        // registered holder_blocked, for the walk's state
   logic holder_fetched;                  // the holder's line was read for it alone
   logic f0_valid;
   logic [WALKS-1:0] f0_onehot;
   logic f0_advance;
   logic f0_move;
   logic [WALKS-1:0] fetch_move;
+
+  always_ff @(posedge clk) begin
+    holder_stuck <= holder_onehot & {WALKS{holder_blocked && !rst}};
+  end
 
   assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
                           && holder_line >= bs_next[holder_batch]
@@ -2514,7 +2533,7 @@ module vce_walker
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
             && !bs_fault_desc[s] && !(resolved && resolved_batch == BB'(s))
-            && !((rq_valid || rq_prepare || rq_select) && rq_batch == BB'(s))) begin
+            && !((rq_valid || rq_select) && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
         if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
@@ -2601,7 +2620,7 @@ module vce_walker
       bs_arrive[decide_target] <= bs_low[decide_target];
     end
     if (rq_issue) begin
-      bs_next[rq_batch] <= bs_next[rq_batch] + 14'(rq_n);
+      bs_next[rq_batch] <= carry_select(rq_after_split, 1'b0)[13:0];
     end
     if (d_beat && d_user.range) begin
       bs_arrive[d_batch] <= d_line + 14'd1;
@@ -2641,7 +2660,7 @@ module vce_walker
         if (w_state[w] == W_WAIT && left_behind[w]) begin
           w_state[w] <= W_NEED;
         end
-        if (w_state[w] == W_WAIT && holder_valid && holder == WB'(w) && holder_blocked) begin
+        if (w_state[w] == W_WAIT && holder_stuck[w] && !holder_fetched) begin
           w_state[w] <= W_NEED;
         end
         if (w_state[w] == W_NEW && decide_second && w_batch[w] == decide_target) begin
