@@ -311,7 +311,7 @@ module vce_walker
 
   // BATCH INTAKE AND RING READS
   typedef enum logic [3:0] {
-    F_IDLE, F_QREQ, F_QWAIT, F_POSITION, F_BASE, F_SPLIT, F_ENTRY, F_ISSUE, F_CROSS
+    F_IDLE, F_QREQ, F_QWAIT, F_BASE, F_ENTRY, F_ISSUE, F_CROSS
   } front_t;
   front_t f_state;
   logic [BB-1:0] f_batch;
@@ -414,16 +414,10 @@ module vce_walker
         end
         F_QWAIT: begin
           if (qrsp_valid) begin
-            f_state <= F_POSITION;
+            f_state <= F_BASE;
           end
         end
-        F_POSITION: begin
-          f_state <= F_BASE;
-        end
         F_BASE: begin
-          f_state <= F_SPLIT;
-        end
-        F_SPLIT: begin
           f_state <= F_ENTRY;
         end
         F_ENTRY: begin
@@ -456,18 +450,18 @@ module vce_walker
       f_start <= batch.start;
       f_count <= batch.count;
     end
+    // One split sum serves the ring base, the first entry and the line after a boundary.
+    // The first entry lies at avail + 4 + 2 x position.
     if (f_state == F_QWAIT && qrsp_valid) begin
       f_avail <= qrsp.avail_addr;
       f_size_log2 <= qrsp.size_log2;
-    end
-    // One split sum serves the ring base, the first entry and the line after a boundary.
-    if (f_state == F_POSITION) begin
-      f_split <= split_add(f_avail, 64'd4);
-      f_position <= f_start & (ring_size[15:0] - 16'd1);
+      f_split <= split_add(qrsp.avail_addr, 64'd4);
+      f_position <= f_start & ((16'd1 << qrsp.size_log2) - 16'd1);
     end
     if (f_state == F_BASE) begin
       f_ring_base <= carry_select(f_split, 1'b0);
       f_room <= ring_room;
+      f_split <= split_add(f_avail, {46'd0, {1'b0, f_position} + 17'd2, 1'b0});
     end
     if (f_state == F_ENTRY) begin
       seg_addr[0] <= carry_select(f_split, 1'b0);
@@ -478,8 +472,7 @@ module vce_walker
     if (f_state == F_CROSS) begin
       f_cross_line <= carry_select(f_split, 1'b0)[57:0];
     end
-    if (f_state == F_SPLIT) begin
-      f_split <= split_add(f_ring_base, {47'd0, f_position, 1'b0});
+    if (f_state == F_ENTRY) begin
       seg_n[0] <= count_a;
       seg_k0[0] <= '0;
       seg_addr[1] <= f_ring_base;
@@ -1748,8 +1741,8 @@ module vce_walker
   // OWN LINE READS
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
   // holder may read, since a younger walk's line would be dropped. The walks that may read
-  // are registered, those of the oldest batch among them are registered while f0 is free,
-  // and the lowest of these is registered one-hot into f0 a cycle later. The pick is dropped
+  // are registered, those of the oldest batch among them are registered without the walk
+  // in f0 and the one that f0 takes, and f0 takes the lowest of these. The pick is dropped
   // if the walk has meanwhile gone to the engine.
   logic [WALKS-1:0] need_state;
   logic [WALKS-1:0] need;
@@ -1758,9 +1751,11 @@ module vce_walker
   logic [BATCHES-1:0] need_batches;
   logic [BATCHES-1:0] need_oldest;
   logic [WALKS-1:0] fetch_choice;
-  logic f0_scanned;
   logic [WALKS-1:0] fetch_seen;
   logic [GROUPS-1:0] fetch_seen_groups;
+  logic [WALKS-1:0] f0_next;
+  logic f0_load;
+  logic [WALKS-1:0] fetch_free_walks;    // not in f0 and not taken by it
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
@@ -1799,9 +1794,15 @@ module vce_walker
     for (int w = 0; w < WALKS; w++) begin
       need_eligible[w] = need_seen[w] && need_oldest[w_batch[w]];
     end
-    need_holder = need_holder_seen;
-    fetch_choice = (need_holder != '0) ? need_holder : need_eligible;
+    for (int w = 0; w < WALKS; w++) begin
+      fetch_free_walks[w] = !(f0_valid && f0_onehot[w]) && !(f0_load && f0_next[w]);
+    end
+    need_holder = need_holder_seen & fetch_free_walks;
+    fetch_choice = (need_holder != '0) ? need_holder : need_eligible & fetch_free_walks;
   end
+
+  assign f0_next = first_walk(fetch_seen, fetch_seen_groups);
+  assign f0_load = (!f0_valid || f0_advance) && fetch_seen_groups != '0;
 
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
   assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
@@ -1815,17 +1816,11 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      f0_scanned <= 1'b0;
       f0_valid <= 1'b0;
       f0_onehot <= '0;
-    end else begin
-      f0_scanned <= !f0_scanned && (!f0_valid || f0_advance);
-      if (f0_scanned) begin
-        f0_valid <= fetch_seen_groups != '0;
-        f0_onehot <= first_walk(fetch_seen, fetch_seen_groups);
-      end else if (f0_advance) begin
-        f0_valid <= 1'b0;
-      end
+    end else if (!f0_valid || f0_advance) begin
+      f0_valid <= fetch_seen_groups != '0;
+      f0_onehot <= f0_next;
     end
   end
 
@@ -1940,21 +1935,23 @@ module vce_walker
   split_t h1_split;
 
   logic [WALKS-1:0] hp_eligible;
+  logic [WALKS-1:0] hp_seen;
+  logic [GROUPS-1:0] hp_seen_groups;
+  logic [WALKS-1:0] hp_next;
+  logic hp_load;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       hp_eligible[w] = w_is_head[w] && w_state[w] == W_DONE && !(hp_valid && hp_onehot[w])
-                       && !(h1_valid && h1_onehot[w]);
+                       && !(h1_valid && h1_onehot[w]) && !(hp_load && hp_next[w]);
     end
   end
 
-  // The walks ready to issue are registered while hp is free, and the lowest of them is
-  // registered into hp a cycle later.
-  logic hp_scanned;
-  logic [WALKS-1:0] hp_seen;
-  logic [GROUPS-1:0] hp_seen_groups;
-
+  // The walks ready to issue are registered every cycle, without those in hp and h1 and the
+  // one that hp takes, and hp takes the lowest of them.
   assign h0_take = hp_valid && !h1_valid && !multi_active;
+  assign hp_next = first_walk(hp_seen, hp_seen_groups);
+  assign hp_load = (!hp_valid || h0_take) && hp_seen_groups != '0;
 
   always_ff @(posedge clk) begin
     hp_seen <= hp_eligible;
@@ -1963,17 +1960,11 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hp_scanned <= 1'b0;
       hp_valid <= 1'b0;
       hp_onehot <= '0;
-    end else begin
-      hp_scanned <= !hp_scanned && (!hp_valid || h0_take);
-      if (hp_scanned) begin
-        hp_valid <= hp_seen_groups != '0;
-        hp_onehot <= first_walk(hp_seen, hp_seen_groups);
-      end else if (h0_take) begin
-        hp_valid <= 1'b0;
-      end
+    end else if (!hp_valid || h0_take) begin
+      hp_valid <= hp_seen_groups != '0;
+      hp_onehot <= hp_next;
     end
   end
 
@@ -2595,7 +2586,7 @@ module vce_walker
       bs_queue[free_batch] <= batch.queue;
       bs_count[free_batch] <= batch.count;
     end
-    if (f_state == F_POSITION) begin
+    if (f_state == F_BASE) begin
       bs_table_last[f_batch] <= table_end[15:2];
     end
     if (f_state == F_QWAIT && qrsp_valid) begin
