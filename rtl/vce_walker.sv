@@ -1574,9 +1574,7 @@ module vce_walker
   always_comb begin
     if (b2_done) begin
       b2_state = W_DONE;
-    end else if (b2_arriving) begin
-      b2_state = d_drop ? W_NEED : W_WAIT;
-    end else if (b2_pend_range || b2_pend_queued) begin
+    end else if (b2_arriving || b2_pend_range || b2_pend_queued) begin
       b2_state = W_WAIT;
     end else begin
       b2_state = W_NEED;
@@ -1931,7 +1929,8 @@ module vce_walker
   logic [15:0] h1_head_place;
   logic h1_succ_valid;
   logic [WB-1:0] h1_succ;
-  logic h1_settled;                      // the head line sum is registered
+  logic [15:0] h1_head;
+  logic [1:0] h1_settled;                // the head place, then the head line sum, are registered
   split_t h1_split;
 
   logic [WALKS-1:0] hp_eligible;
@@ -2008,13 +2007,14 @@ module vce_walker
       h1_addr <= hp_addr;
       h1_batch <= hp_batch;
       h1_queue <= hp_queue;
-      h1_head_place <= {1'b0, hp_head[14:0]} + {14'd0, bs_desc[hp_batch][5:4]};
+      h1_head <= hp_head;
       h1_base_line <= hp_bad ? bs_avail[hp_batch][63:6] : bs_desc[hp_batch][63:6];
     end
   end
 
   always_ff @(posedge clk) begin
-    h1_settled <= h1_valid && !h0_take;
+    h1_settled <= h0_take ? 2'b00 : {h1_settled[0], h1_valid};
+    h1_head_place <= {1'b0, h1_head[14:0]} + {14'd0, bs_desc[h1_batch][5:4]};
     h1_split <= split_add({6'd0, h1_base_line}, {50'd0, h1_head_place[15:2]});
   end
 
@@ -2027,7 +2027,7 @@ module vce_walker
     end
   end
 
-  assign h1_ready = credits != '0 && header_free && (!h1_empty || h1_settled) && ((!h1_empty && !h1_multi) || !multi_busy)
+  assign h1_ready = credits != '0 && header_free && (!h1_empty || h1_settled[1]) && ((!h1_empty && !h1_multi) || !multi_busy)
                     && (!h1_multi || (claim && !sm_busy));
   assign h1_commit = h1_valid && h1_ready;
 
@@ -2476,6 +2476,17 @@ module vce_walker
 
   assign fault_lost = '0;
 
+  // The batch's head-line bounds are kept without an add in their enables. The high bound
+  // compares the head's line before the table offset, with the offset's carry choosing >=
+  // or >. The low bound keeps that line itself, which can be one below the true line, so
+  // the range may start a line early.
+  logic a1_carry;
+  logic a1_above_high;
+
+  assign a1_carry = ({1'b0, a1_head[1:0]} + {1'b0, a1_offset}) >= 3'd4;
+  assign a1_above_high = a1_carry ? {1'b0, a1_head[14:2]} >= bs_high[a1_batch]
+                                  : {1'b0, a1_head[14:2]} > bs_high[a1_batch];
+
   // BATCH SLOT STATE
   // The batch counters take their decrements a cycle late, which can only hold a batch a
   // cycle longer.
@@ -2598,10 +2609,10 @@ module vce_walker
       bs_tail[a1_batch] <= walk_pick;
     end
     if (a1_commit && a1_ok) begin
-      if (!bs_any[a1_batch] || a1_place[15:2] < bs_low[a1_batch]) begin
-        bs_low[a1_batch] <= a1_place[15:2];
+      if (!bs_any[a1_batch] || {1'b0, a1_head[14:2]} < bs_low[a1_batch]) begin
+        bs_low[a1_batch] <= {1'b0, a1_head[14:2]};
       end
-      if (!bs_any[a1_batch] || a1_place[15:2] > bs_high[a1_batch]) begin
+      if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
       end
     end
@@ -2625,8 +2636,9 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WALKS; w++) begin
-      left_behind[w] <= (d_drop && w_batch[w] == d_batch && w_line[w] == d_line)
-                        || (line_pop && wants_line[w]);
+      left_behind[w] <= (w_state[w] == W_WAIT && d_drop && w_batch[w] == d_batch && w_line[w] == d_line)
+                        || (w_state[w] == W_WAIT && line_pop && wants_line[w])
+                        || (d_drop && b2_arriving && walk_write[w]);
     end
   end
 
@@ -2647,7 +2659,8 @@ module vce_walker
     end else begin
       for (int w = 0; w < WALKS; w++) begin
         // A dropped line, or a bypass line that leaves, sends the walks that waited for it to
-        // read it themselves, a cycle later.
+        // read it themselves, a cycle later. This includes a walk that leaves the engine for
+        // a line dropped in the same cycle.
         if (w_state[w] == W_WAIT && left_behind[w]) begin
           w_state[w] <= W_NEED;
         end
