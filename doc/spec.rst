@@ -161,7 +161,7 @@ Engine ports. A command is one to five beats, a head beat and two segments per s
 
 Slots. At one request every 4 cycles, 256 slots give each slot 1,024 cycles of life. With the engines at 1,000 cycles the slot may spend 24 cycles outside the engine: 2 from allocation to the pins, and about 8 from the completion to the free list (boundary register, tag check, status write, retire pick, context read, free). SLOTS stays 256 because the context and status SRAMs are indexed by slot. At 1,000 cycles of engine latency the slot bound alone gives about 3.95 cycles a request.
 
-Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 16 cycles and (3 x 48 + 16) / 4 = 40 walks are in flight. We build 48. With a read latency of ``L`` cycles the walk bound is ``(3L + 16) / 48`` cycles a request, so the full rate holds up to about ``L = 58``, and at ``L = 96`` the rate falls to one request every 6.3 cycles.
+Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 20 cycles and (3 x 48 + 20) / 4 = 41 walks are in flight. The 20 cycles outside the reads include the walker's registered picks and two-cycle address adds. We build 48. With a read latency of ``L`` cycles the walk bound is ``(3L + 20) / 48`` cycles a request, so the full rate holds up to about ``L = 57``, and at ``L = 96`` the rate falls to one request every 6.4 cycles.
 
 Header credits. A credit lives from the header read to dispatch, about ``L + 15`` cycles plus the wait behind other bursts on R. At one request every 4 cycles and ``L = 48`` that is about 16 credits with no margin, so the FIFO and the credit count are 24.
 
@@ -316,9 +316,10 @@ Known weaknesses
 
 These are known from the unit testbenches, the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: the walker, dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design misses 1.0 GHz at SS by about 1.6 ns (run 006). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
+- Timing: the dispatcher, ring writer and merge unit have paths of up to 45 cells between flops, and the placed design missed 1.0 GHz at SS by about 1.6 ns before the walker was pipelined (run 006). The walker alone still misses by 73 ps at SS without wires (run 009). The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
-- Rate: the workload reaches 4.657 cycles a request, not 4.0 (run 004). Walk contexts held during ring reads and line-slot credits bind. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- Rate: the workload reaches 4.886 cycles a request, not 4.0 (run 009). A batch reserves its walk contexts when it is accepted and holds them through the queue-context and ring reads, and the walker's front takes one batch at a time behind three ring-beat buffers. The walker's registered picks and two-cycle adds lengthen a walk's life by several cycles. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.

@@ -96,3 +96,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - about 350,000
      - 60,555 (placed)
      - 008_ci.rst
+   * - 009
+     - walker alone, synthesis and timing at SS, no wires
+     - -73.4
+     - -4,479
+     - -
+     - -
+     - -
+     - 125,000 (walker)
+     - 20,187 (walker)
+     - 009_walker_pipelining.rst
