@@ -60,3 +60,9 @@ Counters added to a copy of the walker outside the repository show where the wor
 Trials on the same copy did not help. A walk overbook of 8 or 12 instead of 4 ends in allocation stalls (the workload's watchdog fires at 12), four ring-beat buffers give 5.19 cycles a request, and reserving a batch's walks at its first allocation instead of at acceptance stalls the pool until the watchdog fires. A holder candidate taken one cycle later gives 5.13.
 
 The walker's own result moves by about 50 to 100 ps between mappings of nearly equal RTL, since ABC restructures the whole unit. A last variant, which took the line-arrival compare out of the engine's next-state choice, gave -96.6 ps on 291 endpoints with the worst paths moved to the line FIFO, and it was not kept.
+
+Mutants
+-------
+
+``signoff run signoff/vce.toml --only mutants -j 2`` on the final RTL catches 27 of 30 mutants over all modules (90%, at least 85%) and 14 of 20 in control logic (70%, at least 70%). The walker's own control survivors are 94 (``f0_valid`` stuck at 0 in the fetch reload, so no lone line read is ever issued), 96 (``rq_select`` left out of the batch's drain condition), 97 (the batch read counter held in reset) and 99 (the table offset loaded on every cycle instead of at ``a0_take``, which only matters for a table that does not start on a line boundary). Survivor 94 shows that no bench run needs a lone line read. The equivalence try on survivors did not run, because yosys-abc stopped on an assertion.
+

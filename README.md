@@ -12,7 +12,7 @@ The design is not signed off. It has been taken through detailed placement; scan
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 9 | bench test=latency, runs/004 |
 | sustained rate | at most 4.0 cycles a request | 4.886, missed | bench test=workload, runs/009 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 83% (25 of 30), missed; control draw passes | runs/005 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), control 70% (14 of 20) | runs/009 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | -1,594 ps, missed | runs/006 |
 | planned size | 100,000 cells (size check: 1.5 times) | 310,882 cells by unit, missed | runs/002 |
 | starting utilization | 53% | 53.06% at floorplan | runs/006 |
