@@ -123,6 +123,81 @@ module vce_walker
     return o;
   endfunction
 
+  // Lowest set walk in two levels, groups of eight and the lowest busy group. The group
+  // flags come from registers, because the mapper otherwise shares one OR chain across all
+  // 48 walks.
+  localparam int GROUPS = WALKS / 8;
+
+  function automatic logic [GROUPS-1:0] walk_groups(input logic [WALKS-1:0] bits);
+    logic [GROUPS-1:0] busy;
+    for (int g = 0; g < GROUPS; g++) begin
+      busy[g] = bits[8*g +: 8] != 8'd0;
+    end
+    return busy;
+  endfunction
+
+  function automatic logic [WALKS-1:0] first_walk(input logic [WALKS-1:0] bits,
+                                                  input logic [GROUPS-1:0] busy);
+    logic [WALKS-1:0] pick;
+    logic lower;
+    lower = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      logic seen;
+      seen = lower;
+      for (int i = 0; i < 8; i++) begin
+        pick[8*g + i] = bits[8*g + i] && !seen;
+        seen = seen || bits[8*g + i];
+      end
+      lower = lower || busy[g];
+    end
+    return pick;
+  endfunction
+
+  // Wide adds take two cycles: byte sums for a carry in of zero and of one, registered, then
+  // the carry select. The mapper turns a wide add done in one cycle into a ripple chain of
+  // about 40 ps a bit at SS.
+  typedef struct packed {
+    logic [7:0] carry0;
+    logic [7:0] carry1;
+    logic [63:0] sum0;
+    logic [63:0] sum1;
+  } split_t;
+
+  function automatic split_t split_add(input logic [63:0] a, input logic [63:0] b);
+    split_t s;
+    for (int g = 0; g < 8; g++) begin
+      logic [8:0] zero;
+      logic [9:0] one;
+      zero = {1'b0, a[8*g +: 8]} + {1'b0, b[8*g +: 8]};
+      one = {1'b0, a[8*g +: 8], 1'b1} + {1'b0, b[8*g +: 8], 1'b1};
+      s.sum0[8*g +: 8] = zero[7:0];
+      s.carry0[g] = zero[8];
+      s.sum1[8*g +: 8] = one[8:1];
+      s.carry1[g] = one[9];
+    end
+    return s;
+  endfunction
+
+  function automatic logic [63:0] carry_select(input split_t s, input logic carry_in);
+    logic [63:0] sum;
+    logic carry;
+    carry = carry_in;
+    for (int g = 0; g < 8; g++) begin
+      sum[8*g +: 8] = carry ? s.sum1[8*g +: 8] : s.sum0[8*g +: 8];
+      carry = carry ? s.carry1[g] : s.carry0[g];
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [WB-1:0] walk_index(input logic [WALKS-1:0] onehot);
+    logic [WB-1:0] index;
+    index = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      index = index | ({WB{onehot[w]}} & WB'(w));
+    end
+    return index;
+  endfunction
+
   // BATCH SLOTS
   logic [1:0] bs_state [BATCHES];
   logic [5:0] bs_queue [BATCHES];
@@ -145,6 +220,7 @@ module vce_walker
   logic [BATCHES-1:0] bs_issue;          // range bursts left to issue
   logic [BATCHES-1:0] bs_range;          // range lines still to arrive
   logic [BATCHES-1:0] bs_before [BATCHES]; // bit t: batch t was accepted before this one
+  logic [13:0] bs_table_last [BATCHES];  // last line of the descriptor table
 
   // WALK RECORDS
   logic [2:0] w_state [WALKS];
@@ -158,6 +234,7 @@ module vce_walker
   logic w_seen_write [WALKS];
   logic [25:0] w_read_total [WALKS];
   logic [25:0] w_write_total [WALKS];
+  logic w_write_any [WALKS];             // write total above zero
   logic [63:0] w_status_addr [WALKS];
   logic [63:0] w_header_addr [WALKS];
   logic w_one_piece [WALKS];
@@ -233,13 +310,20 @@ module vce_walker
   end
 
   // BATCH INTAKE AND RING READS
-  typedef enum logic [2:0] {F_IDLE, F_QREQ, F_QWAIT, F_SPLIT, F_ISSUE} front_t;
+  typedef enum logic [3:0] {
+    F_IDLE, F_QREQ, F_QWAIT, F_BASE, F_ENTRY, F_ISSUE, F_CROSS
+  } front_t;
   front_t f_state;
   logic [BB-1:0] f_batch;
   logic [15:0] f_start;
   logic [5:0] f_count;
   logic [63:0] f_avail;
   logic [3:0] f_size_log2;
+  logic [63:0] f_ring_base;              // first ring entry
+  logic [15:0] f_position;
+  logic [16:0] f_room;                   // entries from the position to the wrap
+  split_t f_split;
+  logic [57:0] f_cross_line;             // line after a 4 KB boundary
   logic [63:0] seg_addr [2];
   logic [5:0] seg_n [2];
   logic [5:0] seg_k0 [2];
@@ -273,14 +357,12 @@ module vce_walker
 
   // Segment split at the ring wrap.
   logic [16:0] ring_size;
-  logic [15:0] ring_position;
   logic [16:0] ring_room;
   logic [5:0] count_a;
 
   assign ring_size = 17'd1 << f_size_log2;
-  assign ring_position = f_start & (ring_size[15:0] - 16'd1);
-  assign ring_room = ring_size - {1'b0, ring_position};
-  assign count_a = (ring_room < 17'(f_count)) ? ring_room[5:0] : f_count;
+  assign ring_room = ring_size - {1'b0, f_position};
+  assign count_a = (f_room < 17'(f_count)) ? f_room[5:0] : f_count;
 
   // Bursts of the current segment: one, or two at a 4 KB boundary.
   logic [63:0] cur_addr;
@@ -332,10 +414,16 @@ module vce_walker
         end
         F_QWAIT: begin
           if (qrsp_valid) begin
-            f_state <= F_SPLIT;
+            f_state <= F_BASE;
           end
         end
-        F_SPLIT: begin
+        F_BASE: begin
+          f_state <= F_ENTRY;
+        end
+        F_ENTRY: begin
+          f_state <= F_ISSUE;
+        end
+        F_CROSS: begin
           f_state <= F_ISSUE;
         end
         default: begin
@@ -343,6 +431,7 @@ module vce_walker
             ring_req_valid <= 1'b1;
             if (cur_cross && !f_part) begin
               f_part <= 1'b1;
+              f_state <= F_CROSS;
             end else if (!f_seg && seg_n[1] != 6'd0) begin
               f_seg <= 1'b1;
               f_part <= 1'b0;
@@ -361,15 +450,32 @@ module vce_walker
       f_start <= batch.start;
       f_count <= batch.count;
     end
+    // One split sum serves the ring base, the first entry and the line after a boundary.
+    // The first entry lies at avail + 4 + 2 x position.
     if (f_state == F_QWAIT && qrsp_valid) begin
       f_avail <= qrsp.avail_addr;
       f_size_log2 <= qrsp.size_log2;
+      f_split <= split_add(qrsp.avail_addr, 64'd4);
+      f_position <= f_start & ((16'd1 << qrsp.size_log2) - 16'd1);
     end
-    if (f_state == F_SPLIT) begin
-      seg_addr[0] <= f_avail + 64'd4 + {47'd0, ring_position, 1'b0};
+    if (f_state == F_BASE) begin
+      f_ring_base <= carry_select(f_split, 1'b0);
+      f_room <= ring_room;
+      f_split <= split_add(f_avail, {46'd0, {1'b0, f_position} + 17'd2, 1'b0});
+    end
+    if (f_state == F_ENTRY) begin
+      seg_addr[0] <= carry_select(f_split, 1'b0);
+    end
+    if (f_state == F_ISSUE) begin
+      f_split <= split_add({6'd0, cur_addr[63:6]}, 64'd1);
+    end
+    if (f_state == F_CROSS) begin
+      f_cross_line <= carry_select(f_split, 1'b0)[57:0];
+    end
+    if (f_state == F_ENTRY) begin
       seg_n[0] <= count_a;
       seg_k0[0] <= '0;
-      seg_addr[1] <= f_avail + 64'd4;
+      seg_addr[1] <= f_ring_base;
       seg_n[1] <= f_count - count_a;
       seg_k0[1] <= count_a;
       f_seg <= 1'b0;
@@ -377,7 +483,7 @@ module vce_walker
     end
     if (ring_issue) begin
       ring_req.id <= bs_queue[f_batch];
-      ring_req.addr <= {cur_addr[63:6] + ((cur_cross && f_part) ? 58'd1 : 58'd0), 6'd0};
+      ring_req.addr <= {f_part ? f_cross_line : cur_addr[63:6], 6'd0};
       ring_req.len <= 8'(ring_beats - 2'd1);
       ring_req.kind <= RD_RING;
       ring_req.user <= ring_user;
@@ -387,8 +493,8 @@ module vce_walker
   // RING BEAT BUFFER
   logic [511:0] rf_data [RING_DEPTH];
   logic [BB-1:0] rf_batch [RING_DEPTH];
-  logic [4:0] rf_kfirst [RING_DEPTH];
-  logic [4:0] rf_klast [RING_DEPTH];
+  logic [5:0] rf_kfirst [RING_DEPTH];    // first and last entry in this beat
+  logic [5:0] rf_klast [RING_DEPTH];
   logic [6:0] rf_kbase [RING_DEPTH];
   logic [RING_DEPTH-1:0] rf_error;
   logic [1:0] rf_write;
@@ -399,15 +505,34 @@ module vce_walker
   ringuser_t rbeat_ring;
 
   assign rbeat_ring = rbeat.user;
+
+  // The burst's entry range is clipped to the beat as the beat is stored.
+  logic signed [7:0] push_kbase;
+  logic signed [7:0] push_kfirst;
+  logic signed [7:0] push_klast;
+
+  always_comb begin
+    logic [6:0] kbase;
+    kbase = rbeat_ring.kbase + (rbeat.beat[0] ? 7'd32 : 7'd0);
+    push_kbase = {kbase[6], kbase};
+    push_kfirst = {3'b000, rbeat_ring.kfirst};
+    push_klast = {3'b000, rbeat_ring.klast};
+    if (push_kbase > push_kfirst) begin
+      push_kfirst = push_kbase;
+    end
+    if (push_kbase + 8'sd31 < push_klast) begin
+      push_klast = push_kbase + 8'sd31;
+    end
+  end
   assign rf_push = rbeat_valid && rbeat.kind == RD_RING;
 
   always_ff @(posedge clk) begin
     if (rf_push) begin
       rf_data[rf_write] <= rbeat.data;
       rf_batch[rf_write] <= rbeat_ring.batch;
-      rf_kfirst[rf_write] <= rbeat_ring.kfirst;
-      rf_klast[rf_write] <= rbeat_ring.klast;
-      rf_kbase[rf_write] <= rbeat_ring.kbase + (rbeat.beat[0] ? 7'd32 : 7'd0);
+      rf_kfirst[rf_write] <= push_kfirst[5:0];
+      rf_klast[rf_write] <= push_klast[5:0];
+      rf_kbase[rf_write] <= push_kbase[6:0];
       rf_error[rf_write] <= rbeat.error;
     end
   end
@@ -434,11 +559,9 @@ module vce_walker
   logic a0_started;
   logic [5:0] a0_k;
   logic [BB-1:0] a0_batch;
-  logic signed [7:0] a0_kbase;
-  logic signed [7:0] a0_kfirst;
-  logic signed [7:0] a0_klast;
+  logic [6:0] a0_kbase;
+  logic [5:0] a0_klast;
   logic [5:0] a0_k_now;
-  logic signed [7:0] a0_k_signed;
   logic [4:0] a0_half;
   logic a0_offer;
   logic a0_take;
@@ -447,33 +570,27 @@ module vce_walker
   logic [BB-1:0] a1_batch;
   logic [5:0] a1_k;
   logic [15:0] a1_head;
+  logic [1:0] a1_offset;                 // the table's descriptor offset in its first line
   logic a1_last;
   logic a1_ring_error;                   // entry from a ring beat read with an error
   logic a1_commit;
   logic walk_pick_valid;
   logic [WB-1:0] walk_pick;
   logic decide_valid;
+  logic decide_busy;
 
   always_comb begin
     a0_batch = rf_batch[rf_read];
-    a0_kbase = {rf_kbase[rf_read][6], rf_kbase[rf_read]};
-    a0_kfirst = {3'b000, rf_kfirst[rf_read]};
-    a0_klast = {3'b000, rf_klast[rf_read]};
-    if (a0_kbase > a0_kfirst) begin
-      a0_kfirst = a0_kbase;
-    end
-    if (a0_kbase + 8'sd31 < a0_klast) begin
-      a0_klast = a0_kbase + 8'sd31;
-    end
-    a0_k_now = a0_started ? a0_k : a0_kfirst[5:0];
+    a0_kbase = rf_kbase[rf_read];
+    a0_klast = rf_klast[rf_read];
+    a0_k_now = a0_started ? a0_k : rf_kfirst[rf_read];
     a0_half = 5'(a0_k_now - a0_kbase[5:0]);
   end
 
   assign a0_offer = rf_level != '0;
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
-  assign a0_k_signed = {2'b00, a0_k_now};
-  assign rf_pop = a0_take && a0_k_signed >= a0_klast;
-  assign a1_commit = a1_valid && walk_pick_valid && !decide_valid;
+  assign rf_pop = a0_take && a0_k_now >= a0_klast;
+  assign a1_commit = a1_valid && walk_pick_valid && !decide_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -499,6 +616,7 @@ module vce_walker
       a1_batch <= a0_batch;
       a1_k <= a0_k_now;
       a1_head <= rf_data[rf_read][{a0_half, 4'b0000} +: 16];
+      a1_offset <= bs_desc[a0_batch][5:4];
       a1_last <= a0_k_now == bs_count[a0_batch] - 6'd1;
       a1_ring_error <= rf_error[rf_read];
     end
@@ -511,25 +629,21 @@ module vce_walker
   // An entry of a ring beat read with an error becomes a malformed walk, so that it still
   // returns a used element in ring order.
   assign a1_ok = (a1_head >> bs_size_log2[a1_batch]) == 16'd0 && !a1_ring_error;
-  assign a1_place = {1'b0, a1_head[14:0]} + {14'd0, bs_desc[a1_batch][5:4]};
+  assign a1_place = {1'b0, a1_head[14:0]} + {14'd0, a1_offset};
 
   // FREE WALK PICK
   logic [WALKS-1:0] walk_candidates;
+  logic [WALKS-1:0] walk_candidates_new;
+  logic [GROUPS-1:0] walk_candidate_groups;
   logic walk_candidate_valid;
+  logic [WALKS-1:0] walk_candidate_onehot;
   logic [WB-1:0] walk_candidate;
   logic walk_refill;
   logic [WALKS-1:0] walk_release;
 
-  always_comb begin
-    walk_candidate_valid = 1'b0;
-    walk_candidate = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (walk_candidates[w]) begin
-        walk_candidate_valid = 1'b1;
-        walk_candidate = WB'(w);
-      end
-    end
-  end
+  assign walk_candidate_valid = walk_candidate_groups != '0;
+  assign walk_candidate_onehot = first_walk(walk_candidates, walk_candidate_groups);
+  assign walk_candidate = walk_index(walk_candidate_onehot);
 
   assign walk_refill = !walk_pick_valid || a1_commit;
 
@@ -541,9 +655,13 @@ module vce_walker
     end
   end
 
+  assign walk_candidates_new = (walk_candidates & ~(walk_candidate_onehot & {WALKS{walk_refill}}))
+                               | walk_release;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_candidates <= '1;
+      walk_candidate_groups <= '1;
       walk_pick_valid <= 1'b0;
       walk_pick <= '0;
     end else begin
@@ -551,14 +669,8 @@ module vce_walker
         walk_pick_valid <= walk_candidate_valid;
         walk_pick <= walk_candidate;
       end
-      for (int w = 0; w < WALKS; w++) begin
-        if (walk_refill && walk_candidate_valid && walk_candidate == WB'(w)) begin
-          walk_candidates[w] <= 1'b0;
-        end
-        if (walk_release[w]) begin
-          walk_candidates[w] <= 1'b1;
-        end
-      end
+      walk_candidates <= walk_candidates_new;
+      walk_candidate_groups <= walk_groups(walk_candidates_new);
     end
   end
 
@@ -567,32 +679,49 @@ module vce_walker
   // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
   // When allocation runs out of walks the walks so far are decided at once, so that they
   // can finish and free their contexts. They read alone if a range of the batch is active.
+  // The decision takes two cycles, span and end first, and allocation waits for both.
   logic decide_stall;
   logic [BB-1:0] decide_batch;
-  logic [14:0] decide_span;
+  logic decide_second;
+  logic [BB-1:0] decide_target;
+  logic decide_wide;
   logic decide_scatter;
   logic [16:0] table_end;
   logic [13:0] table_last;
   logic [14:0] high_extra;
   logic [13:0] decide_end;
+  logic [14:0] decide_high_extra;
+  logic [13:0] decide_table_last;
 
-  assign decide_span = {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]};
-  assign decide_scatter = decide_span > 15'(RANGE_SPAN) || bs_issue[decide_batch] || bs_range[decide_batch];
-  assign table_end = (17'd1 << bs_size_log2[decide_batch]) + {15'd0, bs_desc[decide_batch][5:4]} - 17'd1;
-  assign table_last = table_end[15:2];
+  assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
+  assign table_last = bs_table_last[decide_batch];
   assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
-  assign decide_end = (high_extra > {1'b0, table_last}) ? table_last : high_extra[13:0];
+  assign decide_scatter = decide_wide || bs_issue[decide_target] || bs_range[decide_target];
+  assign decide_busy = decide_valid || decide_second;
+  assign decide_end = (decide_high_extra > {1'b0, decide_table_last}) ? decide_table_last
+                      : decide_high_extra[13:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       decide_valid <= 1'b0;
+      decide_second <= 1'b0;
     end else begin
       decide_valid <= (a1_commit && a1_last) || decide_stall;
+      decide_second <= decide_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_valid) begin
+      decide_target <= decide_batch;
+      decide_wide <= {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]} > 15'(RANGE_SPAN);
+      decide_high_extra <= high_extra;
+      decide_table_last <= table_last;
     end
   end
 
   assign decide_stall = a1_valid && !walk_pick_valid && walk_candidates == '0 && bs_any[a1_batch]
-                        && !decide_valid;
+                        && !decide_busy;
 
   always_ff @(posedge clk) begin
     decide_batch <= (a1_commit || decide_stall) ? a1_batch : a0_batch;
@@ -612,59 +741,85 @@ module vce_walker
   logic [3:0] overbook;
   logic [4:0] overbook_quiet;
 
-  assign slot_credit = $signed({2'b00, slot_free_count}) + $signed({4'd0, overbook})
-                       - $signed({1'b0, lines_inflight});
+  // The credit is registered and so lags the issues by a cycle. A burst issues at most every
+  // third cycle and a lone line read every second, so no read is counted twice.
+  always_ff @(posedge clk) begin
+    slot_credit <= $signed({2'b00, slot_free_count}) + $signed({4'd0, overbook})
+                   - $signed({1'b0, lines_inflight});
+  end
 
   // RANGE BURSTS
-  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page.
+  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page. A burst takes
+  // three steps: batch picked with its address and length summed, carries selected, size
+  // fixed. The oldest batch with a range to issue is unique, so its flags form a one-hot
+  // pick.
   logic rq_pick_valid;
   logic [BB-1:0] rq_pick;
+  logic [BATCHES-1:0] rq_pick_onehot;
+  logic [57:0] rq_pick_table;
+  logic [13:0] rq_pick_next;
+  logic [13:0] rq_pick_end;
+  logic [13:0] rq_start;                 // first line of the burst
+  split_t rq_after_split;
+  logic rq_select;
+  split_t rq_line_split;
+  split_t rq_rest_split;
   logic rq_valid;
+  logic rq_sized;
   logic [BB-1:0] rq_batch;
   logic [57:0] rq_line_addr;
   logic [14:0] rq_left;
   logic [6:0] rq_page;
+  logic [4:0] rq_size;
   logic [4:0] rq_n;
+  logic rq_final;                        // the burst ends the range
   logic rq_issue;
   descuser_t rq_user;
 
   always_comb begin
-    rq_pick_valid = 1'b0;
     rq_pick = '0;
-    for (int b = BATCHES - 1; b >= 0; b--) begin
-      if (bs_issue[b] && (bs_issue & bs_before[b]) == '0) begin
-        rq_pick_valid = 1'b1;
-        rq_pick = BB'(b);
-      end
+    rq_pick_table = '0;
+    rq_pick_next = '0;
+    rq_pick_end = '0;
+    for (int b = 0; b < BATCHES; b++) begin
+      rq_pick_onehot[b] = bs_issue[b] && (bs_issue & bs_before[b]) == '0;
+      rq_pick = rq_pick | ({BB{rq_pick_onehot[b]}} & BB'(b));
+      rq_pick_table = rq_pick_table | ({58{rq_pick_onehot[b]}} & bs_desc[b][63:6]);
+      rq_pick_next = rq_pick_next | ({14{rq_pick_onehot[b]}} & bs_next[b]);
+      rq_pick_end = rq_pick_end | ({14{rq_pick_onehot[b]}} & bs_end[b]);
     end
+    rq_pick_valid = rq_pick_onehot != '0;
   end
 
-  // A burst is cut to the credits left, but not below four lines.
+  // A burst is cut to the credits left, but not below four lines. A sized burst that the
+  // credits no longer cover is sized again.
   assign rq_page = 7'd64 - {1'b0, rq_line_addr[5:0]};
   always_comb begin
-    rq_n = 5'd16;
+    rq_size = 5'd16;
     if (rq_left < 15'd16) begin
-      rq_n = 5'(rq_left);
+      rq_size = 5'(rq_left);
     end
-    if (7'(rq_n) > rq_page) begin
-      rq_n = 5'(rq_page);
+    if (7'(rq_size) > rq_page) begin
+      rq_size = 5'(rq_page);
     end
-    if ($signed({3'b000, rq_n}) > slot_credit && slot_credit >= 8'sd4) begin
-      rq_n = 5'(slot_credit);
+    if ($signed({3'b000, rq_size}) > slot_credit && slot_credit >= 8'sd4) begin
+      rq_size = 5'(slot_credit);
     end
   end
-  assign rq_issue = rq_valid && range_free && slot_credit >= $signed({3'b000, rq_n});
+  assign rq_issue = rq_valid && rq_sized && range_free && slot_credit >= $signed({3'b000, rq_n});
 
   always_comb begin
     rq_user = '0;
     rq_user.range = 1'b1;
-    rq_user.line = bs_next[rq_batch];
+    rq_user.line = rq_start;
     rq_user.batch = rq_batch;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      rq_select <= 1'b0;
       rq_valid <= 1'b0;
+      rq_sized <= 1'b0;
       range_req_valid <= 1'b0;
     end else begin
       if (grant_range) begin
@@ -673,17 +828,33 @@ module vce_walker
       if (rq_issue) begin
         range_req_valid <= 1'b1;
         rq_valid <= 1'b0;
-      end else if (!rq_valid && rq_pick_valid && !decide_valid) begin
+        rq_sized <= 1'b0;
+      end else if (rq_valid) begin
+        rq_sized <= !rq_sized || slot_credit >= $signed({3'b000, rq_n});
+      end else if (rq_select) begin
+        rq_select <= 1'b0;
         rq_valid <= 1'b1;
+      end else if (rq_pick_valid && !decide_busy) begin
+        rq_select <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rq_valid) begin
+    if (!rq_select && !rq_valid) begin
       rq_batch <= rq_pick;
-      rq_line_addr <= bs_desc[rq_pick][63:6] + {44'd0, bs_next[rq_pick]};
-      rq_left <= {1'b0, bs_end[rq_pick]} - {1'b0, bs_next[rq_pick]} + 15'd1;
+      rq_start <= rq_pick_next;
+      rq_line_split <= split_add({6'd0, rq_pick_table}, {50'd0, rq_pick_next});
+      rq_rest_split <= split_add({49'd0, 1'b0, rq_pick_end}, {49'd0, 1'b1, ~rq_pick_next});
+    end
+    if (rq_select) begin
+      rq_line_addr <= carry_select(rq_line_split, 1'b0)[57:0];
+      rq_left <= carry_select(rq_rest_split, 1'b1)[14:0] + 15'd1;
+    end
+    if (rq_valid && !rq_sized) begin
+      rq_n <= rq_size;
+      rq_after_split <= split_add({50'd0, rq_start}, {59'd0, rq_size});
+      rq_final <= 15'(rq_size) == rq_left;
     end
     if (rq_issue) begin
       range_req.id <= bs_queue[rq_batch];
@@ -711,6 +882,7 @@ module vce_walker
   logic d_drop;
   logic [SB-1:0] d_slot;
   logic holder_valid;
+  logic [WALKS-1:0] holder_onehot;
   logic [WB-1:0] holder;
   logic [BB-1:0] holder_batch;
   logic [13:0] holder_line;
@@ -725,7 +897,6 @@ module vce_walker
   assign d_line = d_user.line + {6'd0, rbeat.beat};
   assign d_offset = bs_desc[d_batch][5:4];
   assign d_size_log2 = bs_size_log2[d_batch];
-  assign reserve_usable = !reserve_owned || reserve_owner == holder;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -890,6 +1061,41 @@ module vce_walker
     end
   end
 
+  // STEPS INSIDE A LINE
+  // For each start position, the positions that a chain visits inside the line and how far
+  // it stays there. The table is built from the next line's slot in the cycle after it is
+  // loaded, while its match vector is formed, so that stage B1 only selects from it.
+  typedef struct packed {
+    logic [3:0][1:0] pos;
+    logic [3:0] run;
+    logic loop;
+  } steps_t;
+
+  steps_t next_steps [4];
+  steps_t line_steps [4];
+
+  always_ff @(posedge clk) begin
+    entry_t entry [4];
+    logic [3:0] stays;
+    entry = slot_entry[next_slot];
+    for (int e = 0; e < 4; e++) begin
+      stays[e] = entry[e].chain && entry[e].next_inline && !entry[e].next_bad;
+    end
+    for (int p = 0; p < 4; p++) begin
+      logic [3:0][1:0] pos;
+      logic [3:0] run;
+      pos[0] = 2'(p);
+      run[0] = 1'b1;
+      for (int i = 1; i < 4; i++) begin
+        pos[i] = entry[pos[i-1]].next_pos;
+        run[i] = run[i-1] && stays[pos[i-1]];
+      end
+      next_steps[p].pos <= pos;
+      next_steps[p].run <= run;
+      next_steps[p].loop <= run[3] && stays[pos[3]];
+    end
+  end
+
   // CURRENT LINE
   logic line_valid;
   logic [SB-1:0] line_slot;
@@ -914,6 +1120,7 @@ module vce_walker
   logic [2:0] b1_readable_last;
 
   logic b2_valid;
+  logic [WALKS-1:0] b2_onehot;
   logic [WB-1:0] b2_walk;
   logic [BB-1:0] b2_batch;
   logic [SB-1:0] b2_slot;
@@ -934,19 +1141,33 @@ module vce_walker
   logic [25:0] b2_status_len;
   logic b2_readable_any;
   logic [2:0] b2_readable_last;
+  logic b2_write_any;
+  ref_t b2_ref_value [MAX_CHAIN];
+  logic [MAX_CHAIN-1:0] b2_ref_taken;
+
+  logic b3_valid;
+  logic [WALKS-1:0] b3_onehot;
+  split_t b3_read_split;
+  split_t b3_write_split;
+  logic b3_status_valid;
+  split_t b3_status_split;
 
   // MATCH VECTORS
   // A walk matches a line when it waits for that line of its batch; only the reserve holder
   // matches the bypass line. The walk leaving the engine this cycle is forwarded.
   logic [WALKS-1:0] match_line;
   logic [WALKS-1:0] match_next;
+  logic [GROUPS-1:0] match_line_groups;
+  logic [GROUPS-1:0] match_next_groups;
   logic [WALKS-1:0] match_line_comb;
   logic [WALKS-1:0] match_next_comb;
+  logic [WALKS-1:0] match_line_new;
+  logic [WALKS-1:0] match_next_new;
   logic [WALKS-1:0] last_pick;
   logic [WALKS-1:0] pick_onehot;
-  logic [WALKS-1:0] pick_source;
+  logic [WALKS-1:0] line_first;
+  logic [WALKS-1:0] next_first;
   logic pick_valid;
-  logic [WB-1:0] pick_walk;
   logic b2_continues;
   logic b2_hits_line;
   logic b2_hits_next;
@@ -965,53 +1186,52 @@ module vce_walker
       logic open;
       open = w_state[w] == W_WAIT || w_state[w] == W_NEED;
       wants_line[w] = open && line_valid && w_batch[w] == line_batch && w_line[w] == line_number;
-      match_line_comb[w] = (wants_line[w] && (!line_bypass || (holder_valid && holder == WB'(w))))
-                           || (b2_hits_line && b2_walk == WB'(w));
+      match_line_comb[w] = (wants_line[w] && (!line_bypass || holder_onehot[w]))
+                           || (b2_hits_line && b2_onehot[w]);
       match_next_comb[w] = (open && next_valid && w_batch[w] == next_batch && w_line[w] == next_line
-                            && (!next_bypass || (holder_valid && holder == WB'(w))))
-                           || (b2_hits_next && b2_walk == WB'(w));
+                            && (!next_bypass || holder_onehot[w]))
+                           || (b2_hits_next && b2_onehot[w]);
     end
   end
 
-  // The current line is done when no walk waits for it, and none is about to.
-  assign line_pop = line_valid && (match_line & ~last_pick) == '0 && !b2_hits_line
+  // The current line is done when no walk waits for it, and none is about to. The match
+  // vectors never hold the walk picked in the cycle before.
+  assign line_pop = line_valid && match_line_groups == '0 && !b2_hits_line
                     && !(line_bypass && (b1_valid || b2_valid || copy_busy));
   assign line_load = next_valid && next_ready && (!line_valid || line_pop);
   assign next_take = line_load;
 
-  assign pick_source = (line_load ? match_next : match_line) & ~last_pick;
+  // Both candidates are found from registers, and the late line_load only selects one.
+  assign line_first = first_walk(match_line, match_line_groups);
+  assign next_first = first_walk(match_next, match_next_groups);
+  assign pick_valid = (line_load ? match_next_groups != '0 : match_line_groups != '0) && !copy_busy
+                      && (line_load || (line_valid && !line_pop));
+  assign pick_onehot = (line_load ? next_first : line_first) & {WALKS{pick_valid}};
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick_walk = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (pick_source[w]) begin
-        pick_valid = 1'b1;
-        pick_walk = WB'(w);
-      end
+    match_next_new = match_next_comb & ~pick_onehot;
+    if (line_load) begin
+      match_line_new = match_next_comb & ~pick_onehot;
+    end else if (line_pop) begin
+      match_line_new = '0;
+    end else begin
+      match_line_new = match_line_comb & ~pick_onehot;
     end
-    if (copy_busy || !(line_load || (line_valid && !line_pop))) begin
-      pick_valid = 1'b0;
-    end
-    pick_onehot = '0;
-    pick_onehot[pick_walk] = pick_valid;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       match_line <= '0;
       match_next <= '0;
+      match_line_groups <= '0;
+      match_next_groups <= '0;
       last_pick <= '0;
     end else begin
       last_pick <= pick_onehot;
-      match_next <= match_next_comb & ~pick_onehot;
-      if (line_load) begin
-        match_line <= match_next_comb & ~pick_onehot;
-      end else if (line_pop) begin
-        match_line <= '0;
-      end else begin
-        match_line <= match_line_comb & ~pick_onehot;
-      end
+      match_line <= match_line_new;
+      match_next <= match_next_new;
+      match_line_groups <= walk_groups(match_line_new);
+      match_next_groups <= walk_groups(match_next_new);
     end
   end
 
@@ -1033,10 +1253,27 @@ module vce_walker
       line_bypass <= next_bypass;
       line_error <= slot_error[next_slot];
       line_entry <= slot_entry[next_slot];
+      line_steps <= next_steps;
     end
   end
 
   // STAGE A: RECORD READ
+  // The fields that stage B1 starts from are read at the pick. The rest are read in B1 from
+  // the registered pick (last_pick).
+  logic [7:0] line_fields;
+  logic [7:0] next_fields;
+
+  always_comb begin
+    line_fields = '0;
+    next_fields = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      line_fields = line_fields | ({8{line_first[w]}}
+                                   & {w_pos[w], w_count[w], w_seen_write[w], w_write_any[w]});
+      next_fields = next_fields | ({8{next_first[w]}}
+                                   & {w_pos[w], w_count[w], w_seen_write[w], w_write_any[w]});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       b1_valid <= 1'b0;
@@ -1047,15 +1284,21 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      b1_walk <= pick_walk;
-      b1_pos <= w_pos[pick_walk];
-      b1_count <= w_count[pick_walk];
-      b1_seen_write <= w_seen_write[pick_walk];
-      b1_write_any <= w_write_total[pick_walk] != 26'd0;
-      b1_read_total <= w_read_total[pick_walk];
-      b1_write_total <= w_write_total[pick_walk];
-      b1_readable_any <= w_readable_any[pick_walk];
-      b1_readable_last <= w_readable_last[pick_walk];
+      b1_walk <= line_load ? walk_index(next_first) : walk_index(line_first);
+      {b1_pos, b1_count, b1_seen_write, b1_write_any} <= line_load ? next_fields : line_fields;
+    end
+  end
+
+  always_comb begin
+    b1_read_total = '0;
+    b1_write_total = '0;
+    b1_readable_any = 1'b0;
+    b1_readable_last = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      b1_read_total = b1_read_total | ({26{last_pick[w]}} & w_read_total[w]);
+      b1_write_total = b1_write_total | ({26{last_pick[w]}} & w_write_total[w]);
+      b1_readable_any = b1_readable_any | (last_pick[w] & w_readable_any[w]);
+      b1_readable_last = b1_readable_last | ({3{last_pick[w]}} & w_readable_last[w]);
     end
   end
 
@@ -1088,18 +1331,12 @@ module vce_walker
 
   always_comb begin
     logic seen;
-    logic run;
-    lane_pos[0] = b1_pos;
-    lane[0] = line_entry[b1_pos];
-    lane_valid = 4'b0001;
-    run = 1'b1;
-    for (int i = 1; i < 4; i++) begin
-      lane_pos[i] = lane[i-1].next_pos;
+    for (int i = 0; i < 4; i++) begin
+      lane_pos[i] = line_steps[b1_pos].pos[i];
       lane[i] = line_entry[lane_pos[i]];
-      run = run && lane[i-1].chain && lane[i-1].next_inline && !lane[i-1].next_bad;
-      lane_valid[i] = run;
     end
-    b1_loop = lane_valid[3] && lane[3].chain && lane[3].next_inline && !lane[3].next_bad;
+    lane_valid = line_steps[b1_pos].run;
+    b1_loop = line_steps[b1_pos].loop;
 
     seen = b1_seen_write && !b1_first;
     for (int i = 0; i < 4; i++) begin
@@ -1164,6 +1401,7 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (b1_valid) begin
+      b2_onehot <= last_pick;
       b2_walk <= b1_walk;
       b2_batch <= line_batch;
       b2_slot <= line_slot;
@@ -1186,6 +1424,13 @@ module vce_walker
       b2_status_len <= b1_status_lane.len;
       b2_readable_any <= b1_rlast_valid || (b1_readable_any && !b1_first);
       b2_readable_last <= b1_rlast;
+      b2_write_any <= b1_write_byte;
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        logic [2:0] lane_index;
+        lane_index = 3'(i) - b1_count[2:0];
+        b2_ref_taken[i] <= 4'(i) >= b1_count && lane_index <= b1_lanes_last;
+        b2_ref_value[i] <= lane_ref[lane_index[1:0]];
+      end
     end
   end
 
@@ -1249,29 +1494,70 @@ module vce_walker
     assign reserve[e] = value;
   end
 
-  // STAGE B2: TOTALS, STATUS ADDRESS AND NEXT STATE
-  logic [28:0] b2_read_sum;
-  logic [28:0] b2_write_sum;
-  logic [63:0] b2_status_addr;
+  // STAGE B2: TOTALS IN CARRY-SAVE FORM AND NEXT STATE
+  // The total and the four lane lengths are reduced to two words by three rows of full
+  // adders. The status address base + len - 1 is one full-adder row with an all-ones word.
   logic b2_pend_range;
   logic b2_pend_queued;
   logic b2_arriving;
   logic [2:0] b2_state;
+  logic [63:0] b2_read_pair [2];
+  logic [63:0] b2_write_pair [2];
+  logic [63:0] b2_status_pair [2];
+
+  function automatic void reduce_total(input logic [25:0] total, input logic [25:0] len [4],
+                                       input logic [3:0] mask, output logic [63:0] pair [2]);
+    logic [28:0] sum;
+    logic [28:0] carry;
+    logic [28:0] next;
+    sum = {3'd0, total};
+    carry = {3'd0, {26{mask[0]}} & len[0]};
+    for (int i = 1; i < 4; i++) begin
+      logic [28:0] third;
+      third = {3'd0, {26{mask[i]}} & len[i]};
+      next = sum ^ carry ^ third;
+      carry = ((sum & carry) | (sum & third) | (carry & third)) << 1;
+      sum = next;
+    end
+    pair[0] = {35'd0, sum};
+    pair[1] = {35'd0, carry};
+  endfunction
 
   always_comb begin
-    b2_read_sum = {3'd0, b2_read_total};
-    b2_write_sum = {3'd0, b2_write_total};
-    for (int i = 0; i < 4; i++) begin
-      if (b2_lane_read[i]) begin
-        b2_read_sum = b2_read_sum + {3'd0, b2_lane_len[i]};
-      end
-      if (b2_lane_write[i]) begin
-        b2_write_sum = b2_write_sum + {3'd0, b2_lane_len[i]};
-      end
+    reduce_total(b2_read_total, b2_lane_len, b2_lane_read, b2_read_pair);
+    reduce_total(b2_write_total, b2_lane_len, b2_lane_write, b2_write_pair);
+    b2_status_pair[0] = ~(b2_status_base ^ {38'd0, b2_status_len});
+    b2_status_pair[1] = {b2_status_base[62:0] | {37'd0, b2_status_len}, 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b3_valid <= 1'b0;
+    end else begin
+      b3_valid <= b2_valid;
     end
   end
 
-  assign b2_status_addr = b2_status_base + {38'd0, b2_status_len} - 64'd1;
+  always_ff @(posedge clk) begin
+    if (b2_valid) begin
+      b3_onehot <= b2_onehot;
+      b3_read_split <= split_add(b2_read_pair[0], b2_read_pair[1]);
+      b3_write_split <= split_add(b2_write_pair[0], b2_write_pair[1]);
+      b3_status_valid <= b2_status_valid;
+      b3_status_split <= split_add(b2_status_pair[0], b2_status_pair[1]);
+    end
+  end
+
+  // STAGE B3: TOTALS AND STATUS ADDRESS
+  // The totals and the status address are written a cycle after the walk's state. A walk is
+  // picked again at the earliest three cycles after its last pick, so it reads them written.
+  logic [63:0] b3_read_sum;
+  logic [63:0] b3_write_sum;
+  logic [63:0] b3_status_addr;
+
+  assign b3_read_sum = carry_select(b3_read_split, 1'b0);
+  assign b3_write_sum = carry_select(b3_write_split, 1'b0);
+  assign b3_status_addr = carry_select(b3_status_split, 1'b0);
 
   // The next line is still to come if it is ahead in the batch's range or waits in a slot.
   assign b2_pend_range = bs_range[b2_batch] && b2_line >= bs_arrive[b2_batch] && b2_line <= bs_end[b2_batch];
@@ -1288,9 +1574,7 @@ module vce_walker
   always_comb begin
     if (b2_done) begin
       b2_state = W_DONE;
-    end else if (b2_arriving) begin
-      b2_state = d_drop ? W_NEED : W_WAIT;
-    end else if (b2_pend_range || b2_pend_queued) begin
+    end else if (b2_arriving || b2_pend_range || b2_pend_queued) begin
       b2_state = W_WAIT;
     end else begin
       b2_state = W_NEED;
@@ -1337,16 +1621,20 @@ module vce_walker
   // RESERVE HOLDER
   // The holder is a walk that is next in its batch to issue a header and still follows its
   // chain, so it never waits for a younger walk.
-  logic holder_candidate_valid;
-  logic [WB-1:0] holder_candidate;
+  // The eligible walks and then the candidate are registered, so a new holder may already
+  // have left its chain. It is then replaced two cycles later.
   logic [WALKS-1:0] holder_open_walk;
+  logic [WALKS-1:0] holder_eligible;
+  logic [WALKS-1:0] holder_seen;
+  logic [GROUPS-1:0] holder_seen_groups;
   logic [BATCHES-1:0] holder_batches;    // batches whose next walk still follows its chain
   logic [BATCHES-1:0] holder_oldest;
+  logic holder_candidate_valid;
+  logic [WB-1:0] holder_candidate;
+  logic [WALKS-1:0] holder_candidate_onehot;
   logic holder_following;
 
   always_comb begin
-    holder_candidate_valid = 1'b0;
-    holder_candidate = '0;
     holder_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
       holder_open_walk[w] = w_is_head[w]
@@ -1358,12 +1646,17 @@ module vce_walker
     for (int b = 0; b < BATCHES; b++) begin
       holder_oldest[b] = holder_batches[b] && (holder_batches & bs_before[b]) == '0;
     end
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (holder_open_walk[w] && holder_oldest[w_batch[w]]) begin
-        holder_candidate_valid = 1'b1;
-        holder_candidate = WB'(w);
-      end
+    for (int w = 0; w < WALKS; w++) begin
+      holder_eligible[w] = holder_open_walk[w] && holder_oldest[w_batch[w]];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    holder_seen <= holder_eligible;
+    holder_seen_groups <= walk_groups(holder_eligible);
+    holder_candidate_valid <= holder_seen_groups != '0;
+    holder_candidate <= walk_index(first_walk(holder_seen, holder_seen_groups));
+    holder_candidate_onehot <= first_walk(holder_seen, holder_seen_groups);
   end
 
   assign holder_following = w_state[holder] == W_WAIT || w_state[holder] == W_NEED
@@ -1373,18 +1666,28 @@ module vce_walker
     if (rst) begin
       holder_valid <= 1'b0;
       holder <= '0;
+      holder_onehot <= '0;
     end else if (!holder_valid || !holder_following) begin
       holder_valid <= holder_candidate_valid;
       holder <= holder_candidate;
+      holder_onehot <= holder_candidate_valid ? holder_candidate_onehot : '0;
     end
   end
 
   // A holder whose range line is not issued yet reads it alone, because the range may wait
   // for credits that only the holder's progress can return.
   logic holder_blocked;
+  logic [WALKS-1:0] holder_stuck;        // registered holder_blocked, for the walk's state
   logic holder_fetched;                  // the holder's line was read for it alone
-  logic fetch_pick_valid;
-  logic [WB-1:0] fetch_pick;
+  logic f0_valid;
+  logic [WALKS-1:0] f0_onehot;
+  logic f0_advance;
+  logic f0_move;
+  logic [WALKS-1:0] fetch_move;
+
+  always_ff @(posedge clk) begin
+    holder_stuck <= holder_onehot & {WALKS{holder_blocked && !rst}};
+  end
 
   assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
                           && holder_line >= bs_next[holder_batch]
@@ -1393,7 +1696,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (rst) begin
       holder_fetched <= 1'b0;
-    end else if (fetch_pick_valid && fetch_pick == holder) begin
+    end else if (f0_move && (f0_onehot & holder_onehot) != '0) begin
       holder_fetched <= 1'b1;
     end else if (!holder_open || w_line[holder] != holder_line) begin
       holder_fetched <= 1'b0;
@@ -1406,50 +1709,118 @@ module vce_walker
     holder_open <= holder_following && w_state[holder] != W_ENGINE;
   end
 
+  // The reserve is usable when it is free or owned by the holder. The flag is registered,
+  // from the values that the owner and the holder take at the same edge.
+  logic [WB-1:0] holder_new;
+  logic reserve_owned_new;
+  logic [WB-1:0] reserve_owner_new;
+
+  always_comb begin
+    holder_new = (!holder_valid || !holder_following) ? holder_candidate : holder;
+    reserve_owned_new = reserve_owned;
+    if (sm_end && reserve_owned && sm_walk == reserve_owner) begin
+      reserve_owned_new = 1'b0;
+    end
+    reserve_owner_new = reserve_owner;
+    if (b1_valid && line_bypass) begin
+      reserve_owned_new = 1'b1;
+      reserve_owner_new = b1_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserve_usable <= 1'b1;
+    end else begin
+      reserve_usable <= !reserve_owned_new || reserve_owner_new == holder_new;
+    end
+  end
+
   // OWN LINE READS
   // A walk whose line is not coming reads it alone. With fewer than two free slots only the
-  // holder may read, since a younger walk's line would be dropped.
+  // holder may read, since a younger walk's line would be dropped. The walks that may read
+  // are registered, those of the oldest batch among them are registered without the walk
+  // in f0 and the one that f0 takes, and f0 takes the lowest of these. The pick is dropped
+  // if the walk has meanwhile gone to the engine.
+  logic [WALKS-1:0] need_state;
   logic [WALKS-1:0] need;
+  logic [WALKS-1:0] need_eligible;
+  logic [WALKS-1:0] need_holder;
   logic [BATCHES-1:0] need_batches;
   logic [BATCHES-1:0] need_oldest;
+  logic [WALKS-1:0] fetch_choice;
+  logic [WALKS-1:0] fetch_seen;
+  logic [GROUPS-1:0] fetch_seen_groups;
+  logic [WALKS-1:0] f0_next;
+  logic f0_load;
+  logic [WALKS-1:0] fetch_free_walks;    // not in f0 and not taken by it
   logic f1_valid;
   logic [BB-1:0] f1_batch;
   logic [13:0] f1_line;
+  logic [57:0] f1_table_line;
+  logic f1_settled;                      // the address sums are registered
+  split_t f1_split;
   logic f1_issue;
   descuser_t f1_user;
 
+  logic [WALKS-1:0] need_seen;
+  logic [WALKS-1:0] need_holder_seen;
+
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
-      need[w] = w_state[w] == W_NEED && !last_pick[w]
-                && (slot_credit >= 8'sd2 || (holder_valid && holder == WB'(w) && reserve_usable));
+      need_state[w] = w_state[w] == W_NEED;
+      need[w] = need_state[w] && !last_pick[w] && !(f0_valid && f0_onehot[w])
+                && (slot_credit >= 8'sd2 || (holder_onehot[w] && reserve_usable));
     end
-    fetch_pick_valid = 1'b0;
-    fetch_pick = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    need_seen <= need;
+    need_holder_seen <= need & holder_onehot;
+  end
+
+  always_comb begin
     need_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
-      if (need[w]) begin
+      if (need_seen[w]) begin
         need_batches[w_batch[w]] = 1'b1;
       end
     end
     for (int b = 0; b < BATCHES; b++) begin
       need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
     end
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (need[w] && need_oldest[w_batch[w]]) begin
-        fetch_pick_valid = 1'b1;
-        fetch_pick = WB'(w);
-      end
+    for (int w = 0; w < WALKS; w++) begin
+      need_eligible[w] = need_seen[w] && need_oldest[w_batch[w]];
     end
-    if (holder_valid && need[holder]) begin
-      fetch_pick_valid = 1'b1;
-      fetch_pick = holder;
+    for (int w = 0; w < WALKS; w++) begin
+      fetch_free_walks[w] = !(f0_valid && f0_onehot[w]) && !(f0_load && f0_next[w]);
     end
-    if (f1_valid && !f1_issue) begin
-      fetch_pick_valid = 1'b0;
-    end
+    need_holder = need_holder_seen & fetch_free_walks;
+    fetch_choice = (need_holder != '0) ? need_holder : need_eligible & fetch_free_walks;
   end
 
-  assign f1_issue = f1_valid && fetch_free;
+  assign f0_next = first_walk(fetch_seen, fetch_seen_groups);
+  assign f0_load = (!f0_valid || f0_advance) && fetch_seen_groups != '0;
+
+  assign f0_advance = f0_valid && (!f1_valid || f1_issue);
+  assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
+  assign fetch_move = f0_onehot & {WALKS{f0_move}};
+  assign f1_issue = f1_valid && f1_settled && fetch_free;
+
+  always_ff @(posedge clk) begin
+    fetch_seen <= fetch_choice;
+    fetch_seen_groups <= walk_groups(fetch_choice);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      f0_valid <= 1'b0;
+      f0_onehot <= '0;
+    end else if (!f0_valid || f0_advance) begin
+      f0_valid <= fetch_seen_groups != '0;
+      f0_onehot <= f0_next;
+    end
+  end
 
   always_comb begin
     f1_user = '0;
@@ -1468,7 +1839,7 @@ module vce_walker
       if (f1_issue) begin
         fetch_req_valid <= 1'b1;
       end
-      if (fetch_pick_valid) begin
+      if (f0_move) begin
         f1_valid <= 1'b1;
       end else if (f1_issue) begin
         f1_valid <= 1'b0;
@@ -1476,14 +1847,29 @@ module vce_walker
     end
   end
 
+  logic [BB-1:0] f0_batch;
+  logic [13:0] f0_line;
+
+  always_comb begin
+    f0_batch = '0;
+    f0_line = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      f0_batch = f0_batch | ({BB{f0_onehot[w]}} & w_batch[w]);
+      f0_line = f0_line | ({14{f0_onehot[w]}} & w_line[w]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (fetch_pick_valid) begin
-      f1_batch <= w_batch[fetch_pick];
-      f1_line <= w_line[fetch_pick];
+    f1_settled <= f1_valid && !f0_move;
+    f1_split <= split_add({6'd0, f1_table_line}, {50'd0, f1_line});
+    if (f0_move) begin
+      f1_batch <= f0_batch;
+      f1_line <= f0_line;
+      f1_table_line <= bs_desc[f0_batch][63:6];
     end
     if (f1_issue) begin
       fetch_req.id <= bs_queue[f1_batch];
-      fetch_req.addr <= {bs_desc[f1_batch][63:6] + {44'd0, f1_line}, 6'd0};
+      fetch_req.addr <= {carry_select(f1_split, 1'b0)[57:0], 6'd0};
       fetch_req.len <= 8'd0;
       fetch_req.kind <= RD_DESC;
       fetch_req.user <= f1_user;
@@ -1514,10 +1900,13 @@ module vce_walker
   end
 
   // HEADER READ ISSUE
+  // The next walk to issue is picked one-hot into hp, and its record is read into h1 a
+  // cycle later, so that the request is built from registers.
   logic h1_valid;
   logic [WB-1:0] h1_walk;
-  logic h0_pick_valid;
-  logic [WB-1:0] h0_pick;
+  logic [WALKS-1:0] h1_onehot;
+  logic hp_valid;
+  logic [WALKS-1:0] hp_onehot;
   logic h0_take;
   localparam int CW = $clog2(REQ_FIFO + 1);
   logic [CW-1:0] credits;
@@ -1536,34 +1925,109 @@ module vce_walker
   logic sm_busy;
   logic sm_loading;
   hdruser_t h1_user;
-  logic [57:0] h1_head_line;
+  logic [57:0] h1_base_line;             // avail ring for a dummy beat, else the table
   logic [15:0] h1_head_place;
+  logic h1_succ_valid;
+  logic [WB-1:0] h1_succ;
+  logic [15:0] h1_head;
+  logic [1:0] h1_settled;                // the head place, then the head line sum, are registered
+  split_t h1_split;
 
-  // An empty readable stream reads its head descriptor's line, which is known to be good.
-  assign h1_head_place = {1'b0, w_head[h1_walk][14:0]} + {14'd0, bs_desc[h1_batch][5:4]};
-  assign h1_head_line = bs_desc[h1_batch][63:6] + {44'd0, h1_head_place[15:2]};
+  logic [WALKS-1:0] hp_eligible;
+  logic [WALKS-1:0] hp_seen;
+  logic [GROUPS-1:0] hp_seen_groups;
+  logic [WALKS-1:0] hp_next;
+  logic hp_load;
 
   always_comb begin
-    h0_pick_valid = 1'b0;
-    h0_pick = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
-      if (w_is_head[w] && w_state[w] == W_DONE) begin
-        h0_pick_valid = 1'b1;
-        h0_pick = WB'(w);
-      end
+    for (int w = 0; w < WALKS; w++) begin
+      hp_eligible[w] = w_is_head[w] && w_state[w] == W_DONE && !(hp_valid && hp_onehot[w])
+                       && !(h1_valid && h1_onehot[w]) && !(hp_load && hp_next[w]);
     end
   end
 
-  assign h0_take = h0_pick_valid && !h1_valid && !multi_active;
+  // The walks ready to issue are registered every cycle, without those in hp and h1 and the
+  // one that hp takes, and hp takes the lowest of them.
+  assign h0_take = hp_valid && !h1_valid && !multi_active;
+  assign hp_next = first_walk(hp_seen, hp_seen_groups);
+  assign hp_load = (!hp_valid || h0_take) && hp_seen_groups != '0;
 
-  assign h1_bad = w_bad[h1_walk];
-  assign h1_single = !h1_bad && w_one_piece[h1_walk];
-  assign h1_empty = !h1_bad && !w_one_piece[h1_walk] && !w_readable_any[h1_walk];
-  assign h1_multi = !h1_bad && !w_one_piece[h1_walk] && w_readable_any[h1_walk];
-  assign h1_addr = w_header_addr[h1_walk];
-  assign h1_batch = w_batch[h1_walk];
-  assign h1_queue = w_queue[h1_walk];
-  assign h1_ready = credits != '0 && header_free && ((!h1_empty && !h1_multi) || !multi_busy)
+  always_ff @(posedge clk) begin
+    hp_seen <= hp_eligible;
+    hp_seen_groups <= walk_groups(hp_eligible);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hp_valid <= 1'b0;
+      hp_onehot <= '0;
+    end else if (!hp_valid || h0_take) begin
+      hp_valid <= hp_seen_groups != '0;
+      hp_onehot <= hp_next;
+    end
+  end
+
+  // Record of the picked walk
+  logic hp_bad;
+  logic hp_one_piece;
+  logic hp_readable_any;
+  logic [63:0] hp_addr;
+  logic [BB-1:0] hp_batch;
+  logic [5:0] hp_queue;
+  logic [15:0] hp_head;
+
+  always_comb begin
+    hp_bad = 1'b0;
+    hp_one_piece = 1'b0;
+    hp_readable_any = 1'b0;
+    hp_addr = '0;
+    hp_batch = '0;
+    hp_queue = '0;
+    hp_head = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      hp_bad = hp_bad | (hp_onehot[w] & w_bad[w]);
+      hp_one_piece = hp_one_piece | (hp_onehot[w] & w_one_piece[w]);
+      hp_readable_any = hp_readable_any | (hp_onehot[w] & w_readable_any[w]);
+      hp_addr = hp_addr | ({64{hp_onehot[w]}} & w_header_addr[w]);
+      hp_batch = hp_batch | ({BB{hp_onehot[w]}} & w_batch[w]);
+      hp_queue = hp_queue | ({6{hp_onehot[w]}} & w_queue[w]);
+      hp_head = hp_head | ({16{hp_onehot[w]}} & w_head[w]);
+    end
+  end
+
+  // An empty readable stream reads its head descriptor's line, which is known to be good.
+  always_ff @(posedge clk) begin
+    if (h0_take) begin
+      h1_walk <= walk_index(hp_onehot);
+      h1_onehot <= hp_onehot;
+      h1_bad <= hp_bad;
+      h1_single <= !hp_bad && hp_one_piece;
+      h1_empty <= !hp_bad && !hp_one_piece && !hp_readable_any;
+      h1_multi <= !hp_bad && !hp_one_piece && hp_readable_any;
+      h1_addr <= hp_addr;
+      h1_batch <= hp_batch;
+      h1_queue <= hp_queue;
+      h1_head <= hp_head;
+      h1_base_line <= hp_bad ? bs_avail[hp_batch][63:6] : bs_desc[hp_batch][63:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h1_settled <= h0_take ? 2'b00 : {h1_settled[0], h1_valid};
+    h1_head_place <= {1'b0, h1_head[14:0]} + {14'd0, bs_desc[h1_batch][5:4]};
+    h1_split <= split_add({6'd0, h1_base_line}, {50'd0, h1_head_place[15:2]});
+  end
+
+  always_comb begin
+    h1_succ_valid = 1'b0;
+    h1_succ = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      h1_succ_valid = h1_succ_valid | (h1_onehot[w] & w_succ_valid[w]);
+      h1_succ = h1_succ | ({WB{h1_onehot[w]}} & w_succ[w]);
+    end
+  end
+
+  assign h1_ready = credits != '0 && header_free && (!h1_empty || h1_settled[1]) && ((!h1_empty && !h1_multi) || !multi_busy)
                     && (!h1_multi || (claim && !sm_busy));
   assign h1_commit = h1_valid && h1_ready;
 
@@ -1595,11 +2059,6 @@ module vce_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (h0_take) begin
-      h1_walk <= h0_pick;
-    end
-  end
 
   // Multi-piece header requests come from the stream reader below.
   logic piece_valid;
@@ -1629,10 +2088,10 @@ module vce_walker
         header_req.addr <= {h1_addr[63:6], 6'd0};
         header_req.len <= 8'(({1'b0, h1_addr[5:0]} + 7'd71) >> 6);
       end else if (h1_bad) begin
-        header_req.addr <= {bs_avail[h1_batch][63:6], 6'd0};
+        header_req.addr <= {h1_base_line, 6'd0};
         header_req.len <= 8'd0;
       end else begin
-        header_req.addr <= {h1_head_line, 6'd0};
+        header_req.addr <= {carry_select(h1_split, 1'b0)[57:0], 6'd0};
         header_req.len <= 8'd0;
       end
     end
@@ -1644,9 +2103,12 @@ module vce_walker
   logic sm_header;
   logic sm_first;
   logic [3:0] sm_pos;
+  logic [3:0] sm_left;                   // descriptors still to stream
+  logic [MAX_CHAIN-1:0] sm_same;         // bit i: descriptors i and i + 1 share a slot
   logic [3:0] sm_count;
   ref_t sm_refs [MAX_CHAIN];
-  walk_t sm_info;
+  logic [WALKS-1:0] sm_onehot;
+  walk_t sm_info;                        // read from the record through sm_onehot
   logic [2:0] sm_readable_last;
   ref_t sm_ref_a;
   ref_t sm_ref_b;
@@ -1657,6 +2119,7 @@ module vce_walker
   logic sm_held_valid;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
+  logic [WALKS-1:0] load_onehot;
   out_t read_line [4];
   out_t read_a;
   out_t read_b;
@@ -1665,15 +2128,59 @@ module vce_walker
   assign sm_ref_b = sm_refs[3'(sm_pos[2:0] + 3'd1)];
   // Every beat but the last carries two descriptors, because the dispatcher counts a
   // stream in pairs. A descriptor whose successor lies in another slot waits one cycle.
-  assign sm_pair = !sm_held_valid && sm_pos + 4'd1 < sm_count && sm_ref_a.slot == sm_ref_b.slot;
+  assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same[sm_pos[2:0]];
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
-  assign sm_last = sm_pos + sm_step >= sm_count;
+  assign sm_last = sm_pair ? sm_left <= 4'd2 : sm_left <= 4'd1;
   assign sm_park = !sm_held_valid && !sm_pair && !sm_last;
   assign sm_end = sm_busy && !sm_header && sm_last;
   assign dsc_req_ready = (!sm_busy || sm_end) && !claim;
   assign dsc_accept = dsc_req_valid && dsc_req_ready;
   assign sm_loading = dsc_accept || (h1_commit && h1_multi);
-  assign load_walk = dsc_accept ? dsc_req_walk : h1_walk;
+  // A multi-piece header claims the reader a cycle ahead, and no request is accepted while
+  // it is claimed, so the claim alone selects the walk to load.
+  assign load_walk = claim ? h1_walk : dsc_req_walk;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      load_onehot[w] = claim ? h1_onehot[w] : dsc_req_walk == WB'(w);
+    end
+  end
+
+  logic [3:0] load_count;
+  logic [2:0] load_readable_last;
+  ref_t load_refs [MAX_CHAIN];
+
+  always_comb begin
+    load_count = '0;
+    load_readable_last = '0;
+    for (int i = 0; i < MAX_CHAIN; i++) begin
+      load_refs[i] = '0;
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      load_count = load_count | ({4{load_onehot[w]}} & w_count[w]);
+      load_readable_last = load_readable_last | ({3{load_onehot[w]}} & w_readable_last[w]);
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        load_refs[i] = load_refs[i] | ({$bits(ref_t){load_onehot[w]}} & w_refs[w][i]);
+      end
+    end
+  end
+
+  // The streamed walk's record stays as it is until the walk is freed.
+  always_comb begin
+    logic bad;
+    bad = 1'b0;
+    sm_info = '0;
+    for (int w = 0; w < WALKS; w++) begin
+      bad = bad | (sm_onehot[w] & w_bad[w]);
+      sm_info.queue = sm_info.queue | ({6{sm_onehot[w]}} & w_queue[w]);
+      sm_info.head = sm_info.head | ({16{sm_onehot[w]}} & w_head[w]);
+      sm_info.read_total[25:0] = sm_info.read_total[25:0] | ({26{sm_onehot[w]}} & w_read_total[w]);
+      sm_info.write_total[25:0] = sm_info.write_total[25:0] | ({26{sm_onehot[w]}} & w_write_total[w]);
+      sm_info.status_addr = sm_info.status_addr | ({64{sm_onehot[w]}} & w_status_addr[w]);
+      sm_info.count = sm_info.count | ({4{sm_onehot[w]}} & w_count[w]);
+    end
+    sm_info.status = bad ? ST_ERR : ST_OK;
+  end
 
   // POOL READ PORT
   always_comb begin
@@ -1691,8 +2198,9 @@ module vce_walker
   end
 
   // Header pieces: the part of each readable descriptor within bytes 0 to 71 of the
-  // readable stream, split again at a 4 KB boundary.
-  typedef enum logic [1:0] {H_READ, H_PIECE, H_SPLIT} piece_t;
+  // readable stream, split again at a 4 KB boundary. Each piece is sized in a cycle of its
+  // own (H_SIZE).
+  typedef enum logic [1:0] {H_READ, H_SIZE, H_PIECE, H_SPLIT} piece_t;
   piece_t hm_state;
   logic [6:0] hm_pos;
   logic [63:0] hm_addr;
@@ -1712,16 +2220,32 @@ module vce_walker
 
   assign beat_user = rbeat.user;
 
+  logic [6:0] size_take;
+  logic size_cross;
+  split_t hm_split;
+  logic [51:0] hm_next_page;
+
   assign hm_rest = 7'd72 - hm_pos;
-  assign hm_take = (hm_len < 26'(hm_rest)) ? hm_len[6:0] : hm_rest;
   assign hm_room = 13'd4096 - {1'b0, hm_addr[11:0]};
-  assign hm_cross = 13'(hm_take) > hm_room;
-  assign hm_first_len = hm_cross ? hm_room[6:0] : hm_take;
-  assign hm_final = hm_pos + hm_take == 7'd72 || sm_pos[2:0] == sm_readable_last;
+  assign size_take = (hm_len < 26'(hm_rest)) ? hm_len[6:0] : hm_rest;
+  assign size_cross = 13'(size_take) > hm_room;
+
+  always_ff @(posedge clk) begin
+    hm_split <= split_add({12'd0, hm_addr[63:12]}, 64'd1);
+    if (hm_state == H_PIECE) begin
+      hm_next_page <= carry_select(hm_split, 1'b0)[51:0];
+    end
+    if (hm_state == H_SIZE) begin
+      hm_take <= size_take;
+      hm_cross <= size_cross;
+      hm_first_len <= size_cross ? hm_room[6:0] : size_take;
+      hm_final <= hm_pos + size_take == 7'd72 || sm_pos[2:0] == sm_readable_last;
+    end
+  end
 
   always_comb begin
     if (hm_state == H_SPLIT) begin
-      piece_addr = {hm_addr[63:12] + 52'd1, 12'd0};
+      piece_addr = {hm_next_page, 12'd0};
       piece_dest = hm_pos + hm_first_len;
       piece_length = hm_take - hm_first_len;
       piece_last = hm_final;
@@ -1774,6 +2298,9 @@ module vce_walker
       end else if (sm_busy && sm_header) begin
         case (hm_state)
           H_READ: begin
+            hm_state <= H_SIZE;
+          end
+          H_SIZE: begin
             hm_state <= H_PIECE;
           end
           H_PIECE: begin
@@ -1808,22 +2335,21 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (sm_loading) begin
       sm_walk <= load_walk;
+      sm_onehot <= load_onehot;
       sm_first <= 1'b1;
       sm_pos <= '0;
-      sm_count <= w_count[load_walk];
-      sm_refs <= w_refs[load_walk];
-      sm_info.queue <= w_queue[load_walk];
-      sm_info.head <= w_head[load_walk];
-      sm_info.status <= w_bad[load_walk] ? ST_ERR : ST_OK;
-      sm_info.read_total <= {6'd0, w_read_total[load_walk]};
-      sm_info.write_total <= {6'd0, w_write_total[load_walk]};
-      sm_info.status_addr <= w_status_addr[load_walk];
-      sm_info.count <= w_count[load_walk];
-      sm_readable_last <= w_readable_last[load_walk];
+      sm_left <= load_count;
+      sm_count <= load_count;
+      sm_readable_last <= load_readable_last;
+      sm_refs <= load_refs;
+      for (int i = 0; i < MAX_CHAIN; i++) begin
+        sm_same[i] <= i < MAX_CHAIN - 1 && load_refs[i].slot == load_refs[(i + 1) % MAX_CHAIN].slot;
+      end
       hm_pos <= '0;
     end else if (sm_busy && !sm_header) begin
       sm_first <= sm_first && sm_park;
       sm_pos <= sm_pos + sm_step;
+      sm_left <= sm_left - sm_step;
     end else if (sm_busy && sm_header) begin
       if (hm_state == H_READ) begin
         hm_addr <= read_a.addr;
@@ -1950,11 +2476,36 @@ module vce_walker
 
   assign fault_lost = '0;
 
+  // The batch's head-line bounds are kept without an add in their enables. The high bound
+  // compares the head's line before the table offset, with the offset's carry choosing >=
+  // or >. The low bound keeps that line itself, which can be one below the true line, so
+  // the range may start a line early.
+  logic a1_carry;
+  logic a1_above_high;
+
+  assign a1_carry = ({1'b0, a1_head[1:0]} + {1'b0, a1_offset}) >= 3'd4;
+  assign a1_above_high = a1_carry ? {1'b0, a1_head[14:2]} >= bs_high[a1_batch]
+                                  : {1'b0, a1_head[14:2]} > bs_high[a1_batch];
+
   // BATCH SLOT STATE
+  // The batch counters take their decrements a cycle late, which can only hold a batch a
+  // cycle longer.
+  logic [BATCHES-1:0] ring_done;
+  logic [BATCHES-1:0] read_dropped;
+  logic [BATCHES-1:0] read_done;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BATCHES; b++) begin
+      ring_done[b] <= !rst && rf_pop && a0_batch == BB'(b);
+      read_dropped[b] <= !rst && d_drop && d_batch == BB'(b);
+      read_done[b] <= !rst && line_pop && line_batch == BB'(b);
+    end
+  end
+
   logic append_direct;
   logic h1_last_of_batch;
 
-  assign h1_last_of_batch = h1_commit && !w_succ_valid[h1_walk];
+  assign h1_last_of_batch = h1_commit && !h1_succ_valid;
   assign append_direct = bs_unissued[a1_batch] == '0 || (h1_last_of_batch && h1_batch == a1_batch);
 
   always_ff @(posedge clk) begin
@@ -1974,17 +2525,17 @@ module vce_walker
       for (int s = 0; s < BATCHES; s++) begin
         bs_ring_out[s] <= bs_ring_out[s]
                           + ((ring_issue && f_batch == BB'(s)) ? 3'(ring_beats) : 3'd0)
-                          - 3'(rf_pop && a0_batch == BB'(s));
+                          - 3'(ring_done[s]);
         bs_reads[s] <= bs_reads[s]
                        + ((rq_issue && rq_batch == BB'(s)) ? 7'(rq_n) : 7'd0)
                        + 7'(f1_issue && f1_batch == BB'(s))
-                       - 7'(d_drop && d_batch == BB'(s))
-                       - 7'(line_pop && line_batch == BB'(s));
+                       - 7'(read_dropped[s])
+                       - 7'(read_done[s]);
         bs_unissued[s] <= bs_unissued[s] + 6'(a1_commit && a1_batch == BB'(s))
                           - 6'(h1_commit && h1_batch == BB'(s));
         if (bs_state[s] == B_DRAIN && bs_ring_out[s] == '0 && bs_reads[s] == '0
             && !bs_fault_desc[s] && !(resolved && resolved_batch == BB'(s))
-            && !(rq_valid && rq_batch == BB'(s))) begin
+            && !((rq_valid || rq_select) && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
         if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
@@ -2019,14 +2570,14 @@ module vce_walker
           bs_any[a1_batch] <= 1'b1;
         end
       end
-      if (rq_issue && {1'b0, bs_next[rq_batch]} + 15'(rq_n) > {1'b0, bs_end[rq_batch]}) begin
+      if (rq_issue && rq_final) begin
         bs_issue[rq_batch] <= 1'b0;
       end
-      if (decide_valid) begin
-        bs_any[decide_batch] <= 1'b0;
-        if (bs_any[decide_batch] && !decide_scatter) begin
-          bs_issue[decide_batch] <= 1'b1;
-          bs_range[decide_batch] <= 1'b1;
+      if (decide_second) begin
+        bs_any[decide_target] <= 1'b0;
+        if (bs_any[decide_target] && !decide_scatter) begin
+          bs_issue[decide_target] <= 1'b1;
+          bs_range[decide_target] <= 1'b1;
         end
       end
     end
@@ -2046,6 +2597,9 @@ module vce_walker
       bs_queue[free_batch] <= batch.queue;
       bs_count[free_batch] <= batch.count;
     end
+    if (f_state == F_BASE) begin
+      bs_table_last[f_batch] <= table_end[15:2];
+    end
     if (f_state == F_QWAIT && qrsp_valid) begin
       bs_desc[f_batch] <= qrsp.desc_addr;
       bs_avail[f_batch] <= qrsp.avail_addr;
@@ -2055,20 +2609,20 @@ module vce_walker
       bs_tail[a1_batch] <= walk_pick;
     end
     if (a1_commit && a1_ok) begin
-      if (!bs_any[a1_batch] || a1_place[15:2] < bs_low[a1_batch]) begin
-        bs_low[a1_batch] <= a1_place[15:2];
+      if (!bs_any[a1_batch] || {1'b0, a1_head[14:2]} < bs_low[a1_batch]) begin
+        bs_low[a1_batch] <= {1'b0, a1_head[14:2]};
       end
-      if (!bs_any[a1_batch] || a1_place[15:2] > bs_high[a1_batch]) begin
+      if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
       end
     end
-    if (decide_valid && !decide_scatter) begin
-      bs_next[decide_batch] <= bs_low[decide_batch];
-      bs_end[decide_batch] <= decide_end;
-      bs_arrive[decide_batch] <= bs_low[decide_batch];
+    if (decide_second && !decide_scatter) begin
+      bs_next[decide_target] <= bs_low[decide_target];
+      bs_end[decide_target] <= decide_end;
+      bs_arrive[decide_target] <= bs_low[decide_target];
     end
     if (rq_issue) begin
-      bs_next[rq_batch] <= bs_next[rq_batch] + 14'(rq_n);
+      bs_next[rq_batch] <= carry_select(rq_after_split, 1'b0)[13:0];
     end
     if (d_beat && d_user.range) begin
       bs_arrive[d_batch] <= d_line + 14'd1;
@@ -2078,11 +2632,20 @@ module vce_walker
   // WALK STATE
   logic [WALKS-1:0] walk_alloc;
   logic [WALKS-1:0] walk_write;
+  logic [WALKS-1:0] left_behind;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WALKS; w++) begin
+      left_behind[w] <= (w_state[w] == W_WAIT && d_drop && w_batch[w] == d_batch && w_line[w] == d_line)
+                        || (w_state[w] == W_WAIT && line_pop && wants_line[w])
+                        || (d_drop && b2_arriving && walk_write[w]);
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       walk_alloc[w] = a1_commit && walk_pick == WB'(w);
-      walk_write[w] = b2_valid && b2_walk == WB'(w);
+      walk_write[w] = b2_valid && b2_onehot[w];
     end
   end
 
@@ -2095,20 +2658,19 @@ module vce_walker
       w_succ_valid <= '0;
     end else begin
       for (int w = 0; w < WALKS; w++) begin
-        if (w_state[w] == W_WAIT && d_drop && w_batch[w] == d_batch && w_line[w] == d_line) begin
+        // A dropped line, or a bypass line that leaves, sends the walks that waited for it to
+        // read it themselves, a cycle later. This includes a walk that leaves the engine for
+        // a line dropped in the same cycle.
+        if (w_state[w] == W_WAIT && left_behind[w]) begin
           w_state[w] <= W_NEED;
         end
-        // A bypass line leaves behind any other walk that waited for it.
-        if (w_state[w] == W_WAIT && line_pop && wants_line[w]) begin
+        if (w_state[w] == W_WAIT && holder_stuck[w] && !holder_fetched) begin
           w_state[w] <= W_NEED;
         end
-        if (w_state[w] == W_WAIT && holder_valid && holder == WB'(w) && holder_blocked) begin
-          w_state[w] <= W_NEED;
-        end
-        if (w_state[w] == W_NEW && decide_valid && w_batch[w] == decide_batch) begin
+        if (w_state[w] == W_NEW && decide_second && w_batch[w] == decide_target) begin
           w_state[w] <= decide_scatter ? W_NEED : W_WAIT;
         end
-        if (fetch_pick_valid && fetch_pick == WB'(w)) begin
+        if (fetch_move[w]) begin
           w_state[w] <= W_WAIT;
         end
         if (pick_onehot[w]) begin
@@ -2117,12 +2679,12 @@ module vce_walker
         if (walk_write[w]) begin
           w_state[w] <= b2_state;
         end
-        if (h1_commit && h1_walk == WB'(w)) begin
+        if (h1_commit && h1_onehot[w]) begin
           w_state[w] <= W_ISSUED;
           w_is_head[w] <= 1'b0;
           w_succ_valid[w] <= 1'b0;
         end
-        if (h1_commit && w_succ_valid[h1_walk] && w_succ[h1_walk] == WB'(w)) begin
+        if (h1_commit && h1_succ_valid && h1_succ == WB'(w)) begin
           w_is_head[w] <= 1'b1;
         end
         if (dsc_accept && dsc_req_walk == WB'(w)) begin
@@ -2153,10 +2715,12 @@ module vce_walker
 
   // WALK RECORD FIELDS
   // Each group of fields has its own clock gate: allocation, the engine's write-back, the
-  // header start, the status address, and one per chain position for the references.
+  // totals, the header start, the status address, and one per chain position for the
+  // references.
   for (genvar w = 0; w < WALKS; w++) begin : g_walk
     logic gclk_alloc;
     logic gclk_step;
+    logic gclk_total;
     logic gclk_header;
     logic gclk_status;
     logic [5:0] queue;
@@ -2169,6 +2733,7 @@ module vce_walker
     logic seen_write;
     logic [25:0] read_total;
     logic [25:0] write_total;
+    logic write_any;
     logic readable_any;
     logic [2:0] readable_last;
     logic [63:0] header_addr;
@@ -2189,16 +2754,23 @@ module vce_walker
       .gclk    (gclk_step)
     );
 
+    vce_clock_gate u_gate_total (
+      .clk     (clk),
+      .enable  (b3_valid && b3_onehot[w]),
+      .test_en (scan_en),
+      .gclk    (gclk_total)
+    );
+
     vce_clock_gate u_gate_header (
       .clk     (clk),
-      .enable  (b1_valid && b1_walk == WB'(w) && b1_first),
+      .enable  (b1_valid && last_pick[w] && b1_first),
       .test_en (scan_en),
       .gclk    (gclk_header)
     );
 
     vce_clock_gate u_gate_status (
       .clk     (clk),
-      .enable  (walk_write[w] && b2_status_valid),
+      .enable  (b3_valid && b3_onehot[w] && b3_status_valid),
       .test_en (scan_en),
       .gclk    (gclk_status)
     );
@@ -2215,17 +2787,22 @@ module vce_walker
         pos <= a1_place[1:0];
         count <= '0;
         bad <= !a1_ok;
+        write_any <= 1'b0;
       end else begin
         line <= b2_line;
         pos <= b2_pos;
         count <= b2_count;
         bad <= b2_bad;
+        write_any <= b2_write_any;
       end
       seen_write <= b2_seen_write;
-      read_total <= saturate(b2_read_sum);
-      write_total <= saturate(b2_write_sum);
       readable_any <= b2_readable_any;
       readable_last <= b2_readable_last;
+    end
+
+    always_ff @(posedge gclk_total) begin
+      read_total <= saturate(b3_read_sum[28:0]);
+      write_total <= saturate(b3_write_sum[28:0]);
     end
 
     always_ff @(posedge gclk_header) begin
@@ -2234,21 +2811,15 @@ module vce_walker
     end
 
     always_ff @(posedge gclk_status) begin
-      status_addr <= b2_status_addr;
+      status_addr <= b3_status_addr;
     end
 
     for (genvar i = 0; i < MAX_CHAIN; i++) begin : g_ref
       logic gclk_ref;
-      logic [2:0] lane_index;
-      logic taken;
-
-      assign lane_index = 3'(i) - b1_count[2:0];
-      assign taken = b1_valid && b1_walk == WB'(w) && 4'(i) >= b1_count
-                     && lane_index <= b1_lanes_last;
 
       vce_clock_gate u_gate_ref (
         .clk     (clk),
-        .enable  (taken),
+        .enable  (b2_valid && b2_onehot[w] && b2_ref_taken[i]),
         .test_en (scan_en),
         .gclk    (gclk_ref)
       );
@@ -2256,7 +2827,7 @@ module vce_walker
       ref_t value;
 
       always_ff @(posedge gclk_ref) begin
-        value <= lane_ref[lane_index[1:0]];
+        value <= b2_ref_value[i];
       end
 
       assign w_refs[w][i] = value;
@@ -2272,6 +2843,7 @@ module vce_walker
     assign w_seen_write[w] = seen_write;
     assign w_read_total[w] = read_total;
     assign w_write_total[w] = write_total;
+    assign w_write_any[w] = write_any;
     assign w_readable_any[w] = readable_any;
     assign w_readable_last[w] = readable_last;
     assign w_header_addr[w] = header_addr;

@@ -126,3 +126,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 365,541
      - 57,797 (standard cells)
      - 011_scan_tree_route.rst
+   * - 012
+     - walker alone, synthesis and timing at SS, no wires
+     - -73.4
+     - -4,479
+     - -
+     - -
+     - -
+     - 125,000 (walker)
+     - 20,187 (walker)
+     - 012_walker_pipelining.rst
