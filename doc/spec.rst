@@ -311,7 +311,9 @@ Macros stand along the south edge, so that the north band of about 45 um stays f
 
 The power grid has M1 and M2 rails, M5 and M6 straps at the platform's pitch, M7 straps, and M8 and M9 straps that carry power only. Bumps lie on a 50 um grid in alternating VDD and VSS columns, each a pad of about 16 um over several M9 straps, and sign-off feeds each rail at several points under each pad. The IR limit of 3% holds at 1.25 times the workload's power, so the static drop at the workload's own power must stay under 2.4%. We plan 0.2% in rails and vias, 0.5% in M5 to M7 and 1.7% in M8 and M9, which carry the current between bumps (DR-13).
 
-The clk tree starts at the west pin, runs a buffered trunk along the middle of the die and branches from there. SRAM clock pins join the register tree after it is built. Clock gates sit at unit level, with their test enable on ``scan_en``.
+The clk tree starts at the west pin, runs a buffered trunk along the middle of the die and branches from there. SRAM clock pins are taken off the clock nets before the tree is built and then join the leaf net of the nearest tree buffer, so that they are clocked with the flops around them. Clock gates sit at unit level, with their test enable on ``scan_en``. ctrl_clk's tree is much smaller than clk's, so a chain of buffers at its root brings its mean insertion delay at SS to clk's, and the single-cycle transfers between the two see little skew. Clock wires are estimated on M5.
+
+Hold is repaired at SS and FF in a mode of the flow's own with ``scan_en`` and ``test_mode`` free, so that one pass covers the functional and the scan paths. In the shift mode the clock gates' test enables are held high, and the timer then passes no clock edge through them, so it cannot serve hold repair.
 
 Model checking
 --------------
@@ -342,7 +344,7 @@ The models leave out timing, the writer's internal pipeline, resets in the pipel
 Test
 ----
 
-Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. A lockup latch (DLLx1) follows every point where a chain passes between clk and ctrl_clk. No chain ends on a synchronizer's first stage. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. The test description lists the chains, the TAP instructions and this bit map.
+Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. The test description lists the chains, the TAP instructions and this bit map.
 
 Known weaknesses
 ----------------
@@ -351,6 +353,7 @@ These are known from the unit testbenches, the top-level testbench, the model ch
 
 - Timing: the placed design missed 1.0 GHz at SS by about 1.6 ns before the units were pipelined (run 006). Mapped alone at SS without wires, the walker still misses by 73 ps (run 012) and the dispatcher keeps about 40 ps, the read master 36 ps (run 009), and the ring writer, merge unit, notification intake, queue context and control port at least 100 ps. The dispatcher's worst paths are the 26-bit stream sums, which the mapping leaves as ripple chains up to its delay target, so that such figures move by 40 to 100 ps between nearly equal netlists. The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 311,000 cells, six times the plan's estimate (run 002).
+- Clock tree: the clk tree is the tree builder's own, without the planned trunk. Each of the 786 clock gates gets a subtree, and 170 delay buffers balance them, so the mean insertion delay at SS is 852 ps and the skew to the gates' clock pins is 472 ps (run 011). Hold repair at this size printed no progress in 20 minutes, and detailed routing has not been run.
 - Rate: the workload reaches 4.886 cycles a request, not 4.0 (run 012). A batch reserves its walk contexts when it is accepted and holds them through the queue-context and ring reads, and the walker's front takes one batch at a time behind three ring-beat buffers. The walker's registered picks and two-cycle adds lengthen a walk's life by several cycles. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
