@@ -101,9 +101,10 @@ pin-order:
 	tclsh flow/make_pin_order.tcl rtl/vce.sv > flow/pin_order.txt
 
 # CHECKS
-# What CI runs on every landing: the flow through global placement, the floorplan check and its
-# bad case, and the early sign-off of the globally placed database.
-ci-flow: gpl check-floorplan check-floorplan-bad early-gpl
+# What CI runs on every landing: the flow through global placement and scan stitching, the
+# floorplan check and its bad case, the cell check's bad case, and the early sign-off of the
+# globally placed database.
+ci-flow: gpl check-floorplan check-floorplan-bad stitch check-cells-bad early-gpl
 
 check-floorplan: gpl
 	CHECK_DB=$(BUILD_DIR)/gpl.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl
