@@ -164,3 +164,51 @@ unit-timing:
 	BUILD_DIR=$(BUILD_DIR)/units UNIT=$(UNIT) $(OPENROAD) flow/unit_timing.tcl > $(BUILD_DIR)/units/$(UNIT)_timing.log 2>&1
 	head -1 $(BUILD_DIR)/units/$(UNIT)_timing.rpt
 	grep -m1 "cells" $(BUILD_DIR)/units/$(UNIT)_cells.rpt
+
+# SCAN AND MEMORY BIST
+# The scan and BIST simulations run on the routed netlist unless NETLIST names another one.
+NETLIST ?= $(BUILD_DIR)/final.v
+CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+
+.PHONY: scan-sim scan-sim-bad check-scan check-scan-bad mbist-sim fourstate-netlist
+
+scan-sim:
+	bash tests/scan/run.sh $(NETLIST) $(CHAINS) build/scan_sim
+
+# The bad case moves one scan input of chain 7 onto the net of chain 8, and the simulation
+# must then fail on chain 7 alone.
+scan-sim-bad:
+	@mkdir -p build/scan_sim_bad
+	python3 tests/scan/break_chain.py $(NETLIST) $(CHAINS) build/scan_sim_bad/netlist.v
+	@if bash tests/scan/run.sh build/scan_sim_bad/netlist.v $(CHAINS) build/scan_sim_bad > build/scan_sim_bad.log 2>&1; then \
+	  cat build/scan_sim_bad.log; echo "SCAN-SIM-BAD FAIL: the broken chain passed"; exit 1; \
+	fi
+	@grep -E "^(FAIL|SCAN-SIM)" build/scan_sim_bad.log
+	@grep -q "^SCAN-SIM FAIL: 1 of 24 chains" build/scan_sim_bad.log && grep -q "^FAIL chain 7:" build/scan_sim_bad.log || { \
+	  echo "SCAN-SIM-BAD FAIL: the simulation did not fail on chain 7 alone"; exit 1; }
+	@echo "SCAN-SIM-BAD PASS: the simulation rejected broken chain 7"
+
+check-scan:
+	python3 tests/scan/chains.py check $(CHAINS) $(NETLIST)
+
+check-scan-bad:
+	@mkdir -p build
+	@if python3 tests/scan/chains.py check tests/cases/check_scan_bad/scan_chains.txt tests/cases/check_scan_bad/netlist.v \
+	    > build/check_scan_bad.log 2>&1; then \
+	  cat build/check_scan_bad.log; echo "CHECK-SCAN-BAD FAIL: the chain check passed a bad chain list"; exit 1; \
+	fi
+	@cat build/check_scan_bad.log
+	@grep -q "^FAIL 23 chains, not 24" build/check_scan_bad.log
+	@grep -q "^FAIL chain 1 passes from ctrl_clk .* with no lockup latch" build/check_scan_bad.log
+	@grep -q "^FAIL chain 2 ends on the synchronizer first stage u_tap_sync/meta" build/check_scan_bad.log
+	@grep -q "^FAIL chain 3 ends on the synchronizer first stage u_rst_core/stage1_reg" build/check_scan_bad.log
+	@grep -q "^FAIL lengths 3 to 4 differ" build/check_scan_bad.log
+	@grep -q "^FAIL flop u_walker/orphan_reg .* is on no chain" build/check_scan_bad.log
+	@! grep -q "u_tap/" build/check_scan_bad.log
+	@echo "CHECK-SCAN-BAD PASS: the chain check rejected every fault of the bad case"
+
+mbist-sim:
+	bash tests/mbist/run.sh $(NETLIST) build/mbist_sim
+
+fourstate-netlist:
+	sh tests/fourstate/run.sh netlist $(NETLIST)

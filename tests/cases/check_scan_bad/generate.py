@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+import os
+
+here = os.path.dirname(os.path.abspath(__file__))
+
+# 23 chains of three clk flops, with these faults:
+#   chain 0 has a fourth flop, so the lengths spread by 25%
+#   chain 1 passes from ctrl_clk to clk with no lockup latch
+#   chain 2 ends on a synchronizer's first stage (meta)
+#   chain 3 ends on a reset synchronizer's first stage (stage1)
+#   u_walker/orphan_reg is on no chain
+chains = []
+for chain in range(23):
+    names = [(f"u_walker/chain{chain}_bit{bit}_reg", "clk") for bit in range(3)]
+    chains.append(names)
+chains[0].append(("u_walker/chain0_bit3_reg", "clk"))
+chains[1][0] = ("u_csr/read_word[0]_reg", "ctrl_clk")
+chains[2][2] = ("u_tap_sync/meta[0]_reg", "clk")
+chains[3][2] = ("u_rst_core/stage1_reg", "clk")
+
+with open(os.path.join(here, "scan_chains.txt"), "w") as listing:
+    for index, flops in enumerate(chains):
+        listing.write(f"chain {index} scan_in[{index}] scan_out[{index}] flops {len(flops)}\n")
+        for name, clock in flops:
+            listing.write(f"  flop {name} {clock}\n")
+
+with open(os.path.join(here, "netlist.v"), "w") as netlist:
+    netlist.write("module vce (clk, ctrl_clk, scan_en);\n input clk;\n input ctrl_clk;\n input scan_en;\n")
+    serial = 0
+    for flops in chains:
+        for name, clock in flops:
+            netlist.write(f" SDFHx1_ASAP7_75t_R \\{name}  (.CLK({clock}),\n    .QN(n{serial}),\n"
+                          f"    .D(1'b0),\n    .SE(scan_en),\n    .SI(1'b0));\n")
+            serial += 1
+    netlist.write(" SDFHx1_ASAP7_75t_R \\u_walker/orphan_reg  (.CLK(clk),\n    .QN(orphan),\n"
+                  "    .D(1'b0),\n    .SE(scan_en),\n    .SI(1'b0));\n")
+    netlist.write(" DFFASRHQNx1_ASAP7_75t_R \\u_tap/state[0]_reg  (.CLK(tck),\n    .QN(tap),\n"
+                  "    .D(1'b0),\n    .RESETN(1'b1),\n    .SETN(1'b1));\n")
+    netlist.write("endmodule\n")

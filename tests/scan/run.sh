@@ -1,0 +1,58 @@
+#!/bin/sh
+# Usage: tests/scan/run.sh NETLIST CHAINS [BUILD]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+netlist=$1
+chains=$2
+build=${3:-$root/build/scan}
+threads=${SIM_THREADS:-3}
+limit=${SIM_TIMEOUT:-3600}
+
+for file in "$netlist" "$chains" "$root"/model/macros/*.v; do
+  if [ ! -s "$file" ]; then
+    echo "SCAN-SIM FAIL: missing $file"
+    exit 1
+  fi
+done
+command -v verilator > /dev/null || { echo "SCAN-SIM FAIL: no verilator"; exit 1; }
+mkdir -p "$build"
+start=$(date +%s)
+
+# CELL MODELS
+sh "$root/tests/cells/make_cells.sh" "$build/cells.v" || { echo "SCAN-SIM FAIL: no cell models"; exit 1; }
+sh "$root/tests/cells/stubs.sh" "$netlist" "$build/cells.v" "$build/stubs.v" || { echo "SCAN-SIM FAIL: cells without models"; exit 1; }
+
+# CHAIN LENGTHS
+python3 "$root/tests/scan/chains.py" params "$chains" > "$build/chains.svh" || {
+  cat "$build/chains.svh"
+  echo "SCAN-SIM FAIL: cannot read $chains"
+  exit 1
+}
+
+# BUILD
+# Lint warnings of the netlist are many and harmless, so only errors stop the build.
+if ! timeout "$limit" verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY -Wno-LATCH -Wno-TIMESCALEMOD \
+    --top-module vce_scan_tb --Mdir "$build/obj" -o vce_scan_tb -I"$build" \
+    -CFLAGS -O1 --output-split 20000 --output-split-cfuncs 2000 \
+    "$build/cells.v" "$build/stubs.v" "$root"/model/macros/*.v "$netlist" \
+    "$root/tests/scan/vce_scan_tb.sv" > "$build/build.log" 2>&1; then
+  grep -E '%Error' "$build/build.log" | head -10
+  echo "SCAN-SIM FAIL: the testbench did not build, see $build/build.log"
+  exit 1
+fi
+built=$(date +%s)
+
+# SHIFT
+timeout "$limit" "$build/obj/vce_scan_tb" > "$build/sim.log" 2>&1
+status=$?
+finished=$(date +%s)
+grep -E '^(chain|FAIL|SCAN-SIM)' "$build/sim.log" | grep -v '^chain' 
+grep -c '^chain' "$build/sim.log" | sed 's/$/ chains shifted as expected/'
+echo "scan-sim: build $((built - start)) s, shift $((finished - built)) s"
+if [ $status -ne 0 ] || ! grep -q '^SCAN-SIM PASS' "$build/sim.log"; then
+  grep -q '^SCAN-SIM' "$build/sim.log" || echo "SCAN-SIM FAIL: the simulation ended without a result (exit $status)"
+  exit 1
+fi
+exit 0
