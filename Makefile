@@ -203,8 +203,9 @@ check-scan-bad:
 	@grep -q "^FAIL chain 2 ends on the synchronizer first stage u_tap_sync/meta" build/check_scan_bad.log
 	@grep -q "^FAIL chain 3 ends on the synchronizer first stage u_rst_core/stage1_reg" build/check_scan_bad.log
 	@grep -q "^FAIL lengths 3 to 4 differ" build/check_scan_bad.log
+	@grep -q "^FAIL chain 4 element 1 u_walker/chain4_bit1_reg takes its scan input from chain5_q0" build/check_scan_bad.log
 	@grep -q "^FAIL flop u_walker/orphan_reg .* is on no chain" build/check_scan_bad.log
-	@! grep -q "u_tap/" build/check_scan_bad.log
+	@test $$(grep -c "^FAIL" build/check_scan_bad.log) -eq 7
 	@echo "CHECK-SCAN-BAD PASS: the chain check rejected every fault of the bad case"
 
 mbist-sim:

@@ -307,6 +307,19 @@ module vce_fourstate_tb;
     end
   endtask
 
+  // WAVEFORMS
+  // +dump=NS writes the top-level nets of the block up to NS into vce_fourstate.vcd, to trace an
+  // unknown to its source.
+  initial begin
+    integer dump_until;
+    if ($value$plusargs("dump=%d", dump_until)) begin
+      $dumpfile("vce_fourstate.vcd");
+      $dumpvars(1, dut);
+      #(dump_until);
+      $dumpoff;
+    end
+  end
+
   // SEQUENCE
   initial begin
     trst_held = $test$plusargs("trst_held");

@@ -28,14 +28,23 @@ for model in fakeram_256x128 fakeram7_64x256 fakeregfile_128x64; do
 done
 
 # BUILD
-if ! timeout "$limit" verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+if ! timeout "$limit" verilator --cc --exe --main --timing --verilate-jobs 1 --output-groups 12 -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-COMBDLY -Wno-LATCH -Wno-TIMESCALEMOD \
     --top-module vce_mbist_tb --Mdir "$build/obj" -o vce_mbist_tb \
-    -CFLAGS -O1 --output-split 20000 --output-split-cfuncs 2000 \
+    --output-split 20000 --output-split-cfuncs 2000 \
     "$build/cells.v" "$build/stubs.v" "$build"/*_model.v "$root/tests/mbist/macro_faults.v" \
     "$netlist" "$root/tests/mbist/vce_mbist_tb.sv" > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -10
   echo "MBIST-SIM FAIL: the testbench did not build, see $build/build.log"
+  exit 1
+fi
+
+# The generated code is compiled at -O0. At -O1 GCC needs about an hour for it, which is more
+# than the simulation then saves.
+if ! timeout "$limit" make -C "$build/obj" -f Vvce_mbist_tb.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+    > "$build/compile.log" 2>&1; then
+  grep -E 'error' "$build/compile.log" | head -10
+  echo "MBIST-SIM FAIL: the testbench did not compile, see $build/compile.log"
   exit 1
 fi
 built=$(date +%s)

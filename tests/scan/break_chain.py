@@ -2,7 +2,6 @@
 import re
 import sys
 
-sys.path.insert(0, sys.path[0])
 from chains import ParseError, read_chains
 
 # The middle flop of the broken chain takes its scan input from the net that feeds the middle

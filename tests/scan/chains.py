@@ -35,26 +35,66 @@ def read_chains(path):
     return chains
 
 
-def read_flops(path):
-    """Sequential instances of the netlist by name, with their cell."""
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*;")
+OUTPUTS = ("Y", "Q", "QN")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path):
+    """Cells, pins and output drivers of a flat netlist."""
     cells = {}
+    pins = {}
+    drivers = {}
+    aliases = {}
+    name = None
     with open(path) as handle:
         for line in handle:
             match = INSTANCE.match(line)
-            if not match:
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                cell, name = match.group(1), plain(match.group(2))
+                cells[name] = cell
+                pins[name] = {}
+            elif name is None:
+                alias = ASSIGN.match(line)
+                if alias:
+                    aliases[plain(alias.group(1))] = plain(alias.group(2))
                 continue
-            cell, name = match.groups()
-            if re.match(r"(SDF|DFF|DHL|DLL|ICG)", cell):
-                cells[name[1:] if name.startswith("\\") else name] = cell
+            for pin, net in PIN.findall(line):
+                net = plain(net)
+                pins[name][pin] = net
+                if pin in OUTPUTS:
+                    drivers[net] = name
+            if line.rstrip().endswith(");"):
+                name = None
     if not cells:
-        raise ParseError(f"{path}: no sequential cells found")
-    return cells
+        raise ParseError(f"{path}: no cells found")
+    return cells, pins, drivers, aliases
+
+
+def source(net, cells, pins, drivers):
+    """The net that feeds NET through buffers, and the inverters on the way."""
+    inverters = 0
+    for _ in range(64):
+        driver = drivers.get(net)
+        cell = cells.get(driver, "")
+        if cell.startswith(("BUF", "HB")):
+            net = pins[driver].get("A")
+        elif cell.startswith("INV"):
+            net = pins[driver].get("A")
+            inverters += 1
+        else:
+            break
+    return net, inverters
 
 
 # CHAIN CHECK
 def check(chain_path, netlist_path):
     chains = read_chains(chain_path)
-    cells = read_flops(netlist_path)
+    cells, pins, drivers, aliases = read_netlist(netlist_path)
     failures = []
 
     if len(chains) != CHAINS:
@@ -96,6 +136,23 @@ def check(chain_path, netlist_path):
             elif previous is None or previous[0] != "flop" or previous[2] != clock:
                 failures.append(f"{name} lockup {instance} does not follow a flop of its own clock")
             previous = (kind, instance, clock)
+
+        # Stitching as listed, through buffers only
+        expected = f"scan_in[{chain['in']}]"
+        for position, (kind, instance, clock) in enumerate(chain["elements"]):
+            if instance not in pins:
+                break
+            net, inverters = source(pins[instance].get("SI" if kind == "flop" else "D"), cells, pins, drivers)
+            if net != expected or inverters:
+                failures.append(f"{name} element {position} {instance} takes its scan input from {net} "
+                                f"with {inverters} inverters, not from {expected}")
+                break
+            expected = pins[instance].get("QN" if kind == "flop" else "Q")
+        else:
+            port = f"scan_out[{chain['out']}]"
+            net, inverters = source(aliases.get(port, port), cells, pins, drivers)
+            if net != expected or inverters:
+                failures.append(f"{port} is driven from {net} with {inverters} inverters, not from {expected}")
 
         last = flops[-1][1]
         if any(pattern.search(last) for pattern in SYNC_FIRST_STAGES):
@@ -139,13 +196,44 @@ def params(chain_path):
     return 0
 
 
+# CHAIN TABLE
+# The reStructuredText table of doc/test.rst, one row per chain.
+def table(chain_path):
+    chains = sorted(read_chains(chain_path), key=lambda chain: chain["index"])
+    print(".. list-table:: Scan chains")
+    print("   :header-rows: 1")
+    print()
+    for heading in ("chain", "flops", "clocks in shift order", "lockup latch", "scan_out against scan_in"):
+        print(f"   {'*' if heading == 'chain' else ' '} - {heading}")
+    for chain in chains:
+        clocks = []
+        lockups = []
+        flops = 0
+        for kind, instance, clock in chain["elements"]:
+            if kind == "lockup":
+                lockups.append(f"``{instance}``")
+            else:
+                flops += 1
+                if not clocks or clocks[-1][0] != clock:
+                    clocks.append([clock, 0])
+                clocks[-1][1] += 1
+        print(f"   * - {chain['index']}")
+        print(f"     - {flops:,}")
+        print(f"     - {', '.join(f'{clock} ({count:,})' for clock, count in clocks)}")
+        print(f"     - {', '.join(lockups) if lockups else 'none'}")
+        print(f"     - {'inverted' if flops % 2 else 'equal'}, {flops:,} cycles later")
+    return 0
+
+
 if __name__ == "__main__":
     try:
         if len(sys.argv) == 4 and sys.argv[1] == "check":
             sys.exit(check(sys.argv[2], sys.argv[3]))
         if len(sys.argv) == 3 and sys.argv[1] == "params":
             sys.exit(params(sys.argv[2]))
-        print("usage: chains.py check CHAINS NETLIST | params CHAINS")
+        if len(sys.argv) == 3 and sys.argv[1] == "table":
+            sys.exit(table(sys.argv[2]))
+        print("usage: chains.py check CHAINS NETLIST | params CHAINS | table CHAINS")
         sys.exit(2)
     except (OSError, ParseError) as error:
         print(f"CHECK-SCAN FAIL: {error}" if sys.argv[1:2] == ["check"] else f"chains: {error}")

@@ -8,6 +8,7 @@ here = os.path.dirname(os.path.abspath(__file__))
 #   chain 1 passes from ctrl_clk to clk with no lockup latch
 #   chain 2 ends on a synchronizer's first stage (meta)
 #   chain 3 ends on a reset synchronizer's first stage (stage1)
+#   chain 4 takes the scan input of its second flop from chain 5
 #   u_walker/orphan_reg is on no chain
 chains = []
 for chain in range(23):
@@ -24,16 +25,24 @@ with open(os.path.join(here, "scan_chains.txt"), "w") as listing:
         for name, clock in flops:
             listing.write(f"  flop {name} {clock}\n")
 
+
+def flop(name, clock, output, scan_input):
+    return (f" SDFHx1_ASAP7_75t_R \\{name}  (.CLK({clock}),\n    .QN({output}),\n"
+            f"    .D(1'b0),\n    .SE(scan_en),\n    .SI({scan_input}));\n")
+
+
 with open(os.path.join(here, "netlist.v"), "w") as netlist:
-    netlist.write("module vce (clk, ctrl_clk, scan_en);\n input clk;\n input ctrl_clk;\n input scan_en;\n")
-    serial = 0
-    for flops in chains:
-        for name, clock in flops:
-            netlist.write(f" SDFHx1_ASAP7_75t_R \\{name}  (.CLK({clock}),\n    .QN(n{serial}),\n"
-                          f"    .D(1'b0),\n    .SE(scan_en),\n    .SI(1'b0));\n")
-            serial += 1
-    netlist.write(" SDFHx1_ASAP7_75t_R \\u_walker/orphan_reg  (.CLK(clk),\n    .QN(orphan),\n"
-                  "    .D(1'b0),\n    .SE(scan_en),\n    .SI(1'b0));\n")
+    netlist.write("module vce (clk, ctrl_clk, tck, scan_en, scan_in, scan_out);\n input clk;\n input ctrl_clk;\n"
+                  " input tck;\n input scan_en;\n input [23:0] scan_in;\n output [23:0] scan_out;\n")
+    for index, flops in enumerate(chains):
+        netlist.write(f" assign scan_out[{index}] = chain{index}_q{len(flops) - 1};\n")
+    for index, flops in enumerate(chains):
+        for position, (name, clock) in enumerate(flops):
+            scan_input = f"chain{index}_q{position - 1}" if position else f"scan_in[{index}]"
+            if index == 4 and position == 1:
+                scan_input = "chain5_q0"
+            netlist.write(flop(name, clock, f"chain{index}_q{position}", scan_input))
+    netlist.write(flop("u_walker/orphan_reg", "clk", "orphan", "1'b0"))
     netlist.write(" DFFASRHQNx1_ASAP7_75t_R \\u_tap/state[0]_reg  (.CLK(tck),\n    .QN(tap),\n"
                   "    .D(1'b0),\n    .RESETN(1'b1),\n    .SETN(1'b1));\n")
     netlist.write("endmodule\n")

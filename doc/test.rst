@@ -1,0 +1,229 @@
+Mbira-VCE test description
+==========================
+
+The block has full scan and a March C- memory BIST. Every flop outside the TAP is a scan flop (SDFHx1) on one of 24 chains, and the BIST covers all ten SRAM macros. Both are reached from the west edge: the chains through ``scan_en``, ``test_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, the BIST through the IEEE 1149.1 TAP or the control port.
+
+Scan
+----
+
+The chains are stitched after global placement in placement order, so their membership and order are known only from the layout. The flow writes them to ``scan_chains.txt`` beside the netlist, one header line per chain (``chain N scan_in[N] scan_out[N] flops M``) followed by its elements from scan_in to scan_out (``flop NAME CLOCK`` or ``lockup NAME CLOCK``).
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs clk, ctrl_clk and tck in phase at 10 ns. ``test_mode`` takes the core and control resets straight from their pins, and every clock gate is opened by ``scan_en``. We hold ``trst_n`` low so that the TAP, whose flops are on no chain, stays in Test-Logic-Reset.
+
+- The SDFHx1 has only a QN output, so every flop inverts. A chain of an odd number of flops returns its input inverted.
+- Where a chain passes from ctrl_clk to clk, a DLLx1 lockup latch on ctrl_clk follows the last ctrl_clk flop. It is open while ctrl_clk is low, so it adds half a cycle of hold margin and no shift cycle.
+- A bit applied at ``scan_in[N]`` before the rising edge k appears at ``scan_out[N]`` after edge k + M - 1, where M is the chain's flop count.
+- No chain ends on the first stage of a synchronizer (``*/meta*_reg``, ``*/stage1_reg``), because that flop may go metastable in capture.
+
+The table below is written by ``python3 tests/scan/chains.py table`` from the chain list of the stitched layout. It must be rewritten whenever the stitch changes.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clocks in shift order
+     - lockup latch
+     - scan_out against scan_in
+   * - 0
+     - 3,061
+     - ctrl_clk (391), clk (2,670)
+     - ``u_rst_ctrl/stage2_reg_lockup``
+     - inverted, 3,061 cycles later
+   * - 1
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 2
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 3
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 4
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 5
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 6
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 7
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 8
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 9
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 10
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 11
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 12
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 13
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 14
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 15
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 16
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 17
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 18
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 19
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 20
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 21
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 22
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 23
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+
+TAP instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0101. Bits are shifted in and out least significant first. TMS and TDI are applied on the falling edge of tck, and TDO is read on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - use
+   * - IDCODE
+     - 0b0001
+     - 32 bits, reads 0x15CE_0001
+     - selected in Test-Logic-Reset
+   * - MBIST_CTRL
+     - 0b1000
+     - 2 bits, bit 0 start, bit 1 select, written in Update-DR
+     - starts the BIST and gives the collars the macros
+   * - MBIST_STATUS
+     - 0b1001
+     - 12 bits, bits 9:0 fail, bit 10 done, bit 11 busy, captured in Capture-DR
+     - polled for done, then read for the result
+   * - BYPASS
+     - 0b1111 and every other code
+     - 1 bit
+     -
+
+A BIST run goes as follows:
+
+#. Reset the TAP with ``trst_n`` or five tck cycles with TMS high, and go to Run-Test/Idle.
+#. Load MBIST_CTRL and scan 0b10 (select), then scan 0b11 (select and start). The run starts on the rising edge of start while select is set, and it clears the previous results.
+#. Load MBIST_STATUS and scan its 12 bits until done reads 1. The run takes about 2,600 clk cycles (2.6 us at 1.0 GHz).
+#. Read the fail bits from the same scan or from BIST_RESULT over the control port.
+#. Scan 0b00 into MBIST_CTRL, or enter Test-Logic-Reset, to return the macros to the function. Their contents are then undefined, so firmware rewrites the tables.
+
+BIST results
+------------
+
+A fail bit is set when a read of March C- returns a value other than the one written, and it stays set until the next start. The fail bits are only valid while done is 1. The same bits appear in MBIST_STATUS and in the control register BIST_RESULT at 0x0008.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_STATUS bit
+     - BIST_RESULT bit
+     - macro
+     - instance
+   * - 0 to 3
+     - 0 to 3
+     - session banks 0 to 3, fakeram_256x128
+     - ``u_session.bank0`` to ``bank3``
+   * - 4
+     - 4
+     - cipher command buffer, fakeram7_64x256
+     - ``u_cmdq_cipher.ram``
+   * - 5
+     - 5
+     - digest command buffer, fakeram7_64x256
+     - ``u_cmdq_digest.ram``
+   * - 6
+     - 6
+     - in-flight context, fakeram_256x128
+     - ``u_merge.context``
+   * - 7, 8
+     - 7, 8
+     - status files of even and odd slots, fakeregfile_128x64
+     - ``u_merge.status0``, ``status1``
+   * - 9
+     - 9
+     - queue context, fakeram7_64x256
+     - ``u_qctx.ram``
+   * - 10
+     - 16
+     - done
+     -
+   * - 11
+     - 17
+     - busy
+     -
