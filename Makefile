@@ -170,7 +170,7 @@ unit-timing:
 NETLIST ?= $(BUILD_DIR)/final.v
 CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: scan-sim scan-sim-bad check-scan check-scan-bad mbist-sim fourstate-netlist
+.PHONY: scan-sim scan-sim-bad check-scan check-scan-bad mbist-sim fourstate-netlist fourstate-seeds
 
 scan-sim:
 	bash tests/scan/run.sh $(NETLIST) $(CHAINS) build/scan_sim
@@ -213,3 +213,9 @@ mbist-sim:
 
 fourstate-netlist:
 	sh tests/fourstate/run.sh netlist $(NETLIST)
+
+# Two-state companion of the netlist four-state check: with every flop started at random under four
+# seeds, the control outputs after reset must be the same. It tells a real unknown from the
+# pessimism of gates whose inputs reconverge, and does not replace the four-state check.
+fourstate-seeds:
+	bash tests/fourstate/seeds.sh $(NETLIST) build/fourstate_seeds

@@ -227,3 +227,49 @@ A fail bit is set when a read of March C- returns a value other than the one wri
      - 17
      - busy
      -
+
+Checks of the layout
+--------------------
+
+The project checks its chains and its BIST on the netlist that the flow writes. Each script prints one PASS or FAIL line and exits non-zero when it fails or cannot run (a missing file, a line it cannot parse, a build error or a time-out). Every target takes ``NETLIST`` and ``CHAINS``, which default to ``build/vce/final.v`` and ``build/vce/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad case
+   * - ``make check-scan``
+     - 24 chains, flop counts within 2% of each other, a lockup latch at every change of clock, no chain ending on a synchronizer's first stage, every flop outside ``u_tap/`` on exactly one chain, and every scan input connected, through buffers or inverter pairs only, to the element listed before it
+     - ``make check-scan-bad`` runs the check on the chain list and netlist in ``tests/cases/check_scan_bad`` (written by its ``generate.py``), which break each rule once, and passes only if the check names all seven faults
+   * - ``make scan-sim``
+     - with ``test_mode`` and ``scan_en`` at 1, a pseudo-random stream per chain is shifted for 256 cycles more than the longest chain, and every ``scan_out`` must follow its ``scan_in`` after exactly the chain's flop count, inverted where that count is odd
+     - ``make scan-sim-bad`` moves the scan input of the middle flop of chain 7 onto the scan input net of the middle flop of chain 8 in a copy of the netlist, and passes only if the simulation fails on chain 7 alone
+   * - ``make mbist-sim``
+     - after reset, March C- is started through MBIST_CTRL and MBIST_STATUS is polled until done. No fail bit may be set, and BIST_RESULT over the control port must agree. The run is repeated ten times with one stuck-at cell in one macro each, and exactly that macro's bit must be set in both reads
+     - the ten faulty macros
+   * - ``make fourstate-netlist``
+     - the four-state check of the RTL on the netlist in Icarus: no control output is unknown after every reset is applied at its minimum length, nor with ``trst_n`` held low and tck stopped
+     - ``make fourstate-bad`` on the RTL
+
+The netlist simulations take the cell functions from the kit's Liberty through Yosys, so they follow the netlist exactly and carry no timing. The clock gates and latches, which Yosys leaves out, are modelled in ``tests/cells/latches.v``. The macros use the project's own models. For the BIST, each macro is a shim that runs a good and a faulty copy of the model in step, where the faulty copy has the stuck-at cell set by the model's ``FAULT_ADDR``, ``FAULT_BIT`` and ``FAULT_VALUE`` parameters. A ``+fault=`` argument picks the macro whose faulty copy is read, so one build serves all eleven runs.
+
+.. list-table:: Stuck-at cells of the BIST runs
+   :header-rows: 1
+
+   * - macro
+     - word
+     - bit
+     - reads
+   * - fakeram_256x128
+     - 201
+     - 93
+     - 1
+   * - fakeram7_64x256
+     - 45
+     - 170
+     - 0
+   * - fakeregfile_128x64
+     - 99
+     - 37
+     - 1

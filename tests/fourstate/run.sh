@@ -92,7 +92,8 @@ fi
 status=0
 for case in reset trst_held; do
   start=$(date +%s)
-  timeout "$limit" vvp -n "$build/sim" "+$case" > "$build/$case.log" 2>&1
+  # FOURSTATE_DUMP=NS also writes the nets of the block up to NS, for trace_unknown.py.
+  (cd "$build" && timeout "$limit" vvp -n "$build/sim" "+$case" ${FOURSTATE_DUMP:+"+dump=$FOURSTATE_DUMP"}) > "$build/$case.log" 2>&1
   result=$?
   grep -v '^VCD' "$build/$case.log" | grep -E '^(unknown|table|control|FOURSTATE)' | head -25
   if [ $result -eq 124 ]; then

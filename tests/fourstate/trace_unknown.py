@@ -62,29 +62,24 @@ def main(netlist_path, vcd_path, net, until):
     print(f"trace_unknown: {len(values)} nets at {until} ps, {net} = {values.get(net, '?')}")
     roots = {}
     seen = set()
-    stack = [(net, 0)]
+    stack = [net]
     while stack:
-        current, depth = stack.pop()
-        current = aliases.get(current, current)
-        if current in seen:
+        current = aliases.get(stack[-1], stack.pop())
+        if current in seen or values.get(current, "x") not in "xz":
             continue
         seen.add(current)
         driver = drivers.get(current)
         if driver is None:
+            roots[current] = ("port", {})
             continue
         cell = cells[driver]
         inputs = {pin: node for pin, node in pins[driver].items() if pin not in ("Y", "Q", "QN")}
-        unknown = [node for node in inputs.values() if values.get(node, "x") in "xz"]
         if cell.startswith(("SDF", "DFF")):
-            history = changes.get(inputs.get("D"), [])
-            known_after = [time for time, value in history if value in "01"]
-            if not unknown or values.get(inputs.get("D"), "x") not in "xz":
+            history = changes.get(current, [])
+            if not any(value in "01" for _, value in history):
                 roots[driver] = (cell, inputs)
-            for node in unknown:
-                stack.append((node, depth + 1))
-        else:
-            for node in unknown:
-                stack.append((node, depth + 1))
+                continue
+        stack.extend(node for node in inputs.values() if values.get(node, "x") in "xz")
     print(f"trace_unknown: {len(seen)} unknown nets in the cone")
     for name, (cell, inputs) in sorted(roots.items())[:40]:
         state = {pin: values.get(node, "?") for pin, node in inputs.items()}

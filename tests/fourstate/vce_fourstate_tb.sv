@@ -193,6 +193,19 @@ module vce_fourstate_tb;
     reports = reports + 1;
   endtask
 
+  // Signature of the control outputs over the checked cycles. In a two-state simulation that starts
+  // every flop at random, it must not depend on the seed.
+  logic [63:0] signature = 64'd0;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      signature <= {signature[62:0], signature[63]} ^ {45'd0, ntf_ready, irq_valid, rd_arvalid, rd_rready,
+                   eng_cipher_valid, eng_digest_valid, eng_cpl_ready, wr_awvalid, wr_wvalid, wr_wlast,
+                   wr_bready, csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, tdo,
+                   csr_bvalid & csr_bresp[0], csr_rvalid & csr_rresp[0]};
+    end
+  end
+
   always @(negedge clk) begin
     if (checking) begin
       if (ntf_ready !== 1'b0 && ntf_ready !== 1'b1) report("ntf_ready", ntf_ready);
@@ -365,6 +378,7 @@ module vce_fourstate_tb;
       repeat (20) @(posedge clk);
     end
 
+    $display("SIGNATURE %s %h", trst_held ? "trst_held" : "reset", signature);
     if (failures == 0 && trst_held) begin
       $display("FOURSTATE PASS trst_held");
     end else if (failures == 0) begin

@@ -137,22 +137,22 @@ def check(chain_path, netlist_path):
                 failures.append(f"{name} lockup {instance} does not follow a flop of its own clock")
             previous = (kind, instance, clock)
 
-        # Stitching as listed, through buffers only
+        # Stitching as listed, through buffers and inverter pairs only
         expected = f"scan_in[{chain['in']}]"
         for position, (kind, instance, clock) in enumerate(chain["elements"]):
             if instance not in pins:
                 break
             net, inverters = source(pins[instance].get("SI" if kind == "flop" else "D"), cells, pins, drivers)
-            if net != expected or inverters:
+            if net != expected or inverters % 2:
                 failures.append(f"{name} element {position} {instance} takes its scan input from {net} "
-                                f"with {inverters} inverters, not from {expected}")
+                                f"through {inverters} inverters, not from {expected}")
                 break
             expected = pins[instance].get("QN" if kind == "flop" else "Q")
         else:
             port = f"scan_out[{chain['out']}]"
             net, inverters = source(aliases.get(port, port), cells, pins, drivers)
-            if net != expected or inverters:
-                failures.append(f"{port} is driven from {net} with {inverters} inverters, not from {expected}")
+            if net != expected or inverters % 2:
+                failures.append(f"{port} is driven from {net} through {inverters} inverters, not from {expected}")
 
         last = flops[-1][1]
         if any(pattern.search(last) for pattern in SYNC_FIRST_STAGES):

@@ -117,7 +117,7 @@ module vce_scan_tb;
         for (int edge_index = SHIFTS - WINDOW + 1; edge_index <= SHIFTS && match; edge_index++) begin
           if (captured[chain][edge_index] != (pattern[chain][edge_index - delay + 1] ^ inverted[0])) match = 0;
         end
-        if (match) return $sformatf("its output follows scan_in[%0d] after %0d cycles, %s", chain, delay,
+        if (match) return $sformatf("its output follows scan_in[%0d] after %0d cycles, %0s", chain, delay,
                                     inverted ? "inverted" : "not inverted");
       end
     end
@@ -127,7 +127,10 @@ module vce_scan_tb;
   // SHIFT
   // scan_in changes at the falling edge, and scan_out is read there before it.
   initial begin
-    int failures = 0;
+    int failures;
+    int mismatches;
+    int first;
+    failures = 0;
     for (int chain = 0; chain < 24; chain++) begin
       lfsr[chain] = 32'hACE1_0000 + 32'(chain * 7919 + 1);
       unknown[chain] = 0;
@@ -149,8 +152,8 @@ module vce_scan_tb;
 
     // CHECK
     for (int chain = 0; chain < 24; chain++) begin
-      int mismatches = 0;
-      int first = 0;
+      mismatches = 0;
+      first = 0;
       for (int edge_index = CHAIN_LENGTH[chain]; edge_index <= SHIFTS; edge_index++) begin
         if (captured[chain][edge_index] != (pattern[chain][edge_index - CHAIN_LENGTH[chain] + 1] ^ CHAIN_INVERTS[chain])) begin
           if (mismatches == 0) first = edge_index;
@@ -158,12 +161,12 @@ module vce_scan_tb;
         end
       end
       if (mismatches != 0 || unknown[chain] != 0) begin
-        $display("FAIL chain %0d: expected %0d stages, %s; %0d of %0d bits differ from shift %0d on, %0d unknown; %s",
+        $display("FAIL chain %0d: expected %0d stages, %0s; %0d of %0d bits differ from shift %0d on, %0d unknown; %0s",
                  chain, CHAIN_LENGTH[chain], CHAIN_INVERTS[chain] ? "inverted" : "not inverted",
                  mismatches, SHIFTS - CHAIN_LENGTH[chain] + 1, first, unknown[chain], explain(chain));
         failures++;
       end else begin
-        $display("chain %0d: %0d stages, %s, %0d bits checked", chain, CHAIN_LENGTH[chain],
+        $display("chain %0d: %0d stages, %0s, %0d bits checked", chain, CHAIN_LENGTH[chain],
                  CHAIN_INVERTS[chain] ? "inverted" : "not inverted", SHIFTS - CHAIN_LENGTH[chain] + 1);
       end
     end
