@@ -302,7 +302,7 @@ No routed netlist exists yet, so every check has been run on the stitched, place
      - 865 s to build, 19 s for the eleven runs (about 4 s each)
    * - ``fourstate-netlist``
      - fails in both cases, see below
-     - 673 s to compile, 60 s for the reset case, 2,979 s for the case with ``trst_n`` held
+     - 673 s to compile, 60 s for the reset case. The case with ``trst_n`` held was stopped after 2,979 s, while its control-port writes were waiting out their limit of 5,000 ctrl_clk cycles each
    * - ``fourstate-seeds``
      - pass: under four seeds both cases give one signature of the control outputs, and every table operation of the bench completes
      - 647 s to build, 6 s for the eight runs
