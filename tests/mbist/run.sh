@@ -39,8 +39,8 @@ if ! timeout "$limit" verilator --cc --exe --main --timing --verilate-jobs 1 --o
   exit 1
 fi
 
-# The generated code is compiled at -O0. At -O1 GCC needs about an hour for it, which is more
-# than the simulation then saves.
+# The generated code is compiled at -O0. At -O1 GCC spends tens of minutes on each group of it,
+# far more than the simulation then saves.
 if ! timeout "$limit" make -C "$build/obj" -f Vvce_mbist_tb.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
     > "$build/compile.log" 2>&1; then
   grep -E 'error' "$build/compile.log" | head -10

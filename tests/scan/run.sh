@@ -43,8 +43,8 @@ if ! timeout "$limit" verilator --cc --exe --main --timing --verilate-jobs 1 --o
   exit 1
 fi
 
-# The generated code is compiled at -O0. At -O1 GCC needs about an hour for it, which is more
-# than the simulation then saves.
+# The generated code is compiled at -O0. At -O1 GCC spends tens of minutes on each group of it,
+# far more than the simulation then saves.
 if ! timeout "$limit" make -C "$build/obj" -f Vvce_scan_tb.mk -j "$threads" OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
     > "$build/compile.log" 2>&1; then
   grep -E 'error' "$build/compile.log" | head -10
@@ -57,7 +57,7 @@ built=$(date +%s)
 timeout "$limit" "$build/obj/vce_scan_tb" > "$build/sim.log" 2>&1
 status=$?
 finished=$(date +%s)
-grep -E '^(chain|FAIL|SCAN-SIM)' "$build/sim.log" | grep -v '^chain' 
+grep -E '^(chain|FAIL|SCAN-SIM)' "$build/sim.log" | grep -v '^chain'
 grep -c '^chain' "$build/sim.log" | sed 's/$/ chains shifted as expected/'
 echo "scan-sim: build $((built - start)) s, shift $((finished - built)) s"
 if [ $status -ne 0 ] || ! grep -q '^SCAN-SIM PASS' "$build/sim.log"; then
