@@ -231,7 +231,7 @@ A fail bit is set when a read of March C- returns a value other than the one wri
 Checks of the layout
 --------------------
 
-The project checks its chains and its BIST on the netlist that the flow writes. Each script prints one PASS or FAIL line and exits non-zero when it fails or cannot run (a missing file, a line it cannot parse, a build error or a time-out). Every target takes ``NETLIST`` and ``CHAINS``, which default to ``build/vce/final.v`` and ``build/vce/scan_chains.txt``.
+The project checks its chains and its BIST on the netlist that the flow writes. Each script prints one PASS or FAIL line and exits non-zero when it fails or cannot run (a missing file, a line it cannot parse, a build error or a time-out). Every target takes ``NETLIST`` (by default ``build/vce/final.v``), and the scan targets also take ``CHAINS`` (by default ``build/vce/scan_chains.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -246,11 +246,14 @@ The project checks its chains and its BIST on the netlist that the flow writes. 
      - with ``test_mode`` and ``scan_en`` at 1, a pseudo-random stream per chain is shifted for 256 cycles more than the longest chain, and every ``scan_out`` must follow its ``scan_in`` after exactly the chain's flop count, inverted where that count is odd
      - ``make scan-sim-bad`` moves the scan input of the middle flop of chain 7 onto the scan input net of the middle flop of chain 8 in a copy of the netlist, and passes only if the simulation fails on chain 7 alone
    * - ``make mbist-sim``
-     - after reset, March C- is started through MBIST_CTRL and MBIST_STATUS is polled until done. No fail bit may be set, and BIST_RESULT over the control port must agree. The run is repeated ten times with one stuck-at cell in one macro each, and exactly that macro's bit must be set in both reads
+     - after reset and an IDCODE read, March C- is started through MBIST_CTRL and MBIST_STATUS is polled until done. No fail bit may be set, and BIST_RESULT over the control port must agree. The run is repeated ten times with one stuck-at cell in one macro each, and exactly that macro's bit must be set in both reads
      - the ten faulty macros
    * - ``make fourstate-netlist``
      - the four-state check of the RTL on the netlist in Icarus: no control output is unknown after every reset is applied at its minimum length, nor with ``trst_n`` held low and tck stopped
      - ``make fourstate-bad`` on the RTL
+   * - ``make fourstate-seeds``
+     - the same bench in Verilator, two-state, with every flop and memory word started at random under four seeds: the control outputs of each case must give one signature, and the table operations must complete. It tells a real unknown from gate-level pessimism and does not replace the four-state check
+     -
 
 The netlist simulations take the cell functions from the kit's Liberty through Yosys, so they follow the netlist exactly and carry no timing. The clock gates and latches, which Yosys leaves out, are modelled in ``tests/cells/latches.v``. The macros use the project's own models. For the BIST, each macro is a shim that runs a good and a faulty copy of the model in step, where the faulty copy has the stuck-at cell set by the model's ``FAULT_ADDR``, ``FAULT_BIT`` and ``FAULT_VALUE`` parameters. A ``+fault=`` argument picks the macro whose faulty copy is read, so one build serves all eleven runs.
 
