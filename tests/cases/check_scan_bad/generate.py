@@ -32,6 +32,7 @@ def flop(name, clock, output, scan_input):
 
 
 with open(os.path.join(here, "netlist.v"), "w") as netlist:
+    netlist.write("// Written by generate.py in this folder. The chain list beside it is too, and its format has no comments.\n")
     netlist.write("module vce (clk, ctrl_clk, tck, scan_en, scan_in, scan_out);\n input clk;\n input ctrl_clk;\n"
                   " input tck;\n input scan_en;\n input [23:0] scan_in;\n output [23:0] scan_out;\n")
     for index, flops in enumerate(chains):

@@ -1,3 +1,4 @@
+// Written by generate.py in this folder. The chain list beside it is too, and its format has no comments.
 module vce (clk, ctrl_clk, tck, scan_en, scan_in, scan_out);
  input clk;
  input ctrl_clk;
