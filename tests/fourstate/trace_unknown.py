@@ -6,8 +6,8 @@ sys.path.insert(0, sys.path[0] + "/../scan")
 from chains import ParseError, read_netlist
 
 # Follows an unknown net of the netlist back through the cells whose inputs are unknown at the
-# given time, and names the flops at which the unknown starts: flops whose value is unknown and
-# whose data input was known at every clock edge since reset.
+# given time, and names the flops at which the unknown starts: flops that have not held a known
+# value since time 0. The dump ends with every net unknown, so the time must lie before its end.
 
 
 def read_vcd(path, until):
@@ -64,7 +64,8 @@ def main(netlist_path, vcd_path, net, until):
     seen = set()
     stack = [net]
     while stack:
-        current = aliases.get(stack[-1], stack.pop())
+        current = stack.pop()
+        current = aliases.get(current, current)
         if current in seen or values.get(current, "x") not in "xz":
             continue
         seen.add(current)
