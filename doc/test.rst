@@ -302,7 +302,7 @@ No routed netlist exists yet, so every check has been run on the stitched, place
      - about 1,050 s
    * - ``mbist-sim``
      - pass: with good memories every fail bit is 0 and done is 1 in MBIST_STATUS and BIST_RESULT. Each of the ten faulty macros sets exactly its own bit in both. Done is read at the fifth poll, 2.9 us after start
-     - 865 s to build, 19 s for the eleven runs (about 4 s each)
+     - 753 s to build, 16 s for the eleven runs (about 4 s each)
    * - ``fourstate-netlist``
      - fails in both cases, see below
      - 673 s to compile, 60 s for the reset case. The case with ``trst_n`` held was stopped after 2,979 s, while its control-port writes were waiting out their limit of 5,000 ctrl_clk cycles each
