@@ -1,0 +1,320 @@
+Mbira-VCE test description
+==========================
+
+The block has full scan and a March C- memory BIST. Every flop outside the TAP is a scan flop (SDFHx1) on one of 24 chains, and the BIST covers all ten SRAM macros. Both are reached from the west edge: the chains through ``scan_en``, ``test_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, the BIST through the IEEE 1149.1 TAP or the control port.
+
+Scan
+----
+
+The chains are stitched after global placement in placement order, so their membership and order are known only from the layout. The flow writes them to ``scan_chains.txt`` beside the netlist, one header line per chain (``chain N scan_in[N] scan_out[N] flops M``) followed by its elements from scan_in to scan_out (``flop NAME CLOCK`` or ``lockup NAME CLOCK``).
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs clk, ctrl_clk and tck in phase at 10 ns. ``test_mode`` takes the core and control resets straight from their pins, and every clock gate is opened by ``scan_en``. We hold ``trst_n`` low so that the TAP, whose flops are on no chain, stays in Test-Logic-Reset.
+
+- The SDFHx1 has only a QN output, so every flop inverts. A chain of an odd number of flops returns its input inverted.
+- Where a chain passes from ctrl_clk to clk, a DLLx1 lockup latch on ctrl_clk follows the last ctrl_clk flop. It is open while ctrl_clk is low, so it adds half a cycle of hold margin and no shift cycle.
+- A bit applied at ``scan_in[N]`` before the rising edge k appears at ``scan_out[N]`` after edge k + M - 1, where M is the chain's flop count.
+- No chain ends on the first stage of a synchronizer (``*/meta*_reg``, ``*/stage1_reg``), because that flop may go metastable in capture.
+
+The table below is written by ``python3 tests/scan/chains.py table`` from the chain list of the stitched layout. It must be rewritten whenever the stitch changes.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clocks in shift order
+     - lockup latch
+     - scan_out against scan_in
+   * - 0
+     - 3,061
+     - ctrl_clk (391), clk (2,670)
+     - ``u_rst_ctrl/stage2_reg_lockup``
+     - inverted, 3,061 cycles later
+   * - 1
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 2
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 3
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 4
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 5
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 6
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 7
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 8
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 9
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 10
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 11
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 12
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 13
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 14
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 15
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 16
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 17
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 18
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 19
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 20
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+   * - 21
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 22
+     - 3,061
+     - clk (3,061)
+     - none
+     - inverted, 3,061 cycles later
+   * - 23
+     - 3,062
+     - clk (3,062)
+     - none
+     - equal, 3,062 cycles later
+
+TAP instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0101. Bits are shifted in and out least significant first. TMS and TDI are applied on the falling edge of tck, and TDO is read on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - use
+   * - IDCODE
+     - 0b0001
+     - 32 bits, reads 0x15CE_0001
+     - selected in Test-Logic-Reset
+   * - MBIST_CTRL
+     - 0b1000
+     - 2 bits, bit 0 start, bit 1 select, written in Update-DR
+     - starts the BIST and gives the collars the macros
+   * - MBIST_STATUS
+     - 0b1001
+     - 12 bits, bits 9:0 fail, bit 10 done, bit 11 busy, captured in Capture-DR
+     - polled for done, then read for the result
+   * - BYPASS
+     - 0b1111 and every other code
+     - 1 bit
+     -
+
+A BIST run goes as follows:
+
+#. Reset the TAP with ``trst_n`` or five tck cycles with TMS high, and go to Run-Test/Idle.
+#. Load MBIST_CTRL and scan 0b10 (select), then scan 0b11 (select and start). The run starts on the rising edge of start while select is set, and it clears the previous results.
+#. Load MBIST_STATUS and scan its 12 bits until done reads 1. The run takes about 2,600 clk cycles (2.6 us at 1.0 GHz).
+#. Read the fail bits from the same scan or from BIST_RESULT over the control port.
+#. Scan 0b00 into MBIST_CTRL, or enter Test-Logic-Reset, to return the macros to the function. Their contents are then undefined, so firmware rewrites the tables.
+
+BIST results
+------------
+
+A fail bit is set when a read of March C- returns a value other than the one written, and it stays set until the next start. The fail bits are only valid while done is 1. The same bits appear in MBIST_STATUS and in the control register BIST_RESULT at 0x0008.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_STATUS bit
+     - BIST_RESULT bit
+     - macro
+     - instance
+   * - 0 to 3
+     - 0 to 3
+     - session banks 0 to 3, fakeram_256x128
+     - ``u_session.bank0`` to ``bank3``
+   * - 4
+     - 4
+     - cipher command buffer, fakeram7_64x256
+     - ``u_cmdq_cipher.ram``
+   * - 5
+     - 5
+     - digest command buffer, fakeram7_64x256
+     - ``u_cmdq_digest.ram``
+   * - 6
+     - 6
+     - in-flight context, fakeram_256x128
+     - ``u_merge.context``
+   * - 7, 8
+     - 7, 8
+     - status files of even and odd slots, fakeregfile_128x64
+     - ``u_merge.status0``, ``status1``
+   * - 9
+     - 9
+     - queue context, fakeram7_64x256
+     - ``u_qctx.ram``
+   * - 10
+     - 16
+     - done
+     -
+   * - 11
+     - 17
+     - busy
+     -
+
+Checks of the layout
+--------------------
+
+The project checks its chains and its BIST on the netlist that the flow writes. Each script prints one PASS or FAIL line and exits non-zero when it fails or cannot run (a missing file, a line it cannot parse, a build error or a time-out). Every target takes ``NETLIST`` (by default ``build/vce/final.v``), and the scan targets also take ``CHAINS`` (by default ``build/vce/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - bad case
+   * - ``make check-scan``
+     - 24 chains, flop counts within 2% of each other, a lockup latch at every change of clock, no chain ending on a synchronizer's first stage, every flop outside ``u_tap/`` on exactly one chain, and every scan input connected, through buffers or inverter pairs only, to the element listed before it
+     - ``make check-scan-bad`` runs the check on the chain list and netlist in ``tests/cases/check_scan_bad`` (written by its ``generate.py``), which break each rule once, and passes only if the check names all seven faults
+   * - ``make scan-sim``
+     - with ``test_mode`` and ``scan_en`` at 1, a pseudo-random stream per chain is shifted for 256 cycles more than the longest chain, and every ``scan_out`` must follow its ``scan_in`` after exactly the chain's flop count, inverted where that count is odd
+     - ``make scan-sim-bad`` moves the scan input of the middle flop of chain 7 onto the scan input net of the middle flop of chain 8 in a copy of the netlist, and passes only if the simulation fails on chain 7 alone
+   * - ``make mbist-sim``
+     - after reset and an IDCODE read, March C- is started through MBIST_CTRL and MBIST_STATUS is polled until done. No fail bit may be set, and BIST_RESULT over the control port must agree. The run is repeated ten times with one stuck-at cell in one macro each, and exactly that macro's bit must be set in both reads
+     - the ten faulty macros
+   * - ``make fourstate-netlist``
+     - the four-state check of the RTL on the netlist in Icarus: no control output is unknown after every reset is applied at its minimum length, nor with ``trst_n`` held low and tck stopped
+     - ``make fourstate-bad`` on the RTL
+   * - ``make fourstate-seeds``
+     - the same bench in Verilator, two-state, with every flop and memory word started at random under four seeds: the control outputs of each case must give one signature, and the table operations must complete. It tells a real unknown from gate-level pessimism and does not replace the four-state check
+     -
+
+The netlist simulations take the cell functions from the kit's Liberty through Yosys, so they follow the netlist exactly and carry no timing. The clock gates and latches, which Yosys leaves out, are modelled in ``tests/cells/latches.v``. The macros use the project's own models. For the BIST, each macro is a shim that runs a good and a faulty copy of the model in step, where the faulty copy has the stuck-at cell set by the model's ``FAULT_ADDR``, ``FAULT_BIT`` and ``FAULT_VALUE`` parameters. A ``+fault=`` argument picks the macro whose faulty copy is read, so one build serves all eleven runs.
+
+.. list-table:: Stuck-at cells of the BIST runs
+   :header-rows: 1
+
+   * - macro
+     - word
+     - bit
+     - reads
+   * - fakeram_256x128
+     - 201
+     - 93
+     - 1
+   * - fakeram7_64x256
+     - 45
+     - 170
+     - 0
+   * - fakeregfile_128x64
+     - 99
+     - 37
+     - 1
+
+Status
+------
+
+No routed netlist exists yet, so every check has been run on the stitched, placed netlist that the stitch stage writes, with its chain list. Times are wall clock on a shared machine with three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result on the stitched netlist
+     - time
+   * - ``check-scan``
+     - pass: 24 chains, 73,472 flops, 3,061 to 3,062 flops a chain (0.03%), one lockup latch (chain 0, ``u_rst_ctrl/stage2_reg_lockup``)
+     - 4 s
+   * - ``check-scan-bad``
+     - the bad case is rejected with all seven faults named
+     - under 1 s
+   * - ``scan-sim``
+     - pass: all 24 chains follow their input after exactly their flop count, with the expected polarity, over 3,318 shifts
+     - 1,046 s to build, 1 s to shift
+   * - ``scan-sim-bad``
+     - chain 7 alone fails (122 of 258 bits differ, and its output follows scan_in[7] at no delay), so the bad case is rejected
+     - about 1,050 s
+   * - ``mbist-sim``
+     - pass: with good memories every fail bit is 0 and done is 1 in MBIST_STATUS and BIST_RESULT. Each of the ten faulty macros sets exactly its own bit in both. Done is read at the fifth poll, 2.9 us after start
+     - 753 s to build, 16 s for the eleven runs (about 4 s each)
+   * - ``fourstate-netlist``
+     - fails in both cases, see below
+     - 673 s to compile, 60 s for the reset case. The case with ``trst_n`` held was stopped after 2,979 s, while its control-port writes were waiting out their limit of 5,000 ctrl_clk cycles each
+   * - ``fourstate-seeds``
+     - pass: under four seeds both cases give one signature of the control outputs, and every table operation of the bench completes
+     - 647 s to build, 6 s for the eight runs
+
+The four-state check of the netlist is a listed miss. In the reset case ``wr_awvalid`` reads unknown from 26 ns on, 8 ns after the core reset is released, and ``wr_wvalid`` and ``wr_wlast`` from 28 ns. The case with ``trst_n`` held shows the same outputs, and its queue-context write (TBL_CMD operation 2) is never answered with a known response. ``tests/fourstate/trace_unknown.py`` follows the unknown back from ``wr_awvalid`` to flops that never become known in reset although the RTL resets them:
+
+- ``u_wr/pend_count[q][0]`` of queues 25, 37, 60 and 62
+- ``u_merge/gen_table[s][0]`` of 126 slots from slot 130 on
+
+Synthesis wrote bit 0 of these counters so that, in reset, the data input is the flop's own value ANDed with its complement (for ``pend_count[25][0]``, an OA21x2 with ``A1`` on the flop, ``A2`` at 0 and ``B`` on a NAND2 of the flop and 1). The input is 0 for either value of the flop, so the silicon resets, but a four-state simulation keeps the unknown, and it spreads through the retire jobs of the ring writer to its AW and W valids. The seeded two-state runs agree with this reading, because no control output depends on the start state. The RTL passes the four-state check, so we keep this netlist check failing until the synthesis or the reset of these counters changes. The same pessimism can be expected in any four-state simulation of the netlist.
+
+Not run: the routed netlist (``build/vce/final.v``) does not exist yet, so none of these targets has run on it.
