@@ -102,9 +102,9 @@ pin-order:
 
 # CHECKS
 # What CI runs on every landing: the flow through global placement and scan stitching, the
-# floorplan check and its bad case, the cell check's bad case, and the early sign-off of the
-# globally placed database.
-ci-flow: gpl check-floorplan check-floorplan-bad stitch check-cells-bad early-gpl
+# floorplan and chain checks with their bad cases, the cell check's bad case, and the early
+# sign-off of the globally placed database.
+ci-flow: gpl check-floorplan check-floorplan-bad stitch check-scan-stitch check-scan-bad check-cells-bad early-gpl
 
 check-floorplan: gpl
 	CHECK_DB=$(BUILD_DIR)/gpl.odb CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) flow/check_floorplan.tcl
@@ -198,7 +198,7 @@ unit-timing:
 NETLIST ?= $(BUILD_DIR)/final.v
 CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: scan-sim scan-sim-bad check-scan check-scan-bad mbist-sim fourstate-netlist fourstate-seeds
+.PHONY: scan-sim scan-sim-bad check-scan check-scan-stitch check-scan-bad mbist-sim fourstate-netlist fourstate-seeds
 
 scan-sim:
 	bash tests/scan/run.sh $(NETLIST) $(CHAINS) build/scan_sim
@@ -218,6 +218,10 @@ scan-sim-bad:
 
 check-scan:
 	python3 tests/scan/chains.py check $(CHAINS) $(NETLIST)
+
+# The chains as stitched, before placement repair adds buffers to them.
+check-scan-stitch: stitch
+	python3 tests/scan/chains.py check $(CHAINS) $(BUILD_DIR)/stitch.v
 
 check-scan-bad:
 	@mkdir -p build

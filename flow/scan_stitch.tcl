@@ -210,3 +210,4 @@ detailed_placement
 global_connect
 check_supply_pins
 write_db $out/stitch.odb
+write_verilog $out/stitch.v
