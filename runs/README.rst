@@ -136,3 +136,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 125,000 (walker)
      - 20,187 (walker)
      - 012_walker_pipelining.rst
+   * - 013
+     - scan shift, chain check, BIST and four-state simulations, stitched netlist of run 011
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 013_netlist_checks.rst
