@@ -24,7 +24,7 @@ step() {
 }
 
 # A verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0 with their open rows listed.
-step function signoff run signoff/vce.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+step function signoff run signoff/vce.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 step fourstate bash tests/fourstate/run.sh
 step fourstate_bad make fourstate-bad
 step flow make ci-flow
