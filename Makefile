@@ -179,9 +179,15 @@ fourstate-bad:
 	@grep -q "^unknown csr_bvalid" build/fourstate_bad.log
 	@echo "four-state check rejected the bad case as expected"
 
-# The whole sign-off on the routed layout, and the project's own scripts.
-signoff:
-	$(SIGNOFF) --out build/signoff/vce
+# The whole sign-off on the routed layout, and the project's own scripts on the final layout and
+# netlist. Every part runs even when an earlier one fails.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/vce || status=1; \
+	for check in check-cells check-scan scan-sim mbist-sim fourstate-netlist; do \
+	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # UNIT DEPTH
 # make unit-timing UNIT=vce_walker: one unit mapped alone and timed at SS with no wires.
