@@ -4,24 +4,27 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![placed layout](doc/images/layout.png)
 
-The design is not signed off. It has been taken through detailed placement; scan stitching, clock tree, routing and the whole sign-off run have not been done yet. What is open stands in `signoff/pending` with its figure. The layout picture is the placed design (`flow/layout_image.py`, run 006).
+The design is not signed off. The full design has been taken through scan stitching, the clock tree and global routing (run 011, on the RTL before the units were pipelined); detailed routing, the GDS and the whole sign-off run have not been done yet. The pipelined RTL has been placed again (run 014). What is open stands in `signoff/pending` with its figure. The layout picture is the clocked placement of run 011 (`flow/layout_image.py` on `cts.odb`): the ten macros along the south edge, the standard cells above them.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| header beat to engine command, uncontended | at most 12 cycles | 9 | bench test=latency, runs/004 |
-| sustained rate | at most 4.0 cycles a request | RATE_MERGED, missed | bench test=workload, runs/012 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | MUTANTS_MERGED | runs/012 |
-| RTL coverage | 90% of lines and of branches | 99.3% of lines, 98.7% of branches | runs/010 |
-| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | -1,594 ps, missed | runs/006 |
-| planned size | 100,000 cells (size check: 1.5 times) | 310,882 cells by unit, missed | runs/002 |
-| starting utilization | 53% | 53.06% at floorplan | runs/006 |
-| outline | 2:1 | 493.3 x 251.65 um die | runs/006 |
-| SLVT share | at most 28% of cells | 0.0% (5 cells) after placement | runs/006 |
-| four-state reset check | no control output unknown after reset | passes, bad case rejected | runs/003 |
-| scan chains | 24, within 2% | not stitched yet | |
-| hold buffers | under 8% of cell area | no clock tree yet | |
+| header beat to engine command, uncontended | at most 12 cycles | 10 | bench test=latency, runs/012 |
+| sustained rate | at most 4.0 cycles a request | 4.903, missed | bench test=workload, runs/012 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | MUTANTS_LINE | runs/014 |
+| RTL coverage | 90% of lines and of branches | 99.1% of lines, 98.6% of branches on the merged RTL | runs/014 |
+| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | PLACED_LINE | runs/014 |
+| planned size | 100,000 cells (size check: 1.5 times) | 299,903 cells, missed | runs/014 |
+| starting utilization | 53% | 53.09% at floorplan | runs/014 |
+| outline | 2:1 | 497.8 x 253.8 um die | runs/014 |
+| SLVT share | at most 28% of cells | 0.09% after the clock tree | runs/011 |
+| hold buffers | under 8% of cell area | no hold repair yet | runs/011 |
+| scan chains | 24, within 2% | 24 chains of 3,061 and 3,062 flops (0.03%), one lockup latch | runs/011, runs/013 |
+| scan shift, netlist | every chain shifts | passes on the stitched netlist; bad case rejected | runs/013 |
+| MBIST, netlist | passes on good memories, names a macro with a bad cell | passes, each of the ten macros named | runs/013 |
+| four-state reset check | no control output unknown after reset | RTL passes (runs/003); the netlist fails on gate-level pessimism, listed | runs/013 |
+| global route | no overflow | none, 33.7% of tracks | runs/011 |
 | static IR drop | 2.4% at workload power | not run yet | |
 | input and output budgets | AXI4 400 ps, engines 500, notifications 450, AXI4-Lite 900, TAP 8 ns | set in the SDC of every mode; early sign-off passes | `signoff run --early` on gpl.odb |
 
@@ -33,13 +36,16 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the four-state reset check and its bad case, and the flow through global placement with the floorplan check, its bad case and `signoff run --early`; ends with `ci: N passed, M failed` |
-| `make synth floorplan pdn scan gpl place report` | the flow stage by stage, one checkpoint each under `build/vce/`; a stage is redone when the content of its inputs changes |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check and its bad case, and the flow through global placement and scan stitching with the floorplan and chain checks, their bad cases, the cell check's bad case and `signoff run --early`; ends with `ci: N passed, M failed` |
+| `make synth floorplan pdn scan gpl stitch place cts grt drt final gds` | the flow stage by stage, one checkpoint each under `build/vce/`; a stage is redone when the content of its inputs changes |
+| `make report`, `make handoff` | timing of every mode after placement; the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, pin order, chain list) |
+| `make unit-timing UNIT=vce_walker` | one unit mapped alone and timed at SS with no wires |
+| `make check-scan`, `scan-sim`, `mbist-sim`, `fourstate-netlist`, `check-cells` | the project's own checks of the final netlist and layout, each with a bad case (`-bad`) |
 | `make model` | the Murphi models of the retire and ring-write ordering (outside CI) |
 | `make bench`, `make mutants` | the testbench and the mutant check through sign-off |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the whole sign-off run and the project's own checks on the routed layout |
 
-`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
+`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the clock tree stage, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`); neither is part of a stage's content hash, so a stage must be rerun by hand after changing them.
 
 ## Contents
 
@@ -47,9 +53,9 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `vce` is the top |
 | `tb/`, `model/` | the self-checking testbench, the reference model, the macro simulation models and the Murphi models |
-| `sdc/` | constraints of the modes func, shift, capture, mbist and jtag |
+| `sdc/` | constraints of the modes func, shift, capture, mbist and jtag, and the flow's repair mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the pin-order file and its generator |
 | `signoff/` | the sign-off configuration, the locked limits, the bump feed points (generated by `flow/bumps.tcl`) and the open items |
-| `doc/` | specification, interface specification and design review |
+| `doc/` | specification, interface specification, test description and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | the four-state reset check, the CI step runner and the bad cases of the project's own checks |
+| `tests/` | the four-state, scan shift and BIST checks, the chain check, the CI step runner and the bad cases of the project's own checks |
