@@ -824,6 +824,9 @@ module vce_tb;
                                          '{KIND_MAC, KIND_MAC}, '{KIND_AEAD_ENCRYPT, KIND_AEAD_DECRYPT},
                                          '{KIND_CHAIN_CIPHER_FIRST_ENCRYPT, KIND_CHAIN_HASH_FIRST_DECRYPT}};
 
+  // Writable descriptors just below 0x5A00_4000_0000, above every queue's region
+  localparam longint unsigned RESULT_CARRY_BASE[3] = '{64'h5A00_3FFF_FF80, 64'h5A00_3FFF_FFB0, 64'h5A00_3FFF_FFF0};
+
   task automatic test_services();
     layout_t l;
     int id;
@@ -906,6 +909,27 @@ module vce_tb;
       void'(post_layout(48, linux_header(KIND_HASH), plain_layout(1, 1, 0)));
     notify(48);
     wait_retired(2000, "services used ring");
+
+    // Result pieces whose address carries across a 64 MiB boundary, on queue 49
+    queue_layout(49, 8, 0);
+    write_queue(49);
+    queue_operation(4, 49);
+    for (int trial = 0; trial < 3; trial++) begin
+      header_t h = linux_header(trial == 2 ? KIND_CHAIN_HASH_FIRST_ENCRYPT : KIND_CHAIN_CIPHER_FIRST_ENCRYPT);
+      bit [7:0] bytes[72];
+      int first = (trial == 1) ? 100 : 0;
+      header_bytes(h, bytes);
+      build_start();
+      build_add(allocate(49, 72, 8), 72, 0);
+      build_add(allocate(49, 16, 0), 16, 0);
+      build_add(allocate(49, 256, 0), 256, 0);
+      if (first != 0)
+        build_add(allocate(49, first, 0), first, 1);
+      build_add(RESULT_CARRY_BASE[trial], 289 - first, 1);
+      void'(add_request(49, build_finish(49, bytes), 0, 0));
+    end
+    notify(49);
+    wait_retired(2000, "result pieces across 64 MiB");
     final_checks();
   endtask
 
@@ -2051,14 +2075,22 @@ module vce_tb;
     wait_retired(4000, "resets after core reset");
     final_checks();
 
-    // control reset alone in mid-traffic, then a read in its first cycle
+    // control reset alone in mid-traffic after a refused read, then a read in its first cycle
     note("control reset in mid-traffic");
     traffic(8, 32);
     wait_clk(200);
+    csr_read(16'h0014, data, response);
+    check(response == 2'b10 && csr_rresp == 2'b10, $sformatf("unmapped read before a control reset gives %0d",
+                                                              response));
     @(posedge ctrl_clk);
     ctrl_rst_n <= 0;
     repeat (8) @(posedge ctrl_clk);
+
+    // The reset clears every flop of the port, so the response code of the refused read goes too
+    check(csr_rresp == 2'b00 && !csr_rvalid, $sformatf("csr_rresp %0d at the end of a control reset", csr_rresp));
     ctrl_rst_n <= 1;
+    @(posedge ctrl_clk);
+    check(csr_rresp == 2'b00, $sformatf("csr_rresp %0d after a control reset", csr_rresp));
     csr_expect(ID, 32'h5643_0100, "ID read in the first cycle after a control reset");
     wait_retired(4000, "resets control reset");
 
