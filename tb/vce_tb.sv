@@ -930,6 +930,26 @@ module vce_tb;
     end
     notify(49);
     wait_retired(2000, "result pieces across 64 MiB");
+
+    // Chains that leave the batch's head lines, so each later descriptor line is read alone, on queue 50
+    queue_layout(50, 10, 0);
+    write_queue(50);
+    queue_operation(4, 50);
+    for (int i = 0; i < 4; i++) begin
+      bit [7:0] bytes[72];
+      header_bytes(linux_header(KIND_HASH), bytes);
+      build_start();
+      build_add(allocate(50, 72, 8 * i), 72, 0);
+      build_add(allocate(50, 512, 0), 512, 0);
+      build_add(allocate(50, 32, 0), 32, 1);
+      build_add(allocate(50, 1, 0), 1, 1);
+      build[1].index = 200 + 100 * i;
+      build[2].index = 263 + 100 * i;
+      build[3].index = 900 + 8 * i;
+      void'(add_request(50, build_finish(50, bytes), 0, 0));
+    end
+    notify(50);
+    wait_retired(3000, "chains far from their head lines");
     final_checks();
   endtask
 
@@ -1528,6 +1548,10 @@ module vce_tb;
       sizes[q] = 3 + $urandom % 6;
     for (int q = 0; q < queues; q++) begin
       queue_layout(q, sizes[q], 4 * ($urandom % 2));
+
+      // descriptor tables off a line boundary in three queues of four
+      desc_base[q] += 64'(16 * (q % 4));
+      queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], sizes[q]);
       write_queue(q);
       queue_operation(4, q);
     end
