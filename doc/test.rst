@@ -26,125 +26,125 @@ The table below is written by ``python3 tests/scan/chains.py table`` from the ch
      - lockup latch
      - scan_out against scan_in
    * - 0
-     - 3,061
-     - ctrl_clk (391), clk (2,670)
+     - 3,206
+     - ctrl_clk (391), clk (2,815)
      - ``u_rst_ctrl/stage2_reg_lockup``
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 1
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 2
-     - 3,062
-     - clk (3,062)
+     - 3,206
+     - clk (3,206)
      - none
-     - equal, 3,062 cycles later
+     - equal, 3,206 cycles later
    * - 3
-     - 3,061
-     - clk (3,061)
+     - 3,207
+     - clk (3,207)
      - none
-     - inverted, 3,061 cycles later
+     - inverted, 3,207 cycles later
    * - 4
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 5
-     - 3,062
-     - clk (3,062)
+     - 3,206
+     - clk (3,206)
      - none
-     - equal, 3,062 cycles later
+     - equal, 3,206 cycles later
    * - 6
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 7
-     - 3,061
-     - clk (3,061)
+     - 3,207
+     - clk (3,207)
      - none
-     - inverted, 3,061 cycles later
+     - inverted, 3,207 cycles later
    * - 8
-     - 3,062
-     - clk (3,062)
+     - 3,206
+     - clk (3,206)
      - none
-     - equal, 3,062 cycles later
+     - equal, 3,206 cycles later
    * - 9
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 10
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 11
-     - 3,062
-     - clk (3,062)
+     - 3,207
+     - clk (3,207)
      - none
-     - equal, 3,062 cycles later
+     - inverted, 3,207 cycles later
    * - 12
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 13
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 14
-     - 3,062
-     - clk (3,062)
+     - 3,206
+     - clk (3,206)
      - none
-     - equal, 3,062 cycles later
+     - equal, 3,206 cycles later
    * - 15
-     - 3,061
-     - clk (3,061)
+     - 3,207
+     - clk (3,207)
      - none
-     - inverted, 3,061 cycles later
+     - inverted, 3,207 cycles later
    * - 16
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 17
-     - 3,062
-     - clk (3,062)
+     - 3,206
+     - clk (3,206)
      - none
-     - equal, 3,062 cycles later
+     - equal, 3,206 cycles later
    * - 18
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 19
-     - 3,061
-     - clk (3,061)
+     - 3,207
+     - clk (3,207)
      - none
-     - inverted, 3,061 cycles later
+     - inverted, 3,207 cycles later
    * - 20
-     - 3,062
-     - clk (3,062)
+     - 3,206
+     - clk (3,206)
      - none
-     - equal, 3,062 cycles later
+     - equal, 3,206 cycles later
    * - 21
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 22
-     - 3,061
-     - clk (3,061)
+     - 3,206
+     - clk (3,206)
      - none
-     - inverted, 3,061 cycles later
+     - equal, 3,206 cycles later
    * - 23
-     - 3,062
-     - clk (3,062)
+     - 3,207
+     - clk (3,207)
      - none
-     - equal, 3,062 cycles later
+     - inverted, 3,207 cycles later
 
 TAP instructions
 ----------------
@@ -280,7 +280,7 @@ The netlist simulations take the cell functions from the kit's Liberty through Y
 Status
 ------
 
-No routed netlist exists yet, so every check has been run on the stitched, placed netlist that the stitch stage writes, with its chain list. Times are wall clock on a shared machine with three threads.
+No routed netlist exists yet, so every check has been run on the stitched, placed netlist that the stitch stage writes, with its chain list, of the design before its units were pipelined (run 013). The chain table above is that of the pipelined design's stitch (run 014), on which only ``check-scan`` has been run. Times are wall clock on a shared machine with three threads.
 
 .. list-table::
    :header-rows: 1
