@@ -168,13 +168,39 @@ proc check_open_timing {mode} {
 
 # Every register, macro and port in the fan-in of the pin is clocked from a clock gate output,
 # or held by case analysis.
+# An output port is followed back through the database, since the timer gives its ports no net:
+# through buffers and inverters to the register that drives it.
+proc port_fed_by_clock_gate {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL"} { return 0 }
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {![regexp {^(SDF|DFF|DLL|DHL)} $master]} { return 0 }
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} [plain_name $inst]]]
+    if {$cell eq ""} { return 0 }
+    return [behind_clock_gate $cell]
+  }
+  return 0
+}
+
 proc fed_by_clock_gates {pin_name} {
   set escaped [string map {[ \\[ ] \\]} $pin_name]
   set start [get_pins -quiet $escaped]
   if {$start ne ""} {
     set pending [list [$start net]]
   } else {
-    set pending [get_nets -quiet -of_objects [get_ports -quiet $escaped]]
+    return [port_fed_by_clock_gate $pin_name]
   }
   if {![llength $pending]} { return 0 }
   set seen [dict create]
