@@ -146,3 +146,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - -
      - -
      - 013_netlist_checks.rst
+   * - 014
+     - synthesis and placement of the pipelined RTL, no timing repair
+     - -614.5 (func), -942.5 (capture, jtag)
+     - -2,210,250
+     - -6.6 at FF, before the tree
+     - -
+     - -
+     - 344,564
+     - 55,955 (standard cells)
+     - 014_pipelined_placement.rst
