@@ -12,10 +12,10 @@ The design is not signed off. The full design has been taken through scan stitch
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 10 | bench test=latency, runs/012 |
 | sustained rate | at most 4.0 cycles a request | 4.903, missed | bench test=workload, runs/012 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | MUTANTS_LINE | runs/014 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 97% (29 of 30), control logic 75% (15 of 20) | runs/014 |
 | RTL coverage | 90% of lines and of branches | 99.1% of lines, 98.6% of branches on the merged RTL | runs/014 |
-| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | PLACED_LINE | runs/014 |
-| planned size | 100,000 cells (size check: 1.5 times) | 299,903 cells, missed | runs/014 |
+| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | -614.5 ps after placement without timing repair, missed (was -1,594 in runs/006) | runs/014 |
+| planned size | 100,000 cells (size check: 1.5 times) | 299,903 cells (flat), missed | runs/014 |
 | starting utilization | 53% | 53.09% at floorplan | runs/014 |
 | outline | 2:1 | 497.8 x 253.8 um die | runs/014 |
 | SLVT share | at most 28% of cells | 0.09% after the clock tree | runs/011 |
