@@ -71,7 +71,7 @@ The pipelining cut the func miss from 1.8 ns to 0.61 ns and the failing endpoint
 - ring writer, -394 ps: the element address into ``j0_retire``
 - capture and jtag, -943 ps: the synchronized BIST select (``u_mbist/u_tap_sync/q``) to the collars of the session banks across the die in one cycle. Only func and mbist hold the select by case analysis, so these two modes time the broadcast, which the specification lists as a weakness
 
-The unit figures of runs 009 and 012 (no wires) were 100 to 300 ps better than these placed ones, which is the wire and fan-out cost that the brief's +100 ps margin was meant to cover. Timing repair was not run here: the three paths above are fan-out and select-net problems that sizing and buffering address, and they are the next step, with the walker's pool read and the read master's lookup given a register first.
+The unit figures of runs 009 and 012 (no wires) were 100 to 300 ps better than these placed ones, which is the wire and fan-out cost that the unit margin of +100 ps was meant to cover. Timing repair was not run here: the three paths above are fan-out and select-net problems that sizing and buffering address, and they are the next step, with the walker's pool read and the read master's lookup given a register first.
 
 The workload rate fell from 4.657 to 4.903 cycles a request, because the walker's registered picks and two-cycle adds lengthen a walk's life by several cycles and walk contexts bind (run 012). The header-to-command time rose by the dispatcher's launch cycle and stays within 12.
 
