@@ -156,3 +156,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 344,564
      - 55,955 (standard cells)
      - 014_pipelined_placement.rst
+   * - 015
+     - CI on clean checkouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015_ci.rst
