@@ -39,8 +39,8 @@ Run 015: CI on clean checkouts
    * - 3
      - 4eda46f
      - flow
-     - about 56 minutes expected
-     - still running when this record was written; clone 1 ran the same flow files but the shift-mode open-check filter, which CI does not run
+     - 3410 s
+     - pass: utilization 53.33%, 24 chains (chain check passes), every bad case rejected, SIGNOFF PARTIAL on gpl.odb; the whole CI ends with "ci: 4 passed, 0 failed"
 
 Commits after 4eda46f change only the run records, the README, the specification and signoff/pending, whose rows name no check that the function step runs.
 
