@@ -10,7 +10,7 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts grt drt final gds handoff report layout-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
+.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts hold grt drt final gds handoff report layout-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
 
 all: flow
 
@@ -49,8 +49,13 @@ cts: place
 	@$(STAGE) cts $(BUILD_DIR)/cts.odb $(BUILD_DIR)/place.hash flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) -- \
 	  $(OPENROAD) flow/cts.tcl
 
-grt: cts
-	@$(STAGE) grt $(BUILD_DIR)/grt.odb $(BUILD_DIR)/cts.hash flow/global_route.tcl $(FLOW_COMMON) \
+# Hold repair, and setup repair when REPAIR_TIMING is 1, on the clocked placement.
+hold: cts
+	@$(STAGE) hold $(BUILD_DIR)/hold.odb $(BUILD_DIR)/cts.hash flow/hold.tcl $(FLOW_COMMON) $(SDC_FILES) -- \
+	  $(OPENROAD) flow/hold.tcl
+
+grt: hold
+	@$(STAGE) grt $(BUILD_DIR)/grt.odb $(BUILD_DIR)/hold.hash flow/global_route.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) -- $(OPENROAD) flow/global_route.tcl
 
 drt: grt

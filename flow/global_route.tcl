@@ -5,7 +5,7 @@ set_thread_count $thread_count
 
 read_physical
 read_timing_libs {SS FF}
-read_db $out/cts.odb
+read_db $out/hold.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints func

@@ -1,0 +1,47 @@
+source flow/settings.tcl
+source flow/common.tcl
+set out $::env(BUILD_DIR)
+set_thread_count $thread_count
+
+read_physical
+read_timing_libs {SS FF}
+read_db $out/cts.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_propagated_clock [all_clocks]
+
+# HOLD
+# Hold is repaired at both corners against the flow's repair mode, which times the functional and
+# the scan paths together.
+set ::clock_tree_built 1
+foreach mode $hold_repair_modes {
+  read_constraints $mode
+  estimate_parasitics -placement
+  foreach scene {SS FF} {
+    puts "clock skew in $mode at $scene"
+    report_clock_skew -scenes $scene
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization \
+    -max_buffer_percent $hold_max_buffer_percent
+  detailed_placement
+}
+
+# SETUP
+if {$repair_timing} {
+  read_constraints func
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns $repair_tns_percent -max_utilization $repair_max_utilization \
+    -max_iterations $repair_max_iterations
+  detailed_placement
+}
+check_placement
+read_constraints func
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+global_connect
+check_supply_pins
+write_db $out/hold.odb
