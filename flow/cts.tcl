@@ -36,55 +36,62 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# Each macro clock pin joins the leaf net of the nearest tree buffer of its own clock, whose
-# arrival then matches the flops around it.
+# Each macro clock pin joins the leaf net of the tree buffer nearest to the pin, among the leaves
+# that clock flops directly, whose arrival then matches the flops around it. Clock gates are
+# neither followed nor counted, since a gated leaf would stop the macro's clock with the gate.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set fanout 0
+    set flops 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        foreach output [$inst getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name]} {
+        foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
-      } else {
-        incr fanout
+      } elseif {![string match ICG* $name] && ![$master isBlock]} {
+        incr flops
       }
     }
-    if {$fanout} { lappend leaves $net }
+    if {$flops} { lappend leaves $net }
   }
   return $leaves
 }
 
 proc driver_location {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { return [list $x $y] }
+    }
   }
   error "leaf net [$net getName] has no driver"
 }
 
 set leaf_cache [dict create]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   if {![dict exists $leaf_cache $root_name]} {
     set leaves {}
     foreach net [leaf_nets [$block findNet $root_name]] {
       if {[llength [$net getBTerms]]} continue
-      lappend leaves $net
+      lappend leaves [list $net [driver_location $net]]
     }
     dict set leaf_cache $root_name $leaves
   }
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "no shape for [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]" }
   set best NULL
   set best_distance 0
-  foreach net [dict get $leaf_cache $root_name] {
-    lassign [driver_location $net] leaf_x leaf_y
+  foreach leaf [dict get $leaf_cache $root_name] {
+    lassign $leaf net location
+    lassign $location leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
@@ -93,6 +100,8 @@ foreach entry $macro_clocks {
   }
   if {$best eq "NULL"} { error "no leaf of $root_name for [plain_name [$iterm getInst]]" }
   $iterm connect $best
+  puts [format "macro clock: %s/%s on %s, driver %.1f um away" [plain_name [$iterm getInst]] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # CTRL_CLK BALANCE
@@ -118,7 +127,6 @@ proc mean_latencies {clocks corner} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root [[$block findBTerm ctrl_clk] getNet]
-set dbu [$block getDbUnitsPerMicron]
 lassign [[[lindex [$root getITerms] 0] getInst] getLocation] root_x root_y
 set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 set added 0

@@ -9,8 +9,7 @@ read_guides $out/grt.guide
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-detailed_route -output_drc $out/drt_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out/drt_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # FILL
 filler_placement $fill_cells

@@ -105,10 +105,13 @@ set lockup_cell DLLx1_ASAP7_75t_R
 # CLOCK TREE
 set macro_clock_pins {clk wclk rclk}
 set clock_wire_layer M5
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+# LVT buffers and clusters of 30 flops within 60 um took clk's mean insertion delay at SS from
+# 834 to 596 ps on the pipelined RTL, and with it the derated part of every register-to-register
+# path.
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 30
+set clock_cluster_diameter 60
 set ctrl_balance_buffer BUFx4_ASAP7_75t_R
 set ctrl_balance_buffer_ps 32
 set ctrl_balance_max_buffers 40
