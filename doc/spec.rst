@@ -120,7 +120,7 @@ The chain order is the execution order. The cipher half of a chained request alw
 The request pipeline
 --------------------
 
-The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. We plan 11 and keep 1 in reserve. The bench counts edges between the two events, so it reports one less than the last row of the table (10 against the bound of 12).
+The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. The header path below takes 11, and the walk's record adds one, so 12 remain with none in reserve. The bench counts edges between the two events, so it reports one less (11 against the bound of 12).
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ The bound of 12 cycles runs from the clk edge at which the last header beat is a
    * - 11
      - output register at the pins
 
-The walk's record (queue, head index, stream totals and status address) reaches the dispatcher in the same cycles, because the dispatcher asks the walker for it when the aligned header appears in cycle 5. The head beat needs no segment count, so segment mapping runs behind it and the segment beats follow in the next cycles. A header gathered in pieces takes a few more cycles in the second window.
+The dispatcher asks the walker for the walk's record (queue, head index, stream totals and status address) when the aligned header appears in cycle 5. The walker registers the request one-hot before it reads the record and its pool references, so the record arrives a cycle after the header is ready for dispatch, and an uncontended request waits that cycle. The head beat needs no segment count, so segment mapping runs behind it and the segment beats follow in the next cycles. A header gathered in pieces takes a few more cycles in the second window.
 
 The launch cycle exists so that the length check (stream totals against the request's needs, two 26-bit compares) ends in a register and not in the port sequencers. The slot is taken at launch together with the in-flight context write. No request is dispatched in a launch cycle, so the head counts and the offered slot seen at dispatch still hold at launch.
 

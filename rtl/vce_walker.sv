@@ -244,6 +244,7 @@ module vce_walker
   logic [WALKS-1:0] w_is_head;
   logic [WB-1:0] w_succ [WALKS];
   logic [WALKS-1:0] w_succ_valid;
+  logic [WALKS-1:0] walk_write;          // written back by the engine
 
   // LINE SLOTS
   entry_t slot_entry [LINES+1][4];
@@ -284,8 +285,10 @@ module vce_walker
   assign grant_range = rdreq_take && !header_req_valid && !fetch_req_valid && range_req_valid;
   assign grant_ring = rdreq_take && !header_req_valid && !fetch_req_valid && !range_req_valid
                       && ring_req_valid;
-  assign header_free = !header_req_valid || grant_header;
-  assign fetch_free = !fetch_req_valid || grant_fetch;
+  // The header and own-line requests wait for their register to empty, so that the read
+  // port's ready does not reach the walk picks.
+  assign header_free = !header_req_valid;
+  assign fetch_free = !fetch_req_valid;
   assign range_free = !range_req_valid || grant_range;
   assign ring_free = !ring_req_valid || grant_ring;
 
@@ -866,14 +869,20 @@ module vce_walker
   end
 
   // DESCRIPTOR LINE ARRIVAL
-  // Every arriving line takes the free slot picked a cycle ahead. Without one, the line
-  // that the reserve holder wants goes to the bypass slot, and any other line is dropped.
-  descuser_t d_user;
+  // An arriving line is decoded into its four entries and registered. In the next cycle
+  // it takes the free slot picked a cycle ahead. Without one, the line that the reserve
+  // holder wants goes to the bypass slot, and any other line is dropped.
+  descuser_t arrive_user;
+  logic arrive_beat;
+  logic [13:0] arrive_line;
+  logic [1:0] arrive_offset;
+  logic [3:0] arrive_size_log2;
+  entry_t arrive_entry [4];
   logic d_beat;
   logic [BB-1:0] d_batch;
   logic [13:0] d_line;
-  logic [1:0] d_offset;
-  logic [3:0] d_size_log2;
+  logic d_range;
+  logic d_error;
   entry_t d_entry [4];
   logic slot_pick_valid;
   logic [SB-1:0] slot_pick;
@@ -891,12 +900,11 @@ module vce_walker
   logic [WB-1:0] reserve_owner;
   logic reserve_usable;
 
-  assign d_user = rbeat.user;
-  assign d_beat = rbeat_valid && rbeat.kind == RD_DESC;
-  assign d_batch = d_user.batch;
-  assign d_line = d_user.line + {6'd0, rbeat.beat};
-  assign d_offset = bs_desc[d_batch][5:4];
-  assign d_size_log2 = bs_size_log2[d_batch];
+  assign arrive_user = rbeat.user;
+  assign arrive_beat = rbeat_valid && rbeat.kind == RD_DESC;
+  assign arrive_line = arrive_user.line + {6'd0, rbeat.beat};
+  assign arrive_offset = bs_desc[arrive_user.batch][5:4];
+  assign arrive_size_log2 = bs_size_log2[arrive_user.batch];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -905,16 +913,34 @@ module vce_walker
       logic [31:0] len;
       next = rbeat.data[128*j + 112 +: 16];
       len = rbeat.data[128*j + 64 +: 32];
-      place = {1'b0, next[14:0]} + {14'd0, d_offset};
-      d_entry[j].addr = rbeat.data[128*j +: 64];
-      d_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
-      d_entry[j].chain = rbeat.data[128*j + 96];
-      d_entry[j].write = rbeat.data[128*j + 97];
-      d_entry[j].indirect = rbeat.data[128*j + 98];
-      d_entry[j].next_bad = (next >> d_size_log2) != 16'd0;
-      d_entry[j].next_line = place[15:2];
-      d_entry[j].next_pos = place[1:0];
-      d_entry[j].next_inline = place[15:2] == d_line;
+      place = {1'b0, next[14:0]} + {14'd0, arrive_offset};
+      arrive_entry[j].addr = rbeat.data[128*j +: 64];
+      arrive_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
+      arrive_entry[j].chain = rbeat.data[128*j + 96];
+      arrive_entry[j].write = rbeat.data[128*j + 97];
+      arrive_entry[j].indirect = rbeat.data[128*j + 98];
+      arrive_entry[j].next_bad = (next >> arrive_size_log2) != 16'd0;
+      arrive_entry[j].next_line = place[15:2];
+      arrive_entry[j].next_pos = place[1:0];
+      arrive_entry[j].next_inline = place[15:2] == arrive_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_beat <= 1'b0;
+    end else begin
+      d_beat <= arrive_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_beat) begin
+      d_batch <= arrive_user.batch;
+      d_line <= arrive_line;
+      d_range <= arrive_user.range;
+      d_error <= rbeat.error;
+      d_entry <= arrive_entry;
     end
   end
 
@@ -943,7 +969,7 @@ module vce_walker
       entry <= d_entry;
       tag_batch <= d_batch;
       tag_line <= d_line;
-      error <= rbeat.error;
+      error <= d_error;
     end
 
     assign slot_entry[s] = entry;
@@ -1245,16 +1271,25 @@ module vce_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_load) begin
-      line_slot <= next_slot;
-      line_batch <= next_batch;
-      line_number <= next_line;
-      line_bypass <= next_bypass;
-      line_error <= slot_error[next_slot];
-      line_entry <= slot_entry[next_slot];
-      line_steps <= next_steps;
-    end
+  // The current line has its own clock gate, because line_load is late and would otherwise
+  // fan out to the hold muxes of some 500 flops.
+  logic gclk_line;
+
+  vce_clock_gate u_gate_line (
+    .clk     (clk),
+    .enable  (line_load),
+    .test_en (scan_en),
+    .gclk    (gclk_line)
+  );
+
+  always_ff @(posedge gclk_line) begin
+    line_slot <= next_slot;
+    line_batch <= next_batch;
+    line_number <= next_line;
+    line_bypass <= next_bypass;
+    line_error <= slot_error[next_slot];
+    line_entry <= slot_entry[next_slot];
+    line_steps <= next_steps;
   end
 
   // STAGE A: RECORD READ
@@ -1621,9 +1656,12 @@ module vce_walker
   // RESERVE HOLDER
   // The holder is a walk that is next in its batch to issue a header and still follows its
   // chain, so it never waits for a younger walk.
-  // The eligible walks and then the candidate are registered, so a new holder may already
-  // have left its chain. It is then replaced two cycles later.
+  // The open walks with the oldest batch, then the eligible walks, then the candidate are
+  // registered, so a new holder may already have left its chain. It is then replaced three
+  // cycles later.
   logic [WALKS-1:0] holder_open_walk;
+  logic [WALKS-1:0] holder_open_seen;
+  logic [BATCHES-1:0] holder_oldest_seen;
   logic [WALKS-1:0] holder_eligible;
   logic [WALKS-1:0] holder_seen;
   logic [GROUPS-1:0] holder_seen_groups;
@@ -1647,11 +1685,13 @@ module vce_walker
       holder_oldest[b] = holder_batches[b] && (holder_batches & bs_before[b]) == '0;
     end
     for (int w = 0; w < WALKS; w++) begin
-      holder_eligible[w] = holder_open_walk[w] && holder_oldest[w_batch[w]];
+      holder_eligible[w] = holder_open_seen[w] && holder_oldest_seen[w_batch[w]];
     end
   end
 
   always_ff @(posedge clk) begin
+    holder_open_seen <= holder_open_walk;
+    holder_oldest_seen <= holder_oldest;
     holder_seen <= holder_eligible;
     holder_seen_groups <= walk_groups(holder_eligible);
     holder_candidate_valid <= holder_seen_groups != '0;
@@ -1689,9 +1729,16 @@ module vce_walker
     holder_stuck <= holder_onehot & {WALKS{holder_blocked && !rst}};
   end
 
-  assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
-                          && holder_line >= bs_next[holder_batch]
-                          && w_batch[holder] == holder_batch && w_line[holder] == holder_line;
+  // holder_batch and holder_line lag the record by a cycle. They are the holder's own
+  // unless the holder changed or its record was written at the last edge.
+  logic holder_steady;
+
+  always_ff @(posedge clk) begin
+    holder_steady <= !rst && holder_valid && holder_following && (walk_write & holder_onehot) == '0;
+  end
+
+  assign holder_blocked = holder_open && !holder_fetched && holder_steady && bs_issue[holder_batch]
+                          && holder_line >= bs_next[holder_batch];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1750,7 +1797,6 @@ module vce_walker
   logic [BATCHES-1:0] need_oldest;
   logic [WALKS-1:0] fetch_choice;
   logic [WALKS-1:0] fetch_seen;
-  logic [GROUPS-1:0] fetch_seen_groups;
   logic [WALKS-1:0] f0_next;
   logic f0_load;
   logic [WALKS-1:0] fetch_free_walks;    // not in f0 and not taken by it
@@ -1765,6 +1811,10 @@ module vce_walker
 
   logic [WALKS-1:0] need_seen;
   logic [WALKS-1:0] need_holder_seen;
+  logic need_holder_any;
+  logic [BATCHES-1:0] need_oldest_seen;
+  logic [WALKS-1:0] fetch_open;
+  logic [GROUPS-1:0] fetch_open_groups;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -1772,35 +1822,44 @@ module vce_walker
       need[w] = need_state[w] && !last_pick[w] && !(f0_valid && f0_onehot[w])
                 && (slot_credit >= 8'sd2 || (holder_onehot[w] && reserve_usable));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    need_seen <= need;
-    need_holder_seen <= need & holder_onehot;
-  end
-
-  always_comb begin
     need_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
-      if (need_seen[w]) begin
+      if (need[w]) begin
         need_batches[w_batch[w]] = 1'b1;
       end
     end
     for (int b = 0; b < BATCHES; b++) begin
       need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
     end
-    for (int w = 0; w < WALKS; w++) begin
-      need_eligible[w] = need_seen[w] && need_oldest[w_batch[w]];
-    end
-    for (int w = 0; w < WALKS; w++) begin
-      fetch_free_walks[w] = !(f0_valid && f0_onehot[w]) && !(f0_load && f0_next[w]);
-    end
-    need_holder = need_holder_seen & fetch_free_walks;
-    fetch_choice = (need_holder != '0) ? need_holder : need_eligible & fetch_free_walks;
   end
 
-  assign f0_next = first_walk(fetch_seen, fetch_seen_groups);
-  assign f0_load = (!f0_valid || f0_advance) && fetch_seen_groups != '0;
+  // The oldest batch is found before the walks are registered, so that the registered
+  // walks only look up their own batch.
+  always_ff @(posedge clk) begin
+    need_seen <= need;
+    need_holder_seen <= need & holder_onehot;
+    need_holder_any <= (need & holder_onehot) != '0;
+    need_oldest_seen <= need_oldest;
+  end
+
+  // A holder that waits in f0 leaves the choice empty for the cycle.
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      need_eligible[w] = need_seen[w] && need_oldest_seen[w_batch[w]];
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      fetch_free_walks[w] = !(f0_valid && f0_onehot[w]);
+    end
+    need_holder = need_holder_seen & fetch_free_walks;
+    fetch_choice = need_holder_any ? need_holder : need_eligible & fetch_free_walks;
+  end
+
+  // The walk that f0 holds may still be among the registered choices, so it is masked
+  // here.
+  assign fetch_open = fetch_seen & ~(f0_onehot & {WALKS{f0_valid}});
+  assign fetch_open_groups = walk_groups(fetch_open);
+  assign f0_next = first_walk(fetch_open, fetch_open_groups);
+  assign f0_load = (!f0_valid || f0_advance) && fetch_open_groups != '0;
 
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
   assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
@@ -1809,7 +1868,6 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     fetch_seen <= fetch_choice;
-    fetch_seen_groups <= walk_groups(fetch_choice);
   end
 
   always_ff @(posedge clk) begin
@@ -1817,7 +1875,7 @@ module vce_walker
       f0_valid <= 1'b0;
       f0_onehot <= '0;
     end else if (!f0_valid || f0_advance) begin
-      f0_valid <= fetch_seen_groups != '0;
+      f0_valid <= fetch_open_groups != '0;
       f0_onehot <= f0_next;
     end
   end
@@ -2102,21 +2160,20 @@ module vce_walker
   // or walks a header's readable descriptors one per step and turns them into piece reads.
   logic sm_header;
   logic sm_first;
-  logic [3:0] sm_pos;
+  logic [3:0] sm_pos;                    // descriptors passed
   logic [3:0] sm_left;                   // descriptors still to stream
-  logic [MAX_CHAIN-1:0] sm_same;         // bit i: descriptors i and i + 1 share a slot
-  logic [3:0] sm_count;
-  ref_t sm_refs [MAX_CHAIN];
+  ref_t sm_refs [MAX_CHAIN];             // from the current descriptor on
+  ref_t sm_refs_next [MAX_CHAIN];
+  logic sm_same;                         // current and next descriptor share a slot
   logic [WALKS-1:0] sm_onehot;
   walk_t sm_info;                        // read from the record through sm_onehot
   logic [2:0] sm_readable_last;
-  ref_t sm_ref_a;
-  ref_t sm_ref_b;
   logic sm_pair;
   logic [3:0] sm_step;
   logic sm_last;
   logic sm_park;                         // keep a lone descriptor for the next beat
   logic sm_held_valid;
+  logic sm_advance;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
   logic [WALKS-1:0] load_onehot;
@@ -2124,27 +2181,50 @@ module vce_walker
   out_t read_a;
   out_t read_b;
 
-  assign sm_ref_a = sm_refs[sm_pos[2:0]];
-  assign sm_ref_b = sm_refs[3'(sm_pos[2:0] + 3'd1)];
+  // STREAM REQUEST REGISTER
+  // The dispatcher's walk number is registered one-hot before the record is read, and a
+  // request waits there while the reader finishes the previous walk.
+  logic take_valid;
+  logic [WB-1:0] take_walk;
+  logic [WALKS-1:0] take_onehot;
+  logic take_move;
+
+  assign take_move = take_valid && (!sm_busy || sm_end) && !claim;
+  assign dsc_req_ready = !take_valid || take_move;
+  assign dsc_accept = dsc_req_valid && dsc_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid <= 1'b0;
+    end else if (dsc_accept) begin
+      take_valid <= 1'b1;
+    end else if (take_move) begin
+      take_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dsc_accept) begin
+      take_walk <= dsc_req_walk;
+      for (int w = 0; w < WALKS; w++) begin
+        take_onehot[w] <= dsc_req_walk == WB'(w);
+      end
+    end
+  end
+
   // Every beat but the last carries two descriptors, because the dispatcher counts a
   // stream in pairs. A descriptor whose successor lies in another slot waits one cycle.
-  assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same[sm_pos[2:0]];
+  assign sm_same = sm_refs[0].slot == sm_refs[1].slot;
+  assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same;
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
   assign sm_last = sm_pair ? sm_left <= 4'd2 : sm_left <= 4'd1;
   assign sm_park = !sm_held_valid && !sm_pair && !sm_last;
   assign sm_end = sm_busy && !sm_header && sm_last;
-  assign dsc_req_ready = (!sm_busy || sm_end) && !claim;
-  assign dsc_accept = dsc_req_valid && dsc_req_ready;
-  assign sm_loading = dsc_accept || (h1_commit && h1_multi);
-  // A multi-piece header claims the reader a cycle ahead, and no request is accepted while
-  // it is claimed, so the claim alone selects the walk to load.
-  assign load_walk = claim ? h1_walk : dsc_req_walk;
-
-  always_comb begin
-    for (int w = 0; w < WALKS; w++) begin
-      load_onehot[w] = claim ? h1_onehot[w] : dsc_req_walk == WB'(w);
-    end
-  end
+  assign sm_loading = take_move || (h1_commit && h1_multi);
+  // A multi-piece header claims the reader a cycle ahead, and no request moves to the
+  // reader while it is claimed, so the claim alone selects the walk to load.
+  assign load_walk = claim ? h1_walk : take_walk;
+  assign load_onehot = claim ? h1_onehot : take_onehot;
 
   logic [3:0] load_count;
   logic [2:0] load_readable_last;
@@ -2183,18 +2263,27 @@ module vce_walker
   end
 
   // POOL READ PORT
+  // The references are kept as a queue from the current descriptor on, and the slot and
+  // positions of its first two are registered one-hot, so the pool read is an AND-OR tree
+  // on flops. Each lane has its own copy of the slot pick, set only when the lane is read.
+  logic [2**SB-1:0] sm_lane_pick [4];    // slot pick, one copy per lane
+  logic [3:0] sm_pick_a;                 // position of the current descriptor
+  logic [3:0] sm_pick_b;                 // position of the next one
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (sm_ref_a.slot == SB'(BYPASS)) begin
-        read_line[j] = reserve[j];
-      end else if (sm_ref_a.slot == SB'(BYPASS + 1)) begin
-        read_line[j] = reserve[4 + j];
-      end else begin
-        read_line[j] = to_out(slot_entry[sm_ref_a.slot][j]);
+      read_line[j] = ({$bits(out_t){sm_lane_pick[j][BYPASS]}} & reserve[j])
+                     | ({$bits(out_t){sm_lane_pick[j][BYPASS + 1]}} & reserve[4 + j]);
+      for (int s = 0; s < LINES; s++) begin
+        read_line[j] = read_line[j] | ({$bits(out_t){sm_lane_pick[j][s]}} & to_out(slot_entry[s][j]));
       end
     end
-    read_a = read_line[sm_ref_a.pos];
-    read_b = read_line[sm_ref_b.pos];
+    read_a = '0;
+    read_b = '0;
+    for (int j = 0; j < 4; j++) begin
+      read_a = read_a | ({$bits(out_t){sm_pick_a[j]}} & read_line[j]);
+      read_b = read_b | ({$bits(out_t){sm_pick_b[j]}} & read_line[j]);
+    end
   end
 
   // Header pieces: the part of each readable descriptor within bytes 0 to 71 of the
@@ -2290,8 +2379,8 @@ module vce_walker
       end
       if (sm_loading) begin
         sm_busy <= 1'b1;
-        sm_header <= !dsc_accept;
-        multi_active <= !dsc_accept;
+        sm_header <= !take_move;
+        multi_active <= !take_move;
         hm_state <= H_READ;
       end else if (sm_end) begin
         sm_busy <= 1'b0;
@@ -2332,6 +2421,38 @@ module vce_walker
     end
   end
 
+  // A header step passes one descriptor, a stream beat one or two.
+  assign sm_advance = sm_busy && sm_header
+                      && ((hm_state == H_PIECE && (hm_take == 7'd0 || (header_free && !hm_cross)))
+                          || (hm_state == H_SPLIT && header_free));
+
+  always_comb begin
+    sm_refs_next = sm_refs;
+    if (sm_loading) begin
+      sm_refs_next = load_refs;
+    end else if (sm_busy && !sm_header && sm_pair) begin
+      for (int i = 0; i < MAX_CHAIN - 2; i++) begin
+        sm_refs_next[i] = sm_refs[i + 2];
+      end
+    end else if ((sm_busy && !sm_header) || sm_advance) begin
+      for (int i = 0; i < MAX_CHAIN - 1; i++) begin
+        sm_refs_next[i] = sm_refs[i + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sm_refs <= sm_refs_next;
+    sm_pick_a <= 4'b0001 << sm_refs_next[0].pos;
+    sm_pick_b <= 4'b0001 << sm_refs_next[1].pos;
+    for (int j = 0; j < 4; j++) begin
+      for (int s = 0; s < 2**SB; s++) begin
+        sm_lane_pick[j][s] <= sm_refs_next[0].slot == SB'(s)
+                              && (sm_refs_next[0].pos == 2'(j) || sm_refs_next[1].pos == 2'(j));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sm_loading) begin
       sm_walk <= load_walk;
@@ -2339,12 +2460,7 @@ module vce_walker
       sm_first <= 1'b1;
       sm_pos <= '0;
       sm_left <= load_count;
-      sm_count <= load_count;
       sm_readable_last <= load_readable_last;
-      sm_refs <= load_refs;
-      for (int i = 0; i < MAX_CHAIN; i++) begin
-        sm_same[i] <= i < MAX_CHAIN - 1 && load_refs[i].slot == load_refs[(i + 1) % MAX_CHAIN].slot;
-      end
       hm_pos <= '0;
     end else if (sm_busy && !sm_header) begin
       sm_first <= sm_first && sm_park;
@@ -2355,15 +2471,10 @@ module vce_walker
         hm_addr <= read_a.addr;
         hm_len <= read_a.write ? 26'd0 : read_a.len;
       end
-      if (hm_state == H_PIECE && hm_take == 7'd0) begin
+      if (sm_advance) begin
         sm_pos <= sm_pos + 4'd1;
       end
-      if (hm_state == H_PIECE && hm_take != 7'd0 && header_free && !hm_cross) begin
-        sm_pos <= sm_pos + 4'd1;
-        hm_pos <= hm_pos + hm_take;
-      end
-      if (hm_state == H_SPLIT && header_free) begin
-        sm_pos <= sm_pos + 4'd1;
+      if (sm_advance && hm_take != 7'd0) begin
         hm_pos <= hm_pos + hm_take;
       end
     end
@@ -2397,16 +2508,28 @@ module vce_walker
     end
   end
 
-  // Release of a streamed walk's line slots, one cycle after its last beat.
-  always_ff @(posedge clk) begin
-    release_mask <= '0;
-    if (sm_end) begin
-      for (int i = 0; i < MAX_CHAIN; i++) begin
-        if (4'(i) < sm_count && sm_refs[i].slot < SB'(LINES)) begin
-          release_mask[sm_refs[i].slot] <= 1'b1;
-        end
-      end
+  // Release of a streamed walk's line slots, one cycle after its last beat. The slots are
+  // gathered from the slot pick as the descriptors pass.
+  logic [LINES-1:0] sm_passed;
+  logic [LINES-1:0] sm_slot_now;
+
+  always_comb begin
+    for (int s = 0; s < LINES; s++) begin
+      sm_slot_now[s] = sm_left != 4'd0 && (sm_lane_pick[0][s] || sm_lane_pick[1][s]
+                                           || sm_lane_pick[2][s] || sm_lane_pick[3][s]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sm_loading) begin
+      sm_passed <= '0;
+    end else if (sm_busy && !sm_header) begin
+      sm_passed <= sm_passed | sm_slot_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_mask <= sm_end ? sm_passed | sm_slot_now : '0;
   end
 
   always_comb begin
@@ -2538,7 +2661,7 @@ module vce_walker
             && !((rq_valid || rq_select) && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
-        if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
+        if (d_beat && d_range && d_batch == BB'(s) && d_line == bs_end[s]) begin
           bs_range[s] <= 1'b0;
         end
       end
@@ -2624,14 +2747,13 @@ module vce_walker
     if (rq_issue) begin
       bs_next[rq_batch] <= carry_select(rq_after_split, 1'b0)[13:0];
     end
-    if (d_beat && d_user.range) begin
+    if (d_beat && d_range) begin
       bs_arrive[d_batch] <= d_line + 14'd1;
     end
   end
 
   // WALK STATE
   logic [WALKS-1:0] walk_alloc;
-  logic [WALKS-1:0] walk_write;
   logic [WALKS-1:0] left_behind;
 
   always_ff @(posedge clk) begin
@@ -2687,7 +2809,7 @@ module vce_walker
         if (h1_commit && h1_succ_valid && h1_succ == WB'(w)) begin
           w_is_head[w] <= 1'b1;
         end
-        if (dsc_accept && dsc_req_walk == WB'(w)) begin
+        if (take_move && take_onehot[w]) begin
           w_state[w] <= W_STREAM;
         end
         if (walk_release[w]) begin
