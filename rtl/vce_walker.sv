@@ -285,11 +285,11 @@ module vce_walker
   assign grant_range = rdreq_take && !header_req_valid && !fetch_req_valid && range_req_valid;
   assign grant_ring = rdreq_take && !header_req_valid && !fetch_req_valid && !range_req_valid
                       && ring_req_valid;
-  // The header and own-line requests wait for their register to empty, so that the read
-  // port's ready does not reach the walk picks.
+  // The header, own-line and range requests wait for their register to empty, so that the
+  // read port's ready does not reach the walk picks and the batch counters.
   assign header_free = !header_req_valid;
   assign fetch_free = !fetch_req_valid;
-  assign range_free = !range_req_valid || grant_range;
+  assign range_free = !range_req_valid;
   assign ring_free = !ring_req_valid || grant_ring;
 
   always_ff @(posedge clk) begin
@@ -1195,12 +1195,15 @@ module vce_walker
   logic [WALKS-1:0] next_first;
   logic pick_valid;
   logic b2_continues;
+  logic b2_meets_line;                   // its next line is the current line
+  logic b2_meets_next;                   // its next line is the line after it
+  logic b2_line_moved;                   // the line after became current at the last edge
   logic b2_hits_line;
   logic b2_hits_next;
   logic copy_busy;
 
   assign b2_continues = b2_valid && !b2_done;
-  assign b2_hits_line = b2_continues && line_valid && b2_batch == line_batch && b2_line == line_number
+  assign b2_hits_line = b2_continues && line_valid && (b2_line_moved ? b2_meets_next : b2_meets_line)
                         && (!line_bypass || b2_walk == holder);
   assign b2_hits_next = b2_continues && next_valid && b2_batch == next_batch && b2_line == next_line
                         && (!next_bypass || b2_walk == holder);
@@ -1446,6 +1449,9 @@ module vce_walker
       b2_done <= b1_bad || b1_end;
       b2_line <= b1_last_lane.next_line;
       b2_pos <= b1_last_lane.next_pos;
+      b2_meets_line <= b1_last_lane.next_line == line_number;
+      b2_meets_next <= line_batch == next_batch && b1_last_lane.next_line == next_line;
+      b2_line_moved <= line_load;
       b2_seen_write <= b1_seen;
       b2_lane_read <= lane_read;
       b2_lane_write <= lane_write;
@@ -1797,6 +1803,7 @@ module vce_walker
   logic [BATCHES-1:0] need_oldest;
   logic [WALKS-1:0] fetch_choice;
   logic [WALKS-1:0] fetch_seen;
+  logic [GROUPS-1:0] fetch_seen_groups;
   logic [WALKS-1:0] f0_next;
   logic f0_load;
   logic [WALKS-1:0] fetch_free_walks;    // not in f0 and not taken by it
@@ -1813,8 +1820,6 @@ module vce_walker
   logic [WALKS-1:0] need_holder_seen;
   logic need_holder_any;
   logic [BATCHES-1:0] need_oldest_seen;
-  logic [WALKS-1:0] fetch_open;
-  logic [GROUPS-1:0] fetch_open_groups;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -1842,24 +1847,20 @@ module vce_walker
     need_oldest_seen <= need_oldest;
   end
 
-  // A holder that waits in f0 leaves the choice empty for the cycle.
+  // A holder that f0 holds or takes leaves the choice empty for the cycle.
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       need_eligible[w] = need_seen[w] && need_oldest_seen[w_batch[w]];
     end
     for (int w = 0; w < WALKS; w++) begin
-      fetch_free_walks[w] = !(f0_valid && f0_onehot[w]);
+      fetch_free_walks[w] = !(f0_valid && f0_onehot[w]) && !(f0_load && f0_next[w]);
     end
     need_holder = need_holder_seen & fetch_free_walks;
     fetch_choice = need_holder_any ? need_holder : need_eligible & fetch_free_walks;
   end
 
-  // The walk that f0 holds may still be among the registered choices, so it is masked
-  // here.
-  assign fetch_open = fetch_seen & ~(f0_onehot & {WALKS{f0_valid}});
-  assign fetch_open_groups = walk_groups(fetch_open);
-  assign f0_next = first_walk(fetch_open, fetch_open_groups);
-  assign f0_load = (!f0_valid || f0_advance) && fetch_open_groups != '0;
+  assign f0_next = first_walk(fetch_seen, fetch_seen_groups);
+  assign f0_load = (!f0_valid || f0_advance) && fetch_seen_groups != '0;
 
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
   assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
@@ -1868,6 +1869,7 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     fetch_seen <= fetch_choice;
+    fetch_seen_groups <= walk_groups(fetch_choice);
   end
 
   always_ff @(posedge clk) begin
@@ -1875,7 +1877,7 @@ module vce_walker
       f0_valid <= 1'b0;
       f0_onehot <= '0;
     end else if (!f0_valid || f0_advance) begin
-      f0_valid <= fetch_open_groups != '0;
+      f0_valid <= fetch_seen_groups != '0;
       f0_onehot <= f0_next;
     end
   end
