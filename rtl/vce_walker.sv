@@ -1198,13 +1198,15 @@ module vce_walker
   logic b2_meets_line;                   // its next line is the current line
   logic b2_meets_next;                   // its next line is the line after it
   logic b2_line_moved;                   // the line after became current at the last edge
+  logic b2_holder;                       // the walk is the reserve holder
+  logic [WB-1:0] holder_new;
   logic b2_hits_line;
   logic b2_hits_next;
   logic copy_busy;
 
   assign b2_continues = b2_valid && !b2_done;
   assign b2_hits_line = b2_continues && line_valid && (b2_line_moved ? b2_meets_next : b2_meets_line)
-                        && (!line_bypass || b2_walk == holder);
+                        && (!line_bypass || b2_holder);
   assign b2_hits_next = b2_continues && next_valid && b2_batch == next_batch && b2_line == next_line
                         && (!next_bypass || b2_walk == holder);
 
@@ -1452,6 +1454,7 @@ module vce_walker
       b2_meets_line <= b1_last_lane.next_line == line_number;
       b2_meets_next <= line_batch == next_batch && b1_last_lane.next_line == next_line;
       b2_line_moved <= line_load;
+      b2_holder <= b1_walk == holder_new;
       b2_seen_write <= b1_seen;
       b2_lane_read <= lane_read;
       b2_lane_write <= lane_write;
@@ -1764,7 +1767,6 @@ module vce_walker
 
   // The reserve is usable when it is free or owned by the holder. The flag is registered,
   // from the values that the owner and the holder take at the same edge.
-  logic [WB-1:0] holder_new;
   logic reserve_owned_new;
   logic [WB-1:0] reserve_owner_new;
 
@@ -2167,6 +2169,7 @@ module vce_walker
   ref_t sm_refs [MAX_CHAIN];             // from the current descriptor on
   ref_t sm_refs_next [MAX_CHAIN];
   logic sm_same;                         // current and next descriptor share a slot
+  logic [MAX_CHAIN-2:0] sm_same_bits;    // bit i: descriptors i and i + 1 share a slot
   logic [WALKS-1:0] sm_onehot;
   walk_t sm_info;                        // read from the record through sm_onehot
   logic [2:0] sm_readable_last;
@@ -2216,7 +2219,7 @@ module vce_walker
 
   // Every beat but the last carries two descriptors, because the dispatcher counts a
   // stream in pairs. A descriptor whose successor lies in another slot waits one cycle.
-  assign sm_same = sm_refs[0].slot == sm_refs[1].slot;
+  assign sm_same = sm_same_bits[0];
   assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same;
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
   assign sm_last = sm_pair ? sm_left <= 4'd2 : sm_left <= 4'd1;
@@ -2428,30 +2431,77 @@ module vce_walker
                       && ((hm_state == H_PIECE && (hm_take == 7'd0 || (header_free && !hm_cross)))
                           || (hm_state == H_SPLIT && header_free));
 
+  // The picks for a load, a step of one and a step of two are all decoded from registers,
+  // and the step only selects among them.
+  typedef struct packed {
+    logic [3:0][2**SB-1:0] lane;
+    logic [3:0] a;
+    logic [3:0] b;
+  } picks_t;
+
+  function automatic picks_t decode_picks(input ref_t first, input ref_t second);
+    picks_t p;
+    for (int j = 0; j < 4; j++) begin
+      for (int s = 0; s < 2**SB; s++) begin
+        p.lane[j][s] = first.slot == SB'(s) && (first.pos == 2'(j) || second.pos == 2'(j));
+      end
+    end
+    p.a = 4'b0001 << first.pos;
+    p.b = 4'b0001 << second.pos;
+    return p;
+  endfunction
+
+  logic sm_single;
+  logic sm_double;
+  logic [MAX_CHAIN-2:0] sm_same_next;
+  picks_t picks_now;
+  picks_t picks_next;
+
+  assign sm_double = !sm_loading && sm_busy && !sm_header && sm_pair;
+  assign sm_single = !sm_loading && !sm_double && ((sm_busy && !sm_header) || sm_advance);
+
   always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      picks_now.lane[j] = sm_lane_pick[j];
+    end
+    picks_now.a = sm_pick_a;
+    picks_now.b = sm_pick_b;
+
     sm_refs_next = sm_refs;
+    sm_same_next = sm_same_bits;
+    picks_next = picks_now;
     if (sm_loading) begin
       sm_refs_next = load_refs;
-    end else if (sm_busy && !sm_header && sm_pair) begin
+      for (int i = 0; i < MAX_CHAIN - 1; i++) begin
+        sm_same_next[i] = load_refs[i].slot == load_refs[i + 1].slot;
+      end
+      picks_next = decode_picks(load_refs[0], load_refs[1]);
+    end else if (sm_double) begin
       for (int i = 0; i < MAX_CHAIN - 2; i++) begin
         sm_refs_next[i] = sm_refs[i + 2];
       end
-    end else if ((sm_busy && !sm_header) || sm_advance) begin
+      for (int i = 0; i < MAX_CHAIN - 3; i++) begin
+        sm_same_next[i] = sm_same_bits[i + 2];
+      end
+      picks_next = decode_picks(sm_refs[2], sm_refs[3]);
+    end else if (sm_single) begin
       for (int i = 0; i < MAX_CHAIN - 1; i++) begin
         sm_refs_next[i] = sm_refs[i + 1];
       end
+      for (int i = 0; i < MAX_CHAIN - 2; i++) begin
+        sm_same_next[i] = sm_same_bits[i + 1];
+      end
+      picks_next = decode_picks(sm_refs[1], sm_refs[2]);
     end
   end
 
   always_ff @(posedge clk) begin
     sm_refs <= sm_refs_next;
-    sm_pick_a <= 4'b0001 << sm_refs_next[0].pos;
-    sm_pick_b <= 4'b0001 << sm_refs_next[1].pos;
+    sm_same_bits <= sm_same_next;
+    sm_pick_a <= picks_next.a;
+    sm_pick_b <= picks_next.b;
     for (int j = 0; j < 4; j++) begin
-      for (int s = 0; s < 2**SB; s++) begin
-        sm_lane_pick[j][s] <= sm_refs_next[0].slot == SB'(s)
-                              && (sm_refs_next[0].pos == 2'(j) || sm_refs_next[1].pos == 2'(j));
-      end
+      sm_lane_pick[j] <= picks_next.lane[j];
     end
   end
 
