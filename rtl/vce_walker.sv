@@ -1036,12 +1036,22 @@ module vce_walker
   logic next_load;
   logic next_direct;
   logic [SB-1:0] fifo_head;
+  logic fifo_arrive;
+  logic fifo_any;
+  logic [FB:0] level_loaded;
+  logic [FB:0] level_held;
 
   assign fifo_head = fifo[fifo_read];
+  assign fifo_arrive = d_store || d_bypass;
+  assign fifo_any = fifo_level != '0;
   assign next_load = !next_valid || next_take;
-  assign next_direct = next_load && fifo_level == '0 && (d_store || d_bypass);
-  assign fifo_push = (d_store || d_bypass) && !next_direct;
-  assign fifo_pop = next_load && fifo_level != '0;
+  assign next_direct = next_load && !fifo_any && fifo_arrive;
+  assign fifo_push = fifo_arrive && !next_direct;
+  assign fifo_pop = next_load && fifo_any;
+
+  // The level is formed for both outcomes of the late next_load, which only selects.
+  assign level_held = fifo_level + (FB+1)'(fifo_arrive);
+  assign level_loaded = fifo_any ? fifo_level + (FB+1)'(fifo_arrive) - (FB+1)'(1) : fifo_level;
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
@@ -1063,9 +1073,9 @@ module vce_walker
       if (fifo_pop) begin
         fifo_read <= fifo_read + FB'(1);
       end
-      fifo_level <= fifo_level + (FB+1)'(fifo_push) - (FB+1)'(fifo_pop);
+      fifo_level <= next_load ? level_loaded : level_held;
       if (next_load) begin
-        next_valid <= fifo_pop || next_direct;
+        next_valid <= fifo_any || fifo_arrive;
         next_ready <= 1'b0;
       end else begin
         next_ready <= next_valid;
@@ -1074,16 +1084,11 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      next_slot <= fifo_head;
-      next_batch <= slot_batch[fifo_head];
-      next_line <= slot_line[fifo_head];
-      next_bypass <= fifo_head == SB'(BYPASS);
-    end else if (next_direct) begin
-      next_slot <= d_slot;
-      next_batch <= d_batch;
-      next_line <= d_line;
-      next_bypass <= d_bypass;
+    if (next_load && (fifo_any || fifo_arrive)) begin
+      next_slot <= fifo_any ? fifo_head : d_slot;
+      next_batch <= fifo_any ? slot_batch[fifo_head] : d_batch;
+      next_line <= fifo_any ? slot_line[fifo_head] : d_line;
+      next_bypass <= fifo_any ? fifo_head == SB'(BYPASS) : d_bypass;
     end
   end
 
@@ -1173,6 +1178,7 @@ module vce_walker
 
   logic b3_valid;
   logic [WALKS-1:0] b3_onehot;
+  logic b3_unfed;                        // a continuing walk whose next line is not coming
   split_t b3_read_split;
   split_t b3_write_split;
   logic b3_status_valid;
@@ -1585,6 +1591,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (b2_valid) begin
       b3_onehot <= b2_onehot;
+      b3_unfed <= !b2_done && !(b2_arriving || b2_pend_range || b2_pend_queued);
       b3_read_split <= split_add(b2_read_pair[0], b2_read_pair[1]);
       b3_write_split <= split_add(b2_write_pair[0], b2_write_pair[1]);
       b3_status_valid <= b2_status_valid;
@@ -1615,15 +1622,10 @@ module vce_walker
   end
   assign b2_arriving = d_beat && d_batch == b2_batch && d_line == b2_line;
 
-  always_comb begin
-    if (b2_done) begin
-      b2_state = W_DONE;
-    end else if (b2_arriving || b2_pend_range || b2_pend_queued) begin
-      b2_state = W_WAIT;
-    end else begin
-      b2_state = W_NEED;
-    end
-  end
+  // A walk that continues is written back as waiting, and is turned to W_NEED a cycle later
+  // if its next line was not coming, so that the tag compares end in one flop and not in
+  // the state of every walk.
+  assign b2_state = b2_done ? W_DONE : W_WAIT;
 
   // SLOT STATE AND REFERENCE COUNTS
   logic [LINES-1:0] release_mask;
@@ -1739,15 +1741,20 @@ module vce_walker
   end
 
   // holder_batch and holder_line lag the record by a cycle. They are the holder's own
-  // unless the holder changed or its record was written at the last edge.
+  // unless the holder changed or its record was written at the last edge. The range check
+  // on them is registered again, so it needs two such cycles.
   logic holder_steady;
+  logic holder_settled;
+  logic holder_range_wait;               // the holder's line is ahead of its range issue
 
   always_ff @(posedge clk) begin
     holder_steady <= !rst && holder_valid && holder_following && (walk_write & holder_onehot) == '0;
+    holder_settled <= holder_steady;
+    holder_range_wait <= bs_issue[holder_batch] && holder_line >= bs_next[holder_batch];
   end
 
-  assign holder_blocked = holder_open && !holder_fetched && holder_steady && bs_issue[holder_batch]
-                          && holder_line >= bs_next[holder_batch];
+  assign holder_blocked = holder_open && !holder_fetched && holder_steady && holder_settled
+                          && holder_range_wait && bs_issue[holder_batch];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2832,6 +2839,9 @@ module vce_walker
       w_succ_valid <= '0;
     end else begin
       for (int w = 0; w < WALKS; w++) begin
+        if (w_state[w] == W_WAIT && b3_valid && b3_onehot[w] && b3_unfed) begin
+          w_state[w] <= W_NEED;
+        end
         // A dropped line, or a bypass line that leaves, sends the walks that waited for it to
         // read it themselves, a cycle later. This includes a walk that leaves the engine for
         // a line dropped in the same cycle.
