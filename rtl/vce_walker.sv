@@ -1029,6 +1029,9 @@ module vce_walker
   logic next_valid;
   logic next_ready;
   logic [SB-1:0] next_slot;
+  logic [LINES:0] next_pick;             // next_slot one-hot, for the slot reads
+  entry_t next_entry [4];
+  logic next_error;
   logic [BB-1:0] next_batch;
   logic [13:0] next_line;
   logic next_bypass;
@@ -1067,13 +1070,14 @@ module vce_walker
       next_valid <= 1'b0;
       next_ready <= 1'b0;
     end else begin
-      if (fifo_push) begin
-        fifo_write <= fifo_write + FB'(1);
+      if (next_load) begin
+        fifo_write <= fifo_write + FB'(fifo_arrive && fifo_any);
+        fifo_read <= fifo_read + FB'(fifo_any);
+        fifo_level <= level_loaded;
+      end else begin
+        fifo_write <= fifo_write + FB'(fifo_arrive);
+        fifo_level <= level_held;
       end
-      if (fifo_pop) begin
-        fifo_read <= fifo_read + FB'(1);
-      end
-      fifo_level <= next_load ? level_loaded : level_held;
       if (next_load) begin
         next_valid <= fifo_any || fifo_arrive;
         next_ready <= 1'b0;
@@ -1085,6 +1089,9 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     if (next_load && (fifo_any || fifo_arrive)) begin
+      for (int s = 0; s <= LINES; s++) begin
+        next_pick[s] <= (fifo_any ? fifo_head : d_slot) == SB'(s);
+      end
       next_slot <= fifo_any ? fifo_head : d_slot;
       next_batch <= fifo_any ? slot_batch[fifo_head] : d_batch;
       next_line <= fifo_any ? slot_line[fifo_head] : d_line;
@@ -1105,10 +1112,23 @@ module vce_walker
   steps_t next_steps [4];
   steps_t line_steps [4];
 
+  always_comb begin
+    next_error = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      next_entry[j] = '0;
+    end
+    for (int s = 0; s <= LINES; s++) begin
+      next_error = next_error | (next_pick[s] & slot_error[s]);
+      for (int j = 0; j < 4; j++) begin
+        next_entry[j] = next_entry[j] | ({$bits(entry_t){next_pick[s]}} & slot_entry[s][j]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     entry_t entry [4];
     logic [3:0] stays;
-    entry = slot_entry[next_slot];
+    entry = next_entry;
     for (int e = 0; e < 4; e++) begin
       stays[e] = entry[e].chain && entry[e].next_inline && !entry[e].next_bad;
     end
@@ -1201,18 +1221,14 @@ module vce_walker
   logic [WALKS-1:0] next_first;
   logic pick_valid;
   logic b2_continues;
-  logic b2_meets_line;                   // its next line is the current line
-  logic b2_meets_next;                   // its next line is the line after it
-  logic b2_line_moved;                   // the line after became current at the last edge
-  logic b2_holder;                       // the walk is the reserve holder
+  logic b2_line_hit;                     // its next line is the line current in stage B2
   logic [WB-1:0] holder_new;
   logic b2_hits_line;
   logic b2_hits_next;
   logic copy_busy;
 
   assign b2_continues = b2_valid && !b2_done;
-  assign b2_hits_line = b2_continues && line_valid && (b2_line_moved ? b2_meets_next : b2_meets_line)
-                        && (!line_bypass || b2_holder);
+  assign b2_hits_line = b2_continues && b2_line_hit;
   assign b2_hits_next = b2_continues && next_valid && b2_batch == next_batch && b2_line == next_line
                         && (!next_bypass || b2_walk == holder);
 
@@ -1298,8 +1314,8 @@ module vce_walker
     line_batch <= next_batch;
     line_number <= next_line;
     line_bypass <= next_bypass;
-    line_error <= slot_error[next_slot];
-    line_entry <= slot_entry[next_slot];
+    line_error <= next_error;
+    line_entry <= next_entry;
     line_steps <= next_steps;
   end
 
@@ -1457,10 +1473,15 @@ module vce_walker
       b2_done <= b1_bad || b1_end;
       b2_line <= b1_last_lane.next_line;
       b2_pos <= b1_last_lane.next_pos;
-      b2_meets_line <= b1_last_lane.next_line == line_number;
-      b2_meets_next <= line_batch == next_batch && b1_last_lane.next_line == next_line;
-      b2_line_moved <= line_load;
-      b2_holder <= b1_walk == holder_new;
+      // The line current in B2 is known from line_load and line_pop, so the match against
+      // it is registered here and line_pop in B2 does not wait for a tag compare.
+      if (line_load) begin
+        b2_line_hit <= line_batch == next_batch && b1_last_lane.next_line == next_line
+                       && (!next_bypass || b1_walk == holder_new);
+      end else begin
+        b2_line_hit <= line_valid && !line_pop && b1_last_lane.next_line == line_number
+                       && (!line_bypass || b1_walk == holder_new);
+      end
       b2_seen_write <= b1_seen;
       b2_lane_read <= lane_read;
       b2_lane_write <= lane_write;
@@ -1828,7 +1849,7 @@ module vce_walker
   logic [WALKS-1:0] need_seen;
   logic [WALKS-1:0] need_holder_seen;
   logic need_holder_any;
-  logic [BATCHES-1:0] need_oldest_seen;
+  logic [BATCHES-1:0] need_batches_seen;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -1842,24 +1863,27 @@ module vce_walker
         need_batches[w_batch[w]] = 1'b1;
       end
     end
-    for (int b = 0; b < BATCHES; b++) begin
-      need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
-    end
   end
 
-  // The oldest batch is found before the walks are registered, so that the registered
-  // walks only look up their own batch.
+  // The batches of the walks are gathered before the walks are registered, so that the
+  // registered walks only look up their own batch.
   always_ff @(posedge clk) begin
     need_seen <= need;
     need_holder_seen <= need & holder_onehot;
     need_holder_any <= (need & holder_onehot) != '0;
-    need_oldest_seen <= need_oldest;
+    need_batches_seen <= need_batches;
+  end
+
+  always_comb begin
+    for (int b = 0; b < BATCHES; b++) begin
+      need_oldest[b] = need_batches_seen[b] && (need_batches_seen & bs_before[b]) == '0;
+    end
   end
 
   // A holder that f0 holds or takes leaves the choice empty for the cycle.
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
-      need_eligible[w] = need_seen[w] && need_oldest_seen[w_batch[w]];
+      need_eligible[w] = need_seen[w] && need_oldest[w_batch[w]];
     end
     for (int w = 0; w < WALKS; w++) begin
       fetch_free_walks[w] = !(f0_valid && f0_onehot[w]) && !(f0_load && f0_next[w]);
