@@ -2591,10 +2591,10 @@ module vce_walker
     end
   end
 
-  // Release of a streamed walk's line slots, one cycle after its last beat. The slots are
-  // gathered from the slot pick as the descriptors pass.
-  logic [LINES-1:0] sm_passed;
+  // Release of a streamed walk's line slots. A walk's descriptors in one slot are
+  // consecutive, so the slot is released a cycle after the reader leaves it.
   logic [LINES-1:0] sm_slot_now;
+  logic sm_leaves_slot;
 
   always_comb begin
     for (int s = 0; s < LINES; s++) begin
@@ -2603,16 +2603,11 @@ module vce_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sm_loading) begin
-      sm_passed <= '0;
-    end else if (sm_busy && !sm_header) begin
-      sm_passed <= sm_passed | sm_slot_now;
-    end
-  end
+  assign sm_leaves_slot = sm_busy && !sm_header
+                          && (sm_last || !(sm_pair ? sm_same_bits[1] : sm_same_bits[0]));
 
   always_ff @(posedge clk) begin
-    release_mask <= sm_end ? sm_passed | sm_slot_now : '0;
+    release_mask <= sm_leaves_slot ? sm_slot_now : '0;
   end
 
   always_comb begin
