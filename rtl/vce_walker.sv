@@ -1257,18 +1257,36 @@ module vce_walker
   // Both candidates are found from registers, and the late line_load only selects one.
   assign line_first = first_walk(match_line, match_line_groups);
   assign next_first = first_walk(match_next, match_next_groups);
-  assign pick_valid = (line_load ? match_next_groups != '0 : match_line_groups != '0) && !copy_busy
-                      && (line_load || (line_valid && !line_pop));
-  assign pick_onehot = (line_load ? next_first : line_first) & {WALKS{pick_valid}};
+  // The new match vectors and their group flags are formed for a line that loads and for
+  // one that stays, and the late line_load only selects.
+  logic pick_if_load;
+  logic pick_if_stay;
+  logic [WALKS-1:0] after_load;
+  logic [WALKS-1:0] next_after_stay;
+  logic [WALKS-1:0] line_after_stay;
+  logic [GROUPS-1:0] after_load_groups;
+  logic [GROUPS-1:0] next_after_stay_groups;
+  logic [GROUPS-1:0] line_after_stay_groups;
+
+  assign pick_if_load = match_next_groups != '0 && !copy_busy;
+  assign pick_if_stay = match_line_groups != '0 && !copy_busy && line_valid && !line_pop;
+  assign pick_valid = line_load ? pick_if_load : pick_if_stay;
+  assign pick_onehot = line_load ? next_first & {WALKS{pick_if_load}} : line_first & {WALKS{pick_if_stay}};
 
   always_comb begin
-    match_next_new = match_next_comb & ~pick_onehot;
+    after_load = match_next_comb & ~(next_first & {WALKS{pick_if_load}});
+    next_after_stay = match_next_comb & ~(line_first & {WALKS{pick_if_stay}});
+    line_after_stay = match_line_comb & ~(line_first & {WALKS{pick_if_stay}});
+    after_load_groups = walk_groups(after_load);
+    next_after_stay_groups = walk_groups(next_after_stay);
+    line_after_stay_groups = walk_groups(line_after_stay);
+    match_next_new = line_load ? after_load : next_after_stay;
     if (line_load) begin
-      match_line_new = match_next_comb & ~pick_onehot;
+      match_line_new = after_load;
     end else if (line_pop) begin
       match_line_new = '0;
     end else begin
-      match_line_new = match_line_comb & ~pick_onehot;
+      match_line_new = line_after_stay;
     end
   end
 
@@ -1283,8 +1301,8 @@ module vce_walker
       last_pick <= pick_onehot;
       match_line <= match_line_new;
       match_next <= match_next_new;
-      match_line_groups <= walk_groups(match_line_new);
-      match_next_groups <= walk_groups(match_next_new);
+      match_line_groups <= line_load ? after_load_groups : line_pop ? '0 : line_after_stay_groups;
+      match_next_groups <= line_load ? after_load_groups : next_after_stay_groups;
     end
   end
 
@@ -2876,9 +2894,6 @@ module vce_walker
         if (fetch_move[w]) begin
           w_state[w] <= W_WAIT;
         end
-        if (pick_onehot[w]) begin
-          w_state[w] <= W_ENGINE;
-        end
         if (walk_write[w]) begin
           w_state[w] <= b2_state;
         end
@@ -2903,6 +2918,11 @@ module vce_walker
           w_state[w] <= a1_ok ? W_NEW : W_DONE;
           w_is_head[w] <= append_direct;
           w_succ_valid[w] <= 1'b0;
+        end
+        // A picked walk waits for a line, so none of the cases above applies to it. The
+        // late pick is tested last to keep it at the end of the select chain.
+        if (pick_onehot[w]) begin
+          w_state[w] <= W_ENGINE;
         end
       end
     end
