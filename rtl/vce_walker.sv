@@ -1680,7 +1680,8 @@ module vce_walker
       for (int s = 0; s < LINES; s++) begin
         slot_refs[s] <= slot_refs[s] + 6'(b2_valid && !b2_bypass && b2_slot == SB'(s))
                         - 6'(release_mask[s]);
-        if (slot_state[s] == S_HELD && slot_refs[s] == 6'd0
+        // A slot is freed in the cycle that its last reference is released.
+        if (slot_state[s] == S_HELD && (slot_refs[s] == 6'd0 || (slot_refs[s] == 6'd1 && release_mask[s]))
             && !(b1_valid && !line_bypass && line_slot == SB'(s))
             && !(b2_valid && !b2_bypass && b2_slot == SB'(s))) begin
           slot_state[s] <= S_FREE;
