@@ -2611,7 +2611,8 @@ module vce_walker
   end
 
   // Release of a streamed walk's line slots. A walk's descriptors in one slot are
-  // consecutive, so the slot is released a cycle after the reader leaves it.
+  // consecutive, so the slot is released in the cycle that the reader reads the last of
+  // them. The beat register takes them at the same edge.
   logic [LINES-1:0] sm_slot_now;
   logic sm_leaves_slot;
 
@@ -2625,9 +2626,7 @@ module vce_walker
   assign sm_leaves_slot = sm_busy && !sm_header
                           && (sm_last || !(sm_pair ? sm_same_bits[1] : sm_same_bits[0]));
 
-  always_ff @(posedge clk) begin
-    release_mask <= sm_leaves_slot ? sm_slot_now : '0;
-  end
+  assign release_mask = sm_leaves_slot ? sm_slot_now : '0;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
