@@ -883,7 +883,11 @@ module vce_walker
   logic [13:0] d_line;
   logic d_range;
   logic d_error;
+  entry_t d_stored [4];
   entry_t d_entry [4];
+  logic d_holder_line;                   // the line is the one the holder waits for
+  logic [BB-1:0] arrive_holder_batch;
+  logic [13:0] arrive_holder_line;
   logic slot_pick_valid;
   logic [SB-1:0] slot_pick;
   logic d_store;
@@ -900,6 +904,10 @@ module vce_walker
   logic [WB-1:0] reserve_owner;
   logic reserve_usable;
 
+  // holder_batch and holder_line take the holder's record at the same edge as the arriving
+  // line is registered, so the line is compared with that record here.
+  assign arrive_holder_batch = w_batch[holder];
+  assign arrive_holder_line = w_line[holder];
   assign arrive_user = rbeat.user;
   assign arrive_beat = rbeat_valid && rbeat.kind == RD_DESC;
   assign arrive_line = arrive_user.line + {6'd0, rbeat.beat};
@@ -922,7 +930,7 @@ module vce_walker
       arrive_entry[j].next_bad = (next >> arrive_size_log2) != 16'd0;
       arrive_entry[j].next_line = place[15:2];
       arrive_entry[j].next_pos = place[1:0];
-      arrive_entry[j].next_inline = place[15:2] == arrive_line;
+      arrive_entry[j].next_inline = 1'b0;
     end
   end
 
@@ -940,13 +948,22 @@ module vce_walker
       d_line <= arrive_line;
       d_range <= arrive_user.range;
       d_error <= rbeat.error;
-      d_entry <= arrive_entry;
+      d_stored <= arrive_entry;
+      d_holder_line <= arrive_user.batch == arrive_holder_batch && arrive_line == arrive_holder_line;
+    end
+  end
+
+  // The in-line check is made on the registered line, on its way into the slot.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      d_entry[j] = d_stored[j];
+      d_entry[j].next_inline = d_stored[j].next_line == d_line;
     end
   end
 
   assign d_store = d_beat && slot_pick_valid;
   assign d_bypass = d_beat && !slot_pick_valid && holder_valid && holder_open && reserve_usable
-                    && !bypass_busy && holder_batch == d_batch && holder_line == d_line;
+                    && !bypass_busy && d_holder_line;
   assign d_drop = d_beat && !d_store && !d_bypass;
   assign d_slot = d_store ? slot_pick : SB'(BYPASS);
 
@@ -1807,8 +1824,8 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
-    holder_batch <= w_batch[holder];
-    holder_line <= w_line[holder];
+    holder_batch <= arrive_holder_batch;
+    holder_line <= arrive_holder_line;
     holder_open <= holder_following && w_state[holder] != W_ENGINE;
   end
 
@@ -1916,7 +1933,7 @@ module vce_walker
 
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
   assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
-  assign fetch_move = f0_onehot & {WALKS{f0_move}};
+  assign fetch_move = f0_onehot & need_state & {WALKS{f0_advance}};
   assign f1_issue = f1_valid && f1_settled && fetch_free;
 
   always_ff @(posedge clk) begin
