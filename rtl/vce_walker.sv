@@ -324,6 +324,7 @@ module vce_walker
   logic [3:0] f_size_log2;
   logic [63:0] f_ring_base;              // first ring entry
   logic [15:0] f_position;
+  logic [16:0] f_entry_half;             // first entry's offset from avail, in halfwords
   logic [16:0] f_room;                   // entries from the position to the wrap
   split_t f_split;
   logic [57:0] f_cross_line;             // line after a 4 KB boundary
@@ -460,11 +461,12 @@ module vce_walker
       f_size_log2 <= qrsp.size_log2;
       f_split <= split_add(qrsp.avail_addr, 64'd4);
       f_position <= f_start & ((16'd1 << qrsp.size_log2) - 16'd1);
+      f_entry_half <= {1'b0, f_start & ((16'd1 << qrsp.size_log2) - 16'd1)} + 17'd2;
     end
     if (f_state == F_BASE) begin
       f_ring_base <= carry_select(f_split, 1'b0);
       f_room <= ring_room;
-      f_split <= split_add(f_avail, {46'd0, {1'b0, f_position} + 17'd2, 1'b0});
+      f_split <= split_add(f_avail, {46'd0, f_entry_half, 1'b0});
     end
     if (f_state == F_ENTRY) begin
       seg_addr[0] <= carry_select(f_split, 1'b0);
