@@ -799,16 +799,25 @@ module vce_walker
   // A burst is cut to the credits left, but not below four lines. A sized burst that the
   // credits no longer cover is sized again.
   assign rq_page = 7'd64 - {1'b0, rq_line_addr[5:0]};
+  // The smallest of 16, the lines left, the page and the credits is found by parallel
+  // compares.
+  logic left_small;
+  logic page_small;
+  logic credit_small;
+
   always_comb begin
-    rq_size = 5'd16;
-    if (rq_left < 15'd16) begin
-      rq_size = 5'(rq_left);
-    end
-    if (7'(rq_size) > rq_page) begin
-      rq_size = 5'(rq_page);
-    end
-    if ($signed({3'b000, rq_size}) > slot_credit && slot_credit >= 8'sd4) begin
+    left_small = rq_left < 15'd16;
+    page_small = left_small ? 15'(rq_page) < rq_left : rq_page < 7'd16;
+    credit_small = slot_credit >= 8'sd4 && slot_credit < 8'sd16 && 15'(slot_credit[6:0]) < rq_left
+                   && slot_credit[6:0] < rq_page;
+    if (credit_small) begin
       rq_size = 5'(slot_credit);
+    end else if (page_small) begin
+      rq_size = 5'(rq_page);
+    end else if (left_small) begin
+      rq_size = 5'(rq_left);
+    end else begin
+      rq_size = 5'd16;
     end
   end
   assign rq_issue = rq_valid && rq_sized && range_free && slot_credit >= $signed({3'b000, rq_n});
@@ -1418,6 +1427,9 @@ module vce_walker
   logic b1_end;
   logic [2:0] b1_lanes_last;
   entry_t b1_last_lane;
+  logic [1:0] b1_last_pos;
+  logic [1:0] b1_status_pos;
+  logic [3:0] entry_filled;              // line entry of nonzero length
   logic [3:0] b1_new_count;
   logic b1_write_byte;
   logic b1_status_valid;
@@ -1450,28 +1462,35 @@ module vce_walker
     end
     b1_seen = seen;
 
+    // The last lane and the status lane are found as line positions and read from the line
+    // once, and the zero-length test is made on the line's entries beside the lane select.
+    for (int j = 0; j < 4; j++) begin
+      entry_filled[j] = line_entry[j].len != 26'd0;
+    end
     b1_lanes_last = 3'd0;
-    b1_last_lane = lane[0];
+    b1_last_pos = lane_pos[0];
     b1_status_valid = 1'b0;
-    b1_status_lane = lane[0];
+    b1_status_pos = lane_pos[0];
     b1_rlast_valid = 1'b0;
     b1_rlast = b1_readable_last;
     b1_write_byte = b1_write_any && !b1_first;
     for (int i = 0; i < 4; i++) begin
       if (lane_valid[i]) begin
         b1_lanes_last = 3'(i);
-        b1_last_lane = lane[i];
+        b1_last_pos = lane_pos[i];
       end
-      if (lane_write[i] && lane[i].len != 26'd0) begin
+      if (lane_write[i] && entry_filled[lane_pos[i]]) begin
         b1_status_valid = 1'b1;
-        b1_status_lane = lane[i];
+        b1_status_pos = lane_pos[i];
         b1_write_byte = 1'b1;
       end
-      if (lane_read[i] && lane[i].len != 26'd0) begin
+      if (lane_read[i] && entry_filled[lane_pos[i]]) begin
         b1_rlast_valid = 1'b1;
         b1_rlast = lane_chain_pos[i][2:0];
       end
     end
+    b1_last_lane = line_entry[b1_last_pos];
+    b1_status_lane = line_entry[b1_status_pos];
     b1_end = !b1_last_lane.chain;
     b1_bad = (|lane_bad) || b1_loop || line_error || (b1_end && !b1_write_byte);
     b1_new_count = b1_count + {1'b0, b1_lanes_last} + 4'd1;
