@@ -196,7 +196,7 @@ Walk contexts. A walk waits for its descriptor lines and its header, and some ch
 
 Header credits. A credit lives from the header read to dispatch, about ``L + 15`` cycles plus the wait behind other bursts on R. At one request every 4 cycles and ``L = 48`` that is about 16 credits with no margin, so the FIFO and the credit count are 24.
 
-Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, from its lines' arrival to the last dispatch, so about three batches overlap and we build 128 entries. Eight are kept for the oldest walk, so that the oldest walk can always finish (DR-6). A line that finds no room for a younger walk is dropped and fetched again later, and R is never stalled.
+Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, from its lines' arrival to the last dispatch, so about three batches overlap and we build 128 entries. Eight are kept for the oldest walk, so that the oldest walk can always finish (DR-6). A line that finds no room for a younger walk is dropped and fetched again later, and R is never stalled. A walk's descriptors in one slot are consecutive in its chain, so the stream reader releases the slot in the cycle that it reads the walk's last descriptor there, and the slot is free from the next cycle once no other walk holds it.
 
 Header window. A header that is split over several descriptors or crosses a 4 KB boundary is read in pieces into the second window, one such header in the block at a time. Headers in one piece, the Linux driver's layout, use the main window.
 
@@ -351,10 +351,10 @@ Known weaknesses
 
 These are known from the unit testbenches, the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: placed without timing repair, the design misses 1.0 GHz at SS by 614 ps in func and 943 ps in capture and jtag (run 014), against 1.6 ns before the units were pipelined (run 006). The worst paths are the walker's pool read by the stream reader, the read master's beat lookup, the ring writer's element address, and in capture and jtag the BIST select broadcast. Mapped alone at SS without wires, the walker still misses by 73 ps (run 012) and the dispatcher keeps about 40 ps, the read master 36 ps (run 009), and the ring writer, merge unit, notification intake, queue context and control port at least 100 ps. The dispatcher's worst paths are the 26-bit stream sums, which the mapping leaves as ripple chains up to its delay target, so that such figures move by 40 to 100 ps between nearly equal netlists. The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
+- Timing: placed without timing repair, the design misses 1.0 GHz at SS by 614 ps in func and 943 ps in capture and jtag (run 014), against 1.6 ns before the units were pipelined (run 006). The worst paths are the walker's pool read by the stream reader, the read master's beat lookup, the ring writer's element address, and in capture and jtag the BIST select broadcast. The walker's pool read, stream load, descriptor arrival and engine loop have since been moved onto registered one-hot picks, and mapped alone at SS without wires it now meets timing with about 10 ps to spare on its batch counters and 100 ps or more on those paths (73 ps missed in run 012). It has not been placed since. The dispatcher keeps about 40 ps, the read master 36 ps (run 009), and the ring writer, merge unit, notification intake, queue context and control port at least 100 ps. The dispatcher's worst paths are the 26-bit stream sums, which the mapping leaves as ripple chains up to its delay target, so that such figures move by 40 to 100 ps between nearly equal netlists. The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 300,000 cells, six times the plan's estimate (run 014).
 - Clock tree: the clk tree is the tree builder's own, without the planned trunk. Each of the 786 clock gates gets a subtree, and 170 delay buffers balance them, so the mean insertion delay at SS is 852 ps and the skew to the gates' clock pins is 472 ps (run 011). Hold repair at this size printed no progress in 20 minutes, and detailed routing has not been run.
-- Rate: the workload reaches 4.903 cycles a request, not 4.0 (run 014; 4.657 before the walker was pipelined). A batch reserves its walk contexts when it is accepted and holds them through the queue-context and ring reads, and the walker's front takes one batch at a time behind three ring-beat buffers. The walker's registered picks and two-cycle adds lengthen a walk's life by several cycles. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- Rate: the workload reaches 4.855 cycles a request, not 4.0 (4.903 in run 014, 4.657 before the walker was pipelined). The pool's 30 line slots bind it. A slot holds a whole line until the stream reader has passed the descriptors of every walk that uses it, and such a walk first waits a read latency for its header, so range reads wait for slot credits and a walk waits about 100 cycles for its lines. Walk contexts are not the limit. Reserving them at a batch's first allocation instead of at its acceptance gives the same rate, because the batches then wait in the ring-beat buffers, and letting allocation run out of contexts leaves only the reserve holder moving, at 15 to 70 cycles a request. A larger slot overbook drops more lines and lowers the rate. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
