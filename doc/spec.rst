@@ -120,7 +120,7 @@ The chain order is the execution order. The cipher half of a chained request alw
 The request pipeline
 --------------------
 
-The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. The header path below takes 11, and the walk's record adds one, so 12 remain with none in reserve. The bench counts edges between the two events, so it reports one less (11 against the bound of 12).
+The bound of 12 cycles runs from the clk edge at which the last header beat is accepted at ``rd_r*`` to the first clk edge at which the first beat of the derived command is valid at ``eng_cipher_*`` or ``eng_digest_*``, without contention. The header path below takes 11 cycles, and the walk's record arrives one cycle after it, so an uncontended request takes 12 by the table's count. The bench counts edges between the two events, so it reports one less (11 against the bound of 12).
 
 .. list-table::
    :header-rows: 1
