@@ -244,6 +244,7 @@ module vce_walker
   logic [WALKS-1:0] w_is_head;
   logic [WB-1:0] w_succ [WALKS];
   logic [WALKS-1:0] w_succ_valid;
+  logic [WALKS-1:0] walk_write;          // written back by the engine
 
   // LINE SLOTS
   entry_t slot_entry [LINES+1][4];
@@ -284,9 +285,11 @@ module vce_walker
   assign grant_range = rdreq_take && !header_req_valid && !fetch_req_valid && range_req_valid;
   assign grant_ring = rdreq_take && !header_req_valid && !fetch_req_valid && !range_req_valid
                       && ring_req_valid;
-  assign header_free = !header_req_valid || grant_header;
-  assign fetch_free = !fetch_req_valid || grant_fetch;
-  assign range_free = !range_req_valid || grant_range;
+  // The header, own-line and range requests wait for their register to empty, so that the
+  // read port's ready does not reach the walk picks and the batch counters.
+  assign header_free = !header_req_valid;
+  assign fetch_free = !fetch_req_valid;
+  assign range_free = !range_req_valid;
   assign ring_free = !ring_req_valid || grant_ring;
 
   always_ff @(posedge clk) begin
@@ -321,6 +324,7 @@ module vce_walker
   logic [3:0] f_size_log2;
   logic [63:0] f_ring_base;              // first ring entry
   logic [15:0] f_position;
+  logic [16:0] f_entry_half;             // first entry's offset from avail, in halfwords
   logic [16:0] f_room;                   // entries from the position to the wrap
   split_t f_split;
   logic [57:0] f_cross_line;             // line after a 4 KB boundary
@@ -457,11 +461,12 @@ module vce_walker
       f_size_log2 <= qrsp.size_log2;
       f_split <= split_add(qrsp.avail_addr, 64'd4);
       f_position <= f_start & ((16'd1 << qrsp.size_log2) - 16'd1);
+      f_entry_half <= {1'b0, f_start & ((16'd1 << qrsp.size_log2) - 16'd1)} + 17'd2;
     end
     if (f_state == F_BASE) begin
       f_ring_base <= carry_select(f_split, 1'b0);
       f_room <= ring_room;
-      f_split <= split_add(f_avail, {46'd0, {1'b0, f_position} + 17'd2, 1'b0});
+      f_split <= split_add(f_avail, {46'd0, f_entry_half, 1'b0});
     end
     if (f_state == F_ENTRY) begin
       seg_addr[0] <= carry_select(f_split, 1'b0);
@@ -794,16 +799,25 @@ module vce_walker
   // A burst is cut to the credits left, but not below four lines. A sized burst that the
   // credits no longer cover is sized again.
   assign rq_page = 7'd64 - {1'b0, rq_line_addr[5:0]};
+  // The smallest of 16, the lines left, the page and the credits is found by parallel
+  // compares.
+  logic left_small;
+  logic page_small;
+  logic credit_small;
+
   always_comb begin
-    rq_size = 5'd16;
-    if (rq_left < 15'd16) begin
-      rq_size = 5'(rq_left);
-    end
-    if (7'(rq_size) > rq_page) begin
-      rq_size = 5'(rq_page);
-    end
-    if ($signed({3'b000, rq_size}) > slot_credit && slot_credit >= 8'sd4) begin
+    left_small = rq_left < 15'd16;
+    page_small = left_small ? 15'(rq_page) < rq_left : rq_page < 7'd16;
+    credit_small = slot_credit >= 8'sd4 && slot_credit < 8'sd16 && 15'(slot_credit[6:0]) < rq_left
+                   && slot_credit[6:0] < rq_page;
+    if (credit_small) begin
       rq_size = 5'(slot_credit);
+    end else if (page_small) begin
+      rq_size = 5'(rq_page);
+    end else if (left_small) begin
+      rq_size = 5'(rq_left);
+    end else begin
+      rq_size = 5'd16;
     end
   end
   assign rq_issue = rq_valid && rq_sized && range_free && slot_credit >= $signed({3'b000, rq_n});
@@ -866,15 +880,25 @@ module vce_walker
   end
 
   // DESCRIPTOR LINE ARRIVAL
-  // Every arriving line takes the free slot picked a cycle ahead. Without one, the line
-  // that the reserve holder wants goes to the bypass slot, and any other line is dropped.
-  descuser_t d_user;
+  // An arriving line is decoded into its four entries and registered. In the next cycle
+  // it takes the free slot picked a cycle ahead. Without one, the line that the reserve
+  // holder wants goes to the bypass slot, and any other line is dropped.
+  descuser_t arrive_user;
+  logic arrive_beat;
+  logic [13:0] arrive_line;
+  logic [1:0] arrive_offset;
+  logic [3:0] arrive_size_log2;
+  entry_t arrive_entry [4];
   logic d_beat;
   logic [BB-1:0] d_batch;
   logic [13:0] d_line;
-  logic [1:0] d_offset;
-  logic [3:0] d_size_log2;
+  logic d_range;
+  logic d_error;
+  entry_t d_stored [4];
   entry_t d_entry [4];
+  logic d_holder_line;                   // the line is the one the holder waits for
+  logic [BB-1:0] arrive_holder_batch;
+  logic [13:0] arrive_holder_line;
   logic slot_pick_valid;
   logic [SB-1:0] slot_pick;
   logic d_store;
@@ -891,12 +915,15 @@ module vce_walker
   logic [WB-1:0] reserve_owner;
   logic reserve_usable;
 
-  assign d_user = rbeat.user;
-  assign d_beat = rbeat_valid && rbeat.kind == RD_DESC;
-  assign d_batch = d_user.batch;
-  assign d_line = d_user.line + {6'd0, rbeat.beat};
-  assign d_offset = bs_desc[d_batch][5:4];
-  assign d_size_log2 = bs_size_log2[d_batch];
+  // holder_batch and holder_line take the holder's record at the same edge as the arriving
+  // line is registered, so the line is compared with that record here.
+  assign arrive_holder_batch = w_batch[holder];
+  assign arrive_holder_line = w_line[holder];
+  assign arrive_user = rbeat.user;
+  assign arrive_beat = rbeat_valid && rbeat.kind == RD_DESC;
+  assign arrive_line = arrive_user.line + {6'd0, rbeat.beat};
+  assign arrive_offset = bs_desc[arrive_user.batch][5:4];
+  assign arrive_size_log2 = bs_size_log2[arrive_user.batch];
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -905,22 +932,49 @@ module vce_walker
       logic [31:0] len;
       next = rbeat.data[128*j + 112 +: 16];
       len = rbeat.data[128*j + 64 +: 32];
-      place = {1'b0, next[14:0]} + {14'd0, d_offset};
-      d_entry[j].addr = rbeat.data[128*j +: 64];
-      d_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
-      d_entry[j].chain = rbeat.data[128*j + 96];
-      d_entry[j].write = rbeat.data[128*j + 97];
-      d_entry[j].indirect = rbeat.data[128*j + 98];
-      d_entry[j].next_bad = (next >> d_size_log2) != 16'd0;
-      d_entry[j].next_line = place[15:2];
-      d_entry[j].next_pos = place[1:0];
-      d_entry[j].next_inline = place[15:2] == d_line;
+      place = {1'b0, next[14:0]} + {14'd0, arrive_offset};
+      arrive_entry[j].addr = rbeat.data[128*j +: 64];
+      arrive_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
+      arrive_entry[j].chain = rbeat.data[128*j + 96];
+      arrive_entry[j].write = rbeat.data[128*j + 97];
+      arrive_entry[j].indirect = rbeat.data[128*j + 98];
+      arrive_entry[j].next_bad = (next >> arrive_size_log2) != 16'd0;
+      arrive_entry[j].next_line = place[15:2];
+      arrive_entry[j].next_pos = place[1:0];
+      arrive_entry[j].next_inline = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_beat <= 1'b0;
+    end else begin
+      d_beat <= arrive_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_beat) begin
+      d_batch <= arrive_user.batch;
+      d_line <= arrive_line;
+      d_range <= arrive_user.range;
+      d_error <= rbeat.error;
+      d_stored <= arrive_entry;
+      d_holder_line <= arrive_user.batch == arrive_holder_batch && arrive_line == arrive_holder_line;
+    end
+  end
+
+  // The in-line check is made on the registered line, on its way into the slot.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      d_entry[j] = d_stored[j];
+      d_entry[j].next_inline = d_stored[j].next_line == d_line;
     end
   end
 
   assign d_store = d_beat && slot_pick_valid;
   assign d_bypass = d_beat && !slot_pick_valid && holder_valid && holder_open && reserve_usable
-                    && !bypass_busy && holder_batch == d_batch && holder_line == d_line;
+                    && !bypass_busy && d_holder_line;
   assign d_drop = d_beat && !d_store && !d_bypass;
   assign d_slot = d_store ? slot_pick : SB'(BYPASS);
 
@@ -943,7 +997,7 @@ module vce_walker
       entry <= d_entry;
       tag_batch <= d_batch;
       tag_line <= d_line;
-      error <= rbeat.error;
+      error <= d_error;
     end
 
     assign slot_entry[s] = entry;
@@ -1003,6 +1057,9 @@ module vce_walker
   logic next_valid;
   logic next_ready;
   logic [SB-1:0] next_slot;
+  logic [LINES:0] next_pick;             // next_slot one-hot, for the slot reads
+  entry_t next_entry [4];
+  logic next_error;
   logic [BB-1:0] next_batch;
   logic [13:0] next_line;
   logic next_bypass;
@@ -1010,12 +1067,22 @@ module vce_walker
   logic next_load;
   logic next_direct;
   logic [SB-1:0] fifo_head;
+  logic fifo_arrive;
+  logic fifo_any;
+  logic [FB:0] level_loaded;
+  logic [FB:0] level_held;
 
   assign fifo_head = fifo[fifo_read];
+  assign fifo_arrive = d_store || d_bypass;
+  assign fifo_any = fifo_level != '0;
   assign next_load = !next_valid || next_take;
-  assign next_direct = next_load && fifo_level == '0 && (d_store || d_bypass);
-  assign fifo_push = (d_store || d_bypass) && !next_direct;
-  assign fifo_pop = next_load && fifo_level != '0;
+  assign next_direct = next_load && !fifo_any && fifo_arrive;
+  assign fifo_push = fifo_arrive && !next_direct;
+  assign fifo_pop = next_load && fifo_any;
+
+  // The level is formed for both outcomes of the late next_load, which only selects.
+  assign level_held = fifo_level + (FB+1)'(fifo_arrive);
+  assign level_loaded = fifo_any ? fifo_level + (FB+1)'(fifo_arrive) - (FB+1)'(1) : fifo_level;
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
@@ -1031,15 +1098,16 @@ module vce_walker
       next_valid <= 1'b0;
       next_ready <= 1'b0;
     end else begin
-      if (fifo_push) begin
-        fifo_write <= fifo_write + FB'(1);
-      end
-      if (fifo_pop) begin
-        fifo_read <= fifo_read + FB'(1);
-      end
-      fifo_level <= fifo_level + (FB+1)'(fifo_push) - (FB+1)'(fifo_pop);
       if (next_load) begin
-        next_valid <= fifo_pop || next_direct;
+        fifo_write <= fifo_write + FB'(fifo_arrive && fifo_any);
+        fifo_read <= fifo_read + FB'(fifo_any);
+        fifo_level <= level_loaded;
+      end else begin
+        fifo_write <= fifo_write + FB'(fifo_arrive);
+        fifo_level <= level_held;
+      end
+      if (next_load) begin
+        next_valid <= fifo_any || fifo_arrive;
         next_ready <= 1'b0;
       end else begin
         next_ready <= next_valid;
@@ -1048,16 +1116,14 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      next_slot <= fifo_head;
-      next_batch <= slot_batch[fifo_head];
-      next_line <= slot_line[fifo_head];
-      next_bypass <= fifo_head == SB'(BYPASS);
-    end else if (next_direct) begin
-      next_slot <= d_slot;
-      next_batch <= d_batch;
-      next_line <= d_line;
-      next_bypass <= d_bypass;
+    if (next_load && (fifo_any || fifo_arrive)) begin
+      for (int s = 0; s <= LINES; s++) begin
+        next_pick[s] <= (fifo_any ? fifo_head : d_slot) == SB'(s);
+      end
+      next_slot <= fifo_any ? fifo_head : d_slot;
+      next_batch <= fifo_any ? slot_batch[fifo_head] : d_batch;
+      next_line <= fifo_any ? slot_line[fifo_head] : d_line;
+      next_bypass <= fifo_any ? fifo_head == SB'(BYPASS) : d_bypass;
     end
   end
 
@@ -1074,10 +1140,23 @@ module vce_walker
   steps_t next_steps [4];
   steps_t line_steps [4];
 
+  always_comb begin
+    next_error = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      next_entry[j] = '0;
+    end
+    for (int s = 0; s <= LINES; s++) begin
+      next_error = next_error | (next_pick[s] & slot_error[s]);
+      for (int j = 0; j < 4; j++) begin
+        next_entry[j] = next_entry[j] | ({$bits(entry_t){next_pick[s]}} & slot_entry[s][j]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     entry_t entry [4];
     logic [3:0] stays;
-    entry = slot_entry[next_slot];
+    entry = next_entry;
     for (int e = 0; e < 4; e++) begin
       stays[e] = entry[e].chain && entry[e].next_inline && !entry[e].next_bad;
     end
@@ -1147,6 +1226,7 @@ module vce_walker
 
   logic b3_valid;
   logic [WALKS-1:0] b3_onehot;
+  logic b3_unfed;                        // a continuing walk whose next line is not coming
   split_t b3_read_split;
   split_t b3_write_split;
   logic b3_status_valid;
@@ -1169,13 +1249,14 @@ module vce_walker
   logic [WALKS-1:0] next_first;
   logic pick_valid;
   logic b2_continues;
+  logic b2_line_hit;                     // its next line is the line current in stage B2
+  logic [WB-1:0] holder_new;
   logic b2_hits_line;
   logic b2_hits_next;
   logic copy_busy;
 
   assign b2_continues = b2_valid && !b2_done;
-  assign b2_hits_line = b2_continues && line_valid && b2_batch == line_batch && b2_line == line_number
-                        && (!line_bypass || b2_walk == holder);
+  assign b2_hits_line = b2_continues && b2_line_hit;
   assign b2_hits_next = b2_continues && next_valid && b2_batch == next_batch && b2_line == next_line
                         && (!next_bypass || b2_walk == holder);
 
@@ -1204,18 +1285,36 @@ module vce_walker
   // Both candidates are found from registers, and the late line_load only selects one.
   assign line_first = first_walk(match_line, match_line_groups);
   assign next_first = first_walk(match_next, match_next_groups);
-  assign pick_valid = (line_load ? match_next_groups != '0 : match_line_groups != '0) && !copy_busy
-                      && (line_load || (line_valid && !line_pop));
-  assign pick_onehot = (line_load ? next_first : line_first) & {WALKS{pick_valid}};
+  // The new match vectors and their group flags are formed for a line that loads and for
+  // one that stays, and the late line_load only selects.
+  logic pick_if_load;
+  logic pick_if_stay;
+  logic [WALKS-1:0] after_load;
+  logic [WALKS-1:0] next_after_stay;
+  logic [WALKS-1:0] line_after_stay;
+  logic [GROUPS-1:0] after_load_groups;
+  logic [GROUPS-1:0] next_after_stay_groups;
+  logic [GROUPS-1:0] line_after_stay_groups;
+
+  assign pick_if_load = match_next_groups != '0 && !copy_busy;
+  assign pick_if_stay = match_line_groups != '0 && !copy_busy && line_valid && !line_pop;
+  assign pick_valid = line_load ? pick_if_load : pick_if_stay;
+  assign pick_onehot = line_load ? next_first & {WALKS{pick_if_load}} : line_first & {WALKS{pick_if_stay}};
 
   always_comb begin
-    match_next_new = match_next_comb & ~pick_onehot;
+    after_load = match_next_comb & ~(next_first & {WALKS{pick_if_load}});
+    next_after_stay = match_next_comb & ~(line_first & {WALKS{pick_if_stay}});
+    line_after_stay = match_line_comb & ~(line_first & {WALKS{pick_if_stay}});
+    after_load_groups = walk_groups(after_load);
+    next_after_stay_groups = walk_groups(next_after_stay);
+    line_after_stay_groups = walk_groups(line_after_stay);
+    match_next_new = line_load ? after_load : next_after_stay;
     if (line_load) begin
-      match_line_new = match_next_comb & ~pick_onehot;
+      match_line_new = after_load;
     end else if (line_pop) begin
       match_line_new = '0;
     end else begin
-      match_line_new = match_line_comb & ~pick_onehot;
+      match_line_new = line_after_stay;
     end
   end
 
@@ -1230,8 +1329,8 @@ module vce_walker
       last_pick <= pick_onehot;
       match_line <= match_line_new;
       match_next <= match_next_new;
-      match_line_groups <= walk_groups(match_line_new);
-      match_next_groups <= walk_groups(match_next_new);
+      match_line_groups <= line_load ? after_load_groups : line_pop ? '0 : line_after_stay_groups;
+      match_next_groups <= line_load ? after_load_groups : next_after_stay_groups;
     end
   end
 
@@ -1245,16 +1344,25 @@ module vce_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_load) begin
-      line_slot <= next_slot;
-      line_batch <= next_batch;
-      line_number <= next_line;
-      line_bypass <= next_bypass;
-      line_error <= slot_error[next_slot];
-      line_entry <= slot_entry[next_slot];
-      line_steps <= next_steps;
-    end
+  // The current line has its own clock gate, because line_load is late and would otherwise
+  // fan out to the hold muxes of some 500 flops.
+  logic gclk_line;
+
+  vce_clock_gate u_gate_line (
+    .clk     (clk),
+    .enable  (line_load),
+    .test_en (scan_en),
+    .gclk    (gclk_line)
+  );
+
+  always_ff @(posedge gclk_line) begin
+    line_slot <= next_slot;
+    line_batch <= next_batch;
+    line_number <= next_line;
+    line_bypass <= next_bypass;
+    line_error <= next_error;
+    line_entry <= next_entry;
+    line_steps <= next_steps;
   end
 
   // STAGE A: RECORD READ
@@ -1319,6 +1427,9 @@ module vce_walker
   logic b1_end;
   logic [2:0] b1_lanes_last;
   entry_t b1_last_lane;
+  logic [1:0] b1_last_pos;
+  logic [1:0] b1_status_pos;
+  logic [3:0] entry_filled;              // line entry of nonzero length
   logic [3:0] b1_new_count;
   logic b1_write_byte;
   logic b1_status_valid;
@@ -1351,28 +1462,35 @@ module vce_walker
     end
     b1_seen = seen;
 
+    // The last lane and the status lane are found as line positions and read from the line
+    // once, and the zero-length test is made on the line's entries beside the lane select.
+    for (int j = 0; j < 4; j++) begin
+      entry_filled[j] = line_entry[j].len != 26'd0;
+    end
     b1_lanes_last = 3'd0;
-    b1_last_lane = lane[0];
+    b1_last_pos = lane_pos[0];
     b1_status_valid = 1'b0;
-    b1_status_lane = lane[0];
+    b1_status_pos = lane_pos[0];
     b1_rlast_valid = 1'b0;
     b1_rlast = b1_readable_last;
     b1_write_byte = b1_write_any && !b1_first;
     for (int i = 0; i < 4; i++) begin
       if (lane_valid[i]) begin
         b1_lanes_last = 3'(i);
-        b1_last_lane = lane[i];
+        b1_last_pos = lane_pos[i];
       end
-      if (lane_write[i] && lane[i].len != 26'd0) begin
+      if (lane_write[i] && entry_filled[lane_pos[i]]) begin
         b1_status_valid = 1'b1;
-        b1_status_lane = lane[i];
+        b1_status_pos = lane_pos[i];
         b1_write_byte = 1'b1;
       end
-      if (lane_read[i] && lane[i].len != 26'd0) begin
+      if (lane_read[i] && entry_filled[lane_pos[i]]) begin
         b1_rlast_valid = 1'b1;
         b1_rlast = lane_chain_pos[i][2:0];
       end
     end
+    b1_last_lane = line_entry[b1_last_pos];
+    b1_status_lane = line_entry[b1_status_pos];
     b1_end = !b1_last_lane.chain;
     b1_bad = (|lane_bad) || b1_loop || line_error || (b1_end && !b1_write_byte);
     b1_new_count = b1_count + {1'b0, b1_lanes_last} + 4'd1;
@@ -1411,6 +1529,15 @@ module vce_walker
       b2_done <= b1_bad || b1_end;
       b2_line <= b1_last_lane.next_line;
       b2_pos <= b1_last_lane.next_pos;
+      // The line current in B2 is known from line_load and line_pop, so the match against
+      // it is registered here and line_pop in B2 does not wait for a tag compare.
+      if (line_load) begin
+        b2_line_hit <= line_batch == next_batch && b1_last_lane.next_line == next_line
+                       && (!next_bypass || b1_walk == holder_new);
+      end else begin
+        b2_line_hit <= line_valid && !line_pop && b1_last_lane.next_line == line_number
+                       && (!line_bypass || b1_walk == holder_new);
+      end
       b2_seen_write <= b1_seen;
       b2_lane_read <= lane_read;
       b2_lane_write <= lane_write;
@@ -1541,6 +1668,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (b2_valid) begin
       b3_onehot <= b2_onehot;
+      b3_unfed <= !b2_done && !(b2_arriving || b2_pend_range || b2_pend_queued);
       b3_read_split <= split_add(b2_read_pair[0], b2_read_pair[1]);
       b3_write_split <= split_add(b2_write_pair[0], b2_write_pair[1]);
       b3_status_valid <= b2_status_valid;
@@ -1571,15 +1699,10 @@ module vce_walker
   end
   assign b2_arriving = d_beat && d_batch == b2_batch && d_line == b2_line;
 
-  always_comb begin
-    if (b2_done) begin
-      b2_state = W_DONE;
-    end else if (b2_arriving || b2_pend_range || b2_pend_queued) begin
-      b2_state = W_WAIT;
-    end else begin
-      b2_state = W_NEED;
-    end
-  end
+  // A walk that continues is written back as waiting, and is turned to W_NEED a cycle later
+  // if its next line was not coming, so that the tag compares end in one flop and not in
+  // the state of every walk.
+  assign b2_state = b2_done ? W_DONE : W_WAIT;
 
   // SLOT STATE AND REFERENCE COUNTS
   logic [LINES-1:0] release_mask;
@@ -1595,7 +1718,8 @@ module vce_walker
       for (int s = 0; s < LINES; s++) begin
         slot_refs[s] <= slot_refs[s] + 6'(b2_valid && !b2_bypass && b2_slot == SB'(s))
                         - 6'(release_mask[s]);
-        if (slot_state[s] == S_HELD && slot_refs[s] == 6'd0
+        // A slot is freed in the cycle that its last reference is released.
+        if (slot_state[s] == S_HELD && (slot_refs[s] == 6'd0 || (slot_refs[s] == 6'd1 && release_mask[s]))
             && !(b1_valid && !line_bypass && line_slot == SB'(s))
             && !(b2_valid && !b2_bypass && b2_slot == SB'(s))) begin
           slot_state[s] <= S_FREE;
@@ -1621,9 +1745,12 @@ module vce_walker
   // RESERVE HOLDER
   // The holder is a walk that is next in its batch to issue a header and still follows its
   // chain, so it never waits for a younger walk.
-  // The eligible walks and then the candidate are registered, so a new holder may already
-  // have left its chain. It is then replaced two cycles later.
+  // The open walks with the oldest batch, then the eligible walks, then the candidate are
+  // registered, so a new holder may already have left its chain. It is then replaced three
+  // cycles later.
   logic [WALKS-1:0] holder_open_walk;
+  logic [WALKS-1:0] holder_open_seen;
+  logic [BATCHES-1:0] holder_oldest_seen;
   logic [WALKS-1:0] holder_eligible;
   logic [WALKS-1:0] holder_seen;
   logic [GROUPS-1:0] holder_seen_groups;
@@ -1647,11 +1774,13 @@ module vce_walker
       holder_oldest[b] = holder_batches[b] && (holder_batches & bs_before[b]) == '0;
     end
     for (int w = 0; w < WALKS; w++) begin
-      holder_eligible[w] = holder_open_walk[w] && holder_oldest[w_batch[w]];
+      holder_eligible[w] = holder_open_seen[w] && holder_oldest_seen[w_batch[w]];
     end
   end
 
   always_ff @(posedge clk) begin
+    holder_open_seen <= holder_open_walk;
+    holder_oldest_seen <= holder_oldest;
     holder_seen <= holder_eligible;
     holder_seen_groups <= walk_groups(holder_eligible);
     holder_candidate_valid <= holder_seen_groups != '0;
@@ -1689,9 +1818,21 @@ module vce_walker
     holder_stuck <= holder_onehot & {WALKS{holder_blocked && !rst}};
   end
 
-  assign holder_blocked = holder_open && !holder_fetched && bs_issue[holder_batch]
-                          && holder_line >= bs_next[holder_batch]
-                          && w_batch[holder] == holder_batch && w_line[holder] == holder_line;
+  // holder_batch and holder_line lag the record by a cycle. They are the holder's own
+  // unless the holder changed or its record was written at the last edge. The range check
+  // on them is registered again, so it needs two such cycles.
+  logic holder_steady;
+  logic holder_settled;
+  logic holder_range_wait;               // the holder's line is ahead of its range issue
+
+  always_ff @(posedge clk) begin
+    holder_steady <= !rst && holder_valid && holder_following && (walk_write & holder_onehot) == '0;
+    holder_settled <= holder_steady;
+    holder_range_wait <= bs_issue[holder_batch] && holder_line >= bs_next[holder_batch];
+  end
+
+  assign holder_blocked = holder_open && !holder_fetched && holder_steady && holder_settled
+                          && holder_range_wait && bs_issue[holder_batch];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1704,14 +1845,13 @@ module vce_walker
   end
 
   always_ff @(posedge clk) begin
-    holder_batch <= w_batch[holder];
-    holder_line <= w_line[holder];
+    holder_batch <= arrive_holder_batch;
+    holder_line <= arrive_holder_line;
     holder_open <= holder_following && w_state[holder] != W_ENGINE;
   end
 
   // The reserve is usable when it is free or owned by the holder. The flag is registered,
   // from the values that the owner and the holder take at the same edge.
-  logic [WB-1:0] holder_new;
   logic reserve_owned_new;
   logic [WB-1:0] reserve_owner_new;
 
@@ -1765,6 +1905,8 @@ module vce_walker
 
   logic [WALKS-1:0] need_seen;
   logic [WALKS-1:0] need_holder_seen;
+  logic need_holder_any;
+  logic [BATCHES-1:0] need_batches_seen;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -1772,23 +1914,31 @@ module vce_walker
       need[w] = need_state[w] && !last_pick[w] && !(f0_valid && f0_onehot[w])
                 && (slot_credit >= 8'sd2 || (holder_onehot[w] && reserve_usable));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    need_seen <= need;
-    need_holder_seen <= need & holder_onehot;
-  end
-
-  always_comb begin
     need_batches = '0;
     for (int w = 0; w < WALKS; w++) begin
-      if (need_seen[w]) begin
+      if (need[w]) begin
         need_batches[w_batch[w]] = 1'b1;
       end
     end
+  end
+
+  // The batches of the walks are gathered before the walks are registered, so that the
+  // registered walks only look up their own batch.
+  always_ff @(posedge clk) begin
+    need_seen <= need;
+    need_holder_seen <= need & holder_onehot;
+    need_holder_any <= (need & holder_onehot) != '0;
+    need_batches_seen <= need_batches;
+  end
+
+  always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
-      need_oldest[b] = need_batches[b] && (need_batches & bs_before[b]) == '0;
+      need_oldest[b] = need_batches_seen[b] && (need_batches_seen & bs_before[b]) == '0;
     end
+  end
+
+  // A holder that f0 holds or takes leaves the choice empty for the cycle.
+  always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       need_eligible[w] = need_seen[w] && need_oldest[w_batch[w]];
     end
@@ -1796,7 +1946,7 @@ module vce_walker
       fetch_free_walks[w] = !(f0_valid && f0_onehot[w]) && !(f0_load && f0_next[w]);
     end
     need_holder = need_holder_seen & fetch_free_walks;
-    fetch_choice = (need_holder != '0) ? need_holder : need_eligible & fetch_free_walks;
+    fetch_choice = need_holder_any ? need_holder : need_eligible & fetch_free_walks;
   end
 
   assign f0_next = first_walk(fetch_seen, fetch_seen_groups);
@@ -1804,7 +1954,7 @@ module vce_walker
 
   assign f0_advance = f0_valid && (!f1_valid || f1_issue);
   assign f0_move = f0_advance && (f0_onehot & need_state) != '0;
-  assign fetch_move = f0_onehot & {WALKS{f0_move}};
+  assign fetch_move = f0_onehot & need_state & {WALKS{f0_advance}};
   assign f1_issue = f1_valid && f1_settled && fetch_free;
 
   always_ff @(posedge clk) begin
@@ -2102,21 +2252,21 @@ module vce_walker
   // or walks a header's readable descriptors one per step and turns them into piece reads.
   logic sm_header;
   logic sm_first;
-  logic [3:0] sm_pos;
+  logic [3:0] sm_pos;                    // descriptors passed
   logic [3:0] sm_left;                   // descriptors still to stream
-  logic [MAX_CHAIN-1:0] sm_same;         // bit i: descriptors i and i + 1 share a slot
-  logic [3:0] sm_count;
-  ref_t sm_refs [MAX_CHAIN];
+  ref_t sm_refs [MAX_CHAIN];             // from the current descriptor on
+  ref_t sm_refs_next [MAX_CHAIN];
+  logic sm_same;                         // current and next descriptor share a slot
+  logic [MAX_CHAIN-2:0] sm_same_bits;    // bit i: descriptors i and i + 1 share a slot
   logic [WALKS-1:0] sm_onehot;
   walk_t sm_info;                        // read from the record through sm_onehot
   logic [2:0] sm_readable_last;
-  ref_t sm_ref_a;
-  ref_t sm_ref_b;
   logic sm_pair;
   logic [3:0] sm_step;
   logic sm_last;
   logic sm_park;                         // keep a lone descriptor for the next beat
   logic sm_held_valid;
+  logic sm_advance;
   logic dsc_accept;
   logic [WB-1:0] load_walk;
   logic [WALKS-1:0] load_onehot;
@@ -2124,27 +2274,50 @@ module vce_walker
   out_t read_a;
   out_t read_b;
 
-  assign sm_ref_a = sm_refs[sm_pos[2:0]];
-  assign sm_ref_b = sm_refs[3'(sm_pos[2:0] + 3'd1)];
+  // STREAM REQUEST REGISTER
+  // The dispatcher's walk number is registered one-hot before the record is read, and a
+  // request waits there while the reader finishes the previous walk.
+  logic take_valid;
+  logic [WB-1:0] take_walk;
+  logic [WALKS-1:0] take_onehot;
+  logic take_move;
+
+  assign take_move = take_valid && (!sm_busy || sm_end) && !claim;
+  assign dsc_req_ready = !take_valid || take_move;
+  assign dsc_accept = dsc_req_valid && dsc_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid <= 1'b0;
+    end else if (dsc_accept) begin
+      take_valid <= 1'b1;
+    end else if (take_move) begin
+      take_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dsc_accept) begin
+      take_walk <= dsc_req_walk;
+      for (int w = 0; w < WALKS; w++) begin
+        take_onehot[w] <= dsc_req_walk == WB'(w);
+      end
+    end
+  end
+
   // Every beat but the last carries two descriptors, because the dispatcher counts a
   // stream in pairs. A descriptor whose successor lies in another slot waits one cycle.
-  assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same[sm_pos[2:0]];
+  assign sm_same = sm_same_bits[0];
+  assign sm_pair = !sm_held_valid && sm_left > 4'd1 && sm_same;
   assign sm_step = sm_pair ? 4'd2 : 4'd1;
   assign sm_last = sm_pair ? sm_left <= 4'd2 : sm_left <= 4'd1;
   assign sm_park = !sm_held_valid && !sm_pair && !sm_last;
   assign sm_end = sm_busy && !sm_header && sm_last;
-  assign dsc_req_ready = (!sm_busy || sm_end) && !claim;
-  assign dsc_accept = dsc_req_valid && dsc_req_ready;
-  assign sm_loading = dsc_accept || (h1_commit && h1_multi);
-  // A multi-piece header claims the reader a cycle ahead, and no request is accepted while
-  // it is claimed, so the claim alone selects the walk to load.
-  assign load_walk = claim ? h1_walk : dsc_req_walk;
-
-  always_comb begin
-    for (int w = 0; w < WALKS; w++) begin
-      load_onehot[w] = claim ? h1_onehot[w] : dsc_req_walk == WB'(w);
-    end
-  end
+  assign sm_loading = take_move || (h1_commit && h1_multi);
+  // A multi-piece header claims the reader a cycle ahead, and no request moves to the
+  // reader while it is claimed, so the claim alone selects the walk to load.
+  assign load_walk = claim ? h1_walk : take_walk;
+  assign load_onehot = claim ? h1_onehot : take_onehot;
 
   logic [3:0] load_count;
   logic [2:0] load_readable_last;
@@ -2183,18 +2356,27 @@ module vce_walker
   end
 
   // POOL READ PORT
+  // The references are kept as a queue from the current descriptor on, and the slot and
+  // positions of its first two are registered one-hot, so the pool read is an AND-OR tree
+  // on flops. Each lane has its own copy of the slot pick, set only when the lane is read.
+  logic [2**SB-1:0] sm_lane_pick [4];    // slot pick, one copy per lane
+  logic [3:0] sm_pick_a;                 // position of the current descriptor
+  logic [3:0] sm_pick_b;                 // position of the next one
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (sm_ref_a.slot == SB'(BYPASS)) begin
-        read_line[j] = reserve[j];
-      end else if (sm_ref_a.slot == SB'(BYPASS + 1)) begin
-        read_line[j] = reserve[4 + j];
-      end else begin
-        read_line[j] = to_out(slot_entry[sm_ref_a.slot][j]);
+      read_line[j] = ({$bits(out_t){sm_lane_pick[j][BYPASS]}} & reserve[j])
+                     | ({$bits(out_t){sm_lane_pick[j][BYPASS + 1]}} & reserve[4 + j]);
+      for (int s = 0; s < LINES; s++) begin
+        read_line[j] = read_line[j] | ({$bits(out_t){sm_lane_pick[j][s]}} & to_out(slot_entry[s][j]));
       end
     end
-    read_a = read_line[sm_ref_a.pos];
-    read_b = read_line[sm_ref_b.pos];
+    read_a = '0;
+    read_b = '0;
+    for (int j = 0; j < 4; j++) begin
+      read_a = read_a | ({$bits(out_t){sm_pick_a[j]}} & read_line[j]);
+      read_b = read_b | ({$bits(out_t){sm_pick_b[j]}} & read_line[j]);
+    end
   end
 
   // Header pieces: the part of each readable descriptor within bytes 0 to 71 of the
@@ -2290,8 +2472,8 @@ module vce_walker
       end
       if (sm_loading) begin
         sm_busy <= 1'b1;
-        sm_header <= !dsc_accept;
-        multi_active <= !dsc_accept;
+        sm_header <= !take_move;
+        multi_active <= !take_move;
         hm_state <= H_READ;
       end else if (sm_end) begin
         sm_busy <= 1'b0;
@@ -2332,6 +2514,85 @@ module vce_walker
     end
   end
 
+  // A header step passes one descriptor, a stream beat one or two.
+  assign sm_advance = sm_busy && sm_header
+                      && ((hm_state == H_PIECE && (hm_take == 7'd0 || (header_free && !hm_cross)))
+                          || (hm_state == H_SPLIT && header_free));
+
+  // The picks for a load, a step of one and a step of two are all decoded from registers,
+  // and the step only selects among them.
+  typedef struct packed {
+    logic [3:0][2**SB-1:0] lane;
+    logic [3:0] a;
+    logic [3:0] b;
+  } picks_t;
+
+  function automatic picks_t decode_picks(input ref_t first, input ref_t second);
+    picks_t p;
+    for (int j = 0; j < 4; j++) begin
+      for (int s = 0; s < 2**SB; s++) begin
+        p.lane[j][s] = first.slot == SB'(s) && (first.pos == 2'(j) || second.pos == 2'(j));
+      end
+    end
+    p.a = 4'b0001 << first.pos;
+    p.b = 4'b0001 << second.pos;
+    return p;
+  endfunction
+
+  logic sm_single;
+  logic sm_double;
+  logic [MAX_CHAIN-2:0] sm_same_next;
+  picks_t picks_now;
+  picks_t picks_next;
+
+  assign sm_double = !sm_loading && sm_busy && !sm_header && sm_pair;
+  assign sm_single = !sm_loading && !sm_double && ((sm_busy && !sm_header) || sm_advance);
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      picks_now.lane[j] = sm_lane_pick[j];
+    end
+    picks_now.a = sm_pick_a;
+    picks_now.b = sm_pick_b;
+
+    sm_refs_next = sm_refs;
+    sm_same_next = sm_same_bits;
+    picks_next = picks_now;
+    if (sm_loading) begin
+      sm_refs_next = load_refs;
+      for (int i = 0; i < MAX_CHAIN - 1; i++) begin
+        sm_same_next[i] = load_refs[i].slot == load_refs[i + 1].slot;
+      end
+      picks_next = decode_picks(load_refs[0], load_refs[1]);
+    end else if (sm_double) begin
+      for (int i = 0; i < MAX_CHAIN - 2; i++) begin
+        sm_refs_next[i] = sm_refs[i + 2];
+      end
+      for (int i = 0; i < MAX_CHAIN - 3; i++) begin
+        sm_same_next[i] = sm_same_bits[i + 2];
+      end
+      picks_next = decode_picks(sm_refs[2], sm_refs[3]);
+    end else if (sm_single) begin
+      for (int i = 0; i < MAX_CHAIN - 1; i++) begin
+        sm_refs_next[i] = sm_refs[i + 1];
+      end
+      for (int i = 0; i < MAX_CHAIN - 2; i++) begin
+        sm_same_next[i] = sm_same_bits[i + 1];
+      end
+      picks_next = decode_picks(sm_refs[1], sm_refs[2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sm_refs <= sm_refs_next;
+    sm_same_bits <= sm_same_next;
+    sm_pick_a <= picks_next.a;
+    sm_pick_b <= picks_next.b;
+    for (int j = 0; j < 4; j++) begin
+      sm_lane_pick[j] <= picks_next.lane[j];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sm_loading) begin
       sm_walk <= load_walk;
@@ -2339,12 +2600,7 @@ module vce_walker
       sm_first <= 1'b1;
       sm_pos <= '0;
       sm_left <= load_count;
-      sm_count <= load_count;
       sm_readable_last <= load_readable_last;
-      sm_refs <= load_refs;
-      for (int i = 0; i < MAX_CHAIN; i++) begin
-        sm_same[i] <= i < MAX_CHAIN - 1 && load_refs[i].slot == load_refs[(i + 1) % MAX_CHAIN].slot;
-      end
       hm_pos <= '0;
     end else if (sm_busy && !sm_header) begin
       sm_first <= sm_first && sm_park;
@@ -2355,15 +2611,10 @@ module vce_walker
         hm_addr <= read_a.addr;
         hm_len <= read_a.write ? 26'd0 : read_a.len;
       end
-      if (hm_state == H_PIECE && hm_take == 7'd0) begin
+      if (sm_advance) begin
         sm_pos <= sm_pos + 4'd1;
       end
-      if (hm_state == H_PIECE && hm_take != 7'd0 && header_free && !hm_cross) begin
-        sm_pos <= sm_pos + 4'd1;
-        hm_pos <= hm_pos + hm_take;
-      end
-      if (hm_state == H_SPLIT && header_free) begin
-        sm_pos <= sm_pos + 4'd1;
+      if (sm_advance && hm_take != 7'd0) begin
         hm_pos <= hm_pos + hm_take;
       end
     end
@@ -2397,17 +2648,23 @@ module vce_walker
     end
   end
 
-  // Release of a streamed walk's line slots, one cycle after its last beat.
-  always_ff @(posedge clk) begin
-    release_mask <= '0;
-    if (sm_end) begin
-      for (int i = 0; i < MAX_CHAIN; i++) begin
-        if (4'(i) < sm_count && sm_refs[i].slot < SB'(LINES)) begin
-          release_mask[sm_refs[i].slot] <= 1'b1;
-        end
-      end
+  // Release of a streamed walk's line slots. A walk's descriptors in one slot are
+  // consecutive, so the slot is released in the cycle that the reader reads the last of
+  // them. The beat register takes them at the same edge.
+  logic [LINES-1:0] sm_slot_now;
+  logic sm_leaves_slot;
+
+  always_comb begin
+    for (int s = 0; s < LINES; s++) begin
+      sm_slot_now[s] = sm_left != 4'd0 && (sm_lane_pick[0][s] || sm_lane_pick[1][s]
+                                           || sm_lane_pick[2][s] || sm_lane_pick[3][s]);
     end
   end
+
+  assign sm_leaves_slot = sm_busy && !sm_header
+                          && (sm_last || !(sm_pair ? sm_same_bits[1] : sm_same_bits[0]));
+
+  assign release_mask = sm_leaves_slot ? sm_slot_now : '0;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -2538,7 +2795,7 @@ module vce_walker
             && !((rq_valid || rq_select) && rq_batch == BB'(s))) begin
           bs_state[s] <= B_FREE;
         end
-        if (d_beat && d_user.range && d_batch == BB'(s) && d_line == bs_end[s]) begin
+        if (d_beat && d_range && d_batch == BB'(s) && d_line == bs_end[s]) begin
           bs_range[s] <= 1'b0;
         end
       end
@@ -2624,14 +2881,13 @@ module vce_walker
     if (rq_issue) begin
       bs_next[rq_batch] <= carry_select(rq_after_split, 1'b0)[13:0];
     end
-    if (d_beat && d_user.range) begin
+    if (d_beat && d_range) begin
       bs_arrive[d_batch] <= d_line + 14'd1;
     end
   end
 
   // WALK STATE
   logic [WALKS-1:0] walk_alloc;
-  logic [WALKS-1:0] walk_write;
   logic [WALKS-1:0] left_behind;
 
   always_ff @(posedge clk) begin
@@ -2658,6 +2914,9 @@ module vce_walker
       w_succ_valid <= '0;
     end else begin
       for (int w = 0; w < WALKS; w++) begin
+        if (w_state[w] == W_WAIT && b3_valid && b3_onehot[w] && b3_unfed) begin
+          w_state[w] <= W_NEED;
+        end
         // A dropped line, or a bypass line that leaves, sends the walks that waited for it to
         // read it themselves, a cycle later. This includes a walk that leaves the engine for
         // a line dropped in the same cycle.
@@ -2673,9 +2932,6 @@ module vce_walker
         if (fetch_move[w]) begin
           w_state[w] <= W_WAIT;
         end
-        if (pick_onehot[w]) begin
-          w_state[w] <= W_ENGINE;
-        end
         if (walk_write[w]) begin
           w_state[w] <= b2_state;
         end
@@ -2687,7 +2943,7 @@ module vce_walker
         if (h1_commit && h1_succ_valid && h1_succ == WB'(w)) begin
           w_is_head[w] <= 1'b1;
         end
-        if (dsc_accept && dsc_req_walk == WB'(w)) begin
+        if (take_move && take_onehot[w]) begin
           w_state[w] <= W_STREAM;
         end
         if (walk_release[w]) begin
@@ -2700,6 +2956,11 @@ module vce_walker
           w_state[w] <= a1_ok ? W_NEW : W_DONE;
           w_is_head[w] <= append_direct;
           w_succ_valid[w] <= 1'b0;
+        end
+        // A picked walk waits for a line, so none of the cases above applies to it. The
+        // late pick is tested last to keep it at the end of the select chain.
+        if (pick_onehot[w]) begin
+          w_state[w] <= W_ENGINE;
         end
       end
     end
