@@ -160,51 +160,99 @@ module vce_rd
   end
 
   // TRACKERS AND PER-ID LISTS
+  // Each tracker holds its ID, head and tail flags and a pointer to its predecessor, so that
+  // the beat lookup is one compare per tracker and one AND-OR over the trackers, not a head
+  // table read followed by a tracker read.
   logic [1:0] kind [TRACKERS];
   logic [31:0] user [TRACKERS];
-  logic [TW-1:0] next [TRACKERS];
-  logic [TW-1:0] head [QUEUES];
-  logic [TW-1:0] tail [QUEUES];
-  logic [QUEUES-1:0] busy;
+  logic [5:0] tracker_id [TRACKERS];
+  logic [TW-1:0] prev [TRACKERS];
+  logic [TRACKERS-1:0] is_head;
+  logic [TRACKERS-1:0] is_tail;
+  logic [TRACKERS-1:0] linked;           // open behind another burst of its ID
 
   logic retire_valid;
-  logic [5:0] retire_id;
   logic [TW-1:0] retire_tracker;
-  logic retire_empties;
-  logic append_to_head;
+  logic [TRACKERS-1:0] retire_hot;
+  logic [TRACKERS-1:0] successor;
 
-  assign retire_empties = retire_valid && retire_tracker == tail[retire_id];
-  assign append_to_head = !busy[req.id] || (retire_empties && retire_id == req.id);
+  always_comb begin
+    for (int t = 0; t < TRACKERS; t++) begin
+      retire_hot[t] = retire_valid && (retire_tracker == TW'(t));
+      successor[t] = retire_valid && linked[t] && (prev[t] == retire_tracker);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       kind[pick] <= req.kind;
       user[pick] <= req.user;
-      tail[req.id] <= pick;
-      if (!append_to_head) begin
-        next[tail[req.id]] <= pick;
-      end
+      tracker_id[pick] <= req.id;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_valid && !retire_empties) begin
-      head[retire_id] <= next[retire_tracker];
-    end
-    if (accept && append_to_head) begin
-      head[req.id] <= pick;
-    end
-  end
+  // The burst joins its ID's list a cycle after acceptance, from registers. Its first beat
+  // can reach the R boundary register three cycles after acceptance at the earliest.
+  logic append_valid;
+  logic [5:0] append_id;
+  logic [TW-1:0] append_tracker;
+  logic [TRACKERS-1:0] tail_hit;
+  logic [TW-1:0] tail_tracker;
+  logic append_to_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= '0;
+      append_valid <= 1'b0;
     end else begin
-      if (retire_empties) begin
-        busy[retire_id] <= 1'b0;
-      end
-      if (accept) begin
-        busy[req.id] <= 1'b1;
+      append_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    append_id <= req.id;
+    append_tracker <= pick;
+  end
+
+  always_comb begin
+    tail_tracker = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      tail_hit[t] = is_tail[t] && !retire_hot[t] && (tracker_id[t] == append_id);
+      tail_tracker = tail_tracker | (TW'(t) & {TW{tail_hit[t]}});
+    end
+  end
+
+  assign append_to_head = (tail_hit == '0);
+
+  always_ff @(posedge clk) begin
+    if (append_valid) begin
+      prev[append_tracker] <= tail_tracker;
+    end
+  end
+
+  // The successor of a retiring tracker becomes the head of its ID. The appended tracker is
+  // new, so it is never the retiring tracker or its successor.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      is_head <= '0;
+      is_tail <= '0;
+      linked <= '0;
+    end else begin
+      for (int t = 0; t < TRACKERS; t++) begin
+        if (append_valid && append_tracker == TW'(t)) begin
+          is_head[t] <= append_to_head;
+          is_tail[t] <= 1'b1;
+          linked[t] <= !append_to_head;
+        end else begin
+          if (successor[t]) begin
+            is_head[t] <= 1'b1;
+            linked[t] <= 1'b0;
+          end else if (retire_hot[t]) begin
+            is_head[t] <= 1'b0;
+          end
+          if (retire_hot[t] || (append_valid && tail_hit[t])) begin
+            is_tail[t] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -224,7 +272,7 @@ module vce_rd
         if (refill && candidate_hot[t]) begin
           free[t] <= 1'b0;
         end
-        if (retire_valid && retire_tracker == TW'(t)) begin
+        if (retire_hot[t]) begin
           free[t] <= 1'b1;
         end
       end
@@ -232,22 +280,27 @@ module vce_rd
   end
 
   // BEAT LOOKUP
-  // A beat that follows the last beat of a burst on its ID takes the retiring tracker's
-  // successor, because the head pointer is only updated in the next cycle. The head is read
-  // through a decoded ID and an AND-OR, so that the tracker lookup behind it starts sooner
-  // than behind a mux tree.
-  logic [TW-1:0] current;
-  logic [TW-1:0] head_of_id;
+  // The head of an ID whose burst retired in the previous cycle is that burst's successor,
+  // because the head flags are only updated at the end of this cycle.
+  logic [TRACKERS-1:0] head_now;
+  logic [TRACKERS-1:0] hit;
+  logic [31:0] hit_user;
+  logic [1:0] hit_kind;
+  logic [TW-1:0] hit_tracker;
   logic [7:0] beat_count;
 
   always_comb begin
-    head_of_id = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      head_of_id = head_of_id | (head[q] & {TW{r1_id == 6'(q)}});
+    hit_user = '0;
+    hit_kind = '0;
+    hit_tracker = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      head_now[t] = (is_head[t] && !retire_hot[t]) || successor[t];
+      hit[t] = head_now[t] && (tracker_id[t] == r1_id);
+      hit_user = hit_user | (user[t] & {32{hit[t]}});
+      hit_kind = hit_kind | (kind[t] & {2{hit[t]}});
+      hit_tracker = hit_tracker | (TW'(t) & {TW{hit[t]}});
     end
   end
-
-  assign current = (retire_valid && retire_id == r1_id) ? next[retire_tracker] : head_of_id;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,13 +318,12 @@ module vce_rd
 
   always_ff @(posedge clk) begin
     if (r1_valid) begin
-      beat.user <= user[current];
-      beat.kind <= kind[current];
+      beat.user <= hit_user;
+      beat.kind <= hit_kind;
       beat.beat <= beat_count;
       beat.last <= r1_last;
       beat.error <= r1_error;
-      retire_id <= r1_id;
-      retire_tracker <= current;
+      retire_tracker <= hit_tracker;
     end
   end
 
