@@ -188,6 +188,8 @@ Read port. A request costs its descriptor lines, two header beats (a 72-byte hea
 
 Write port. A request needs a status byte write, a used element write (two beats for one element in eight, which crosses a line) and a share of one used-index write, at most 3 beats.
 
+The ring writer takes retires into a six-entry record buffer whose ready to the merge unit depends only on its count. Each job, a retire or a used-index write, reads its queue's context, and the element address is formed in three registered stages (context, partial sums, address) before the four-job FIFO in front of the sequencer, so a retire reaches the sequencer about 7 cycles after it is taken. A used-index job is written only on a check of its queue made while it was already at the sequencer's head, and the pending and covered counts step one cycle after each write is issued.
+
 Engine ports. A command is one to five beats, a head beat and two segments per segment beat. The workload's commands have two or three beats. The digest half of a chained request carries only its result segment.
 
 Slots. At one request every 4 cycles, 256 slots give each slot 1,024 cycles of life. With the engines at 1,000 cycles the slot may spend 24 cycles outside the engine: 2 from allocation to the pins, and about 8 from the completion to the free list (boundary register, tag check, status write, retire pick, context read, free). SLOTS stays 256 because the context and status SRAMs are indexed by slot. At 1,000 cycles of engine latency the slot bound alone gives about 3.95 cycles a request.

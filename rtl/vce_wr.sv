@@ -54,6 +54,8 @@ module vce_wr
 );
 
   localparam int JOBS = 4;               // jobs between the context read and the sequencer
+  localparam int RECORDS = 6;            // retires taken in and not yet past stage z
+  localparam int RW = $clog2(RECORDS + 1);
 
   // PER-QUEUE STATE
   logic [15:0] used_index [QUEUES];      // next used-ring position
@@ -72,6 +74,67 @@ module vce_wr
       queue_full[q] = pend_count[q][8];
     end
   end
+
+  // RETIRE RECORDS
+  // A retire waits here, and its record stays here until its job leaves stage z, so that only
+  // the queue and the used position travel with the context read. The ready to the merge unit
+  // comes from the count alone.
+  retire_t record [RECORDS];
+  logic [RECORDS-1:0] record_write;      // one-hot pointers
+  logic [RECORDS-1:0] record_take;
+  logic [RECORDS-1:0] record_use;
+  logic [RW-1:0] records_held;           // written and not yet used
+  logic [RW-1:0] records_waiting;        // written and not yet taken
+  logic record_push;
+  logic record_pop;
+  logic [5:0] take_queue;
+  logic [$bits(retire_t)-1:0] use_bits;
+  retire_t use_record;
+  logic take_retire;
+
+  assign retire_ready = (records_held != RW'(RECORDS));
+  assign record_push = retire_valid && retire_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write <= RECORDS'(1);
+      record_take <= RECORDS'(1);
+      record_use <= RECORDS'(1);
+      records_held <= '0;
+      records_waiting <= '0;
+    end else begin
+      if (record_push) begin
+        record_write <= {record_write[RECORDS-2:0], record_write[RECORDS-1]};
+      end
+      if (take_retire) begin
+        record_take <= {record_take[RECORDS-2:0], record_take[RECORDS-1]};
+      end
+      if (record_pop) begin
+        record_use <= {record_use[RECORDS-2:0], record_use[RECORDS-1]};
+      end
+      records_held <= records_held + RW'(record_push) - RW'(record_pop);
+      records_waiting <= records_waiting + RW'(record_push) - RW'(take_retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RECORDS; e++) begin
+      if (record_push && record_write[e]) begin
+        record[e] <= retire;
+      end
+    end
+  end
+
+  always_comb begin
+    take_queue = '0;
+    use_bits = '0;
+    for (int e = 0; e < RECORDS; e++) begin
+      take_queue = take_queue | (record[e].queue & {6{record_take[e]}});
+      use_bits = use_bits | (record[e] & {$bits(retire_t){record_use[e]}});
+    end
+  end
+
+  assign use_record = retire_t'(use_bits);
 
   // USED-INDEX CANDIDATES
   logic [QUEUES-1:0] idx_candidate;
@@ -129,13 +192,11 @@ module vce_wr
   // JOB REGISTER AND CONTEXT READ
   logic j0_valid;
   logic j0_idx;                          // used-index job, else a retire
-  retire_t j0_retire;
   logic [2:0] jobs_ahead;
   logic credit;
   logic j0_sent;
   logic j0_load;
   logic take_idx;
-  logic take_retire;
   logic fifo_pop;
   logic s_idx;                           // sequencer holds a used-index job
   logic [5:0] s_queue;
@@ -146,8 +207,7 @@ module vce_wr
   assign j0_sent = qreq_valid && qreq_ready;
   assign j0_load = !j0_valid || j0_sent;
   assign take_idx = j0_load && idx_any;
-  assign take_retire = j0_load && !idx_any && retire_valid && !queue_full[retire.queue];
-  assign retire_ready = take_retire;
+  assign take_retire = j0_load && !idx_any && (records_waiting != '0) && !queue_full[take_queue];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -166,13 +226,9 @@ module vce_wr
   end
 
   always_ff @(posedge clk) begin
-    if (take_idx) begin
-      j0_idx <= 1'b1;
-      j0_queue <= idx_pick;
-    end else if (take_retire) begin
-      j0_idx <= 1'b0;
-      j0_queue <= retire.queue;
-      j0_retire <= retire;
+    if (j0_load) begin
+      j0_idx <= idx_any;
+      j0_queue <= idx_any ? idx_pick : take_queue;
     end
   end
 
@@ -198,16 +254,21 @@ module vce_wr
     end
   end
 
-  // RESPONSE WAIT
-  // The queue context answers exactly two cycles after it takes a request.
+  // RESPONSE WAIT AND USED INDEX
+  // The queue context answers exactly two cycles after it takes a request. The used index
+  // is read while the job waits, and a retire of the same queue one stage ahead passes its
+  // incremented value back. Every queue's used index loads from one incremented bus, so that
+  // each word needs only its load enable.
   logic j1_valid;
   logic j2_valid;
   logic j1_idx;
   logic j2_idx;
   logic [5:0] j1_queue;
   logic [5:0] j2_queue;
-  retire_t j1_retire;
-  retire_t j2_retire;
+  logic [15:0] j1_used;
+  logic [15:0] j2_used;
+  logic [15:0] used_after;
+  logic used_bypass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,28 +280,36 @@ module vce_wr
     end
   end
 
+  assign used_after = j2_used + 16'd1;
+  assign used_bypass = j2_valid && !j2_idx && (j2_queue == j1_queue);
+  assign j1_used = used_bypass ? used_after : used_index[j1_queue];
+
   always_ff @(posedge clk) begin
     j1_idx <= j0_idx;
     j1_queue <= j0_queue;
-    j1_retire <= j0_retire;
     j2_idx <= j1_idx;
     j2_queue <= j1_queue;
-    j2_retire <= j1_retire;
+    j2_used <= j1_used;
   end
 
-  // POSITION
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
+        used_index[q] <= 16'd0;
+      end else if (j2_valid && !j2_idx && (j2_queue == q[5:0])) begin
+        used_index[q] <= used_after;
+      end
+    end
+  end
+
+  // CONTEXT BOUNDARY REGISTER
   logic x_valid;
   logic x_idx;
   logic [5:0] x_queue;
-  retire_t x_retire;
-  logic [63:0] x_used_addr;
-  logic [21:0] x_middle_next;            // used_addr[40:19] + 1
-  logic x_middle_full;
-  logic [22:0] x_top_next;               // used_addr[63:41] + 1
-  logic [3:0] x_size_log2;
   logic [15:0] x_used;
+  logic [63:0] x_used_addr;
+  logic [3:0] x_size_log2;
   logic [15:0] x_size_mask;
-  logic [14:0] x_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -253,30 +322,33 @@ module vce_wr
   always_ff @(posedge clk) begin
     x_idx <= j2_idx;
     x_queue <= j2_queue;
-    x_retire <= j2_retire;
+    x_used <= j2_used;
     x_used_addr <= qrsp.used_addr;
-    x_middle_next <= qrsp.used_addr[40:19] + 22'd1;
-    x_middle_full <= &qrsp.used_addr[40:19];
-    x_top_next <= qrsp.used_addr[63:41] + 23'd1;
     x_size_log2 <= qrsp.size_log2;
   end
 
   assign x_size_mask = 16'((17'd1 << x_size_log2) - 17'd1);
 
-  // ADDRESSES
+  // POSITION AND PARTIAL SUMS
+  // The element address is used_addr + 4 + 8 * position. The sum is cut at bits 10 and 19,
+  // with the upper part summed for both carries and the address above bit 19 incremented in
+  // three pieces, so that stage z only selects. A used-index job takes the same path with
+  // position 0 and offset 2.
   logic y_valid;
   logic y_idx;
   logic [5:0] y_queue;
-  retire_t y_retire;
-  logic [63:0] y_used_addr;
-  logic [44:0] y_used_high_next;         // used_addr[63:19] + 1
-  logic [19:0] y_used_low_after;         // used_addr[18:0] + 8, with its carry
-  logic [14:0] y_position;
-  logic [19:0] y_elem_low;
-  logic [19:0] y_end_low;
   logic [15:0] y_value;                  // used index that a used-index job writes
-  logic [63:0] y_elem_addr;
-  logic [63:0] y_elem_end;
+  logic [14:0] x_position;
+  logic [9:0] x_offset;
+  logic [10:0] y_low;                    // bits 9:0 of the sum and its carry
+  logic [9:0] y_upper;                   // bits 18:10 and the carry out of bit 18
+  logic [9:0] y_upper_carry;             // the same with a carry into bit 10
+  logic [14:0] y_high [3];               // used_addr[63:19] in three pieces
+  logic [14:0] y_high_next [3];
+  logic [1:0] y_high_full;
+
+  assign x_position = x_idx ? 15'd0 : (x_used[14:0] & x_size_mask[14:0]);
+  assign x_offset = x_idx ? 10'd2 : {x_position[6:0], 3'b100};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,46 +361,63 @@ module vce_wr
   always_ff @(posedge clk) begin
     y_idx <= x_idx;
     y_queue <= x_queue;
-    y_retire <= x_retire;
-    y_used_addr <= x_used_addr;
-    y_used_high_next <= {x_middle_full ? x_top_next : x_used_addr[63:41], x_middle_next};
-    y_used_low_after <= {1'b0, x_used_addr[18:0]} + 20'd8;
-    y_position <= x_position;
     y_value <= x_used;
+    y_low <= {1'b0, x_used_addr[9:0]} + {1'b0, x_offset};
+    y_upper <= {1'b0, x_used_addr[18:10]} + {2'd0, x_position[14:7]};
+    y_upper_carry <= {1'b0, x_used_addr[18:10]} + {2'd0, x_position[14:7]} + 10'd1;
+    for (int n = 0; n < 3; n++) begin
+      y_high[n] <= x_used_addr[19 + 15*n +: 15];
+      y_high_next[n] <= x_used_addr[19 + 15*n +: 15] + 15'd1;
+    end
+    y_high_full <= {&x_used_addr[48:34], &x_used_addr[33:19]};
   end
 
-  assign x_position = x_used[14:0] & x_size_mask[14:0];
+  // ADDRESSES
+  // The page after a page-crossing element is the element's page plus one. Its bits 18:12
+  // are all ones only when the sum did not carry out of bit 18, so one carry flag selects
+  // the incremented upper pieces for it.
+  logic [18:0] y_sum;
+  logic y_carry;
+  logic [6:0] y_page_low_next;
+  logic y_page_carry;
+  logic [44:0] y_upper_address;
+  logic [44:0] y_upper_page;
+  logic z_valid;
+  logic z_idx;
+  logic [5:0] z_queue;
+  logic [15:0] z_value;
+  logic [63:0] z_addr;                   // element, or the used index for a used-index job
+  logic [51:0] z_next_page;
 
-  // USED INDEX
-  // Every queue's used index loads from one incremented bus, so that each word needs only
-  // its load enable and no incrementer of its own. The increment lands from stage y, and
-  // a job of the same queue right behind it takes the new value through the bypass.
-  logic [15:0] used_after;
-  logic used_bypass;
+  assign y_sum = {y_low[10] ? y_upper_carry[8:0] : y_upper[8:0], y_low[9:0]};
+  assign y_carry = y_low[10] ? y_upper_carry[9] : y_upper[9];
+  assign y_page_low_next = y_sum[18:12] + 7'd1;
+  assign y_page_carry = y_carry || (&y_sum[18:12]);
 
-  assign used_after = y_value + 16'd1;
-  assign used_bypass = y_valid && !y_idx && (y_queue == x_queue);
-  assign x_used = used_bypass ? used_after : used_index[x_queue];
+  assign y_upper_address = {(y_carry && y_high_full[0] && y_high_full[1]) ? y_high_next[2] : y_high[2],
+                            (y_carry && y_high_full[0]) ? y_high_next[1] : y_high[1],
+                            y_carry ? y_high_next[0] : y_high[0]};
+  assign y_upper_page = {(y_page_carry && y_high_full[0] && y_high_full[1]) ? y_high_next[2] : y_high[2],
+                         (y_page_carry && y_high_full[0]) ? y_high_next[1] : y_high[1],
+                         y_page_carry ? y_high_next[0] : y_high[0]};
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
-        used_index[q] <= 16'd0;
-      end else if (y_valid && !y_idx && (y_queue == q[5:0])) begin
-        used_index[q] <= used_after;
-      end
+    if (rst) begin
+      z_valid <= 1'b0;
+    end else begin
+      z_valid <= y_valid;
     end
   end
 
-  // Both sums are split at bit 19, with the upper part incremented a stage earlier. The
-  // byte after the element is summed too, so that a write split at a 4 KB page finds its
-  // second page without an increment behind the job FIFO. Used_addr + 8 and the element
-  // offset never both carry out of bit 18.
-  assign y_elem_low = {1'b0, y_used_addr[18:0]} + {2'd0, y_position, 3'b100};
-  assign y_end_low = {1'b0, y_used_low_after[18:0]} + {2'd0, y_position, 3'b000};
-  assign y_elem_addr = {y_elem_low[19] ? y_used_high_next : y_used_addr[63:19], y_elem_low[18:0]};
-  assign y_elem_end = {(y_end_low[19] || y_used_low_after[19]) ? y_used_high_next : y_used_addr[63:19],
-                       y_end_low[18:0]};
+  always_ff @(posedge clk) begin
+    z_idx <= y_idx;
+    z_queue <= y_queue;
+    z_value <= y_value;
+    z_addr <= {y_upper_address, y_sum};
+    z_next_page <= {y_upper_page, y_page_low_next};
+  end
+
+  assign record_pop = z_valid && !z_idx;
 
   // JOB FIFO
   typedef struct packed {
@@ -348,61 +437,71 @@ module vce_wr
   localparam int ENTRIES = JOBS - 1;
 
   job_t job_entry [ENTRIES];
-  job_t y_job;
+  job_t z_job;
   job_t s_job;
-  logic [1:0] fifo_write;
-  logic [1:0] fifo_read;
-  logic [1:0] fifo_count;
+  logic [ENTRIES-1:0] fifo_write;        // one-hot pointers
+  logic [ENTRIES-1:0] fifo_read;
+  logic [2:0] fifo_count;
+  logic [$bits(job_t)-1:0] fifo_head;
   logic s_valid;
   logic head_load;
   logic head_from_fifo;
   logic fifo_push;
 
   always_comb begin
-    y_job.idx = y_idx;
-    y_job.queue = y_queue;
-    y_job.has_status = y_retire.has_status;
-    y_job.status = y_retire.status;
-    y_job.status_addr = y_retire.status_addr;
-    y_job.addr = y_idx ? {y_used_addr[63:6], y_used_addr[5:0] + 6'd2} : y_elem_addr;
-    y_job.next_page = y_elem_end[63:12];
-    y_job.used_id = y_idx ? y_value : y_retire.used_id;
-    y_job.used_len = y_retire.used_len;
+    z_job.idx = z_idx;
+    z_job.queue = z_queue;
+    z_job.has_status = use_record.has_status;
+    z_job.status = use_record.status;
+    z_job.status_addr = use_record.status_addr;
+    z_job.addr = z_addr;
+    z_job.next_page = z_next_page;
+    z_job.used_id = z_idx ? z_value : use_record.used_id;
+    z_job.used_len = use_record.used_len;
   end
 
   assign head_load = !s_valid || fifo_pop;
-  assign head_from_fifo = (fifo_count != 2'd0);
-  assign fifo_push = y_valid && !(head_load && !head_from_fifo);
+  assign head_from_fifo = (fifo_count != 3'd0);
+  assign fifo_push = z_valid && !(head_load && !head_from_fifo);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_write <= 2'd0;
-      fifo_read <= 2'd0;
-      fifo_count <= 2'd0;
+      fifo_write <= ENTRIES'(1);
+      fifo_read <= ENTRIES'(1);
+      fifo_count <= 3'd0;
       s_valid <= 1'b0;
     end else begin
-      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, head_load && head_from_fifo};
+      fifo_count <= fifo_count + {2'd0, fifo_push} - {2'd0, head_load && head_from_fifo};
       if (fifo_push) begin
-        fifo_write <= (fifo_write == 2'(ENTRIES - 1)) ? 2'd0 : fifo_write + 2'd1;
+        fifo_write <= {fifo_write[ENTRIES-2:0], fifo_write[ENTRIES-1]};
       end
       if (head_load && head_from_fifo) begin
-        fifo_read <= (fifo_read == 2'(ENTRIES - 1)) ? 2'd0 : fifo_read + 2'd1;
+        fifo_read <= {fifo_read[ENTRIES-2:0], fifo_read[ENTRIES-1]};
       end
       if (head_load) begin
-        s_valid <= head_from_fifo || y_valid;
+        s_valid <= head_from_fifo || z_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      job_entry[fifo_write] <= y_job;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (fifo_push && fifo_write[e]) begin
+        job_entry[e] <= z_job;
+      end
+    end
+  end
+
+  always_comb begin
+    fifo_head = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      fifo_head = fifo_head | (job_entry[e] & {$bits(job_t){fifo_read[e]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      s_job <= head_from_fifo ? job_entry[fifo_read] : y_job;
+      s_job <= head_from_fifo ? job_t'(fifo_head) : z_job;
     end
   end
 
@@ -420,7 +519,9 @@ module vce_wr
   logic [1:0] s_step;
   logic s_line_cross;
   logic s_page_cross;
-  logic s_idx_allowed;
+  logic s_seen;                          // the job was at the head in the last cycle
+  logic s_idx_allowed;                   // its queue's used-index check, a cycle old
+  logic s_room;
   logic s_drop;
   logic s_emit;
   logic s_last_step;
@@ -431,18 +532,33 @@ module vce_wr
   logic [63:0] s_pattern;
   logic s_data_write;
   logic s_element_done;
-  logic aw_free;
+  logic aw_hold_valid;
   logic wq_free;
+
+  // A used-index job acts only on a check made while it was already at the head. Meanwhile
+  // only responses reach its queue's counts, and they can only make the check pass, so a
+  // check that is a cycle old never lets the write out early.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_seen <= 1'b0;
+    end else begin
+      s_seen <= s_valid && !head_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_idx_allowed <= idx_ready[s_queue];
+  end
 
   assign s_step = (step == STEP_STATUS && !s_job.has_status) ? STEP_ELEMENT : step;
   assign s_line_cross = (s_job.addr[5:0] == 6'd60);
   assign s_page_cross = s_line_cross && (s_job.addr[11:6] == 6'h3F);
-  assign s_idx_allowed = idx_ready[s_queue];
-  assign s_drop = s_valid && s_idx && !s_idx_allowed;
-  assign s_emit = s_valid && aw_free && wq_free && !s_drop;
+  assign s_room = !aw_hold_valid && wq_free;
+  assign s_drop = s_valid && s_idx && s_seen && !s_idx_allowed;
+  assign s_emit = s_valid && s_room && (!s_idx || (s_seen && s_idx_allowed));
   assign s_last_step = s_idx || (s_step == STEP_SECOND) || (s_step == STEP_ELEMENT && !s_page_cross);
   assign fifo_pop = s_drop || (s_emit && s_last_step);
-  assign s_data_write = s_valid && aw_free && wq_free && !s_idx;
+  assign s_data_write = s_emit && !s_idx;
   assign s_element_done = s_emit && !s_idx && s_last_step;
 
   always_ff @(posedge clk) begin
@@ -480,22 +596,44 @@ module vce_wr
     end
   end
 
-  // AW REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_awvalid <= 1'b0;
-    end else if (aw_free) begin
-      wr_awvalid <= s_emit;
-    end
-  end
+  // AW REGISTER AND SKID
+  // The sequencer fills a skid register when the AW register is held, so that its emit does
+  // not wait on wr_awready.
+  logic aw_free;
+  logic [5:0] aw_hold_id;
+  logic [57:0] aw_hold_line;
+  logic aw_hold_two;
 
   assign aw_free = !wr_awvalid || wr_awready;
 
   always_ff @(posedge clk) begin
-    if (aw_free && s_emit) begin
+    if (rst) begin
+      wr_awvalid <= 1'b0;
+      aw_hold_valid <= 1'b0;
+    end else begin
+      if (aw_free) begin
+        wr_awvalid <= aw_hold_valid || s_emit;
+        aw_hold_valid <= 1'b0;
+      end else if (s_emit) begin
+        aw_hold_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_free && aw_hold_valid) begin
+      wr_awid <= aw_hold_id;
+      wr_awaddr <= {aw_hold_line, 6'd0};
+      wr_awlen <= {7'd0, aw_hold_two};
+    end else if (aw_free && s_emit) begin
       wr_awid <= s_queue;
       wr_awaddr <= {s_line, 6'd0};
       wr_awlen <= {7'd0, s_beats == 2'd2};
+    end
+    if (!aw_free && s_emit) begin
+      aw_hold_id <= s_queue;
+      aw_hold_line <= s_line;
+      aw_hold_two <= (s_beats == 2'd2);
     end
   end
 
@@ -645,9 +783,29 @@ module vce_wr
   end
 
   // COUNTS PER QUEUE
+  // The pending and covered counts step a cycle after the emit, from registered events, so
+  // that the emit does not fan out to every count. The used-index check sees the late count
+  // only while idx_out already holds the queue.
   logic s_idx_emit;
+  logic event_idx;
+  logic event_element;
+  logic [5:0] event_queue;
 
   assign s_idx_emit = s_emit && s_idx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_idx <= 1'b0;
+      event_element <= 1'b0;
+    end else begin
+      event_idx <= s_idx_emit;
+      event_element <= s_element_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_queue <= s_queue;
+  end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -665,10 +823,10 @@ module vce_wr
       if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
         pend_count[q] <= 9'd0;
         idx_count[q] <= 9'd0;
-      end else if (s_idx_emit && (s_queue == q[5:0])) begin
+      end else if (event_idx && (event_queue == q[5:0])) begin
         pend_count[q] <= 9'd0;
         idx_count[q] <= pend_count[q];
-      end else if (s_element_done && (s_queue == q[5:0])) begin
+      end else if (event_element && (event_queue == q[5:0])) begin
         pend_count[q] <= pend_count[q] + 9'd1;
       end
     end
