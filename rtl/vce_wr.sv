@@ -63,6 +63,8 @@ module vce_wr
   logic [8:0] idx_count [QUEUES];        // elements that the used-index write in flight covers
   logic [9:0] data_out [QUEUES];         // status and element writes awaiting B
   logic [QUEUES-1:0] idx_out;            // used-index write awaiting B
+  logic [QUEUES-1:0] pend_nonzero;       // pend_count is not zero
+  logic [QUEUES-1:0] data_idle;          // data_out is zero
   logic [QUEUES-1:0] idx_in_pipe;
   logic [QUEUES-1:0] irq_pending;
   logic [QUEUES-1:0] queue_full;
@@ -154,7 +156,7 @@ module vce_wr
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      idx_ready[q] = (pend_count[q] != 9'd0) && (data_out[q] == 10'd0) && !idx_out[q];
+      idx_ready[q] = pend_nonzero[q] && data_idle[q] && !idx_out[q];
       idx_candidate[q] = idx_ready[q] && !idx_in_pipe[q];
     end
   end
@@ -807,13 +809,28 @@ module vce_wr
     event_queue <= s_queue;
   end
 
+  // The zero flags of both counts are kept in flops beside them, so that the used-index
+  // candidates are ready early in the cycle.
+  logic [QUEUES-1:0] data_up;
+  logic [QUEUES-1:0] data_down;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      data_up[q] = s_data_write && (s_queue == q[5:0]);
+      data_down[q] = b_select[q] && !idx_out[q];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst) begin
         data_out[q] <= 10'd0;
+        data_idle[q] <= 1'b1;
       end else begin
-        data_out[q] <= data_out[q] + {9'd0, s_data_write && (s_queue == q[5:0])}
-                                   - {9'd0, b_select[q] && !idx_out[q]};
+        data_out[q] <= data_out[q] + {9'd0, data_up[q]} - {9'd0, data_down[q]};
+        if (data_up[q] != data_down[q]) begin
+          data_idle[q] <= data_down[q] && (data_out[q] == 10'd1);
+        end
       end
     end
   end
@@ -822,12 +839,15 @@ module vce_wr
     for (int q = 0; q < QUEUES; q++) begin
       if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
         pend_count[q] <= 9'd0;
+        pend_nonzero[q] <= 1'b0;
         idx_count[q] <= 9'd0;
       end else if (event_idx && (event_queue == q[5:0])) begin
         pend_count[q] <= 9'd0;
+        pend_nonzero[q] <= 1'b0;
         idx_count[q] <= pend_count[q];
       end else if (event_element && (event_queue == q[5:0])) begin
         pend_count[q] <= pend_count[q] + 9'd1;
+        pend_nonzero[q] <= 1'b1;
       end
     end
   end
