@@ -282,7 +282,10 @@ module vce_wr
     end
   end
 
-  assign used_after = j2_used + 16'd1;
+  // The increment is cut at bit 8, with the carry flag registered beside j2_used.
+  logic j2_low_full;
+
+  assign used_after = {j2_low_full ? j2_used[15:8] + 8'd1 : j2_used[15:8], j2_used[7:0] + 8'd1};
   assign used_bypass = j2_valid && !j2_idx && (j2_queue == j1_queue);
   assign j1_used = used_bypass ? used_after : used_index[j1_queue];
 
@@ -292,6 +295,7 @@ module vce_wr
     j2_idx <= j1_idx;
     j2_queue <= j1_queue;
     j2_used <= j1_used;
+    j2_low_full <= &j1_used[7:0];
   end
 
   always_ff @(posedge clk) begin
