@@ -280,27 +280,40 @@ module vce_rd
   end
 
   // BEAT LOOKUP
-  // The head of an ID whose burst retired in the previous cycle is that burst's successor,
-  // because the head flags are only updated at the end of this cycle.
-  logic [TRACKERS-1:0] head_now;
-  logic [TRACKERS-1:0] hit;
-  logic [31:0] hit_user;
-  logic [1:0] hit_kind;
-  logic [TW-1:0] hit_tracker;
+  // A beat of the ID whose burst retired in the previous cycle belongs to that burst's
+  // successor, because the flags are only updated at the end of this cycle. The successor's
+  // fields are read in parallel from registers alone, and the ID compare selects between them
+  // and the head's.
+  logic [5:0] retire_id;
+  logic same_as_retire;
+  logic [TRACKERS-1:0] head_hit;
+  logic [31:0] head_user;
+  logic [31:0] next_user;
+  logic [1:0] head_kind;
+  logic [1:0] next_kind;
+  logic [TW-1:0] head_tracker;
+  logic [TW-1:0] next_tracker;
   logic [7:0] beat_count;
 
   always_comb begin
-    hit_user = '0;
-    hit_kind = '0;
-    hit_tracker = '0;
+    head_user = '0;
+    next_user = '0;
+    head_kind = '0;
+    next_kind = '0;
+    head_tracker = '0;
+    next_tracker = '0;
     for (int t = 0; t < TRACKERS; t++) begin
-      head_now[t] = (is_head[t] && !retire_hot[t]) || successor[t];
-      hit[t] = head_now[t] && (tracker_id[t] == r1_id);
-      hit_user = hit_user | (user[t] & {32{hit[t]}});
-      hit_kind = hit_kind | (kind[t] & {2{hit[t]}});
-      hit_tracker = hit_tracker | (TW'(t) & {TW{hit[t]}});
+      head_hit[t] = is_head[t] && (tracker_id[t] == r1_id);
+      head_user = head_user | (user[t] & {32{head_hit[t]}});
+      next_user = next_user | (user[t] & {32{successor[t]}});
+      head_kind = head_kind | (kind[t] & {2{head_hit[t]}});
+      next_kind = next_kind | (kind[t] & {2{successor[t]}});
+      head_tracker = head_tracker | (TW'(t) & {TW{head_hit[t]}});
+      next_tracker = next_tracker | (TW'(t) & {TW{successor[t]}});
     end
   end
+
+  assign same_as_retire = retire_valid && (retire_id == r1_id);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,12 +331,13 @@ module vce_rd
 
   always_ff @(posedge clk) begin
     if (r1_valid) begin
-      beat.user <= hit_user;
-      beat.kind <= hit_kind;
+      beat.user <= same_as_retire ? next_user : head_user;
+      beat.kind <= same_as_retire ? next_kind : head_kind;
       beat.beat <= beat_count;
       beat.last <= r1_last;
       beat.error <= r1_error;
-      retire_tracker <= hit_tracker;
+      retire_id <= r1_id;
+      retire_tracker <= same_as_retire ? next_tracker : head_tracker;
     end
   end
 
