@@ -171,14 +171,15 @@ module vce_rd
   logic [TRACKERS-1:0] is_tail;
   logic [TRACKERS-1:0] linked;           // open behind another burst of its ID
 
+  // The retiring tracker is registered both as an index, for the successor compare, and as
+  // a one-hot word for the flags and the free list.
   logic retire_valid;
-  logic [TW-1:0] retire_tracker;
   logic [TRACKERS-1:0] retire_hot;
+  logic [TW-1:0] retire_tracker;
   logic [TRACKERS-1:0] successor;
 
   always_comb begin
     for (int t = 0; t < TRACKERS; t++) begin
-      retire_hot[t] = retire_valid && (retire_tracker == TW'(t));
       successor[t] = retire_valid && linked[t] && (prev[t] == retire_tracker);
     end
   end
@@ -338,6 +339,14 @@ module vce_rd
       beat.error <= r1_error;
       retire_id <= r1_id;
       retire_tracker <= same_as_retire ? next_tracker : head_tracker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_hot <= '0;
+    end else begin
+      retire_hot <= (r1_valid && r1_last) ? (same_as_retire ? successor : head_hit) : '0;
     end
   end
 
