@@ -161,15 +161,17 @@ module vce_wr
     end
   end
 
-  // The mask of queues after the last pick is registered from j0_queue, a cycle behind the
-  // pick, so that the search does not wait on the compares. The queue picked last is in the
-  // pipe by then, so the late mask only delays the rotation.
+  // The mask of queues after the last pick is registered from the picked queue, a cycle
+  // behind the pick, so that the search does not wait on the compares. The queue picked last
+  // is in the pipe by then, so the late mask only delays the rotation.
+  logic [5:0] idx_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       idx_above <= '0;
     end else if (idx_fresh) begin
       for (int q = 0; q < QUEUES; q++) begin
-        idx_above[q] <= (q[5:0] > j0_queue);
+        idx_above[q] <= (q[5:0] > idx_last);
       end
     end
   end
@@ -192,13 +194,20 @@ module vce_wr
   assign idx_pick_hot = idx_any_above ? idx_above_hot : idx_first_hot;
 
   // JOB REGISTER AND CONTEXT READ
+  // A job is taken into a skid register when the request register is held, so that taking a
+  // job never waits on the queue context's grant.
   logic j0_valid;
   logic j0_idx;                          // used-index job, else a retire
+  logic skid_valid;
+  logic skid_idx;
+  logic [5:0] skid_queue;
+  logic [5:0] take_queue_any;
   logic [2:0] jobs_ahead;
   logic credit;
   logic j0_sent;
   logic j0_load;
   logic take_idx;
+  logic take;
   logic fifo_pop;
   logic s_idx;                           // sequencer holds a used-index job
   logic [5:0] s_queue;
@@ -208,8 +217,10 @@ module vce_wr
   assign qreq_queue = j0_queue;
   assign j0_sent = qreq_valid && qreq_ready;
   assign j0_load = !j0_valid || j0_sent;
-  assign take_idx = j0_load && idx_any;
-  assign take_retire = j0_load && !idx_any && (records_waiting != '0) && !queue_full[take_queue];
+  assign take_idx = !skid_valid && idx_any;
+  assign take_retire = !skid_valid && !idx_any && (records_waiting != '0) && !queue_full[take_queue];
+  assign take = take_idx || take_retire;
+  assign take_queue_any = idx_any ? idx_pick : take_queue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,17 +231,31 @@ module vce_wr
   end
 
   always_ff @(posedge clk) begin
+    if (take_idx) begin
+      idx_last <= idx_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       j0_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (j0_load) begin
-      j0_valid <= take_idx || take_retire;
+      j0_valid <= skid_valid || take;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (j0_load) begin
-      j0_idx <= idx_any;
-      j0_queue <= idx_any ? idx_pick : take_queue;
+      j0_idx <= skid_valid ? skid_idx : idx_any;
+      j0_queue <= skid_valid ? skid_queue : take_queue_any;
+    end
+    if (!j0_load && take) begin
+      skid_idx <= idx_any;
+      skid_queue <= take_queue_any;
     end
   end
 
