@@ -192,26 +192,38 @@ module vce_rd
     end
   end
 
-  // The burst joins its ID's list a cycle after acceptance, from registers. Its first beat
-  // can reach the R boundary register three cycles after acceptance at the earliest.
+  // The burst joins its ID's list in two steps after acceptance, from registers. The first
+  // finds the tail and marks the new burst as the tail. The second writes the link and the
+  // head flag, and makes the burst the head if its predecessor retires meanwhile. Its first
+  // beat can reach the R boundary register three cycles after acceptance at the earliest,
+  // when both steps are done.
   logic append_valid;
   logic [5:0] append_id;
   logic [TW-1:0] append_tracker;
   logic [TRACKERS-1:0] tail_hit;
   logic [TW-1:0] tail_tracker;
-  logic append_to_head;
+  logic link_valid;
+  logic [TW-1:0] link_tracker;
+  logic [TW-1:0] link_prev;
+  logic link_alone;                      // no open burst of its ID at the first step
+  logic link_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       append_valid <= 1'b0;
+      link_valid <= 1'b0;
     end else begin
       append_valid <= accept;
+      link_valid <= append_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     append_id <= req.id;
     append_tracker <= pick;
+    link_tracker <= append_tracker;
+    link_prev <= tail_tracker;
+    link_alone <= (tail_hit == '0);
   end
 
   always_comb begin
@@ -222,16 +234,16 @@ module vce_rd
     end
   end
 
-  assign append_to_head = (tail_hit == '0);
+  assign link_head = link_alone || (retire_valid && (retire_tracker == link_prev));
 
   always_ff @(posedge clk) begin
-    if (append_valid) begin
-      prev[append_tracker] <= tail_tracker;
+    if (link_valid) begin
+      prev[link_tracker] <= link_prev;
     end
   end
 
-  // The successor of a retiring tracker becomes the head of its ID. The appended tracker is
-  // new, so it is never the retiring tracker or its successor.
+  // The successor of a retiring tracker becomes the head of its ID. A tracker in either
+  // append step is new, so it is never the retiring tracker or its successor.
   always_ff @(posedge clk) begin
     if (rst) begin
       is_head <= '0;
@@ -239,20 +251,19 @@ module vce_rd
       linked <= '0;
     end else begin
       for (int t = 0; t < TRACKERS; t++) begin
+        if (link_valid && link_tracker == TW'(t)) begin
+          is_head[t] <= link_head;
+          linked[t] <= !link_head;
+        end else if (successor[t]) begin
+          is_head[t] <= 1'b1;
+          linked[t] <= 1'b0;
+        end else if (retire_hot[t]) begin
+          is_head[t] <= 1'b0;
+        end
         if (append_valid && append_tracker == TW'(t)) begin
-          is_head[t] <= append_to_head;
           is_tail[t] <= 1'b1;
-          linked[t] <= !append_to_head;
-        end else begin
-          if (successor[t]) begin
-            is_head[t] <= 1'b1;
-            linked[t] <= 1'b0;
-          end else if (retire_hot[t]) begin
-            is_head[t] <= 1'b0;
-          end
-          if (retire_hot[t] || (append_valid && tail_hit[t])) begin
-            is_tail[t] <= 1'b0;
-          end
+        end else if (retire_hot[t] || (append_valid && tail_hit[t])) begin
+          is_tail[t] <= 1'b0;
         end
       end
     end
