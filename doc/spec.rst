@@ -188,7 +188,7 @@ Read port. A request costs its descriptor lines, two header beats (a 72-byte hea
 
 Write port. A request needs a status byte write, a used element write (two beats for one element in eight, which crosses a line) and a share of one used-index write, at most 3 beats.
 
-The ring writer takes retires into a six-entry record buffer whose ready to the merge unit depends only on its count. Each job, a retire or a used-index write, reads its queue's context, and the element address is formed in three registered stages (context, partial sums, address) before the four-job FIFO in front of the sequencer, so a retire reaches the sequencer about 7 cycles after it is taken. A used-index job is written only on a check of its queue made while it was already at the sequencer's head, and the pending and covered counts step one cycle after each write is issued.
+The ring writer takes retires into a six-entry record buffer whose ready to the merge unit depends only on its count. Each job, a retire or a used-index write, reads its queue's context, and the element address is formed in three registered stages (context, partial sums, address) before the four-job FIFO in front of the sequencer, so a retire reaches the sequencer about 7 cycles after it is taken. A job is taken into a skid register when the context request is held, so taking never waits on the queue context's grant. A used-index job is written only on a check of its queue made while it was already at the sequencer's head. The per-queue counts step one cycle after each write is issued. The flags for an open write and an open used-index write, which the check reads, change at once, so the late counts can only delay a used-index write.
 
 Engine ports. A command is one to five beats, a head beat and two segments per segment beat. The workload's commands have two or three beats. The digest half of a chained request carries only its result segment.
 

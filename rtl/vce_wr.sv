@@ -211,6 +211,7 @@ module vce_wr
   logic fifo_pop;
   logic s_idx;                           // sequencer holds a used-index job
   logic [5:0] s_queue;
+  logic [QUEUES-1:0] s_queue_hot;        // s_queue as a one-hot word
 
   assign credit = (jobs_ahead < 3'(JOBS));
   assign qreq_valid = j0_valid && credit;
@@ -274,7 +275,7 @@ module vce_wr
       for (int q = 0; q < QUEUES; q++) begin
         if (take_idx && idx_pick_hot[q]) begin
           idx_in_pipe[q] <= 1'b1;
-        end else if (fifo_pop && s_idx && (s_queue == q[5:0])) begin
+        end else if (fifo_pop && s_idx && s_queue_hot[q]) begin
           idx_in_pipe[q] <= 1'b0;
         end
       end
@@ -296,6 +297,9 @@ module vce_wr
   logic [15:0] j2_used;
   logic [15:0] used_after;
   logic used_bypass;
+  logic [QUEUES-1:0] j1_queue_hot;       // the queues again as one-hot words, for the table
+  logic [QUEUES-1:0] j2_queue_hot;
+  logic [15:0] j1_used_table;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,11 +316,22 @@ module vce_wr
 
   assign used_after = {j2_low_full ? j2_used[15:8] + 8'd1 : j2_used[15:8], j2_used[7:0] + 8'd1};
   assign used_bypass = j2_valid && !j2_idx && (j2_queue == j1_queue);
-  assign j1_used = used_bypass ? used_after : used_index[j1_queue];
+  always_comb begin
+    j1_used_table = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      j1_used_table = j1_used_table | (used_index[q] & {16{j1_queue_hot[q]}});
+    end
+  end
+
+  assign j1_used = used_bypass ? used_after : j1_used_table;
 
   always_ff @(posedge clk) begin
     j1_idx <= j0_idx;
     j1_queue <= j0_queue;
+    for (int q = 0; q < QUEUES; q++) begin
+      j1_queue_hot[q] <= (j0_queue == q[5:0]);
+    end
+    j2_queue_hot <= j1_queue_hot;
     j2_idx <= j1_idx;
     j2_queue <= j1_queue;
     j2_used <= j1_used;
@@ -327,7 +342,7 @@ module vce_wr
     for (int q = 0; q < QUEUES; q++) begin
       if (rst || (clear_valid && (clear_queue == q[5:0]))) begin
         used_index[q] <= 16'd0;
-      end else if (j2_valid && !j2_idx && (j2_queue == q[5:0])) begin
+      end else if (j2_valid && !j2_idx && j2_queue_hot[q]) begin
         used_index[q] <= used_after;
       end
     end
@@ -530,9 +545,18 @@ module vce_wr
     end
   end
 
+  // The head job's queue is also registered as a one-hot word, for the per-queue counts and
+  // flags that the sequencer steps.
+  job_t s_next;
+
+  assign s_next = head_from_fifo ? job_t'(fifo_head) : z_job;
+
   always_ff @(posedge clk) begin
     if (head_load) begin
-      s_job <= head_from_fifo ? job_t'(fifo_head) : z_job;
+      s_job <= s_next;
+      for (int q = 0; q < QUEUES; q++) begin
+        s_queue_hot[q] <= (s_next.queue == q[5:0]);
+      end
     end
   end
 
@@ -578,7 +602,7 @@ module vce_wr
   end
 
   always_ff @(posedge clk) begin
-    s_idx_allowed <= idx_ready[s_queue];
+    s_idx_allowed <= |(idx_ready & s_queue_hot);
   end
 
   assign s_step = (step == STEP_STATUS && !s_job.has_status) ? STEP_ELEMENT : step;
@@ -814,13 +838,17 @@ module vce_wr
   end
 
   // COUNTS PER QUEUE
-  // The pending and covered counts step a cycle after the emit, from registered events, so
-  // that the emit does not fan out to every count. The used-index check sees the late count
-  // only while idx_out already holds the queue.
+  // The counts step a cycle after the emit, from registered events, so that the emit does
+  // not fan out to every count. The flags that the used-index check reads are kept exact
+  // instead: the open-write flag of a queue drops at once on its emit and rises when its
+  // late count returns to zero, and idx_out holds the queue while its pending count is late.
   logic s_idx_emit;
   logic event_idx;
   logic event_element;
-  logic [5:0] event_queue;
+  logic event_data;
+  logic [QUEUES-1:0] event_hot;
+  logic [QUEUES-1:0] data_up;
+  logic [QUEUES-1:0] data_down;
 
   assign s_idx_emit = s_emit && s_idx;
 
@@ -828,24 +856,21 @@ module vce_wr
     if (rst) begin
       event_idx <= 1'b0;
       event_element <= 1'b0;
+      event_data <= 1'b0;
     end else begin
       event_idx <= s_idx_emit;
       event_element <= s_element_done;
+      event_data <= s_data_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_queue <= s_queue;
+    event_hot <= s_queue_hot;
   end
-
-  // The zero flags of both counts are kept in flops beside them, so that the used-index
-  // candidates are ready early in the cycle.
-  logic [QUEUES-1:0] data_up;
-  logic [QUEUES-1:0] data_down;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      data_up[q] = s_data_write && (s_queue == q[5:0]);
+      data_up[q] = event_data && event_hot[q];
       data_down[q] = b_select[q] && !idx_out[q];
     end
   end
@@ -857,8 +882,10 @@ module vce_wr
         data_idle[q] <= 1'b1;
       end else begin
         data_out[q] <= data_out[q] + {9'd0, data_up[q]} - {9'd0, data_down[q]};
-        if (data_up[q] != data_down[q]) begin
-          data_idle[q] <= data_down[q] && (data_out[q] == 10'd1);
+        if (s_data_write && s_queue_hot[q]) begin
+          data_idle[q] <= 1'b0;
+        end else if (data_down[q] && !data_up[q] && (data_out[q] == 10'd1)) begin
+          data_idle[q] <= 1'b1;
         end
       end
     end
@@ -870,11 +897,11 @@ module vce_wr
         pend_count[q] <= 9'd0;
         pend_nonzero[q] <= 1'b0;
         idx_count[q] <= 9'd0;
-      end else if (event_idx && (event_queue == q[5:0])) begin
+      end else if (event_idx && event_hot[q]) begin
         pend_count[q] <= 9'd0;
         pend_nonzero[q] <= 1'b0;
         idx_count[q] <= pend_count[q];
-      end else if (event_element && (event_queue == q[5:0])) begin
+      end else if (event_element && event_hot[q]) begin
         pend_count[q] <= pend_count[q] + 9'd1;
         pend_nonzero[q] <= 1'b1;
       end
@@ -886,7 +913,7 @@ module vce_wr
       idx_out <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        if (s_idx_emit && (s_queue == q[5:0])) begin
+        if (s_idx_emit && s_queue_hot[q]) begin
           idx_out[q] <= 1'b1;
         end else if (b_select[q] && idx_out[q]) begin
           idx_out[q] <= 1'b0;
