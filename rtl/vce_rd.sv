@@ -160,51 +160,111 @@ module vce_rd
   end
 
   // TRACKERS AND PER-ID LISTS
+  // Each tracker holds its ID, head and tail flags and a pointer to its predecessor, so that
+  // the beat lookup is one compare per tracker and one AND-OR over the trackers, not a head
+  // table read followed by a tracker read.
   logic [1:0] kind [TRACKERS];
   logic [31:0] user [TRACKERS];
-  logic [TW-1:0] next [TRACKERS];
-  logic [TW-1:0] head [QUEUES];
-  logic [TW-1:0] tail [QUEUES];
-  logic [QUEUES-1:0] busy;
+  logic [5:0] tracker_id [TRACKERS];
+  logic [TW-1:0] prev [TRACKERS];
+  logic [TRACKERS-1:0] is_head;
+  logic [TRACKERS-1:0] is_tail;
+  logic [TRACKERS-1:0] linked;           // open behind another burst of its ID
 
+  // The retiring tracker is registered both as an index, for the successor compare, and as
+  // a one-hot word for the flags and the free list.
   logic retire_valid;
-  logic [5:0] retire_id;
+  logic [TRACKERS-1:0] retire_hot;
   logic [TW-1:0] retire_tracker;
-  logic retire_empties;
-  logic append_to_head;
+  logic [TRACKERS-1:0] successor;
 
-  assign retire_empties = retire_valid && retire_tracker == tail[retire_id];
-  assign append_to_head = !busy[req.id] || (retire_empties && retire_id == req.id);
+  always_comb begin
+    for (int t = 0; t < TRACKERS; t++) begin
+      successor[t] = retire_valid && linked[t] && (prev[t] == retire_tracker);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       kind[pick] <= req.kind;
       user[pick] <= req.user;
-      tail[req.id] <= pick;
-      if (!append_to_head) begin
-        next[tail[req.id]] <= pick;
-      end
+      tracker_id[pick] <= req.id;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_valid && !retire_empties) begin
-      head[retire_id] <= next[retire_tracker];
-    end
-    if (accept && append_to_head) begin
-      head[req.id] <= pick;
-    end
-  end
+  // The burst joins its ID's list in two steps after acceptance, from registers. The first
+  // finds the tail and marks the new burst as the tail. The second writes the link and the
+  // head flag, and makes the burst the head if its predecessor retires meanwhile. Its first
+  // beat can reach the R boundary register three cycles after acceptance at the earliest,
+  // when both steps are done.
+  logic append_valid;
+  logic [5:0] append_id;
+  logic [TW-1:0] append_tracker;
+  logic [TRACKERS-1:0] tail_hit;
+  logic [TW-1:0] tail_tracker;
+  logic link_valid;
+  logic [TW-1:0] link_tracker;
+  logic [TW-1:0] link_prev;
+  logic link_alone;                      // no open burst of its ID at the first step
+  logic link_head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= '0;
+      append_valid <= 1'b0;
+      link_valid <= 1'b0;
     end else begin
-      if (retire_empties) begin
-        busy[retire_id] <= 1'b0;
-      end
-      if (accept) begin
-        busy[req.id] <= 1'b1;
+      append_valid <= accept;
+      link_valid <= append_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    append_id <= req.id;
+    append_tracker <= pick;
+    link_tracker <= append_tracker;
+    link_prev <= tail_tracker;
+    link_alone <= (tail_hit == '0);
+  end
+
+  always_comb begin
+    tail_tracker = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      tail_hit[t] = is_tail[t] && !retire_hot[t] && (tracker_id[t] == append_id);
+      tail_tracker = tail_tracker | (TW'(t) & {TW{tail_hit[t]}});
+    end
+  end
+
+  assign link_head = link_alone || (retire_valid && (retire_tracker == link_prev));
+
+  always_ff @(posedge clk) begin
+    if (link_valid) begin
+      prev[link_tracker] <= link_prev;
+    end
+  end
+
+  // The successor of a retiring tracker becomes the head of its ID. A tracker in either
+  // append step is new, so it is never the retiring tracker or its successor.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      is_head <= '0;
+      is_tail <= '0;
+      linked <= '0;
+    end else begin
+      for (int t = 0; t < TRACKERS; t++) begin
+        if (link_valid && link_tracker == TW'(t)) begin
+          is_head[t] <= link_head;
+          linked[t] <= !link_head;
+        end else if (successor[t]) begin
+          is_head[t] <= 1'b1;
+          linked[t] <= 1'b0;
+        end else if (retire_hot[t]) begin
+          is_head[t] <= 1'b0;
+        end
+        if (append_valid && append_tracker == TW'(t)) begin
+          is_tail[t] <= 1'b1;
+        end else if (retire_hot[t] || (append_valid && tail_hit[t])) begin
+          is_tail[t] <= 1'b0;
+        end
       end
     end
   end
@@ -224,7 +284,7 @@ module vce_rd
         if (refill && candidate_hot[t]) begin
           free[t] <= 1'b0;
         end
-        if (retire_valid && retire_tracker == TW'(t)) begin
+        if (retire_hot[t]) begin
           free[t] <= 1'b1;
         end
       end
@@ -232,22 +292,40 @@ module vce_rd
   end
 
   // BEAT LOOKUP
-  // A beat that follows the last beat of a burst on its ID takes the retiring tracker's
-  // successor, because the head pointer is only updated in the next cycle. The head is read
-  // through a decoded ID and an AND-OR, so that the tracker lookup behind it starts sooner
-  // than behind a mux tree.
-  logic [TW-1:0] current;
-  logic [TW-1:0] head_of_id;
+  // A beat of the ID whose burst retired in the previous cycle belongs to that burst's
+  // successor, because the flags are only updated at the end of this cycle. The successor's
+  // fields are read in parallel from registers alone, and the ID compare selects between them
+  // and the head's.
+  logic [5:0] retire_id;
+  logic same_as_retire;
+  logic [TRACKERS-1:0] head_hit;
+  logic [31:0] head_user;
+  logic [31:0] next_user;
+  logic [1:0] head_kind;
+  logic [1:0] next_kind;
+  logic [TW-1:0] head_tracker;
+  logic [TW-1:0] next_tracker;
   logic [7:0] beat_count;
 
   always_comb begin
-    head_of_id = '0;
-    for (int q = 0; q < QUEUES; q++) begin
-      head_of_id = head_of_id | (head[q] & {TW{r1_id == 6'(q)}});
+    head_user = '0;
+    next_user = '0;
+    head_kind = '0;
+    next_kind = '0;
+    head_tracker = '0;
+    next_tracker = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      head_hit[t] = is_head[t] && (tracker_id[t] == r1_id);
+      head_user = head_user | (user[t] & {32{head_hit[t]}});
+      next_user = next_user | (user[t] & {32{successor[t]}});
+      head_kind = head_kind | (kind[t] & {2{head_hit[t]}});
+      next_kind = next_kind | (kind[t] & {2{successor[t]}});
+      head_tracker = head_tracker | (TW'(t) & {TW{head_hit[t]}});
+      next_tracker = next_tracker | (TW'(t) & {TW{successor[t]}});
     end
   end
 
-  assign current = (retire_valid && retire_id == r1_id) ? next[retire_tracker] : head_of_id;
+  assign same_as_retire = retire_valid && (retire_id == r1_id);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,13 +343,21 @@ module vce_rd
 
   always_ff @(posedge clk) begin
     if (r1_valid) begin
-      beat.user <= user[current];
-      beat.kind <= kind[current];
+      beat.user <= same_as_retire ? next_user : head_user;
+      beat.kind <= same_as_retire ? next_kind : head_kind;
       beat.beat <= beat_count;
       beat.last <= r1_last;
       beat.error <= r1_error;
       retire_id <= r1_id;
-      retire_tracker <= current;
+      retire_tracker <= same_as_retire ? next_tracker : head_tracker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_hot <= '0;
+    end else begin
+      retire_hot <= (r1_valid && r1_last) ? (same_as_retire ? successor : head_hit) : '0;
     end
   end
 
