@@ -344,7 +344,7 @@ The models leave out timing, the writer's internal pipeline, resets in the pipel
 Test
 ----
 
-Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. The test description lists the chains, the TAP instructions and this bit map.
+Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. Each collar registers the BIST bus next to its macro, so the controller drives ten registers rather than the muxes of ten macros across the die. A held ``trst_n`` returns the macros to the function at the third clk edge: two for the synchronizer and one for the collar register. The test description lists the chains, the TAP instructions and this bit map.
 
 Known weaknesses
 ----------------
@@ -360,7 +360,7 @@ These are known from the unit testbenches, the top-level testbench, the model ch
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.
 - The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
-- March C- with solid backgrounds finds no coupling faults between bits of one word. The BIST broadcast reaches all ten macros in one cycle across the die. A table operation during BIST is not refused.
+- March C- with solid backgrounds finds no coupling faults between bits of one word. A table operation during BIST is not refused.
 - The register file's read and write enables are taken as active high, which neither its LEF nor its Liberty states.
 - A table operation that finishes in the core within about one ctrl_clk cycle before a core reset is answered with SLVERR although it took effect.
 - Icarus does not read two assignment patterns of the RTL, so the four-state check simulates the design as Yosys elaborates it, which is more pessimistic about unknowns than the RTL.

@@ -24,6 +24,8 @@ module vce_mbist
   // TCK CROSSING
   // The TAP bits are also gated with the synchronized trst_n, so that a held
   // trst_n releases the macros within three clk cycles while tck is stopped.
+  // The select leaves here through synchronizer flops and one gate, and every
+  // collar registers it next to its macro.
   logic trst_released;
   logic [1:0] tap_bits;
   logic start_level;
@@ -195,11 +197,21 @@ module vce_mbist
   assign bist.addr = access_address;
 
   // STATUS
-  // Done rises once the last compare has reached the fail flags. A run stopped by
-  // clearing select leaves done low.
+  // Done rises once the last compare has reached the fail flags. The collars
+  // register the bus, so a compare reaches its flag a cycle after it leaves here.
+  // A run stopped by clearing select leaves done low.
+  logic compare_in_collar;
   logic pipeline_busy;
 
-  assign pipeline_busy = running || access_enable || check_pending || compare;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_in_collar <= 1'b0;
+    end else begin
+      compare_in_collar <= compare;
+    end
+  end
+
+  assign pipeline_busy = running || access_enable || check_pending || compare || compare_in_collar;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -17,6 +17,19 @@ module vce_sram_128x64
 
   localparam int WIDTH = 64;
 
+  // BIST BUS REGISTER
+  // The controller's bus is registered next to each macro, because a broadcast
+  // from one flop to the muxes of all ten macros does not settle in a cycle.
+  bist_t collar_bist;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collar_bist <= '0;
+    end else begin
+      collar_bist <= bist;
+    end
+  end
+
   // COLLAR MUX
   // BIST addresses at or above the depth give no access. A BIST write uses the
   // write port and a BIST read the read port, both at the same address.
@@ -29,13 +42,13 @@ module vce_sram_128x64
   logic [WIDTH-1:0] macro_wmask;
   logic [WIDTH-1:0] macro_rdata;
 
-  assign bist_access = bist.enable && !bist.addr[7];
-  assign macro_wen = bist.active ? (bist_access && bist.write) : we;
-  assign macro_ren = bist.active ? (bist_access && !bist.write) : re;
-  assign macro_waddr = bist.active ? bist.addr[6:0] : waddr;
-  assign macro_raddr = bist.active ? bist.addr[6:0] : raddr;
-  assign macro_wdata = bist.active ? {WIDTH{bist.data}} : wdata;
-  assign macro_wmask = bist.active ? {WIDTH{1'b1}} : wmask;
+  assign bist_access = collar_bist.enable && !collar_bist.addr[7];
+  assign macro_wen = collar_bist.active ? (bist_access && collar_bist.write) : we;
+  assign macro_ren = collar_bist.active ? (bist_access && !collar_bist.write) : re;
+  assign macro_waddr = collar_bist.active ? collar_bist.addr[6:0] : waddr;
+  assign macro_raddr = collar_bist.active ? collar_bist.addr[6:0] : raddr;
+  assign macro_wdata = collar_bist.active ? {WIDTH{collar_bist.data}} : wdata;
+  assign macro_wmask = collar_bist.active ? {WIDTH{1'b1}} : wmask;
 
   // MACRO
   fakeregfile_128x64 macro (
@@ -66,21 +79,21 @@ module vce_sram_128x64
       ones_seen <= 1'b0;
       zeros_seen <= 1'b0;
     end else begin
-      read_issued <= bist.active && bist_access && !bist.write;
+      read_issued <= collar_bist.active && bist_access && !collar_bist.write;
       ones_seen <= read_issued && (|macro_rdata);
       zeros_seen <= read_issued && !(&macro_rdata);
     end
   end
 
-  assign mismatch = bist.data ? zeros_seen : ones_seen;
+  assign mismatch = collar_bist.data ? zeros_seen : ones_seen;
 
   // STICKY FAIL FLAG
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_fail <= 1'b0;
-    end else if (bist.clear) begin
+    end else if (collar_bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (bist.compare && mismatch) begin
+    end else if (collar_bist.compare && mismatch) begin
       bist_fail <= 1'b1;
     end
   end

@@ -15,6 +15,19 @@ module vce_sram_256x128
 
   localparam int WIDTH = 128;
 
+  // BIST BUS REGISTER
+  // The controller's bus is registered next to each macro, because a broadcast
+  // from one flop to the muxes of all ten macros does not settle in a cycle.
+  bist_t collar_bist;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collar_bist <= '0;
+    end else begin
+      collar_bist <= bist;
+    end
+  end
+
   // COLLAR MUX
   logic macro_ce;
   logic macro_we;
@@ -22,10 +35,10 @@ module vce_sram_256x128
   logic [WIDTH-1:0] macro_wdata;
   logic [WIDTH-1:0] macro_rdata;
 
-  assign macro_ce = bist.active ? bist.enable : ce;
-  assign macro_we = bist.active ? bist.write : we;
-  assign macro_addr = bist.active ? bist.addr : addr;
-  assign macro_wdata = bist.active ? {WIDTH{bist.data}} : wdata;
+  assign macro_ce = collar_bist.active ? collar_bist.enable : ce;
+  assign macro_we = collar_bist.active ? collar_bist.write : we;
+  assign macro_addr = collar_bist.active ? collar_bist.addr : addr;
+  assign macro_wdata = collar_bist.active ? {WIDTH{collar_bist.data}} : wdata;
 
   // MACRO
   fakeram_256x128 macro (
@@ -53,21 +66,21 @@ module vce_sram_256x128
       ones_seen <= 1'b0;
       zeros_seen <= 1'b0;
     end else begin
-      read_issued <= bist.active && bist.enable && !bist.write;
+      read_issued <= collar_bist.active && collar_bist.enable && !collar_bist.write;
       ones_seen <= read_issued && (|macro_rdata);
       zeros_seen <= read_issued && !(&macro_rdata);
     end
   end
 
-  assign mismatch = bist.data ? zeros_seen : ones_seen;
+  assign mismatch = collar_bist.data ? zeros_seen : ones_seen;
 
   // STICKY FAIL FLAG
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_fail <= 1'b0;
-    end else if (bist.clear) begin
+    end else if (collar_bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (bist.compare && mismatch) begin
+    end else if (collar_bist.compare && mismatch) begin
       bist_fail <= 1'b1;
     end
   end

@@ -15,6 +15,19 @@ module vce_sram_64x256
 
   localparam int WIDTH = 256;
 
+  // BIST BUS REGISTER
+  // The controller's bus is registered next to each macro, because a broadcast
+  // from one flop to the muxes of all ten macros does not settle in a cycle.
+  bist_t collar_bist;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collar_bist <= '0;
+    end else begin
+      collar_bist <= bist;
+    end
+  end
+
   // COLLAR MUX
   // BIST addresses at or above the depth give no access.
   logic bist_access;
@@ -24,11 +37,11 @@ module vce_sram_64x256
   logic [WIDTH-1:0] macro_wdata;
   logic [WIDTH-1:0] macro_rdata;
 
-  assign bist_access = bist.enable && (bist.addr[7:6] == 2'b00);
-  assign macro_ce = bist.active ? bist_access : ce;
-  assign macro_we = bist.active ? bist.write : we;
-  assign macro_addr = bist.active ? bist.addr[5:0] : addr;
-  assign macro_wdata = bist.active ? {WIDTH{bist.data}} : wdata;
+  assign bist_access = collar_bist.enable && (collar_bist.addr[7:6] == 2'b00);
+  assign macro_ce = collar_bist.active ? bist_access : ce;
+  assign macro_we = collar_bist.active ? collar_bist.write : we;
+  assign macro_addr = collar_bist.active ? collar_bist.addr[5:0] : addr;
+  assign macro_wdata = collar_bist.active ? {WIDTH{collar_bist.data}} : wdata;
 
   // MACRO
   fakeram7_64x256 macro (
@@ -56,21 +69,21 @@ module vce_sram_64x256
       ones_seen <= 1'b0;
       zeros_seen <= 1'b0;
     end else begin
-      read_issued <= bist.active && bist_access && !bist.write;
+      read_issued <= collar_bist.active && bist_access && !collar_bist.write;
       ones_seen <= read_issued && (|macro_rdata);
       zeros_seen <= read_issued && !(&macro_rdata);
     end
   end
 
-  assign mismatch = bist.data ? zeros_seen : ones_seen;
+  assign mismatch = collar_bist.data ? zeros_seen : ones_seen;
 
   // STICKY FAIL FLAG
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_fail <= 1'b0;
-    end else if (bist.clear) begin
+    end else if (collar_bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (bist.compare && mismatch) begin
+    end else if (collar_bist.compare && mismatch) begin
       bist_fail <= 1'b1;
     end
   end
