@@ -395,34 +395,45 @@ module vce_merge
   end
 
   // RETIRE OUTPUT BUFFER
-  retire_t out_entry [2];
-  logic out_read;
-  logic out_write;
+  // The oldest record sits in its own register, so that the ring writer's ready,
+  // which looks up the record's queue, starts at a flop and selects only the
+  // next head behind it.
+  retire_t out_head;
+  retire_t out_spare;
+  retire_t head_if_pop;
+  retire_t head_if_stay;
+  logic out_spare_valid;
   logic out_pop;
 
   assign out_pop = retire_valid && retire_ready;
-  assign retire_valid = (out_count != 2'd0);
-  assign retire = out_entry[out_read];
+  assign retire = out_head;
+  assign head_if_pop = out_spare_valid ? out_spare : d_record;
+  assign head_if_stay = retire_valid ? out_head : d_record;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_count <= 2'd0;
-      out_read <= 1'b0;
-      out_write <= 1'b0;
+      retire_valid <= 1'b0;
+      out_spare_valid <= 1'b0;
     end else begin
       out_count <= out_count + {1'b0, d_valid} - {1'b0, out_pop};
-      if (d_valid) begin
-        out_write <= !out_write;
-      end
       if (out_pop) begin
-        out_read <= !out_read;
+        retire_valid <= out_spare_valid || d_valid;
+        out_spare_valid <= out_spare_valid && d_valid;
+      end else if (d_valid) begin
+        retire_valid <= 1'b1;
+        out_spare_valid <= retire_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_valid) begin
-      out_entry[out_write] <= d_record;
+    out_head <= out_pop ? head_if_pop : head_if_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid && (out_pop ? out_spare_valid : retire_valid)) begin
+      out_spare <= d_record;
     end
   end
 
