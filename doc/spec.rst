@@ -78,7 +78,7 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``vce_sram_256x128`
 
 A request passes the units in this order:
 
-1. A notification raises a queue's pending count. The scheduler gives the walker a batch: the queue, the first ring position and up to 32 entries.
+1. A notification raises a queue's pending count. The scheduler gives the walker a batch: the queue, the first ring position and up to 32 entries. A spare entry behind the batch register lets a batch form while the walker is busy, so that the walker's ready moves only the output entries.
 2. The walker reads the queue context, then the batch's available-ring entries, and turns each entry into a walk. It fetches the descriptor lines of the whole batch in merged bursts, keeps the descriptors that its walks need in the pool, and follows each chain. A descriptor not yet fetched costs a further line read.
 3. When a chain is complete and checked, the walker reads its header, the first 72 bytes of the readable stream. It issues the header reads of one queue in ring order and needs one credit per header.
 4. The aligner cuts the header out of its two or three beats, the extractors decode it, and the session bank is read. The parsed request enters the dispatcher's FIFO, or passes it when the FIFO is empty.

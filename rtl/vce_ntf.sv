@@ -57,6 +57,7 @@ module vce_ntf
   logic [15:0] form_pending;
   logic form_small;
   logic [15:0] next_after;
+  logic batch_spare_valid;               // a second formed batch waits behind batch
 
   // PER-QUEUE INDICES
   // A and N sit behind one clock gate per queue and word, so their data inputs are shared.
@@ -173,7 +174,7 @@ module vce_ntf
   assign pick_onehot = (|(eligible & above_last)) ? masked_first : plain_first;
 
   assign form_kill = form_valid && |(clear_hit & form_hot);
-  assign form_fire = form_valid && (!batch_valid || batch_ready) && !form_kill;
+  assign form_fire = form_valid && !batch_spare_valid && !form_kill;
   assign pick_kill = pick_valid && |(clear_hit & pick_hot);
   assign pick_move = pick_valid && !pick_kill && (!form_valid || form_fire || form_kill);
   assign pick_fire = (|eligible) && (!pick_valid || pick_move || pick_kill);
@@ -243,32 +244,57 @@ module vce_ntf
   // BATCH FORMATION
   // The pending count is subtracted on the way into the form stage. N + min(A - N, 32)
   // is A when the count is at most 32, so no adder follows the subtraction.
+  batch_t formed;
+
   assign form_small = (form_pending[15:6] == 10'd0) && (form_pending[5:0] <= 6'd32);
   assign next_after = form_small ? form_avail : (form_next + 16'd32);
   assign form_keep = (form_pending != 16'd0) && |(form_hot & q_enable & ~q_error);
+  assign formed.queue = form_queue;
+  assign formed.start = form_next;
+  assign formed.count = form_small ? form_pending[5:0] : 6'd32;
+
+  // BATCH OUTPUT
+  // A spare entry behind the batch register lets the form stage fire on its own
+  // registered room, so the walker's ready only moves the output entries.
+  batch_t batch_spare;
+  logic batch_push;
+  logic batch_pop;
+
+  assign batch_push = form_fire && form_keep;
+  assign batch_pop = batch_valid && batch_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       batch_valid <= 1'b0;
+      batch_spare_valid <= 1'b0;
       issue_valid <= 1'b0;
     end else begin
-      if (form_fire && form_keep) begin
-        batch_valid <= 1'b1;
-      end else if (batch_ready) begin
-        batch_valid <= 1'b0;
+      if (!batch_valid || batch_pop) begin
+        batch_valid <= batch_spare_valid || batch_push;
+        batch_spare_valid <= 1'b0;
+      end else if (batch_push) begin
+        batch_spare_valid <= 1'b1;
       end
-      issue_valid <= form_fire && form_keep;
+      issue_valid <= batch_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (form_fire && form_keep) begin
-      batch.queue <= form_queue;
-      batch.start <= form_next;
-      batch.count <= form_small ? form_pending[5:0] : 6'd32;
-      issue_queue <= form_queue;
-      issue_count <= form_small ? form_pending[5:0] : 6'd32;
+    if (!batch_valid || batch_pop) begin
+      batch <= batch_spare_valid ? batch_spare : formed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (batch_push) begin
+      batch_spare <= formed;
+    end
+  end
+
+  // The issue report qualifies its fields with issue_valid, so they load every cycle.
+  always_ff @(posedge clk) begin
+    issue_queue <= form_queue;
+    issue_count <= formed.count;
   end
 
   // BATCH IN PROGRESS
