@@ -159,11 +159,22 @@ module vce_session
                          | ({128{word_bank[2]}} & bank_rdata[2])
                          | ({128{word_bank[3]}} & bank_rdata[3]));
 
-  assign session_fail = read_made
-                     && (!word.valid
-                      || (word.id_high != read_id_high)
-                      || (word.service != read_req.service)
-                      || (read_direction && (word.decrypt != read_req.decrypt)));
+  // Each bank's word is checked before the bank mux, so that the compare can sit
+  // by its bank and only four bits cross to the output register.
+  logic [3:0] bank_mismatch;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      session_t entry;
+      entry = session_t'(bank_rdata[bank]);
+      bank_mismatch[bank] = !entry.valid
+                         || (entry.id_high != read_id_high)
+                         || (entry.service != read_req.service)
+                         || (read_direction && (entry.decrypt != read_req.decrypt));
+    end
+  end
+
+  assign session_fail = read_made && |(word_bank & bank_mismatch);
 
   always_comb begin
     checked = read_req;
