@@ -177,6 +177,8 @@ Segment mapping takes one descriptor pair a cycle through five registered stages
    * - 5
      - piece lengths chosen, address increment, pieces sorted to the two ports
 
+Pieces that a port sequencer cannot take move from stage 5 into a skid register, and the five stages advance whenever the skid is empty. The command buffers' ready therefore stops at the skid and the port sequencers, and does not reach the stage enables.
+
 A stream position uses bit 26 to mark a value at or beyond 2^26. Every region ends below 2^26, so such a position lies past every region and its low bits are never used. The offsets return to zero behind the last pair of a job. A piece address is the descriptor address plus a skip of up to 7 bits (source) or 26 bits (result). Stage 4 adds the low bits and registers the carry with an AND of the address bits above each 8-bit chunk, and stage 5 finishes the increment within one chunk.
 
 Rates and sizes

@@ -1109,13 +1109,55 @@ module vce_dispatch
   end
 
   // ======================================================================
+  // STAGE 5 SKID
+  // ======================================================================
+  // Stage 5 pieces that the ports leave are parked here, and the pipeline moves
+  // whenever the skid is empty. The ports' ready, which comes from the command
+  // buffers, then reaches only the skid and not the enables of every stage.
+  logic take_cipher;                     // the ports can take the front pieces
+  logic take_digest;
+  logic skid_valid;
+  logic [1:0] skid_count_cipher;
+  logic [1:0] skid_count_digest;
+  piece_t skid_cipher [2];
+  piece_t skid_digest [2];
+  logic front_taken;
+  logic [1:0] front_count_cipher;
+  logic [1:0] front_count_digest;
+  piece_t front_cipher [2];
+  piece_t front_digest [2];
+
+  assign advance = !skid_valid;
+  assign front_taken = take_cipher && take_digest;
+  assign front_count_cipher = skid_valid ? skid_count_cipher : (s5_valid ? s5_count_cipher : 2'd0);
+  assign front_count_digest = skid_valid ? skid_count_digest : (s5_valid ? s5_count_digest : 2'd0);
+  assign front_cipher[0] = skid_valid ? skid_cipher[0] : s5_cipher[0];
+  assign front_cipher[1] = skid_valid ? skid_cipher[1] : s5_cipher[1];
+  assign front_digest[0] = skid_valid ? skid_digest[0] : s5_digest[0];
+  assign front_digest[1] = skid_valid ? skid_digest[1] : s5_digest[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !front_taken;
+    end else begin
+      skid_valid <= s5_valid && !front_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_count_cipher <= s5_count_cipher;
+      skid_count_digest <= s5_count_digest;
+      skid_cipher <= s5_cipher;
+      skid_digest <= s5_digest;
+    end
+  end
+
+  // ======================================================================
   // PORT SEQUENCERS
   // ======================================================================
-  logic take_cipher;                     // stage 5 can give its cipher pieces
-  logic take_digest;
-
-  assign advance = !s5_valid || (take_cipher && take_digest);
-
   vce_dispatch_port u_cipher_port (
     .clk          (clk),
     .rst          (rst),
@@ -1124,9 +1166,9 @@ module vce_dispatch
     .direct_head  (head_cipher),
     .flush        (flush_cipher),
     .head_count   (head_count_cipher),
-    .piece_count  (s5_valid ? s5_count_cipher : 2'd0),
-    .piece0       (s5_cipher[0]),
-    .piece1       (s5_cipher[1]),
+    .piece_count  (front_count_cipher),
+    .piece0       (front_cipher[0]),
+    .piece1       (front_cipher[1]),
     .other_take   (take_digest),
     .take         (take_cipher),
     .out_valid    (cipher_valid),
@@ -1142,9 +1184,9 @@ module vce_dispatch
     .direct_head  (head_digest),
     .flush        (flush_digest),
     .head_count   (head_count_digest),
-    .piece_count  (s5_valid ? s5_count_digest : 2'd0),
-    .piece0       (s5_digest[0]),
-    .piece1       (s5_digest[1]),
+    .piece_count  (front_count_digest),
+    .piece0       (front_digest[0]),
+    .piece1       (front_digest[1]),
     .other_take   (take_cipher),
     .take         (take_digest),
     .out_valid    (digest_valid),
