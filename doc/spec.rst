@@ -169,9 +169,9 @@ Segment mapping takes one descriptor pair a cycle through five registered stages
    * - 1
      - pair read from the stream buffer with a one-hot pick, lengths clamped to 27 bits
    * - 2
-     - sum of both lengths, which gives the readable and writable sums of the pair and the second descriptor's end
+     - sum of both lengths, which gives the readable and writable sums of the pair and the second descriptor's end, low 13 address bits plus destination bytes
    * - 3
-     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction, low address bits plus destination bytes
+     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction, upper address bits plus destination bytes with the stage 2 carry
    * - 4
      - overlap with the source, destination and result regions, candidate lengths, low address bits plus skip (the result skip as the stage 3 sum less the start)
    * - 5

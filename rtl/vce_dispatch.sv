@@ -813,6 +813,7 @@ module vce_dispatch
   logic [26:0] s2_write_sum;
   logic [26:0] s2_before;                // bytes of the first descriptor in the second's stream
   logic [26:0] s2_through;
+  logic [13:0] s2_result_low [2];        // low half of the result base, with its carry
 
   // One sum of both lengths serves every case. The second length is zero when
   // the second descriptor is absent.
@@ -867,6 +868,8 @@ module vce_dispatch
       s2_through <= (s1_write[0] == s1_write[1]) ? pair_total : s1_len[1];
       s2_read_sum <= read_sum;
       s2_write_sum <= write_sum;
+      s2_result_low[0] <= {1'b0, s1_addr[0][12:0]} + {1'b0, s1_job.dst_end[12:0]};
+      s2_result_low[1] <= {1'b0, s1_addr[1][12:0]} + {1'b0, s1_job.dst_end[12:0]};
     end
   end
 
@@ -929,8 +932,11 @@ module vce_dispatch
       s3_end[0] <= s2_write[0] ? write_end0 : read_end0;
       s3_start[1] <= s2_write[1] ? write_start1 : read_start1;
       s3_end[1] <= s2_write[1] ? write_end1 : read_end1;
-      s3_result_base[0] <= {1'b0, s2_addr[0][25:0]} + {1'b0, s2_job.dst_end};
-      s3_result_base[1] <= {1'b0, s2_addr[1][25:0]} + {1'b0, s2_job.dst_end};
+      for (int i = 0; i < 2; i++) begin
+        s3_result_base[i][26:13] <= {1'b0, s2_addr[i][25:13]} + {1'b0, s2_job.dst_end[25:13]} +
+                                    14'(s2_result_low[i][13]);
+        s3_result_base[i][12:0] <= s2_result_low[i][12:0];
+      end
     end
   end
 
