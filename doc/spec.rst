@@ -326,6 +326,8 @@ The message model has the dispatcher, both engines, the merge unit, the ring wri
 
 The retire pick searches only the ready slots after the last pick. When none is left, its mask wraps to all slots and the pick waits one cycle, which costs a cycle per turn of the 256 slots and spares a second search of every slot. The pipeline model lets the pick wait in any cycle in which a slot is ready, which covers the wrap.
 
+In two places a slot becomes its queue's head a cycle later in the RTL than in the model, and each only delays a pick, which the model allows in any cycle. A successor becomes head when its predecessor is freed, a cycle after the context read, so that the lookup of its pointer ends in a register. A launch into a queue whose last slot is freed in the same cycle still links behind the freed slot, whose pointer is rewritten before it is read again, and the new slot becomes head a cycle after the launch.
+
 What the models found, each now a testbench case:
 
 - A repeated completion of a slot that has been freed and taken again must fail the generation compare, or it completes the new request.

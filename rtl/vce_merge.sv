@@ -270,6 +270,7 @@ module vce_merge
   logic [7:0] issue_next;
   logic d_promoted;
   logic [7:0] d_slot;
+  logic [7:0] d_next;                    // successor of d_slot in its queue
 
   assign context_ce = l1_valid || issue;
   assign context_addr = l1_valid ? l1_slot : p_slot;
@@ -328,6 +329,7 @@ module vce_merge
     if (issue) begin
       d_slot <= p_slot;
       d_promoted <= issue_promote;
+      d_next <= issue_next;
     end
   end
 
@@ -438,11 +440,43 @@ module vce_merge
   end
 
   // LIST APPEND
+  // A launch into a queue whose last slot is freed in the same cycle still links
+  // to that slot, which is harmless because a free slot's next pointer and flag
+  // are rewritten before they are read. The new slot then becomes head a cycle
+  // later, so that the context read of the freed slot reaches one register only.
   logic append_empty;
+  logic append_to_freed;
+  logic late_head_valid;
+  logic [7:0] late_head_slot;
   logic [7:0] append_tail;
+  logic append_tail_valid;
 
-  assign append_tail = tail[l1_queue];
-  assign append_empty = !tail_valid[l1_queue] || (d_last && (d_queue == l1_queue));
+  // The queue's tail is looked up as the launch enters its register, with this
+  // cycle's list updates applied, so that the append decodes a registered slot.
+  always_ff @(posedge clk) begin
+    if (l1_valid && (l1_queue == launch.ctx.queue)) begin
+      append_tail <= l1_slot;
+      append_tail_valid <= 1'b1;
+    end else begin
+      append_tail <= tail[launch.ctx.queue];
+      append_tail_valid <= tail_valid[launch.ctx.queue] && !(d_last && (d_queue == launch.ctx.queue));
+    end
+  end
+
+  assign append_empty = !append_tail_valid;
+  assign append_to_freed = l1_valid && append_tail_valid && d_last && (d_queue == l1_queue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_head_valid <= 1'b0;
+    end else begin
+      late_head_valid <= append_to_freed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_head_slot <= l1_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -481,7 +515,10 @@ module vce_merge
   assign slot_valid = offer_valid && !(p_valid && l1_valid);
   assign refill = !offer_valid || slot_take;
   assign pop = refill && fresh[8] && (free_count != 9'd0);
-  assign push_link = d_valid && (free_count != 9'd0) && !((free_count == 9'd1) && pop);
+  // The freed slot is linked behind the tail even when the last free slot leaves
+  // in the same cycle, so that the offer's take does not reach the next pointers.
+  // The leaving slot's pointer is then stale until its queue or the free list writes it.
+  assign push_link = d_valid && (free_count != 9'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -516,7 +553,7 @@ module vce_merge
   end
 
   always_ff @(posedge clk) begin
-    if (d_valid && !push_link) begin
+    if (d_valid && ((free_count == 9'd0) || ((free_count == 9'd1) && pop))) begin
       free_head <= d_slot;
     end else if (pop) begin
       free_head <= next_slot[free_head];
@@ -531,6 +568,7 @@ module vce_merge
   logic [SLOTS-1:0] accept_select;
   logic [SLOTS-1:0] pick_select;
   logic [SLOTS-1:0] promote_select;
+  logic [SLOTS-1:0] late_head_select;
   logic [SLOTS-1:0] link_select;
   logic [SLOTS-1:0] push_select;
   logic [SLOTS-1:0] free_select;
@@ -549,10 +587,18 @@ module vce_merge
 
   assign pick_select = pick_hot & {SLOTS{pick_now}};
 
+  // The successor becomes head at the free, a cycle after the context read, so
+  // that the lookup of its pointer ends in a register.
   vce_merge_decode u_promote_decode (
-    .enable (issue_promote),
-    .slot   (issue_next),
+    .enable (d_valid && d_promoted),
+    .slot   (d_next),
     .select (promote_select)
+  );
+
+  vce_merge_decode u_late_head_decode (
+    .enable (late_head_valid),
+    .slot   (late_head_slot),
+    .select (late_head_select)
   );
 
   vce_merge_decode u_link_decode (
@@ -592,7 +638,7 @@ module vce_merge
         end
         if (pick_select[i]) begin
           is_head[i] <= 1'b0;
-        end else if ((launch_select[i] && append_empty) || promote_select[i]) begin
+        end else if ((launch_select[i] && append_empty) || promote_select[i] || late_head_select[i]) begin
           is_head[i] <= 1'b1;
         end
       end
@@ -613,8 +659,8 @@ module vce_merge
     end
   end
 
-  // The append and the free-list push never name the same slot, since one
-  // is in flight and the other is free.
+  // The append and the free-list push never name the same slot. The append names
+  // a slot in flight or the one freed now, and the push the last slot freed before.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (link_select[i]) begin
