@@ -143,7 +143,20 @@ module vce_ntf
   logic pick_move;
   logic form_kill;
 
-  assign eligible = pending & q_enable & ~q_error & ~in_progress;
+  // The queue context's enable and error bits are registered here, so that their
+  // wires stay out of the pick. A queue disabled in the last cycle can still be
+  // picked once, and the form stage then drops it on the live bits.
+  logic [QUEUES-1:0] queue_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_open <= '0;
+    end else begin
+      queue_open <= q_enable & ~q_error;
+    end
+  end
+
+  assign eligible = pending & queue_open & ~in_progress;
 
   // Lowest set bit in eight groups of eight. Each bit is masked by an OR of the bits below
   // it, because the mapper builds an adder-based form as a ripple chain.
