@@ -508,7 +508,9 @@ module vce_dispatch
   end
 
   // This is dispatch while checked_early is set, written on the head register
-  // so that the head select is not on the path to the ports.
+  // so that the head select is not on the path to the ports. The walk is ready
+  // whenever checked_early is set, because no dispatch or launch took place since
+  // it was seen, so the walk flags are left out.
   logic head_cipher_service;
   logic head_digest_service;
 
@@ -516,7 +518,7 @@ module vce_dispatch
                                (head.service == SVC_CHAIN);
   assign head_digest_service = (head.service == SVC_HASH) || (head.service == SVC_MAC) ||
                                (head.service == SVC_CHAIN);
-  assign fast = checked_early && walk_ready && slot_valid && !quiet &&
+  assign fast = checked_early && slot_valid && !quiet &&
                 !flush_cipher && !flush_digest && !job_next_valid &&
                 !(head_cipher_service && head_count_cipher == 2'd2) &&
                 !(head_digest_service && head_count_digest == 2'd2);
