@@ -17,10 +17,11 @@ module vce_sram_64x256
 
   // BIST BUS REGISTER
   // The controller's bus is registered next to each macro, because a broadcast
-  // from one flop to the muxes of all ten macros does not settle in a cycle.
+  // from one flop to the muxes of all ten macros does not settle in a cycle. The
+  // keep attribute stops synthesis from merging the ten equal registers into one.
   bist_t collar_bist;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       collar_bist <= '0;
     end else begin
