@@ -78,7 +78,7 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``vce_sram_256x128`
 
 A request passes the units in this order:
 
-1. A notification raises a queue's pending count. The scheduler gives the walker a batch: the queue, the first ring position and up to 32 entries.
+1. A notification raises a queue's pending count. The scheduler gives the walker a batch: the queue, the first ring position and up to 32 entries. A spare entry behind the batch register lets a batch form while the walker is busy, so that the walker's ready moves only the output entries.
 2. The walker reads the queue context, then the batch's available-ring entries, and turns each entry into a walk. It fetches the descriptor lines of the whole batch in merged bursts, keeps the descriptors that its walks need in the pool, and follows each chain. A descriptor not yet fetched costs a further line read.
 3. When a chain is complete and checked, the walker reads its header, the first 72 bytes of the readable stream. It issues the header reads of one queue in ring order and needs one credit per header.
 4. The aligner cuts the header out of its two or three beats, the extractors decode it, and the session bank is read. The parsed request enters the dispatcher's FIFO, or passes it when the FIFO is empty.
@@ -169,13 +169,15 @@ Segment mapping takes one descriptor pair a cycle through five registered stages
    * - 1
      - pair read from the stream buffer with a one-hot pick, lengths clamped to 27 bits
    * - 2
-     - sum of both lengths, which gives the readable and writable sums of the pair and the second descriptor's end
+     - sum of both lengths, which gives the readable and writable sums of the pair and the second descriptor's end, low 13 address bits plus destination bytes
    * - 3
-     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction, low address bits plus destination bytes
+     - stream offsets advanced by the pair sums, start and end of each descriptor on both offsets and chosen by direction, upper address bits plus destination bytes with the stage 2 carry
    * - 4
      - overlap with the source, destination and result regions, candidate lengths, low address bits plus skip (the result skip as the stage 3 sum less the start)
    * - 5
      - piece lengths chosen, address increment, pieces sorted to the two ports
+
+Pieces that a port sequencer cannot take move from stage 5 into a skid register, and the five stages advance whenever the skid is empty. The command buffers' ready therefore stops at the skid and the port sequencers, and does not reach the stage enables.
 
 A stream position uses bit 26 to mark a value at or beyond 2^26. Every region ends below 2^26, so such a position lies past every region and its low bits are never used. The offsets return to zero behind the last pair of a job. A piece address is the descriptor address plus a skip of up to 7 bits (source) or 26 bits (result). Stage 4 adds the low bits and registers the carry with an AND of the address bits above each 8-bit chunk, and stage 5 finishes the increment within one chunk.
 
@@ -326,6 +328,8 @@ The message model has the dispatcher, both engines, the merge unit, the ring wri
 
 The retire pick searches only the ready slots after the last pick. When none is left, its mask wraps to all slots and the pick waits one cycle, which costs a cycle per turn of the 256 slots and spares a second search of every slot. The pipeline model lets the pick wait in any cycle in which a slot is ready, which covers the wrap.
 
+In two places a slot becomes its queue's head a cycle later in the RTL than in the model, and each only delays a pick, which the model allows in any cycle. A successor becomes head when its predecessor is freed, a cycle after the context read, so that the lookup of its pointer ends in a register. A launch into a queue whose last slot is freed in the same cycle still links behind the freed slot, whose pointer is rewritten before it is read again, and the new slot becomes head a cycle after the launch.
+
 What the models found, each now a testbench case:
 
 - A repeated completion of a slot that has been freed and taken again must fail the generation compare, or it completes the new request.
@@ -346,7 +350,7 @@ The models leave out timing, the writer's internal pipeline, resets in the pipel
 Test
 ----
 
-Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. The test description lists the chains, the TAP instructions and this bit map.
+Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. Each collar registers the BIST bus next to its macro, so the controller drives ten registers rather than the muxes of ten macros across the die. A held ``trst_n`` returns the macros to the function at the third clk edge: two for the synchronizer and one for the collar register. The test description lists the chains, the TAP instructions and this bit map.
 
 Known weaknesses
 ----------------
@@ -362,7 +366,7 @@ These are known from the unit testbenches, the top-level testbench, the model ch
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.
 - The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
-- March C- with solid backgrounds finds no coupling faults between bits of one word. The BIST broadcast reaches all ten macros in one cycle across the die. A table operation during BIST is not refused.
+- March C- with solid backgrounds finds no coupling faults between bits of one word. A table operation during BIST is not refused.
 - The register file's read and write enables are taken as active high, which neither its LEF nor its Liberty states.
 - A table operation that finishes in the core within about one ctrl_clk cycle before a core reset is answered with SLVERR although it took effect.
 - Icarus does not read two assignment patterns of the RTL, so the four-state check simulates the design as Yosys elaborates it, which is more pessimistic about unknowns than the RTL.

@@ -508,7 +508,9 @@ module vce_dispatch
   end
 
   // This is dispatch while checked_early is set, written on the head register
-  // so that the head select is not on the path to the ports.
+  // so that the head select is not on the path to the ports. The walk is ready
+  // whenever checked_early is set, because no dispatch or launch took place since
+  // it was seen, so the walk flags are left out.
   logic head_cipher_service;
   logic head_digest_service;
 
@@ -516,7 +518,7 @@ module vce_dispatch
                                (head.service == SVC_CHAIN);
   assign head_digest_service = (head.service == SVC_HASH) || (head.service == SVC_MAC) ||
                                (head.service == SVC_CHAIN);
-  assign fast = checked_early && walk_ready && slot_valid && !quiet &&
+  assign fast = checked_early && slot_valid && !quiet &&
                 !flush_cipher && !flush_digest && !job_next_valid &&
                 !(head_cipher_service && head_count_cipher == 2'd2) &&
                 !(head_digest_service && head_count_digest == 2'd2);
@@ -813,6 +815,7 @@ module vce_dispatch
   logic [26:0] s2_write_sum;
   logic [26:0] s2_before;                // bytes of the first descriptor in the second's stream
   logic [26:0] s2_through;
+  logic [13:0] s2_result_low [2];        // low half of the result base, with its carry
 
   // One sum of both lengths serves every case. The second length is zero when
   // the second descriptor is absent.
@@ -867,6 +870,8 @@ module vce_dispatch
       s2_through <= (s1_write[0] == s1_write[1]) ? pair_total : s1_len[1];
       s2_read_sum <= read_sum;
       s2_write_sum <= write_sum;
+      s2_result_low[0] <= {1'b0, s1_addr[0][12:0]} + {1'b0, s1_job.dst_end[12:0]};
+      s2_result_low[1] <= {1'b0, s1_addr[1][12:0]} + {1'b0, s1_job.dst_end[12:0]};
     end
   end
 
@@ -929,8 +934,11 @@ module vce_dispatch
       s3_end[0] <= s2_write[0] ? write_end0 : read_end0;
       s3_start[1] <= s2_write[1] ? write_start1 : read_start1;
       s3_end[1] <= s2_write[1] ? write_end1 : read_end1;
-      s3_result_base[0] <= {1'b0, s2_addr[0][25:0]} + {1'b0, s2_job.dst_end};
-      s3_result_base[1] <= {1'b0, s2_addr[1][25:0]} + {1'b0, s2_job.dst_end};
+      for (int i = 0; i < 2; i++) begin
+        s3_result_base[i][26:13] <= {1'b0, s2_addr[i][25:13]} + {1'b0, s2_job.dst_end[25:13]} +
+                                    14'(s2_result_low[i][13]);
+        s3_result_base[i][12:0] <= s2_result_low[i][12:0];
+      end
     end
   end
 
@@ -1109,13 +1117,55 @@ module vce_dispatch
   end
 
   // ======================================================================
+  // STAGE 5 SKID
+  // ======================================================================
+  // Stage 5 pieces that the ports leave are parked here, and the pipeline moves
+  // whenever the skid is empty. The ports' ready, which comes from the command
+  // buffers, then reaches only the skid and not the enables of every stage.
+  logic take_cipher;                     // the ports can take the front pieces
+  logic take_digest;
+  logic skid_valid;
+  logic [1:0] skid_count_cipher;
+  logic [1:0] skid_count_digest;
+  piece_t skid_cipher [2];
+  piece_t skid_digest [2];
+  logic front_taken;
+  logic [1:0] front_count_cipher;
+  logic [1:0] front_count_digest;
+  piece_t front_cipher [2];
+  piece_t front_digest [2];
+
+  assign advance = !skid_valid;
+  assign front_taken = take_cipher && take_digest;
+  assign front_count_cipher = skid_valid ? skid_count_cipher : (s5_valid ? s5_count_cipher : 2'd0);
+  assign front_count_digest = skid_valid ? skid_count_digest : (s5_valid ? s5_count_digest : 2'd0);
+  assign front_cipher[0] = skid_valid ? skid_cipher[0] : s5_cipher[0];
+  assign front_cipher[1] = skid_valid ? skid_cipher[1] : s5_cipher[1];
+  assign front_digest[0] = skid_valid ? skid_digest[0] : s5_digest[0];
+  assign front_digest[1] = skid_valid ? skid_digest[1] : s5_digest[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !front_taken;
+    end else begin
+      skid_valid <= s5_valid && !front_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_count_cipher <= s5_count_cipher;
+      skid_count_digest <= s5_count_digest;
+      skid_cipher <= s5_cipher;
+      skid_digest <= s5_digest;
+    end
+  end
+
+  // ======================================================================
   // PORT SEQUENCERS
   // ======================================================================
-  logic take_cipher;                     // stage 5 can give its cipher pieces
-  logic take_digest;
-
-  assign advance = !s5_valid || (take_cipher && take_digest);
-
   vce_dispatch_port u_cipher_port (
     .clk          (clk),
     .rst          (rst),
@@ -1124,9 +1174,9 @@ module vce_dispatch
     .direct_head  (head_cipher),
     .flush        (flush_cipher),
     .head_count   (head_count_cipher),
-    .piece_count  (s5_valid ? s5_count_cipher : 2'd0),
-    .piece0       (s5_cipher[0]),
-    .piece1       (s5_cipher[1]),
+    .piece_count  (front_count_cipher),
+    .piece0       (front_cipher[0]),
+    .piece1       (front_cipher[1]),
     .other_take   (take_digest),
     .take         (take_cipher),
     .out_valid    (cipher_valid),
@@ -1142,9 +1192,9 @@ module vce_dispatch
     .direct_head  (head_digest),
     .flush        (flush_digest),
     .head_count   (head_count_digest),
-    .piece_count  (s5_valid ? s5_count_digest : 2'd0),
-    .piece0       (s5_digest[0]),
-    .piece1       (s5_digest[1]),
+    .piece_count  (front_count_digest),
+    .piece0       (front_digest[0]),
+    .piece1       (front_digest[1]),
     .other_take   (take_cipher),
     .take         (take_digest),
     .out_valid    (digest_valid),
