@@ -112,8 +112,10 @@ set clock_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
-set ctrl_balance_buffer BUFx4_ASAP7_75t_R
-set ctrl_balance_buffer_ps 32
+# The balance chain uses the tree's own Vt, so that it tracks clk's tree from SS to FF. With RVT
+# buffers, ctrl_clk matched clk at SS and arrived 63 ps early at FF.
+set ctrl_balance_buffer BUFx4_ASAP7_75t_L
+set ctrl_balance_buffer_ps 25
 set ctrl_balance_max_buffers 40
 
 # CELL LIMITS
