@@ -345,7 +345,7 @@ What had to be decided:
 - A used-index write is issued only when its queue has no write awaiting a response, and it covers every element written until then. So that a busy queue cannot put it off without bound, a queue's retires wait once 256 of its elements are uncovered.
 - One used-index write per queue is in flight at a time, and an error response on it still raises the event and the done count, so the queue's busy count returns to zero.
 
-The models leave out timing, the writer's internal pipeline, resets in the pipeline model, generation wrap (generations have 2 or 3 values, not 128), the 256-element hold and fairness between queues. The unit testbench of the merge unit and the ring writer covers the writer's pipeline.
+The models leave out timing, the writer's internal pipeline, resets in the pipeline model, generation wrap (generations have 2 or 3 values, not 128), the 256-element hold and fairness between queues. The writer's pipeline is covered only by the top-level testbench.
 
 Test
 ----
@@ -355,7 +355,7 @@ Every flop outside the TAP is a scan flop on one of 24 chains of equal length (w
 Known weaknesses
 ----------------
 
-These are known from the unit testbenches, the top-level testbench, the model checking and the runs, and are not yet fixed:
+These are known from the top-level testbench, the model checking and the runs, and are not yet fixed:
 
 - Timing: placed without timing repair, the design misses 1.0 GHz at SS by 614 ps in func and 943 ps in capture and jtag (run 014), against 1.6 ns before the units were pipelined (run 006). The worst paths are the walker's pool read by the stream reader, the read master's beat lookup, the ring writer's element address, and in capture and jtag the BIST select broadcast. The walker's pool read, stream load, descriptor arrival and engine loop have since been moved onto registered one-hot picks, and mapped alone at SS without wires it now meets timing with about 10 ps to spare on its batch counters and 100 ps or more on those paths (73 ps missed in run 012). It has not been placed since. The dispatcher keeps about 40 ps, the read master 36 ps (run 009), and the ring writer, merge unit, notification intake, queue context and control port at least 100 ps. The dispatcher's worst paths are the 26-bit stream sums, which the mapping leaves as ripple chains up to its delay target, so that such figures move by 40 to 100 ps between nearly equal netlists. The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
 - Size: the design maps to about 300,000 cells, six times the plan's estimate (run 014).
