@@ -152,6 +152,10 @@ module vce_tb_axi_read
                    int'(((line << 6) - REGION) >> 24) != int'(rd_arid))
             fail($sformatf("AR with ID %0d reads line %0h of queue %0d", rd_arid, line << 6,
                            int'(((line << 6) - REGION) >> 24)));
+          else if (((line << 6) < REGION || (line << 6) >= REGION + 64'h4000_0000) &&
+                   header_line_queue.exists(line) && header_line_queue[line] != int'(rd_arid))
+            fail($sformatf("AR with ID %0d reads header line %0h of queue %0d", rd_arid, line << 6,
+                           header_line_queue[line]));
           if (descriptor_line(line)) begin
             line_flight[line]++;
             if (line_flight[line] > line_flight_peak)

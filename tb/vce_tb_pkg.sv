@@ -39,6 +39,7 @@ package vce_tb_pkg;
 
   // QUEUES
   localparam longint unsigned REGION = 64'h0000_5A00_0000_0000;
+  localparam longint unsigned HIGH_REGION = 64'hB3C0_0000_0000_0000;
 
   int queue_size[64];
   longint unsigned desc_base[64];
@@ -50,6 +51,7 @@ package vce_tb_pkg;
   bit queue_enabled[64];
 
   bit header_lines[longint unsigned];
+  int header_line_queue[longint unsigned]; // queue whose header lies in the line
 
   // REQUESTS
   typedef struct {
@@ -203,12 +205,20 @@ package vce_tb_pkg;
       return REGION + 64'(queue) * 64'h0100_0000;
     endfunction
 
+    // Buffers of three queues in four lie far above the rings, so that descriptor addresses use
+    // bits 40 to 63, with a different pattern in each queue.
+    static function automatic longint unsigned buffer_region(int queue);
+      if (queue % 4 == 3)
+        return queue_region(queue) + 64'h10_0000;
+      return (HIGH_REGION ^ (64'(queue) << 50) ^ (64'(queue * 37 % 64) << 40)) + 64'h10_0000;
+    endfunction
+
     static function automatic void queue_layout(int queue, int size_log2, int used_offset);
       queue_size[queue] = 1 << size_log2;
       desc_base[queue] = queue_region(queue);
       avail_base[queue] = queue_region(queue) + 64'h8_0000 + 64'(2 * (queue % 3));
       used_base[queue] = queue_region(queue) + 64'h9_0000 + 64'(used_offset);
-      buffer_next[queue] = queue_region(queue) + 64'h10_0000;
+      buffer_next[queue] = buffer_region(queue);
       desc_next[queue] = 0;
       avail_position[queue] = 0;
       queue_contexts[queue] = queue_word(desc_base[queue], avail_base[queue], used_base[queue], size_log2);
@@ -598,6 +608,7 @@ package vce_tb_pkg;
           for (int b = 0; b < build[i].len && header_offset < 72; b++) begin
             write_byte(build[i].addr + 64'(b), header[header_offset]);
             header_lines[(build[i].addr + 64'(b)) >> 6] = 1;
+            header_line_queue[(build[i].addr + 64'(b)) >> 6] = queue;
             if (header_offset == 0)
               header_start = build[i].addr + 64'(b);
             if (header_offset == 71)
