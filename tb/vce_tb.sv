@@ -793,19 +793,26 @@ module vce_tb;
     $display("FIGURE header_to_command_cycles %0d", largest);
 
     // Heads spread over more than 24 lines make every walk read its own lines, so at a read latency
-    // of 400 cycles the walks and their reads pile up to the limits of the walker.
-    note("scattered batches at a read latency of 400");
+    // of 400 cycles the walks and their reads pile up to the limits of the walker. The case follows a
+    // core reset, so most walk contexts are first taken here, while allocation stalls. The tables of
+    // queues 0 to 3 start at each 16-byte offset of a line, and each first batch has a head in line 0.
+    note("scattered batches at a read latency of 400 after a core reset");
+    core_reset(16);
+    wait_flushed();
     read_latency = 400;
     engine_latency = 100;
-    for (int q = 2; q < 16; q++) begin
+    for (int q = 0; q < 16; q++) begin
       queue_layout(q, 8, (q % 2 == 0) ? 0 : 4);
+      if (q < 4)
+        desc_base[q] += 64'(16 * q);
+      queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], 8);
       write_queue(q);
       queue_operation(4, q);
     end
     u_read.outstanding_peak = 0;
     for (int q = 0; q < 16; q++) begin
       for (int j = 0; j < 8; j++) begin
-        desc_next[q] = 32 * j + 8 + 4 * (q % 2);
+        desc_next[q] = (j == 0) ? 4 * (q % 2) : 32 * j + 8 + 4 * (q % 2);
         void'(post_linux(q, linux_header(WORKLOAD_KINDS[(j + q) % 4]), 8 * j));
       end
       notify(q);
@@ -1375,6 +1382,21 @@ module vce_tb;
     check(elements_written[2] == 0, "a disabled queue was served");
     queue_operation(4, 2);
     wait_retired(3000, "control rewritten queue");
+
+    // the same queue rewritten again and enabled before its next notification, which counts from 0
+    queue_operation(5, 2);
+    do begin
+      wait_clk(50);
+      read_pair(Q_BUSY, bits);
+    end while (bits[2] && cycle < 200000);
+    queue_layout(2, 5, 0);
+    write_queue(2);
+    queue_operation(4, 2);
+    wait_clk(100);
+    void'(post_linux(2, linux_header(KIND_CIPHER_ENCRYPT), 8));
+    void'(post_linux(2, linux_header(KIND_MAC), 16));
+    notify(2);
+    wait_retired(3000, "control queue enabled before its notification");
 
     // a session rewritten while requests read it: each sees the whole old or the whole new word
     begin
