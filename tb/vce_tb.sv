@@ -794,8 +794,9 @@ module vce_tb;
 
     // Heads spread over more than 24 lines make every walk read its own lines, so at a read latency
     // of 400 cycles the walks and their reads pile up to the limits of the walker. The case follows a
-    // core reset, so most walk contexts are first taken here, while allocation stalls. The tables of
-    // queues 0 to 3 start at each 16-byte offset of a line, and each first batch has a head in line 0.
+    // core reset, so most walk contexts are first taken here. The tables of queues 8 to 11 start at each
+    // 16-byte offset of a line, and their ring entries reach allocation while it waits for a free walk
+    // context. Each first batch has a head in line 0.
     note("scattered batches at a read latency of 400 after a core reset");
     core_reset(16);
     wait_flushed();
@@ -803,8 +804,8 @@ module vce_tb;
     engine_latency = 100;
     for (int q = 0; q < 16; q++) begin
       queue_layout(q, 8, (q % 2 == 0) ? 0 : 4);
-      if (q < 4)
-        desc_base[q] += 64'(16 * q);
+      if (q >= 8 && q < 12)
+        desc_base[q] += 64'(16 * (q % 4));
       queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], 8);
       write_queue(q);
       queue_operation(4, q);
