@@ -1399,6 +1399,29 @@ module vce_tb;
     notify(2);
     wait_retired(3000, "control queue enabled before its notification");
 
+    // the same on queues that had one batch of their own just before the rewrite
+    for (int q = 8; q < 12; q++) begin
+      queue_layout(q, 5, 4);
+      write_queue(q);
+      queue_operation(4, q);
+      void'(post_linux(q, linux_header(KIND_HASH), 8));
+      void'(post_linux(q, linux_header(KIND_AEAD_DECRYPT), 24));
+      notify(q);
+      wait_retired(3000, "control queue before its rewrite");
+      queue_operation(5, q);
+      do begin
+        wait_clk(20);
+        read_pair(Q_BUSY, bits);
+      end while (bits[q] && cycle < 200000);
+      queue_layout(q, 5, 0);
+      write_queue(q);
+      queue_operation(4, q);
+      wait_clk(60);
+      void'(post_linux(q, linux_header(KIND_CIPHER_DECRYPT), 40));
+      notify(q);
+      wait_retired(3000, "control queue enabled before its notification");
+    end
+
     // a session rewritten while requests read it: each sees the whole old or the whole new word
     begin
       int index = kind_session[KIND_CIPHER_ENCRYPT];
@@ -2210,7 +2233,7 @@ module vce_tb;
   function automatic int test_length(string name);
     case (name)
       "latency": return 30000;
-      "control": return 20000;
+      "control": return 34000;
       "tap_mbist": return 28000;
       "random": return 20000;
       "services", "errors", "backpressure": return 24000;
