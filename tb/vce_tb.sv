@@ -793,19 +793,27 @@ module vce_tb;
     $display("FIGURE header_to_command_cycles %0d", largest);
 
     // Heads spread over more than 24 lines make every walk read its own lines, so at a read latency
-    // of 400 cycles the walks and their reads pile up to the limits of the walker.
-    note("scattered batches at a read latency of 400");
+    // of 400 cycles the walks and their reads pile up to the limits of the walker. The case follows a
+    // core reset, so most walk contexts are first taken here. The tables of queues 8 to 11 start at each
+    // 16-byte offset of a line, and their ring entries reach allocation while it waits for a free walk
+    // context. Each first batch has a head in line 0.
+    note("scattered batches at a read latency of 400 after a core reset");
+    core_reset(16);
+    wait_flushed();
     read_latency = 400;
     engine_latency = 100;
-    for (int q = 2; q < 16; q++) begin
+    for (int q = 0; q < 16; q++) begin
       queue_layout(q, 8, (q % 2 == 0) ? 0 : 4);
+      if (q >= 8 && q < 12)
+        desc_base[q] += 64'(16 * (q % 4));
+      queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], 8);
       write_queue(q);
       queue_operation(4, q);
     end
     u_read.outstanding_peak = 0;
     for (int q = 0; q < 16; q++) begin
       for (int j = 0; j < 8; j++) begin
-        desc_next[q] = 32 * j + 8 + 4 * (q % 2);
+        desc_next[q] = (j == 0) ? 4 * (q % 2) : 32 * j + 8 + 4 * (q % 2);
         void'(post_linux(q, linux_header(WORKLOAD_KINDS[(j + q) % 4]), 8 * j));
       end
       notify(q);
@@ -1375,6 +1383,44 @@ module vce_tb;
     check(elements_written[2] == 0, "a disabled queue was served");
     queue_operation(4, 2);
     wait_retired(3000, "control rewritten queue");
+
+    // the same queue rewritten again and enabled before its next notification, which counts from 0
+    queue_operation(5, 2);
+    do begin
+      wait_clk(50);
+      read_pair(Q_BUSY, bits);
+    end while (bits[2] && cycle < 200000);
+    queue_layout(2, 5, 0);
+    write_queue(2);
+    queue_operation(4, 2);
+    wait_clk(100);
+    void'(post_linux(2, linux_header(KIND_CIPHER_ENCRYPT), 8));
+    void'(post_linux(2, linux_header(KIND_MAC), 16));
+    notify(2);
+    wait_retired(3000, "control queue enabled before its notification");
+
+    // the same on queues that had one batch of their own just before the rewrite
+    for (int q = 8; q < 12; q++) begin
+      queue_layout(q, 5, 4);
+      write_queue(q);
+      queue_operation(4, q);
+      void'(post_linux(q, linux_header(KIND_HASH), 8));
+      void'(post_linux(q, linux_header(KIND_AEAD_DECRYPT), 24));
+      notify(q);
+      wait_retired(3000, "control queue before its rewrite");
+      queue_operation(5, q);
+      do begin
+        wait_clk(20);
+        read_pair(Q_BUSY, bits);
+      end while (bits[q] && cycle < 200000);
+      queue_layout(q, 5, 0);
+      write_queue(q);
+      queue_operation(4, q);
+      wait_clk(60);
+      void'(post_linux(q, linux_header(KIND_CIPHER_DECRYPT), 40));
+      notify(q);
+      wait_retired(3000, "control queue enabled before its notification");
+    end
 
     // a session rewritten while requests read it: each sees the whole old or the whole new word
     begin
@@ -2187,7 +2233,7 @@ module vce_tb;
   function automatic int test_length(string name);
     case (name)
       "latency": return 30000;
-      "control": return 20000;
+      "control": return 34000;
       "tap_mbist": return 28000;
       "random": return 20000;
       "services", "errors", "backpressure": return 24000;
