@@ -10,7 +10,7 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts hold grt drt final gds handoff report layout-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
+.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts reorder hold grt drt final gds handoff report layout-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
 
 all: flow
 
@@ -49,9 +49,14 @@ cts: place
 	@$(STAGE) cts $(BUILD_DIR)/cts.odb $(BUILD_DIR)/place.hash flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) -- \
 	  $(OPENROAD) flow/cts.tcl
 
+# Each chain's flops are regrouped by clock-tree leaf, so that most shift hops see no skew.
+reorder: cts
+	@$(STAGE) reorder $(BUILD_DIR)/reorder.odb $(BUILD_DIR)/cts.hash flow/scan_reorder.tcl $(FLOW_COMMON) -- \
+	  $(OPENROAD) flow/scan_reorder.tcl
+
 # Hold repair, and setup repair when REPAIR_TIMING is 1, on the clocked placement.
-hold: cts
-	@$(STAGE) hold $(BUILD_DIR)/hold.odb $(BUILD_DIR)/cts.hash flow/hold.tcl $(FLOW_COMMON) $(SDC_FILES) -- \
+hold: reorder
+	@$(STAGE) hold $(BUILD_DIR)/hold.odb $(BUILD_DIR)/reorder.hash flow/hold.tcl $(FLOW_COMMON) $(SDC_FILES) -- \
 	  $(OPENROAD) flow/hold.tcl
 
 grt: hold
@@ -209,7 +214,7 @@ unit-timing:
 NETLIST ?= $(BUILD_DIR)/final.v
 CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: scan-sim scan-sim-bad check-scan check-scan-stitch check-scan-bad mbist-sim fourstate-netlist fourstate-seeds
+.PHONY: scan-sim scan-sim-bad check-scan check-scan-stitch check-scan-reorder check-scan-bad mbist-sim fourstate-netlist fourstate-seeds
 
 scan-sim:
 	bash tests/scan/run.sh $(NETLIST) $(CHAINS) build/scan_sim
@@ -230,9 +235,18 @@ scan-sim-bad:
 check-scan:
 	python3 tests/scan/chains.py check $(CHAINS) $(NETLIST)
 
-# The chains as stitched, before placement repair adds buffers to them.
+# The chains as stitched, before placement repair adds buffers to them. Once the reorder stage has
+# rewritten the chain list, the stitched one is the copy that it keeps.
+STITCH_CHAINS = $(BUILD_DIR)/scan_chains_stitch.txt
 check-scan-stitch: stitch
-	python3 tests/scan/chains.py check $(CHAINS) $(BUILD_DIR)/stitch.v
+	@chains=$(CHAINS); \
+	if [ $(STITCH_CHAINS) -nt $(BUILD_DIR)/stitch.v ]; then chains=$(STITCH_CHAINS); fi; \
+	echo "python3 tests/scan/chains.py check $$chains $(BUILD_DIR)/stitch.v"; \
+	python3 tests/scan/chains.py check $$chains $(BUILD_DIR)/stitch.v
+
+# The reordered chains on the clocked placement.
+check-scan-reorder: reorder
+	python3 tests/scan/chains.py check $(CHAINS) $(BUILD_DIR)/reorder.v
 
 check-scan-bad:
 	@mkdir -p build

@@ -5,7 +5,7 @@ set_thread_count $thread_count
 
 read_physical
 read_timing_libs {SS FF}
-read_db $out/cts.odb
+read_db $out/reorder.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer

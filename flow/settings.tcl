@@ -101,6 +101,9 @@ set scan_chains 24
 set scan_clock_order {ctrl_clk clk}
 set scan_band_height 1.08
 set lockup_cell DLLx1_ASAP7_75t_R
+# After the clock tree, each chain's flops are grouped by leaf net. A group gathers the flops of
+# its leaf within this distance (um) of its first flop, about twice the span of a cluster of 30.
+set scan_leaf_reach 20
 
 # CLOCK TREE
 set macro_clock_pins {clk wclk rclk}
