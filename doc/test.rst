@@ -6,7 +6,7 @@ The block has full scan and a March C- memory BIST. Every flop outside the TAP i
 Scan
 ----
 
-The chains are stitched after global placement in placement order, so their membership and order are known only from the layout. The flow writes them to ``scan_chains.txt`` beside the netlist, one header line per chain (``chain N scan_in[N] scan_out[N] flops M``) followed by its elements from scan_in to scan_out (``flop NAME CLOCK`` or ``lockup NAME CLOCK``).
+The chains are stitched after global placement in placement order, and their flops are put in a new order inside each chain once the clock tree is built, so their membership and order are known only from the layout. The flow writes them to ``scan_chains.txt`` beside the netlist, one header line per chain (``chain N scan_in[N] scan_out[N] flops M``) followed by its elements from scan_in to scan_out (``flop NAME CLOCK`` or ``lockup NAME CLOCK``).
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs clk, ctrl_clk and tck in phase at 10 ns. ``test_mode`` takes the core and control resets straight from their pins, and every clock gate is opened by ``scan_en``. We hold ``trst_n`` low so that the TAP, whose flops are on no chain, stays in Test-Logic-Reset.
 
@@ -15,7 +15,59 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs clk, ctrl
 - A bit applied at ``scan_in[N]`` before the rising edge k appears at ``scan_out[N]`` after edge k + M - 1, where M is the chain's flop count.
 - No chain ends on the first stage of a synchronizer (``*/meta*_reg``, ``*/stage1_reg``), because that flop may go metastable in capture.
 
-The table below is written by ``python3 tests/scan/chains.py table`` from the chain list of the stitched layout. It must be rewritten whenever the stitch changes.
+Order after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty hold check of the SDFHx1 on SI is not conditioned on SE, so every hop of a chain is timed for hold in every mode. A hop is a bare wire from QN to SI, and its slack is set mostly by the skew between the clock-tree leaves of its two flops. The stitch orders the flops before the tree exists, and in the stitched order about two hops in three change leaf.
+
+After the clock tree, the reorder stage (``flow/scan_reorder.tcl``) orders each chain again by leaf net. It keeps every chain's flops, ports, length and lockup latch, and it keeps the first and last flop of each clock segment, so the wires to ``scan_in``, ``scan_out`` and the lockup latch stay as stitched.
+
+- The flops of one leaf net that lie within 20 um of the group's first flop form a group (``scan_leaf_reach``). A leaf behind a clock gate can spread wider and then forms several groups.
+- Inside a group the flops are taken nearest first. The groups are chained nearest first, from the last flop of one group to the first flop of the next.
+- A synchronizer's first stage is still followed by its own second stage.
+- A hop that the new order keeps is not reconnected, so the wire buffers on it stay. Buffers left without loads are removed.
+
+The stage keeps the stitched list as ``scan_chains_stitch.txt``, which ``make check-scan-stitch`` reads once the reorder stage has run, and ``make check-scan-reorder`` checks the new list on the netlist that the stage writes. On the clocked layout of the pipelined design (76,950 flops), hold at FF in func was measured before and after the reorder, with wire parasitics estimated from the placement.
+
+.. list-table:: Reorder on the clocked layout
+   :header-rows: 1
+
+   * - quantity
+     - stitched order
+     - reordered
+   * - leaf changes along the chains
+     - 50,730
+     - 13,719
+   * - failing hold endpoints at FF (all)
+     - 35,741
+     - 17,551
+   * - of which SI pins
+     - 24,149
+     - 6,092
+   * - of which D pins
+     - 11,236
+     - 11,110
+   * - worst hold slack at FF
+     - -212.8 ps
+     - -212.3 ps
+   * - worst hold slack on SI
+     - -179.7 ps
+     - -179.7 ps
+   * - scan wire, driver to scan input
+     - 163,970 um
+     - 336,913 um
+   * - half-perimeter of the nets on scan inputs
+     - 367,479 um
+     - 533,879 um
+   * - hops longer than 20 um
+     - 364
+     - 928
+
+Every remaining SI miss but five, which are at chain heads, lies on a hop that changes leaf. The worst SI slack is on such a hop and does not move. The longer scan wire comes from the zigzag inside each group and from a few long jumps that nearest-first chaining leaves near the end of each chain. Those jumps have no wire buffers, because repair_design does not run again after the clock tree. The stage takes 31 s.
+
+Hold repair in the flow's repair mode, on two threads, starts from 23,187 failing endpoints on the reordered layout. It was stopped after 30 minutes, at 8,540 endpoints worked (4.7 a second), with the cell area up by 1.0%, TNS at FF down from -643.9 ns to -220.9 ns and the worst slack at -203.4 ps, still on a D pin.
+
+The table below is written by ``python3 tests/scan/chains.py table`` from the chain list. The reorder keeps every chain's clocks, flop counts and lockup latch, so the table is the same for the stitched and the reordered list. It must be rewritten whenever the stitch changes.
 
 .. list-table:: Scan chains
    :header-rows: 1
