@@ -65,7 +65,43 @@ The stage keeps the stitched list as ``scan_chains_stitch.txt``, which ``make ch
 
 Every remaining SI miss but five, which are at chain heads, lies on a hop that changes leaf. The worst SI slack is on such a hop and does not move. The longer scan wire comes from the zigzag inside each group and from a few long jumps that nearest-first chaining leaves near the end of each chain. Those jumps have no wire buffers, because repair_design does not run again after the clock tree. The stage takes 31 s.
 
-Hold repair in the flow's repair mode, on two threads, starts from 23,187 failing endpoints on the reordered layout. It was stopped after 30 minutes, at 8,540 endpoints worked (4.7 a second), with the cell area up by 1.0%, TNS at FF down from -643.9 ns to -220.9 ns and the worst slack at -203.4 ps, still on a D pin.
+Hold repair in the flow's repair mode, on two threads, finds 23,187 endpoints below its 10 ps margin on the reordered layout. It was stopped after 30 minutes, at 8,540 endpoints worked (4.7 a second), with the cell area up by 1.0%, hold TNS down from -643.9 ns to -220.9 ns and the worst slack at -203.4 ps, still on a D pin.
+
+On the reordered chains, a leaf change whose capture leaf is clocked more than 10 ps after its launch leaf at FF nearly always fails, one that is clocked more than 20 ps earlier nearly always passes, and most leaf changes lie between, where the derate on the part of the tree that the two flops do not share decides. We also tried chaining the groups so that each leaf change runs from a later-clocked group to an earlier one, taking the nearest group within a radius that is not clocked later than the current one. That needs a timing session in the stage, which then takes about 430 s on one thread instead of 31 s. It is not used, because it removes only part of the misses and lengthens the scan wire:
+
+.. list-table:: Group order by clock arrival, hold at FF in func
+   :header-rows: 1
+
+   * - group order
+     - failing SI pins
+     - all failing endpoints
+     - scan wire, driver to scan input
+     - hops longer than 20 um
+   * - nearest first (used)
+     - 6,092
+     - 17,551
+     - 336,913 um
+     - 928
+   * - not later, within 12 um
+     - 5,197
+     - 16,666
+     - 365,755 um
+     - 929
+   * - not later, within 25 um
+     - 4,349
+     - 15,774
+     - 423,626 um
+     - 2,955
+   * - 10 ps earlier, within 25 um
+     - 4,161
+     - 15,579
+     - 446,439 um
+     - 3,731
+   * - not later, within 40 um
+     - 3,753
+     - 15,159
+     - 478,989 um
+     - 5,175
 
 The table below is written by ``python3 tests/scan/chains.py table`` from the chain list. The reorder keeps every chain's clocks, flop counts and lockup latch, so the table is the same for the stitched and the reordered list. It must be rewritten whenever the stitch changes.
 
