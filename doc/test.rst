@@ -379,6 +379,9 @@ No routed netlist exists yet, so every check has been run on the stitched, place
    * - ``check-scan``
      - pass: 24 chains, 73,472 flops, 3,061 to 3,062 flops a chain (0.03%), one lockup latch (chain 0, ``u_rst_ctrl/stage2_reg_lockup``)
      - 4 s
+   * - ``check-scan-reorder``
+     - pass on the reordered chain list and the netlist of the reorder stage, on the clocked layout of the pipelined design: 24 chains, 76,950 flops, 3,206 to 3,207 flops a chain (0.03%)
+     - 4 s
    * - ``check-scan-bad``
      - the bad case is rejected with all seven faults named
      - under 1 s
