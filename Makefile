@@ -235,14 +235,9 @@ scan-sim-bad:
 check-scan:
 	python3 tests/scan/chains.py check $(CHAINS) $(NETLIST)
 
-# The chains as stitched, before placement repair adds buffers to them. Once the reorder stage has
-# rewritten the chain list, the stitched one is the copy that it keeps.
-STITCH_CHAINS = $(BUILD_DIR)/scan_chains_stitch.txt
+# The chains as stitched, before placement repair adds buffers to them.
 check-scan-stitch: stitch
-	@chains=$(CHAINS); \
-	if [ $(STITCH_CHAINS) -nt $(BUILD_DIR)/stitch.v ]; then chains=$(STITCH_CHAINS); fi; \
-	echo "python3 tests/scan/chains.py check $$chains $(BUILD_DIR)/stitch.v"; \
-	python3 tests/scan/chains.py check $$chains $(BUILD_DIR)/stitch.v
+	python3 tests/scan/chains.py check $(BUILD_DIR)/scan_chains_stitch.txt $(BUILD_DIR)/stitch.v
 
 # The reordered chains on the clocked placement.
 check-scan-reorder: reorder

@@ -27,7 +27,7 @@ After the clock tree, the reorder stage (``flow/scan_reorder.tcl``) orders each 
 - A synchronizer's first stage is still followed by its own second stage.
 - A hop that the new order keeps is not reconnected, so the wire buffers on it stay. Buffers left without loads are removed.
 
-The stage keeps the stitched list as ``scan_chains_stitch.txt``, which ``make check-scan-stitch`` reads once the reorder stage has run, and ``make check-scan-reorder`` checks the new list on the netlist that the stage writes. On the clocked layout of the pipelined design (76,950 flops), hold at FF in func was measured before and after the reorder, with wire parasitics estimated from the placement.
+The stitch stage writes its list a second time as ``scan_chains_stitch.txt``, which the reorder stage reads and ``make check-scan-stitch`` checks, and ``make check-scan-reorder`` checks the new list on the netlist that the stage writes. On the clocked layout of the pipelined design (76,950 flops), hold at FF in func was measured before and after the reorder, with wire parasitics estimated from the placement.
 
 .. list-table:: Reorder on the clocked layout
    :header-rows: 1
@@ -67,41 +67,7 @@ Every remaining SI miss but five, which are at chain heads, lies on a hop that c
 
 Hold repair in the flow's repair mode, on two threads, finds 23,187 endpoints below its 10 ps margin on the reordered layout. It was stopped after 30 minutes, at 8,540 endpoints worked (4.7 a second), with the cell area up by 1.0%, hold TNS down from -643.9 ns to -220.9 ns and the worst slack at -203.4 ps, still on a D pin.
 
-On the reordered chains, a leaf change whose capture leaf is clocked more than 10 ps after its launch leaf at FF nearly always fails, one that is clocked more than 20 ps earlier nearly always passes, and most leaf changes lie between, where the derate on the part of the tree that the two flops do not share decides. We also tried chaining the groups so that each leaf change runs from a later-clocked group to an earlier one, taking the nearest group within a radius that is not clocked later than the current one. That needs a timing session in the stage, which then takes about 430 s on one thread instead of 31 s. It is not used, because it removes only part of the misses and lengthens the scan wire:
-
-.. list-table:: Group order by clock arrival, hold at FF in func
-   :header-rows: 1
-
-   * - group order
-     - failing SI pins
-     - all failing endpoints
-     - scan wire, driver to scan input
-     - hops longer than 20 um
-   * - nearest first (used)
-     - 6,092
-     - 17,551
-     - 336,913 um
-     - 928
-   * - not later, within 12 um
-     - 5,197
-     - 16,666
-     - 365,755 um
-     - 929
-   * - not later, within 25 um
-     - 4,349
-     - 15,774
-     - 423,626 um
-     - 2,955
-   * - 10 ps earlier, within 25 um
-     - 4,161
-     - 15,579
-     - 446,439 um
-     - 3,731
-   * - not later, within 40 um
-     - 3,753
-     - 15,159
-     - 478,989 um
-     - 5,175
+On the reordered chains, a leaf change whose capture leaf is clocked more than 10 ps after its launch leaf at FF nearly always fails, one that is clocked more than 20 ps earlier nearly always passes, and most leaf changes lie between, where the derate on the part of the tree that the two flops do not share decides. Chaining the groups from later-clocked to earlier-clocked leaves removed at most a third of the remaining SI misses and lengthened the scan wire by up to 40%, so it is not used.
 
 The table below is written by ``python3 tests/scan/chains.py table`` from the chain list. The reorder keeps every chain's clocks, flop counts and lockup latch, so the table is the same for the stitched and the reordered list. It must be rewritten whenever the stitch changes.
 

@@ -9,18 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 # STITCHED CHAINS
-# This stage replaces the chain list with the reordered one. The stitched list is kept beside it
-# and read from there, so that a rerun starts from the stitch and the stitch check still has it.
-# It is written rather than copied, because a copy would keep the older time of its source.
+# The stitch stage writes its chain list twice. This stage reads the stitched copy and replaces
+# only the other, so a rerun starts from the stitch.
 set stitched $out/scan_chains_stitch.txt
-if {![file exists $stitched] ||
-    ([file exists $out/stitch.odb] && [file mtime $out/stitch.odb] > [file mtime $stitched])} {
-  set source [open $out/scan_chains.txt]
-  set copy [open $stitched w]
-  puts -nonewline $copy [read $source]
-  close $source
-  close $copy
-}
 
 set instances [dict create]
 foreach inst [$block getInsts] { dict set instances [plain_name $inst] $inst }

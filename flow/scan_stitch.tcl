@@ -183,6 +183,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 close $report
+file copy -force $out/scan_chains.txt $out/scan_chains_stitch.txt
 
 # PLACEHOLDERS
 foreach name {scan_tie_low} {
