@@ -11,6 +11,16 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_propagated_clock [all_clocks]
 
+# ELECTRICAL REPAIR
+# The reorder leaves a few long scan hops without wire buffers. Case analysis is lifted as in
+# placement, so that the held nets get a slew.
+read_constraints func
+estimate_parasitics -placement
+set held [list [get_ports {scan_en test_mode}] [get_pins u_mbist/u_select_hold/Y]]
+foreach objects $held { unset_case_analysis $objects }
+repair_design
+detailed_placement
+
 # HOLD
 # Hold is repaired at both corners against the flow's repair mode, which times the functional and
 # the scan paths together.
