@@ -8,7 +8,7 @@ read_timing_libs SS
 read_db $out/scan.odb
 source $platform_dir/setRC.tcl
 read_constraints func
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $rvt_logic_cells]
 
 # The temporary scan input tie feeds every scan flop until stitching replaces it, so repair must
 # not buffer it.

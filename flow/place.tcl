@@ -12,7 +12,7 @@ read_constraints func
 
 # REPAIR SETTINGS
 # Repair draws on every Vt, with the platform's excluded cells and no flop without a scan twin.
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $rvt_logic_cells]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 estimate_parasitics -placement

@@ -35,6 +35,11 @@ set clock_period_ps 1000
 set abc_delay_target_ps 700
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+# Placement's electrical repair resized about 175,000 of the mapped LVT gates to their RVT
+# twins, which are slower at the same area, so repair before the tree may not pick RVT logic.
+# Flops, latches, ties and taps keep their RVT masters.
+set rvt_logic_cells {}
+foreach family {A B C F H I M N O X} { lappend rvt_logic_cells ${family}*_ASAP7_75t_R }
 # Registers that share a load enable get one clock gate in place of a hold multiplexer per flop.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 4
