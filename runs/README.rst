@@ -166,3 +166,23 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - -
      - -
      - 015_ci.rst
+   * - 016
+     - clock tree, global route and detailed route of run 014's placement; the router was killed out of memory
+     - -731.8 after the tree, -943.5 on the routes' estimate
+     - -3,377,622 after the tree
+     - -212.8 at FF after the tree, no repair
+     - 0
+     - -
+     - 352,760
+     - -
+     - 016_tree_route.rst
+   * - 017
+     - synthesis and placement of the retimed RTL, no timing repair
+     - -190.9 (func, capture, mbist, jtag)
+     - -105,941
+     - -6.0 at FF, before the tree
+     - -
+     - -
+     - 320,180
+     - 54,970 (standard cells)
+     - 017_unit_timing_placed.rst
