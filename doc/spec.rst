@@ -357,9 +357,12 @@ Known weaknesses
 
 These are known from the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: placed without timing repair, the design misses 1.0 GHz at SS by 614 ps in func and 943 ps in capture and jtag (run 014), against 1.6 ns before the units were pipelined (run 006). The worst paths are the walker's pool read by the stream reader, the read master's beat lookup, the ring writer's element address, and in capture and jtag the BIST select broadcast. The walker's pool read, stream load, descriptor arrival and engine loop have since been moved onto registered one-hot picks, and mapped alone at SS without wires it now meets timing with about 10 ps to spare on its batch counters and 100 ps or more on those paths (73 ps missed in run 012). It has not been placed since. The dispatcher keeps about 40 ps, the read master 36 ps (run 009), and the ring writer, merge unit, notification intake, queue context and control port at least 100 ps. The dispatcher's worst paths are the 26-bit stream sums, which the mapping leaves as ripple chains up to its delay target, so that such figures move by 40 to 100 ps between nearly equal netlists. The aligner's first stage has about 30 ps of margin at unit level, which depends on buffer trees on its select nets.
-- Size: the design maps to about 300,000 cells, six times the plan's estimate (run 014).
-- Clock tree: the clk tree is the tree builder's own, without the planned trunk. Each of the 786 clock gates gets a subtree, and 170 delay buffers balance them, so the mean insertion delay at SS is 852 ps and the skew to the gates' clock pins is 472 ps (run 011). Hold repair at this size printed no progress in 20 minutes, and detailed routing has not been run.
+- Timing: placed without timing repair, the design misses 1.0 GHz at SS by 191 ps in func, capture, mbist and jtag, with 2,776 failing endpoints (run 017), against 614 ps in func and 943 ps in capture and jtag before the walker, read master, ring writer, dispatcher, merge unit, intake and collars were retimed (run 014). The worst paths left are the intake's pick into its pending counts, the merge unit's free-list head, the walker's allocation head and next-line registers, and the cipher command buffer's output registers behind ``eng_cipher_ready``. The dispatcher's 26-bit stream sums are left by the mapping as ripple chains up to its delay target, so that unit figures move by 40 to 100 ps between nearly equal netlists.
+- Size: the design maps to about 286,000 cells with 78,933 flops, nearly six times the plan's estimate (run 017).
+- Clock tree: the clk tree is the tree builder's own, without the planned trunk. The 834 clock gates are sinks of a macro tree of their own, and delay buffers at the root of the register tree balance the two, so the mean insertion delay at SS is 596 ps, and registers behind a gate arrive up to 150 ps after ungated ones at FF (run 016).
+- Hold: after the tree, about 35,700 endpoints miss hold at FF before repair, 24,149 of them scan inputs, since the SI hold check is not conditioned on SE (run 016). Ordering each chain by clock-tree leaf after the tree leaves 6,092 failing scan inputs, and repair_timing works through about 1.5 to 4.7 endpoints a second at this size, so hold has not been repaired in a flow run.
+- Routing: global routing has no overflow (run 016). Detailed routing was killed out of memory at 40 GB in its first iteration at 8 threads, so no routed layout, GDS or whole sign-off run exists yet.
+- Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer.
 - Rate: the workload reaches 4.855 cycles a request, not 4.0 (4.903 in run 014, 4.657 before the walker was pipelined). The pool's 30 line slots bind it. A slot holds a whole line until the stream reader has passed the descriptors of every walk that uses it, and such a walk first waits a read latency for its header, so range reads wait for slot credits and a walk waits about 100 cycles for its lines. Walk contexts are not the limit. Reserving them at a batch's first allocation instead of at its acceptance gives the same rate, because the batches then wait in the ring-beat buffers, and letting allocation run out of contexts leaves only the reserve holder moving, at 15 to 70 cycles a request. A larger slot overbook drops more lines and lowers the rate. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
