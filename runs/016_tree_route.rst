@@ -91,6 +91,8 @@ The SI hold check of SDFHx1 is not conditioned on SE, so the chains' flop-to-flo
 
 ``repair_timing -hold`` in the repair mode, which also times the scan paths, found 50,465 failing endpoints and was stopped after 7 minutes at iteration 650, with 2,662 buffers inserted and TNS moved from -1,144,940 to -1,141,980 ps. At about 1.5 endpoints a second it cannot finish inside a flow run, so hold is repaired neither here nor in the routed database.
 
+The scan reorder stage (``flow/scan_reorder.tcl``, commit 1dd9074) was then tried on a copy of the second tree's database. Grouping each chain's flops by leaf net cut the leaf changes along the chains from 50,730 to 13,719 and the failing scan inputs at FF from 24,149 to 6,092 (all failing endpoints from 35,741 to 17,551), for twice the scan wire (driver to scan input 163,970 to 336,913 um). ``repair_timing -hold`` in the repair mode on the reordered copy, at 2 threads, worked through 8,540 of 23,187 endpoints in 30 minutes (about 4.7 a second) and was stopped with the worst slack still at -203.4 ps on a D pin.
+
 Detailed route
 --------------
 
