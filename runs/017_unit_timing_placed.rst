@@ -54,6 +54,9 @@ What changed in the RTL:
    * - mutants, all modules and control logic
      - 29 of 30, 15 of 20
      - 28 of 30, 15 of 20 (both bars met)
+   * - coverage, lines and branches
+     - 99.2%, 98.7%
+     - 99.2%, 98.8%
 
 .. code-block:: text
 
@@ -83,4 +86,4 @@ The Vt mix of the placed design showed a fault of the flow, not of the RTL:
 
 Synthesis maps the logic to LVT and the flops to RVT. The electrical repair of the global placement stage resized about 175,000 LVT gates to their RVT twins, which have the same area and are slower, so the placed figures of runs 006 and 014 (305,135 and 302,321 RVT cells placed) and of this run were taken with mostly RVT logic. Commit d52edd6 bars RVT logic cells from repair before the clock tree. The placement with that fix is run 018.
 
-Not run here: timing repair, the clock tree on this RTL, routing.
+The layout picture of the README is this placement. Not run here: timing repair, the clock tree on this RTL, routing.

@@ -4,29 +4,30 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![placed layout](doc/images/layout.png)
 
-The design is not signed off. The full design has been taken through scan stitching, the clock tree and global routing (run 011, on the RTL before the units were pipelined); detailed routing, the GDS and the whole sign-off run have not been done yet. The pipelined RTL has been placed again (run 014). What is open stands in `signoff/pending` with its figure. The layout picture is the clocked placement of run 011 (`flow/layout_image.py` on `cts.odb`): the ten macros along the south edge, the standard cells above them.
+The design is not signed off. The retimed RTL is placed at -190.9 ps of setup slack at SS without timing repair (run 017). On the previous RTL the flow has reached the clock tree and global routing without overflow (run 016); detailed routing was killed out of memory in its first iteration, so the routed layout, the GDS and the whole sign-off run do not exist yet. What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017 (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| header beat to engine command, uncontended | at most 12 cycles | 10 | bench test=latency, runs/012 |
-| sustained rate | at most 4.0 cycles a request | 4.903, missed | bench test=workload, runs/012 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 97% (29 of 30), control logic 75% (15 of 20) | runs/014 |
-| RTL coverage | 90% of lines and of branches | 99.1% of lines, 98.6% of branches on the merged RTL | runs/014 |
-| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | -614.5 ps after placement without timing repair, missed (was -1,594 in runs/006) | runs/014 |
-| planned size | 100,000 cells (size check: 1.5 times) | 299,903 cells (flat), missed | runs/014 |
-| starting utilization | 53% | 53.09% at floorplan | runs/014 |
-| outline | 2:1 | 497.8 x 253.8 um die | runs/014 |
-| SLVT share | at most 28% of cells | 0.09% after the clock tree | runs/011 |
-| hold buffers | under 8% of cell area | no hold repair yet | runs/011 |
-| scan chains | 24, within 2% | 24 chains of 3,061 and 3,062 flops (0.03%), one lockup latch | runs/011, runs/013 |
-| scan shift, netlist | every chain shifts | passes on the stitched netlist; bad case rejected | runs/013 |
-| MBIST, netlist | passes on good memories, names a macro with a bad cell | passes, each of the ten macros named | runs/013 |
+| header beat to engine command, uncontended | at most 12 cycles | 11 | bench test=latency, runs/017 |
+| sustained rate | at most 4.0 cycles a request | 4.857, missed | bench test=workload, runs/017 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), control logic 75% (15 of 20) | runs/017 |
+| RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.8% of branches on the merged RTL | runs/017 |
+| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | -190.9 ps after placement without timing repair, missed (-614.5 in runs/014) | runs/017 |
+| planned size | 100,000 cells (size check: 1.5 times) | 285,893 cells (flat), missed | runs/017 |
+| starting utilization | 53% | 53.04% at floorplan | runs/017 |
+| outline | 2:1 | 497.4 x 253.8 um die | runs/017 |
+| SLVT share | at most 28% of cells | 1 cell after placement | runs/017 |
+| hold buffers | under 8% of cell area | no hold repair yet | runs/016 |
+| scan chains | 24, within 2% | 24 chains of 3,288 and 3,289 flops (0.03%), one lockup latch | runs/017 |
+| scan shift, netlist | every chain shifts | passes on the stitched netlist of the earlier RTL; bad case rejected | runs/013 |
+| MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on the stitched netlist of the earlier RTL, each of the ten macros named | runs/013 |
 | four-state reset check | no control output unknown after reset | RTL passes (runs/003); the netlist fails on gate-level pessimism, listed | runs/013 |
-| global route | no overflow | none, 33.7% of tracks | runs/011 |
+| global route | no overflow | none, 33.8% of tracks (RTL of run 014) | runs/016 |
+| detailed route, GDS | clean | not reached: the router was killed out of memory | runs/016 |
 | static IR drop | 2.4% at workload power | not run yet | |
-| input and output budgets | AXI4 400 ps, engines 500, notifications 450, AXI4-Lite 900, TAP 8 ns | set in the SDC of every mode; early sign-off passes | `signoff run --early` on gpl.odb |
+| input and output budgets | AXI4 400 ps, engines 500, notifications 450, AXI4-Lite 900, TAP 8 ns | set in the SDC of every mode; early sign-off passes | `signoff run --early` on gpl.odb, runs/017 |
 
 Timing and power figures rest on the SRAMs' typical-only Liberty, derated by 10%, and are estimates.
 
@@ -37,7 +38,7 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check and its bad case, and the flow through global placement and scan stitching with the floorplan and chain checks, their bad cases, the cell check's bad case and `signoff run --early`; ends with `ci: N passed, M failed` |
-| `make synth floorplan pdn scan gpl stitch place cts grt drt final gds` | the flow stage by stage, one checkpoint each under `build/vce/`; a stage is redone when the content of its inputs changes |
+| `make synth floorplan pdn scan gpl stitch place cts reorder hold grt drt final gds` | the flow stage by stage, one checkpoint each under `build/vce/`; a stage is redone when the content of its inputs changes |
 | `make report`, `make handoff` | timing of every mode after placement; the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, pin order, chain list) |
 | `make unit-timing UNIT=vce_walker` | one unit mapped alone and timed at SS with no wires |
 | `make check-scan`, `scan-sim`, `mbist-sim`, `fourstate-netlist`, `check-cells` | the project's own checks of the final netlist and layout, each with a bad case (`-bad`) |
@@ -45,7 +46,7 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 | `make bench`, `make mutants` | the testbench and the mutant check through sign-off |
 | `make signoff` | the whole sign-off run and the project's own checks on the routed layout |
 
-`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the clock tree stage, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`); neither is part of a stage's content hash, so a stage must be rerun by hand after changing them.
+`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`); neither is part of a stage's content hash, so a stage must be rerun by hand after changing them.
 
 ## Contents
 
