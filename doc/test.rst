@@ -27,7 +27,7 @@ After the clock tree, the reorder stage (``flow/scan_reorder.tcl``) orders each 
 - A synchronizer's first stage is still followed by its own second stage.
 - A hop that the new order keeps is not reconnected, so the wire buffers on it stay. Buffers left without loads are removed.
 
-The stitch stage writes its list a second time as ``scan_chains_stitch.txt``, which the reorder stage reads and ``make check-scan-stitch`` checks, and ``make check-scan-reorder`` checks the new list on the netlist that the stage writes. On the clocked layout of the pipelined design (76,950 flops), hold at FF in func was measured before and after the reorder, with wire parasitics estimated from the placement.
+The stitch stage writes its list a second time as ``scan_chains_stitch.txt``, which the reorder stage reads and ``make check-scan-stitch`` checks, and ``make check-scan-reorder`` checks the new list on the netlist that the stage writes. On the clocked layout of run 016 (76,950 flops), hold at FF in func was measured before and after the reorder, with wire parasitics estimated from the placement.
 
 .. list-table:: Reorder on the clocked layout
    :header-rows: 1
@@ -63,13 +63,13 @@ The stitch stage writes its list a second time as ``scan_chains_stitch.txt``, wh
      - 364
      - 928
 
-Every remaining SI miss but five, which are at chain heads, lies on a hop that changes leaf. The worst SI slack is on such a hop and does not move. The longer scan wire comes from the zigzag inside each group and from a few long jumps that nearest-first chaining leaves near the end of each chain. Those jumps have no wire buffers, because repair_design does not run again after the clock tree. The stage takes 31 s.
+Every remaining SI miss but five, which are at chain heads, lies on a hop that changes leaf. The worst SI slack is on such a hop and does not move. The longer scan wire comes from the zigzag inside each group and from a few long jumps that nearest-first chaining leaves near the end of each chain. The hold stage repairs slew and load before hold, which buffers those jumps. The stage takes 31 s.
 
 Hold repair in the flow's repair mode, on two threads, finds 23,187 endpoints below its 10 ps margin on the reordered layout. It was stopped after 30 minutes, at 8,540 endpoints worked (4.7 a second), with the cell area up by 1.0%, hold TNS down from -643.9 ns to -220.9 ns and the worst slack at -203.4 ps, still on a D pin.
 
 On the reordered chains, a leaf change whose capture leaf is clocked more than 10 ps after its launch leaf at FF nearly always fails, one that is clocked more than 20 ps earlier nearly always passes, and most leaf changes lie between, where the derate on the part of the tree that the two flops do not share decides. Chaining the groups from later-clocked to earlier-clocked leaves removed at most a third of the remaining SI misses and lengthened the scan wire by up to 40%, so it is not used.
 
-The table below is written by ``python3 tests/scan/chains.py table`` from the chain list. The reorder keeps every chain's clocks, flop counts and lockup latch, so the table is the same for the stitched and the reordered list. It must be rewritten whenever the stitch changes.
+The table below is written by ``python3 tests/scan/chains.py table`` from the chain list of run 017. The reorder keeps every chain's clocks, flop counts and lockup latch, so the table is the same for the stitched and the reordered list. It must be rewritten whenever the stitch changes.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -80,125 +80,125 @@ The table below is written by ``python3 tests/scan/chains.py table`` from the ch
      - lockup latch
      - scan_out against scan_in
    * - 0
-     - 3,206
-     - ctrl_clk (391), clk (2,815)
+     - 3,288
+     - ctrl_clk (391), clk (2,897)
      - ``u_rst_ctrl/stage2_reg_lockup``
-     - equal, 3,206 cycles later
+     - equal, 3,288 cycles later
    * - 1
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 2
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 3
-     - 3,207
-     - clk (3,207)
+     - 3,289
+     - clk (3,289)
      - none
-     - inverted, 3,207 cycles later
+     - inverted, 3,289 cycles later
    * - 4
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 5
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 6
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 7
-     - 3,207
-     - clk (3,207)
+     - 3,289
+     - clk (3,289)
      - none
-     - inverted, 3,207 cycles later
+     - inverted, 3,289 cycles later
    * - 8
-     - 3,206
-     - clk (3,206)
+     - 3,288
+     - clk (3,288)
      - none
-     - equal, 3,206 cycles later
+     - equal, 3,288 cycles later
    * - 9
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 10
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 11
-     - 3,207
-     - clk (3,207)
+     - 3,289
+     - clk (3,289)
      - none
-     - inverted, 3,207 cycles later
+     - inverted, 3,289 cycles later
    * - 12
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 13
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 14
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 15
-     - 3,207
-     - clk (3,207)
+     - 3,289
+     - clk (3,289)
      - none
-     - inverted, 3,207 cycles later
+     - inverted, 3,289 cycles later
    * - 16
-     - 3,206
-     - clk (3,206)
+     - 3,288
+     - clk (3,288)
      - none
-     - equal, 3,206 cycles later
+     - equal, 3,288 cycles later
    * - 17
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 18
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 19
-     - 3,207
-     - clk (3,207)
+     - 3,289
+     - clk (3,289)
      - none
-     - inverted, 3,207 cycles later
+     - inverted, 3,289 cycles later
    * - 20
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 21
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 22
-     - 3,206
-     - clk (3,206)
+     - 3,289
+     - clk (3,289)
      - none
-     - equal, 3,206 cycles later
+     - inverted, 3,289 cycles later
    * - 23
-     - 3,207
-     - clk (3,207)
+     - 3,289
+     - clk (3,289)
      - none
-     - inverted, 3,207 cycles later
+     - inverted, 3,289 cycles later
 
 TAP instructions
 ----------------
