@@ -186,3 +186,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 320,180
      - 54,970 (standard cells)
      - 017_unit_timing_placed.rst
+   * - 018
+     - placement with the mapped LVT logic kept, timing repair, clock tree, chain reorder and setup repair after the tree
+     - +0.1 placed (every functional mode), -59.9 after the tree
+     - 0 placed, -28,859 after the tree
+     - -222.2 at FF after the tree, no repair
+     - -
+     - -
+     - 319,860
+     - 56,654 (standard cells)
+     - 018_lvt_placement.rst
