@@ -357,7 +357,7 @@ Known weaknesses
 
 These are known from the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: placed without timing repair, the design misses 1.0 GHz at SS by 191 ps in func, capture, mbist and jtag, with 2,776 failing endpoints (run 017), against 614 ps in func and 943 ps in capture and jtag before the walker, read master, ring writer, dispatcher, merge unit, intake and collars were retimed (run 014). The worst paths left are the intake's pick into its pending counts, the merge unit's free-list head, the walker's allocation head and next-line registers, and the cipher command buffer's output registers behind ``eng_cipher_ready``. The dispatcher's 26-bit stream sums are left by the mapping as ripple chains up to its delay target, so that unit figures move by 40 to 100 ps between nearly equal netlists.
+- Timing: after placement and timing repair the design meets 1.0 GHz at SS in every functional mode (+0.1 ps, run 018), and without repair misses by 83 ps. Once the clock tree is built it misses by 60 ps after setup repair, mostly on the enables of clock gates, whose clock pins the tree reaches early, and on the walker's allocation registers. The dispatcher's 26-bit stream sums are left by the mapping as ripple chains up to its delay target, so that unit figures move by 40 to 100 ps between nearly equal netlists.
 - Size: the design maps to about 286,000 cells with 78,933 flops, nearly six times the plan's estimate (run 017).
 - Clock tree: the clk tree is the tree builder's own, without the planned trunk. The 834 clock gates are sinks of a macro tree of their own, and delay buffers at the root of the register tree balance the two, so the mean insertion delay at SS is 596 ps, and registers behind a gate arrive up to 150 ps after ungated ones at FF (run 016).
 - Hold: after the tree, about 35,700 endpoints miss hold at FF before repair, 24,149 of them scan inputs, since the SI hold check is not conditioned on SE (run 016). Ordering each chain by clock-tree leaf after the tree leaves 6,092 failing scan inputs, and repair_timing works through about 1.5 to 4.7 endpoints a second at this size, so hold has not been repaired in a flow run.

@@ -4,7 +4,7 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![placed layout](doc/images/layout.png)
 
-The design is not signed off. The retimed RTL is placed at -190.9 ps of setup slack at SS without timing repair (run 017). On the previous RTL the flow has reached the clock tree and global routing without overflow (run 016); detailed routing was killed out of memory in its first iteration, so the routed layout, the GDS and the whole sign-off run do not exist yet. What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017 (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them.
+The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placement and timing repair in every functional mode (+0.1 ps, run 018), and misses by 59.9 ps once the clock tree is built, before hold repair. On the previous RTL the flow has reached the clock tree and global routing without overflow (run 016); detailed routing was killed out of memory in its first iteration, so the routed layout, the GDS and the whole sign-off run do not exist yet. What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017, which run 018 repeats with the same outline and macros (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them.
 
 ## Targets
 
@@ -14,11 +14,11 @@ The design is not signed off. The retimed RTL is placed at -190.9 ps of setup sl
 | sustained rate | at most 4.0 cycles a request | 4.857, missed | bench test=workload, runs/017 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), control logic 75% (15 of 20) | runs/017 |
 | RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.8% of branches on the merged RTL | runs/017 |
-| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | -190.9 ps after placement without timing repair, missed (-614.5 in runs/014) | runs/017 |
+| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | +0.1 ps after placement with timing repair (-83.0 without, -614.5 in runs/014); -59.9 ps after the clock tree | runs/018 |
 | planned size | 100,000 cells (size check: 1.5 times) | 285,893 cells (flat), missed | runs/017 |
 | starting utilization | 53% | 53.04% at floorplan | runs/017 |
 | outline | 2:1 | 497.4 x 253.8 um die | runs/017 |
-| SLVT share | at most 28% of cells | 1 cell after placement | runs/017 |
+| SLVT share | at most 28% of cells | 0.34% after the clock tree | runs/018 |
 | hold buffers | under 8% of cell area | no hold repair yet | runs/016 |
 | scan chains | 24, within 2% | 24 chains of 3,288 and 3,289 flops (0.03%), one lockup latch | runs/017 |
 | scan shift, netlist | every chain shifts | passes on the stitched netlist of the earlier RTL; bad case rejected | runs/013 |
