@@ -41,7 +41,7 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 | `make synth floorplan pdn scan gpl stitch place cts reorder hold grt drt final gds` | the flow stage by stage, one checkpoint each under `build/vce/`; a stage is redone when the content of its inputs changes |
 | `make report`, `make handoff` | timing of every mode after placement; the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC, pin order, chain list) |
 | `make unit-timing UNIT=vce_walker` | one unit mapped alone and timed at SS with no wires |
-| `make check-scan`, `scan-sim`, `mbist-sim`, `fourstate-netlist`, `check-cells` | the project's own checks of the final netlist and layout, each with a bad case (`-bad`) |
+| `make check-scan`, `check-scan-stitch`, `check-scan-reorder`, `scan-sim`, `mbist-sim`, `fourstate-netlist`, `check-cells` | the project's own checks of the final netlist and layout, each with a bad case (`-bad`) |
 | `make model` | the Murphi models of the retire and ring-write ordering (outside CI) |
 | `make bench`, `make mutants` | the testbench and the mutant check through sign-off |
 | `make signoff` | the whole sign-off run and the project's own checks on the routed layout |
