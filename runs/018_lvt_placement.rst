@@ -90,4 +90,6 @@ Clock tree, chain reorder and hold stage
 
 After the tree, func setup is -59.9 ps at SS with propagated clocks and the port budgets moved to the tree's mean arrival, and the worst paths before repair end on the enables of clock gates, whose clock pins are reached early by the macro tree. Hold at FF is -222.2 ps before repair.
 
-Not run here: hold repair, global and detailed routing, the whole sign-off run.
+Global routing of this database (``make grt``, 8 threads) was still in the router's extra iterations for overflow (36 of 50) after 32 minutes and was stopped before it printed its congestion report, so this run has no routing figure. The global route of run 016 needed 31 such iterations on the earlier RTL before it ended without overflow.
+
+Not run here: hold repair, a completed global route, detailed routing, the whole sign-off run.
