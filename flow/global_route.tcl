@@ -12,9 +12,10 @@ read_constraints func
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-# The same derating of every signal layer that placement read, so that the map matches its estimate.
+# The lower layers keep the derating that placement read, so that the map matches its estimate.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_layer_adjustment
+set_global_routing_layer_adjustment $route_upper_layers $route_upper_layer_adjustment
 global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
 
 # ANTENNAS

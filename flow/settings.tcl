@@ -140,9 +140,16 @@ set hold_max_buffer_percent 20
 
 # ROUTING
 set route_layer_adjustment 0.25
+# Over the macros only M5 to M7 are free. At 0.25 there, M6 overflowed where seven nets cross the
+# session banks, while M5 to M7 carry a quarter of their tracks at most, so they keep less reserve.
+set route_upper_layers M5-M7
+set route_upper_layer_adjustment 0.10
 set antenna_ratio_margin 10
-set route_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# ROUTE_ITERATIONS bounds the router's repair iterations to fit a run into a working session; the
+# markers that remain are written to drt_drc.rpt.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+# Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 
 # REPAIR
 # Setup repair works on the worst fifth of the failing endpoints and stays below the utilization
