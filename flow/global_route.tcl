@@ -16,7 +16,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_layer_adjustment
 set_global_routing_layer_adjustment $route_upper_layers $route_upper_layer_adjustment
-global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
+# The router clears overflow in short rounds of extra iterations. In rounds of 50 it repeated the
+# same few gcells for over an hour; in rounds of two the same database ended clean in 2 minutes.
+global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $route_congestion_iterations
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin

@@ -144,6 +144,7 @@ set route_layer_adjustment 0.25
 # session banks, while M5 to M7 carry a quarter of their tracks at most, so they keep less reserve.
 set route_upper_layers M5-M7
 set route_upper_layer_adjustment 0.10
+set route_congestion_iterations 2
 set antenna_ratio_margin 10
 # ROUTE_ITERATIONS bounds the router's repair iterations to fit a run into a working session; the
 # markers that remain are written to drt_drc.rpt.
