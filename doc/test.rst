@@ -334,44 +334,28 @@ The netlist simulations take the cell functions from the kit's Liberty through Y
 Status
 ------
 
-No routed netlist exists yet, so every check has been run on the stitched, placed netlist that the stitch stage writes, with its chain list, of the design before its units were pipelined (run 013). The chain table above is that of the pipelined design's stitch (run 014), on which only ``check-scan`` has been run. Times are wall clock on a shared machine with three threads.
+The checks were last run on the netlist of the hold stage of run 018 (``hold.v``, written from ``hold.odb``), with the chain list of the reorder stage (run 019). The router changes no connection, so this is the logic of the routed netlist without its fillers. Times are wall clock with three threads.
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - result on the stitched netlist
+     - result
      - time
    * - ``check-scan``
-     - pass: 24 chains, 73,472 flops, 3,061 to 3,062 flops a chain (0.03%), one lockup latch (chain 0, ``u_rst_ctrl/stage2_reg_lockup``)
-     - 4 s
-   * - ``check-scan-reorder``
-     - pass on the reordered chain list and the netlist of the reorder stage, on the clocked layout of the pipelined design: 24 chains, 76,950 flops, 3,206 to 3,207 flops a chain (0.03%)
-     - 4 s
+     - pass: 24 chains, 78,933 flops, 3,288 to 3,289 flops a chain (0.03%)
+     - 3 s
    * - ``check-scan-bad``
      - the bad case is rejected with all seven faults named
      - under 1 s
    * - ``scan-sim``
-     - pass: all 24 chains follow their input after exactly their flop count, with the expected polarity, over 3,318 shifts
-     - 1,046 s to build, 1 s to shift
-   * - ``scan-sim-bad``
-     - chain 7 alone fails (122 of 258 bits differ, and its output follows scan_in[7] at no delay), so the bad case is rejected
-     - about 1,050 s
+     - pass: all 24 chains follow their input after exactly their flop count, with the expected polarity, over 3,545 shifts
+     - 832 s to build, 1 s to shift
    * - ``mbist-sim``
      - pass: with good memories every fail bit is 0 and done is 1 in MBIST_STATUS and BIST_RESULT. Each of the ten faulty macros sets exactly its own bit in both. Done is read at the fifth poll, 2.9 us after start
-     - 753 s to build, 16 s for the eleven runs (about 4 s each)
+     - 1,236 s to build, 15 s for the eleven runs
    * - ``fourstate-netlist``
-     - fails in both cases, see below
-     - 673 s to compile, 60 s for the reset case. The case with ``trst_n`` held was stopped after 2,979 s, while its control-port writes were waiting out their limit of 5,000 ctrl_clk cycles each
-   * - ``fourstate-seeds``
-     - pass: under four seeds both cases give one signature of the control outputs, and every table operation of the bench completes
-     - 647 s to build, 6 s for the eight runs
+     - pass in the reset case and with ``trst_n`` held
+     - 41 s to compile, 55 s and 94 s
 
-The four-state check of the netlist is a listed miss. In the reset case ``wr_awvalid`` reads unknown from 26 ns on, 8 ns after the core reset is released, and ``wr_wvalid`` and ``wr_wlast`` from 28 ns. The case with ``trst_n`` held shows the same outputs, and its queue-context write (TBL_CMD operation 2) is never answered with a known response. ``tests/fourstate/trace_unknown.py`` follows the unknown back from ``wr_awvalid`` to flops that never become known in reset although the RTL resets them:
-
-- ``u_wr/pend_count[q][0]`` of queues 25, 37, 60 and 62
-- ``u_merge/gen_table[s][0]`` of 126 slots from slot 130 on
-
-Synthesis wrote bit 0 of these counters so that, in reset, the data input is the flop's own value ANDed with its complement (for ``pend_count[25][0]``, an OA21x2 with ``A1`` on the flop, ``A2`` at 0 and ``B`` on a NAND2 of the flop and 1). The input is 0 for either value of the flop, so the silicon resets, but a four-state simulation keeps the unknown, and it spreads through the retire jobs of the ring writer to its AW and W valids. The seeded two-state runs agree with this reading, because no control output depends on the start state. The RTL passes the four-state check, so we keep this netlist check failing until the synthesis or the reset of these counters changes. The same pessimism can be expected in any four-state simulation of the netlist.
-
-Not run: the routed netlist (``build/vce/final.v``) does not exist yet, so none of these targets has run on it.
+On the stitched netlist of the design before its units were pipelined (run 013), the four-state check failed: synthesis had written bit 0 of ``u_wr/pend_count`` and ``u_merge/gen_table`` so that in reset the data input was the flop's own value ANDed with its complement, which is 0 in silicon but stays unknown in a four-state simulation. That netlist is gone with the retimed RTL, and the check passes on the current one. ``make fourstate-seeds``, its two-state companion, and ``scan-sim-bad`` were last run on run 013's netlist, where the bad case was rejected on chain 7 alone.

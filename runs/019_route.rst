@@ -1,0 +1,81 @@
+Run 019: global and detailed route of run 018's database
+========================================================
+
+Run 018's hold-stage database (clock tree, chain reorder, setup repair after the tree, no hold repair) was taken through ``make grt drt final gds`` with commits 13ba619 and 30a74e4, global route at 8 threads and detailed route at 6 (``ROUTE_ITERATIONS=10``), with nothing else heavy on the machine during the detailed route.
+
+Global route
+------------
+
+With the stock derating of 0.25 on every layer from M2 to M7, the router did not clear its overflow. Run 018's attempt was stopped after 36 extra iterations, and a second attempt, with the machine to itself, ran its 50 extra iterations, disabled the non-default rules of the clock nets and began another 50 before it was stopped at 45 minutes. A diagnostic route of the same database with rounds of two extra iterations ended in 86 s with the overflow left in place:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             3034057       1338080           44.10%             2 /  2 / 117
+   M5             3048209        736500           24.16%             1 /  3 / 82
+   M6             2062572        536118           25.99%             2 /  0 / 32
+   M7             2079996         95289            4.58%             0 /  2 / 43
+   Total         16867947       6068164           35.97%             6 /  8 / 276
+
+   violation type: Horizontal congestion
+        srcs: net:net101413 net:clknet_7_17__leaf_clk_regs net:clknet_7_16__leaf_clk_regs net:net99999 ...
+        comment: capacity:6 usage:7 overflow:1
+        bbox = (152.1900, 53.0100) - (152.7600, 53.5800) on Layer -
+
+Of the 66 congested gcells, 59 form one row at y = 53 um from x = 122.5 to 155.6 um, which is exactly across the back-to-back pair of session banks 0 and 1. The macros obstruct M1 to M4, so M6 is the only horizontal layer over them, and with a quarter of its tracks held back it offers 6 tracks a gcell to the seven nets (two clock nets of the register tree and five signals) that cross the pair there. The rest are three gcells in the notification intake and three beside the command buffers. M5 to M7 carry at most a quarter of their tracks over the whole die, so we hold back 0.10 of them instead of 0.25 and keep 0.25 on M2 to M4, which placement reads too. We also give the router rounds of two extra iterations, since in rounds of 50 it repeated the same gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 0.25 on every layer
+     - 0.10 on M5 to M7, rounds of two
+   * - overflow
+     - 276 in 66 gcells after the diagnostic route; not cleared in 100 extra iterations
+     - 0
+   * - tracks used
+     - 35.97%
+     - 32.31%
+   * - wire length
+     - 4.27 m
+     - 4.19 m
+   * - routing time
+     - 86 s diagnostic, over 45 min in the flow
+     - 128 s (stage 430 s with the antenna check and timing)
+
+.. code-block:: text
+
+   Total         18510730       5980483           32.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 4191675 um
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max -63.43
+   tns max -22180.58
+   worst slack min -104.87
+
+On the routes' estimate, func setup is -63.4 ps at SS (TNS -22.2 ns) and hold -104.9 ps at FF. Run 018's -222.2 ps was read on placement with the platform's estimate of 51 ohm/um for clock wires, in which one 140 um net of the register tree took 185 ps at FF. The routes' estimate takes each wire's own layer.
+
+Netlist checks
+--------------
+
+The router changes no connection, so the netlist of the hold stage (``hold.v``, written from ``hold.odb``) is the logic of the routed netlist without its fillers. The project's netlist checks were run on it with the chain list of the reorder stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - ``check-scan``
+     - pass: 24 chains, 78,933 flops, 3,288 to 3,289 a chain (0.03%)
+     - 3 s
+   * - ``scan-sim``
+     - pass: 24 chains, 3,545 shifts
+     - 832 s to build, 1 s to shift
+   * - ``mbist-sim``
+     - pass on good memories, and each of the ten faulty macros sets exactly its own bit in MBIST_STATUS and BIST_RESULT; done at the fifth poll, 2.9 us after start
+     - 1,236 s to build, 15 s for the eleven runs
+   * - ``fourstate-netlist``
+     - pass in the reset case and with ``trst_n`` held
+     - 41 s to compile, 55 s and 94 s
+
+The four-state check, which failed on the stitched netlist of run 013 through the synthesized reset of ``u_wr/pend_count`` and ``u_merge/gen_table``, passes on this netlist of the retimed RTL.

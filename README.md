@@ -21,10 +21,10 @@ The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placemen
 | SLVT share | at most 28% of cells | 0.34% after the clock tree | runs/018 |
 | hold buffers | under 8% of cell area | no hold repair yet | runs/016 |
 | scan chains | 24, within 2% | 24 chains of 3,288 and 3,289 flops (0.03%), one lockup latch | runs/017 |
-| scan shift, netlist | every chain shifts | passes on the stitched netlist of the earlier RTL; bad case rejected | runs/013 |
-| MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on the stitched netlist of the earlier RTL, each of the ten macros named | runs/013 |
-| four-state reset check | no control output unknown after reset | RTL passes (runs/003); the netlist fails on gate-level pessimism, listed | runs/013 |
-| global route | no overflow | none, 33.8% of tracks (RTL of run 014) | runs/016 |
+| scan shift, netlist | every chain shifts | 24 chains pass on the netlist of run 018's hold stage, the routed logic; bad case rejected on run 013's netlist | runs/019, runs/013 |
+| MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on the netlist of run 018's hold stage, each of the ten macros named | runs/019 |
+| four-state reset check | no control output unknown after reset | passes on the RTL and on the netlist of run 018's hold stage, with trst_n held too | runs/003, runs/019 |
+| global route | no overflow | none, 32.3% of tracks, 4.19 m | runs/019 |
 | detailed route, GDS | clean | not reached: the router was killed out of memory | runs/016 |
 | static IR drop | 2.4% at workload power | not run yet | |
 | input and output budgets | AXI4 400 ps, engines 500, notifications 450, AXI4-Lite 900, TAP 8 ns | set in the SDC of every mode; early sign-off passes | `signoff run --early` on gpl.odb, runs/017 |
