@@ -10,7 +10,7 @@ STAGE = flow/stage.sh
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 SDC_FILES = $(wildcard sdc/*.sdc sdc/*.tcl)
 
-.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts reorder hold grt drt final gds handoff report layout-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
+.PHONY: unit-timing all flow synth floorplan pdn scan gpl stitch place cts reorder hold grt drt final gds handoff report layout-image gds-image ci-flow check-floorplan check-floorplan-bad check-cells check-cells-bad early early-gpl pin-order power-sources
 
 all: flow
 
@@ -104,6 +104,10 @@ report: place
 layout-image: place
 	@$(STAGE) layout_image $(BUILD_DIR)/place.png $(BUILD_DIR)/place.hash flow/layout_image.py -- \
 	  $(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+
+gds-image: gds
+	@$(STAGE) gds_image $(BUILD_DIR)/final_gds.png $(BUILD_DIR)/gds.hash flow/gds_image.py -- \
+	  $(PYTHON_EXE) flow/gds_image.py $(BUILD_DIR)/final.gds $(PLATFORM)/KLayout/asap7.lyp $(BUILD_DIR)/final_gds.png
 
 # PIN ORDER
 # Written once from the top's port list and committed. Rerun only to check that it still matches.

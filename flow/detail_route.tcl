@@ -4,12 +4,24 @@ set out $::env(BUILD_DIR)
 set_thread_count $thread_count
 
 read_physical
-read_db $out/grt.odb
-read_guides $out/grt.guide
 
 # DETAILED ROUTE
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-detailed_route -output_drc $out/drt_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# ROUTE_SNAPSHOTS=1 makes the router write its database after each iteration. ROUTE_SNAPSHOT names
+# such a database to finish from, when a run had to stop before its last iteration.
+if {[info exists ::env(ROUTE_SNAPSHOT)]} {
+  read_db $::env(ROUTE_SNAPSHOT)
+  puts "detailed route: resumed from $::env(ROUTE_SNAPSHOT)"
+} else {
+  read_db $out/grt.odb
+  read_guides $out/grt.guide
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+  if {[info exists ::env(ROUTE_SNAPSHOTS)] && $::env(ROUTE_SNAPSHOTS)} {
+    file mkdir $out/drt_snapshots
+    set_debug_level DRT snapshot 1
+    detailed_route_debug -snapshot_dir $out/drt_snapshots
+  }
+  detailed_route -output_drc $out/drt_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
 
 # FILL
 filler_placement $fill_cells

@@ -79,3 +79,18 @@ The router changes no connection, so the netlist of the hold stage (``hold.v``, 
      - 41 s to compile, 55 s and 94 s
 
 The four-state check, which failed on the stitched netlist of run 013 through the synthesized reset of ``u_wr/pend_count`` and ``u_merge/gen_table``, passes on this netlist of the retimed RTL.
+
+Detailed route
+--------------
+
+The router's memory, not its time, set the first limit. At 6 threads it reached 38.6 GB by 10% of the first iteration and the whole 47 GB of the machine by 20%, as in run 016, where the kernel killed it at 8 threads. The router keeps the results of a whole batch of its tiles (7 x 7 gcells each, one checkerboard colour at a time) until the batch ends, so its memory follows the batch rather than the thread count: 47.4 GB at 20% with 6 threads, 47.1 GB with 12. We added a swap file of 48 GB and later one of 24 GB, and the run went on with 2 to 24 GB of idle pages swapped out and the cores still busy.
+
+.. code-block:: text
+
+   6 threads     Completing 10% with 0 violations.       elapsed time = 00:07:40, memory = 38578.78 (MB).
+                 Completing 20% with 24158 violations.   elapsed time = 00:18:59, memory = 47435.18 (MB).
+   12 threads    Completing 20% with 24158 violations.   elapsed time = 00:10:19, memory = 47133.10 (MB).
+                 Completing 50% with 65740 violations.   elapsed time = 00:34:40, memory = 46516.44 (MB).
+                 Completing 60% with 84036 violations.   elapsed time = 00:45:09, memory = 45711.17 (MB).
+
+The router's first three iterations each rip up and route every net, with the tiles shifted by 0, -2 and -5 gcells, and only from the fourth on does it work where markers remain. At 12 threads the first iteration takes about 75 minutes on this design, so ``ROUTE_ITERATIONS=3`` would have needed four hours, and neither run could end inside the session. Both were stopped (at 20% and 60% of the first iteration), and the route was started again at 12 threads with ``ROUTE_SNAPSHOTS=1``, which makes the router write its database after each iteration. A run that must stop then leaves the routes of its last whole iteration, and ``ROUTE_SNAPSHOT`` finishes the stage from them.

@@ -46,7 +46,9 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 | `make bench`, `make mutants` | the testbench and the mutant check through sign-off |
 | `make signoff` | the whole sign-off run and the project's own checks on the routed layout |
 
-`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`); neither is part of a stage's content hash, so a stage must be rerun by hand after changing them.
+`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`). `THREADS` sets the thread count of every OpenROAD stage (default 8) and `ROUTE_ITERATIONS` bounds the detailed router's iterations (default 64). With `ROUTE_SNAPSHOTS=1` the router writes `drt_snapshots/drt_iterN.odb` after each iteration, and `ROUTE_SNAPSHOT=FILE` finishes the stage from such a snapshot when a run had to stop. None of these is part of a stage's content hash, so a stage must be rerun by hand after changing them.
+
+The detailed route took about 50 GB of memory at 6 threads (runs/019). The router keeps the results of a whole batch of its tiles until the batch ends, so much of that memory sits idle, and on a machine with less memory a swap file serves.
 
 ## Contents
 
