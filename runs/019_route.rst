@@ -1,7 +1,7 @@
 Run 019: global and detailed route of run 018's database
 ========================================================
 
-Run 018's hold-stage database (clock tree, chain reorder, setup repair after the tree, no hold repair) was taken through ``make grt drt final gds`` with commits 13ba619 and 30a74e4, global route at 8 threads and detailed route at 6 (``ROUTE_ITERATIONS=10``), with nothing else heavy on the machine during the detailed route.
+Run 018's hold-stage database (clock tree, chain reorder, setup repair after the tree, no hold repair) was taken through ``make grt drt`` with commits 13ba619, 30a74e4 and 707c878, global route at 8 threads and detailed route at 6 and then 12, with nothing else heavy on the machine during the detailed route. The global route ended without overflow, and the detailed route did not end inside the session.
 
 Global route
 ------------
@@ -31,7 +31,7 @@ Of the 66 congested gcells, 59 form one row at y = 53 um from x = 122.5 to 155.6
      - 0.25 on every layer
      - 0.10 on M5 to M7, rounds of two
    * - overflow
-     - 276 in 66 gcells after the diagnostic route; not cleared in 100 extra iterations
+     - 276 in 66 gcells after the diagnostic route, not cleared in 100 extra iterations
      - 0
    * - tracks used
      - 35.97%
@@ -72,7 +72,7 @@ The router changes no connection, so the netlist of the hold stage (``hold.v``, 
      - pass: 24 chains, 3,545 shifts
      - 832 s to build, 1 s to shift
    * - ``mbist-sim``
-     - pass on good memories, and each of the ten faulty macros sets exactly its own bit in MBIST_STATUS and BIST_RESULT; done at the fifth poll, 2.9 us after start
+     - pass on good memories, and each of the ten faulty macros sets exactly its own bit in MBIST_STATUS and BIST_RESULT, done at the fifth poll, 2.9 us after start
      - 1,236 s to build, 15 s for the eleven runs
    * - ``fourstate-netlist``
      - pass in the reset case and with ``trst_n`` held
@@ -94,3 +94,43 @@ The router's memory, not its time, set the first limit. At 6 threads it reached 
                  Completing 60% with 84036 violations.   elapsed time = 00:45:09, memory = 45711.17 (MB).
 
 The router's first three iterations each rip up and route every net, with the tiles shifted by 0, -2 and -5 gcells, and only from the fourth on does it work where markers remain. At 12 threads the first iteration takes about 75 minutes on this design, so ``ROUTE_ITERATIONS=3`` would have needed four hours, and neither run could end inside the session. Both were stopped (at 20% and 60% of the first iteration), and the route was started again at 12 threads with ``ROUTE_SNAPSHOTS=1``, which makes the router write its database after each iteration. A run that must stop then leaves the routes of its last whole iteration, and ``ROUTE_SNAPSHOT`` finishes the stage from them.
+
+The third run reached 70% of the first iteration in 71 minutes, with 100,350 markers so far. By then the router held about 43 GB in memory and 31 GB in swap, pages were moving in and out at about 50 MB/s, and the last 10% took 27 minutes, against 4 to 12 for the earlier ones. The rest of the iteration would have needed over an hour, so the run was stopped before its first snapshot, and this run has no routed database.
+
+.. code-block:: text
+
+   12 threads, snapshots    Completing 10% with 0 violations.       elapsed time = 00:03:39, memory = 39694.73 (MB).
+                            Completing 40% with 65740 violations.   elapsed time = 00:27:50, memory = 46767.66 (MB).
+                            Completing 60% with 84036 violations.   elapsed time = 00:44:18, memory = 46266.23 (MB).
+                            Completing 70% with 100350 violations.  elapsed time = 01:11:13, memory = 43124.41 (MB).
+
+The marker count is high for a first iteration: 100,350 markers after 70% of the tiles, in a design of 320,237 nets. The router prints its breakdown by rule and layer only at the end of an iteration, so the kinds of marker were not seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - threads
+     - pin access
+     - first iteration
+     - why it stopped
+   * - 1
+     - 6
+     - 16.6 min
+     - 20% in 19 min, 47.4 GB and 2.3 GB of swap
+     - too slow for the session
+   * - 2
+     - 12
+     - 8.5 min
+     - 60% in 45 min, 45.7 GB and 24 GB of swap
+     - three full iterations (``ROUTE_ITERATIONS=3``) could not end in the session
+   * - 3
+     - 12
+     - 8.5 min
+     - 70% in 71 min, 43.1 GB and 31 GB of swap
+     - swapping slowed each 10% to 27 min, so the first snapshot would have come too late
+
+What follows for the next attempt: the router needs the machine to itself from the start of a session, at 12 threads with snapshots, for about two hours for the first iteration at this run's pace, and about as long again for each of the next two. The memory comes from keeping a batch's tiles, so fewer threads do not lower it, and once the process outgrows the memory, swapping sets the pace. The design is about six times the planned size (runs 017 and 018), and its routing cost follows from that.
+
+Not run here: the rest of the detailed route, fill, the GDS, the whole sign-off run, IR drop, and the netlist checks on a routed netlist (they ran on the identical logic of the hold stage).
+

@@ -196,3 +196,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 319,860
      - 56,654 (standard cells)
      - 018_lvt_placement.rst
+   * - 019
+     - global route of run 018's database without overflow, detailed route stopped at 70% of its first iteration (memory and time), netlist checks on the hold stage's netlist
+     - -63.4 on the routes' estimate
+     - -22,181 on the routes' estimate
+     - -104.9 at FF on the routes' estimate, no repair
+     - 0
+     - 100,350 router markers at 70% of the first iteration
+     - 319,860
+     - 56,654 (standard cells)
+     - 019_route.rst
