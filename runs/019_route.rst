@@ -54,6 +54,58 @@ Of the 66 congested gcells, 59 form one row at y = 53 um from x = 122.5 to 155.6
 
 On the routes' estimate, func setup is -63.4 ps at SS (TNS -22.2 ns) and hold -104.9 ps at FF. Run 018's -222.2 ps was read on placement with the platform's estimate of 51 ohm/um for clock wires, in which one 140 um net of the register tree took 185 ps at FF. The routes' estimate takes each wire's own layer.
 
+Timing on the global routes
+---------------------------
+
+A separate session read the hold-stage database again, routed it globally with the stage's settings and timed func with the routes' parasitics (``estimate_parasitics -global_routing``), at SS for setup and FF for hold, with clock_tree_built set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - endpoint pin
+     - failing endpoints
+     - worst, ps
+     - total, ns
+   * - setup at SS
+     - D
+     - 1,139
+     - -63.4
+     - -21.9
+   * - setup at SS
+     - macro pins and others
+     - 19
+     - -54.1
+     - -0.2
+   * - hold at FF
+     - D
+     - 2,409
+     - -98.7
+     - -64.5
+   * - hold at FF
+     - SI
+     - 4,050
+     - -104.5
+     - -45.5
+   * - hold at FF
+     - macro pins and others
+     - 261
+     - -37.1
+     - -3.5
+
+About 6,700 hold endpoints fail on the routes' estimate, against 13,336 on the placement estimate of the hold stage. At the 4.7 endpoints a second that ``repair_timing -hold`` reached on a reordered database (run 016), that is about 25 minutes, so hold repair after global routing is within reach of a flow run. The worst hold path shows a defect of the tree rather than of the data path: the capture flop's leaf buffer ``clkbuf_leaf_140_clk_regs`` arrives 103 ps after its input, because its input net (``clknet_7_22__leaf_clk_regs``, 7 sinks over 140 um) is the longest net of the register tree's lower levels, while the launch flop sits behind a clock gate whose branch arrives 138 ps earlier:
+
+.. code-block:: text
+
+    22.2  213.2 ^ clkbuf_leaf_45_clk/Y (BUFx16f_ASAP7_75t_L)
+    19.8  233.0 ^ u_walker/g_slot[7].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+     2.0  323.7 ^ u_walker/g_slot[7].tag_line[13]_reg/CLK (SDFHx1_ASAP7_75t_R)
+     0.1  366.6 v u_walker/hm_addr[4]_reg/SI (SDFHx1_ASAP7_75t_R)
+    25.9  353.4 ^ clkbuf_7_22__f_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+   102.6  456.0 ^ clkbuf_leaf_140_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+     5.9  461.8 ^ u_walker/hm_addr[4]_reg/CLK (SDFHx1_ASAP7_75t_R)
+  -104.5   slack (VIOLATED)
+
 Netlist checks
 --------------
 
