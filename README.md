@@ -4,7 +4,7 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![placed layout](doc/images/layout.png)
 
-The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placement and timing repair in every functional mode (+0.1 ps, run 018), and misses by 59.9 ps once the clock tree is built, before hold repair. Its clocked database routes globally without overflow (run 019), with setup at -63.4 ps and hold at -104.9 ps on the routes' estimate. The detailed router needs more than the machine's 47 GB and ran on swap, and its first iteration had reached 70% after 71 minutes when it was stopped, so the routed layout, the GDS and the whole sign-off run do not exist yet. The scan shift, MBIST and four-state checks pass on the routed logic (run 019). What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017, which runs 018 and 019 keep with the same outline and macros (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them.
+The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placement and timing repair in every functional mode (+0.1 ps, run 018), and misses by 59.9 ps once the clock tree is built, before hold repair. Its clocked database routes globally without overflow (run 019), with setup at -63.4 ps and hold at -104.9 ps on the routes' estimate. The detailed router needs more than the machine's 47 GB and ran on swap, and its first iteration had reached 70% after 71 minutes when it was stopped, so the routed layout, the GDS and the whole sign-off run do not exist yet. The scan shift, MBIST and four-state checks pass on the netlist of the hold stage, whose connections the router keeps (run 019). What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017, which runs 018 and 019 keep with the same outline and macros (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them.
 
 ## Targets
 
@@ -19,9 +19,9 @@ The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placemen
 | starting utilization | 53% | 53.04% at floorplan | runs/017 |
 | outline | 2:1 | 497.4 x 253.8 um die | runs/017 |
 | SLVT share | at most 28% of cells | 0.34% after the clock tree | runs/018 |
-| hold buffers | under 8% of cell area | no hold repair yet | runs/016 |
+| hold buffers | under 8% of cell area | no hold repair yet, about 6,700 endpoints fail at FF on the global routes | runs/019 |
 | scan chains | 24, within 2% | 24 chains of 3,288 and 3,289 flops (0.03%), one lockup latch | runs/017 |
-| scan shift, netlist | every chain shifts | 24 chains pass on the netlist of run 018's hold stage, the routed logic; bad case rejected on run 013's netlist | runs/019, runs/013 |
+| scan shift, netlist | every chain shifts | 24 chains pass on the netlist of run 018's hold stage, bad case rejected on run 013's netlist | runs/019, runs/013 |
 | MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on the netlist of run 018's hold stage, each of the ten macros named | runs/019 |
 | four-state reset check | no control output unknown after reset | passes on the RTL and on the netlist of run 018's hold stage, with trst_n held too | runs/003, runs/019 |
 | global route | no overflow | none, 32.3% of tracks, 4.19 m | runs/019 |
