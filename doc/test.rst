@@ -334,7 +334,7 @@ The netlist simulations take the cell functions from the kit's Liberty through Y
 Status
 ------
 
-The checks were last run on the netlist of the hold stage of run 018 (``hold.v``, written from ``hold.odb``), with the chain list of the reorder stage (run 019). The router changes no connection, so this is the logic of the routed netlist without its fillers. Times are wall clock with three threads.
+The checks were last run on the netlist of the hold stage of run 018 (``hold.v``, written from ``hold.odb``), with the chain list of the reorder stage (run 019). The router changes no connection, so a routed netlist will have the same connections, with fillers added. No routed netlist exists yet. Times are wall clock with three threads.
 
 .. list-table::
    :header-rows: 1

@@ -109,7 +109,7 @@ About 6,700 hold endpoints fail on the routes' estimate, against 13,336 on the p
 Netlist checks
 --------------
 
-The router changes no connection, so the netlist of the hold stage (``hold.v``, written from ``hold.odb``) is the logic of the routed netlist without its fillers. The project's netlist checks were run on it with the chain list of the reorder stage:
+The router changes no connection, so the netlist of the hold stage (``hold.v``, written from ``hold.odb``) has the connections that a routed netlist of this database will have, without its fillers. The project's netlist checks were run on it with the chain list of the reorder stage:
 
 .. list-table::
    :header-rows: 1
