@@ -184,5 +184,5 @@ The marker count is high for a first iteration: 100,350 markers after 70% of the
 
 What follows for the next attempt: the router needs the machine to itself from the start of a session, at 12 threads with snapshots, for about two hours for the first iteration at this run's pace, and about as long again for each of the next two. The memory comes from keeping a batch's tiles, so fewer threads do not lower it, and once the process outgrows the memory, swapping sets the pace. The design is about six times the planned size (runs 017 and 018), and its routing cost follows from that.
 
-Not run here: the rest of the detailed route, fill, the GDS, the whole sign-off run, IR drop, and the netlist checks on a routed netlist (they ran on the identical logic of the hold stage).
+Not run here: the rest of the detailed route, fill, the GDS, the whole sign-off run, IR drop, and the netlist checks on a routed netlist (they ran on the hold stage's netlist).
 
