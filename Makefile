@@ -63,8 +63,14 @@ grt: hold
 	@$(STAGE) grt $(BUILD_DIR)/grt.odb $(BUILD_DIR)/hold.hash flow/global_route.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) -- $(OPENROAD) flow/global_route.tcl
 
+# The router keeps the results of a batch of up to 1,024 workers until the batch ends, about 45 GB
+# here. jemalloc returns that memory between batches, where glibc's arenas kept it and the run went
+# to swap (Debian package libjemalloc2).
+JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 drt: grt
-	@$(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl $(FLOW_COMMON) -- \
+	@test -f $(JEMALLOC) || { echo "drt: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	@LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
+	  $(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl $(FLOW_COMMON) -- \
 	  $(OPENROAD) flow/detail_route.tcl
 
 final: drt

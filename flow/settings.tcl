@@ -150,7 +150,9 @@ set antenna_ratio_margin 10
 # markers that remain are written to drt_drc.rpt.
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 # Plain fillers only: decap cells placed after routing can break spacing to the wires beside them.
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each Vt flavour needs its own, since the filler placer fills a gap with its neighbours' implant.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # REPAIR
 # Setup repair works on the worst fifth of the failing endpoints and stays below the utilization

@@ -7,8 +7,9 @@ tech = db.Technology()
 tech.load(settings["lyt"])
 
 # DEF WITH ITS LEF VIEWS
-options = db.LoadLayoutOptions()
-lefdef = tech.load_layout_options.lefdef_config
+# The technology hands out a copy of its options, which must be held while its LEF/DEF part is set.
+options = tech.load_layout_options
+lefdef = options.lefdef_config
 lefdef.lef_files = settings["lefs"].split(",")
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = False
@@ -19,8 +20,13 @@ top = layout.top_cell()
 
 # CELL LAYOUTS
 # The standard cells' drawn views replace their LEF abstracts. The fake SRAMs have no drawn view
-# and keep their abstract, which the kit allows for them.
-abstracts = {cell.name: cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
+# and stay empty cells, as the platform's own flow leaves them.
+# Via cells come from the LEF and DEF themselves, so only the LEF macros are looked up.
+macros = set()
+for path in settings["lefs"].split(","):
+    with open(path) as handle:
+        macros.update(line.split()[1] for line in handle if line.startswith("MACRO "))
+abstracts = {cell.name: cell for cell in layout.each_cell() if cell.name in macros}
 drawn = set()
 for path in settings["gds"].split(","):
     library = db.Layout()
