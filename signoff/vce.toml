@@ -160,3 +160,53 @@ input_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["u_csr.read_word[8]_reg_lockup"]
+reason = "the one lockup latch of the scan chains, where a chain passes from the ctrl_clk flops to the clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_araddr[0]", "rd_araddr[1]", "rd_araddr[2]", "rd_araddr[3]", "rd_araddr[4]", "rd_araddr[5]",
+         "wr_awaddr[0]", "wr_awaddr[1]", "wr_awaddr[2]", "wr_awaddr[3]", "wr_awaddr[4]", "wr_awaddr[5]"]
+reason = "every read and write starts on a 64-byte line, and the write strobes select the bytes"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_arsize", "rd_arburst", "rd_arlock", "rd_arcache", "rd_arprot", "rd_arqos",
+         "wr_awsize", "wr_awburst", "wr_awlock", "wr_awcache", "wr_awprot", "wr_awqos"]
+reason = "fixed AXI4 attributes of both masters: 64-byte beats, INCR, normal access, no QoS (interface specification, AXI4 read and write masters)"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_awlen[1]", "wr_awlen[2]", "wr_awlen[3]", "wr_awlen[4]", "wr_awlen[5]", "wr_awlen[6]", "wr_awlen[7]"]
+reason = "every write is one beat or two, so only bit 0 of the length varies"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the control port answers OKAY or SLVERR only, which differ in bit 1"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "control registers are 32-bit words at word-aligned addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["eng_cpl_data[25]", "eng_cpl_data[26]", "eng_cpl_data[27]", "eng_cpl_data[28]", "eng_cpl_data[29]",
+         "eng_cpl_data[30]", "eng_cpl_data[31]", "eng_cpl_data[32]", "eng_cpl_data[33]", "eng_cpl_data[34]",
+         "eng_cpl_data[35]", "eng_cpl_data[36]", "eng_cpl_data[37]", "eng_cpl_data[38]", "eng_cpl_data[39]",
+         "eng_cpl_data[40]", "eng_cpl_data[41]", "eng_cpl_data[42]", "eng_cpl_data[43]", "eng_cpl_data[44]",
+         "eng_cpl_data[45]", "eng_cpl_data[46]", "eng_cpl_data[47]", "eng_cpl_data[48]", "eng_cpl_data[49]",
+         "eng_cpl_data[50]", "eng_cpl_data[51]", "eng_cpl_data[52]", "eng_cpl_data[53]", "eng_cpl_data[54]",
+         "eng_cpl_data[55]", "eng_cpl_data[56]", "eng_cpl_data[57]", "eng_cpl_data[58]", "eng_cpl_data[59]",
+         "eng_cpl_data[60]", "eng_cpl_data[61]", "eng_cpl_data[62]", "eng_cpl_data[63]"]
+reason = "reserved bits of the engine completion (interface specification, completion format)"
+
+[[allow]]
+what = "unread_input"
+names = ["wr_bresp[0]"]
+reason = "SLVERR and DECERR both set the queue's error bit, so only bit 1 of the write response is read"
