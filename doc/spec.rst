@@ -360,8 +360,8 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Timing: after placement and timing repair the design meets 1.0 GHz at SS in every functional mode (+0.1 ps, run 018), and without repair misses by 83 ps. Once the clock tree is built it misses by 60 ps after setup repair, mostly on the enables of clock gates, whose clock pins the tree reaches early, and on the walker's allocation registers. The dispatcher's 26-bit stream sums are left by the mapping as ripple chains up to its delay target, so that unit figures move by 40 to 100 ps between nearly equal netlists.
 - Size: the design maps to about 286,000 cells with 78,933 flops, nearly six times the plan's estimate (run 017).
 - Clock tree: the clk tree is the tree builder's own, without the planned trunk. The 834 clock gates are sinks of a macro tree of their own, and delay buffers at the root of the register tree balance the two, so the mean insertion delay at SS is 596 ps, and registers behind a gate arrive up to 150 ps after ungated ones at FF (run 016).
-- Hold: after the tree, about 35,700 endpoints miss hold at FF before repair on the placement estimate, 24,149 of them scan inputs, since the SI hold check is not conditioned on SE (run 016). On the global routes of run 019 about 6,700 fail (4,050 scan inputs), the worst by 104.5 ps where a 140 um net of the register tree's lower levels makes its leaf 103 ps late. Hold has not been repaired in a flow run.
-- Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router needs about 47 GB and swap on this design, and each of its first three iterations reroutes every net in about 75 minutes at 12 threads, so a full route does not fit a working session. Run 019's layout is the router's first iteration, with its markers.
+- Hold: after the tree, about 35,700 endpoints miss hold at FF before repair on the placement estimate, 24,149 of them scan inputs, since the SI hold check is not conditioned on SE (run 016). On the global routes of run 019 about 6,700 fail (4,050 scan inputs), the worst by 104.5 ps where a 140 um net of the register tree's lower levels makes its leaf 103 ps late. On run 020's extracted layout 6,955 endpoints fail at FF, the worst by 99.8 ps. Hold has not been repaired in a flow run, and a trial of the resizer's hold repair on the reorder stage's database printed no progress in 70 minutes.
+- Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer.
 - Rate: the workload reaches 4.855 cycles a request, not 4.0 (4.903 in run 014, 4.657 before the walker was pipelined). The pool's 30 line slots bind it. A slot holds a whole line until the stream reader has passed the descriptors of every walk that uses it, and such a walk first waits a read latency for its header, so range reads wait for slot credits and a walk waits about 100 cycles for its lines. Walk contexts are not the limit. Reserving them at a batch's first allocation instead of at its acceptance gives the same rate, because the batches then wait in the ring-beat buffers, and letting allocation run out of contexts leaves only the reserve holder moving, at 15 to 70 cycles a request. A larger slot overbook drops more lines and lowers the rate. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
 - The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.

@@ -206,3 +206,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 319,860
      - 56,654 (standard cells)
      - 019_route.rst
+   * - 020
+     - detailed route of run 019's database, first router iteration only, finished from its snapshot; final views, GDS; whole sign-off run stopped before it ended
+     - -104.1 extracted
+     - -51.5 ns extracted
+     - -99.8 at FF extracted, no repair
+     - 0
+     - 188,107 router markers after the first iteration
+     - 319,860
+     - 56,654 (standard cells)
+     - 020_route_signoff.rst

@@ -4,7 +4,7 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![placed layout](doc/images/layout.png)
 
-The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placement and timing repair in every functional mode (+0.1 ps, run 018), and misses by 59.9 ps once the clock tree is built, before hold repair. Its clocked database routes globally without overflow (run 019), with setup at -63.4 ps and hold at -104.9 ps on the routes' estimate. The detailed router needs more than the machine's 47 GB and ran on swap, and its first iteration had reached 70% after 71 minutes when it was stopped, so the routed layout, the GDS and the whole sign-off run do not exist yet. The scan shift, MBIST and four-state checks pass on the netlist of the hold stage, whose connections the router keeps (run 019). What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017, which runs 018 and 019 keep with the same outline and macros (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them.
+The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placement and timing repair in every functional mode (+0.1 ps, run 018), and misses by 59.9 ps once the clock tree is built, before hold repair. Its clocked database routes globally without overflow (run 019). The detailed router's first iteration, with 188,107 markers left, gives the routed database, the final views and the GDS of run 020, on which func setup is -104.1 ps at SS and hold -99.8 ps at FF on 6,955 endpoints, before any hold repair. The whole sign-off run on that layout was stopped before it ended, so it gave no verdict. The scan shift, MBIST and four-state checks pass on the netlist of the hold stage, whose connections the router keeps (run 019). What is open stands in `signoff/pending` with its figure. The layout picture is the placement of run 017, which runs 018 to 020 keep with the same outline and macros (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them. runs/020 has a picture of the GDS.
 
 ## Targets
 
@@ -14,18 +14,18 @@ The design is not signed off. The retimed RTL meets 1.0 GHz at SS after placemen
 | sustained rate | at most 4.0 cycles a request | 4.857, missed | bench test=workload, runs/017 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 93% (28 of 30), control logic 75% (15 of 20) | runs/017 |
 | RTL coverage | 90% of lines and of branches | 99.2% of lines, 98.8% of branches on the merged RTL | runs/017 |
-| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | +0.1 ps after placement with timing repair (-83.0 without, -614.5 in runs/014), -59.9 ps after the clock tree, -63.4 ps on the global routes' estimate | runs/018, runs/019 |
+| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | +0.1 ps after placement with timing repair (-83.0 without, -614.5 in runs/014), -59.9 ps after the clock tree, -63.4 ps on the global routes' estimate, -104.1 ps extracted after the first routing iteration | runs/018, runs/019, runs/020 |
 | planned size | 100,000 cells (size check: 1.5 times) | 285,893 cells (flat), missed | runs/017 |
 | starting utilization | 53% | 53.04% at floorplan | runs/017 |
 | outline | 2:1 | 497.4 x 253.8 um die | runs/017 |
 | SLVT share | at most 28% of cells | 0.34% after the clock tree | runs/018 |
-| hold buffers | under 8% of cell area | no hold repair yet, about 6,700 endpoints fail at FF on the global routes | runs/019 |
+| hold buffers | under 8% of cell area | no hold repair yet, 6,955 endpoints fail at FF on the extracted layout | runs/020 |
 | scan chains | 24, within 2% | 24 chains of 3,288 and 3,289 flops (0.03%), one lockup latch | runs/017 |
 | scan shift, netlist | every chain shifts | 24 chains pass on the netlist of run 018's hold stage, bad case rejected on run 013's netlist | runs/019, runs/013 |
 | MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on the netlist of run 018's hold stage, each of the ten macros named | runs/019 |
 | four-state reset check | no control output unknown after reset | passes on the RTL and on the netlist of run 018's hold stage, with trst_n held too | runs/003, runs/019 |
 | global route | no overflow | none, 32.3% of tracks, 4.19 m | runs/019 |
-| detailed route, GDS | clean | not reached: stopped at 70% of the router's first iteration, 100,350 markers so far, on swap | runs/019 |
+| detailed route, GDS | clean | the router's first iteration only, 188,107 markers; GDS streamed (674 MB) | runs/020 |
 | static IR drop | 2.4% at workload power | not run yet | |
 | input and output budgets | AXI4 400 ps, engines 500, notifications 450, AXI4-Lite 900, TAP 8 ns | set in the SDC of every mode; early sign-off passes | `signoff run --early` on gpl.odb, runs/017 |
 
@@ -48,7 +48,7 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`). `THREADS` sets the thread count of every OpenROAD stage (default 8) and `ROUTE_ITERATIONS` bounds the detailed router's iterations (default 64). With `ROUTE_SNAPSHOTS=1` the router writes `drt_snapshots/drt_iterN.odb` after each iteration, and `ROUTE_SNAPSHOT=FILE` finishes the stage from such a snapshot when a run had to stop. None of these is part of a stage's content hash, so a stage must be rerun by hand after changing them.
 
-The detailed route took about 50 GB of memory at 6 threads (runs/019). The router keeps the results of a whole batch of its tiles until the batch ends, so much of that memory sits idle, and on a machine with less memory a swap file serves.
+The detailed route peaks at about 47 GB at 12 threads, and its first iteration takes about 1 h 50 min (runs/020). The router keeps the results of a whole batch of its tiles until the batch ends, so the stage runs under jemalloc (Debian package libjemalloc2), which returns that memory between batches, and on a machine with less memory a swap file serves.
 
 ## Contents
 
