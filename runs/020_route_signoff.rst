@@ -46,7 +46,7 @@ While the router ran, the hold stage was run with hold repair (``HOLD_REPAIR_MOD
 Sign-off
 --------
 
-``signoff run signoff/vce.toml -j 8 --record`` was started on the final database and GDS at 10:59 and was stopped at 13:50, before it ended, so it gave no verdict and wrote no ``runs/signoff.csv``. It runs one timing session at a time, about 5 to 12 minutes each for the five modes at SS, FF and TT. The disk filled for a few minutes near 11:10, while debug builds of the walker ran beside it, and the logs of mutants, gatesim, equiv, rtl and drc stop there, so those checks did not finish in this run. A separate ``signoff run --only drc`` started at 12:53 was stopped at 13:31, when memory ran short, after the deck had checked 184 of its 260 windows. Its window reports, read as they stood, hold mostly via-width markers of the kit's self-aligned via rules, where a via must be exactly as wide as the metal above it across that metal: V7.M8.AUX.2 110,905, V4.M5.AUX.2 29,828, V6.M7.AUX.2 21,039, V2.M3.AUX.2 15,279 and V5.M6.AUX.2 13,270. The V7 markers can only come from the grid's via arrays under the wide M8 straps, since signals are routed up to M7 only. There are also 16,579 LIG.S.4-5, 9,208 M4.S.5 and 17,378 markers without a rule name.
+``signoff run signoff/vce.toml -j 8 --record`` was started on the final database and GDS at 10:59 and was stopped at 13:47, before it ended, so it gave no verdict and wrote no ``runs/signoff.csv``. It runs one timing session at a time, about 5 to 12 minutes each for the five modes at SS, FF and TT. The disk filled for a few minutes near 11:10, while debug builds of the walker ran beside it, and the logs of mutants, gatesim, equiv, rtl and drc stop there, so those checks did not finish in this run. A separate ``signoff run --only drc`` started at 12:53 was stopped at 13:31, when memory ran short, after the deck had checked 184 of its 260 windows. Its window reports, read as they stood, hold mostly via-width markers of the kit's self-aligned via rules, where a via must be exactly as wide as the metal above it across that metal: V7.M8.AUX.2 110,905, V4.M5.AUX.2 29,828, V6.M7.AUX.2 21,039, V2.M3.AUX.2 15,279 and V5.M6.AUX.2 13,270. The V7 markers can only come from the grid's via arrays under the wide M8 straps, since signals are routed up to M7 only. There are also 16,579 LIG.S.4-5, 9,208 M4.S.5 and 17,378 markers without a rule name.
 
 .. list-table:: Checks that ended
    :header-rows: 1
@@ -62,7 +62,7 @@ Sign-off
    * - antenna
      - pass (the kit has no antenna rules), so its pending row is removed
 
-The slack check had not judged the timing sessions, but their reports were read. Every session found three loaded nets without parasitics (``_112710_``, ``clknet_leaf_3_ctrl_clk`` and ``u_csr/read_word[8]_reg_lockup_q``). The lockup latch is named after its flop, brackets and all, and the SPEF's names for it and its net do not match the netlist's.
+The slack check had not judged the timing sessions, but the reports of the ten sessions that ended were read. Capture at SS and FF, jtag at FF and TT and mbist at SS did not end. Every session found three loaded nets without parasitics (``_112710_``, ``clknet_leaf_3_ctrl_clk`` and ``u_csr/read_word[8]_reg_lockup_q``). The lockup latch is named after its flop, brackets and all, and the SPEF's names for it and its net do not match the netlist's.
 
 .. list-table:: Worst slack of the sessions that ended (ps, failing endpoints)
    :header-rows: 1
@@ -85,6 +85,9 @@ The slack check had not judged the timing sessions, but their reports were read.
    * - capture TT
      - -248.2 (5,404)
      - -83.2 (3,192)
+   * - mbist FF and TT, jtag SS
+     - as func at the same corner
+     - as func at the same corner
 
 Setup at SS is 41 ps worse than on run 019's global-route estimate (-63.4 ps), which is to be expected of a first routing iteration with its detours. Hold at FF fails on 6,955 endpoints, about as many as the global routes showed.
 
