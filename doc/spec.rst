@@ -364,6 +364,7 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer.
 - Rate: the workload reaches 4.855 cycles a request, not 4.0 (4.903 in run 014, 4.657 before the walker was pipelined). The pool's 30 line slots bind it. A slot holds a whole line until the stream reader has passed the descriptors of every walk that uses it, and such a walk first waits a read latency for its header, so range reads wait for slot credits and a walk waits about 100 cycles for its lines. Walk contexts are not the limit. Reserving them at a batch's first allocation instead of at its acceptance gives the same rate, because the batches then wait in the ring-beat buffers, and letting allocation run out of contexts leaves only the reserve holder moving, at 15 to 70 cycles a request. A larger slot overbook drops more lines and lowers the rate. The line-slot and walk credits are overbooked by a fixed amount, a heuristic that trades read traffic for rate.
+- The walker's ring intake writes its segment and crossing flags (``f_seg``, ``f_part``) from two always_ff blocks. The simulator merges the two writes, while Yosys builds a flop for each block and keeps one, so after a ring read that was split at the ring's wrap the netlist can differ from the RTL. Neither Verilator's lint nor read_slang warns of it. It is not fixed in this RTL.
 - The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.

@@ -1,7 +1,7 @@
 Run 020: detailed route, GDS and the first whole sign-off run
 =============================================================
 
-Run 019's global-route database (RTL and flow of commit a42d86a, clock tree, chain reorder and setup repair after the tree, no hold repair) was taken through ``make drt final gds`` with commits b8226b7 and 79488c5, detailed route at 12 threads with ``ROUTE_SNAPSHOTS=1``. The router's first iteration ended, the run was stopped as the second began, and the stage was finished from the first iteration's snapshot. The RTL is that of run 019.
+Run 019's global-route database (RTL and flow of commit a42d86a, clock tree, chain reorder and setup repair after the tree, no hold repair) was taken through ``make drt final gds`` with commits b8226b7 and 79488c5, detailed route at 12 threads with ``ROUTE_SNAPSHOTS=1``. The router's first iteration ended, the run was stopped as the second began, and the stage was finished from the first iteration's snapshot. The RTL is that of run 019. Its ring intake writes two flags from two processes, which Yosys reads differently from the simulator (specification, known weaknesses), so this layout's netlist may differ from its RTL there.
 
 .. image:: ../doc/images/route_020_gds.png
 
