@@ -40,11 +40,11 @@ Clocks and resets
      - at least 5 ns
      - asynchronous; acts with tck stopped
 
-A reset may be asserted at any time and in any cycle of a transfer. While the logic behind a port is in reset the port accepts nothing: every ready and valid output is low. Because each reset passes a two-flop synchronizer, a port can take its first transfer from the third cycle after its reset is released. A transfer offered in the first cycle after the release simply waits.
+A reset may be asserted at any time and in any cycle of a transfer. While the logic behind a port is in reset the port accepts nothing: every ready and valid output is low. Because each reset passes a two-flop synchronizer, a ready output is first high, and a transfer is first taken, at the fourth rising edge of the port's clock after its reset pin rises. A transfer offered earlier simply waits.
 
 What a reset alone does:
 
-- ``rst_n`` clears every core register: queue enable, busy and error bits, ring indices and pending counts, walks, slots, counters and BIST results. The session and queue tables are SRAM and keep their contents. A core reset is a device reset for the drivers: firmware re-enables the queues, and each driver reinitializes and notifies again. After the release the block sends one flush beat on each engine port and sends nothing else there until both engines have acknowledged their flush. Until then every completion is dropped and counted, and STATUS.quiet reads 1. A control-port table operation that the core had not finished when the reset arrived is answered with SLVERR; new table operations and core register reads wait until the reset ends.
+- ``rst_n`` clears every core register: queue enable, busy and error bits, ring indices and pending counts, walks, slots, counters and BIST results. The session and queue tables are SRAM and keep their contents. A core reset is a device reset for the drivers: firmware re-enables the queues, and each driver reinitializes and notifies again. After the release the block sends one flush beat on each engine port and sends nothing else there until both engines have acknowledged their flush. Until then every completion except the flush acknowledgements is dropped and counted, and STATUS.quiet reads 1. A control-port table operation that the core had not finished when the reset arrived is answered with SLVERR; new table operations and core register reads wait until the reset ends. An operation that has not reached the core when ``rst_n`` is asserted waits and is done after the reset.
 - ``ctrl_rst_n`` clears the control port and its data registers. Every ``csr_*`` output reads 0 from the first ctrl_clk edge in reset, and the read and write responses (``csr_rvalid``, ``csr_rdata``, ``csr_rresp``, ``csr_bvalid``, ``csr_bresp``) stay 0 until the port's next response. The core side of every control-to-core handshake is cleared with it, so no stale operation is taken. An operation that the core had already started still completes in the core, and its response is discarded. Traffic is not affected.
 - ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears the BIST start and select bits. The memory collars return the macros to the function within 3 clk cycles of the assertion, and a running BIST stops. BIST results stay readable until the next start. Traffic is not affected, but the tables hold BIST patterns if a BIST had run.
 
@@ -132,7 +132,7 @@ Every interface is registered at the boundary: each output comes from a flop and
 Virtqueues in host memory
 -------------------------
 
-Each queue is a split virtqueue whose size is a power of two from 1 to 32,768. Firmware writes its three ring addresses and size into the queue context. The block reads the available ring and the descriptor table, and writes the used ring.
+Each queue is a split virtqueue whose size is a power of two from 1 to 32,768. Firmware writes its three ring addresses and size into the queue context. The block reads the available ring and the descriptor table, and writes the used ring. It reads no other line than those that hold available-ring entries, descriptors or header bytes of the requests that it serves, and the line before a descriptor table that does not start on a 64-byte line.
 
 .. list-table:: Descriptor, 16 bytes at ``desc_addr + 16 * index``
    :header-rows: 1
@@ -227,7 +227,7 @@ Checks, in this order of priority; the first that fails decides the status:
    * - the readable stream holds 72 bytes plus IV, AAD and source, and the writable stream holds the destination, the hash result and the status byte
      - ERR (1)
 
-A request that fails a check after the first is returned at once with the status written, used length 1 and no engine command.
+A request that fails a check after the first is returned at once with the status written, used length 1 and no engine command. If the readable stream holds fewer than 72 bytes, the missing header bytes are undefined, so the status is ERR, NOTSUPP or INVSESS, with used length 1 and no command.
 
 Used length of a finished request: cipher and AEAD ``dst_data_len + 1``, hash and MAC ``hash_result_len + 1``, chained ``dst_data_len + hash_result_len + 1``. The status byte is the first non-zero status of the cipher half, then the digest half, or 0.
 
@@ -317,7 +317,7 @@ AXI4 read master
    * - ``rd_rready``
      - 1 whenever the core is out of reset; R is never stalled
 
-The responder must keep the AXI order of bursts with one ID and must not interleave beats of different bursts (read data interleaving depth 1). A burst may return between any two bursts of other IDs. An SLVERR or DECERR beat on a ring or descriptor read sets the queue's error bit, and every walk that needed that line is returned as malformed. An error on a header read returns the request with status ERR.
+The responder must keep the AXI order of bursts with one ID and must not interleave beats of different bursts (read data interleaving depth 1). A burst may return between any two bursts of other IDs. An SLVERR or DECERR beat on a ring or descriptor read sets the queue's error bit, at the latest when the first walk that needed the line is returned as malformed, and every walk that needed that line is returned as malformed. An error on a header read returns the request with status ERR.
 
 Engine commands
 ---------------
@@ -338,7 +338,7 @@ Each request becomes at most one cipher command and one digest command. A comman
    * - 18:16
      - service: 0 cipher, 1 hash, 2 MAC, 3 AEAD, 4 chained
    * - 19
-     - decrypt
+     - decrypt: the opcode's direction, 0 for hash and MAC
    * - 20
      - cipher half of a chained request: stream the output (cipher first) or the source (hash first) to the digest engine under this tag
    * - 21
@@ -354,7 +354,7 @@ Each request becomes at most one cipher command and one digest command. A comman
    * - 55:48
      - ``iv_len`` (cipher port)
    * - 63:56
-     - ``hash_result_len`` or ``tag_len``
+     - ``tag_len`` for AEAD; ``hash_result_len`` for hash, MAC and both halves of chained; 0 for cipher
    * - 87:64
      - ``src_data_len``
    * - 111:88
@@ -367,6 +367,8 @@ Each request becomes at most one cipher command and one digest command. A comman
      - ``len_to_cipher`` or ``len_to_hash``
    * - 252:184
      - reserved, 0
+
+A field that the command's service lacks is 0.
 
 .. list-table:: Segment beat
    :header-rows: 1
@@ -423,7 +425,7 @@ Used-buffer events
 Control port
 ------------
 
-AXI4-Lite, 32 bits, on ctrl_clk. Registers marked core are read from the core domain, so their read waits a few cycles, and waits until a core reset ends. Table operations also wait for the core. An unmapped address reads 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register and a read of TBL_CMD also get SLVERR. A core register read that a core reset interrupts is sent again after the reset. Operation 7 is answered at once, even while the core is in reset. Write strobes apply to the data registers; a write to TBL_CMD takes the whole word.
+AXI4-Lite, 32 bits, on ctrl_clk. Address bits 1:0 are ignored. Registers marked core are read from the core domain, so their read waits a few cycles, and waits until a core reset ends. Table operations also wait for the core. An unmapped address reads 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register and a read of TBL_CMD also get SLVERR. A core register read that a core reset interrupts is sent again after the reset. Operation 7 is answered at once, even while the core is in reset. Write strobes apply to the data registers; a write to TBL_CMD takes the whole word.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +453,7 @@ AXI4-Lite, 32 bits, on ctrl_clk. Registers marked core are read from the core do
    * - 0x0010
      - RETIRED
      - read, core
-     - finished requests, modulo 2^32
+     - used elements written, malformed and refused requests included, modulo 2^32
    * - 0x0020 to 0x003C
      - TBL_DATA0 to TBL_DATA7
      - read, write
@@ -459,7 +461,7 @@ AXI4-Lite, 32 bits, on ctrl_clk. Registers marked core are read from the core do
    * - 0x0040
      - TBL_CMD
      - write
-     - bits 2:0 operation, bits 25:16 index; the write response comes when the core has done the operation
+     - bits 2:0 operation, bits 25:16 index, other bits are ignored; the write response comes when the core has done the operation
    * - 0x0050, 0x0054
      - Q_ENABLE_LO, HI
      - read, core
@@ -572,7 +574,9 @@ Where requests meet
    * - an AXI error response
      - read: error bit and malformed walks (ring or descriptor) or status ERR (header); write: error bit, writes continue
    * - completions during the quiet period after a core reset
-     - dropped and counted
+     - dropped and counted, except the flush acknowledgements
+   * - an SLVERR or DECERR response that sets a queue's error bit while a clear-error or queue-context-write operation on that queue is in progress
+     - order free until the operation's write response; an error answered after the response leaves the bit set
 
 Integration rules
 -----------------
