@@ -226,7 +226,9 @@ Clocks, resets and modes
 
 ``clk`` runs at 1.0 GHz, so that one 512-bit beat per cycle matches the 32 GT/s x16 link. ``ctrl_clk`` is clk divided by two in the tile's clock controller, with rising edges aligned with every other clk edge at the pins, so transfers between them are synchronous single-cycle paths. We balance the ctrl_clk tree to the clk tree's insertion delay at the crossing registers. ``tck`` (50 MHz) is asynchronous, and its transfers use two-flop synchronizers and held data.
 
-Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains.
+Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The flops that drive ``rd_arvalid``, ``wr_awvalid``, ``wr_wvalid`` and every ``csr_*`` output also clear on the pin itself, from the first edge at which it is low until the synchronized reset takes over. Those outputs therefore drop two edges before the rest of the domain is reset, and the handshakes behind them see the same flops, so no transfer is taken in between. Release always waits for the synchronizer, which masks the pin as it rises.
+
+The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains.
 
 Control-to-core table operations use toggle handshakes with held data. Both halves of every toggle pair are cleared when either domain is reset, and each reset is registered into the other domain for that purpose, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8).
 

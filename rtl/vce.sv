@@ -106,20 +106,24 @@ module vce
 
   // RESETS
   logic rst;
+  logic rst_early;
   logic ctrl_rst;
+  logic ctrl_rst_early;
 
   vce_reset_sync u_rst_core (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst        (rst)
+    .rst        (rst),
+    .rst_early  (rst_early)
   );
 
   vce_reset_sync u_rst_ctrl (
     .clk        (ctrl_clk),
     .rst_n      (ctrl_rst_n),
     .test_mode  (test_mode),
-    .rst        (ctrl_rst)
+    .rst        (ctrl_rst),
+    .rst_early  (ctrl_rst_early)
   );
 
   // Chains are stitched into the layout; the ports stand here so that RTL and layout agree.
@@ -178,6 +182,7 @@ module vce
   vce_csr u_csr (
     .ctrl_clk        (ctrl_clk),
     .ctrl_rst        (ctrl_rst),
+    .ctrl_rst_early  (ctrl_rst_early),
     .clk             (clk),
     .rst             (rst),
     .csr_awaddr      (csr_awaddr),
@@ -354,6 +359,7 @@ module vce
   vce_rd u_rd (
     .clk             (clk),
     .rst             (rst),
+    .rst_early       (rst_early),
     .req_valid       (rdreq_valid),
     .req_ready       (rdreq_ready),
     .req             (rdreq),
@@ -531,6 +537,7 @@ module vce
   vce_wr u_wr (
     .clk             (clk),
     .rst             (rst),
+    .rst_early       (rst_early),
     .scan_en         (scan_en),
     .retire_valid    (retire_valid),
     .retire_ready    (retire_ready),

@@ -4,6 +4,7 @@ module vce_csr
 (
   input  logic              ctrl_clk,
   input  logic              ctrl_rst,
+  input  logic              ctrl_rst_early,
   input  logic              clk,
   input  logic              rst,
 
@@ -231,6 +232,14 @@ module vce_csr
         end
       endcase
     end
+
+    // The port's outputs drop at the first edge of a control reset, ahead of ctrl_rst.
+    if (ctrl_rst_early) begin
+      csr_awready <= 1'b0;
+      csr_wready <= 1'b0;
+      csr_bvalid <= 1'b0;
+      csr_bresp <= RESP_OKAY;
+    end
   end
 
   // READ CHANNEL
@@ -336,6 +345,13 @@ module vce_csr
           read_state <= READ_IDLE;
         end
       endcase
+    end
+
+    if (ctrl_rst_early) begin
+      csr_arready <= 1'b0;
+      csr_rvalid <= 1'b0;
+      csr_rdata <= 32'd0;
+      csr_rresp <= RESP_OKAY;
     end
   end
 

@@ -4,6 +4,7 @@ module vce_rd
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -113,6 +114,12 @@ module vce_rd
       end else if (accept) begin
         hold_valid <= 1'b1;
       end
+    end
+
+    // ARVALID drops at the first edge of a core reset, two edges before rst arrives, because
+    // AXI requires a master in reset to drive it low.
+    if (rst_early) begin
+      rd_arvalid <= 1'b0;
     end
   end
 

@@ -3,7 +3,8 @@ module vce_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic stage1;
@@ -17,5 +18,10 @@ module vce_reset_sync (
 
   // Test mode takes the reset straight from the pin so that the tester controls it.
   assign rst = test_mode ? !rst_n : !stage2;
+
+  // Port boundary flops also clear on rst_early, which is high from the first edge with the pin
+  // low until rst takes over, so that their outputs drop at that edge. Release still waits for
+  // stage2, which masks the pin as it rises.
+  assign rst_early = !rst_n && !rst;
 
 endmodule

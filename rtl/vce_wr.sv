@@ -4,6 +4,7 @@ module vce_wr
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         scan_en,
 
   // RETIRES FROM THE MERGE UNIT
@@ -676,6 +677,12 @@ module vce_wr
         aw_hold_valid <= 1'b1;
       end
     end
+
+    // AWVALID and WVALID drop at the first edge of a core reset, two edges before rst arrives,
+    // because AXI requires a master in reset to drive them low.
+    if (rst_early) begin
+      wr_awvalid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -785,6 +792,9 @@ module vce_wr
       wr_wvalid <= w_load_first || w_load_second;
       w_second <= w_load_first && wq_head.two_beats;
     end
+    if (rst_early) begin
+      wr_wvalid <= 1'b0;
+    end
   end
 
   // WLAST is a control pin of the W channel, so it is reset although it only counts with WVALID.
@@ -817,7 +827,7 @@ module vce_wr
 
   (* keep *) always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      if (rst) begin
+      if (rst || rst_early) begin
         w_valid_copy[g] <= 1'b0;
       end else if (w_load[g]) begin
         w_valid_copy[g] <= w_first_due || w_second;
