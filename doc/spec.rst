@@ -230,7 +230,7 @@ Core and control logic use synchronous resets behind ``vce_reset_sync``, because
 
 The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains.
 
-Control-to-core table operations use toggle handshakes with held data. Both halves of every toggle pair are cleared when either domain is reset, and each reset is registered into the other domain for that purpose, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8).
+Control-to-core transfers use toggle handshakes with held data, and each reset is registered into the other domain. Both halves of the core register read's toggle pair are cleared when either domain is reset, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8). A table operation is a toggle that the core copies when it takes the operation, beside a record of whether the operation changed a table or register and whether its response is ready. The control reset clears both sides. A core reset leaves the copy and the record as they are, so the control side answers an operation that the reset overtook from the record: OKAY if it took effect and SLVERR if it did not. An operation that the core never took is withdrawn by setting the toggle back to the core's copy, so it is not taken after the reset.
 
 Minimum reset lengths:
 
@@ -395,7 +395,6 @@ These are known from the top-level testbench, the model checking and the runs, a
 - The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
 - March C- with solid backgrounds finds no coupling faults between bits of one word. A table operation during BIST is not refused.
 - The register file's read and write enables are taken as active high, which neither its LEF nor its Liberty states.
-- A table operation that finishes in the core within about one ctrl_clk cycle before a core reset is answered with SLVERR although it took effect.
 - Icarus does not read two assignment patterns of the RTL, so the four-state check simulates the design as Yosys elaborates it, which is more pessimistic about unknowns than the RTL.
 - Data outputs (``eng_*_data``, ``wr_wdata``, ``rd_araddr``) have no reset and read unknown until their first load; they count only with their valid.
 - Queue operations of the control port use index bits 5:0, so indices of 64 and above alias.

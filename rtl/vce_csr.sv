@@ -86,9 +86,14 @@ module vce_csr
   assign core_in_reset = rst || core_rst_seen;
   assign ctrl_in_reset = ctrl_rst || ctrl_rst_seen;
 
-  // TOGGLE PAIRS
+  // HANDSHAKES
+  // A table operation is a toggle that the core copies when it takes the operation. The
+  // core's copy and its record of the operation are cleared by the control reset alone, so
+  // that the control side can still tell after a core reset whether the operation was done.
   logic op_request;                      // ctrl_clk
-  logic op_acknowledge;                  // clk
+  logic op_taken;                        // clk, copy of op_request
+  logic op_applied;                      // clk, the operation changed a table or a register
+  logic op_finished;                     // clk, the response is in op_response
   logic read_request;                    // ctrl_clk
   logic read_acknowledge;                // clk
 
@@ -118,7 +123,7 @@ module vce_csr
 
   tblrsp_t op_response;                  // clk flops, held until the next operation
 
-  assign op_done = (op_request == op_acknowledge) && !core_in_reset;
+  assign op_done = (op_request == op_taken) && op_finished;
 
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
@@ -138,10 +143,6 @@ module vce_csr
       op_is_read <= 1'b0;
       op_request <= 1'b0;
     end else begin
-      if (core_rst_seen) begin
-        op_request <= 1'b0;
-      end
-
       case (write_state)
         WRITE_IDLE: begin
           csr_awready <= !aw_held && !(csr_awvalid && csr_awready);
@@ -198,11 +199,13 @@ module vce_csr
           end
         end
 
-        // A core reset before the acknowledgement answers the operation with SLVERR.
+        // When a core reset comes first, the answer follows the core's record: OKAY if the
+        // operation changed its table or register, else SLVERR. An operation that the core
+        // never took is withdrawn, so that it is not taken after the reset.
         WRITE_SENT: begin
-          if (core_in_reset) begin
-            op_request <= 1'b0;
-            csr_bresp <= RESP_SLVERR;
+          if (!op_done && core_in_reset) begin
+            op_request <= op_taken;
+            csr_bresp <= (op_request == op_taken && op_applied) ? RESP_OKAY : RESP_SLVERR;
             csr_bvalid <= 1'b1;
             write_state <= WRITE_RESPOND;
           end else if (op_done) begin
@@ -369,12 +372,24 @@ module vce_csr
   logic op_discard;                      // response unwanted after a control reset
   logic op_new;
   logic op_accepted;
+  logic op_changes;
   logic op_rsp_valid;
   tblrsp_t op_rsp;
   logic op_finish;
 
-  assign op_new = (core_state == CORE_IDLE) && (op_request != op_acknowledge) && !ctrl_in_reset;
+  assign op_new = (core_state == CORE_IDLE) && (op_request != op_taken) && !ctrl_in_reset;
   assign op_accepted = tbl_req_valid && (op_for_session ? ses_ready : q_ready);
+
+  // An accepted operation takes effect in the cycle of its acceptance, except a read and a
+  // queue-context write that the queue context refuses because the queue is enabled or busy.
+  always_comb begin
+    case (tbl_req.op)
+      TBL_SESSION_READ,
+      TBL_QCTX_READ:  op_changes = 1'b0;
+      TBL_QCTX_WRITE: op_changes = !(q_enable[tbl_req.index[5:0]] || q_busy[tbl_req.index[5:0]]);
+      default:        op_changes = 1'b1;
+    endcase
+  end
   assign op_rsp_valid = op_for_session ? ses_rsp_valid : q_rsp_valid;
   assign op_rsp = op_for_session ? ses_rsp : q_rsp;
   assign op_finish = op_rsp_valid && (core_state == CORE_WAIT || op_accepted);
@@ -383,7 +398,6 @@ module vce_csr
     if (rst) begin
       core_state <= CORE_IDLE;
       tbl_req_valid <= 1'b0;
-      op_acknowledge <= 1'b0;
       op_discard <= 1'b0;
     end else begin
       if (ctrl_in_reset && core_state != CORE_IDLE) begin
@@ -413,11 +427,27 @@ module vce_csr
         core_state <= CORE_IDLE;
         op_discard <= 1'b0;
       end
+    end
+  end
 
-      if (ctrl_in_reset) begin
-        op_acknowledge <= 1'b0;
-      end else if (op_finish && !op_discard) begin
-        op_acknowledge <= !op_acknowledge;
+  // OPERATION RECORD
+  // Kept through a core reset, which holds it unchanged.
+  always_ff @(posedge clk) begin
+    if (ctrl_in_reset) begin
+      op_taken <= 1'b0;
+      op_applied <= 1'b0;
+      op_finished <= 1'b0;
+    end else if (!rst) begin
+      if (op_new) begin
+        op_taken <= op_request;
+        op_applied <= 1'b0;
+        op_finished <= 1'b0;
+      end
+      if (op_accepted && op_changes && !op_discard) begin
+        op_applied <= 1'b1;
+      end
+      if (op_finish && !op_discard) begin
+        op_finished <= 1'b1;
       end
     end
   end
