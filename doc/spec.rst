@@ -228,7 +228,7 @@ Clocks, resets and modes
 
 Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The flops that drive ``rd_arvalid``, ``wr_awvalid``, ``wr_wvalid`` and every ``csr_*`` output also clear on the pin itself, from the first edge at which it is low until the synchronized reset takes over. Those outputs therefore drop two edges before the rest of the domain is reset, and the handshakes behind them see the same flops, so no transfer is taken in between. Release always waits for the synchronizer, which masks the pin as it rises.
 
-The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains.
+The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains. Start and select are synchronized bit by bit, so the clk side takes them as a pair only when two samples in a row agree, and one TAP update never shows a mix of old and new bits. A run starts when both are set and start has been seen low since the last start or core reset, so a start that the TAP holds through a core reset starts nothing.
 
 Control-to-core transfers use toggle handshakes with held data, and each reset is registered into the other domain. Both halves of the core register read's toggle pair are cleared when either domain is reset, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8). A table operation is a toggle that the core copies when it takes the operation, beside a record of whether the operation changed a table or register and whether its response is ready. The control reset clears both sides. A core reset leaves the copy and the record as they are, so the control side answers an operation that the reset overtook from the record: OKAY if it took effect and SLVERR if it did not. An operation that the core never took is withdrawn by setting the toggle back to the core's copy, so it is not taken after the reset.
 
@@ -392,7 +392,7 @@ These are known from the top-level testbench, the model checking and the runs, a
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.
-- The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
+- The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts when start and select are both set after start was seen low, so a start scanned in while select is clear starts a run once select is set. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
 - March C- with solid backgrounds finds no coupling faults between bits of one word. A table operation during BIST is not refused.
 - The register file's read and write enables are taken as active high, which neither its LEF nor its Liberty states.
 - Icarus does not read two assignment patterns of the RTL, so the four-state check simulates the design as Yosys elaborates it, which is more pessimistic about unknowns than the RTL.

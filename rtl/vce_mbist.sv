@@ -24,10 +24,13 @@ module vce_mbist
   // TCK CROSSING
   // The TAP bits are also gated with the synchronized trst_n, so that a held
   // trst_n releases the macros within three clk cycles while tck is stopped.
-  // The select leaves here through synchronizer flops and one gate, and every
-  // collar registers it next to its macro.
+  // The select leaves here through flops and one gate, and every collar
+  // registers it next to its macro.
   logic trst_released;
   logic [1:0] tap_bits;
+  logic [1:0] tap_previous;
+  logic tap_agree;
+  logic [1:0] tap_value;                 // start and select from one TAP update
   logic start_level;
   logic select_level;
   logic select;
@@ -52,8 +55,24 @@ module vce_mbist
     .q   (tap_bits)
   );
 
-  assign start_level = tap_bits[0] && trst_released;
-  assign select_level = tap_bits[1] && trst_released;
+  // The two bits are synchronized apart, so one update that changes both can show a mix of
+  // old and new for a clk cycle. A pair is taken only once two samples in a row agree.
+  assign tap_agree = (tap_bits == tap_previous);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_previous <= 2'b00;
+      tap_value <= 2'b00;
+    end else begin
+      tap_previous <= tap_bits;
+      if (tap_agree) begin
+        tap_value <= tap_bits;
+      end
+    end
+  end
+
+  assign start_level = tap_value[0] && trst_released;
+  assign select_level = tap_value[1] && trst_released;
 
   // The mode constraints hold the output of this buffer at 0 in function and 1 in mbist.
   BUFx2_ASAP7_75t_R u_select_hold (
@@ -62,23 +81,26 @@ module vce_mbist
   );
 
   // START EDGE
-  // The edge is taken on start and select together, because one TAP update that
-  // sets both can reach this side one cycle apart.
+  // A run starts once start and select are both set, and only if start has been seen low
+  // since the last start or the core reset. The synchronizers leave reset at 0 together
+  // with trst_released, so only a low taken while trst_released is set is the TAP's own,
+  // and a start that the TAP held through a core reset starts nothing.
   logic start_armed;
-  logic start_previous;
+  logic start_seen_low;
   logic start_pulse;
 
   assign start_armed = start_level && select;
+  assign start_pulse = start_armed && start_seen_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_previous <= 1'b0;
-    end else begin
-      start_previous <= start_armed;
+      start_seen_low <= 1'b0;
+    end else if (start_pulse) begin
+      start_seen_low <= 1'b0;
+    end else if (trst_released && tap_agree && !tap_bits[0]) begin
+      start_seen_low <= 1'b1;
     end
   end
-
-  assign start_pulse = start_armed && !start_previous;
 
   // SEQUENCER
   logic running;
