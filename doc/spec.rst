@@ -358,7 +358,7 @@ The models leave out timing, the writer's internal pipeline, resets in the pipel
 Test
 ----
 
-Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. Each piece then ends on the westmost flop of its last clock among its final 1,000, outside any synchronizer, since the scan outputs lie on the west edge. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. Once the clock tree is built, the flops of each chain are put in a new order by the leaf of the tree that clocks them, with the chain's flops, ports, length and lockup latch unchanged, so that most shift hops see no skew. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. Each collar registers the BIST bus next to its macro, so the controller drives ten registers rather than the muxes of ten macros across the die. A held ``trst_n`` returns the macros to the function at the third clk edge: two for the synchronizer and one for the collar register. The test description lists the chains, the TAP instructions and this bit map.
+Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. Each piece then ends on the westmost flop of its last clock among its final 1,000, outside any synchronizer, since the scan outputs lie on the west edge. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. Once the clock tree is built, the flops of each chain are put in a new order by the leaf of the tree that clocks them, with the chain's flops, ports, length and lockup latch unchanged, so that most shift hops see no skew. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. A collar's fail flag is cleared only at the start of a run. A core reset clears done and busy but leaves the fail flags, and BIST_RESULT and MBIST_STATUS show them only while done is set, so a Capture-DR that still sees the synchronized done just after a core reset takes the whole result from before the reset. Each collar registers the BIST bus next to its macro, so the controller drives ten registers rather than the muxes of ten macros across the die. A held ``trst_n`` returns the macros to the function at the third clk edge: two for the synchronizer and one for the collar register. The test description lists the chains, the TAP instructions and this bit map.
 
 RTL freeze
 ----------

@@ -473,7 +473,7 @@ module vce_csr
 
   always_comb begin
     case (read_word[4:0])
-      5'd2:    core_register = {14'd0, bist_busy, bist_done, 6'd0, bist_fail};
+      5'd2:    core_register = {14'd0, bist_busy, bist_done, 6'd0, bist_fail & {MACROS{bist_done}}};
       5'd3:    core_register = {16'd0, cpl_dropped};
       5'd4:    core_register = retired_count;
       5'd20:   core_register = q_enable[31:0];

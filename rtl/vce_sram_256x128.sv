@@ -76,10 +76,11 @@ module vce_sram_256x128
   assign mismatch = collar_bist.data ? zeros_seen : ones_seen;
 
   // STICKY FAIL FLAG
+  // Only a run's clear resets the flag. A core reset leaves it, because the TAP may still be
+  // capturing it under a done that has not yet fallen on the tck side, and every reader masks
+  // the flag with done, which the reset clears.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bist_fail <= 1'b0;
-    end else if (collar_bist.clear) begin
+    if (collar_bist.clear) begin
       bist_fail <= 1'b0;
     end else if (collar_bist.compare && mismatch) begin
       bist_fail <= 1'b1;

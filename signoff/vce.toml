@@ -259,4 +259,4 @@ reason = "BIST busy and done pass the two-flop synchronizer u_tap.u_status_sync 
 scheme = "qualified"
 from = ["u_cmdq_cipher.ram.bist_fail_reg", "u_cmdq_digest.ram.bist_fail_reg", "u_merge.context.bist_fail_reg", "u_merge.status0.bist_fail_reg", "u_merge.status1.bist_fail_reg", "u_qctx.ram.bist_fail_reg", "u_session.bank*.bist_fail_reg"]
 to = ["u_tap.dr_shift[*]_reg"]
-reason = "the fail bits are held from a run's last compare on, and the TAP captures them only while the synchronized done bit is set"
+reason = "the fail bits change only in a run, from its start on, and a core reset leaves them; the TAP captures them only while the synchronized done is set, which falls within two tck edges of a start, and after the MBIST_CTRL update that starts a run the TAP needs at least eleven tck edges to load MBIST_STATUS and capture it"
