@@ -226,9 +226,11 @@ Clocks, resets and modes
 
 ``clk`` runs at 1.0 GHz, so that one 512-bit beat per cycle matches the 32 GT/s x16 link. ``ctrl_clk`` is clk divided by two in the tile's clock controller, with rising edges aligned with every other clk edge at the pins, so transfers between them are synchronous single-cycle paths. We balance the ctrl_clk tree to the clk tree's insertion delay at the crossing registers. ``tck`` (50 MHz) is asynchronous, and its transfers use two-flop synchronizers and held data.
 
-Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains.
+Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The flops that drive ``rd_arvalid``, ``wr_awvalid``, ``wr_wvalid`` and every ``csr_*`` output also clear on the pin itself, from the first edge at which it is low until the synchronized reset takes over. Those outputs therefore drop two edges before the rest of the domain is reset, and the handshakes behind them see the same flops, so no transfer is taken in between. Release always waits for the synchronizer, which masks the pin as it rises.
 
-Control-to-core table operations use toggle handshakes with held data. Both halves of every toggle pair are cleared when either domain is reset, and each reset is registered into the other domain for that purpose, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8).
+The TAP keeps the asynchronous TRST of IEEE 1149.1 on its own flops, among them the BIST start and select bits, so a held ``trst_n`` always returns the SRAMs to the function. The clk side also gates start and select with the synchronized ``trst_n``, which acts with tck stopped (DR-9). These TAP flops are the only ones left off the scan chains. Start and select are synchronized bit by bit, so the clk side takes them as a pair only when two samples in a row agree, and one TAP update never shows a mix of old and new bits. A run starts when both are set and start has been seen low since the last start or core reset, so a start that the TAP holds through a core reset starts nothing.
+
+Control-to-core transfers use toggle handshakes with held data, and each reset is registered into the other domain. Both halves of the core register read's toggle pair are cleared when either domain is reset, so a lone reset never makes a toggle look like a new request or an old acknowledgement (DR-8). A table operation is a toggle that the core copies when it takes the operation, beside a record of whether the operation changed a table or register and whether its response is ready. The control reset clears both sides. A core reset leaves the copy and the record as they are, so the control side answers an operation that the reset overtook from the record: OKAY if it took effect and SLVERR if it did not. An operation that the core never took is withdrawn by setting the toggle back to the core's copy, so it is not taken after the reset.
 
 Minimum reset lengths:
 
@@ -356,7 +358,7 @@ The models leave out timing, the writer's internal pipeline, resets in the pipel
 Test
 ----
 
-Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. Each piece then ends on the westmost flop of its last clock among its final 1,000, outside any synchronizer, since the scan outputs lie on the west edge. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. Once the clock tree is built, the flops of each chain are put in a new order by the leaf of the tree that clocks them, with the chain's flops, ports, length and lockup latch unchanged, so that most shift hops see no skew. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. Each collar registers the BIST bus next to its macro, so the controller drives ten registers rather than the muxes of ten macros across the die. A held ``trst_n`` returns the macros to the function at the third clk edge: two for the synchronizer and one for the collar register. The test description lists the chains, the TAP instructions and this bit map.
+Every flop outside the TAP is a scan flop on one of 24 chains of equal length (within 2%), stitched in placement order after global placement. Each clock's flops are ordered along horizontal bands 1.08 um high that alternate in direction, ctrl_clk's flops first, and the list is cut into 24 pieces that differ by one flop at most. Each piece then ends on the westmost flop of its last clock among its final 1,000, outside any synchronizer, since the scan outputs lie on the west edge. The one chain that passes from ctrl_clk to clk has a lockup latch (DLLx1) there, clocked by ctrl_clk and open while it is low. A synchronizer's first stage is always followed in its chain by its own second stage, so that nothing else reads it and no chain ends on it. Once the clock tree is built, the flops of each chain are put in a new order by the leaf of the tree that clocks them, with the chain's flops, ports, length and lockup latch unchanged, so that most shift hops see no skew. March C- runs on all ten macros in parallel at core speed, started by MBIST_CTRL and read through MBIST_STATUS or BIST_RESULT, with one pass or fail bit per macro and a done bit. A collar's fail flag is cleared only at the start of a run. A core reset clears done and busy but leaves the fail flags, and BIST_RESULT and MBIST_STATUS show them only while done is set, so a Capture-DR that still sees the synchronized done just after a core reset takes the whole result from before the reset. Each collar registers the BIST bus next to its macro, so the controller drives ten registers rather than the muxes of ten macros across the die. A held ``trst_n`` returns the macros to the function at the third clk edge: two for the synchronizer and one for the collar register. The test description lists the chains, the TAP instructions and this bit map.
 
 RTL freeze
 ----------
@@ -390,10 +392,9 @@ These are known from the top-level testbench, the model checking and the runs, a
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.
-- The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts on the rise of start and select together. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
+- The TAP updates its instruction register and MBIST_CTRL on the rising tck edge that leaves Update-IR and Update-DR, half a cycle later than IEEE 1149.1. A BIST run starts when start and select are both set after start was seen low, so a start scanned in while select is clear starts a run once select is set. The TAP's done and busy synchronizer is reset by Test-Logic-Reset, not by trst_n.
 - March C- with solid backgrounds finds no coupling faults between bits of one word. A table operation during BIST is not refused.
 - The register file's read and write enables are taken as active high, which neither its LEF nor its Liberty states.
-- A table operation that finishes in the core within about one ctrl_clk cycle before a core reset is answered with SLVERR although it took effect.
 - Icarus does not read two assignment patterns of the RTL, so the four-state check simulates the design as Yosys elaborates it, which is more pessimistic about unknowns than the RTL.
 - Data outputs (``eng_*_data``, ``wr_wdata``, ``rd_araddr``) have no reset and read unknown until their first load; they count only with their valid.
 - Queue operations of the control port use index bits 5:0, so indices of 64 and above alias.

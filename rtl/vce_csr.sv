@@ -4,6 +4,7 @@ module vce_csr
 (
   input  logic              ctrl_clk,
   input  logic              ctrl_rst,
+  input  logic              ctrl_rst_early,
   input  logic              clk,
   input  logic              rst,
 
@@ -85,9 +86,14 @@ module vce_csr
   assign core_in_reset = rst || core_rst_seen;
   assign ctrl_in_reset = ctrl_rst || ctrl_rst_seen;
 
-  // TOGGLE PAIRS
+  // HANDSHAKES
+  // A table operation is a toggle that the core copies when it takes the operation. The
+  // core's copy and its record of the operation are cleared by the control reset alone, so
+  // that the control side can still tell after a core reset whether the operation was done.
   logic op_request;                      // ctrl_clk
-  logic op_acknowledge;                  // clk
+  logic op_taken;                        // clk, copy of op_request
+  logic op_applied;                      // clk, the operation changed a table or a register
+  logic op_finished;                     // clk, the response is in op_response
   logic read_request;                    // ctrl_clk
   logic read_acknowledge;                // clk
 
@@ -117,7 +123,7 @@ module vce_csr
 
   tblrsp_t op_response;                  // clk flops, held until the next operation
 
-  assign op_done = (op_request == op_acknowledge) && !core_in_reset;
+  assign op_done = (op_request == op_taken) && op_finished;
 
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
@@ -137,10 +143,6 @@ module vce_csr
       op_is_read <= 1'b0;
       op_request <= 1'b0;
     end else begin
-      if (core_rst_seen) begin
-        op_request <= 1'b0;
-      end
-
       case (write_state)
         WRITE_IDLE: begin
           csr_awready <= !aw_held && !(csr_awvalid && csr_awready);
@@ -197,11 +199,13 @@ module vce_csr
           end
         end
 
-        // A core reset before the acknowledgement answers the operation with SLVERR.
+        // When a core reset comes first, the answer follows the core's record: OKAY if the
+        // operation changed its table or register, else SLVERR. An operation that the core
+        // never took is withdrawn, so that it is not taken after the reset.
         WRITE_SENT: begin
-          if (core_in_reset) begin
-            op_request <= 1'b0;
-            csr_bresp <= RESP_SLVERR;
+          if (!op_done && core_in_reset) begin
+            op_request <= op_taken;
+            csr_bresp <= (op_request == op_taken && op_applied) ? RESP_OKAY : RESP_SLVERR;
             csr_bvalid <= 1'b1;
             write_state <= WRITE_RESPOND;
           end else if (op_done) begin
@@ -230,6 +234,14 @@ module vce_csr
           write_state <= WRITE_IDLE;
         end
       endcase
+    end
+
+    // The port's outputs drop at the first edge of a control reset, ahead of ctrl_rst.
+    if (ctrl_rst_early) begin
+      csr_awready <= 1'b0;
+      csr_wready <= 1'b0;
+      csr_bvalid <= 1'b0;
+      csr_bresp <= RESP_OKAY;
     end
   end
 
@@ -337,6 +349,13 @@ module vce_csr
         end
       endcase
     end
+
+    if (ctrl_rst_early) begin
+      csr_arready <= 1'b0;
+      csr_rvalid <= 1'b0;
+      csr_rdata <= 32'd0;
+      csr_rresp <= RESP_OKAY;
+    end
   end
 
   // CORE DOMAIN
@@ -353,12 +372,24 @@ module vce_csr
   logic op_discard;                      // response unwanted after a control reset
   logic op_new;
   logic op_accepted;
+  logic op_changes;
   logic op_rsp_valid;
   tblrsp_t op_rsp;
   logic op_finish;
 
-  assign op_new = (core_state == CORE_IDLE) && (op_request != op_acknowledge) && !ctrl_in_reset;
+  assign op_new = (core_state == CORE_IDLE) && (op_request != op_taken) && !ctrl_in_reset;
   assign op_accepted = tbl_req_valid && (op_for_session ? ses_ready : q_ready);
+
+  // An accepted operation takes effect in the cycle of its acceptance, except a read and a
+  // queue-context write that the queue context refuses because the queue is enabled or busy.
+  always_comb begin
+    case (tbl_req.op)
+      TBL_SESSION_READ,
+      TBL_QCTX_READ:  op_changes = 1'b0;
+      TBL_QCTX_WRITE: op_changes = !(q_enable[tbl_req.index[5:0]] || q_busy[tbl_req.index[5:0]]);
+      default:        op_changes = 1'b1;
+    endcase
+  end
   assign op_rsp_valid = op_for_session ? ses_rsp_valid : q_rsp_valid;
   assign op_rsp = op_for_session ? ses_rsp : q_rsp;
   assign op_finish = op_rsp_valid && (core_state == CORE_WAIT || op_accepted);
@@ -367,7 +398,6 @@ module vce_csr
     if (rst) begin
       core_state <= CORE_IDLE;
       tbl_req_valid <= 1'b0;
-      op_acknowledge <= 1'b0;
       op_discard <= 1'b0;
     end else begin
       if (ctrl_in_reset && core_state != CORE_IDLE) begin
@@ -397,11 +427,27 @@ module vce_csr
         core_state <= CORE_IDLE;
         op_discard <= 1'b0;
       end
+    end
+  end
 
-      if (ctrl_in_reset) begin
-        op_acknowledge <= 1'b0;
-      end else if (op_finish && !op_discard) begin
-        op_acknowledge <= !op_acknowledge;
+  // OPERATION RECORD
+  // Kept through a core reset, which holds it unchanged.
+  always_ff @(posedge clk) begin
+    if (ctrl_in_reset) begin
+      op_taken <= 1'b0;
+      op_applied <= 1'b0;
+      op_finished <= 1'b0;
+    end else if (!rst) begin
+      if (op_new) begin
+        op_taken <= op_request;
+        op_applied <= 1'b0;
+        op_finished <= 1'b0;
+      end
+      if (op_accepted && op_changes && !op_discard) begin
+        op_applied <= 1'b1;
+      end
+      if (op_finish && !op_discard) begin
+        op_finished <= 1'b1;
       end
     end
   end
@@ -427,7 +473,7 @@ module vce_csr
 
   always_comb begin
     case (read_word[4:0])
-      5'd2:    core_register = {14'd0, bist_busy, bist_done, 6'd0, bist_fail};
+      5'd2:    core_register = {14'd0, bist_busy, bist_done, 6'd0, bist_fail & {MACROS{bist_done}}};
       5'd3:    core_register = {16'd0, cpl_dropped};
       5'd4:    core_register = retired_count;
       5'd20:   core_register = q_enable[31:0];
