@@ -53,7 +53,7 @@ First review
    * - DR-8
      - A lone reset clears one toggle, and the other domain takes it as a new table write or returns stale read data.
      - high
-     - Both toggles cleared on either reset, each reset registered into the other domain; table accesses wait while the core is in reset.
+     - Each reset registered into the other domain. The read toggles are cleared on either reset. The core's copy of the table-operation toggle and its record of the operation are cleared by the control reset alone, so that after a core reset the control side answers OKAY or SLVERR by whether the operation took effect. Table accesses wait while the core is in reset.
      - test=resets (each reset in each cycle of a control-to-core transfer)
    * - DR-9
      - With trst_n held low and tck at 0, MBIST control bits on synchronous scan flops start unknown and the select can reach the collars.

@@ -221,6 +221,18 @@ modes = ["capture"]
 reason = "test_mode takes both resets straight from the pins, past their synchronizers, so that the tester applies them; it holds them static through a capture"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rd.rd_arvalid_reg", "u_wr.wr_awvalid_reg", "u_wr.wr_wvalid_reg", "u_wr.w_valid_copy[*]_reg"]
+reason = "the core reset pin clears the AXI masters' valid flops at the first clk edge in reset, as AXI requires of a master in reset; the pin's rise is masked until the synchronizer's second stage releases the core, so only the assertion arrives unsynchronized, while the AXI neighbours are in reset with the same pin"
+
+[[crossing]]
+scheme = "other"
+from = ["ctrl_rst_n"]
+to = ["u_csr.csr_*_reg", "u_csr.csr_*[*]_reg"]
+reason = "the control reset pin clears the control port's output flops at the first ctrl_clk edge in reset, as the interface specification requires of every csr_* output; the pin's rise is masked until the synchronizer's second stage releases the port, so only the assertion arrives unsynchronized"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.stage1_reg"]
