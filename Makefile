@@ -192,7 +192,7 @@ power-sources: pdn
 # VERIFICATION AND SIGN-OFF
 SIGNOFF = signoff run signoff/vce.toml
 
-.PHONY: ci model bench mutants fourstate fourstate-bad signoff
+.PHONY: ci model bench mutants fourstate fourstate-bad bist-unit bist-unit-before signoff
 
 # The test command of the README: every CI step, ending with the count of steps that passed.
 ci:
@@ -219,6 +219,24 @@ fourstate-bad:
 	bash tests/fourstate/run.sh bad > build/fourstate_bad.log 2>&1 || { cat build/fourstate_bad.log; exit 1; }
 	@grep -q "^unknown csr_bvalid" build/fourstate_bad.log
 	@echo "four-state check rejected the bad case as expected"
+
+# The TAP, the BIST controller and one collar with a stuck-at cell, around core resets and TAP
+# updates whose two bits reach clk a cycle apart.
+BIST_UNIT_BUILD ?= build/bist_unit
+bist-unit:
+	bash tests/bist_unit/run.sh current $(BIST_UNIT_BUILD)/current
+
+# The same testbench on the BIST units of commit 9c66957 must fail, and on each of its three cases.
+bist-unit-before:
+	@mkdir -p $(BIST_UNIT_BUILD)
+	@if bash tests/bist_unit/run.sh before $(BIST_UNIT_BUILD)/before > $(BIST_UNIT_BUILD)/before.log 2>&1; then \
+	  cat $(BIST_UNIT_BUILD)/before.log; echo "BIST-UNIT-BEFORE FAIL: the testbench passed on the RTL of 9c66957"; exit 1; \
+	fi
+	@grep -E "^(FAIL|BIST-UNIT)" $(BIST_UNIT_BUILD)/before.log
+	@grep -q "^FAIL case 1:" $(BIST_UNIT_BUILD)/before.log && grep -q "^FAIL case 2:" $(BIST_UNIT_BUILD)/before.log && \
+	  grep -q "^FAIL case 3:" $(BIST_UNIT_BUILD)/before.log || { \
+	  echo "BIST-UNIT-BEFORE FAIL: the testbench did not fail on cases 1, 2 and 3 at 9c66957"; exit 1; }
+	@echo "BIST-UNIT-BEFORE PASS: the testbench failed on cases 1, 2 and 3 at 9c66957"
 
 # The whole sign-off on the routed layout, and the project's own scripts on the final layout and
 # netlist. Every part runs even when an earlier one fails.

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with the count of steps.
-# The four-state checks (one core) run beside the function checks and then the flow through
-# global placement. The mutant check runs two proofs of about 21 GB each at once, so the flow
-# waits for it.
+# The four-state checks (one core) and the BIST unit testbench run beside the function checks
+# and then the flow through global placement. The mutant check runs two proofs of about 21 GB
+# each at once, so the flow waits for it.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -25,6 +25,7 @@ step() {
 # constraints, floorplan, chains and taps, not slack.
 # A verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0 with their open rows listed.
 { step fourstate bash tests/fourstate/run.sh; step fourstate_bad make fourstate-bad; } &
+step bist_unit make bist-unit &
 step function signoff run signoff/vce.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/function
 step flow make ci-flow GPL_TIMING_DRIVEN=0
 wait
@@ -32,7 +33,7 @@ wait
 passed=0
 failed=0
 missed=()
-for name in function fourstate fourstate_bad flow; do
+for name in function fourstate fourstate_bad bist_unit flow; do
   echo "=== $name, last lines of build/ci/$name.log"
   tail -n 15 "build/ci/$name.log"
   if [ "$(cat "build/ci/$name.rc" 2>/dev/null)" = "0" ]; then
