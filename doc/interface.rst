@@ -580,4 +580,4 @@ Integration rules
 - The AXI interconnect ports of both masters are reset with ``rst_n``, as AXI requires of a master and its slave.
 - The read responder keeps read data interleaving depth 1.
 - The engines are shared with the other tile and are not reset with the block. They keep the flush and stream contracts above.
-- ``ctrl_clk`` rises with every other rising edge of ``clk`` at the pins.
+- ``ctrl_clk`` rises with every other rising edge of ``clk`` at the pins, at most 50 ps before or after that edge at every corner. The block is timed with this skew on every transfer between the two clocks, for setup and hold. The figure allows for a divide-by-two flop in the tile's clock controller whose output branch is matched to the clk branch by buffers at the typical corner, with at most 300 ps of delay at SS on each branch beyond their common point. A DFFHQNx1 and two BUFx4 of equal typical delay drift apart by up to 6 ps at SS and FF, and 5% on-chip variation on the two branches adds up to 30 ps, which leaves 14 ps for wire mismatch.

@@ -25,6 +25,16 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# PIN SKEW BETWEEN CLK AND CTRL_CLK
+# The integration rules let ctrl_clk reach its pin up to 50 ps before or after clk. Transfers
+# between the two take that skew on top of the uncertainty in both directions, for setup and hold.
+# An inter-clock uncertainty replaces the clock's own, so the sums are given.
+set pin_skew 50
+foreach {from to} {clk ctrl_clk ctrl_clk clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {30 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {10 + $pin_skew}]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
