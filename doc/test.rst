@@ -15,6 +15,37 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs clk, ctrl
 - A bit applied at ``scan_in[N]`` before the rising edge k appears at ``scan_out[N]`` after edge k + M - 1, where M is the chain's flop count.
 - No chain ends on the first stage of a synchronizer (``*/meta*_reg``, ``*/stage1_reg``), because that flop may go metastable in capture.
 
+Capture
+~~~~~~~
+
+Patterns are applied launch-on-capture at the functional clock periods. After the last shift of a load, ``scan_en`` falls, clk and ctrl_clk give a launch edge and then capture edges, and ``scan_en`` rises again for the unload. Times below count from the last shift edge of the load (t0).
+
+.. list-table:: Capture procedure
+   :header-rows: 1
+
+   * - event
+     - time
+   * - last shift edge of clk and ctrl_clk
+     - t0
+   * - ``scan_en`` falls
+     - after t0, and at least 900 ps before the launch edge
+   * - launch edge, clk and ctrl_clk rising together
+     - t0 + 10 ns
+   * - capture edges
+     - clk at 1 ns and 2 ns after the launch edge, ctrl_clk at 2 ns
+   * - ``scan_en`` rises
+     - after the last capture edge, and at least 900 ps before the first shift edge of the unload
+   * - first shift edge of the unload
+     - at least 10 ns after the last capture edge
+
+``test_mode``, ``rst_n`` and ``ctrl_rst_n`` keep their values from the last shift edge until after the last capture edge, and ``trst_n`` stays low.
+
+The capture mode of the constraints is taken from this procedure:
+
+- In test mode the two reset pins drive the synchronous resets directly. They are bounded to the 10 ns from t0 to the launch edge and have no hold check.
+- ``scan_en`` is not held by case analysis. Its late input delay against clk is 100 ps, the clk period less its 900 ps lead, and both of its edges must reach every SE pin and every clock gate's test enable within that lead.
+- The SDFHx1 checks SI for setup and hold whatever SE is, so the chain hops are timed at the functional periods here as in every other mode.
+
 Order after the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -63,11 +63,12 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n trst_n}]
 
 # In capture, test mode takes rst_n and ctrl_rst_n past their synchronizers to every synchronous
-# reset. The tester changes them only with the shift clocks and holds them through the capture
-# pulses, so there they are bounded to one shift period. The flow's repair mode leaves test mode
-# free and takes the same bound.
+# reset. The capture procedure of the test description holds them from the last shift edge through
+# the capture pulses and gives the launch edge 10 ns after the last shift edge, so there they are
+# bounded to those 10 ns. The flow's repair mode leaves test mode free and takes the same bound.
 if {$::vce_mode in {capture repair}} {
-  set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_n ctrl_rst_n}]
+  set launch_gap 10000
+  set_max_delay -ignore_clock_latency $launch_gap -from [get_ports {rst_n ctrl_rst_n}]
 } else {
   set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
   set_max_delay -ignore_clock_latency $ctrl_period -from [get_ports ctrl_rst_n]

@@ -3,8 +3,8 @@ set sdc_dir [file dirname [file normalize [info script]]]
 source [file join $sdc_dir clocks.tcl]
 
 # CASE ANALYSIS
-# Launch-on-capture at functional periods: scan enable low with test mode high.
-set_case_analysis 0 [get_ports scan_en]
+# Launch-on-capture at functional periods with test mode high. scan_en stays free, so that its fall
+# before the launch edge is timed to every SE pin and clock-gate test enable.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join $sdc_dir ports.sdc]
