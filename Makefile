@@ -42,7 +42,7 @@ stitch: gpl
 	  $(OPENROAD) flow/scan_stitch.tcl
 
 place: stitch
-	@$(STAGE) place $(BUILD_DIR)/place.odb $(BUILD_DIR)/stitch.hash flow/place.tcl $(FLOW_COMMON) \
+	@$(STAGE) place $(BUILD_DIR)/place.odb $(BUILD_DIR)/stitch.hash flow/place.tcl flow/scan_enable_tree.tcl $(FLOW_COMMON) \
 	  $(SDC_FILES) -- $(OPENROAD) flow/place.tcl
 
 cts: place

@@ -22,7 +22,7 @@ Clocks and resets
    * - ``ctrl_clk``
      - control clock
      - 2.0 ns
-     - clk divided by two in the tile's clock controller, rising edges aligned with every other clk edge at the pins
+     - clk divided by two in the tile's clock controller, rising edges aligned with every other clk edge at the pins within 50 ps (Integration rules)
    * - ``tck``
      - TAP clock
      - 20 ns

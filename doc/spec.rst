@@ -224,7 +224,7 @@ The workload run of the testbench measures the rate and gives the activity for p
 Clocks, resets and modes
 ------------------------
 
-``clk`` runs at 1.0 GHz, so that one 512-bit beat per cycle matches the 32 GT/s x16 link. ``ctrl_clk`` is clk divided by two in the tile's clock controller, with rising edges aligned with every other clk edge at the pins, so transfers between them are synchronous single-cycle paths. We balance the ctrl_clk tree to the clk tree's insertion delay at the crossing registers. ``tck`` (50 MHz) is asynchronous, and its transfers use two-flop synchronizers and held data.
+``clk`` runs at 1.0 GHz, so that one 512-bit beat per cycle matches the 32 GT/s x16 link. ``ctrl_clk`` is clk divided by two in the tile's clock controller, with rising edges aligned with every other clk edge at the pins within the 50 ps of skew that the integration rules allow, so transfers between them are synchronous single-cycle paths timed with that skew. We balance the ctrl_clk tree to the clk tree's insertion delay at the crossing registers. ``tck`` (50 MHz) is asynchronous, and its transfers use two-flop synchronizers and held data.
 
 Core and control logic use synchronous resets behind ``vce_reset_sync``, because ASAP7's scan flops have no asynchronous reset; ``test_mode`` takes the reset straight from the pin. The flops that drive ``rd_arvalid``, ``wr_awvalid``, ``wr_wvalid`` and every ``csr_*`` output also clear on the pin itself, from the first edge at which it is low until the synchronized reset takes over. Those outputs therefore drop two edges before the rest of the domain is reset, and the handshakes behind them see the same flops, so no transfer is taken in between. Release always waits for the synchronizer, which masks the pin as it rises.
 
@@ -263,12 +263,12 @@ Minimum reset lengths:
      - chains and lockup latches
    * - ``capture``
      - clk, ctrl_clk, tck at their functional periods
-     - scan_en 0, test_mode 1
-     - launch-on-capture at speed
+     - test_mode 1
+     - launch-on-capture at speed, and the fall of scan_en before the launch edge
 
-In capture, test mode takes ``rst_n`` and ``ctrl_rst_n`` past their synchronizers to every synchronous reset. The tester changes them only while shifting and holds them through the capture pulses, so that path is bounded to one shift period (10 ns). In the other modes each reset pin is bounded to one period of its clock.
+In capture, test mode takes ``rst_n`` and ``ctrl_rst_n`` past their synchronizers to every synchronous reset. The capture procedure of the test description holds them from the last shift edge through the capture pulses, with the launch edge 10 ns after the last shift edge, so that path is bounded to 10 ns. The same procedure lets ``scan_en`` fall at least 900 ps before the launch edge, so in capture ``scan_en`` is timed with a late input delay of 100 ps to every SE pin and clock-gate test enable. A buffer tree of its own, built by recursive bisection of the loads' locations before placement's electrical repair, keeps that fall within the period. In the other modes each reset pin is bounded to one period of its clock.
 
-Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode, with 5% OCV, at SS (0.63 V, 100 C) and FF. The macros have typical views only, so they are derated by 10% and their timing and power figures are estimates.
+Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode, and 80 ps and 60 ps between clk and ctrl_clk, which adds the 50 ps of pin skew that the integration rules allow, with 5% OCV, at SS (0.63 V, 100 C) and FF. The macros have typical views only, so they are derated by 10% and their timing and power figures are estimates.
 
 Memories
 --------

@@ -23,6 +23,7 @@ report_tns -max
 # Case analysis of func mode holds the BIST collar inputs and the test-mode reset bypass constant,
 # and the timer computes no slew on those nets, so it is lifted while slew and load are repaired.
 buffer_ports -inputs -outputs
+source flow/scan_enable_tree.tcl
 set held [list [get_ports {scan_en test_mode}] [get_pins u_mbist/u_select_hold/Y]]
 foreach objects $held { unset_case_analysis $objects }
 repair_design
