@@ -2522,7 +2522,9 @@ module vce_walker
         h1_valid <= 1'b0;
       end
       credits <= credits - CW'(h1_commit) + CW'(credit_return);
-      claim <= h1_valid && h1_multi && !h1_commit && !multi_busy;
+      // The reader is claimed only while a header credit is free. A claimed reader holds back
+      // the dispatcher's streams, and only a dispatch returns a credit.
+      claim <= h1_valid && h1_multi && !h1_commit && !multi_busy && credits != '0;
     end
   end
 
