@@ -76,7 +76,7 @@ module vce_walker
   // Descriptor as kept in an arrival slot, with its next index already turned into a line position.
   typedef struct packed {
     logic [63:0] addr;
-    logic [25:0] len;                    // saturated
+    logic [31:0] len;
     logic filled;                        // len is not zero
     logic write;
     logic chain;
@@ -117,10 +117,10 @@ module vce_walker
     return (value[28:26] != 3'd0) ? 26'h3FF_FFFF : value[25:0];
   endfunction
 
-  function automatic out_t to_out(input entry_t e);
+  function automatic out_t to_out(input entry_t e, input logic [25:0] len);
     out_t o;
     o.addr = e.addr;
-    o.len = e.len;
+    o.len = len;
     o.write = e.write;
     return o;
   endfunction
@@ -1020,7 +1020,7 @@ module vce_walker
       len = rbeat.data[128*j + 64 +: 32];
       place = {1'b0, next[14:0]} + {14'd0, arrive_offset};
       arrive_entry[j].addr = rbeat.data[128*j +: 64];
-      arrive_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
+      arrive_entry[j].len = len;
       arrive_entry[j].filled = len != 32'd0;
       arrive_entry[j].chain = rbeat.data[128*j + 96];
       arrive_entry[j].write = rbeat.data[128*j + 97];
@@ -1277,6 +1277,7 @@ module vce_walker
   logic line_bypass;
   logic line_error;
   entry_t line_entry [4];
+  logic [25:0] line_len [4];             // saturated, for the totals and the pool
   logic [3:0] line_one_piece;            // entry can hold the whole header
   logic [3:0] line_last_pick [4];        // for each start position, the entry of its last lane
   logic [3:0] line_status_pick [4];      // and of its status lane, one-hot
@@ -1314,7 +1315,7 @@ module vce_walker
   logic [25:0] b2_write_total;
   logic b2_status_valid;
   logic [63:0] b2_status_base;
-  logic [25:0] b2_status_len;
+  logic [31:0] b2_status_len;            // not saturated
   logic b2_readable_any;
   logic [2:0] b2_readable_last;
   logic b2_write_any;
@@ -1485,7 +1486,8 @@ module vce_walker
     line_entry <= next_entry;
     line_steps <= next_steps;
     for (int j = 0; j < 4; j++) begin
-      line_one_piece[j] <= !next_entry[j].write && next_entry[j].len >= 26'd72
+      line_len[j] <= (next_entry[j].len[31:26] != 6'd0) ? 26'h3FF_FFFF : next_entry[j].len[25:0];
+      line_one_piece[j] <= !next_entry[j].write && next_entry[j].len >= 32'd72
                            && next_entry[j].addr[11:0] <= 12'd4024;
     end
 
@@ -1685,7 +1687,7 @@ module vce_walker
         bank_need[j] = bank_need[j] | (lane_here && lane_valid[i] && b1_count + 4'(i) < 4'(MAX_CHAIN));
         bank_pos = bank_pos | ({2{lane_here}} & lane_pos[i]);
       end
-      bank_data[j] = to_out(line_entry[bank_pos]);
+      bank_data[j] = to_out(line_entry[bank_pos], line_len[bank_pos]);
     end
   end
 
@@ -1723,7 +1725,7 @@ module vce_walker
       b2_lane_read <= lane_read;
       b2_lane_write <= lane_write;
       for (int i = 0; i < 4; i++) begin
-        b2_lane_len[i] <= lane[i].len;
+        b2_lane_len[i] <= line_len[lane_pos[i]];
       end
       b2_read_total <= b1_first ? 26'd0 : b1_read_total;
       b2_write_total <= b1_first ? 26'd0 : b1_write_total;
@@ -1946,8 +1948,8 @@ module vce_walker
   always_comb begin
     reduce_total(b2_read_total, b2_lane_len, b2_lane_read, b2_read_pair);
     reduce_total(b2_write_total, b2_lane_len, b2_lane_write, b2_write_pair);
-    b2_status_pair[0] = ~(b2_status_base ^ {38'd0, b2_status_len});
-    b2_status_pair[1] = {b2_status_base[62:0] | {37'd0, b2_status_len}, 1'b0};
+    b2_status_pair[0] = ~(b2_status_base ^ {32'd0, b2_status_len});
+    b2_status_pair[1] = {b2_status_base[62:0] | {31'd0, b2_status_len}, 1'b0};
   end
 
   always_ff @(posedge clk) begin
