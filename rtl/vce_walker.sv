@@ -251,11 +251,17 @@ module vce_walker
   logic [BATCHES-1:0] bs_any;            // walks allocated since the last range decision
   logic [13:0] bs_low [BATCHES];         // lowest head line of those walks
   logic [13:0] bs_high [BATCHES];        // highest head line of those walks
+  logic [13:0] bs_turn_low [BATCHES];    // bs_low and bs_high with the ring turned by half
+  logic [13:0] bs_turn_high [BATCHES];
+  logic [13:0] bs_turn_end [BATCHES];    // head line of the walk at bs_turn_high
   logic [13:0] bs_next [BATCHES];        // next range line to issue
   logic [13:0] bs_end [BATCHES];         // last range line
   logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
   logic [BATCHES-1:0] bs_issue;          // range bursts left to issue
   logic [BATCHES-1:0] bs_range;          // range lines still to arrive
+  logic [BATCHES-1:0] bs_wrap;           // range bursts still to reach the table's last line
+  logic [BATCHES-1:0] bs_turned;         // range bursts past the table's last line
+  logic [BATCHES-1:0] bs_arrive_wrap;    // range lines still to arrive up to the table's last line
   logic [BATCHES-1:0] bs_before [BATCHES]; // bit t: batch t was accepted before this one
   logic [13:0] bs_table_last [BATCHES];  // last line of the descriptor table
 
@@ -625,6 +631,7 @@ module vce_walker
   logic [BATCHES-1:0] a1_batch_onehot;
   logic [WALKS-1:0] a1_tail_onehot;      // last walk of the batch so far
   logic [3:0] a1_size_log2;
+  logic [14:0] a1_half;                  // half the ring size
   logic [5:0] a1_k;
   logic [15:0] a1_head;
   logic [1:0] a1_offset;                 // the table's descriptor offset in its first line
@@ -677,6 +684,7 @@ module vce_walker
       a1_batch <= a0_batch;
       a1_batch_onehot <= BATCHES'(1) << a0_batch;
       a1_size_log2 <= bs_size_log2[a0_batch];
+      a1_half <= 15'((16'd1 << bs_size_log2[a0_batch]) >> 1);
       for (int w = 0; w < WALKS; w++) begin
         a1_tail_onehot[w] <= (a1_commit && a1_batch == a0_batch) ? walk_pick_onehot[w]
                                                                   : bs_tail[a0_batch] == WB'(w);
@@ -754,6 +762,10 @@ module vce_walker
   // RANGE DECISION
   // After a batch's last head, its new walks' head lines become one range read from the
   // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
+  // The bounds are also kept with the ring turned by half. Heads on both sides of the
+  // table's end are close there, and their range runs to the table's last line and goes on
+  // from line 0. A range whose two lines beyond the highest pass the table's end goes on
+  // from line 0 as well, unless it would reach its own first line.
   // When allocation runs out of walks the walks so far are decided at once, so that they
   // can finish and free their contexts. They read alone if a range of the batch is active.
   // The decision takes two cycles, span and end first, and allocation waits for both.
@@ -762,6 +774,8 @@ module vce_walker
   logic decide_second;
   logic [BB-1:0] decide_target;
   logic decide_wide;
+  logic decide_turn_wide;
+  logic decide_turn;                     // one range across the table's last line
   logic decide_scatter;
   logic [16:0] table_end;
   logic [13:0] table_last;
@@ -769,14 +783,33 @@ module vce_walker
   logic [13:0] decide_end;
   logic [14:0] decide_high_extra;
   logic [13:0] decide_table_last;
+  logic [13:0] half_line;
+  logic [13:0] decide_turn_start;
+  logic [14:0] decide_turn_extra;
+  logic [13:0] decide_low;
+  logic [14:0] decide_tail_end;          // two beyond the highest, counted on from line 0
+  logic decide_tail;                     // one range that goes on from line 0
 
   assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
   assign table_last = bs_table_last[decide_batch];
   assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
-  assign decide_scatter = decide_wide || bs_issue[decide_target] || bs_range[decide_target];
+  assign half_line = 14'((17'd1 << bs_size_log2[decide_batch]) >> 3);
+  assign decide_turn = decide_wide && !decide_turn_wide;
+  assign decide_tail = !decide_wide && decide_high_extra > {1'b0, decide_table_last}
+                       && decide_tail_end < {1'b0, decide_low};
+  assign decide_scatter = (decide_wide && decide_turn_wide) || bs_issue[decide_target] || bs_range[decide_target];
   assign decide_busy = decide_valid || decide_second;
-  assign decide_end = (decide_high_extra > {1'b0, decide_table_last}) ? decide_table_last
-                      : decide_high_extra[13:0];
+  always_comb begin
+    logic [14:0] extra;
+    extra = decide_turn ? decide_turn_extra : decide_high_extra;
+    if (decide_tail) begin
+      decide_end = decide_tail_end[13:0];
+    end else if (extra > {1'b0, decide_table_last}) begin
+      decide_end = decide_table_last;
+    end else begin
+      decide_end = extra[13:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -792,7 +825,13 @@ module vce_walker
     if (decide_valid) begin
       decide_target <= decide_batch;
       decide_wide <= {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]} > 15'(RANGE_SPAN);
+      decide_turn_wide <= {1'b0, bs_turn_high[decide_batch]} - {1'b0, bs_turn_low[decide_batch]}
+                          > 15'(RANGE_SPAN);
       decide_high_extra <= high_extra;
+      decide_turn_start <= bs_turn_low[decide_batch] ^ half_line;
+      decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + 15'd2;
+      decide_low <= bs_low[decide_batch];
+      decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last} + 15'd1;
       decide_table_last <= table_last;
     end
   end
@@ -834,16 +873,17 @@ module vce_walker
   end
 
   // RANGE BURSTS
-  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page. A burst takes
-  // three steps: batch picked with its address and length summed, carries selected, size
-  // fixed. The oldest batch with a range to issue is unique, so its flags form a one-hot
-  // pick.
+  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page and stop at the
+  // table's last line. A burst takes three steps: batch picked with its address and length
+  // summed, carries selected, size fixed. The oldest batch with a range to issue is unique,
+  // so its flags form a one-hot pick.
   logic rq_pick_valid;
   logic [BB-1:0] rq_pick;
   logic [BATCHES-1:0] rq_pick_onehot;
   logic [57:0] rq_pick_table;
   logic [13:0] rq_pick_next;
-  logic [13:0] rq_pick_end;
+  logic [13:0] rq_pick_end;              // last line before the table's end, or of the range
+  logic rq_pick_wrap;
   logic [13:0] rq_start;                 // first line of the burst
   split_t rq_after_split;
   logic rq_select;
@@ -858,6 +898,8 @@ module vce_walker
   logic [4:0] rq_size;
   logic [4:0] rq_n;
   logic rq_final;                        // the burst ends the range
+  logic rq_wrap;                         // the range goes on from line 0
+  logic rq_turn;                         // the burst ends at the table's last line
   logic rq_issue;
   descuser_t rq_user;
 
@@ -866,12 +908,14 @@ module vce_walker
     rq_pick_table = '0;
     rq_pick_next = '0;
     rq_pick_end = '0;
+    rq_pick_wrap = 1'b0;
     for (int b = 0; b < BATCHES; b++) begin
       rq_pick_onehot[b] = bs_issue[b] && (bs_issue & bs_before[b]) == '0;
       rq_pick = rq_pick | ({BB{rq_pick_onehot[b]}} & BB'(b));
       rq_pick_table = rq_pick_table | ({58{rq_pick_onehot[b]}} & bs_desc[b][63:6]);
       rq_pick_next = rq_pick_next | ({14{rq_pick_onehot[b]}} & bs_next[b]);
-      rq_pick_end = rq_pick_end | ({14{rq_pick_onehot[b]}} & bs_end[b]);
+      rq_pick_end = rq_pick_end | ({14{rq_pick_onehot[b]}} & (bs_wrap[b] ? bs_table_last[b] : bs_end[b]));
+      rq_pick_wrap = rq_pick_wrap | (rq_pick_onehot[b] & bs_wrap[b]);
     end
     rq_pick_valid = rq_pick_onehot != '0;
   end
@@ -938,6 +982,7 @@ module vce_walker
     if (!rq_select && !rq_valid) begin
       rq_batch <= rq_pick;
       rq_start <= rq_pick_next;
+      rq_wrap <= rq_pick_wrap;
       rq_line_split <= split_add({6'd0, rq_pick_table}, {50'd0, rq_pick_next});
       rq_rest_split <= split_add({49'd0, 1'b0, rq_pick_end}, {49'd0, 1'b1, ~rq_pick_next});
     end
@@ -948,7 +993,8 @@ module vce_walker
     if (rq_valid && !rq_sized) begin
       rq_n <= rq_size;
       rq_after_split <= split_add({50'd0, rq_start}, {59'd0, rq_size});
-      rq_final <= 15'(rq_size) == rq_left;
+      rq_final <= 15'(rq_size) == rq_left && !rq_wrap;
+      rq_turn <= 15'(rq_size) == rq_left && rq_wrap;
     end
     if (rq_issue) begin
       range_req.id <= bs_queue[rq_batch];
@@ -1983,7 +2029,16 @@ module vce_walker
   assign b3_status_addr = carry_select(b3_status_split, 1'b0);
 
   // The next line is still to come if it is ahead in the batch's range or waits in a slot.
-  assign b2_pend_range = bs_range[b2_batch] && b2_line >= bs_arrive[b2_batch] && b2_line <= bs_end[b2_batch];
+  // Before its lines reach the table's last line, a range that goes on from line 0 is
+  // still to bring the lines from bs_arrive up and those up to bs_end.
+  always_comb begin
+    logic from_arrive;
+    logic to_end;
+    from_arrive = b2_line >= bs_arrive[b2_batch];
+    to_end = b2_line <= bs_end[b2_batch];
+    b2_pend_range = bs_range[b2_batch] && (bs_arrive_wrap[b2_batch] ? from_arrive || to_end
+                                                                    : from_arrive && to_end);
+  end
   always_comb begin
     b2_pend_queued = 1'b0;
     for (int s = 0; s < LINES; s++) begin
@@ -2126,7 +2181,12 @@ module vce_walker
   always_ff @(posedge clk) begin
     holder_steady <= !rst && holder_valid && holder_following && (walk_write & holder_onehot) == '0;
     holder_settled <= holder_steady;
-    holder_range_wait <= bs_issue[holder_batch] && holder_line >= bs_next[holder_batch];
+    holder_range_wait <= bs_issue[holder_batch]
+                         && (bs_wrap[holder_batch] ? holder_line >= bs_next[holder_batch]
+                                                     || holder_line <= bs_end[holder_batch]
+                                                   : holder_line >= bs_next[holder_batch]
+                                                     && (!bs_turned[holder_batch]
+                                                         || holder_line <= bs_end[holder_batch]));
   end
 
   assign holder_blocked = holder_open && !holder_fetched && holder_steady && holder_settled
@@ -3316,6 +3376,26 @@ module vce_walker
   assign a1_above_high = a1_carry ? {1'b0, a1_head[14:2]} >= bs_high[a1_batch]
                                   : {1'b0, a1_head[14:2]} > bs_high[a1_batch];
 
+  // Bounds on the ring turned by half
+  logic [14:0] a1_turn_head;
+  logic [15:0] a1_turn_place;
+  logic a1_turn_carry;
+  logic a1_turn_above_high;
+  logic [BATCHES-1:0] a1_turn_below_low;
+
+  assign a1_turn_head = a1_head[14:0] ^ a1_half;
+  assign a1_turn_place = {1'b0, a1_turn_head} + {14'd0, a1_offset};
+
+  always_comb begin
+    for (int b = 0; b < BATCHES; b++) begin
+      a1_turn_below_low[b] = !bs_any[b] || {1'b0, a1_turn_head[14:2]} < bs_turn_low[b];
+    end
+  end
+
+  assign a1_turn_carry = ({1'b0, a1_turn_head[1:0]} + {1'b0, a1_offset}) >= 3'd4;
+  assign a1_turn_above_high = a1_turn_carry ? {1'b0, a1_turn_head[14:2]} >= bs_turn_high[a1_batch]
+                                            : {1'b0, a1_turn_head[14:2]} > bs_turn_high[a1_batch];
+
   // BATCH SLOT STATE
   // The batch counters take their decrements a cycle late, which can only hold a batch a
   // cycle longer.
@@ -3355,6 +3435,9 @@ module vce_walker
       bs_fault_desc <= '0;
       bs_issue <= '0;
       bs_range <= '0;
+      bs_wrap <= '0;
+      bs_turned <= '0;
+      bs_arrive_wrap <= '0;
       bs_any <= '0;
     end else begin
       for (int s = 0; s < BATCHES; s++) begin
@@ -3377,6 +3460,9 @@ module vce_walker
         end
         if (d_beat && d_range && d_batch == BB'(s) && d_line == bs_end[s]) begin
           bs_range[s] <= 1'b0;
+        end
+        if (d_beat && d_range && d_batch == BB'(s) && d_line == bs_table_last[s]) begin
+          bs_arrive_wrap[s] <= 1'b0;
         end
       end
       if (batch_accept) begin
@@ -3410,11 +3496,18 @@ module vce_walker
       if (rq_issue && rq_final) begin
         bs_issue[rq_batch] <= 1'b0;
       end
+      if (rq_issue && rq_turn) begin
+        bs_wrap[rq_batch] <= 1'b0;
+        bs_turned[rq_batch] <= 1'b1;
+      end
       if (decide_second) begin
         bs_any[decide_target] <= 1'b0;
         if (bs_any[decide_target] && !decide_scatter) begin
           bs_issue[decide_target] <= 1'b1;
           bs_range[decide_target] <= 1'b1;
+          bs_wrap[decide_target] <= decide_turn || decide_tail;
+          bs_turned[decide_target] <= 1'b0;
+          bs_arrive_wrap[decide_target] <= decide_turn || decide_tail;
         end
       end
     end
@@ -3452,17 +3545,24 @@ module vce_walker
       if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
       end
+      if ((a1_batch_onehot & a1_turn_below_low) != '0) begin
+        bs_turn_low[a1_batch] <= {1'b0, a1_turn_head[14:2]};
+      end
+      if (!bs_any[a1_batch] || a1_turn_above_high) begin
+        bs_turn_high[a1_batch] <= a1_turn_place[15:2];
+        bs_turn_end[a1_batch] <= a1_place[15:2];
+      end
     end
     if (decide_second && !decide_scatter) begin
-      bs_next[decide_target] <= bs_low[decide_target];
+      bs_next[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
       bs_end[decide_target] <= decide_end;
-      bs_arrive[decide_target] <= bs_low[decide_target];
+      bs_arrive[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
     end
     if (rq_issue) begin
-      bs_next[rq_batch] <= carry_select(rq_after_split, 1'b0)[13:0];
+      bs_next[rq_batch] <= rq_turn ? 14'd0 : carry_select(rq_after_split, 1'b0)[13:0];
     end
     if (d_beat && d_range) begin
-      bs_arrive[d_batch] <= d_line + 14'd1;
+      bs_arrive[d_batch] <= (d_line == bs_table_last[d_batch]) ? 14'd0 : d_line + 14'd1;
     end
   end
 
