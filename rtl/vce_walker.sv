@@ -386,6 +386,7 @@ module vce_walker
   logic [5:0] seg_k0 [2];
   logic f_seg;
   logic f_part;
+  logic [2:0] f_bursts;                  // ring bursts of the whole batch
   logic [BB-1:0] free_batch;
   logic free_batch_any;
   logic batch_accept;
@@ -402,7 +403,11 @@ module vce_walker
   end
 
   // A batch's ring read is issued as soon as the batch is taken. Its walks are reserved at
-  // its first allocation, below, so that the ring read overlaps older walks.
+  // its first allocation, below, so that the ring read overlaps older walks. The buffer
+  // space for all its ring bursts is taken with its first burst, so that a batch that has
+  // reserved its walks never waits for space that bursts of younger batches hold. A batch
+  // has at most three ring bursts, since its entries span at most 64 bytes and the ring
+  // wrap and a line boundary fall between them at most once each.
   logic [WB:0] walk_credit;
 
   assign batch_ready = f_state == F_IDLE && free_batch_any;
@@ -440,7 +445,7 @@ module vce_walker
   assign cur_cross = cur_two && cur_addr[11:6] == 6'h3f;
   assign cur_kbase = {1'b0, cur_k0} - {2'b00, cur_addr[5:1]} + (f_part ? 7'd32 : 7'd0);
   assign ring_beats = (cur_two && !cur_cross) ? 2'd2 : 2'd1;
-  assign ring_issue = f_state == F_ISSUE && ring_free && ring_credit >= 3'(ring_beats);
+  assign ring_issue = f_state == F_ISSUE && ring_free && (f_seg || f_part || ring_credit >= f_bursts);
 
   assign ring_user.reserved = '0;
   assign ring_user.kbase = cur_kbase;
@@ -533,6 +538,14 @@ module vce_walker
       f_cross_line <= carry_select(f_split, 1'b0)[57:0];
     end
     if (f_state == F_ENTRY) begin
+      logic [6:0] span0;
+      logic [6:0] span1;
+      logic [5:0] line0;
+      line0 = carry_select(f_split, 1'b0)[11:6];
+      span0 = {1'b0, f_split.sum0[5:0]} + {count_a, 1'b0} - 7'd1;
+      span1 = {1'b0, f_ring_base[5:0]} + {f_count - count_a, 1'b0} - 7'd1;
+      f_bursts <= 3'd1 + 3'(span0[6] && line0 == 6'h3f)
+                  + ((f_count != count_a) ? 3'd1 + 3'(span1[6] && f_ring_base[11:6] == 6'h3f) : 3'd0);
       seg_n[0] <= count_a;
       seg_k0[0] <= '0;
       seg_addr[1] <= f_ring_base;
@@ -549,16 +562,36 @@ module vce_walker
   end
 
   // RING BEAT BUFFER
+  // Each entry holds one ring burst. The entries of a two-beat burst are at most 32, so the
+  // second beat fills the halfwords below those that the first beat uses, and the entry's
+  // halfword k - kbase (mod 32) holds entry k of either beat. A burst then takes one buffer
+  // position and one credit, which keeps three batches in flight when their entries cross
+  // a line.
+  // Bursts are allocated in arrival order, except that a burst whose batch has reserved its
+  // walks passes the bursts ahead of it. Ring reads of different queues return in any
+  // order, so the first burst of a batch that cannot yet reserve its walks may arrive
+  // between two bursts of a batch that has, and must not hold them back. The bursts of one
+  // batch come in order, and the first bursts of batches reserve in the order they arrive.
   logic [511:0] rf_data [RING_DEPTH];
   logic [BB-1:0] rf_batch [RING_DEPTH];
   logic [5:0] rf_kfirst [RING_DEPTH];    // first and last entry in this beat
   logic [5:0] rf_klast [RING_DEPTH];
   logic [6:0] rf_kbase [RING_DEPTH];
-  logic [RING_DEPTH-1:0] rf_error;
+  logic [RING_DEPTH-1:0] rf_error;       // first beat read with an error
+  logic [RING_DEPTH-1:0] rf_error_second; // second beat read with an error
+  logic [RING_DEPTH-1:0] rf_valid;
+  logic [RING_DEPTH-1:0] rf_filling;     // first beat of two stored
+  logic [RING_DEPTH-1:0] rf_first;       // holds its batch's first entry
+  logic [RING_DEPTH-1:0] rf_older [RING_DEPTH]; // bit j: burst j arrived before this one
+  logic [RING_DEPTH-1:0] rf_credit_ok;   // walks are free for all entries of its batch
+  logic [RING_DEPTH-1:0] rf_pick;        // burst that allocation works on, one-hot
+  logic [RING_DEPTH-1:0] rf_pick_next;
+  logic [RING_DEPTH-1:0] rf_write_onehot; // write position, one-hot
+  logic rf_pick_valid;
+  logic rf_pick_load;
   logic [1:0] rf_write;
-  logic [1:0] rf_read;
-  logic [1:0] rf_level;
   logic rf_push;
+  logic rf_open;                         // first beat of a burst
   logic rf_pop;
   ringuser_t rbeat_ring;
 
@@ -583,33 +616,75 @@ module vce_walker
     end
   end
   assign rf_push = rbeat_valid && rbeat.kind == RD_RING;
+  assign rf_open = rf_push && !rbeat.beat[0];
+
+  // Ring credits bound the bursts in flight and stored, so a free position is always there.
+  // Beats of other bursts never come between the two beats of a burst.
+  always_comb begin
+    rf_write = '0;
+    for (int i = RING_DEPTH - 1; i >= 0; i--) begin
+      if (!rf_valid[i] && !rf_filling[i]) begin
+        rf_write = 2'(i);
+      end
+    end
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      rf_write_onehot[i] = rf_write == 2'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rf_push) begin
-      rf_data[rf_write] <= rbeat.data;
-      rf_batch[rf_write] <= rbeat_ring.batch;
-      rf_kfirst[rf_write] <= push_kfirst[5:0];
-      rf_klast[rf_write] <= push_klast[5:0];
-      rf_kbase[rf_write] <= push_kbase[6:0];
-      rf_error[rf_write] <= rbeat.error;
+    logic [4:0] second_last;
+    second_last = rbeat_ring.klast - rbeat_ring.kbase[4:0];
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      for (int h = 0; h < 32; h++) begin
+        if ((rf_open && rf_write_onehot[i]) || (rf_push && !rf_open && rf_filling[i] && 5'(h) <= second_last)) begin
+          rf_data[i][16*h +: 16] <= rbeat.data[16*h +: 16];
+        end
+      end
+      if (rf_open && rf_write_onehot[i]) begin
+        rf_batch[i] <= rbeat_ring.batch;
+        rf_kfirst[i] <= push_kfirst[5:0];
+        rf_kbase[i] <= push_kbase[6:0];
+        rf_error[i] <= rbeat.error;
+        rf_first[i] <= push_kfirst[5:0] == 6'd0;
+      end
+      if (rf_push && (rf_open ? rf_write_onehot[i] : rf_filling[i])) begin
+        rf_klast[i] <= push_klast[5:0];
+        rf_error_second[i] <= rbeat.error;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rf_write <= '0;
-      rf_read <= '0;
-      rf_level <= '0;
+      rf_valid <= '0;
+      rf_filling <= '0;
       ring_credit <= 3'(RING_DEPTH);
     end else begin
-      if (rf_push) begin
-        rf_write <= (rf_write == 2'(RING_DEPTH - 1)) ? 2'd0 : rf_write + 2'd1;
+      for (int i = 0; i < RING_DEPTH; i++) begin
+        if (rf_push && rbeat.last && (rf_open ? rf_write_onehot[i] : rf_filling[i])) begin
+          rf_valid[i] <= 1'b1;
+        end else if (rf_pop && rf_pick[i]) begin
+          rf_valid[i] <= 1'b0;
+        end
+        if (rf_open && !rbeat.last && rf_write_onehot[i]) begin
+          rf_filling[i] <= 1'b1;
+        end else if (rf_push && rbeat.last) begin
+          rf_filling[i] <= 1'b0;
+        end
       end
-      if (rf_pop) begin
-        rf_read <= (rf_read == 2'(RING_DEPTH - 1)) ? 2'd0 : rf_read + 2'd1;
+      ring_credit <= ring_credit - ((ring_issue && !f_seg && !f_part) ? f_bursts : 3'd0) + 3'(rf_pop);
+    end
+  end
+
+  // A new burst is younger than every burst held.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      if (rf_open && rf_write_onehot[i]) begin
+        rf_older[i] <= rf_valid & ~(rf_pick & {RING_DEPTH{rf_pop}});
+      end else if (rf_open) begin
+        rf_older[i] <= rf_older[i] & ~rf_write_onehot;
       end
-      rf_level <= rf_level + 2'(rf_push) - 2'(rf_pop);
-      ring_credit <= ring_credit - (ring_issue ? 3'(ring_beats) : 3'd0) + 3'(rf_pop);
     end
   end
 
@@ -619,10 +694,12 @@ module vce_walker
   logic [BB-1:0] a0_batch;
   logic [6:0] a0_kbase;
   logic [5:0] a0_klast;
+  logic [5:0] a0_kfirst;
   logic [5:0] a0_k_now;
   logic [4:0] a0_half;
+  logic [511:0] a0_data;
+  logic a0_error;
   logic a0_first;                        // first entry of its batch
-  logic a0_credit_ok;
   logic a0_offer;
   logic a0_take;
 
@@ -645,25 +722,71 @@ module vce_walker
   logic decide_busy;
 
   always_comb begin
-    a0_batch = rf_batch[rf_read];
-    a0_kbase = rf_kbase[rf_read];
-    a0_klast = rf_klast[rf_read];
-    a0_k_now = a0_started ? a0_k : rf_kfirst[rf_read];
-    a0_half = 5'(a0_k_now - a0_kbase[5:0]);
+    logic [5:0] offset;
+    logic error_first;
+    logic error_second;
+    a0_batch = '0;
+    a0_kbase = '0;
+    a0_klast = '0;
+    a0_kfirst = '0;
+    a0_data = '0;
+    error_first = 1'b0;
+    error_second = 1'b0;
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      a0_batch = a0_batch | ({BB{rf_pick[i]}} & rf_batch[i]);
+      a0_kbase = a0_kbase | ({7{rf_pick[i]}} & rf_kbase[i]);
+      a0_klast = a0_klast | ({6{rf_pick[i]}} & rf_klast[i]);
+      a0_kfirst = a0_kfirst | ({6{rf_pick[i]}} & rf_kfirst[i]);
+      a0_data = a0_data | ({512{rf_pick[i]}} & rf_data[i]);
+      error_first = error_first | (rf_pick[i] & rf_error[i]);
+      error_second = error_second | (rf_pick[i] & rf_error_second[i]);
+    end
+    a0_k_now = a0_started ? a0_k : a0_kfirst;
+    offset = a0_k_now - a0_kbase[5:0];
+    a0_half = offset[4:0];
+    a0_error = offset[5] ? error_second : error_first;
   end
 
   // A batch allocates its first walk only when walks are free for all its entries, so that
-  // its heads are allocated together and fetched as one range.
+  // its heads are allocated together and fetched as one range. Only the oldest first burst
+  // may reserve, and a later burst waits for the bursts of its batch ahead of it. The pick
+  // is registered, and it stays on a burst from its first entry to its last.
   assign a0_first = a0_k_now == 6'd0;
-  assign a0_offer = rf_level != '0 && (!a0_first || a0_credit_ok);
+  assign a0_offer = rf_pick_valid;
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
   assign rf_pop = a0_take && a0_k_now >= a0_klast;
   assign a1_commit = a1_valid && walk_pick_valid && !decide_busy;
+  assign rf_pick_load = a0_take ? rf_pop : !a0_started;
+
+  always_comb begin
+    logic [RING_DEPTH-1:0] present;
+    logic [RING_DEPTH-1:0] ready;
+    present = rf_valid & ~(rf_pick & {RING_DEPTH{rf_pop}});
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      logic batch_ahead;
+      logic first_ahead;
+      batch_ahead = 1'b0;
+      first_ahead = 1'b0;
+      for (int j = 0; j < RING_DEPTH; j++) begin
+        if (j != i) begin
+          batch_ahead = batch_ahead | (present[j] && rf_older[i][j] && rf_batch[j] == rf_batch[i]);
+          first_ahead = first_ahead | (present[j] && rf_older[i][j] && rf_first[j]);
+        end
+      end
+      ready[i] = present[i] && !batch_ahead
+                 && (!rf_first[i] || (!first_ahead && rf_credit_ok[i] && !(a0_take && a0_first)));
+    end
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      rf_pick_next[i] = ready[i] && (ready & rf_older[i]) == '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a0_started <= 1'b0;
       a1_valid <= 1'b0;
+      rf_pick_valid <= 1'b0;
+      rf_pick <= '0;
     end else begin
       if (rf_pop) begin
         a0_started <= 1'b0;
@@ -674,6 +797,10 @@ module vce_walker
         a1_valid <= 1'b1;
       end else if (a1_commit) begin
         a1_valid <= 1'b0;
+      end
+      if (rf_pick_load) begin
+        rf_pick_valid <= rf_pick_next != '0;
+        rf_pick <= rf_pick_next;
       end
     end
   end
@@ -690,10 +817,10 @@ module vce_walker
                                                                   : bs_tail[a0_batch] == WB'(w);
       end
       a1_k <= a0_k_now;
-      a1_head <= rf_data[rf_read][{a0_half, 4'b0000} +: 16];
+      a1_head <= a0_data[{a0_half, 4'b0000} +: 16];
       a1_offset <= bs_desc[a0_batch][5:4];
       a1_last <= a0_k_now == bs_count[a0_batch] - 6'd1;
-      a1_ring_error <= rf_error[rf_read];
+      a1_ring_error <= a0_error;
     end
   end
 
@@ -731,11 +858,15 @@ module vce_walker
     end
   end
 
-  // The credit check is registered, and it is not used in the cycle after the head beat
-  // changed or a batch took its walks, since it was made on the old values.
+  // The credit check is registered for each burst, and it is not used in the cycle after a
+  // batch took its walks, since it was made on the old credit. A new burst is checked as
+  // its first beat is stored.
   always_ff @(posedge clk) begin
-    a0_credit_ok <= !rst && rf_level != '0 && !rf_pop && !(a0_take && a0_first)
-                    && walk_credit >= (WB+1)'(bs_count[a0_batch]);
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      logic [BB-1:0] beat_batch;
+      beat_batch = (rf_open && rf_write_onehot[i]) ? rbeat_ring.batch : rf_batch[i];
+      rf_credit_ok[i] <= !rst && !(a0_take && a0_first) && walk_credit >= (WB+1)'(bs_count[beat_batch]);
+    end
   end
 
   assign walk_candidates_new = (walk_candidates & ~(walk_candidate_onehot & {WALKS{walk_refill}}))
@@ -3442,7 +3573,7 @@ module vce_walker
     end else begin
       for (int s = 0; s < BATCHES; s++) begin
         bs_ring_out[s] <= bs_ring_out[s]
-                          + ((ring_issue && f_batch == BB'(s)) ? 3'(ring_beats) : 3'd0)
+                          + 3'(ring_issue && f_batch == BB'(s))
                           - 3'(ring_done[s]);
         unissued_add = a1_commit && a1_batch == BB'(s);
         unissued_sub = h1_commit && h1_batch == BB'(s);
