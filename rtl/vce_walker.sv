@@ -76,7 +76,7 @@ module vce_walker
   // Descriptor as kept in an arrival slot, with its next index already turned into a line position.
   typedef struct packed {
     logic [63:0] addr;
-    logic [25:0] len;                    // saturated
+    logic [31:0] len;
     logic filled;                        // len is not zero
     logic write;
     logic chain;
@@ -117,10 +117,10 @@ module vce_walker
     return (value[28:26] != 3'd0) ? 26'h3FF_FFFF : value[25:0];
   endfunction
 
-  function automatic out_t to_out(input entry_t e);
+  function automatic out_t to_out(input entry_t e, input logic [25:0] len);
     out_t o;
     o.addr = e.addr;
-    o.len = e.len;
+    o.len = len;
     o.write = e.write;
     return o;
   endfunction
@@ -251,11 +251,17 @@ module vce_walker
   logic [BATCHES-1:0] bs_any;            // walks allocated since the last range decision
   logic [13:0] bs_low [BATCHES];         // lowest head line of those walks
   logic [13:0] bs_high [BATCHES];        // highest head line of those walks
+  logic [13:0] bs_turn_low [BATCHES];    // bs_low and bs_high with the ring turned by half
+  logic [13:0] bs_turn_high [BATCHES];
+  logic [13:0] bs_turn_end [BATCHES];    // head line of the walk at bs_turn_high
   logic [13:0] bs_next [BATCHES];        // next range line to issue
   logic [13:0] bs_end [BATCHES];         // last range line
   logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
   logic [BATCHES-1:0] bs_issue;          // range bursts left to issue
   logic [BATCHES-1:0] bs_range;          // range lines still to arrive
+  logic [BATCHES-1:0] bs_wrap;           // range bursts still to reach the table's last line
+  logic [BATCHES-1:0] bs_turned;         // range bursts past the table's last line
+  logic [BATCHES-1:0] bs_arrive_wrap;    // range lines still to arrive up to the table's last line
   logic [BATCHES-1:0] bs_before [BATCHES]; // bit t: batch t was accepted before this one
   logic [13:0] bs_table_last [BATCHES];  // last line of the descriptor table
 
@@ -380,6 +386,7 @@ module vce_walker
   logic [5:0] seg_k0 [2];
   logic f_seg;
   logic f_part;
+  logic [2:0] f_bursts;                  // ring bursts of the whole batch
   logic [BB-1:0] free_batch;
   logic free_batch_any;
   logic batch_accept;
@@ -396,7 +403,11 @@ module vce_walker
   end
 
   // A batch's ring read is issued as soon as the batch is taken. Its walks are reserved at
-  // its first allocation, below, so that the ring read overlaps older walks.
+  // its first allocation, below, so that the ring read overlaps older walks. The buffer
+  // space for all its ring bursts is taken with its first burst, so that a batch that has
+  // reserved its walks never waits for space that bursts of younger batches hold. A batch
+  // has at most three ring bursts, since its entries span at most 64 bytes and the ring
+  // wrap and a line boundary fall between them at most once each.
   logic [WB:0] walk_credit;
 
   assign batch_ready = f_state == F_IDLE && free_batch_any;
@@ -434,7 +445,7 @@ module vce_walker
   assign cur_cross = cur_two && cur_addr[11:6] == 6'h3f;
   assign cur_kbase = {1'b0, cur_k0} - {2'b00, cur_addr[5:1]} + (f_part ? 7'd32 : 7'd0);
   assign ring_beats = (cur_two && !cur_cross) ? 2'd2 : 2'd1;
-  assign ring_issue = f_state == F_ISSUE && ring_free && ring_credit >= 3'(ring_beats);
+  assign ring_issue = f_state == F_ISSUE && ring_free && (f_seg || f_part || ring_credit >= f_bursts);
 
   assign ring_user.reserved = '0;
   assign ring_user.kbase = cur_kbase;
@@ -527,6 +538,14 @@ module vce_walker
       f_cross_line <= carry_select(f_split, 1'b0)[57:0];
     end
     if (f_state == F_ENTRY) begin
+      logic [6:0] span0;
+      logic [6:0] span1;
+      logic [5:0] line0;
+      line0 = carry_select(f_split, 1'b0)[11:6];
+      span0 = {1'b0, f_split.sum0[5:0]} + {count_a, 1'b0} - 7'd1;
+      span1 = {1'b0, f_ring_base[5:0]} + {f_count - count_a, 1'b0} - 7'd1;
+      f_bursts <= 3'd1 + 3'(span0[6] && line0 == 6'h3f)
+                  + ((f_count != count_a) ? 3'd1 + 3'(span1[6] && f_ring_base[11:6] == 6'h3f) : 3'd0);
       seg_n[0] <= count_a;
       seg_k0[0] <= '0;
       seg_addr[1] <= f_ring_base;
@@ -543,16 +562,36 @@ module vce_walker
   end
 
   // RING BEAT BUFFER
+  // Each entry holds one ring burst. The entries of a two-beat burst are at most 32, so the
+  // second beat fills the halfwords below those that the first beat uses, and the entry's
+  // halfword k - kbase (mod 32) holds entry k of either beat. A burst then takes one buffer
+  // position and one credit, which keeps three batches in flight when their entries cross
+  // a line.
+  // Bursts are allocated in arrival order, except that a burst whose batch has reserved its
+  // walks passes the bursts ahead of it. Ring reads of different queues return in any
+  // order, so the first burst of a batch that cannot yet reserve its walks may arrive
+  // between two bursts of a batch that has, and must not hold them back. The bursts of one
+  // batch come in order, and the first bursts of batches reserve in the order they arrive.
   logic [511:0] rf_data [RING_DEPTH];
   logic [BB-1:0] rf_batch [RING_DEPTH];
   logic [5:0] rf_kfirst [RING_DEPTH];    // first and last entry in this beat
   logic [5:0] rf_klast [RING_DEPTH];
   logic [6:0] rf_kbase [RING_DEPTH];
-  logic [RING_DEPTH-1:0] rf_error;
+  logic [RING_DEPTH-1:0] rf_error;       // first beat read with an error
+  logic [RING_DEPTH-1:0] rf_error_second; // second beat read with an error
+  logic [RING_DEPTH-1:0] rf_valid;
+  logic [RING_DEPTH-1:0] rf_filling;     // first beat of two stored
+  logic [RING_DEPTH-1:0] rf_first;       // holds its batch's first entry
+  logic [RING_DEPTH-1:0] rf_older [RING_DEPTH]; // bit j: burst j arrived before this one
+  logic [RING_DEPTH-1:0] rf_credit_ok;   // walks are free for all entries of its batch
+  logic [RING_DEPTH-1:0] rf_pick;        // burst that allocation works on, one-hot
+  logic [RING_DEPTH-1:0] rf_pick_next;
+  logic [RING_DEPTH-1:0] rf_write_onehot; // write position, one-hot
+  logic rf_pick_valid;
+  logic rf_pick_load;
   logic [1:0] rf_write;
-  logic [1:0] rf_read;
-  logic [1:0] rf_level;
   logic rf_push;
+  logic rf_open;                         // first beat of a burst
   logic rf_pop;
   ringuser_t rbeat_ring;
 
@@ -577,33 +616,75 @@ module vce_walker
     end
   end
   assign rf_push = rbeat_valid && rbeat.kind == RD_RING;
+  assign rf_open = rf_push && !rbeat.beat[0];
+
+  // Ring credits bound the bursts in flight and stored, so a free position is always there.
+  // Beats of other bursts never come between the two beats of a burst.
+  always_comb begin
+    rf_write = '0;
+    for (int i = RING_DEPTH - 1; i >= 0; i--) begin
+      if (!rf_valid[i] && !rf_filling[i]) begin
+        rf_write = 2'(i);
+      end
+    end
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      rf_write_onehot[i] = rf_write == 2'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rf_push) begin
-      rf_data[rf_write] <= rbeat.data;
-      rf_batch[rf_write] <= rbeat_ring.batch;
-      rf_kfirst[rf_write] <= push_kfirst[5:0];
-      rf_klast[rf_write] <= push_klast[5:0];
-      rf_kbase[rf_write] <= push_kbase[6:0];
-      rf_error[rf_write] <= rbeat.error;
+    logic [4:0] second_last;
+    second_last = rbeat_ring.klast - rbeat_ring.kbase[4:0];
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      for (int h = 0; h < 32; h++) begin
+        if ((rf_open && rf_write_onehot[i]) || (rf_push && !rf_open && rf_filling[i] && 5'(h) <= second_last)) begin
+          rf_data[i][16*h +: 16] <= rbeat.data[16*h +: 16];
+        end
+      end
+      if (rf_open && rf_write_onehot[i]) begin
+        rf_batch[i] <= rbeat_ring.batch;
+        rf_kfirst[i] <= push_kfirst[5:0];
+        rf_kbase[i] <= push_kbase[6:0];
+        rf_error[i] <= rbeat.error;
+        rf_first[i] <= push_kfirst[5:0] == 6'd0;
+      end
+      if (rf_push && (rf_open ? rf_write_onehot[i] : rf_filling[i])) begin
+        rf_klast[i] <= push_klast[5:0];
+        rf_error_second[i] <= rbeat.error;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rf_write <= '0;
-      rf_read <= '0;
-      rf_level <= '0;
+      rf_valid <= '0;
+      rf_filling <= '0;
       ring_credit <= 3'(RING_DEPTH);
     end else begin
-      if (rf_push) begin
-        rf_write <= (rf_write == 2'(RING_DEPTH - 1)) ? 2'd0 : rf_write + 2'd1;
+      for (int i = 0; i < RING_DEPTH; i++) begin
+        if (rf_push && rbeat.last && (rf_open ? rf_write_onehot[i] : rf_filling[i])) begin
+          rf_valid[i] <= 1'b1;
+        end else if (rf_pop && rf_pick[i]) begin
+          rf_valid[i] <= 1'b0;
+        end
+        if (rf_open && !rbeat.last && rf_write_onehot[i]) begin
+          rf_filling[i] <= 1'b1;
+        end else if (rf_push && rbeat.last) begin
+          rf_filling[i] <= 1'b0;
+        end
       end
-      if (rf_pop) begin
-        rf_read <= (rf_read == 2'(RING_DEPTH - 1)) ? 2'd0 : rf_read + 2'd1;
+      ring_credit <= ring_credit - ((ring_issue && !f_seg && !f_part) ? f_bursts : 3'd0) + 3'(rf_pop);
+    end
+  end
+
+  // A new burst is younger than every burst held.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      if (rf_open && rf_write_onehot[i]) begin
+        rf_older[i] <= rf_valid & ~(rf_pick & {RING_DEPTH{rf_pop}});
+      end else if (rf_open) begin
+        rf_older[i] <= rf_older[i] & ~rf_write_onehot;
       end
-      rf_level <= rf_level + 2'(rf_push) - 2'(rf_pop);
-      ring_credit <= ring_credit - (ring_issue ? 3'(ring_beats) : 3'd0) + 3'(rf_pop);
     end
   end
 
@@ -613,10 +694,12 @@ module vce_walker
   logic [BB-1:0] a0_batch;
   logic [6:0] a0_kbase;
   logic [5:0] a0_klast;
+  logic [5:0] a0_kfirst;
   logic [5:0] a0_k_now;
   logic [4:0] a0_half;
+  logic [511:0] a0_data;
+  logic a0_error;
   logic a0_first;                        // first entry of its batch
-  logic a0_credit_ok;
   logic a0_offer;
   logic a0_take;
 
@@ -625,6 +708,7 @@ module vce_walker
   logic [BATCHES-1:0] a1_batch_onehot;
   logic [WALKS-1:0] a1_tail_onehot;      // last walk of the batch so far
   logic [3:0] a1_size_log2;
+  logic [14:0] a1_half;                  // half the ring size
   logic [5:0] a1_k;
   logic [15:0] a1_head;
   logic [1:0] a1_offset;                 // the table's descriptor offset in its first line
@@ -638,25 +722,71 @@ module vce_walker
   logic decide_busy;
 
   always_comb begin
-    a0_batch = rf_batch[rf_read];
-    a0_kbase = rf_kbase[rf_read];
-    a0_klast = rf_klast[rf_read];
-    a0_k_now = a0_started ? a0_k : rf_kfirst[rf_read];
-    a0_half = 5'(a0_k_now - a0_kbase[5:0]);
+    logic [5:0] offset;
+    logic error_first;
+    logic error_second;
+    a0_batch = '0;
+    a0_kbase = '0;
+    a0_klast = '0;
+    a0_kfirst = '0;
+    a0_data = '0;
+    error_first = 1'b0;
+    error_second = 1'b0;
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      a0_batch = a0_batch | ({BB{rf_pick[i]}} & rf_batch[i]);
+      a0_kbase = a0_kbase | ({7{rf_pick[i]}} & rf_kbase[i]);
+      a0_klast = a0_klast | ({6{rf_pick[i]}} & rf_klast[i]);
+      a0_kfirst = a0_kfirst | ({6{rf_pick[i]}} & rf_kfirst[i]);
+      a0_data = a0_data | ({512{rf_pick[i]}} & rf_data[i]);
+      error_first = error_first | (rf_pick[i] & rf_error[i]);
+      error_second = error_second | (rf_pick[i] & rf_error_second[i]);
+    end
+    a0_k_now = a0_started ? a0_k : a0_kfirst;
+    offset = a0_k_now - a0_kbase[5:0];
+    a0_half = offset[4:0];
+    a0_error = offset[5] ? error_second : error_first;
   end
 
   // A batch allocates its first walk only when walks are free for all its entries, so that
-  // its heads are allocated together and fetched as one range.
+  // its heads are allocated together and fetched as one range. Only the oldest first burst
+  // may reserve, and a later burst waits for the bursts of its batch ahead of it. The pick
+  // is registered, and it stays on a burst from its first entry to its last.
   assign a0_first = a0_k_now == 6'd0;
-  assign a0_offer = rf_level != '0 && (!a0_first || a0_credit_ok);
+  assign a0_offer = rf_pick_valid;
   assign a0_take = a0_offer && (!a1_valid || a1_commit);
   assign rf_pop = a0_take && a0_k_now >= a0_klast;
   assign a1_commit = a1_valid && walk_pick_valid && !decide_busy;
+  assign rf_pick_load = a0_take ? rf_pop : !a0_started;
+
+  always_comb begin
+    logic [RING_DEPTH-1:0] present;
+    logic [RING_DEPTH-1:0] ready;
+    present = rf_valid & ~(rf_pick & {RING_DEPTH{rf_pop}});
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      logic batch_ahead;
+      logic first_ahead;
+      batch_ahead = 1'b0;
+      first_ahead = 1'b0;
+      for (int j = 0; j < RING_DEPTH; j++) begin
+        if (j != i) begin
+          batch_ahead = batch_ahead | (present[j] && rf_older[i][j] && rf_batch[j] == rf_batch[i]);
+          first_ahead = first_ahead | (present[j] && rf_older[i][j] && rf_first[j]);
+        end
+      end
+      ready[i] = present[i] && !batch_ahead
+                 && (!rf_first[i] || (!first_ahead && rf_credit_ok[i] && !(a0_take && a0_first)));
+    end
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      rf_pick_next[i] = ready[i] && (ready & rf_older[i]) == '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       a0_started <= 1'b0;
       a1_valid <= 1'b0;
+      rf_pick_valid <= 1'b0;
+      rf_pick <= '0;
     end else begin
       if (rf_pop) begin
         a0_started <= 1'b0;
@@ -668,6 +798,10 @@ module vce_walker
       end else if (a1_commit) begin
         a1_valid <= 1'b0;
       end
+      if (rf_pick_load) begin
+        rf_pick_valid <= rf_pick_next != '0;
+        rf_pick <= rf_pick_next;
+      end
     end
   end
 
@@ -677,15 +811,16 @@ module vce_walker
       a1_batch <= a0_batch;
       a1_batch_onehot <= BATCHES'(1) << a0_batch;
       a1_size_log2 <= bs_size_log2[a0_batch];
+      a1_half <= 15'((16'd1 << bs_size_log2[a0_batch]) >> 1);
       for (int w = 0; w < WALKS; w++) begin
         a1_tail_onehot[w] <= (a1_commit && a1_batch == a0_batch) ? walk_pick_onehot[w]
                                                                   : bs_tail[a0_batch] == WB'(w);
       end
       a1_k <= a0_k_now;
-      a1_head <= rf_data[rf_read][{a0_half, 4'b0000} +: 16];
+      a1_head <= a0_data[{a0_half, 4'b0000} +: 16];
       a1_offset <= bs_desc[a0_batch][5:4];
       a1_last <= a0_k_now == bs_count[a0_batch] - 6'd1;
-      a1_ring_error <= rf_error[rf_read];
+      a1_ring_error <= a0_error;
     end
   end
 
@@ -723,11 +858,15 @@ module vce_walker
     end
   end
 
-  // The credit check is registered, and it is not used in the cycle after the head beat
-  // changed or a batch took its walks, since it was made on the old values.
+  // The credit check is registered for each burst, and it is not used in the cycle after a
+  // batch took its walks, since it was made on the old credit. A new burst is checked as
+  // its first beat is stored.
   always_ff @(posedge clk) begin
-    a0_credit_ok <= !rst && rf_level != '0 && !rf_pop && !(a0_take && a0_first)
-                    && walk_credit >= (WB+1)'(bs_count[a0_batch]);
+    for (int i = 0; i < RING_DEPTH; i++) begin
+      logic [BB-1:0] beat_batch;
+      beat_batch = (rf_open && rf_write_onehot[i]) ? rbeat_ring.batch : rf_batch[i];
+      rf_credit_ok[i] <= !rst && !(a0_take && a0_first) && walk_credit >= (WB+1)'(bs_count[beat_batch]);
+    end
   end
 
   assign walk_candidates_new = (walk_candidates & ~(walk_candidate_onehot & {WALKS{walk_refill}}))
@@ -754,6 +893,10 @@ module vce_walker
   // RANGE DECISION
   // After a batch's last head, its new walks' head lines become one range read from the
   // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
+  // The bounds are also kept with the ring turned by half. Heads on both sides of the
+  // table's end are close there, and their range runs to the table's last line and goes on
+  // from line 0. A range whose two lines beyond the highest pass the table's end goes on
+  // from line 0 as well, unless it would reach its own first line.
   // When allocation runs out of walks the walks so far are decided at once, so that they
   // can finish and free their contexts. They read alone if a range of the batch is active.
   // The decision takes two cycles, span and end first, and allocation waits for both.
@@ -762,6 +905,8 @@ module vce_walker
   logic decide_second;
   logic [BB-1:0] decide_target;
   logic decide_wide;
+  logic decide_turn_wide;
+  logic decide_turn;                     // one range across the table's last line
   logic decide_scatter;
   logic [16:0] table_end;
   logic [13:0] table_last;
@@ -769,14 +914,33 @@ module vce_walker
   logic [13:0] decide_end;
   logic [14:0] decide_high_extra;
   logic [13:0] decide_table_last;
+  logic [13:0] half_line;
+  logic [13:0] decide_turn_start;
+  logic [14:0] decide_turn_extra;
+  logic [13:0] decide_low;
+  logic [14:0] decide_tail_end;          // two beyond the highest, counted on from line 0
+  logic decide_tail;                     // one range that goes on from line 0
 
   assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
   assign table_last = bs_table_last[decide_batch];
   assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
-  assign decide_scatter = decide_wide || bs_issue[decide_target] || bs_range[decide_target];
+  assign half_line = 14'((17'd1 << bs_size_log2[decide_batch]) >> 3);
+  assign decide_turn = decide_wide && !decide_turn_wide;
+  assign decide_tail = !decide_wide && decide_high_extra > {1'b0, decide_table_last}
+                       && decide_tail_end < {1'b0, decide_low};
+  assign decide_scatter = (decide_wide && decide_turn_wide) || bs_issue[decide_target] || bs_range[decide_target];
   assign decide_busy = decide_valid || decide_second;
-  assign decide_end = (decide_high_extra > {1'b0, decide_table_last}) ? decide_table_last
-                      : decide_high_extra[13:0];
+  always_comb begin
+    logic [14:0] extra;
+    extra = decide_turn ? decide_turn_extra : decide_high_extra;
+    if (decide_tail) begin
+      decide_end = decide_tail_end[13:0];
+    end else if (extra > {1'b0, decide_table_last}) begin
+      decide_end = decide_table_last;
+    end else begin
+      decide_end = extra[13:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -792,7 +956,13 @@ module vce_walker
     if (decide_valid) begin
       decide_target <= decide_batch;
       decide_wide <= {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]} > 15'(RANGE_SPAN);
+      decide_turn_wide <= {1'b0, bs_turn_high[decide_batch]} - {1'b0, bs_turn_low[decide_batch]}
+                          > 15'(RANGE_SPAN);
       decide_high_extra <= high_extra;
+      decide_turn_start <= bs_turn_low[decide_batch] ^ half_line;
+      decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + 15'd2;
+      decide_low <= bs_low[decide_batch];
+      decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last} + 15'd1;
       decide_table_last <= table_last;
     end
   end
@@ -834,16 +1004,17 @@ module vce_walker
   end
 
   // RANGE BURSTS
-  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page. A burst takes
-  // three steps: batch picked with its address and length summed, carries selected, size
-  // fixed. The oldest batch with a range to issue is unique, so its flags form a one-hot
-  // pick.
+  // A range is cut into bursts of up to 16 lines that stay inside a 4 KB page and stop at the
+  // table's last line. A burst takes three steps: batch picked with its address and length
+  // summed, carries selected, size fixed. The oldest batch with a range to issue is unique,
+  // so its flags form a one-hot pick.
   logic rq_pick_valid;
   logic [BB-1:0] rq_pick;
   logic [BATCHES-1:0] rq_pick_onehot;
   logic [57:0] rq_pick_table;
   logic [13:0] rq_pick_next;
-  logic [13:0] rq_pick_end;
+  logic [13:0] rq_pick_end;              // last line before the table's end, or of the range
+  logic rq_pick_wrap;
   logic [13:0] rq_start;                 // first line of the burst
   split_t rq_after_split;
   logic rq_select;
@@ -858,6 +1029,8 @@ module vce_walker
   logic [4:0] rq_size;
   logic [4:0] rq_n;
   logic rq_final;                        // the burst ends the range
+  logic rq_wrap;                         // the range goes on from line 0
+  logic rq_turn;                         // the burst ends at the table's last line
   logic rq_issue;
   descuser_t rq_user;
 
@@ -866,12 +1039,14 @@ module vce_walker
     rq_pick_table = '0;
     rq_pick_next = '0;
     rq_pick_end = '0;
+    rq_pick_wrap = 1'b0;
     for (int b = 0; b < BATCHES; b++) begin
       rq_pick_onehot[b] = bs_issue[b] && (bs_issue & bs_before[b]) == '0;
       rq_pick = rq_pick | ({BB{rq_pick_onehot[b]}} & BB'(b));
       rq_pick_table = rq_pick_table | ({58{rq_pick_onehot[b]}} & bs_desc[b][63:6]);
       rq_pick_next = rq_pick_next | ({14{rq_pick_onehot[b]}} & bs_next[b]);
-      rq_pick_end = rq_pick_end | ({14{rq_pick_onehot[b]}} & bs_end[b]);
+      rq_pick_end = rq_pick_end | ({14{rq_pick_onehot[b]}} & (bs_wrap[b] ? bs_table_last[b] : bs_end[b]));
+      rq_pick_wrap = rq_pick_wrap | (rq_pick_onehot[b] & bs_wrap[b]);
     end
     rq_pick_valid = rq_pick_onehot != '0;
   end
@@ -938,6 +1113,7 @@ module vce_walker
     if (!rq_select && !rq_valid) begin
       rq_batch <= rq_pick;
       rq_start <= rq_pick_next;
+      rq_wrap <= rq_pick_wrap;
       rq_line_split <= split_add({6'd0, rq_pick_table}, {50'd0, rq_pick_next});
       rq_rest_split <= split_add({49'd0, 1'b0, rq_pick_end}, {49'd0, 1'b1, ~rq_pick_next});
     end
@@ -948,7 +1124,8 @@ module vce_walker
     if (rq_valid && !rq_sized) begin
       rq_n <= rq_size;
       rq_after_split <= split_add({50'd0, rq_start}, {59'd0, rq_size});
-      rq_final <= 15'(rq_size) == rq_left;
+      rq_final <= 15'(rq_size) == rq_left && !rq_wrap;
+      rq_turn <= 15'(rq_size) == rq_left && rq_wrap;
     end
     if (rq_issue) begin
       range_req.id <= bs_queue[rq_batch];
@@ -1020,7 +1197,7 @@ module vce_walker
       len = rbeat.data[128*j + 64 +: 32];
       place = {1'b0, next[14:0]} + {14'd0, arrive_offset};
       arrive_entry[j].addr = rbeat.data[128*j +: 64];
-      arrive_entry[j].len = (len[31:26] != 6'd0) ? 26'h3FF_FFFF : len[25:0];
+      arrive_entry[j].len = len;
       arrive_entry[j].filled = len != 32'd0;
       arrive_entry[j].chain = rbeat.data[128*j + 96];
       arrive_entry[j].write = rbeat.data[128*j + 97];
@@ -1277,6 +1454,7 @@ module vce_walker
   logic line_bypass;
   logic line_error;
   entry_t line_entry [4];
+  logic [25:0] line_len [4];             // saturated, for the totals and the pool
   logic [3:0] line_one_piece;            // entry can hold the whole header
   logic [3:0] line_last_pick [4];        // for each start position, the entry of its last lane
   logic [3:0] line_status_pick [4];      // and of its status lane, one-hot
@@ -1314,7 +1492,7 @@ module vce_walker
   logic [25:0] b2_write_total;
   logic b2_status_valid;
   logic [63:0] b2_status_base;
-  logic [25:0] b2_status_len;
+  logic [31:0] b2_status_len;            // not saturated
   logic b2_readable_any;
   logic [2:0] b2_readable_last;
   logic b2_write_any;
@@ -1485,7 +1663,8 @@ module vce_walker
     line_entry <= next_entry;
     line_steps <= next_steps;
     for (int j = 0; j < 4; j++) begin
-      line_one_piece[j] <= !next_entry[j].write && next_entry[j].len >= 26'd72
+      line_len[j] <= (next_entry[j].len[31:26] != 6'd0) ? 26'h3FF_FFFF : next_entry[j].len[25:0];
+      line_one_piece[j] <= !next_entry[j].write && next_entry[j].len >= 32'd72
                            && next_entry[j].addr[11:0] <= 12'd4024;
     end
 
@@ -1685,7 +1864,7 @@ module vce_walker
         bank_need[j] = bank_need[j] | (lane_here && lane_valid[i] && b1_count + 4'(i) < 4'(MAX_CHAIN));
         bank_pos = bank_pos | ({2{lane_here}} & lane_pos[i]);
       end
-      bank_data[j] = to_out(line_entry[bank_pos]);
+      bank_data[j] = to_out(line_entry[bank_pos], line_len[bank_pos]);
     end
   end
 
@@ -1723,7 +1902,7 @@ module vce_walker
       b2_lane_read <= lane_read;
       b2_lane_write <= lane_write;
       for (int i = 0; i < 4; i++) begin
-        b2_lane_len[i] <= lane[i].len;
+        b2_lane_len[i] <= line_len[lane_pos[i]];
       end
       b2_read_total <= b1_first ? 26'd0 : b1_read_total;
       b2_write_total <= b1_first ? 26'd0 : b1_write_total;
@@ -1946,8 +2125,8 @@ module vce_walker
   always_comb begin
     reduce_total(b2_read_total, b2_lane_len, b2_lane_read, b2_read_pair);
     reduce_total(b2_write_total, b2_lane_len, b2_lane_write, b2_write_pair);
-    b2_status_pair[0] = ~(b2_status_base ^ {38'd0, b2_status_len});
-    b2_status_pair[1] = {b2_status_base[62:0] | {37'd0, b2_status_len}, 1'b0};
+    b2_status_pair[0] = ~(b2_status_base ^ {32'd0, b2_status_len});
+    b2_status_pair[1] = {b2_status_base[62:0] | {31'd0, b2_status_len}, 1'b0};
   end
 
   always_ff @(posedge clk) begin
@@ -1981,7 +2160,16 @@ module vce_walker
   assign b3_status_addr = carry_select(b3_status_split, 1'b0);
 
   // The next line is still to come if it is ahead in the batch's range or waits in a slot.
-  assign b2_pend_range = bs_range[b2_batch] && b2_line >= bs_arrive[b2_batch] && b2_line <= bs_end[b2_batch];
+  // Before its lines reach the table's last line, a range that goes on from line 0 is
+  // still to bring the lines from bs_arrive up and those up to bs_end.
+  always_comb begin
+    logic from_arrive;
+    logic to_end;
+    from_arrive = b2_line >= bs_arrive[b2_batch];
+    to_end = b2_line <= bs_end[b2_batch];
+    b2_pend_range = bs_range[b2_batch] && (bs_arrive_wrap[b2_batch] ? from_arrive || to_end
+                                                                    : from_arrive && to_end);
+  end
   always_comb begin
     b2_pend_queued = 1'b0;
     for (int s = 0; s < LINES; s++) begin
@@ -2124,7 +2312,12 @@ module vce_walker
   always_ff @(posedge clk) begin
     holder_steady <= !rst && holder_valid && holder_following && (walk_write & holder_onehot) == '0;
     holder_settled <= holder_steady;
-    holder_range_wait <= bs_issue[holder_batch] && holder_line >= bs_next[holder_batch];
+    holder_range_wait <= bs_issue[holder_batch]
+                         && (bs_wrap[holder_batch] ? holder_line >= bs_next[holder_batch]
+                                                     || holder_line <= bs_end[holder_batch]
+                                                   : holder_line >= bs_next[holder_batch]
+                                                     && (!bs_turned[holder_batch]
+                                                         || holder_line <= bs_end[holder_batch]));
   end
 
   assign holder_blocked = holder_open && !holder_fetched && holder_steady && holder_settled
@@ -2522,7 +2715,9 @@ module vce_walker
         h1_valid <= 1'b0;
       end
       credits <= credits - CW'(h1_commit) + CW'(credit_return);
-      claim <= h1_valid && h1_multi && !h1_commit && !multi_busy;
+      // The reader is claimed only while a header credit is free. A claimed reader holds back
+      // the dispatcher's streams, and only a dispatch returns a credit.
+      claim <= h1_valid && h1_multi && !h1_commit && !multi_busy && credits != '0;
     end
   end
 
@@ -3312,6 +3507,26 @@ module vce_walker
   assign a1_above_high = a1_carry ? {1'b0, a1_head[14:2]} >= bs_high[a1_batch]
                                   : {1'b0, a1_head[14:2]} > bs_high[a1_batch];
 
+  // Bounds on the ring turned by half
+  logic [14:0] a1_turn_head;
+  logic [15:0] a1_turn_place;
+  logic a1_turn_carry;
+  logic a1_turn_above_high;
+  logic [BATCHES-1:0] a1_turn_below_low;
+
+  assign a1_turn_head = a1_head[14:0] ^ a1_half;
+  assign a1_turn_place = {1'b0, a1_turn_head} + {14'd0, a1_offset};
+
+  always_comb begin
+    for (int b = 0; b < BATCHES; b++) begin
+      a1_turn_below_low[b] = !bs_any[b] || {1'b0, a1_turn_head[14:2]} < bs_turn_low[b];
+    end
+  end
+
+  assign a1_turn_carry = ({1'b0, a1_turn_head[1:0]} + {1'b0, a1_offset}) >= 3'd4;
+  assign a1_turn_above_high = a1_turn_carry ? {1'b0, a1_turn_head[14:2]} >= bs_turn_high[a1_batch]
+                                            : {1'b0, a1_turn_head[14:2]} > bs_turn_high[a1_batch];
+
   // BATCH SLOT STATE
   // The batch counters take their decrements a cycle late, which can only hold a batch a
   // cycle longer.
@@ -3351,11 +3566,14 @@ module vce_walker
       bs_fault_desc <= '0;
       bs_issue <= '0;
       bs_range <= '0;
+      bs_wrap <= '0;
+      bs_turned <= '0;
+      bs_arrive_wrap <= '0;
       bs_any <= '0;
     end else begin
       for (int s = 0; s < BATCHES; s++) begin
         bs_ring_out[s] <= bs_ring_out[s]
-                          + ((ring_issue && f_batch == BB'(s)) ? 3'(ring_beats) : 3'd0)
+                          + 3'(ring_issue && f_batch == BB'(s))
                           - 3'(ring_done[s]);
         unissued_add = a1_commit && a1_batch == BB'(s);
         unissued_sub = h1_commit && h1_batch == BB'(s);
@@ -3373,6 +3591,9 @@ module vce_walker
         end
         if (d_beat && d_range && d_batch == BB'(s) && d_line == bs_end[s]) begin
           bs_range[s] <= 1'b0;
+        end
+        if (d_beat && d_range && d_batch == BB'(s) && d_line == bs_table_last[s]) begin
+          bs_arrive_wrap[s] <= 1'b0;
         end
       end
       if (batch_accept) begin
@@ -3406,11 +3627,18 @@ module vce_walker
       if (rq_issue && rq_final) begin
         bs_issue[rq_batch] <= 1'b0;
       end
+      if (rq_issue && rq_turn) begin
+        bs_wrap[rq_batch] <= 1'b0;
+        bs_turned[rq_batch] <= 1'b1;
+      end
       if (decide_second) begin
         bs_any[decide_target] <= 1'b0;
         if (bs_any[decide_target] && !decide_scatter) begin
           bs_issue[decide_target] <= 1'b1;
           bs_range[decide_target] <= 1'b1;
+          bs_wrap[decide_target] <= decide_turn || decide_tail;
+          bs_turned[decide_target] <= 1'b0;
+          bs_arrive_wrap[decide_target] <= decide_turn || decide_tail;
         end
       end
     end
@@ -3448,17 +3676,24 @@ module vce_walker
       if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
       end
+      if ((a1_batch_onehot & a1_turn_below_low) != '0) begin
+        bs_turn_low[a1_batch] <= {1'b0, a1_turn_head[14:2]};
+      end
+      if (!bs_any[a1_batch] || a1_turn_above_high) begin
+        bs_turn_high[a1_batch] <= a1_turn_place[15:2];
+        bs_turn_end[a1_batch] <= a1_place[15:2];
+      end
     end
     if (decide_second && !decide_scatter) begin
-      bs_next[decide_target] <= bs_low[decide_target];
+      bs_next[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
       bs_end[decide_target] <= decide_end;
-      bs_arrive[decide_target] <= bs_low[decide_target];
+      bs_arrive[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
     end
     if (rq_issue) begin
-      bs_next[rq_batch] <= carry_select(rq_after_split, 1'b0)[13:0];
+      bs_next[rq_batch] <= rq_turn ? 14'd0 : carry_select(rq_after_split, 1'b0)[13:0];
     end
     if (d_beat && d_range) begin
-      bs_arrive[d_batch] <= d_line + 14'd1;
+      bs_arrive[d_batch] <= (d_line == bs_table_last[d_batch]) ? 14'd0 : d_line + 14'd1;
     end
   end
 
