@@ -757,17 +757,48 @@ module vce_tb;
   endtask
 
 
+  // Each descriptor table on a 4 KB boundary, with the available ring 8 KB and the used ring 16 KB above it
+  task automatic setup_page_aligned_queues(int count, int size_log2);
+    for (int q = 0; q < count; q++) begin
+      queue_layout(q, size_log2, 0);
+      avail_base[q] = desc_base[q] + 64'h2000;
+      used_base[q] = desc_base[q] + 64'h4000;
+      queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], size_log2);
+      write_queue(q);
+      queue_operation(4, q);
+    end
+  endtask
+
+  // The second 2,048 requests follow without a reset, so each queue's ring positions go on from 32
+  // and its descriptors from index 168, and the chains wrap past entry 255 inside the second window.
   task automatic test_workload();
+    real first_window;
+    real second_window;
     start_block();
     setup_sessions();
-    setup_queues(64, 8);
+    setup_page_aligned_queues(64, 8);
+    write_latency_from_address = 1;
     note("workload starts");
     command_requests = 0;
     run_groups(64, 4);
     note("workload posted");
     wait_retired(40000, "workload");
-    $display("FIGURE cycles_per_request %0.3f", rate(512, 1536));
     check(command_requests == 2048, $sformatf("workload: %0d requests reached the engines", command_requests));
+    first_window = rate(512, 1536);
+
+    note("workload continues");
+    run_groups(64, 4);
+    wait_retired(40000, "workload continued");
+    check(command_requests == 4096, $sformatf("workload continued: %0d requests reached the engines",
+                                              command_requests));
+    second_window = rate(2048 + 512, 2048 + 1536);
+    $display("cycles per request: %0.3f in the first window, %0.3f in the continued one", first_window,
+             second_window);
+    $display("FIGURE cycles_per_request %0.3f", first_window > second_window ? first_window : second_window);
+    check(first_window > 0 && first_window <= 4.0,
+          $sformatf("workload: %0.3f cycles per request, over 4.0", first_window));
+    check(second_window > 0 && second_window <= 4.0,
+          $sformatf("workload continued past descriptor 255: %0.3f cycles per request, over 4.0", second_window));
     expect_quiet("workload");
     final_checks();
   endtask
@@ -2372,7 +2403,8 @@ module vce_tb;
       "tap_mbist": return 28000;
       "random": return 20000;
       "services", "errors", "backpressure": return 24000;
-      "workload", "single": return 26000;
+      "workload": return 50000;
+      "single": return 26000;
       "review": return 36000;
       default: return 30000;
     endcase

@@ -34,6 +34,7 @@ module vce_tb_axi_write
     int seq;
     bit index_write;
     bit [1:0] response;
+    longint address_cycle;
     longint due;
   } write_t;
 
@@ -97,6 +98,7 @@ module vce_tb_axi_write
         w.seq = write_sequence++;
         w.index_write = 0;
         w.response = write_response(address, w.beats);
+        w.address_cycle = cycle;
         writes.push_back(w);
         unanswered[wr_awid].push_back(w.seq);
       end
@@ -120,7 +122,8 @@ module vce_tb_axi_write
           writes[0].done++;
           if (writes[0].done == writes[0].beats) begin
             automatic write_t w = writes.pop_front();
-            automatic longint earliest = cycle + longint'(write_latency) + (b_jitter > 0 ? longint'($urandom % b_jitter) : 0);
+            automatic longint earliest = (write_latency_from_address ? w.address_cycle : cycle) + longint'(write_latency) +
+                                         (b_jitter > 0 ? longint'($urandom % b_jitter) : 0);
             if (answers[id].size() != 0 && answers[id][$].due > earliest)
               earliest = answers[id][$].due;
             w.due = earliest;

@@ -18,6 +18,7 @@ package vce_tb_pkg;
   int aw_ready_mode;
   int w_ready_mode;
   int write_latency = 48;
+  bit write_latency_from_address;         // B counted from the AW handshake, not from the last W beat
   int b_jitter;                           // extra random B delay, cycles
   int engine_ready_mode[2];               // 0 always, 1 random, 2 long stalls
   bit engine_hold[2];                     // ready held low by the test
