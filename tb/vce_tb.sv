@@ -1968,6 +1968,71 @@ module vce_tb;
 
     // DR-10 and DR-11 are covered by the control, workload and single runs; DR-7 and DR-8 by the reset run.
     final_checks();
+
+    review_pieces_without_credit();
+  endtask
+
+  // HANGS UNDER LEGAL TRAFFIC
+  localparam int CREDIT_QUEUES[4] = '{3, 17, 40, 63};
+
+  // Hash requests of two descriptors on four queues of 128 entries, reads answered 20 to 80 cycles
+  // after the address in any order between IDs. The 24 headers of queues 3, 17 and 40 are held until
+  // queue 63 has its descriptors, so every header credit is spent when queue 63's first header,
+  // which starts 64 bytes short of a 4 KB boundary and is read in pieces, is next to issue.
+  task automatic review_pieces_without_credit();
+    int errors_before = errors;
+    int held[$];
+    int id;
+    int first;
+    longint started;
+    longint unsigned line;
+    note("hang: a header in pieces while every header credit is spent");
+    core_reset(16);
+    wait_flushed();
+    engine_latency = 20;
+    write_latency = 8;
+    read_latency = 20;
+    read_latency_spread = 61;
+    read_order_random = 1;
+    foreach (CREDIT_QUEUES[i]) begin
+      queue_layout(CREDIT_QUEUES[i], 7, 0);
+      write_queue(CREDIT_QUEUES[i]);
+      queue_operation(4, CREDIT_QUEUES[i]);
+    end
+
+    started = cycle;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        id = post_layout(CREDIT_QUEUES[i], linux_header(KIND_HASH), plain_layout(1, 1, 0));
+        hold_until[requests[id].header_end_line] = cycle + 1000000;
+        held.push_back(id);
+      end
+      notify(CREDIT_QUEUES[i]);
+    end
+    foreach (held[i])
+      wait_issued(requests[held[i]].header_end_line, started, started + 2000, "review header credits spent");
+
+    for (int j = 0; j < 8; j++) begin
+      layout_t l = plain_layout(1, 1, 0);
+      if (j % 4 == 0)
+        l.header_cross = 64;
+      id = post_layout(63, linux_header(KIND_HASH), l);
+      if (j == 0)
+        first = id;
+    end
+    notify(63);
+    line = (desc_base[63] + 64'(16 * requests[first].head)) >> 6;
+    while (!(beat_cycle.exists(line) && beat_cycle[line] >= started) && cycle < started + 3000)
+      @(posedge clk);
+    wait_clk(40);
+    hold_until.delete();
+    wait_retired(2000, "review header in pieces without a header credit", 600);
+    read_latency = 48;
+    read_latency_spread = 0;
+    read_order_random = 0;
+    write_latency = 48;
+    if (errors == errors_before)
+      final_checks();
   endtask
 
   // TAP AND MEMORY BIST

@@ -137,6 +137,8 @@ module vce_tb_axi_read
         burst_t b;
         automatic longint unsigned address = rd_araddr;
         automatic int latency = read_latency_per_id ? id_latency[rd_arid] : read_latency;
+        if (read_latency_spread > 0)
+          latency += int'($urandom % read_latency_spread);
         checks++;
         if (rd_arsize != 3'd6 || rd_arburst != 2'd1 || rd_arlock != 0 || rd_arcache != 4'b0010 ||
             rd_arprot != 3'b010 || rd_arqos != 0)

@@ -13,6 +13,7 @@ package vce_tb_pkg;
   bit read_latency_per_id;                // latency drawn per ID
   int id_latency[64];
   bit read_order_random;                  // bursts of different IDs in random order
+  int read_latency_spread;                // extra latency per burst, drawn from 0 to this less one
   int r_gap_percent;
   int ar_ready_mode;                      // 0 always, 1 random, 2 long stalls
   int aw_ready_mode;
