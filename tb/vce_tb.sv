@@ -1970,6 +1970,7 @@ module vce_tb;
     final_checks();
 
     review_pieces_without_credit();
+    review_ring_beats_out_of_order();
   endtask
 
   // HANGS UNDER LEGAL TRAFFIC
@@ -2030,6 +2031,86 @@ module vce_tb;
     read_latency = 48;
     read_latency_spread = 0;
     read_order_random = 0;
+    write_latency = 48;
+    if (errors == errors_before)
+      final_checks();
+  endtask
+
+  // Batch A of 32 entries (queue 56) has its ring entries in two lines. Batch B of 20 entries
+  // (queue 58, a ring of 64) starts 11 entries before the end of its ring, and its 9 entries at the
+  // ring's start span two lines. B's ring beat is taken 38 cycles after its address and A's beats
+  // 57 and 58 cycles after their own, so B's beat returns first although A's read was issued first.
+  // A batch of 28 entries (queue 50), whose descriptor lines are held until A's beats have returned,
+  // keeps 28 of the 48 walks busy meanwhile.
+  localparam int RING_QUEUES[3] = '{50, 56, 58};
+
+  task automatic review_ring_beats_out_of_order();
+    int errors_before = errors;
+    longint started;
+    longint unsigned held[$];
+    longint unsigned a_line;
+    longint unsigned b_line;
+    note("hang: a batch's first ring beat behind a later batch that returned first");
+    core_reset(16);
+    wait_flushed();
+    engine_latency = 40;
+    write_latency = 12;
+    read_latency = 48;
+    queue_layout(50, 8, 0);
+    queue_layout(56, 7, 0);
+    queue_layout(58, 6, 0);
+    avail_base[58] = queue_region(58) + 64'h8_0000 + 64'd48;
+    queue_contexts[58] = queue_word(desc_base[58], avail_base[58], used_base[58], 6);
+    foreach (RING_QUEUES[i]) begin
+      write_queue(RING_QUEUES[i]);
+      queue_operation(4, RING_QUEUES[i]);
+    end
+
+    // Queue 58 serves its first 53 entries alone, so that B starts at position 53.
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < (round == 0 ? 32 : 21); j++)
+        void'(post_layout(58, linux_header(KIND_HASH), plain_layout(1, 1, 8 * (j % 8))));
+      notify(58);
+      wait_retired(3000, "review ring beats, first entries of queue 58", 1000);
+    end
+
+    started = cycle;
+    for (int j = 0; j < 28; j++) begin
+      int id = post_layout(50, linux_header(KIND_MAC), plain_layout(1, 1, 8 * (j % 8)));
+      for (int d = 0; d < 2; d++)
+        held.push_back((desc_base[50] + 64'(16 * ((requests[id].head + d) % queue_size[50]))) >> 6);
+    end
+    foreach (held[i])
+      hold_until[held[i]] = cycle + 1000000;
+    notify(50);
+    wait_issued(held[0], started, started + 2000, "review ring beats, held batch");
+
+    for (int j = 0; j < 32; j++)
+      void'(post_layout(56, linux_header(WORKLOAD_KINDS[j % 4]), plain_layout(1, 1, 8 * (j % 8))));
+    for (int j = 0; j < 20; j++)
+      void'(post_layout(58, linux_header(KIND_HASH), plain_layout(1, 1, 8 * (j % 8))));
+    a_line = (avail_base[56] + 4) >> 6;
+    b_line = (avail_base[58] + 4 + 2 * 53) >> 6;
+    line_latency[a_line] = 56;
+    line_latency[b_line] = 37;
+    read_order_due = 1;
+    started = cycle;
+    notify(56);
+    notify(58);
+
+    // The held lines go once A's beats are in, or after 500 cycles in case A's ring read waits for them.
+    while (!(beat_cycle.exists(a_line + 1) && beat_cycle[a_line + 1] >= started) && cycle < started + 500)
+      @(posedge clk);
+    if (ar_cycle.exists(a_line) && beat_cycle.exists(b_line) && beat_cycle.exists(a_line + 1))
+      $display("ring reads: A issued at cycle %0d, B at A + %0d, B's beat at A + %0d, A's beats at A + %0d and A + %0d",
+               ar_cycle[a_line], ar_cycle[b_line] - ar_cycle[a_line], beat_cycle[b_line] - ar_cycle[a_line],
+               beat_cycle[a_line] - ar_cycle[a_line], beat_cycle[a_line + 1] - ar_cycle[a_line]);
+    wait_clk(10);
+    hold_until.delete();
+    wait_retired(3000, "review ring beats out of order", 600);
+    read_order_due = 0;
+    line_latency.delete();
+    read_latency = 48;
     write_latency = 48;
     if (errors == errors_before)
       final_checks();

@@ -97,6 +97,19 @@ module vce_tb_axi_read
   function automatic int pick_burst();
     int candidates[$];
     bit blocked[64];
+    if (read_order_due) begin
+      automatic int chosen = -1;
+      foreach (issue_order[i]) begin
+        automatic int id = issue_order[i];
+        if (blocked[id])
+          continue;
+        blocked[id] = 1;
+        if (bursts[id][0].due <= cycle && !burst_held(bursts[id][0]) &&
+            (chosen < 0 || bursts[id][0].due < bursts[chosen][0].due))
+          chosen = id;
+      end
+      return chosen;
+    end
     if (!read_order_random) begin
       foreach (issue_order[i]) begin
         automatic int id = issue_order[i];
@@ -139,6 +152,8 @@ module vce_tb_axi_read
         automatic int latency = read_latency_per_id ? id_latency[rd_arid] : read_latency;
         if (read_latency_spread > 0)
           latency += int'($urandom % read_latency_spread);
+        if (line_latency.exists(address >> 6))
+          latency = line_latency[address >> 6];
         checks++;
         if (rd_arsize != 3'd6 || rd_arburst != 2'd1 || rd_arlock != 0 || rd_arcache != 4'b0010 ||
             rd_arprot != 3'b010 || rd_arqos != 0)

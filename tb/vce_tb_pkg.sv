@@ -14,6 +14,8 @@ package vce_tb_pkg;
   int id_latency[64];
   bit read_order_random;                  // bursts of different IDs in random order
   int read_latency_spread;                // extra latency per burst, drawn from 0 to this less one
+  int line_latency[longint unsigned];     // latency of a burst that starts at the line
+  bit read_order_due;                     // bursts of different IDs in the order in which they fall due
   int r_gap_percent;
   int ar_ready_mode;                      // 0 always, 1 random, 2 long stalls
   int aw_ready_mode;
