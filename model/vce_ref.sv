@@ -52,7 +52,7 @@ package vce_ref;
 
   typedef struct {
     longint unsigned addr;
-    int len;
+    int unsigned len;                        // le32
     bit write;
   } descriptor_t;
 
@@ -271,7 +271,7 @@ package vce_ref;
         end
         flags = int'(read_le(address + 12, 2));
         chain[chain_length].addr = read_le(address, 8);
-        chain[chain_length].len = int'(read_le(address + 8, 4));
+        chain[chain_length].len = 32'(read_le(address + 8, 4));
         chain[chain_length].write = (flags & FLAG_WRITE) != 0;
         if ((flags & FLAG_INDIRECT) != 0) begin
           result.malformed = 1;

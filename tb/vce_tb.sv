@@ -874,6 +874,10 @@ module vce_tb;
   // Writable descriptors just below 0x5A00_4000_0000, above every queue's region
   localparam longint unsigned RESULT_CARRY_BASE[3] = '{64'h5A00_3FFF_FF80, 64'h5A00_3FFF_FFB0, 64'h5A00_3FFF_FFF0};
 
+  // The second status address carries into bit 32.
+  localparam longint unsigned LONG_WRITABLE_BASE[2] = '{64'h6C00_0000_0040, 64'h6C00_8000_1040};
+  localparam bit [31:0] LONG_WRITABLE_LENGTH[2] = '{32'h0400_0000, 32'h91E3_D257};
+
   task automatic test_services();
     layout_t l;
     int id;
@@ -1022,6 +1026,24 @@ module vce_tb;
     end
     notify(50);
     wait_retired(3000, "chains far from their head lines");
+
+    // A writable descriptor of 2^26 bytes or more holds the result and, at its last byte, the status
+    queue_layout(51, 8, 0);
+    write_queue(51);
+    queue_operation(4, 51);
+    foreach (LONG_WRITABLE_LENGTH[i]) begin
+      bit [7:0] bytes[72];
+      header_bytes(linux_header(KIND_HASH), bytes);
+      build_start();
+      build_add(allocate(51, 72 + 512, 8), 72 + 512, 0);
+      build_add(LONG_WRITABLE_BASE[i], int'(LONG_WRITABLE_LENGTH[i]), 1);
+      id = add_request(51, build_finish(51, bytes), 0, 0);
+      check(requests[id].expected.status_addr == LONG_WRITABLE_BASE[i] + 64'(LONG_WRITABLE_LENGTH[i]) - 1,
+            $sformatf("reference model: status of a writable descriptor of %0h bytes at %0h", LONG_WRITABLE_LENGTH[i],
+                      requests[id].expected.status_addr));
+    end
+    notify(51);
+    wait_retired(2000, "writable descriptors of 2^26 bytes and more");
     final_checks();
   endtask
 
