@@ -2558,6 +2558,101 @@ module vce_tb;
     wait_retired(4000, "resets in test mode");
     final_checks();
     test_mode <= 0;
+
+    port_outputs_at_reset();
+  endtask
+
+  // Asserts ctrl_rst_n just after the ctrl_clk edge at which it is called, for 8 cycles.
+  task automatic control_reset_from_edge(string what);
+    ctrl_rst_n <= 0;
+    @(posedge ctrl_clk);
+    #(period_ns / 4.0);
+    check({csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata, csr_rresp} == '0,
+          $sformatf("control reset %s: after the first edge in reset awready %0d wready %0d bvalid %0d bresp %0d arready %0d rvalid %0d rdata %0h rresp %0d",
+                    what, csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata,
+                    csr_rresp));
+    repeat (7) @(posedge ctrl_clk);
+    ctrl_rst_n <= 1;
+    repeat (4) @(posedge ctrl_clk);
+  endtask
+
+  // Every csr_* output reads 0 from the first ctrl_clk edge in reset, and the AXI masters drop
+  // ARVALID, AWVALID and WVALID from the first clk edge in reset.
+  task automatic port_outputs_at_reset();
+    bit [31:0] data;
+    bit [1:0] response;
+    longint deadline;
+    note("port outputs at the first edge of each reset");
+
+    // idle control port
+    @(posedge ctrl_clk);
+    check(csr_awready && csr_wready && csr_arready, "idle control port not ready before its reset");
+    control_reset_from_edge("on an idle port");
+
+    // responses held by bready and rready low
+    csr_ready_mode = 3;
+    deadline = cycle + 200;
+    fork
+      csr_write(TBL_DATA, 32'hA5A5_0001, response);
+      begin
+        do
+          @(posedge ctrl_clk);
+        while (!csr_bvalid && cycle < deadline);
+        check(csr_bvalid, "control port gives no write response to hold");
+        control_reset_from_edge("with a write response waiting");
+      end
+    join
+    deadline = cycle + 200;
+    fork
+      csr_read(ID, data, response);
+      begin
+        do
+          @(posedge ctrl_clk);
+        while (!csr_rvalid && cycle < deadline);
+        check(csr_rvalid, "control port gives no read response to hold");
+        control_reset_from_edge("with a read response waiting");
+      end
+    join
+    csr_ready_mode = 0;
+
+    // A status write waits for AW ready, or with AW taken for W ready, and then a ring read waits
+    // for AR ready when rst_n falls.
+    engine_latency = 40;
+    for (int variant = 0; variant < 2; variant++) begin
+      string waiting = variant == 0 ? "address" : "data";
+      if (variant == 1)
+        enable_queues(2);
+      aw_ready_mode = variant == 0 ? 3 : 0;
+      w_ready_mode = 3;
+      void'(post_linux(0, linux_header(KIND_HASH), 0));
+      notify(0);
+      deadline = cycle + 1000;
+      while (!(variant == 0 ? wr_awvalid : wr_wvalid) && cycle < deadline)
+        @(posedge clk);
+      ar_ready_mode = 3;
+      void'(post_linux(1, linux_header(KIND_HASH), 0));
+      notify(1);
+      while (!rd_arvalid && cycle < deadline)
+        @(posedge clk);
+      check(rd_arvalid && (variant == 0 ? wr_awvalid : wr_wvalid),
+            $sformatf("no read address and write %s waiting: arvalid %0d awvalid %0d wvalid %0d", waiting, rd_arvalid,
+                      wr_awvalid, wr_wvalid));
+      fork
+        core_reset(16);
+        begin
+          @(posedge clk);
+          @(posedge clk);
+          #(period_ns / 4.0);
+          check(!rd_arvalid && !wr_awvalid && !wr_wvalid,
+                $sformatf("core reset with a read address and write %s waiting: arvalid %0d awvalid %0d wvalid %0d after the first clk edge in reset",
+                          waiting, rd_arvalid, wr_awvalid, wr_wvalid));
+        end
+      join
+      ar_ready_mode = 0;
+      aw_ready_mode = 0;
+      w_ready_mode = 0;
+      wait_flushed();
+    end
   endtask
 
   // RUN

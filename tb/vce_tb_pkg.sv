@@ -17,7 +17,7 @@ package vce_tb_pkg;
   int line_latency[longint unsigned];     // latency of a burst that starts at the line
   bit read_order_due;                     // bursts of different IDs in the order in which they fall due
   int r_gap_percent;
-  int ar_ready_mode;                      // 0 always, 1 random, 2 long stalls
+  int ar_ready_mode;                      // 0 always, 1 random, 2 long stalls, 3 never
   int aw_ready_mode;
   int w_ready_mode;
   int write_latency = 48;
@@ -198,6 +198,8 @@ package vce_tb_pkg;
     static function automatic bit ready_pattern(int mode, ref int stall);
       if (mode == 0)
         return 1;
+      if (mode == 3)
+        return 0;
       if (mode == 1)
         return ($urandom % 100) < 60;
       if (stall > 0) begin
