@@ -291,10 +291,13 @@ module vce_tb;
     end
   end
 
+  event csr_write_taken;                 // the edge at which a write's AW and W have both been taken
+
   // Handshakes are sampled here, at the clock edge, and never in a task.
   always @(posedge ctrl_clk) begin
     if (csr_busy) begin
       automatic bit finished = 0;
+      automatic bit taken_before = csr_address_done && csr_data_done;
       csr_wait_cycles++;
       if (csr_awvalid && csr_awready)
         csr_address_done = 1;
@@ -302,6 +305,8 @@ module vce_tb;
         csr_address_done = 1;
       if (csr_wvalid && csr_wready)
         csr_data_done = 1;
+      if (csr_is_write && !taken_before && csr_address_done && csr_data_done)
+        -> csr_write_taken;
       if (!ctrl_rst_n) begin
         csr_response = 2'b11;
         csr_read_data = 0;
@@ -2560,6 +2565,41 @@ module vce_tb;
     test_mode <= 0;
 
     port_outputs_at_reset();
+    core_reset_after_table_write();
+  endtask
+
+  // A session write that the port has accepted, then rst_n asserted 2 to 7 clk cycles later. The
+  // response must match the effect: OKAY with the new word, or SLVERR with the old one.
+  task automatic core_reset_after_table_write();
+    int index = 518;
+    note("core reset 2 to 7 cycles after a session write is accepted");
+    for (int delay = 2; delay <= 7; delay++) begin
+      bit [127:0] old_word = {$urandom, $urandom, $urandom, $urandom};
+      bit [127:0] new_word = {$urandom, $urandom, $urandom, $urandom};
+      bit [127:0] word;
+      bit [1:0] response;
+      string held;
+      write_session(index, old_word);
+      table_data({128'd0, new_word}, 4);
+      fork
+        table_command(0, index, response);
+        begin
+          @(csr_write_taken);
+          wait_clk(delay - 1);
+          core_reset(16);
+        end
+      join
+      wait_flushed();
+      read_session(index, word);
+      held = "neither";
+      if (word == new_word)
+        held = "the new";
+      else if (word == old_word)
+        held = "the old";
+      check(response == 0 ? word == new_word : word == old_word,
+            $sformatf("core reset %0d cycles after a session write was accepted: response %0d, the entry holds %s word",
+                      delay, response, held));
+    end
   endtask
 
   // Asserts ctrl_rst_n just after the ctrl_clk edge at which it is called, for 8 cycles.
