@@ -2159,6 +2159,7 @@ module vce_tb;
     bit [31:0] data;
     bit [1:0] response;
     int waited;
+    longint released;
     start_block();
 
     // The TAP has no path into the request pipeline, so its checks run beside the setup and the
@@ -2236,6 +2237,19 @@ module vce_tb;
     csr_read(BIST_RESULT, data, response);
     check(response == 0 && data == 32'h0001_0000, $sformatf("BIST_RESULT %0h after the run", data));
 
+    // A core reset with MBIST_CTRL left at 0b11 clears the results and starts no run.
+    core_reset(16);
+    released = cycle;
+    csr_read(BIST_RESULT, data, response);
+    check(response == 0 && data == 0, $sformatf("BIST_RESULT %0h just after a core reset with start and select set",
+                                                data));
+    bist_status(status);
+    check(status == 0, $sformatf("MBIST_STATUS %03h after a core reset with start and select set", status));
+    csr_read(BIST_RESULT, data, response);
+    check(response == 0 && data == 0, $sformatf("BIST_RESULT %0h %0d cycles after a core reset with start and select set",
+                                                data, cycle - released));
+    wait_flushed();
+
     // a second run stopped by trst_n with tck still
     tap_ir(4'b1000, captured);
     tap_dr(2, 2'b10, out);
@@ -2250,6 +2264,16 @@ module vce_tb;
     csr_read(BIST_RESULT, data, response);
     check(data[17] == 0, $sformatf("BIST still busy after trst_n: BIST_RESULT %0h", data));
     tck_run = 1;
+
+    // One update from 0b01 to 0b10 raises select as start falls, which is no start.
+    tap_reset();
+    tap_ir(4'b1000, captured);
+    tap_dr(2, 2'b01, out);
+    tap_dr(2, 2'b10, out);
+    wait_clk(10);
+    csr_read(BIST_RESULT, data, response);
+    check(data[17:16] == 0, $sformatf("BIST_RESULT %0h after MBIST_CTRL went from 0b01 to 0b10", data));
+    tap_dr(2, 2'b00, out);
 
     // tables rewritten, then traffic, beside the IDCODE read after trst_n
     fork
