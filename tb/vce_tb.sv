@@ -717,6 +717,7 @@ module vce_tb;
                u_write.writes_done, irq_count);
       $display("BENCH PASS");
     end else begin
+      $display("cycles %0d, checks %0d", cycle, checks);
       $display("BENCH FAIL %0d errors", errors);
     end
     $finish;
