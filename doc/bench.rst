@@ -12,9 +12,9 @@ Models
    * - file
      - role
    * - ``tb/vce_tb_axi_read.sv``
-     - AXI4 read responder on a sparse memory image, with latency per burst or per ID, random order between IDs, gaps in R and error responses per line. It checks every AR against the interface rules and the lines that the queue may read, and bounds the reads of each descriptor line in flight.
+     - AXI4 read responder on a sparse memory image, with latency per burst, per ID or per line and a random extra per burst, random order between IDs or order by due cycle, gaps in R, held lines and error responses per line. It checks every AR against the interface rules and the lines that the queue may read, and bounds the reads of each descriptor line in flight.
    * - ``tb/vce_tb_axi_write.sv``
-     - AXI4 write slave with stalls, B jitter and error responses per line. It hands each W beat to the ring-write checks.
+     - AXI4 write slave with stalls, B jitter and error responses per line. B is timed from the last W beat, or from the AW handshake in ``test=workload``. It hands each W beat to the ring-write checks.
    * - ``tb/vce_tb_engine.sv``
      - Both engines and the completion port. The model matches each command with the oldest waiting request of its queue, answers after the run's latency, keeps the flush and stream contracts and injects unknown, stale and repeated tags.
    * - ``tb/vce_tb_hold.sv``
@@ -27,7 +27,7 @@ Models
 Runs
 ----
 
-Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles of the RTL run, as each run prints them at its end.
+Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles of the RTL run at commit 9c66957, as each run prints them at its end. Five runs fail there, because of the cases listed under Cases that the current RTL fails, and their cycles are those of the failing run.
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +36,14 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - content
      - cycles
    * - ``test=workload``
-     - 2,048 requests of the Linux driver's layouts on 64 queues in batches of 8, engines at 1,000 cycles, which gives ``FIGURE cycles_per_request``
-     - 14,880
+     - 2,048 requests of the Linux driver's layouts on 64 queues in batches of 8 with page-aligned rings, engines at 1,000 cycles, then 2,048 more without a reset, which wrap each queue's descriptors past entry 255; ``FIGURE cycles_per_request`` is the larger of the two windows
+     - 29,994
    * - ``test=latency``
      - every service at two header offsets one at a time, which gives ``FIGURE header_to_command_cycles``, then scattered batches at a read latency of 400 after a core reset
      - 14,398
    * - ``test=services``
-     - every service and op_type at every header offset, headers across 4 KB and split over two to seven descriptors, 1 to 8 descriptors, zero-length fields, in-place requests, used elements across a line and 4 KB, result pieces across 64 MiB
-     - 10,974
+     - every service and op_type at every header offset, headers across 4 KB and split over two to seven descriptors, 1 to 8 descriptors, zero-length fields, in-place requests, used elements across a line and 4 KB, result pieces across 64 MiB, writable descriptors of 2^26 bytes and more
+     - 11,468
    * - ``test=errors``
      - every check of the request in priority order, malformed chains, read and write error responses, unknown, stale and repeated completion tags
      - 4,490
@@ -54,14 +54,14 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - registers, strobes, table operations, refused context writes, busy polling, queue rewrites, a session rewritten in flight, batches over 32 entries
      - 10,148
    * - ``test=tap_mbist``
-     - TAP states and instructions beside the setup and the traffic before BIST, a full March C- run with paused scans during it, a run stopped by ``trst_n`` with tck still, traffic after it
-     - 9,714
+     - TAP states and instructions beside the setup and the traffic before BIST, a full March C- run with paused scans during it, a core reset with MBIST_CTRL left at 0b11, a run stopped by ``trst_n`` with tck still, an MBIST_CTRL update from 0b01 to 0b10, traffic after it
+     - 11,098
    * - ``test=resets``
-     - a random start, each reset alone and all together in mid-traffic, each reset in each cycle of a table transfer, a core reset in test mode
-     - 13,030
+     - a random start, each reset alone and all together in mid-traffic, each reset in each cycle of a table transfer, a core reset in test mode, the port outputs at the first edge of each reset, a core reset 2 to 7 cycles after a session write is accepted
+     - 14,580
    * - ``test=review``
-     - the design-review and model-checking cases (D-6, DR-2, DR-4, DR-6 and the model's findings)
-     - 21,080
+     - the design-review and model-checking cases (D-6, DR-2, DR-4, DR-6 and the model's findings), then two traffic patterns that have hung the block, each from a core reset
+     - 24,490
    * - ``test=single``
      - single-entry notifications and isolated requests, which give two more rate figures, and pick orders that wrap
      - 14,132
@@ -69,14 +69,64 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - random layouts, headers, latencies, stalls and errors on 4 to 15 queues
      - 7,416 and 7,876
 
-Together the runs simulate 137,416 cycles. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
+Together the runs simulate 159,368 cycles on the current RTL, against 137,416 before the cases of the next section were added. Where a case fails, its run takes other cycles than it will once the case passes (see Run time). The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
+
+Cases that the current RTL fails
+--------------------------------
+
+The cases below fail on the RTL at commit 9c66957, each as given in the last column. The stalls of ``test=review`` are named by ``wait_retired``, which fails once no used element has been written for 600 cycles and then names each queue with requests left and how far its next request got.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what must hold
+     - on the current RTL
+   * - ``test=workload``
+     - page-aligned rings, then a continued run
+     - Each descriptor table lies on a 4 KB boundary, with the available ring at +8 KB and the used ring at +16 KB. Reads and writes are answered 48 cycles after the address handshake. Requests 512 to 1,536 of the first 2,048 and of the next 2,048, whose chains wrap past descriptor 255, must each take at most 4.0 cycles a request.
+     - 3.998 in the first window, 7.510 in the continued one
+   * - ``test=review``
+     - a header in pieces while every header credit is spent
+     - Queues 3, 17, 40 and 63 of 128 entries get hash requests of two descriptors, with reads answered 20 to 80 cycles after the address in random order between IDs. The 24 headers of queues 3, 17 and 40 are held until queue 63's first descriptor line has arrived and 40 cycles more, and queue 63's first header starts 64 bytes before a 4 KB boundary. Every request must be answered.
+     - a stall with no request answered and queue 63's header never read
+   * - ``test=review``
+     - a first ring beat behind a later batch
+     - Batch A (queue 56, 32 entries) reads its ring entries in one 2-beat burst. Batch B (queue 58, a ring of 64) starts 11 entries before the end of its ring and reads 1 beat there and 2 beats at the ring's start. B's beat is taken 38 cycles after its address, A's beats 57 and 58 cycles after theirs, while a batch of 28 entries on queue 50 keeps walks busy until A's beats have arrived. Every request must be answered.
+     - A's ring read at cycle t, B's at t + 7, B's beat at t + 45, A's beats at t + 57 and t + 58, then a stall in which none of A's or B's entries is answered
+   * - ``test=services``
+     - writable descriptors of 2^26 bytes and more
+     - Hash requests whose writable descriptor at A has len 0x0400_0000 or 0x91E3_D257 get their status byte at A + len - 1 and no other write.
+     - both status bytes written at A + 0x3FF_FFFE
+   * - ``test=resets``
+     - port outputs at the first edge of each reset
+     - With ``ctrl_rst_n`` driven low just after a ctrl_clk edge, on an idle port and with a write or read response waiting, every ``csr_*`` output reads 0 after the next edge. With ``rst_n`` driven low just after a clk edge while a ring read waits for AR ready and a status write for AW ready or W ready, ``rd_arvalid``, ``wr_awvalid`` and ``wr_wvalid`` are low after the next edge.
+     - ready outputs and a waiting ``csr_bvalid`` or ``csr_rvalid`` still 1, ``rd_arvalid`` and the waiting ``wr_awvalid`` or ``wr_wvalid`` still 1
+   * - ``test=resets``
+     - a core reset 2 to 7 cycles after a session write is accepted
+     - ``rst_n`` is driven low just after the clk edge 2 to 7 cycles after the one at which the port takes the TBL_CMD write. An OKAY response must come with the new word in the entry, and SLVERR with the old one.
+     - passes at 2 to 4 cycles, SLVERR with the new word at 5, 6 and 7
+   * - ``test=tap_mbist``
+     - a core reset with MBIST_CTRL left at 0b11
+     - After a full run, ``rst_n`` is asserted for 16 cycles with the TAP left alone. BIST_RESULT and MBIST_STATUS must read 0 after the release.
+     - BIST_RESULT 0x0002_0000 and MBIST_STATUS 0x800, since a run starts
+
+Two parts of these cases cannot show their fault in this bench, and each passes on the current RTL:
+
+- The first window of ``test=workload`` reads 3.998 cycles a request, the same figure as with available rings at +512 KB and offsets of 0 to 4 bytes. The figure rests on the exact read latency. In a scratch copy of the bench, one cycle more of read latency gave 4.019 in the first window and one cycle less 3.974.
+- After the run that ``trst_n`` stops, ``test=tap_mbist`` scans MBIST_CTRL 0b01 and then 0b10, and no run may start. In a simulation without delays both bits reach the clk side at the same edge, so it cannot take them in different cycles.
+
+The case of a header in pieces holds headers to reach the state of the stall directly, and fails about 1,300 cycles after it starts. Random traffic of the same kind does not show the stall in this bench: three rounds of 40 requests on each of the four queues, with one header in four across 4 KB and the same read latencies, pass on the current RTL in 10,318 cycles.
+
+Both stalls follow from the one input that the fault needs. In a scratch copy of the bench with queue 63's first header kept inside its page, the first case passes on the current RTL in 936 cycles, and with A's ring beats answered 20 cycles after their address, before B's, the second passes in 1,852 cycles. ``test=review`` then passes in 23,868 cycles, which is about what it should take once the RTL passes both cases.
 
 Run time
 --------
 
-Sign-off builds the bench once and then runs the twelve runs. Its limit of 40 s counts only the runs (the sum of their wall times, ``rtl_simulation_s``), not the build, which took 17 s of Verilator and 64 s of C++ with three jobs in our first run below.
+Sign-off builds the bench once and then runs the twelve runs. Its limit of 40 s counts only the runs (the sum of their wall times, ``rtl_simulation_s``), not the build, which took 17 s of Verilator and 64 s of C++ with three jobs in the first run below.
 
-A run costs 200 to 300 us of wall time per clk cycle on a quiet machine, whether the block is busy or waits. In a profile of ``test=review`` the design's own evaluation and Verilator's scheduler take about 98% of the time, and the bench's models and scoreboard less than 2%, so the time follows the cycles simulated. We cut cycles in these places:
+A run costs 200 to 300 us of wall time per clk cycle on a quiet machine, whether the block is busy or waits. In a profile of ``test=review`` the design's own evaluation and Verilator's scheduler take about 98% of the time, and the bench's models and scoreboard less than 2%, so the time follows the cycles simulated. Cycles were cut in these places:
 
 - The control-port driver takes a request at a falling clk edge instead of the next rising ctrl_clk edge. A request that a task posts at the edge that ended the previous transfer is then seen at the next rising edge, and the port no longer idles a ctrl_clk cycle between transfers. This saves two clk cycles per transfer in every run. The setup of 64 queues falls from 4,112 to 3,360 cycles.
 - In ``test=tap_mbist`` the checks of TAP states and instructions run beside the setup and the first traffic, the paused scans run during the first March C- run, whose end is polled on the control port, and the IDCODE read after ``trst_n`` runs beside the table rewrite and the last traffic. The TAP has no path into the request pipeline, and none of these scans updates MBIST_CTRL.
@@ -85,7 +135,7 @@ A run costs 200 to 300 us of wall time per clk cycle on a quiet machine, whether
 
 No case or check was removed. Every run still gives the same figures, except ``isolated_cycles_per_request``, which moves from 7.172 to 7.188 because the control port's timing changed. ``test=random`` draws the same stimulus, but the block sees it at other times, so its two runs now take 7,416 and 7,876 cycles instead of 11,208 and 5,712.
 
-The bench check's own figure before and after, with ``signoff run signoff/vce.toml --only bench`` on three cores, while a layout run used four to six more. The runs are listed in the order in which we made them.
+The bench check's own figure before and after, with ``signoff run signoff/vce.toml --only bench`` on three cores, while a layout run used four to six more. The runs are listed in the order in which they were made.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +177,39 @@ The bench check's own figure before and after, with ``signoff run signoff/vce.to
      - 154,220
      - 37.0 s
 
-The load moves the figure by more than the change does, from 31.6 to 49.2 s over these eight runs. To compare the two benches under the same load we also built both with the options of the sign-off build and ran each run of both side by side, each bench on a core of its own. The runs took 39.9 s before and 36.6 s after. At the 251 us per cycle of the first run, the 137,416 cycles come to about 34.5 s.
+The load moves the figure by more than the change does, from 31.6 to 49.2 s over these eight runs. To compare the two benches under the same load, both were also built with the options of the sign-off build and ran each run of both side by side, each bench on a core of its own. The runs took 39.9 s before and 36.6 s after. At the 251 us per cycle of the first run, the 137,416 cycles come to about 34.5 s.
+
+The cases of the previous section add 21,952 cycles on the current RTL, which comes to about 5.5 s more at the same rate. The twelve runs of a scratch build of the bench, made with ``verilator --binary --timing`` and three jobs, took 25.2 to 27.3 s together, three runs at a time. The sign-off bench check (``signoff run signoff/vce.toml --only design,bench`` on three cores) gave 31.8 and 32.8 s of ``rtl_simulation_s`` in two runs at a load of 6 to 8 from other work, and failed on the five runs named above. It reports no ``bench_cycles_per_request`` while the workload run fails. Each run grows on the current RTL as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - now
+     - added
+   * - ``test=workload``
+     - 14,880
+     - 29,994
+     - 15,114
+   * - ``test=review``
+     - 21,080
+     - 24,490
+     - 3,410
+   * - ``test=resets``
+     - 13,030
+     - 14,580
+     - 1,550
+   * - ``test=tap_mbist``
+     - 9,714
+     - 11,098
+     - 1,384
+   * - ``test=services``
+     - 10,974
+     - 11,468
+     - 494
+
+These figures will change once the cases pass. The continued half of ``test=workload`` takes 15,133 cycles at 7.510 cycles a request, and the first half, at 3.998, takes 11,461, so at 4.0 the run should take about 26,400 cycles. The two cases of ``test=review`` each end in a wait of 600 cycles without progress, which a passing run does not have, while the requests that stall now will then be answered (about 23,900 cycles for the run, from the scratch copy described above).
 
 Reads of one descriptor line
 ----------------------------
@@ -175,16 +257,16 @@ The mutant check (``signoff help function``, mutants) draws its mutants afresh f
 
 The check of run 029 on commit 2b61a09, with the same RTL and bench, counted 103 and 104 as survivors (15 of 20 in control logic). Its two proofs of about 21 GB each ran while the layout held most of the rest of the machine's memory. A proof still undecided after about a minute leaves its mutant a survivor, so the count can differ between runs of the same RTL and bench, as these two did. Both machines swapped during the proofs, run 029's for longer; that the load decided it is likely but not shown. Mutants 103 and 104 change no output from reset on; the notes below show why, and run 030's check proved both.
 
-Earlier runs of the check counted them differently too: one set 103 aside and replaced it with a mutant that the runs catch (16 of 20), and the check of run 028, on the bench of commit cb7674f, counted 17 of 20 with neither among its survivors. To see whether the bench changes since then lost the two, the bench of commit cb7674f was built against the mutant netlist of the check on commit 2b61a09, with the check's Verilator options, and its twelve runs ran with the check's plusargs (``+verilator+seed+1 +verilator+rand+reset+1``). With 103 and with 104 on, every run passed, and every log matched that of the run without a mutant line for line, apart from wall time. The current bench gives the same result. No run of either bench catches them and no case can, so none was added.
+Earlier runs of the check counted them differently too: one set 103 aside and replaced it with a mutant that the runs catch (16 of 20), and the check of run 028, on the bench of commit cb7674f, counted 17 of 20 with neither among its survivors. To see whether the bench changes since then lost the two, the bench of commit cb7674f was built against the mutant netlist of the check on commit 2b61a09, with the check's Verilator options, and its twelve runs ran with the check's plusargs (``+verilator+seed+1 +verilator+rand+reset+1``). With 103 and with 104 on, every run passed, and every log matched that of the run without a mutant line for line, apart from wall time. The bench of commit 9c66957 gives the same result. No run of either bench catches them and no case can, so none was added.
 
-The check's own build of the current bench also ran the other five survivors and ten mutants that the check caught. Each survivor passed every run and each caught mutant failed the run that the check names. The runs without a mutant passed and took 137,310 cycles on the mutant netlist. The bench has not changed since that commit.
+The check's own build of the bench of commit 9c66957 also ran the other five survivors and ten mutants that the check caught. Each survivor passed every run and each caught mutant failed the run that the check names. The runs without a mutant passed and took 137,310 cycles on the mutant netlist. The cases of Cases that the current RTL fails came later and have not been run with mutants, since their runs fail on the current RTL without one.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - verdict in the check on 2b61a09 (run 029)
-     - runs that fail, of twelve, on the current bench
+     - runs that fail, of twelve, on the bench of commit 9c66957
    * - 103, 104
      - survived
      - none, every log as without a mutant (also on the bench of commit cb7674f)
@@ -258,5 +340,5 @@ Two survivors of the previous draw are now caught:
 Open points
 -----------
 
-- The runs do not stay under 40 s on a loaded machine. On this machine, with a layout run beside them, the bench took 37.0 to 49.2 s in four sign-off runs before the changes and 31.6 to 49.0 s in four after them (Run time). What is left is traffic that the checks need, at 200 to 300 us per cycle, and the largest parts are the DR-6 case of ``test=review`` (12,635 cycles), the scattered batches of ``test=latency`` (about 10,100), the workload's 2,048 requests and the single-entry requests of ``test=single``.
+- The runs do not stay under 40 s on a loaded machine, and the continued half of ``test=workload`` adds about 11,500 cycles even at full rate. On this machine, with a layout run beside them, the bench took 37.0 to 49.2 s in four sign-off runs before the changes and 31.6 to 49.0 s in four after them (Run time). What is left is traffic that the checks need, at 200 to 300 us per cycle, and the largest parts are the DR-6 case of ``test=review`` (12,635 cycles), the scattered batches of ``test=latency`` (about 10,100), the workload's 4,096 requests and the single-entry requests of ``test=single``.
 - ``test=random`` with other seeds can come close to the watchdog. With the control-port driver of these runs, seed 8 passes in 19,746 cycles against the watchdog's 20,000, and seed 10 passes in 8,364. With the previous driver, seed 10 ended at the watchdog with 88 requests at the engines. Its draw has four queues with rings of 8, 16, 8 and 8 entries, and the random driver posts at most an eighth of a ring ahead, so only one or two requests of each queue are in flight, and with engine latencies of about 650 cycles a request of queue 0 takes about 900 cycles from notification to the next. At cycle 20,000 the walker held no walk and every batch slot was free, and with ``+watchdog=100000`` the run passed in 53,206 cycles on the RTL before and after the walker change. Neither seed is one of the suite's.
