@@ -291,10 +291,13 @@ module vce_tb;
     end
   end
 
+  event csr_write_taken;                 // the edge at which a write's AW and W have both been taken
+
   // Handshakes are sampled here, at the clock edge, and never in a task.
   always @(posedge ctrl_clk) begin
     if (csr_busy) begin
       automatic bit finished = 0;
+      automatic bit taken_before = csr_address_done && csr_data_done;
       csr_wait_cycles++;
       if (csr_awvalid && csr_awready)
         csr_address_done = 1;
@@ -302,6 +305,8 @@ module vce_tb;
         csr_address_done = 1;
       if (csr_wvalid && csr_wready)
         csr_data_done = 1;
+      if (csr_is_write && !taken_before && csr_address_done && csr_data_done)
+        -> csr_write_taken;
       if (!ctrl_rst_n) begin
         csr_response = 2'b11;
         csr_read_data = 0;
@@ -712,6 +717,7 @@ module vce_tb;
                u_write.writes_done, irq_count);
       $display("BENCH PASS");
     end else begin
+      $display("cycles %0d, checks %0d", cycle, checks);
       $display("BENCH FAIL %0d errors", errors);
     end
     $finish;
@@ -757,17 +763,48 @@ module vce_tb;
   endtask
 
 
+  // Each descriptor table on a 4 KB boundary, with the available ring 8 KB and the used ring 16 KB above it
+  task automatic setup_page_aligned_queues(int count, int size_log2);
+    for (int q = 0; q < count; q++) begin
+      queue_layout(q, size_log2, 0);
+      avail_base[q] = desc_base[q] + 64'h2000;
+      used_base[q] = desc_base[q] + 64'h4000;
+      queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], size_log2);
+      write_queue(q);
+      queue_operation(4, q);
+    end
+  endtask
+
+  // The second 2,048 requests follow without a reset, so each queue's ring positions go on from 32
+  // and its descriptors from index 168, and the chains wrap past entry 255 inside the second window.
   task automatic test_workload();
+    real first_window;
+    real second_window;
     start_block();
     setup_sessions();
-    setup_queues(64, 8);
+    setup_page_aligned_queues(64, 8);
+    write_latency_from_address = 1;
     note("workload starts");
     command_requests = 0;
     run_groups(64, 4);
     note("workload posted");
     wait_retired(40000, "workload");
-    $display("FIGURE cycles_per_request %0.3f", rate(512, 1536));
     check(command_requests == 2048, $sformatf("workload: %0d requests reached the engines", command_requests));
+    first_window = rate(512, 1536);
+
+    note("workload continues");
+    run_groups(64, 4);
+    wait_retired(40000, "workload continued");
+    check(command_requests == 4096, $sformatf("workload continued: %0d requests reached the engines",
+                                              command_requests));
+    second_window = rate(2048 + 512, 2048 + 1536);
+    $display("cycles per request: %0.3f in the first window, %0.3f in the continued one", first_window,
+             second_window);
+    $display("FIGURE cycles_per_request %0.3f", first_window > second_window ? first_window : second_window);
+    check(first_window > 0 && first_window <= 4.0,
+          $sformatf("workload: %0.3f cycles per request, over 4.0", first_window));
+    check(second_window > 0 && second_window <= 4.0,
+          $sformatf("workload continued past descriptor 255: %0.3f cycles per request, over 4.0", second_window));
     expect_quiet("workload");
     final_checks();
   endtask
@@ -842,6 +879,10 @@ module vce_tb;
 
   // Writable descriptors just below 0x5A00_4000_0000, above every queue's region
   localparam longint unsigned RESULT_CARRY_BASE[3] = '{64'h5A00_3FFF_FF80, 64'h5A00_3FFF_FFB0, 64'h5A00_3FFF_FFF0};
+
+  // The second status address carries into bit 32.
+  localparam longint unsigned LONG_WRITABLE_BASE[2] = '{64'h6C00_0000_0040, 64'h6C00_8000_1040};
+  localparam bit [31:0] LONG_WRITABLE_LENGTH[2] = '{32'h0400_0000, 32'h91E3_D257};
 
   task automatic test_services();
     layout_t l;
@@ -991,6 +1032,24 @@ module vce_tb;
     end
     notify(50);
     wait_retired(3000, "chains far from their head lines");
+
+    // A writable descriptor of 2^26 bytes or more holds the result and, at its last byte, the status
+    queue_layout(51, 8, 0);
+    write_queue(51);
+    queue_operation(4, 51);
+    foreach (LONG_WRITABLE_LENGTH[i]) begin
+      bit [7:0] bytes[72];
+      header_bytes(linux_header(KIND_HASH), bytes);
+      build_start();
+      build_add(allocate(51, 72 + 512, 8), 72 + 512, 0);
+      build_add(LONG_WRITABLE_BASE[i], int'(LONG_WRITABLE_LENGTH[i]), 1);
+      id = add_request(51, build_finish(51, bytes), 0, 0);
+      check(requests[id].expected.status_addr == LONG_WRITABLE_BASE[i] + 64'(LONG_WRITABLE_LENGTH[i]) - 1,
+            $sformatf("reference model: status of a writable descriptor of %0h bytes at %0h", LONG_WRITABLE_LENGTH[i],
+                      requests[id].expected.status_addr));
+    end
+    notify(51);
+    wait_retired(2000, "writable descriptors of 2^26 bytes and more");
     final_checks();
   endtask
 
@@ -1937,6 +1996,152 @@ module vce_tb;
 
     // DR-10 and DR-11 are covered by the control, workload and single runs; DR-7 and DR-8 by the reset run.
     final_checks();
+
+    review_pieces_without_credit();
+    review_ring_beats_out_of_order();
+  endtask
+
+  // HANGS UNDER LEGAL TRAFFIC
+  localparam int CREDIT_QUEUES[4] = '{3, 17, 40, 63};
+
+  // Hash requests of two descriptors on four queues of 128 entries, reads answered 20 to 80 cycles
+  // after the address in any order between IDs. The 24 headers of queues 3, 17 and 40 are held until
+  // queue 63 has its descriptors, so every header credit is spent when queue 63's first header,
+  // which starts 64 bytes short of a 4 KB boundary and is read in pieces, is next to issue.
+  task automatic review_pieces_without_credit();
+    int errors_before = errors;
+    int held[$];
+    int id;
+    int first;
+    longint started;
+    longint unsigned line;
+    note("hang: a header in pieces while every header credit is spent");
+    core_reset(16);
+    wait_flushed();
+    engine_latency = 20;
+    write_latency = 8;
+    read_latency = 20;
+    read_latency_spread = 61;
+    read_order_random = 1;
+    foreach (CREDIT_QUEUES[i]) begin
+      queue_layout(CREDIT_QUEUES[i], 7, 0);
+      write_queue(CREDIT_QUEUES[i]);
+      queue_operation(4, CREDIT_QUEUES[i]);
+    end
+
+    started = cycle;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        id = post_layout(CREDIT_QUEUES[i], linux_header(KIND_HASH), plain_layout(1, 1, 0));
+        hold_until[requests[id].header_end_line] = cycle + 1000000;
+        held.push_back(id);
+      end
+      notify(CREDIT_QUEUES[i]);
+    end
+    foreach (held[i])
+      wait_issued(requests[held[i]].header_end_line, started, started + 2000, "review header credits spent");
+
+    for (int j = 0; j < 8; j++) begin
+      layout_t l = plain_layout(1, 1, 0);
+      if (j % 4 == 0)
+        l.header_cross = 64;
+      id = post_layout(63, linux_header(KIND_HASH), l);
+      if (j == 0)
+        first = id;
+    end
+    notify(63);
+    line = (desc_base[63] + 64'(16 * requests[first].head)) >> 6;
+    while (!(beat_cycle.exists(line) && beat_cycle[line] >= started) && cycle < started + 3000)
+      @(posedge clk);
+    wait_clk(40);
+    hold_until.delete();
+    wait_retired(2000, "review header in pieces without a header credit", 600);
+    read_latency = 48;
+    read_latency_spread = 0;
+    read_order_random = 0;
+    write_latency = 48;
+    if (errors == errors_before)
+      final_checks();
+  endtask
+
+  // Batch A of 32 entries (queue 56) has its ring entries in two lines. Batch B of 20 entries
+  // (queue 58, a ring of 64) starts 11 entries before the end of its ring, and its 9 entries at the
+  // ring's start span two lines. B's ring beat is taken 38 cycles after its address and A's beats
+  // 57 and 58 cycles after their own, so B's beat returns first although A's read was issued first.
+  // A batch of 28 entries (queue 50), whose descriptor lines are held until A's beats have returned,
+  // keeps 28 of the 48 walks busy meanwhile.
+  localparam int RING_QUEUES[3] = '{50, 56, 58};
+
+  task automatic review_ring_beats_out_of_order();
+    int errors_before = errors;
+    longint started;
+    longint unsigned held[$];
+    longint unsigned a_line;
+    longint unsigned b_line;
+    note("hang: a batch's first ring beat behind a later batch that returned first");
+    core_reset(16);
+    wait_flushed();
+    engine_latency = 40;
+    write_latency = 12;
+    read_latency = 48;
+    queue_layout(50, 8, 0);
+    queue_layout(56, 7, 0);
+    queue_layout(58, 6, 0);
+    avail_base[58] = queue_region(58) + 64'h8_0000 + 64'd48;
+    queue_contexts[58] = queue_word(desc_base[58], avail_base[58], used_base[58], 6);
+    foreach (RING_QUEUES[i]) begin
+      write_queue(RING_QUEUES[i]);
+      queue_operation(4, RING_QUEUES[i]);
+    end
+
+    // Queue 58 serves its first 53 entries alone, so that B starts at position 53.
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < (round == 0 ? 32 : 21); j++)
+        void'(post_layout(58, linux_header(KIND_HASH), plain_layout(1, 1, 8 * (j % 8))));
+      notify(58);
+      wait_retired(3000, "review ring beats, first entries of queue 58", 1000);
+    end
+
+    started = cycle;
+    for (int j = 0; j < 28; j++) begin
+      int id = post_layout(50, linux_header(KIND_MAC), plain_layout(1, 1, 8 * (j % 8)));
+      for (int d = 0; d < 2; d++)
+        held.push_back((desc_base[50] + 64'(16 * ((requests[id].head + d) % queue_size[50]))) >> 6);
+    end
+    foreach (held[i])
+      hold_until[held[i]] = cycle + 1000000;
+    notify(50);
+    wait_issued(held[0], started, started + 2000, "review ring beats, held batch");
+
+    for (int j = 0; j < 32; j++)
+      void'(post_layout(56, linux_header(WORKLOAD_KINDS[j % 4]), plain_layout(1, 1, 8 * (j % 8))));
+    for (int j = 0; j < 20; j++)
+      void'(post_layout(58, linux_header(KIND_HASH), plain_layout(1, 1, 8 * (j % 8))));
+    a_line = (avail_base[56] + 4) >> 6;
+    b_line = (avail_base[58] + 4 + 2 * 53) >> 6;
+    line_latency[a_line] = 56;
+    line_latency[b_line] = 37;
+    read_order_due = 1;
+    started = cycle;
+    notify(56);
+    notify(58);
+
+    // The held lines go once A's beats are in, or after 500 cycles in case A's ring read waits for them.
+    while (!(beat_cycle.exists(a_line + 1) && beat_cycle[a_line + 1] >= started) && cycle < started + 500)
+      @(posedge clk);
+    if (ar_cycle.exists(a_line) && beat_cycle.exists(b_line) && beat_cycle.exists(a_line + 1))
+      $display("ring reads: A issued at cycle %0d, B at A + %0d, B's beat at A + %0d, A's beats at A + %0d and A + %0d",
+               ar_cycle[a_line], ar_cycle[b_line] - ar_cycle[a_line], beat_cycle[b_line] - ar_cycle[a_line],
+               beat_cycle[a_line] - ar_cycle[a_line], beat_cycle[a_line + 1] - ar_cycle[a_line]);
+    wait_clk(10);
+    hold_until.delete();
+    wait_retired(3000, "review ring beats out of order", 600);
+    read_order_due = 0;
+    line_latency.delete();
+    read_latency = 48;
+    write_latency = 48;
+    if (errors == errors_before)
+      final_checks();
   endtask
 
   // TAP AND MEMORY BIST
@@ -1955,6 +2160,7 @@ module vce_tb;
     bit [31:0] data;
     bit [1:0] response;
     int waited;
+    longint released;
     start_block();
 
     // The TAP has no path into the request pipeline, so its checks run beside the setup and the
@@ -2032,6 +2238,19 @@ module vce_tb;
     csr_read(BIST_RESULT, data, response);
     check(response == 0 && data == 32'h0001_0000, $sformatf("BIST_RESULT %0h after the run", data));
 
+    // A core reset with MBIST_CTRL left at 0b11 clears the results and starts no run.
+    core_reset(16);
+    released = cycle;
+    csr_read(BIST_RESULT, data, response);
+    check(response == 0 && data == 0, $sformatf("BIST_RESULT %0h just after a core reset with start and select set",
+                                                data));
+    bist_status(status);
+    check(status == 0, $sformatf("MBIST_STATUS %03h after a core reset with start and select set", status));
+    csr_read(BIST_RESULT, data, response);
+    check(response == 0 && data == 0, $sformatf("BIST_RESULT %0h %0d cycles after a core reset with start and select set",
+                                                data, cycle - released));
+    wait_flushed();
+
     // a second run stopped by trst_n with tck still
     tap_ir(4'b1000, captured);
     tap_dr(2, 2'b10, out);
@@ -2046,6 +2265,16 @@ module vce_tb;
     csr_read(BIST_RESULT, data, response);
     check(data[17] == 0, $sformatf("BIST still busy after trst_n: BIST_RESULT %0h", data));
     tck_run = 1;
+
+    // One update from 0b01 to 0b10 raises select as start falls, which is no start.
+    tap_reset();
+    tap_ir(4'b1000, captured);
+    tap_dr(2, 2'b01, out);
+    tap_dr(2, 2'b10, out);
+    wait_clk(10);
+    csr_read(BIST_RESULT, data, response);
+    check(data[17:16] == 0, $sformatf("BIST_RESULT %0h after MBIST_CTRL went from 0b01 to 0b10", data));
+    tap_dr(2, 2'b00, out);
 
     // tables rewritten, then traffic, beside the IDCODE read after trst_n
     fork
@@ -2359,6 +2588,136 @@ module vce_tb;
     wait_retired(4000, "resets in test mode");
     final_checks();
     test_mode <= 0;
+
+    port_outputs_at_reset();
+    core_reset_after_table_write();
+  endtask
+
+  // A session write that the port has accepted, then rst_n asserted 2 to 7 clk cycles later. The
+  // response must match the effect: OKAY with the new word, or SLVERR with the old one.
+  task automatic core_reset_after_table_write();
+    int index = 518;
+    note("core reset 2 to 7 cycles after a session write is accepted");
+    for (int delay = 2; delay <= 7; delay++) begin
+      bit [127:0] old_word = {$urandom, $urandom, $urandom, $urandom};
+      bit [127:0] new_word = {$urandom, $urandom, $urandom, $urandom};
+      bit [127:0] word;
+      bit [1:0] response;
+      string held;
+      write_session(index, old_word);
+      table_data({128'd0, new_word}, 4);
+      fork
+        table_command(0, index, response);
+        begin
+          @(csr_write_taken);
+          wait_clk(delay - 1);
+          core_reset(16);
+        end
+      join
+      wait_flushed();
+      read_session(index, word);
+      held = "neither";
+      if (word == new_word)
+        held = "the new";
+      else if (word == old_word)
+        held = "the old";
+      check(response == 0 ? word == new_word : word == old_word,
+            $sformatf("core reset %0d cycles after a session write was accepted: response %0d, the entry holds %s word",
+                      delay, response, held));
+    end
+  endtask
+
+  // Asserts ctrl_rst_n just after the ctrl_clk edge at which it is called, for 8 cycles.
+  task automatic control_reset_from_edge(string what);
+    ctrl_rst_n <= 0;
+    @(posedge ctrl_clk);
+    #(period_ns / 4.0);
+    check({csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata, csr_rresp} == '0,
+          $sformatf("control reset %s: after the first edge in reset awready %0d wready %0d bvalid %0d bresp %0d arready %0d rvalid %0d rdata %0h rresp %0d",
+                    what, csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata,
+                    csr_rresp));
+    repeat (7) @(posedge ctrl_clk);
+    ctrl_rst_n <= 1;
+    repeat (4) @(posedge ctrl_clk);
+  endtask
+
+  // Every csr_* output reads 0 from the first ctrl_clk edge in reset, and the AXI masters drop
+  // ARVALID, AWVALID and WVALID from the first clk edge in reset.
+  task automatic port_outputs_at_reset();
+    bit [31:0] data;
+    bit [1:0] response;
+    longint deadline;
+    note("port outputs at the first edge of each reset");
+
+    // idle control port
+    @(posedge ctrl_clk);
+    check(csr_awready && csr_wready && csr_arready, "idle control port not ready before its reset");
+    control_reset_from_edge("on an idle port");
+
+    // responses held by bready and rready low
+    csr_ready_mode = 3;
+    deadline = cycle + 200;
+    fork
+      csr_write(TBL_DATA, 32'hA5A5_0001, response);
+      begin
+        do
+          @(posedge ctrl_clk);
+        while (!csr_bvalid && cycle < deadline);
+        check(csr_bvalid, "control port gives no write response to hold");
+        control_reset_from_edge("with a write response waiting");
+      end
+    join
+    deadline = cycle + 200;
+    fork
+      csr_read(ID, data, response);
+      begin
+        do
+          @(posedge ctrl_clk);
+        while (!csr_rvalid && cycle < deadline);
+        check(csr_rvalid, "control port gives no read response to hold");
+        control_reset_from_edge("with a read response waiting");
+      end
+    join
+    csr_ready_mode = 0;
+
+    // A status write waits for AW ready, or with AW taken for W ready, and then a ring read waits
+    // for AR ready when rst_n falls.
+    engine_latency = 40;
+    for (int variant = 0; variant < 2; variant++) begin
+      string waiting = variant == 0 ? "address" : "data";
+      if (variant == 1)
+        enable_queues(2);
+      aw_ready_mode = variant == 0 ? 3 : 0;
+      w_ready_mode = 3;
+      void'(post_linux(0, linux_header(KIND_HASH), 0));
+      notify(0);
+      deadline = cycle + 1000;
+      while (!(variant == 0 ? wr_awvalid : wr_wvalid) && cycle < deadline)
+        @(posedge clk);
+      ar_ready_mode = 3;
+      void'(post_linux(1, linux_header(KIND_HASH), 0));
+      notify(1);
+      while (!rd_arvalid && cycle < deadline)
+        @(posedge clk);
+      check(rd_arvalid && (variant == 0 ? wr_awvalid : wr_wvalid),
+            $sformatf("no read address and write %s waiting: arvalid %0d awvalid %0d wvalid %0d", waiting, rd_arvalid,
+                      wr_awvalid, wr_wvalid));
+      fork
+        core_reset(16);
+        begin
+          @(posedge clk);
+          @(posedge clk);
+          #(period_ns / 4.0);
+          check(!rd_arvalid && !wr_awvalid && !wr_wvalid,
+                $sformatf("core reset with a read address and write %s waiting: arvalid %0d awvalid %0d wvalid %0d after the first clk edge in reset",
+                          waiting, rd_arvalid, wr_awvalid, wr_wvalid));
+        end
+      join
+      ar_ready_mode = 0;
+      aw_ready_mode = 0;
+      w_ready_mode = 0;
+      wait_flushed();
+    end
   endtask
 
   // RUN
@@ -2372,7 +2731,8 @@ module vce_tb;
       "tap_mbist": return 28000;
       "random": return 20000;
       "services", "errors", "backpressure": return 24000;
-      "workload", "single": return 26000;
+      "workload": return 50000;
+      "single": return 26000;
       "review": return 36000;
       default: return 30000;
     endcase

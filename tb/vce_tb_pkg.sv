@@ -13,11 +13,15 @@ package vce_tb_pkg;
   bit read_latency_per_id;                // latency drawn per ID
   int id_latency[64];
   bit read_order_random;                  // bursts of different IDs in random order
+  int read_latency_spread;                // extra latency per burst, drawn from 0 to this less one
+  int line_latency[longint unsigned];     // latency of a burst that starts at the line
+  bit read_order_due;                     // bursts of different IDs in the order in which they fall due
   int r_gap_percent;
-  int ar_ready_mode;                      // 0 always, 1 random, 2 long stalls
+  int ar_ready_mode;                      // 0 always, 1 random, 2 long stalls, 3 never
   int aw_ready_mode;
   int w_ready_mode;
   int write_latency = 48;
+  bit write_latency_from_address;         // B counted from the AW handshake, not from the last W beat
   int b_jitter;                           // extra random B delay, cycles
   int engine_ready_mode[2];               // 0 always, 1 random, 2 long stalls
   bit engine_hold[2];                     // ready held low by the test
@@ -194,6 +198,8 @@ package vce_tb_pkg;
     static function automatic bit ready_pattern(int mode, ref int stall);
       if (mode == 0)
         return 1;
+      if (mode == 3)
+        return 0;
       if (mode == 1)
         return ($urandom % 100) < 60;
       if (stall > 0) begin
