@@ -27,7 +27,7 @@ Models
 Runs
 ----
 
-Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles of the RTL run at commit 9c66957, as each run prints them at its end. Five runs fail there, because of the cases listed under Cases that the current RTL fails, and their cycles are those of the failing run.
+Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles of the RTL run, as each run prints them at its end.
 
 .. list-table::
    :header-rows: 1
@@ -37,22 +37,22 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - cycles
    * - ``test=workload``
      - 2,048 requests of the Linux driver's layouts on 64 queues in batches of 8 with page-aligned rings, engines at 1,000 cycles, then 2,048 more without a reset, which wrap each queue's descriptors past entry 255; ``FIGURE cycles_per_request`` is the larger of the two windows
-     - 29,994
+     - 22,692
    * - ``test=latency``
      - every service at two header offsets one at a time, which gives ``FIGURE header_to_command_cycles``, then scattered batches at a read latency of 400 after a core reset
-     - 14,398
+     - 13,368
    * - ``test=services``
      - every service and op_type at every header offset, headers across 4 KB and split over two to seven descriptors, 1 to 8 descriptors, zero-length fields, in-place requests, used elements across a line and 4 KB, result pieces across 64 MiB, writable descriptors of 2^26 bytes and more
-     - 11,468
+     - 11,394
    * - ``test=errors``
      - every check of the request in priority order, malformed chains, read and write error responses, unknown, stale and repeated completion tags
-     - 4,490
+     - 4,460
    * - ``test=backpressure``
      - an engine stall in steady traffic and the rate after it, then random and long stalls on every port
      - 9,278
    * - ``test=control``
      - registers, strobes, table operations, refused context writes, busy polling, queue rewrites, a session rewritten in flight, batches over 32 entries
-     - 10,148
+     - 10,156
    * - ``test=tap_mbist``
      - TAP states and instructions beside the setup and the traffic before BIST, a full March C- run with paused scans during it, a core reset with MBIST_CTRL left at 0b11, a run stopped by ``trst_n`` with tck still, an MBIST_CTRL update from 0b01 to 0b10, traffic after it
      - 11,098
@@ -61,7 +61,7 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - 14,580
    * - ``test=review``
      - the design-review and model-checking cases (D-6, DR-2, DR-4, DR-6 and the model's findings), then two traffic patterns that have hung the block, each from a core reset
-     - 24,490
+     - 23,712
    * - ``test=single``
      - single-entry notifications and isolated requests, which give two more rate figures, and pick orders that wrap
      - 14,132
@@ -69,12 +69,12 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - random layouts, headers, latencies, stalls and errors on 4 to 15 queues
      - 7,416 and 7,876
 
-Together the runs simulate 159,368 cycles on the current RTL, against 137,416 before the cases of the next section were added. Where a case fails, its run takes other cycles than it will once the case passes (see Run time). The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
+Together the runs simulate 149,128 cycles. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
 
-Cases that the current RTL fails
---------------------------------
+Cases of hangs, rate, long descriptors and resets
+-------------------------------------------------
 
-The cases below fail on the RTL at commit 9c66957, each as given in the last column. The stalls of ``test=review`` are named by ``wait_retired``, which fails once no used element has been written for 600 cycles and then names each queue with requests left and how far its next request got.
+The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 records. The stalls of ``test=review`` are named by ``wait_retired``, which fails once no used element has been written for 600 cycles and then names each queue with requests left and how far its next request got.
 
 .. list-table::
    :header-rows: 1
@@ -82,44 +82,36 @@ The cases below fail on the RTL at commit 9c66957, each as given in the last col
    * - run
      - case
      - what must hold
-     - on the current RTL
    * - ``test=workload``
      - page-aligned rings, then a continued run
      - Each descriptor table lies on a 4 KB boundary, with the available ring at +8 KB and the used ring at +16 KB. Reads and writes are answered 48 cycles after the address handshake. Requests 512 to 1,536 of the first 2,048 and of the next 2,048, whose chains wrap past descriptor 255, must each take at most 4.0 cycles a request.
-     - 3.998 in the first window, 7.510 in the continued one
    * - ``test=review``
      - a header in pieces while every header credit is spent
      - Queues 3, 17, 40 and 63 of 128 entries get hash requests of two descriptors, with reads answered 20 to 80 cycles after the address in random order between IDs. The 24 headers of queues 3, 17 and 40 are held until queue 63's first descriptor line has arrived and 40 cycles more, and queue 63's first header starts 64 bytes before a 4 KB boundary. Every request must be answered.
-     - a stall with no request answered and queue 63's header never read
    * - ``test=review``
      - a first ring beat behind a later batch
      - Batch A (queue 56, 32 entries) reads its ring entries in one 2-beat burst. Batch B (queue 58, a ring of 64) starts 11 entries before the end of its ring and reads 1 beat there and 2 beats at the ring's start. B's beat is taken 38 cycles after its address, A's beats 57 and 58 cycles after theirs, while a batch of 28 entries on queue 50 keeps walks busy until A's beats have arrived. Every request must be answered.
-     - A's ring read at cycle t, B's at t + 7, B's beat at t + 45, A's beats at t + 57 and t + 58, then a stall in which none of A's or B's entries is answered
    * - ``test=services``
      - writable descriptors of 2^26 bytes and more
      - Hash requests whose writable descriptor at A has len 0x0400_0000 or 0x91E3_D257 get their status byte at A + len - 1 and no other write.
-     - both status bytes written at A + 0x3FF_FFFE
    * - ``test=resets``
      - port outputs at the first edge of each reset
      - With ``ctrl_rst_n`` driven low just after a ctrl_clk edge, on an idle port and with a write or read response waiting, every ``csr_*`` output reads 0 after the next edge. With ``rst_n`` driven low just after a clk edge while a ring read waits for AR ready and a status write for AW ready or W ready, ``rd_arvalid``, ``wr_awvalid`` and ``wr_wvalid`` are low after the next edge.
-     - ready outputs and a waiting ``csr_bvalid`` or ``csr_rvalid`` still 1, ``rd_arvalid`` and the waiting ``wr_awvalid`` or ``wr_wvalid`` still 1
    * - ``test=resets``
      - a core reset 2 to 7 cycles after a session write is accepted
      - ``rst_n`` is driven low just after the clk edge 2 to 7 cycles after the one at which the port takes the TBL_CMD write. An OKAY response must come with the new word in the entry, and SLVERR with the old one.
-     - passes at 2 to 4 cycles, SLVERR with the new word at 5, 6 and 7
    * - ``test=tap_mbist``
      - a core reset with MBIST_CTRL left at 0b11
      - After a full run, ``rst_n`` is asserted for 16 cycles with the TAP left alone. BIST_RESULT and MBIST_STATUS must read 0 after the release.
-     - BIST_RESULT 0x0002_0000 and MBIST_STATUS 0x800, since a run starts
 
-Two parts of these cases cannot show their fault in this bench, and each passes on the current RTL:
+Two parts of these cases cannot show their fault in this bench:
 
-- The first window of ``test=workload`` reads 3.998 cycles a request, the same figure as with available rings at +512 KB and offsets of 0 to 4 bytes. The figure rests on the exact read latency. In a scratch copy of the bench, one cycle more of read latency gave 4.019 in the first window and one cycle less 3.974.
-- After the run that ``trst_n`` stops, ``test=tap_mbist`` scans MBIST_CTRL 0b01 and then 0b10, and no run may start. In a simulation without delays both bits reach the clk side at the same edge, so it cannot take them in different cycles.
+- The first window of ``test=workload`` read 3.998 cycles a request on the RTL of commit 9c66957, the same figure as with available rings at +512 KB and offsets of 0 to 4 bytes, so it does not show the rate lost with page-aligned rings. The figure rests on the exact read latency. In a scratch copy of the bench on that RTL, one cycle more of read latency gave 4.019 in the first window and one cycle less 3.974.
+- After the run that ``trst_n`` stops, ``test=tap_mbist`` scans MBIST_CTRL 0b01 and then 0b10, and no run may start. In a simulation without delays both bits reach the clk side at the same edge, so it cannot take them in different cycles. The BIST unit testbench (``make bist-unit``) drives the two bits a cycle apart, and also captures MBIST_STATUS across a core reset with a faulty macro, which this bench cannot hold.
 
-The case of a header in pieces holds headers to reach the state of the stall directly, and fails about 1,300 cycles after it starts. Random traffic of the same kind does not show the stall in this bench: three rounds of 40 requests on each of the four queues, with one header in four across 4 KB and the same read latencies, pass on the current RTL in 10,318 cycles.
+The case of a header in pieces holds headers to reach the state of the stall directly. Random traffic of the same kind did not show the stall in this bench: three rounds of 40 requests on each of the four queues, with one header in four across 4 KB and the same read latencies, passed on the RTL of commit 9c66957 in 10,318 cycles.
 
-Both stalls follow from the one input that the fault needs. In a scratch copy of the bench with queue 63's first header kept inside its page, the first case passes on the current RTL in 936 cycles, and with A's ring beats answered 20 cycles after their address, before B's, the second passes in 1,852 cycles. ``test=review`` then passes in 23,868 cycles, which is about what it should take once the RTL passes both cases.
+Both stalls follow from the one input that the fault needs. In a scratch copy of the bench with queue 63's first header kept inside its page, the first case passed on the RTL of commit 9c66957 in 936 cycles, and with A's ring beats answered 20 cycles after their address, before B's, the second passed in 1,852 cycles.
 
 Run time
 --------
@@ -179,7 +171,7 @@ The bench check's own figure before and after, with ``signoff run signoff/vce.to
 
 The load moves the figure by more than the change does, from 31.6 to 49.2 s over these eight runs. To compare the two benches under the same load, both were also built with the options of the sign-off build and ran each run of both side by side, each bench on a core of its own. The runs took 39.9 s before and 36.6 s after. At the 251 us per cycle of the first run, the 137,416 cycles come to about 34.5 s.
 
-The cases of the previous section add 21,952 cycles on the current RTL, which comes to about 5.5 s more at the same rate. The twelve runs of a scratch build of the bench, made with ``verilator --binary --timing`` and three jobs, took 25.2 to 27.3 s together, three runs at a time. The sign-off bench check (``signoff run signoff/vce.toml --only design,bench`` on three cores) gave 31.8 and 32.8 s of ``rtl_simulation_s`` in two runs at a load of 6 to 8 from other work, and failed on the five runs named above. It reports no ``bench_cycles_per_request`` while the workload run fails. Each run grows on the current RTL as follows:
+The cases of hangs, rate, long descriptors and resets add 11,712 cycles, which comes to about 3 s at the same rate. The sign-off bench check on three cores gave 29.3 s of ``rtl_simulation_s`` on the mended RTL beside a layout run of eight threads (runs/031). The runs grew as follows:
 
 .. list-table::
    :header-rows: 1
@@ -187,29 +179,21 @@ The cases of the previous section add 21,952 cycles on the current RTL, which co
    * - run
      - before
      - now
-     - added
    * - ``test=workload``
      - 14,880
-     - 29,994
-     - 15,114
+     - 22,692
    * - ``test=review``
      - 21,080
-     - 24,490
-     - 3,410
+     - 23,712
    * - ``test=resets``
      - 13,030
      - 14,580
-     - 1,550
    * - ``test=tap_mbist``
      - 9,714
      - 11,098
-     - 1,384
    * - ``test=services``
      - 10,974
-     - 11,468
-     - 494
-
-These figures will change once the cases pass. The continued half of ``test=workload`` takes 15,133 cycles at 7.510 cycles a request, and the first half, at 3.998, takes 11,461, so at 4.0 the run should take about 26,400 cycles. The two cases of ``test=review`` each end in a wait of 600 cycles without progress, which a passing run does not have, while the requests that stall now will then be answered (about 23,900 cycles for the run, from the scratch copy described above).
+     - 11,394
 
 Reads of one descriptor line
 ----------------------------
@@ -259,7 +243,7 @@ The check of run 029 on commit 2b61a09, with the same RTL and bench, counted 103
 
 Earlier runs of the check counted them differently too: one set 103 aside and replaced it with a mutant that the runs catch (16 of 20), and the check of run 028, on the bench of commit cb7674f, counted 17 of 20 with neither among its survivors. To see whether the bench changes since then lost the two, the bench of commit cb7674f was built against the mutant netlist of the check on commit 2b61a09, with the check's Verilator options, and its twelve runs ran with the check's plusargs (``+verilator+seed+1 +verilator+rand+reset+1``). With 103 and with 104 on, every run passed, and every log matched that of the run without a mutant line for line, apart from wall time. The bench of commit 9c66957 gives the same result. No run of either bench catches them and no case can, so none was added.
 
-The check's own build of the bench of commit 9c66957 also ran the other five survivors and ten mutants that the check caught. Each survivor passed every run and each caught mutant failed the run that the check names. The runs without a mutant passed and took 137,310 cycles on the mutant netlist. The cases of Cases that the current RTL fails came later and have not been run with mutants, since their runs fail on the current RTL without one.
+The check's own build of the bench of commit 9c66957 also ran the other five survivors and ten mutants that the check caught. Each survivor passed every run and each caught mutant failed the run that the check names. The runs without a mutant passed and took 137,310 cycles on the mutant netlist. The cases of hangs, rate, long descriptors and resets came later, and only the check itself has run them with mutants.
 
 .. list-table::
    :header-rows: 1

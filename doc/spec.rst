@@ -79,7 +79,7 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``vce_sram_256x128`
 A request passes the units in this order:
 
 1. A notification raises a queue's pending count. The scheduler gives the walker a batch: the queue, the first ring position and up to 32 entries. A spare entry behind the batch register lets a batch form while the walker is busy, so that the walker's ready moves only the output entries.
-2. The walker reads the queue context, then the batch's available-ring entries, and turns each entry into a walk. It fetches the descriptor lines of the whole batch in merged bursts, copies the descriptors that its walks need into the pool, and follows each chain. A descriptor not yet fetched costs a further line read.
+2. The walker reads the queue context, then the batch's available-ring entries, and turns each entry into a walk. It fetches the descriptor lines of the whole batch in merged bursts when its head lines lie within 24 lines of each other, counted around the descriptor table as a ring, so that a batch whose heads straddle the table's end is one range that wraps through line 0; it copies the descriptors that its walks need into the pool, and follows each chain. A descriptor not yet fetched costs a further line read.
 3. When a chain is complete and checked, the walker reads its header, the first 72 bytes of the readable stream. It issues the header reads of one queue in ring order and needs one credit per header.
 4. The aligner cuts the header out of its two or three beats, the extractors decode it, and the session bank is read. The parsed request enters the dispatcher's FIFO, or passes it when the FIFO is empty.
 5. The dispatcher takes a slot, writes the in-flight context, sends the head beats and then the segment beats that it derives from the walk's descriptors, and returns the header credit.
@@ -196,7 +196,7 @@ Engine ports. A command is one to five beats, a head beat and two segments per s
 
 Slots. At one request every 4 cycles, 256 slots give each slot 1,024 cycles of life. With the engines at 1,000 cycles the slot may spend 24 cycles outside the engine: 2 from allocation to the pins, and about 8 from the completion to the free list (boundary register, tag check, status write, retire pick, context read, free). SLOTS stays 256 because the context and status SRAMs are indexed by slot. At 1,000 cycles of engine latency the slot bound alone gives about 3.95 cycles a request.
 
-Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 20 cycles and (3 x 48 + 20) / 4 = 41 walks are in flight. The 20 cycles outside the reads include the walker's registered picks and two-cycle address adds. We build 48. A batch reserves its walks when its first ring entry is allocated, not when it is taken, so that its ring read overlaps the older walks, and its first walk waits until walks are free for all its entries. With a read latency of ``L`` cycles the walk bound is ``(3L + 20) / 48`` cycles a request, so the full rate holds up to about ``L = 57``, and at ``L = 96`` the rate falls to one request every 6.4 cycles.
+Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 20 cycles and (3 x 48 + 20) / 4 = 41 walks are in flight. The 20 cycles outside the reads include the walker's registered picks and two-cycle address adds. We build 48. A batch reserves its walks when its first ring burst is allocated, not when it is taken, so that its ring read overlaps the older walks, and its first burst waits until walks are free for all its entries. The ring-burst buffer holds a whole burst in one position, and a batch takes the positions of all its ring bursts (at most three, at a ring wrap and a line boundary) with its first one, so its later ring reads never wait. Allocation takes stored bursts out of order: a burst of a batch that has reserved its walks passes the bursts ahead of it, and only the oldest first burst may reserve. A batch that has reserved therefore always completes its ring reads and its walks, and the walk credit it returns lets the oldest waiting batch reserve in turn. With a read latency of ``L`` cycles the walk bound is ``(3L + 20) / 48`` cycles a request, so the full rate holds up to about ``L = 57``, and at ``L = 96`` the rate falls to one request every 6.4 cycles.
 
 Header credits. A credit lives from the header read to dispatch, about ``L + 15`` cycles plus the wait behind other bursts on R. At one request every 4 cycles and ``L = 48`` that is about 16 credits with no margin, so the FIFO and the credit count are 24.
 
@@ -381,10 +381,11 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: the workload reaches 3.998 cycles a request (3.987 before own-line reads were kept out of the match, 4.857 before run 021) with little margin. It runs close to three limits at once: the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request and which offer none in 22% of the measured cycles, the read port, at 91% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
+- Rate: the workload with page-aligned rings reaches 4.000 cycles a request and 3.988 in its continued window past descriptor 255 (runs/031), with no margin. Other legal ring placements measured in scratch copies of the bench are still over 4.0: the available ring at byte offset 30 or 36 of its line 4.149, offsets that step with the queue 4.061, a third continued window 4.048, and a run from reset with each queue's running index at 168 4.017 (runs/031). It runs close to three limits at once: the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request and which offer none in 22% of the measured cycles, the read port, at 91% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
+- With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
-- The testbench's twelve runs simulate 137,416 cycles together (154,220 before the control-port driver took requests at a falling clk edge). On the loaded machine of run 029 the sign-off bench check took 31.6 to 49.0 s, and 32.5 s in CI's function step of run 030, so the runs are not reliably under the 40 s aimed at (testbench notes, Run time).
+- The testbench's twelve runs simulate 149,128 cycles together. The sign-off bench check took 31.6 to 49.0 s on the loaded machine of run 029 and 29.3 s beside a layout run in runs/031, so the runs are not reliably under the 40 s aimed at (testbench notes, Run time).
 - A walk that reads its line itself takes no line until the line of its own read arrives, so it also passes over copies of that line that other reads bring meanwhile and can wait up to a read latency longer than it needs. Before the walker marked such walks, a walk that the pool refused at stage B2 was picked again every 16 cycles from the copy of its line still in the engine, ahead of the reserve holder, and a trial bench whose control-port requests started half a ctrl_clk cycle earlier read one line eight times in test=random with seed 1, over the read responder's bound of six reads in flight. The testbench now has that control-port timing, bounds the reads of a line in flight by the requests that may still read it, and opens test=review with a case of a refused walk beside the reserve holder; test=review and test=random with seed 1 fail on the walker before the mark and pass with it (testbench notes, Reads of one descriptor line). The mark is cleared only by the arrival of its own read, which is never lost because R is never stalled and a core reset clears the marks with the read port. No proof covers it.
 - Chains of 8 descriptors in batches of 24 need more entries than the pool holds, so their walks wait for the stream reader. The review run's DR-6 case of 384 such requests takes 12,635 cycles in the testbench of run 029, against 11,675 with the former line-slot pool and an earlier testbench.
 - Two debug builds of the testbench on the same RTL, which differed only in their probes, diverged at cycle 1,558 of test=random with seed 1 (run 021), so the simulation may depend on the simulator's random initial values somewhere. This is not yet traced.
