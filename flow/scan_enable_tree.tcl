@@ -27,14 +27,16 @@ proc bisect_groups {points limit} {
   return $groups
 }
 
+# buffer_ports skips an input under case analysis, so in func mode the tree hangs on the port's
+# own net; where the port has an input buffer, it hangs below that buffer.
 set block [ord::get_db_block]
-set port_net [[$block findBTerm scan_en] getNet]
-set port_buffer ""
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+set root_net [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+if {[llength $port_loads] == 1} {
+  set output [[lindex $port_loads 0] getInst]
+  set output [$output findITerm Y]
+  if {$output ne "NULL"} { set root_net [$output getNet] }
 }
-if {$port_buffer eq ""} { error "scan enable tree: scan_en has no input buffer" }
-set root_net [[$port_buffer findITerm Y] getNet]
 
 # Loads as {x y iterm}, at their instances' centres.
 set points {}
@@ -87,4 +89,4 @@ foreach spec $levels {
   set points $next
   incr level
 }
-puts "scan enable tree: $buffers buffers, [llength $points] loads left on the port buffer"
+puts "scan enable tree: $buffers buffers, [llength $points] loads left on [$root_net getName]"
