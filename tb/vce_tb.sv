@@ -2587,6 +2587,7 @@ module vce_tb;
     traffic(8, 16);
     wait_retired(4000, "resets in test mode");
     final_checks();
+    control_reset_in_test_mode();
     test_mode <= 0;
 
     port_outputs_at_reset();
@@ -2627,18 +2628,51 @@ module vce_tb;
     end
   endtask
 
-  // Asserts ctrl_rst_n just after the ctrl_clk edge at which it is called, for 8 cycles.
+  // Asserts ctrl_rst_n just after the ctrl_clk edge at which it is called, for 8 cycles. Every csr_*
+  // output must read 0 after each edge in reset, and the responses also for 4 edges after the release.
   task automatic control_reset_from_edge(string what);
     ctrl_rst_n <= 0;
-    @(posedge ctrl_clk);
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge ctrl_clk);
+      if (edge_number == 8)
+        ctrl_rst_n <= 1;
+      #(period_ns / 4.0);
+      if (edge_number <= 8)
+        check({csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata, csr_rresp} == '0,
+              $sformatf("control reset %s: after edge %0d in reset awready %0d wready %0d bvalid %0d bresp %0d arready %0d rvalid %0d rdata %0h rresp %0d",
+                        what, edge_number, csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid,
+                        csr_rdata, csr_rresp));
+      else
+        check({csr_bvalid, csr_bresp, csr_rvalid, csr_rdata, csr_rresp} == '0,
+              $sformatf("control reset %s: %0d edges after the release bvalid %0d bresp %0d rvalid %0d rdata %0h rresp %0d",
+                        what, edge_number - 8, csr_bvalid, csr_bresp, csr_rvalid, csr_rdata, csr_rresp));
+    end
+  endtask
+
+  // In test mode ctrl_rst follows the pin and nothing clears the port at the first edge ahead of it,
+  // so only the port's own reset can clear the SLVERR codes left on csr_rresp and csr_bresp.
+  task automatic control_reset_in_test_mode();
+    bit [31:0] data;
+    bit [1:0] response;
+    note("control reset in test mode with SLVERR responses held");
+
+    // refused read and write
+    csr_read(UNMAPPED[0], data, response);
+    check(response == 2'b10, $sformatf("test mode: unmapped read of %0h gives response %0d", UNMAPPED[0], response));
+    csr_write(UNMAPPED[1], 32'hFFFF_FFFF, response);
+    check(response == 2'b10, $sformatf("test mode: unmapped write to %0h gives response %0d", UNMAPPED[1],
+                                       response));
     #(period_ns / 4.0);
-    check({csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata, csr_rresp} == '0,
-          $sformatf("control reset %s: after the first edge in reset awready %0d wready %0d bvalid %0d bresp %0d arready %0d rvalid %0d rdata %0h rresp %0d",
-                    what, csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata,
-                    csr_rresp));
-    repeat (7) @(posedge ctrl_clk);
-    ctrl_rst_n <= 1;
-    repeat (4) @(posedge ctrl_clk);
+    check(csr_rresp == 2'b10 && csr_bresp == 2'b10,
+          $sformatf("test mode: rresp %0d and bresp %0d after the refused transfers, so the reset has no SLVERR to clear",
+                    csr_rresp, csr_bresp));
+
+    // reset and the port afterwards
+    @(posedge ctrl_clk);
+    control_reset_from_edge("in test mode with SLVERR responses held");
+    csr_expect(ID, 32'h5643_0100, "ID after a control reset in test mode");
+    csr_write_ok(TBL_DATA, 32'h5A5A_0F0F, "test mode: table data after a control reset");
+    csr_expect(TBL_DATA, 32'h5A5A_0F0F, "test mode: table data after a control reset");
   endtask
 
   // Every csr_* output reads 0 from the first ctrl_clk edge in reset, and the AXI masters drop
