@@ -57,8 +57,8 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - TAP states and instructions beside the setup and the traffic before BIST, a full March C- run with paused scans during it, a core reset with MBIST_CTRL left at 0b11, a run stopped by ``trst_n`` with tck still, an MBIST_CTRL update from 0b01 to 0b10, traffic after it
      - 11,098
    * - ``test=resets``
-     - a random start, each reset alone and all together in mid-traffic, each reset in each cycle of a table transfer, a core reset in test mode, the port outputs at the first edge of each reset, a core reset 2 to 7 cycles after a session write is accepted
-     - 14,580
+     - a random start, each reset alone and all together in mid-traffic, each reset in each cycle of a table transfer, a core reset and a control reset with SLVERR responses held in test mode, the port outputs at each edge of each reset, a core reset 2 to 7 cycles after a session write is accepted
+     - 14,636
    * - ``test=review``
      - the design-review and model-checking cases (D-6, DR-2, DR-4, DR-6 and the model's findings), then two traffic patterns that have hung the block, each from a core reset
      - 23,712
@@ -69,7 +69,7 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - random layouts, headers, latencies, stalls and errors on 4 to 15 queues
      - 7,416 and 7,876
 
-Together the runs simulate 149,128 cycles. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
+Together the runs simulate 149,184 cycles. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
 
 Cases of hangs, rate, long descriptors and resets
 -------------------------------------------------
@@ -96,7 +96,7 @@ The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 re
      - Hash requests whose writable descriptor at A has len 0x0400_0000 or 0x91E3_D257 get their status byte at A + len - 1 and no other write.
    * - ``test=resets``
      - port outputs at the first edge of each reset
-     - With ``ctrl_rst_n`` driven low just after a ctrl_clk edge, on an idle port and with a write or read response waiting, every ``csr_*`` output reads 0 after the next edge. With ``rst_n`` driven low just after a clk edge while a ring read waits for AR ready and a status write for AW ready or W ready, ``rd_arvalid``, ``wr_awvalid`` and ``wr_wvalid`` are low after the next edge.
+     - With ``ctrl_rst_n`` driven low just after a ctrl_clk edge, on an idle port and with a write or read response waiting, every ``csr_*`` output reads 0 after each of the 8 edges in reset, and ``csr_bvalid``, ``csr_bresp``, ``csr_rvalid``, ``csr_rdata`` and ``csr_rresp`` also after the 4 edges that follow the release. With ``rst_n`` driven low just after a clk edge while a ring read waits for AR ready and a status write for AW ready or W ready, ``rd_arvalid``, ``wr_awvalid`` and ``wr_wvalid`` are low after the next edge.
    * - ``test=resets``
      - a core reset 2 to 7 cycles after a session write is accepted
      - ``rst_n`` is driven low just after the clk edge 2 to 7 cycles after the one at which the port takes the TBL_CMD write. An OKAY response must come with the new word in the entry, and SLVERR with the old one.
@@ -178,7 +178,7 @@ The cases of hangs, rate, long descriptors and resets add 11,712 cycles, which c
 
    * - run
      - before
-     - now
+     - with these cases
    * - ``test=workload``
      - 14,880
      - 22,692
@@ -237,7 +237,7 @@ The bench learns each slot's tag from the head beats. A core reset clears every 
 Mutants that no run catches
 ---------------------------
 
-The mutant check (``signoff help function``, mutants) draws its mutants afresh from the RTL's text. Its last run was the CI function step on a clean clone of commit beeb3ad, whose RTL and bench are those of commit 2b61a09, at ``-j 4`` beside the synthesis and power grid of run 030 (runs/030). There the runs caught 28 of 30 mutants over all modules and 17 of 20 in control logic. The check proved 20 equivalent over all modules and 103 and 104 in control logic, and replaced them. Coverage in the same run was 99.31% of lines and 98.85% of branches. The survivors are 5, 25, 95, 99 and 107. The second table below gives the reason for each survivor.
+The mutant check (``signoff help function``, mutants) draws its mutants afresh from the RTL's text. It ran as the CI function step on a clean clone of commit beeb3ad, whose RTL and bench are those of commit 2b61a09, at ``-j 4`` beside the synthesis and power grid of run 030 (runs/030). There the runs caught 28 of 30 mutants over all modules and 17 of 20 in control logic. The check proved 20 equivalent over all modules and 103 and 104 in control logic, and replaced them. Coverage in the same run was 99.31% of lines and 98.85% of branches. The survivors are 5, 25, 95, 99 and 107. The second table below gives the reason for each survivor.
 
 The check of run 029 on commit 2b61a09, with the same RTL and bench, counted 103 and 104 as survivors (15 of 20 in control logic). Its two proofs of about 21 GB each ran while the layout held most of the rest of the machine's memory. A proof still undecided after about a minute leaves its mutant a survivor, so the count can differ between runs of the same RTL and bench, as these two did. Both machines swapped during the proofs, run 029's for longer; that the load decided it is likely but not shown. Mutants 103 and 104 change no output from reset on; the notes below show why, and run 030's check proved both.
 
@@ -320,6 +320,33 @@ Two survivors of the previous draw are now caught:
 
 - 28 holds bit 39 of the address of the fourth descriptor of a line at 0. The buffers of three queues in four now use address bits 30 to 39 too, so every run that reads such a descriptor catches it.
 - 30 inverts bit 0 of the sixth descriptor reference that the stream reader takes for a header in pieces. ``test=services`` now posts headers over six and seven descriptors.
+
+Control reset in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check on commit ebcc896 drew the same mutants. Its runs caught 28 of 30 over all modules and 16 of 20 in control logic, and its survivors were 5, 25, 95, 99, 107 and 108. Mutant 108 holds ``ctrl_rst`` at 0 as the reset condition of the read channel in the logic of ``csr_rresp``. The port's output flops also clear on ``ctrl_rst_early``, from the first ctrl_clk edge with ``ctrl_rst_n`` low until the synchronized reset takes over. In function mode that clear sets ``csr_rresp`` to 0 and nothing sets it again while the port is in reset, so no run in function mode can see the mutant. In test mode ``ctrl_rst`` follows the pin and ``ctrl_rst_early`` stays low.
+
+``test=resets`` therefore ends its part in test mode with a control reset. An unmapped read (0x0014) and an unmapped write (0x001C) leave SLVERR on ``csr_rresp`` and ``csr_bresp``, which the port holds after the handshakes. ``ctrl_rst_n`` is then driven low just after a ctrl_clk edge for 8 cycles, with the checks of the port-output case above. After the release, ID must read 0x5643_0100 and a table data word must be written with OKAY and read back. The case adds 56 cycles.
+
+The bench was built against the check's mutant netlist of commit ebcc896 and against two scratch copies of the RTL, and ``test=resets`` ran on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``test=resets``
+   * - current RTL (sign-off bench check)
+     - passes in 14,636 cycles
+   * - mutant netlist, no mutant on
+     - passes in 14,636 cycles
+   * - mutant netlist, ``+signoff_mutant=108``
+     - fails from cycle 13,046, with ``csr_rresp`` at 2 after each edge in reset and after the 4 edges that follow the release
+   * - RTL without the reset of ``csr_rresp`` alone
+     - fails as the mutant netlist does
+   * - RTL with the read channel's ``if (ctrl_rst)`` made ``if (1'b0)``
+     - fails from cycle 80 with ``control port active in reset``, because the whole read channel then loses its reset, and stops at 12 errors before the case
+
+The mutant check itself has not run on this bench.
 
 Open points
 -----------
