@@ -49,7 +49,7 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - 4,460
    * - ``test=backpressure``
      - an engine stall in steady traffic and the rate after it, then random and long stalls on every port
-     - 9,278
+     - 8,996
    * - ``test=control``
      - registers, strobes, table operations, refused context writes, busy polling, queue rewrites, a session rewritten in flight, batches over 32 entries
      - 10,156
@@ -67,7 +67,7 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - 14,132
    * - ``test=random +seed=1``, ``+seed=2``
      - random layouts, headers, latencies, stalls and errors on 4 to 15 queues
-     - 7,416 and 7,876
+     - 7,134 and 7,406
 
 Together the runs simulate 149,184 cycles. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
 
@@ -125,7 +125,7 @@ A run costs 200 to 300 us of wall time per clk cycle on a quiet machine, whether
 - ``test=resets`` resets each table transfer in each cycle up to two beyond its measured length (13 and 14 cycles now) instead of up to 18, and uses the quick engines described above.
 - ``test=control`` and ``test=single`` use the quick models described above.
 
-No case or check was removed. Every run still gives the same figures, except ``isolated_cycles_per_request``, which moves from 7.172 to 7.188 because the control port's timing changed. ``test=random`` draws the same stimulus, but the block sees it at other times, so its two runs now take 7,416 and 7,876 cycles instead of 11,208 and 5,712.
+No case or check was removed. Every run still gives the same figures, except ``isolated_cycles_per_request``, which moves from 7.172 to 7.188 because the control port's timing changed. ``test=random`` draws the same stimulus, but the block sees it at other times, so its two runs took 7,416 and 7,876 cycles instead of 11,208 and 5,712, and take 7,134 and 7,406 on the RTL of runs/031.
 
 The bench check's own figure before and after, with ``signoff run signoff/vce.toml --only bench`` on three cores, while a layout run used four to six more. The runs are listed in the order in which they were made.
 
