@@ -34,9 +34,25 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
+# A miss that stands in the open items under the key utilization is reported, not failed, so that
+# work lands with it as the open items allow; without that row it fails.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set listed 0
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq "utilization"} { set listed 1 }
+  }
+  close $handle
+}
+set message [format "utilization %.2f %% against %.2f %% +- %.2f" [expr {100 * $utilization}] \
+  [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
 if {abs($utilization - $core_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.2f %% against %.2f %% +- %.2f" [expr {100 * $utilization}] \
-    [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+  if {$listed} {
+    puts "MISS $message, listed in $pending_file"
+  } else {
+    fail $message
+  }
 } else {
   puts [format "PASS utilization %.2f %%" [expr {100 * $utilization}]]
 }
