@@ -1,0 +1,133 @@
+Run 031: mends of two hangs, the rate past the table's end, long descriptors, port resets, table operations over a core reset and the BIST crossings; pin skew and scan enable timed; layout again from synthesis
+=====================================================================================================================================================================================================================
+
+Verification of the RTL at commit 9c66957 found two hangs under legal traffic, a rate that halves once a queue's running descriptor index wraps, a status byte written early for writable descriptors of 2^26 bytes and more, port outputs that stayed up two edges into a reset, a table write answered SLVERR although the core had done it, a BIST run started by a core reset, and three constraints weaker than the requirements. Each was mended at its cause, with a case in the testbench or the BIST unit testbench, and the changed RTL, constraints and flow were laid out again from synthesis.
+
+Mends and their cases
+---------------------
+
+Each case was run on the RTL of commit 9c66957 and on the mended RTL (commit eec09d6 and later). The bench figures are from the sign-off bench check (``signoff run signoff/vce.toml --only design,bench``) unless the row names a scratch copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause and mend
+     - case
+     - 9c66957
+     - mended
+   * - hang: a header read in pieces claims the stream reader with no header credit left
+     - the claim waited for a credit while a claimed reader let no dispatcher request through, and only dispatch returns credits; the claim now needs a free credit (commit e1ee74d)
+     - test=review, header in pieces while every credit is spent
+     - stall, no request answered, queue 63's header never read
+     - passes
+   * - hang: a batch's first ring beat waits for walks that a later batch reserved
+     - beats were allocated in arrival order and the waiting first beat held ring-beat credits that the reserved batch needed for its second ring read; a batch now takes buffer space for all its ring bursts with its first, a burst of a reserved batch passes the bursts ahead of it, and one position holds a whole burst (commit b767221)
+     - test=review, first ring beat behind a later batch
+     - stall after A's ring read at t, B's at t + 7, B's beat at t + 45, A's beats at t + 57 and t + 58; the same with commits e1ee74d to 8da8aa7
+     - passes
+   * - rate halves once the running descriptor index wraps
+     - the range decision compared head lines as linear positions, so a batch straddling the table's end was read walk by walk; head lines are now also compared with the ring turned by half, and ranges wrap through line 0 (commit 8da8aa7)
+     - test=workload, continued window
+     - 7.510 cycles a request
+     - 3.988
+   * - rate with page-aligned rings
+     - a batch whose ring entries cross a line used two of three ring-beat positions, so only one such batch was in flight; one position a burst (commit b767221)
+     - test=workload, first window
+     - 3.998 (the bench does not show the fault at its read latency)
+     - 4.000
+   * - status byte early for len of 2^26 and more
+     - the walker saturated every length to 26 bits at line arrival and formed the status address from it; the full le32 length is kept for the status address (commit 897e17d)
+     - test=services, len 0x0400_0000 and 0x91E3_D257
+     - both status bytes at A + 0x3FF_FFFE
+     - at A + len - 1
+   * - port outputs up two edges into a reset
+     - assertion passed both synchronizer flops; the valid and csr_* output flops now also clear on the pin from the first edge, release still through the synchronizer (commit 1683d12)
+     - test=resets, port outputs at the first edge of each reset
+     - ready, csr_bvalid, csr_rvalid, rd_arvalid, wr_awvalid and wr_wvalid still 1 after the first edge
+     - 0 after the first edge
+   * - SLVERR for a table write that the core had done
+     - the control side answered SLVERR whenever the core reset came before the acknowledgement; the core's copy of the request toggle and its record of the effect are now cleared by the control reset alone (commit 1627e82)
+     - test=resets, core reset 2 to 7 cycles after a session write
+     - SLVERR with the new word at 5, 6 and 7 cycles
+     - passes at 2 to 7
+   * - core reset starts a BIST run
+     - the start detector was reset with the core while the TAP held start, and start and select crossed as independent bits; a start is taken only from a start seen low after the reset, and the pair only when two samples agree (commit 850f8fe)
+     - test=tap_mbist; BIST unit testbench cases 1 and 2
+     - BIST_RESULT 0x0002_0000 and MBIST_STATUS 0x800; unit: every reset starts a run, 5 of 10 skewed updates start a run
+     - passes; unit: no run
+   * - MBIST_STATUS capture across a core reset
+     - a core reset cleared done and the fail flags while the tck side's synchronized done stayed 1; the fail flags are now cleared only by a run's start and read only under done (commit 314ea1e)
+     - BIST unit testbench case 3
+     - 80 of 120 captures read done with the failing macro's bit lost
+     - none of 120
+
+The BIST unit testbench (``make bist-unit``, a CI step) drives the TAP, the BIST controller and one collar whose macro has a stuck cell, and ``make bist-unit-before`` builds it against the RTL of commit 9c66957 and passes only when it fails there:
+
+.. code-block:: text
+
+   FAIL case 2: 5 of 10 updates from 0b01 to 0b10 with skewed bits started a run, a run from 0b10 to 0b11 started 1
+   BIST-UNIT FAIL
+   BIST-UNIT-BEFORE PASS: the testbench failed on cases 1, 2 and 3 at 9c66957
+
+The two hang cases each reach the stalled state directly. Random traffic of the first kind, three rounds of 40 requests on four queues, passed on the RTL of commit 9c66957, and scratch benches of the kind the faults describe did not stall there either. With the ring change of commit b767221 alone, without one position a burst, ``test=review`` stalled in its DR-6 case instead: one walk read its line again for about 1,500 cycles with the slot credit at 0 or below. That stall is not understood and stands as a known weakness of the specification.
+
+Rate at other ring placements
+-----------------------------
+
+Scratch copies of the bench, with the rings placed otherwise (cycles a request):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - 9c66957
+     - commit b767221
+   * - available ring at byte offset 14 of its line
+     - 5.910
+     - 4.000
+   * - byte offset 20
+     - 5.723
+     - 4.000
+   * - byte offset 30 or 36
+     - 5.871, 5.688
+     - 4.149, 4.149
+   * - offset 2 x (queue mod 32)
+     - 4.564
+     - 4.061
+   * - continued run, windows 1 to 3
+     - 3.998, 7.509, 3.983
+     - 4.000, 3.988, 4.048
+   * - from reset, running index at 168
+     - 8.088
+     - 4.017
+
+The requirement of at most 4.0 cycles a request therefore holds in the bench's two windows but not at every legal placement.
+
+Measured inside the block over requests 512 to 1,536, the read port carries a beat in 89 to 91% of cycles at every placement, with 1.52 to 1.60 bursts a request, and the dispatcher waits for a walk's record in under 1% of cycles. What grows in the slow placements is the number of cycles in which a slot is offered and no parsed request is there: 2,719 at offset 30 against 2,140 with page-aligned rings. At offset 30 the first walk of a batch in header order is refused by the pool at stage B2 while the pool has only 3 to 5 free lines beyond its reserve, reads its line alone (about 60 cycles) and then its next line too, and its 4 to 7 finished successors cannot issue their headers meanwhile, so the header credits rise to 13 to 17 and the dispatcher starves for 100 cycles or more. The slow windows after the index wraps show walks reading their own lines at the table's end, not analysed further. Single-parameter trials did not pay: a longer pick hold for a capture (31 cycles instead of 15) brought every first window to 4.0 or under but took the available ring at offsets 12 and 28 to 4.103 in a third window; a larger line overbook, pool overbook or ring-burst buffer made the worst case no better. None was kept.
+
+A stress variant of the bench (random traffic on 30 queues, 1,500 requests, read latencies of 1 to 260 cycles per ID, bursts of different IDs out of order, seeds 1 to 6) ended every run on the mended RTL. Walks that the pool refused read one line up to 28 times and the reserve holder kept its role up to 1,578 cycles, but each refused walk became the holder in time, so no livelock showed. The stall seen with the ring change alone was not reproduced on the current RTL.
+
+Constraints
+-----------
+
+- The integration rules allow ctrl_clk's pin 50 ps before or after clk's. Transfers between the two clocks take that skew as an inter-clock uncertainty of 80 ps for setup and 60 ps for hold in every mode. On the synthesized netlist, without wires, hold at FF between the two clocks fell from +22.3 to -27.7 ps on 289 of 302 endpoints into ctrl_clk and from +20.3 to -29.7 ps into clk, which hold repair covers.
+- The test description gives a capture procedure: ``scan_en`` falls at least 900 ps before the launch edge, 10 ns after the last shift edge, and the reset pins are held from the last shift edge through the capture pulses. Capture mode leaves ``scan_en`` free with a late input delay of 100 ps, and bounds the reset pins by those 10 ns. On a trial placement the electrical repair had strung ``scan_en``'s 88,284 loads along about a hundred buffers in series: -4,029 ps on 78,437 SE pins. Placement now builds a tree of its own for ``scan_en`` by recursive bisection of the loads (``flow/scan_enable_tree.tcl``: 4,096 leaves of 16 to 32 pins, then 256, 16, 4 and a root), and on the same stitched database, after the electrical repair, the worst SE pin read -237.3 ps with ideal clocks, before the clock tree's insertion delay is added to the required time.
+
+CI's function step
+------------------
+
+On a clean clone of commit ebcc896 with an empty HOME, ``signoff run signoff/vce.toml --only lock,design,bench,mutants,coverage -j 4`` passed in 2,021 s beside the layout's global placement, and the four-state check passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        17 of 17 items passed, 146 s
+   PASS  coverage     3 of 3 items passed, 179 s
+   PASS  mutants      2 of 2 items passed, 2017 s
+           note: survivor 108 (control): rtl/vce_csr.sv:273: u_csr.ctrl_rst stuck at 0 as the condition of 'if (ctrl_rst) begin', in the logic of u_csr.csr_rresp
+   figures: bench_cycles_per_request=4 bench_header_to_command_cycles=10 bench_single_entry_cycles_per_request=18.956 bench_isolated_cycles_per_request=7.188
+
+The check's table counts 28 caught and 2 survivors over all modules (93.3%), and 16 caught and 4 survivors in control logic (80.0%), with 20, 103 and 104 proved equivalent as in run 030. Coverage is 99.41% of lines (4,211 of 4,236) and 98.94% of branches (1,688 of 1,706), and the twelve runs took 30.0 s (``rtl_simulation_s``). Survivors 5, 25, 95, 99 and 107 are those of run 030. Survivor 108 is new: the control port's output flops also clear on the pin's early reset, which hides the synchronized reset outside test mode.
+
+A case added to ``test=resets`` afterwards (commit ae85b71) holds test mode, leaves SLVERR read and write responses on the port, and asserts ``ctrl_rst_n``: every ``csr_*`` output must read 0 after each edge in reset. Built against the check's mutant netlist of this run with ``+signoff_mutant=108``, ``test=resets`` fails from cycle 13,046 with ``csr_rresp`` at 2 after every edge in reset, and it passes with no mutant on. The whole mutant check has not run on that bench in this run; CI runs it.
