@@ -17,11 +17,16 @@ module vce_reset_sync (
   end
 
   // Test mode takes the reset straight from the pin so that the tester controls it.
-  assign rst = test_mode ? !rst_n : !stage2;
+  (* keep *) logic rst_mux;
+  assign rst_mux = test_mode ? !rst_n : !stage2;
+  assign rst = rst_mux;
 
   // Port boundary flops also clear on rst_early, which is high from the first edge with the pin
   // low until rst takes over, so that their outputs drop at that edge. Release still waits for
-  // stage2, which masks the pin as it rises.
-  assign rst_early = !rst_n && !rst;
+  // stage2, which masks the pin as it rises. Both nets are kept apart so that mapping cannot fold
+  // the pin into rst, where the timer would see it reach every flop of the domain.
+  (* keep *) logic early;
+  assign early = !rst_n && stage2 && !test_mode;
+  assign rst_early = early;
 
 endmodule
