@@ -131,3 +131,75 @@ On a clean clone of commit ebcc896 with an empty HOME, ``signoff run signoff/vce
 The check's table counts 28 caught and 2 survivors over all modules (93.3%), and 16 caught and 4 survivors in control logic (80.0%), with 20, 103 and 104 proved equivalent as in run 030. Coverage is 99.41% of lines (4,211 of 4,236) and 98.94% of branches (1,688 of 1,706), and the twelve runs took 30.0 s (``rtl_simulation_s``). Survivors 5, 25, 95, 99 and 107 are those of run 030. Survivor 108 is new: the control port's output flops also clear on the pin's early reset, which hides the synchronized reset outside test mode.
 
 A case added to ``test=resets`` afterwards (commit ae85b71) holds test mode, leaves SLVERR read and write responses on the port, and asserts ``ctrl_rst_n``: every ``csr_*`` output must read 0 after each edge in reset. Built against the check's mutant netlist of this run with ``+signoff_mutant=108``, ``test=resets`` fails from cycle 13,046 with ``csr_rresp`` at 2 after every edge in reset, and it passes with no mutant on. The whole mutant check has not run on that bench in this run; CI runs it.
+
+Layout from synthesis
+---------------------
+
+``make grt THREADS=8`` in a work tree of commit eec09d6 (placement from commit 55e6bc9, whose scan enable tree hangs on the port's own net where ``buffer_ports`` skips it under case analysis; the first try stopped in placement with ``invalid command name "NULL"``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synthesis
+     - 564
+     - 300,109 cells (296,516 in run 030), 87,372 flops
+   * - floorplan, power grid, scan swap
+     - 23, 409, 17
+     - starting utilization 53.73% in the frozen die (53.19% in run 030)
+   * - global placement (timing driven)
+     - 2,812
+     -
+   * - scan stitching
+     - 27
+     - 24 chains of 3,640 to 3,641 flops, one lockup latch
+   * - placement
+     - 1,508
+     - scan enable tree of 4,373 buffers; WNS -706.48 ps before repair, -54.85 ps after electrical repair (-111.18 in run 030), +2.89 ps after the func and mbist setup repairs; 327,717 cells at 56.07% (SLVT 315)
+   * - clock tree, scan reorder
+     - 698, 39
+     - ctrl_clk balanced to clk's 543.5 ps within 3.2 ps after 15 buffers; leaf changes along the chains 55,781 before the reorder, 14,172 after
+   * - hold
+     - 3,980
+     - 14,734 hold cells in three rounds (13,362, 1,836 and 805 failing pins, 724 left for setup or the cell limit); setup -457.6 ps on 10,664 endpoints after the hold cells, -338.6 ps after the func repair, -291.2 ps after the mbist repair; at the end setup -292.89 ps (TNS -1,452 ns) and hold -95.48 ps
+   * - global route
+     - stopped
+     - stopped at its start, since the hold stage showed the fault below
+
+``make report MODES="capture func"`` on ``place.odb``:
+
+.. code-block:: text
+
+   capture  setup WNS    -12.8 ps TNS      -788.0 ps     90 endpoints (SS)  hold WNS    -3.6 ps TNS     -17.8 ps     25 endpoints (FF)  held gates 0
+   func     setup WNS      2.9 ps TNS         0.0 ps      0 endpoints (SS)  hold WNS    -3.6 ps TNS     -17.8 ps     25 endpoints (FF)  held gates 0
+
+The capture misses are ``scan_en`` into ctrl_clk flops with ideal clocks (launch at the clk edge 100 ps after the pin, capture at the next ctrl_clk edge less 80 ps of inter-clock uncertainty); the tree reaches the SE pins 1,847 ps after that edge, before any clock insertion delay is added to the required time.
+
+.. image:: ../doc/images/place_031.png
+   :alt: run 031's placed database: ten macros along the south edge, standard cells above
+
+The reset pin in the reset tree
+-------------------------------
+
+The hold stage's setup repair started from -457.6 ps on 10,664 endpoints, against -133.1 ps in run 030. The worst endpoints were flops of the writer, and a timing report on ``reorder.odb`` in func mode showed the path:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_wr/data_idle[56]_reg
+     2   24.9   32.3   35.3 v input113934/Y (BUFx2_ASAP7_75t_L)
+     2   21.1   23.3   58.6 v _301373_/Y (OA21x2_ASAP7_75t_SL)
+     ...
+    19  145.1  117.3  781.5 ^ place96780/Y (BUFx2_ASAP7_75t_L)
+         13.2    0.0  837.1 ^ u_wr/data_idle[56]_reg/D (SDFHx1_ASAP7_75t_R)
+                1000.0 1000.0   max_delay
+                        129.4   slack (MET)
+
+Mapping had folded the early port clear (``!rst_n && !rst``, used as ``rst || rst_early`` in the writer) into the test-mode mux that gives ``rst``, so in func mode the timer saw the pin reach the whole reset tree of the domain, bounded to one clk period from the pin. The 129 ps left before hold repair went to the hold cells on those D pins. On the synthesized netlist the pin reached 10,431 endpoints in func mode. Commit ccebd40 forms the early clear without ``rst`` and keeps both nets; its synthesis (611 s, 299,667 cells) lets the pin reach 15 endpoints in func mode, the AXI valid flops, at +846.8 ps with no wires. The layout of this run is therefore not the layout of the current RTL, and none of its later figures stands for it; the next layout starts again from synthesis.
+
+Not run
+-------
+
+Global and detailed route, the final stage, GDS, the whole sign-off run, the netlist simulations (scan shift, BIST, four-state) on a netlist of this RTL, and the drop per layer. CI's flow step ran on a clean clone of commit 0913af2 with the floorplan check and open items of commit 50fbc9b copied in: the floorplan, chain and cell checks, their bad cases and ``signoff run --early`` on ``gpl.odb`` passed (sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3).

@@ -316,3 +316,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 347,571
      - 61,340 (standard cells)
      - 030_layout_repeat.rst
+   * - 031
+     - mends of two hangs, the rate past the table's end, long descriptors, port resets, table operations and the BIST crossings, with pin skew and scan enable timed; from synthesis to the hold stage, stopped there when the reset pin showed in the reset tree
+     - +2.89 after placement, -292.89 after the hold stage
+     - -1,452 ns after the hold stage
+     - -3.6 at FF after placement, -95.48 after the hold stage
+     - -
+     - -
+     - 327,717
+     - 57,455 (standard cells, placement)
+     - 031_verification_mends.rst

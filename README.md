@@ -2,25 +2,25 @@
 
 Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It takes data requests from 64 split virtqueues of one PCIe Gen5 x16 host port, walks their descriptor chains over a 512-bit AXI4 read port, parses the cipher, chained, hash, MAC and AEAD headers, looks up the session, and sends 256-bit commands to the tile's shared cipher and digest engines. Completions come back out of order and are retired in order per queue as status bytes and used-ring elements over a 512-bit AXI4 write port. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros, full scan, March C- memory BIST and an IEEE 1149.1 TAP.
 
-![placed layout](doc/images/grt_030.png)
+![placed layout](doc/images/place_031.png)
 
-The design is not signed off. No whole sign-off run has ended: on this machine a whole run on run 020's routed layout runs its timing and layout tools one at a time, about seven and a half hours, so run 024 ran every check in four groups side by side. On that layout (the router's first iteration of the RTL before run 021, no hold repair) it is open on size, timing (func setup -104.1 ps at SS, hold -99.8 ps at FF), slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W (runs/024). RTL freeze is declared: the RTL of commit da09a98, after a last round of retiming that run 025's global routes called for, and with it the outline, a die of 508.906 x 259.480 um at 53.06% starting utilization (runs/026, `flow/outline.tcl`, which the floorplan check compares with the die). Later RTL changes need a reason from a report, a review or a failing test, written in the commit. One such change has been made: the walker now keeps a walk whose own line read is in flight out of the line match, as the specification requires, after a trial bench showed a refused walk picked again every 16 cycles ahead of the reserve holder (commit edae26f, design review D-6, runs/028). The frozen RTL before that change meets setup in every mode after placement (+2.2 ps) and after hold repair (+0.49 ps), and misses by 50.5 ps on the global routes' estimate (TNS -5.1 ns), with no overflow; hold reads -42.6 ps at FF there (runs/027). Its router's first iteration was stopped at 80% of the die after three hours, when the walker change made that layout obsolete, and the changed RTL's layout was started again from synthesis (runs/028). With timing-driven global placement the changed RTL meets setup within 1.1 ps after placement (one endpoint), and without it placement ends a nanosecond short, so only CI, which judges no slack there, places without timing weights (runs/029). Run 030 took the changed RTL to global route: with the global-route stage's repair on the routes' parasitics, setup reads +0.45 ps in func and mbist on the routes' estimate (-13.84 ps on 15 walker endpoints when the routes are made again from scratch), hold -65.77 ps at FF, with no overflow (runs/030). It has not been routed in detail. What is open stands in `signoff/pending` with its figure. The picture is run 030's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, the standard cells above them. runs/020 has a picture of a GDS.
+The design is not signed off. No whole sign-off run has ended: on this machine a whole run on run 020's routed layout runs its timing and layout tools one at a time, about seven and a half hours, so run 024 ran every check in four groups side by side. On that layout (the router's first iteration of the RTL before run 021, no hold repair) it is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W (runs/024). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`). Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Two rounds have been made: the walker's own-line mark (commit edae26f, design review D-6, runs/028), and the mends of run 031 (two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings), each with a case in the testbench or the BIST unit testbench that failed before it (runs/031). The constraints now time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, and the fall of ``scan_en`` before the launch edge in capture, for which placement builds a buffer tree of its own. The bench's workload windows read 4.000 and 3.988 cycles a request, but other legal ring placements read up to 4.149 (runs/031). Run 031 laid the mended RTL out from synthesis: it met setup after placement (+2.89 ps), but its hold stage ended at -292.89 ps because mapping had folded the reset pin's early port clear into the core reset tree, which commit ccebd40 prevents, so the mended RTL has no layout past placement yet and the last global route is run 030's of the RTL before the mends (setup +0.45 ps, hold -65.77 ps at FF on the routes' estimate, no overflow; runs/030). Nothing has been routed in detail since run 020. What is open stands in `signoff/pending` with its figure. The picture is run 031's placed database (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them. runs/020 has a picture of a GDS.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| header beat to engine command, uncontended | at most 12 cycles | 10, before and after the walker's own-line mark | bench test=latency, runs/028, runs/029 |
-| sustained rate | at most 4.0 cycles a request | 3.998 with the walker's own-line mark (3.987 before it) | bench test=workload, runs/028, CI step of runs/030 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 85.0% (17 of 20), on the current RTL and bench; survivors 5, 25, 95, 99 and 107 are reasoned in the testbench notes; the check of run 029 on the same RTL and bench left two equivalent mutants undecided under memory pressure and counted 15 of 20 | CI step of runs/030, runs/029 |
-| RTL coverage | 90% of lines and of branches | 99.31% of lines, 98.85% of branches | CI step of runs/030 |
-| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | RTL with the walker's own-line mark: -1.1 ps after placement on one endpoint (TNS -1.1 ps), hold -4.8 ps at FF before hold repair (runs/029, runs/030); -68.55 ps after the hold stage, +0.45 ps after repair on the global routes' estimate (-13.84 ps on routes made again), hold -65.77 ps at FF there (runs/030); frozen RTL: +2.2 ps after placement in every mode, +0.49 ps after hold repair, -50.5 ps on the global routes' estimate (TNS -5.1 ns); RTL before run 021: -104.1 ps extracted after the first routing iteration (run 020) | runs/029, runs/030, runs/027, runs/024 |
+| header beat to engine command, uncontended | at most 12 cycles | 10 on the mended RTL | bench test=latency, CI step of runs/031 |
+| sustained rate | at most 4.0 cycles a request | 4.000 with page-aligned rings and 3.988 in the continued window past descriptor 255 (bench test=workload); 4.017 to 4.149 at other legal ring placements in scratch copies of the bench, missed | runs/031 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 80.0% (16 of 20) on the mended RTL; survivors 5, 25, 95, 99 and 107 are reasoned in the testbench notes, and survivor 108 is caught by a later test=resets case on the check's mutant netlist | CI step of runs/031 |
+| RTL coverage | 90% of lines and of branches | 99.41% of lines (4,211 of 4,236), 98.94% of branches (1,688 of 1,706) on the mended RTL | CI step of runs/031 |
+| clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | mended RTL: +2.89 ps after placement, with capture at -12.8 ps on scan_en into ctrl_clk flops before the clock tree; -292.89 ps after the hold stage, from the reset pin folded into the reset tree that commit ccebd40 removes (runs/031); RTL before the mends: -1.1 ps after placement, +0.45 ps after repair on the global routes' estimate, hold -65.77 ps at FF there (runs/030) | runs/031, runs/030 |
 | planned size | 100,000 cells (size check: 1.5 times) | 293,529 cells without buffers and ties at synthesis of the frozen RTL (294,879 in all, flat), missed | runs/026 |
-| starting utilization | 53% | 53.06% at floorplan of the frozen RTL; 53.19% in the same die with the walker's own-line mark | runs/026, runs/028 |
+| starting utilization | 53% | 53.06% at floorplan of the frozen RTL; 53.73% in the same die with the mends of run 031 (54.01% as CI's floorplan check counts it), missed and listed | runs/026, runs/031 |
 | outline | 2:1, fixed at RTL freeze | 508.906 x 259.480 um die, frozen | runs/026 |
 | SLVT share | at most 28% of cells | 0.40% at global route after repair on the routes (`flow/check_cells.tcl` on grt.odb) | runs/030 |
-| hold buffers | under 8% of cell area | 1.67% (15,342 cells, 1,027.2 um2) at global route, from the flow's own hold repair; 358 pins left for setup or the cell limit; hold -55.01 ps after the hold stage, -65.77 ps on the global routes' estimate | runs/030 |
-| scan chains | 24, within 2% | 24 chains of 3,601 to 3,602 flops (0.03%), one lockup latch, on the reordered and the global-route netlists of the changed RTL | runs/030 |
+| hold buffers | under 8% of cell area | RTL before the mends: 1.67% (15,342 cells, 1,027.2 um2) at global route, from the flow's own hold repair (runs/030); mended RTL: 14,734 hold cells in its hold stage, 724 pins left for setup or the cell limit (runs/031) | runs/030, runs/031 |
+| scan chains | 24, within 2% | 24 chains of 3,640 to 3,641 flops, one lockup latch (run 031's stitch) | runs/031 |
 | scan shift, netlist | every chain shifts | 24 chains pass on run 030's reordered and global-route netlists (no final netlist of the changed RTL yet) and on run 020's final netlist; bad case rejected on run 013's netlist | runs/030, runs/022, runs/013 |
 | MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on run 030's reordered netlist and on run 020's final netlist, each of the ten macros named; on run 030's global-route netlist too, once its build was given two hours | runs/030, runs/022 |
 | four-state reset check | no control output unknown after reset | passes on the RTL, on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/030, runs/022 |
