@@ -197,7 +197,7 @@ The hold stage's setup repair started from -457.6 ps on 10,664 endpoints, agains
                 1000.0 1000.0   max_delay
                         129.4   slack (MET)
 
-Mapping had folded the early port clear (``!rst_n && !rst``, used as ``rst || rst_early`` in the writer) into the test-mode mux that gives ``rst``, so in func mode the timer saw the pin reach the whole reset tree of the domain, bounded to one clk period from the pin. The 129 ps left before hold repair went to the hold cells on those D pins. On the synthesized netlist the pin reached 10,431 endpoints in func mode. Commit ccebd40 forms the early clear without ``rst`` and keeps both nets; its synthesis (611 s, 299,667 cells) lets the pin reach 15 endpoints in func mode, the AXI valid flops, at +846.8 ps with no wires. The layout of this run is therefore not the layout of the current RTL, and none of its later figures stands for it; the next layout starts again from synthesis.
+Mapping had folded the early port clear (``!rst_n && !rst``, used as ``rst || rst_early`` in the writer) into the test-mode mux that gives ``rst``, so in func mode the timer saw the pin reach the whole reset tree of the domain, bounded to one clk period from the pin. The 129 ps left before hold repair went to the hold cells on those D pins. On the synthesized netlist the pin reached 10,431 endpoints in func mode. Commit ccebd40 forms the early clear without ``rst`` and keeps both nets; its synthesis (611 s, 299,667 cells) lets the pin reach 15 endpoints in func mode, the AXI valid flops, at +846.8 ps with no wires. On commit ccebd40 the bench passes (17 of 17), as do the four-state check and the BIST unit testbench. The layout of this run is therefore not the layout of the current RTL, and none of its later figures stands for it; the next layout starts again from synthesis.
 
 Not run
 -------
