@@ -203,3 +203,5 @@ Not run
 -------
 
 Global and detailed route, the final stage, GDS, the whole sign-off run, the netlist simulations (scan shift, BIST, four-state) on a netlist of this RTL, and the drop per layer. CI's flow step ran on a clean clone of commit 0913af2 with the floorplan check and open items of commit 50fbc9b copied in: the floorplan, chain and cell checks, their bad cases and ``signoff run --early`` on ``gpl.odb`` passed (sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3).
+
+CI's function step on a clean clone of commit 4a2718e (reset synchronizer fix and the case of commit ae85b71), empty HOME, ``-j 4``, passed in 2,097 s: design, bench (17 of 17, 31.8 s of ``rtl_simulation_s``), coverage and mutants, with 28 of 30 caught over all modules and 17 of 20 in control logic; mutant 108 is caught, and the survivors are 5, 25, 95, 99 and 107.
