@@ -2140,7 +2140,7 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (b2_valid) begin
       b3_onehot <= b2_onehot;
-      b3_unfed <= !b2_done && !(b2_arriving || b2_pend_range || b2_pend_queued);
+      b3_unfed <= !b2_done && !(b2_arriving || b2_pend_range || b2_pend_queued || b2_line_hit);
       b3_read_split <= split_add(b2_read_pair[0], b2_read_pair[1]);
       b3_write_split <= split_add(b2_write_pair[0], b2_write_pair[1]);
       b3_status_valid <= b2_status_valid;
@@ -2159,7 +2159,8 @@ module vce_walker
   assign b3_write_sum = carry_select(b3_write_split, 1'b0);
   assign b3_status_addr = carry_select(b3_status_split, 1'b0);
 
-  // The next line is still to come if it is ahead in the batch's range or waits in a slot.
+  // The next line is still to come if it is ahead in the batch's range or waits in a slot,
+  // and it is there if it is the current line, to whose match vector B2 forwards the walk.
   // Before its lines reach the table's last line, a range that goes on from line 0 is
   // still to bring the lines from bs_arrive up and those up to bs_end.
   always_comb begin
