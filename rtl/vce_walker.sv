@@ -902,6 +902,11 @@ module vce_walker
   // The decision takes two cycles, span and end first, and allocation waits for both.
   logic decide_stall;
   logic [BB-1:0] decide_batch;
+  logic [BATCHES-1:0] decide_onehot;     // decide_batch one-hot, for the span compares
+  logic [13:0] decide_span_low;
+  logic [13:0] decide_span_high;
+  logic [13:0] decide_turn_low;
+  logic [13:0] decide_turn_high;
   logic decide_second;
   logic [BB-1:0] decide_target;
   logic decide_wide;
@@ -955,9 +960,8 @@ module vce_walker
   always_ff @(posedge clk) begin
     if (decide_valid) begin
       decide_target <= decide_batch;
-      decide_wide <= {1'b0, bs_high[decide_batch]} - {1'b0, bs_low[decide_batch]} > 15'(RANGE_SPAN);
-      decide_turn_wide <= {1'b0, bs_turn_high[decide_batch]} - {1'b0, bs_turn_low[decide_batch]}
-                          > 15'(RANGE_SPAN);
+      decide_wide <= {1'b0, decide_span_high} - {1'b0, decide_span_low} > 15'(RANGE_SPAN);
+      decide_turn_wide <= {1'b0, decide_turn_high} - {1'b0, decide_turn_low} > 15'(RANGE_SPAN);
       decide_high_extra <= high_extra;
       decide_turn_start <= bs_turn_low[decide_batch] ^ half_line;
       decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + 15'd2;
@@ -972,6 +976,28 @@ module vce_walker
 
   always_ff @(posedge clk) begin
     decide_batch <= (a1_commit || decide_stall) ? a1_batch : a0_batch;
+  end
+
+  // The span bounds are selected through a one-hot copy of decide_batch, since the binary
+  // select reaches them only through a long buffer tree and left the span compare the
+  // unit's slowest path.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int b = 0; b < BATCHES; b++) begin
+      decide_onehot[b] <= (a1_commit || decide_stall) ? a1_batch_onehot[b] : a0_batch == BB'(b);
+    end
+  end
+
+  always_comb begin
+    decide_span_low = '0;
+    decide_span_high = '0;
+    decide_turn_low = '0;
+    decide_turn_high = '0;
+    for (int b = 0; b < BATCHES; b++) begin
+      decide_span_low = decide_span_low | ({14{decide_onehot[b]}} & bs_low[b]);
+      decide_span_high = decide_span_high | ({14{decide_onehot[b]}} & bs_high[b]);
+      decide_turn_low = decide_turn_low | ({14{decide_onehot[b]}} & bs_turn_low[b]);
+      decide_turn_high = decide_turn_high | ({14{decide_onehot[b]}} & bs_turn_high[b]);
+    end
   end
 
   // SLOT CREDITS
