@@ -368,6 +368,8 @@ The RTL is frozen as it stands at commit da09a98, the last round of retiming tha
 Changes after freeze:
 
 - commit edae26f, the walker's own-line mark (design review D-6), for a trial bench in which a refused walk was picked again every 16 cycles from the copy of its line still in the engine (run 028). It adds 66 flops, and in the frozen die the starting utilization becomes 53.19%.
+- commits e1ee74d to ccebd40, the mends of run 031: two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings, each for a testbench case that failed before it (run 031). They add about 930 flops, and the starting utilization becomes 53.73%.
+- commits 3221e2c and 9973b4e, for scratch benches with the available ring at other offsets in its line, which read up to 4.149 cycles a request. A walk that stage B2 had forwarded into the engine's current line was counted as having no line to come, lost its match when lower-numbered walks were picked first, and read the line alone, a whole read latency in which its batch's later headers waited. The line it was forwarded to now counts as coming. The range decision's span compares select their batch through a one-hot copy of ``decide_batch``, because the binary select had become the unit's slowest path (run 032). They add 8 flops.
 
 Known weaknesses
 ----------------
@@ -381,7 +383,7 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: the workload with page-aligned rings reaches 4.000 cycles a request and 3.988 in its continued window past descriptor 255 (runs/031), with no margin. Other legal ring placements measured in scratch copies of the bench are still over 4.0: the available ring at byte offset 30 or 36 of its line 4.149, offsets that step with the queue 4.061, a third continued window 4.048, and a run from reset with each queue's running index at 168 4.017 (runs/031). It runs close to three limits at once: the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request and which offer none in 22% of the measured cycles, the read port, at 91% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
+- Rate: the workload reads 3.986 cycles a request with page-aligned rings and 3.986 in its continued window past descriptor 255 (runs/032), a margin of 0.014 cycles. In scratch copies of the bench with other legal ring placements, the second continued window with the available ring at byte offsets 30 to 42 of its line reads 4.003, over the limit. The other placements measured there stay under it: 3.996 in the first window at those offsets, 3.983 to 3.997 with offsets that step with the queue, and 3.990 from reset with each queue's running index at 168 (runs/032). At byte offset 30 no walk of the first window reads its own line any more (15 before the mend), so what is left there is the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request, the read port, at 91 to 93% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
