@@ -264,9 +264,9 @@ Minimum reset lengths:
    * - ``capture``
      - clk, ctrl_clk, tck at their functional periods
      - test_mode 1
-     - launch-on-capture at speed, and the fall of scan_en before the launch edge
+     - launch-on-capture at speed, and the fall of scan_en in the 10 ns before the launch edge
 
-In capture, test mode takes ``rst_n`` and ``ctrl_rst_n`` past their synchronizers to every synchronous reset. The capture procedure of the test description holds them from the last shift edge through the capture pulses, with the launch edge 10 ns after the last shift edge, so that path is bounded to 10 ns. The same procedure lets ``scan_en`` fall at least 900 ps before the launch edge, so in capture ``scan_en`` is timed with a late input delay of 100 ps to every SE pin and clock-gate test enable. A buffer tree of its own, built by recursive bisection of the loads' locations before placement's electrical repair, keeps that fall within the period. In the other modes each reset pin is bounded to one period of its clock.
+In capture, test mode takes ``rst_n`` and ``ctrl_rst_n`` past their synchronizers to every synchronous reset. The capture procedure of the test description holds them from the last shift edge through the capture pulses, with the launch edge 10 ns after the last shift edge, so that path is bounded to 10 ns. The same procedure changes ``scan_en`` at least 5 ns before the launch edge, so in capture ``scan_en`` is bounded to 5 ns to every SE pin and clock-gate test enable. A buffer tree of its own, built by recursive bisection of the loads' locations before placement's electrical repair, keeps that delay under 1 ns. In the other modes each reset pin is bounded from the pin to its registers by one period of its clock.
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps in every mode, and 80 ps and 60 ps between clk and ctrl_clk, which adds the 50 ps of pin skew that the integration rules allow, with 5% OCV, at SS (0.63 V, 100 C) and FF. The macros have typical views only, so they are derated by 10% and their timing and power figures are estimates.
 

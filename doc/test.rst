@@ -28,13 +28,13 @@ Patterns are applied launch-on-capture at the functional clock periods. After th
    * - last shift edge of clk and ctrl_clk
      - t0
    * - ``scan_en`` falls
-     - after t0, and at least 900 ps before the launch edge
+     - after t0, and at least 5 ns before the launch edge
    * - launch edge, clk and ctrl_clk rising together
      - t0 + 10 ns
    * - capture edges
      - clk at 1 ns and 2 ns after the launch edge, ctrl_clk at 2 ns
    * - ``scan_en`` rises
-     - after the last capture edge, and at least 900 ps before the first shift edge of the unload
+     - after the last capture edge, and at least 5 ns before the first shift edge of the unload
    * - first shift edge of the unload
      - at least 10 ns after the last capture edge
 
@@ -43,7 +43,7 @@ Patterns are applied launch-on-capture at the functional clock periods. After th
 The capture mode of the constraints is taken from this procedure:
 
 - In test mode the two reset pins drive the synchronous resets directly. They are bounded to the 10 ns from t0 to the launch edge and have no hold check.
-- ``scan_en`` is not held by case analysis. Its late input delay against clk is 100 ps, the clk period less its 900 ps lead, and both of its edges must reach every SE pin and every clock gate's test enable within that lead.
+- ``scan_en`` is not held by case analysis. Both of its edges must reach every SE pin and every clock gate's test enable within 5 ns of its port delay, a bound that ignores the registers' clock latency and replaces the single-cycle setup check. Its hold check stays. The edge needs no functional-rate timing because the procedure leaves 10 ns between the last shift edge and the launch edge. The clock gates' clock pins lie about 330 ps ahead of the flops in the tree, so a lead of 900 ps missed them by up to 331 ps at SS on run 032's clock tree.
 - The SDFHx1 checks SI for setup and hold whatever SE is, so the chain hops are timed at the functional periods here as in every other mode.
 
 Order after the clock tree

@@ -55,10 +55,13 @@ set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # RESETS
 # rst_n and ctrl_rst_n enter reset synchronizers and trst_n clears the TAP asynchronously, so none
-# of them has a cycle relation at the pin. Each is bounded to one period of the fastest clock that
-# it reaches, and it has no hold relation.
-set_input_delay {*}$clk_edge 0 [get_ports {rst_n trst_n}]
-set_input_delay {*}$ctrl_edge 0 [get_ports ctrl_rst_n]
+# of them has a cycle relation at the pin. Each is bounded from the pin to its registers by one
+# period of the fastest clock that it reaches, and it has no hold relation. Their delays count from
+# the clock's edge at the pin, not from the registers' mean arrival, because the bound ignores the
+# clock latency at both ends. Counted from the mean arrival, the tree's latency of about 700 ps at
+# SS would come off the period for the core reset's early clear of the port flops across the die.
+set_input_delay -clock clk 0 [get_ports {rst_n trst_n}]
+set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n trst_n}]
 

@@ -13,11 +13,12 @@ set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$clk_edge -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {scan_en test_mode}]
 
-# The capture procedure of the test description changes scan_en after the last shift edge and at
-# least 900 ps before the launch edge. Its late delay is the clk period less that lead, so the fall
-# must reach every SE pin and clock-gate test enable 900 ps after it leaves the pin. The flow's
-# repair mode takes the same delay.
+# The capture procedure of the test description changes scan_en only in the 10 ns between the last
+# shift edge and the launch edge, at least 5 ns before the launch edge, and again at least 5 ns
+# before the first shift edge of the unload. Both edges are bounded to 5 ns from the port's delay,
+# without the registers' clock latency, in place of the single-cycle setup check. The hold check
+# stays. The flow's repair mode takes the same bound.
 if {$::vce_mode in {capture repair}} {
-  set scan_enable_lead 900
-  set_input_delay {*}$clk_edge -max [expr {$clk_period - $scan_enable_lead}] [get_ports scan_en]
+  set scan_enable_lead 5000
+  set_max_delay -ignore_clock_latency $scan_enable_lead -from [get_ports scan_en]
 }

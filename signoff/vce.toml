@@ -131,13 +131,6 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "tck"
 driver = "BUFx8_ASAP7_75t_R"
 
-# In capture, scan_en changes at least 900 ps before the launch edge (test description, Capture),
-# so its late delay against clk is 100 ps.
-[[timing.port]]
-name = "scan_en"
-modes = ["capture"]
-input_ns = [0.0, 0.1]
-
 # Scan ports get 40% of the clk period, as the TAP gets of tck.
 [[timing.port]]
 name = "scan_*"
