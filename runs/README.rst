@@ -326,3 +326,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 327,717
      - 57,455 (standard cells, placement)
      - 031_verification_mends.rst
+   * - 032
+     - the walker's forwarded-line race mended (rate at other ring placements 4.149 to 4.003 at worst); the reset-synchronizer RTL from synthesis to the clock tree, where the reset pins' bound and scan enable in capture were found too tight and the constraints changed
+     - +0.90 after placement; -202.0 on the clock tree before hold repair, with the new constraints (-390.0 and -331.2 in capture before them)
+     - 0 after placement
+     - -3.2 at FF after placement
+     - -
+     - -
+     - 326,802
+     - 57,452 (standard cells, placement)
+     - 032_rate_and_capture_constraints.rst
