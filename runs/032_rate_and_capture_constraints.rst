@@ -53,6 +53,8 @@ On a clean clone of commit 9973b4e with an empty HOME, ``signoff run signoff/vce
 
 Coverage is 99.41% of lines (4,223 of 4,248) and 99.00% of branches (1,691 of 1,708), and the twelve runs took 40.1 s (``rtl_simulation_s``). ``make fourstate`` passed on both commits.
 
+On a clean clone of commit 1110e27 (the same RTL and bench), ``signoff run signoff/vce.toml --only mutants -j 4`` passed in 1,965 s beside a layout run: 28 of 30 caught over all modules (93.3%) and 17 of 20 in control logic (85.0%), with 20, 103 and 104 proved equivalent and survivors 5, 25, 95, 99 and 107, the same as in run 031. The two proofs took about 17 and 16 GB, and with the early sign-off run's sessions beside them the machine used 12 GB of swap, so that run was stopped and run again afterwards.
+
 Layout of commit ccebd40 to the clock tree
 ------------------------------------------
 

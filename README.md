@@ -12,7 +12,7 @@ The design is not signed off. No whole sign-off run has ended: on this machine a
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 10 on the mended RTL | bench test=latency, CI step of runs/031 |
 | sustained rate | at most 4.0 cycles a request | 3.986 with page-aligned rings and 3.986 in the continued window past descriptor 255 (bench test=workload, commit 9973b4e); in scratch copies of the bench with other legal ring placements 3.983 to 3.999, but 4.003 in the second continued window with the available ring at byte offsets 30 to 42, missed there | runs/032 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 85.0% (17 of 20) on commit 4a2718e; survivors 5, 25, 95, 99 and 107 are reasoned in the testbench notes | CI function step of runs/031 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 85.0% (17 of 20) on commit 1110e27; survivors 5, 25, 95, 99 and 107 are reasoned in the testbench notes | sign-off mutant check of runs/032 |
 | RTL coverage | 90% of lines and of branches | 99.41% of lines (4,223 of 4,248), 99.00% of branches (1,691 of 1,708) on commit 9973b4e | sign-off coverage check of runs/032 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | mended RTL: +2.89 ps after placement, with capture at -12.8 ps on scan_en into ctrl_clk flops before the clock tree; -292.89 ps after the hold stage, from the reset pin folded into the reset tree that commit ccebd40 removes (runs/031); RTL before the mends: -1.1 ps after placement, +0.45 ps after repair on the global routes' estimate, hold -65.77 ps at FF there (runs/030) | runs/031, runs/030 |
 | planned size | 100,000 cells (size check: 1.5 times) | 293,529 cells without buffers and ties at synthesis of the frozen RTL (294,879 in all, flat), missed | runs/026 |
