@@ -11,6 +11,16 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $layout_dont_use_cells
 
+# CLOCK RULES
+# The notification unit's 128 clock gates lie within about 20 um of each other, and the roots of
+# their gated trees, double spaced, overflowed one gcell eightfold (run 033), which stopped the
+# incremental route after repair. These nets are short, so they are routed at the default spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string match "*u_ntf*" [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 # The lower layers keep the derating that placement read, so that the map matches its estimate.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer

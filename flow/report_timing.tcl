@@ -9,8 +9,10 @@ read_physical
 read_timing_libs {SS FF}
 read_db $out/$stage.odb
 source $platform_dir/setRC.tcl
+# Clock wires are estimated on M5 once the tree is built, as the tree and hold stages do.
 if {$stage ni {place stitch gpl}} {
   set ::clock_tree_built 1
+  set_wire_rc -clock -layer $clock_wire_layer
 }
 read_constraints $mode
 estimate_parasitics -placement
