@@ -336,3 +336,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 326,802
      - 57,452 (standard cells, placement)
      - 032_rate_and_capture_constraints.rst
+   * - 033
+     - the current RTL and constraints from synthesis to global route; a clock-net hotspot among the notification unit's clock gates stopped global route until their gated nets lost their double spacing
+     - +5.42 after placement (every mode), -10.91 after the hold stage, +2.45 on the routes' estimate after repair
+     - 0 on the routes' estimate after repair
+     - -80.58 at FF on the routes' estimate, 619 pins left by the hold repair
+     - 0
+     - -
+     - 353,636
+     - 61,238 (standard cells, global route)
+     - 033_current_rtl_layout.rst
