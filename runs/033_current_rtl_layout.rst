@@ -113,10 +113,12 @@ On ``reorder.v`` of this run (commit 1110e27's flow):
 
 The BIST simulation on the same netlist (build 2,779 s, eleven cases 16 s on three threads) passed: ``MBIST-SIM PASS: good memories and all ten faulty macros``.
 
+On ``grt.v``, written from the repaired global-route database by ``make netlist NETLIST_STAGE=grt``, the chain check passes with the same figures and the scan simulation passes (``SCAN-SIM PASS: 24 chains, 3897 shifts``, build 1,492 s). The BIST and four-state simulations were not run on ``grt.v``.
+
 Early sign-off with the new constraints
 ---------------------------------------
 
-``signoff run signoff/vce.toml --early`` on run 032's ``place.odb`` with the constraints of commit 1110e27 passed: sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3, placement 2 of 2, with the note that ``ctrl_rst_n``, ``rst_n``, ``scan_en`` and ``trst_n`` are timed by ``set_max_delay`` alone, with no port budget. A first try beside the mutant check's two proofs was stopped when the machine ran out of memory.
+``signoff run signoff/vce.toml --early`` on run 032's ``place.odb`` with the constraints of commit 1110e27 passed: sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3, placement 2 of 2, with the note that ``ctrl_rst_n``, ``rst_n``, ``scan_en`` and ``trst_n`` are timed by ``set_max_delay`` alone, with no port budget. A first try beside the mutant check's two proofs was stopped when the machine ran out of memory. The same early run on run 033's ``gpl.odb``, the database that CI's early step reads in its own flow, passed with the same items and note (sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3, placement 2 of 2).
 
 Not run
 -------

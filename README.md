@@ -21,7 +21,7 @@ The design is not signed off. No whole sign-off run has ended: on this machine a
 | SLVT share | at most 28% of cells | 0.41% at global route after repair on the routes (`flow/check_cells.tcl` on grt.odb) | runs/033 |
 | hold buffers | under 8% of cell area | 1.77% (16,152 cells, 1,083.6 um2) at global route, from the flow's own hold repair; 619 pins left without delay cells for lack of setup room in the repair mode | runs/033 |
 | scan chains | 24, within 2% | 24 chains of 3,640 to 3,641 flops, one lockup latch (run 033's stitch and reorder) | runs/033 |
-| scan shift, netlist | every chain shifts | 24 chains pass on run 033's reordered netlist of the current RTL (no final netlist of it yet), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/033, runs/030, runs/022, runs/013 |
+| scan shift, netlist | every chain shifts | 24 chains pass on run 033's reordered and global-route netlists of the current RTL (no final netlist of it yet), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/033, runs/030, runs/022, runs/013 |
 | MBIST, netlist | passes on good memories, names a macro with a bad cell | passes on run 033's reordered netlist of the current RTL, on run 030's reordered netlist and on run 020's final netlist, each of the ten macros named; on run 030's global-route netlist too, once its build was given two hours | runs/033, runs/030, runs/022 |
 | four-state reset check | no control output unknown after reset | passes on the RTL, on run 033's reordered netlist of the current RTL, on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/033, runs/030, runs/022 |
 | global route | no overflow | none, 32.84% of tracks, 4.46 m, with the notification unit's gated clock nets at default spacing (current RTL) | runs/033 |
