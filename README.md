@@ -4,7 +4,7 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![placed layout](doc/images/place_033.png)
 
-The design is not signed off. No whole sign-off run has ended: on this machine a whole run on run 020's routed layout runs its timing and layout tools one at a time, about seven and a half hours, so run 024 ran every check in four groups side by side. On that layout (the router's first iteration of the RTL before run 021, no hold repair) it is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W (runs/024). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`). Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Three rounds have been made: the walker's own-line mark (commit edae26f, design review D-6, runs/028), and the mends of run 031 (two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings), each with a case in the testbench or the BIST unit testbench that failed before it (runs/031). The third, commits 3221e2c and 9973b4e, mends a race in which a walk forwarded to the walker's current line read that line alone, which had cost the rate at other legal ring placements (runs/032). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; placement builds a buffer tree of its own for ``scan_en``. The bench's workload windows read 3.986 cycles a request, and other legal ring placements 3.983 to 3.999 except one continued window at 4.003 (runs/032). Run 033 laid the current RTL and constraints out from synthesis: setup +5.42 ps after placement in every mode, capture included, and -10.91 ps after the hold stage, with hold -76.68 ps left on 619 pins, mostly control-port crossings between ctrl_clk and clk whose D pins have no setup room for delay cells. Its global route ends with no overflow once the notification unit's gated clock nets give up their double spacing, and setup +2.45 ps and hold -80.58 ps on the routes' estimate after the repair on the routes (runs/033). Nothing has been routed in detail since run 020, whose first router iteration alone took 1 h 49 min. What is open stands in `signoff/pending` with its figure. The picture is run 033's placed database (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them. runs/020 has a picture of a GDS.
+The design is not signed off. No whole sign-off run has ended: on this machine a whole run on run 020's routed layout runs its timing and layout tools one at a time, about seven and a half hours, so run 024 ran every check in four groups side by side. On that layout (the router's first iteration of the RTL before run 021, no hold repair) it is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W (runs/024). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`). Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Three rounds have been made: the walker's own-line mark (commit edae26f, design review D-6, runs/028), and the mends of run 031 (two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings), each with a case in the testbench or the BIST unit testbench that failed before it (runs/031). The third, commits 3221e2c and 9973b4e, mends a race in which a walk forwarded to the walker's current line read that line alone, which had cost the rate at other legal ring placements (runs/032). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; placement builds a buffer tree of its own for ``scan_en``. The bench's workload windows read 3.986 cycles a request, and other legal ring placements 3.983 to 3.999 except one continued window at 4.003 (runs/032). Run 033 laid the current RTL and constraints out from synthesis: setup +5.42 ps after placement in every mode, capture included, and -10.91 ps after the hold stage, with hold -76.68 ps left on 619 pins, mostly control-port crossings between ctrl_clk and clk whose D pins get no delay cells because the flow's repair mode times the static test_mode into them for setup. Its global route ends with no overflow once the notification unit's gated clock nets give up their double spacing, and setup +2.45 ps and hold -80.58 ps on the routes' estimate after the repair on the routes (runs/033). Nothing has been routed in detail since run 020, whose first router iteration alone took 1 h 49 min. What is open stands in `signoff/pending` with its figure. The picture is run 033's placed database (`flow/layout_image.py` on `place.odb`): the ten macros along the south edge, the standard cells above them. runs/020 has a picture of a GDS.
 
 ## Targets
 
