@@ -44,7 +44,7 @@ A reset may be asserted at any time and in any cycle of a transfer. While the lo
 
 What a reset alone does:
 
-- ``rst_n`` clears every core register: queue enable, busy and error bits, ring indices and pending counts, walks, slots, counters and BIST results. The session and queue tables are SRAM and keep their contents. A core reset is a device reset for the drivers: firmware re-enables the queues, and each driver reinitializes and notifies again. After the release the block sends one flush beat on each engine port and sends nothing else there until both engines have acknowledged their flush. Until then every completion except the flush acknowledgements is dropped and counted, and STATUS.quiet reads 1. A control-port table operation that the core had not finished when the reset arrived is answered with SLVERR; new table operations and core register reads wait until the reset ends. An operation that has not reached the core when ``rst_n`` is asserted waits and is done after the reset.
+- ``rst_n`` clears every core register: queue enable, busy and error bits, ring indices and pending counts, walks, slots, counters and BIST results. The session and queue tables are SRAM and keep their contents. A core reset is a device reset for the drivers: firmware re-enables the queues, and each driver reinitializes and notifies again. After the release the block sends one flush beat on each engine port and sends nothing else there until both engines have acknowledged their flush. Until then every completion except the flush acknowledgements is dropped and counted, and STATUS.quiet reads 1. A table operation that a core reset meets is answered OKAY if it was done, before or after the reset, and SLVERR if it was not done. New table operations and core register reads wait until the reset ends.
 - ``ctrl_rst_n`` clears the control port and its data registers. Every ``csr_*`` output reads 0 from the first ctrl_clk edge in reset, and the read and write responses (``csr_rvalid``, ``csr_rdata``, ``csr_rresp``, ``csr_bvalid``, ``csr_bresp``) stay 0 until the port's next response. The core side of every control-to-core handshake is cleared with it, so no stale operation is taken. An operation that the core had already started still completes in the core, and its response is discarded. Traffic is not affected.
 - ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears the BIST start and select bits. The memory collars return the macros to the function within 3 clk cycles of the assertion, and a running BIST stops. BIST results stay readable until the next start. Traffic is not affected, but the tables hold BIST patterns if a BIST had run.
 

@@ -108,7 +108,7 @@ A slot is allocated at dispatch and freed when the retire stage has read its con
 Engine flush and the quiet period
 ---------------------------------
 
-The engines are shared with the other tile and are not reset with the block. After ``rst_n`` the dispatcher sends one flush beat on each engine port before anything else, and the merge unit stays quiet until both engines have acknowledged their flush. While quiet it drops every completion and the dispatcher sends no command. An engine acknowledges a flush only after every completion of earlier commands from that port, so no completion of a command sent before the reset can meet a new slot, however long the engine takes. The flush also makes the engine discard a command of which it had received only some beats and a chained half waiting for its partner, so a reset in the middle of a command cannot leave the port misframed.
+The engines are shared with the other tile and are not reset with the block. After ``rst_n`` the dispatcher sends one flush beat on each engine port before anything else, and the merge unit stays quiet until both engines have acknowledged their flush. While quiet it drops every completion except the flush acknowledgements, which it records, and the dispatcher sends no command. An engine acknowledges a flush only after every completion of earlier commands from that port, so no completion of a command sent before the reset can meet a new slot, however long the engine takes. The flush also makes the engine discard a command of which it had received only some beats and a chained half waiting for its partner, so a reset in the middle of a command cannot leave the port misframed.
 
 The plan ended the quiet period after a fixed 1,024 cycles. That assumed an engine answers within 1,000 cycles, which the requirements give only as the condition for full rate, and a partial command would still have misframed the port. The flush replaces the count.
 
