@@ -11,3 +11,9 @@ set_case_analysis 0 [get_pins u_mbist/u_select_hold/Y]
 
 source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir scan.sdc]
+
+# STATIC TEST MODE
+# Every sign-off mode holds test_mode by case analysis, so no setup path starts there. Its 400 ps
+# budget here would otherwise leave no setup room for hold cells at the registers that it reaches
+# through the reset test-mode muxes, such as the control port's table request behind the core reset.
+set_false_path -setup -from [get_ports test_mode]
