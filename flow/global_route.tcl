@@ -22,10 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# The lower layers keep the derating that placement read, so that the map matches its estimate.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_layer_adjustment
-set_global_routing_layer_adjustment $route_upper_layers $route_upper_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # The router clears overflow in short rounds of extra iterations. In rounds of 50 it repeated the
 # same few gcells for over an hour; in rounds of two the same database ended clean in 2 minutes.
 global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose \

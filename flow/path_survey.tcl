@@ -17,8 +17,9 @@ read_constraints $mode
 # the stage's own settings.
 if {$stage eq "grt"} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-  set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_layer_adjustment
-  set_global_routing_layer_adjustment $route_upper_layers $route_upper_layer_adjustment
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -allow_congestion -congestion_iterations $route_congestion_iterations
   estimate_parasitics -global_routing
 } else {

@@ -144,11 +144,13 @@ set hold_margin_ps 10
 set hold_max_buffer_percent 20
 
 # ROUTING
-set route_layer_adjustment 0.25
-# Over the macros only M5 to M7 are free. At 0.25 there, M6 overflowed where seven nets cross the
-# session banks, while M5 to M7 carry a quarter of their tracks at most, so they keep less reserve.
-set route_upper_layers M5-M7
-set route_upper_layer_adjustment 0.10
+# Capacity held back on each layer at global route. At 0.25 on M2 to M4 the global routes put half
+# their demand on M2 and M3 (run 033), the layers that the cells' pin access crowds, and the router's
+# first iteration left most of its markers there (run 020). With more held back low, M2 takes 25% and
+# M3 16% less demand on run 033's database, M5 to M7 take the rest, and the routes end without
+# overflow in the same two extra rounds. Over the macros only M5 to M7 are free. At 0.25 there, M6
+# overflowed where seven nets cross the session banks, so they keep less reserve.
+set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 set route_congestion_iterations 2
 set antenna_ratio_margin 10
 # ROUTE_ITERATIONS bounds the router's repair iterations to fit a run into a working session; the
