@@ -36,20 +36,20 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - content
      - cycles
    * - ``test=workload``
-     - 2,048 requests of the Linux driver's layouts on 64 queues in batches of 8 with page-aligned rings, engines at 1,000 cycles, then 2,048 more without a reset, which wrap each queue's descriptors past entry 255; ``FIGURE cycles_per_request`` is the larger of the two windows
-     - 22,692
+     - 2,048 requests of the Linux driver's layouts on 64 queues in batches of 8 with tables and rings at mixed line offsets, engines at 1,000 cycles, then 2,048 more without a reset, which wrap each queue's descriptors past entry 255; ``FIGURE cycles_per_request`` is the larger of the two windows
+     - 22,764
    * - ``test=latency``
      - every service at two header offsets one at a time, which gives ``FIGURE header_to_command_cycles``, then scattered batches at a read latency of 400 after a core reset
      - 13,368
    * - ``test=services``
      - every service and op_type at every header offset, headers across 4 KB and split over two to seven descriptors, 1 to 8 descriptors, zero-length fields, in-place requests, used elements across a line and 4 KB, result pieces across 64 MiB, writable descriptors of 2^26 bytes and more
-     - 11,394
+     - 11,324
    * - ``test=errors``
      - every check of the request in priority order, malformed chains, read and write error responses, unknown, stale and repeated completion tags
      - 4,460
    * - ``test=backpressure``
      - an engine stall in steady traffic and the rate after it, then random and long stalls on every port
-     - 8,996
+     - 9,082
    * - ``test=control``
      - registers, strobes, table operations, refused context writes, busy polling, queue rewrites, a session rewritten in flight, batches over 32 entries
      - 10,156
@@ -61,20 +61,20 @@ Each run is one ``+test=`` entry of ``design.json``. The cycles are clk cycles o
      - 14,636
    * - ``test=review``
      - the design-review and model-checking cases (D-6, DR-2, DR-4, DR-6 and the model's findings), then two traffic patterns that have hung the block, each from a core reset
-     - 23,712
+     - 27,572
    * - ``test=single``
      - single-entry notifications and isolated requests, which give two more rate figures, and pick orders that wrap
      - 14,132
    * - ``test=random +seed=1``, ``+seed=2``
      - random layouts, headers, latencies, stalls and errors on 4 to 15 queues
-     - 7,134 and 7,406
+     - 7,134 and 7,250
 
-Together the runs simulate 149,184 cycles. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
+Together the runs simulate 152,976 cycles on the RTL of commit 2f5ff15. The sessions and 64 queues of ``test=workload`` and ``test=single`` take 3,400 cycles of setup through the control port before the first notification. Some cases only show the block at work after an event and keep nothing in the engines for long, so they get quick models. The later cases of ``test=control`` have engines at 40 cycles, reads at 24 and write responses at 12. The used-index wraps of ``test=single`` have the same memory, and its isolated requests have engines at 40. The traffic of ``test=resets`` that only follows a reset has engines at 40, while traffic that a reset meets keeps 400, so that commands are in the engines when the reset comes.
 
 Cases of hangs, rate, long descriptors and resets
 -------------------------------------------------
 
-The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 records. The stalls of ``test=review`` are named by ``wait_retired``, which fails once no used element has been written for 600 cycles and then names each queue with requests left and how far its next request got.
+The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 records, and the workload's present placement is measured below the table. The stalls of ``test=review`` are named by ``wait_retired``, which fails once no used element has been written for 600 cycles and then names each queue with requests left and how far its next request got.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +83,8 @@ The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 re
      - case
      - what must hold
    * - ``test=workload``
-     - page-aligned rings, then a continued run
-     - Each descriptor table lies on a 4 KB boundary, with the available ring at +8 KB and the used ring at +16 KB. Reads and writes are answered 48 cycles after the address handshake. Requests 512 to 1,536 of the first 2,048 and of the next 2,048, whose chains wrap past descriptor 255, must each take at most 4.0 cycles a request.
+     - tables and rings off their lines, then a continued run
+     - The descriptor table of queue ``q`` starts ``16 * (q mod 4)`` bytes into a 4 KB page. Its available ring starts ``4 * floor(q / 4) + 2 * (q mod 2)`` bytes past the boundary 8 KB above, and its used ring ``4 * ((q + floor(q / 4)) mod 16)`` bytes past the boundary 16 KB above. Each table offset thus meets 16 offsets of each ring, and only queue 0 has all three on a boundary. Reads and writes are answered 48 cycles after the address handshake. Requests 512 to 1,536 of the first 2,048 and of the next 2,048, whose chains wrap past descriptor 255, must each take at most 4.0 cycles a request.
    * - ``test=review``
      - a header in pieces while every header credit is spent
      - Queues 3, 17, 40 and 63 of 128 entries get hash requests of two descriptors, with reads answered 20 to 80 cycles after the address in random order between IDs. The 24 headers of queues 3, 17 and 40 are held until queue 63's first descriptor line has arrived and 40 cycles more, and queue 63's first header starts 64 bytes before a 4 KB boundary. Every request must be answered.
@@ -104,10 +104,41 @@ The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 re
      - a core reset with MBIST_CTRL left at 0b11
      - After a full run, ``rst_n`` is asserted for 16 cycles with the TAP left alone. BIST_RESULT and MBIST_STATUS must read 0 after the release.
 
-Two parts of these cases cannot show their fault in this bench:
+``test=workload`` fails on the RTL of commit 9c66957 at 4.653 cycles a request in the first window and 12.044 in the continued one, and on the RTL of commit 2f5ff15 at 4.036 and 4.106. Scratch copies of the bench on the RTL of commit 2f5ff15, with the workload's tables and rings moved, read as follows.
 
-- The first window of ``test=workload`` read 3.998 cycles a request on the RTL of commit 9c66957, the same figure as with available rings at +512 KB and offsets of 0 to 4 bytes, so it does not show the rate lost with page-aligned rings. The figure rests on the exact read latency. In a scratch copy of the bench on that RTL, one cycle more of read latency gave 4.019 in the first window and one cycle less 3.974.
-- After the run that ``trst_n`` stops, ``test=tap_mbist`` scans MBIST_CTRL 0b01 and then 0b10, and no run may start. In a simulation without delays both bits reach the clk side at the same edge, so it cannot take them in different cycles. The BIST unit testbench (``make bist-unit``) drives the two bits a cycle apart, and also captures MBIST_STATUS across a core reset with a faulty macro, which this bench cannot hold.
+.. list-table::
+   :header-rows: 1
+
+   * - tables
+     - rings
+     - first window
+     - continued window
+   * - on a 4 KB boundary
+     - on a 4 KB boundary
+     - 3.986
+     - 3.986
+   * - on a 4 KB boundary
+     - as in the run
+     - 3.988
+     - 3.986
+   * - 16 bytes into a line
+     - as in the run
+     - 4.011
+     - 4.078
+   * - 32 bytes into a line
+     - as in the run
+     - 4.051
+     - 4.133
+   * - 48 bytes into a line
+     - as in the run
+     - 4.065
+     - 4.140
+   * - on a 4 KB boundary
+     - available ring 30, 34, 38 or 42 bytes past its boundary, used ring on its own
+     - 3.996
+     - 4.003
+
+One part of these cases cannot show its fault in this bench. After the run that ``trst_n`` stops, ``test=tap_mbist`` scans MBIST_CTRL 0b01 and then 0b10, and no run may start. In a simulation without delays both bits reach the clk side at the same edge, so it cannot take them in different cycles. The BIST unit testbench (``make bist-unit``) drives the two bits a cycle apart, and also captures MBIST_STATUS across a core reset with a faulty macro, which this bench cannot hold.
 
 The case of a header in pieces holds headers to reach the state of the stall directly. Random traffic of the same kind did not show the stall in this bench: three rounds of 40 requests on each of the four queues, with one header in four across 4 KB and the same read latencies, passed on the RTL of commit 9c66957 in 10,318 cycles.
 

@@ -763,12 +763,16 @@ module vce_tb;
   endtask
 
 
-  // Each descriptor table on a 4 KB boundary, with the available ring 8 KB and the used ring 16 KB above it
-  task automatic setup_page_aligned_queues(int count, int size_log2);
+  // Queue q's table starts 16 * (q % 4) bytes into its 4 KB page. Its available ring starts
+  // 4 * (q / 4) + 2 * (q % 2) bytes past the boundary 8 KB above, and its used ring 4 * ((q + q / 4) % 16)
+  // bytes past the boundary 16 KB above. Each table offset thus meets 16 offsets of each ring.
+  task automatic setup_workload_queues(int count, int size_log2);
     for (int q = 0; q < count; q++) begin
+      longint unsigned page = queue_region(q);
       queue_layout(q, size_log2, 0);
-      avail_base[q] = desc_base[q] + 64'h2000;
-      used_base[q] = desc_base[q] + 64'h4000;
+      desc_base[q] = page + 64'(16 * (q % 4));
+      avail_base[q] = page + 64'h2000 + 64'(4 * (q / 4) + 2 * (q % 2));
+      used_base[q] = page + 64'h4000 + 64'(4 * ((q + q / 4) % 16));
       queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], size_log2);
       write_queue(q);
       queue_operation(4, q);
@@ -782,7 +786,7 @@ module vce_tb;
     real second_window;
     start_block();
     setup_sessions();
-    setup_page_aligned_queues(64, 8);
+    setup_workload_queues(64, 8);
     write_latency_from_address = 1;
     note("workload starts");
     command_requests = 0;
