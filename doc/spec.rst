@@ -370,6 +370,7 @@ Changes after freeze:
 - commit edae26f, the walker's own-line mark (design review D-6), for a trial bench in which a refused walk was picked again every 16 cycles from the copy of its line still in the engine (run 028). It adds 66 flops, and in the frozen die the starting utilization becomes 53.19%.
 - commits e1ee74d to ccebd40, the mends of run 031: two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings, each for a testbench case that failed before it (run 031). They add about 930 flops, and the starting utilization becomes 53.73%.
 - commits 3221e2c and 9973b4e, for scratch benches with the available ring at other offsets in its line, which read up to 4.149 cycles a request. A walk that stage B2 had forwarded into the engine's current line was counted as having no line to come, lost its match when lower-numbered walks were picked first, and read the line alone, a whole read latency in which its batch's later headers waited. The line it was forwarded to now counts as coming. The range decision's span compares select their batch through a one-hot copy of ``decide_batch``, because the binary select had become the unit's slowest path (run 032). They add 8 flops.
+- the walker's low range bound, for scratch benches with the descriptor table 32 or 48 bytes into its line, which read up to 4.062 cycles a request in the first window. A batch's range began at its lowest head's line taken before the table offset, which is one line below the true line whenever the offset carries into the line number, and that line had already been read for the batch before. The low bounds, straight and with the ring turned by half, now keep the offset's carry of their lowest head, and the range decision adds it. It adds 16 flops, and the unit alone still meets 1.0 GHz at SS without wires (+99.9 ps).
 
 Known weaknesses
 ----------------
@@ -384,6 +385,7 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
 - Rate: the workload reads 3.986 cycles a request with page-aligned rings and 3.986 in its continued window past descriptor 255 (runs/032), a margin of 0.014 cycles. In scratch copies of the bench with other legal ring placements, the second continued window with the available ring at byte offsets 30 to 42 of its line reads 4.003, over the limit. The other placements measured there stay under it: 3.996 in the first window at those offsets, 3.983 to 3.997 with offsets that step with the queue, and 3.990 from reset with each queue's running index at 168 (runs/032). At byte offset 30 no walk of the first window reads its own line any more (15 before the mend), so what is left there is the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request, the read port, at 91 to 93% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
+- Rate with the descriptor table off a line: in the same scratch benches with the table 16, 32 or 48 bytes into its line, the first window reads 3.972 to 4.010 (4.005 to 4.010 at 16 bytes) and the first continued window 4.059 to 4.092, over the limit. Half of that window's measured batches cross the table's end. A table off a line spans 65 lines over two 4 KB pages, so such a batch reads a partial line on each side of the end, and its range and the one before it are cut at the page as well. At 48 bytes a request then costs 1.59 line beats and 0.56 bursts against 1.52 and 0.45 with the table on a line. The read port carries 91 to 92% of the cycles in both cases, and the line reads wait for the slot credit, so the extra beats add to the cycle count. A range ends two lines beyond its highest head, which a chain of at most 8 needs, and for the Linux layouts that is often a line that the next batch of the queue reads again. A larger overbook or a range that ends closer to the highest head brought most placements under the limit but took others over it (up to 4.262 with more overbook, from drops and refused walks), so neither is made.
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
@@ -391,7 +393,6 @@ These are known from the top-level testbench, the model checking and the runs, a
 - A walk that reads its line itself takes no line until the line of its own read arrives, so it also passes over copies of that line that other reads bring meanwhile and can wait up to a read latency longer than it needs. Before the walker marked such walks, a walk that the pool refused at stage B2 was picked again every 16 cycles from the copy of its line still in the engine, ahead of the reserve holder, and a trial bench whose control-port requests started half a ctrl_clk cycle earlier read one line eight times in test=random with seed 1, over the read responder's bound of six reads in flight. The testbench now has that control-port timing, bounds the reads of a line in flight by the requests that may still read it, and opens test=review with a case of a refused walk beside the reserve holder; test=review and test=random with seed 1 fail on the walker before the mark and pass with it (testbench notes, Reads of one descriptor line). The mark is cleared only by the arrival of its own read, which is never lost because R is never stalled and a core reset clears the marks with the read port. No proof covers it.
 - Chains of 8 descriptors in batches of 24 need more entries than the pool holds, so their walks wait for the stream reader. The review run's DR-6 case of 384 such requests takes 12,635 cycles in the testbench of run 029, against 11,675 with the former line-slot pool and an earlier testbench.
 - Two debug builds of the testbench on the same RTL, which differed only in their probes, diverged at cycle 1,558 of test=random with seed 1 (run 021), so the simulation may depend on the simulator's random initial values somewhere. This is not yet traced.
-- The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.

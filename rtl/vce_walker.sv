@@ -254,6 +254,8 @@ module vce_walker
   logic [13:0] bs_turn_low [BATCHES];    // bs_low and bs_high with the ring turned by half
   logic [13:0] bs_turn_high [BATCHES];
   logic [13:0] bs_turn_end [BATCHES];    // head line of the walk at bs_turn_high
+  logic [BATCHES-1:0] bs_low_carry;      // the table offset moves every head on bs_low one line up
+  logic [BATCHES-1:0] bs_turn_low_carry;
   logic [13:0] bs_next [BATCHES];        // next range line to issue
   logic [13:0] bs_end [BATCHES];         // last range line
   logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
@@ -963,9 +965,9 @@ module vce_walker
       decide_wide <= {1'b0, decide_span_high} - {1'b0, decide_span_low} > 15'(RANGE_SPAN);
       decide_turn_wide <= {1'b0, decide_turn_high} - {1'b0, decide_turn_low} > 15'(RANGE_SPAN);
       decide_high_extra <= high_extra;
-      decide_turn_start <= bs_turn_low[decide_batch] ^ half_line;
+      decide_turn_start <= (bs_turn_low[decide_batch] ^ half_line) + 14'(bs_turn_low_carry[decide_batch]);
       decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + 15'd2;
-      decide_low <= bs_low[decide_batch];
+      decide_low <= bs_low[decide_batch] + 14'(bs_low_carry[decide_batch]);
       decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last} + 15'd1;
       decide_table_last <= table_last;
     end
@@ -3517,16 +3519,18 @@ module vce_walker
 
   // The batch's head-line bounds are kept without an add in their enables. The high bound
   // compares the head's line before the table offset, with the offset's carry choosing >=
-  // or >. The low bound keeps that line itself, which can be one below the true line, so
-  // the range may start a line early.
+  // or >. The low bound keeps that line itself and the offset's carry of its lowest head
+  // apart, and the decision adds them.
   logic a1_carry;
   logic a1_above_high;
   logic [BATCHES-1:0] a1_below_low;      // the head's line is below the batch's low bound
+  logic [BATCHES-1:0] a1_at_low;
 
   // The low bound is compared in every batch ahead of the batch select.
   always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
       a1_below_low[b] = !bs_any[b] || {1'b0, a1_head[14:2]} < bs_low[b];
+      a1_at_low[b] = {1'b0, a1_head[14:2]} == bs_low[b];
     end
   end
 
@@ -3540,6 +3544,7 @@ module vce_walker
   logic a1_turn_carry;
   logic a1_turn_above_high;
   logic [BATCHES-1:0] a1_turn_below_low;
+  logic [BATCHES-1:0] a1_turn_at_low;
 
   assign a1_turn_head = a1_head[14:0] ^ a1_half;
   assign a1_turn_place = {1'b0, a1_turn_head} + {14'd0, a1_offset};
@@ -3547,6 +3552,7 @@ module vce_walker
   always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
       a1_turn_below_low[b] = !bs_any[b] || {1'b0, a1_turn_head[14:2]} < bs_turn_low[b];
+      a1_turn_at_low[b] = {1'b0, a1_turn_head[14:2]} == bs_turn_low[b];
     end
   end
 
@@ -3699,12 +3705,18 @@ module vce_walker
     if (a1_commit && a1_ok) begin
       if ((a1_batch_onehot & a1_below_low) != '0) begin
         bs_low[a1_batch] <= {1'b0, a1_head[14:2]};
+        bs_low_carry[a1_batch] <= a1_carry;
+      end else if ((a1_batch_onehot & a1_at_low) != '0 && !a1_carry) begin
+        bs_low_carry[a1_batch] <= 1'b0;
       end
       if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
       end
       if ((a1_batch_onehot & a1_turn_below_low) != '0) begin
         bs_turn_low[a1_batch] <= {1'b0, a1_turn_head[14:2]};
+        bs_turn_low_carry[a1_batch] <= a1_turn_carry;
+      end else if ((a1_batch_onehot & a1_turn_at_low) != '0 && !a1_turn_carry) begin
+        bs_turn_low_carry[a1_batch] <= 1'b0;
       end
       if (!bs_any[a1_batch] || a1_turn_above_high) begin
         bs_turn_high[a1_batch] <= a1_turn_place[15:2];
@@ -3712,9 +3724,9 @@ module vce_walker
       end
     end
     if (decide_second && !decide_scatter) begin
-      bs_next[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
+      bs_next[decide_target] <= decide_turn ? decide_turn_start : decide_low;
       bs_end[decide_target] <= decide_end;
-      bs_arrive[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
+      bs_arrive[decide_target] <= decide_turn ? decide_turn_start : decide_low;
     end
     if (rq_issue) begin
       bs_next[rq_batch] <= rq_turn ? 14'd0 : carry_select(rq_after_split, 1'b0)[13:0];
