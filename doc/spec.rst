@@ -371,6 +371,7 @@ Changes after freeze:
 - commits e1ee74d to ccebd40, the mends of run 031: two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings, each for a testbench case that failed before it (run 031). They add about 930 flops, and the starting utilization becomes 53.73%.
 - commits 3221e2c and 9973b4e, for scratch benches with the available ring at other offsets in its line, which read up to 4.149 cycles a request. A walk that stage B2 had forwarded into the engine's current line was counted as having no line to come, lost its match when lower-numbered walks were picked first, and read the line alone, a whole read latency in which its batch's later headers waited. The line it was forwarded to now counts as coming. The range decision's span compares select their batch through a one-hot copy of ``decide_batch``, because the binary select had become the unit's slowest path (run 032). They add 8 flops.
 - the walker's low range bound, for scratch benches with the descriptor table 32 or 48 bytes into its line, which read up to 4.062 cycles a request in the first window. A batch's range began at its lowest head's line taken before the table offset, which is one line below the true line whenever the offset carries into the line number, and that line had already been read for the batch before. The low bounds, straight and with the ring turned by half, now keep the offset's carry of their lowest head, and the range decision adds it. It adds 16 flops, and the unit alone still meets 1.0 GHz at SS without wires (+99.9 ps).
+- the walker's range end, for scratch benches with the descriptor table off a line, whose continued window read up to 4.092 cycles a request, and for the workload with its tables and rings off their lines, which read 4.075 there. A range read two lines beyond the line of its highest head, and for the Linux layouts the second of them was mostly a line that the queue's next batch read again. A range now ends on the line after its highest head's line, and takes one more only when that head is its line's last entry, so a chain of six from the highest head is still covered and a longer one reads its last line itself. It adds 16 flops.
 
 Known weaknesses
 ----------------
@@ -384,8 +385,8 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: the workload reads 3.986 cycles a request with page-aligned rings and 3.986 in its continued window past descriptor 255 (runs/032), a margin of 0.014 cycles. In scratch copies of the bench with other legal ring placements, the second continued window with the available ring at byte offsets 30 to 42 of its line reads 4.003, over the limit. The other placements measured there stay under it: 3.996 in the first window at those offsets, 3.983 to 3.997 with offsets that step with the queue, and 3.990 from reset with each queue's running index at 168 (runs/032). At byte offset 30 no walk of the first window reads its own line any more (15 before the mend), so what is left there is the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request, the read port, at 91 to 93% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
-- Rate with the descriptor table off a line: in the same scratch benches with the table 16, 32 or 48 bytes into its line, the first window reads 3.972 to 4.010 (4.005 to 4.010 at 16 bytes) and the first continued window 4.059 to 4.092, over the limit. Half of that window's measured batches cross the table's end. A table off a line spans 65 lines over two 4 KB pages, so such a batch reads a partial line on each side of the end, and its range and the one before it are cut at the page as well. At 48 bytes a request then costs 1.59 line beats and 0.56 bursts against 1.52 and 0.45 with the table on a line. The read port carries 91 to 92% of the cycles in both cases, and the line reads wait for the slot credit, so the extra beats add to the cycle count. A range ends two lines beyond its highest head, which a chain of at most 8 needs, and for the Linux layouts that is often a line that the next batch of the queue reads again. A larger overbook or a range that ends closer to the highest head brought most placements under the limit but took others over it (up to 4.262 with more overbook, from drops and refused walks), so neither is made.
+- Rate: the workload, whose tables and rings lie off their lines, reads 4.025 cycles a request in its first window and 3.980 in its continued one, over the limit. In scratch copies of the bench that place the descriptor table on a line or 16 bytes into it, every measured window stays under it (3.975 to 3.996) except the first continued window with ring offsets that step with the queue (4.033). With the table 32 or 48 bytes into its line, the first continued window reads 3.982 to 4.031 (over the limit in 7 of 12 placements), and from reset with each queue's running index at 168 reads 3.999 and 4.043. Half of that window's measured batches cross the table's end. A table off a line spans 65 lines over two 4 KB pages, so such a batch reads a partial line on each side of the end, and its range is cut at the page as well. At 48 bytes a request then costs 1.52 line beats and 0.52 bursts against 1.46 and 0.38 in the first window.
+- The rate is no longer held by the read port, which carries 87 to 89% of the cycles, but by the slots and the pool. A slot lives about 1,013 to 1,018 cycles, so even with every slot busy the rate is 3.96 to 3.98 cycles a request. The pool is short for 5 to 11% of the cycles, and each walk that it refuses reads its lines alone, one read latency a line, while the later headers of its queue wait. One or two refusals in a window cost 0.02 to 0.04 cycles a request. The line-read credit is overbooked by a heuristic amount. Two or four lines more of pool overbook drop lines in some placements, and the rate there falls to 4.3.
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.

@@ -256,6 +256,8 @@ module vce_walker
   logic [13:0] bs_turn_end [BATCHES];    // head line of the walk at bs_turn_high
   logic [BATCHES-1:0] bs_low_carry;      // the table offset moves every head on bs_low one line up
   logic [BATCHES-1:0] bs_turn_low_carry;
+  logic [BATCHES-1:0] bs_high_early;     // the head on bs_high lies before its line's last entry
+  logic [BATCHES-1:0] bs_turn_end_early;
   logic [13:0] bs_next [BATCHES];        // next range line to issue
   logic [13:0] bs_end [BATCHES];         // last range line
   logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
@@ -894,11 +896,15 @@ module vce_walker
 
   // RANGE DECISION
   // After a batch's last head, its new walks' head lines become one range read from the
-  // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
+  // lowest to the line after the highest, or, if they are spread too widely, one read per
+  // walk. The range takes a second line after the highest when that head lies in its line's
+  // last entry, so that a chain of six from the highest head is always covered. A longer
+  // chain reads its further line itself. Two lines after every head would cover chains of
+  // eight, but the second line is mostly one that the queue's next batch reads again.
   // The bounds are also kept with the ring turned by half. Heads on both sides of the
   // table's end are close there, and their range runs to the table's last line and goes on
-  // from line 0. A range whose two lines beyond the highest pass the table's end goes on
-  // from line 0 as well, unless it would reach its own first line.
+  // from line 0. A range whose end passes the table's end goes on from line 0 as well,
+  // unless it would reach its own first line.
   // When allocation runs out of walks the walks so far are decided at once, so that they
   // can finish and free their contexts. They read alone if a range of the batch is active.
   // The decision takes two cycles, span and end first, and allocation waits for both.
@@ -925,12 +931,12 @@ module vce_walker
   logic [13:0] decide_turn_start;
   logic [14:0] decide_turn_extra;
   logic [13:0] decide_low;
-  logic [14:0] decide_tail_end;          // two beyond the highest, counted on from line 0
+  logic [14:0] decide_tail_end;          // range end past the table's last line, counted on from line 0
   logic decide_tail;                     // one range that goes on from line 0
 
   assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
   assign table_last = bs_table_last[decide_batch];
-  assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
+  assign high_extra = {1'b0, bs_high[decide_batch]} + (bs_high_early[decide_batch] ? 15'd1 : 15'd2);
   assign half_line = 14'((17'd1 << bs_size_log2[decide_batch]) >> 3);
   assign decide_turn = decide_wide && !decide_turn_wide;
   assign decide_tail = !decide_wide && decide_high_extra > {1'b0, decide_table_last}
@@ -966,9 +972,10 @@ module vce_walker
       decide_turn_wide <= {1'b0, decide_turn_high} - {1'b0, decide_turn_low} > 15'(RANGE_SPAN);
       decide_high_extra <= high_extra;
       decide_turn_start <= (bs_turn_low[decide_batch] ^ half_line) + 14'(bs_turn_low_carry[decide_batch]);
-      decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + 15'd2;
+      decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + (bs_turn_end_early[decide_batch] ? 15'd1 : 15'd2);
       decide_low <= bs_low[decide_batch] + 14'(bs_low_carry[decide_batch]);
-      decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last} + 15'd1;
+      decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last}
+                         + (bs_high_early[decide_batch] ? 15'd0 : 15'd1);
       decide_table_last <= table_last;
     end
   end
@@ -3711,6 +3718,9 @@ module vce_walker
       end
       if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
+        bs_high_early[a1_batch] <= a1_place[1:0] != 2'd3;
+      end else if (a1_place[1:0] == 2'd3) begin
+        bs_high_early[a1_batch] <= 1'b0;
       end
       if ((a1_batch_onehot & a1_turn_below_low) != '0) begin
         bs_turn_low[a1_batch] <= {1'b0, a1_turn_head[14:2]};
@@ -3721,6 +3731,9 @@ module vce_walker
       if (!bs_any[a1_batch] || a1_turn_above_high) begin
         bs_turn_high[a1_batch] <= a1_turn_place[15:2];
         bs_turn_end[a1_batch] <= a1_place[15:2];
+        bs_turn_end_early[a1_batch] <= a1_place[1:0] != 2'd3;
+      end else if (a1_place[1:0] == 2'd3) begin
+        bs_turn_end_early[a1_batch] <= 1'b0;
       end
     end
     if (decide_second && !decide_scatter) begin
