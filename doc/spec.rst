@@ -204,7 +204,7 @@ Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, fr
 
 Two entries of each bank, eight in all, are kept for the reserve holder, the oldest walk that still follows its chain. A younger walk takes an entry only while its bank has more than two free, and the holder takes any free entry. A chain has at most 8 descriptors, so the holder needs at most two entries in each bank. Entries that older holders took from the reserve return when those walks stream, and streaming needs no pool entry, so the holder always finds its entries and can finish (DR-6). Its line takes a free arrival slot, or else the bypass slot, which only the holder's line may use. A younger walk that finds no room in a bank is refused at stage B2 and reads its line again later, and a line that finds no arrival slot is dropped, so R is never stalled. A walk that must read its line itself matches no line meanwhile, so that a refused walk cannot be picked for the same line again ahead of the holder. While a bank has two free entries or fewer beyond its reserve, the engine picks no walk for up to 15 cycles, so that a capture waits for the stream reader rather than being refused.
 
-Line reads are issued against a credit of the free arrival slots plus an overbook, less the lines in flight. The overbook is held to the free pool entries counted in lines, plus 20, less the 12 arrival slots, so that the descriptors that walks keep cannot crowd out the lines in flight. In the workload the pool holds about 94 entries on average and 109 at most (run 020).
+Line reads are issued against a credit of the free arrival slots plus an overbook, less the lines in flight. The overbook is held to twice the free pool entries counted in lines, plus 16, less the 12 arrival slots, so that the descriptors that walks keep cannot crowd out the lines in flight, and so that the credit falls fast as the pool fills. In the workload the pool holds about 94 entries on average and 109 at most (run 020).
 
 Header window. A header that is split over several descriptors or crosses a 4 KB boundary is read in pieces into the second window, one such header in the block at a time. Headers in one piece, the Linux driver's layout, use the main window.
 
@@ -372,6 +372,7 @@ Changes after freeze:
 - commits 3221e2c and 9973b4e, for scratch benches with the available ring at other offsets in its line, which read up to 4.149 cycles a request. A walk that stage B2 had forwarded into the engine's current line was counted as having no line to come, lost its match when lower-numbered walks were picked first, and read the line alone, a whole read latency in which its batch's later headers waited. The line it was forwarded to now counts as coming. The range decision's span compares select their batch through a one-hot copy of ``decide_batch``, because the binary select had become the unit's slowest path (run 032). They add 8 flops.
 - the walker's low range bound, for scratch benches with the descriptor table 32 or 48 bytes into its line, which read up to 4.062 cycles a request in the first window. A batch's range began at its lowest head's line taken before the table offset, which is one line below the true line whenever the offset carries into the line number, and that line had already been read for the batch before. The low bounds, straight and with the ring turned by half, now keep the offset's carry of their lowest head, and the range decision adds it. It adds 16 flops, and the unit alone still meets 1.0 GHz at SS without wires (+99.9 ps).
 - the walker's range end, for scratch benches with the descriptor table off a line, whose continued window read up to 4.092 cycles a request, and for the workload with its tables and rings off their lines, which read 4.075 there. A range read two lines beyond the line of its highest head, and for the Linux layouts the second of them was mostly a line that the queue's next batch read again. A range now ends on the line after its highest head's line, and takes one more only when that head is its line's last entry, so a chain of six from the highest head is still covered and a longer one reads its last line itself. It adds 16 flops.
+- the walker's line-read credit, for the same benches once ranges ended closer to their heads. The read port then had room, the front end ran ahead of the slots, and the pool filled until it refused walks, each of which read its lines alone while the later headers of its queue waited. The overbook is now held to twice the free pool lines plus 4, where it was held to the free pool lines plus 8, so it is larger while the pool has room and smaller once it fills. No flop is added.
 
 Known weaknesses
 ----------------
@@ -385,8 +386,8 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: the workload, whose tables and rings lie off their lines, reads 4.025 cycles a request in its first window and 3.980 in its continued one, over the limit. In scratch copies of the bench that place the descriptor table on a line or 16 bytes into it, every measured window stays under it (3.975 to 3.996) except the first continued window with ring offsets that step with the queue (4.033). With the table 32 or 48 bytes into its line, the first continued window reads 3.982 to 4.031 (over the limit in 7 of 12 placements), and from reset with each queue's running index at 168 reads 3.999 and 4.043. Half of that window's measured batches cross the table's end. A table off a line spans 65 lines over two 4 KB pages, so such a batch reads a partial line on each side of the end, and its range is cut at the page as well. At 48 bytes a request then costs 1.52 line beats and 0.52 bursts against 1.46 and 0.38 in the first window.
-- The rate is no longer held by the read port, which carries 87 to 89% of the cycles, but by the slots and the pool. A slot lives about 1,013 to 1,018 cycles, so even with every slot busy the rate is 3.96 to 3.98 cycles a request. The pool is short for 5 to 11% of the cycles, and each walk that it refuses reads its lines alone, one read latency a line, while the later headers of its queue wait. One or two refusals in a window cost 0.02 to 0.04 cycles a request. The line-read credit is overbooked by a heuristic amount. Two or four lines more of pool overbook drop lines in some placements, and the rate there falls to 4.3.
+- Rate: the workload, whose tables and rings lie off their lines, reads 3.974 cycles a request in its first window and 3.991 in its continued one. Scratch copies of the bench place the descriptor table 0, 16, 32 or 48 bytes into its line or step it with the queue, each with six ring placements and from reset with each queue's running index at 168, and measure three windows. 10 of their 83 windows read over 4.0, up to 4.039: the table 32 bytes in with the available ring at byte offsets 30 to 42 (4.031 and 4.039 in the two continued windows) or 14 (4.007 in the first), at 48 bytes with the available ring at byte offset 0 or 62 (4.001 in the first), at 16 bytes and on a line with ring offsets that step with the queue (4.021 and 4.001), and the table stepping with the queue (4.027). Half of a first continued window's measured batches cross the table's end, and with the table off a line such a batch reads a partial line on each side of the end and is cut at the page, so a request there costs about 1.52 line beats and 0.5 bursts against 1.46 and 0.37 elsewhere.
+- The rate is held by the slots and the pool more than by the read port, which carries 89 to 93% of the cycles. A slot lives 1,010 to 1,019 cycles, so even with every slot busy the rate is 3.94 to 3.98 cycles a request, and a window reads over 4.0 once about 2 slots stand free on average. Slots stand free after a walk that the pool refused. The pool is short for 3 to 13% of the cycles, and a refused walk reads its lines alone, one read latency a line, while the later headers of its queue wait and their descriptors keep the pool full. Every window over 4.0 has one to three such walks. The pool credit's overbook is a heuristic. With 2 lines more at every pool level 25 windows read over 4.0 (up to 4.110), and with 2 lines fewer 70 do (up to 4.099).
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.

@@ -1017,7 +1017,7 @@ module vce_walker
   // cycles without a drop, so that long chains spread over many lines do not turn into a
   // storm of reads dropped and issued again.
   localparam int OVERBOOK = 16;
-  localparam int POOL_OVERBOOK = 20;     // lines
+  localparam int POOL_OVERBOOK = 16;     // lines
   logic [5:0] slot_free_count;
   logic [6:0] lines_inflight;
   logic signed [7:0] slot_credit;
@@ -1027,9 +1027,11 @@ module vce_walker
   logic signed [7:0] pool_margin;
   logic signed [7:0] credit_extra;
 
-  // The overbook is also held to the free pool entries, so that the descriptors that the
-  // walks keep cannot crowd out the lines already in flight.
-  assign pool_margin = $signed({2'b00, pool_lines}) + $signed(8'(POOL_OVERBOOK - LINES));
+  // The overbook is also held to twice the free pool entries counted in lines, so that the
+  // descriptors that the walks keep cannot crowd out the lines already in flight. The
+  // factor lets the credit fall fast as the pool fills, since a walk that the pool refuses
+  // reads its lines alone while the later headers of its queue wait.
+  assign pool_margin = $signed({1'b0, pool_lines, 1'b0}) + $signed(8'(POOL_OVERBOOK - LINES));
   assign credit_extra = (pool_margin < $signed({3'd0, overbook})) ? pool_margin : $signed({3'd0, overbook});
 
   // The credit is registered and so lags the issues by a cycle. A burst issues at most every
