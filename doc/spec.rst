@@ -204,7 +204,7 @@ Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, fr
 
 Two entries of each bank, eight in all, are kept for the reserve holder, the oldest walk that still follows its chain. A younger walk takes an entry only while its bank has more than two free, and the holder takes any free entry. A chain has at most 8 descriptors, so the holder needs at most two entries in each bank. Entries that older holders took from the reserve return when those walks stream, and streaming needs no pool entry, so the holder always finds its entries and can finish (DR-6). Its line takes a free arrival slot, or else the bypass slot, which only the holder's line may use. A younger walk that finds no room in a bank is refused at stage B2 and reads its line again later, and a line that finds no arrival slot is dropped, so R is never stalled. A walk that must read its line itself matches no line meanwhile, so that a refused walk cannot be picked for the same line again ahead of the holder. While a bank has two free entries or fewer beyond its reserve, the engine picks no walk for up to 15 cycles, so that a capture waits for the stream reader rather than being refused.
 
-Line reads are issued against a credit of the free arrival slots plus an overbook, less the lines in flight. The overbook is held to the free pool entries counted in lines, plus 20, less the 12 arrival slots, so that the descriptors that walks keep cannot crowd out the lines in flight. In the workload the pool holds about 94 entries on average and 109 at most (run 020).
+Line reads are issued against a credit of the free arrival slots plus an overbook, less the lines in flight. The overbook is held to twice the free pool entries counted in lines, plus 16, less the 12 arrival slots, so that the descriptors that walks keep cannot crowd out the lines in flight, and so that the credit falls fast as the pool fills. In the workload the pool holds about 94 entries on average and 109 at most (run 020).
 
 Header window. A header that is split over several descriptors or crosses a 4 KB boundary is read in pieces into the second window, one such header in the block at a time. Headers in one piece, the Linux driver's layout, use the main window.
 
@@ -370,6 +370,9 @@ Changes after freeze:
 - commit edae26f, the walker's own-line mark (design review D-6), for a trial bench in which a refused walk was picked again every 16 cycles from the copy of its line still in the engine (run 028). It adds 66 flops, and in the frozen die the starting utilization becomes 53.19%.
 - commits e1ee74d to ccebd40, the mends of run 031: two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings, each for a testbench case that failed before it (run 031). They add about 930 flops, and the starting utilization becomes 53.73%.
 - commits 3221e2c and 9973b4e, for scratch benches with the available ring at other offsets in its line, which read up to 4.149 cycles a request. A walk that stage B2 had forwarded into the engine's current line was counted as having no line to come, lost its match when lower-numbered walks were picked first, and read the line alone, a whole read latency in which its batch's later headers waited. The line it was forwarded to now counts as coming. The range decision's span compares select their batch through a one-hot copy of ``decide_batch``, because the binary select had become the unit's slowest path (run 032). They add 8 flops.
+- the walker's low range bound, for scratch benches with the descriptor table 32 or 48 bytes into its line, which read up to 4.062 cycles a request in the first window. A batch's range began at its lowest head's line taken before the table offset, which is one line below the true line whenever the offset carries into the line number, and that line had already been read for the batch before. The low bounds, straight and with the ring turned by half, now keep the offset's carry of their lowest head, and the range decision adds it. It adds 16 flops, and the unit alone still meets 1.0 GHz at SS without wires (+99.9 ps).
+- the walker's range end, for scratch benches with the descriptor table off a line, whose continued window read up to 4.092 cycles a request, and for the workload with its tables and rings off their lines, which read 4.075 there. A range read two lines beyond the line of its highest head, and for the Linux layouts the second of them was mostly a line that the queue's next batch read again. A range now ends on the line after its highest head's line, and takes one more only when that head is its line's last entry, so a chain of six from the highest head is still covered and a longer one reads its last line itself. It adds 16 flops.
+- the walker's line-read credit, for the same benches once ranges ended closer to their heads. The read port then had room, the front end ran ahead of the slots, and the pool filled until it refused walks, each of which read its lines alone while the later headers of its queue waited. The overbook is now held to twice the free pool lines plus 4, where it was held to the free pool lines plus 8, so it is larger while the pool has room and smaller once it fills. No flop is added.
 
 Known weaknesses
 ----------------
@@ -383,7 +386,8 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: the workload reads 3.986 cycles a request with page-aligned rings and 3.986 in its continued window past descriptor 255 (runs/032), a margin of 0.014 cycles. In scratch copies of the bench with other legal ring placements, the second continued window with the available ring at byte offsets 30 to 42 of its line reads 4.003, over the limit. The other placements measured there stay under it: 3.996 in the first window at those offsets, 3.983 to 3.997 with offsets that step with the queue, and 3.990 from reset with each queue's running index at 168 (runs/032). At byte offset 30 no walk of the first window reads its own line any more (15 before the mend), so what is left there is the slots, whose bound at 1,000 cycles of engine latency is about 3.95 cycles a request, the read port, at 91 to 93% of its beats, and the pool, at about 94 of 128 entries. The pool credit is overbooked by a fixed amount, a heuristic. Two lines more of pool overbook drop lines, and because a batch issues its headers in ring order one dropped line holds back the rest of its batch, so the rate then falls to 4.3 or worse. A batch waits at its first allocation until walks are free for all its entries, and about 5 walks stand free meanwhile.
+- Rate: the workload, whose tables and rings lie off their lines, reads 3.974 cycles a request in its first window and 3.991 in its continued one. Scratch copies of the bench place the descriptor table 0, 16, 32 or 48 bytes into its line or step it with the queue, each with six ring placements and from reset with each queue's running index at 168, and measure three windows. 10 of their 83 windows read over 4.0, up to 4.039: the table 32 bytes in with the available ring at byte offsets 30 to 42 (4.031 and 4.039 in the two continued windows) or 14 (4.007 in the first), at 48 bytes with the available ring at byte offset 0 or 62 (4.001 in the first), at 16 bytes and on a line with ring offsets that step with the queue (4.021 and 4.001), and the table stepping with the queue (4.027). Half of a first continued window's measured batches cross the table's end, and with the table off a line such a batch reads a partial line on each side of the end and is cut at the page, so a request there costs about 1.52 line beats and 0.5 bursts against 1.46 and 0.37 elsewhere.
+- The rate is held by the slots and the pool more than by the read port, which carries 89 to 93% of the cycles. A slot lives 1,010 to 1,019 cycles, so even with every slot busy the rate is 3.94 to 3.98 cycles a request, and a window reads over 4.0 once about 2 slots stand free on average. Slots stand free after a walk that the pool refused. The pool is short for 3 to 13% of the cycles, and a refused walk reads its lines alone, one read latency a line, while the later headers of its queue wait and their descriptors keep the pool full. Every window over 4.0 has one to three such walks. The pool credit's overbook is a heuristic. With 2 lines more at every pool level 25 windows read over 4.0 (up to 4.110), and with 2 lines fewer 70 do (up to 4.099).
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
@@ -391,7 +395,6 @@ These are known from the top-level testbench, the model checking and the runs, a
 - A walk that reads its line itself takes no line until the line of its own read arrives, so it also passes over copies of that line that other reads bring meanwhile and can wait up to a read latency longer than it needs. Before the walker marked such walks, a walk that the pool refused at stage B2 was picked again every 16 cycles from the copy of its line still in the engine, ahead of the reserve holder, and a trial bench whose control-port requests started half a ctrl_clk cycle earlier read one line eight times in test=random with seed 1, over the read responder's bound of six reads in flight. The testbench now has that control-port timing, bounds the reads of a line in flight by the requests that may still read it, and opens test=review with a case of a refused walk beside the reserve holder; test=review and test=random with seed 1 fail on the walker before the mark and pass with it (testbench notes, Reads of one descriptor line). The mark is cleared only by the arrival of its own read, which is never lost because R is never stalled and a core reset clears the marks with the read port. No proof covers it.
 - Chains of 8 descriptors in batches of 24 need more entries than the pool holds, so their walks wait for the stream reader. The review run's DR-6 case of 384 such requests takes 12,635 cycles in the testbench of run 029, against 11,675 with the former line-slot pool and an earlier testbench.
 - Two debug builds of the testbench on the same RTL, which differed only in their probes, diverged at cycle 1,558 of test=random with seed 1 (run 021), so the simulation may depend on the simulator's random initial values somewhere. This is not yet traced.
-- The range of a batch whose descriptor table does not start on a line boundary may begin one line early, which costs a line read.
 - The dispatcher sends segment beats about 5 cycles after the head beat when uncontended, with valid low in between.
 - The notification scheduler's round-robin mask lags one pick, and a notification that arrives between a pick and its batch goes into the next batch. The masks of the retire pick and of the ring writer's used-index and event picks lag one pick in the same way. The queue context's busy bit lags a batch issue by one cycle, which the registered issue covers.
 - A used-index write waits until its queue has no write awaiting a response; a queue that never goes quiet holds its retires once 256 elements are uncovered, which holds the shared retire stream.

@@ -254,6 +254,10 @@ module vce_walker
   logic [13:0] bs_turn_low [BATCHES];    // bs_low and bs_high with the ring turned by half
   logic [13:0] bs_turn_high [BATCHES];
   logic [13:0] bs_turn_end [BATCHES];    // head line of the walk at bs_turn_high
+  logic [BATCHES-1:0] bs_low_carry;      // the table offset moves every head on bs_low one line up
+  logic [BATCHES-1:0] bs_turn_low_carry;
+  logic [BATCHES-1:0] bs_high_early;     // the head on bs_high lies before its line's last entry
+  logic [BATCHES-1:0] bs_turn_end_early;
   logic [13:0] bs_next [BATCHES];        // next range line to issue
   logic [13:0] bs_end [BATCHES];         // last range line
   logic [13:0] bs_arrive [BATCHES];      // next range line to arrive
@@ -892,11 +896,15 @@ module vce_walker
 
   // RANGE DECISION
   // After a batch's last head, its new walks' head lines become one range read from the
-  // lowest to two beyond the highest, or, if they are spread too widely, one read per walk.
+  // lowest to the line after the highest, or, if they are spread too widely, one read per
+  // walk. The range takes a second line after the highest when that head lies in its line's
+  // last entry, so that a chain of six from the highest head is always covered. A longer
+  // chain reads its further line itself. Two lines after every head would cover chains of
+  // eight, but the second line is mostly one that the queue's next batch reads again.
   // The bounds are also kept with the ring turned by half. Heads on both sides of the
   // table's end are close there, and their range runs to the table's last line and goes on
-  // from line 0. A range whose two lines beyond the highest pass the table's end goes on
-  // from line 0 as well, unless it would reach its own first line.
+  // from line 0. A range whose end passes the table's end goes on from line 0 as well,
+  // unless it would reach its own first line.
   // When allocation runs out of walks the walks so far are decided at once, so that they
   // can finish and free their contexts. They read alone if a range of the batch is active.
   // The decision takes two cycles, span and end first, and allocation waits for both.
@@ -923,12 +931,12 @@ module vce_walker
   logic [13:0] decide_turn_start;
   logic [14:0] decide_turn_extra;
   logic [13:0] decide_low;
-  logic [14:0] decide_tail_end;          // two beyond the highest, counted on from line 0
+  logic [14:0] decide_tail_end;          // range end past the table's last line, counted on from line 0
   logic decide_tail;                     // one range that goes on from line 0
 
   assign table_end = (17'd1 << f_size_log2) + {15'd0, bs_desc[f_batch][5:4]} - 17'd1;
   assign table_last = bs_table_last[decide_batch];
-  assign high_extra = {1'b0, bs_high[decide_batch]} + 15'd2;
+  assign high_extra = {1'b0, bs_high[decide_batch]} + (bs_high_early[decide_batch] ? 15'd1 : 15'd2);
   assign half_line = 14'((17'd1 << bs_size_log2[decide_batch]) >> 3);
   assign decide_turn = decide_wide && !decide_turn_wide;
   assign decide_tail = !decide_wide && decide_high_extra > {1'b0, decide_table_last}
@@ -963,10 +971,11 @@ module vce_walker
       decide_wide <= {1'b0, decide_span_high} - {1'b0, decide_span_low} > 15'(RANGE_SPAN);
       decide_turn_wide <= {1'b0, decide_turn_high} - {1'b0, decide_turn_low} > 15'(RANGE_SPAN);
       decide_high_extra <= high_extra;
-      decide_turn_start <= bs_turn_low[decide_batch] ^ half_line;
-      decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + 15'd2;
-      decide_low <= bs_low[decide_batch];
-      decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last} + 15'd1;
+      decide_turn_start <= (bs_turn_low[decide_batch] ^ half_line) + 14'(bs_turn_low_carry[decide_batch]);
+      decide_turn_extra <= {1'b0, bs_turn_end[decide_batch]} + (bs_turn_end_early[decide_batch] ? 15'd1 : 15'd2);
+      decide_low <= bs_low[decide_batch] + 14'(bs_low_carry[decide_batch]);
+      decide_tail_end <= {1'b0, bs_high[decide_batch]} - {1'b0, table_last}
+                         + (bs_high_early[decide_batch] ? 15'd0 : 15'd1);
       decide_table_last <= table_last;
     end
   end
@@ -1008,7 +1017,7 @@ module vce_walker
   // cycles without a drop, so that long chains spread over many lines do not turn into a
   // storm of reads dropped and issued again.
   localparam int OVERBOOK = 16;
-  localparam int POOL_OVERBOOK = 20;     // lines
+  localparam int POOL_OVERBOOK = 16;     // lines
   logic [5:0] slot_free_count;
   logic [6:0] lines_inflight;
   logic signed [7:0] slot_credit;
@@ -1018,9 +1027,11 @@ module vce_walker
   logic signed [7:0] pool_margin;
   logic signed [7:0] credit_extra;
 
-  // The overbook is also held to the free pool entries, so that the descriptors that the
-  // walks keep cannot crowd out the lines already in flight.
-  assign pool_margin = $signed({2'b00, pool_lines}) + $signed(8'(POOL_OVERBOOK - LINES));
+  // The overbook is also held to twice the free pool entries counted in lines, so that the
+  // descriptors that the walks keep cannot crowd out the lines already in flight. The
+  // factor lets the credit fall fast as the pool fills, since a walk that the pool refuses
+  // reads its lines alone while the later headers of its queue wait.
+  assign pool_margin = $signed({1'b0, pool_lines, 1'b0}) + $signed(8'(POOL_OVERBOOK - LINES));
   assign credit_extra = (pool_margin < $signed({3'd0, overbook})) ? pool_margin : $signed({3'd0, overbook});
 
   // The credit is registered and so lags the issues by a cycle. A burst issues at most every
@@ -3517,16 +3528,18 @@ module vce_walker
 
   // The batch's head-line bounds are kept without an add in their enables. The high bound
   // compares the head's line before the table offset, with the offset's carry choosing >=
-  // or >. The low bound keeps that line itself, which can be one below the true line, so
-  // the range may start a line early.
+  // or >. The low bound keeps that line itself and the offset's carry of its lowest head
+  // apart, and the decision adds them.
   logic a1_carry;
   logic a1_above_high;
   logic [BATCHES-1:0] a1_below_low;      // the head's line is below the batch's low bound
+  logic [BATCHES-1:0] a1_at_low;
 
   // The low bound is compared in every batch ahead of the batch select.
   always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
       a1_below_low[b] = !bs_any[b] || {1'b0, a1_head[14:2]} < bs_low[b];
+      a1_at_low[b] = {1'b0, a1_head[14:2]} == bs_low[b];
     end
   end
 
@@ -3540,6 +3553,7 @@ module vce_walker
   logic a1_turn_carry;
   logic a1_turn_above_high;
   logic [BATCHES-1:0] a1_turn_below_low;
+  logic [BATCHES-1:0] a1_turn_at_low;
 
   assign a1_turn_head = a1_head[14:0] ^ a1_half;
   assign a1_turn_place = {1'b0, a1_turn_head} + {14'd0, a1_offset};
@@ -3547,6 +3561,7 @@ module vce_walker
   always_comb begin
     for (int b = 0; b < BATCHES; b++) begin
       a1_turn_below_low[b] = !bs_any[b] || {1'b0, a1_turn_head[14:2]} < bs_turn_low[b];
+      a1_turn_at_low[b] = {1'b0, a1_turn_head[14:2]} == bs_turn_low[b];
     end
   end
 
@@ -3699,22 +3714,34 @@ module vce_walker
     if (a1_commit && a1_ok) begin
       if ((a1_batch_onehot & a1_below_low) != '0) begin
         bs_low[a1_batch] <= {1'b0, a1_head[14:2]};
+        bs_low_carry[a1_batch] <= a1_carry;
+      end else if ((a1_batch_onehot & a1_at_low) != '0 && !a1_carry) begin
+        bs_low_carry[a1_batch] <= 1'b0;
       end
       if (!bs_any[a1_batch] || a1_above_high) begin
         bs_high[a1_batch] <= a1_place[15:2];
+        bs_high_early[a1_batch] <= a1_place[1:0] != 2'd3;
+      end else if (a1_place[1:0] == 2'd3) begin
+        bs_high_early[a1_batch] <= 1'b0;
       end
       if ((a1_batch_onehot & a1_turn_below_low) != '0) begin
         bs_turn_low[a1_batch] <= {1'b0, a1_turn_head[14:2]};
+        bs_turn_low_carry[a1_batch] <= a1_turn_carry;
+      end else if ((a1_batch_onehot & a1_turn_at_low) != '0 && !a1_turn_carry) begin
+        bs_turn_low_carry[a1_batch] <= 1'b0;
       end
       if (!bs_any[a1_batch] || a1_turn_above_high) begin
         bs_turn_high[a1_batch] <= a1_turn_place[15:2];
         bs_turn_end[a1_batch] <= a1_place[15:2];
+        bs_turn_end_early[a1_batch] <= a1_place[1:0] != 2'd3;
+      end else if (a1_place[1:0] == 2'd3) begin
+        bs_turn_end_early[a1_batch] <= 1'b0;
       end
     end
     if (decide_second && !decide_scatter) begin
-      bs_next[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
+      bs_next[decide_target] <= decide_turn ? decide_turn_start : decide_low;
       bs_end[decide_target] <= decide_end;
-      bs_arrive[decide_target] <= decide_turn ? decide_turn_start : bs_low[decide_target];
+      bs_arrive[decide_target] <= decide_turn ? decide_turn_start : decide_low;
     end
     if (rq_issue) begin
       bs_next[rq_batch] <= rq_turn ? 14'd0 : carry_select(rq_after_split, 1'b0)[13:0];
