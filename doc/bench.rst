@@ -104,39 +104,7 @@ The cases below each showed a fault of the RTL at commit 9c66957, as runs/031 re
      - a core reset with MBIST_CTRL left at 0b11
      - After a full run, ``rst_n`` is asserted for 16 cycles with the TAP left alone. BIST_RESULT and MBIST_STATUS must read 0 after the release.
 
-``test=workload`` fails on the RTL of commit 9c66957 at 4.653 cycles a request in the first window and 12.044 in the continued one, and on the RTL of commit 2f5ff15 at 4.036 and 4.106. Scratch copies of the bench on the RTL of commit 2f5ff15, with the workload's tables and rings moved, read as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - tables
-     - rings
-     - first window
-     - continued window
-   * - on a 4 KB boundary
-     - on a 4 KB boundary
-     - 3.986
-     - 3.986
-   * - on a 4 KB boundary
-     - as in the run
-     - 3.988
-     - 3.986
-   * - 16 bytes into a line
-     - as in the run
-     - 4.011
-     - 4.078
-   * - 32 bytes into a line
-     - as in the run
-     - 4.051
-     - 4.133
-   * - 48 bytes into a line
-     - as in the run
-     - 4.065
-     - 4.140
-   * - on a 4 KB boundary
-     - available ring 30, 34, 38 or 42 bytes past its boundary, used ring on its own
-     - 3.996
-     - 4.003
+``test=workload`` fails on the RTL of commit 9c66957 at 4.653 cycles a request in the first window and 12.044 in the continued one, and on the RTL of commit 2f5ff15 at 4.036 and 4.106, where the same run with page-aligned tables and rings read 3.986 and 3.986. Scratch copies of the bench with other placements are measured on the current RTL in the specification, Known weaknesses.
 
 One part of these cases cannot show its fault in this bench. After the run that ``trst_n`` stops, ``test=tap_mbist`` scans MBIST_CTRL 0b01 and then 0b10, and no run may start. In a simulation without delays both bits reach the clk side at the same edge, so it cannot take them in different cycles. The BIST unit testbench (``make bist-unit``) drives the two bits a cycle apart, and also captures MBIST_STATUS across a core reset with a faulty macro, which this bench cannot hold.
 

@@ -370,9 +370,9 @@ Changes after freeze:
 - commit edae26f, the walker's own-line mark (design review D-6), for a trial bench in which a refused walk was picked again every 16 cycles from the copy of its line still in the engine (run 028). It adds 66 flops, and in the frozen die the starting utilization becomes 53.19%.
 - commits e1ee74d to ccebd40, the mends of run 031: two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings, each for a testbench case that failed before it (run 031). They add about 930 flops, and the starting utilization becomes 53.73%.
 - commits 3221e2c and 9973b4e, for scratch benches with the available ring at other offsets in its line, which read up to 4.149 cycles a request. A walk that stage B2 had forwarded into the engine's current line was counted as having no line to come, lost its match when lower-numbered walks were picked first, and read the line alone, a whole read latency in which its batch's later headers waited. The line it was forwarded to now counts as coming. The range decision's span compares select their batch through a one-hot copy of ``decide_batch``, because the binary select had become the unit's slowest path (run 032). They add 8 flops.
-- the walker's low range bound, for scratch benches with the descriptor table 32 or 48 bytes into its line, which read up to 4.062 cycles a request in the first window. A batch's range began at its lowest head's line taken before the table offset, which is one line below the true line whenever the offset carries into the line number, and that line had already been read for the batch before. The low bounds, straight and with the ring turned by half, now keep the offset's carry of their lowest head, and the range decision adds it. It adds 16 flops, and the unit alone still meets 1.0 GHz at SS without wires (+99.9 ps).
-- the walker's range end, for scratch benches with the descriptor table off a line, whose continued window read up to 4.092 cycles a request, and for the workload with its tables and rings off their lines, which read 4.075 there. A range read two lines beyond the line of its highest head, and for the Linux layouts the second of them was mostly a line that the queue's next batch read again. A range now ends on the line after its highest head's line, and takes one more only when that head is its line's last entry, so a chain of six from the highest head is still covered and a longer one reads its last line itself. It adds 16 flops.
-- the walker's line-read credit, for the same benches once ranges ended closer to their heads. The read port then had room, the front end ran ahead of the slots, and the pool filled until it refused walks, each of which read its lines alone while the later headers of its queue waited. The overbook is now held to twice the free pool lines plus 4, where it was held to the free pool lines plus 8, so it is larger while the pool has room and smaller once it fills. No flop is added.
+- commit 98c7a65, the walker's low range bound, for scratch benches with the descriptor table 32 or 48 bytes into its line, which read up to 4.062 cycles a request in the first window. A batch's range began at its lowest head's line taken before the table offset, which is one line below the true line whenever the offset carries into the line number, and that line had already been read for the batch before. The low bounds, straight and with the ring turned by half, now keep the offset's carry of their lowest head, and the range decision adds it. It adds 16 flops, and the unit alone still meets 1.0 GHz at SS without wires (+99.9 ps).
+- commit 8bbc9a4, the walker's range end, for scratch benches with the descriptor table off a line, whose continued window read up to 4.092 cycles a request, and for the workload with its tables and rings off their lines, which read 4.075 there. A range read two lines beyond the line of its highest head, and for the Linux layouts the second of them was mostly a line that the queue's next batch read again. A range now ends on the line after its highest head's line, and takes one more only when that head is its line's last entry, so a chain of six from the highest head is still covered and a longer one reads its last line itself. It adds 16 flops.
+- commit 068be57, the walker's line-read credit, for the same benches once ranges ended closer to their heads. The read port then had room, the front end ran ahead of the slots, and the pool filled until it refused walks, each of which read its lines alone while the later headers of its queue waited. The overbook is now held to twice the free pool lines plus 4, where it was held to the free pool lines plus 8, so it is larger while the pool has room and smaller once it fills. No flop is added.
 
 Known weaknesses
 ----------------
