@@ -346,3 +346,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 353,636
      - 61,238 (standard cells, global route)
      - 033_current_rtl_layout.rst
+   * - 034
+     - walker range bounds and line-read credit for tables and rings off their lines (workload 3.974 / 3.991, not laid out); run 033's clock-tree database through the hold stage and global route with test_mode untimed for setup in the repair mode and new layer reserves; the detailed router's first iteration to 80%
+     - -10.18 after the hold stage, +2.70 on the routes' estimate after repair
+     - 0 on the routes' estimate after repair
+     - -36.10 at FF after the hold stage (192 pins left), -59.81 on the routes' estimate; +9.83 after two rounds of the branch hold fix in a scratch session
+     - 0
+     - 103,763 router markers at 80% of the first iteration
+     - -
+     - -
+     - 034_placement_rate_hold_route_layers.rst
