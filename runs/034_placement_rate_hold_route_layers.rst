@@ -170,7 +170,12 @@ First detailed-route iteration
 
 The markers run about 13% under run 028's at each step. After 80% the machine went to 16 GB of swap, and the run was stopped at 1 h 52 min to free the memory for the CI check; no routed database was written. A full detailed route of this size still does not fit beside other work in a working session.
 
+The new RTL, from synthesis
+---------------------------
+
+``make scan THREADS=4`` in a work tree of commit 7ef1334 (RTL of commit 068be57) beside the CI check: synthesis in 749 s with 87,411 flops, starting utilization 53.72% (53.75% in run 033), and the power grid and scan swap after it. Global placement and the later stages were not started.
+
 Not run
 -------
 
-The new RTL (commit 068be57) has not been synthesized or laid out, and the mutant check has not been run on it apart from CI. The hold stage with commit 25b373a, the netlist checks of this run's databases, detailed route to the end, the final stage, GDS and the whole sign-off run were not run. No layout picture was made of this run's databases.
+The new RTL has not been placed, and the mutant check has not been run on it apart from CI. The hold stage with commit 25b373a, the netlist checks of this run's databases, detailed route to the end, the final stage, GDS and the whole sign-off run were not run. No layout picture was made of this run's databases.

@@ -16,7 +16,7 @@ The design is not signed off. No whole sign-off run has ended: on this machine a
 | RTL coverage | 90% of lines and of branches | 99.27% of lines (4,232 of 4,263), 98.83% of branches (1,692 of 1,712) on commit 6003e61 | sign-off coverage check of runs/034 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | RTL of commit 9973b4e: +5.42 ps after placement in every mode, capture included (runs/033); on the same clock tree with the current flow, -10.18 ps after the hold stage and +2.70 ps after repair on the global routes' estimate (runs/034); the RTL of commit 068be57 not laid out | runs/033, runs/034 |
 | planned size | 100,000 cells (size check: 1.5 times) | 293,529 cells without buffers and ties at synthesis of the frozen RTL (294,879 in all, flat), missed | runs/026 |
-| starting utilization | 53% | 53.06% at floorplan of the frozen RTL; 53.75% in the same die with the mends of runs 031 and 032 (run 033's floorplan; 54.01% as CI's floorplan check counted it on run 031's RTL), missed and listed | runs/026, runs/033 |
+| starting utilization | 53% | 53.06% at floorplan of the frozen RTL; 53.72% in the same die with the current RTL (commit 7ef1334's floorplan, run 034), 53.75% with the mends of runs 031 and 032 (run 033; 54.01% as CI's floorplan check counted it on run 031's RTL), missed and listed | runs/026, runs/033, runs/034 |
 | outline | 2:1, fixed at RTL freeze | 508.906 x 259.480 um die, frozen | runs/026 |
 | SLVT share | at most 28% of cells | 0.41% at global route after repair on the routes (`flow/check_cells.tcl` on grt.odb) | runs/033 |
 | hold buffers | under 8% of cell area | 1.77% (16,152 cells, 1,083.6 um2) at run 033's global route; 16,949 hold cells with 192 pins left after run 034's hold stage; no failing pin after two rounds of the branch hold fix in a scratch session | runs/033, runs/034 |
