@@ -240,6 +240,8 @@ The mutant check (``signoff help function``, mutants) draws its mutants afresh f
 
 The check of run 029 on commit 2b61a09, with the same RTL and bench, counted 103 and 104 as survivors (15 of 20 in control logic). Its two proofs of about 21 GB each ran while the layout held most of the rest of the machine's memory. A proof still undecided after about a minute leaves its mutant a survivor, so the count can differ between runs of the same RTL and bench, as these two did. Both machines swapped during the proofs, run 029's for longer; that the load decided it is likely but not shown. Mutants 103 and 104 change no output from reset on; the notes below show why, and run 030's check proved both.
 
+The CI check on commit c73e476, beside the synthesis and power grid of run 034, counted 104 as a survivor again (28 of 30 over all modules, 16 of 20 in control logic; survivors 5, 25, 95, 99, 104 and 107).
+
 Earlier runs of the check counted them differently too: one set 103 aside and replaced it with a mutant that the runs catch (16 of 20), and the check of run 028, on the bench of commit cb7674f, counted 17 of 20 with neither among its survivors. To see whether the bench changes since then lost the two, the bench of commit cb7674f was built against the mutant netlist of the check on commit 2b61a09, with the check's Verilator options, and its twelve runs ran with the check's plusargs (``+verilator+seed+1 +verilator+rand+reset+1``). With 103 and with 104 on, every run passed, and every log matched that of the run without a mutant line for line, apart from wall time. The bench of commit 9c66957 gives the same result. No run of either bench catches them and no case can, so none was added.
 
 The check's own build of the bench of commit 9c66957 also ran the other five survivors and ten mutants that the check caught. Each survivor passed every run and each caught mutant failed the run that the check names. The runs without a mutant passed and took 137,310 cycles on the mutant netlist. The cases of hangs, rate, long descriptors and resets came later, and only the check itself has run them with mutants.

@@ -173,9 +173,9 @@ The markers run about 13% under run 028's at each step. After 80% the machine we
 The new RTL, from synthesis
 ---------------------------
 
-``make scan THREADS=4`` in a work tree of commit 7ef1334 (RTL of commit 068be57) beside the CI check: synthesis in 749 s with 87,411 flops, starting utilization 53.72% (53.75% in run 033), and the power grid and scan swap after it. Global placement and the later stages were not started.
+``make scan THREADS=4`` in a work tree of commit 7ef1334 (RTL of commit 068be57) beside the CI check: synthesis in 749 s with 87,411 flops, starting utilization 53.72% (53.75% in run 033), and the power grid and scan swap after it. Global placement was started at 4 threads and stopped at its 289th iteration to leave the machine to the CI check; the later stages were not started.
 
 Not run
 -------
 
-The new RTL has not been placed, and the mutant check has not been run on it apart from CI. The hold stage with commit 25b373a, the netlist checks of this run's databases, detailed route to the end, the final stage, GDS and the whole sign-off run were not run. No layout picture was made of this run's databases.
+The new RTL has not been placed. The CI check on a clean clone of commit c73e476 (RTL of commit 068be57) passed its function step in 2,289 s: mutants 28 of 30 and 16 of 20 in control logic, with 104, whose proof of equivalence has finished in some runs and not in others, among the survivors again. The hold stage with commit 25b373a, the netlist checks of this run's databases, detailed route to the end, the final stage, GDS and the whole sign-off run were not run. No layout picture was made of this run's databases.

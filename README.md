@@ -12,7 +12,7 @@ The design is not signed off. No whole sign-off run has ended: on this machine a
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 10 on commit 6003e61 | bench test=latency, sign-off bench check of runs/034 |
 | sustained rate | at most 4.0 cycles a request | 3.974 in the specification's window and 3.991 in the continued window past descriptor 255, with descriptor tables 0 to 48 bytes into their lines and rings at other offsets (bench test=workload, commit 6003e61); in scratch copies of the bench with other legal placements 10 of 83 windows over 4.0, up to 4.039, missed there | runs/034 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 85.0% (17 of 20) on commit 1110e27; survivors 5, 25, 95, 99 and 107 are reasoned in the testbench notes | sign-off mutant check of runs/032 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 80.0% (16 of 20) on commit c73e476, beside a layout run; survivors 5, 25, 95, 99, 104 and 107 are reasoned in the testbench notes, 104 being one whose proof of equivalence did not finish in time there | CI function step of runs/034 |
 | RTL coverage | 90% of lines and of branches | 99.27% of lines (4,232 of 4,263), 98.83% of branches (1,692 of 1,712) on commit 6003e61 | sign-off coverage check of runs/034 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | RTL of commit 9973b4e: +5.42 ps after placement in every mode, capture included (runs/033); on the same clock tree with the current flow, -10.18 ps after the hold stage and +2.70 ps after repair on the global routes' estimate (runs/034); the RTL of commit 068be57 not laid out | runs/033, runs/034 |
 | planned size | 100,000 cells (size check: 1.5 times) | 293,529 cells without buffers and ties at synthesis of the frozen RTL (294,879 in all, flat), missed | runs/026 |
