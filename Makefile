@@ -198,7 +198,7 @@ power-sources: pdn
 # VERIFICATION AND SIGN-OFF
 SIGNOFF = signoff run signoff/vce.toml
 
-.PHONY: ci model bench mutants fourstate fourstate-bad bist-unit bist-unit-before signoff
+.PHONY: ci model bench rate-placements mutants fourstate fourstate-bad bist-unit bist-unit-before signoff
 
 # The test command of the README: every CI step, ending with the count of steps that passed.
 ci:
@@ -211,6 +211,10 @@ model:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# The workload run at fifteen ring placements, both windows held to 4.0 cycles a request; outside CI.
+rate-placements:
+	bash tests/rate/run.sh build/rate
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants

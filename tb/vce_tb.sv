@@ -766,13 +766,32 @@ module vce_tb;
   // Queue q's table starts 16 * (q % 4) bytes into its 4 KB page. Its available ring starts
   // 4 * (q / 4) + 2 * (q % 2) bytes past the boundary 8 KB above, and its used ring 4 * ((q + q / 4) % 16)
   // bytes past the boundary 16 KB above. Each table offset thus meets 16 offsets of each ring.
+  // +placement=T,A,U gives every queue the same offsets instead: the table T bytes into its page,
+  // the available ring A bytes past the boundary 8 KB above and the used ring U bytes past the one 16 KB above.
   task automatic setup_workload_queues(int count, int size_log2);
+    string placement;
+    int table_offset = -1;
+    int avail_offset = 0;
+    int used_offset = 0;
+    if ($value$plusargs("placement=%s", placement)) begin
+      if ($sscanf(placement, "%d,%d,%d", table_offset, avail_offset, used_offset) != 3 ||
+          table_offset < 0 || table_offset > 4080 || table_offset % 16 != 0 ||
+          avail_offset < 0 || avail_offset > 4094 || avail_offset % 2 != 0 ||
+          used_offset < 0 || used_offset > 4092 || used_offset % 4 != 0)
+        fail($sformatf("placement %s: not a legal table, available ring and used ring offset", placement));
+      note($sformatf("placement %0d, %0d, %0d", table_offset, avail_offset, used_offset));
+    end
     for (int q = 0; q < count; q++) begin
       longint unsigned page = queue_region(q);
       queue_layout(q, size_log2, 0);
       desc_base[q] = page + 64'(16 * (q % 4));
       avail_base[q] = page + 64'h2000 + 64'(4 * (q / 4) + 2 * (q % 2));
       used_base[q] = page + 64'h4000 + 64'(4 * ((q + q / 4) % 16));
+      if (table_offset >= 0) begin
+        desc_base[q] = page + 64'(table_offset);
+        avail_base[q] = page + 64'h2000 + 64'(avail_offset);
+        used_base[q] = page + 64'h4000 + 64'(used_offset);
+      end
       queue_contexts[q] = queue_word(desc_base[q], avail_base[q], used_base[q], size_log2);
       write_queue(q);
       queue_operation(4, q);
