@@ -67,11 +67,21 @@ grt: hold
 # here. jemalloc returns that memory between batches, where glibc's arenas kept it and the run went
 # to swap (Debian package libjemalloc2).
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+# A route resumed from a snapshot is tried again, up to three times in all, with the nets of the
+# pins that stopped it on DRT-1231 opened (flow/detail_route.tcl).
 drt: grt
 	@test -f $(JEMALLOC) || { echo "drt: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
-	@LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
-	  $(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl $(FLOW_COMMON) -- \
-	  $(OPENROAD) flow/detail_route.tcl
+	@for attempt in 1 2 3; do \
+	  LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
+	    $(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl $(FLOW_COMMON) -- \
+	    $(OPENROAD) flow/detail_route.tcl && exit 0; \
+	  test -n "$$ROUTE_RESUME" || exit 1; \
+	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(BUILD_DIR)/drt.log | sed 's/^DRT-1231\] Pin //; s/ does not$$//' \
+	    > $(BUILD_DIR)/drt_reopen_new.txt; \
+	  test -s $(BUILD_DIR)/drt_reopen_new.txt || exit 1; \
+	  cat $(BUILD_DIR)/drt_reopen_new.txt >> $(BUILD_DIR)/drt_reopen.txt; \
+	  echo "drt: attempt $$attempt stopped on $$(wc -l < $(BUILD_DIR)/drt_reopen_new.txt) pins without access points"; \
+	done; exit 1
 
 # Hold cells on the extracted routes, with the new cells' nets routed again incrementally.
 eco: drt

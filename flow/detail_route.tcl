@@ -17,6 +17,27 @@ if {[info exists ::env(ROUTE_SNAPSHOT)]} {
   if {[info exists ::env(ROUTE_RESUME)]} {
     read_db $::env(ROUTE_RESUME)
     puts "detailed route: resumed from $::env(ROUTE_RESUME)"
+
+    # Pin access is computed again with the snapshot's wires in place, and a pin that those wires
+    # leave without an access point stops the router (DRT-1231). The nets of the pins that an
+    # earlier attempt named are opened, so that the router routes them again with fresh access.
+    set reopen_file $out/drt_reopen.txt
+    if {[file exists $reopen_file]} {
+      set block [ord::get_db_block]
+      set opened 0
+      set reopen [open $reopen_file]
+      foreach pin [lsort -unique [split [string trim [read $reopen]] "\n"]] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { error "detailed route: pin $pin of $reopen_file is not in the design" }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr opened
+        }
+      }
+      close $reopen
+      puts "detailed route: $opened nets opened for pins without access points"
+    }
   } else {
     read_db $out/grt.odb
   }
