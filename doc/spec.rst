@@ -386,8 +386,9 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. Global route now holds back 0.45, 0.35 and 0.20 of M2, M3 and M4, which moves a quarter of M2's demand upwards, and on the current RTL's routes the first iteration took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's (run 035). A route that goes on from the snapshot of its first iteration, keeping the routed wires, stopped on 8 flop pins that had lost their access points (DRT-1231, run 035), so no route of this design has got past its first iteration. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: the workload, whose tables and rings lie off their lines, reads 3.974 cycles a request in its first window and 3.991 in its continued one. Scratch copies of the bench place the descriptor table 0, 16, 32 or 48 bytes into its line or step it with the queue, each with six ring placements and from reset with each queue's running index at 168, and measure three windows. 10 of their 83 windows read over 4.0, up to 4.039: the table 32 bytes in with the available ring at byte offsets 30 to 42 (4.031 and 4.039 in the two continued windows) or 14 (4.007 in the first), at 48 bytes with the available ring at byte offset 0 or 62 (4.001 in the first), at 16 bytes and on a line with ring offsets that step with the queue (4.021 and 4.001), and the table stepping with the queue (4.027). Half of a first continued window's measured batches cross the table's end, and with the table off a line such a batch reads a partial line on each side of the end and is cut at the page, so a request there costs about 1.52 line beats and 0.5 bursts against 1.46 and 0.37 elsewhere.
-- The rate is held by the slots and the pool more than by the read port, which carries 89 to 93% of the cycles. A slot lives 1,010 to 1,019 cycles, so even with every slot busy the rate is 3.94 to 3.98 cycles a request, and a window reads over 4.0 once about 2 slots stand free on average. Slots stand free after a walk that the pool refused. The pool is short for 3 to 13% of the cycles, and a refused walk reads its lines alone, one read latency a line, while the later headers of its queue wait and their descriptors keep the pool full. Every window over 4.0 has one to three such walks. The pool credit's overbook is a heuristic. With 2 lines more at every pool level 25 windows read over 4.0 (up to 4.110), and with 2 lines fewer 70 do (up to 4.099).
+- Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. On the RTL of commit 068be57, 4 of the 15 placements read over 4.0 in a window: the table 32 bytes into its line with the rings 36 and 60 bytes in (4.031 in the continued window) or 14 and 40 bytes in (4.007 in the first), and the table 48 bytes in with the available ring 8 or 62 bytes in (4.001 in the first). The page-aligned placement reads 3.992 and 3.977, and the mixed one 3.974 and 3.991 (run 036).
+- The front end, not the slots, sets the rate in those windows. Probes in a scratch copy of the bench show the walker holding 42 to 43 of its 48 walks on average, about 21 waiting for a line and 16 with their header read in flight, and 7.6 of its 8 batch slots. A batch reserves its walks only when 8 are free, which is the case in 15% of the cycles, and a walk lives about 170 cycles, so the walks carry one request every 4.0 cycles at best. The dispatcher then has no request for a free slot in 13 to 37% of the cycles, and in the 4.031 window a freed slot waits 17.9 cycles on average for its next request, against 4 to 6 elsewhere. With the engines at 900 cycles instead of 1,000 the same placements still read 3.84 to 4.08 (run 036).
+- The slots come next. With 64 walks, 12 batch slots and a pool of 192 entries in a scratch copy of the RTL, about 8 requests wait for a slot and every first window reads 3.976 to 3.988. A slot then spends 1,007 cycles from its take to its last completion, 5.5 from the completion to the free list and 4.2 to 4.9 from there to its next take, 1,017 cycles in all against the 1,012 of the plan above. Its continued windows with the table 48 bytes in still read 4.002 to 4.009, because the read port there carries 3.65 beats a request (1.49 line beats, 2 header beats, 0.16 ring beats) and is busy in 91% of the cycles. With 16 arrival slots as well, 9 of 30 windows read over 4.0 (up to 4.021). So the rate needs more walks and batch slots with a larger pool, fewer cycles from a slot's take to its head beat and from its free to its next take, and fewer line beats a request or a busier read port, together. None of these is in the RTL.
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.

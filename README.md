@@ -4,14 +4,14 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![global-route layout](doc/images/grt_035.png)
 
-The design is not signed off. No whole sign-off run has ended: on this machine a whole run on run 020's routed layout runs its timing and layout tools one at a time, about seven and a half hours, so run 024 ran every check in four groups side by side. On that layout (the router's first iteration of the RTL before run 021, no hold repair) it is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W (runs/024). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`). Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Four rounds have been made: the walker's own-line mark (commit edae26f, design review D-6, runs/028), and the mends of run 031 (two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings), each with a case in the testbench or the BIST unit testbench that failed before it (runs/031). The third, commits 3221e2c and 9973b4e, mends a race in which a walk forwarded to the walker's current line read that line alone (runs/032). The fourth, commits 98c7a65, 8bbc9a4 and 068be57, changes the walker's range bounds and line-read credit so that descriptor tables and rings off their 64-byte lines are read with fewer lines read twice (runs/034). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; placement builds a buffer tree of its own for ``scan_en``. The bench's workload, whose tables and rings lie off their lines, reads 3.974 and 3.991 cycles a request in its two windows, and scratch placements read over 4.0 in 10 of 83 windows, up to 4.039 (runs/034). Run 035 laid the RTL of commit 068be57 out from synthesis to global route: setup +3.49 ps after placement in func and capture and +0.7 ps in mbist and jtag, -0.12 ps of setup and +4.42 ps of hold after the hold stage, whose delay cells left no failing pin, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold, with no overflow (runs/035). The hold that the repair on the routes takes is left to the ECO stage on the routed layout (`flow/eco.tcl`), which has not yet run on one. The detailed router's first iteration on it took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's, and its snapshot is kept for the route to go on from, which with `ROUTE_RESUME` stopped on 8 pins without an access point; nothing of this RTL is routed clean, and it has no final layout, GDS or sign-off run. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
+The design is not signed off. No whole sign-off run has ended: on this machine a whole run on run 020's routed layout runs its timing and layout tools one at a time, about seven and a half hours, so run 024 ran every check in four groups side by side. On that layout (the router's first iteration of the RTL before run 021, no hold repair) it is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W (runs/024). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`). Later RTL changes need a reason from a report, a review or a failing test, written in the commit. Four rounds have been made: the walker's own-line mark (commit edae26f, design review D-6, runs/028), and the mends of run 031 (two hangs under legal traffic, the rate once a queue's descriptor index wraps, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings), each with a case in the testbench or the BIST unit testbench that failed before it (runs/031). The third, commits 3221e2c and 9973b4e, mends a race in which a walk forwarded to the walker's current line read that line alone (runs/032). The fourth, commits 98c7a65, 8bbc9a4 and 068be57, changes the walker's range bounds and line-read credit so that descriptor tables and rings off their 64-byte lines are read with fewer lines read twice (runs/034). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; placement builds a buffer tree of its own for ``scan_en``. The bench's workload, whose tables and rings lie off their lines, reads 3.974 and 3.991 cycles a request in its two windows, and `make rate-placements`, which gives every queue the same offsets, reads over 4.0 at 4 of 15 placements, up to 4.031; the walker's walks and batch slots bind the front end there (runs/036). Run 035 laid the RTL of commit 068be57 out from synthesis to global route: setup +3.49 ps after placement in func and capture and +0.7 ps in mbist and jtag, -0.12 ps of setup and +4.42 ps of hold after the hold stage, whose delay cells left no failing pin, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold, with no overflow (runs/035). The hold that the repair on the routes takes is left to the ECO stage on the routed layout (`flow/eco.tcl`), which has not yet run on one. The detailed router's first iteration on it took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's, and its snapshot is kept for the route to go on from, which with `ROUTE_RESUME` stopped on 8 pins without an access point; nothing of this RTL is routed clean, and it has no final layout, GDS or sign-off run. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 10 on commit 6003e61 | bench test=latency, sign-off bench check of runs/034 |
-| sustained rate | at most 4.0 cycles a request | 3.974 in the specification's window and 3.991 in the continued window past descriptor 255, with descriptor tables 0 to 48 bytes into their lines and rings at other offsets (bench test=workload, commit 6003e61); in scratch copies of the bench with other legal placements 10 of 83 windows over 4.0, up to 4.039, missed there | runs/034 |
+| sustained rate | at most 4.0 cycles a request | 3.974 in the specification's window and 3.991 in the continued window past descriptor 255 (bench test=workload, tables 0 to 48 bytes into their lines, rings at other offsets); `make rate-placements` with every queue at the same offsets: 4 of 15 placements over 4.0 in a window, up to 4.031, the page-aligned one 3.992 and 3.977 (RTL of commit 068be57), missed | runs/036 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 80.0% (16 of 20) on commit c73e476, beside a layout run; survivors 5, 25, 95, 99, 104 and 107 are reasoned in the testbench notes, 104 being one whose proof of equivalence did not finish in time there | CI function step of runs/034 |
 | RTL coverage | 90% of lines and of branches | 99.27% of lines (4,232 of 4,263), 98.83% of branches (1,692 of 1,712) on commit 6003e61 | sign-off coverage check of runs/034 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | RTL of commit 068be57: +3.49 ps after placement in func and capture, +0.7 ps in mbist and jtag; -0.12 ps after the hold stage and +0.14 ps after repair on the global routes' estimate; no extracted timing of this RTL yet | runs/035 |
@@ -47,9 +47,10 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 | `make check-scan`, `check-scan-stitch`, `check-scan-reorder`, `scan-sim`, `mbist-sim`, `fourstate-netlist`, `check-cells` | the project's own checks of the final netlist and layout, each with a bad case (`-bad`) |
 | `make model` | the Murphi models of the retire and ring-write ordering (outside CI) |
 | `make bench`, `make mutants` | the testbench and the mutant check through sign-off |
+| `make rate-placements` | the workload run at fifteen ring placements (`+placement=T,A,U` on the bench), each window held to 4.0 cycles a request; outside CI, about 4 minutes |
 | `make signoff` | the whole sign-off run and the project's own checks on the routed layout; the constraints set no clock-path slew limit, so no own clock-slew check is needed, and slew is judged by sign-off's electrical check (320 ps in run 024) |
 
-`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage and the repair on the global routes, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`), which is the flow's own delay-cell insertion (`flow/hold_fix.tcl`), not the resizer's. `THREADS` sets the thread count of every OpenROAD stage (default 8) and `ROUTE_ITERATIONS` bounds the detailed router's iterations (default 64). With `ROUTE_SNAPSHOTS=1` the router writes `drt_snapshots/drt_iterN.odb` after each iteration, `ROUTE_RESUME=FILE` routes on from such a snapshot (the router keeps every net's wires, routes the nets without any, and repairs the markers from its fourth iteration on; on run 035's snapshot it stopped 19 minutes in with DRT-1231, a pin without an access point, on 8 flop pins of routed nets, runs/035), and `ROUTE_SNAPSHOT=FILE` finishes the stage from one as it stands. None of these is part of a stage's content hash, so a stage must be rerun by hand after changing them.
+`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage and the repair on the global routes, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`), which is the flow's own delay-cell insertion (`flow/hold_fix.tcl`), not the resizer's. `THREADS` sets the thread count of every OpenROAD stage (default 8) and `ROUTE_ITERATIONS` bounds the detailed router's iterations (default 64). With `ROUTE_SNAPSHOTS=1` the router writes `drt_snapshots/drt_iterN.odb` after each iteration, `ROUTE_RESUME=FILE` routes on from such a snapshot (the router keeps every net's wires, routes the nets without any, and repairs the markers from its fourth iteration on; on run 035's snapshot it stopped 19 minutes in with DRT-1231, a pin without an access point, on 8 flop pins of routed nets, runs/035), and `ROUTE_SNAPSHOT=FILE` finishes the stage from one as it stands. A resumed route that stops on DRT-1231 is tried again, up to three times, with the nets of the named pins opened so that they are routed again (`drt_reopen.txt`); this has not yet run to its end. None of these is part of a stage's content hash, so a stage must be rerun by hand after changing them.
 
 The ECO stage (`flow/eco.tcl`) extracts the routed layout, runs one more round of the hold stage's delay-cell repair on those parasitics in the repair mode, legalises only the new cells, destroys the wires of the nets that they change, and routes those nets again incrementally before fill. It has run only in a scratch session on run 034's global-route database, with the placement estimate in place of the extraction (that database has no wires) and the router left out: 1,817 chains of 3,664 cells at a bound of 1% of the instances, which is now 2%. It has not yet run on a routed layout.
 
