@@ -388,7 +388,7 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
 - Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. On the RTL of commit 068be57, 4 of the 15 placements read over 4.0 in a window: the table 32 bytes into its line with the rings 36 and 60 bytes in (4.031 in the continued window) or 14 and 40 bytes in (4.007 in the first), and the table 48 bytes in with the available ring 8 or 62 bytes in (4.001 in the first). The page-aligned placement reads 3.992 and 3.977, and the mixed one 3.974 and 3.991 (run 036).
 - The front end, not the slots, sets the rate in those windows. Probes in a scratch copy of the bench show the walker holding 42 to 43 of its 48 walks on average, about 21 waiting for a line and 16 with their header read in flight, and 7.6 of its 8 batch slots. A batch reserves its walks only when 8 are free, which is the case in 15% of the cycles, and a walk lives about 170 cycles, so the walks carry one request every 4.0 cycles at best. The dispatcher then has no request for a free slot in 13 to 37% of the cycles, and in the 4.031 window a freed slot waits 17.9 cycles on average for its next request, against 4 to 6 elsewhere. With the engines at 900 cycles instead of 1,000 the same placements still read 3.84 to 4.08 (run 036).
-- The slots come next. With 64 walks, 12 batch slots and a pool of 192 entries in a scratch copy of the RTL, about 8 requests wait for a slot and every first window reads 3.976 to 3.988. A slot then spends 1,007 cycles from its take to its last completion, 5.5 from the completion to the free list and 4.2 to 4.9 from there to its next take, 1,017 cycles in all against the 1,012 of the plan above. Its continued windows with the table 48 bytes in still read 4.002 to 4.009, because the read port there carries 3.65 beats a request (1.49 line beats, 2 header beats, 0.16 ring beats) and is busy in 91% of the cycles. With 16 arrival slots as well, 9 of 30 windows read over 4.0 (up to 4.021). So the rate needs more walks and batch slots with a larger pool, fewer cycles from a slot's take to its head beat and from its free to its next take, and fewer line beats a request or a busier read port, together. None of these is in the RTL.
+- The slots come next. With 64 walks, 12 batch slots and a pool of 192 entries in a scratch copy of the RTL, about 8 requests wait for a slot and every first window reads 3.976 to 3.988. A slot then spends 1,007 cycles from its take to its last completion, 5.5 from the completion to the free list and 4.2 to 4.9 from there to its next take, 1,017 cycles in all against the 1,012 of the plan above. Its continued windows with the table 48 bytes in still read 4.002 to 4.009, because the read port there carries 3.65 beats a request (1.49 line beats, 2 header beats, 0.16 ring beats) and is busy in 91% of the cycles. With 16 arrival slots as well, 14 of 30 windows read over 4.0 (up to 4.021). So the rate needs more walks and batch slots with a larger pool, fewer cycles from a slot's take to its head beat and from its free to its next take, and fewer line beats a request or a busier read port, together. None of these is in the RTL.
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
