@@ -366,3 +366,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - 353,423
      - 61,240 (standard cells, global route)
      - 035_current_rtl_to_route.rst
+   * - 036
+     - global route again (RTL of commit 068be57, same figures as run 035); rate at fifteen ring placements
+     - +3.49 after placement, -0.12 after the hold stage, +0.14 on the routes' estimate after repair
+     - 0 on the routes' estimate after repair
+     - +4.42 after the hold stage (no pin left), -41.20 at FF on the routes' estimate after repair
+     - 0
+     - -
+     - as run 035
+     - as run 035
+     - 036_rate_placements_layout_repeat.rst
