@@ -175,3 +175,21 @@ On ``reorder.v`` of this run, beside the hold stage:
    scan-sim: build 1988 s, shift 3 s
 
 The BIST simulation on ``reorder.v`` did not run: its Verilator step passed the script's limit of 3,600 s beside the hold stage and the scan build, and the script reported ``MBIST-SIM FAIL: the testbench did not build``.
+
+On ``grt.v``, written from the repaired global-route database by ``make netlist NETLIST_STAGE=grt``, with nothing else running but the BIST simulation:
+
+.. code-block:: text
+
+   chains: 24, flops 87411, lengths 3642 to 3643 (0.03% spread)
+   CHECK-SCAN PASS
+   FOURSTATE PASS reset
+   FOURSTATE PASS trst_held
+   SCAN-SIM PASS: 24 chains, 3899 shifts
+   scan-sim: build 2010 s, shift 5 s
+
+The BIST simulation on ``grt.v`` was started with a limit of 7,200 s and six compile threads, and was still in its Verilator step after 50 minutes, when this run's records were written; it gave no result. No BIST simulation of the current RTL's netlist has ended.
+
+Not run
+-------
+
+The detailed route, the ECO stage, the final stage, GDS, the sign-off run and the BIST simulation of this RTL's netlist. The rate mend that the figures above call for is not written. The timing figures are the flow's own on placement and global-route estimates, and rest on the SRAMs' typical-only Liberty, so they are estimates.

@@ -4,7 +4,7 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![global-route layout](doc/images/grt_035.png)
 
-The design is not signed off, and no layout of the current RTL has been finished. The last layout that ended, through GDS, is run 020's, of the RTL and flow of commit a42d86a: the router's first iteration only, without hold repair, and without the mends made since (runs 031 to 034), so that layout still hangs under two kinds of legal traffic and halves its rate once a queue's descriptor index wraps. Sign-off on it (run 024, in four groups, since a whole run took about seven and a half hours here) is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W. The current RTL, commit 068be57, holds those mends: two hangs, the rate past descriptor 255, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset and the BIST start and status crossings (runs/031 to runs/034). Runs 035 and 036 laid it out from synthesis to global route with the same figures: setup +3.49 ps after placement in func and capture, -0.12 ps and hold +4.42 ps after the hold stage, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold at FF, no overflow; that hold is left to the ECO stage (`flow/eco.tcl`), which has not yet run on a routed layout. The detailed router's first iteration took 1 h 35 min at 14 threads in run 035 and left 167,211 markers; no route of this RTL has gone further, and it has no final layout, GDS or sign-off run. Its reordered netlist passes the chain check, the scan shift simulation and the four-state reset check (run 036). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; these are met after placement and on the global routes' estimate only. The sustained rate is missed at some ring placements: `make rate-placements` reads over 4.0 at 4 of 15, up to 4.031, because the walker's walks and batch slots bind the front end near 4.0 cycles a request (runs/036). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`), and a later RTL change needs a reason from a report, a review or a failing test, written in the commit. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
+The design is not signed off, and no layout of the current RTL has been finished. The last layout that ended, through GDS, is run 020's, of the RTL and flow of commit a42d86a: the router's first iteration only, without hold repair, and without the mends made since (runs 031 to 034), so that layout still hangs under two kinds of legal traffic and halves its rate once a queue's descriptor index wraps. Sign-off on it (run 024, in four groups, since a whole run took about seven and a half hours here) is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W. The current RTL, commit 068be57, holds those mends: two hangs, the rate past descriptor 255, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset and the BIST start and status crossings (runs/031 to runs/034). Runs 035 and 036 laid it out from synthesis to global route with the same figures: setup +3.49 ps after placement in func and capture, -0.12 ps and hold +4.42 ps after the hold stage, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold at FF, no overflow; that hold is left to the ECO stage (`flow/eco.tcl`), which has not yet run on a routed layout. The detailed router's first iteration took 1 h 35 min at 14 threads in run 035 and left 167,211 markers; no route of this RTL has gone further, and it has no final layout, GDS or sign-off run. Its reordered and global-route netlists pass the chain check, the scan shift simulation and the four-state reset check, and no BIST simulation of them has ended (run 036). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; these are met after placement and on the global routes' estimate only. The sustained rate is missed at some ring placements: `make rate-placements` reads over 4.0 at 4 of 15, up to 4.031, because the walker's walks and batch slots bind the front end near 4.0 cycles a request (runs/036). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`), and a later RTL change needs a reason from a report, a review or a failing test, written in the commit. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
 
 ## Targets
 
@@ -21,9 +21,9 @@ The design is not signed off, and no layout of the current RTL has been finished
 | SLVT share | at most 28% of cells | 0.31% at global route after repair on the routes (`flow/check_cells.tcl` on grt.odb) | runs/035 |
 | hold buffers | under 8% of cell area | 1.92% (16,897 cells, 1,172.9 um2) at global route, with no pin left by the hold stage; -41.20 ps of hold at FF on the global routes' estimate after the repair on the routes, for the ECO stage on the routed layout | runs/035 |
 | scan chains | 24, within 2% | 24 chains of 3,642 to 3,643 flops, one lockup latch (run 035's stitch and reorder) | runs/035 |
-| scan shift, netlist | every chain shifts | 24 chains pass on run 036's reordered netlist of the current RTL (no global-route or final netlist of it checked yet), on run 033's reordered and global-route netlists (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/036, runs/033, runs/030, runs/022, runs/013 |
-| MBIST, netlist | passes on good memories, names a macro with a bad cell | not run to its end on the current RTL (run 036: the netlist's Verilator build passed its 3,600 s limit beside the hold stage); passes on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered netlist and on run 020's final netlist, each of the ten macros named; on run 030's global-route netlist too, once its build was given two hours | runs/036, runs/033, runs/030, runs/022 |
-| four-state reset check | no control output unknown after reset | passes on the RTL, on run 036's reordered netlist of the current RTL, on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/036, runs/033, runs/030, runs/022 |
+| scan shift, netlist | every chain shifts | 24 chains pass on run 036's reordered and global-route netlists of the current RTL (no final netlist of it yet), on run 033's reordered and global-route netlists (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/036, runs/033, runs/030, runs/022, runs/013 |
+| MBIST, netlist | passes on good memories, names a macro with a bad cell | not run to its end on the current RTL (run 036: on the reordered netlist the Verilator build passed its 3,600 s limit beside the hold stage, and on the global-route netlist it had not ended after 50 minutes); passes on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered netlist and on run 020's final netlist, each of the ten macros named; on run 030's global-route netlist too, once its build was given two hours | runs/036, runs/033, runs/030, runs/022 |
+| four-state reset check | no control output unknown after reset | passes on the RTL, on run 036's reordered and global-route netlists of the current RTL, on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/036, runs/033, runs/030, runs/022 |
 | global route | no overflow | none, 34.48% of tracks, 4.35 m, with M2 to M4 reserves of 0.45, 0.35 and 0.20 (RTL of commit 068be57) | runs/035 |
 | detailed route, GDS | clean | RTL of commit 068be57: the router's first iteration, 167,211 markers, four fifths of them on M2 and M3 (run 035); run 020's first iteration only (RTL before run 021), 188,107 router markers, 133,485 in sign-off's routing check with no open net; GDS streamed (674 MB); on 260 of 1,300 windows the deck finds 2,453 markers in 19 rules that stock blocks do not break, and LVS 7,770 shorts | runs/035, runs/020, runs/022, runs/024 |
 | static IR drop | 2.4% at workload power | VDD 4.79%, VSS 1.53% at 0.149 W on run 020's layout, the worst at the east edge, missed; per layer, at the timer's default activity on a placed database only: VDD 3.99% at 0.453 W with 3.21% in M8 and M9 (plan 1.7%), 0.60% in M5 to M7 (plan 0.5%), VSS 2.35% at the west edge | runs/024, runs/030 |
