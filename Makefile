@@ -83,11 +83,19 @@ drt: grt
 	  echo "drt: attempt $$attempt stopped on $$(wc -l < $(BUILD_DIR)/drt_reopen_new.txt) pins without access points"; \
 	done; exit 1
 
-# Hold cells on the extracted routes, with the new cells' nets routed again incrementally.
+# Hold cells on the extracted routes, with the new cells' nets routed again incrementally. A run
+# that stops on DRT-1231 is tried again in the same way as a resumed route (flow/eco.tcl).
 eco: drt
-	@LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
-	  $(STAGE) eco $(BUILD_DIR)/eco.odb $(BUILD_DIR)/drt.hash flow/eco.tcl flow/hold_fix.tcl $(FLOW_COMMON) \
-	  $(SDC_FILES) -- $(OPENROAD) flow/eco.tcl
+	@for attempt in 1 2 3; do \
+	  LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
+	    $(STAGE) eco $(BUILD_DIR)/eco.odb $(BUILD_DIR)/drt.hash flow/eco.tcl flow/hold_fix.tcl $(FLOW_COMMON) \
+	    $(SDC_FILES) -- $(OPENROAD) flow/eco.tcl && exit 0; \
+	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(BUILD_DIR)/eco.log | sed 's/^DRT-1231\] Pin //; s/ does not$$//' \
+	    > $(BUILD_DIR)/eco_reopen_new.txt; \
+	  test -s $(BUILD_DIR)/eco_reopen_new.txt || exit 1; \
+	  cat $(BUILD_DIR)/eco_reopen_new.txt >> $(BUILD_DIR)/eco_reopen.txt; \
+	  echo "eco: attempt $$attempt stopped on $$(wc -l < $(BUILD_DIR)/eco_reopen_new.txt) pins without access points"; \
+	done; exit 1
 
 final: eco
 	@$(STAGE) final $(BUILD_DIR)/final.odb $(BUILD_DIR)/eco.hash flow/final.tcl $(FLOW_COMMON) -- \
