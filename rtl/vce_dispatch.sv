@@ -80,7 +80,7 @@ module vce_dispatch
 
   // Work order of the mapping pipeline for one request.
   typedef struct packed {
-    logic buffer;
+    logic [1:0] buffer;
     logic [2:0] pairs;                   // descriptor pairs, 1 to 4
     logic cipher;
     logic digest;
@@ -99,6 +99,7 @@ module vce_dispatch
   } job_t;
 
   localparam int STORE = REQ_FIFO - 1;   // the head register is the last entry
+  localparam int BUFFERS = 3;            // stream buffers
 
   function automatic request_t keep_fields(input preq_t p);
     request_t r;
@@ -343,25 +344,31 @@ module vce_dispatch
   // STREAM BUFFERS
   // ======================================================================
   // Streams are asked for, received, dispatched and read in the same order, so
-  // each of the three steps keeps its own pointer over the two buffers.
-  walk_t info [2];
-  pair_t pairs [2][4];
-  logic [1:0] buffer_open;               // stream asked for, buffer not yet free
-  logic [1:0] info_seen;
-  logic [1:0] stream_done;               // last beat received
-  logic [1:0] reading_done;              // no more pair reads
-  logic [1:0] dispatched;                // its request has been dispatched
-  logic [1:0] malformed;
-  logic [2:0] arrived [2];
-  logic ask_select;
-  logic fill_select;
-  logic dispatch_select;
-  logic [1:0] release_now;               // set by dispatch or by the last pair read
+  // each of the three steps keeps its own pointer over the buffers. A third buffer
+  // lets the next stream arrive while one request is read by its mapping job and
+  // the following one waits for a slot.
+  walk_t info [BUFFERS];
+  pair_t pairs [BUFFERS][4];
+  logic [BUFFERS-1:0] buffer_open;       // stream asked for, buffer not yet free
+  logic [BUFFERS-1:0] info_seen;
+  logic [BUFFERS-1:0] stream_done;       // last beat received
+  logic [BUFFERS-1:0] reading_done;      // no more pair reads
+  logic [BUFFERS-1:0] dispatched;        // its request has been dispatched
+  logic [BUFFERS-1:0] malformed;
+  logic [2:0] arrived [BUFFERS];
+  logic [1:0] ask_select;
+  logic [1:0] fill_select;
+  logic [1:0] dispatch_select;
+  logic [BUFFERS-1:0] release_now;       // set by dispatch or by the last pair read
+
+  function automatic logic [1:0] buffer_after(input logic [1:0] buffer);
+    return (buffer == 2'(BUFFERS - 1)) ? 2'd0 : buffer + 2'd1;
+  endfunction
 
   // The room flag is a register of its own, loaded from the next buffer_open and
   // ask_select, because the walker uses dsc_req_valid as a late select. The ask is
   // the last select in front of it.
-  logic [1:0] stays_open;
+  logic [BUFFERS-1:0] stays_open;
 
   assign stays_open = buffer_open & ~(stream_done & reading_done);
 
@@ -369,19 +376,19 @@ module vce_dispatch
     if (rst) begin
       stream_room <= 1'b1;
     end else if (stream_ask) begin
-      stream_room <= !stays_open[!ask_select];
+      stream_room <= !stays_open[buffer_after(ask_select)];
     end else begin
       stream_room <= !stays_open[ask_select];
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic info_clk;
     logic fill_here;
     walk_t info_word;
     logic malformed_word;
 
-    assign fill_here = dsc_valid && (fill_select == 1'(b));
+    assign fill_here = dsc_valid && (fill_select == 2'(b));
 
     vce_clock_gate u_info_gate (
       .clk     (clk),
@@ -421,7 +428,7 @@ module vce_dispatch
         reading_done[b] <= 1'b0;
         dispatched[b] <= 1'b0;
         arrived[b] <= '0;
-      end else if (stream_ask && ask_select == 1'(b)) begin
+      end else if (stream_ask && ask_select == 2'(b)) begin
         buffer_open[b] <= 1'b1;
         info_seen[b] <= 1'b0;
         stream_done[b] <= 1'b0;
@@ -429,7 +436,7 @@ module vce_dispatch
         dispatched[b] <= 1'b0;
         arrived[b] <= '0;
       end else begin
-        if (dispatch && dispatch_select == 1'(b)) begin
+        if (dispatch && dispatch_select == 2'(b)) begin
           dispatched[b] <= 1'b1;
         end
         if (buffer_open[b] && stream_done[b] && reading_done[b]) begin
@@ -449,18 +456,18 @@ module vce_dispatch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ask_select <= 1'b0;
-      fill_select <= 1'b0;
-      dispatch_select <= 1'b0;
+      ask_select <= 2'd0;
+      fill_select <= 2'd0;
+      dispatch_select <= 2'd0;
     end else begin
       if (stream_ask) begin
-        ask_select <= !ask_select;
+        ask_select <= buffer_after(ask_select);
       end
       if (dsc_valid && dsc.last) begin
-        fill_select <= !fill_select;
+        fill_select <= buffer_after(fill_select);
       end
       if (dispatch) begin
-        dispatch_select <= !dispatch_select;
+        dispatch_select <= buffer_after(dispatch_select);
       end
     end
   end
@@ -547,7 +554,7 @@ module vce_dispatch
   assign slot_take = launching || fast;
 
   // LAUNCH REGISTERS
-  logic launch_buffer;
+  logic [1:0] launch_buffer;
   logic launch_job;                      // a mapping job was started
   logic launch_short;
 
@@ -561,7 +568,7 @@ module vce_dispatch
 
   // The launch selects follow checked_early, which is low in every launch cycle.
   logic launch_now;
-  logic launch_from;
+  logic [1:0] launch_from;
   logic launch_fails;
   logic launch_has_job;
 
@@ -575,7 +582,7 @@ module vce_dispatch
   logic walk_malformed;
   logic use_cipher;
   logic use_digest;
-  logic job_buffer;
+  logic [1:0] job_buffer;
   logic pair_release;
 
   assign walk = info[launch_from];
@@ -597,10 +604,12 @@ module vce_dispatch
   assign use_digest = head_digest_service && (checked_early ? early_go : late_go);
 
   assign launch_valid = launch_now;
-  assign release_now[0] = (launch_now && launch_from == 1'b0 && !launch_has_job) ||
-                          (pair_release && job_buffer == 1'b0);
-  assign release_now[1] = (launch_now && launch_from == 1'b1 && !launch_has_job) ||
-                          (pair_release && job_buffer == 1'b1);
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      release_now[b] = (launch_now && launch_from == 2'(b) && !launch_has_job) ||
+                       (pair_release && job_buffer == 2'(b));
+    end
+  end
 
   always_comb begin
     launch = '0;
@@ -689,7 +698,7 @@ module vce_dispatch
   job_t job;
   logic job_valid;
   logic [1:0] job_pair;
-  logic [7:0] pick;                      // one-hot buffer and pair of the next pair read
+  logic [4*BUFFERS-1:0] pick;            // one-hot buffer and pair of the next pair read
   logic pair_issue;
   logic advance_job;                     // copies of the stage enable, one per consumer group
   logic advance_s1;
@@ -747,13 +756,13 @@ module vce_dispatch
 
   always_comb begin
     pair_read = '0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 4 * BUFFERS; k++) begin
       pair_read = pair_read | ({$bits(pair_t){pick[k]}} & pairs[k / 4][k % 4]);
     end
   end
 
   logic job_free;
-  logic next_buffer;
+  logic [1:0] next_buffer;
 
   assign job_free = !job_valid || pair_release;
   assign next_buffer = job_next_valid ? job_next.buffer : job_new.buffer;
@@ -765,14 +774,14 @@ module vce_dispatch
       job_fresh <= 1'b0;
       job_next_fresh <= 1'b0;
       job_pair <= '0;
-      pick <= 8'd1;
+      pick <= (4*BUFFERS)'(1);
     end else if (job_free) begin
       job_fresh <= job_start;
       job_next_fresh <= 1'b0;
       job_valid <= job_next_valid || job_start;
       job_next_valid <= 1'b0;
       job_pair <= '0;
-      pick <= next_buffer ? 8'b0001_0000 : 8'b0000_0001;
+      pick <= (4*BUFFERS)'(1) << {next_buffer, 2'b00};
     end else begin
       job_fresh <= 1'b0;
       job_next_fresh <= job_start;
