@@ -370,7 +370,7 @@ module vce_dispatch
   // the last select in front of it.
   logic [BUFFERS-1:0] stays_open;
 
-  assign stays_open = buffer_open & ~(stream_done & reading_done);
+  assign stays_open = buffer_open & ~(stream_done & reading_done & dispatched);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -439,7 +439,7 @@ module vce_dispatch
         if (dispatch && dispatch_select == 2'(b)) begin
           dispatched[b] <= 1'b1;
         end
-        if (buffer_open[b] && stream_done[b] && reading_done[b]) begin
+        if (buffer_open[b] && stream_done[b] && reading_done[b] && dispatched[b]) begin
           buffer_open[b] <= 1'b0;
         end
         if (fill_here) begin
@@ -494,6 +494,10 @@ module vce_dispatch
   logic short_head;
   logic short_arriving;
   logic job_start;
+  logic job_mapped;                      // the request gives pieces to map
+  logic job_room;
+  logic prestart;
+  logic prestarted;                      // the head request's job started ahead of its slot
 
   assign walk_totals = info[dispatch_select];
   assign walk_ready = buffer_open[dispatch_select] && info_seen[dispatch_select] && !dispatched[dispatch_select];
@@ -512,7 +516,7 @@ module vce_dispatch
   // launch, together with the context write, as the merge unit expects. An error
   // request may wait for head room it does not use.
   assign dispatch = current_valid && walk_ready && slot_valid && !quiet &&
-                    !flush_cipher && !flush_digest && !job_next_valid &&
+                    !flush_cipher && !flush_digest && job_room &&
                     !(service_cipher && head_count_cipher == 2'd2) &&
                     !(service_digest && head_count_digest == 2'd2);
 
@@ -547,10 +551,28 @@ module vce_dispatch
   // it was seen, so the walk flags are left out.
   logic fast_room;
 
-  assign fast_room = slot_valid && !quiet && !flush_cipher && !flush_digest && !job_next_valid &&
+  assign fast_room = slot_valid && !quiet && !flush_cipher && !flush_digest && job_room &&
                      !(head_cipher_service && head_count_cipher == 2'd2) &&
                      !(head_digest_service && head_count_digest == 2'd2);
   assign fast = checked_early && fast_room;
+
+  // EARLY JOB START
+  // A checked head request that waits only for its slot starts its mapping job at once,
+  // so that its segment beats are ready when its head beat leaves. The slot is then
+  // taken close to the head beat, and the port carries head and segments back to back.
+  // Its buffer stays open until the dispatch, because the launch still reads the record.
+  assign job_room = prestarted || !job_next_valid;
+  assign prestart = checked_early && !prestarted && !job_next_valid && !quiet &&
+                    !flush_cipher && !flush_digest && job_mapped;
+
+  always_ff @(posedge clk) begin
+    if (rst || head_load) begin
+      prestarted <= 1'b0;
+    end else if (prestart) begin
+      prestarted <= 1'b1;
+    end
+  end
+
   assign slot_take = launching || fast;
 
   // LAUNCH REGISTERS
@@ -561,7 +583,7 @@ module vce_dispatch
   always_ff @(posedge clk) begin
     if (dispatch) begin
       launch_buffer <= dispatch_select;
-      launch_job <= job_start;
+      launch_job <= job_start || prestarted;
       launch_short <= head_valid ? short_head : short_arriving;
     end
   end
@@ -575,7 +597,7 @@ module vce_dispatch
   assign launch_now = launching || fast;
   assign launch_from = checked_early ? dispatch_select : launch_buffer;
   assign launch_fails = checked_early ? short_early : launch_short;
-  assign launch_has_job = checked_early ? job_start : launch_job;
+  assign launch_has_job = checked_early ? job_start || prestarted : launch_job;
 
   // LAUNCH
   walk_t walk;
@@ -718,8 +740,8 @@ module vce_dispatch
   assign current_read_any = (current.iv_len != 8'd0) || (current.aad_len != 24'd0) ||
                             (current.src_len != 24'd0);
   assign current_result_any = (current.service != SVC_AEAD) && (current.result_len != 8'd0);
-  assign job_start = dispatch && !malformed[dispatch_select] && !current.bad &&
-                     (service_cipher || service_digest);
+  assign job_mapped = !malformed[dispatch_select] && !current.bad && (service_cipher || service_digest);
+  assign job_start = (dispatch && !prestarted && job_mapped) || prestart;
 
   always_comb begin
     job_new = '0;
