@@ -5,7 +5,7 @@ package vce_pkg;
   localparam int QUEUES = 64;
   localparam int SLOTS = 256;
   localparam int WALKS = 48;
-  localparam int POOL = 128;
+  localparam int POOL = 160;
   localparam int POOL_RESERVE = 8;
   localparam int SESSIONS = 1024;
   localparam int MAX_CHAIN = 8;

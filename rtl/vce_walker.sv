@@ -38,7 +38,7 @@ module vce_walker
 );
 
   // SIZES
-  localparam int BATCHES = 8;            // batches in flight
+  localparam int BATCHES = 10;           // batches in flight
   localparam int BB = $clog2(BATCHES);
   localparam int RING_DEPTH = 3;         // buffered ring beats
   localparam int WB = $clog2(WALKS);
