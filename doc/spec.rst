@@ -28,7 +28,7 @@ Data moves west to east across the die. Notifications enter on the west edge, re
    * - chain walker
      - ``vce_walker``
      - clk
-     - ring fetch per batch, descriptor lines in merged bursts, chain following with loop and length checks, header reads, 48 walk contexts, 128-entry descriptor pool
+     - ring fetch per batch, descriptor lines in merged bursts, chain following with loop and length checks, header reads, 48 walk contexts, 10 batch slots, 160-entry descriptor pool
    * - read master
      - ``vce_rd``
      - clk
@@ -48,7 +48,7 @@ Data moves west to east across the die. Notifications enter on the west edge, re
    * - dispatcher
      - ``vce_dispatch``
      - clk
-     - 24-entry request FIFO, slot allocation, descriptor-to-segment mapping, head and segment beats, in-flight context write
+     - 24-entry request FIFO, three stream buffers, slot allocation, descriptor-to-segment mapping, head and segment beats, in-flight context write
    * - command buffers
      - ``vce_cmdq`` (two)
      - clk
@@ -152,9 +152,11 @@ The dispatcher asks the walker for the walk's record (queue, head index, stream 
 
 The launch cycle exists so that the length check (stream totals against the request's needs, two 26-bit compares) ends in a register and not in the port sequencers. The slot is taken at launch together with the in-flight context write. No request is dispatched in a launch cycle, so the head counts and the offered slot seen at dispatch still hold at launch.
 
-A request that waits in the head register needs no launch cycle. When the head did not change in the last cycle and its walk record was there or arrived in that cycle, the length check made then still holds, and the request is dispatched and launched in one cycle. Under load requests wait for their walks, so the workload rate is that of a one-cycle dispatch, and only an uncontended request pays the launch cycle.
+A request that waits in the head register needs no launch cycle. When the head did not change in the last cycle and its walk record was there or arrived in that cycle, the length check made then still holds, and the request is dispatched and launched in one cycle. Under load a request waits in the head register with its walk, so the workload rate is that of a one-cycle dispatch, and only an uncontended request pays the launch cycle.
 
-The mapping job starts at dispatch, before a late length check is known. A request that fails the check keeps its job, which then gives no pieces, so that the stream buffer is released by its last pair read in either case.
+The mapping job starts at dispatch, before a late length check is known. A request that fails the check keeps its job, which then gives no pieces, so that the stream buffer is released by its last pair read in either case. A checked request in the head register that waits only for its slot starts its job at once, so that its segment beats are ready when its head beat leaves and the port carries the command's beats back to back. Its stream buffer is then kept until the dispatch, because the launch still reads the walk's record.
+
+The dispatcher has three stream buffers. With two, the record of a request could be asked for only once the request two ahead had been dispatched and read by its job, and under load the head request then waited for its record instead of for its slot.
 
 Segment mapping
 ---------------
@@ -196,11 +198,11 @@ Engine ports. A command is one to five beats, a head beat and two segments per s
 
 Slots. At one request every 4 cycles, 256 slots give each slot 1,024 cycles of life. With the engines at 1,000 cycles the slot may spend 24 cycles outside the engine: 2 from allocation to the pins, and about 8 from the completion to the free list (boundary register, tag check, status write, retire pick, context read, free). SLOTS stays 256 because the context and status SRAMs are indexed by slot. At 1,000 cycles of engine latency the slot bound alone gives about 3.95 cycles a request.
 
-Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 20 cycles and (3 x 48 + 20) / 4 = 41 walks are in flight. The 20 cycles outside the reads include the walker's registered picks and two-cycle address adds. We build 48. A batch reserves its walks when its first ring burst is allocated, not when it is taken, so that its ring read overlaps the older walks, and its first burst waits until walks are free for all its entries. The ring-burst buffer holds a whole burst in one position, and a batch takes the positions of all its ring bursts (at most three, at a ring wrap and a line boundary) with its first one, so its later ring reads never wait. Allocation takes stored bursts out of order: a burst of a batch that has reserved its walks passes the bursts ahead of it, and only the oldest first burst may reserve. A batch that has reserved therefore always completes its ring reads and its walks, and the walk credit it returns lets the oldest waiting batch reserve in turn. With a read latency of ``L`` cycles the walk bound is ``(3L + 20) / 48`` cycles a request, so the full rate holds up to about ``L = 57``, and at ``L = 96`` the rate falls to one request every 6.4 cycles.
+Walk contexts. A walk waits for its descriptor lines and its header, and some chains need a third read, so a walk lives about 3 x 48 + 20 cycles and (3 x 48 + 20) / 4 = 41 walks are in flight. The 20 cycles outside the reads include the walker's registered picks and two-cycle address adds. We build 48. The walker keeps 10 batches in flight, because with 8 batch slots nearly all were taken in the workload. A batch reserves its walks when its first ring burst is allocated, not when it is taken, so that its ring read overlaps the older walks, and its first burst waits until walks are free for all its entries. The ring-burst buffer holds a whole burst in one position, and a batch takes the positions of all its ring bursts (at most three, at a ring wrap and a line boundary) with its first one, so its later ring reads never wait. Allocation takes stored bursts out of order: a burst of a batch that has reserved its walks passes the bursts ahead of it, and only the oldest first burst may reserve. A batch that has reserved therefore always completes its ring reads and its walks, and the walk credit it returns lets the oldest waiting batch reserve in turn. With a read latency of ``L`` cycles the walk bound is ``(3L + 20) / 48`` cycles a request, so the full rate holds up to about ``L = 57``, and at ``L = 96`` the rate falls to one request every 6.4 cycles.
 
 Header credits. A credit lives from the header read to dispatch, about ``L + 15`` cycles plus the wait behind other bursts on R. At one request every 4 cycles and ``L = 48`` that is about 16 credits with no margin, so the FIFO and the credit count are 24.
 
-Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, from its lines' arrival to the last dispatch, so about three batches overlap and we build 128 entries. The pool is kept by descriptor in four banks of 32 entries. Chain position ``p`` of walk ``w`` lies in bank ``(p + w) mod 4``, so neighbours in a chain are always in different banks, a walk's reference is the entry alone, and the stream reader reads a pair of descriptors in one cycle. A line arrives in one of 12 arrival slots and stays there only until the engine loads it. At stage B2 the engine writes the walk's new descriptors into one entry of each bank that they reach, and the stream reader frees each entry as it reads it. A line therefore holds no entries for descriptors that no live walk needs or that a walk has already streamed.
+Descriptor pool. A batch of 8 holds about 44 descriptors for about 90 cycles, from its lines' arrival to the last dispatch, so about three batches overlap. The descriptors of walks whose requests wait for a slot come on top, and line reads are held back while the pool is nearly full, so we build 160 entries. The pool is kept by descriptor in four banks of 40 entries. Chain position ``p`` of walk ``w`` lies in bank ``(p + w) mod 4``, so neighbours in a chain are always in different banks, a walk's reference is the entry alone, and the stream reader reads a pair of descriptors in one cycle. A line arrives in one of 12 arrival slots and stays there only until the engine loads it. At stage B2 the engine writes the walk's new descriptors into one entry of each bank that they reach, and the stream reader frees each entry as it reads it. A line therefore holds no entries for descriptors that no live walk needs or that a walk has already streamed.
 
 Two entries of each bank, eight in all, are kept for the reserve holder, the oldest walk that still follows its chain. A younger walk takes an entry only while its bank has more than two free, and the holder takes any free entry. A chain has at most 8 descriptors, so the holder needs at most two entries in each bank. Entries that older holders took from the reserve return when those walks stream, and streaming needs no pool entry, so the holder always finds its entries and can finish (DR-6). Its line takes a free arrival slot, or else the bypass slot, which only the holder's line may use. A younger walk that finds no room in a bank is refused at stage B2 and reads its line again later, and a line that finds no arrival slot is dropped, so R is never stalled. A walk that must read its line itself matches no line meanwhile, so that a refused walk cannot be picked for the same line again ahead of the holder. While a bank has two free entries or fewer beyond its reserve, the engine picks no walk for up to 15 cycles, so that a capture waits for the stream reader rather than being refused.
 
@@ -386,9 +388,10 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. Global route now holds back 0.45, 0.35 and 0.20 of M2, M3 and M4, which moves a quarter of M2's demand upwards, and on the current RTL's routes the first iteration took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's (run 035). A route that goes on from the snapshot of its first iteration, keeping the routed wires, stopped on 8 flop pins that had lost their access points (DRT-1231, run 035), so no route of this design has got past its first iteration. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. On the RTL of commit 068be57, 4 of the 15 placements read over 4.0 in a window: the table 32 bytes into its line with the rings 36 and 60 bytes in (4.031 in the continued window) or 14 and 40 bytes in (4.007 in the first), and the table 48 bytes in with the available ring 8 or 62 bytes in (4.001 in the first). The page-aligned placement reads 3.992 and 3.977, and the mixed one 3.974 and 3.991 (run 036).
-- The front end, not the slots, sets the rate in those windows. Probes in a scratch copy of the bench show the walker holding 42 to 43 of its 48 walks on average, about 21 waiting for a line and 16 with their header read in flight, and 7.6 of its 8 batch slots. A batch reserves its walks only when 8 are free, which is the case in 15% of the cycles, and a walk lives about 170 cycles, so the walks carry one request every 4.0 cycles at best. The dispatcher then has no request for a free slot in 13 to 37% of the cycles, and in the 4.031 window a freed slot waits 17.9 cycles on average for its next request, against 4 to 6 elsewhere. With the engines at 900 cycles instead of 1,000 the same placements still read 3.84 to 4.08 (run 036).
-- The slots come next. With 64 walks, 12 batch slots and a pool of 192 entries in a scratch copy of the RTL, about 8 requests wait for a slot and every first window reads 3.976 to 3.988. A slot then spends 1,007 cycles from its take to its last completion, 5.5 from the completion to the free list and 4.2 to 4.9 from there to its next take, 1,017 cycles in all against the 1,012 of the plan above. Its continued windows with the table 48 bytes in still read 4.002 to 4.009, because the read port there carries 3.65 beats a request (1.49 line beats, 2 header beats, 0.16 ring beats) and is busy in 91% of the cycles. With 16 arrival slots as well, 14 of 30 windows read over 4.0 (up to 4.021). So the rate needs more walks and batch slots with a larger pool, fewer cycles from a slot's take to its head beat and from its free to its next take, and fewer line beats a request or a busier read port, together. None of these is in the RTL.
+- Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. On the RTL of commit 73a2946 every window reads at most 3.991 (the table 48 bytes into its line, continued window), and the first windows read 3.958 to 3.971. The margin is small, since the same workload has read up to 0.05 higher in another harness.
+- The slots now set the rate at most placements, and the slot bound is near 3.96, not the 3.95 of the plan above. Probes in a scratch copy of the bench, with this dispatcher, show a slot spending 3.5 cycles from its take to its first head beat, 1,002 from there to its last completion, 6.1 from the completion to the free list and 3.1 from there to its next take where the slots bind, 1,014.6 cycles in all. Only half the head beats leave 2 cycles after the take, the rest wait for the segment beats of the previous command on their port.
+- The slots and the front end take turns. When no slot is free for a few hundred cycles, about a dozen requests wait in the dispatcher, their walks and header credits stay taken and the walker stops starting batches. Once the slots return, the walker needs about a walk's life (170 cycles) to catch up, so 20 to 40 free slots pile up and are used up at about 3.5 cycles a request. This sets the spread between placements. With 56 walks, 10 batch slots and 160 pool entries the continued windows with the table 32 or 48 bytes in read up to 4.173, and with 64 walks, 12 batch slots and 192 entries up to 4.033, so the walks stay at 48.
+- The review run's design review D-6 case fills the pool with fifteen chains of eight descriptors, which took 120 of the former 128 entries and now take 120 of 160, so the reserve is no longer all that is left. In a probe the walker refuses 87 walks at stage B2 in ``test=review`` against 274 before, and none in ``test=random`` with seed 2 against 8.
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
