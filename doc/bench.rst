@@ -204,7 +204,7 @@ The read responder counts the reads of each descriptor line in flight, from the 
 
 Before these changes, a counting build of the bench found the reads of a line in flight at most one above the requests that may read it on the current RTL, in the twelve runs and in ``test=random`` with seeds 1 to 12 under both control-port timings. On the earlier walker the same build found up to five above in the trial's seed 1.
 
-``test=review`` opens with design review D-6. A request on queue 14 waits for lines that the responder holds, so it stays the reserve holder. Fifteen chains of eight descriptors on queues 0 to 7, whose headers are held, take 120 of the 128 pool entries and leave only the reserve. Then two chains of two descriptors in one line of queue 15 are posted, with reads answered after 150 cycles. The lower of the two walks is refused at stage B2 and reads the line itself, while the other walk keeps the line in the engine. The holds end 500 cycles later.
+``test=review`` opens with design review D-6. A request on queue 14 waits for lines that the responder holds, so it stays the reserve holder. Nineteen chains of eight descriptors on queues 0 to 9, whose headers are held, take 152 of the 160 pool entries and leave only the reserve. Then two chains of two descriptors in one line of queue 15 are posted, with reads answered after 150 cycles. The lower of the two walks is refused at stage B2 and reads the line itself, while the other walk keeps the line in the engine. The holds end 500 cycles later.
 
 The case follows the trace of an earlier trial bench, whose control port started requests half a ctrl_clk cycle earlier. There ``test=random +seed=1`` read line 2 of queue 5's descriptor table eight times between cycles 2,169 and 2,258. One walk was refused at stage B2 every 16 cycles, because bank 0 held only its reserve. After each refusal it read its line, was back in the waiting state as soon as the read was taken for issue, and was picked again from the copy of the line that a second walk of the queue kept in the engine. At a read latency of about 77 cycles, five or six of its reads were in flight at once, and the reserve holder was picked 167 cycles after its line arrived. Commit edae26f keeps such a walk out of the match until its own read's line arrives.
 

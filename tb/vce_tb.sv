@@ -1849,10 +1849,10 @@ module vce_tb;
     notify(14);
     wait_issued(first_line, started, started + 3000, "D-6 holder's line");
 
-    // Fifteen chains of eight, whose headers are held, take 120 of the 128 pool entries.
-    for (int q = 0; q < 8; q++) begin
+    // Nineteen chains of eight, whose headers are held, take 152 of the 160 pool entries.
+    for (int q = 0; q < 10; q++) begin
       align_descriptors(q);
-      for (int i = 0; i < (q < 7 ? 2 : 1); i++) begin
+      for (int i = 0; i < (q < 9 ? 2 : 1); i++) begin
         id = post_layout(q, linux_header(WORKLOAD_KINDS[(q + i) % 4]), plain_layout(4, 4, 8 * i));
         hold_until[requests[id].header_end_line] = cycle + 1000000;
         held.push_back(id);
