@@ -73,8 +73,8 @@ First review
    * - DR-12
      - A five-descriptor request spans two lines, 4.03 read beats against 4, and a 64-entry pool gives one request per 4.7 cycles.
      - high
-     - Merged bursts of a batch's descriptor lines, a 128-entry pool, the isolated-request bound stated.
-     - test=workload, test=single
+     - Merged bursts of a batch's descriptor lines, a 128-entry pool (160 entries from run 037, when the rate at fixed ring placements needed more), the isolated-request bound stated.
+     - test=workload, test=single, make rate-placements
    * - DR-13
      - One feed point on a 2 um M9 strap drops about 1.0% against a 0.4% share, while the rails, given 1.2%, drop under 0.05%.
      - medium

@@ -388,10 +388,10 @@ These are known from the top-level testbench, the model checking and the runs, a
 - Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. Global route now holds back 0.45, 0.35 and 0.20 of M2, M3 and M4, which moves a quarter of M2's demand upwards, and on the current RTL's routes the first iteration took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's (run 035). A route that goes on from the snapshot of its first iteration, keeping the routed wires, stopped on 8 flop pins that had lost their access points (DRT-1231, run 035), so no route of this design has got past its first iteration. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
-- Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. On the RTL of commit 73a2946 every window reads at most 3.991 (the table 48 bytes into its line, continued window), and the first windows read 3.958 to 3.971. The margin is small, since the same workload has read up to 0.05 higher in another harness.
+- Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. With the three stream buffers, the early job start, 10 batch slots and 160 pool entries, every window reads at most 3.991 (the table 48 bytes into its line, continued window), and the first windows read 3.958 to 3.971 (run 037). The margin is small. Another harness of the same workload, which differs in details that the workload's description leaves free, read about 0.05 more than this bench on the RTL before these changes (4.0566 with the table 32 bytes in and the rings 14 and 40, and 4.0020 page-aligned, both in the continued window), and it has not been run on the current RTL.
 - The slots now set the rate at most placements, and the slot bound is near 3.96, not the 3.95 of the plan above. Probes in a scratch copy of the bench, with this dispatcher, show a slot spending 3.5 cycles from its take to its first head beat, 1,002 from there to its last completion, 6.1 from the completion to the free list and 3.1 from there to its next take where the slots bind, 1,014.6 cycles in all. Only half the head beats leave 2 cycles after the take, the rest wait for the segment beats of the previous command on their port.
 - The slots and the front end take turns. When no slot is free for a few hundred cycles, about a dozen requests wait in the dispatcher, their walks and header credits stay taken and the walker stops starting batches. Once the slots return, the walker needs about a walk's life (170 cycles) to catch up, so 20 to 40 free slots pile up and are used up at about 3.5 cycles a request. This sets the spread between placements. With 56 walks, 10 batch slots and 160 pool entries the continued windows with the table 32 or 48 bytes in read up to 4.173, and with 64 walks, 12 batch slots and 192 entries up to 4.033, so the walks stay at 48.
-- The review run's design review D-6 case fills the pool with fifteen chains of eight descriptors, which took 120 of the former 128 entries and now take 120 of 160, so the reserve is no longer all that is left. In a probe the walker refuses 87 walks at stage B2 in ``test=review`` against 274 before, and none in ``test=random`` with seed 2 against 8.
+- With the larger pool the walker refuses fewer walks at stage B2 outside the review run's D-6 case, which now posts nineteen chains of eight so that only the reserve is left. In a probe with the former fifteen chains it refused 87 walks in ``test=review`` against 274 before, and none in ``test=random`` with seed 2 against 8, so the random runs no longer reach that path (run 037).
 - With the out-of-order ring-burst allocation alone, before a burst took one buffer position instead of one a beat, test=review stalled in its DR-6 case: one walk read its line again for about 1,500 cycles while the slot credit stood at 0 or below. The current RTL passes that case, but the cause of the stall was not found, so other timing may still reach it.
 - The walker's registered references of the expected walk and its one-hot header batch select rest on a walk's records not changing while it waits to issue or stands in the order queue. The bench passes with them; no proof covers it.
 - The merge unit's slot tables and free queue leave reset a cycle after the stages that write them, from 16 registered copies of the core reset; those stages leave reset empty.
