@@ -381,11 +381,11 @@ Known weaknesses
 
 These are known from the top-level testbench, the model checking and the runs, and are not yet fixed:
 
-- Timing: the RTL before run 021 met 1.0 GHz at SS after placement (+0.1 ps, run 018) and missed by 104 ps once routed and extracted (run 020), which is still the only extracted timing. The current RTL meets setup after placement in every mode (+3.49 ps in func and capture, +0.7 ps in mbist and jtag), reads -0.12 ps after the hold stage and +0.14 ps on the global routes' estimate after the repair on the routes, and that repair takes its hold from -12.80 to -41.20 ps at FF (run 035). Among the long paths are the enables of clock gates, whose clock pins the tree reaches 150 to 200 ps before the flops, and the core reset into the collars' BIST bus registers through gates that synthesis shares among all ten collars, which is why setup is repaired in func and then in mbist mode (run 026). The dispatcher's 26-bit stream sums are left by the mapping as ripple chains up to its delay target, so that unit figures move by 40 to 100 ps between nearly equal netlists.
+- Timing: the RTL before run 021 met 1.0 GHz at SS after placement (+0.1 ps, run 018) and missed by 104 ps once routed and extracted (run 020), which is still the only extracted timing. The RTL before the rate mend of run 037 (commit 068be57) meets setup after placement in every mode (+3.49 ps in func and capture, +0.7 ps in mbist and jtag), reads -0.12 ps after the hold stage and +0.14 ps on the global routes' estimate after the repair on the routes, and that repair takes its hold from -12.80 to -41.20 ps at FF (run 035). Among the long paths are the enables of clock gates, whose clock pins the tree reaches 150 to 200 ps before the flops, and the core reset into the collars' BIST bus registers through gates that synthesis shares among all ten collars, which is why setup is repaired in func and then in mbist mode (run 026). The dispatcher's 26-bit stream sums are left by the mapping as ripple chains up to its delay target, so that unit figures move by 40 to 100 ps between nearly equal netlists.
 - Size: the current RTL maps to 299,932 cells with 87,411 flops (run 035), nearly six times the plan's estimate.
 - Clock tree: the clk tree is the tree builder's own, without the planned trunk. The clock gates are sinks of a macro tree of their own, and delay buffers at the root of the register tree balance the two; the flops behind a gate arrive with the ungated ones on average (0.3 ps at SS on run 020's placement), spread by about 40 ps each way. Leaf buffers at the far end of long nets of the register tree's lower levels (62 by 77 um with seven leaves) arrive late, and set the worst setup and hold paths (run 022).
-- Hold: the SI hold check of SDFHx1 is not conditioned on SE, so the chains' hops are checked in every mode. With clock wires estimated on M5 the placement estimate matches the extraction (-98.7 against -99.8 ps at FF, run 022). The flow's own hold repair puts a chain on an earlier pin of the hold path where the endpoint's setup slack has no room for it, as at the control port's table request flops, whose D pins also take the synchronized control reset. On the current RTL it left no failing pin after three rounds and 16,897 cells (run 035). No routed layout has hold repaired yet.
-- Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. Global route now holds back 0.45, 0.35 and 0.20 of M2, M3 and M4, which moves a quarter of M2's demand upwards, and on the current RTL's routes the first iteration took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's (run 035). A route that goes on from the snapshot of its first iteration, keeping the routed wires, stopped on 8 flop pins that had lost their access points (DRT-1231, run 035), so no route of this design has got past its first iteration. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
+- Hold: the SI hold check of SDFHx1 is not conditioned on SE, so the chains' hops are checked in every mode. With clock wires estimated on M5 the placement estimate matches the extraction (-98.7 against -99.8 ps at FF, run 022). The flow's own hold repair puts a chain on an earlier pin of the hold path where the endpoint's setup slack has no room for it, as at the control port's table request flops, whose D pins also take the synchronized control reset. On the RTL of commit 068be57 it left no failing pin after three rounds and 16,897 cells (run 035). No routed layout has hold repaired yet.
+- Routing: global routing ends without overflow once M5 to M7, the only layers free over the macros, keep a reserve of 0.10 instead of 0.25 (run 019). The detailed router keeps the results of a batch of up to 1,024 tiles until the batch ends, about 47 GB at its peak on this design, and each of its first three iterations reroutes every net. At 12 threads the first iteration took 1 h 49 min and left 188,107 markers, mostly end-of-line keep-outs, spacing and shorts on M2 and M3 beside the cell pins (run 020). Run 020's layout is that first iteration, so it is not clean, and a full route does not fit a working session. Global route now holds back 0.45, 0.35 and 0.20 of M2, M3 and M4, which moves a quarter of M2's demand upwards, and on the routes of the RTL of commit 068be57 the first iteration took 1 h 35 min at 14 threads and left 167,211 markers, 11% fewer than run 020's (run 035). A route that goes on from the snapshot of its first iteration, keeping the routed wires, stopped on 8 flop pins that had lost their access points (DRT-1231, run 035), so no route of this design has got past its first iteration. The router needs the machine to itself, since in run 037 the kernel's out-of-memory killer stopped it at 80% of its first iteration while CI's early sign-off ran beside it. The notification unit's 128 clock gates lie within about 20 by 30 um, and with the tree's double spacing on their gated nets one gcell there needed 215 tracks against 26 (run 033), so global route takes the rule off those nets.
 - Scan: the reorder after the tree chains leaf groups nearest first, which doubles the scan wire and leaves a few long hops near each chain's end for the hold stage's electrical repair to buffer. The stitch ends each chain on the westmost flop of its last clock among its final 1,000, so that the chain ends lie 5 to 41 um from the west edge and the scan outputs meet their budget (run 026); the hop into that flop is a long shift path.
 - Power: static IR drop on VDD reaches 4.79% at the east edge, which lies 63 to 74 um from the nearest VDD bump column (design review D-5, run 024). Split by layer at the timer's default activity on a placed database, M8 and M9 carry four fifths of it or more, about twice their share of the plan; VSS drops most at the west edge, 66 um from the first VSS column (run 030).
 - Rate: ``make rate-placements`` runs the workload with every queue's table, available ring and used ring at the same offsets past their boundaries, at fourteen placements and at the bench's own mixed one. With the three stream buffers, the early job start, 10 batch slots and 160 pool entries, every window reads at most 3.991 (the table 48 bytes into its line, continued window), and the first windows read 3.958 to 3.971 (run 037). The margin is small. Another harness of the same workload, which differs in details that the workload's description leaves free, read about 0.05 more than this bench on the RTL before these changes (4.0566 with the table 32 bytes in and the rings 14 and 40, and 4.0020 page-aligned, both in the continued window), and it has not been run on the current RTL.

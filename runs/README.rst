@@ -376,3 +376,13 @@ Each row is a run that decided something. Times are wall clock on this machine a
      - as run 035
      - as run 035
      - 036_rate_placements_layout_repeat.rst
+   * - 037
+     - rate mend (rate-placements at most 3.991); RTL 068be57 to global route as run 035, detailed route stopped by the out-of-memory killer at 80% of its first iteration
+     - +3.49 after placement, -0.12 after the hold stage, +0.14 on the routes' estimate after repair (RTL 068be57)
+     - 0 on the routes' estimate after repair
+     - +4.42 after the hold stage, -41.20 at FF on the routes' estimate after repair
+     - 0
+     - -
+     - 299,932 (RTL 068be57); 317,803 for the current RTL
+     - as run 035
+     - 037_rate_mend_layout_stopped.rst

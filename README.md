@@ -4,28 +4,28 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![global-route layout](doc/images/grt_035.png)
 
-The design is not signed off, and no layout of the current RTL has been finished. The last layout that ended, through GDS, is run 020's, of the RTL and flow of commit a42d86a: the router's first iteration only, without hold repair, and without the mends made since (runs 031 to 034), so that layout still hangs under two kinds of legal traffic and halves its rate once a queue's descriptor index wraps. Sign-off on it (run 024, in four groups, since a whole run took about seven and a half hours here) is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W. The current RTL, commit 068be57, holds those mends: two hangs, the rate past descriptor 255, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset and the BIST start and status crossings (runs/031 to runs/034). Runs 035 and 036 laid it out from synthesis to global route with the same figures: setup +3.49 ps after placement in func and capture, -0.12 ps and hold +4.42 ps after the hold stage, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold at FF, no overflow; that hold is left to the ECO stage (`flow/eco.tcl`), which has not yet run on a routed layout. The detailed router's first iteration took 1 h 35 min at 14 threads in run 035 and left 167,211 markers; no route of this RTL has gone further, and it has no final layout, GDS or sign-off run. Its reordered and global-route netlists pass the chain check, the scan shift simulation and the four-state reset check, and no BIST simulation of them has ended (run 036). The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; these are met after placement and on the global routes' estimate only. The sustained rate is missed at some ring placements: `make rate-placements` reads over 4.0 at 4 of 15, up to 4.031, because the walker's walks and batch slots bind the front end near 4.0 cycles a request (runs/036). RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`), and a later RTL change needs a reason from a report, a review or a failing test, written in the commit. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
+The design is not signed off, and no layout of the current RTL exists. The last layout that ended, through GDS, is run 020's, of the RTL and flow of commit a42d86a: the router's first iteration only, without hold repair, and without any of the mends made since, so that layout still hangs under two kinds of legal traffic, halves its rate once a queue's descriptor index wraps and misses the rate at some ring placements. Sign-off on it (run 024, in four groups, since a whole run took about seven and a half hours here) is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W. The current RTL holds the mends of runs 031 to 034 (two hangs, the rate past descriptor 255, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings) and the rate mend of run 037 (three stream buffers and an early start of the mapping job in the dispatcher, 10 batch slots and a pool of 160 entries in the walker), with which `make rate-placements` reads at most 3.991 cycles a request at all 15 placements; it passes CI's flow to global placement at a starting utilization of 56.56% in the frozen die. The RTL before the rate mend, commit 068be57, was laid out to global route three times with the same figures (runs 035 to 037): setup +3.49 ps after placement in func and capture, -0.12 ps and hold +4.42 ps after the hold stage, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold at FF, no overflow. Its detailed router's first iteration ended once, with 167,211 markers (run 035), and was stopped at 80% by the kernel's out-of-memory killer in run 037, when a CI check ran beside it. Its stitched and reordered netlists pass the BIST simulation, and its reordered and global-route netlists pass the chain check, the scan shift simulation and the four-state reset check (runs 036 and 037). The ECO stage (`flow/eco.tcl`), the final stage and sign-off have not run on any layout since run 020. The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; these are met after placement and on the global routes' estimate of the RTL before the rate mend only. RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`), and a later RTL change needs a reason from a report, a review or a failing test, written in the commit. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 10 on commit 6003e61 | bench test=latency, sign-off bench check of runs/034 |
-| sustained rate | at most 4.0 cycles a request | 3.974 in the specification's window and 3.991 in the continued window past descriptor 255 (bench test=workload, tables 0 to 48 bytes into their lines, rings at other offsets); `make rate-placements` with every queue at the same offsets: 4 of 15 placements over 4.0 in a window, up to 4.031, the page-aligned one 3.992 and 3.977 (RTL of commit 068be57), missed | runs/036 |
+| sustained rate | at most 4.0 cycles a request | 3.963 in the specification's window and 3.970 in the continued window past descriptor 255 (bench test=workload, tables 0 to 48 bytes into their lines, rings at other offsets); `make rate-placements` with every queue at the same offsets: every one of 15 placements at most 3.991 in both windows, the page-aligned one 3.963 and 3.962; another harness of the same workload read about 0.05 more on the RTL before the rate mend and has not been run on the current RTL | runs/037 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 80.0% (16 of 20) on commit c73e476, beside a layout run; survivors 5, 25, 95, 99, 104 and 107 are reasoned in the testbench notes, 104 being one whose proof of equivalence did not finish in time there | CI function step of runs/034 |
 | RTL coverage | 90% of lines and of branches | 99.27% of lines (4,232 of 4,263), 98.83% of branches (1,692 of 1,712) on commit 6003e61 | sign-off coverage check of runs/034 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | RTL of commit 068be57: +3.49 ps after placement in func and capture, +0.7 ps in mbist and jtag; -0.12 ps after the hold stage and +0.14 ps after repair on the global routes' estimate; no extracted timing of this RTL yet | runs/035 |
-| planned size | 100,000 cells (size check: 1.5 times) | 298,582 cells without buffers and ties at synthesis of the current RTL (299,932 in all, flat), missed | runs/035 |
-| starting utilization | 53% | 53.06% at floorplan of the frozen RTL; 53.72% in the same die with the current RTL (run 035), missed and listed | runs/026, runs/035 |
+| planned size | 100,000 cells (size check: 1.5 times) | 317,803 cells with buffers and ties at synthesis of the current RTL, flat (299,932 before the rate mend, run 035), missed | runs/037 |
+| starting utilization | 53% | 53.06% at floorplan of the frozen RTL; 56.56% in the same die with the current RTL (53.72% before the rate mend), missed and listed | runs/026, runs/037 |
 | outline | 2:1, fixed at RTL freeze | 508.906 x 259.480 um die, frozen | runs/026 |
 | SLVT share | at most 28% of cells | 0.31% at global route after repair on the routes (`flow/check_cells.tcl` on grt.odb) | runs/035 |
 | hold buffers | under 8% of cell area | 1.92% (16,897 cells, 1,172.9 um2) at global route, with no pin left by the hold stage; -41.20 ps of hold at FF on the global routes' estimate after the repair on the routes, for the ECO stage on the routed layout | runs/035 |
-| scan chains | 24, within 2% | 24 chains of 3,642 to 3,643 flops, one lockup latch (run 035's stitch and reorder) | runs/035 |
-| scan shift, netlist | every chain shifts | 24 chains pass on run 036's reordered and global-route netlists of the current RTL (no final netlist of it yet), on run 033's reordered and global-route netlists (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/036, runs/033, runs/030, runs/022, runs/013 |
-| MBIST, netlist | passes on good memories, names a macro with a bad cell | not run to its end on the current RTL (run 036: on the reordered netlist the Verilator build passed its 3,600 s limit beside the hold stage, and on the global-route netlist it had not ended after 50 minutes); passes on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered netlist and on run 020's final netlist, each of the ten macros named; on run 030's global-route netlist too, once its build was given two hours | runs/036, runs/033, runs/030, runs/022 |
-| four-state reset check | no control output unknown after reset | passes on the RTL, on run 036's reordered and global-route netlists of the current RTL, on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/036, runs/033, runs/030, runs/022 |
+| scan chains | 24, within 2% | current RTL: 24 chains of 3,895 to 3,896 flops as stitched in CI's flow (run 037); RTL of commit 068be57: 24 chains of 3,642 to 3,643 flops, one lockup latch (stitch and reorder of runs 035 and 037) | runs/037, runs/035 |
+| scan shift, netlist | every chain shifts | 24 chains pass on run 036's reordered and global-route netlists of RTL 068be57, before the rate mend (no netlist of the current RTL has been simulated), on run 033's reordered and global-route netlists (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/036, runs/033, runs/030, runs/022, runs/013 |
+| MBIST, netlist | passes on good memories, names a macro with a bad cell | no final netlist of the current RTL; on RTL 068be57 passes on run 037's stitched and reordered netlists, each of the ten macros named (the reordered netlist's build took 3,786 s, over the script's default limit of 3,600 s, and ran with SIM_TIMEOUT=10800); passes on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist | runs/037, runs/033, runs/030, runs/022 |
+| four-state reset check | no control output unknown after reset | passes on the RTL, on run 036's reordered and global-route netlists of RTL 068be57 (before the rate mend), on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/036, runs/033, runs/030, runs/022 |
 | global route | no overflow | none, 34.48% of tracks, 4.35 m, with M2 to M4 reserves of 0.45, 0.35 and 0.20 (RTL of commit 068be57) | runs/035 |
-| detailed route, GDS | clean | RTL of commit 068be57: the router's first iteration, 167,211 markers, four fifths of them on M2 and M3 (run 035); run 020's first iteration only (RTL before run 021), 188,107 router markers, 133,485 in sign-off's routing check with no open net; GDS streamed (674 MB); on 260 of 1,300 windows the deck finds 2,453 markers in 19 rules that stock blocks do not break, and LVS 7,770 shorts | runs/035, runs/020, runs/022, runs/024 |
+| detailed route, GDS | clean | no route of the current RTL; RTL of commit 068be57: the router's first iteration, 167,211 markers, four fifths of them on M2 and M3 (run 035), and in run 037 stopped at 80% of it by the out-of-memory killer; run 020's first iteration only (RTL before run 021), 188,107 router markers, 133,485 in sign-off's routing check with no open net; GDS streamed (674 MB); on 260 of 1,300 windows the deck finds 2,453 markers in 19 rules that stock blocks do not break, and LVS 7,770 shorts | runs/037, runs/035, runs/020, runs/022, runs/024 |
 | static IR drop | 2.4% at workload power | VDD 4.79%, VSS 1.53% at 0.149 W on run 020's layout, the worst at the east edge, missed; per layer, at the timer's default activity on a placed database only: VDD 3.99% at 0.453 W with 3.21% in M8 and M9 (plan 1.7%), 0.60% in M5 to M7 (plan 0.5%), VSS 2.35% at the west edge | runs/024, runs/030 |
 | input and output budgets | AXI4 400 ps, engines 500, notifications 450, AXI4-Lite 900, TAP 8 ns | set in the SDC of every mode; early sign-off passes (sdc 49 of 49, constrained 40 of 40, exceptions 3 of 3) | `signoff run --early` on gpl.odb in CI, runs/026 |
 
@@ -54,7 +54,7 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 
 The ECO stage (`flow/eco.tcl`) extracts the routed layout, runs one more round of the hold stage's delay-cell repair on those parasitics in the repair mode, legalises only the new cells, destroys the wires of the nets that they change, and routes those nets again incrementally before fill. It has run only in a scratch session on run 034's global-route database, with the placement estimate in place of the extraction (that database has no wires) and the router left out: 1,817 chains of 3,664 cells at a bound of 1% of the instances, which is now 2%. It has not yet run on a routed layout.
 
-The detailed route peaks at about 47 GB at 12 threads, and its first iteration takes about 1 h 50 min when it stays in memory (runs/020). On run 027's database it held 48.5 GB, swapped, and had reached 80% of the die after three hours (runs/028). The router keeps the results of a whole batch of its tiles until the batch ends, so the stage runs under jemalloc (Debian package libjemalloc2), which returns that memory between batches, and on a machine with less memory a swap file serves.
+The detailed route peaks at about 47 GB at 12 threads, and its first iteration takes about 1 h 50 min when it stays in memory (runs/020). On run 027's database it held 48.5 GB, swapped, and had reached 80% of the die after three hours (runs/028). The router keeps the results of a whole batch of its tiles until the batch ends, so the stage runs under jemalloc (Debian package libjemalloc2), which returns that memory between batches, and on a machine with less memory a swap file serves. Nothing else should run beside it, since in run 037 the out-of-memory killer stopped it while CI's early sign-off ran alongside.
 
 ## Contents
 
