@@ -73,14 +73,11 @@ drt: grt
 	@test -f $(JEMALLOC) || { echo "drt: $(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	@for attempt in 1 2 3; do \
 	  LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
-	    $(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl $(FLOW_COMMON) -- \
-	    $(OPENROAD) flow/detail_route.tcl && exit 0; \
+	    $(STAGE) drt $(BUILD_DIR)/route.odb $(BUILD_DIR)/grt.hash flow/detail_route.tcl flow/reopen_nets.tcl \
+	    $(FLOW_COMMON) -- $(OPENROAD) flow/detail_route.tcl && exit 0; \
 	  test -n "$$ROUTE_RESUME" || exit 1; \
-	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(BUILD_DIR)/drt.log | sed 's/^DRT-1231\] Pin //; s/ does not$$//' \
-	    > $(BUILD_DIR)/drt_reopen_new.txt; \
-	  test -s $(BUILD_DIR)/drt_reopen_new.txt || exit 1; \
-	  cat $(BUILD_DIR)/drt_reopen_new.txt >> $(BUILD_DIR)/drt_reopen.txt; \
-	  echo "drt: attempt $$attempt stopped on $$(wc -l < $(BUILD_DIR)/drt_reopen_new.txt) pins without access points"; \
+	  pins=$$(flow/reopen_pins.sh $(BUILD_DIR)/drt.log $(BUILD_DIR)/drt_reopen.txt) || exit 1; \
+	  echo "drt: attempt $$attempt stopped on $$pins pins without access points"; \
 	done; exit 1
 
 # Hold cells on the extracted routes, with the new cells' nets routed again incrementally. A run
@@ -88,13 +85,10 @@ drt: grt
 eco: drt
 	@for attempt in 1 2 3; do \
 	  LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true \
-	    $(STAGE) eco $(BUILD_DIR)/eco.odb $(BUILD_DIR)/drt.hash flow/eco.tcl flow/hold_fix.tcl $(FLOW_COMMON) \
-	    $(SDC_FILES) -- $(OPENROAD) flow/eco.tcl && exit 0; \
-	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(BUILD_DIR)/eco.log | sed 's/^DRT-1231\] Pin //; s/ does not$$//' \
-	    > $(BUILD_DIR)/eco_reopen_new.txt; \
-	  test -s $(BUILD_DIR)/eco_reopen_new.txt || exit 1; \
-	  cat $(BUILD_DIR)/eco_reopen_new.txt >> $(BUILD_DIR)/eco_reopen.txt; \
-	  echo "eco: attempt $$attempt stopped on $$(wc -l < $(BUILD_DIR)/eco_reopen_new.txt) pins without access points"; \
+	    $(STAGE) eco $(BUILD_DIR)/eco.odb $(BUILD_DIR)/drt.hash flow/eco.tcl flow/hold_fix.tcl flow/reopen_nets.tcl \
+	    $(FLOW_COMMON) $(SDC_FILES) -- $(OPENROAD) flow/eco.tcl && exit 0; \
+	  pins=$$(flow/reopen_pins.sh $(BUILD_DIR)/eco.log $(BUILD_DIR)/eco_reopen.txt) || exit 1; \
+	  echo "eco: attempt $$attempt stopped on $$pins pins without access points"; \
 	done; exit 1
 
 final: eco

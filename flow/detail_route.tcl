@@ -23,20 +23,8 @@ if {[info exists ::env(ROUTE_SNAPSHOT)]} {
     # earlier attempt named are opened, so that the router routes them again with fresh access.
     set reopen_file $out/drt_reopen.txt
     if {[file exists $reopen_file]} {
-      set block [ord::get_db_block]
-      set opened 0
-      set reopen [open $reopen_file]
-      foreach pin [lsort -unique [split [string trim [read $reopen]] "\n"]] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} { error "detailed route: pin $pin of $reopen_file is not in the design" }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr opened
-        }
-      }
-      close $reopen
-      puts "detailed route: $opened nets opened for pins without access points"
+      source flow/reopen_nets.tcl
+      puts "detailed route: [open_listed_nets $reopen_file] nets opened for pins without access points"
     }
   } else {
     read_db $out/grt.odb

@@ -92,19 +92,8 @@ puts "eco: $new_cells hold cells, $changed routed nets opened"
 # pins that an earlier attempt named are opened as well, so that they are routed again.
 set reopen_file $out/eco_reopen.txt
 if {[file exists $reopen_file]} {
-  set reopened 0
-  set reopen [open $reopen_file]
-  foreach pin [lsort -unique [split [string trim [read $reopen]] "\n"]] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { error "eco: pin $pin of $reopen_file is not in the design" }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr reopened
-    }
-  }
-  close $reopen
-  puts "eco: $reopened nets opened for pins without access points"
+  source flow/reopen_nets.tcl
+  puts "eco: [open_listed_nets $reopen_file] nets opened for pins without access points"
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
