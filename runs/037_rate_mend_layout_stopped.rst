@@ -119,7 +119,7 @@ The early sign-off of CI's flow (``make ci-flow``), run on the rate-mended RTL t
 Flow change
 -----------
 
-Commit 4287b2c lets the ECO stage try again, up to three times, when its incremental route stops on DRT-1231 (a pin without an access point, which the kept wires can cause on nets that the ECO did not touch), with the nets of the named pins opened, as a resumed route already does. It has not run.
+Commit 4287b2c lets the ECO stage try again, up to three times, when its incremental route stops on DRT-1231 (a pin without an access point, which the kept wires can cause on nets that the ECO did not touch), with the nets of the named pins opened, as a resumed route already does. Commit c4a7e4e puts the opening of those nets into one procedure (``flow/reopen_nets.tcl``) and the collection of the pins from the log into one script (``flow/reopen_pins.sh``) for both stages. On the stitched database of the current RTL a listed pin that is not in the design stops the procedure and a real pin is found, and the script appends a pin from a log line and fails on a log that names none. Neither retry has run on a routed layout.
 
 Not run
 -------

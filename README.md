@@ -50,7 +50,7 @@ The flow runs from this checkout with the installed tools: Yosys with read_slang
 | `make rate-placements` | the workload run at fifteen ring placements (`+placement=T,A,U` on the bench), each window held to 4.0 cycles a request; outside CI, about 4 minutes |
 | `make signoff` | the whole sign-off run and the project's own checks on the routed layout; the constraints set no clock-path slew limit, so no own clock-slew check is needed, and slew is judged by sign-off's electrical check (320 ps in run 024) |
 
-`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage and the repair on the global routes, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`), which is the flow's own delay-cell insertion (`flow/hold_fix.tcl`), not the resizer's. `THREADS` sets the thread count of every OpenROAD stage (default 8) and `ROUTE_ITERATIONS` bounds the detailed router's iterations (default 64). With `ROUTE_SNAPSHOTS=1` the router writes `drt_snapshots/drt_iterN.odb` after each iteration, `ROUTE_RESUME=FILE` routes on from such a snapshot (the router keeps every net's wires, routes the nets without any, and repairs the markers from its fourth iteration on; on run 035's snapshot it stopped 19 minutes in with DRT-1231, a pin without an access point, on 8 flop pins of routed nets, runs/035), and `ROUTE_SNAPSHOT=FILE` finishes the stage from one as it stands. A resumed route that stops on DRT-1231 is tried again, up to three times, with the nets of the named pins opened so that they are routed again (`drt_reopen.txt`); this has not yet run to its end. None of these is part of a stage's content hash, so a stage must be rerun by hand after changing them.
+`build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files. `REPAIR_TIMING=0` skips setup repair in placement and the hold stage and the repair on the global routes, and `HOLD_REPAIR_MODES` names the constraint modes of hold repair (default `repair`), which is the flow's own delay-cell insertion (`flow/hold_fix.tcl`), not the resizer's. `THREADS` sets the thread count of every OpenROAD stage (default 8) and `ROUTE_ITERATIONS` bounds the detailed router's iterations (default 64). With `ROUTE_SNAPSHOTS=1` the router writes `drt_snapshots/drt_iterN.odb` after each iteration, `ROUTE_RESUME=FILE` routes on from such a snapshot (the router keeps every net's wires, routes the nets without any, and repairs the markers from its fourth iteration on; on run 035's snapshot it stopped 19 minutes in with DRT-1231, a pin without an access point, on 8 flop pins of routed nets, runs/035), and `ROUTE_SNAPSHOT=FILE` finishes the stage from one as it stands. A resumed route or an ECO stage that stops on DRT-1231 is tried again, up to three times, with the nets of the named pins opened so that they are routed again (`drt_reopen.txt`, `eco_reopen.txt`); neither retry has yet run on a routed layout. None of these is part of a stage's content hash, so a stage must be rerun by hand after changing them.
 
 The ECO stage (`flow/eco.tcl`) extracts the routed layout, runs one more round of the hold stage's delay-cell repair on those parasitics in the repair mode, legalises only the new cells, destroys the wires of the nets that they change, and routes those nets again incrementally before fill. It has run only in a scratch session on run 034's global-route database, with the placement estimate in place of the extraction (that database has no wires) and the router left out: 1,817 chains of 3,664 cells at a bound of 1% of the instances, which is now 2%. It has not yet run on a routed layout.
 
