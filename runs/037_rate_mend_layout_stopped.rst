@@ -106,7 +106,7 @@ The RTL of commit 068be57 was laid out from synthesis to global route (``make sc
      - ``tests/scan/chains.py check``
      - ``CHECK-SCAN PASS``, 24 chains of 3,642 to 3,643 flops
 
-These are the first BIST simulations of this RTL's netlists to end. The Verilator step on the reordered netlist, with its clock tree and chain buffers, took four times as long as on the stitched one, so the script's default limit of 3,600 s is too short for it.
+These are the first BIST simulations of this RTL's netlists to end. The Verilator step on the reordered netlist, with its clock tree and chain buffers, took four times as long as on the stitched one, which came within 47 s of the scripts' former bound of 3,600 s a step. The BIST and scan shift scripts now allow 10,800 s a step.
 
 Detailed route was started with ``ROUTE_ITERATIONS=1 ROUTE_SNAPSHOTS=1 make drt THREADS=14``, so that the stage would finish after the first iteration, and the ECO stage was to follow. Pin access took 8 min 19 s, and the first iteration's marker counts at 20% to 80% equal run 035's (17,987, 72,889 and 99,000). At 19:56, 1 h 29 min into the iteration, the kernel's out-of-memory killer stopped the router:
 

@@ -6,7 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=$1
 build=${2:-$root/build/mbist}
 threads=${SIM_THREADS:-3}
-limit=${SIM_TIMEOUT:-3600}
+# Each step's bound. Verilator took 3,553 s on a reordered netlist of 353,000 cells.
+limit=${SIM_TIMEOUT:-10800}
 
 for file in "$netlist" "$root"/model/macros/*.v; do
   if [ ! -s "$file" ]; then

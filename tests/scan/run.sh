@@ -7,7 +7,8 @@ netlist=$1
 chains=$2
 build=${3:-$root/build/scan}
 threads=${SIM_THREADS:-3}
-limit=${SIM_TIMEOUT:-3600}
+# Each step's bound. Verilator took 3,553 s on a reordered netlist of 353,000 cells.
+limit=${SIM_TIMEOUT:-10800}
 
 for file in "$netlist" "$chains" "$root"/model/macros/*.v; do
   if [ ! -s "$file" ]; then

@@ -22,7 +22,7 @@ The design is not signed off, and no layout of the current RTL exists. The last 
 | hold buffers | under 8% of cell area | 1.92% (16,897 cells, 1,172.9 um2) at global route, with no pin left by the hold stage; -41.20 ps of hold at FF on the global routes' estimate after the repair on the routes, for the ECO stage on the routed layout | runs/035 |
 | scan chains | 24, within 2% | current RTL: 24 chains of 3,895 to 3,896 flops as stitched in CI's flow (run 037); RTL of commit 068be57: 24 chains of 3,642 to 3,643 flops, one lockup latch (stitch and reorder of runs 035 and 037) | runs/037, runs/035 |
 | scan shift, netlist | every chain shifts | 24 chains pass on run 036's reordered and global-route netlists of RTL 068be57, before the rate mend (no netlist of the current RTL has been simulated), on run 033's reordered and global-route netlists (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist; bad case rejected on run 013's netlist | runs/036, runs/033, runs/030, runs/022, runs/013 |
-| MBIST, netlist | passes on good memories, names a macro with a bad cell | no final netlist of the current RTL; on RTL 068be57 passes on run 037's stitched and reordered netlists, each of the ten macros named (the reordered netlist's build took 3,786 s, over the script's default limit of 3,600 s, and ran with SIM_TIMEOUT=10800); passes on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist | runs/037, runs/033, runs/030, runs/022 |
+| MBIST, netlist | passes on good memories, names a macro with a bad cell | no final netlist of the current RTL; on RTL 068be57 passes on run 037's stitched and reordered netlists, each of the ten macros named (the reordered netlist's build took 3,786 s, and each step's default bound is now 10,800 s); passes on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist | runs/037, runs/033, runs/030, runs/022 |
 | four-state reset check | no control output unknown after reset | passes on the RTL, on run 036's reordered and global-route netlists of RTL 068be57 (before the rate mend), on run 033's reordered netlist (RTL of commit 9973b4e), on run 030's reordered and global-route netlists and on run 020's final netlist, with trst_n held too | runs/003, runs/036, runs/033, runs/030, runs/022 |
 | global route | no overflow | none, 34.48% of tracks, 4.35 m, with M2 to M4 reserves of 0.45, 0.35 and 0.20 (RTL of commit 068be57) | runs/035 |
 | detailed route, GDS | clean | no route of the current RTL; RTL of commit 068be57: the router's first iteration, 167,211 markers, four fifths of them on M2 and M3 (run 035), and in run 037 stopped at 80% of it by the out-of-memory killer; run 020's first iteration only (RTL before run 021), 188,107 router markers, 133,485 in sign-off's routing check with no open net; GDS streamed (674 MB); on 260 of 1,300 windows the deck finds 2,453 markers in 19 rules that stock blocks do not break, and LVS 7,770 shorts | runs/037, runs/035, runs/020, runs/022, runs/024 |
