@@ -317,6 +317,8 @@ The check's own build of the bench of commit 9c66957 also ran the other five sur
      - ``head.service == SVC_MAC`` stuck at 1 in the dispatcher's ``digest_source``
      - It changes only the last flag of a digest head beat of a chained request whose readable regions are not empty and whose ``hash_result_len`` is 0. Such a request fails the length check (``hash_result_len`` 1 to 64) and sends no command.
 
+The check on commit 911ae10 (run 037, the rate mend, ``-j 3``) caught 28 of 30 mutants over all modules and 17 of 20 in control logic, in 2,219 s. Its survivors are 5, 25, 95, 100 and 107. Mutant 99 is now caught by ``test=review``, and 104 was proved equivalent. Mutant 100 is new, and no reason is given for it yet. It holds ``u_walker.rq_select`` at 0 in the term that keeps a draining batch slot from going free while a range request of that batch is waiting or being selected (``rtl/vce_walker.sv``, the batch state update), so the slot may go free while its request is in the select stage. With 10 batch slots a freed slot is seldom taken again at once, which may be why no run shows it, but this was not traced, and no case answers it.
+
 Two survivors of the previous draw are now caught:
 
 - 28 holds bit 39 of the address of the fourth descriptor of a line at 0. The buffers of three queues in four now use address bits 30 to 39 too, so every run that reads such a descriptor catches it.

@@ -12,7 +12,7 @@ The design is not signed off, and no layout of the current RTL exists. The last 
 |---|---|---|---|
 | header beat to engine command, uncontended | at most 12 cycles | 10 on commit 6003e61 | bench test=latency, sign-off bench check of runs/034 |
 | sustained rate | at most 4.0 cycles a request | 3.963 in the specification's window and 3.970 in the continued window past descriptor 255 (bench test=workload, tables 0 to 48 bytes into their lines, rings at other offsets); `make rate-placements` with every queue at the same offsets: every one of 15 placements at most 3.991 in both windows, the page-aligned one 3.963 and 3.962; another harness of the same workload read about 0.05 more on the RTL before the rate mend and has not been run on the current RTL | runs/037 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 80.0% (16 of 20) on commit c73e476, beside a layout run; survivors 5, 25, 95, 99, 104 and 107 are reasoned in the testbench notes, 104 being one whose proof of equivalence did not finish in time there | CI function step of runs/034 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93.3% (28 of 30), control logic 85.0% (17 of 20) on commit 911ae10; survivors 5, 25, 95 and 107 are reasoned in the testbench notes, and 100, new with the rate mend, is not yet answered by a test | mutant check of runs/037 |
 | RTL coverage | 90% of lines and of branches | 99.27% of lines (4,232 of 4,263), 98.83% of branches (1,692 of 1,712) on commit 6003e61 | sign-off coverage check of runs/034 |
 | clock, setup at SS in func | 1.0 GHz, WNS no worse than -50 ps after placement | RTL of commit 068be57: +3.49 ps after placement in func and capture, +0.7 ps in mbist and jtag; -0.12 ps after the hold stage and +0.14 ps after repair on the global routes' estimate; no extracted timing of this RTL yet | runs/035 |
 | planned size | 100,000 cells (size check: 1.5 times) | 317,803 cells with buffers and ties at synthesis of the current RTL, flat (299,932 before the rate mend, run 035), missed | runs/037 |
