@@ -4,7 +4,7 @@ Mbira-VCE is the virtio-crypto request engine of a DPU's crypto-offload tile. It
 
 ![global-route layout](doc/images/grt_035.png)
 
-The design is not signed off, and no layout of the current RTL exists. The last layout that ended, through GDS, is run 020's, of the RTL and flow of commit a42d86a: the router's first iteration only, without hold repair, and without any of the mends made since, so that layout still hangs under two kinds of legal traffic, halves its rate once a queue's descriptor index wraps and misses the rate at some ring placements. Sign-off on it (run 024, in four groups, since a whole run took about seven and a half hours here) is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W. The current RTL holds the mends of runs 031 to 034 (two hangs, the rate past descriptor 255, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings) and the rate mend of run 037 (three stream buffers and an early start of the mapping job in the dispatcher, 10 batch slots and a pool of 160 entries in the walker), with which `make rate-placements` reads at most 3.991 cycles a request at all 15 placements; it passes CI's flow to global placement at a starting utilization of 56.56% in the frozen die. The RTL before the rate mend, commit 068be57, was laid out to global route three times with the same figures (runs 035 to 037): setup +3.49 ps after placement in func and capture, -0.12 ps and hold +4.42 ps after the hold stage, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold at FF, no overflow. Its detailed router's first iteration ended once, with 167,211 markers (run 035), and was stopped at 80% by the kernel's out-of-memory killer in run 037, when a CI check ran beside it. Its stitched and reordered netlists pass the BIST simulation, and its reordered and global-route netlists pass the chain check, the scan shift simulation and the four-state reset check (runs 036 and 037). The ECO stage (`flow/eco.tcl`), the final stage and sign-off have not run on any layout since run 020. The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; these are met after placement and on the global routes' estimate of the RTL before the rate mend only. RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`), and a later RTL change needs a reason from a report, a review or a failing test, written in the commit. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
+The design is not signed off, and no layout of the current RTL exists. The last layout that ended, through GDS, is run 020's, of the RTL and flow of commit a42d86a: the router's first iteration only, without hold repair, and without any of the mends made since, so that layout still hangs under two kinds of legal traffic, halves its rate once a queue's descriptor index wraps and misses the rate at some ring placements. Sign-off on it (run 024, in four groups, since a whole run took about seven and a half hours here) is open on size, timing, slew, routing and LVS shorts, DRC, IR drop (VDD 4.79% at the east edge, against 2.4%) and the RTL comparison, and power passes at 0.149 W. The current RTL holds the mends of runs 031 to 034 (two hangs, the rate past descriptor 255, status bytes of writable descriptors of 2^26 bytes and more, port outputs at the first edge of a reset, table operations over a core reset, and the BIST start and status crossings) and the rate mend of run 037 (three stream buffers and an early start of the mapping job in the dispatcher, 10 batch slots and a pool of 160 entries in the walker), with which `make rate-placements` reads at most 3.991 cycles a request at all 15 placements; it passes CI's flow to global placement at a starting utilization of 56.56% in the frozen die. The RTL before the rate mend, commit 068be57, was laid out to global route three times with the same figures (runs 035 to 037): setup +3.49 ps after placement in func and capture, -0.12 ps and hold +4.42 ps after the hold stage, and on the global routes' estimate after the repair on the routes +0.14 ps of setup and -41.20 ps of hold at FF, no overflow. Its detailed router's first iteration ended once, with 167,211 markers (run 035), and was stopped at 80% by the kernel's out-of-memory killer in run 037, when a CI check ran beside it. Its stitched and reordered netlists pass the BIST simulation, and its reordered and global-route netlists pass the chain check, the scan shift simulation and the four-state reset check (runs 036 and 037). The ECO stage (`flow/eco.tcl`), the final stage and sign-off have not run on any layout since run 020. The constraints time the 50 ps of pin skew that the integration rules allow between clk and ctrl_clk, bound the reset pins from their pin edge to their registers, and bound ``scan_en`` in capture to the 5 ns that the capture procedure gives it before the launch edge; these are met after placement and on the global routes' estimate of the RTL before the rate mend only. RTL freeze is declared with the outline, a die of 508.906 x 259.480 um (runs/026, `flow/outline.tcl`), and a later RTL change needs a reason from a report, a review or a failing test, written in the commit. What is open stands in `signoff/pending` with its figure. The picture is run 035's global-route database of RTL 068be57, before the rate mend (`flow/layout_image.py` on `grt.odb`): the ten macros along the south edge, three pairs of them abutting, and the standard cells above them. runs/020 has a picture of a GDS.
 
 ## Targets
 
