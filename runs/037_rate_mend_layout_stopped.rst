@@ -83,7 +83,7 @@ More walks made some continued windows worse. When no slot is free for a few hun
 
 With the larger pool the review run's D-6 case, whose fifteen chains of eight took all but the reserve of 128 entries, left 40 of 160 free. It now posts nineteen chains (commit 911ae10). In a probe with the fifteen chains the walker refused 87 walks at stage B2 in ``test=review`` against 274 before, and none in ``test=random`` with seed 2 against 8. The refusals with nineteen chains were not counted.
 
-The sign-off bench check on commit 911ae10 passes (17 of 17 items, ``cycles_per_request`` 3.970 against 3.991 before, header to command 10 cycles), and the coverage check passes with 99.37% of lines (4,246 of 4,273) and 98.89% of branches (1,696 of 1,715). The mutant check on the same tree (``-j 3``, 2,219 s) passes with 28 of 30 over all modules and 17 of 20 in control logic. Its survivors are 5, 25, 95, 100 and 107, of which 100 is new and not yet answered by a test (testbench notes, mutants that no run catches). The four-state reset check on the RTL passes (reset and trst_held). CI's flow to global placement on this RTL passes its floorplan, chain and cell checks with their bad cases, and its early sign-off passes (sdc 49 of 49, placement 2 of 2); its chains are 24 of 3,895 to 3,896 flops. No proof covers the early job start. It rests on the length check being final before the job starts, and on a checked head request launching in the cycle of its dispatch.
+The sign-off bench check on commit 911ae10 passes (17 of 17 items, ``cycles_per_request`` 3.970 against 3.991 before, header to command 10 cycles), and the coverage check passes with 99.37% of lines (4,246 of 4,273) and 98.89% of branches (1,696 of 1,715). The mutant check on the same tree (``-j 3``, 2,219 s) passes with 28 of 30 over all modules and 17 of 20 in control logic. Its survivors are 5, 25, 95, 100 and 107, of which 100 is new and not yet answered by a test (testbench notes, mutants that no run catches). The four-state reset check on the RTL passes (reset and trst_held) and rejects its bad case, and the BIST unit testbench passes. CI's flow to global placement on this RTL passes its floorplan, chain and cell checks with their bad cases, and its early sign-off passes (sdc 49 of 49, placement 2 of 2); its chains are 24 of 3,895 to 3,896 flops. No proof covers the early job start. It rests on the length check being final before the job starts, and on a checked head request launching in the cycle of its dispatch.
 
 The RTL before the mend laid out again
 --------------------------------------
